@@ -1,0 +1,126 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in it and who
+had only the requirements and the architecture. They worked concrete cases through it and reported
+the faults that they could show, each with its failing case, and the architecture was changed for
+each of them (R1 to R10). Rows C1 to C4 are further cases found while the specification was
+settled, and their fixes are part of it.
+
+The last column names the test or run that covers a row and its state. A planned run is written in
+the test plan and has no result yet. An open row waits for a run that does not exist yet. Results
+are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - R1
+     - An AHB write is mid-handshake when ``rst_n`` falls. The clk_meas half of the crossing clears
+       and the hclk half does not. Either ``hreadyout`` stays low for ever or a stale request is
+       carried out after release. With ``hresetn`` alone, settings kept in hclk were lost.
+     - serious
+     - All settings live in clk_meas under ``rst_n`` and hclk keeps only the bus state machine.
+       The clk_meas reset crosses into hclk as a level, and while it is asserted accesses end with
+       ERROR and the hclk half is held cleared. The dividers run from reset release.
+     - planned: bench runs reset_core and reset_bus
+   * - R2
+     - In shift, the second stage of the clk_core reset synchronizer loads scan data, and a 0011
+       flush asserts ``rst_core_n`` every other cycle and clears chains 0 to 15.
+     - serious
+     - Each reset synchronizer output is bypassed to its pin reset in test mode, and ``rst_n`` and
+       ``hresetn`` are held at 1 in shift.
+     - open: scan shift simulation with 0 in each synchronizer flop
+   * - R3
+     - ``res_ready`` held low stalls the engine past the next epoch mark. The partitions flip back
+       and overwrite the buffer and the latched phases, and epoch n is computed from a mix of
+       epochs n, n+1 and n+2.
+     - serious
+     - The engine abandons an unfinished epoch at the next mark, taken no later than the
+       partitions flip. Posted records stand, and the next records carry a sticky overrun count.
+     - planned: bench run backpressure
+   * - R4
+     - A divide-by-4 counter restarted to 0 from state 2 gives a 17.1 ns clk_meas period, and from
+       other states 11.4 ns. The result bus misses by 0.66 ns and ``res_phase`` slips.
+     - serious
+     - The restart only stretches, and the first rising edge comes at a fixed offset after
+       ``div_sync``, which C4 settles.
+     - planned: bench run div_sync. open: divider-phase simulation on RTL and final netlist
+   * - R5
+     - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
+       that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
+     - serious
+     - A dump register is busy for 256 clk_core cycles. A code epoch in that time is merged into
+       the next integration and counted.
+     - planned: bench run merge
+   * - R6
+     - A rate of -21 LSB per cycle from a phase of 0x8000_0000 carries on each cycle, so L5 slips
+       a sample in each sample period, and the one real wrap gives no carry.
+     - serious
+     - The rate is signed, a wrap is the carry XOR the rate's sign, the accumulator steps once per
+       sample, and L1 is delayed by the window centre.
+     - planned: bench runs align_positive and align_negative
+   * - R7
+     - L1 data bits alternating over an epoch sum to zero signal, and the NH20 overlay leaves 0.2
+       of the L5 pilot.
+     - serious
+     - A dump is negated when its prompt I is negative, and the L5 code generator removes the
+       overlay.
+     - planned: bench run data_bits
+   * - R8
+     - The clk_core and clk_meas trees share about 0.15 ns, and 5% OCV takes 0.47 ns (slow) and
+       0.22 ns (fast). A staging flop into a mux into a shadow flop has 0.23 ns and 0.06 ns of
+       hold slack before skew.
+     - serious
+     - A delay cell on each crossing bit at its narrowest point, about 230 a partition, and the
+       selected dump captured in clk_meas before the adder. Skew is reported without the derate.
+     - open: crossing report at both corners on the routed design, and fast-corner hold in
+       sign-off
+   * - R9
+     - The register list comes to 7,936 flops at seven taps and about 8,900 in all, against 7,400
+       stated. The 1,670 um core was too narrow and the top row too short.
+     - minor
+     - Recounted to about 1.5 mm2 of core (1,740 by 870 um) in a 2:1 outline. ``NUM_TAPS`` and
+       the outline are fixed from the first synthesis.
+     - open: cell and area count of the first synthesis
+   * - R10
+     - The 512x32 SRAM reads 6.4 to 6.7 ns after the clock at the slow corner, against 5.3 ns
+       stated.
+     - minor
+     - The read time of each SRAM is stated, and each SRAM output is registered before
+       arithmetic.
+     - open: slow-corner setup in sign-off
+   * - C1
+     - A reset of hclk alone leaves the two halves of the AHB crossing out of step. The clk_meas
+       half still holds a request that the cleared hclk half no longer knows.
+     - serious
+     - ``hresetn`` enters clk_meas as a held level that clears that half. Accesses after release
+       stall until the clear is acknowledged, and a write in flight may or may not take effect.
+     - planned: bench run reset_bus
+   * - C2
+     - An epoch abandoned in the middle of a satellite leaves its filter state, history and record
+       half written.
+     - serious
+     - A satellite commits as a whole, beginning only when its inputs are held in the engine and
+       the FIFO has room for the whole record. History entries of unprocessed satellites are
+       written INVALID.
+     - planned: bench run backpressure
+   * - C3
+     - A second net skip in the L5 alignment needs a sample that has not arrived.
+     - serious
+     - The offset ``k`` runs from -1 to +2 in a window of five samples within the latency. At
+       either end the aligner holds and sets a saturation flag.
+     - planned: bench runs align_positive and align_negative
+   * - C4
+     - The offset of the ``div_sync`` restart was not tied to the front end's divider, so the two
+       could come out of a restart at different phases.
+     - serious
+     - The offset is fixed at four clk_core cycles from the edge that samples ``div_sync``. The
+       front end must restart its divider the same way, which the integration notes require, and
+       the testbench models the front end's divider independently.
+     - planned: bench run div_sync. open: divider-phase simulation

@@ -1,0 +1,412 @@
+Mneme-SQM interface
+===================
+
+``sqm_top`` takes the front end's samples on its west edge, drives the result bus to the integrity
+processor from its east edge, and has the AHB-Lite slave, clocks, resets and scan ports on its
+north edge. Each correlator partition ``sqm_corr`` has all its pins on its north edge. You program
+the block through the AHB registers and read its results as 64-bit words from the result bus.
+
+A budget is the delay outside the level, counted from the mean clock arrival at the level's
+registers, at the slow corner. For an input it gives the minimum and maximum arrival after the
+launching edge. For an output it gives the time needed outside before the capturing edge, and the
+minimum is 0 unless the table says otherwise.
+
+Top ports
+---------
+
+West edge, front end
+~~~~~~~~~~~~~~~~~~~~
+
+=============  ===  =====  ========  ==========  ==================================================
+Name           Dir  Width  Clock     Budget      Description
+                                     (ns)
+=============  ===  =====  ========  ==========  ==================================================
+fe_l1_i        in   4      clk_smp   0.3 to 4.6  L1 in-phase sample, two's complement
+fe_l1_q        in   4      clk_smp   0.3 to 4.6  L1 quadrature sample
+fe_l5_i        in   4      clk_smp   0.3 to 4.6  L5 in-phase sample
+fe_l5_q        in   4      clk_smp   0.3 to 4.6  L5 quadrature sample
+fe_epoch       in   1      clk_smp   0.3 to 4.6  1 with the first sample of an epoch
+div_sync       in   1      clk_core  0 to 2.9    divider restart, taken on its rising edge
+=============  ===  =====  ========  ==========  ==================================================
+
+East edge, result bus
+~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===  =====  ========  ==========  ==================================================
+Name           Dir  Width  Clock     Budget      Description
+                                     (ns)
+=============  ===  =====  ========  ==========  ==================================================
+res_data       out  64     clk_meas  11.4        result word at the head of the FIFO
+res_valid      out  1      clk_meas  11.4        ``res_data`` holds a word
+res_ready      in   1      clk_meas  0 to 11.4   the receiver takes the word
+res_phase      out  1      clk_meas  11.4        toggles on every clk_meas rising edge, 0 in reset
+=============  ===  =====  ========  ==========  ==================================================
+
+North edge, AHB-Lite slave
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===  =====  ========  ==========  ==================================================
+Name           Dir  Width  Clock     Budget      Description
+                                     (ns)
+=============  ===  =====  ========  ==========  ==================================================
+hsel           in   1      hclk      0 to 9      slave select
+haddr          in   12     hclk      0 to 9      byte address
+htrans         in   2      hclk      0 to 9      transfer type
+hwrite         in   1      hclk      0 to 9      1 for a write
+hsize          in   3      hclk      0 to 9      0 byte, 1 halfword, 2 word
+hwdata         in   32     hclk      0 to 9      write data
+hready         in   1      hclk      0 to 9      previous transfer complete on the bus
+hrdata         out  32     hclk      9           read data
+hreadyout      out  1      hclk      9           0 while the slave inserts wait states
+hresp          out  1      hclk      9           1 for ERROR
+=============  ===  =====  ========  ==========  ==================================================
+
+North edge, clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===  =====  ========  ==========  ==================================================
+Name           Dir  Width  Clock     Budget      Description
+                                     (ns)
+=============  ===  =====  ========  ==========  ==================================================
+clk_core       in   1                            core clock, 175 MHz
+hclk           in   1                            bus clock, 50 MHz, asynchronous to clk_core
+scan_clk       in   1                            scan shift clock, 25 MHz
+rst_n          in   1                10 max      reset of the synchronous family, active low,
+                                                 asserted asynchronously
+hresetn        in   1                10 max      reset of hclk, active low, asserted
+                                                 asynchronously
+test_mode      in   1                            0 in func, 1 in shift, static
+scan_en        in   1      scan_clk  0 to 12     scan enable, 0 in func
+scan_in        in   20     scan_clk  0 to 12     scan chain inputs
+scan_out       out  20     scan_clk  12          scan chain outputs
+=============  ===  =====  ========  ==========  ==================================================
+
+The reset pins have a bound on their delay in place of a budget, because they are asserted
+asynchronously and released through synchronizers. The scan budgets hold in shift mode. In func
+mode ``scan_in`` and ``scan_out`` are timed on clk_core like ``div_sync``.
+
+Chains 0 to 15 run through the partitions, partition ``p`` taking ``scan_in[4p+3:4p]`` and driving
+``scan_out[4p+3:4p]``. Chains 16 to 19 run through the top.
+
+Partition ports
+---------------
+
+The partition drives each output from a register. The partition's budgets are set from the
+top's placement, as the integration notes derive. The scan budgets hold in shift mode, where the
+``smp_``, ``nco_`` and ``lti_`` inputs and all outputs have the same budget as the scan ports. In
+func mode ``scan_in`` and ``scan_out`` are timed on clk_core like the samples.
+
+=============  ===  =====  ========  ==========  ==================================================
+Name           Dir  Width  Clock     Budget      Description
+                                     (ns)
+=============  ===  =====  ========  ==========  ==================================================
+clk_core       in   1                            core clock
+clk_meas       in   1                            measurement clock
+rst_core_n     in   1      clk_core  0.1 to 1.2  clk_core reset, released by the top's synchronizer
+rst_meas_n     in   1      clk_meas  0.1 to 9.1  clk_meas reset, released by the top's synchronizer
+smp_l1_i       in   4      clk_core  0.1 to 1.2  aligned L1 in-phase sample
+smp_l1_q       in   4      clk_core  0.1 to 1.2  aligned L1 quadrature sample
+smp_l5_i       in   4      clk_core  0.1 to 1.2  aligned L5 in-phase sample
+smp_l5_q       in   4      clk_core  0.1 to 1.2  aligned L5 quadrature sample
+smp_valid      in   1      clk_core  0.1 to 1.2  1 in the first of the two cycles of a sample
+smp_epoch      in   1      clk_core  0.1 to 1.2  1 with ``smp_valid`` for the first sample of an
+                                                 epoch
+nco_valid      in   1      clk_meas  0.1 to 9.1  an NCO word is offered
+nco_ready      out  1      clk_meas  9.1         the partition takes the word
+nco_slot       in   3      clk_meas  0.1 to 9.1  slot ``{band, c, s}``
+nco_field      in   2      clk_meas  0.1 to 9.1  NCO word number
+nco_data       in   32     clk_meas  0.1 to 9.1  NCO word
+lti_req        in   1      clk_meas  0.1 to 9.1  read request
+lti_addr       in   8      clk_meas  0.1 to 9.1  read address
+lti_gnt        out  1      clk_meas  9.1         a request is taken in this cycle
+lti_rvalid     out  1      clk_meas  9.1         ``lti_rdata`` holds a response
+lti_rdata      out  64     clk_meas  9.1         read data
+lti_epoch      out  1      clk_meas  9.1         the old buffer is complete, one cycle
+test_mode      in   1                            static, blocks SRAM access when 1
+scan_en        in   1      scan_clk  0 to 16     scan enable
+scan_in        in   4      scan_clk  0 to 16     scan chain inputs
+scan_out       out  4      scan_clk  16          scan chain outputs
+=============  ===  =====  ========  ==========  ==================================================
+
+Sample port
+~~~~~~~~~~~
+
+A sample stays on ``smp_l1_i`` to ``smp_l5_q`` for two clk_core cycles. ``smp_valid`` is 1 in the
+first of them, and the channels serve sub-slot 0 in that cycle and sub-slot 1 in the next.
+``smp_epoch`` is 1 together with ``smp_valid`` for the first sample of an epoch and 0 otherwise.
+Nothing is forwarded while ``rst_n`` is asserted.
+
+NCO port
+~~~~~~~~
+
+A word moves on a clk_meas edge with ``nco_valid`` and ``nco_ready`` both 1. It is loaded into a
+clk_meas staging register, and the clk_core side copies it into the slot's shadow once, within
+8 clk_core cycles of that edge. ``nco_ready`` is 1 whenever the partition is out of reset on both
+clocks. The words and when they take effect are given under NCO words below.
+
+Read port
+~~~~~~~~~
+
+A request is taken on a clk_meas edge with ``lti_req`` and ``lti_gnt`` both 1. ``lti_gnt`` comes
+from a register and does not depend on ``lti_req`` in the same cycle. The response comes with
+``lti_rvalid`` 3 clk_meas cycles after the cycle that took the request, in request order and at
+most one per cycle.
+
+``lti_gnt`` is 0 while ``rst_meas_n`` is asserted and while any dump waits for or uses the SRAM of
+either band. Dumps therefore always come first, which keeps the time to read a dump register within
+the 256 clk_core cycles that the specification allows. A request may wait while dumps drain.
+
+=====================================  ============================================================
+lti_addr                               Word
+=====================================  ============================================================
+``{0, band, buffer, c, s, tap[2:0]}``  long integration ``{I[31:0], Q[31:0]}``, and for a tap at or
+                                       above ``NUM_TAPS`` whatever the SRAM holds
+``{1, band, 00, c, s, 0, 0}``          ``{code measurement[31:0], carrier measurement[31:0]}``
+                                       latched at the last epoch mark
+``{1, band, 00, c, s, 0, 1}``          ``{48'b0, merge count[7:0], dump count[7:0]}``, the merge
+                                       count as latched at the last epoch mark and the dump count
+                                       of the buffer that is not current
+any other                              0
+=====================================  ============================================================
+
+``lti_epoch`` is a one-cycle pulse after each flip of the buffers, as the specification describes
+under Dumps and long integrations.
+
+Result port
+-----------
+
+A word moves on a clk_meas rising edge with ``res_valid`` and ``res_ready`` both 1. ``res_data``
+and ``res_valid`` come from the head of an 8-word FIFO with no further register stage. ``res_phase``
+toggles on each clk_meas rising edge and is 0 after reset, so that the receiver can find the phase
+of clk_meas. ``res_valid`` is 0 while ``rst_n`` is asserted.
+
+The engine posts one record of four words per satellite and epoch, W0 first.
+
+====  =======  ===============================================================================
+Word  Bits     Contents
+====  =======  ===============================================================================
+W0    63:48    epoch number ``e[15:0]``
+W0    47:44    0
+W0    43:40    satellite ``s``
+W0    39:32    OVERRUN_COUNT
+W0    31:16    0
+W0    15:0     flags
+W1    63:32    ``S`` of L1 after this epoch, 0 until L1 is first initialised
+W1    31:0     ``S`` of L5 after this epoch, 0 until L5 is first initialised
+W2    63:32    ``IF``
+W2    31:0     ``xdef``
+W3    63:48    ``DIV`` of L1 clamped to -32768 to 32767, 0 until L1 is first initialised
+W3    47:32    ``DIV`` of L5, clamped likewise
+W3    31:16    ``g`` of L1, clamped likewise
+W3    15:0     ``g`` of L5, clamped likewise
+====  =======  ===============================================================================
+
+The quantities are those of the engine's algorithm in the specification. In the flags below
+``init`` means the value at the start of the epoch. A difference wraps to 32 bits, its magnitude
+is taken in 33 bits, and the magnitude is compared unsigned with the threshold.
+
+===  ==========  ==================================================================================
+Bit  Flag        Set when
+===  ==========  ==================================================================================
+0    valid_l1    ``v`` on L1, the dump count of the old buffer is not 0
+1    valid_l5    ``v`` on L5
+2    weak_l1     ``w`` on L1, valid with a prompt I of 0 or less
+3    weak_l5     ``w`` on L5
+4    div_l1      valid on L1, ``init`` already 1, and ``|DIV| > DIV_THRESH``
+5    div_l5      the same on L5
+6    grad_l1     ``hist_ok`` on L1 and ``|g| > GRAD_THRESH``
+7    grad_l5     the same on L5
+8    ratio_l1    ``o`` on L1 and ``|ratio - RATIO_NOM_L1| > RATIO_THRESH``
+9    ratio_l5    ``o`` on L5 and ``|ratio - RATIO_NOM_L5| > RATIO_THRESH``
+10   deform      ``o`` on both bands and ``|sym_l1 - sym_l5| > DEF_THRESH``
+11   init_l1     ``init`` already 1 on L1
+12   init_l5     ``init`` already 1 on L5
+13   hist_ok_l1  ``hist_ok`` on L1
+14   hist_ok_l5  ``hist_ok`` on L5
+15               0
+===  ==========  ==================================================================================
+
+Registers
+---------
+
+The registers sit in clk_meas and are cleared by ``rst_n``, so the settings survive a reset of
+hclk alone. Registers are 32 bits wide at byte addresses on ``haddr[11:0]``.
+
+=================  ==============  ======  ==============  ======================================
+Address            Name            Access  Reset           Contents
+=================  ==============  ======  ==============  ======================================
+0x000              ID              RO      0x5351_010N     see below, ``N`` = NUM_TAPS
+0x004              CTRL            RW      0               see below
+0x008              STATUS          RO,     0               see below
+                                   W1C
+0x00C              ALIGN_RATE      RW      0               signed rate of the aligner, taken at
+                                                           the next epoch mark
+0x010              ALIGN_PHASE     RO      0               aligner phase at the last epoch mark
+0x014              ALIGN_OFFSET    RO      0               [2:0] whole offset ``k`` at the last
+                                                           epoch mark, signed
+0x020              SMOOTH_SHIFT    RW      7               [3:0] smoothing shift
+0x024              DIV_SHIFT       RW      4               [3:0] divergence filter shift
+0x028              DIV_THRESH      RW      2000            unsigned, mm per epoch
+0x02C              GRAD_THRESH     RW      5000            unsigned, mm
+0x030              DEF_THRESH      RW      400             unsigned
+0x034              RATIO_NOM_L1    RW      4096            signed
+0x038              RATIO_NOM_L5    RW      4096            signed
+0x03C              RATIO_THRESH    RW      1024            unsigned
+0x040              CODE_SCALE_L1   RW      293052          mm per chip
+0x044              CODE_SCALE_L5   RW      29305           mm per chip
+0x048              LAMBDA_L1       RW      48715           wavelength in mm, times 2^8
+0x04C              LAMBDA_L5       RW      65236           wavelength in mm, times 2^8
+0x050              CODE_PERIOD     RW      299792458       mm
+0x054              IF_K1           RW      148150          signed, times 2^16
+0x058              IF_K5           RW      82614           signed, times 2^16
+0x05C              LOOP_GAIN       RW      0               signed
+0x060              LTI_SEL         RW      0               [9:8] partition, [7:0] ``lti_addr``
+0x064              LTI_DATA_LO     RO      0               a read fetches the word at LTI_SEL and
+                                                           returns its bits 31:0
+0x068              LTI_DATA_HI     RO      0               bits 63:32 of the last fetched word
+0x100 to 0x2FC     NCO             WO                      NCO words, see below
+=================  ==============  ======  ==============  ======================================
+
+Reset values are decimal unless written in hex. Fields that a row does not name read 0 and ignore
+writes.
+
+=================  ===========  ======  =====================================================
+Register           Bits         Access  Field
+=================  ===========  ======  =====================================================
+ID                 31:16        RO      0x5351
+ID                 15:8         RO      0x01
+ID                 7:4          RO      0
+ID                 3:0          RO      NUM_TAPS
+CTRL               0            RW      ENGINE_EN, the engine processes epochs
+CTRL               1            RW      LOOP_EN, the delay loop updates ALIGN_RATE
+STATUS             7:0          RO      OVERRUN_COUNT, abandoned epochs, sticky, saturating
+                                        at 255
+STATUS             8            W1C     ALIGN_SAT_LO, the aligner held at ``k = -1``
+STATUS             9            W1C     ALIGN_SAT_HI, the aligner held at ``k = 2``
+STATUS             10           RO      ENGINE_BUSY, the engine is working on an epoch
+STATUS             31:16        RO      EPOCH_COUNT, epoch marks counted, wrapping
+=================  ===========  ======  =====================================================
+
+Bus access
+~~~~~~~~~~
+
+An access to the registers crosses into clk_meas and returns with ``hreadyout`` low until it is
+done. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes the two cycles that
+AHB-Lite prescribes. Reads of any size return the whole register on ``hrdata``. Byte and halfword
+writes to a RW register change only their byte lanes. Writes to RO registers and to unused
+addresses are ignored with OKAY, and unused addresses read 0.
+
+A read of LTI_DATA_LO sends LTI_SEL to the read port of the selected partition, after all
+requests that the engine has pending, and waits for the response. It returns bits 31:0 and keeps
+bits 63:32 for LTI_DATA_HI. While the engine reads, such a read can wait for a long time, because
+the engine always comes first.
+
+The NCO region accepts 32-bit writes alone. A narrower write gets ERROR and is dropped, and reads
+return 0. A write to ``0x100 + 0x100*band + 0x10*sat + 4*field`` (satellite 0 to 15, band 0 for
+L1 and 1 for L5, field 0 to 3) goes to partition ``sat[3:2]`` as slot ``{band, sat[1:0]}``.
+
+NCO words
+~~~~~~~~~
+
+=====  ===========  ============================================================================
+Field  Name         Format
+=====  ===========  ============================================================================
+0      CARR_FREQ    signed, carrier phase step per sample in cycles times 2^32
+1      CODE_FREQ    unsigned, code phase step per sample in chips times 2^32, at most 2^(32-m)
+2      CODE_PHASE   ``{chip[13:0], frac[17:0]}``, loads the chip counter and ``code_frac =
+                    {frac, 14'b0}``
+3      CODE_SEL     see below
+=====  ===========  ============================================================================
+
+========  ==========================================================================================
+CODE_SEL  Field
+========  ==========================================================================================
+31        enable
+30:29     spacing code ``m - 1``, for a tap spacing of ``2^-m`` chip with ``m`` from 1 to 4
+28:24     NH20 start index, 0 to 19, L5 slots only
+23:13     0
+12:0      PRN initial state, G2 in bits 9:0 on L1 and XB in bits 12:0 on L5
+========  ==========================================================================================
+
+A write goes to the slot's shadow copy of the field and sets the field's pending bit. A second
+write before the first is applied replaces it.
+
+* On a running slot all pending fields are applied at the slot's next code epoch, right after that
+  epoch's dump, and their pending bits clear.
+* On an idle slot the pending fields are applied at the next epoch mark. If the applied CODE_SEL
+  has enable 1, the slot starts at that sample with carrier phase, cycle count, accumulators and
+  tap line at 0, the shift registers in their initial states, the NH20 index at the start index,
+  and the chip counter and fraction from CODE_PHASE if it was pending and 0 otherwise.
+* A CODE_SEL with enable 0 applied at a code epoch lets the slot dump as usual, and then the slot
+  stops. Its state holds and its clock is gated.
+
+A CODE_PHASE applied at a code epoch loads only the chip counter and the fraction, while the shift
+registers stay in the initial states that the epoch gave them. The next code epoch therefore comes
+when the counter reaches the end of the code, which shortens or lengthens that code period.
+
+A CODE_SEL with enable 1 is meant for an idle slot, and its spacing, NH20 start index and PRN
+initial state take effect when the slot starts. To change them on a running slot, write CODE_SEL
+with enable 0, which stops the slot at its next code epoch, and then start it again at an epoch
+mark. The result of a CODE_SEL with enable 1 on a running slot is not specified.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource, or says
+that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - Dump integration and ``lti_`` reads on a partition's SRAM port
+     - Dumps come first, and ``lti_gnt`` stays 0 while any dump waits. A read request waits.
+   * - Engine requests and an LTI_DATA_LO read on the same partition's read port
+     - The engine comes first. Each response goes back to whoever issued the request.
+   * - An NCO word reaching the shadow in the same clk_core cycle as the slot's code epoch (or, on
+       an idle slot, the epoch mark)
+     - The epoch takes the shadow as it was, and the new word is applied at the next one.
+   * - Two writes to one NCO field before it is applied
+     - The last write wins.
+   * - A code epoch while the slot's dump register is busy
+     - Nothing is dumped, the epoch is merged into the next integration and the merge counter goes
+       up. A code epoch is merged if and only if it comes fewer than 128 samples after the slot's
+       previous dump.
+   * - A code epoch at the epoch mark sample
+     - The dump goes into the new buffer.
+   * - A bus write of 1 to ALIGN_SAT_LO or ALIGN_SAT_HI in the clk_meas cycle in which the aligner
+       sets it
+     - The hardware set wins and the bit stays 1.
+   * - A bus write to ALIGN_RATE in the clk_meas cycle of a loop update
+     - The bus write wins and the loop update is lost. Byte lanes that the write does not cover
+       keep their previous value.
+   * - A bus write to ALIGN_RATE close to an epoch mark
+     - The order is free. The aligner takes the new rate at this mark or at the next one.
+   * - A bus write to CTRL.ENGINE_EN while an epoch mark is pending
+     - The order is free. The engine reads ENGINE_EN once all four ``lti_epoch`` pulses of the
+       epoch have arrived.
+   * - An epoch mark while dumps of the old buffer still drain
+     - The dumps keep their tags and go into the old buffer. ``lti_epoch`` follows the last of
+       them, and the engine waits for all four partitions.
+   * - An epoch mark while the engine waits for ``lti_epoch`` or processes satellites
+     - The epoch is abandoned as the specification describes. Posted records stand, later
+       satellites post nothing and keep their filter state, their history entries become
+       INVALID, and OVERRUN_COUNT goes up.
+   * - An epoch mark during a satellite's commit
+     - The commit completes and its record counts as posted.
+   * - ``res_ready`` held low across an epoch mark
+     - With the FIFO empty and ``res_ready`` low from before the epoch's first record, exactly
+       two records are posted for that epoch, because the FIFO holds eight words and a commit
+       waits for room for four. The rest of the epoch is abandoned.
+   * - ``rst_n`` asserted during an AHB access
+     - The access ends with ERROR, and all accesses get ERROR until the measurement side is out
+       of reset.
+   * - ``hresetn`` asserted during an AHB access
+     - A write may or may not take effect, and nothing else on the measurement side is disturbed.
+       After release each access waits with ``hreadyout`` low until the crossing is clear, and
+       then completes normally.
+
+While ``hresetn`` is asserted the slave drives ``hreadyout`` high and ``hresp`` OKAY and takes no
+transfer.

@@ -1,0 +1,577 @@
+Mneme-SQM specification
+=======================
+
+Mneme-SQM is the dual-frequency signal quality monitor of an SBAS reference-station receiver. It
+takes 4-bit I and Q samples of the L1 and L5 bands from the RF front end, brings L5 onto the L1
+time base, correlates 16 satellites on both bands in four identical correlator partitions, and
+runs a measurement engine that posts flags and metrics for each satellite to the integrity
+processor once per 100 ms epoch. The block is built in IHP SG13G2 with a 175 MHz core clock. All
+figures in this document is for the slow corner (1.08 V, 125 C) unless stated otherwise.
+
+Each band delivers one sample every two clk_core cycles, and the block takes each sample without
+backpressure. All 16 satellites are correlated in each epoch. The ports, registers and the result
+record are specified in the interface document, and what the chip around the block must provide is
+in the integration notes.
+
+Levels and units
+----------------
+
+The block has two levels. ``sqm_corr`` is the correlator partition, hardened once and placed four
+times. ``sqm_top`` is the top level, with its own logic and SRAMs.
+
+========  ==========================  ========  ====================================================
+Level     Unit                        Clock     Function
+========  ==========================  ========  ====================================================
+sqm_top   clock and reset             clk_core  divide-by-2 and divide-by-4 dividers restarted by
+                                                ``div_sync``, scan clock muxes, balance delay on
+                                                clk_core, reset synchronizers with a test-mode
+                                                bypass
+sqm_top   sample capture              clk_smp   input registers at the west edge
+sqm_top   L5 alignment                clk_core  L1 delay match, L5 fractional-delay interpolator,
+                                                signed phase accumulator with skip and repeat
+sqm_top   sample distribution         clk_core  one register bank above each partition
+sqm_top   measurement engine          clk_meas  sequencer, ALU, 32x32 multiplier, divider,
+                                                filter-state and code-minus-carrier (CMC) SRAMs,
+                                                cross-band delay loop filter
+sqm_top   register file and command   clk_meas  setting and status registers, NCO words to the
+          dispatch                              partitions, thresholds to the engine
+sqm_top   result port                 clk_meas  result FIFO, valid and ready, ``res_phase``
+sqm_top   AHB slave                   hclk      bus state machine and the hclk half of the crossing
+                                                to clk_meas, holding no setting
+sqm_corr  sample input                clk_core  partition input register
+sqm_corr  channel (two L1 and two     clk_core  carrier and code NCOs, code generator, tap delay
+          L5)                                   line, carrier wipe-off, multicorrelator, shared by
+                                                two satellites on alternate clk_core cycles
+sqm_corr  dump and measurement latch  clk_core  dump register of each slot, code and carrier phase
+                                                latched at the epoch mark
+sqm_corr  integration (one per band)  clk_meas  dumps summed into the band's SRAM
+sqm_corr  NCO load                    clk_meas  staging and shadow registers for written NCO words
+                                      to
+                                      clk_core
+sqm_corr  read port                   clk_meas  long integrations and latched measurements for the
+                                                engine
+========  ==========================  ========  ====================================================
+
+A partition has eight satellite slots, which are four satellites on an L1 and an L5 channel each.
+Satellite ``4p + 2c + s`` is partition ``p``, channel ``c`` of each band and sub-slot ``s``.
+Inside a partition a slot is numbered ``{band, c, s}``, with band 0 for L1 and 1 for L5.
+
+The tap count is the package constant ``NUM_TAPS`` (5 to 8, 7 as planned), read by the partition
+and the engine and never overridden at an instance. The prompt tap is ``P = NUM_TAPS / 2`` in
+integer division. Tap 0 is the earliest and leads the prompt by ``P`` tap spacings.
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers. The clock gates are
+``sg13g2_slgcp_1`` with their test enable on ``scan_en``. Dump registers, shadow registers, idle
+slots and the engine are gated.
+
+Sample path and latency
+-----------------------
+
+Samples are 4-bit two's complement values (-8 to 7). ``fe_epoch`` marks the first sample of a new
+epoch and is captured with it. The capture registers at the west edge take the 17 bits on each
+clk_smp rising edge, and the sample moves into clk_core in the cycle that starts at that edge.
+
+The latency from the clk_smp edge that captures a sample to the clk_core edge that updates an
+accumulator is fixed at 10 clk_core cycles (5 clk_smp cycles, within the limit of 6). Let ``E`` be
+the clk_core edge that coincides with the capturing clk_smp edge. The stage listed for cycle ``n``
+below is loaded into its register at edge ``E + n + 1``.
+
+======  ===============================================================  ======================
+Cycle   Stage                                                            Place
+======  ===============================================================  ======================
+0       transfer from the capture register into clk_core                 top, west end
+1 to 4  L5 interpolator window, products and sum, with L1 delayed to     top, west end
+        match
+5       distribution register                                            top, above each
+                                                                         partition
+6       partition input register                                         partition, north edge
+7       carrier wipe-off of sub-slot 0 (sub-slot 1 in cycle 8)           partition
+8 to 9  code mix and accumulate, sub-slot 0 in cycle 8 and sub-slot 1    partition
+        in cycle 9
+======  ===============================================================  ======================
+
+The accumulators of sub-slot 0 therefore update at edge ``E + 9`` and those of sub-slot 1 at
+``E + 10``. The two cycles left under the limit are kept for stages that placement may call for.
+Adding one changes this table and the receiver's calibrated group delay.
+
+A sample is presented at the partition input for two clk_core cycles, and the interface
+document gives the flags that mark it.
+
+L5 alignment
+------------
+
+The aligner delays L5 by a whole offset ``k`` and a fraction, and delays L1 by one sample, which is
+the centre of the interpolator window. It steps once per sample. The state is a 32-bit phase
+``phi``, the offset ``k`` (signed, -1 to +2), the active rate ``r`` (signed 32-bit) and the two
+saturation flags. ``H5[j]`` is the L5 sample ``j`` samples before the newest (``j = 0``), and
+``H1[j]`` likewise for L1. The window holds five L5 samples.
+
+For each sample the outputs are formed first, per I and Q:
+
+.. math::
+
+   b &= 1 + k, \qquad \mu = \phi[31{:}28] \\
+   L5_{\mathrm{out}} &= \left\lfloor \frac{(16 - \mu)\, H5[b] + \mu\, H5[b + 1] + 8}{16}
+   \right\rfloor \\
+   L1_{\mathrm{out}} &= H1[1]
+
+The epoch flag travels with the L1 sample and leaves the aligner with ``H1[1]``.
+The interpolated L5 sample lies ``k + mu/16`` samples before the L1 sample it is paired with, so
+the supported cross-band delay runs from -1 to just under +3 samples.
+
+Then the phase steps:
+
+1. When the L1 sample being output carries the epoch flag, ``r`` takes the value of the
+   ALIGN_RATE register, and this step already uses it.
+2. The sum is ``(phi + r) mod 2^32`` and the carry is the unsigned carry out of
+   ``phi + (r mod 2^32)``. A wrap is the carry XOR the sign of ``r``, which is one gate after the
+   adder, so the recurrence closes in one clk_core cycle.
+3. A wrap with ``r >= 0`` is an overflow and repeats a sample. ``phi`` takes the sum and ``k`` goes
+   up by one. At ``k = 2`` the aligner holds instead, keeping ``phi`` and ``k``, and sets
+   ALIGN_SAT_HI.
+4. A wrap with ``r < 0`` is an underflow and skips a sample. ``phi`` takes the sum and ``k`` goes
+   down by one. At ``k = -1`` the aligner holds and sets ALIGN_SAT_LO.
+5. Without a wrap ``phi`` takes the sum.
+
+A skip needs one newer L5 sample than the centre, which is why L1 is delayed by one sample. A second
+net skip would need a sample that has not arrived yet, and this is the reason for the lower end of
+the range. The reset state is ``phi = 0``, ``k = 0``, ``r = 0`` and all history zero. At the
+epoch sample, before its step, ``phi`` and ``k`` are latched into ALIGN_PHASE and ALIGN_OFFSET.
+
+Channels
+--------
+
+Each partition has four hardware channels, two for L1 and two for L5. A channel serves its two
+sub-slots on alternate clk_core cycles, sub-slot 0 on the cycle with ``smp_valid`` and sub-slot 1
+on the next. You program a slot with four NCO words, and the interface document gives their
+formats and when a written word takes effect.
+
+For each sample a running slot does the following, in this order. Here ``si`` and ``sq`` are the
+slot's band sample, ``N = NUM_TAPS``, ``m`` is the tap spacing code (a spacing of ``2^-m`` chip)
+and ``LEN`` is 1023 for L1 and 10230 for L5.
+
+1. Wipe-off. With ``j = carr_phase[31:29]``, ``COS = (2, 1, -1, -2, -2, -1, 1, 2)[j]`` and
+   ``SIN = (1, 2, 2, 1, -1, -2, -2, -1)[j]``, the products are ``i1 = si*COS + sq*SIN`` and
+   ``q1 = sq*COS - si*SIN``, both 7-bit signed.
+2. Accumulate. For each tap ``t``, with ``c_t = -1`` when tap line bit ``t`` is 1 and +1 otherwise,
+   ``acc_i[t] += c_t * i1`` and ``acc_q[t] += c_t * q1``, wrapping at 24 bits.
+3. Carrier NCO. ``carr_phase`` adds ``CARR_FREQ`` modulo 2^32. The 16-bit cycle count goes up by
+   one when the unsigned add carries and ``CARR_FREQ >= 0``, and down by one when it does not carry
+   and ``CARR_FREQ < 0``.
+4. Code NCO. The 33-bit sum ``code_frac + CODE_FREQ`` gives the chip tick (its carry) and the new
+   ``code_frac``. A tap tick is a chip tick or a crossing of a multiple of ``2^-m`` chip by
+   ``code_frac``. A code epoch is a chip tick at ``chip = LEN - 1``.
+5. Chip update. On a code epoch the chip counter returns to 0, the shift registers return to their
+   initial states and the NH20 index advances modulo 20. On any other chip tick the chip counter
+   counts up and the shift registers step once.
+6. Tap line. On a tap tick the tap line shifts by one, tap 0 taking the code bit after this
+   sample's chip update and tap ``t`` taking the old tap ``t - 1``. On L5 the code bit is the chip
+   XOR the current NH20 bit, which removes the overlay.
+7. Dump. On a code epoch the slot dumps (see Dumps and long integrations), and then its pending NCO
+   words are applied.
+
+A dump therefore holds all samples up to and including the one whose code step ended the code
+period. ``CODE_FREQ`` must not exceed ``2^(32-m)``, so that a sample makes at most one tap tick.
+Idle slots do not update, and their accumulators, tap line and NCO state hold.
+
+Code generators
+~~~~~~~~~~~~~~~
+
+The L1 channels generate the C/A code of IS-GPS-200, *Navstar GPS Space Segment/Navigation User
+Segment Interfaces*, section 3.3.2.3. The L5 channels generate the pilot code of IS-GPS-705,
+*Navstar GPS Space Segment/User Segment L5 Interfaces*, section 3.3.2, with its NH20 overlay taken
+off. Shift register stages are numbered from 1, a step moves stage ``i`` into ``i + 1`` and the
+feedback into stage 1, and the output is the last stage. Chip bit 0 stands for +1 and bit 1 for -1
+in the correlator.
+
+========  ======  ========================================  ===================================
+Register  Stages  Feedback                                  Initial state
+========  ======  ========================================  ===================================
+G1 (L1)   10      s3 ^ s10                                  all ones
+G2 (L1)   10      s2 ^ s3 ^ s6 ^ s8 ^ s9 ^ s10              PRN initial state bits 9:0, bit 0
+                                                            in stage 1
+XA (L5)   13      s9 ^ s10 ^ s12 ^ s13                      all ones, and again after 8190
+                                                            chips
+XB (L5)   13      s1 ^ s3 ^ s4 ^ s6 ^ s7 ^ s8 ^ s12 ^ s13   PRN initial state bits 12:0, bit 0
+                                                            in stage 1
+========  ======  ========================================  ===================================
+
+The L1 chip is ``G1.s10 ^ G2.s10``. The L5 chip is ``XA.s13 ^ XB.s13``, XA being short-cycled to
+8190 chips while XB runs through the whole 10230-chip code. The NH20 sequence, index 0 first, is
+0 0 0 0 0 1 0 0 1 1 0 1 0 1 0 0 1 1 1 0.
+
+Epoch mark in a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the sample with ``smp_epoch`` a partition does four things in this order:
+
+1. Each slot latches its code measurement ``{chip[13:0], code_frac[31:14]}``, its carrier
+   measurement ``{cycle count[15:0], carr_phase[31:16]}`` and its merge count. Idle slots latch
+   their held values.
+2. The partition flips its current buffer.
+3. Idle slots apply their pending NCO words and may start running.
+4. Each running slot processes the sample as usual, including one that has just started. A code
+   epoch at this sample dumps into the new buffer.
+
+Data bits and overlay signs would cancel a 100 ms sum of raw dumps. A dump is therefore negated
+when its prompt I is negative before it is added, and the L5 channels track the pilot without its
+overlay. This needs carrier-phase lock, which the code-minus-carrier measurement needs anyway.
+
+Dumps and long integrations
+---------------------------
+
+Each slot has a dump register that holds the I and Q of each tap at 24 bits, with a busy flag and a
+buffer tag. At a code epoch a free dump register loads the accumulators (with this sample's
+product), takes the current buffer as its tag and becomes busy, and the accumulators restart from
+0 at the next sample. The busy flag is released 256 clk_core cycles after the load, by a counter of
+the slot and not by the reader. The integration unit must have read the register by then.
+
+A code epoch that ends while the dump register is busy is not dumped. The accumulators keep
+running, so its samples carry into the next integration, and the slot's merge counter goes up. A
+code epoch is merged if and only if it comes fewer than 128 samples after the slot's previous dump.
+One that comes 128 or more samples after it is dumped. This makes merges a function of the sample
+stream alone. The 24-bit accumulators hold the longest merged integration. The merge counter counts
+merged code epochs since the last epoch mark, saturates at 255, and is latched and cleared at the
+epoch mark.
+
+The integration unit of each band takes busy dump registers, lowest slot first. Each tap's I and Q
+passes the dump select mux and a hold delay cell into a clk_meas register before the adder. When
+the dump's prompt I is negative, I and Q of all taps are negated in two's complement and sign
+extended to 32 bits. The result goes into SRAM word ``{buffer, c, s, tap}`` of the band. If the
+slot's dump count for that buffer is 0 the words are written, and otherwise they are added with a
+32-bit wrap. The dump count then goes up by one.
+
+Dump counts are kept per slot and buffer, 8 bits wide and saturating at 255. A buffer's counts
+clear when it becomes current. After each flip the partition pulses ``lti_epoch`` for one clk_meas
+cycle once all dumps tagged with the old buffer are in the SRAM, or at once if there is none.
+
+Memories
+--------
+
+===============================  ==========  =====  ==================================================
+SRAM                             Placed in   Count  Contents and address
+===============================  ==========  =====  ==================================================
+RM_IHPSG13_1P_64x64_c2_bm_bist   partition,  8      long integrations ``{I[31:0], Q[31:0]}`` at
+                                 one per            ``{buffer, c, s, tap[2:0]}``, double-buffered,
+                                 band               filled by 8 taps
+RM_IHPSG13_1P_256x64_c2_bm_bist  top         1      8 words of filter state for each of 32
+                                                    satellite-bands, at ``{satellite[3:0], band,
+                                                    word[2:0]}``
+RM_IHPSG13_1P_512x32_c2_bm_bist  top, one    4      64 epochs of CMC history for the partition's 4
+                                 per                satellites on 2 bands, at ``{epoch mod 64,
+                                 partition          satellite[1:0], band}``
+===============================  ==========  =====  ==================================================
+
+The SRAMs are clocked by clk_meas, and each output is registered before any arithmetic. At the slow
+corner the 64x64 and 256x64 SRAMs read 5.5 ns after the clock and the 512x32 SRAM reads 6.7 ns
+after it. The BIST inputs are tied inactive, all bits are written (``A_BM`` all ones) and ``A_DLY``
+is tied high. In test mode the wrapper blocks all accesses, and scan shift cannot write an array.
+SRAM contents are not cleared by reset. The first dump into a buffer writes, and the engine keeps
+its ``init`` and history-count flags in flip-flops. Stale contents are therefore never read as data.
+
+Measurement engine
+------------------
+
+The engine takes the epoch mark from the sample path of the top, which reaches it no later than
+the partitions flip. ``EPOCH_COUNT`` counts these marks, and the epoch processed after mark ``e``
+carries number ``e``. It reads the buffer that was current before mark ``e``. After the mark the
+engine waits for ``lti_epoch`` from all four partitions. Then, if ENGINE_EN is 1, it processes
+satellites 0 to 15 in order, both bands of each. If ENGINE_EN is 0 it does nothing for that
+epoch.
+
+Each satellite has a read phase and a commit phase. The read phase fetches the long integrations,
+measurements, filter state and history entry, and computes. The commit phase writes the filter
+state and the history entry and pushes the four record words into the result FIFO. It begins only
+when the FIFO has room for all four words, and once begun it completes even if an epoch mark
+arrives.
+
+The engine must finish an epoch before the next epoch mark, because the partitions then flip back
+and overwrite the buffer and the latched measurements that it reads. If the next mark comes first,
+including while the engine still waits for ``lti_epoch``, the epoch is abandoned:
+
+* records already posted stand,
+* the satellite in progress and all later ones post no record and change no filter state,
+* their history entries for epoch ``e`` are written as INVALID (``0x8000_0000``), which counts as a
+  history write,
+* OVERRUN_COUNT goes up by one, saturating at 255, and later records carry it.
+
+``res_ready`` stalls only the engine. A result bus held off for long enough leads to an abandoned
+epoch.
+
+Algorithm
+~~~~~~~~~
+
+For satellite ``s`` and band ``b`` (1 for L1, 5 for L5 below), ``T_t = (I_t, Q_t)`` are the long
+integrations of the old buffer, ``CM`` and ``CA`` the latched code and carrier measurements as
+unsigned 32-bit values, and ``DC`` the dump count of the old buffer. Each sum and difference wraps
+modulo 2^32 and is read as signed unless it says otherwise. A floor division by a power of two is
+an arithmetic right shift. Products are formed at 64 bits and their low 32 bits are kept after the
+shift. The register names stand for their values.
+
+Correlator shape:
+
+.. math::
+
+   v &= (DC \ne 0), \qquad w = v \wedge (I_P \le 0), \qquad o = v \wedge \neg w \\
+   q(x) &= \mathrm{sat}_{32}\left(\mathrm{trunc}\left(\frac{4096\, x}{I_P}\right)\right) \\
+   \mathit{sym} &= q(I_0 - I_{N-1}), \qquad \mathit{ratio} = q(I_0 + I_{N-1}),
+   \qquad \mathit{el} = q(I_{P-1} - I_{P+1})
+
+Here ``x`` is formed without overflow (up to 34 bits), ``trunc`` rounds toward zero and
+``sat32`` clamps to the signed 32-bit range. ``sym``, ``ratio`` and ``el`` are 0 unless ``o``.
+
+Code range in millimetres, with ``C = CODE_PERIOD`` and ``h = floor(C / 2)``:
+
+.. math::
+
+   R &= \left\lfloor \frac{CM \cdot \mathrm{CODE\_SCALE}_b}{2^{18}} \right\rfloor
+   \operatorname{mod} 2^{32} \quad \text{(unsigned)} \\
+   \mathrm{wrap}(x) &= \begin{cases} x - C & x > h \\ x + C & x < -h \\ x & \text{otherwise}
+   \end{cases}
+
+Filter state per satellite and band is ``S``, ``A``, ``CMC_prev``, ``DIV`` (signed 32-bit) and
+``CA_prev`` (unsigned 32-bit) in the filter-state SRAM, and the flip-flops ``init`` and ``n_h``
+(0 to 64), which ``rst_n`` clears. On the first valid epoch (``v`` and not ``init``):
+
+.. math::
+
+   S = R, \quad A = 0, \quad \mathit{cmc} = \mathrm{wrap}(R), \quad \mathit{DIV} = 0, \quad
+   CA_{\mathrm{prev}} = CA, \quad \mathit{init} = 1, \quad g = 0, \quad \mathit{hist\_ok} = 0
+
+On a later valid epoch, with ``H_old`` the history entry read at index ``e mod 64``:
+
+.. math::
+
+   \Delta\varphi &= \left\lfloor \frac{(CA - CA_{\mathrm{prev}}) \cdot \lambda_b}{2^{24}}
+   \right\rfloor \\
+   A &\leftarrow A + \Delta\varphi, \qquad p = S + \Delta\varphi \\
+   S &\leftarrow p + \left\lfloor \frac{\mathrm{wrap}(R - p)}{2^{\mathrm{SMOOTH\_SHIFT}}}
+   \right\rfloor \\
+   \mathit{cmc} &= \mathrm{wrap}(R - A) \\
+   \mathit{DIV} &\leftarrow \mathit{DIV} + \left\lfloor \frac{\mathrm{wrap}(\mathit{cmc} -
+   \mathit{CMC}_{\mathrm{prev}}) - \mathit{DIV}}{2^{\mathrm{DIV\_SHIFT}}} \right\rfloor \\
+   CA_{\mathrm{prev}} &\leftarrow CA \\
+   \mathit{hist\_ok} &= (n_h = 64) \wedge (H_{\mathrm{old}} \ne \mathrm{INVALID}), \qquad
+   g = \mathit{hist\_ok} \;?\; \mathrm{wrap}(\mathit{cmc} - H_{\mathrm{old}}) : 0
+
+Here ``lambda_b`` is ``LAMBDA_L1`` or ``LAMBDA_L5``. On a valid epoch ``CMC_prev`` takes ``cmc``.
+When ``v`` is 0, the filter state and ``init`` are unchanged and ``g`` and ``hist_ok`` are 0. In
+both cases the history entry at index ``e mod 64`` is written with ``cmc`` when ``v`` is 1 and
+INVALID otherwise, and ``n_h`` becomes ``min(64, n_h + 1)``. ``cmc`` never equals INVALID.
+
+Cross-band results, where ``init`` is the value after this epoch:
+
+.. math::
+
+   \mathit{xdef} &= (o_1 \wedge o_5) \;?\; \mathit{sym}_1 - \mathit{sym}_5 : 0 \\
+   \mathit{IF} &= (\mathit{init}_1 \wedge \mathit{init}_5 \wedge v_1 \wedge v_5) \;?\;
+   \left\lfloor \frac{\mathrm{IF\_K1} \cdot S_1 - \mathrm{IF\_K5} \cdot S_5}{2^{16}}
+   \right\rfloor : 0
+
+The flags and the four record words are given in the interface document.
+
+Delay loop
+~~~~~~~~~~
+
+The cross-band delay loop sums the early-minus-late difference of the two bands over the
+satellites that are ``o`` on both:
+
+.. math::
+
+   \mathit{err} &= \sum_{s \,:\, o_1 \wedge o_5} (\mathit{el}_5 - \mathit{el}_1) \\
+   \mathrm{ALIGN\_RATE} &\leftarrow \mathrm{ALIGN\_RATE} + \left\lfloor
+   \frac{\mathrm{LOOP\_GAIN} \cdot \mathit{err}}{2^{20}} \right\rfloor
+
+The update is written once, after all 16 satellites of an epoch are committed, and only when
+LOOP_EN is 1. An abandoned epoch makes no update. The aligner takes the new rate at the next epoch
+mark.
+
+Clocks
+------
+
+========  ========================  ======  ===========  ==================================
+Clock     Source                    Period  Setup        Domain
+                                    (ns)    uncertainty
+                                            (ns)
+========  ========================  ======  ===========  ==================================
+clk_core  port, north edge centre   5.714   0.171        correlators, alignment, dividers
+clk_smp   clk_core divided by 2     11.428  0.343        sample capture
+clk_meas  clk_core divided by 4     22.856  0.686        dump integration, SRAMs, engine,
+                                                         commands, result port
+hclk      port, asynchronous        20      0.6          AHB slave
+scan_clk  port                      40      1.2          scan shift only
+========  ========================  ======  ===========  ==================================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Hold is met at the fast
+corner as well. clk_smp has one clk_core cycle high and one low, clk_meas two high and two low, and
+every clk_meas rising edge coincides with a clk_smp rising edge.
+
+The three synchronous clocks form one family. Each path among them is timed at its true ratio, so
+a crossing gets one clk_core period at worst, with the capture clock's uncertainty. There are no
+false paths, clock groups or multicycle paths among them. Crossings between hclk and clk_meas pass
+two-flop synchronizers and are bounded by a maximum delay of 10 ns.
+
+Each divided clock leaves its divider one clock-to-output after clk_core. The root of clk_core
+therefore passes a matching balance delay and the three roots leave the clock unit together. The
+generated clocks are defined on the scan mux outputs, after the divider registers. Partitions take
+clk_core and clk_meas as pins, and inside the partition the clk_meas tree is padded to the insertion
+delay of the clk_core tree.
+
+Divider restart
+~~~~~~~~~~~~~~~
+
+The dividers run freely from the release of the clk_core reset, without waiting for ``div_sync``.
+``div_sync`` is an input on clk_core. Let ``E0`` be the clk_core rising edge at which the block
+first samples ``div_sync`` as 1 after it was 0. The first rising edge of both clk_smp and clk_meas
+after the restart comes at clk_core edge ``E0 + 4``.
+
+The restart only stretches. Edges up to ``E0`` follow the old phase, a high phase in progress
+finishes at its normal time, and both divided clocks are then held low until ``E0 + 4``. No high or
+low phase is ever shorter than nominal. The longest stretched period is 5 clk_core cycles for
+clk_smp and 7 for clk_meas. A rising edge of ``div_sync`` during a restart (edges ``E0 + 1`` to
+``E0 + 4``) is ignored. The front end must restart its own divider by the same rule, which the
+integration notes state as a requirement.
+
+Across a restart ``res_phase`` keeps toggling on each clk_meas rising edge, so a stretched period
+holds it longer. A word on ``res_data`` with ``res_valid`` high stays presented longer, and it
+moves only on a clk_meas rising edge with ``res_ready`` high. No sample is lost or repeated when
+the front end restarts in step, because it launches no sample during the stretch either.
+
+Resets
+------
+
+``rst_n`` resets the synchronous family and ``hresetn`` resets hclk. Both are asserted
+asynchronously and released through a two-flop synchronizer in each clock. clk_core is released
+first, and clk_smp and clk_meas follow through their own synchronizers once the dividers run. The
+partitions take ``rst_core_n`` and ``rst_meas_n`` from these synchronizers. All settings live in
+clk_meas registers under ``rst_n``. The hclk side holds only the bus state machine.
+
+While ``rst_n`` is asserted:
+
+* the flip-flops of the synchronous family are cleared and the dividers are held,
+* samples are dropped,
+* ``res_valid``, ``nco_ready`` and ``lti_gnt`` are low,
+* an AHB access in flight to the measurement side ends with ERROR, and new ones get ERROR until the
+  measurement side is out of reset. The clk_meas reset is brought into hclk as a level, which also
+  holds the hclk half of the crossing cleared, so both halves restart empty.
+
+After ``rst_n`` is released the registers hold their reset values, and the divided clocks run at a
+phase unrelated to the front end until the next ``div_sync``.
+
+A reset of hclk alone (``hresetn``) clears only the bus state machine and the hclk half of the
+crossing. The measurement side keeps its settings and goes on correlating, processing and posting
+results. ``hresetn`` is brought into clk_meas as a level that holds the clk_meas half of the
+crossing cleared until it has been seen released, and no register access is performed meanwhile.
+After release the slave stalls any access with ``hreadyout`` low until the crossing is clear. A
+write in flight when ``hresetn`` is asserted may or may not take effect.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In
+``shift``, ``test_mode`` is 1, every clock root carries scan_clk, ``scan_en`` is timed as an input,
+and ``rst_n`` and ``hresetn`` are held at 1.
+
+The flip-flops form 20 scan chains. Chains 0 to 15 run through the partitions (chains
+``4p`` to ``4p + 3`` through partition ``p``) and chains 16 to 19 through the top. The flow
+stitches them. In test mode the output of each reset synchronizer is bypassed to its pin reset, so
+scan data in a synchronizer never reaches a reset. A chain crosses between clock trees only through
+a lockup latch, and no chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The sizes below are estimates from a count of the main registers. They will be replaced by those of
+the first synthesis, which also fixes ``NUM_TAPS``. The figures from synthesis and placement are in
+the run records.
+
+Partition
+~~~~~~~~~
+
+The partition outline, which is what the top places, is a 2:1 rectangle with its long edge east to
+west, at 56% utilization of its core as placed. The main registers come to about 7,900 flip-flops
+at 7 taps (2,688 in accumulators, 2,688 in dump registers, 2,048 in active and shadow NCO words,
+512 in epoch latches) and about 8,900 with code generators, delay lines and pipelines. With about
+10,600 other cells, 12% for the clock tree and repair, and the two SRAMs, the core needs about
+1.5 mm2, about 1,740 by 870 um as a 2:1 rectangle. The outline adds a margin of two rows north and
+south and 16 sites east and west for the pins, and it is the outline that is kept at 2:1, so the
+core comes to about 1,755 by 870 um.
+
+Both SRAMs sit on the south edge, one at each end, mirrored so that their pins face north. The
+integration units sit above them, the channels in the middle and the ports on the north edge. The
+SRAMs are 784.48 um wide, 1,569 um for the two, and with at least 60 um between them for their
+keep-outs and the wiring from the integration units they need a core 1,630 um wide. If the core
+comes out narrower, the L5 SRAM moves to the west end of the north edge with its pins facing
+south, and the ports keep the rest of that edge.
+
+Top
+~~~
+
+The four partitions stand in a row along the south edge with 20 um plain channels between them.
+Above them runs the top strip, with its SRAMs along the north edge, pins facing south, and a gap of
+300 um at the centre for the AHB and clock pins. The filter-state SRAM sits just west of the gap,
+beside the engine, and each history SRAM sits above its partition's satellites, the middle two
+beside the gap. The capture and alignment units sit at the west end, the engine and command
+dispatch at the centre, the result port at the east end, and a distribution bank above each
+partition. The clock unit sits next to the clock pin, and trunks run east and west along the strip
+to the clock pins of each partition.
+
+=======================  ===========  =========================================================
+Size                     Estimate     Derivation
+                         (um)
+=======================  ===========  =========================================================
+partition core           1,755 x 870  1.5 mm2, 15 um wider than 2:1 to keep the outline at 2:1
+partition outline        1,770 x 885  core plus margins of 7.7 um east and west and 7.6 um
+                                      north and south
+SRAM row in a partition  1,630        2 x 784.48 plus 60 between the SRAMs
+top width                7,150        4 x 1,770 plus 3 channels of 20 plus a 7.7 um margin on
+                                      each side
+top strip                260          191.34 for the 512x32 SRAMs, a 12 um keep-out on their
+                                      pin side and about 57 for the logic rows below, more if
+                                      the top's cells need it at 45% utilization
+top height               1,160        885 for the partitions, 260 for the strip and a 7.6 um
+                                      margin on each side
+=======================  ===========  =========================================================
+
+The top's SRAMs take 2,451 um of the north edge (784.48 for the 256x64 SRAM and 4 x 416.64 for the
+512x32 SRAMs), which leaves the pin gap free.
+
+Partition signals use Metal1 to Metal5, with the partition's grid on Metal5 and TopMetal1 and its
+supply pins on TopMetal1. The top routes signals up to TopMetal1 and carries power on TopMetal2,
+joined to the TopMetal1 straps of the partitions. The Metal4 supply pins of the SRAMs are crossed
+by Metal5 straps.
+
+Budgets
+-------
+
+=================================================================  ==========================
+Item                                                               Budget
+=================================================================  ==========================
+insertion delay, top pin to partition pin, dividers and balance    2.4 ns
+delay included
+insertion delay, partition pin to flip-flop or SRAM                2.4 ns
+reserve against the 5.1 ns limit                                   0.3 ns
+skew between clk_core and each divided clock at the outputs of     0.15 ns
+the clock unit
+skew between the two clock pins of a partition                     0.10 ns
+skew between the two trees of a partition                          0.15 ns
+skew within one tree                                               0.20 ns, for 0.6 ns in all
+hold delay cells on crossings                                      about 230 per partition
+static IR drop of each rail                                        1.5% in the partition and
+                                                                   1.5% at the top
+engine time per epoch                                              12,000 clk_meas cycles
+                                                                   planned, 20,000 allowed
+cells                                                              18,000 per partition and
+                                                                   14,000 at the top
+=================================================================  ==========================
+
+Skew is the difference of the propagated clock arrivals at the launch and capture clock pins, at
+each corner and without the OCV derate, which is carried in the slack.
+
+The divided clocks split from clk_core at the clock unit, so about 4.6 ns of each tree is unshared
+and 5% OCV costs about 0.47 ns of hold at the slow corner and 0.22 ns at the fast one. Each
+crossing bit between clk_core and clk_meas therefore passes a delay cell
+(``sg13g2_dlygate4sd3_1``) at its narrowest point: after the dump select mux, on the NCO staging
+register before its fanout, after the latched-measurement read mux, and on each enable. The
+selected dump is captured in a clk_meas register before the SRAM adder, so the delay fits the setup
+window of one clk_core period.

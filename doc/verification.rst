@@ -1,0 +1,186 @@
+Mneme-SQM test plan
+===================
+
+The block is checked against a bit-accurate reference model in Python, written from the
+specification before the RTL. A self-checking testbench drives ``sqm_top`` at its pins from cases
+that the model generates, and compares each result word and each long integration read back
+over the bus with the model's. The partitions are tested where they stand, through the top's
+testbench. This document plans the tests and marks none of them as passed. The results are in the
+run records.
+
+Reference model and cases
+-------------------------
+
+The model in ``model/`` computes the block's results from the specification, sample by sample
+for the aligner and the partitions and epoch by epoch for the engine. You generate the cases with::
+
+   python3 model/gen_cases.py
+
+It writes one folder per case under ``tests/cases/``, which is committed with the generator. A case
+holds the sample stream with its epoch flags, a list of events placed at sample indices (bus reads
+and writes, long-integration reads, changes of ``res_ready``, ``div_sync`` pulses and resets), the
+expected result words in order and the expected long-integration words. The model's documentation
+gives the file formats.
+
+The cases use synthetic satellites with chosen PRNs, code delays, Doppler, data bits and a
+cross-band delay. Short epochs (about 24,000 samples) and fast code rates (``CODE_FREQ`` up to
+2^31 with ``m = 1``) keep the runs short. Because the engine's work per epoch does not depend on
+the epoch length, the short epochs still measure its time.
+
+Testbench
+---------
+
+The testbench in ``tb/`` models the front end independently of the RTL, including a divider that
+restarts on ``div_sync`` by the rule of the specification. It launches sample ``n`` 2.0 ns after the
+front end's ``n``-th clk_smp rising edge from the start of the stream and holds ``fe_*`` at 0 before
+it. Each run asserts ``rst_n`` and ``hresetn``, releases them, pulses ``div_sync`` and then starts
+the stream. A run is chosen with ``+test=NAME``, checks each word on ``res_data`` and each
+long-integration read against the case, fails on a missing or extra word, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs. All runs together take less
+than 40 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - workload
+     - 16 satellites on both bands over several epochs, ENGINE_EN set and ``res_ready`` high
+     - all records against the model, the three figures below, and the activity for power
+   * - reset_core
+     - ``rst_n`` alone asserted in mid-traffic, then an AHB read in the first hclk cycle after
+       release
+     - the read ends with ERROR, or after wait states with OKAY and the reset value, and never
+       hangs or returns stale data. ``res_valid`` is low in reset, and the records after it match
+       the model, which applies the reset at that sample.
+   * - reset_bus
+     - ``hresetn`` alone asserted in mid-traffic with a write in flight, then an AHB read in the
+       first hclk cycle after release
+     - the read completes after wait states with the right data, the written register holds its
+       old or its new value, and the records show that the measurement side ran on with its
+       settings
+   * - backpressure
+     - ``res_ready`` low from before an epoch's first record until after the next epoch mark
+     - exactly two records for that epoch, OVERRUN_COUNT in STATUS and in later records, and the
+       later records against the model, which holds the INVALID history entries and the untouched
+       filter state
+   * - merge
+     - a CODE_PHASE write that moves a code epoch to just after a dump
+     - merge and dump counts and long integrations read over the bus, and the records, against the
+       model
+   * - align_positive
+     - a positive ALIGN_RATE through several wraps up to ``k = 2``
+     - ALIGN_PHASE and ALIGN_OFFSET at each epoch mark, ALIGN_SAT_HI and its clearing by W1C, and
+       the records
+   * - align_negative
+     - a negative ALIGN_RATE through several wraps down to ``k = -1``
+     - the same, with ALIGN_SAT_LO
+   * - data_bits
+     - L1 data-bit transitions inside an epoch, and the NH20 overlay on L5
+     - long integrations read over the bus and the records against the model
+   * - div_sync
+     - ``div_sync`` pulses in mid-stream at each of the four clk_core phases of clk_meas
+     - no sample lost or repeated, ``res_phase`` toggling on each clk_meas edge with no period
+       under four clk_core cycles, and each result word moved once
+   * - loop
+     - LOOP_EN with a LOOP_GAIN and a cross-band delay
+     - ALIGN_RATE after each epoch and the records against the model
+   * - registers
+     - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers
+     - reset values, byte lanes, W1C, writes to RO registers and unused addresses ignored, unused
+       addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0
+
+Figures
+~~~~~~~
+
+The workload run prints three figures as ``FIGURE NAME VALUE`` lines, and the sign-off
+configuration holds each against its goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Figure
+     - Measured as
+     - Goal
+   * - epoch_cycles
+     - the largest number of clk_meas cycles (counted by ``res_phase``), over the full epochs of
+       the run, from the capture of the epoch mark that ends an epoch to the transfer of that
+       epoch's last result word
+     - at most 20,000
+   * - sample_period_cycles
+     - the longest gap in clk_core cycles between two samples in a row that the block takes on
+       either band, counted at the front end's launch edges and valid only when all records
+       match the model, since a lost or repeated sample changes the results. A restart by
+       ``div_sync`` pauses the front end too and is left out.
+     - at most 2
+   * - satellites_correlated
+     - the smallest number, over the full epochs of the run, of satellites whose record has both
+       valid_l1 and valid_l5 set
+     - at least 16
+
+What the testbench does not force
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the pins the testbench can't place a bus write on a chosen clk_meas cycle, because the
+crossing from hclk sets the timing. The same-cycle rules for the W1C bits and ALIGN_RATE, and an
+NCO word that reaches the shadow in the cycle of a code epoch, are therefore not forced by a
+directed run. The cases must keep bus writes clear of those cycles, so that the model's result
+does not depend on them.
+
+Sign-off
+--------
+
+The ``signoff`` command judges each level from its configuration in ``signoff/``::
+
+   signoff run signoff/sqm_corr.toml
+   signoff run signoff/sqm_top.toml
+
+It runs the testbench on the RTL, and on the synthesized and the final netlists from several
+starting states. It measures line and branch coverage of the RTL over all runs, and it draws mutants
+over all modules and over the control logic, which the runs must catch. A surviving mutant
+is answered with a better test, and a coverage exclusion carries its reason. CI runs the following
+on each landing, with mutants from the first landing whose testbench passes and coverage from RTL
+freeze on::
+
+   signoff run signoff/sqm_top.toml --only lock,design,bench
+
+``make signoff`` rebuilds all levels from a clean checkout and runs the command and the scripts
+below.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+The project plans its own scripts for what the command does not cover. Until a script exists and
+passes, its target stays on the pending list with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Script
+     - Checks
+   * - scan shift simulation
+     - In shift mode, a flush through each of the 20 chains, with patterns that put 0 in each
+       synchronizer flop, arrives intact at ``scan_out`` and asserts no reset.
+   * - four-state reset simulation
+     - In Icarus, from unknown state, no control output of the top (``res_valid``, ``res_phase``,
+       ``hreadyout``, ``hresp``) is unknown after reset.
+   * - crossing report
+     - Each endpoint between clk_core, clk_smp and clk_meas on the routed design, with its slack at
+       both corners and the skew between launch and capture flops, is within target.
+   * - divider-phase simulation
+     - On the RTL and on the final netlist, with ``div_sync`` in each of the four divider states,
+       the first rising edges of clk_smp and clk_meas come at ``E0 + 4``, the phase to clk_core
+       stays fixed afterwards, and no high or low phase is shorter than nominal.
+   * - flat timing
+     - The final netlists and parasitics of both levels, linked flat, meet setup and hold in both
+       modes at both corners.
+   * - floorplan and scan targets
+     - In CI, the placed design and the flow's settings keep the utilization, keep-outs, pin sides,
+       macro orientation, scan chains and routing layers of the specification.
+   * - clock targets
+     - Insertion delay from the top's clock pin to each partition flop and SRAM, and each part of
+       the skew budget, are within the specification's budgets.
