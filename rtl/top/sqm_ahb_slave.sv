@@ -1,0 +1,171 @@
+// AHB-Lite slave
+
+module sqm_ahb_slave (
+  input  logic        clk,
+  input  logic        hresetn,
+  input  logic        rst_n,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic        request_toggle,
+  output logic [11:0] request_address,
+  output logic        request_write,
+  output logic [2:0]  request_size,
+  output logic [31:0] request_data,
+  input  logic        ack_toggle,
+  input  logic [31:0] read_data,
+  input  logic        meas_ready,
+  input  logic        meas_reset_n
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DATA,
+    STALL,
+    WAIT,
+    ERROR
+  } bus_state_t;
+
+  bus_state_t state;
+  logic       meas_alive;
+  logic       ready_seen;
+  logic       ack_seen;
+  logic       clear_seen;
+  logic       accepting;
+  logic       transfer;
+  logic       nco_region;
+  logic       narrow_nco_write;
+  logic       take;
+  logic       send;
+
+  // Bring in the measurement side's reset and ready levels. Both read high
+  // out of this reset, so only a real low from that side counts.
+  sqm_sync #(
+    .WIDTH       (2),
+    .RESET_VALUE (1'b1)
+  ) u_level_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({meas_reset_n, meas_ready}),
+    .data_out ({meas_alive, ready_seen})
+  );
+
+  // Synchronize the acknowledge toggle
+  sqm_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ack_toggle),
+    .data_out (ack_seen)
+  );
+
+  // Wait after this reset until the measurement side has been seen clearing
+  // its half, so that a stale ready from before the reset is never trusted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b0;
+    end else if (!ready_seen) begin
+      clear_seen <= 1'b1;
+    end
+  end
+
+  // Send only with the handshake at rest, which also waits out a stale
+  // acknowledge from before this reset
+  assign accepting = clear_seen & ready_seen & (ack_seen == request_toggle);
+
+  // Decode the address phase
+  assign transfer         = hsel & hready & htrans[1];
+  assign nco_region       = (haddr[11:10] == 2'b00) & (haddr[9] ^ haddr[8]);
+  assign narrow_nco_write = hwrite & nco_region & (hsize != 3'd2);
+
+  // Run the bus. Every register access waits for the measurement side, and
+  // ERROR takes the usual two cycles. The bus state machine is reset by
+  // hresetn itself, whose release AHB makes synchronous to HCLK, so that a
+  // transfer in the first cycle after reset is taken. The crossing half below
+  // waits for the synchronized reset.
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      state           <= IDLE;
+      hreadyout       <= 1'b1;
+      hresp           <= 1'b0;
+      hrdata          <= 32'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          hresp <= 1'b0;
+          if (transfer) begin
+            hreadyout <= 1'b0;
+            if (!meas_alive || narrow_nco_write) begin
+              hresp <= 1'b1;
+              state <= ERROR;
+            end else begin
+              state <= DATA;
+            end
+          end
+        end
+        DATA, STALL: begin
+          if (!meas_alive) begin
+            hresp <= 1'b1;
+            state <= ERROR;
+          end else if (accepting) begin
+            state <= WAIT;
+          end else begin
+            state <= STALL;
+          end
+        end
+        WAIT: begin
+          if (!meas_alive) begin
+            hresp <= 1'b1;
+            state <= ERROR;
+          end else if (ack_seen == request_toggle) begin
+            hrdata    <= read_data;
+            hreadyout <= 1'b1;
+            state     <= IDLE;
+          end
+        end
+        default: begin
+          hreadyout <= 1'b1;
+          state     <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Capture the request without a reset, so that a reset of this domain
+  // never changes it while the measurement side may be taking it
+  assign take = (state == IDLE) & transfer & meas_alive & ~narrow_nco_write;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      request_address <= haddr;
+      request_write   <= hwrite;
+      request_size    <= hsize;
+    end
+    if (state == DATA && request_write) begin
+      request_data <= hwdata;
+    end
+  end
+
+  // Toggle the request once the measurement side accepts, and hold this half
+  // of the crossing cleared while that side is in reset
+  assign send = (state == DATA || state == STALL) & meas_alive & accepting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (!meas_alive) begin
+      request_toggle <= 1'b0;
+    end else if (send) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+endmodule

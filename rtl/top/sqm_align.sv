@@ -1,0 +1,224 @@
+// L5 alignment
+
+module sqm_align (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        smp_strobe,
+  input  logic [3:0]  l1_i,
+  input  logic [3:0]  l1_q,
+  input  logic [3:0]  l5_i,
+  input  logic [3:0]  l5_q,
+  input  logic        epoch,
+  input  logic [31:0] align_rate,
+  output logic [3:0]  out_l1_i,
+  output logic [3:0]  out_l1_q,
+  output logic [3:0]  out_l5_i,
+  output logic [3:0]  out_l5_q,
+  output logic        out_epoch,
+  output logic        out_valid,
+  output logic        epoch_mark,
+  output logic        saturated_low,
+  output logic        saturated_high,
+  output logic [31:0] epoch_phase,
+  output logic [1:0]  epoch_window
+);
+
+  logic [31:0]      rate_delayed;
+  logic [31:0]      rate_sampled;
+  logic [31:0]      rate_active;
+  logic [31:0]      rate_step;
+  logic [31:0]      phase;
+  logic [31:0]      phase_sum;
+  logic             carry;
+  logic             wrapped;
+  logic             overflow;
+  logic             underflow;
+  logic             hold_high;
+  logic             hold_low;
+  logic [1:0]       window;
+  logic [2:0]       window_far;
+  logic [3:0][3:0]  l5_history_i;
+  logic [3:0][3:0]  l5_history_q;
+  logic [4:0][3:0]  samples_i;
+  logic [4:0][3:0]  samples_q;
+  logic [3:0]       near_i;
+  logic [3:0]       near_q;
+  logic [3:0]       far_i;
+  logic [3:0]       far_q;
+  logic [3:0]       weight;
+  logic [3:0]       l1_newest_i;
+  logic [3:0]       l1_newest_q;
+  logic             l1_newest_epoch;
+  logic [3:0]       l1_delayed_i;
+  logic [3:0]       l1_delayed_q;
+  logic             l1_delayed_epoch;
+  logic             stage_valid;
+  logic             epoch_last;
+  logic             saturated_low_last;
+  logic             saturated_high_last;
+  logic             epoch_pass;
+  logic             saturated_low_pass;
+  logic             saturated_high_pass;
+  logic [31:0]      phase_latched;
+  logic [1:0]       window_latched;
+
+  // Interpolate between two samples, rounding half up
+  function automatic logic [3:0] interpolate(
+    input logic signed [3:0] near,
+    input logic signed [3:0] far,
+    input logic        [3:0] fraction
+  );
+    logic signed [4:0] difference;
+    logic signed [4:0] scale;
+    logic signed [9:0] product;
+    logic signed [9:0] sum;
+    difference = 5'(far) - 5'(near);
+    scale      = {1'b0, fraction};
+    product    = difference * scale;
+    sum        = (10'(near) <<< 4) + product + 10'sd8;
+    return sum[7:4];
+  endfunction
+
+  // Delay the rate from clk_meas against hold, then sample it
+  sqm_hold_delay #(
+    .WIDTH (32)
+  ) u_rate_delay (
+    .data_in  (align_rate),
+    .data_out (rate_delayed)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_sampled <= 32'd0;
+    end else begin
+      rate_sampled <= rate_delayed;
+    end
+  end
+
+  // Take the new rate on the L1 epoch sample, in the same step
+  assign rate_step = l1_newest_epoch ? rate_sampled : rate_active;
+
+  // Add the signed rate and wrap on the carry XOR the rate's sign
+  assign {carry, phase_sum} = {1'b0, phase} + {1'b0, rate_step};
+  assign wrapped            = carry ^ rate_step[31];
+  assign overflow           = wrapped & ~rate_step[31];
+  assign underflow          = wrapped & rate_step[31];
+
+  // Hold at the ends of the window
+  assign hold_high = overflow & (window == 2'd3);
+  assign hold_low  = underflow & (window == 2'd0);
+
+  // Step the phase once per sample, with the window index at k + 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase          <= 32'd0;
+      window         <= 2'd1;
+      rate_active    <= 32'd0;
+      phase_latched  <= 32'd0;
+      window_latched <= 2'd1;
+    end else if (smp_strobe) begin
+      if (!(hold_high || hold_low)) begin
+        phase <= phase_sum;
+      end
+      if (overflow && !hold_high) begin
+        window <= window + 2'd1;
+      end else if (underflow && !hold_low) begin
+        window <= window - 2'd1;
+      end
+      if (l1_newest_epoch) begin
+        rate_active    <= rate_sampled;
+        phase_latched  <= phase;
+        window_latched <= window;
+      end
+    end
+  end
+
+  // Line up the newest L5 sample with the four before it
+  assign samples_i  = {l5_history_i, l5_i};
+  assign samples_q  = {l5_history_q, l5_q};
+  assign window_far = {1'b0, window} + 3'd1;
+
+  // Shift the histories and pick the pair around the delay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l5_history_i     <= '0;
+      l5_history_q     <= '0;
+      l1_newest_i      <= 4'd0;
+      l1_newest_q      <= 4'd0;
+      l1_newest_epoch  <= 1'b0;
+      l1_delayed_i     <= 4'd0;
+      l1_delayed_q     <= 4'd0;
+      l1_delayed_epoch <= 1'b0;
+      near_i           <= 4'd0;
+      near_q           <= 4'd0;
+      far_i            <= 4'd0;
+      far_q            <= 4'd0;
+      weight           <= 4'd0;
+    end else if (smp_strobe) begin
+      l5_history_i     <= {l5_history_i[2:0], l5_i};
+      l5_history_q     <= {l5_history_q[2:0], l5_q};
+      l1_newest_i      <= l1_i;
+      l1_newest_q      <= l1_q;
+      l1_newest_epoch  <= epoch;
+      l1_delayed_i     <= l1_newest_i;
+      l1_delayed_q     <= l1_newest_q;
+      l1_delayed_epoch <= l1_newest_epoch;
+      near_i           <= samples_i[window];
+      near_q           <= samples_q[window];
+      far_i            <= samples_i[window_far];
+      far_q            <= samples_q[window_far];
+      weight           <= phase[31:28];
+    end
+  end
+
+  // Interpolate and register the aligned pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      out_valid   <= 1'b0;
+      out_epoch   <= 1'b0;
+      out_l1_i    <= 4'd0;
+      out_l1_q    <= 4'd0;
+      out_l5_i    <= 4'd0;
+      out_l5_q    <= 4'd0;
+    end else begin
+      stage_valid <= smp_strobe;
+      out_valid   <= stage_valid;
+      out_epoch   <= stage_valid & l1_delayed_epoch;
+      out_l1_i    <= l1_delayed_i;
+      out_l1_q    <= l1_delayed_q;
+      out_l5_i    <= interpolate(near_i, far_i, weight);
+      out_l5_q    <= interpolate(near_q, far_q, weight);
+    end
+  end
+
+  // Stretch each event for clk_meas over two samples. It then lasts four
+  // clk_core cycles from one cycle after a clk_smp edge, which hold exactly
+  // one clk_meas edge whatever the phase of clk_meas.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_last          <= 1'b0;
+      saturated_low_last  <= 1'b0;
+      saturated_high_last <= 1'b0;
+      epoch_pass          <= 1'b0;
+      saturated_low_pass  <= 1'b0;
+      saturated_high_pass <= 1'b0;
+    end else if (smp_strobe) begin
+      epoch_last          <= epoch;
+      saturated_low_last  <= hold_low;
+      saturated_high_last <= hold_high;
+      epoch_pass          <= epoch | epoch_last;
+      saturated_low_pass  <= hold_low | saturated_low_last;
+      saturated_high_pass <= hold_high | saturated_high_last;
+    end
+  end
+
+  // Delay everything read in clk_meas against hold
+  sqm_hold_delay #(
+    .WIDTH (37)
+  ) u_status_delay (
+    .data_in  ({epoch_pass, saturated_low_pass, saturated_high_pass, window_latched, phase_latched}),
+    .data_out ({epoch_mark, saturated_low, saturated_high, epoch_window, epoch_phase})
+  );
+
+endmodule
