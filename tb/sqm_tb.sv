@@ -1,0 +1,1045 @@
+// Mneme-SQM top-level testbench
+
+`timescale 1ns/1ps
+
+module sqm_tb;
+
+  // Table sizes and limits
+  localparam int MAX_SAMPLES = 1 << 20;
+  localparam int MAX_EVENTS = 1 << 16;
+  localparam int MAX_RECORDS = 1 << 16;
+  localparam int MAX_LTI = 1 << 12;
+  localparam int MAX_EPOCHS = 1 << 16;
+  localparam int AHB_WAIT_LIMIT = 1000;
+  localparam int DRAIN_LIMIT = 20000;
+  localparam int TAIL_CYCLES = 500;
+  localparam int PHASE_START_LIMIT = 100;
+  localparam int REPORT_LIMIT = 20;
+  localparam int POLL_LIMIT = 20;
+
+  // AHB-Lite codes
+  localparam logic [1:0] HTRANS_IDLE = 2'b00;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [2:0] HSIZE_BYTE = 3'd0;
+  localparam logic [2:0] HSIZE_HALF = 3'd1;
+  localparam logic [2:0] HSIZE_WORD = 3'd2;
+
+  // Register addresses
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_LTI_SEL = 12'h060;
+  localparam logic [11:0] ADDR_LTI_DATA_LO = 12'h064;
+  localparam logic [11:0] ADDR_LTI_DATA_HI = 12'h068;
+
+  // Result flag names, bit 0 first
+  localparam string FLAG_NAMES[16] = '{
+    "valid_l1", "valid_l5", "weak_l1", "weak_l5", "div_l1", "div_l5", "grad_l1", "grad_l5",
+    "ratio_l1", "ratio_l5", "deform", "init_l1", "init_l5", "hist_ok_l1", "hist_ok_l5", "bit15"
+  };
+
+  // Clocks, resets and test inputs
+  logic clk_core = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  // Front end
+  logic [3:0] fe_l1_i = '0;
+  logic [3:0] fe_l1_q = '0;
+  logic [3:0] fe_l5_i = '0;
+  logic [3:0] fe_l5_q = '0;
+  logic fe_epoch = 1'b0;
+  logic div_sync = 1'b0;
+
+  // Result bus
+  wire [63:0] res_data;
+  wire res_valid;
+  wire res_phase;
+  logic res_ready = 1'b1;
+
+  // AHB-Lite, with the single slave's hreadyout returned as hready
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = HTRANS_IDLE;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = HSIZE_WORD;
+  logic [31:0] hwdata = '0;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+
+  assign hready = hreadyout;
+
+  sqm_top dut (
+    .clk_core(clk_core),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .fe_l1_i(fe_l1_i),
+    .fe_l1_q(fe_l1_q),
+    .fe_l5_i(fe_l5_i),
+    .fe_l5_q(fe_l5_q),
+    .fe_epoch(fe_epoch),
+    .div_sync(div_sync),
+    .res_data(res_data),
+    .res_valid(res_valid),
+    .res_phase(res_phase),
+    .res_ready(res_ready),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  // Run settings
+  real period_ns = 5.714;
+  string case_name = "";
+  string case_path = "";
+  bit report_figures = 1'b0;
+
+  // Case tables, all ones in the entries that a file leaves empty
+  logic [23:0] sample_table [MAX_SAMPLES];
+  logic [91:0] event_table [MAX_EVENTS];
+  logic [67:0] record_table [MAX_RECORDS];
+  logic [67:0] lti_table [MAX_LTI];
+  int sample_count = 0;
+  int event_count = 0;
+  int record_count = 0;
+  int lti_count = 0;
+
+  // Failure bookkeeping
+  int error_limit = 10;
+  int error_count = 0;
+  string first_error = "";
+  bit finished = 1'b0;
+  event never;
+
+  // Front-end model state
+  longint core_edge = 0;
+  bit front_end_running = 1'b0;
+  longint next_sample_edge = 0;
+  longint next_meas_edge = 0;
+  longint restart_edge = -100;
+  int restart_count = 0;
+  bit div_sync_last = 1'b0;
+  int launched = 0;
+  longint last_launch_edge = -1;
+  int last_launch_restarts = 0;
+  int sample_gap_max = 0;
+  int epoch_marks = 0;
+  int marks_since_reset = 0;
+  event sample_launched;
+  longint capture_edge_queue [$];
+  int capture_mark_queue [$];
+
+  // Result monitor state
+  longint meas_edges = 0;
+  logic phase_last = 1'b0;
+  logic valid_last = 1'b0;
+  logic ready_last = 1'b1;
+  logic [63:0] data_last = '0;
+  bit phase_active = 1'b0;
+  longint phase_expected = -1;
+  longint released_edge = 0;
+  bit traffic = 1'b0;
+  bit word_held = 1'b0;
+  logic [63:0] word_held_data = '0;
+  int records_checked = 0;
+  int mismatches = 0;
+  int current_epoch = 0;
+
+  // Per-epoch figures, indexed by the epoch number in the record
+  longint mark_meas_edge [MAX_EPOCHS];
+  bit mark_known [MAX_EPOCHS];
+  int epoch_words [MAX_EPOCHS];
+  int epoch_both_bands [MAX_EPOCHS];
+  longint epoch_last_word_edge [MAX_EPOCHS];
+
+  // AHB state seen at each hclk rising edge
+  logic bus_ready = 1'b1;
+  logic bus_resp = 1'b0;
+  logic [31:0] bus_rdata = '0;
+  bit bus_data_phase = 1'b0;
+  bit bus_error_first = 1'b0;
+  bit bus_released = 1'b0;
+  bit bus_read_phase = 1'b0;
+
+  // Player state
+  int lti_checked = 0;
+  int event_lateness_max = 0;
+  int bus_accesses = 0;
+  realtime access_start = 0;
+  realtime access_longest = 0;
+  logic [11:0] access_longest_addr = '0;
+  int event_index = 0;
+
+  // Print a progress line until the verdict is out
+  task automatic say(input string message);
+    if (!finished) begin
+      $display("%s", message);
+    end
+  endtask
+
+  // Record a failure and stop once too many have piled up
+  task automatic fail(input string message);
+    if (finished) begin
+      return;
+    end
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= REPORT_LIMIT) begin
+      $display("[%0t] ERROR %s", $time, message);
+    end
+    if (error_count >= error_limit) begin
+      finish_run();
+    end
+  endtask
+
+  // Print the verdict and end the run
+  // A simulator may finish the time step after $finish, so later prints are held back and
+  // the calling process stops here.
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL case %s: %0d errors, first: %s", case_name, error_count, first_error);
+        $error("case %s failed", case_name);
+      end
+      $finish;
+    end
+    @(never);
+  endtask
+
+  // Choose between two words of a message
+  function automatic string choose(input bit condition, input string if_true, input string if_false);
+    return condition ? if_true : if_false;
+  endfunction
+
+  // Describe one result word by its place in the record
+  function automatic string describe_word(input int index, input logic [63:0] word);
+    string flags;
+    flags = "";
+    case (index % 4)
+      0: begin
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          if (word[bit_index]) begin
+            flags = {flags, " ", FLAG_NAMES[bit_index]};
+          end
+        end
+        return $sformatf("W0 epoch %0d satellite %0d overrun %0d zero fields %h/%h flags %04h:%s",
+                         word[63:48], word[43:40], word[39:32], word[47:44], word[31:16], word[15:0], flags);
+      end
+      1: return $sformatf("W1 S_l1 %0d S_l5 %0d", $signed(word[63:32]), $signed(word[31:0]));
+      2: return $sformatf("W2 IF %0d xdef %0d", $signed(word[63:32]), $signed(word[31:0]));
+      default: return $sformatf("W3 DIV_l1 %0d DIV_l5 %0d grad_l1 %0d grad_l5 %0d",
+                                $signed(word[63:48]), $signed(word[47:32]), $signed(word[31:16]),
+                                $signed(word[15:0]));
+    endcase
+  endfunction
+
+  // Give a register's value after rst_n, when it is defined
+  function automatic bit reset_value(input logic [11:0] addr, output logic [31:0] value);
+    value = '0;
+    case (addr)
+      12'h000: value = {16'h5351, 8'h01, 4'h0, 4'(sqm_pkg::NUM_TAPS)};
+      12'h020: value = 32'd7;
+      12'h024: value = 32'd4;
+      12'h028: value = 32'd2000;
+      12'h02C: value = 32'd5000;
+      12'h030: value = 32'd400;
+      12'h034: value = 32'd4096;
+      12'h038: value = 32'd4096;
+      12'h03C: value = 32'd1024;
+      12'h040: value = 32'd293052;
+      12'h044: value = 32'd29305;
+      12'h048: value = 32'd48715;
+      12'h04C: value = 32'd65236;
+      12'h050: value = 32'd299792458;
+      12'h054: value = 32'd148150;
+      12'h058: value = 32'd82614;
+      ADDR_LTI_DATA_LO: return 1'b0;
+      default: value = '0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // Tell the settings that only the bus changes
+  function automatic bit is_setting(input logic [11:0] addr);
+    return addr == 12'h004 || addr == 12'h00C || (addr >= 12'h020 && addr <= ADDR_LTI_SEL && addr[1:0] == 2'b00);
+  endfunction
+
+  // Generate clk_core from the period plusarg
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Generate hclk at 20 ns with an odd phase offset to clk_core
+  initial begin
+    #3.217;
+    forever begin
+      #10.0;
+      hclk = ~hclk;
+    end
+  end
+
+  // Model the front end's divider and launch each sample 2.0 ns after its clk_smp edge
+  // The front end restarts by the rule of the divider sync: with E0 the first clk_core
+  // edge that samples div_sync high, its edges up to E0 keep their schedule, the next
+  // clk_smp and clk_meas rising edges come at E0 + 4, and a rise during E0 + 1 .. E0 + 4
+  // is ignored.
+  initial begin
+    bit sample_edge;
+    bit meas_edge;
+    logic [23:0] entry;
+    forever begin
+      @(posedge clk_core);
+      core_edge = core_edge + 1;
+
+      // Step the clk_smp and clk_meas schedules
+      sample_edge = front_end_running && core_edge == next_sample_edge;
+      meas_edge = front_end_running && core_edge == next_meas_edge;
+      if (sample_edge) begin
+        next_sample_edge = next_sample_edge + 2;
+      end
+      if (meas_edge) begin
+        next_meas_edge = next_meas_edge + 4;
+      end
+
+      // Restart on a div_sync rise
+      if (div_sync && !div_sync_last && core_edge > restart_edge + 4) begin
+        restart_edge = core_edge;
+        restart_count++;
+        next_sample_edge = core_edge + 4;
+        next_meas_edge = core_edge + 4;
+        front_end_running = 1'b1;
+      end
+      div_sync_last = div_sync;
+
+      // Launch the next sample, or zeros once the stream has ended
+      if (sample_edge) begin
+        #2.0;
+        entry = launched < sample_count ? sample_table[launched] : '0;
+        {fe_epoch, fe_l1_i, fe_l1_q, fe_l5_i, fe_l5_q} = entry[16:0];
+
+        // Measure the clk_core gap between samples, leaving out front-end restarts
+        if (last_launch_edge >= 0 && launched < sample_count && restart_count == last_launch_restarts) begin
+          if (int'(core_edge - last_launch_edge) > sample_gap_max) begin
+            sample_gap_max = int'(core_edge - last_launch_edge);
+          end
+        end
+        last_launch_edge = core_edge;
+        last_launch_restarts = restart_count;
+
+        // Note the epoch mark and the clk_core edge that captures it
+        if (fe_epoch && rst_n) begin
+          epoch_marks++;
+          marks_since_reset++;
+          capture_edge_queue.push_back(core_edge + 2);
+          capture_mark_queue.push_back(marks_since_reset);
+          say($sformatf("[%0t] epoch mark %0d (engine epoch %0d) at sample %0d, %0d records checked",
+                        $time, epoch_marks, marks_since_reset, launched, records_checked));
+        end
+        launched++;
+        ->sample_launched;
+      end
+    end
+  end
+
+  // Check one result word against the expected records
+  task automatic check_word(input logic [63:0] word);
+    int index;
+    index = records_checked;
+    if (index >= record_count) begin
+      mismatches++;
+      fail($sformatf("case %s: extra result word %0d: %016h (%s)", case_name, index, word,
+                     describe_word(index, word)));
+    end else if (word !== record_table[index][63:0]) begin
+      mismatches++;
+      fail($sformatf("case %s: result word %0d (record %0d word %0d): expected %016h (%s), got %016h (%s)",
+                     case_name, index, index / 4, index % 4, record_table[index][63:0],
+                     describe_word(index, record_table[index][63:0]), word, describe_word(index, word)));
+    end
+    records_checked++;
+
+    // Collect per-epoch figures
+    if (index % 4 == 0) begin
+      current_epoch = int'(word[63:48]);
+      if (word[0] && word[1]) begin
+        epoch_both_bands[current_epoch]++;
+      end
+    end
+    epoch_words[current_epoch]++;
+    epoch_last_word_edge[current_epoch] = meas_edges;
+    if (records_checked % 64 == 0 || records_checked == record_count) begin
+      say($sformatf("[%0t] records checked %0d of %0d", $time, records_checked, record_count));
+    end
+  endtask
+
+  // Watch the result port at each clk_core falling edge
+  // Outputs are settled there, and res_ready changes only just after a rising edge, so
+  // the values seen here are those that the next clk_core rising edge captures. A
+  // res_phase change seen here marks a clk_meas rising edge at the last clk_core edge.
+  initial begin
+    bit toggled;
+    forever begin
+      @(negedge clk_core);
+      toggled = res_phase !== phase_last;
+
+      // Hold everything cleared in reset, judged from the first reset in traffic on
+      if (!rst_n || !traffic) begin
+        if (!rst_n && traffic) begin
+          if (res_valid !== 1'b0 || res_phase !== 1'b0) begin
+            fail($sformatf("res_valid %b and res_phase %b while rst_n is low", res_valid, res_phase));
+          end
+        end
+        phase_active = 1'b0;
+        phase_expected = -1;
+        released_edge = core_edge;
+        word_held = 1'b0;
+        marks_since_reset = 0;
+        capture_edge_queue.delete();
+        capture_mark_queue.delete();
+        phase_last = res_phase;
+        valid_last = 1'b0;
+        ready_last = res_ready;
+        continue;
+      end
+
+      // Check for unknown control outputs after reset
+      if ($isunknown(res_valid) || $isunknown(res_phase)) begin
+        fail($sformatf("unknown res_valid %b or res_phase %b after reset", res_valid, res_phase));
+      end
+      if (res_valid === 1'b1 && $isunknown(res_data)) begin
+        fail($sformatf("unknown res_data %h with res_valid", res_data));
+      end
+
+      // Check that res_phase toggles on every clk_meas rising edge
+      if (toggled) begin
+        meas_edges++;
+        if (phase_active && core_edge != phase_expected) begin
+          fail($sformatf("res_phase toggled at clk_core edge %0d, expected at %0d", core_edge, phase_expected));
+        end
+        phase_active = 1'b1;
+        phase_expected = core_edge + 4;
+      end else if (phase_active && core_edge == phase_expected) begin
+        fail($sformatf("res_phase missed the clk_meas edge at clk_core edge %0d", core_edge));
+        phase_expected = core_edge + 4;
+      end else if (!phase_active && core_edge - released_edge == longint'(PHASE_START_LIMIT)) begin
+        fail($sformatf("res_phase still idle %0d clk_core cycles after reset", PHASE_START_LIMIT));
+      end
+
+      // Follow a divider restart: the next clk_meas edge comes at E0 + 4
+      if (restart_edge == core_edge && phase_active) begin
+        phase_expected = core_edge + 4;
+      end
+
+      // Time-stamp each epoch mark's capture in clk_meas edges
+      if (capture_edge_queue.size() > 0 && capture_edge_queue[0] == core_edge) begin
+        mark_meas_edge[capture_mark_queue[0]] = meas_edges;
+        mark_known[capture_mark_queue[0]] = 1'b1;
+        void'(capture_edge_queue.pop_front());
+        void'(capture_mark_queue.pop_front());
+      end
+
+      // Take a word on a clk_meas edge that saw res_valid and res_ready
+      if (toggled) begin
+        if (word_held && (valid_last !== 1'b1 || data_last !== word_held_data)) begin
+          fail($sformatf("res_valid %b res_data %016h changed before the word %016h was taken",
+                         valid_last, data_last, word_held_data));
+        end
+        word_held = 1'b0;
+        if (valid_last === 1'b1 && ready_last === 1'b1) begin
+          check_word(data_last);
+        end else if (valid_last === 1'b1) begin
+          word_held = 1'b1;
+          word_held_data = data_last;
+        end
+      end
+
+      phase_last = res_phase;
+      valid_last = res_valid;
+      data_last = res_data;
+      ready_last = res_ready;
+    end
+  end
+
+  // Check the AHB-Lite slave at each hclk rising edge, from values settled at the falling edge
+  initial begin
+    forever begin
+      @(negedge hclk);
+      bus_ready = hreadyout;
+      bus_resp = hresp;
+      bus_rdata = hrdata;
+
+      // Expect a ready OKAY slave in reset, judged from the first reset in traffic on
+      if (!hresetn) begin
+        if (traffic && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+          fail($sformatf("hreadyout %b hresp %b while hresetn is low", hreadyout, hresp));
+        end
+        bus_released = 1'b1;
+        bus_data_phase = 1'b0;
+        bus_error_first = 1'b0;
+        continue;
+      end
+      if (!bus_released) begin
+        continue;
+      end
+
+      // Check for unknown control outputs after reset
+      if ($isunknown(hreadyout) || $isunknown(hresp)) begin
+        fail($sformatf("unknown hreadyout %b or hresp %b after reset", hreadyout, hresp));
+        continue;
+      end
+
+      // Check the data phase: zero-wait OKAY when idle, ERROR in two cycles
+      if (!bus_data_phase) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+          fail($sformatf("hreadyout %b hresp %b without a transfer", hreadyout, hresp));
+        end
+      end else if (bus_error_first) begin
+        if (hreadyout !== 1'b1 || hresp !== 1'b1) begin
+          fail($sformatf("ERROR response's second cycle has hreadyout %b hresp %b", hreadyout, hresp));
+        end
+      end else if (hreadyout === 1'b1 && hresp === 1'b1) begin
+        fail("ERROR response without its first cycle");
+      end
+      if (bus_data_phase && hreadyout === 1'b1 && hresp === 1'b0 && bus_read_phase && $isunknown(hrdata)) begin
+        fail($sformatf("unknown hrdata %h on an OKAY read", hrdata));
+      end
+      bus_error_first = bus_data_phase && hresp === 1'b1 && hreadyout === 1'b0;
+
+      // Follow the transfer that the coming edge accepts
+      if (hreadyout === 1'b1) begin
+        bus_data_phase = hsel && htrans[1];
+        bus_read_phase = !hwrite;
+      end
+    end
+  end
+
+  // Wait for the point just after an hclk rising edge where the master drives
+  task automatic hclk_step();
+    @(posedge hclk);
+    #1.0;
+  endtask
+
+  // Drive an address phase now and wait until the slave accepts it
+  task automatic bus_address_now(input bit write, input logic [11:0] addr, input logic [2:0] size);
+    int cycles;
+    access_start = $realtime;
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = HTRANS_NONSEQ;
+    hwrite = write;
+    hsize = size;
+    cycles = 0;
+    do begin
+      hclk_step();
+      cycles++;
+      if (cycles > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB address phase at %03h not accepted in %0d hclk cycles", addr, AHB_WAIT_LIMIT));
+        finish_run();
+      end
+    end while (bus_ready !== 1'b1);
+
+    // Follow with an IDLE, on every other access with the slave still selected
+    hsel = bus_accesses[0];
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+    bus_accesses++;
+  endtask
+
+  // Drive an address phase from the next hclk cycle
+  task automatic bus_address(input bit write, input logic [11:0] addr, input logic [2:0] size);
+    hclk_step();
+    bus_address_now(write, addr, size);
+  endtask
+
+  // Wait through the data phase from the edge that accepted the address or the last wait state
+  task automatic bus_data(input logic [11:0] addr, output logic error, output logic [31:0] rdata);
+    int cycles;
+    cycles = 0;
+    do begin
+      hclk_step();
+      cycles++;
+      if (cycles > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB access at %03h hangs: hreadyout low for %0d hclk cycles", addr, AHB_WAIT_LIMIT));
+        finish_run();
+      end
+    end while (bus_ready !== 1'b1);
+    error = bus_resp;
+    rdata = bus_rdata;
+    if ($realtime - access_start > access_longest) begin
+      access_longest = $realtime - access_start;
+      access_longest_addr = addr;
+    end
+  endtask
+
+  // Run one single transfer
+  task automatic bus_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic error, output logic [31:0] rdata);
+    bus_address(write, addr, size);
+    if (write) begin
+      hwdata = wdata;
+    end
+    bus_data(addr, error, rdata);
+  endtask
+
+  // Write and check the response
+  task automatic bus_write(input logic [11:0] addr, input logic [2:0] size, input logic [31:0] wdata,
+                           input bit expect_error);
+    logic error;
+    logic [31:0] rdata;
+    bus_transfer(1'b1, addr, size, wdata, error, rdata);
+    if (error !== expect_error) begin
+      fail($sformatf("AHB write %03h size %0d data %08h: response %s, expected %s", addr, size, wdata,
+                     choose(error, "ERROR", "OKAY"), choose(expect_error, "ERROR", "OKAY")));
+    end
+  endtask
+
+  // Read, expecting OKAY
+  task automatic bus_read(input logic [11:0] addr, output logic [31:0] rdata);
+    logic error;
+    bus_transfer(1'b0, addr, HSIZE_WORD, '0, error, rdata);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB read %03h: response ERROR, expected OKAY", addr));
+    end
+  endtask
+
+  // Pulse div_sync for one clk_core cycle, so that the target edge is the first to sample it
+  // The pulse starts 2.0 ns after the edge before the target, inside the input delay.
+  task automatic pulse_div_sync(input longint target_edge);
+    while (core_edge < target_edge - 1) begin
+      @(posedge clk_core);
+      #0.5;
+    end
+    #1.5;
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    #2.0;
+    div_sync = 1'b0;
+  endtask
+
+  // Drive res_ready just after a clk_core rising edge
+  task automatic drive_ready(input logic level);
+    @(posedge clk_core);
+    #1.0;
+    res_ready = level;
+  endtask
+
+  // Pulse hresetn during an access, then read in the first hclk cycle after release
+  // Where the case gives the register's value, the access in flight writes that same
+  // value, because a write cut by hresetn may or may not take effect.
+  task automatic pulse_bus_reset(input int cycles, input logic [11:0] addr, input bit compare,
+                                 input logic [31:0] expected);
+    logic error;
+    logic [31:0] rdata;
+    bit write;
+
+    // Catch an access in its wait states
+    write = compare && is_setting(addr);
+    bus_address(write, write ? addr : ADDR_ID, HSIZE_WORD);
+    hwdata = expected;
+    hclk_step();
+    hresetn = 1'b0;
+    say($sformatf("[%0t] hresetn low for %0d hclk cycles, %s in flight %s", $time, cycles,
+                  choose(write, "write", "read"), choose(bus_ready, "had finished", "cut")));
+    repeat (cycles) begin
+      hclk_step();
+    end
+
+    // Release with an address phase already on the bus
+    hresetn = 1'b1;
+    bus_address_now(1'b0, addr, HSIZE_WORD);
+    bus_data(addr, error, rdata);
+    if (error !== 1'b0) begin
+      fail($sformatf("read %03h in the first hclk cycle after hresetn: ERROR, expected OKAY", addr));
+    end else if (compare && rdata !== expected) begin
+      fail($sformatf("read %03h in the first hclk cycle after hresetn: got %08h, expected %08h", addr,
+                     rdata, expected));
+    end else begin
+      say($sformatf("[%0t] read %03h after hresetn: OKAY %08h", $time, addr, rdata));
+    end
+  endtask
+
+  // Pulse rst_n during an access, then read in the first hclk cycle after release
+  // The access in flight writes the complement of the reset value to a setting, so a
+  // request that survives the reset and is carried out after release shows in the reads.
+  task automatic pulse_core_reset(input int cycles, input logic [11:0] addr, input logic [31:0] expected);
+    logic error;
+    logic flight_error;
+    logic [31:0] rdata;
+    logic [31:0] table_value;
+    bit write;
+    bit caught;
+    int polls;
+
+    // Compare the case's reset value with the register table
+    if (reset_value(addr, table_value) && table_value !== expected) begin
+      fail($sformatf("case %s: op 31 gives %08h as the reset value of %03h, the register table %08h",
+                     case_name, expected, addr, table_value));
+    end
+
+    // Start the access that the reset catches
+    write = is_setting(addr);
+    bus_address(write, write ? addr : ADDR_ID, HSIZE_WORD);
+    hwdata = ~expected;
+    hclk_step();
+    caught = bus_ready !== 1'b1;
+    rst_n = 1'b0;
+    say($sformatf("[%0t] rst_n low for %0d clk_core cycles, %s in flight %s", $time, cycles,
+                  choose(write, "write", "read"), choose(caught, "caught", "had finished")));
+
+    // Hold the reset while the access in flight ends, with ERROR
+    fork
+      begin
+        repeat (cycles) begin
+          @(posedge clk_core);
+        end
+      end
+      begin
+        if (caught) begin
+          bus_data(addr, flight_error, rdata);
+          if (flight_error !== 1'b1) begin
+            fail($sformatf("access in flight when rst_n fell ended with OKAY, expected ERROR"));
+          end
+        end
+      end
+    join
+
+    // Release with an address phase already on the bus
+    hclk_step();
+    rst_n = 1'b1;
+    bus_address_now(1'b0, addr, HSIZE_WORD);
+    bus_data(addr, error, rdata);
+    say($sformatf("[%0t] read %03h in the first hclk cycle after rst_n: %s %08h", $time, addr,
+                  choose(error, "ERROR", "OKAY"), rdata));
+
+    // Read again until OKAY where the value is fixed until the next write
+    polls = 0;
+    while (error && (is_setting(addr) || addr == ADDR_ID) && polls < POLL_LIMIT) begin
+      bus_transfer(1'b0, addr, HSIZE_WORD, '0, error, rdata);
+      polls++;
+    end
+    if (polls > 0) begin
+      say($sformatf("[%0t] read %03h after rst_n: %s %08h after %0d more reads", $time, addr,
+                    choose(error, "ERROR", "OKAY"), rdata, polls));
+    end
+    if (!error && addr != ADDR_LTI_DATA_LO && rdata !== expected) begin
+      fail($sformatf("read %03h after rst_n: got %08h, expected the reset value %08h", addr, rdata, expected));
+    end else if (error && polls >= POLL_LIMIT) begin
+      fail($sformatf("read %03h after rst_n: still ERROR after %0d reads", addr, polls));
+    end
+  endtask
+
+  // Read a long integration through the register window and check it
+  task automatic read_lti(input logic [9:0] select);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word;
+    bus_write(ADDR_LTI_SEL, HSIZE_WORD, {22'b0, select}, 1'b0);
+    bus_read(ADDR_LTI_DATA_LO, low);
+    bus_read(ADDR_LTI_DATA_HI, high);
+    word = {high, low};
+    if (lti_checked >= lti_count) begin
+      fail($sformatf("case %s: LTI read %0d of partition %0d address %02h has no expected word (got %016h)",
+                     case_name, lti_checked, select[9:8], select[7:0], word));
+    end else if (word !== lti_table[lti_checked][63:0]) begin
+      fail($sformatf("case %s: LTI read %0d of partition %0d address %02h: expected %016h (I %0d Q %0d), got %016h (I %0d Q %0d)",
+                     case_name, lti_checked, select[9:8], select[7:0], lti_table[lti_checked][63:0],
+                     $signed(lti_table[lti_checked][63:32]), $signed(lti_table[lti_checked][31:0]), word,
+                     $signed(word[63:32]), $signed(word[31:0])));
+    end
+    lti_checked++;
+  endtask
+
+  // Play the events, each once its sample has been launched
+  task automatic play_events();
+    logic [91:0] entry;
+    logic [31:0] sample;
+    logic [7:0] op;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic [2:0] size;
+    logic [91:0] next_entry;
+    bit compare;
+    int index;
+
+    index = 0;
+    while (index < event_count) begin
+      event_index = index;
+      entry = event_table[index];
+      {sample, op, addr, data} = entry[87:0];
+      while (launched <= int'(sample)) begin
+        @(sample_launched);
+      end
+      if (launched - 1 - int'(sample) > event_lateness_max) begin
+        event_lateness_max = launched - 1 - int'(sample);
+      end
+
+      case (op)
+        8'h01: bus_write(addr[11:0], HSIZE_WORD, data, 1'b0);
+        8'h02: begin
+          bus_read(addr[11:0], rdata);
+          if (rdata !== data) begin
+            fail($sformatf("case %s: event %0d at sample %0d: read %03h got %08h, expected %08h",
+                           case_name, index, sample, addr[11:0], rdata, data));
+          end
+        end
+        8'h03: bus_write(addr[11:0], HSIZE_BYTE, data, 1'b0);
+        8'h04: bus_write(addr[11:0], HSIZE_HALF, data, 1'b0);
+        8'h05: begin
+          size = addr[15:12] == 4'd1 ? HSIZE_BYTE : addr[15:12] == 4'd2 ? HSIZE_HALF : HSIZE_WORD;
+          bus_write(addr[11:0], size, data, 1'b1);
+        end
+        8'h06: read_lti(addr[9:0]);
+        8'h10: begin
+          say($sformatf("[%0t] res_ready low at sample %0d", $time, sample));
+          drive_ready(1'b0);
+        end
+        8'h11: begin
+          say($sformatf("[%0t] res_ready high at sample %0d", $time, sample));
+          drive_ready(1'b1);
+        end
+        8'h20: begin
+          say($sformatf("[%0t] div_sync at sample %0d, %0d clk_core cycles after the next clk_meas edge",
+                        $time, sample, data[1:0]));
+          pulse_div_sync(next_meas_edge + longint'(data[1:0]));
+        end
+        8'h30: begin
+          next_entry = index + 1 < event_count ? event_table[index + 1] : '1;
+          compare = next_entry[87:56] == sample && next_entry[55:48] == 8'h02 && next_entry[43:32] == addr[11:0];
+          if (!compare) begin
+            fail($sformatf("case %s: op 30 at event %0d is not followed by an op 02 of %03h at its sample",
+                           case_name, index, addr[11:0]));
+          end
+          pulse_bus_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], compare, next_entry[31:0]);
+        end
+        8'h31: begin
+          pulse_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]});
+        end
+        8'h7F: begin
+          say($sformatf("[%0t] marker %0d at sample %0d, %0d records checked", $time, data, sample, records_checked));
+          if (report_figures && data == 1) begin
+            say($sformatf("FIGURE loaded_ns %0d", longint'($realtime)));
+          end else if (report_figures && data == 2) begin
+            say($sformatf("FIGURE readout_ns %0d", longint'($realtime)));
+          end
+        end
+        8'hFF: begin
+          say($sformatf("[%0t] end of stimulus at sample %0d", $time, sample));
+          return;
+        end
+        default: fail($sformatf("case %s: event %0d has unknown op %02h", case_name, index, op));
+      endcase
+      index++;
+    end
+  endtask
+
+  // Load the case tables and count their entries
+  task automatic load_case();
+    for (int i = 0; i < MAX_SAMPLES; i++) begin
+      sample_table[i] = '1;
+    end
+    for (int i = 0; i < MAX_EVENTS; i++) begin
+      event_table[i] = '1;
+    end
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      record_table[i] = '1;
+    end
+    for (int i = 0; i < MAX_LTI; i++) begin
+      lti_table[i] = '1;
+    end
+    $readmemh({case_path, "/samples.hex"}, sample_table);
+    $readmemh({case_path, "/events.hex"}, event_table);
+    $readmemh({case_path, "/records.hex"}, record_table);
+    $readmemh({case_path, "/lti.hex"}, lti_table);
+    while (sample_count < MAX_SAMPLES && sample_table[sample_count][23:20] == 4'h0) begin
+      sample_count++;
+    end
+    while (event_count < MAX_EVENTS && event_table[event_count][91:88] == 4'h0) begin
+      event_count++;
+    end
+    while (record_count < MAX_RECORDS && record_table[record_count][67:64] == 4'h0) begin
+      record_count++;
+    end
+    while (lti_count < MAX_LTI && lti_table[lti_count][67:64] == 4'h0) begin
+      lti_count++;
+    end
+  endtask
+
+  // Print the workload figures
+  // A full epoch lies between two epoch marks of the run and has all 16 records.
+  // epoch_cycles counts clk_meas edges (res_phase toggles) from the clk_core edge that
+  // captures the epoch-mark sample (two clk_core cycles after its launch, at the next
+  // clk_smp edge) to the edge that takes the epoch's last word, worst over full epochs.
+  // sample_period_cycles is the longest clk_core gap between consecutive samples launched
+  // on the front end's clk_smp, which carries both bands together. The DUT's clk_meas is
+  // checked above to follow that clock edge for edge, and a sample lost or taken twice
+  // would break the records' match with the model. A front-end restart by div_sync
+  // pauses the front end itself and is left out. satellites_correlated is the smallest
+  // number of satellites with valid_l1 and valid_l5, over full epochs.
+  task automatic report_figures_now();
+    longint worst;
+    longint cycles;
+    int correlated;
+    int full_epochs;
+    worst = 0;
+    correlated = 16;
+    full_epochs = 0;
+    for (int epoch = 2; epoch < MAX_EPOCHS; epoch++) begin
+      if (epoch_words[epoch] == 64 && mark_known[epoch] && mark_known[epoch - 1]) begin
+        full_epochs++;
+        cycles = epoch_last_word_edge[epoch] - mark_meas_edge[epoch];
+        say($sformatf("epoch %0d: %0d satellites on both bands, last word %0d clk_meas cycles after its mark",
+                      epoch, epoch_both_bands[epoch], cycles));
+        if (cycles > worst) begin
+          worst = cycles;
+        end
+        if (epoch_both_bands[epoch] < correlated) begin
+          correlated = epoch_both_bands[epoch];
+        end
+      end
+    end
+    if (full_epochs == 0) begin
+      fail("no full epoch, so the workload figures cannot be measured");
+      return;
+    end
+    say($sformatf("FIGURE epoch_cycles %0d", worst));
+    say($sformatf("FIGURE sample_period_cycles %0d", sample_gap_max));
+    say($sformatf("FIGURE satellites_correlated %0d", correlated));
+  endtask
+
+  // Run the case
+  initial begin
+    longint limit_ns;
+    longint wait_edge;
+    logic [31:0] id;
+
+    // Read the plusargs and the case
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("case=%s", case_name) && !$value$plusargs("test=%s", case_name)) begin
+      case_name = "workload";
+    end
+    report_figures = $test$plusargs("figures") || case_name == "workload";
+    void'($value$plusargs("error_limit=%d", error_limit));
+    case_path = {"tests/cases/", case_name};
+    for (int epoch = 0; epoch < MAX_EPOCHS; epoch++) begin
+      mark_meas_edge[epoch] = 0;
+      mark_known[epoch] = 1'b0;
+      epoch_words[epoch] = 0;
+      epoch_both_bands[epoch] = 0;
+      epoch_last_word_edge[epoch] = 0;
+    end
+    load_case();
+    say($sformatf("case %s: %0d samples, %0d events, %0d result words, %0d LTI words, clk_core %0.3f ns",
+                  case_name, sample_count, event_count, record_count, lti_count, period_ns));
+    if (sample_count == 0 || sample_count == MAX_SAMPLES || event_count == MAX_EVENTS || record_count == MAX_RECORDS
+        || lti_count == MAX_LTI) begin
+      fail($sformatf("case %s is empty or longer than the bench's tables", case_name));
+      finish_run();
+    end
+
+    // Arm the watchdog over the whole run
+    limit_ns = longint'((2.0 * sample_count + 4.0 * DRAIN_LIMIT + 20000.0) * period_ns)
+             + longint'(event_count) * 200 * 20;
+    fork
+      begin
+        #(real'(limit_ns));
+        fail($sformatf("watchdog: run not finished after %0d ns (%0d samples launched, %0d of %0d events played)",
+                       limit_ns, launched, event_index, event_count));
+        finish_run();
+      end
+    join_none
+
+    // Pulse the resets twice, releasing them at unrelated times
+    // From an unknown start a synchronizer's output may already be low, so its flops see
+    // no falling reset edge, and those behind a stopped clock gate never reset in
+    // simulation. After the first release every synchronizer output is high, so the second
+    // pulse reaches every flop.
+    repeat (2) begin
+      #1.0;
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      repeat (10) @(posedge clk_core);
+      #1.0;
+      rst_n = 1'b1;
+      repeat (3) @(posedge hclk);
+      #1.0;
+      hresetn = 1'b1;
+      repeat (40) @(posedge clk_core);
+    end
+    say($sformatf("[%0t] resets released", $time));
+
+    // Check the ID register, then restart the dividers and start the stream
+    bus_read(ADDR_ID, id);
+    if (id !== {16'h5351, 8'h01, 4'h0, 4'(sqm_pkg::NUM_TAPS)}) begin
+      fail($sformatf("ID reads %08h", id));
+    end
+    traffic = 1'b1;
+    @(posedge clk_core);
+    #0.5;
+    pulse_div_sync(core_edge + 2);
+    say($sformatf("[%0t] div_sync sent, stream starts at clk_core edge %0d", $time, next_sample_edge));
+
+    // Play the events while the samples stream
+    play_events();
+    while (launched < sample_count) begin
+      @(sample_launched);
+    end
+    say($sformatf("[%0t] stream ended after %0d samples, %0d of %0d result words checked", $time, sample_count,
+                  records_checked, record_count));
+
+    // Wait for the remaining words, then watch for extra ones
+    wait_edge = core_edge + 4 * DRAIN_LIMIT;
+    while (records_checked < record_count && core_edge < wait_edge) begin
+      @(posedge clk_core);
+    end
+    if (records_checked < record_count) begin
+      fail($sformatf("case %s: only %0d of %0d result words after %0d clk_meas cycles; next expected %016h (%s)",
+                     case_name, records_checked, record_count, DRAIN_LIMIT, record_table[records_checked][63:0],
+                     describe_word(records_checked, record_table[records_checked][63:0])));
+    end
+    repeat (4 * TAIL_CYCLES) @(posedge clk_core);
+
+    // Check that every expected LTI word was read
+    if (lti_checked != lti_count) begin
+      fail($sformatf("case %s: %0d LTI reads for %0d expected words", case_name, lti_checked, lti_count));
+    end
+
+    // Report
+    say($sformatf("case %s: %0d of %0d result words checked, %0d mismatches, %0d LTI words, %0d bus accesses, events up to %0d samples late",
+                  case_name, records_checked, record_count, mismatches, lti_checked, bus_accesses, event_lateness_max));
+    say($sformatf("longest bus access %0.1f ns (%0.1f samples), at %03h", access_longest,
+                  access_longest / (2.0 * period_ns), access_longest_addr));
+    if (report_figures) begin
+      report_figures_now();
+    end
+    finish_run();
+  end
+
+endmodule
