@@ -84,11 +84,9 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=align_negative",
-      "+case=align_positive",
+      "+case=align",
       "+case=backpressure",
       "+case=data_bits",
-      "+case=div_sync",
       "+case=loop",
       "+case=merge",
       "+case=registers",

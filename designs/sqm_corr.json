@@ -3,13 +3,8 @@
   "files": [
     "rtl/common/sqm_pkg.sv",
     "rtl/common/sqm_clock_gate.sv",
-    "rtl/common/sqm_clock_mux.sv",
     "rtl/common/sqm_hold_delay.sv",
-    "rtl/common/sqm_reset_sync.sv",
-    "rtl/common/sqm_sram_256x64.sv",
-    "rtl/common/sqm_sram_512x32.sv",
     "rtl/common/sqm_sram_64x64.sv",
-    "rtl/common/sqm_sync.sv",
     "rtl/corr/sqm_corr.sv",
     "rtl/corr/sqm_corr_channel.sv",
     "rtl/corr/sqm_corr_code_gen.sv",
@@ -49,6 +44,11 @@
   "bench": {
     "top": "sqm_tb",
     "files": [
+      "rtl/common/sqm_clock_mux.sv",
+      "rtl/common/sqm_reset_sync.sv",
+      "rtl/common/sqm_sram_256x64.sv",
+      "rtl/common/sqm_sram_512x32.sv",
+      "rtl/common/sqm_sync.sv",
       "rtl/engine/sqm_engine.sv",
       "rtl/engine/sqm_engine_alu.sv",
       "rtl/engine/sqm_engine_band_state.sv",
@@ -80,11 +80,9 @@
     "instance": "dut.u_corr0",
     "plusargs": [
       "+case=workload",
-      "+case=align_negative",
-      "+case=align_positive",
+      "+case=align",
       "+case=backpressure",
       "+case=data_bits",
-      "+case=div_sync",
       "+case=loop",
       "+case=merge",
       "+case=registers",

@@ -50,7 +50,7 @@ are in the run records.
      - serious
      - The restart only stretches, and the first rising edge comes at a fixed offset after
        ``div_sync``, which C4 settles.
-     - planned: bench run div_sync. open: divider-phase simulation on RTL and final netlist
+     - planned: bench run data_bits. open: divider-phase simulation on RTL and final netlist
    * - R5
      - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
        that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
@@ -64,7 +64,7 @@ are in the run records.
      - serious
      - The rate is signed, a wrap is the carry XOR the rate's sign, the accumulator steps once per
        sample, and L1 is delayed by the window centre.
-     - planned: bench runs align_positive and align_negative
+     - planned: bench run align
    * - R7
      - L1 data bits alternating over an epoch sum to zero signal, and the NH20 overlay leaves 0.2
        of the L5 pilot.
@@ -115,7 +115,7 @@ are in the run records.
      - serious
      - The offset ``k`` runs from -1 to +2 in a window of five samples within the latency. At
        either end the aligner holds and sets a saturation flag.
-     - planned: bench runs align_positive and align_negative
+     - planned: bench run align
    * - C4
      - The offset of the ``div_sync`` restart was not tied to the front end's divider, so the two
        could come out of a restart at different phases.
@@ -123,4 +123,4 @@ are in the run records.
      - The offset is fixed at four clk_core cycles from the edge that samples ``div_sync``. The
        front end must restart its divider the same way, which the integration notes require, and
        the testbench models the front end's divider independently.
-     - planned: bench run div_sync. open: divider-phase simulation
+     - planned: bench run data_bits. open: divider-phase simulation

@@ -276,8 +276,10 @@ The engine takes the epoch mark from the sample path of the top, which reaches i
 the partitions flip. ``EPOCH_COUNT`` counts these marks, and the epoch processed after mark ``e``
 carries number ``e``. It reads the buffer that was current before mark ``e``. After the mark the
 engine waits for ``lti_epoch`` from all four partitions. Then, if ENGINE_EN is 1, it processes
-satellites 0 to 15 in order, both bands of each. If ENGINE_EN is 0 it does nothing for that
-epoch.
+satellites 0 to 15 in order, both bands of each. If ENGINE_EN is 0 it posts no record and
+changes no filter state for that epoch, but writes an INVALID history entry for every
+satellite-band, so that the history stays one entry per epoch and a later gradient test never
+reads an entry left from an older epoch.
 
 Each satellite has a read phase and a commit phase. The read phase fetches the long integrations,
 measurements, filter state and history entry, and computes. The commit phase writes the filter
@@ -287,7 +289,8 @@ arrives.
 
 The engine must finish an epoch before the next epoch mark, because the partitions then flip back
 and overwrite the buffer and the latched measurements that it reads. If the next mark comes first,
-including while the engine still waits for ``lti_epoch``, the epoch is abandoned:
+including while the engine still waits for ``lti_epoch``, the epoch is abandoned (with ENGINE_EN
+at 0 the same history entries are written, but no overrun is counted):
 
 * records already posted stand,
 * the satellite in progress and all later ones post no record and change no filter state,

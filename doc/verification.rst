@@ -70,19 +70,17 @@ than 40 s in Verilator.
      - a CODE_PHASE write that moves a code epoch to just after a dump
      - merge and dump counts and long integrations read over the bus, and the records, against the
        model
-   * - align_positive
-     - a positive ALIGN_RATE through several wraps up to ``k = 2``
-     - ALIGN_PHASE and ALIGN_OFFSET at each epoch mark, ALIGN_SAT_HI and its clearing by W1C, and
-       the records
-   * - align_negative
-     - a negative ALIGN_RATE through several wraps down to ``k = -1``
-     - the same, with ALIGN_SAT_LO
+   * - align
+     - ALIGN_RATE changed at each epoch mark: a positive rate through several wraps up to the hold
+       at ``k = 2``, a negative rate through several wraps down to the hold at ``k = -1``, then a
+       rate of -21
+     - ALIGN_PHASE and ALIGN_OFFSET at each epoch mark, ALIGN_SAT_HI and ALIGN_SAT_LO and their
+       clearing by W1C, no false wrap at the rate of -21, the L5 long integrations and the records
    * - data_bits
-     - L1 data-bit transitions inside an epoch, and the NH20 overlay on L5
-     - long integrations read over the bus and the records against the model
-   * - div_sync
-     - ``div_sync`` pulses in mid-stream at each of the four clk_core phases of clk_meas
-     - no sample lost or repeated, ``res_phase`` toggling on each clk_meas edge with no period
+     - L1 data-bit transitions inside an epoch, the NH20 overlay on L5, and ``div_sync`` pulses in
+       mid-stream at each of the four clk_core phases of clk_meas
+     - long integrations read over the bus and the records against the model, no sample lost or
+       repeated across a restart, ``res_phase`` toggling on each clk_meas edge with no period
        under four clk_core cycles, and each result word moved once
    * - loop
      - LOOP_EN with a LOOP_GAIN and a cross-band delay

@@ -654,20 +654,15 @@ def wraps_per_epoch(wraps):
     return int(round(wraps * (1 << 32) / EPOCH)) & 0xFFFFFFFF
 
 
-def case_align_positive(num_taps):
-    rates = [wraps_per_epoch(1.6), wraps_per_epoch(-2.4), wraps_per_epoch(4.2), 0]
-    return align_case("align_positive", "L5 alignment wrapping both ways and holding at k = 2", 6, num_taps,
-                      rates, (0, 0, 0))
-
-
-def case_align_negative(num_taps):
-    rates = [wraps_per_epoch(-2.5), wraps_per_epoch(3.5), (-21) & 0xFFFFFFFF, 0]
-    return align_case("align_negative", "L5 alignment holding at k = -1, wrapping up, then a rate of -21",
-                      7, num_taps, rates, (0, 0, 0))
+def case_align(num_taps):
+    rates = [wraps_per_epoch(4.2), wraps_per_epoch(-6.6), (-21) & 0xFFFFFFFF, 0]
+    return align_case("align", "L5 alignment wrapping up into the hold at k = 2, down into the hold at k = -1, "
+                      "then a rate of -21", 6, num_taps, rates, (0, 0, 0))
 
 
 def case_data_bits(num_taps):
-    case = Case("data_bits", "L1 data-bit transitions inside epochs, removed dump by dump", 8, num_taps)
+    case = Case("data_bits", "L1 data-bit transitions inside epochs, removed dump by dump, "
+                "with div_sync restarts at each clk_core phase", 8, num_taps)
     satellites = (0, 1, 2, 3, 4, 8)
     first = case.first_mark(2 * 6 * 4 + 1)
     case.set_marks(first, 4)
@@ -683,27 +678,14 @@ def case_data_bits(num_taps):
     for index, buffer in ((2, 0), (3, 1)):
         case.at(case.marks[index] + READ_AFTER_MARK)
         case.buffer_read_out(satellites, (0,), buffer=buffer)
-    case.length = case.quiet(3) + GUARD
-    return case
 
-
-def case_div_sync(num_taps):
-    case = Case("div_sync", "div_sync at each clk_core phase while running; results unchanged", 9, num_taps)
-    satellites = (2, 7, 8, 13)
-    first = case.first_mark(2 * 4 * 4 + 1)
-    case.set_marks(first, 4)
-    setup_engine(case)
-    for satellite in satellites:
-        for band in (0, 1):
-            case.track(satellite, band, first)
-
-    # Restart the dividers inside and between the engine's work
+    # Restart the dividers inside and between the engine's work; results stay unchanged
     for phase, sample in enumerate((case.marks[1] + 2500, case.quiet(1), case.marks[2] + 700, case.quiet(2))):
         case.at(sample)
         case.div_sync(phase)
         case.at(sample + 100)
         case.read(reg.ID)
-        case.lti(lti_measurement(7, 1, 0))
+        case.lti(lti_measurement(8, 1, 0))
     case.length = case.quiet(3) + GUARD
     return case
 
@@ -797,5 +779,5 @@ def case_registers(num_taps):
     return case
 
 
-CASES = (case_workload, case_reset_core, case_reset_bus, case_backpressure, case_merge, case_align_positive,
-         case_align_negative, case_data_bits, case_div_sync, case_loop, case_registers)
+CASES = (case_workload, case_reset_core, case_reset_bus, case_backpressure, case_merge, case_align, case_data_bits,
+         case_loop, case_registers)

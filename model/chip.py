@@ -189,7 +189,10 @@ class Chip:
         for partition in self.partitions:
             partition.mark()
 
+        # An epoch skipped with the engine off leaves INVALID history, as an abandoned one does
         if not registers.setting("CTRL") & 1:
+            for satellite in range(16):
+                self.engine.abandon(epoch, satellite)
             self.trace.epochs.append((sample, epoch, "engine off"))
             return
 

@@ -43,6 +43,7 @@ module sqm_engine_sequencer (
   logic [1:0] word;
   logic       take;
   logic       abandon;
+  logic       skip;
 
   // Take a marked epoch once the previous one has ended
   assign take = (phase == IDLE) && pending;
@@ -50,11 +51,13 @@ module sqm_engine_sequencer (
   // Abandon on a new mark, except while committing, looping or abandoning
   always_comb begin
     case (phase)
-      WAIT: abandon = pending && engine_en;
-      START, PROCESS: abandon = pending;
+      WAIT, START, PROCESS: abandon = pending;
       default: abandon = 1'b0;
     endcase
   end
+
+  // Skip a finished epoch while the engine is off
+  assign skip = (phase == WAIT) && !pending && (arrived == 4'hf) && !engine_en;
 
   assign abort = abandon;
   assign run = (phase == START) && !pending && datapath_ready;
@@ -94,9 +97,12 @@ module sqm_engine_sequencer (
       word <= '0;
     end else begin
       if (abandon) begin
-        if (overrun_count != 8'hff) begin
+        if ((overrun_count != 8'hff) && ((phase != WAIT) || engine_en)) begin
           overrun_count <= overrun_count + 8'd1;
         end
+        word <= '0;
+        phase <= ABANDON;
+      end else if (skip) begin
         word <= '0;
         phase <= ABANDON;
       end else begin
@@ -109,12 +115,8 @@ module sqm_engine_sequencer (
             end
           end
           WAIT: begin
-            if (pending) begin
-              phase <= IDLE;
-            end else if ((arrived == 4'hf) && engine_en) begin
+            if (arrived == 4'hf) begin
               phase <= START;
-            end else if (arrived == 4'hf) begin
-              phase <= IDLE;
             end
           end
           START: begin

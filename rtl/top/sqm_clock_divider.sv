@@ -4,6 +4,7 @@ module sqm_clock_divider (
   input  logic root_clk,
   input  logic core_clk,
   input  logic smp_clk,
+  input  logic rst_root_n,
   input  logic rst_core_n,
   input  logic rst_smp_n,
   input  logic div_sync,
@@ -24,9 +25,11 @@ module sqm_clock_divider (
   logic       smp_toggle_delayed;
   logic       smp_toggle_seen;
 
-  // Sample div_sync on the balanced tree, like any other input
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // Sample div_sync on the root clock with the divider. A sample flop on the
+  // balanced tree would launch about one tree insertion delay later than the
+  // divider captures, which is skew far beyond the budget.
+  always_ff @(posedge root_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
       sync_sample <= 1'b0;
     end else begin
       sync_sample <= div_sync;
@@ -44,11 +47,9 @@ module sqm_clock_divider (
   assign meas_next = hold_low ? (smp_divided & meas_divided) : (smp_divided ~^ meas_divided);
 
   // Run the divider on the root clock, ahead of the balance delay, so that
-  // the divided clocks leave the unit together with clk_core. The sample of
-  // div_sync is the only flop on the balanced tree that it reads, which makes
-  // that one bit the only path from the tree to the root.
-  always_ff @(posedge root_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // the divided clocks leave the unit together with clk_core
+  always_ff @(posedge root_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
       sync_previous <= 1'b0;
       restart_age   <= 4'b0000;
       smp_divided   <= 1'b0;
@@ -91,8 +92,8 @@ module sqm_clock_divider (
   assign smp_strobe = smp_toggle_delayed ^ smp_toggle_seen;
 
   // Remember the last clk_meas level for the checks
-  always_ff @(posedge root_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge root_clk or negedge rst_root_n) begin
+    if (!rst_root_n) begin
       meas_before <= 1'b0;
     end else begin
       meas_before <= meas_divided;
@@ -101,7 +102,7 @@ module sqm_clock_divider (
 
   // Check phase lengths and the restart offset
   always @(posedge root_clk) begin
-    if (rst_core_n) begin
+    if (rst_root_n) begin
       assert (!(smp_divided && smp_next))
         else $error("clk_smp high for two cycles");
       assert (!(meas_next && !meas_divided && !smp_next))

@@ -20,6 +20,7 @@ module sqm_clock_reset (
 );
 
   logic root_clk;
+  logic rst_root_n;
   logic balanced_clk;
   logic smp_divided;
   logic meas_divided;
@@ -38,11 +39,20 @@ module sqm_clock_reset (
     .clk_out (balanced_clk)
   );
 
+  // Release the divider's reset on the root clock, at the same edge as clk_core's
+  sqm_reset_sync u_root_reset (
+    .clk        (root_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_root_n)
+  );
+
   // Divide by two and four
   sqm_clock_divider u_divider (
     .root_clk     (root_clk),
     .core_clk     (core_clk),
     .smp_clk      (smp_clk),
+    .rst_root_n   (rst_root_n),
     .rst_core_n   (rst_core_n),
     .rst_smp_n    (rst_smp_n),
     .div_sync     (div_sync),

@@ -68,17 +68,17 @@ module sqm_regfile (
   localparam logic [9:0] LTI_SEL       = 10'd24;
   localparam logic [9:0] LTI_DATA_HI   = 10'd26;
 
-  logic [9:0]  word;
+  logic [9:0]       word;
   logic [26:0][3:0] lanes;
-  logic [1:0]  control;
-  logic [3:0]  rate_host_lanes;
-  logic [3:0]  rate_lanes;
-  logic [31:0] rate_data;
-  logic        status_clear;
-  logic        saturated_low_flag;
-  logic        saturated_high_flag;
-  logic [31:0] lti_high;
-  logic [2:0]  align_offset;
+  logic [1:0]       control;
+  logic [3:0]       rate_host_lanes;
+  logic [3:0]       rate_lanes;
+  logic [31:0]      rate_data;
+  logic             status_clear;
+  logic             saturated_low_flag;
+  logic             saturated_high_flag;
+  logic [31:0]      lti_high;
+  logic [2:0]       align_offset;
 
   assign word = access_address[11:2];
 
