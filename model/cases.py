@@ -228,7 +228,7 @@ class Case:
         return self.marks[mark_index] + ENGINE_SAMPLES + 2 * GUARD + offset
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
-              bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None):
+              bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0):
         """Program a slot to start at the mark at start and make its satellite's signal."""
         random = self.random
         doppler = self.doppler.setdefault(satellite, -int(random.integers(300_000, 3_000_000)))
@@ -253,7 +253,7 @@ class Case:
             raise CaseError("code rate above the tap rate limit")
         offset = float(random.uniform(-0.15, 0.15)) if offset is None else offset
         nh = int(random.integers(0, 20)) if nh is None else nh
-        carrier_error = float(random.uniform(-0.05, 0.05))
+        carrier_error = float(random.uniform(-0.05, 0.05)) + carrier_offset
 
         # Start 0.6 of a tap spacing past a tap tick, so that the code Doppler
         # does not carry the sampling instants across a tick within the run
@@ -471,6 +471,10 @@ def case_workload(num_taps):
                 options["echo"] = (0.5, 1.5)
             if (satellite, band) == (9, 0):
                 options["extra_code_freq"] = -50_000
+
+            # Turn one L5 carrier in each partition by half a cycle, so every L5 integration unit removes a sign
+            if band == 1 and satellite % 4 == 1:
+                options["carrier_offset"] = 0.5
             case.track(satellite, band, first, **options)
 
     # Read status and alignment between epochs

@@ -27,6 +27,7 @@ module sqm_align (
   logic [31:0]      rate_sampled;
   logic [31:0]      rate_active;
   logic [31:0]      rate_step;
+  logic             strobe_last;
   logic [31:0]      phase;
   logic [31:0]      phase_sum;
   logic             carry;
@@ -95,8 +96,34 @@ module sqm_align (
     end
   end
 
-  // Take the new rate on the L1 epoch sample, in the same step
-  assign rate_step = l1_newest_epoch ? rate_sampled : rate_active;
+  // Choose the rate of the next step a cycle ahead. A step comes at most
+  // every second clk_core cycle, so the choice settles in the cycle between
+  // steps and leaves the recurrence with only the adder and the hold.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_step <= 32'd0;
+    end else if (l1_newest_epoch) begin
+      rate_step <= rate_sampled;
+    end else begin
+      rate_step <= rate_active;
+    end
+  end
+
+  // Check that two steps never come in consecutive cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_last <= 1'b0;
+    end else begin
+      strobe_last <= smp_strobe;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(smp_strobe && strobe_last))
+        else $error("alignment steps in consecutive cycles");
+    end
+  end
 
   // Add the signed rate and wrap on the carry XOR the rate's sign
   assign {carry, phase_sum} = {1'b0, phase} + {1'b0, rate_step};
@@ -126,7 +153,7 @@ module sqm_align (
         window <= window - 2'd1;
       end
       if (l1_newest_epoch) begin
-        rate_active    <= rate_sampled;
+        rate_active    <= rate_step;
         phase_latched  <= phase;
         window_latched <= window;
       end
