@@ -1,0 +1,112 @@
+# Mneme-SQM build
+
+THREADS ?= 4
+BUILD_ROOT := build
+YOSYS := yosys -q -c
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+export THREADS BUILD_ROOT
+
+.PHONY: all synth floorplan place ci-flow ci-early check-floorplan clean-flow
+all: place
+
+# Sources of each level
+RTL_COMMON := rtl/common/sqm_pkg.sv $(filter-out rtl/common/sqm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_sqm_corr := $(RTL_COMMON) $(sort $(wildcard rtl/corr/*.sv))
+RTL_sqm_top := $(RTL_sqm_corr) $(sort $(wildcard rtl/top/*.sv rtl/engine/*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# Run a stage only when the content of its inputs differs from what made its output.
+# Arguments: block, stage script, output, inputs, tool and its environment
+define run_stage
+	@mkdir -p $(BUILD_ROOT)/$(1)/reports $(BUILD_ROOT)/$(1)/logs
+	@hash=$$(sha256sum $(4) | sha256sum | cut -d' ' -f1); \
+	stamp=$(BUILD_ROOT)/$(1)/$(3).hash; \
+	if [ -f $(BUILD_ROOT)/$(1)/$(3) ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  echo "$(1) $(2): running"; \
+	  rm -f $$stamp; \
+	  start=$$(date +%s); \
+	  if ! BLOCK=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $(5) flow/stages/$(2).tcl > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1; then \
+	    tail -20 $(BUILD_ROOT)/$(1)/logs/$(2).log; \
+	    echo "$(1) $(2): failed, see $(BUILD_ROOT)/$(1)/logs/$(2).log"; \
+	    exit 1; \
+	  fi; \
+	  echo "$$hash" > $$stamp; \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# Stages of one level; the top also takes the partition's abstract
+define level_stages
+$(1)_SETUP := flow/$(1)/setup.tcl flow/lib/kit.tcl
+$(1)_DIR := $(BUILD_ROOT)/$(1)
+$(1)_SDC := constraints/$(1)/func.sdc
+
+.PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-global_place $(1)-scan_chains $(1)-place
+$(1)-synth:
+	$$(call run_stage,$(1),synth,1_synth.v,$$(RTL_$(1)) flow/stages/synth.tcl $$($(1)_SETUP),$(YOSYS))
+
+$(1)-scan: $(1)-synth $(2)
+	$$(call run_stage,$(1),scan,2_1_scan.odb,$$($(1)_DIR)/1_synth.v flow/stages/scan.tcl $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
+
+$(1)-floorplan: $(1)-scan
+	$$(call run_stage,$(1),floorplan,2_floorplan.odb,$$($(1)_DIR)/2_1_scan.odb $$($(1)_DIR)/1_synth.kept flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+
+$(1)-global_place: $(1)-floorplan
+	$$(call run_stage,$(1),global_place,3_1_global_place.odb,$$($(1)_DIR)/2_floorplan.odb flow/stages/global_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+
+$(1)-scan_chains: $(1)-global_place
+	$$(call run_stage,$(1),scan_chains,3_2_scan_chains.odb,$$($(1)_DIR)/3_1_global_place.odb flow/stages/scan_chains.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+
+$(1)-place: $(1)-scan_chains
+	$$(call run_stage,$(1),detail_place,3_place.odb,$$($(1)_DIR)/3_2_scan_chains.odb flow/stages/detail_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+endef
+
+PARTITION_ABSTRACT := $(BUILD_ROOT)/sqm_corr/sqm_corr.lef $(foreach corner,slow typical fast,$(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).lib)
+$(eval $(call level_stages,sqm_corr,,))
+$(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT)))
+
+# Partition abstract for the top, from its placement until it is routed
+.PHONY: sqm_corr-abstract
+sqm_corr-abstract: sqm_corr-place
+	$(call run_stage,sqm_corr,abstract,sqm_corr_slow.lib,$(ABSTRACT_INPUTS),ABSTRACT_CORNER=slow $(ABSTRACT_TOOL))
+	$(call run_stage,sqm_corr,abstract,sqm_corr_typical.lib,$(ABSTRACT_INPUTS),ABSTRACT_CORNER=typical $(ABSTRACT_TOOL))
+	$(call run_stage,sqm_corr,abstract,sqm_corr_fast.lib,$(ABSTRACT_INPUTS),ABSTRACT_CORNER=fast $(ABSTRACT_TOOL))
+ABSTRACT_INPUTS := $(sqm_corr_DIR)/3_place.odb flow/stages/abstract.tcl $(sqm_corr_SDC) $(sqm_corr_SETUP) $(FLOW_LIB)
+ABSTRACT_TOOL := ABSTRACT_SOURCE=3_place.odb $(OPENROAD)
+
+synth: sqm_corr-synth sqm_top-synth
+floorplan: sqm_corr-floorplan sqm_top-floorplan
+place: sqm_corr-place sqm_top-place
+
+# Partition through placement, held to its constraints, macros and supplies
+CI_DATABASE ?= 3_place.odb
+CI_SDC ?= constraints/sqm_corr/func.sdc constraints/sqm_corr/shift.sdc
+ci-flow: sqm_corr-place
+	@for sdc in $(CI_SDC); do \
+	  echo "ci-flow: checking $(CI_DATABASE) with $$sdc"; \
+	  BLOCK=sqm_corr BUILD_DIR=$(sqm_corr_DIR) CHECK_DATABASE=$(CI_DATABASE) CHECK_SDC=$$sdc \
+	    $(OPENROAD) flow/stages/ci_check.tcl > $(sqm_corr_DIR)/logs/ci_check.log 2>&1 \
+	    || { grep -E "^FAIL|Error" $(sqm_corr_DIR)/logs/ci_check.log; exit 1; }; \
+	  grep "CI checks passed" $(sqm_corr_DIR)/logs/ci_check.log; \
+	done
+
+# Constraints and taps of each level before routing
+ci-early: sqm_corr-place sqm_top-synth
+	signoff run signoff/sqm_corr.toml --early $(sqm_corr_DIR)/3_place.odb --out $(BUILD_ROOT)/signoff/sqm_corr.early
+	signoff run signoff/sqm_top.toml --early $(sqm_top_DIR)/1_synth.v --out $(BUILD_ROOT)/signoff/sqm_top.early
+
+# Placed designs and flow settings against the floorplan and scan targets; CHECK_SET
+# replaces expected values, as in CHECK_SET="target_utilization 0.40"
+check-floorplan: sqm_corr-place sqm_top-place
+	@for block in sqm_corr sqm_top; do \
+	  BLOCK=$$block BUILD_DIR=$(BUILD_ROOT)/$$block CHECK_SET="$(CHECK_SET)" \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_ROOT)/$$block/logs/check_floorplan.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(pass|FAIL|Expecting)|checks (passed|failed)" $(BUILD_ROOT)/$$block/logs/check_floorplan.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+clean-flow:
+	rm -rf $(sqm_corr_DIR) $(sqm_top_DIR)

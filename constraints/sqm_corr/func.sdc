@@ -1,0 +1,48 @@
+# Correlator partition, functional mode
+
+# Clocks from the top's clock unit; clk_meas is clk_core divided by 4 with aligned rising edges
+create_clock -name clk_core -period 5.714 [get_ports clk_core]
+create_clock -name clk_meas -period 22.856 [get_ports clk_meas]
+
+# Uncertainty, setup 3% of each period
+set_clock_uncertainty -setup 0.1714 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.6856 [get_clocks clk_meas]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_meas}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Functional mode: scan and test off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+set meas_arrival [at_mean_arrival clk_meas]
+
+# Samples from the distribution register just above the partition: clock to output and
+# about 150 um of wire take 0.7 ns, and 0.5 ns covers the skew between the two trees
+set_input_delay {*}$core_arrival -max 1.2 [get_ports {smp_* rst_core_n}]
+set_input_delay {*}$core_arrival -min 0.1 [get_ports {smp_* rst_core_n}]
+
+# Commands and read requests from the clk_meas logic at the centre of the top strip, up to
+# 2,700 um away: 40% of the period leaves the top 9.1 ns for clock to output and the wire
+set_input_delay {*}$meas_arrival -max 9.1 [get_ports {nco_valid nco_slot* nco_field* nco_data* lti_req lti_addr* rst_meas_n}]
+set_input_delay {*}$meas_arrival -min 0.1 [get_ports {nco_valid nco_slot* nco_field* nco_data* lti_req lti_addr* rst_meas_n}]
+set_output_delay {*}$meas_arrival -max 9.1 [get_ports {nco_ready lti_gnt lti_rvalid lti_rdata* lti_epoch}]
+set_output_delay {*}$meas_arrival -min 0.0 [get_ports {nco_ready lti_gnt lti_rvalid lti_rdata* lti_epoch}]
+
+# Scan ports carry no function in this mode, but they reach register pins and must stay
+# constrained: they are timed on clk_core like the sample inputs
+set_input_delay {*}$core_arrival -max 1.2 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0.1 [get_ports scan_in*]
+set_output_delay {*}$core_arrival -max 1.2 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,55 @@
+# Correlator partition settings
+
+set design_name sqm_corr
+
+# Read the package first, then the shared wrappers and the partition
+set rtl_files rtl/common/sqm_pkg.sv
+foreach file [lsort [concat [glob rtl/common/*.sv] [glob -nocomplain rtl/corr/*.sv]]] {
+  if {$file ni $rtl_files} {
+    lappend rtl_files $file
+  }
+}
+
+set blackbox_modules {}
+set macro_names {RM_IHPSG13_1P_64x64_c2_bm_bist}
+set hardened_blocks {}
+
+set sdc_files(func) constraints/sqm_corr/func.sdc
+set sdc_files(shift) constraints/sqm_corr/shift.sdc
+
+# Fastest clock, for technology mapping
+set clock_period_ps 5714
+
+# Signals on Metal1 to Metal5; the grid takes Metal5 and TopMetal1
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set pin_layers {Metal3 Metal4}
+set supply_pin_layer TopMetal1
+
+set scan_chain_count 4
+set scan_chain_first 0
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Outline 2:1, long edge east to west, at 56% utilization as placed
+set aspect_ratio 2.0
+set target_utilization 0.56
+
+# Keep-outs around the SRAMs, wider on their pin side
+set macro_halo 5.0
+set macro_pin_halo 12.0
+
+# Placement
+set placement_density 0.66
+
+# Targets that the floorplan check holds the placed partition to
+set pin_sides {* north}
+set clock_ports {clk_core clk_meas}
+set clock_pin_reach 100.0
+set macro_rules {RM_IHPSG13_1P_64x64_c2_bm_bist {{south MX} {north R0}}}
+set max_channel 0.0
+set expected_routing_layer Metal5
+set expected_supply_pin_layer TopMetal1
+
+# Units synthesized apart before flattening
+set separate_modules {sqm_corr_channel*}

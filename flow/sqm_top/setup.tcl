@@ -1,0 +1,71 @@
+# Top level settings
+
+set design_name sqm_top
+
+# Read the package first; the partition is read for its ports and kept as a block
+set rtl_files rtl/common/sqm_pkg.sv
+foreach file [lsort [concat [glob rtl/common/*.sv] [glob -nocomplain rtl/corr/*.sv] [glob -nocomplain rtl/top/*.sv] [glob -nocomplain rtl/engine/*.sv]]] {
+  if {$file ni $rtl_files} {
+    lappend rtl_files $file
+  }
+}
+
+set blackbox_modules {sqm_corr}
+set macro_names {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set hardened_blocks {sqm_corr}
+
+set sdc_files(func) constraints/sqm_top/func.sdc
+set sdc_files(shift) constraints/sqm_top/shift.sdc
+
+# Fastest clock, for technology mapping
+set clock_period_ps 5714
+
+# Signals up to TopMetal1; power on TopMetal2
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set pin_layers {Metal3 Metal4}
+set supply_pin_layer TopMetal2
+
+set scan_chain_count 4
+set scan_chain_first 16
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Partitions in a row on the south edge with plain channels; the top strip above them
+set partition_channel 20.0
+set strip_utilization 0.45
+set strip_min_height 260.0
+set placement_growth 1.06
+
+# Gap at the centre of the north edge for the bus and clock pins; SRAMs side by side keep
+# only their two keep-outs apart, so that no short row is left between them
+set pin_gap 400.0
+set sram_gap 10.0
+
+# Keep-outs around the SRAMs, wider on their pin side
+set macro_halo 5.0
+set macro_pin_halo 12.0
+
+# Placement; the timing-driven placer's repair stops on the reset net that spans the
+# die (RSZ-2008), so the top is placed for wire length and repaired afterwards
+set placement_density 0.60
+set timing_driven_placement 0
+
+# Targets that the floorplan check holds the placed top to
+set pin_sides {fe_* west div_sync west res_* east * north}
+set clock_ports {clk_core hclk scan_clk}
+set clock_pin_reach 100.0
+set macro_rules {
+  sqm_corr {{south R0}}
+  RM_IHPSG13_1P_256x64_c2_bm_bist {{north R0}}
+  RM_IHPSG13_1P_512x32_c2_bm_bist {{north R0}}
+}
+set max_channel 40.0
+set expected_routing_layer TopMetal1
+set expected_supply_pin_layer TopMetal2
+
+# Units synthesized apart before flattening
+set separate_modules {}
+
+# Scan registers of hclk go in the middle of those of clk_meas, with which its crossings are bounded
+set scan_nested_domains {hclk clk_meas}

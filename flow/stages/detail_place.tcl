@@ -1,0 +1,21 @@
+# Repair and detailed placement
+
+source flow/lib/common.tcl
+open_stage 3_2_scan_chains.odb
+set_routing_layers_for_block
+set_dont_use $dont_use_cells
+
+# Buffer the ports, then repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legalize, then join new cells to the supplies
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_timing_summary 3_place
+write_db $build_dir/3_place.odb

@@ -1,0 +1,157 @@
+# Scan chains, stitched by location
+
+source flow/lib/common.tcl
+open_stage 3_1_global_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Group scan registers by the clock that reaches them in functional mode
+set domain_of [dict create]
+set domains {}
+set ordered_domain [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set registers {}
+  foreach cell [all_registers -clock $clock_name -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $domain_of $inst]} continue
+    dict set domain_of $inst $clock_name
+    lassign [$inst getLocation] x y
+    lappend registers [list $inst $x $y]
+  }
+  puts "Domain $clock_name: [llength $registers] scan registers"
+
+  # Order each domain in bands, alternately west to east and back
+  set band [ord::microns_to_dbu 20.0]
+  set keyed {}
+  foreach register $registers {
+    lassign $register inst x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 0]
+  }
+  dict set ordered_domain $clock_name $ordered
+  lappend domains $clock_name
+}
+
+# Shift paths are timed in functional mode too, so an asynchronous domain goes in the middle
+# of the one that its crossings are bounded with: the chain then never joins it to another
+if {![info exists scan_nested_domains]} {
+  set scan_nested_domains {}
+}
+foreach {inner outer} $scan_nested_domains {
+  set outer_list [dict get $ordered_domain $outer]
+  set middle [expr {[llength $outer_list] / 2}]
+  dict set ordered_domain $outer [concat [lrange $outer_list 0 $middle-1] [dict get $ordered_domain $inner] [lrange $outer_list $middle end]]
+  set domains [lsearch -all -inline -not -exact $domains $inner]
+}
+set sequence {}
+foreach clock_name $domains {
+  set sequence [concat $sequence [dict get $ordered_domain $clock_name]]
+}
+
+# Return the net on an instance's pin, making one if the pin has none
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Return the net on a port, making one if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Connect a pin or port, also to a net that is kept for a delay cell
+proc connect_pin {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+# Split into chains of equal length; a chain never ends on a synchronizer's first stage
+set total [llength $sequence]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $total / $scan_chain_count}]
+  set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
+  set members [lrange $sequence $first $last]
+  set end [expr {[llength $members] - 1}]
+  while {[string match *first_stage* [[lindex $members $end] getName]]} {
+    set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
+  }
+  lappend chains $members
+}
+
+# Stitch each chain; a lockup latch, open while the launching clock is low, joins two trees
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster [lindex $tie_high_cell 0]]
+set lockup_count 0
+set report [open $build_dir/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set index [expr {$scan_chain_first + $chain}]
+  set previous_net [port_net "$scan_in_port\[$index\]"]
+  set previous_inst NULL
+  set lockups 0
+  foreach inst [lindex $chains $chain] {
+    if {$previous_inst ne "NULL" && [dict get $domain_of $inst] ne [dict get $domain_of $previous_inst]} {
+      set name "scan_lockup_$lockup_count"
+      set latch [odb::dbInst_create $block $lockup_master $name]
+      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_release"]
+      set latch_net [odb::dbNet_create $block "${name}_out"]
+      [$tie findITerm [lindex $tie_high_cell 1]] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      connect_pin [$latch findITerm D] $previous_net
+      [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      lassign [$previous_inst getLocation] x y
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      set previous_net $latch_net
+      incr lockup_count
+      incr lockups
+    }
+    connect_pin [$inst findITerm SCD] $previous_net
+    set previous_net [pin_net $inst Q]
+    set previous_inst $inst
+  }
+
+  # Drive the scan output from the chain's last register
+  set bterm [$block findBTerm "$scan_out_port\[$index\]"]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  connect_pin $bterm $previous_net
+
+  set members [lindex $chains $chain]
+  puts $report [format "chain %d: %d registers, %d lockup latches, from %s to %s" \
+    $index [llength $members] $lockups [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $report
+puts "Stitched $total scan registers into $scan_chain_count chains with $lockup_count lockup latches"
+
+write_db $build_dir/3_2_scan_chains.odb

@@ -1,0 +1,81 @@
+# Mneme-SQM top level sign-off
+include = "signoff/sqm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sqm_top/1_synth.v"
+odb = "build/sqm_top/6_final.odb"
+gds = "build/sqm_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sqm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sqm_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "sqm_corr"
+lef = "build/sqm_corr/sqm_corr.lef"
+gds = "build/sqm_corr/6_final.gds"
+lib = { slow = "build/sqm_corr/sqm_corr_slow.lib", typical = "build/sqm_corr/sqm_corr_typical.lib", fast = "build/sqm_corr/sqm_corr_fast.lib" }
+
+# Scan ports in functional mode carry no function; they are timed on clk_core so that no
+# register pin is left unconstrained
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+# Scan registers, chains and lockup latches come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan registers are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins two clock trees where a scan chain passes between them"
+
+# Resets: asserted at once, released through a two-flop synchronizer in each clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer in every clock"
+
+# In test mode each synchronizer is bypassed to its pin, which shift mode holds at 1
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "the resets are held released in shift mode, and the synchronizer bypass keeps scan data off them"
+
+# AHB crossing: toggles and reset levels through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle", "ack_toggle", "meas_ready", "rst_meas_n", "rst_bus_n"]
+reason = "request and acknowledge toggles of the AHB crossing, and each side's reset level seen by the other"
+
+# AHB crossing: request and read data held stable across the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_size", "request_data", "read_data"]
+reason = "held stable from a toggle until the other side has seen it through its synchronizer"
