@@ -4,6 +4,7 @@
     "rtl/common/sqm_pkg.sv",
     "rtl/common/sqm_clock_gate.sv",
     "rtl/common/sqm_hold_delay.sv",
+    "rtl/common/sqm_reset_sync.sv",
     "rtl/common/sqm_sram_64x64.sv",
     "rtl/corr/sqm_corr.sv",
     "rtl/corr/sqm_corr_channel.sv",
@@ -45,7 +46,6 @@
     "top": "sqm_tb",
     "files": [
       "rtl/common/sqm_clock_mux.sv",
-      "rtl/common/sqm_reset_sync.sv",
       "rtl/common/sqm_sram_256x64.sv",
       "rtl/common/sqm_sram_512x32.sv",
       "rtl/common/sqm_sync.sv",

@@ -36,6 +36,8 @@ module sqm_corr #(
   logic [3:0]                           l5_q;
   logic [1:0]                           slot_step;
   logic [1:0]                           slot_mark;
+  logic [1:0][3:0]                      band_i;
+  logic [1:0][3:0]                      band_q;
 
   logic [7:0][3:0][31:0]                shadow;
   logic [7:0][3:0]                      pending;
@@ -66,11 +68,30 @@ module sqm_corr #(
   logic [5:0]                           lti_address;
   logic [1:0][63:0]                     sram_rdata;
   logic [1:0][3:0][7:0]                 count_noncurrent;
+  logic                                 core_reset_n;
+  logic                                 meas_reset_n;
+
+  // Release both resets again at the partition. The reset pins come from the
+  // top's clock unit across the die, and a local synchronizer leaves the
+  // release a whole cycle to reach every register.
+  sqm_reset_sync u_core_reset (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_reset_n)
+  );
+
+  sqm_reset_sync u_meas_reset (
+    .clk        (clk_meas),
+    .rst_n      (rst_meas_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (meas_reset_n)
+  );
 
   // Register the samples at the partition edge
   sqm_corr_sample_input u_sample_input (
     .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (core_reset_n),
     .smp_l1_i   (smp_l1_i),
     .smp_l1_q   (smp_l1_q),
     .smp_l5_i   (smp_l5_i),
@@ -87,44 +108,49 @@ module sqm_corr #(
 
   // Take NCO words into the shadow registers
   sqm_corr_nco_load u_nco_load (
-    .clk_meas   (clk_meas),
-    .rst_meas_n (rst_meas_n),
-    .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
-    .scan_en    (scan_en),
-    .nco_valid  (nco_valid),
-    .nco_ready  (nco_ready),
-    .nco_slot   (nco_slot),
-    .nco_field  (nco_field),
-    .nco_data   (nco_data),
-    .shadow     (shadow),
-    .pending    (pending),
-    .apply      (apply)
+    .clk_meas      (clk_meas),
+    .rst_meas_n    (meas_reset_n),
+    .clk_core      (clk_core),
+    .rst_core_n    (core_reset_n),
+    .scan_en       (scan_en),
+    .smp_valid     (smp_valid),
+    .sub_slot_step (slot_step[0]),
+    .nco_valid     (nco_valid),
+    .nco_ready     (nco_ready),
+    .nco_slot      (nco_slot),
+    .nco_field     (nco_field),
+    .nco_data      (nco_data),
+    .shadow        (shadow),
+    .pending       (pending),
+    .apply         (apply)
   );
 
   // Correlate two channels per band, slot {band, channel, sub-slot}
+  assign band_i = {l5_i, l1_i};
+  assign band_q = {l5_q, l1_q};
+
   for (genvar c = 0; c < 4; c++) begin : g_channel
     sqm_corr_channel #(
       .BAND     (c / 2),
       .NUM_TAPS (NUM_TAPS)
     ) u_channel (
       .clk_core            (clk_core),
-      .rst_core_n          (rst_core_n),
+      .rst_core_n          (core_reset_n),
       .scan_en             (scan_en),
-      .sample_i            ((c < 2) ? l1_i : l5_i),
-      .sample_q            ((c < 2) ? l1_q : l5_q),
+      .sample_i            (band_i[c / 2]),
+      .sample_q            (band_q[c / 2]),
       .slot_step           (slot_step),
       .slot_mark           (slot_mark),
-      .shadow              (shadow[2 * c +: 2]),
-      .pending             (pending[2 * c +: 2]),
+      .shadow              ({shadow[2 * c + 1], shadow[2 * c]}),
+      .pending             ({pending[2 * c + 1], pending[2 * c]}),
       .apply               (apply[2 * c +: 2]),
       .dump_request        (dump_request[c]),
       .dump_sub_slot       (dump_sub_slot[c]),
       .dump_take           (dump_take[c]),
       .sum_i               (sum_i[c]),
       .sum_q               (sum_q[c]),
-      .code_measurement    (code_measurement[2 * c +: 2]),
-      .carrier_measurement (carrier_measurement[2 * c +: 2])
+      .code_measurement    ({code_measurement[2 * c + 1], code_measurement[2 * c]}),
+      .carrier_measurement ({carrier_measurement[2 * c + 1], carrier_measurement[2 * c]})
     );
   end
 
@@ -133,7 +159,7 @@ module sqm_corr #(
     .NUM_TAPS (NUM_TAPS)
   ) u_dump (
     .clk_core            (clk_core),
-    .rst_core_n          (rst_core_n),
+    .rst_core_n          (core_reset_n),
     .scan_en             (scan_en),
     .mark                (slot_mark[0]),
     .dump_request        (dump_request),
@@ -158,9 +184,9 @@ module sqm_corr #(
       .NUM_TAPS (NUM_TAPS)
     ) u_integration (
       .clk_meas         (clk_meas),
-      .rst_meas_n       (rst_meas_n),
+      .rst_meas_n       (meas_reset_n),
       .test_mode        (test_mode),
-      .dump_data        (dump_data[4 * b +: 4]),
+      .dump_data        ({dump_data[4 * b + 3], dump_data[4 * b + 2], dump_data[4 * b + 1], dump_data[4 * b]}),
       .dump_toggle      (dump_toggle[4 * b +: 4]),
       .dump_tag         (dump_tag[4 * b +: 4]),
       .buffer_flip      (buffer_flip),
@@ -179,7 +205,7 @@ module sqm_corr #(
   // Serve the engine's reads
   sqm_corr_read_port u_read_port (
     .clk_meas         (clk_meas),
-    .rst_meas_n       (rst_meas_n),
+    .rst_meas_n       (meas_reset_n),
     .lti_req          (lti_req),
     .lti_addr         (lti_addr),
     .lti_gnt          (lti_gnt),

@@ -41,6 +41,7 @@ module sqm_corr_channel #(
   logic             selected_active;
   logic [31:0]      selected_phase;
   logic [15:0]      selected_cycles;
+  logic [1:0]       selected_change;
   logic [31:0]      selected_carrier_freq;
   logic [31:0]      selected_code_freq;
   logic [13:0]      selected_chip;
@@ -58,6 +59,7 @@ module sqm_corr_channel #(
   logic             effective_active;
   logic [31:0]      effective_phase;
   logic [15:0]      effective_cycles;
+  logic [1:0]       effective_change;
   logic [31:0]      effective_carrier_freq;
   logic [31:0]      effective_code_freq;
   logic [13:0]      effective_chip;
@@ -71,11 +73,11 @@ module sqm_corr_channel #(
   logic             carrier_carry;
   logic [31:0]      stepped_phase;
   logic [15:0]      stepped_cycles;
+  logic [1:0]       stepped_change;
   logic             chip_tick;
   logic [31:0]      stepped_fraction;
   logic [13:0]      stepped_chip;
   logic             code_epoch;
-  logic [3:0]       tick_mask;
   logic             tap_tick;
   logic [WIDTH-1:0] stepped_register_a;
   logic [WIDTH-1:0] stepped_register_b;
@@ -89,6 +91,7 @@ module sqm_corr_channel #(
   logic             next_active;
   logic [31:0]      next_phase;
   logic [15:0]      next_cycles;
+  logic [1:0]       next_change;
   logic [31:0]      next_carrier_freq;
   logic [31:0]      next_code_freq;
   logic [13:0]      next_chip;
@@ -98,6 +101,31 @@ module sqm_corr_channel #(
   logic [WIDTH-1:0] next_register_a;
   logic [WIDTH-1:0] next_register_b;
   logic [4:0]       next_overlay;
+
+  logic             ahead_sub_slot;
+  logic             ahead_active;
+  logic [3:0][31:0] ahead_shadow;
+  logic [3:0]       ahead_pending;
+  logic             ahead_load_carrier;
+  logic             ahead_load_code;
+  logic             ahead_load_phase;
+  logic             ahead_load_select;
+  logic [31:0]      ahead_phase_operand;
+  logic [31:0]      ahead_carrier_freq;
+  logic [31:0]      ahead_fraction_operand;
+  logic [31:0]      ahead_code_freq;
+  logic [1:0]       ahead_spacing;
+  logic [3:0]       ahead_mask;
+  logic             ahead_carry;
+  logic [31:0]      ahead_phase;
+  logic             ahead_tick;
+  logic [31:0]      ahead_fraction;
+  logic             ahead_tap;
+  logic             look_carry;
+  logic [31:0]      look_phase;
+  logic             look_tick;
+  logic [31:0]      look_fraction;
+  logic             look_tap;
 
   logic             accumulate_step;
   logic             accumulate_sub_slot;
@@ -112,7 +140,15 @@ module sqm_corr_channel #(
   // Find the sub-slot that steps in this cycle
   assign step     = |slot_step;
   assign mark     = |slot_mark;
-  assign sub_slot = slot_step[1];
+
+  // Keep a local copy of the sub-slot select to spread its load
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sub_slot <= 1'b0;
+    end else begin
+      sub_slot <= slot_step[0];
+    end
+  end
 
   // Keep the NCO and code state of each sub-slot in its own gated bank
   for (genvar s = 0; s < 2; s++) begin : g_state
@@ -120,6 +156,8 @@ module sqm_corr_channel #(
     logic             active;
     logic [31:0]      phase;
     logic [15:0]      cycles;
+    logic [1:0]       change;
+    logic [15:0]      cycle_count;
     logic [31:0]      carrier_freq;
     logic [31:0]      code_freq;
     logic [13:0]      chip;
@@ -142,6 +180,7 @@ module sqm_corr_channel #(
         active       <= 1'b0;
         phase        <= '0;
         cycles       <= '0;
+        change       <= '0;
         carrier_freq <= '0;
         code_freq    <= '0;
         chip         <= '0;
@@ -152,6 +191,7 @@ module sqm_corr_channel #(
         active       <= next_active;
         phase        <= next_phase;
         cycles       <= next_cycles;
+        change       <= next_change;
         carrier_freq <= next_carrier_freq;
         code_freq    <= next_code_freq;
         chip         <= next_chip;
@@ -167,17 +207,27 @@ module sqm_corr_channel #(
       overlay    <= next_overlay;
     end
 
-    // Report the phases for the measurement latch
+    // Report the phases for the measurement latch, with the last cycle change added
+    always_comb begin
+      cycle_count = cycles;
+      if (change[0]) begin
+        cycle_count = cycles + 16'd1;
+      end else if (change[1]) begin
+        cycle_count = cycles - 16'd1;
+      end
+    end
+
     assign code_measurement[s]    = {chip, fraction[31:14]};
-    assign carrier_measurement[s] = {cycles, phase[31:16]};
+    assign carrier_measurement[s] = {cycle_count, phase[31:16]};
   end
 
   // Select the state and shadow words of the stepping sub-slot
-  assign selected_shadow       = shadow[sub_slot];
-  assign selected_pending      = pending[sub_slot];
+  assign selected_shadow       = sub_slot ? shadow[1] : shadow[0];
+  assign selected_pending      = sub_slot ? pending[1] : pending[0];
   assign selected_active       = sub_slot ? g_state[1].active       : g_state[0].active;
   assign selected_phase        = sub_slot ? g_state[1].phase        : g_state[0].phase;
   assign selected_cycles       = sub_slot ? g_state[1].cycles       : g_state[0].cycles;
+  assign selected_change       = sub_slot ? g_state[1].change       : g_state[0].change;
   assign selected_carrier_freq = sub_slot ? g_state[1].carrier_freq : g_state[0].carrier_freq;
   assign selected_code_freq    = sub_slot ? g_state[1].code_freq    : g_state[0].code_freq;
   assign selected_chip         = sub_slot ? g_state[1].chip         : g_state[0].chip;
@@ -200,6 +250,7 @@ module sqm_corr_channel #(
   assign effective_code_freq    = idle_load[CODE_FREQ] ? selected_shadow[CODE_FREQ] : selected_code_freq;
   assign effective_phase        = start ? '0 : selected_phase;
   assign effective_cycles       = start ? '0 : selected_cycles;
+  assign effective_change       = start ? '0 : selected_change;
   assign effective_register_a   = start ? '1 : selected_register_a;
   assign effective_register_b   = start ? effective_prn : selected_register_b;
   assign effective_overlay      = start ? selected_shadow[CODE_SELECT][28:24] : selected_overlay;
@@ -228,21 +279,77 @@ module sqm_corr_channel #(
     .wiped_q  (wiped_q)
   );
 
-  // Step the carrier NCO and count its cycles
-  assign {carrier_carry, stepped_phase} = {1'b0, effective_phase} + {1'b0, effective_carrier_freq};
+  // Add the NCO words one cycle ahead, for the sub-slot that steps in the next cycle
+  assign ahead_sub_slot = slot_step[0];
+  assign ahead_active   = ahead_sub_slot ? g_state[1].active : g_state[0].active;
+  assign ahead_shadow   = ahead_sub_slot ? shadow[1] : shadow[0];
+  assign ahead_pending  = ahead_sub_slot ? pending[1] : pending[0];
+
+  // Add an idle slot's words as they would start it, since the epoch mark is not known yet
+  assign ahead_load_carrier = ~ahead_active & ahead_pending[CARRIER_FREQ];
+  assign ahead_load_code    = ~ahead_active & ahead_pending[CODE_FREQ];
+  assign ahead_load_phase   = ~ahead_active & ahead_pending[CODE_PHASE];
+  assign ahead_load_select  = ~ahead_active & ahead_pending[CODE_SELECT];
+
+  always_comb begin
+    if (ahead_active) begin
+      ahead_phase_operand    = ahead_sub_slot ? g_state[1].phase : g_state[0].phase;
+      ahead_fraction_operand = ahead_sub_slot ? g_state[1].fraction : g_state[0].fraction;
+    end else if (ahead_load_phase) begin
+      ahead_phase_operand    = '0;
+      ahead_fraction_operand = {ahead_shadow[CODE_PHASE][17:0], 14'd0};
+    end else begin
+      ahead_phase_operand    = '0;
+      ahead_fraction_operand = '0;
+    end
+  end
+
+  assign ahead_carrier_freq = ahead_load_carrier ? ahead_shadow[CARRIER_FREQ] : (ahead_sub_slot ? g_state[1].carrier_freq : g_state[0].carrier_freq);
+  assign ahead_code_freq    = ahead_load_code ? ahead_shadow[CODE_FREQ] : (ahead_sub_slot ? g_state[1].code_freq : g_state[0].code_freq);
+  assign ahead_spacing      = ahead_load_select ? ahead_shadow[CODE_SELECT][30:29] : (ahead_sub_slot ? g_state[1].spacing : g_state[0].spacing);
+
+  assign {ahead_carry, ahead_phase}   = {1'b0, ahead_phase_operand} + {1'b0, ahead_carrier_freq};
+  assign {ahead_tick, ahead_fraction} = {1'b0, ahead_fraction_operand} + {1'b0, ahead_code_freq};
+
+  // Tick the tap line at each multiple of the tap spacing
+  always_comb begin
+    case (ahead_spacing)
+      2'd0: ahead_mask = 4'b1000;
+      2'd1: ahead_mask = 4'b1100;
+      2'd2: ahead_mask = 4'b1110;
+      default: ahead_mask = 4'b1111;
+    endcase
+  end
+
+  assign ahead_tap = ahead_tick | (|((ahead_fraction[31:28] ^ ahead_fraction_operand[31:28]) & ahead_mask));
+
+  always_ff @(posedge clk_core) begin
+    look_carry    <= ahead_carry;
+    look_phase    <= ahead_phase;
+    look_tick     <= ahead_tick;
+    look_fraction <= ahead_fraction;
+    look_tap      <= ahead_tap;
+  end
+
+  // Step the carrier NCO, and count its cycles one step late to keep the carry off the counter
+  assign carrier_carry  = look_carry;
+  assign stepped_phase  = look_phase;
+  assign stepped_change = {~carrier_carry & effective_carrier_freq[31], carrier_carry & ~effective_carrier_freq[31]};
 
   always_comb begin
     stepped_cycles = effective_cycles;
-    if (carrier_carry & ~effective_carrier_freq[31]) begin
+    if (effective_change[0]) begin
       stepped_cycles = effective_cycles + 16'd1;
-    end else if (~carrier_carry & effective_carrier_freq[31]) begin
+    end else if (effective_change[1]) begin
       stepped_cycles = effective_cycles - 16'd1;
     end
   end
 
-  // Step the code NCO and the chip counter
-  assign {chip_tick, stepped_fraction} = {1'b0, effective_fraction} + {1'b0, effective_code_freq};
-  assign code_epoch = chip_tick & (effective_chip == 14'(CODE_LENGTH - 1));
+  // Step the chip counter
+  assign chip_tick        = look_tick;
+  assign stepped_fraction = look_fraction;
+  assign tap_tick         = look_tap;
+  assign code_epoch       = chip_tick & (effective_chip == 14'(CODE_LENGTH - 1));
 
   always_comb begin
     stepped_chip = effective_chip;
@@ -252,18 +359,6 @@ module sqm_corr_channel #(
       stepped_chip = effective_chip + 14'd1;
     end
   end
-
-  // Tick the tap line at each multiple of the tap spacing
-  always_comb begin
-    unique case (effective_spacing)
-      2'd0: tick_mask = 4'b1000;
-      2'd1: tick_mask = 4'b1100;
-      2'd2: tick_mask = 4'b1110;
-      default: tick_mask = 4'b1111;
-    endcase
-  end
-
-  assign tap_tick = chip_tick | (|((stepped_fraction[31:28] ^ effective_fraction[31:28]) & tick_mask));
 
   // Step the code generator
   sqm_corr_code_gen #(
@@ -292,6 +387,7 @@ module sqm_corr_channel #(
   assign next_code_freq    = epoch_load[CODE_FREQ] ? selected_shadow[CODE_FREQ] : effective_code_freq;
   assign next_phase        = run ? stepped_phase : effective_phase;
   assign next_cycles       = run ? stepped_cycles : effective_cycles;
+  assign next_change       = run ? stepped_change : effective_change;
 
   always_comb begin
     if (epoch_load[CODE_PHASE]) begin

@@ -51,6 +51,8 @@ module sqm_corr_integration #(
   logic [2:0]       write_tap;
   logic             write_tag;
 
+  logic [47:0]      dump_word [4][NUM_TAPS];
+  logic [3:0]       dump_sign;
   logic [47:0]      selected_tap;
   logic             selected_sign;
   logic [47:0]      arriving_tap;
@@ -59,7 +61,7 @@ module sqm_corr_integration #(
   logic             negate;
   logic [63:0]      stored;
 
-  logic [3:0][1:0][7:0] count;
+  logic [7:0]       count [4][2];
   logic [7:0]       write_count;
   logic             first_dump;
   logic [31:0]      dump_i;
@@ -137,8 +139,15 @@ module sqm_corr_integration #(
   end
 
   // Select the tap of the dump register, then delay it for hold into clk_meas
-  assign selected_tap  = dump_data[capture_slot][capture_tap];
-  assign selected_sign = dump_data[capture_slot][PROMPT][47];
+  for (genvar j = 0; j < 4; j++) begin : g_dump
+    for (genvar t = 0; t < NUM_TAPS; t++) begin : g_tap
+      assign dump_word[j][t] = dump_data[j][t];
+    end
+    assign dump_sign[j] = dump_data[j][PROMPT][47];
+  end
+
+  assign selected_tap  = dump_word[capture_slot][capture_tap];
+  assign selected_sign = dump_sign[capture_slot];
 
   sqm_hold_delay #(
     .WIDTH (49)
@@ -178,7 +187,10 @@ module sqm_corr_integration #(
   // Count dumps per slot and buffer, cleared when the buffer becomes current
   always_ff @(posedge clk_meas or negedge rst_meas_n) begin
     if (!rst_meas_n) begin
-      count   <= '0;
+      for (int j = 0; j < 4; j++) begin
+        count[j][0] <= '0;
+        count[j][1] <= '0;
+      end
       written <= '0;
     end else begin
       if (write_valid && write_tap == LAST_TAP) begin
@@ -189,14 +201,14 @@ module sqm_corr_integration #(
       end
       if (buffer_flip) begin
         for (int j = 0; j < 4; j++) begin
-          count[j][~buffer_current] <= '0;
+          count[j][!buffer_current] <= '0;
         end
       end
     end
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_count
-    assign count_noncurrent[j] = count[j][~buffer_current];
+    assign count_noncurrent[j] = buffer_current ? count[j][0] : count[j][1];
   end
 
   // Share the SRAM between tap writes, tap reads and the read port, in that order

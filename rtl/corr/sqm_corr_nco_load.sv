@@ -6,6 +6,8 @@ module sqm_corr_nco_load (
   input  logic                  clk_core,
   input  logic                  rst_core_n,
   input  logic                  scan_en,
+  input  logic                  smp_valid,
+  input  logic                  sub_slot_step,
   input  logic                  nco_valid,
   output logic                  nco_ready,
   input  logic [2:0]            nco_slot,
@@ -26,6 +28,7 @@ module sqm_corr_nco_load (
   logic [1:0]  core_field;
   logic [31:0] core_data;
   logic        seen_toggle;
+  logic        blocked;
   logic        write;
 
   // Accept a word in every cycle once out of reset
@@ -57,13 +60,16 @@ module sqm_corr_nco_load (
     .data_out ({core_toggle, core_slot, core_field, core_data})
   );
 
-  // Write each staged word once, on the first clk_core edge that sees its toggle
-  assign write = core_toggle ^ seen_toggle;
+  // Hold a word back from a slot whose step follows, since its sums are already being formed
+  assign blocked = core_slot[0] ? sub_slot_step : smp_valid;
+
+  // Write each staged word once, on the first free clk_core edge that sees its toggle
+  assign write = (core_toggle ^ seen_toggle) & ~blocked;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       seen_toggle <= 1'b0;
-    end else begin
+    end else if (write) begin
       seen_toggle <= core_toggle;
     end
   end
@@ -88,7 +94,7 @@ module sqm_corr_nco_load (
         word <= core_data;
       end
 
-      // Set on a write, cleared when applied; a write in the applying cycle stays pending
+      // Set on a write and cleared when applied, so a write in the applying cycle stays pending
       always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
           flag <= 1'b0;

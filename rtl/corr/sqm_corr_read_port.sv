@@ -34,6 +34,16 @@ module sqm_corr_read_port (
   logic [63:0]       arriving_word;
   logic              latch_word;
   logic [63:0]       response;
+  logic [63:0]       measurement_word [8];
+  logic [7:0]        merge_word [8];
+  logic [7:0]        count_word [8];
+
+  // Index the slot words by slot number
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    assign measurement_word[s] = measurement[s];
+    assign merge_word[s]       = merge_latched[s];
+    assign count_word[s]       = count_noncurrent[s / 4][s % 4];
+  end
 
   // Delay the current buffer for hold into clk_meas
   sqm_hold_delay #(
@@ -101,9 +111,9 @@ module sqm_corr_read_port (
 
   always_comb begin
     if (fetch_address[0]) begin
-      selected_word = {48'd0, merge_latched[fetch_slot], 8'd0};
+      selected_word = {48'd0, merge_word[fetch_slot], 8'd0};
     end else begin
-      selected_word = measurement[fetch_slot];
+      selected_word = measurement_word[fetch_slot];
     end
   end
 
@@ -120,11 +130,11 @@ module sqm_corr_read_port (
   always_comb begin
     response = '0;
     if (!fetch_address[7]) begin
-      response = sram_rdata[fetch_address[6]];
+      response = fetch_address[6] ? sram_rdata[1] : sram_rdata[0];
     end else if (latch_word) begin
       response = arriving_word;
       if (fetch_address[0]) begin
-        response[7:0] = count_noncurrent[fetch_address[6]][fetch_address[3:2]];
+        response[7:0] = count_word[fetch_slot];
       end
     end
   end

@@ -13,7 +13,7 @@ module sqm_corr_wipeoff (
 
   // Look up the two-bit cosine and sine of the octant
   always_comb begin
-    unique case (octant)
+    case (octant)
       3'd0: begin cosine = 3'sd2;  sine = 3'sd1;  end
       3'd1: begin cosine = 3'sd1;  sine = 3'sd2;  end
       3'd2: begin cosine = -3'sd1; sine = 3'sd2;  end
