@@ -3,7 +3,7 @@
 package sqm_pkg;
 
   // taps per band, set from the first synthesis of the partition
-  localparam int NUM_TAPS = 7;
+  localparam int NUM_TAPS = 5;
 
   // prompt tap
   localparam int PROMPT_TAP = NUM_TAPS / 2;
