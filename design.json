@@ -40,7 +40,8 @@
     "rtl/top/sqm_result_port.sv",
     "rtl/top/sqm_sample_bank.sv",
     "rtl/top/sqm_setting.sv",
-    "rtl/top/sqm_top.sv"
+    "rtl/top/sqm_top.sv",
+    "rtl/top/sqm_toggle_pulse.sv"
   ],
   "inc": [],
   "clocks": [

@@ -70,6 +70,7 @@
       "rtl/top/sqm_sample_bank.sv",
       "rtl/top/sqm_setting.sv",
       "rtl/top/sqm_top.sv",
+      "rtl/top/sqm_toggle_pulse.sv",
       "tb/sqm_tb.sv"
     ],
     "inc": [],

@@ -55,8 +55,9 @@ are in the run records.
      - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
        that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
      - serious
-     - A dump register is busy for 256 clk_core cycles. A code epoch in that time is merged into
-       the next integration and counted.
+     - A dump register is busy for 255 clk_core cycles after its load, so a code epoch fewer than
+       128 samples after the slot's previous dump is merged into the next integration and
+       counted.
      - planned: bench run merge
    * - R6
      - A rate of -21 LSB per cycle from a phase of 0x8000_0000 carries on each cycle, so L5 slips

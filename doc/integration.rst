@@ -86,8 +86,10 @@ top's placement. Both are listed in the interface document.
   about 150 um of wire take 0.7 ns, and 0.5 ns more covers the skew between the trees of the two
   levels. The partition keeps about 4.3 ns of the clk_core period for its path to the input
   register.
-* ``rst_core_n`` has the budget of the samples, so its release must be launched from a register
-  near the partition, not from the synchronizer at the centre of the strip.
+* ``rst_core_n`` and ``rst_meas_n`` have the budgets of the samples and of the ``nco_`` ports. The
+  top drives them from the synchronizers of its clock unit, and each partition releases them again
+  through its own two-flop synchronizer, so each pin drives only that synchronizer. Inside the
+  partition the release then has a whole cycle to reach every register.
 * The command dispatch and the engine sit at the centre of the strip, up to about 2,700 um from the
   ``nco_`` and ``lti_`` pins of the outer partitions. The top takes 40% of the clk_meas period for
   clock to output and that wire, and the partition keeps about 13 ns for its paths to and from

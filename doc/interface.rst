@@ -102,8 +102,10 @@ Name           Dir  Width  Clock     Budget      Description
 =============  ===  =====  ========  ==========  ==================================================
 clk_core       in   1                            core clock
 clk_meas       in   1                            measurement clock
-rst_core_n     in   1      clk_core  0.1 to 1.2  clk_core reset, released by the top's synchronizer
-rst_meas_n     in   1      clk_meas  0.1 to 9.1  clk_meas reset, released by the top's synchronizer
+rst_core_n     in   1      clk_core  0.1 to 1.2  clk_core reset, released again by the partition's
+                                                 synchronizer
+rst_meas_n     in   1      clk_meas  0.1 to 9.1  clk_meas reset, released again by the partition's
+                                                 synchronizer
 smp_l1_i       in   4      clk_core  0.1 to 1.2  aligned L1 in-phase sample
 smp_l1_q       in   4      clk_core  0.1 to 1.2  aligned L1 quadrature sample
 smp_l5_i       in   4      clk_core  0.1 to 1.2  aligned L5 in-phase sample
@@ -132,29 +134,37 @@ Sample port
 ~~~~~~~~~~~
 
 A sample stays on ``smp_l1_i`` to ``smp_l5_q`` for two clk_core cycles. ``smp_valid`` is 1 in the
-first of them, and the channels serve sub-slot 0 in that cycle and sub-slot 1 in the next.
-``smp_epoch`` is 1 together with ``smp_valid`` for the first sample of an epoch and 0 otherwise.
-Nothing is forwarded while ``rst_n`` is asserted.
+first of them, and the input register takes the sample at the end of that cycle. The channels
+serve sub-slot 0 in the next cycle and sub-slot 1 in the one after. ``smp_epoch`` is 1 together
+with ``smp_valid`` for the first sample of an epoch and 0 otherwise. Nothing is forwarded while
+``rst_n`` is asserted.
 
 NCO port
 ~~~~~~~~
 
 A word moves on a clk_meas edge with ``nco_valid`` and ``nco_ready`` both 1. It is loaded into a
-clk_meas staging register, and the clk_core side copies it into the slot's shadow once, within
-8 clk_core cycles of that edge. ``nco_ready`` is 1 whenever the partition is out of reset on both
-clocks. The words and when they take effect are given under NCO words below.
+clk_meas staging register, and the clk_core side copies it into the slot's shadow once, one or two
+clk_core cycles after that edge. The copy waits one cycle when the slot's sub-slot steps in the next
+cycle, because that step's NCO sums are formed a cycle ahead from the shadow. ``nco_ready`` rises
+one clk_meas cycle after the partition's own clk_meas reset is released, at the third clk_meas edge
+after ``rst_meas_n`` rises, and it is 0 in reset. The words and when they take effect are given
+under NCO words below.
 
 Read port
 ~~~~~~~~~
 
 A request is taken on a clk_meas edge with ``lti_req`` and ``lti_gnt`` both 1. ``lti_gnt`` comes
-from a register and does not depend on ``lti_req`` in the same cycle. The response comes with
-``lti_rvalid`` 3 clk_meas cycles after the cycle that took the request, in request order and at
-most one per cycle.
+from a register and does not depend on ``lti_req`` in the same cycle. It is 1 in a cycle when
+neither band had a dump waiting or in flight in the cycle before, and 0 while the partition's
+clk_meas logic is in reset. Dumps therefore always come first, which keeps the time to write a
+dump within the 255 clk_core cycles that the specification allows. A request may wait while dumps
+drain.
 
-``lti_gnt`` is 0 while ``rst_meas_n`` is asserted and while any dump waits for or uses the SRAM of
-either band. Dumps therefore always come first, which keeps the time to read a dump register within
-the 256 clk_core cycles that the specification allows. A request may wait while dumps drain.
+A request taken in cycle ``c`` reads the SRAM at the end of cycle ``c + 1``, and its response comes
+with ``lti_rvalid`` in cycle ``c + 3``. Responses come in request order and at most one per cycle.
+``lti_rdata`` holds its value between responses. Latched words and dump counts are taken in cycle
+``c + 2``, and when an epoch mark changes them around that cycle the response holds the old or the
+new value. The order is free.
 
 =====================================  ============================================================
 lti_addr                               Word
@@ -169,8 +179,8 @@ lti_addr                               Word
 any other                              0
 =====================================  ============================================================
 
-``lti_epoch`` is a one-cycle pulse after each flip of the buffers, as the specification describes
-under Dumps and long integrations.
+``lti_epoch`` is a one-cycle pulse after each flip of the buffers, once all dumps of the old buffer
+are written, as the specification describes under Dumps and long integrations.
 
 Result port
 -----------
@@ -196,9 +206,9 @@ W1    31:0     ``S`` of L5 after this epoch, 0 until L5 is first initialised
 W2    63:32    ``IF``
 W2    31:0     ``xdef``
 W3    63:48    ``DIV`` of L1 clamped to -32768 to 32767, 0 until L1 is first initialised
-W3    47:32    ``DIV`` of L5, clamped likewise
-W3    31:16    ``g`` of L1, clamped likewise
-W3    15:0     ``g`` of L5, clamped likewise
+W3    47:32    ``DIV`` of L5, clamped likewise, 0 until L5 is first initialised
+W3    31:16    ``g`` of L1, clamped likewise, 0 unless ``hist_ok`` on L1
+W3    15:0     ``g`` of L5, clamped likewise, 0 unless ``hist_ok`` on L5
 ====  =======  ===============================================================================
 
 The quantities are those of the engine's algorithm in the specification. In the flags below
@@ -243,7 +253,8 @@ Address            Name            Access  Reset           Contents
                                                            the next epoch mark
 0x010              ALIGN_PHASE     RO      0               aligner phase at the last epoch mark
 0x014              ALIGN_OFFSET    RO      0               [2:0] whole offset ``k`` at the last
-                                                           epoch mark, signed
+                                                           epoch mark, two's complement, with
+                                                           bits 31:3 reading 0
 0x020              SMOOTH_SHIFT    RW      7               [3:0] smoothing shift
 0x024              DIV_SHIFT       RW      4               [3:0] divergence filter shift
 0x028              DIV_THRESH      RW      2000            unsigned, mm per epoch
@@ -293,17 +304,19 @@ Bus access
 An access to the registers crosses into clk_meas and returns with ``hreadyout`` low until it is
 done. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes the two cycles that
 AHB-Lite prescribes. Reads of any size return the whole register on ``hrdata``. Byte and halfword
-writes to a RW register change only their byte lanes. Writes to RO registers and to unused
-addresses are ignored with OKAY, and unused addresses read 0.
+writes to a RW register change only the byte lanes that ``haddr[1:0]`` selects, and a write with
+``hsize`` of 2 or more changes the whole register. Writes to RO registers and to unused addresses
+are ignored with OKAY, and unused addresses read 0.
 
 A read of LTI_DATA_LO sends LTI_SEL to the read port of the selected partition, after all
 requests that the engine has pending, and waits for the response. It returns bits 31:0 and keeps
 bits 63:32 for LTI_DATA_HI. While the engine reads, such a read can wait for a long time, because
 the engine always comes first.
 
-The NCO region accepts 32-bit writes alone. A narrower write gets ERROR and is dropped, and reads
-return 0. A write to ``0x100 + 0x100*band + 0x10*sat + 4*field`` (satellite 0 to 15, band 0 for
-L1 and 1 for L5, field 0 to 3) goes to partition ``sat[3:2]`` as slot ``{band, sat[1:0]}``.
+The NCO region accepts writes with ``hsize`` 2 alone. A write of any other size gets ERROR and is
+dropped, and reads return 0. A write to ``0x100 + 0x100*band + 0x10*sat + 4*field`` (satellite 0
+to 15, band 0 for L1 and 1 for L5, field 0 to 3) goes to partition ``sat[3:2]`` as slot
+``{band, sat[1:0]}``.
 
 NCO words
 ~~~~~~~~~
@@ -328,26 +341,37 @@ CODE_SEL  Field
 12:0      PRN initial state, G2 in bits 9:0 on L1 and XB in bits 12:0 on L5
 ========  ==========================================================================================
 
-A write goes to the slot's shadow copy of the field and sets the field's pending bit. A second
-write before the first is applied replaces it.
+A start index of 20 to 31 is outside the specification. The index then counts up to 31 and wraps
+to 0, and the overlay bit is 0 at those values.
 
-* On a running slot all pending fields are applied at the slot's next code epoch, right after that
-  epoch's dump, and their pending bits clear.
-* On an idle slot the pending fields are applied at the next epoch mark. If the applied CODE_SEL
-  has enable 1, the slot starts at that sample with carrier phase, cycle count, accumulators and
-  tap line at 0, the shift registers in their initial states, the NH20 index at the start index,
-  and the chip counter and fraction from CODE_PHASE if it was pending and 0 otherwise.
+A write goes to the slot's shadow copy of the field and sets the field's pending bit. A second
+write before the first is applied replaces it. A write that reaches the shadow at the same edge as
+an application is not part of it. It stays pending and is applied at the next one.
+
+* On a running slot all pending fields are applied at the slot's next code epoch, at the end of the
+  epoch sample's step and right after that epoch's dump, and their pending bits clear.
+* On an idle slot the pending fields are applied at the next epoch mark, at the edges that the
+  specification gives under Epoch mark in a partition. If the applied CODE_SEL has enable 1, the
+  slot starts at that sample with carrier phase, cycle count, accumulators and tap line at 0, the
+  shift registers in their initial states, the NH20 index at the start index, and the chip counter
+  and fraction from CODE_PHASE if it was pending and 0 otherwise. A pending CODE_PHASE loads the
+  chip counter and fraction even when the slot does not start, so the measurement latched at the
+  following mark shows them.
 * A CODE_SEL with enable 0 applied at a code epoch lets the slot dump as usual, and then the slot
   stops. Its state holds and its clock is gated.
 
-A CODE_PHASE applied at a code epoch loads only the chip counter and the fraction, while the shift
-registers stay in the initial states that the epoch gave them. The next code epoch therefore comes
-when the counter reaches the end of the code, which shortens or lengthens that code period.
+At a code epoch of a running slot the carrier phase and the cycle count continue, and the applied
+words act as follows:
 
-A CODE_SEL with enable 1 is meant for an idle slot, and its spacing, NH20 start index and PRN
-initial state take effect when the slot starts. To change them on a running slot, write CODE_SEL
-with enable 0, which stops the slot at its next code epoch, and then start it again at an epoch
-mark. The result of a CODE_SEL with enable 1 on a running slot is not specified.
+* CARR_FREQ and CODE_FREQ are used from the next sample on.
+* CODE_PHASE replaces the chip counter and fraction that the epoch sample's step produced. The
+  shift registers stay in the initial states that the epoch gave them, so the next code epoch comes
+  when the counter reaches the end of the code, which shortens or lengthens that code period.
+* CODE_SEL with enable 1 reloads the shift registers, G1 or XA with all ones and G2 or XB from the
+  new PRN initial state, sets the NH20 index to the new start index, and takes its spacing from the
+  next sample on. The chip that the epoch sample shifts into the tap line still comes from the old
+  word (the first chip of the old code, with the old NH20 index advanced), and the chips after it
+  come from the new one.
 
 Where requests meet
 -------------------
@@ -365,9 +389,13 @@ that the order is free.
      - Dumps come first, and ``lti_gnt`` stays 0 while any dump waits. A read request waits.
    * - Engine requests and an LTI_DATA_LO read on the same partition's read port
      - The engine comes first. Each response goes back to whoever issued the request.
-   * - An NCO word reaching the shadow in the same clk_core cycle as the slot's code epoch (or, on
-       an idle slot, the epoch mark)
-     - The epoch takes the shadow as it was, and the new word is applied at the next one.
+   * - An NCO word reaching the shadow at the clk_core edge at which the slot applies its words,
+       at a code epoch or, on an idle slot, at the epoch mark
+     - The application takes the shadow as it was, and the new word stays pending for the next
+       one.
+   * - An NCO word for a sub-slot that steps in the next clk_core cycle
+     - The copy into the shadow waits one cycle, so the step uses the shadow that its sums were
+       formed from.
    * - Two writes to one NCO field before it is applied
      - The last write wins.
    * - A code epoch while the slot's dump register is busy
@@ -392,10 +420,18 @@ that the order is free.
        them, and the engine waits for all four partitions.
    * - An epoch mark while the engine waits for ``lti_epoch`` or processes satellites
      - The epoch is abandoned as the specification describes. Posted records stand, later
-       satellites post nothing and keep their filter state, their history entries become
-       INVALID, and OVERRUN_COUNT goes up.
-   * - An epoch mark during a satellite's commit
+       satellites post nothing and keep their filter state, and their history entries become
+       INVALID. OVERRUN_COUNT goes up, except when the engine was still waiting with ENGINE_EN
+       at 0.
+   * - An epoch mark during a satellite's commit, or in the cycle in which the commit would begin
      - The commit completes and its record counts as posted.
+   * - An epoch mark during the loop update
+     - The update completes, and the next epoch starts after it.
+   * - Two epoch marks that reach the engine fewer than 36 clk_meas cycles apart
+     - Outside the specification. EPOCH_COUNT counts both, and the earlier epoch is not
+       processed.
+   * - An ``lti_`` read of a latched word or a dump count while an epoch mark changes it
+     - The order is free. The response holds the old or the new value.
    * - ``res_ready`` held low across an epoch mark
      - With the FIFO empty and ``res_ready`` low from before the epoch's first record, exactly
        two records are posted for that epoch, because the FIFO holds eight words and a commit
@@ -409,4 +445,4 @@ that the order is free.
        then completes normally.
 
 While ``hresetn`` is asserted the slave drives ``hreadyout`` high and ``hresp`` OKAY and takes no
-transfer.
+transfer. It can take a transfer in the first hclk cycle after release.

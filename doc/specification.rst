@@ -6,7 +6,7 @@ takes 4-bit I and Q samples of the L1 and L5 bands from the RF front end, brings
 time base, correlates 16 satellites on both bands in four identical correlator partitions, and
 runs a measurement engine that posts flags and metrics for each satellite to the integrity
 processor once per 100 ms epoch. The block is built in IHP SG13G2 with a 175 MHz core clock. All
-figures in this document is for the slow corner (1.08 V, 125 C) unless stated otherwise.
+figures in this document are for the slow corner (1.08 V, 125 C) unless stated otherwise.
 
 Each band delivers one sample every two clk_core cycles, and the block takes each sample without
 backpressure. All 16 satellites are correlated in each epoch. The ports, registers and the result
@@ -56,8 +56,10 @@ A partition has eight satellite slots, which are four satellites on an L1 and an
 Satellite ``4p + 2c + s`` is partition ``p``, channel ``c`` of each band and sub-slot ``s``.
 Inside a partition a slot is numbered ``{band, c, s}``, with band 0 for L1 and 1 for L5.
 
-The tap count is the package constant ``NUM_TAPS`` (5 to 8, 7 as planned), read by the partition
-and the engine and never overridden at an instance. The prompt tap is ``P = NUM_TAPS / 2`` in
+The tap count is the package constant ``NUM_TAPS``, read by the partition and the engine and
+never overridden at an instance. The plan allowed 5 to 8 taps and planned 7. It is set to 5, the
+setting whose first synthesis comes nearest the plan's 18,000 cells a partition (the counts of
+every setting are in the run records). The prompt tap is ``P = NUM_TAPS / 2`` in
 integer division. Tap 0 is the earliest and leads the prompt by ``P`` tap spacings.
 
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers. The clock gates are
@@ -71,28 +73,34 @@ Samples are 4-bit two's complement values (-8 to 7). ``fe_epoch`` marks the firs
 epoch and is captured with it. The capture registers at the west edge take the 17 bits on each
 clk_smp rising edge, and the sample moves into clk_core in the cycle that starts at that edge.
 
-The latency from the clk_smp edge that captures a sample to the clk_core edge that updates an
-accumulator is fixed at 10 clk_core cycles (5 clk_smp cycles, within the limit of 6). Let ``E`` be
-the clk_core edge that coincides with the capturing clk_smp edge. The stage listed for cycle ``n``
-below is loaded into its register at edge ``E + n + 1``.
+The latency from the clk_smp edge that captures a sample to the clk_core edge that updates the
+last accumulator is fixed at 9 clk_core cycles (4.5 clk_smp cycles, within the limit of 6). Let
+``E`` be the clk_core edge that coincides with the capturing clk_smp edge. The stage listed for
+cycle ``n`` below is loaded into its registers at edge ``E + n + 1``.
 
-======  ===============================================================  ======================
-Cycle   Stage                                                            Place
-======  ===============================================================  ======================
-0       transfer from the capture register into clk_core                 top, west end
-1 to 4  L5 interpolator window, products and sum, with L1 delayed to     top, west end
-        match
-5       distribution register                                            top, above each
+=====  ================================================================  ======================
+Cycle  Stage                                                             Place
+=====  ================================================================  ======================
+0      transfer from the capture register into the L1 and L5 histories   top, west end
+1      none, the interpolator window waits for the next L5 sample        top, west end
+2      window pair, weight and the L1 sample delayed by one sample,      top, west end
+       taken with the next sample
+3      interpolated L5 and delayed L1                                    top, west end
+4      distribution register                                             top, above each
                                                                          partition
-6       partition input register                                         partition, north edge
-7       carrier wipe-off of sub-slot 0 (sub-slot 1 in cycle 8)           partition
-8 to 9  code mix and accumulate, sub-slot 0 in cycle 8 and sub-slot 1    partition
-        in cycle 9
-======  ===============================================================  ======================
+5      partition input register, in the cycle with ``smp_valid``         partition, north edge
+6      carrier wipe-off and NCO and code step of sub-slot 0              partition
+7      code mix and accumulate of sub-slot 0, wipe-off and step of       partition
+       sub-slot 1
+8      code mix and accumulate of sub-slot 1                             partition
+=====  ================================================================  ======================
 
-The accumulators of sub-slot 0 therefore update at edge ``E + 9`` and those of sub-slot 1 at
-``E + 10``. The two cycles left under the limit are kept for stages that placement may call for.
-Adding one changes this table and the receiver's calibrated group delay.
+The partition input register therefore takes the sample at edge ``E + 6``. The accumulators of
+sub-slot 0 update at edge ``E + 8`` and those of sub-slot 1 at ``E + 9``. The three cycles left
+under the limit are kept for stages that placement may call for. Adding one changes this table and
+the receiver's calibrated group delay. The table holds between ``div_sync`` restarts. A restart
+that stretches the clk_smp period after a sample delays its cycle 2 and later stages by the
+stretch, because the window waits for the next sample.
 
 A sample is presented at the partition input for two clk_core cycles, and the interface
 document gives the flags that mark it.
@@ -142,9 +150,10 @@ Channels
 --------
 
 Each partition has four hardware channels, two for L1 and two for L5. A channel serves its two
-sub-slots on alternate clk_core cycles, sub-slot 0 on the cycle with ``smp_valid`` and sub-slot 1
-on the next. You program a slot with four NCO words, and the interface document gives their
-formats and when a written word takes effect.
+sub-slots on alternate clk_core cycles. Sub-slot 0 steps in the cycle after the one with
+``smp_valid``, when the input register holds the sample, and sub-slot 1 steps in the cycle after
+that. Each sub-slot accumulates in the cycle after its step. You program a slot with four NCO
+words, and the interface document gives their formats and when a written word takes effect.
 
 For each sample a running slot does the following, in this order. Here ``si`` and ``sq`` are the
 slot's band sample, ``N = NUM_TAPS``, ``m`` is the tap spacing code (a spacing of ``2^-m`` chip)
@@ -203,15 +212,20 @@ The L1 chip is ``G1.s10 ^ G2.s10``. The L5 chip is ``XA.s13 ^ XB.s13``, XA being
 Epoch mark in a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the sample with ``smp_epoch`` a partition does four things in this order:
+The partition input register takes ``smp_epoch`` with the epoch sample at edge ``E + 6``, and the
+mark acts at edge ``E + 7``, the end of sub-slot 0's step cycle. At that edge:
 
 1. Each slot latches its code measurement ``{chip[13:0], code_frac[31:14]}``, its carrier
-   measurement ``{cycle count[15:0], carr_phase[31:16]}`` and its merge count. Idle slots latch
-   their held values.
+   measurement ``{cycle count[15:0], carr_phase[31:16]}`` and its merge count, and the merge
+   counter clears. The values are those before the epoch sample's step, and idle slots latch their
+   held values.
 2. The partition flips its current buffer.
-3. Idle slots apply their pending NCO words and may start running.
-4. Each running slot processes the sample as usual, including one that has just started. A code
-   epoch at this sample dumps into the new buffer.
+3. Idle slots of sub-slot 0 apply their pending NCO words and may start running. Idle slots of
+   sub-slot 1 do the same one edge later, at ``E + 8``, the end of their own step cycle.
+
+Each running slot then processes the epoch sample as usual, including one that has just started.
+A code epoch at the epoch sample dumps into the new buffer, and one at the sample before it is
+dumped into the old buffer or counted in the latched merge count.
 
 Data bits and overlay signs would cancel a 100 ms sum of raw dumps. A dump is therefore negated
 when its prompt I is negative before it is added, and the L5 channels track the pilot without its
@@ -222,28 +236,39 @@ Dumps and long integrations
 
 Each slot has a dump register that holds the I and Q of each tap at 24 bits, with a busy flag and a
 buffer tag. At a code epoch a free dump register loads the accumulators (with this sample's
-product), takes the current buffer as its tag and becomes busy, and the accumulators restart from
-0 at the next sample. The busy flag is released 256 clk_core cycles after the load, by a counter of
-the slot and not by the reader. The integration unit must have read the register by then.
+product) at the end of the slot's accumulate cycle, takes the current buffer as its tag and becomes
+busy, and the accumulators restart from 0 at the next sample. The busy flag stays set for 255
+clk_core cycles after the load and is then cleared by a counter of the slot, not by the reader. The
+integration unit must have written the dump into the SRAM by then.
 
 A code epoch that ends while the dump register is busy is not dumped. The accumulators keep
-running, so its samples carry into the next integration, and the slot's merge counter goes up. A
-code epoch is merged if and only if it comes fewer than 128 samples after the slot's previous dump.
-One that comes 128 or more samples after it is dumped. This makes merges a function of the sample
-stream alone. The 24-bit accumulators hold the longest merged integration. The merge counter counts
-merged code epochs since the last epoch mark, saturates at 255, and is latched and cleared at the
-epoch mark.
+running, so its samples carry into the next integration, and the slot's merge counter goes up.
+Samples come two clk_core cycles apart, so a code epoch 128 or more samples after the slot's
+previous dump is dumped, and one that comes fewer than 128 samples after it is merged. This makes
+merges a function of the sample stream alone. The exception is a ``div_sync`` restart in between,
+whose stretched clk_smp period can turn a code epoch 127 samples after the dump into a dump. The
+24-bit accumulators hold the longest merged integration. The merge counter counts merged code
+epochs since the last epoch mark, saturates at 255, and is latched and cleared at the epoch mark.
 
-The integration unit of each band takes busy dump registers, lowest slot first. Each tap's I and Q
-passes the dump select mux and a hold delay cell into a clk_meas register before the adder. When
-the dump's prompt I is negative, I and Q of all taps are negated in two's complement and sign
-extended to 32 bits. The result goes into SRAM word ``{buffer, c, s, tap}`` of the band. If the
-slot's dump count for that buffer is 0 the words are written, and otherwise they are added with a
-32-bit wrap. The dump count then goes up by one.
+The integration unit of each band takes one waiting dump at a time, the lowest slot first, and
+works through taps 0 to ``N - 1`` in order. It reads the stored words of two taps and then writes
+both, so each tap takes two clk_meas cycles and the dumps follow each other back to back. Each
+tap's I and Q passes the dump select mux and a hold delay cell into a clk_meas register before the
+adder. When the dump's prompt I is negative, the 24-bit I and Q of every tap are sign extended to
+32 bits and then negated in two's complement, so -2^23 becomes +2^23. The result goes into SRAM
+word ``{buffer, c, s, tap}`` of the band. If the slot's dump count for that buffer is 0 the words
+are written, and otherwise they are added with a 32-bit wrap. The dump count then goes up by one.
+
+When all four slots of a band dump at once, the last of them is written about 232 clk_core cycles
+after its load at 7 taps, inside the 255 cycles of the busy flag, and sooner at 5 taps. This
+includes one read from the read port that is taken as the dumps arrive. At 8 taps it would take
+about 260 cycles, more than the hold, so this hold serves at most 7 taps.
 
 Dump counts are kept per slot and buffer, 8 bits wide and saturating at 255. A buffer's counts
-clear when it becomes current. After each flip the partition pulses ``lti_epoch`` for one clk_meas
-cycle once all dumps tagged with the old buffer are in the SRAM, or at once if there is none.
+clear when it becomes current. The flip reaches clk_meas at the first clk_meas edge after
+``E + 7``. From the following cycle on, the partition pulses ``lti_epoch`` for one clk_meas cycle
+as soon as no dump tagged with the old buffer is left unwritten. The pulse therefore comes one
+clk_meas cycle after that edge at the earliest.
 
 Memories
 --------
@@ -272,25 +297,26 @@ its ``init`` and history-count flags in flip-flops. Stale contents are therefore
 Measurement engine
 ------------------
 
-The engine takes the epoch mark from the sample path of the top, which reaches it no later than
-the partitions flip. ``EPOCH_COUNT`` counts these marks, and the epoch processed after mark ``e``
-carries number ``e``. It reads the buffer that was current before mark ``e``. After the mark the
-engine waits for ``lti_epoch`` from all four partitions. Then, if ENGINE_EN is 1, it processes
-satellites 0 to 15 in order, both bands of each. If ENGINE_EN is 0 it posts no record and
-changes no filter state for that epoch, but writes an INVALID history entry for every
-satellite-band, so that the history stays one entry per epoch and a later gradient test never
-reads an entry left from an older epoch.
+The engine takes the epoch mark from the top's sample path. The mark reaches it 2 or 4 clk_core
+cycles before the partitions' input registers take ``smp_epoch``, so the engine has counted it
+before the partitions flip. ``EPOCH_COUNT`` counts these marks, and the epoch processed after mark
+``e`` carries number ``e``. It reads the buffer that was current before mark ``e``. After the mark
+the engine waits for ``lti_epoch`` from all four partitions, and it reads ENGINE_EN once, when the
+last of the four pulses has arrived. If ENGINE_EN is 1, the engine processes satellites 0 to 15 in
+order, both bands of each. If it is 0 the engine posts no record and changes no filter state for
+that epoch, but writes an INVALID history entry for every satellite-band. The history then stays
+one entry per epoch, and a later gradient test never reads an entry left from an older epoch.
 
 Each satellite has a read phase and a commit phase. The read phase fetches the long integrations,
 measurements, filter state and history entry, and computes. The commit phase writes the filter
 state and the history entry and pushes the four record words into the result FIFO. It begins only
 when the FIFO has room for all four words, and once begun it completes even if an epoch mark
-arrives.
+arrives. A mark that reaches the engine in the cycle in which a commit would begin counts as
+arriving after it, so that commit completes too.
 
 The engine must finish an epoch before the next epoch mark, because the partitions then flip back
 and overwrite the buffer and the latched measurements that it reads. If the next mark comes first,
-including while the engine still waits for ``lti_epoch``, the epoch is abandoned (with ENGINE_EN
-at 0 the same history entries are written, but no overrun is counted):
+including while the engine still waits for ``lti_epoch``, the epoch is abandoned:
 
 * records already posted stand,
 * the satellite in progress and all later ones post no record and change no filter state,
@@ -298,8 +324,14 @@ at 0 the same history entries are written, but no overrun is counted):
   history write,
 * OVERRUN_COUNT goes up by one, saturating at 255, and later records carry it.
 
-``res_ready`` stalls only the engine. A result bus held off for long enough leads to an abandoned
-epoch.
+An epoch abandoned while the engine still waits for ``lti_epoch`` counts an overrun only if
+ENGINE_EN is 1 at that time. ``res_ready`` stalls only the engine. A result bus held off for long
+enough leads to an abandoned epoch.
+
+Epoch marks must reach the engine at least 36 clk_meas cycles apart, which 72 samples between
+marks give. An abandon takes up to 36 cycles from the mark that causes it to the start of the next
+epoch, and a second mark in that time is not told apart from the first. EPOCH_COUNT counts both,
+but the earlier epoch is never processed and writes no history entry.
 
 Algorithm
 ~~~~~~~~~
@@ -386,8 +418,9 @@ satellites that are ``o`` on both:
    \frac{\mathrm{LOOP\_GAIN} \cdot \mathit{err}}{2^{20}} \right\rfloor
 
 The update is written once, after all 16 satellites of an epoch are committed, and only when
-LOOP_EN is 1. An abandoned epoch makes no update. The aligner takes the new rate at the next epoch
-mark.
+LOOP_EN is 1. The engine reads LOOP_EN when the last satellite's commit ends. The update then
+completes even if an epoch mark arrives meanwhile, and the next epoch starts after it. An abandoned
+epoch makes no update. The aligner takes the new rate at the next epoch mark.
 
 Clocks
 ------
@@ -424,9 +457,10 @@ Divider restart
 ~~~~~~~~~~~~~~~
 
 The dividers run freely from the release of the clk_core reset, without waiting for ``div_sync``.
-``div_sync`` is an input on clk_core. Let ``E0`` be the clk_core rising edge at which the block
-first samples ``div_sync`` as 1 after it was 0. The first rising edge of both clk_smp and clk_meas
-after the restart comes at clk_core edge ``E0 + 4``.
+``div_sync`` is an input on clk_core, sampled by a register on the root of clk_core ahead of the
+balance delay, like the divider registers. Let ``E0`` be the clk_core rising edge at which that
+register first samples ``div_sync`` as 1 after it was 0. The first rising edge of both clk_smp and
+clk_meas after the restart comes at clk_core edge ``E0 + 4``.
 
 The restart only stretches. Edges up to ``E0`` follow the old phase, a high phase in progress
 finishes at its normal time, and both divided clocks are then held low until ``E0 + 4``. No high or
@@ -444,10 +478,18 @@ Resets
 ------
 
 ``rst_n`` resets the synchronous family and ``hresetn`` resets hclk. Both are asserted
-asynchronously and released through a two-flop synchronizer in each clock. clk_core is released
-first, and clk_smp and clk_meas follow through their own synchronizers once the dividers run. The
-partitions take ``rst_core_n`` and ``rst_meas_n`` from these synchronizers. All settings live in
-clk_meas registers under ``rst_n``. The hclk side holds only the bus state machine.
+asynchronously and released through two-flop synchronizers. ``rst_n`` passes one synchronizer on
+clk_core and a second on the root of clk_core ahead of the balance delay, which releases the
+dividers, and the two release at the same edge. The synchronizers of clk_smp and clk_meas are
+cleared by the released clk_core reset, so they follow it by two edges of their own clock once the
+dividers run. The hclk synchronizer is cleared by ``hresetn``. In test mode each synchronizer is
+bypassed to its reset input.
+
+The partitions take ``rst_core_n`` and ``rst_meas_n`` from the top's synchronizers and release
+each again through a two-flop synchronizer of their own. The partition's logic therefore leaves
+reset two clk_core edges after the top's clk_core logic, and two clk_meas edges after the top's
+clk_meas logic. All settings live in clk_meas registers under ``rst_n``. The hclk side holds only
+the bus state machine.
 
 While ``rst_n`` is asserted:
 
@@ -462,11 +504,13 @@ After ``rst_n`` is released the registers hold their reset values, and the divid
 phase unrelated to the front end until the next ``div_sync``.
 
 A reset of hclk alone (``hresetn``) clears only the bus state machine and the hclk half of the
-crossing. The measurement side keeps its settings and goes on correlating, processing and posting
-results. ``hresetn`` is brought into clk_meas as a level that holds the clk_meas half of the
-crossing cleared until it has been seen released, and no register access is performed meanwhile.
-After release the slave stalls any access with ``hreadyout`` low until the crossing is clear. A
-write in flight when ``hresetn`` is asserted may or may not take effect.
+crossing. The bus state machine is reset by ``hresetn`` itself, and the hclk half of the crossing
+by the synchronized ``hresetn``. The interface document gives what the bus sees. The measurement
+side keeps its settings and goes on correlating, processing and posting results. ``hresetn`` is
+brought into clk_meas as a level that holds the clk_meas half of the crossing cleared until it has
+been seen released, and no register access is performed meanwhile. After release the slave stalls
+any access with ``hreadyout`` low until the crossing is clear. A write in flight when ``hresetn`` is
+asserted may or may not take effect.
 
 Modes and scan
 --------------

@@ -16,7 +16,7 @@ module sqm_align (
   output logic [3:0]  out_l5_q,
   output logic        out_epoch,
   output logic        out_valid,
-  output logic        epoch_mark,
+  output logic        epoch_toggle,
   output logic        saturated_low,
   output logic        saturated_high,
   output logic [31:0] epoch_phase,
@@ -54,10 +54,9 @@ module sqm_align (
   logic [3:0]       l1_delayed_q;
   logic             l1_delayed_epoch;
   logic             stage_valid;
-  logic             epoch_last;
+  logic             epoch_flip;
   logic             saturated_low_last;
   logic             saturated_high_last;
-  logic             epoch_pass;
   logic             saturated_low_pass;
   logic             saturated_high_pass;
   logic [31:0]      phase_latched;
@@ -219,22 +218,28 @@ module sqm_align (
     end
   end
 
-  // Stretch each event for clk_meas over two samples. It then lasts four
-  // clk_core cycles from one cycle after a clk_smp edge, which hold exactly
-  // one clk_meas edge whatever the phase of clk_meas.
+  // Flip a toggle at each epoch mark, so that clk_meas sees each mark exactly
+  // once even when a div_sync restart stretches its period
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_last          <= 1'b0;
+      epoch_flip <= 1'b0;
+    end else if (smp_strobe && epoch) begin
+      epoch_flip <= ~epoch_flip;
+    end
+  end
+
+  // Stretch the saturation events over two samples, which hold at least one
+  // clk_meas edge. A stretched clk_meas may see one twice, which the sticky
+  // flags absorb.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       saturated_low_last  <= 1'b0;
       saturated_high_last <= 1'b0;
-      epoch_pass          <= 1'b0;
       saturated_low_pass  <= 1'b0;
       saturated_high_pass <= 1'b0;
     end else if (smp_strobe) begin
-      epoch_last          <= epoch;
       saturated_low_last  <= hold_low;
       saturated_high_last <= hold_high;
-      epoch_pass          <= epoch | epoch_last;
       saturated_low_pass  <= hold_low | saturated_low_last;
       saturated_high_pass <= hold_high | saturated_high_last;
     end
@@ -244,8 +249,8 @@ module sqm_align (
   sqm_hold_delay #(
     .WIDTH (37)
   ) u_status_delay (
-    .data_in  ({epoch_pass, saturated_low_pass, saturated_high_pass, window_latched, phase_latched}),
-    .data_out ({epoch_mark, saturated_low, saturated_high, epoch_window, epoch_phase})
+    .data_in  ({epoch_flip, saturated_low_pass, saturated_high_pass, window_latched, phase_latched}),
+    .data_out ({epoch_toggle, saturated_low, saturated_high, epoch_window, epoch_phase})
   );
 
 endmodule

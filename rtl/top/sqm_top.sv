@@ -54,6 +54,7 @@ module sqm_top (
   logic [3:0]       aligned_l5_q;
   logic             aligned_epoch;
   logic             aligned_valid;
+  logic             epoch_toggle;
   logic             epoch_mark;
   logic             saturated_low;
   logic             saturated_high;
@@ -192,7 +193,7 @@ module sqm_top (
     .out_l5_q       (aligned_l5_q),
     .out_epoch      (aligned_epoch),
     .out_valid      (aligned_valid),
-    .epoch_mark     (epoch_mark),
+    .epoch_toggle   (epoch_toggle),
     .saturated_low  (saturated_low),
     .saturated_high (saturated_high),
     .epoch_phase    (epoch_phase),
@@ -411,6 +412,14 @@ module sqm_top (
     .lti_gnt          (lti_gnt),
     .lti_rvalid       (lti_rvalid),
     .lti_rdata        (lti_rdata)
+  );
+
+  // Turn each flip of the epoch toggle into one clk_meas pulse
+  sqm_toggle_pulse u_epoch_pulse (
+    .clk    (meas_clk),
+    .rst_n  (rst_meas_n),
+    .toggle (epoch_toggle),
+    .pulse  (epoch_mark)
   );
 
   // Run the measurement engine
