@@ -36,7 +36,9 @@ front end's ``n``-th clk_smp rising edge from the start of the stream and holds 
 it. Each run asserts ``rst_n`` and ``hresetn``, releases them, pulses ``div_sync`` and then starts
 the stream. A run is chosen with ``+test=NAME``, checks each word on ``res_data`` and each
 long-integration read against the case, fails on a missing or extra word, and ends with
-``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs. All runs together take less
+``BENCH PASS`` or ``BENCH FAIL``. The three transfers of a long-integration read run back to
+back, each address phase in the data phase before it, so the slave must take an address in the
+cycle that ends the previous transfer. A watchdog ends a run that hangs. All runs together take less
 than 40 s in Verilator.
 
 .. list-table::
@@ -47,14 +49,18 @@ than 40 s in Verilator.
      - Stimulus
      - Checks
    * - workload
-     - 16 satellites on both bands over several epochs, ENGINE_EN set and ``res_ready`` high
-     - all records against the model, the three figures below, and the activity for power
+     - 16 satellites on both bands over three epochs, ENGINE_EN set and ``res_ready`` high. Each
+       L1 slot has each tap spacing in some partition, some run at half the tap rate, and L5
+       dumps of every integration unit are negated with Q words of both signs
+     - all records against the model, every long integration of two epochs read over the bus,
+       the three figures below, and the activity for power
    * - reset_core
      - ``rst_n`` alone asserted in mid-traffic, then an AHB read in the first hclk cycle after
        release
      - the read ends with ERROR, or after wait states with OKAY and the reset value, and never
-       hangs or returns stale data. ``res_valid`` is low in reset, and the records after it match
-       the model, which applies the reset at that sample.
+       hangs or returns stale data. ``res_valid`` is low in reset, the partitions' latched
+       measurement and count words read back at their reset values before the next epoch mark,
+       and the records after it match the model, which applies the reset at that sample.
    * - reset_bus
      - ``hresetn`` alone asserted in mid-traffic with a write in flight, then an AHB read in the
        first hclk cycle after release
@@ -77,8 +83,9 @@ than 40 s in Verilator.
      - ALIGN_PHASE and ALIGN_OFFSET at each epoch mark, ALIGN_SAT_HI and ALIGN_SAT_LO and their
        clearing by W1C, no false wrap at the rate of -21, the L5 long integrations and the records
    * - data_bits
-     - L1 data-bit transitions inside an epoch, the NH20 overlay on L5, and ``div_sync`` pulses in
-       mid-stream at each of the four clk_core phases of clk_meas
+     - L1 data-bit transitions inside an epoch, the NH20 overlay on L5, three L5 slots at
+       quarter-chip spacing, slots of every channel programmed while idle and started one epoch
+       late, and ``div_sync`` pulses in mid-stream at each of the four clk_core phases of clk_meas
      - long integrations read over the bus and the records against the model, no sample lost or
        repeated across a restart, ``res_phase`` toggling on each clk_meas edge with no period
        under four clk_core cycles, and each result word moved once
@@ -182,3 +189,58 @@ passes, its target stays on the pending list with its figure.
    * - clock targets
      - Insertion delay from the top's clock pin to each partition flop and SRAM, and each part of
        the skew budget, are within the specification's budgets.
+
+Mutants that no test can reach
+------------------------------
+
+The mutants below survive every run, and no stimulus at the pins can show them. Each entry gives
+what the mutant changes and why nothing downstream reaches an output. Mutants that act only while
+``test_mode`` is 1 (the SRAM access block in the memory wrappers and the reset bypass in
+``sqm_reset_sync``) are left to the scan shift simulation, because the functional testbench never
+leaves ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``sqm_reset_sync``: ``first_stage`` stuck at 1 in the top's clk_core synchronizer
+       (``u_clock_reset.u_core_reset``)
+     - The clk_core reset is released one edge early. The dividers take their reset from the
+       separate root synchronizer, so clk_smp, clk_meas and their resets keep their timing, and
+       the first sample strobe still comes five clk_core edges after the release. Until then the
+       inputs of every clk_core flop are at their reset values, and a simulation from reset shows
+       that no clk_core flop of the alignment, the sample banks or the partitions changes state in
+       those edges. The extra edge therefore leaves the same state, and both designs are identical
+       from the next edge on.
+   * - ``sqm_engine_divider``: ``overflow`` never loaded (``start`` stuck at 1 in its logic)
+     - ``overflow`` is set when the upper part of the scaled dividend is not below the divisor. The
+       first quotient bit is then always 1, so the saturation checks on ``quotient[31]`` give the
+       same result as ``overflow`` in both signs, including a negative quotient of exactly
+       ``32'h8000_0000``. The register is redundant, and the output never depends on it.
+   * - ``sqm_sram_512x32``: ``A_REN`` held high (``~we`` stuck at 1, or ``we`` stuck at 0 inside
+       it) for a history memory
+     - A write then also drives the written word onto ``A_DOUT``. The engine takes history data only
+       in ``LOAD_1``, and always after a read in ``LOAD_0`` of the cycle before, which replaces that
+       word. An abandon write never falls in ``LOAD_0``, because the datapath is idle while the
+       sequencer abandons.
+   * - ``sqm_corr_read_port``: ``request_valid`` stuck at 1, at the top level
+     - The partition then reads its SRAM at the last requested address on every idle cycle and
+       holds ``lti_rvalid`` high with the data of that address. Tap reads and writes of the
+       integration units keep their priority, and their captures never wait for the SRAM output,
+       so the extra reads change nothing there. The lti mux takes a partition's response only in
+       the cycle that its own pipeline marks three cycles after an accepted request, when the data
+       is the same as without the mutant. ``lti_rvalid`` and ``lti_rdata`` of a partition are not
+       pins of ``sqm_top``.
+   * - ``sqm_corr_integration``: ``read_valid`` stuck at 1 as the load condition of the capture
+       registers
+     - The capture registers then copy the read registers on every edge. The read registers change
+       only on an issue edge, which is always followed by an edge with ``read_valid`` high, so the
+       captured slot, tap and tag seen at every ``capture_valid`` edge are the same.
+   * - ``sqm_corr_nco_load``: ``accept`` inverted as the load condition of ``stage_data``
+     - The staging register then loads ``nco_data`` on every cycle but the accepting one.
+       ``nco_data`` is the command unit's captured access data, which is set two cycles before the
+       transfer and changes again only after the acknowledge has crossed to hclk and a new request
+       has crossed back. The clk_core side writes the shadow word within a few clk_core cycles of the
+       toggle, so it always takes the word of the current transfer.

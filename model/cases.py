@@ -73,9 +73,15 @@ Timing rules of the stimulus
     engine is idle, and no code epoch comes 100 to 160 samples after its
     slot's previous dump, where the merge rule would be tight.
 
-The signals use code rates of about half a chip per sample and an epoch of
+    A stream may end while the engine still works on the last epoch. The bench
+    then goes on launching zero samples with no epoch mark, and the model runs
+    on the same zeros until the engine's work is done.
+
+Most signals use code rates of about half a chip per sample and an epoch of
 20,460 samples, which is ten L1 code periods and one L5 code period, so the
-code and carrier measurements stay coherent from epoch to epoch.
+code and carrier measurements stay coherent from epoch to epoch. Some slots
+use narrower tap spacings, with their code rate lowered to match, or run at
+half the tap rate so that the spacing shows in the tap ticks.
 """
 
 import math
@@ -223,26 +229,33 @@ class Case:
     def set_marks(self, first, count, spacing=EPOCH):
         self.marks = [first + i * spacing for i in range(count)]
 
+    def finish(self):
+        """End the stream after the last bus operation and the last mark."""
+        windows = bus_windows(sorted(self.events, key=lambda e: e.sample))
+        self.length = max([end for _, end in windows] + self.marks) + 2 * GUARD
+
     def quiet(self, mark_index, offset=0):
         """Return a sample after the engine's work of the epoch at a mark."""
         return self.marks[mark_index] + ENGINE_SAMPLES + 2 * GUARD + offset
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
-              bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0):
-        """Program a slot to start at the mark at start and make its satellite's signal."""
+              bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0,
+              slow=False):
+        """Program a slot to start at the mark at start and make its satellite's signal.
+
+        A slow slot runs its code at half the tap rate, so that its tap line steps on every
+        other sample and the tap spacing shows in the ticks."""
         random = self.random
         doppler = self.doppler.setdefault(satellite, -int(random.integers(300_000, 3_000_000)))
         length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
         if band == 0:
             carr_freq = doppler
-            code_freq = (1 << (32 - spacing)) + int(round(doppler / 1540.0)) + extra_code_freq
+            code_freq = (1 << (32 - spacing - slow)) + int(round(doppler / 1540.0)) + extra_code_freq
             init = codes.ca_init(satellite)
             chip = int(random.integers(150, 870)) if chip is None else chip
         else:
-            if spacing != 1:
-                raise CaseError("L5 slots run at half-chip spacing")
             carr_freq = int(round(doppler * 115.0 / 154.0))
-            code_freq = (1 << 31) + int(round(carr_freq / 115.0)) + extra_code_freq
+            code_freq = (1 << (32 - spacing - slow)) + int(round(carr_freq / 115.0)) + extra_code_freq
             init = codes.l5_pilot_init(satellite)
             chip = int(random.integers(2100, 9000)) if chip is None else chip
 
@@ -255,10 +268,11 @@ class Case:
         nh = int(random.integers(0, 20)) if nh is None else nh
         carrier_error = float(random.uniform(-0.05, 0.05)) + carrier_offset
 
-        # Start 0.6 of a tap spacing past a tap tick, so that the code Doppler
-        # does not carry the sampling instants across a tick within the run
+        # Start 0.6 of a tap spacing past a tap tick (0.3 for a slow slot, whose instants fall
+        # half a spacing apart), so that the code Doppler does not carry the sampling instants
+        # across a tick within the run
         spacing_units = 1 << (18 - spacing)
-        fraction = int(random.integers(0, 1 << spacing)) * spacing_units + int(0.6 * spacing_units)
+        fraction = int(random.integers(0, 1 << spacing)) * spacing_units + int((0.3 if slow else 0.6) * spacing_units)
 
         # Derive the signal from the slot's start state
         prompt_lag = (self.num_taps // 2) / float(1 << spacing)
@@ -399,10 +413,6 @@ def validate(case, events, trace):
                                 % (case.name, key, sample, sample - last_dump))
             if dumped:
                 last_dump = sample
-
-    for start, end in engine_windows:
-        if end + GUARD > case.length:
-            problems.append("%s: the engine's work after %d ends too close to the end" % (case.name, start))
     return problems
 
 
@@ -421,6 +431,12 @@ def run_case(case):
     events = sorted(case.events, key=lambda e: e.sample)
     events.append(Event(case.length - 1, OP_END))
     flags, l1_i, l1_q, l5_i, l5_q = case.synthesise()
+    words = (flags << 16) | ((l1_i & 15) << 12) | ((l1_q & 15) << 8) | ((l5_i & 15) << 4) | (l5_q & 15)
+
+    # Go on past the stream with the zero samples that the bench launches after it, so that
+    # the engine's work on the last epoch may end after the stream
+    padding = max(0, case.marks[-1] + EPOCH - case.length) if case.marks else 0
+    flags, l1_i, l1_q, l5_i, l5_q = (np.pad(a, (0, padding)) for a in (flags, l1_i, l1_q, l5_i, l5_q))
     chip = Chip(case.num_taps)
     try:
         trace = chip.run(flags, l1_i, l1_q, l5_i, l5_q, events)
@@ -429,7 +445,6 @@ def run_case(case):
     problems = validate(case, events, trace)
     if problems:
         raise CaseError("\n".join(problems))
-    words = (flags << 16) | ((l1_i & 15) << 12) | ((l1_q & 15) << 8) | ((l5_i & 15) << 4) | (l5_q & 15)
     return Outcome(case, events, chip.records, chip.lti_words, trace, words)
 
 
@@ -453,18 +468,29 @@ def setup_engine(case, settings=()):
 
 
 def case_workload(num_taps):
-    case = Case("workload", "all 32 satellite-bands, read-out of one epoch's long integrations", 1, num_taps)
+    case = Case("workload", "all 32 satellite-bands, read-out of two epochs' long integrations", 1, num_taps)
     satellites = range(16)
     first = case.first_mark(2 * 16 * 4 + 4)
-    case.set_marks(first, 4)
+
+    # Put the later marks on odd samples, two clk_core cycles later against clk_meas than the first
+    case.marks = [first, first + EPOCH + 1, first + 2 * EPOCH + 1]
     setup_engine(case, (("RATIO_NOM_L1", 0), ("RATIO_NOM_L5", 0), ("RATIO_THRESH", 1500)))
 
     # Start every slot; a few carry no signal, one has multipath, one diverges
     for satellite in satellites:
         for band in (0, 1):
             options = {}
-            if band == 0 and satellite >= 12:
-                options["spacing"] = 2
+
+            # Give every L1 slot each tap spacing in some partition, and run the odd ones with
+            # the two widest spacings at half the tap rate
+            if band == 0:
+                options["spacing"] = 1 + (satellite + (satellite >> 2)) % 4
+                options["slow"] = satellite % 2 == 1 and options["spacing"] <= 2
+
+            # Let the last partition's L5 slots, read after the second epoch, cross from overlay
+            # index 15 to 16, where every bit of the index changes
+            if band == 1 and satellite >= 12:
+                options["nh"] = 15
             if (satellite, band) in ((15, 0), (14, 1), (15, 1)):
                 options["signal"] = False
             if (satellite, band) == (5, 0):
@@ -472,23 +498,31 @@ def case_workload(num_taps):
             if (satellite, band) == (9, 0):
                 options["extra_code_freq"] = -50_000
 
-            # Turn one L5 carrier in each partition by half a cycle, so every L5 integration unit removes a sign
+            # Turn one L5 carrier in each partition by half a cycle, so every L5 integration
+            # unit removes a sign. A further turn, the other way in the last partition, gives
+            # the negated Q words of every unit both signs.
             if band == 1 and satellite % 4 == 1:
-                options["carrier_offset"] = 0.5
+                options["carrier_offset"] = 0.5 + (0.08 if satellite == 13 else -0.08)
             case.track(satellite, band, first, **options)
+    case.marker(1, case.marks[1])
 
-    # Read status and alignment between epochs
-    for index in (1, 2):
-        case.at(case.quiet(index))
+    # Read the merge and dump counts latched at the first mark, before any slot has dumped
+    case.at(case.marks[0] + READ_AFTER_MARK)
+    for satellite in satellites:
+        for band in (0, 1):
+            case.lti(lti_measurement(satellite, band, 1))
+
+    # Read out each buffer after its epoch, most satellites in the first, then status and alignment.
+    # The second read-out ends while the engine still works, so it leaves out STATUS and ALIGN_RATE.
+    for index, buffer, group in ((1, 1, range(11)), (2, 0, range(11, 16))):
+        case.at(case.marks[index] + READ_AFTER_MARK)
+        if index == 1:
+            case.marker(2, case.cursor)
+        case.buffer_read_out(group, (0, 1), buffer=buffer)
         for address in (reg.STATUS, reg.ALIGN_PHASE, reg.ALIGN_OFFSET, reg.ID, reg.CTRL, reg.ALIGN_RATE):
-            case.read(address)
-    case.marker(1, case.marks[2])
-
-    # Read out the last epoch's buffer
-    case.at(case.marks[3] + READ_AFTER_MARK)
-    case.marker(2, case.cursor)
-    case.buffer_read_out(satellites, (0, 1), buffer=1)
-    case.length = case.cursor + 2 * GUARD + 1000
+            if index == 1 or address not in ENGINE_READS:
+                case.read(address)
+    case.finish()
     return case
 
 
@@ -496,7 +530,11 @@ def case_reset_core(num_taps):
     case = Case("reset_core", "rst_n alone while the slots dump, then programmed again", 2, num_taps)
     satellites = range(8)
     first = case.first_mark(2 * 8 * 4 + 1)
-    case.set_marks(first, 4)
+
+    # Keep the first epoch to seven L1 code periods and start the third soon after the
+    # reprogramming; only the last epoch needs a whole L5 code period
+    starts = (first, first + 7 * EPOCH // 10, first + 7 * EPOCH // 10 + 22500)
+    case.marks = list(starts) + [starts[2] + EPOCH]
     setup_engine(case)
     for satellite in satellites:
         for band in (0, 1):
@@ -510,10 +548,15 @@ def case_reset_core(num_taps):
     case.at(case.cursor + 100)
     case.div_sync(0)
 
-    # Check the reset values and program four satellites again
+    # Check the reset values, also of the partitions' latched words, and program four satellites again
     case.at(case.cursor + 400)
     for address in (reg.CTRL, reg.STATUS, reg.ADDRESS["SMOOTH_SHIFT"], reg.ALIGN_PHASE, reg.ID):
         case.read(address)
+    for satellite in range(16):
+        for band in (0, 1):
+            case.lti(lti_measurement(satellite, band, 1))
+            if satellite < 8:
+                case.lti(lti_measurement(satellite, band, 0))
     case.write(reg.ADDRESS["SMOOTH_SHIFT"], 5)
     case.write(reg.CTRL, 1)
     for satellite in range(4):
@@ -524,7 +567,7 @@ def case_reset_core(num_taps):
     case.at(case.marks[3] + READ_AFTER_MARK)
     case.buffer_read_out(range(4), (0, 1), buffer=1, taps=(0, num_taps // 2, num_taps - 1))
     case.buffer_read_out(range(4, 8), (0, 1), buffer=1, taps=())
-    case.length = case.quiet(3) + GUARD
+    case.finish()
     return case
 
 
@@ -532,26 +575,26 @@ def case_reset_bus(num_taps):
     case = Case("reset_bus", "hresetn alone during bus traffic; results go on", 3, num_taps)
     satellites = (0, 5, 10, 15)
     first = case.first_mark(2 * 4 * 4 + 2)
-    case.set_marks(first, 3)
+    case.set_marks(first, 2)
     setup_engine(case, (("SMOOTH_SHIFT", 6),))
     for satellite in satellites:
         for band in (0, 1):
             case.track(satellite, band, first)
 
-    # Reset the bus while the engine works
+    # Reset the bus after a write between epochs
+    case.at(case.quiet(0))
+    case.write(reg.ADDRESS["SMOOTH_SHIFT"], 6)
+    case.bus_reset(25, reg.ADDRESS["SMOOTH_SHIFT"])
+    case.read(reg.STATUS)
+
+    # Reset it again while the engine works, then read the epoch it works on
     case.at(case.marks[1] + 3000)
     case.read(reg.ID)
     case.bus_reset(10, reg.ID)
     case.read(reg.ADDRESS["SMOOTH_SHIFT"])
-
-    # Reset it again after a write between epochs
-    case.at(case.quiet(1))
-    case.write(reg.ADDRESS["SMOOTH_SHIFT"], 6)
-    case.bus_reset(25, reg.ADDRESS["SMOOTH_SHIFT"])
-    case.read(reg.STATUS)
     case.lti(lti_measurement(5, 0, 1))
     case.lti(lti_integration(5, 0, 1, num_taps // 2))
-    case.length = case.quiet(2) + GUARD
+    case.finish()
     return case
 
 
@@ -559,25 +602,25 @@ def case_backpressure(num_taps):
     case = Case("backpressure", "res_ready low across an epoch mark: two results, then overrun", 4, num_taps)
     satellites = (1, 6, 11, 12)
     first = case.first_mark(2 * 4 * 4 + 1)
-    case.set_marks(first, 4)
+    case.set_marks(first, 3)
     setup_engine(case)
     for satellite in satellites:
         for band in (0, 1):
             case.track(satellite, band, first)
 
-    # Hold the result port from before the third epoch until after the fourth mark
-    case.at(case.quiet(1))
+    # Hold the result port from before the second epoch until after the third mark
+    case.at(case.quiet(0))
     case.read(reg.STATUS)
     case.ready_low()
-    case.at(case.marks[3] + 400)
+    case.at(case.marks[2] + 400)
     case.ready_high()
 
     # Read the overrun count and a long integration of the epoch after it
-    case.at(case.quiet(3, 400))
+    case.at(case.quiet(2, 400))
     case.read(reg.STATUS)
     case.lti(lti_measurement(11, 0, 1))
-    case.lti(lti_integration(11, 1, 1, num_taps // 2))
-    case.length = case.cursor + GUARD + 400
+    case.lti(lti_integration(11, 1, 0, num_taps // 2))
+    case.finish()
     return case
 
 
@@ -585,7 +628,7 @@ def case_merge(num_taps):
     case = Case("merge", "code-phase writes that end a code period just after a dump", 5, num_taps)
     satellites = (0, 1, 2, 3)
     first = case.first_mark(2 * 4 * 4 + 1)
-    case.set_marks(first, 4)
+    case.set_marks(first, 3)
     setup_engine(case)
     for satellite in satellites:
         for band in (0, 1):
@@ -593,25 +636,25 @@ def case_merge(num_taps):
 
     # Move an L1 code epoch to 0.2 chip after the next dump
     program = case.programs[(1, 0)]
-    epochs = [e for e in program.code_epochs(case.marks[2]) if e > case.marks[1]]
+    epochs = [e for e in program.code_epochs(case.marks[1]) if e > case.marks[0]]
     case.at((epochs[3] + epochs[4]) // 2)
     case.nco(1, 0, 2, (1022 << 18) | 209715)
 
-    # Do the same on L5, with its dump in the same epoch
+    # Do the same on L5, at its first code epoch, so that both merges fall in the first epoch
     program = case.programs[(2, 1)]
-    epochs = [e for e in program.code_epochs(case.marks[2]) if e > case.marks[0]]
-    case.at((epochs[0] + case.marks[1]) // 2)
+    epochs = [e for e in program.code_epochs(case.marks[1]) if e > case.marks[0]]
+    case.at((case.marks[0] + epochs[0]) // 2)
     case.nco(2, 1, 2, (10229 << 18) | 209715)
 
-    # Read counts and long integrations of the epoch with the merges
+    # Read counts and long integrations of the epoch with the merges, then of the next one
+    case.at(case.marks[1] + READ_AFTER_MARK)
+    case.buffer_read_out((1,), (0,), buffer=1)
+    case.buffer_read_out((2,), (1,), buffer=1)
+    case.buffer_read_out((0, 3), (0, 1), buffer=1, taps=())
     case.at(case.marks[2] + READ_AFTER_MARK)
     case.buffer_read_out((1,), (0,), buffer=0)
     case.buffer_read_out((2,), (1,), buffer=0)
-    case.buffer_read_out((0, 3), (0, 1), buffer=0, taps=())
-    case.at(case.marks[3] + READ_AFTER_MARK)
-    case.buffer_read_out((1,), (0,), buffer=1)
-    case.buffer_read_out((2,), (1,), buffer=1)
-    case.length = case.quiet(3) + GUARD
+    case.finish()
     return case
 
 
@@ -638,16 +681,18 @@ def align_case(name, title, seed, num_taps, rates, read_status_at):
             case.lti(lti_integration(5, 1, (index - 1) & 1, num_taps // 2))
         case.lti(lti_measurement(10, 1, 1))
 
-    # Clear the saturation flags one at a time
-    case.at(case.quiet(3))
+    # Clear the saturation flags one at a time, both set by now
     case.read(reg.STATUS)
-    case.read(reg.ALIGN_PHASE)
-    case.read(reg.ALIGN_OFFSET)
     case.write_byte(reg.STATUS + 1, reg.SAT_HI)
     case.read(reg.STATUS)
     case.write(reg.STATUS, 0xFFFFFFFF)
     case.read(reg.STATUS)
-    case.length = case.cursor + GUARD + 400
+
+    # Read the alignment latched after the last rate
+    case.at(case.marks[3] + READ_AFTER_MARK)
+    case.read(reg.ALIGN_PHASE)
+    case.read(reg.ALIGN_OFFSET)
+    case.finish()
 
     # Let L5 arrive early by what the aligner takes out, so it stays correlated
     case.l5_lead = case.alignment_lead([r - (1 << 32) if r >> 31 else r for r in rates] + [0])
@@ -669,28 +714,35 @@ def case_data_bits(num_taps):
                 "with div_sync restarts at each clk_core phase", 8, num_taps)
     satellites = (0, 1, 2, 3, 4, 8)
     first = case.first_mark(2 * 6 * 4 + 1)
-    case.set_marks(first, 4)
+    case.set_marks(first, 3)
     setup_engine(case)
     alternating = tuple([0, 1] * 32)
     patterns = {0: (alternating, 2), 1: (None, 1), 2: (None, 3), 3: ((0, 1, 1, 0, 1, 0, 0, 1), 1)}
     for satellite in satellites:
         for band in (0, 1):
             bits, periods = patterns.get(satellite, (None, 20))
-            case.track(satellite, band, first, bits=bits, bit_periods=periods)
+            spacing = 2 if band == 1 and satellite in (0, 4, 8) else 1
+            case.track(satellite, band, first, bits=bits, bit_periods=periods, spacing=spacing)
+
+    # Program slots of every channel while they are idle, to start at the second mark
+    case.at(case.marks[0] + 3 * GUARD)
+    for satellite in (7, 10, 13, 15):
+        for band in (0, 1):
+            case.track(satellite, band, case.marks[1])
 
     # Read the L1 long integrations of two epochs
-    for index, buffer in ((2, 0), (3, 1)):
+    for index, buffer in ((1, 1), (2, 0)):
         case.at(case.marks[index] + READ_AFTER_MARK)
         case.buffer_read_out(satellites, (0,), buffer=buffer)
 
     # Restart the dividers inside and between the engine's work; results stay unchanged
-    for phase, sample in enumerate((case.marks[1] + 2500, case.quiet(1), case.marks[2] + 700, case.quiet(2))):
+    for phase, sample in enumerate((case.marks[0] + 2500, case.quiet(0), case.marks[1] + 700, case.quiet(1))):
         case.at(sample)
         case.div_sync(phase)
         case.at(sample + 100)
         case.read(reg.ID)
         case.lti(lti_measurement(8, 1, 0))
-    case.length = case.quiet(3) + GUARD
+    case.finish()
     return case
 
 
@@ -698,24 +750,31 @@ def case_loop(num_taps):
     case = Case("loop", "cross-band delay loop closing over several epochs", 10, num_taps)
     satellites = range(8)
     first = case.first_mark(2 * 8 * 4 + 2)
-    case.set_marks(first, 5)
+    case.set_marks(first, 4)
     setup_engine(case, (("LOOP_GAIN", 2_500_000),))
     for satellite in satellites:
         for band in (0, 1):
             case.track(satellite, band, first, offset=0.05)
     case.l5_lead = 0.7
 
-    # Close the loop once the L5 slots have a whole code period, then read the rate it leaves
-    case.at(case.quiet(1))
+    # Close the loop after the first epoch's work, then read the rate it leaves after each epoch
+    case.at(case.quiet(0))
     case.write(reg.CTRL, 3)
-    for index in (2, 3, 4):
+    for index in (1, 2):
         case.at(case.quiet(index))
         case.read(reg.ALIGN_RATE)
         case.read(reg.ALIGN_PHASE)
         case.read(reg.ALIGN_OFFSET)
-        case.lti(lti_integration(3, 1, (index - 1) & 1, num_taps // 2 - 1))
-        case.lti(lti_integration(3, 1, (index - 1) & 1, num_taps // 2 + 1))
-    case.length = case.cursor + GUARD + 400
+        case.lti(lti_integration(3, 1, index & 1, num_taps // 2 - 1))
+        case.lti(lti_integration(3, 1, index & 1, num_taps // 2 + 1))
+
+    # Read the alignment that the last epoch ran with
+    case.at(case.marks[3] + READ_AFTER_MARK)
+    case.read(reg.ALIGN_PHASE)
+    case.read(reg.ALIGN_OFFSET)
+    case.lti(lti_integration(3, 1, 1, num_taps // 2 - 1))
+    case.lti(lti_integration(3, 1, 1, num_taps // 2 + 1))
+    case.finish()
     return case
 
 
@@ -779,7 +838,7 @@ def case_registers(num_taps):
     case.write_half(reg.STATUS, reg.SAT_LO)
     case.read(reg.STATUS)
     case.write(reg.CTRL, 1)
-    case.length = case.quiet(3) + GUARD
+    case.finish()
     return case
 
 

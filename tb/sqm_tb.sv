@@ -755,14 +755,57 @@ module sqm_tb;
     end
   endtask
 
+  // Put the next address phase on the bus during a data phase, as a pipelined master does
+  task automatic bus_address_next(input bit write, input logic [11:0] addr);
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = HTRANS_NONSEQ;
+    hwrite = write;
+    hsize = HSIZE_WORD;
+    bus_accesses++;
+  endtask
+
+  // Free the address bus after the last address phase of a pipelined sequence
+  task automatic bus_address_idle();
+    hsel = bus_accesses[0];
+    htrans = HTRANS_IDLE;
+    hwrite = 1'b0;
+  endtask
+
   // Read a long integration through the register window and check it
+  // The three transfers run back to back, each address phase in the data phase before it,
+  // so that the slave must take an address in the cycle that ends the previous transfer.
   task automatic read_lti(input logic [9:0] select);
     logic [31:0] low;
     logic [31:0] high;
+    logic [31:0] ignored;
     logic [63:0] word;
-    bus_write(ADDR_LTI_SEL, HSIZE_WORD, {22'b0, select}, 1'b0);
-    bus_read(ADDR_LTI_DATA_LO, low);
-    bus_read(ADDR_LTI_DATA_HI, high);
+    logic error;
+
+    // Write LTI_SEL with the read of LTI_DATA_LO in its data phase
+    bus_address(1'b1, ADDR_LTI_SEL, HSIZE_WORD);
+    hwdata = {22'b0, select};
+    bus_address_next(1'b0, ADDR_LTI_DATA_LO);
+    bus_data(ADDR_LTI_SEL, error, ignored);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB write %03h before a pipelined read: response ERROR, expected OKAY", ADDR_LTI_SEL));
+    end
+
+    // Read LTI_DATA_LO with the read of LTI_DATA_HI in its data phase
+    access_start = $realtime;
+    bus_address_next(1'b0, ADDR_LTI_DATA_HI);
+    bus_data(ADDR_LTI_DATA_LO, error, low);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB read %03h in a pipelined pair: response ERROR, expected OKAY", ADDR_LTI_DATA_LO));
+    end
+
+    // Finish with LTI_DATA_HI
+    access_start = $realtime;
+    bus_address_idle();
+    bus_data(ADDR_LTI_DATA_HI, error, high);
+    if (error !== 1'b0) begin
+      fail($sformatf("AHB read %03h in a pipelined pair: response ERROR, expected OKAY", ADDR_LTI_DATA_HI));
+    end
     word = {high, low};
     if (lti_checked >= lti_count) begin
       fail($sformatf("case %s: LTI read %0d of partition %0d address %02h has no expected word (got %016h)",
