@@ -362,9 +362,10 @@ def validate(case, events, trace):
         if last + GUARD > case.length:
             problems.append(label + " ends too close to the end of the run")
 
-        # Keep away from epoch marks
+        # Keep away from epoch marks. A div_sync restart stretches the clocks of the
+        # block and of the front end alike and moves no sample, so it may meet one.
         marks = near(trace.marks, first - GUARD, last + GUARD)
-        if marks:
+        if marks and event.op != OP_DIV_SYNC:
             problems.append(label + " is near the mark at %d" % marks[0])
 
         # Keep NCO writes away from the slot's code epochs
@@ -742,6 +743,11 @@ def case_data_bits(num_taps):
         case.at(sample + 100)
         case.read(reg.ID)
         case.lti(lti_measurement(8, 1, 0))
+
+    # Restart right after an epoch sample, where a stretched clk_meas could see one mark twice
+    for index, phase in ((1, 1), (2, 3)):
+        case.at(case.marks[index])
+        case.div_sync(phase)
     case.finish()
     return case
 
