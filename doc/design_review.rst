@@ -7,9 +7,9 @@ the faults that they could show, each with its failing case, and the architectur
 each of them (R1 to R10). Rows C1 to C4 are further cases found while the specification was
 settled, and their fixes are part of it.
 
-The last column names the test or run that covers a row and its state. A planned run is written in
-the test plan and has no result yet. An open row waits for a run that does not exist yet. Results
-are in the run records.
+The last column names the test or run that covers a row and its state. A passed bench run passed
+under the sign-off command's bench check. An open row waits for a run that does not exist yet.
+Results are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +28,15 @@ are in the run records.
      - All settings live in clk_meas under ``rst_n`` and hclk keeps only the bus state machine.
        The clk_meas reset crosses into hclk as a level, and while it is asserted accesses end with
        ERROR and the hclk half is held cleared. The dividers run from reset release.
-     - planned: bench runs reset_core and reset_bus
+     - passed: bench runs reset_core and reset_bus
    * - R2
      - In shift, the second stage of the clk_core reset synchronizer loads scan data, and a 0011
        flush asserts ``rst_core_n`` every other cycle and clears chains 0 to 15.
      - serious
      - Each reset synchronizer output is bypassed to its pin reset in test mode, and ``rst_n`` and
        ``hresetn`` are held at 1 in shift.
-     - open: scan shift simulation with 0 in each synchronizer flop
+     - passed on the placed netlists of both levels: scan shift simulation with 0 in each
+       synchronizer flop. open: the same on the routed netlists
    * - R3
      - ``res_ready`` held low stalls the engine past the next epoch mark. The partitions flip back
        and overwrite the buffer and the latched phases, and epoch n is computed from a mix of
@@ -43,14 +44,15 @@ are in the run records.
      - serious
      - The engine abandons an unfinished epoch at the next mark, taken no later than the
        partitions flip. Posted records stand, and the next records carry a sticky overrun count.
-     - planned: bench run backpressure
+     - passed: bench run backpressure
    * - R4
      - A divide-by-4 counter restarted to 0 from state 2 gives a 17.1 ns clk_meas period, and from
        other states 11.4 ns. The result bus misses by 0.66 ns and ``res_phase`` slips.
      - serious
      - The restart only stretches, and the first rising edge comes at a fixed offset after
        ``div_sync``, which C4 settles.
-     - planned: bench run data_bits. open: divider-phase simulation on RTL and final netlist
+     - passed: bench run data_bits, and the divider-phase simulation on the RTL and the placed
+       netlist. open: the divider-phase simulation on the final netlist
    * - R5
      - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
        that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
@@ -58,21 +60,21 @@ are in the run records.
      - A dump register is busy for 255 clk_core cycles after its load, so a code epoch fewer than
        128 samples after the slot's previous dump is merged into the next integration and
        counted.
-     - planned: bench run merge
+     - passed: bench run merge
    * - R6
      - A rate of -21 LSB per cycle from a phase of 0x8000_0000 carries on each cycle, so L5 slips
        a sample in each sample period, and the one real wrap gives no carry.
      - serious
      - The rate is signed, a wrap is the carry XOR the rate's sign, the accumulator steps once per
        sample, and L1 is delayed by the window centre.
-     - planned: bench run align
+     - passed: bench run align
    * - R7
      - L1 data bits alternating over an epoch sum to zero signal, and the NH20 overlay leaves 0.2
        of the L5 pilot.
      - serious
      - A dump is negated when its prompt I is negative, and the L5 code generator removes the
        overlay.
-     - planned: bench run data_bits
+     - passed: bench run data_bits
    * - R8
      - The clk_core and clk_meas trees share about 0.15 ns, and 5% OCV takes 0.47 ns (slow) and
        0.22 ns (fast). A staging flop into a mux into a shadow flop has 0.23 ns and 0.06 ns of
@@ -88,7 +90,8 @@ are in the run records.
      - minor
      - Recounted to about 1.5 mm2 of core (1,740 by 870 um) in a 2:1 outline. ``NUM_TAPS`` and
        the outline are fixed from the first synthesis.
-     - open: cell and area count of the first synthesis
+     - done: the first synthesis counted 39,349 to 48,253 cells at five to eight taps, and
+       ``NUM_TAPS`` is 5 (run record of the tap count)
    * - R10
      - The 512x32 SRAM reads 6.4 to 6.7 ns after the clock at the slow corner, against 5.3 ns
        stated.
@@ -102,7 +105,7 @@ are in the run records.
      - serious
      - ``hresetn`` enters clk_meas as a held level that clears that half. Accesses after release
        stall until the clear is acknowledged, and a write in flight may or may not take effect.
-     - planned: bench run reset_bus
+     - passed: bench run reset_bus
    * - C2
      - An epoch abandoned in the middle of a satellite leaves its filter state, history and record
        half written.
@@ -110,13 +113,14 @@ are in the run records.
      - A satellite commits as a whole, beginning only when its inputs are held in the engine and
        the FIFO has room for the whole record. History entries of unprocessed satellites are
        written INVALID.
-     - planned: bench run backpressure
+     - passed: bench run backpressure. The INVALID history entries show only after 64 epochs,
+       which no bench run reaches
    * - C3
      - A second net skip in the L5 alignment needs a sample that has not arrived.
      - serious
      - The offset ``k`` runs from -1 to +2 in a window of five samples within the latency. At
        either end the aligner holds and sets a saturation flag.
-     - planned: bench run align
+     - passed: bench run align
    * - C4
      - The offset of the ``div_sync`` restart was not tied to the front end's divider, so the two
        could come out of a restart at different phases.
@@ -124,4 +128,5 @@ are in the run records.
      - The offset is fixed at four clk_core cycles from the edge that samples ``div_sync``. The
        front end must restart its divider the same way, which the integration notes require, and
        the testbench models the front end's divider independently.
-     - planned: bench run data_bits. open: divider-phase simulation
+     - passed: bench run data_bits and the divider-phase simulation on the RTL and the placed
+       netlist. open: the same on the final netlist
