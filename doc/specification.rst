@@ -299,7 +299,9 @@ Measurement engine
 
 The engine takes the epoch mark from the top's sample path. The mark reaches it 2 or 4 clk_core
 cycles before the partitions' input registers take ``smp_epoch``, so the engine has counted it
-before the partitions flip. ``EPOCH_COUNT`` counts these marks, and the epoch processed after mark
+before the partitions flip. It crosses into clk_meas as a toggle that flips at the clk_smp edge
+that captures the marked sample, so a ``div_sync`` restart can neither drop nor repeat it.
+``EPOCH_COUNT`` counts these marks, and the epoch processed after mark
 ``e`` carries number ``e``. It reads the buffer that was current before mark ``e``. After the mark
 the engine waits for ``lti_epoch`` from all four partitions, and it reads ENGINE_EN once, when the
 last of the four pulses has arrived. If ENGINE_EN is 1, the engine processes satellites 0 to 15 in

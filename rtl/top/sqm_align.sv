@@ -16,7 +16,6 @@ module sqm_align (
   output logic [3:0]  out_l5_q,
   output logic        out_epoch,
   output logic        out_valid,
-  output logic        epoch_toggle,
   output logic        saturated_low,
   output logic        saturated_high,
   output logic [31:0] epoch_phase,
@@ -54,7 +53,6 @@ module sqm_align (
   logic [3:0]       l1_delayed_q;
   logic             l1_delayed_epoch;
   logic             stage_valid;
-  logic             epoch_flip;
   logic             saturated_low_last;
   logic             saturated_high_last;
   logic             saturated_low_pass;
@@ -218,16 +216,6 @@ module sqm_align (
     end
   end
 
-  // Flip a toggle at each epoch mark, so that clk_meas sees each mark exactly
-  // once even when a div_sync restart stretches its period
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_flip <= 1'b0;
-    end else if (smp_strobe && epoch) begin
-      epoch_flip <= ~epoch_flip;
-    end
-  end
-
   // Stretch the saturation events over two samples, which hold at least one
   // clk_meas edge. A stretched clk_meas may see one twice, which the sticky
   // flags absorb.
@@ -247,10 +235,10 @@ module sqm_align (
 
   // Delay everything read in clk_meas against hold
   sqm_hold_delay #(
-    .WIDTH (37)
+    .WIDTH (36)
   ) u_status_delay (
-    .data_in  ({epoch_flip, saturated_low_pass, saturated_high_pass, window_latched, phase_latched}),
-    .data_out ({epoch_toggle, saturated_low, saturated_high, epoch_window, epoch_phase})
+    .data_in  ({saturated_low_pass, saturated_high_pass, window_latched, phase_latched}),
+    .data_out ({saturated_low, saturated_high, epoch_window, epoch_phase})
   );
 
 endmodule

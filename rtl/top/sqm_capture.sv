@@ -12,7 +12,8 @@ module sqm_capture (
   output logic [3:0] l1_q,
   output logic [3:0] l5_i,
   output logic [3:0] l5_q,
-  output logic       epoch
+  output logic       epoch,
+  output logic       epoch_toggle
 );
 
   logic [3:0] pin_l1_i;
@@ -20,6 +21,7 @@ module sqm_capture (
   logic [3:0] pin_l5_i;
   logic [3:0] pin_l5_q;
   logic       pin_epoch;
+  logic       epoch_flip;
 
   // Register the front end's pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,6 +39,24 @@ module sqm_capture (
       pin_epoch <= fe_epoch;
     end
   end
+
+  // Flip a toggle with each epoch mark taken. clk_meas turns each flip into
+  // one pulse, which no div_sync stretch can repeat, and reads it a whole
+  // clk_smp period after the flip at the least.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_flip <= 1'b0;
+    end else begin
+      epoch_flip <= epoch_flip ^ fe_epoch;
+    end
+  end
+
+  sqm_hold_delay #(
+    .WIDTH (1)
+  ) u_toggle_delay (
+    .data_in  (epoch_flip),
+    .data_out (epoch_toggle)
+  );
 
   // Delay each bit against hold, since clk_core reads them
   sqm_hold_delay #(

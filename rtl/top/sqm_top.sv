@@ -162,18 +162,19 @@ module sqm_top (
 
   // Capture the front end's samples
   sqm_capture u_capture (
-    .clk      (smp_clk),
-    .rst_n    (rst_smp_n),
-    .fe_l1_i  (fe_l1_i),
-    .fe_l1_q  (fe_l1_q),
-    .fe_l5_i  (fe_l5_i),
-    .fe_l5_q  (fe_l5_q),
-    .fe_epoch (fe_epoch),
-    .l1_i     (capture_l1_i),
-    .l1_q     (capture_l1_q),
-    .l5_i     (capture_l5_i),
-    .l5_q     (capture_l5_q),
-    .epoch    (capture_epoch)
+    .clk          (smp_clk),
+    .rst_n        (rst_smp_n),
+    .fe_l1_i      (fe_l1_i),
+    .fe_l1_q      (fe_l1_q),
+    .fe_l5_i      (fe_l5_i),
+    .fe_l5_q      (fe_l5_q),
+    .fe_epoch     (fe_epoch),
+    .l1_i         (capture_l1_i),
+    .l1_q         (capture_l1_q),
+    .l5_i         (capture_l5_i),
+    .l5_q         (capture_l5_q),
+    .epoch        (capture_epoch),
+    .epoch_toggle (epoch_toggle)
   );
 
   // Align L5 to L1
@@ -193,7 +194,6 @@ module sqm_top (
     .out_l5_q       (aligned_l5_q),
     .out_epoch      (aligned_epoch),
     .out_valid      (aligned_valid),
-    .epoch_toggle   (epoch_toggle),
     .saturated_low  (saturated_low),
     .saturated_high (saturated_high),
     .epoch_phase    (epoch_phase),
