@@ -75,6 +75,8 @@ module sqm_regfile (
   logic [3:0]       rate_lanes;
   logic [31:0]      rate_data;
   logic             status_clear;
+  logic [31:0]      phase_copy;
+  logic [1:0]       window_copy;
   logic             saturated_low_flag;
   logic             saturated_high_flag;
   logic [31:0]      lti_high;
@@ -355,8 +357,21 @@ module sqm_regfile (
     end
   end
 
+  // Copy the aligner's latched state into clk_meas. It changes only at an
+  // epoch mark, and the copy keeps the read mux off the crossing from the
+  // west end, which has one clk_core period.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_copy  <= 32'd0;
+      window_copy <= 2'd1;
+    end else begin
+      phase_copy  <= epoch_phase;
+      window_copy <= epoch_window;
+    end
+  end
+
   // Convert the window index to the signed offset k
-  assign align_offset = {1'b0, epoch_window} - 3'd1;
+  assign align_offset = {1'b0, window_copy} - 3'd1;
 
   // Read by word address
   always_comb begin
@@ -366,7 +381,7 @@ module sqm_regfile (
       STATUS:        access_read_value = {epoch_count, 5'd0, engine_busy,
                                           saturated_high_flag, saturated_low_flag, overrun_count};
       ALIGN_RATE:    access_read_value = align_rate;
-      ALIGN_PHASE:   access_read_value = epoch_phase;
+      ALIGN_PHASE:   access_read_value = phase_copy;
       ALIGN_OFFSET:  access_read_value = {29'd0, align_offset};
       SMOOTH_SHIFT:  access_read_value = {28'd0, smooth_shift};
       DIV_SHIFT:     access_read_value = {28'd0, div_shift};
