@@ -6,7 +6,7 @@ YOSYS := yosys -q -c
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export THREADS BUILD_ROOT
 
-.PHONY: all synth floorplan place ci-flow ci-early check-floorplan clean-flow
+.PHONY: all synth floorplan place ci-flow ci-early check-floorplan pictures ci clean-flow
 all: place
 
 # Sources of each level
@@ -107,6 +107,59 @@ check-floorplan: sqm_corr-place sqm_top-place
 	  grep -E "^(pass|FAIL|Expecting)|checks (passed|failed)" $(BUILD_ROOT)/$$block/logs/check_floorplan.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
+
+# Pictures of both placed levels for the run records
+PICTURE_WIDTH ?= 1400
+pictures: sqm_corr-place sqm_top-place
+	@for block in sqm_corr sqm_top; do \
+	  BLOCK=$$block BUILD_DIR=$(BUILD_ROOT)/$$block PICTURE=runs/$${block}_placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(OPENROAD) flow/stages/picture.tcl > $(BUILD_ROOT)/$$block/logs/picture.log 2>&1 \
+	    || { tail -5 $(BUILD_ROOT)/$$block/logs/picture.log; exit 1; }; \
+	  grep Wrote $(BUILD_ROOT)/$$block/logs/picture.log; \
+	done
+
+# Continuous integration: every step runs even after a failure, and the last line counts them
+CI_DIR := $(BUILD_ROOT)/ci
+SIGNOFF_STEPS := lock,design,bench,mutants
+
+# Run one CI step with its log; arguments: name, command
+define ci_step
+echo "ci: $(1): running"; \
+	start=$$(date +%s); \
+	if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then outcome=passed; else outcome=failed; tail -15 $(CI_DIR)/$(1).log; fi; \
+	echo "ci: $(1): $$outcome in $$(( $$(date +%s) - start )) s"; \
+	echo "$$outcome $(1)" >> $(CI_DIR)/outcomes
+endef
+
+# Regenerate the bench cases in a scratch copy and compare them with the committed ones
+CI_CASES := $(CI_DIR)/cases
+ci_cases = rm -rf $(CI_CASES) && mkdir -p $(CI_CASES)/rtl/common $(CI_CASES)/tests \
+  && cp -r model $(CI_CASES)/model && cp rtl/common/sqm_pkg.sv $(CI_CASES)/rtl/common/ \
+  && python3 $(CI_CASES)/model/gen_cases.py && diff -r $(CI_CASES)/tests/cases tests/cases
+
+# Build every document, stopping at the first warning
+ci_documents = mkdir -p $(CI_DIR)/doc && for file in doc/*.rst; do \
+  echo "$$file"; python3 -m docutils --halt=warning --report=warning $$file $(CI_DIR)/doc/$$(basename $$file .rst).html || exit 1; done
+
+# The sign-off runs simulate while the flow places, each with its own threads
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@( $(call ci_step,signoff_sqm_corr,signoff run signoff/sqm_corr.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_corr.ci); \
+	  $(call ci_step,signoff_sqm_top,signoff run signoff/sqm_top.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_top.ci); \
+	  touch $(CI_DIR)/signoff.done ) &
+	@$(call ci_step,ci-flow,$(MAKE) --no-print-directory ci-flow)
+	@$(call ci_step,ci-early,$(MAKE) --no-print-directory ci-early)
+	@$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	@$(call ci_step,test_channel,python3 model/tests/test_channel.py)
+	@$(call ci_step,test_align,python3 model/tests/test_align.py)
+	@$(call ci_step,cases,$(ci_cases))
+	@$(call ci_step,documents,$(ci_documents))
+	@while [ ! -f $(CI_DIR)/signoff.done ]; do sleep 10; done
+	@passed=$$(grep -c '^passed' $(CI_DIR)/outcomes); \
+	failed=$$(grep -c '^failed' $(CI_DIR)/outcomes); \
+	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s in all"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(sqm_corr_DIR) $(sqm_top_DIR)

@@ -52,25 +52,41 @@ proc open_stage {database {corner slow}} {
 }
 
 # Keep the delay cells that the RTL placed for hold and clock balance. The resizer stops
-# when it must buffer a net in front of a kept pin, so their input nets are kept too.
+# when it must buffer a net in front of a kept pin, so their input nets are kept too. A kept
+# net must not reach other logic, whose repair would have to move its pins (ODB-0372), so
+# a buffer feeds the delay cell where its input net has other loads.
 proc keep_rtl_cells {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
   set channel [open $::build_dir/1_synth.kept]
   set cells 0
-  set nets 0
+  set feeds 0
   foreach line [split [read $channel] "\n"] {
     if {$line eq ""} continue
     set name [string range $line [expr {[string first / $line] + 1}] end]
-    set cell [get_cells $name]
-    set_dont_touch $cell
-    incr cells
-    set input_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-    if {$input_net ne ""} {
-      set_dont_touch $input_net
-      incr nets
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]]
+      if {$loads > 1 || [llength [$net getBTerms]] > 0} {
+        set feed [odb::dbInst_create $block $buffer_master "kept_feed_$feeds"]
+        set feed_net [odb::dbNet_create $block "kept_feed_${feeds}_out"]
+        $iterm disconnect
+        [$feed findITerm A] connect $net
+        [$feed findITerm X] connect $feed_net
+        $iterm connect $feed_net
+        set net $feed_net
+        incr feeds
+      }
+      $net setDoNotTouch 1
     }
+    $inst setDoNotTouch 1
+    incr cells
   }
   close $channel
-  puts "Kept $cells delay cells that the RTL instantiates, and $nets nets into them"
+  global_connect
+  puts "Kept $cells delay cells that the RTL instantiates, with $feeds buffers feeding them"
 }
 
 # Route on the block's own layers, with room left on the crowded lower ones
@@ -86,14 +102,131 @@ proc report_timing_summary {stage} {
   set file $::build_dir/reports/$stage.timing.txt
   report_worst_slack -max > $file
   report_tns >> $file
-  foreach clock [all_clocks] {
-    set name [get_name $clock]
-    puts "$stage: clock $name"
-  }
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
   report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end > $::build_dir/reports/$stage.endpoints.txt
+  report_clock_slack $stage
+  report_failing_registers $stage
   report_design_area
   report_worst_slack -max
   report_tns
+}
+
+# Report worst and total negative slack of each capturing clock, setup and hold, with
+# recovery and clock gating checks counted under the clock that captures them
+proc report_clock_slack {stage} {
+  set worst [dict create]
+  set total [dict create]
+  set failing [dict create]
+  foreach path_delay {max min} {
+    foreach path [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+      set clock [$path target_clk]
+      if {$clock ne "NULL"} {
+        dict set worst [list [get_name $clock] $path_delay] [expr {[$path slack] * 1e9}]
+      }
+    }
+    foreach path [find_timing_paths -path_delay $path_delay -group_path_count 200000 -endpoint_path_count 1 -slack_max 0.0] {
+      set clock [$path target_clk]
+      if {$clock eq "NULL"} continue
+      set key [list [get_name $clock] $path_delay]
+      set slack [expr {[$path slack] * 1e9}]
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+      }
+      if {![dict exists $total $key]} {
+        dict set total $key 0.0
+        dict set failing $key 0
+      }
+      dict set total $key [expr {[dict get $total $key] + $slack}]
+      dict incr failing $key
+    }
+  }
+  set channel [open $::build_dir/reports/$stage.clocks.txt w]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set line [format "%s clock %-9s" $stage $clock]
+    foreach {path_delay label} {max setup min hold} {
+      set key [list $clock $path_delay]
+      if {![dict exists $worst $key]} {
+        append line "  $label none"
+      } elseif {![dict exists $total $key]} {
+        append line [format "  %s WNS %7.3f TNS %9.2f failing %5d" $label [dict get $worst $key] 0.0 0]
+      } else {
+        append line [format "  %s WNS %7.3f TNS %9.2f failing %5d" $label [dict get $worst $key] \
+          [dict get $total $key] [dict get $failing $key]]
+      }
+    }
+    puts $line
+    puts $channel $line
+  }
+  close $channel
+}
+
+# List the failing endpoints of each clock by register, with the worst start point, so that
+# logic the flow cannot close stands out
+proc report_failing_registers {stage} {
+  set worst [dict create]
+  set count [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0.0] {
+    set clock [$path target_clk]
+    if {$clock eq "NULL"} continue
+    set end [get_full_name [get_property $path endpoint]]
+    regsub -all {\\?\[[0-9]+\\?\]} $end {} register
+    regsub {(_reg)?/[A-Z_]+$} $register {} register
+    set key [list [get_name $clock] $register]
+    dict incr count $key
+    if {![dict exists $worst $key]} {
+      dict set worst $key [list [expr {[$path slack] * 1e9}] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  set entries {}
+  dict for {key value} $worst {
+    lappend entries [list [lindex $value 0] {*}$key [dict get $count $key] [lindex $value 1]]
+  }
+  set channel [open $::build_dir/reports/$stage.failing.txt w]
+  foreach entry [lsort -real -index 0 $entries] {
+    lassign $entry slack clock register endpoints start
+    puts $channel [format "%-9s %8.3f %5d  %-60s from %s" $clock $slack $endpoints $register $start]
+  }
+  close $channel
+}
+
+# Return the rebuffer cell that drives an instance's first input, or NULL
+proc rebuffer_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match rebuffer* [[$other getInst] getName]]} {
+        return [$other getInst]
+      }
+    }
+    break
+  }
+  return NULL
+}
+
+# Remove chains of buffers that timing repair strung on a side path, which it cannot close
+# and which slow the paths through them. An empty list would strip every buffer.
+proc remove_rebuffer_chains {min_length} {
+  set chained [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set members [list $inst]
+    set driver [rebuffer_driver $inst]
+    while {$driver ne "NULL"} {
+      lappend members $driver
+      set driver [rebuffer_driver $driver]
+    }
+    if {[llength $members] >= $min_length} {
+      foreach member $members {
+        dict set chained [$member getName] 1
+      }
+    }
+  }
+  set names [dict keys $chained]
+  puts "Removing [llength $names] buffers in rebuffer chains of $min_length or more"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
 }

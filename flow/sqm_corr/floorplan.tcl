@@ -109,11 +109,21 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Grid: Metal1 rails under TopMetal1 straps, which are the supply pins
+# Grid: Metal1 rails, Metal5 and TopMetal1 straps; the TopMetal1 straps are the supply pins
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+
+# Metal5 runs along the rails, so the rails reach TopMetal1 through via stacks that pass
+# between the Metal5 straps. Each strap sits midway between two rails and stays narrower
+# than 1.4 um, from which the kit asks for two cuts on every via; wider straps left the
+# nearby rails without a stack (PDN-0179).
+set strap_pitch [expr {20 * $row_height}]
+set metal5_width 1.2
+add_pdn_stripe -grid core_grid -layer Metal5 -width $metal5_width -pitch $strap_pitch \
+  -offset [expr {2.5 * $row_height}] -spacing [expr {$strap_pitch / 2 - $metal5_width}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset 13.6
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps
 define_pdn_grid -name sram_grid -macro -cells [lsort -unique [lmap name $srams {[[$block findInst $name] getMaster] getName}]] \

@@ -42,6 +42,11 @@ set macro_pin_halo 12.0
 # Placement
 set placement_density 0.66
 
+# Timing repair at placement: setup margin over the ideal clocks, and the length of a chain
+# of repair buffers that is taken out again
+set setup_margin 0.1
+set rebuffer_chain_limit 8
+
 # Targets that the floorplan check holds the placed partition to
 set pin_sides {* north}
 set clock_ports {clk_core clk_meas}

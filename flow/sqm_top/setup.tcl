@@ -46,10 +46,13 @@ set sram_gap 10.0
 set macro_halo 5.0
 set macro_pin_halo 12.0
 
-# Placement; the timing-driven placer's repair stops on the reset net that spans the
-# die (RSZ-2008), so the top is placed for wire length and repaired afterwards
+# Placement
 set placement_density 0.60
-set timing_driven_placement 0
+
+# Timing repair at placement: setup margin over the ideal clocks, and the length of a chain
+# of repair buffers that is taken out again
+set setup_margin 0.1
+set rebuffer_chain_limit 8
 
 # Targets that the floorplan check holds the placed top to
 set pin_sides {fe_* west div_sync west res_* east * north}
@@ -64,8 +67,10 @@ set max_channel 40.0
 set expected_routing_layer TopMetal1
 set expected_supply_pin_layer TopMetal2
 
-# Units synthesized apart before flattening
-set separate_modules {}
+# Units synthesized apart before flattening; synthesis would otherwise merge the four
+# distribution banks into one that drives every partition across the die, and the history
+# SRAMs' address registers with the engine's own, which sit far apart
+set separate_modules {sqm_sample_bank* sqm_sram_*}
 
 # Scan registers of hclk go in the middle of those of clk_meas, with which its crossings are bounded
 set scan_nested_domains {hclk clk_meas}

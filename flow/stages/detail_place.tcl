@@ -9,6 +9,14 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 buffer_ports
 repair_design
+report_clock_slack 3_2_repair_design
+
+# Repair setup with a small margin, since the clock tree and extraction still move slack
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
 
 # Legalize, then join new cells to the supplies
 detailed_placement

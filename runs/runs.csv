@@ -1,0 +1,7 @@
+run,date,level,stage_reached,rtl_commit,num_taps,clk_core_wns_ns,clk_core_tns_ns,clk_smp_wns_ns,clk_smp_tns_ns,clk_meas_wns_ns,clk_meas_tns_ns,hclk_wns_ns,hclk_tns_ns,hold_wns_ns,overflow,drc_count,area_um2,utilization_pct,record
+sqm_corr_taps,2026-12-20,sqm_corr,synthesis at 5 to 8 taps,8fd75a2,5-8,,,,,,,,,,,,775154-954108,,num_taps.rst
+sqm_corr_place_1,2026-12-20,sqm_corr,placement without timing repair,eeea715 with uncommitted partition RTL,7,-2.264,-4185.71,,,0.011,0.00,,,-0.356 ideal clocks,not recorded,not run,1195158,55,sqm_corr_place_2.rst
+sqm_corr_grid,2026-12-20,sqm_corr,floorplan (power grid),8fd75a2,7,,,,,,,,,,,not run,,,sqm_corr_grid.rst
+sqm_corr_place_2,2026-12-20,sqm_corr,placement with timing repair,aa7b722,5,-0.857,-293.17,,,0.274,0.00,,,-0.392 ideal clocks,0.099,not run,1034814,56,sqm_corr_place_2.rst
+sqm_top_place_1,2026-12-20,sqm_top,placement without timing repair or timing-driven placement,eeea715,7,-9.974,-436.52,0.345,0.00,-9.112,-1459.21,4.680,0.00,-1.229 ideal clocks,0.0998,not run,9617595,87,sqm_top_place_2.rst
+sqm_top_place_2,2026-12-20,sqm_top,placement with timing-driven placement and timing repair,b47c873,5,-9.419,-367.30,-0.480,-0.48,-2.447,-29.71,5.248,0.00,-1.247 ideal clocks,0.0999,not run,8417447,87,sqm_top_place_2.rst
