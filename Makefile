@@ -6,7 +6,8 @@ YOSYS := yosys -q -c
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export THREADS BUILD_ROOT
 
-.PHONY: all synth floorplan place ci-flow ci-early check-floorplan pictures ci clean-flow
+.PHONY: all synth floorplan place ci-flow ci-early check-floorplan pictures ci clean-flow \
+  check-divider-phase check-scan-shift check-reset-x
 all: place
 
 # Sources of each level
@@ -154,12 +155,28 @@ ci:
 	@$(call ci_step,test_align,python3 model/tests/test_align.py)
 	@$(call ci_step,cases,$(ci_cases))
 	@$(call ci_step,documents,$(ci_documents))
+	@$(call ci_step,divider_phase,scripts/divider_phase.sh)
+	@$(call ci_step,reset_x,scripts/reset_x.sh)
 	@while [ ! -f $(CI_DIR)/signoff.done ]; do sleep 10; done
 	@passed=$$(grep -c '^passed' $(CI_DIR)/outcomes); \
 	failed=$$(grep -c '^failed' $(CI_DIR)/outcomes); \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The project's own simulations: divider phase on the RTL and the placed top,
+# scan shift through every chain of the placed levels, four-state reset on
+# the RTL and the synthesized netlists
+check-divider-phase: sqm_top-place
+	scripts/divider_phase.sh
+	scripts/divider_phase.sh --odb $(sqm_top_DIR)/3_place.odb --out $(BUILD_ROOT)/checks/divider_phase_netlist
+
+check-scan-shift: sqm_corr-place sqm_top-place
+	scripts/scan_shift.py
+
+check-reset-x: sqm_corr-synth sqm_top-synth
+	scripts/reset_x.sh
+	scripts/reset_x.sh --netlist --out $(BUILD_ROOT)/checks/reset_x_netlist
 
 clean-flow:
 	rm -rf $(sqm_corr_DIR) $(sqm_top_DIR)
