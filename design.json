@@ -36,6 +36,7 @@
     "rtl/top/sqm_clock_reset.sv",
     "rtl/top/sqm_command.sv",
     "rtl/top/sqm_lti_mux.sv",
+    "rtl/top/sqm_phase_adder.sv",
     "rtl/top/sqm_regfile.sv",
     "rtl/top/sqm_result_port.sv",
     "rtl/top/sqm_sample_bank.sv",

@@ -70,7 +70,10 @@ set expected_supply_pin_layer TopMetal2
 # Units synthesized apart before flattening; synthesis would otherwise merge the four
 # distribution banks into one that drives every partition across the die, and the history
 # SRAMs' address registers with the engine's own, which sit far apart
-set separate_modules {sqm_sample_bank* sqm_sram_*}
+set separate_modules {sqm_sample_bank* sqm_sram_* sqm_phase_adder*}
+
+# Units mapped against a delay target of their own
+set delay_modules {sqm_phase_adder*}
 
 # Scan registers of hclk go in the middle of those of clk_meas, with which its crossings are bounded
 set scan_nested_domains {hclk clk_meas}

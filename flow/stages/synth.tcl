@@ -51,6 +51,17 @@ dfflibmap -liberty $cell_liberty(slow) {*}$dont_use_args
 opt
 setundef -zero
 
+# Map the units on a one-cycle recurrence against a delay target first. The
+# mapping below, which has none, gave the alignment phase adder a ripple carry
+# 30 stages deep (9 ns at the slow corner).
+if {[info exists delay_modules]} {
+  set delay_target_ps [expr {int($clock_period_ps * 0.45)}]
+  foreach pattern $delay_modules {
+    abc -script "+strash;dch,-f;map,-D,$delay_target_ps;topo;stime,-c;upsize,-c;dnsize,-c" \
+      -liberty $cell_liberty(slow) {*}$dont_use_args -D $delay_target_ps $pattern
+  }
+}
+
 # Map logic for speed; placement buffers the nets, so ABC adds no buffers
 set constraint_file $build_dir/abc.constr
 set channel [open $constraint_file w]

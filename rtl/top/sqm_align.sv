@@ -122,8 +122,16 @@ module sqm_align (
     end
   end
 
-  // Add the signed rate and wrap on the carry XOR the rate's sign
-  assign {carry, phase_sum} = {1'b0, phase} + {1'b0, rate_step};
+  // Add the signed rate and wrap on the carry XOR the rate's sign. The adder
+  // is a module of its own so that synthesis can map it against a delay
+  // target, since the whole recurrence closes in one clk_core cycle.
+  sqm_phase_adder u_phase_adder (
+    .phase (phase),
+    .rate  (rate_step),
+    .sum   (phase_sum),
+    .carry (carry)
+  );
+
   assign wrapped            = carry ^ rate_step[31];
   assign overflow           = wrapped & ~rate_step[31];
   assign underflow          = wrapped & rate_step[31];
