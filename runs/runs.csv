@@ -7,3 +7,4 @@ sqm_top_place_1,2026-12-20,sqm_top,placement without timing repair or timing-dri
 sqm_top_place_2,2026-12-20,sqm_top,placement with timing-driven placement and timing repair,b47c873,5,-9.419,-367.30,-0.480,-0.48,-2.447,-29.71,5.248,0.00,-1.247 ideal clocks,0.0999,not run,8417447,87,sqm_top_place_2.rst
 sqm_corr_place_3,2026-12-20,sqm_corr,placement with timing repair (ABC delay target; reverted),f769211,5,-1.316,-686.99,,,-0.061,-0.12,,,-0.369 ideal clocks,not recorded,not run,not recorded,,sqm_corr_place_3.rst
 sqm_top_place_3,2026-12-20,sqm_top,placement with timing-driven placement and timing repair (make ci in a fresh clone),74fa7de,5,-10.040,-388.66,-1.224,-1.22,-2.428,-20.33,4.953,0.00,-1.246 ideal clocks,not recorded,not run,not recorded,,sqm_top_place_3.rst
+sqm_top_place_4,2026-12-20,sqm_top,placement with timing-driven placement and timing repair,841ee21,5,-1.816,-77.17,-0.444,-0.44,-3.017,-64.93,5.728,0.00,-1.247 ideal clocks,not recorded,not run,not recorded,,sqm_top_place_4.rst
