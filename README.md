@@ -31,9 +31,9 @@ Figures come from commit 74fa7de unless a row names another; the run that made e
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_place_3` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.857 ns | `sqm_corr_place_2` |
 | Placed slack, partition clk_meas | within 5% of 22.856 ns | +0.274 ns | `sqm_corr_place_2` |
-| Placed slack, top clk_core | -0.29 ns | -10.040 ns | `sqm_top_place_3` |
-| Placed slack, top clk_meas | -1.14 ns | -2.428 ns | `sqm_top_place_3` |
-| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -1.224 ns (one scan path), +4.953 ns | `sqm_top_place_3` |
+| Placed slack, top clk_core | -0.29 ns | -1.816 ns | `sqm_top_place_4`, commit 841ee21 |
+| Placed slack, top clk_meas | -1.14 ns | -3.017 ns | `sqm_top_place_4`, commit 841ee21 |
+| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -0.444 ns, +5.728 ns | `sqm_top_place_4`, commit 841ee21 |
 | Skew within a clock and across crossings | 0.6 ns | not measured: no clock tree yet | |
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | not measured: no clock tree yet | |
 | Static IR drop per rail | 3% (1.5% a level) | not measured | |
@@ -52,10 +52,11 @@ Open:
 
 - Placed timing misses the target at both levels. In the partition the worst clk_core paths run
   through the channels' 32-bit NCO adders and 24-bit accumulate adders into the dump registers
-  (`runs/sqm_corr_place_2.rst`). At the top the alignment recurrence misses by 10 ns through a
-  ripple-carry phase adder, which commit 841ee21 maps against a delay target of its own, and the
-  engine's clk_meas paths from the four history SRAMs along the north edge miss by 2.4 ns
-  (`runs/sqm_top_place_3.rst`).
+  (`runs/sqm_corr_place_2.rst`). At the top the alignment recurrence misses by 1.8 ns, after
+  its phase adder was mapped against a delay target of its own (it missed by 10 ns as a ripple
+  carry), and the engine's clk_meas paths through the ALU's wrap step miss by 3.0 ns
+  (`runs/sqm_top_place_4.rst`). The partitions' scan_in pins cannot meet their functional-mode
+  budget across the die; it carries no function in that mode and needs a looser budget.
 - Clock trees, routing, GDS, the partition's abstract from a routed layout, and every sign-off
   check after placement. The whole `signoff run` has not been run at either level, and
   `signoff/pending` does not exist yet.
