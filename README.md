@@ -12,8 +12,9 @@ notes, test plan and design review are in `doc/`.
 
 ## Targets and results
 
-Figures come from commit 74fa7de unless a row names another; the run that made each is named, and
-`runs/` holds its record. The design has not reached routing, so nothing is signed off.
+Figures come from `make ci` on commit b21de80, in a fresh clone with an empty build folder, unless
+a row names another run; `runs/` holds the records. The design has not reached routing, so nothing
+is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,14 +27,14 @@ Figures come from commit 74fa7de unless a row names another; the run that made e
 | Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off mutants check in `make ci` |
 | Line and branch coverage of the RTL by the bench | 90% each | 98.4% and 96.9% | sign-off coverage check, commit 841ee21 |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 39,349 at `NUM_TAPS` 5, the nearest of 5 to 8 | `runs/num_taps.rst` |
-| Top cells of its own logic | about 14,000 (size bar 42,000) | 14,660 | synthesis in `make ci` |
+| Top cells of its own logic | about 14,000 (size bar 42,000) | 14,655 | synthesis in `make ci` |
 | Partition utilization, 2:1 outline | 56% | 56% | `sqm_corr_place_2` |
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_place_3` |
-| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.857 ns | `sqm_corr_place_2` |
+| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.857 ns | `sqm_corr_place_2`, repeated by `make ci` |
 | Placed slack, partition clk_meas | within 5% of 22.856 ns | +0.274 ns | `sqm_corr_place_2` |
-| Placed slack, top clk_core | -0.29 ns | -1.816 ns | `sqm_top_place_4`, commit 841ee21 |
-| Placed slack, top clk_meas | -1.14 ns | -3.017 ns | `sqm_top_place_4`, commit 841ee21 |
-| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -0.444 ns, +5.728 ns | `sqm_top_place_4`, commit 841ee21 |
+| Placed slack, top clk_core | -0.29 ns | -1.816 ns | `sqm_top_place_4`, repeated by `make ci` |
+| Placed slack, top clk_meas | -1.14 ns | -3.017 ns | `sqm_top_place_4`, repeated by `make ci` |
+| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -0.444 ns, +5.728 ns | `sqm_top_place_4`, repeated by `make ci` |
 | Skew within a clock and across crossings | 0.6 ns | not measured: no clock tree yet | |
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | not measured: no clock tree yet | |
 | Static IR drop per rail | 3% (1.5% a level) | not measured | |
@@ -92,8 +93,8 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 74fa7de, in a fresh clone with an empty build folder,
-it passed all eleven steps in 1,166 s.
+ends with a line `ci: N passed, M failed`. On commit b21de80, in a fresh clone with an empty build folder,
+it passed all eleven steps in 1,613 s.
 
 | Command | What it does |
 |---|---|
