@@ -6,7 +6,7 @@ YOSYS := yosys -q -c
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export THREADS BUILD_ROOT
 
-.PHONY: all synth floorplan place ci-flow ci-early check-floorplan pictures ci clean-flow \
+.PHONY: all synth floorplan place final gds ci-flow ci-early check-floorplan pictures ci clean-flow \
   check-divider-phase check-scan-shift check-reset-x
 all: place
 
@@ -14,7 +14,9 @@ all: place
 RTL_COMMON := rtl/common/sqm_pkg.sv $(filter-out rtl/common/sqm_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_sqm_corr := $(RTL_COMMON) $(sort $(wildcard rtl/corr/*.sv))
 RTL_sqm_top := $(RTL_sqm_corr) $(sort $(wildcard rtl/top/*.sv rtl/engine/*.sv))
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# Procedures of the stages through placement; later stages name their own
+FLOW_LIB := flow/lib/common.tcl flow/lib/kit.tcl flow/lib/tracks.tcl
+BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl
 
 # Run a stage only when the content of its inputs differs from what made its output.
 # Arguments: block, stage script, output, inputs, tool and its environment
@@ -62,24 +64,51 @@ $(1)-scan_chains: $(1)-global_place
 
 $(1)-place: $(1)-scan_chains
 	$$(call run_stage,$(1),detail_place,3_place.odb,$$($(1)_DIR)/3_2_scan_chains.odb flow/stages/detail_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts: $(1)-place
+	$$(call run_stage,$(1),cts,4_1_cts.odb,$$($(1)_DIR)/3_place.odb flow/stages/cts.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),hold,4_cts.odb,$$($(1)_DIR)/4_1_cts.odb flow/stages/hold.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+
+$(1)-global_route: $(1)-cts
+	$$(call run_stage,$(1),global_route,5_1_global_route.odb,$$($(1)_DIR)/4_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+
+$(1)-route: $(1)-global_route
+	$$(call run_stage,$(1),detail_route,5_2_route.odb,$$($(1)_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+
+$(1)-eco: $(1)-route
+	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb flow/stages/eco.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+
+$(1)-final: $(1)-eco
+	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+
+$(1)-gds: $(1)-final $(4)
+	$$(call run_stage,$(1),gds,6_final.gds,$$($(1)_DIR)/6_final.def flow/stages/gds.tcl flow/stages/gds.py $$($(1)_SETUP) $(5),$(OPENROAD))
 endef
 
+# The top takes the partition's abstract and merges its GDS
 PARTITION_ABSTRACT := $(BUILD_ROOT)/sqm_corr/sqm_corr.lef $(foreach corner,slow typical fast,$(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).lib)
-$(eval $(call level_stages,sqm_corr,,))
-$(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT)))
+$(eval $(call level_stages,sqm_corr,,,,))
+$(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT),sqm_corr-gds,$(BUILD_ROOT)/sqm_corr/6_final.gds))
 
-# Partition abstract for the top, from its placement until it is routed
+# Partition abstract for the top, from the final database; ABSTRACT_SOURCE=3_place.odb gives
+# one from the placement, so that the top can start before the partition is routed
+ABSTRACT_SOURCE ?= 6_final.odb
+ABSTRACT_STAGE := $(if $(filter 3_place.odb,$(ABSTRACT_SOURCE)),sqm_corr-place,sqm_corr-final)
+ABSTRACT_PARASITICS := $(if $(filter 6_final.odb,$(ABSTRACT_SOURCE)),$(sqm_corr_DIR)/6_final.spef)
+ABSTRACT_INPUTS := $(sqm_corr_DIR)/$(ABSTRACT_SOURCE) $(ABSTRACT_PARASITICS) flow/stages/abstract.tcl $(sqm_corr_SDC) $(sqm_corr_SETUP) $(BACKEND_LIB)
+ABSTRACT_TOOL := ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD)
 .PHONY: sqm_corr-abstract
-sqm_corr-abstract: sqm_corr-place
+sqm_corr-abstract: $(ABSTRACT_STAGE)
 	$(call run_stage,sqm_corr,abstract,sqm_corr_slow.lib,$(ABSTRACT_INPUTS),ABSTRACT_CORNER=slow $(ABSTRACT_TOOL))
 	$(call run_stage,sqm_corr,abstract,sqm_corr_typical.lib,$(ABSTRACT_INPUTS),ABSTRACT_CORNER=typical $(ABSTRACT_TOOL))
 	$(call run_stage,sqm_corr,abstract,sqm_corr_fast.lib,$(ABSTRACT_INPUTS),ABSTRACT_CORNER=fast $(ABSTRACT_TOOL))
-ABSTRACT_INPUTS := $(sqm_corr_DIR)/3_place.odb flow/stages/abstract.tcl $(sqm_corr_SDC) $(sqm_corr_SETUP) $(FLOW_LIB)
-ABSTRACT_TOOL := ABSTRACT_SOURCE=3_place.odb $(OPENROAD)
 
 synth: sqm_corr-synth sqm_top-synth
 floorplan: sqm_corr-floorplan sqm_top-floorplan
 place: sqm_corr-place sqm_top-place
+final: sqm_corr-final sqm_top-final
+gds: sqm_corr-gds sqm_top-gds
 
 # Partition through placement, held to its constraints, macros and supplies
 CI_DATABASE ?= 3_place.odb
@@ -180,3 +209,6 @@ check-reset-x: sqm_corr-synth sqm_top-synth
 
 clean-flow:
 	rm -rf $(sqm_corr_DIR) $(sqm_top_DIR)
+
+# Sign-off of both levels and the project's own checks
+include make/checks.mk

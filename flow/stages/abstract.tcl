@@ -1,8 +1,40 @@
 # Abstract of a hardened block
 
 source flow/lib/common.tcl
+source flow/lib/backend.tcl
 set corner $::env(ABSTRACT_CORNER)
-open_stage $::env(ABSTRACT_SOURCE) $corner
+set source $::env(ABSTRACT_SOURCE)
+set parasitics $build_dir/[file rootname $source].spef
+
+# Leave the clock pins undriven in the timing view, since write_timing_model counts their
+# driving cell into every arc; the level above drives them through its own tree
+rename set_driving_cell set_driving_cell_on_ports
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports [lmap port [lindex $args end] {
+    expr {[get_full_name $port] in $clock_ports ? [continue] : $port}
+  }]
+  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+}
+
+# Open the database at one corner: a placement with ideal clocks, or a later stage with its
+# trees, and with extracted parasitics once it is routed
+if {$source eq "3_place.odb"} {
+  open_stage $source $corner
+  estimate_parasitics -placement
+} else {
+  open_built_stage $source $corner
+  if {[file exists $parasitics]} {
+    read_spef $parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 # Outline, pins and obstructions for the level above
 if {$corner eq "slow"} {

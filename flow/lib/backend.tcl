@@ -1,0 +1,300 @@
+# Back-end procedures
+
+# Kit cells and extraction rules of the back end; no decap among the fillers
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Read the technology, cells, macros and hardened blocks, with timing at several corners
+proc read_corner_views {corners} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach name $::macro_names {
+    read_lef [sram_lef $name]
+  }
+  foreach name $::hardened_blocks {
+    read_lef $::env(BUILD_ROOT)/$name/$name.lef
+  }
+  define_corners {*}$corners
+  set ::corners $corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::cell_liberty($corner)
+    foreach name $::macro_names {
+      read_liberty -corner $corner [sram_liberty $name $corner]
+    }
+    foreach name $::hardened_blocks {
+      read_liberty -corner $corner $::env(BUILD_ROOT)/$name/${name}_$corner.lib
+    }
+  }
+}
+
+# Read the block's clock settings and build_clock_trees from flow/BLOCK/clock.tcl
+proc read_clock_settings {} {
+  uplevel #0 [list source flow/$::block_name/clock.tcl]
+}
+
+# Open a database whose clock trees are built; port budgets then count from their arrivals
+proc open_built_stage {database {corners {slow fast}}} {
+  read_clock_settings
+  read_corner_views $corners
+  read_db $::build_dir/$database
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_wire_parasitics
+  set_clock_wire_parasitics
+  set_backend_routing_layers
+  set_dont_use $::dont_use_cells
+}
+
+# Estimate clock wires on the layers that global routing gives them, when the block names some
+proc set_clock_wire_parasitics {} {
+  if {[info exists ::clock_wire_layers]} {
+    set_wire_rc -clock -layers $::clock_wire_layers
+  }
+}
+
+# Route signals on the block's own layers, and clocks on their own range when it has one.
+# Global routing takes less off the lower layers than placement: with placement's 0.65 and
+# 0.5 the partition, at 60% after the tree, still overflowed after 16 rounds of rerouting,
+# and with these it routed in one minute.
+proc set_backend_routing_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  if {[info exists ::clock_routing_layers]} {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_routing_layers
+  }
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4-$::max_routing_layer 0.1
+}
+
+# Tell whether the block's constraints divide a clock. With several corners in one session,
+# a divided clock takes the slow corner's latency up to its divider at the fast corner too,
+# so hold is then repaired in a session with the fast corner alone.
+proc has_divided_clocks {} {
+  set channel [open $::sdc_files(func)]
+  set text [read $channel]
+  close $channel
+  return [regexp {(?n)^\s*create_generated_clock} $text]
+}
+
+# Repair hold at every corner of the session with the block's margin, keeping setup as it is
+proc repair_hold {} {
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin 0.0 -max_buffer_percent 10
+}
+
+# Report setup and hold of each capturing clock at each corner
+proc report_corner_slack {stage} {
+  set channel [open $::build_dir/reports/$stage.corners.txt w]
+  foreach corner $::corners {
+    set worst [dict create]
+    set total [dict create]
+    set failing [dict create]
+    foreach path_delay {max min} {
+      foreach path [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set clock [$path target_clk]
+        if {$clock ne "NULL"} {
+          dict set worst [list [get_name $clock] $path_delay] [expr {[$path slack] * 1e9}]
+        }
+      }
+      foreach path [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set clock [$path target_clk]
+        if {$clock eq "NULL"} continue
+        set key [list [get_name $clock] $path_delay]
+        set slack [expr {[$path slack] * 1e9}]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+        dict set total $key [expr {([dict exists $total $key] ? [dict get $total $key] : 0.0) + $slack}]
+        dict incr failing $key
+      }
+    }
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      set line [format "%s %-5s %-9s" $stage $corner $clock]
+      foreach {path_delay label} {max setup min hold} {
+        set key [list $clock $path_delay]
+        if {![dict exists $worst $key]} {
+          append line "  $label none"
+          continue
+        }
+        set sum [expr {[dict exists $total $key] ? [dict get $total $key] : 0.0}]
+        set count [expr {[dict exists $failing $key] ? [dict get $failing $key] : 0}]
+        append line [format "  %s WNS %7.3f TNS %9.2f failing %5d" $label [dict get $worst $key] $sum $count]
+      }
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+}
+
+# Return {mean min max} of a clock's insertion delay in ns at its registers and macros, at
+# one corner, each pin counted midway between its early and late arrival
+proc insertion_delay {clock corner {latencies ""}} {
+  if {$latencies eq ""} {
+    set latencies [::clock_arrival::latencies]
+  }
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[dict exists $corners $corner]} {
+      lappend times [expr {[dict get $corners $corner] * 1e9}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Return how much later a reference clock reaches its sinks than a clock, at the slow corner
+proc clock_gap {clock reference} {
+  set latencies [::clock_arrival::latencies]
+  return [expr {[lindex [insertion_delay $reference slow $latencies] 0] - [lindex [insertion_delay $clock slow $latencies] 0]}]
+}
+
+# Pad a clock's root with buffers next to its pin until its mean insertion delay at the slow
+# corner comes within half a buffer of the reference clock's
+proc pad_clock_root {clock reference buffer} {
+  set block [ord::get_db_block]
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set gap [clock_gap $clock $reference]
+  set step 0.0
+  set count 0
+  while {$gap > $step / 2 && $count < 40} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] \
+      -location [list $x [expr {$y - 8.0 - 4.0 * $count}]] -buffer_name ${clock}_pad_$count
+    incr count
+    estimate_parasitics -placement
+    set before $gap
+    set gap [clock_gap $clock $reference]
+    set step [expr {$before - $gap}]
+  }
+  puts [format "Padded %s with %d buffers, to %.3f ns before %s" $clock $count $gap $reference]
+}
+
+# Report each tree's insertion delay and skew at each corner, and the gap between trees
+proc report_clock_trees {stage} {
+  set channel [open $::build_dir/reports/$stage.clock_trees.txt w]
+  set latencies [::clock_arrival::latencies]
+  foreach corner $::corners {
+    set means {}
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      if {![dict exists $latencies $clock]} continue
+      lassign [insertion_delay $clock $corner $latencies] mean low high
+      lappend means $mean
+      set line [format "%s %-5s %-9s insertion mean %.3f min %.3f max %.3f ns, skew %.3f ns" \
+        $stage $corner $clock $mean $low $high [expr {$high - $low}]]
+      puts $line
+      puts $channel $line
+    }
+    if {[llength $means] > 1} {
+      set line [format "%s %-5s between trees: mean insertion delays %.3f ns apart" $stage $corner \
+        [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+}
+
+# Extract the routed database's parasitics and give them to every corner of the session
+proc extract_corner_parasitics {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build_dir/$stage.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::build_dir/$stage.spef
+  }
+}
+
+# Detailed routing on the layers of set_backend_routing_layers, with the router's own checks reported
+proc route_details {report} {
+  detailed_route -output_drc $report -drc_report_iter_step 10 -verbose 1
+}
+
+# Count the markers of a router's report
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Record each instance's master, location and nets, ahead of an ECO
+proc record_instances {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $record
+}
+
+# Return the signal nets on which an ECO added, removed, resized or moved a cell
+proc changed_nets {record} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $record $name] && [lrange [dict get $record $name] 0 1] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set names [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name entry} $record {
+    if {![dict exists $present $name]} {
+      foreach net [lindex $entry 2] {
+        dict set names $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Open an ECO on the routed database: fillers out, global routing incremental
+proc begin_eco {} {
+  set ::eco_record [record_instances]
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Close an ECO: legalize, fill, and route again the nets whose cells changed
+proc end_eco {stage} {
+  detailed_placement
+  filler_placement $::filler_cells
+  check_placement -verbose
+  global_connect
+  set nets [changed_nets $::eco_record]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: routing [llength $nets] changed nets again"
+  global_route -end_incremental -congestion_report_file $::build_dir/reports/$stage.congestion.rpt
+  route_details $::build_dir/reports/$stage.drc.rpt
+}

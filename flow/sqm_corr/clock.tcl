@@ -1,0 +1,21 @@
+# Correlator partition clock trees
+
+# Route clock wires on Metal3 to Metal5, and estimate them on the horizontal and vertical
+# layers that carry most; the kit's own clock estimate is that of Metal2
+set clock_routing_layers Metal3-Metal5
+set clock_wire_layers {Metal3 Metal4}
+
+# Repair hold to this margin at both corners; the crossings between the trees are where it binds
+set hold_margin 0.05
+
+# Build the clk_core and clk_meas trees from the pins at the centre of the north edge, then
+# pad the clk_meas root until both trees reach their sinks together
+proc build_clock_trees {} {
+  # Give each leaf eight sinks at most, since the kit's fanout limit of 8 holds on clocks too
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+    -balance_levels -repair_clock_nets
+
+  # Pad the smaller clk_meas tree at its root
+  pad_clock_root clk_meas clk_core sg13g2_buf_4
+}

@@ -1,0 +1,42 @@
+# Clock tree synthesis and repair
+
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+
+# Read the block's clock settings: flow/BLOCK/clock.tcl defines build_clock_trees, which
+# builds and balances every tree of the block on the placed database
+read_clock_settings
+read_corner_views {slow fast}
+read_db $build_dir/3_place.odb
+read_flow_constraints
+set_wire_parasitics
+set_clock_wire_parasitics
+set_backend_routing_layers
+set_dont_use $dont_use_cells
+
+# Build the trees
+build_clock_trees
+
+# Read the constraints again, so that port budgets count from the trees' mean arrival
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_trees 4_1_tree
+report_corner_slack 4_1_tree
+
+# Repair slew, capacitance and fanout, then setup with the margin of placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
+
+# Legalize, then join new cells to the supplies
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corner_slack 4_1_cts
+write_db $build_dir/4_1_cts.odb

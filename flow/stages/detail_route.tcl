@@ -1,0 +1,29 @@
+# Detailed routing
+
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+read_views
+read_db $build_dir/5_1_global_route.odb
+set_backend_routing_layers
+
+# Fill the rows before routing, which then routes around the fillers' rails
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+route_details $build_dir/reports/5_2_route.drc.rpt
+
+# Repair antennas that routing left, and route the diodes' nets again
+set round 0
+while {[check_antennas] > 0 && $round < 2} {
+  remove_fillers
+  repair_antennas $diode_cell -ratio_margin 10
+  filler_placement $filler_cells
+  global_connect
+  route_details $build_dir/reports/5_2_route.drc.rpt
+  incr round
+}
+check_antennas -report_file $build_dir/reports/5_2_route.antennas.txt
+puts "Router violations: [count_violations $build_dir/reports/5_2_route.drc.rpt]"
+
+write_db $build_dir/5_2_route.odb

@@ -1,0 +1,19 @@
+# Timing repair on the routed database
+
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+open_built_stage 5_2_route.odb
+extract_corner_parasitics 5_2_route
+report_clock_trees 5_2_route
+report_corner_slack 5_2_route
+report_timing_summary 5_2_route
+
+# Repair what routing left: flow/BLOCK/eco.tcl, where it exists, defines eco_repair, which
+# works on the routed database with its extracted parasitics and routes its changes
+# incrementally (begin_eco and end_eco)
+if {[file exists flow/$block_name/eco.tcl]} {
+  source flow/$block_name/eco.tcl
+  eco_repair
+}
+
+write_db $build_dir/5_3_eco.odb

@@ -1,0 +1,21 @@
+# Fill, final database and netlist
+
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+open_built_stage 5_3_eco.odb
+
+# Fill the rows that remain open, then join every cell to the supplies
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+# Write the database and the DEF before extraction, which drops the router's patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+
+extract_corner_parasitics 6_final
+report_clock_trees 6_final
+report_corner_slack 6_final
+report_timing_summary 6_final
+check_antennas -report_file $build_dir/reports/6_final.antennas.txt
