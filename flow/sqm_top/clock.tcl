@@ -1,0 +1,503 @@
+# Top level clock trees
+
+# Route clock wires on Metal3 to Metal5, and estimate them on the horizontal and vertical
+# layers that carry most
+set clock_routing_layers Metal3-Metal5
+set clock_wire_layers {Metal3 Metal4}
+
+# Repair hold to this margin at both corners; the crossings between clk_core and the divided
+# clocks are where it binds
+set hold_margin 0.05
+
+# Trunk buffers, their spacing, and the rows under the clock pin that hold the clock unit
+set trunk_buffer sg13g2_buf_8
+set trunk_last_buffer sg13g2_buf_16
+set trunk_step 500.0
+set trunk_rise 18.0
+set unit_buffer sg13g2_buf_4
+
+# Delay of one padding buffer at the slow corner, for a first estimate of how many a
+# gated branch needs
+set branch_buffer_delay 0.13
+set unit_width 60.0
+
+# Budget of a partition's own trees. The abstract of a placed partition has no tree, and
+# its clk_core view then gives a latency of several periods, so the balance takes the
+# smaller of the two.
+set partition_tree_budget 2.4
+
+# Return an instance's pin of the given name, as a database object
+proc instance_pin {inst name} {
+  return [[[ord::get_db_block] findInst $inst] findITerm $name]
+}
+
+# Return the location of a block pin in microns, at the middle of its first shape
+proc port_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Add a clock buffer at a location, fed by a net, and return its output net
+proc add_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+# Move load pins from one net to another
+proc move_loads {pins net} {
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+# Lay buffers along a straight run, one every trunk step and the last at its end, and
+# return the net that leaves the last one
+proc lay_run {prefix input x0 y0 x1 y1 {last_master ""}} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / $count}]
+    set master $::trunk_buffer
+    if {$i == $count && $last_master ne ""} {
+      set master $last_master
+    }
+    set net [add_clock_buffer ${prefix}_$i $master $x $y $net]
+  }
+  return $net
+}
+
+# Place the clock unit under the clock pin: its muxes, balance delay, the registers on the
+# root clock and the gates in front of them, which would otherwise follow their data to the
+# west edge
+proc place_clock_unit {} {
+  set block [ord::get_db_block]
+  lassign [port_location clk_core] pin_x pin_y
+  set names {}
+  foreach iterm [[[instance_pin u_clock_reset.u_root_mux.u_mux X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    lappend names [$inst getName]
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [[$input getMTerm] getName] ne "D" || [$input getNet] eq "NULL"} continue
+      foreach driver [[$input getNet] getITerms] {
+        set gate [$driver getInst]
+        if {[$driver isOutputSignal] && ![[$gate getMaster] isSequential] && ![$gate isDoNotTouch]} {
+          lappend names [$gate getName]
+        }
+      }
+    }
+  }
+  foreach name {u_root_mux u_core_mux u_smp_mux u_meas_mux u_bus_mux u_balance} {
+    foreach inst [$block getInsts] {
+      if {[string match "u_clock_reset.$name.*" [$inst getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  set row_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 3.78}]
+  set x [expr {$pin_x - $::unit_width / 2}]
+  set y $row_y
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + 0.96}]
+    if {$x > $pin_x + $::unit_width / 2} {
+      set x [expr {$pin_x - $::unit_width / 2}]
+      set y [expr {$y - 3.78}]
+    }
+  }
+
+  # Keep the divided clocks' nets short: their other loads go behind a buffer
+  foreach mux {u_smp_mux u_meas_mux} {
+    set net [get_nets [[[instance_pin u_clock_reset.$mux.u_mux A0] getNet] getName]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "u_clock_reset.$mux.u_mux/A0"} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_1 -net $net -load_pins $loads \
+        -location [list $pin_x [expr {$row_y - 4 * 3.78}]] -buffer_name ${mux}_fanout
+    }
+  }
+  detailed_placement
+  puts "Placed [llength [lsort -unique $names]] cells of the clock unit under the clock pin"
+}
+
+# Drive the registers on the root clock from two buffers, since the kit's fanout limit of 8
+# holds on clocks too; the balance delay stays on the root net
+proc buffer_root_clock {} {
+  set mux [[ord::get_db_block] findInst u_clock_reset.u_root_mux.u_mux]
+  set net [[$mux findITerm X] getNet]
+  set location [$mux getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [expr {[ord::dbu_to_microns [lindex $location 1]] - 3.78}]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  set half [expr {([llength $registers] + 1) / 2}]
+  foreach group [list [lrange $registers 0 $half-1] [lrange $registers $half end]] index {0 1} {
+    set output [add_clock_buffer clock_root_$index $::unit_buffer [expr {$x + 6.0 * $index}] $y $net]
+    move_loads $group $output
+  }
+}
+
+# Return the nets that the tree builder takes: the roots of the top's own sinks and every
+# gated clock behind them. The root clock is left out, so that the divider stays early.
+proc tree_nets {roots} {
+  set nets $roots
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Run a trunk from a clock unit output to one clock pin of each partition, as a balanced tree:
+# down to the strip's south edge, east and west to a tap between each pair of partitions,
+# then to each pin. Every partition is reached through the same number of buffers.
+proc build_partition_trunk {clock source pin offset} {
+  set block [ord::get_db_block]
+  set net [[instance_pin $source X] getNet]
+  set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $::hardened_blocks ? [$inst getName] : [continue]}}]]
+  set pins {}
+  foreach name $partitions {
+    set iterm [instance_pin $name $pin]
+    set box [$iterm getBBox]
+    dict set pins $name [list $iterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [$box yMax]]]
+  }
+  lassign [[$block findInst $source] getLocation] unit_x unit_y
+  set unit_x [expr {[ord::dbu_to_microns $unit_x] + $offset}]
+  set unit_y [ord::dbu_to_microns $unit_y]
+  set trunk_y [expr {[lindex [dict get $pins [lindex $partitions 0]] 2] + $::trunk_rise + $offset / 4}]
+
+  # Root and the run down to the trunk
+  set root [add_clock_buffer ${clock}_trunk_root $::trunk_buffer $unit_x [expr {$unit_y - 7.56}] $net]
+  set stem [lay_run ${clock}_trunk_stem $root $unit_x [expr {$unit_y - 7.56}] $unit_x $trunk_y]
+
+  # A side for each half of the row, a tap between its two partitions
+  set half [expr {[llength $partitions] / 2}]
+  foreach side {west east} members [list [lrange $partitions 0 $half-1] [lrange $partitions $half end]] {
+    set xs [lmap name $members {lindex [dict get $pins $name] 1}]
+    set tap_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set tap [lay_run ${clock}_trunk_$side $stem $unit_x $trunk_y $tap_x $trunk_y]
+    foreach name $members {
+      lassign [dict get $pins $name] iterm pin_x pin_y
+      set end [lay_run ${clock}_trunk_$name $tap $tap_x $trunk_y $pin_x $trunk_y $::trunk_last_buffer]
+      move_loads [list $iterm] $end
+    }
+  }
+  puts "Built the $clock trunk to [llength $partitions] partitions"
+}
+
+# Feed the top's own sinks of a clock unit output from a buffer of their own, and return the
+# name of its output net, which the tree builder then takes as a root
+proc split_register_root {clock source} {
+  set net [[instance_pin $source X] getNet]
+  set location [[[ord::get_db_block] findInst $source] getLocation]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *_trunk_root [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set output [add_clock_buffer ${clock}_registers $::unit_buffer \
+    [ord::dbu_to_microns [lindex $location 0]] [expr {[ord::dbu_to_microns [lindex $location 1]] - 3.78}] $net]
+  move_loads $loads $output
+  return [$output getName]
+}
+
+# Return {sum count} of a clock's latency at the slow corner over its sinks, each counted
+# midway between early and late; skip names masters to leave out
+proc clock_latency_sum {clock skip} {
+  set latencies [::clock_arrival::latencies $skip]
+  set sum 0.0
+  set count 0
+  if {[dict exists $latencies $clock]} {
+    dict for {pin corners} [dict get $latencies $clock] {
+      if {[dict exists $corners slow]} {
+        set sum [expr {$sum + [dict get $corners slow] * 1e9}]
+        incr count
+      }
+    }
+  }
+  return [list $sum $count]
+}
+
+# Return a clock's latency in ns at a pin, at the slow corner, midway between early and late
+proc pin_latency {clock pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  return [expr {[dict get $found $clock slow] * 1e9}]
+}
+
+# Read a partition view's internal latency of a clock pin, midway between its shortest and
+# longest rising clock tree path
+proc partition_latency {pin corner} {
+  set channel [open $::env(BUILD_ROOT)/[lindex $::hardened_blocks 0]/[lindex $::hardened_blocks 0]_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $kind $text $start]
+    regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Return the mean arrival at the partitions' flops, the pin's arrival plus the view's latency
+proc partition_target {} {
+  set block [ord::get_db_block]
+  set times {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
+    foreach {pin clock} {clk_core clk_core clk_meas clk_meas} {
+      set internal [expr {min([partition_latency $pin slow], $::partition_tree_budget)}]
+      lappend times [expr {[pin_latency $clock [$inst getName]/$pin] + $internal}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Return the mean latency of a clock's sinks in the top, SRAMs included, partitions left out
+proc top_mean {clock} {
+  lassign [clock_latency_sum $clock $::hardened_blocks] sum count
+  return [expr {$sum / $count}]
+}
+
+# Pad the root of a tree in front of a pin with buffers at the clock unit, until the mean
+# latency of the clock's sinks in the top comes within half a buffer of the target. The
+# first buffer measures the step, and the rest of the gap is filled at once.
+proc pad_tree_root {clock pin target} {
+  lassign [split $pin /] name terminal
+  set iterm [instance_pin $name $terminal]
+  set location [[$iterm getInst] getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  set gap [expr {$target - [top_mean $clock]}]
+  set count 0
+  set step 0.0
+  while {$gap > $step / 2 && $count < 60} {
+    set batch [expr {$step > 0.0 ? max(1, int($gap / $step)) : 1}]
+    for {set i 0} {$i < $batch} {incr i} {
+      set net [$iterm getNet]
+      set output [add_clock_buffer ${clock}_pad_$count $::unit_buffer [expr {$x + 2.0 * ($count % 20)}] \
+        [expr {$y - 3.78 * (2 + $count / 20)}] $net]
+      move_loads [list $iterm] $output
+      incr count
+    }
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {$target - [top_mean $clock]}]
+    set step [expr {($before - $gap) / $batch}]
+    if {$step <= 0.0} break
+  }
+  puts [format "Padded %s with %d buffers; its mean latency is %.3f ns short of %.3f ns" $clock $count $gap $target]
+}
+
+# Put a buffer in front of a pin, on the pin's own net, and return it
+proc delay_pin {iterm name} {
+  set location [[$iterm getInst] getLocation]
+  set output [add_clock_buffer $name sg13g2_buf_1 [ord::dbu_to_microns [lindex $location 0]] \
+    [expr {[ord::dbu_to_microns [lindex $location 1]] - 3.78}] [$iterm getNet]]
+  move_loads [list $iterm] $output
+}
+
+# Delay the earlier outputs of the clock unit until the three roots leave it together
+proc balance_unit_outputs {} {
+  set count 0
+  while {$count < 12} {
+    set arrivals [dict create]
+    foreach clock {clk_core clk_smp clk_meas} mux {u_core_mux u_smp_mux u_meas_mux} {
+      dict set arrivals $mux [pin_latency $clock u_clock_reset.$mux.u_mux/X]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early [lmap mux [dict keys $arrivals] {expr {$latest - [dict get $arrivals $mux] > 0.06 ? $mux : [continue]}}]
+    if {[llength $early] == 0} break
+    foreach mux $early {
+      delay_pin [instance_pin u_clock_reset.$mux.u_mux A0] clock_balance_$count
+      incr count
+    }
+    estimate_parasitics -placement
+  }
+  puts "Balanced the clock unit with $count buffers: its outputs leave at [dict values $arrivals] ns"
+}
+
+# Delay the earlier of each partition's two clock pins ahead of its last trunk buffer, until
+# both pins are reached together
+proc balance_partition_pins {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
+    set name [$inst getName]
+    for {set round 0} {$round < 6} {incr round} {
+      set core [pin_latency clk_core $name/clk_core]
+      set meas [pin_latency clk_meas $name/clk_meas]
+      if {abs($core - $meas) <= 0.05} break
+      set clock [expr {$core < $meas ? "clk_core" : "clk_meas"}]
+      foreach iterm [[[$inst findITerm $clock] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set last [$iterm getInst]
+        }
+      }
+      delay_pin [$last findITerm A] ${clock}_${name}_balance_$round
+      incr count
+      estimate_parasitics -placement
+    }
+    puts [format "%s: clk_core pin at %.3f ns, clk_meas pin at %.3f ns" $name $core $meas]
+  }
+  puts "Balanced the partitions' clock pins with $count buffers"
+}
+
+# Return the sinks of a clock net, found through the buffers below it
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      lappend sinks {*}[net_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+
+# Delay each gated branch whose registers are reached early, at its clock gate's output,
+# until their mean latency meets the target. The tree builder balances each gated net on
+# its own, so that branches came out up to a few nanoseconds apart.
+proc balance_gated_branches {target} {
+  set latencies [::clock_arrival::latencies $::hardened_blocks]
+  set means [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set times {}
+    foreach sink [net_sinks $net] {
+      set pin [lindex [get_pins $sink] 0]
+      foreach clock {clk_core clk_meas clk_smp} {
+        if {[dict exists $latencies $clock $pin slow]} {
+          lappend times [expr {[dict get $latencies $clock $pin slow] * 1e9}]
+        }
+      }
+    }
+    if {[llength $times] > 0} {
+      dict set means [$inst getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  set count 0
+  dict for {name mean} $means {
+    set buffers [expr {int(($target - $mean) / $::branch_buffer_delay)}]
+    if {$buffers < 1} continue
+    set gate [[ord::get_db_block] findInst $name]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $buffers} {incr i} {
+      set net [[$gate findITerm GCLK] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set output [add_clock_buffer branch_pad_$count $::unit_buffer [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y] $net]
+      move_loads $loads $output
+      incr count
+    }
+  }
+  puts "Padded the gated branches with $count buffers"
+}
+
+# Take the partitions' clock pins off their nets, and return them
+proc detach_partition_clocks {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
+    foreach name {clk_core clk_meas} {
+      set iterm [$inst findITerm $name]
+      lappend pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  return $pins
+}
+
+# Build the trees: the clock unit under the pin, the tree builder for the top's own sinks,
+# trunks to the partitions, then pad each tree until the top's sinks meet the partitions'
+# flops. The partitions' pins are off the nets while the tree builder runs, and the top's
+# sinks hang on a buffer of their own, or the tree builder would clone the unit's muxes and
+# buffer the trunks again.
+proc build_clock_trees {} {
+  place_clock_unit
+  buffer_root_clock
+  detach_partition_clocks
+  set roots {}
+  foreach clock {clk_core clk_meas clk_smp hclk} mux {u_core_mux u_meas_mux u_smp_mux u_bus_mux} {
+    lappend roots [split_register_root $clock u_clock_reset.$mux.u_mux]
+  }
+
+  # Hold the roots at the unit: the tree builder would otherwise move them to the middle of
+  # their sinks, or clone them, and leave the way there unbuffered
+  detailed_placement
+  set block [ord::get_db_block]
+  foreach clock {clk_core clk_meas clk_smp hclk} {
+    [$block findInst ${clock}_registers] setPlacementStatus FIRM
+  }
+
+  # Give each leaf eight sinks at most, since the kit's fanout limit of 8 holds on clocks too
+  clock_tree_synthesis -clk_nets [join [tree_nets $roots] " "] -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 60 -distance_between_buffers 250 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
+
+  foreach clock {clk_core clk_meas clk_smp hclk} {
+    [$block findInst ${clock}_registers] setPlacementStatus PLACED
+  }
+
+  # Run the trunks from the unit's outputs
+  build_partition_trunk clk_core u_clock_reset.u_core_mux.u_mux clk_core -12.0
+  build_partition_trunk clk_meas u_clock_reset.u_meas_mux.u_mux clk_meas 24.0
+  detailed_placement
+
+  # Measure with propagated clocks
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  balance_unit_outputs
+  balance_partition_pins
+
+  # Meet the partitions' flops with the top's own sinks of each clock of the family
+  set target [partition_target]
+  puts [format "Partition flops are reached at %.3f ns on average" $target]
+  foreach clock {clk_core clk_meas clk_smp} {
+    pad_tree_root $clock ${clock}_registers/A $target
+  }
+  balance_gated_branches $target
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[[$inst getMaster] getName] in $::hardened_blocks ? [$inst getName] : [continue]}}]] {
+    puts [format "%s: clk_core pin at %.3f ns, clk_meas pin at %.3f ns" $name \
+      [pin_latency clk_core $name/clk_core] [pin_latency clk_meas $name/clk_meas]]
+  }
+}

@@ -1,0 +1,49 @@
+# Top level steps before global routing
+
+# Add an antenna diode beside a pin on its net
+proc add_diode {name net x y} {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::diode_cell] $name]
+  $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+# Protect the nets across each partition's edge. The partition's abstract states no antenna
+# values, so a long top wire on one of its inputs, or from one of its outputs to a top gate,
+# passes check_antennas here and can still break the rule in the layout. A diode goes beside
+# each partition input pin and beside each gate that a partition output drives.
+proc protect_partition_nets {} {
+  set block [ord::get_db_block]
+  set pin_diodes 0
+  set gate_diodes 0
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ni $::hardened_blocks} continue
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        add_diode diode_pin_$pin_diodes $net [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]
+        incr pin_diodes
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [[$gate getMaster] isBlock]} continue
+          lassign [$gate getLocation] x y
+          add_diode diode_gate_$gate_diodes $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+          incr gate_diodes
+        }
+      }
+    }
+  }
+  puts "Added $pin_diodes diodes at partition input pins and $gate_diodes at gates that partitions drive"
+}
+
+# Put the diodes in, join them to the supplies and legalize
+proc before_global_route {} {
+  protect_partition_nets
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
