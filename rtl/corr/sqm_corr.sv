@@ -34,8 +34,8 @@ module sqm_corr #(
   logic [3:0]                           l1_q;
   logic [3:0]                           l5_i;
   logic [3:0]                           l5_q;
-  logic [1:0]                           slot_step;
-  logic [1:0]                           slot_mark;
+  logic                                 sub_slot_step;
+  logic                                 epoch_mark;
   logic [1:0][3:0]                      band_i;
   logic [1:0][3:0]                      band_q;
 
@@ -43,11 +43,10 @@ module sqm_corr #(
   logic [7:0][3:0]                      pending;
   logic [7:0]                           apply;
 
-  logic [3:0]                           dump_request;
-  logic [3:0]                           dump_sub_slot;
+  logic [3:0][1:0]                      dump_request;
   logic [3:0]                           dump_take;
-  logic [3:0][NUM_TAPS-1:0][23:0]       sum_i;
-  logic [3:0][NUM_TAPS-1:0][23:0]       sum_q;
+  logic [3:0][1:0][NUM_TAPS-1:0][23:0]  bank_i;
+  logic [3:0][1:0][NUM_TAPS-1:0][23:0]  bank_q;
   logic [7:0][31:0]                     code_measurement;
   logic [7:0][31:0]                     carrier_measurement;
 
@@ -90,20 +89,20 @@ module sqm_corr #(
 
   // Register the samples at the partition edge
   sqm_corr_sample_input u_sample_input (
-    .clk_core   (clk_core),
-    .rst_core_n (core_reset_n),
-    .smp_l1_i   (smp_l1_i),
-    .smp_l1_q   (smp_l1_q),
-    .smp_l5_i   (smp_l5_i),
-    .smp_l5_q   (smp_l5_q),
-    .smp_valid  (smp_valid),
-    .smp_epoch  (smp_epoch),
-    .l1_i       (l1_i),
-    .l1_q       (l1_q),
-    .l5_i       (l5_i),
-    .l5_q       (l5_q),
-    .slot_step  (slot_step),
-    .slot_mark  (slot_mark)
+    .clk_core      (clk_core),
+    .rst_core_n    (core_reset_n),
+    .smp_l1_i      (smp_l1_i),
+    .smp_l1_q      (smp_l1_q),
+    .smp_l5_i      (smp_l5_i),
+    .smp_l5_q      (smp_l5_q),
+    .smp_valid     (smp_valid),
+    .smp_epoch     (smp_epoch),
+    .l1_i          (l1_i),
+    .l1_q          (l1_q),
+    .l5_i          (l5_i),
+    .l5_q          (l5_q),
+    .sub_slot_step (sub_slot_step),
+    .epoch_mark    (epoch_mark)
   );
 
   // Take NCO words into the shadow registers
@@ -114,7 +113,7 @@ module sqm_corr #(
     .rst_core_n    (core_reset_n),
     .scan_en       (scan_en),
     .smp_valid     (smp_valid),
-    .sub_slot_step (slot_step[0]),
+    .sub_slot_step (sub_slot_step),
     .nco_valid     (nco_valid),
     .nco_ready     (nco_ready),
     .nco_slot      (nco_slot),
@@ -139,16 +138,15 @@ module sqm_corr #(
       .scan_en             (scan_en),
       .sample_i            (band_i[c / 2]),
       .sample_q            (band_q[c / 2]),
-      .slot_step           (slot_step),
-      .slot_mark           (slot_mark),
+      .sample_valid        (smp_valid),
+      .sample_epoch        (smp_epoch),
       .shadow              ({shadow[2 * c + 1], shadow[2 * c]}),
       .pending             ({pending[2 * c + 1], pending[2 * c]}),
       .apply               (apply[2 * c +: 2]),
       .dump_request        (dump_request[c]),
-      .dump_sub_slot       (dump_sub_slot[c]),
       .dump_take           (dump_take[c]),
-      .sum_i               (sum_i[c]),
-      .sum_q               (sum_q[c]),
+      .bank_i              (bank_i[c]),
+      .bank_q              (bank_q[c]),
       .code_measurement    ({code_measurement[2 * c + 1], code_measurement[2 * c]}),
       .carrier_measurement ({carrier_measurement[2 * c + 1], carrier_measurement[2 * c]})
     );
@@ -161,12 +159,11 @@ module sqm_corr #(
     .clk_core            (clk_core),
     .rst_core_n          (core_reset_n),
     .scan_en             (scan_en),
-    .mark                (slot_mark[0]),
+    .mark                (epoch_mark),
     .dump_request        (dump_request),
-    .dump_sub_slot       (dump_sub_slot),
     .dump_take           (dump_take),
-    .sum_i               (sum_i),
-    .sum_q               (sum_q),
+    .bank_i              (bank_i),
+    .bank_q              (bank_q),
     .code_measurement    (code_measurement),
     .carrier_measurement (carrier_measurement),
     .dump_data           (dump_data),

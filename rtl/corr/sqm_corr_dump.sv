@@ -7,11 +7,10 @@ module sqm_corr_dump #(
   input  logic                                 rst_core_n,
   input  logic                                 scan_en,
   input  logic                                 mark,
-  input  logic [3:0]                           dump_request,
-  input  logic [3:0]                           dump_sub_slot,
+  input  logic [3:0][1:0]                      dump_request,
   output logic [3:0]                           dump_take,
-  input  logic [3:0][NUM_TAPS-1:0][23:0]       sum_i,
-  input  logic [3:0][NUM_TAPS-1:0][23:0]       sum_q,
+  input  logic [3:0][1:0][NUM_TAPS-1:0][23:0]  bank_i,
+  input  logic [3:0][1:0][NUM_TAPS-1:0][23:0]  bank_q,
   input  logic [7:0][31:0]                     code_measurement,
   input  logic [7:0][31:0]                     carrier_measurement,
   output logic [7:0][NUM_TAPS-1:0][47:0]       dump_data,
@@ -26,18 +25,20 @@ module sqm_corr_dump #(
   localparam logic [7:0] HOLD_START = 8'(sqm_pkg::DUMP_HOLD_CYCLES - 1);
 
   logic [7:0] busy;
+  logic [7:0] load;
   logic       latch_clk;
 
   // Take a dump only while the slot's register is free
   for (genvar c = 0; c < 4; c++) begin : g_take
-    assign dump_take[c] = dump_request[c] & ~busy[2 * c + dump_sub_slot[c]];
+    assign dump_take[c] = load[2 * c] | load[2 * c + 1];
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
-    localparam int CHANNEL = s / 2;
+    localparam int CHANNEL  = s / 2;
+    localparam int SUB_SLOT = s % 2;
 
     logic       request;
-    logic       load;
+    logic [1:0] fill;
     logic       tag;
     logic       toggle;
     logic [7:0] merge_latch;
@@ -48,21 +49,32 @@ module sqm_corr_dump #(
     logic [7:0] merge_count;
     logic [7:0] merge_total;
 
-    assign request = dump_request[CHANNEL] & (dump_sub_slot[CHANNEL] == s[0]);
-    assign load    = request & ~busy[s];
+    assign request = dump_request[CHANNEL][SUB_SLOT];
+    assign load[s] = request & ~busy[s];
     assign merge   = request & busy[s];
 
-    // Load the dump register from the sums that include this sample
+    // Load the dump register from the slot's accumulator bank two cycles after the take,
+    // once its upper bits hold this sample too, and only then announce it
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        fill   <= '0;
+        toggle <= 1'b0;
+      end else begin
+        fill   <= {fill[0], load[s]};
+        toggle <= toggle ^ fill[1];
+      end
+    end
+
     sqm_clock_gate u_gate (
       .clk       (clk_core),
-      .enable    (load),
+      .enable    (fill[1]),
       .scan_en   (scan_en),
       .gated_clk (dump_clk)
     );
 
     always_ff @(posedge dump_clk) begin
       for (int t = 0; t < NUM_TAPS; t++) begin
-        taps[t] <= {sum_i[CHANNEL][t], sum_q[CHANNEL][t]};
+        taps[t] <= {bank_i[CHANNEL][SUB_SLOT][t], bank_q[CHANNEL][SUB_SLOT][t]};
       end
     end
 
@@ -71,15 +83,13 @@ module sqm_corr_dump #(
     // Hold the register busy so that an epoch 128 samples after the dump is taken
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        hold   <= '0;
-        tag    <= 1'b0;
-        toggle <= 1'b0;
-      end else if (load) begin
-        hold   <= HOLD_START;
-        tag    <= current_buffer;
-        toggle <= ~toggle;
+        hold <= '0;
+        tag  <= 1'b0;
+      end else if (load[s]) begin
+        hold <= HOLD_START;
+        tag  <= current_buffer;
       end else if (busy[s]) begin
-        hold   <= hold - 8'd1;
+        hold <= hold - 8'd1;
       end
     end
 

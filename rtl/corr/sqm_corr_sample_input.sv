@@ -13,8 +13,8 @@ module sqm_corr_sample_input (
   output logic [3:0] l1_q,
   output logic [3:0] l5_i,
   output logic [3:0] l5_q,
-  output logic [1:0] slot_step,
-  output logic [1:0] slot_mark
+  output logic       sub_slot_step,
+  output logic       epoch_mark
 );
 
   // Hold each sample for both of its cycles
@@ -27,20 +27,20 @@ module sqm_corr_sample_input (
     end
   end
 
-  // Mark the step cycle of each sub-slot
+  // Mark the step cycle of sub-slot 0 and the epoch mark
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      slot_step <= 2'b00;
-      slot_mark <= 2'b00;
+      sub_slot_step <= 1'b0;
+      epoch_mark    <= 1'b0;
     end else begin
-      slot_step <= {slot_step[0], smp_valid};
-      slot_mark <= {slot_mark[0], smp_valid & smp_epoch};
+      sub_slot_step <= smp_valid;
+      epoch_mark    <= smp_valid & smp_epoch;
     end
   end
 
   // Check the sample spacing of two cycles
   always @(posedge clk_core) begin
-    if (slot_step[0]) begin
+    if (sub_slot_step) begin
       assert (!smp_valid);
     end
   end
