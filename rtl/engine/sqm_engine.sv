@@ -204,21 +204,24 @@ module sqm_engine (
                          abandon_write ? abandon_band : datapath_history_band};
   assign history_wdata = abandon_write ? INVALID : datapath_history_wdata;
 
-  // Store the code-minus-carrier history, one memory per partition
+  // Store the code-minus-carrier history, one memory per partition. Each
+  // access comes a cycle after its request and read data two cycles after.
   for (genvar partition = 0; partition < 4; partition++) begin : g_history
     logic        enable;
     logic [31:0] rdata;
 
     assign enable = history_en && (satellite[3:2] == partition);
 
-    sqm_sram_512x32 u_history_ram (
+    sqm_sram_history u_history_ram (
       .clk       (clk_meas),
+      .rst_n     (rst_meas_n),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
       .en        (enable),
       .we        (history_we),
       .addr      (history_addr),
       .wdata     (history_wdata),
-      .rdata     (rdata),
-      .test_mode (test_mode)
+      .rdata     (rdata)
     );
 
     assign history_rdata[partition] = rdata;

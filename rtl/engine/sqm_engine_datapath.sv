@@ -72,15 +72,19 @@ module sqm_engine_datapath (
     CARRIER_SUM,
     PREDICT,
     CODE_ERROR,
+    CODE_COMPARE,
     CODE_FOLD,
     SMOOTH,
     CMC,
+    CMC_COMPARE,
     CMC_FOLD,
     CMC_STEP,
+    STEP_COMPARE,
     STEP_FOLD,
     DIV_ERROR,
     DIVERGENCE,
     GRADIENT,
+    GRADIENT_COMPARE,
     GRADIENT_FOLD,
     DIV_FLAG,
     GRAD_FLAG,
@@ -104,6 +108,10 @@ module sqm_engine_datapath (
   logic [2:0]  response_count;
   logic        loading;
   logic        band_begin;
+  logic        arithmetic;
+  logic        operands_ready;
+  logic        capture;
+  logic        execute;
 
   logic [31:0] tap_first;
   logic [31:0] tap_early;
@@ -148,7 +156,16 @@ module sqm_engine_datapath (
   logic        subtract;
   logic        borrow;
   logic        magnitude;
-  logic        fold;
+  logic [31:0] shifted;
+  logic [31:0] alu_a;
+  logic [31:0] alu_b;
+  logic        alu_subtract;
+  logic        alu_borrow;
+  logic        alu_magnitude;
+  logic        fold_above;
+  logic        fold_below;
+  logic        wrap_above;
+  logic        wrap_below;
   logic [31:0] result;
   logic        exceeds;
   logic        multiply;
@@ -220,16 +237,20 @@ module sqm_engine_datapath (
         end
       end
       PREDICT: step_next = CODE_ERROR;
-      CODE_ERROR: step_next = CODE_FOLD;
+      CODE_ERROR: step_next = CODE_COMPARE;
+      CODE_COMPARE: step_next = CODE_FOLD;
       CODE_FOLD: step_next = SMOOTH;
       SMOOTH: step_next = CMC;
-      CMC: step_next = CMC_FOLD;
+      CMC: step_next = CMC_COMPARE;
+      CMC_COMPARE: step_next = CMC_FOLD;
       CMC_FOLD: step_next = CMC_STEP;
-      CMC_STEP: step_next = STEP_FOLD;
+      CMC_STEP: step_next = STEP_COMPARE;
+      STEP_COMPARE: step_next = STEP_FOLD;
       STEP_FOLD: step_next = DIV_ERROR;
       DIV_ERROR: step_next = DIVERGENCE;
       DIVERGENCE: step_next = GRADIENT;
-      GRADIENT: step_next = GRADIENT_FOLD;
+      GRADIENT: step_next = GRADIENT_COMPARE;
+      GRADIENT_COMPARE: step_next = GRADIENT_FOLD;
       GRADIENT_FOLD: step_next = DIV_FLAG;
       DIV_FLAG: step_next = GRAD_FLAG;
       GRAD_FLAG: step_next = RATIO_ERROR;
@@ -267,10 +288,36 @@ module sqm_engine_datapath (
       LOOP_WRITE: step_next = IDLE;
       default: step_next = IDLE;
     endcase
+    if (arithmetic && !execute) begin
+      step_next = step;
+    end
     if (abort) begin
       step_next = IDLE;
     end
   end
+
+  // Give each arithmetic step two cycles: the first registers the ALU's
+  // operands, once the values it waits for are there, and the second takes
+  // its result. Operand selection and the add then take a cycle each.
+  always_comb begin
+    case (step)
+      BAND_START, CARRIER_SUM, PREDICT, CODE_ERROR, CODE_FOLD, SMOOTH, CMC, CMC_FOLD, CMC_STEP,
+      STEP_FOLD, DIV_ERROR, DIVERGENCE, GRADIENT, GRADIENT_FOLD, DIV_FLAG, GRAD_FLAG,
+      RATIO_ERROR, RATIO_FLAG, DEFORMATION, DEFORM_FLAG, EARLY_LATE, LOOP_ERROR, IONO_FIRST,
+      IONO_SECOND, LOOP_SUM: arithmetic = 1'b1;
+      default: arithmetic = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    case (step)
+      CARRIER_SUM, IONO_FIRST, IONO_SECOND, LOOP_SUM: operands_ready = product_done;
+      RATIO_ERROR: operands_ready = quotients_done;
+      default: operands_ready = 1'b1;
+    endcase
+  end
+
+  assign capture = arithmetic && operands_ready && !execute && !abort;
 
   assign band_begin = (step_next == LOAD_0);
   assign loading = (step == LOAD_0) || (step == LOAD_1) || (step == LOAD_2) || (step == LOAD_3)
@@ -285,8 +332,19 @@ module sqm_engine_datapath (
       response_count <= '0;
       dump_valid <= 1'b0;
       flags <= '0;
+      wrap_above <= 1'b0;
+      wrap_below <= 1'b0;
+      execute <= 1'b0;
     end else begin
       step <= step_next;
+      execute <= capture;
+
+      // Compare the distance with half a code period a cycle ahead of the fold
+      if ((step == CODE_COMPARE) || (step == CMC_COMPARE) || (step == STEP_COMPARE)
+          || (step == GRADIENT_COMPARE)) begin
+        wrap_above <= fold_above;
+        wrap_below <= fold_below;
+      end
 
       if (band_begin) begin
         band <= (step == RATIO_FLAG);
@@ -310,20 +368,22 @@ module sqm_engine_datapath (
       if (run) begin
         flags <= '0;
       end
-      case (step)
-        BAND_START: begin
-          flags[4'(band)] <= valid;
-          flags[2 + band] <= valid && !prompt_positive;
-          flags[11 + band] <= initialised[band];
-          flags[13 + band] <= history_ok;
-        end
-        DIV_FLAG: flags[4 + band] <= initialised[band] && exceeds;
-        GRAD_FLAG: flags[6 + band] <= flags[13 + band] && exceeds;
-        RATIO_FLAG: flags[8 + band] <= valid && prompt_positive && exceeds;
-        DEFORM_FLAG: flags[10] <= usable_l1 && usable_l5 && exceeds;
-        default: begin
-        end
-      endcase
+      if (execute) begin
+        case (step)
+          BAND_START: begin
+            flags[4'(band)] <= valid;
+            flags[2 + band] <= valid && !prompt_positive;
+            flags[11 + band] <= initialised[band];
+            flags[13 + band] <= history_ok;
+          end
+          DIV_FLAG: flags[4 + band] <= initialised[band] && exceeds;
+          GRAD_FLAG: flags[6 + band] <= flags[13 + band] && exceeds;
+          RATIO_FLAG: flags[8 + band] <= valid && prompt_positive && exceeds;
+          DEFORM_FLAG: flags[10] <= usable_l1 && usable_l5 && exceeds;
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
@@ -376,7 +436,7 @@ module sqm_engine_datapath (
   // Read the filter state copy in use and write the new state into the other one, so that an
   // abandoned satellite leaves its state untouched. The commit flips the copy bit.
   assign state_en = (step == LOAD_0) || (step == LOAD_1) || (step == LOAD_2) || state_we;
-  assign state_we = (step == CMC_STEP) || (step == DIV_FLAG) || (step == GRAD_FLAG);
+  assign state_we = execute && ((step == CMC_STEP) || (step == DIV_FLAG) || (step == GRAD_FLAG));
 
   always_comb begin
     case (step)
@@ -397,7 +457,7 @@ module sqm_engine_datapath (
   // Read the history entry 64 epochs back, then overwrite it before the commit. An abandon
   // rewrites the entry with INVALID afterwards.
   assign history_en = (step == LOAD_0) || history_we;
-  assign history_we = (step == RATIO_FLAG);
+  assign history_we = execute && (step == RATIO_FLAG);
   assign history_band = band;
   assign history_wdata = valid ? cmc : INVALID;
 
@@ -409,7 +469,6 @@ module sqm_engine_datapath (
     subtract = 1'b0;
     borrow = 1'b0;
     magnitude = 1'b0;
-    fold = 1'b0;
     case (step)
       BAND_START: begin
         operand_a = carrier_meas;
@@ -430,7 +489,8 @@ module sqm_engine_datapath (
         subtract = 1'b1;
       end
       CODE_FOLD, CMC_FOLD, STEP_FOLD, GRADIENT_FOLD: begin
-        fold = 1'b1;
+        operand_b = (wrap_above || wrap_below) ? code_period : '0;
+        subtract = wrap_above;
       end
       SMOOTH: begin
         operand_a = smoothed;
@@ -519,25 +579,39 @@ module sqm_engine_datapath (
     endcase
   end
 
+  // Shift operand b right, keeping its sign, ahead of the ALU's register
+  assign shifted = $signed(operand_b) >>> shift;
+
+  sqm_engine_register #(
+    .WIDTH (67)
+  ) u_alu_input (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       ({operand_a, shifted, subtract, borrow, magnitude}),
+    .q       ({alu_a, alu_b, alu_subtract, alu_borrow, alu_magnitude})
+  );
+
   sqm_engine_alu u_alu (
-    .operand_a   (operand_a),
-    .operand_b   (operand_b),
-    .shift       (shift),
-    .subtract    (subtract),
-    .borrow      (borrow),
-    .magnitude   (magnitude),
-    .fold        (fold),
+    .operand_a   (alu_a),
+    .operand_b   (alu_b),
+    .subtract    (alu_subtract),
+    .borrow      (alu_borrow),
+    .magnitude   (alu_magnitude),
     .fold_input  (work),
     .code_period (code_period),
     .result      (result),
-    .exceeds     (exceeds)
+    .exceeds     (exceeds),
+    .fold_above  (fold_above),
+    .fold_below  (fold_below)
   );
 
   // Multiply code phase by scale, carrier step by wavelength, and the loop and combination gains
-  assign multiply = ((step == BAND_START) && valid)
+  assign multiply = (execute && (step == BAND_START) && valid)
                  || ((step == CODE_RANGE) && product_done)
-                 || (step == DEFORMATION)
-                 || ((step == IONO_FIRST) && product_done)
+                 || (execute && (step == DEFORMATION))
+                 || (execute && (step == IONO_FIRST))
                  || (((step == IDLE) || (step == DONE)) && start_loop && !run);
 
   always_comb begin
@@ -577,7 +651,7 @@ module sqm_engine_datapath (
   );
 
   // Divide the tap differences by the prompt
-  assign divide = (step == BAND_START) && !abort;
+  assign divide = execute && (step == BAND_START) && !abort;
 
   sqm_engine_divider u_divider (
     .clk        (clk),
@@ -599,13 +673,14 @@ module sqm_engine_datapath (
   // Load the filter state and update it
   sqm_engine_register u_smoothed (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == LOAD_1) || (step == PREDICT) || ((step == SMOOTH) && !first)),
+    .load((step == LOAD_1) || (execute && (step == PREDICT))
+       || (execute && (step == SMOOTH) && !first)),
     .d((step == LOAD_1) ? state_rdata[63:32] : result), .q(smoothed)
   );
 
   sqm_engine_register u_carrier_sum (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == LOAD_1) || ((step == CARRIER_SUM) && product_done)),
+    .load((step == LOAD_1) || (execute && (step == CARRIER_SUM))),
     .d((step == LOAD_1) ? state_rdata[31:0] : result), .q(carrier_sum)
   );
 
@@ -616,7 +691,7 @@ module sqm_engine_datapath (
 
   sqm_engine_register u_divergence (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == LOAD_2) || (step == DIVERGENCE)),
+    .load((step == LOAD_2) || (execute && (step == DIVERGENCE))),
     .d((step == LOAD_2) ? state_rdata[31:0] : result), .q(divergence)
   );
 
@@ -627,8 +702,8 @@ module sqm_engine_datapath (
 
   sqm_engine_register u_history (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == LOAD_1) || (step == GRADIENT_FOLD)),
-    .d((step == LOAD_1) ? history_rdata : result), .q(history)
+    .load((step == LOAD_3) || (execute && (step == GRADIENT_FOLD))),
+    .d((step == LOAD_3) ? history_rdata : result), .q(history)
   );
 
   sqm_engine_register u_code_range (
@@ -638,23 +713,22 @@ module sqm_engine_datapath (
 
   sqm_engine_register u_cmc (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load(step == CMC_FOLD), .d(result), .q(cmc)
+    .load(execute && (step == CMC_FOLD)), .d(result), .q(cmc)
   );
 
   sqm_engine_register u_work (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == BAND_START) || (step == CODE_ERROR) || (step == CODE_FOLD) || (step == CMC)
-       || (step == CMC_STEP) || (step == STEP_FOLD) || (step == DIV_ERROR) || (step == GRADIENT)
-       || ((step == RATIO_ERROR) && quotients_done)
-       || (step == EARLY_LATE) || ((step == IONO_FIRST) && product_done)
-       || ((step == LOOP_SUM) && product_done)),
+    .load(execute && ((step == BAND_START) || (step == CODE_ERROR) || (step == CODE_FOLD)
+       || (step == CMC) || (step == CMC_STEP) || (step == STEP_FOLD) || (step == DIV_ERROR)
+       || (step == GRADIENT) || (step == RATIO_ERROR) || (step == EARLY_LATE)
+       || (step == IONO_FIRST) || (step == LOOP_SUM))),
     .d(result), .q(work)
   );
 
   // Keep the L1 results for the record and the cross-band tests
   sqm_engine_register #(.WIDTH(128)) u_band_l1 (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == RATIO_FLAG) && !band),
+    .load(execute && (step == RATIO_FLAG) && !band),
     .d({smoothed, symmetry, early_late, saturate16(divergence), saturate16(history)}),
     .q({smoothed_l1, symmetry_l1, early_late_l1, divergence_l1, gradient_l1})
   );
@@ -662,23 +736,23 @@ module sqm_engine_datapath (
   // Combine the bands
   sqm_engine_register u_deformation (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load(step == DEFORMATION), .d(result), .q(deformation)
+    .load(execute && (step == DEFORMATION)), .d(result), .q(deformation)
   );
 
   sqm_engine_register #(.WIDTH(16)) u_product_low (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == IONO_FIRST) && product_done), .d(product[15:0]), .q(product_low)
+    .load(execute && (step == IONO_FIRST)), .d(product[15:0]), .q(product_low)
   );
 
   sqm_engine_register u_iono_free (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load((step == IONO_SECOND) && product_done), .d(result), .q(iono_free)
+    .load(execute && (step == IONO_SECOND)), .d(result), .q(iono_free)
   );
 
   // Sum the early-late differences for the delay loop
   sqm_engine_register u_error_sum (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
-    .load(clear_error || ((step == LOOP_ERROR) && usable_l1 && usable_l5)),
+    .load(clear_error || (execute && (step == LOOP_ERROR) && usable_l1 && usable_l5)),
     .d(clear_error ? '0 : result), .q(error_sum)
   );
 

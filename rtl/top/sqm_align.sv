@@ -28,11 +28,22 @@ module sqm_align (
   logic [31:0]      rate_step;
   logic             strobe_last;
   logic [31:0]      phase;
-  logic [31:0]      phase_sum;
-  logic             carry;
-  logic             wrapped;
-  logic             overflow;
-  logic             underflow;
+  logic [3:0][7:0]  sum_plain;
+  logic [3:0]       carry_plain;
+  logic [3:1][7:0]  sum_carried;
+  logic [3:1]       carry_carried;
+  logic [3:1]       carry_into;
+  logic [23:0]      low_sum;
+  logic             hold_on_carry;
+  logic             hold_without_carry;
+  logic [1:0]       window_on_carry;
+  logic [1:0]       window_without_carry;
+  logic [1:0][31:0] phase_next;
+  logic [1:0][1:0]  window_next;
+  logic [31:0]      phase_step;
+  logic [1:0]       window_step;
+  logic [1:0]       hold_high_next;
+  logic [1:0]       hold_low_next;
   logic             hold_high;
   logic             hold_low;
   logic [1:0]       window;
@@ -43,8 +54,8 @@ module sqm_align (
   logic [4:0][3:0]  samples_q;
   logic [3:0]       near_i;
   logic [3:0]       near_q;
-  logic [3:0]       far_i;
-  logic [3:0]       far_q;
+  logic [4:0]       difference_i;
+  logic [4:0]       difference_q;
   logic [3:0]       weight;
   logic [3:0]       l1_newest_i;
   logic [3:0]       l1_newest_q;
@@ -60,20 +71,18 @@ module sqm_align (
   logic [31:0]      phase_latched;
   logic [1:0]       window_latched;
 
-  // Interpolate between two samples, rounding half up
+  // Interpolate from a sample and the difference to the next, rounding half up
   function automatic logic [3:0] interpolate(
     input logic signed [3:0] near,
-    input logic signed [3:0] far,
+    input logic signed [4:0] difference,
     input logic        [3:0] fraction
   );
-    logic signed [4:0] difference;
     logic signed [4:0] scale;
     logic signed [9:0] product;
     logic signed [9:0] sum;
-    difference = 5'(far) - 5'(near);
-    scale      = {1'b0, fraction};
-    product    = difference * scale;
-    sum        = (10'(near) <<< 4) + product + 10'sd8;
+    scale   = {1'b0, fraction};
+    product = difference * scale;
+    sum     = (10'(near) <<< 4) + product + 10'sd8;
     return sum[7:4];
   endfunction
 
@@ -122,46 +131,97 @@ module sqm_align (
     end
   end
 
-  // Add the signed rate and wrap on the carry XOR the rate's sign. The adder
-  // is a module of its own so that synthesis can map it against a delay
-  // target, since the whole recurrence closes in one clk_core cycle.
-  sqm_phase_adder u_phase_adder (
-    .phase (phase),
-    .rate  (rate_step),
-    .sum   (phase_sum),
-    .carry (carry)
+  // Add the rate a byte at a time, the upper bytes for both carries in. The
+  // byte adders are modules of their own so that synthesis maps them against
+  // a delay target, since the whole recurrence closes in one clk_core cycle.
+  for (genvar index = 0; index < 4; index++) begin : g_byte
+    sqm_phase_adder u_plain (
+      .phase     (phase[8*index +: 8]),
+      .rate      (rate_step[8*index +: 8]),
+      .carry_in  (1'b0),
+      .sum       (sum_plain[index]),
+      .carry_out (carry_plain[index])
+    );
+
+    if (index > 0) begin : g_carried
+      sqm_phase_adder u_carried (
+        .phase     (phase[8*index +: 8]),
+        .rate      (rate_step[8*index +: 8]),
+        .carry_in  (1'b1),
+        .sum       (sum_carried[index]),
+        .carry_out (carry_carried[index])
+      );
+    end
+  end
+
+  // Select the lower bytes by the carry into each
+  assign carry_into[1] = carry_plain[0];
+  assign low_sum[7:0] = sum_plain[0];
+
+  for (genvar index = 1; index < 3; index++) begin : g_select
+    assign carry_into[index + 1] = carry_into[index] ? carry_carried[index] : carry_plain[index];
+    assign low_sum[8*index +: 8] = carry_into[index] ? sum_carried[index] : sum_plain[index];
+  end
+
+  // Decide the hold and the window move for both values of the carry out.
+  // A wrap is the carry XOR the rate's sign: an overflow with a positive
+  // rate, an underflow with a negative one. The window holds at its ends.
+  assign hold_on_carry        = !rate_step[31] && (window == 2'd3);
+  assign hold_without_carry   = rate_step[31] && (window == 2'd0);
+  assign window_on_carry      = (!rate_step[31] && (window != 2'd3)) ? window + 2'd1 : window;
+  assign window_without_carry = (rate_step[31] && (window != 2'd0)) ? window - 2'd1 : window;
+
+  // Make the next phase and window for both values of the carry into the top
+  // byte, so that this carry, the last to settle, only selects between them
+  for (genvar carried = 0; carried < 2; carried++) begin : g_outcome
+    logic       carry_out;
+    logic [7:0] top_sum;
+    logic       hold;
+
+    assign carry_out = carried ? carry_carried[3] : carry_plain[3];
+    assign top_sum   = carried ? sum_carried[3] : sum_plain[3];
+    assign hold      = carry_out ? hold_on_carry : hold_without_carry;
+
+    assign hold_high_next[carried] = carry_out && hold_on_carry;
+    assign hold_low_next[carried]  = !carry_out && hold_without_carry;
+    assign phase_next[carried]     = (smp_strobe && !hold) ? {top_sum, low_sum} : phase;
+    assign window_next[carried]    = !smp_strobe ? window
+                                   : carry_out ? window_on_carry : window_without_carry;
+  end
+
+  assign hold_high = hold_high_next[carry_into[3]];
+  assign hold_low  = hold_low_next[carry_into[3]];
+
+  // Select in a module of its own, so that synthesis keeps the carry as the
+  // last select and does not fold it back into the hold decision
+  sqm_phase_adder_select u_select (
+    .carry    (carry_into[3]),
+    .plain    ({window_next[0], phase_next[0]}),
+    .carried  ({window_next[1], phase_next[1]}),
+    .selected ({window_step, phase_step})
   );
-
-  assign wrapped            = carry ^ rate_step[31];
-  assign overflow           = wrapped & ~rate_step[31];
-  assign underflow          = wrapped & rate_step[31];
-
-  // Hold at the ends of the window
-  assign hold_high = overflow & (window == 2'd3);
-  assign hold_low  = underflow & (window == 2'd0);
 
   // Step the phase once per sample, with the window index at k + 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase          <= 32'd0;
-      window         <= 2'd1;
+      phase  <= 32'd0;
+      window <= 2'd1;
+    end else begin
+      phase  <= phase_step;
+      window <= window_step;
+    end
+  end
+
+  // Latch the rate, phase and window at the epoch mark
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rate_active    <= 32'd0;
       phase_latched  <= 32'd0;
       window_latched <= 2'd1;
-    end else if (smp_strobe) begin
-      if (!(hold_high || hold_low)) begin
-        phase <= phase_sum;
-      end
-      if (overflow && !hold_high) begin
-        window <= window + 2'd1;
-      end else if (underflow && !hold_low) begin
-        window <= window - 2'd1;
-      end
-      if (l1_newest_epoch) begin
-        rate_active    <= rate_step;
-        phase_latched  <= phase;
-        window_latched <= window;
-      end
+    end else if (smp_strobe && l1_newest_epoch) begin
+      rate_active    <= rate_step;
+      phase_latched  <= phase;
+      window_latched <= window;
     end
   end
 
@@ -183,8 +243,8 @@ module sqm_align (
       l1_delayed_epoch <= 1'b0;
       near_i           <= 4'd0;
       near_q           <= 4'd0;
-      far_i            <= 4'd0;
-      far_q            <= 4'd0;
+      difference_i     <= 5'd0;
+      difference_q     <= 5'd0;
       weight           <= 4'd0;
     end else if (smp_strobe) begin
       l5_history_i     <= {l5_history_i[2:0], l5_i};
@@ -197,8 +257,8 @@ module sqm_align (
       l1_delayed_epoch <= l1_newest_epoch;
       near_i           <= samples_i[window];
       near_q           <= samples_q[window];
-      far_i            <= samples_i[window_far];
-      far_q            <= samples_q[window_far];
+      difference_i     <= 5'(signed'(samples_i[window_far])) - 5'(signed'(samples_i[window]));
+      difference_q     <= 5'(signed'(samples_q[window_far])) - 5'(signed'(samples_q[window]));
       weight           <= phase[31:28];
     end
   end
@@ -219,8 +279,8 @@ module sqm_align (
       out_epoch   <= stage_valid & l1_delayed_epoch;
       out_l1_i    <= l1_delayed_i;
       out_l1_q    <= l1_delayed_q;
-      out_l5_i    <= interpolate(near_i, far_i, weight);
-      out_l5_q    <= interpolate(near_q, far_q, weight);
+      out_l5_i    <= interpolate(near_i, difference_i, weight);
+      out_l5_q    <= interpolate(near_q, difference_q, weight);
     end
   end
 

@@ -3,6 +3,7 @@
 module sqm_sample_bank (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic [3:0] l1_i,
   input  logic [3:0] l1_q,
   input  logic [3:0] l5_i,
@@ -14,8 +15,25 @@ module sqm_sample_bank (
   output logic [3:0] smp_l5_i,
   output logic [3:0] smp_l5_q,
   output logic       smp_valid,
-  output logic       smp_epoch
+  output logic       smp_epoch,
+  output logic       rst_partition_n
 );
+
+  logic rst_retimed_n;
+
+  // Release the partition's clk_core reset again here, one edge after the
+  // clock unit's, so that the pin at the partition is reached from beside it
+  // and not across the strip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_retimed_n <= 1'b0;
+    end else begin
+      rst_retimed_n <= 1'b1;
+    end
+  end
+
+  // Bypass in test mode so that scan data never drives a reset
+  assign rst_partition_n = test_mode ? rst_n : rst_retimed_n;
 
   // Register the aligned samples above the partition
   always_ff @(posedge clk or negedge rst_n) begin
