@@ -40,12 +40,12 @@ output_ns = [0.0, 9.1]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.1, 1.2]
+input_ns = [0.1, 3.4]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 1.2]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["*"]

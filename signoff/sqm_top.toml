@@ -2,10 +2,14 @@
 include = "signoff/sqm_top.limits.toml"
 design = "design.json"
 
+# Build folder of both levels; -D build=FOLDER reads another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/sqm_top/1_synth.v"
-odb = "build/sqm_top/6_final.odb"
-gds = "build/sqm_top/6_final.gds"
+synth = "$build/sqm_top/1_synth.v"
+odb = "$build/sqm_top/6_final.odb"
+gds = "$build/sqm_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,21 +30,21 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "sqm_corr"
-lef = "build/sqm_corr/sqm_corr.lef"
-gds = "build/sqm_corr/6_final.gds"
-lib = { slow = "build/sqm_corr/sqm_corr_slow.lib", typical = "build/sqm_corr/sqm_corr_typical.lib", fast = "build/sqm_corr/sqm_corr_fast.lib" }
+lef = "$build/sqm_corr/sqm_corr.lef"
+gds = "$build/sqm_corr/6_final.gds"
+lib = { slow = "$build/sqm_corr/sqm_corr_slow.lib", typical = "$build/sqm_corr/sqm_corr_typical.lib", fast = "$build/sqm_corr/sqm_corr_fast.lib" }
 
 # Scan ports in functional mode carry no function; they are timed on clk_core so that no
 # register pin is left unconstrained
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 2.9]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 2.9]
+output_ns = [0.0, 1.5]
 
 # Scan registers, chains and lockup latches come after synthesis
 [[inserted]]

@@ -59,10 +59,12 @@ set_output_delay {*}$bus_arrival -max 9.0 $bus_outputs
 set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
 
 # Scan ports carry no function in this mode, but they reach register pins and must stay
-# constrained: they are timed on clk_core with a budget like the divider sync's
-set_input_delay {*}$core_arrival -max 2.9 [get_ports scan_in*]
+# constrained: they are timed on clk_core. The partitions' chains run straight to these
+# ports, up to 1.3 ns of wire away, so the budgets leave that wire and the partitions'
+# own scan port budgets (3.4 ns in, 3.0 ns out) inside the period
+set_input_delay {*}$core_arrival -max 2.0 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 2.9 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 1.5 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
 
 # The resets are asserted asynchronously and released through a synchronizer in each clock,
