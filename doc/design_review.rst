@@ -33,10 +33,12 @@ Results are in the run records.
      - In shift, the second stage of the clk_core reset synchronizer loads scan data, and a 0011
        flush asserts ``rst_core_n`` every other cycle and clears chains 0 to 15.
      - serious
-     - Each reset synchronizer output is bypassed to its pin reset in test mode, and ``rst_n`` and
-       ``hresetn`` are held at 1 in shift.
+     - Each reset synchronizer output, and the register that releases each partition's clk_core
+       reset again, is bypassed to its pin reset in test mode, and ``rst_n`` and ``hresetn`` are
+       held at 1 in shift.
      - passed on the placed netlists of both levels: scan shift simulation with 0 in each
-       synchronizer flop. open: the same on the routed netlists
+       synchronizer flop. open: the same on the routed netlists, and with 0 in the partitions'
+       reset release registers, which the simulation does not load with 0 by name
    * - R3
      - ``res_ready`` held low stalls the engine past the next epoch mark. The partitions flip back
        and overwrite the buffer and the latched phases, and epoch n is computed from a mix of
@@ -57,7 +59,7 @@ Results are in the run records.
      - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
        that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
      - serious
-     - A dump register is busy for 255 clk_core cycles after its load, so a code epoch fewer than
+     - A dump register is busy for 255 clk_core cycles after it is taken, so a code epoch fewer than
        128 samples after the slot's previous dump is merged into the next integration and
        counted.
      - passed: bench run merge

@@ -87,13 +87,21 @@ top's placement. Both are listed in the interface document.
   levels. The partition keeps about 4.3 ns of the clk_core period for its path to the input
   register.
 * ``rst_core_n`` and ``rst_meas_n`` have the budgets of the samples and of the ``nco_`` ports. The
-  top drives them from the synchronizers of its clock unit, and each partition releases them again
-  through its own two-flop synchronizer, so each pin drives only that synchronizer. Inside the
-  partition the release then has a whole cycle to reach every register.
-* The command dispatch and the engine sit at the centre of the strip, up to about 2,700 um from the
-  ``nco_`` and ``lti_`` pins of the outer partitions. The top takes 40% of the clk_meas period for
-  clock to output and that wire, and the partition keeps about 13 ns for its paths to and from
-  registers near its north edge.
+  top drives ``rst_meas_n`` from the clk_meas synchronizer of its clock unit, and ``rst_core_n``
+  from a register in the distribution bank beside each partition, which releases one clk_core edge
+  after the clock unit's synchronizer and so reaches the pin from beside it. Each partition
+  releases both again through its own two-flop synchronizer, so each pin drives only that
+  synchronizer. Inside the partition the release then has a whole cycle to reach every register.
+* The command dispatch and the engine sit at the centre of the strip. The ``nco_`` and ``lti_``
+  pins take the east half of each partition's north edge, so in the top die that the specification
+  derives for the frozen RTL those of the east partition lie up to about 4,000 um from the centre.
+  The top takes 40% of the clk_meas period for clock to output and that wire, and the partition
+  keeps about 13 ns for its paths to and from registers near its north edge.
+* In func mode the scan ports carry no function but are timed on clk_core. The chains of the
+  partitions run straight to the top's scan pins, up to 1.3 ns of wire away across the strip, the
+  most that the top's placement gives to the farthest partition. The top takes 2.0 ns for
+  ``scan_in`` and 1.5 ns for ``scan_out``, and the partition 3.4 ns and 3.0 ns, which cover the
+  top's budgets plus that wire (3.3 ns and 2.8 ns).
 * The minimum of 0.1 ns on partition inputs is covered by the clock-to-output delay of the top's
   launching register. Flat timing across both levels checks the join.
 * In shift mode the partition's ports get the top's 12 ns plus up to 4 ns of wire across the strip.

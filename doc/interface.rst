@@ -83,7 +83,10 @@ scan_out       out  20     scan_clk  12          scan chain outputs
 
 The reset pins have a bound on their delay in place of a budget, because they are asserted
 asynchronously and released through synchronizers. The scan budgets hold in shift mode. In func
-mode ``scan_in`` and ``scan_out`` are timed on clk_core like ``div_sync``.
+mode ``scan_in`` and ``scan_out`` carry no function but are timed on clk_core, ``scan_in`` with an
+input budget of 0 to 2.0 ns and ``scan_out`` with an output budget of 1.5 ns. The chains of the
+partitions run straight to these pins, so the budgets leave room for the wire across the strip and
+the partitions' own scan budgets, as the integration notes derive.
 
 Chains 0 to 15 run through the partitions, partition ``p`` taking ``scan_in[4p+3:4p]`` and driving
 ``scan_out[4p+3:4p]``. Chains 16 to 19 run through the top.
@@ -94,7 +97,8 @@ Partition ports
 The partition drives each output from a register. The partition's budgets are set from the
 top's placement, as the integration notes derive. The scan budgets hold in shift mode, where the
 ``smp_``, ``nco_`` and ``lti_`` inputs and all outputs have the same budget as the scan ports. In
-func mode ``scan_in`` and ``scan_out`` are timed on clk_core like the samples.
+func mode ``scan_in`` and ``scan_out`` are timed on clk_core, ``scan_in`` with an input budget of
+0.1 to 3.4 ns and ``scan_out`` with an output budget of 3.0 ns.
 
 =============  ===  =====  ========  ==========  ==================================================
 Name           Dir  Width  Clock     Budget      Description
@@ -145,10 +149,12 @@ NCO port
 A word moves on a clk_meas edge with ``nco_valid`` and ``nco_ready`` both 1. It is loaded into a
 clk_meas staging register, and the clk_core side copies it into the slot's shadow once, one or two
 clk_core cycles after that edge. The copy waits one cycle when the slot's sub-slot steps in the next
-cycle, because that step's NCO sums are formed a cycle ahead from the shadow. ``nco_ready`` rises
-one clk_meas cycle after the partition's own clk_meas reset is released, at the third clk_meas edge
-after ``rst_meas_n`` rises, and it is 0 in reset. The words and when they take effect are given
-under NCO words below.
+cycle, because the NCO sums, the wipe-off phase and the words that an idle slot would apply in that
+step are formed a cycle ahead from the shadow and its pending bits. No copy into a sub-slot 0
+shadow is made at the end of the cycle with ``smp_valid``, and none into a sub-slot 1 shadow at the
+end of the cycle after it. ``nco_ready`` rises one clk_meas cycle after the partition's own
+clk_meas reset is released, at the third clk_meas edge after ``rst_meas_n`` rises, and it is 0 in
+reset. The words and when they take effect are given under NCO words below.
 
 Read port
 ~~~~~~~~~

@@ -29,7 +29,9 @@ sqm_top   clock and reset             clk_core  divide-by-2 and divide-by-4 divi
 sqm_top   sample capture              clk_smp   input registers at the west edge
 sqm_top   L5 alignment                clk_core  L1 delay match, L5 fractional-delay interpolator,
                                                 signed phase accumulator with skip and repeat
-sqm_top   sample distribution         clk_core  one register bank above each partition
+sqm_top   sample distribution         clk_core  one register bank above each partition, with the
+                                                register that releases the partition's clk_core
+                                                reset again
 sqm_top   measurement engine          clk_meas  sequencer, ALU, 32x32 multiplier, divider,
                                                 filter-state and code-minus-carrier (CMC) SRAMs,
                                                 cross-band delay loop filter
@@ -74,7 +76,7 @@ epoch and is captured with it. The capture registers at the west edge take the 1
 clk_smp rising edge, and the sample moves into clk_core in the cycle that starts at that edge.
 
 The latency from the clk_smp edge that captures a sample to the clk_core edge that updates the
-last accumulator is fixed at 9 clk_core cycles (4.5 clk_smp cycles, within the limit of 6). Let
+last accumulator is fixed at 10 clk_core cycles (5 clk_smp cycles, within the limit of 6). Let
 ``E`` be the clk_core edge that coincides with the capturing clk_smp edge. The stage listed for
 cycle ``n`` below is loaded into its registers at edge ``E + n + 1``.
 
@@ -83,24 +85,29 @@ Cycle  Stage                                                             Place
 =====  ================================================================  ======================
 0      transfer from the capture register into the L1 and L5 histories   top, west end
 1      none, the interpolator window waits for the next L5 sample        top, west end
-2      window pair, weight and the L1 sample delayed by one sample,      top, west end
-       taken with the next sample
+2      window sample and its difference to the next, weight and the L1   top, west end
+       sample delayed by one sample, taken with the next sample
 3      interpolated L5 and delayed L1                                    top, west end
 4      distribution register                                             top, above each
                                                                          partition
-5      partition input register, in the cycle with ``smp_valid``         partition, north edge
-6      carrier wipe-off and NCO and code step of sub-slot 0              partition
-7      code mix and accumulate of sub-slot 0, wipe-off and step of       partition
-       sub-slot 1
-8      code mix and accumulate of sub-slot 1                             partition
+5      partition input register, in the cycle with ``smp_valid``, and    partition, north edge
+       the NCO sums of sub-slot 0, formed a cycle ahead of its step
+6      carrier wipe-off and NCO and code step of sub-slot 0, NCO sums    partition
+       of sub-slot 1
+7      code mix and accumulate of the lower 8 bits of each tap of        partition
+       sub-slot 0, wipe-off and step of sub-slot 1
+8      accumulate of the upper 16 bits of sub-slot 0, code mix and       partition
+       accumulate of the lower 8 bits of sub-slot 1
+9      accumulate of the upper 16 bits of sub-slot 1                     partition
 =====  ================================================================  ======================
 
 The partition input register therefore takes the sample at edge ``E + 6``. The accumulators of
-sub-slot 0 update at edge ``E + 8`` and those of sub-slot 1 at ``E + 9``. The three cycles left
-under the limit are kept for stages that placement may call for. Adding one changes this table and
-the receiver's calibrated group delay. The table holds between ``div_sync`` restarts. A restart
-that stretches the clk_smp period after a sample delays its cycle 2 and later stages by the
-stretch, because the window waits for the next sample.
+sub-slot 0 are complete at edge ``E + 9`` and those of sub-slot 1 at ``E + 10``. The two cycles
+left under the limit are kept for stages that placement may call for. Adding one changes this table
+and the receiver's calibrated group delay. The figures are read from the registers of the RTL of
+commit df3057f, and no bench run measures them. The table holds between ``div_sync`` restarts. A
+restart that stretches the clk_smp period after a sample delays its cycle 2 and later stages by
+the stretch, because the window waits for the next sample.
 
 A sample is presented at the partition input for two clk_core cycles, and the interface
 document gives the flags that mark it.
@@ -132,14 +139,18 @@ Then the phase steps:
 1. When the L1 sample being output carries the epoch flag, ``r`` takes the value of the
    ALIGN_RATE register, and this step already uses it.
 2. The sum is ``(phi + r) mod 2^32`` and the carry is the unsigned carry out of
-   ``phi + (r mod 2^32)``. A wrap is the carry XOR the sign of ``r``, which is one gate after the
-   adder, so the recurrence closes in one clk_core cycle.
+   ``phi + (r mod 2^32)``. A wrap is the carry XOR the sign of ``r``.
 3. A wrap with ``r >= 0`` is an overflow and repeats a sample. ``phi`` takes the sum and ``k`` goes
    up by one. At ``k = 2`` the aligner holds instead, keeping ``phi`` and ``k``, and sets
    ALIGN_SAT_HI.
 4. A wrap with ``r < 0`` is an underflow and skips a sample. ``phi`` takes the sum and ``k`` goes
    down by one. At ``k = -1`` the aligner holds and sets ALIGN_SAT_LO.
 5. Without a wrap ``phi`` takes the sum.
+
+The step is a recurrence that must close in one clk_core cycle. The rate of the step is chosen a
+cycle ahead, in the cycle between two samples. The adder works a byte at a time, with the upper
+bytes formed for both values of their carry in, and the next ``phi`` and ``k`` are formed for both
+values of the carry into the top byte. That carry, the last to settle, only selects between them.
 
 A skip needs one newer L5 sample than the centre, which is why L1 is delayed by one sample. A second
 net skip would need a sample that has not arrived yet, and this is the reason for the lower end of
@@ -152,8 +163,12 @@ Channels
 Each partition has four hardware channels, two for L1 and two for L5. A channel serves its two
 sub-slots on alternate clk_core cycles. Sub-slot 0 steps in the cycle after the one with
 ``smp_valid``, when the input register holds the sample, and sub-slot 1 steps in the cycle after
-that. Each sub-slot accumulates in the cycle after its step. You program a slot with four NCO
-words, and the interface document gives their formats and when a written word takes effect.
+that. The NCO sums, the carrier phase for the wipe-off and the pending words of an idle slot are
+taken for a sub-slot in the cycle before its step, from its state and shadow words, so that each
+32-bit add has a cycle of its own. Each sub-slot accumulates the lower 8 bits of each tap in the
+cycle after its step and the upper 16 bits, with the carry, in the cycle after that. You program a
+slot with four NCO words, and the interface document gives their formats and when a written word
+takes effect.
 
 For each sample a running slot does the following, in this order. Here ``si`` and ``sq`` are the
 slot's band sample, ``N = NUM_TAPS``, ``m`` is the tap spacing code (a spacing of ``2^-m`` chip)
@@ -235,11 +250,13 @@ Dumps and long integrations
 ---------------------------
 
 Each slot has a dump register that holds the I and Q of each tap at 24 bits, with a busy flag and a
-buffer tag. At a code epoch a free dump register loads the accumulators (with this sample's
-product) at the end of the slot's accumulate cycle, takes the current buffer as its tag and becomes
-busy, and the accumulators restart from 0 at the next sample. The busy flag stays set for 255
-clk_core cycles after the load and is then cleared by a counter of the slot, not by the reader. The
-integration unit must have written the dump into the SRAM by then.
+buffer tag. At a code epoch a free dump register is taken at the end of the cycle in which the
+slot accumulates the lower 8 bits of this sample. It takes the current buffer as its tag and
+becomes busy, and the accumulators restart from 0 at the next sample. Two clk_core cycles after the
+take, once the upper bits of the accumulators hold this sample too, the dump register loads them
+(with this sample's product), and only then is the dump offered to the integration unit. The busy
+flag stays set for 255 clk_core cycles after the take and is then cleared by a counter of the
+slot, not by the reader. The integration unit must have written the dump into the SRAM by then.
 
 A code epoch that ends while the dump register is busy is not dumped. The accumulators keep
 running, so its samples carry into the next integration, and the slot's merge counter goes up.
@@ -259,10 +276,11 @@ adder. When the dump's prompt I is negative, the 24-bit I and Q of every tap are
 word ``{buffer, c, s, tap}`` of the band. If the slot's dump count for that buffer is 0 the words
 are written, and otherwise they are added with a 32-bit wrap. The dump count then goes up by one.
 
-When all four slots of a band dump at once, the last of them is written about 232 clk_core cycles
-after its load at 7 taps, inside the 255 cycles of the busy flag, and sooner at 5 taps. This
-includes one read from the read port that is taken as the dumps arrive. At 8 taps it would take
-about 260 cycles, more than the hold, so this hold serves at most 7 taps.
+When all four slots of a band dump at once, the last of them is written about 234 clk_core cycles
+after its take at 7 taps, inside the 255 cycles of the busy flag, and sooner at 5 taps. This
+includes the two cycles from the take to the load and one read from the read port that is taken as
+the dumps arrive. At 8 taps it would take about 262 cycles, more than the hold, so this hold serves
+at most 7 taps.
 
 Dump counts are kept per slot and buffer, 8 bits wide and saturating at 255. A buffer's counts
 clear when it becomes current. The flip reaches clk_meas at the first clk_meas edge after
@@ -291,6 +309,15 @@ The SRAMs are clocked by clk_meas, and each output is registered before any arit
 corner the 64x64 and 256x64 SRAMs read 5.5 ns after the clock and the 512x32 SRAM reads 6.7 ns
 after it. The BIST inputs are tied inactive, all bits are written (``A_BM`` all ones) and ``A_DLY``
 is tied high. In test mode the wrapper blocks all accesses, and scan shift cannot write an array.
+
+The history SRAMs stand along the whole top strip and the engine at its centre, so each history
+SRAM has a request register and a read register beside it, and each end of the path gets a
+clk_meas cycle of its own. A request that the engine makes in clk_meas cycle ``c`` is registered at
+the end of that cycle and reaches the SRAM at the end of cycle ``c + 1``, where a write takes
+effect. The read data is registered beside the SRAM at the end of cycle ``c + 2`` and is taken by
+the engine at the end of cycle ``c + 3``. The read register loads only after a read, so the output
+of a write never reaches the engine. Requests keep their order through these registers.
+
 SRAM contents are not cleared by reset. The first dump into a buffer writes, and the engine keeps
 its ``init`` and history-count flags in flip-flops. Stale contents are therefore never read as data.
 
@@ -315,6 +342,15 @@ state and the history entry and pushes the four record words into the result FIF
 when the FIFO has room for all four words, and once begun it completes even if an epoch mark
 arrives. A mark that reaches the engine in the cycle in which a commit would begin counts as
 arriving after it, so that commit completes too.
+
+Each arithmetic step of the engine takes two clk_meas cycles. The first registers the ALU's
+operands, once the values that the step waits for are there, and the second takes its result. A
+fold of a distance into half a code period either side of zero is a one-cycle compare followed by
+an add step, so that the compare and the add each have a cycle. The testbench's workload run prints
+``FIGURE epoch_cycles 3409`` in a bench run on commit df3057f, which is the time in clk_meas cycles
+from the capture of the epoch mark to the transfer of the epoch's last result word, against the
+20,000 allowed. The workload run of commit b21de80 gave 2,851, before the steps took two cycles and
+the history SRAMs had their registers.
 
 The engine must finish an epoch before the next epoch mark, because the partitions then flip back
 and overwrite the buffer and the latched measurements that it reads. If the next mark comes first,
@@ -487,11 +523,15 @@ cleared by the released clk_core reset, so they follow it by two edges of their 
 dividers run. The hclk synchronizer is cleared by ``hresetn``. In test mode each synchronizer is
 bypassed to its reset input.
 
-The partitions take ``rst_core_n`` and ``rst_meas_n`` from the top's synchronizers and release
-each again through a two-flop synchronizer of their own. The partition's logic therefore leaves
-reset two clk_core edges after the top's clk_core logic, and two clk_meas edges after the top's
-clk_meas logic. All settings live in clk_meas registers under ``rst_n``. The hclk side holds only
-the bus state machine.
+Each partition takes ``rst_meas_n`` from the top's clk_meas synchronizer. Its ``rst_core_n``
+comes from a register in the distribution bank beside it, which the top's clk_core reset clears
+and which releases one clk_core edge after it, so that the release reaches the partition's pin from
+beside it and not across the strip. In test mode this register is bypassed to the top's clk_core
+reset, like a synchronizer. The partition releases both resets again through a two-flop
+synchronizer of its own. Its clk_core logic therefore leaves reset three clk_core edges after the
+top's clk_core logic, and its clk_meas logic two clk_meas edges after the top's clk_meas logic. All
+settings live in clk_meas registers under ``rst_n``. The hclk side holds only the bus state
+machine.
 
 While ``rst_n`` is asserted:
 
@@ -503,7 +543,11 @@ While ``rst_n`` is asserted:
   holds the hclk half of the crossing cleared, so both halves restart empty.
 
 After ``rst_n`` is released the registers hold their reset values, and the divided clocks run at a
-phase unrelated to the front end until the next ``div_sync``.
+phase unrelated to the front end until the next ``div_sync``. The first sample strobe comes five
+clk_core edges after the top's clk_core release, and a sample needs six more edges to reach a
+partition's input register, so the partitions, out of reset three edges after the release, lose no
+sample. No NCO word reaches a partition before its clk_core logic is out of reset either, because
+``nco_ready`` follows the later clk_meas release.
 
 A reset of hclk alone (``hresetn``) clears only the bus state machine and the hclk half of the
 crossing. The bus state machine is reset by ``hresetn`` itself, and the hclk half of the crossing
@@ -523,16 +567,18 @@ and ``rst_n`` and ``hresetn`` are held at 1.
 
 The flip-flops form 20 scan chains. Chains 0 to 15 run through the partitions (chains
 ``4p`` to ``4p + 3`` through partition ``p``) and chains 16 to 19 through the top. The flow
-stitches them. In test mode the output of each reset synchronizer is bypassed to its pin reset, so
-scan data in a synchronizer never reaches a reset. A chain crosses between clock trees only through
-a lockup latch, and no chain ends on the first stage of a synchronizer.
+stitches them. In test mode the output of each reset synchronizer, and of the register that
+releases each partition's clk_core reset again, is bypassed to its pin reset, so scan data in
+these flops never reaches a reset. A chain crosses between clock trees only through a lockup
+latch, and no chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
 
-The sizes below are estimates from a count of the main registers. They will be replaced by those of
-the first synthesis, which also fixes ``NUM_TAPS``. The figures from synthesis and placement are in
-the run records.
+The placement below is set by the data flow. The sizes in the table are the plan's estimates from a
+count of the main registers. The flow sizes both outlines from the cell area of each synthesis, and
+the outlines of the frozen RTL are derived under RTL freeze. The figures from synthesis and
+placement are in the run records.
 
 Partition
 ~~~~~~~~~
@@ -558,7 +604,7 @@ Top
 
 The four partitions stand in a row along the south edge with 20 um plain channels between them.
 Above them runs the top strip, with its SRAMs along the north edge, pins facing south, and a gap of
-300 um at the centre for the AHB and clock pins. The filter-state SRAM sits just west of the gap,
+400 um at the centre for the AHB and clock pins. The filter-state SRAM sits just west of the gap,
 beside the engine, and each history SRAM sits above its partition's satellites, the middle two
 beside the gap. The capture and alignment units sit at the west end, the engine and command
 dispatch at the centre, the result port at the east end, and a distribution bank above each
@@ -624,3 +670,67 @@ crossing bit between clk_core and clk_meas therefore passes a delay cell
 register before its fanout, after the latched-measurement read mux, and on each enable. The
 selected dump is captured in a clk_meas register before the SRAM adder, so the delay fits the setup
 window of one clk_core period.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names as the freeze. After the freeze an RTL change
+needs a reason from a run report, a review finding or a failing test, and its commit message names
+that reason.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The floorplan sizes the partition's core from the area of its standard cells after synthesis and
+scan, the area of its two SRAMs, the growth that timing repair, tie cells and timing-driven
+placement added in the first placements (1.18), and the target utilization of 0.56:
+
+.. math::
+
+   A_{\mathrm{core}} = \frac{1.18\, A_{\mathrm{cells}} + A_{\mathrm{SRAM}}}{0.56}
+
+The core height is ``sqrt(A_core / 2)``. The die adds two rows (7.56 um) north and south and
+16 sites (7.68 um) east and west for the pins, and its height is rounded to a whole row of 3.78 um.
+The die width is twice the die height, rounded to a whole site of 0.48 um, so the outline stays at
+2:1. The floorplan stage on commit 2702026 gives the figures below.
+
+=========================  ==========================  ===================================================
+Quantity                   Value                       Derivation
+=========================  ==========================  ===================================================
+standard cells             839,835 um2                 floorplan stage, commit 2702026
+SRAMs                      100,978 um2                 2 x 784.48 x 64.36
+core area                  1,949,971 um2               (839,835 x 1.18 + 100,978) / 0.56
+core height                987.41 um                   sqrt(1,949,971 / 2), before rounding
+die height                 1,001.70 um                 987.41 + 2 x 7.56 = 1,002.53, rounded to 265 rows
+die width                  2,003.52 um                 2 x 1,001.70 = 2,003.40, rounded to 4,174 sites
+core box                   (7.68, 7.56) to             die less 7.68 um east and west and 7.56 um north
+                           (1,995.84, 994.14)          and south
+=========================  ==========================  ===================================================
+
+The partition outline is therefore 2,003.52 by 1,001.70 um. Its core box is 1,988.16 by 986.58 um
+(1,961,479 um2), 0.6% more than the core area because of the rounding, so the grown cells and the
+SRAMs fill 55.7% of it. The core is wider than the 1,628.96 um that the two band SRAMs need side by
+side, so both sit on the south edge.
+
+Top die
+~~~~~~~
+
+The top's floorplan places the four partition outlines in a row along the south edge with plain
+channels of 20 um (40 um allowed), and sizes the strip above them for the top's own cells at 45%
+utilization with a placement growth of 1.06, and for its SRAMs. With ``A_top`` the area of the
+top's own standard cells after synthesis and scan, and lengths in um and areas in um2:
+
+.. math::
+
+   W &= 4 \times 2003.52 + 3 \times 20 = 8074.08 \\
+   A_{\mathrm{SRAM}} &= 784.48 \times 118.78 + 4 \times 416.64 \times 191.34 = 412{,}060 \\
+   s &= \max\left(260, \frac{1.06\, A_{\mathrm{top}} / 0.45 + A_{\mathrm{SRAM}}}{W}\right) \\
+   H &= \left\lceil \frac{1001.70 + s}{3.78} \right\rceil \times 3.78
+
+The core is ``W`` by ``H``, with ``W`` already a whole number of sites (16,821), and the die adds
+7.68 um east and west and 7.56 um north and south. The strip stays at its minimum of 260 um as long
+as ``A_top`` is below (260 x 8,074.08 - 412,060) x 0.45 / 1.06 = 716,264 um2. Then ``H`` is
+1,261.70 um rounded up to 334 rows, 1,262.52 um, and the die is 8,089.44 by 1,277.64 um
+(10.34 mm2), with its core box at (7.68, 7.56) to (8,081.76, 1,270.08) and a strip 260.82 um high.
+This figure is computed from the rule and the partition outline. The top die of the frozen RTL is
+the one that the top floorplan of the same commit gives, which has not been run on commit 2702026.

@@ -209,11 +209,13 @@ leaves ``func`` mode.
        (``u_clock_reset.u_core_reset``)
      - The clk_core reset is released one edge early. The dividers take their reset from the
        separate root synchronizer, so clk_smp, clk_meas and their resets keep their timing, and
-       the first sample strobe still comes five clk_core edges after the release. Until then the
-       inputs of every clk_core flop are at their reset values, and a simulation from reset shows
-       that no clk_core flop of the alignment, the sample banks or the partitions changes state in
-       those edges. The extra edge therefore leaves the same state, and both designs are identical
-       from the next edge on.
+       the first sample strobe still comes five clk_core edges after the release. The registers
+       in the sample banks that release the partitions' clk_core resets again, and the partitions'
+       own synchronizers, release one edge early as well, well before the first sample reaches a
+       partition. Until the first sample strobe the inputs of every other clk_core flop of the
+       alignment, the sample banks and the partitions are at their reset values, so the early
+       edge changes none of them. Both designs are in the same state once the partitions' resets
+       have released, and identical from then on.
    * - ``sqm_engine_divider``: ``overflow`` never loaded (``start`` stuck at 1 in its logic)
      - ``overflow`` is set when the upper part of the scaled dividend is not below the divisor. The
        first quotient bit is then always 1, so the saturation checks on ``quotient[31]`` give the
@@ -221,10 +223,10 @@ leaves ``func`` mode.
        ``32'h8000_0000``. The register is redundant, and the output never depends on it.
    * - ``sqm_sram_512x32``: ``A_REN`` held high (``~we`` stuck at 1, or ``we`` stuck at 0 inside
        it) for a history memory
-     - A write then also drives the written word onto ``A_DOUT``. The engine takes history data only
-       in ``LOAD_1``, and always after a read in ``LOAD_0`` of the cycle before, which replaces that
-       word. An abandon write never falls in ``LOAD_0``, because the datapath is idle while the
-       sequencer abandons.
+     - A write then also drives the written word onto ``A_DOUT``. The read register beside each
+       history SRAM loads only in the cycle after a read access, and the next read replaces the
+       word at ``A_DOUT``, so the written word never reaches the engine. The engine takes history
+       data only in ``LOAD_3``, from the read that it requested in ``LOAD_0``.
    * - ``sqm_corr_read_port``: ``request_valid`` stuck at 1, at the top level
      - The partition then reads its SRAM at the last requested address on every idle cycle and
        holds ``lti_rvalid`` high with the data of that address. Tap reads and writes of the
