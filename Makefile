@@ -193,15 +193,16 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The project's own simulations: divider phase on the RTL and the placed top,
-# scan shift through every chain of the placed levels, four-state reset on
-# the RTL and the synthesized netlists
-check-divider-phase: sqm_top-place
+# The project's own simulations: divider phase on the RTL and on the final netlists
+# with their clock trees, scan shift through every chain of the final netlists,
+# four-state reset on the RTL and the synthesized netlists
+check-divider-phase: sqm_top-final
 	scripts/divider_phase.sh
-	scripts/divider_phase.sh --odb $(sqm_top_DIR)/3_place.odb --out $(BUILD_ROOT)/checks/divider_phase_netlist
+	scripts/divider_phase.sh --netlist $(sqm_top_DIR)/6_final.v --partition $(sqm_corr_DIR)/6_final.v \
+	  --verilator --out $(BUILD_ROOT)/checks/divider_phase_netlist
 
-check-scan-shift: sqm_corr-place sqm_top-place
-	scripts/scan_shift.py
+check-scan-shift: sqm_corr-final sqm_top-final
+	scripts/scan_shift.py --top-netlist $(sqm_top_DIR)/6_final.v --partition-netlist $(sqm_corr_DIR)/6_final.v
 
 check-reset-x: sqm_corr-synth sqm_top-synth
 	scripts/reset_x.sh
