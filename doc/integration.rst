@@ -98,10 +98,11 @@ top's placement. Both are listed in the interface document.
   The top takes 40% of the clk_meas period for clock to output and that wire, and the partition
   keeps about 13 ns for its paths to and from registers near its north edge.
 * In func mode the scan ports carry no function but are timed on clk_core. The chains of the
-  partitions run straight to the top's scan pins, up to 1.3 ns of wire away across the strip, the
-  most that the top's placement gives to the farthest partition. The top takes 2.0 ns for
-  ``scan_in`` and 1.5 ns for ``scan_out``, and the partition 3.4 ns and 3.0 ns, which cover the
-  top's budgets plus that wire (3.3 ns and 2.8 ns).
+  partitions run straight to the top's scan pins, across up to 4,000 um of the strip from the
+  farthest partition, about 2.5 ns of buffered wire. The partition takes 3.4 ns for ``scan_in``
+  and 3.0 ns for ``scan_out``, and the top 0.5 ns for each, which leaves that wire inside the
+  period. A first top placement with 2.0 ns and 1.5 ns at the top missed by up to 1.06 ns on
+  ``scan_out``.
 * The minimum of 0.1 ns on partition inputs is covered by the clock-to-output delay of the top's
   launching register. Flat timing across both levels checks the join.
 * In shift mode the partition's ports get the top's 12 ns plus up to 4 ns of wire across the strip.

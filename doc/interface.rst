@@ -84,7 +84,7 @@ scan_out       out  20     scan_clk  12          scan chain outputs
 The reset pins have a bound on their delay in place of a budget, because they are asserted
 asynchronously and released through synchronizers. The scan budgets hold in shift mode. In func
 mode ``scan_in`` and ``scan_out`` carry no function but are timed on clk_core, ``scan_in`` with an
-input budget of 0 to 2.0 ns and ``scan_out`` with an output budget of 1.5 ns. The chains of the
+input budget of 0 to 0.5 ns and ``scan_out`` with an output budget of 0.5 ns. The chains of the
 partitions run straight to these pins, so the budgets leave room for the wire across the strip and
 the partitions' own scan budgets, as the integration notes derive.
 

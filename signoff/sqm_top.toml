@@ -39,12 +39,12 @@ lib = { slow = "$build/sqm_corr/sqm_corr_slow.lib", typical = "$build/sqm_corr/s
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 1.5]
+output_ns = [0.0, 0.5]
 
 # Scan registers, chains and lockup latches come after synthesis
 [[inserted]]

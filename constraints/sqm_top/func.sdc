@@ -60,11 +60,11 @@ set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
 
 # Scan ports carry no function in this mode, but they reach register pins and must stay
 # constrained: they are timed on clk_core. The partitions' chains run straight to these
-# ports, up to 1.3 ns of wire away, so the budgets leave that wire and the partitions'
-# own scan port budgets (3.4 ns in, 3.0 ns out) inside the period
-set_input_delay {*}$core_arrival -max 2.0 [get_ports scan_in*]
+# ports across up to 4,000 um of the strip, about 2.5 ns of buffered wire, so with the
+# partitions' own budgets (3.4 ns in, 3.0 ns out) 0.5 ns is left to the ports
+set_input_delay {*}$core_arrival -max 0.5 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 1.5 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 0.5 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
 
 # The resets are asserted asynchronously and released through a synchronizer in each clock,
