@@ -27,8 +27,8 @@ PARTITION = "sqm_corr"
 PARTITION_CHAINS = 4
 TOP_CHAINS = 20
 
-# A flop of a reset synchronizer, by its instance name
-RESET_SYNC = re.compile(r"(^|\.)u_\w*reset\.(first|second)_stage")
+# A flop of a reset synchronizer or of the reset release beside a partition, by its instance name
+RESET_SYNC = re.compile(r"(^|\.)(u_\w*reset\.(first|second)_stage|rst_retimed_n)")
 
 # Cells that pass the chain on, by name, with whether they invert
 PASS_CELLS = [(re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$"), False), (re.compile(r"sg13g2_inv_\d+$"), True)]
