@@ -20,6 +20,8 @@
     "rtl/corr/sqm_corr_read_port.sv",
     "rtl/corr/sqm_corr_sample_input.sv",
     "rtl/corr/sqm_corr_wipeoff.sv",
+    "rtl/corr/sqm_corr_prefix_adder.sv",
+    "rtl/corr/sqm_corr_prefix_level.sv",
     "rtl/engine/sqm_engine.sv",
     "rtl/engine/sqm_engine_alu.sv",
     "rtl/engine/sqm_engine_band_state.sv",
@@ -28,6 +30,7 @@
     "rtl/engine/sqm_engine_multiplier.sv",
     "rtl/engine/sqm_engine_register.sv",
     "rtl/engine/sqm_engine_sequencer.sv",
+    "rtl/engine/sqm_sram_history.sv",
     "rtl/top/sqm_ahb_slave.sv",
     "rtl/top/sqm_align.sv",
     "rtl/top/sqm_capture.sv",
@@ -42,7 +45,8 @@
     "rtl/top/sqm_sample_bank.sv",
     "rtl/top/sqm_setting.sv",
     "rtl/top/sqm_top.sv",
-    "rtl/top/sqm_toggle_pulse.sv"
+    "rtl/top/sqm_toggle_pulse.sv",
+    "rtl/top/sqm_phase_adder_select.sv"
   ],
   "inc": [],
   "clocks": [

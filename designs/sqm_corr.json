@@ -15,7 +15,9 @@
     "rtl/corr/sqm_corr_nco_load.sv",
     "rtl/corr/sqm_corr_read_port.sv",
     "rtl/corr/sqm_corr_sample_input.sv",
-    "rtl/corr/sqm_corr_wipeoff.sv"
+    "rtl/corr/sqm_corr_wipeoff.sv",
+    "rtl/corr/sqm_corr_prefix_adder.sv",
+    "rtl/corr/sqm_corr_prefix_level.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,6 +59,7 @@
       "rtl/engine/sqm_engine_multiplier.sv",
       "rtl/engine/sqm_engine_register.sv",
       "rtl/engine/sqm_engine_sequencer.sv",
+      "rtl/engine/sqm_sram_history.sv",
       "rtl/top/sqm_ahb_slave.sv",
       "rtl/top/sqm_align.sv",
       "rtl/top/sqm_capture.sv",
@@ -72,6 +75,7 @@
       "rtl/top/sqm_setting.sv",
       "rtl/top/sqm_top.sv",
       "rtl/top/sqm_toggle_pulse.sv",
+      "rtl/top/sqm_phase_adder_select.sv",
       "tb/sqm_tb.sv"
     ],
     "inc": [],
