@@ -71,7 +71,8 @@ Timing rules of the stimulus
     dumped into the word and ends at least 200 before the next, and reads only
     words with a dump count above zero. res_ready goes low only while the
     engine is idle, and no code epoch comes 100 to 160 samples after its
-    slot's previous dump, where the merge rule would be tight.
+    slot's previous dump, where the merge rule would be tight, unless the case
+    places one exactly 127 or 128 samples after it to test that rule.
 
     A stream may end while the engine still works on the last epoch. The bench
     then goes on launching zero samples with no epoch mark, and the model runs
@@ -137,6 +138,7 @@ class Program:
     fraction: int
     code_freq: int
     length: int
+    carr_freq: int = 0
 
     def code_epochs(self, until):
         """Return the code epochs from the start up to a sample, with no write in between."""
@@ -166,6 +168,7 @@ class Case:
     doppler: dict = field(default_factory=dict)
     length: int = 0
     l5_lead: object = None
+    boundaries: dict = field(default_factory=dict)
 
     def __post_init__(self):
         self.random = np.random.default_rng(self.seed)
@@ -222,6 +225,20 @@ class Case:
     def nco(self, satellite, band, field_index, value):
         self.write(nco_address(satellite, band, field_index), value)
 
+    def end_next_period(self, satellite, band, samples):
+        """Write a CODE_PHASE that ends the period after the slot's next code epoch this many samples later.
+
+        The slot then has a code epoch that many samples after a dump, on purpose inside the
+        merge zone, and the case checks that it comes exactly there."""
+        program = self.programs[(satellite, band)]
+        target = (samples - 0.5) * program.code_freq
+        ticks = int(math.ceil(target / float(1 << 32)))
+        fraction = int(round((ticks * float(1 << 32) - target) / (1 << 14)))
+        if not 0 <= fraction < 1 << 18 or ticks >= program.length:
+            raise CaseError("no code phase ends a period %d samples after an epoch" % samples)
+        self.nco(satellite, band, 2, ((program.length - ticks) << 18) | fraction)
+        self.boundaries[(satellite >> 2, (band << 2) | (satellite & 3))] = samples
+
     def first_mark(self, accesses):
         """Return a mark sample that leaves room for this many more accesses."""
         return int(math.ceil((self.cursor + accesses * ACCESS + 2 * GUARD) / 100.0)) * 100
@@ -240,7 +257,7 @@ class Case:
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
               bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0,
-              slow=False):
+              slow=False, fraction=None):
         """Program a slot to start at the mark at start and make its satellite's signal.
 
         A slow slot runs its code at half the tap rate, so that its tap line steps on every
@@ -272,7 +289,8 @@ class Case:
         # half a spacing apart), so that the code Doppler does not carry the sampling instants
         # across a tick within the run
         spacing_units = 1 << (18 - spacing)
-        fraction = int(random.integers(0, 1 << spacing)) * spacing_units + int((0.3 if slow else 0.6) * spacing_units)
+        drawn = int(random.integers(0, 1 << spacing)) * spacing_units + int((0.3 if slow else 0.6) * spacing_units)
+        fraction = drawn if fraction is None else int(fraction * (1 << 18))
 
         # Derive the signal from the slot's start state
         prompt_lag = (self.num_taps // 2) / float(1 << spacing)
@@ -294,7 +312,7 @@ class Case:
         self.nco(satellite, band, 1, code_freq)
         self.nco(satellite, band, 2, (chip << 18) | fraction)
         self.nco(satellite, band, 3, code_sel)
-        self.programs[(satellite, band)] = Program(start, chip, fraction, code_freq, length)
+        self.programs[(satellite, band)] = Program(start, chip, fraction, code_freq, length, carr_freq)
 
     def buffer_read_out(self, satellites, bands, buffer, measurements=True, taps=None):
         """Read every tap, and the measurement words, of some satellite-bands."""
@@ -405,15 +423,22 @@ def validate(case, events, trace):
             if count == 0:
                 problems.append(label + " reads a word that holds no dump")
 
-    # Keep the merge rule clear of its boundary
+    # Keep the merge rule clear of its boundary, except where a case places an epoch on it
+    placed = set()
     for key, epochs in trace.code_epochs.items():
         last_dump = None
         for sample, dumped, _ in epochs:
             if last_dump is not None and MERGE_ZONE[0] <= sample - last_dump <= MERGE_ZONE[1]:
-                problems.append("%s: slot %s code epoch at %d is %d samples after a dump"
-                                % (case.name, key, sample, sample - last_dump))
+                if case.boundaries.get(key) == sample - last_dump:
+                    placed.add(key)
+                else:
+                    problems.append("%s: slot %s code epoch at %d is %d samples after a dump"
+                                    % (case.name, key, sample, sample - last_dump))
             if dumped:
                 last_dump = sample
+    for key, samples in case.boundaries.items():
+        if key not in placed:
+            problems.append("%s: slot %s has no code epoch %d samples after a dump" % (case.name, key, samples))
     return problems
 
 
@@ -621,6 +646,11 @@ def case_backpressure(num_taps):
     case.read(reg.STATUS)
     case.lti(lti_measurement(11, 0, 1))
     case.lti(lti_integration(11, 1, 0, num_taps // 2))
+
+    # Read the measurements latched for idle slots beside running ones, which must hold
+    for satellite in (0, 7, 10, 13):
+        for band in (0, 1):
+            case.lti(lti_measurement(satellite, band, 0))
     case.finish()
     return case
 
@@ -631,9 +661,26 @@ def case_merge(num_taps):
     first = case.first_mark(2 * 4 * 4 + 1)
     case.set_marks(first, 3)
     setup_engine(case)
+
+    # Start one sub-slot of an L1 and an L5 channel on the last chip, so that its first sample
+    # ends a code period, and let the other sub-slot tick a chip on its first sample too. Run
+    # one L5 slot at half the tap rate, since every other L5 slot ticks its tap line on every
+    # sample.
+    options = {(2, 1): {"chip": 5000},
+               (1, 1): {"chip": codes.L5_LENGTH - 1, "fraction": 0.8}, (0, 1): {"fraction": 0.8},
+               (3, 0): {"chip": codes.L1_LENGTH - 1, "fraction": 0.8}, (2, 0): {"fraction": 0.8},
+               (3, 1): {"slow": True}}
     for satellite in satellites:
         for band in (0, 1):
-            case.track(satellite, band, first, chip=5000 if (satellite, band) == (2, 1) else None)
+            case.track(satellite, band, first, **options.get((satellite, band), {}))
+
+    # End a code period 127 samples after a dump, the last that merges, on an L5 and an L1 slot,
+    # and 128 samples after one, the first that dumps, on another L1 slot
+    for satellite, band, samples, index in ((0, 1, 127, 0), (3, 0, 127, 2), (0, 0, 128, 1)):
+        epochs = [e for e in case.programs[(satellite, band)].code_epochs(case.marks[1]) if e >= case.marks[0]]
+        before = case.marks[0] if index == 0 else epochs[index - 1]
+        case.at((before + epochs[index]) // 2)
+        case.end_next_period(satellite, band, samples)
 
     # Move an L1 code epoch to 0.2 chip after the next dump
     program = case.programs[(1, 0)]
@@ -652,9 +699,20 @@ def case_merge(num_taps):
     case.buffer_read_out((1,), (0,), buffer=1)
     case.buffer_read_out((2,), (1,), buffer=1)
     case.buffer_read_out((0, 3), (0, 1), buffer=1, taps=())
+
+    # Change both rates of a running L1 slot between two of its code epochs, and stop a
+    # running L5 slot at its next one
+    epochs = [e for e in case.programs[(2, 0)].code_epochs(case.marks[2]) if e > case.cursor + GUARD]
+    case.at((epochs[0] + epochs[1]) // 2)
+    case.nco(2, 0, 0, case.programs[(2, 0)].carr_freq + 20_000)
+    case.nco(2, 0, 1, case.programs[(2, 0)].code_freq + 13)
+    case.nco(3, 1, 3, 0)
+
+    # Read the epoch after the merges, with the slots changed in it
     case.at(case.marks[2] + READ_AFTER_MARK)
     case.buffer_read_out((1,), (0,), buffer=0)
     case.buffer_read_out((2,), (1,), buffer=0)
+    case.buffer_read_out((2, 3), (0, 1), buffer=0, taps=())
     case.finish()
     return case
 
