@@ -71,10 +71,10 @@ $(1)-cts: $(1)-place
 	$$(call run_stage,$(1),hold,4_cts.odb,$$($(1)_DIR)/4_1_cts.odb flow/stages/hold.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
 
 $(1)-global_route: $(1)-cts
-	$$(call run_stage,$(1),global_route,5_1_global_route.odb,$$($(1)_DIR)/4_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),global_route,5_1_global_route.odb,$$($(1)_DIR)/4_cts.odb flow/stages/global_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
 
 $(1)-route: $(1)-global_route
-	$$(call run_stage,$(1),detail_route,5_2_route.odb,$$($(1)_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),detail_route,5_2_route.odb,$$($(1)_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
 
 $(1)-eco: $(1)-route
 	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb flow/stages/eco.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
+source flow/lib/antennas.tcl
 read_views
 read_db $build_dir/5_1_global_route.odb
 set_backend_routing_layers
@@ -17,7 +18,7 @@ route_details $build_dir/reports/5_2_route.drc.rpt
 set round 0
 while {[check_antennas] > 0 && $round < 2} {
   remove_fillers
-  repair_antennas $diode_cell -ratio_margin 10
+  repair_antennas_on_kept_nets $diode_cell -ratio_margin 10
   filler_placement $filler_cells
   global_connect
   route_details $build_dir/reports/5_2_route.drc.rpt

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
+source flow/lib/antennas.tcl
 open_built_stage 4_cts.odb
 
 # Run the block's own steps ahead of routing: flow/BLOCK/route.tcl, where it exists, defines
@@ -16,7 +17,7 @@ if {[file exists flow/$block_name/route.tcl]} {
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_global_route.congestion.rpt -verbose
 
 # Repair antennas with diodes, keeping 30% below the rule's ratio
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+repair_antennas_on_kept_nets $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 check_antennas -report_file $build_dir/reports/5_1_global_route.antennas.txt
