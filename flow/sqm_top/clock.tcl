@@ -10,15 +10,12 @@ set clock_wire_layers {Metal3 Metal4}
 set hold_margin 0.05
 
 # Trunk buffers, their spacing, and the rows under the clock pin that hold the clock unit
-set trunk_buffer sg13g2_buf_8
+set trunk_buffer sg13g2_buf_16
 set trunk_last_buffer sg13g2_buf_16
-set trunk_step 500.0
+set trunk_step 1000.0
 set trunk_rise 18.0
 set unit_buffer sg13g2_buf_4
 
-# Delay of one padding buffer at the slow corner, for a first estimate of how many a
-# gated branch needs
-set branch_buffer_delay 0.13
 set unit_width 60.0
 
 # Budget of a partition's own trees. The abstract of a placed partition has no tree, and
@@ -288,34 +285,51 @@ proc top_mean {clock} {
   return [expr {$sum / $count}]
 }
 
-# Pad the root of a tree in front of a pin with buffers at the clock unit, until the mean
-# latency of the clock's sinks in the top comes within half a buffer of the target. The
-# first buffer measures the step, and the rest of the gap is filled at once.
-proc pad_tree_root {clock pin target} {
+# Return the mean latency of a clock at the given sinks
+proc sinks_mean {clock sinks} {
+  set latencies [::clock_arrival::latencies $::hardened_blocks]
+  set sum 0.0
+  set count 0
+  foreach name $sinks {
+    set pin [lindex [get_pins $name] 0]
+    if {[dict exists $latencies $clock $pin slow]} {
+      set sum [expr {$sum + [dict get $latencies $clock $pin slow] * 1e9}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+# Pad the root of a tree in front of a pin with buffers beside it, until the mean latency of
+# the clock's sinks in the top, or of the sinks given, comes within half a buffer of the
+# target. The first buffer measures the step, and the rest of the gap is filled at once.
+proc pad_tree_root {clock pin target {sinks {}}} {
   lassign [split $pin /] name terminal
   set iterm [instance_pin $name $terminal]
   set location [[$iterm getInst] getLocation]
   set x [ord::dbu_to_microns [lindex $location 0]]
   set y [ord::dbu_to_microns [lindex $location 1]]
-  set gap [expr {$target - [top_mean $clock]}]
+  set mean_script [expr {[llength $sinks] > 0 ? [list sinks_mean $clock $sinks] : [list top_mean $clock]}]
+  set gap [expr {$target - [{*}$mean_script]}]
   set count 0
   set step 0.0
   while {$gap > $step / 2 && $count < 60} {
     set batch [expr {$step > 0.0 ? max(1, int($gap / $step)) : 1}]
     for {set i 0} {$i < $batch} {incr i} {
       set net [$iterm getNet]
-      set output [add_clock_buffer ${clock}_pad_$count $::unit_buffer [expr {$x + 2.0 * ($count % 20)}] \
+      set output [add_clock_buffer ${name}_pad_$count $::unit_buffer [expr {$x + 2.0 * ($count % 20)}] \
         [expr {$y - 3.78 * (2 + $count / 20)}] $net]
       move_loads [list $iterm] $output
       incr count
     }
     estimate_parasitics -placement
     set before $gap
-    set gap [expr {$target - [top_mean $clock]}]
+    set gap [expr {$target - [{*}$mean_script]}]
     set step [expr {($before - $gap) / $batch}]
     if {$step <= 0.0} break
   }
-  puts [format "Padded %s with %d buffers; its mean latency is %.3f ns short of %.3f ns" $clock $count $gap $target]
+  puts [format "Padded %s at %s with %d buffers; its sinks' mean latency is %.3f ns short of %.3f ns" \
+    $clock $pin $count $gap $target]
 }
 
 # Put a buffer in front of a pin, on the pin's own net, and return it
@@ -356,7 +370,7 @@ proc balance_partition_pins {} {
     for {set round 0} {$round < 6} {incr round} {
       set core [pin_latency clk_core $name/clk_core]
       set meas [pin_latency clk_meas $name/clk_meas]
-      if {abs($core - $meas) <= 0.05} break
+      if {abs($core - $meas) <= 0.10} break
       set clock [expr {$core < $meas ? "clk_core" : "clk_meas"}]
       foreach iterm [[[$inst findITerm $clock] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -372,15 +386,23 @@ proc balance_partition_pins {} {
   puts "Balanced the partitions' clock pins with $count buffers"
 }
 
-# Return the sinks of a clock net, found through the buffers below it
-proc net_sinks {net} {
+# Return the sinks of a clock net, found through the buffers and clock gates below it
+proc tree_sinks {net} {
   set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      lappend sinks {*}[net_sinks [[$inst findITerm X] getNet]]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend sinks {*}[tree_sinks $gated]
+      }
     } else {
       lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
     }
@@ -388,45 +410,110 @@ proc net_sinks {net} {
   return $sinks
 }
 
-# Delay each gated branch whose registers are reached early, at its clock gate's output,
-# until their mean latency meets the target. The tree builder balances each gated net on
-# its own, so that branches came out up to a few nanoseconds apart.
-proc balance_gated_branches {target} {
-  set latencies [::clock_arrival::latencies $::hardened_blocks]
-  set means [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set times {}
-    foreach sink [net_sinks $net] {
-      set pin [lindex [get_pins $sink] 0]
-      foreach clock {clk_core clk_meas clk_smp} {
-        if {[dict exists $latencies $clock $pin slow]} {
-          lappend times [expr {[dict get $latencies $clock $pin slow] * 1e9}]
-        }
+# Return the index of the tap nearest to a point east to west
+proc nearest_tap {x tap_xs} {
+  set nearest 0
+  for {set index 1} {$index < [llength $tap_xs]} {incr index} {
+    if {abs($x - [lindex $tap_xs $index]) < abs($x - [lindex $tap_xs $nearest])} {
+      set nearest $index
+    }
+  }
+  return $nearest
+}
+
+# Hang a clock gate on the tap nearest to its registers, and give it a copy for each other
+# tap region that holds some of them, with the same enables. The register file's gates drive
+# registers all along the strip, and a gated tree that spans the strip reached them up to
+# 7 ns late. Return the number of copies made.
+proc split_clock_gate {gate taps tap_xs} {
+  set block [ord::get_db_block]
+  set output [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [nearest_tap [ord::dbu_to_microns $x] $tap_xs] $iterm
+  }
+  set copies 0
+  dict for {index members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    if {$index == [lindex [dict keys $groups] 0]} {
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region_$index]
+      foreach pin {GATE SCE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_region_$index]
+      $net setSigType CLOCK
+      [$target findITerm GCLK] connect $net
+      move_loads $members $net
+      incr copies
+    }
+    $target setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $target setPlacementStatus PLACED
+    set clock_pin [$target findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[instance_pin [lindex $taps $index] X] getNet]
+  }
+  return $copies
+}
+
+# Hang the top's own sinks of a clock on taps beside each partition's end of the trunk, each
+# sink on the tap nearest to it east to west, and return the taps' output nets. A tree from
+# the centre reached the distribution banks at the ends of the strip 1.7 ns after those in
+# the middle, and clk_meas sinks spread over 5 ns; from the taps each tree spans at most
+# half a partition's width.
+proc build_register_taps {clock source} {
+  set block [ord::get_db_block]
+  set net [[instance_pin $source X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *_trunk_root [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set taps {}
+  set tap_xs {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
+    set pin [$inst findITerm $clock]
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set last [$iterm getInst]
       }
     }
-    if {[llength $times] > 0} {
-      dict set means [$inst getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
+    set feed [[$last findITerm A] getNet]
+    lassign [$last getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [expr {[ord::dbu_to_microns $y] + 3 * 3.78}]
+    set name ${clock}_tap_[$inst getName]
+    add_clock_buffer $name $::trunk_buffer $x $y $feed
+    lappend taps $name
+    lappend tap_xs $x
   }
-  set count 0
-  dict for {name mean} $means {
-    set buffers [expr {int(($target - $mean) / $::branch_buffer_delay)}]
-    if {$buffers < 1} continue
-    set gate [[ord::get_db_block] findInst $name]
-    lassign [$gate getLocation] x y
-    for {set i 0} {$i < $buffers} {incr i} {
-      set net [[$gate findITerm GCLK] getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      set output [add_clock_buffer branch_pad_$count $::unit_buffer [ord::dbu_to_microns $x] \
-        [ord::dbu_to_microns $y] $net]
-      move_loads $loads $output
-      incr count
+  set gates 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      incr gates [split_clock_gate $inst $taps $tap_xs]
+      continue
     }
+    lassign [$inst getLocation] x y
+    set tap [lindex $taps [nearest_tap [ord::dbu_to_microns $x] $tap_xs]]
+    move_loads [list $iterm] [[instance_pin $tap X] getNet]
   }
-  puts "Padded the gated branches with $count buffers"
+  set ::register_taps($clock) $taps
+  puts "Hung [llength $loads] sinks of $clock on [llength $taps] taps, with $gates clock gates added"
+  return [lmap tap $taps {[[instance_pin $tap X] getNet] getName}]
 }
 
 # Take the partitions' clock pins off their nets, and return them
@@ -443,41 +530,41 @@ proc detach_partition_clocks {} {
   return $pins
 }
 
-# Build the trees: the clock unit under the pin, the tree builder for the top's own sinks,
-# trunks to the partitions, then pad each tree until the top's sinks meet the partitions'
-# flops. The partitions' pins are off the nets while the tree builder runs, and the top's
-# sinks hang on a buffer of their own, or the tree builder would clone the unit's muxes and
-# buffer the trunks again.
+# Build the trees: the clock unit under the pin, trunks to the partitions with a tap beside
+# each for the top's own sinks, the tree builder below the taps, then pad each tap until its
+# sinks meet the partitions' flops. The partitions' pins are off the nets until the trunks
+# reach them, and the trunks are not given to the tree builder, which would buffer them again.
 proc build_clock_trees {} {
   place_clock_unit
   buffer_root_clock
   detach_partition_clocks
   set roots {}
-  foreach clock {clk_core clk_meas clk_smp hclk} mux {u_core_mux u_meas_mux u_smp_mux u_bus_mux} {
+  foreach clock {clk_smp hclk} mux {u_smp_mux u_bus_mux} {
     lappend roots [split_register_root $clock u_clock_reset.$mux.u_mux]
   }
-
-  # Hold the roots at the unit: the tree builder would otherwise move them to the middle of
-  # their sinks, or clone them, and leave the way there unbuffered
+  build_partition_trunk clk_core u_clock_reset.u_core_mux.u_mux clk_core -12.0
+  build_partition_trunk clk_meas u_clock_reset.u_meas_mux.u_mux clk_meas 24.0
+  foreach clock {clk_core clk_meas} mux {u_core_mux u_meas_mux} {
+    lappend roots {*}[build_register_taps $clock u_clock_reset.$mux.u_mux]
+  }
   detailed_placement
+
+  # Hold the roots in place: the tree builder would otherwise move them to the middle of
+  # their sinks, or clone them, and leave the way there unbuffered
   set block [ord::get_db_block]
-  foreach clock {clk_core clk_meas clk_smp hclk} {
-    [$block findInst ${clock}_registers] setPlacementStatus FIRM
+  set held [concat clk_smp_registers hclk_registers $::register_taps(clk_core) $::register_taps(clk_meas)]
+  foreach name $held {
+    [$block findInst $name] setPlacementStatus FIRM
   }
 
   # Give each leaf eight sinks at most, since the kit's fanout limit of 8 holds on clocks too
   clock_tree_synthesis -clk_nets [join [tree_nets $roots] " "] -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -macro_clustering_size 8 \
     -macro_clustering_max_diameter 60 -distance_between_buffers 250 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8
-
-  foreach clock {clk_core clk_meas clk_smp hclk} {
-    [$block findInst ${clock}_registers] setPlacementStatus PLACED
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -balance_levels
+  foreach name $held {
+    [$block findInst $name] setPlacementStatus PLACED
   }
-
-  # Run the trunks from the unit's outputs
-  build_partition_trunk clk_core u_clock_reset.u_core_mux.u_mux clk_core -12.0
-  build_partition_trunk clk_meas u_clock_reset.u_meas_mux.u_mux clk_meas 24.0
   detailed_placement
 
   # Measure with propagated clocks
@@ -489,10 +576,12 @@ proc build_clock_trees {} {
   # Meet the partitions' flops with the top's own sinks of each clock of the family
   set target [partition_target]
   puts [format "Partition flops are reached at %.3f ns on average" $target]
-  foreach clock {clk_core clk_meas clk_smp} {
-    pad_tree_root $clock ${clock}_registers/A $target
+  pad_tree_root clk_smp clk_smp_registers/A $target
+  foreach clock {clk_core clk_meas} {
+    foreach tap $::register_taps($clock) {
+      pad_tree_root $clock $tap/A $target [tree_sinks [[instance_pin $tap X] getNet]]
+    }
   }
-  balance_gated_branches $target
   detailed_placement
   estimate_parasitics -placement
   foreach name [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
