@@ -1,6 +1,8 @@
 # Mneme-SQM correlator partition sign-off
 include = "signoff/sqm_corr.limits.toml"
 design = "designs/sqm_corr.json"
+# Time-outs doubled: the partition holds about 60,000 cells and two SRAMs
+patience = 2
 
 # The two clock pins carry clk_core and its divide-by-4 from one clock unit, rising together
 related_clocks = [["clk_core", "clk_meas"]]

@@ -1,6 +1,8 @@
 # Mneme-SQM top level sign-off
 include = "signoff/sqm_top.limits.toml"
 design = "design.json"
+# Time-outs four times the default: the top is an 8 mm strip with four partitions and five SRAMs of its own
+patience = 4
 
 # Build folder of both levels; -D build=FOLDER reads another one
 [vars]
