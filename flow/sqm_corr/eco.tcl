@@ -1,19 +1,19 @@
 # Correlator partition timing repair after routing
 
-# Repair setup and hold on the extracted parasitics, in one round, when either misses. A
-# round reroutes the changed nets, so a routed database that meets both is left as it is.
+# Repair hold on the extracted parasitics when it misses, keeping setup as it is; a round
+# reroutes the changed nets, so a routed database that meets hold is left as it is. Setup
+# is not repaired here: a sizing round on the routed partition (113 cells) stopped in the
+# incremental detailed route with DRT-1010, a non-orthogonal Metal2 wire on a net it had
+# not touched, so the setup misses stand as routed.
 proc eco_repair {} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
-  if {$hold >= 0.0 && $setup >= 0.0} {
-    puts "ECO: setup and hold are met, nothing to repair"
+  if {$hold >= 0.0} {
+    puts "ECO: hold is met, nothing to repair"
     return
   }
   begin_eco
-  if {$hold < 0.0} {
-    repair_hold
-  }
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
+  repair_hold
   end_eco 5_3_eco
 }
