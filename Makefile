@@ -6,7 +6,7 @@ YOSYS := yosys -q -c
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export THREADS BUILD_ROOT
 
-.PHONY: all synth floorplan place final gds ci-flow ci-early check-floorplan pictures ci clean-flow \
+.PHONY: all synth floorplan place final gds pictures-routed ci-flow ci-early check-floorplan pictures ci clean-flow \
   check-divider-phase check-scan-shift check-reset-x
 all: place
 
@@ -138,11 +138,19 @@ check-floorplan: sqm_corr-place sqm_top-place
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# Pictures of both placed levels for the run records
+# Pictures of both levels for the run records, placed and routed
 PICTURE_WIDTH ?= 1400
 pictures: sqm_corr-place sqm_top-place
 	@for block in sqm_corr sqm_top; do \
-	  BLOCK=$$block BUILD_DIR=$(BUILD_ROOT)/$$block PICTURE=runs/$${block}_placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  BLOCK=$$block BUILD_DIR=$(BUILD_ROOT)/$$block PICTURE_STAGE=3_place PICTURE=runs/$${block}_placed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    $(OPENROAD) flow/stages/picture.tcl > $(BUILD_ROOT)/$$block/logs/picture.log 2>&1 \
+	    || { tail -5 $(BUILD_ROOT)/$$block/logs/picture.log; exit 1; }; \
+	  grep Wrote $(BUILD_ROOT)/$$block/logs/picture.log; \
+	done
+
+pictures-routed: sqm_corr-final sqm_top-final
+	@for block in sqm_corr sqm_top; do \
+	  BLOCK=$$block BUILD_DIR=$(BUILD_ROOT)/$$block PICTURE_STAGE=6_final PICTURE=runs/$${block}_routed.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	    $(OPENROAD) flow/stages/picture.tcl > $(BUILD_ROOT)/$$block/logs/picture.log 2>&1 \
 	    || { tail -5 $(BUILD_ROOT)/$$block/logs/picture.log; exit 1; }; \
 	  grep Wrote $(BUILD_ROOT)/$$block/logs/picture.log; \

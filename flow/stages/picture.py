@@ -1,8 +1,9 @@
-# Layout picture of a placed level
+# Layout picture of a level
 
 import pya
 
-# Read the placed DEF with the kit's and the level's LEF files
+# Read the DEF with the kit's and the level's LEF files, with its wiring when it is routed
+routed = routing == "1"
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_files.split()
@@ -15,8 +16,8 @@ config.produce_pins = False
 config.produce_obstructions = False
 config.produce_blockages = False
 config.produce_labels = False
-config.produce_routing = False
-config.produce_special_routing = False
+config.produce_routing = routed
+config.produce_special_routing = routed
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -56,7 +57,16 @@ def show(layer, colour, pattern, width):
     properties.width = width
     view.insert_layer(view.end_layers(), properties)
 
-show(outline, 0x4a7fb5, 0, 0)
+# Draw a routed level's metals in place of its cells, which fill every row; a layer inserted
+# later is drawn over the earlier ones
+if routed:
+    names = {layout.get_info(layer).name: layer for layer in layout.layer_indexes()}
+    for name, colour in (("Metal2", 0x9ab8d8), ("Metal3", 0x3a9a3a), ("Metal4", 0xc08a20),
+                         ("Metal5", 0x8a3ab0), ("TopMetal1", 0x707070), ("TopMetal2", 0x303030)):
+        if name in names:
+            show(names[name], colour, 0, 1)
+else:
+    show(outline, 0x4a7fb5, 0, 0)
 show(macro_layer, 0xb04030, 5, 2)
 show(die_layer, 0x202020, 1, 2)
 view.max_hier()
