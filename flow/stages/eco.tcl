@@ -16,4 +16,11 @@ if {[file exists flow/$block_name/eco.tcl]} {
   eco_repair
 }
 
-write_db $build_dir/5_3_eco.odb
+# Keep the routed database as it is when nothing was repaired: the extraction above drops the
+# router's patches, and a database written after it failed the minimum area rule 8,805 times
+# on Metal2 alone
+if {[info exists ::eco_record]} {
+  write_db $build_dir/5_3_eco.odb
+} else {
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+}
