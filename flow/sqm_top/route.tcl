@@ -40,8 +40,29 @@ proc protect_partition_nets {} {
   puts "Added $pin_diodes diodes at partition input pins and $gate_diodes at gates that partitions drive"
 }
 
-# Put the diodes in, join them to the supplies and legalize
+# Route the clock nets at the default width and spacing. With the tree builder's double
+# spacing on 1,573 clock nets, global routing took the rule off one net at a time to relieve
+# congestion and started its rounds again after each (GRT-0273, over 100 times in 20 minutes).
+proc clear_clock_rules {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "Took the non-default rule off $count nets"
+}
+
+# Put the diodes in, join them to the supplies and legalize. Leave more of each layer to the
+# router than the partition does: the partitions block Metal2 to TopMetal1 over four fifths of
+# the die, so every top net runs in the 260 um strip and the 20 um channels, and with the
+# partition's adjustments (0.45, 0.35 and 0.1) global routing still overflowed after 24 rounds.
 proc before_global_route {} {
+  clear_clock_rules
+  set_global_routing_layer_adjustment Metal2 0.2
+  set_global_routing_layer_adjustment Metal3 0.15
+  set_global_routing_layer_adjustment Metal4-$::max_routing_layer 0.05
   protect_partition_nets
   global_connect
   detailed_placement

@@ -31,10 +31,14 @@ set scan_chain_first 16
 set scan_in_port scan_in
 set scan_out_port scan_out
 
-# Partitions in a row on the south edge with plain channels; the top strip above them
+# Partitions in a row on the south edge with plain channels; the top strip above them. The
+# partitions block every signal layer, so the strip carries all of the top's horizontal wiring
+# on Metal3 and Metal5: 260 um of strip left global routing with 162,840 of overflow on
+# those two layers, spilling over the partitions, and the strip's height is now set by its
+# wiring, not by its cells
 set partition_channel 20.0
 set strip_utilization 0.45
-set strip_min_height 260.0
+set strip_min_height 480.0
 set placement_growth 1.06
 
 # Gap at the centre of the north edge for the bus and clock pins; SRAMs side by side keep
