@@ -717,20 +717,21 @@ Top die
 
 The top's floorplan places the four partition outlines in a row along the south edge with plain
 channels of 20 um (40 um allowed), and sizes the strip above them for the top's own cells at 45%
-utilization with a placement growth of 1.06, and for its SRAMs. With ``A_top`` the area of the
-top's own standard cells after synthesis and scan, and lengths in um and areas in um2:
+utilization with a placement growth of 1.06, and for its SRAMs, with a floor of 480 um set by the
+wiring. The partitions block every signal layer, so the strip carries all of the top's horizontal
+wiring on Metal3 and Metal5. With a 260 um strip, global routing left 162,840 of overflow on
+those layers. With ``A_top`` the area of the top's own standard cells after synthesis and scan,
+and lengths in um and areas in um2:
 
 .. math::
 
    W &= 4 \times 2003.52 + 3 \times 20 = 8074.08 \\
    A_{\mathrm{SRAM}} &= 784.48 \times 118.78 + 4 \times 416.64 \times 191.34 = 412{,}060 \\
-   s &= \max\left(260, \frac{1.06\, A_{\mathrm{top}} / 0.45 + A_{\mathrm{SRAM}}}{W}\right) \\
+   s &= \max\left(480, \frac{1.06\, A_{\mathrm{top}} / 0.45 + A_{\mathrm{SRAM}}}{W}\right) \\
    H &= \left\lceil \frac{1001.70 + s}{3.78} \right\rceil \times 3.78
 
 The core is ``W`` by ``H``, with ``W`` already a whole number of sites (16,821), and the die adds
-7.68 um east and west and 7.56 um north and south. The strip stays at its minimum of 260 um as long
-as ``A_top`` is below (260 x 8,074.08 - 412,060) x 0.45 / 1.06 = 716,264 um2. Then ``H`` is
-1,261.70 um rounded up to 334 rows, 1,262.52 um, and the die is 8,089.44 by 1,277.64 um
-(10.34 mm2), with its core box at (7.68, 7.56) to (8,081.76, 1,270.08) and a strip 260.82 um high.
-This figure is computed from the rule and the partition outline. The top die of the frozen RTL is
-the one that the top floorplan of the same commit gives, which has not been run on commit 2702026.
+7.68 um east and west and 7.56 um north and south. The floorplan stage on commit 93de0ac reads
+``A_top`` as 330,165 um2, well under the 1,470,353 um2 at which the cells would set the strip,
+so the strip is 480 um and ``H`` is 1,481.70 um rounded up to 392 rows, 1,481.76 um. The die is
+8,089.44 by 1,496.88 um (12.11 mm2), with its core box at (7.68, 7.56) to (8,081.76, 1,489.32).
