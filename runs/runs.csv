@@ -12,3 +12,4 @@ sqm_top_place_5,2026-12-20,sqm_top,placement with the engine ALU mapped against 
 sqm_corr_place_4,2026-12-20,sqm_corr,placement with timing repair,2702026,5,-0.270,-0.27,,,0.127,0.00,,,-0.457 ideal clocks,not recorded,not run,1030074,53,sqm_corr_place_4.rst
 sqm_top_clock_trials,2026-12-21,sqm_top,clock trees on the partition's placed abstract (scratch),2702026,5,-1.058 placed,-1.69 placed,-0.820 placed,-0.82 placed,0.009 placed,0.00 placed,5.520 placed,0.00 placed,not repaired,not run,not run,,,sqm_top_clock_trials.rst
 sqm_corr_route_1,2026-12-21,sqm_corr,GDS,3301995,5,-0.822,-52.64,,,-0.194,-0.24,,,+0.032 fast,0,0 router; 1 antenna net,1116324,57,sqm_corr_route_1.rst
+sqm_top_route_1,2026-12-21,sqm_top,GDS,3301995,5,-3.142,-5.77,-1.366,-1.37,1.638,0.00,7.148,0.00,-1.073 fast clk_meas,0,0 router,8856828,74 (partitions as macros),sqm_top_route_1.rst
