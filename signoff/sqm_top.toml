@@ -60,6 +60,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch joins two clock trees where a scan chain passes between them"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE and BUSY, and the slave treats SEQ like NONSEQ"
+
 # Resets: asserted at once, released through a two-flop synchronizer in each clock
 [[crossing]]
 scheme = "reset"
