@@ -36,9 +36,9 @@ Results are in the run records.
      - Each reset synchronizer output, and the register that releases each partition's clk_core
        reset again, is bypassed to its pin reset in test mode, and ``rst_n`` and ``hresetn`` are
        held at 1 in shift.
-     - passed on the placed netlists of both levels: scan shift simulation with 0 in each
-       synchronizer flop. open: the same on the routed netlists, and with 0 in the partitions'
-       reset release registers, which the simulation does not load with 0 by name
+     - passed on the final netlists of both levels (run records sqm_corr_route_1 and
+       sqm_top_route_1): scan shift simulation through all 20 chains with 0 in each synchronizer
+       flop and in the partitions' reset release registers
    * - R3
      - ``res_ready`` held low stalls the engine past the next epoch mark. The partitions flip back
        and overwrite the buffer and the latched phases, and epoch n is computed from a mix of
@@ -53,8 +53,8 @@ Results are in the run records.
      - serious
      - The restart only stretches, and the first rising edge comes at a fixed offset after
        ``div_sync``, which C4 settles.
-     - passed: bench run data_bits, and the divider-phase simulation on the RTL and the placed
-       netlist. open: the divider-phase simulation on the final netlist
+     - passed: bench run data_bits, and the divider-phase simulation on the RTL and on the final
+       netlists of both levels with their clock trees (sqm_top_route_1)
    * - R5
      - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
        that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
@@ -62,7 +62,9 @@ Results are in the run records.
      - A dump register is busy for 255 clk_core cycles after it is taken, so a code epoch fewer than
        128 samples after the slot's previous dump is merged into the next integration and
        counted.
-     - passed: bench run merge
+     - passed: bench run merge on the RTL of the freeze. On the RTL of the layouts on record
+       (commit 3301995) the merge run fails, not on this rule but on a slot started on its last
+       chip, whose NCO words were applied a second time
    * - R6
      - A rate of -21 LSB per cycle from a phase of 0x8000_0000 carries on each cycle, so L5 slips
        a sample in each sample period, and the one real wrap gives no carry.
@@ -84,8 +86,9 @@ Results are in the run records.
      - serious
      - A delay cell on each crossing bit at its narrowest point, about 230 a partition, and the
        selected dump captured in clk_meas before the adder. Skew is reported without the derate.
-     - open: crossing report at both corners on the routed design, and fast-corner hold in
-       sign-off
+     - partly passed: sign-off's func-mode hold is met at every corner in the partition, and at
+       the top fails only on one scan input path (-0.082 ns). open: the top's shift-mode hold
+       (-2.85 ns, hclk registers) and the crossing report's figures, in the README
    * - R9
      - The register list comes to 7,936 flops at seven taps and about 8,900 in all, against 7,400
        stated. The 1,670 um core was too narrow and the top row too short.
@@ -100,7 +103,9 @@ Results are in the run records.
      - minor
      - The read time of each SRAM is stated, and each SRAM output is registered before
        arithmetic.
-     - open: slow-corner setup in sign-off
+     - open: slow-corner setup fails in sign-off at both levels (-0.998 ns in the partition,
+       -3.316 ns at the top), on paths that are not SRAM reads: no SRAM output is on the ten worst
+       paths of either level
    * - C1
      - A reset of hclk alone leaves the two halves of the AHB crossing out of step. The clk_meas
        half still holds a request that the cleared hclk half no longer knows.
@@ -130,5 +135,5 @@ Results are in the run records.
      - The offset is fixed at four clk_core cycles from the edge that samples ``div_sync``. The
        front end must restart its divider the same way, which the integration notes require, and
        the testbench models the front end's divider independently.
-     - passed: bench run data_bits and the divider-phase simulation on the RTL and the placed
-       netlist. open: the same on the final netlist
+     - passed: bench run data_bits and the divider-phase simulation on the RTL and on the final
+       netlists
