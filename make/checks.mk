@@ -75,7 +75,7 @@ endef
 define signoff_level
 echo "signoff: $(1): running"; \
 	start=$$(date +%s); \
-	signoff run signoff/$(1).toml -j $(THREADS) --out $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(THREADS) --record --out $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
 	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_LOG_DIR)/$(1).log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS"*) outcome=passed ;; "SIGNOFF OPEN"*) outcome=open ;; *) outcome=failed ;; esac; \
 	echo "$${verdict:-no verdict, see $(SIGNOFF_LOG_DIR)/$(1).log}"; \

@@ -543,7 +543,7 @@ module sqm_corr_channel #(
 
   // Apply pending words of a running slot after its code epoch
   assign epoch_apply = run & code_epoch;
-  assign epoch_load  = {4{epoch_apply}} & selected_pending;
+  assign epoch_load  = {4{epoch_apply}} & selected_pending & ~idle_load;
 
   assign next_active       = epoch_load[CODE_SELECT] ? selected_shadow[CODE_SELECT][31] : effective_active;
   assign next_spacing      = epoch_load[CODE_SELECT] ? selected_shadow[CODE_SELECT][30:29] : effective_spacing;
