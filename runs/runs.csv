@@ -13,3 +13,4 @@ sqm_corr_place_4,2026-12-20,sqm_corr,placement with timing repair,2702026,5,-0.2
 sqm_top_clock_trials,2026-12-21,sqm_top,clock trees on the partition's placed abstract (scratch),2702026,5,-1.058 placed,-1.69 placed,-0.820 placed,-0.82 placed,0.009 placed,0.00 placed,5.520 placed,0.00 placed,not repaired,not run,not run,,,sqm_top_clock_trials.rst
 sqm_corr_route_1,2026-12-21,sqm_corr,GDS,3301995,5,-0.822,-52.64,,,-0.194,-0.24,,,+0.032 fast,0,0 router; 1 antenna net,1116324,57,sqm_corr_route_1.rst
 sqm_top_route_1,2026-12-21,sqm_top,GDS,3301995,5,-3.142,-5.77,-1.366,-1.37,1.638,0.00,7.148,0.00,-1.073 fast clk_meas,0,0 router,8856828,74 (partitions as macros),sqm_top_route_1.rst
+signoff_1,2026-12-21,both,whole sign-off runs (top without its verdict),3301995,5,-0.998 corr / -3.316 top,-90.78 corr / -7.92 top,,,,,,,-0.063 corr shift / -2.85 top shift,0,partition DRC pass; top not finished,,,signoff_1.rst

@@ -8,62 +8,105 @@ integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz cor
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs. The specification, interface, integration
 notes, test plan and design review are in `doc/`.
 
-![The placed partition: two band SRAMs on the south edge, logic above](runs/sqm_corr_placed.png)
+![The routed top: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
+
+## State
+
+Both levels have been taken to GDS and signed off in both modes once, dirty. The RTL is frozen at
+commit 95d936e (see below). The layouts on record were built from the RTL of commit 3301995,
+which differs from the frozen RTL in one line of the partition channel; they must be built again
+from the frozen RTL. Nothing is signed off: the sign-off command's verdict is SIGNOFF OPEN or FAIL
+at each level, and every item that fails stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from `make ci` on commit b21de80, in a fresh clone with an empty build folder, unless
-a row names another run; `runs/` holds the records. The design has not reached routing, so nothing
-is signed off.
+Each figure names the run that made it; `runs/` holds the records and `runs/runs.csv` the table.
+Layout figures are from the routed runs `sqm_corr_route_1` (flow of commit 1e5960c) and
+`sqm_top_route_1` (flow of commit 7017138), on the RTL of commit 3301995.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass, RTL, both levels | all | 9 of 9 pass at the top and in each partition | `make ci` (sign-off bench check) |
-| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 2,851 | bench run workload |
+| Bench runs pass, RTL, both levels | all | 13 of 14 at the top and 12 of 13 in the partition on the layouts' RTL (merge fails); 14 of 14 with the frozen RTL | sign-off bench check in `sqm_top.full` and `sqm_corr.full`; bench run on the freeze commit |
+| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,409 | bench run workload |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
-| Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 9 clk_core, fixed | specification, sample path |
-| Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | sign-off mutants check in `make ci` |
-| Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | sign-off mutants check in `make ci` |
-| Line and branch coverage of the RTL by the bench | 90% each | 98.4% and 96.9% | sign-off coverage check, commit 841ee21 |
-| Partition cells at first synthesis | about 18,000 (size bar 54,000) | 39,349 at `NUM_TAPS` 5, the nearest of 5 to 8 | `runs/num_taps.rst` |
-| Top cells of its own logic | about 14,000 (size bar 42,000) | 14,655 | synthesis in `make ci` |
-| Partition utilization, 2:1 outline | 56% | 56% | `sqm_corr_place_2` |
-| Channels between partitions | at most 40 um | 20 um | `sqm_top_place_3` |
-| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.857 ns | `sqm_corr_place_2`, repeated by `make ci` |
-| Placed slack, partition clk_meas | within 5% of 22.856 ns | +0.274 ns | `sqm_corr_place_2` |
-| Placed slack, top clk_core | -0.29 ns | -1.816 ns | `sqm_top_place_4`, repeated by `make ci` |
-| Placed slack, top clk_meas | -1.14 ns | -3.017 ns | `sqm_top_place_4`, repeated by `make ci` |
-| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -0.444 ns, +5.728 ns | `sqm_top_place_4`, repeated by `make ci` |
-| Skew within a clock and across crossings | 0.6 ns | not measured: no clock tree yet | |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | not measured: no clock tree yet | |
-| Static IR drop per rail | 3% (1.5% a level) | not measured | |
-| Hold at the fast corner, DRC, LVS, antennas | clean | not run: no routed layout | |
+| Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
+| Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 26 of 30 / 14 of 20 on commit 2702026; not measured since, because the merge run fails | sign-off mutants check, run outside CI |
+| Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 on commit 2702026; not measured since | sign-off mutants check, run outside CI |
+| Line and branch coverage of the RTL by the bench | 90% each | 98.7% and 96.9% at the top, 98.2% and 95.7% in the partition, commit 2702026; not measured since | sign-off coverage check |
+| Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,042 at `NUM_TAPS` 5, the nearest of 5 to 8 | synthesis of commit 3301995; `runs/num_taps.rst` for the choice |
+| Top cells of its own logic | about 14,000 (size bar 42,000) | 14,946 | synthesis of commit 3301995 |
+| Partition utilization, 2:1 outline | 56% | 52.5% placed, 56.9% final | `make check-clock-targets` on `sqm_corr_route_1` |
+| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_1` |
+| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.270 ns | `sqm_corr_place_4` |
+| Placed slack, top clk_core and clk_meas | -0.29 ns and -1.14 ns | +0.116 ns and +1.855 ns | `sqm_top_route_1`, placement |
+| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -0.870 ns (a func-mode scan path), +7.374 ns | `sqm_top_route_1`, placement |
+| Routed setup, slow corner | met | partition -0.998 ns (358 endpoints), top -3.316 ns (11) | sign-off slack check |
+| Routed hold, every corner | met | partition met in func, -0.063 ns in shift; top -0.082 ns in func (one scan path), -2.85 ns in shift | sign-off slack check |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.030 ns, clk_meas 5.596 ns | `make check-clock-targets` |
+| Skew within a clock and across crossings | 0.6 ns | within the partition's trees 0.48 and 0.41 ns; top clk_core 4.28 ns (the root group), clk_meas 1.47 ns | `make check-clock-targets` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss; flat clk_meas to clk_core setup -1.822 ns | `make check-crossings` |
+| Static IR drop per rail | 3% (1.5% a level) | partition passes | sign-off ir check |
+| DRC, LVS, antennas | clean | partition: LVS and routing rules pass, one antenna net, DRC passes; top: antennas pass, LVS and DRC not finished (see below) | sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table with every finding covered by a test
-or a run, the bit-accurate model and its generated cases, the full RTL of both levels at
-`NUM_TAPS` 5, the self-checking bench with its mutants at both levels, the constraints of both
-levels in both modes, and the flow through detailed placement with its CI checks. The project's
-own divider-phase, scan-shift and four-state reset simulations pass on the RTL and the placed
-netlists (`make check-divider-phase check-scan-shift check-reset-x`).
+Closed:
+
+- The specification, interface, integration notes, test plan and review table, the bit-accurate
+  model with its generated cases, the full RTL of both levels at `NUM_TAPS` 5, and the
+  self-checking bench, which passes 14 of 14 items on the frozen RTL.
+- Placed timing within 5% of the period on clk_core and clk_meas at both levels
+  (`sqm_corr_place_4`, `sqm_top_route_1`).
+- The back-end flow of both levels to GDS, driven by make with a database after each stage:
+  clock trees (the partition's two trees padded together, the top's trunks with a tap beside
+  each partition and a gate copy for each tap region), hold repair, global and detailed routing
+  with antenna diodes, an ECO stage, fill without decap cells, GDS, and the partition's abstract
+  with one corner a session.
+- Both levels routed with no router violations: the partition in `sqm_corr_route_1`, the top in
+  `sqm_top_route_1`, and a whole sign-off run of the partition in both modes (`sqm_corr.full`).
+- The project's own checks in `make signoff`, each seen to fail once on a bad input: the scan shift
+  simulation passes through all 20 chains of the final netlists with 0 in every synchronizer flop,
+  the divider-phase simulation passes on the RTL and on the final netlists with their trees, and
+  the four-state reset simulation passes on the RTL and the synthesized netlists. The crossing
+  report, flat timing and the clock and utilization check run and report the misses below.
 
 Open:
 
-- Placed timing misses the target at both levels. In the partition the worst clk_core paths run
-  through the channels' 32-bit NCO adders and 24-bit accumulate adders into the dump registers
-  (`runs/sqm_corr_place_2.rst`). At the top the alignment recurrence misses by 1.8 ns, after
-  its phase adder was mapped against a delay target of its own (it missed by 10 ns as a ripple
-  carry), and the engine's clk_meas paths through the ALU's wrap step miss by 3.0 ns
-  (`runs/sqm_top_place_4.rst`). The partitions' scan_in pins cannot meet their functional-mode
-  budget across the die; it carries no function in that mode and needs a looser budget.
-- Clock trees, routing, GDS, the partition's abstract from a routed layout, and every sign-off
-  check after placement. The whole `signoff run` has not been run at either level, and
-  `signoff/pending` does not exist yet.
-- The crossing report, flat timing of the hierarchy, and the divider-phase simulation on the final
-  netlist, which need the routed design.
-- The partition's cell count is more than twice the plan's estimate at every allowed tap count.
+- The layouts on record predate the freeze by one line of the partition channel (a slot started on
+  its last chip had its NCO words applied twice, found by a new bench test). Both levels must be
+  built again from the frozen RTL, and the bench's merge run fails on the layouts' RTL until then.
+- Mutants and coverage have not been measured on the frozen RTL, and `make ci` has not been run on
+  any commit of this state; the last `make ci` ran on commit b21de80.
+- Routed setup misses at both levels. In the partition (-0.998 ns) a weak gate drives a long net
+  and the tree's skew (0.48 ns) costs the rest; a sizing ECO on the routed database could not be
+  routed (DRT-1010). At the top every clk_core miss touches the divider's root group, which the
+  clock unit clocks 4 ns ahead of the trees: `div_sync` is sampled there and its budget counts
+  from the trees, and hold delay cells for root-to-tree paths slow the divider. The RTL must
+  register what crosses between the root group and the trees.
+- Routed hold misses in shift mode at the top (-2.85 ns): the hclk tree is 3.6 ns shorter than the
+  family's and nothing balances them when every root carries scan_clk. The top's scan_en reaches
+  the partitions 13.9 ns late in shift mode.
+- The gate-level simulations fail at both levels with random initial states: the aligner's
+  assertion sees two sample steps in consecutive cycles, so a register on the sample strobe's path
+  is not reset.
+- Clock targets: clk_meas insertion 5.596 ns against 5.1, skew within trees above 0.2 ns at both
+  levels, the partitions' pins reached at 2.6 to 3.2 ns against 2.4, and the partition's placed
+  utilization 52.5% against 56%.
+- The top's electrical limits (slew on the nets of the diodes beside partition pins, three
+  capacitance and two fanout overs), one antenna net in the partition, and reset crossings
+  between hclk and clk_core without entries at the top.
+- The top's whole sign-off run was started on the routed top and had not finished when these
+  figures were taken: @TOPRUN@
+- Every open item stands in `signoff/pending` with its figure. The routed records are in
+  `runs/sqm_corr_route_1.rst` and `runs/sqm_top_route_1.rst`.
+
+## RTL freeze
+
+The RTL is frozen at commit 95d936e. After the freeze an RTL change needs a reason from a run
+report, a review finding or a failing test, and its commit message names it. The specification
+derives the partition outline (2003.52 by 1001.70 um) and the top die (8089.44 by 1496.88 um)
+from the frozen RTL's synthesized area, in its section on the RTL freeze.
 
 ## Repository
 
@@ -74,9 +117,10 @@ Open:
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated stimulus and expected results, one folder a bench run |
 | `constraints/` | SDC of each level, `func.sdc` and `shift.sdc` |
-| `flow/` | Tcl flow: `lib/` shared procedures, `stages/` one script a stage, one folder of settings and floorplan a level |
+| `flow/` | Tcl flow: `lib/` shared procedures, `stages/` one script a stage, one folder of settings, floorplan, clock trees, routing hooks and ECO a level |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration of each level and the specification's limits |
+| `make/` | the sign-off and own-check targets |
+| `signoff/` | sign-off configuration of each level, the specification's limits, and the pending list |
 | `doc/` | specification, interface, integration notes, test plan, design review |
 | `runs/` | runs table, run records and layout pictures |
 
@@ -84,7 +128,8 @@ Open:
 
 Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator 5, Icarus Verilog 13, Python 3
 with NumPy and docutils, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`. The machine's
-`signoff` command is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+`signoff` command is the project's sign-off and a tool the project needs: only its
+`SIGNOFF PASS` counts as signed off.
 
 ## Running
 
@@ -93,12 +138,17 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit b21de80, in a fresh clone with an empty build folder,
-it passed all eleven steps in 1,613 s.
+ends with a line `ci: N passed, M failed`. The last `make ci`, on commit b21de80 in a fresh clone with an empty build folder, passed all eleven steps in 1,613 s; it has not been run since.
 
 | Command | What it does |
 |---|---|
 | `make place` | both levels through detailed placement, into `build/` |
-| `make pictures` | the placed layout pictures in `runs/` |
-| `make check-divider-phase check-scan-shift check-reset-x` | the project's own simulations on RTL and placed netlists |
+| `make gds` | both levels to GDS: clock trees, hold, global and detailed routing, ECO, final, GDS, with the partition's abstract between them |
+| `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each, then every own check; the last line counts them |
+| `make check-crossings check-flat-timing check-clock-targets` | the crossing report, flat timing of the hierarchy, and utilization, skew and insertion delay, on the sign-off runs' outputs |
+| `make check-divider-phase check-scan-shift check-reset-x` | the project's own simulations on the RTL and the final netlists |
+| `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+
+A full `make signoff` takes several hours: on 15 cores the partition reached GDS in about 75
+minutes (51 of them in detailed routing) and the top in about 75 minutes.
