@@ -12,11 +12,14 @@ notes, test plan and design review are in `doc/`.
 
 ## State
 
-Both levels have been taken to GDS and signed off in both modes once, dirty. The RTL is frozen at
-commit 95d936e (see below). The layouts on record were built from the RTL of commit 3301995,
-which differs from the frozen RTL in one line of the partition channel; they must be built again
-from the frozen RTL. Nothing is signed off: the sign-off command's verdict is SIGNOFF OPEN or FAIL
-at each level, and every item that fails stands in `signoff/pending` with its figure.
+Both levels have been taken to GDS. The partition has a whole sign-off run in both modes on record
+(SIGNOFF FAIL, with DRC and LVS passing); the top's whole run had printed every check but LVS and
+DRC when these records were written, and its verdict is not on record. The RTL is frozen at commit
+95d936e (see below). The layouts on record were built from the RTL of commit 3301995, which
+differs from the frozen RTL in one line of the partition channel; they must be built again from
+the frozen RTL. Nothing is signed off, and every item that failed stands in `signoff/pending`
+with its figure. The run records are `runs/sqm_corr_route_1.rst`, `runs/sqm_top_route_1.rst`
+and `runs/signoff_1.rst`.
 
 ## Targets and results
 
@@ -96,8 +99,8 @@ Open:
 - The top's electrical limits (slew on the nets of the diodes beside partition pins, three
   capacitance and two fanout overs), one antenna net in the partition, and reset crossings
   between hclk and clk_core without entries at the top.
-- The top's whole sign-off run was started on the routed top and had not finished when these
-  figures were taken: @TOPRUN@
+- The top's whole sign-off run: its DRC decks on the flattened top and its LVS were still running
+  when these records were written, so the top has no verdict on record.
 - Every open item stands in `signoff/pending` with its figure. The routed records are in
   `runs/sqm_corr_route_1.rst` and `runs/sqm_top_route_1.rst`.
 
