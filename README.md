@@ -49,8 +49,9 @@ Layout figures are from the routed runs `sqm_corr_route_1` (flow of commit 1e596
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.030 ns, clk_meas 5.596 ns | `make check-clock-targets` |
 | Skew within a clock and across crossings | 0.6 ns | within the partition's trees 0.48 and 0.41 ns; top clk_core 4.28 ns (the root group), clk_meas 1.47 ns | `make check-clock-targets` |
 | Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss; flat clk_meas to clk_core setup -1.822 ns | `make check-crossings` |
-| Static IR drop per rail | 3% (1.5% a level) | partition passes | sign-off ir check |
-| DRC, LVS, antennas | clean | partition: LVS and routing rules pass, one antenna net, DRC passes; top: antennas pass, LVS and DRC not finished (see below) | sign-off |
+| Flat timing of the hierarchy, final netlists and SPEF, both modes | met | func slow: clk_core -3.485 ns (4,413 endpoints), clk_meas -0.305 ns; func fast: 3 endpoints; shift slow: 19,515 endpoints | `make check-flat-timing` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | sign-off ir check |
+| DRC, LVS, antennas | clean | partition: LVS, DRC and routing rules pass, one antenna net; top: antennas and routing rules pass, LVS stops on the partition not yet signed off, DRC not finished | sign-off |
 
 ## What is closed and what is open
 
@@ -90,6 +91,10 @@ Open:
 - Routed hold misses in shift mode at the top (-2.85 ns): the hclk tree is 3.6 ns shorter than the
   family's and nothing balances them when every root carries scan_clk. The top's scan_en reaches
   the partitions 13.9 ns late in shift mode.
+- Flat timing of the hierarchy misses widely: 4,413 clk_core endpoints at the slow corner in func
+  mode and 19,515 in shift mode. At the top the partitions' clk_meas pins are reached 0.40 to
+  0.55 ns after their clk_core pins (budget 0.10 ns), which every clk_meas to clk_core crossing
+  inside a partition loses, and the crossing report misses in 5 of its 6 sessions.
 - The gate-level simulations fail at both levels with random initial states: the aligner's
   assertion sees two sample steps in consecutive cycles, so a register on the sample strobe's path
   is not reset.
