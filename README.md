@@ -35,8 +35,8 @@ Layout figures are from the routed runs `sqm_corr_route_1` (flow of commit 1e596
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
 | Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 26 of 30 / 14 of 20 on commit 2702026; not measured since, because the merge run fails | sign-off mutants check, run outside CI |
-| Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 27 of 30 / 16 of 20 on commit 2702026; not measured since | sign-off mutants check, run outside CI |
-| Line and branch coverage of the RTL by the bench | 90% each | 98.7% and 96.9% at the top, 98.2% and 95.7% in the partition, commit 2702026; not measured since | sign-off coverage check |
+| Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 on the frozen RTL | sign-off mutants check (`--only coverage,mutants` on commit 95d936e) |
+| Line and branch coverage of the RTL by the bench | 90% each | 99.0% and 97.9% in the partition on the frozen RTL; 98.7% and 96.9% at the top on commit 2702026 | sign-off coverage check (`--only coverage,mutants` on commit 95d936e) |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,042 at `NUM_TAPS` 5, the nearest of 5 to 8 | synthesis of commit 3301995; `runs/num_taps.rst` for the choice |
 | Top cells of its own logic | about 14,000 (size bar 42,000) | 14,946 | synthesis of commit 3301995 |
 | Partition utilization, 2:1 outline | 56% | 52.5% placed, 56.9% final | `make check-clock-targets` on `sqm_corr_route_1` |
@@ -80,8 +80,7 @@ Open:
 - The layouts on record predate the freeze by one line of the partition channel (a slot started on
   its last chip had its NCO words applied twice, found by a new bench test). Both levels must be
   built again from the frozen RTL, and the bench's merge run fails on the layouts' RTL until then.
-- Mutants and coverage have not been measured on the frozen RTL, and `make ci` has not been run on
-  any commit of this state; the last `make ci` ran on commit b21de80.
+- `make ci` has not been run on any commit of this state; the last `make ci` ran on commit b21de80.
 - Routed setup misses at both levels. In the partition (-0.998 ns) a weak gate drives a long net
   and the tree's skew (0.48 ns) costs the rest; a sizing ECO on the routed database could not be
   routed (DRT-1010). At the top every clk_core miss touches the divider's root group, which the
