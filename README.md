@@ -34,9 +34,9 @@ Layout figures are from the routed runs `sqm_corr_route_1` (flow of commit 1e596
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
-| Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 26 of 30 / 14 of 20 on commit 2702026; not measured since, because the merge run fails | sign-off mutants check, run outside CI |
+| Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 on the frozen RTL (one more proved equivalent, one set aside) | sign-off mutants check (`--only coverage,mutants` on commit 95d936e) |
 | Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 on the frozen RTL | sign-off mutants check (`--only coverage,mutants` on commit 95d936e) |
-| Line and branch coverage of the RTL by the bench | 90% each | 99.0% and 97.9% in the partition on the frozen RTL; 98.7% and 96.9% at the top on commit 2702026 | sign-off coverage check (`--only coverage,mutants` on commit 95d936e) |
+| Line and branch coverage of the RTL by the bench | 90% each | 99.0% and 97.9% in the partition, 99.0% and 97.7% at the top, on the frozen RTL | sign-off coverage check (`--only coverage,mutants` on commit 95d936e) |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,042 at `NUM_TAPS` 5, the nearest of 5 to 8 | synthesis of commit 3301995; `runs/num_taps.rst` for the choice |
 | Top cells of its own logic | about 14,000 (size bar 42,000) | 14,946 | synthesis of commit 3301995 |
 | Partition utilization, 2:1 outline | 56% | 52.5% placed, 56.9% final | `make check-clock-targets` on `sqm_corr_route_1` |
@@ -81,6 +81,11 @@ Open:
   its last chip had its NCO words applied twice, found by a new bench test). Both levels must be
   built again from the frozen RTL, and the bench's merge run fails on the layouts' RTL until then.
 - `make ci` has not been run on any commit of this state; the last `make ci` ran on commit b21de80.
+- Surviving mutants without a better test: at the top a code-phase start on the last chip of
+  partition 3 (`shadow_last` stuck at 0), a dump tag load (`u_dump.load[0]` stuck at 1), the
+  command unit's `window_req`, a history request gate enable and a prefix adder's propagate bit;
+  in the partition the SRAM wrapper's test mode and the NCO load's `accept` (`mutants.csv` in the
+  runs' output).
 - Routed setup misses at both levels. In the partition (-0.998 ns) a weak gate drives a long net
   and the tree's skew (0.48 ns) costs the rest; a sizing ECO on the routed database could not be
   routed (DRT-1010). At the top every clk_core miss touches the divider's root group, which the
