@@ -84,7 +84,9 @@ Open:
 - Surviving mutants without a better test: at the top a code-phase start on the last chip of
   partition 3 (`shadow_last` stuck at 0), a dump tag load (`u_dump.load[0]` stuck at 1), the
   command unit's `window_req`, a history request gate enable and a prefix adder's propagate bit;
-  in the partition the SRAM wrapper's test mode and the NCO load's `accept` (`mutants.csv` in the
+  in the partition the integration unit's `read_valid`, the SRAM wrapper's test mode, the NCO
+  load's `accept` and a correlator bank's
+  clock gate enable (`high_run`) (`mutants.csv` in the
   runs' output).
 - Routed setup misses at both levels. In the partition (-0.998 ns) a weak gate drives a long net
   and the tree's skew (0.48 ns) costs the rest; a sizing ECO on the routed database could not be
