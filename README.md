@@ -85,9 +85,8 @@ Open:
   partition 3 (`shadow_last` stuck at 0), a dump tag load (`u_dump.load[0]` stuck at 1), the
   command unit's `window_req`, a history request gate enable and a prefix adder's propagate bit;
   in the partition the integration unit's `read_valid`, the SRAM wrapper's test mode, the NCO
-  load's `accept` and a correlator bank's
-  clock gate enable (`high_run`) (`mutants.csv` in the
-  runs' output).
+  load's `accept` and a correlator bank's clock gate enable (`high_run`). The test plan gives
+  `read_valid` and `accept` as changes that no pin can observe, with the reasoning.
 - Routed setup misses at both levels. In the partition (-0.998 ns) a weak gate drives a long net
   and the tree's skew (0.48 ns) costs the rest; a sizing ECO on the routed database could not be
   routed (DRT-1010). At the top every clk_core miss touches the divider's root group, which the
