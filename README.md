@@ -13,8 +13,8 @@ notes, test plan and design review are in `doc/`.
 ## State
 
 Both levels have been taken to GDS. The partition has a whole sign-off run in both modes on record
-(SIGNOFF FAIL, with DRC and LVS passing); the top's whole run had printed every check but LVS and
-DRC when these records were written, and its verdict is not on record. The RTL is frozen at commit
+(SIGNOFF FAIL, with DRC and LVS passing); the top's whole run had printed every check but DRC
+when these records were written, and its verdict is not on record. The RTL is frozen at commit
 95d936e (see below). The layouts on record were built from the RTL of commit 3301995, which
 differs from the frozen RTL in one line of the partition channel; they must be built again from
 the frozen RTL. Nothing is signed off, and every item that failed stands in `signoff/pending`
@@ -106,11 +106,15 @@ Open:
 - Clock targets: clk_meas insertion 5.596 ns against 5.1, skew within trees above 0.2 ns at both
   levels, the partitions' pins reached at 2.6 to 3.2 ns against 2.4, and the partition's placed
   utilization 52.5% against 56%.
-- The top's electrical limits (slew on the nets of the diodes beside partition pins, three
-  capacitance and two fanout overs), one antenna net in the partition, and reset crossings
-  between hclk and clk_core without entries at the top.
-- The top's whole sign-off run: its DRC decks on the flattened top and its LVS were still running
-  when these records were written, so the top has no verdict on record.
+- The top's electrical limits (slew up to 5.19 ns on the nets of the diodes beside partition
+  pins, capacitance over on 38 pins, fanout 16 on two clock buffers), the partition's (slew on 9
+  pins, capacitance on 8), one antenna net in the partition, and reset crossings between hclk
+  and clk_core without entries at the top.
+- The top's clk_smp at placement (-0.870 ns, bound -0.57 ns), on a func-mode scan path from a
+  lockup latch that the chain stitching placed about 2,000 um from the register after it.
+- The top's whole sign-off run: its LVS stopped because the partition is not yet signed off, and
+  its DRC decks on the flattened top were still running when these records were written, so the
+  top has no verdict on record.
 - Every open item stands in `signoff/pending` with its figure. The routed records are in
   `runs/sqm_corr_route_1.rst` and `runs/sqm_top_route_1.rst`.
 
