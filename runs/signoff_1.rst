@@ -40,9 +40,9 @@ record         no --record run
 Top
 ---
 
-The run started at 02:34 with 8 cores. Every check but LVS and DRC had printed when these records
-were written, and the DRC decks were still running on the flattened top with its four partitions;
-the run's verdict is not on record. Of the checks that printed, lock, design, size, equivalence,
+The run started at 02:34 with 8 cores. Every check but DRC had printed when these records were
+written, and the DRC decks were still running on the flattened top with its four partitions; the
+run's verdict is not on record. Of the checks that printed, lock, design, size, equivalence,
 placement, antennas, the grid, parasitics, corners, the macro views, the constraints, exceptions,
 SDC, power, IR drop, RTL equivalence of the final netlist and the routing rules pass. These failed:
 
@@ -62,6 +62,7 @@ slack          setup func slow -3.316 ns (div_sync into the root group, and insi
                recovery -0.165 ns; func hold -0.082 ns on one scan input; shift setup -13.92 ns
                (scan_en to the partitions); shift hold -2.85 ns and output hold -2.94 ns (hclk)
 clocks         port skew 3.99 ns at div_sync's sampler; in shift, 3.59 ns at the hclk ports
+lvs            stopped: nothing shows the partition clean inside until it is signed off
 =============  ===================================================================================
 
 Every failed item stands in ``signoff/pending``. What was not done: the top's verdict, a run with
