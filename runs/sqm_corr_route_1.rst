@@ -13,15 +13,15 @@ session with the slow and fast corners, 5% OCV derates and the SDC's uncertainty
     6_final fast  clk_core   setup WNS   1.334 TNS      0.00 failing     0  hold WNS   0.032
     6_final fast  clk_meas   setup WNS   1.503 TNS      0.00 failing     0  hold WNS   0.041
 
-================  ===============  ===============  =========================
-Stage             clk_core WNS     clk_core TNS     Other
-================  ===============  ===============  =========================
-Placement         -0.270 ns        -0.27 ns (1)     ideal clocks
-Clock trees       -0.355 ns        -0.35 ns (1)     hold +0.050 ns fast
-Global route      -1.019 ns        -126.09 ns (637) overflow 0, 8 diodes
-Detailed route    -0.822 ns        -52.64 ns (186)  0 router violations
-Final             -0.822 ns        -52.64 ns (186)  1 antenna net, 57%
-================  ===============  ===============  =========================
+================  ===============  ==================  =========================
+Stage             clk_core WNS     clk_core TNS        Other
+================  ===============  ==================  =========================
+Placement         -0.270 ns        -0.27 ns (1)        ideal clocks
+Clock trees       -0.355 ns        -0.35 ns (1)        hold +0.050 ns fast
+Global route      -1.019 ns        -126.09 ns (637)    overflow 0, 8 diodes
+Detailed route    -0.822 ns        -52.64 ns (186)     0 router violations
+Final             -0.822 ns        -52.64 ns (186)     1 antenna net, 57%
+================  ===============  ==================  =========================
 
 Clock trees
 -----------
