@@ -156,7 +156,9 @@ pictures-routed: sqm_corr-final sqm_top-final
 	  grep Wrote $(BUILD_ROOT)/$$block/logs/picture.log; \
 	done
 
-# Continuous integration: every step runs even after a failure, and the last line counts them
+# Continuous integration: every step runs even after a failure, and the last line counts them.
+# The top is placed on the partition's abstract from its placement, so that CI stops short of
+# the partition's routing.
 CI_DIR := $(BUILD_ROOT)/ci
 SIGNOFF_STEPS := lock,design,bench,mutants
 
@@ -187,7 +189,7 @@ ci:
 	  touch $(CI_DIR)/signoff.done ) &
 	@$(call ci_step,ci-flow,$(MAKE) --no-print-directory ci-flow)
 	@$(call ci_step,ci-early,$(MAKE) --no-print-directory ci-early)
-	@$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	@$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan ABSTRACT_SOURCE=3_place.odb)
 	@$(call ci_step,test_channel,python3 model/tests/test_channel.py)
 	@$(call ci_step,test_align,python3 model/tests/test_align.py)
 	@$(call ci_step,cases,$(ci_cases))
