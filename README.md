@@ -80,7 +80,8 @@ Open:
 - The layouts on record predate the freeze by one line of the partition channel (a slot started on
   its last chip had its NCO words applied twice, found by a new bench test). Both levels must be
   built again from the frozen RTL, and the bench's merge run fails on the layouts' RTL until then.
-- `make ci` has not been run on any commit of this state; the last `make ci` ran on commit b21de80.
+- `make ci` fails one of its 11 steps on commit 5dfa8f3: the floorplan check, on the partition's
+  placed utilization of 52.5% against 56% within 2 points.
 - Surviving mutants without a better test: at the top a code-phase start on the last chip of
   partition 3 (`shadow_last` stuck at 0), a dump tag load (`u_dump.load[0]` stuck at 1), the
   command unit's `window_req`, a history request gate enable and a prefix adder's propagate bit;
@@ -155,7 +156,11 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. The last `make ci`, on commit b21de80 in a fresh clone with an empty build folder, passed all eleven steps in 1,613 s; it has not been run since.
+ends with a line `ci: N passed, M failed`. On commit 5dfa8f3 it passed 10 of its 11 steps in 936 s and failed the
+floorplan check on the partition's placed utilization (52.5% against 56% within 2 points). That
+run was made in a clone whose build folder held the partition's synthesis and placement from a
+first attempt on commit df82529, stopped because its floorplan check pulled the partition's
+routing into CI (fixed in 5dfa8f3).
 
 | Command | What it does |
 |---|---|
