@@ -23,7 +23,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the mean clock arrival at the registers. Data inputs may change
+# at the mean arrival itself (minimum 0.0), as in shift mode, so that hold repaired in this
+# mode holds in shift mode too; the resets keep 0.1 ns, the synchronizer's own stage
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
 set meas_arrival [at_mean_arrival clk_meas]
@@ -31,12 +33,14 @@ set meas_arrival [at_mean_arrival clk_meas]
 # Samples from the distribution register just above the partition: clock to output and
 # about 150 um of wire take 0.7 ns, and 0.5 ns covers the skew between the two trees
 set_input_delay {*}$core_arrival -max 1.2 [get_ports {smp_* rst_core_n}]
-set_input_delay {*}$core_arrival -min 0.1 [get_ports {smp_* rst_core_n}]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports {smp_*}]
+set_input_delay {*}$core_arrival -min 0.1 [get_ports {rst_core_n}]
 
 # Commands and read requests from the clk_meas logic at the centre of the top strip, up to
 # 2,700 um away: 40% of the period leaves the top 9.1 ns for clock to output and the wire
 set_input_delay {*}$meas_arrival -max 9.1 [get_ports {nco_valid nco_slot* nco_field* nco_data* lti_req lti_addr* rst_meas_n}]
-set_input_delay {*}$meas_arrival -min 0.1 [get_ports {nco_valid nco_slot* nco_field* nco_data* lti_req lti_addr* rst_meas_n}]
+set_input_delay {*}$meas_arrival -min 0.0 [get_ports {nco_valid nco_slot* nco_field* nco_data* lti_req lti_addr*}]
+set_input_delay {*}$meas_arrival -min 0.1 [get_ports {rst_meas_n}]
 set_output_delay {*}$meas_arrival -max 9.1 [get_ports {nco_ready lti_gnt lti_rvalid lti_rdata* lti_epoch}]
 set_output_delay {*}$meas_arrival -min 0.0 [get_ports {nco_ready lti_gnt lti_rvalid lti_rdata* lti_epoch}]
 
@@ -45,6 +49,6 @@ set_output_delay {*}$meas_arrival -min 0.0 [get_ports {nco_ready lti_gnt lti_rva
 # so the budgets are the top's (2.0 ns in, 1.5 ns out) plus up to 1.3 ns of wire across the
 # top strip, the most that the top's placement gives to its farthest partition
 set_input_delay {*}$core_arrival -max 3.4 [get_ports scan_in*]
-set_input_delay {*}$core_arrival -min 0.1 [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]

@@ -28,6 +28,49 @@ proc read_corner_views {corners} {
   }
 }
 
+# Room that slew and capacitance repair leave for the routed wires, in percent: repaired at
+# placement alone, 9 partition pins ended 21% over the slew limit and the SRAM outputs 21%
+# over their capacitance limit (run sqm_corr_route_1)
+set electrical_margin 25
+
+# Slowest clock edge at a register that the tree may leave, at the slow corner as placed.
+# The tree builder left two registers on a 800 um upper-level net of the partition's
+# clk_meas tree, whose edge reached 209 ps at the typical corner (150 allowed) once routed.
+set clock_sink_slew_limit 0.150
+set clock_sink_buffer sg13g2_buf_8
+
+# Give each register clock pin whose edge is slower than the limit a buffer of its own,
+# placed at the pin, so that the long net ends on a buffer input
+proc buffer_slow_clock_sinks {limit} {
+  set count [llength [get_cells -quiet clock_sink_buffer_*]]
+  set first $count
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    insert_buffer -buffer_cell $::clock_sink_buffer -load_pins [list $pin] -location $location \
+      -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+    puts [format "Clock sink %s: %.3f ns, buffered" [get_full_name $pin] $slew]
+    incr count
+  }
+  puts "Clock sinks buffered: [expr {$count - $first}]"
+  return [expr {$count - $first}]
+}
+
+# Put a delay cell in front of every load of an input port's net, placed at the port's
+# buffer, for a removal or hold check that repair does not see
+proc delay_input_port {port cell} {
+  set net [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $loads] == 0} {
+    error "delay_input_port: $port reaches no load"
+  }
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name delay_$port -net_name delay_$port
+  puts "Input $port: delay cell $cell in front of [llength $loads] loads"
+}
+
 # Read the block's clock settings and build_clock_trees from flow/BLOCK/clock.tcl
 proc read_clock_settings {} {
   uplevel #0 [list source flow/$::block_name/clock.tcl]

@@ -18,4 +18,8 @@ proc build_clock_trees {} {
 
   # Pad the smaller clk_meas tree at its root
   pad_clock_root clk_meas clk_core sg13g2_buf_4
+
+  # Delay rst_meas_n to its synchronizer: hold repair does not see removal checks, and the
+  # reset met removal by -0.004 ns at the typical corner in run sqm_corr_signoff_full_1
+  delay_input_port rst_meas_n sg13g2_dlygate4sd3_1
 }

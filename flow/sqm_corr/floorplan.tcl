@@ -5,9 +5,10 @@ set db [ord::get_db]
 set row_height 3.78
 set site_width 0.48
 
-# Size the core for its utilization as placed; repair, tie cells and the timing-driven
-# placer added 18% to the cell area in the first placements
-set placement_growth 1.18
+# Size the core for its utilization as placed. Repair, tie cells and the timing-driven
+# placer add about 11% to the synthesized cell area: with 1.18 the partition placed at
+# 52.5% (run sqm_corr_place_4), and 1.18 x 52.5 / 56 gives 1.11
+set placement_growth 1.11
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -21,11 +21,16 @@ build_clock_trees
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+
+# Give a buffer of its own to each register that a long tree net reaches too slowly
+buffer_slow_clock_sinks $clock_sink_slew_limit
+estimate_parasitics -placement
 report_clock_trees 4_1_tree
 report_corner_slack 4_1_tree
 
-# Repair slew, capacitance and fanout, then setup with the margin of placement
-repair_design
+# Repair slew, capacitance and fanout with room for the routed wires, then setup with the
+# margin of placement
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
   estimate_parasitics -placement

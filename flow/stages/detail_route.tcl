@@ -14,9 +14,11 @@ global_connect
 
 route_details $build_dir/reports/5_2_route.drc.rpt
 
-# Repair antennas that routing left, and route the diodes' nets again
+# Repair antennas that routing left, and route the diodes' nets again; two rounds left one
+# partition net at a ratio of 211 (run sqm_corr_route_1)
+set antenna_rounds 4
 set round 0
-while {[check_antennas] > 0 && $round < 2} {
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
   remove_fillers
   repair_antennas_on_kept_nets $diode_cell -ratio_margin 10
   filler_placement $filler_cells

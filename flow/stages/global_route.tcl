@@ -15,6 +15,22 @@ if {[file exists flow/$block_name/route.tcl]} {
 
 # Route; the router stops on overflow, so that detailed routing never starts from it
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack 5_1_routed_before_repair
+
+# Repair slew, capacitance and setup on the routed wires, which are longer than placement's
+# estimate (the partition lost 0.66 ns from the tree to global route in run sqm_corr_route_1,
+# and its SRAM outputs passed their 64 fF limit only once routed), then route the changed
+# nets again
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route.incremental.congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack 5_1_routed_after_repair
 
 # Repair antennas with diodes, keeping 30% below the rule's ratio
 repair_antennas_on_kept_nets $diode_cell -iterations 5 -ratio_margin 30
