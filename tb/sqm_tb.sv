@@ -983,6 +983,11 @@ module sqm_tb;
     longint wait_edge;
     logic [31:0] id;
 
+    // Hold the design's assertions off until both reset pulses below have reached every
+    // flop: from a random start, a flop whose reset net starts low sees no falling edge in
+    // simulation and keeps its random state until the second pulse
+    $assertoff(0);
+
     // Read the plusargs and the case
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("case=%s", case_name) && !$value$plusargs("test=%s", case_name)) begin
@@ -1036,6 +1041,7 @@ module sqm_tb;
       hresetn = 1'b1;
       repeat (40) @(posedge clk_core);
     end
+    $asserton(0);
     say($sformatf("[%0t] resets released", $time));
 
     // Check the ID register, then restart the dividers and start the stream
