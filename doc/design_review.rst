@@ -132,7 +132,7 @@ Results are in the run records.
      - The offset of the ``div_sync`` restart was not tied to the front end's divider, so the two
        could come out of a restart at different phases.
      - serious
-     - The offset is fixed at four clk_core cycles from the edge that samples ``div_sync``. The
+     - The offset is fixed at five clk_core cycles from the edge that samples ``div_sync``. The
        front end must restart its divider the same way, which the integration notes require, and
        the testbench models the front end's divider independently.
      - passed: bench run data_bits and the divider-phase simulation on the RTL and on the final

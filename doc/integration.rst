@@ -28,9 +28,10 @@ Divider restart and the front end
 The block samples ``div_sync`` on clk_core and restarts its dividers from the edge ``E0`` at which
 it first sees ``div_sync`` as 1 after 0. The front end's divider must restart by the same rule:
 
-* its clk_smp has its first rising edge after the restart at clk_core edge ``E0 + 4``,
-* a high phase in progress at ``E0`` finishes at its normal time, and the clock is then held low
-  until ``E0 + 4``,
+* its edges up to ``E0 + 1`` keep the old schedule,
+* its clk_smp has its first rising edge after the restart at clk_core edge ``E0 + 5``,
+* a high phase in progress at ``E0 + 1`` finishes at its normal time, and the clock is then held
+  low until ``E0 + 5``,
 * a rising edge of ``div_sync`` at edges ``E0 + 1`` to ``E0 + 4`` is ignored,
 * no high or low phase is shorter than nominal.
 

@@ -495,15 +495,17 @@ Divider restart
 ~~~~~~~~~~~~~~~
 
 The dividers run freely from the release of the clk_core reset, without waiting for ``div_sync``.
-``div_sync`` is an input on clk_core, sampled by a register on the root of clk_core ahead of the
-balance delay, like the divider registers. Let ``E0`` be the clk_core rising edge at which that
-register first samples ``div_sync`` as 1 after it was 0. The first rising edge of both clk_smp and
-clk_meas after the restart comes at clk_core edge ``E0 + 4``.
+``div_sync`` is an input on clk_core. A port register on the clk_core tree samples it, so that its
+clock counts from the tree's mean arrival like every other port budget, and a register on the
+root of clk_core, ahead of the balance delay like the divider registers, takes it one cycle later.
+Let ``E0`` be the clk_core rising edge at which the port register first samples ``div_sync`` as 1
+after it was 0. The first rising edge of both clk_smp and clk_meas after the restart comes at
+clk_core edge ``E0 + 5``.
 
-The restart only stretches. Edges up to ``E0`` follow the old phase, a high phase in progress
-finishes at its normal time, and both divided clocks are then held low until ``E0 + 4``. No high or
-low phase is ever shorter than nominal. The longest stretched period is 5 clk_core cycles for
-clk_smp and 7 for clk_meas. A rising edge of ``div_sync`` during a restart (edges ``E0 + 1`` to
+The restart only stretches. Edges up to ``E0 + 1`` follow the old phase, a high phase in progress
+finishes at its normal time, and both divided clocks are then held low until ``E0 + 5``. No high or
+low phase is ever shorter than nominal. The longest stretched period is 6 clk_core cycles for
+clk_smp and 8 for clk_meas. A rising edge of ``div_sync`` during a restart (edges ``E0 + 1`` to
 ``E0 + 4``) is ignored. The front end must restart its own divider by the same rule, which the
 integration notes state as a requirement.
 

@@ -178,7 +178,7 @@ passes, its target stays on the pending list with its figure.
        both corners and the skew between launch and capture flops, is within target.
    * - divider-phase simulation
      - On the RTL and on the final netlist, with ``div_sync`` in each of the four divider states,
-       the first rising edges of clk_smp and clk_meas come at ``E0 + 4``, the phase to clk_core
+       the first rising edges of clk_smp and clk_meas come at ``E0 + 5``, the phase to clk_core
        stays fixed afterwards, and no high or low phase is shorter than nominal.
    * - flat timing
      - The final netlists and parasitics of both levels, linked flat, meet setup and hold in both

@@ -152,9 +152,9 @@ module divider_phase_tb;
   // Give the level a clock with this half period must have in cycle k
   function automatic logic expected_level(input int k, input int half);
     int rise;
-    if (restarted && k >= restart_edge && k < restart_edge + 4) begin
+    if (restarted && k >= restart_edge && k < restart_edge + 5) begin
       rise = previous_anchor + ((k - previous_anchor) / (2 * half)) * (2 * half);
-      return (k - rise) < half && rise <= restart_edge;
+      return (k - rise) < half && rise <= restart_edge + 1;
     end
     rise = anchor + ((k - anchor) / (2 * half)) * (2 * half);
     return (k - rise) < half;
@@ -218,7 +218,7 @@ module divider_phase_tb;
       end else begin
         restart_state = ((core_edge - anchor) % 4 + 4) % 4;
         previous_anchor = anchor;
-        anchor = core_edge + 4;
+        anchor = core_edge + 5;
         restart_edge = core_edge;
         restarted = 1'b1;
         restart_count++;
@@ -292,7 +292,7 @@ module divider_phase_tb;
       end
 
       // Note the first rises after a restart
-      if (restarted && core_edge > restart_edge) begin
+      if (restarted && core_edge > restart_edge + 1) begin
         if (smp_rise && smp_first < 0) begin
           smp_first = core_edge - restart_edge;
         end
@@ -302,12 +302,12 @@ module divider_phase_tb;
         if (phase_toggle && phase_first < 0) begin
           phase_first = core_edge - restart_edge;
         end
-        if (core_edge == restart_edge + 4) begin
+        if (core_edge == restart_edge + 5) begin
           $display("[edge %0d] restart at E0 = %0d from divider state %0d: first rise of clk_smp at %s, clk_meas at %s, res_phase toggle at %s",
                    core_edge, restart_edge, restart_state, offset_text(smp_first), offset_text(meas_first),
                    offset_text(phase_first));
-          if (smp_first != 4 || meas_first != 4 || phase_first != 4) begin
-            fail("first rise after the restart is not at E0+4");
+          if (smp_first != 5 || meas_first != 5 || phase_first != 5) begin
+            fail("first rise after the restart is not at E0+5");
           end
         end
       end

@@ -308,8 +308,8 @@ module sqm_tb;
 
   // Model the front end's divider and launch each sample 2.0 ns after its clk_smp edge
   // The front end restarts by the rule of the divider sync: with E0 the first clk_core
-  // edge that samples div_sync high, its edges up to E0 keep their schedule, the next
-  // clk_smp and clk_meas rising edges come at E0 + 4, and a rise during E0 + 1 .. E0 + 4
+  // edge that samples div_sync high, its edges up to E0 + 1 keep their schedule, the next
+  // clk_smp and clk_meas rising edges come at E0 + 5, and a rise during E0 + 1 .. E0 + 4
   // is ignored.
   initial begin
     bit sample_edge;
@@ -329,13 +329,16 @@ module sqm_tb;
         next_meas_edge = next_meas_edge + 4;
       end
 
-      // Restart on a div_sync rise
-      if (div_sync && !div_sync_last && core_edge > restart_edge + 4) begin
-        restart_edge = core_edge;
-        restart_count++;
+      // Restart on a div_sync rise: edges up to E0 + 1 keep the old schedule, and the new
+      // one starts at E0 + 5
+      if (restart_edge + 1 == core_edge) begin
         next_sample_edge = core_edge + 4;
         next_meas_edge = core_edge + 4;
         front_end_running = 1'b1;
+      end
+      if (div_sync && !div_sync_last && core_edge > restart_edge + 4) begin
+        restart_edge = core_edge;
+        restart_count++;
       end
       div_sync_last = div_sync;
 
@@ -452,8 +455,9 @@ module sqm_tb;
         fail($sformatf("res_phase still idle %0d clk_core cycles after reset", PHASE_START_LIMIT));
       end
 
-      // Follow a divider restart: the next clk_meas edge comes at E0 + 4
-      if (restart_edge == core_edge && phase_active) begin
+      // Follow a divider restart: an edge at E0 + 1 keeps the old schedule, and the next
+      // clk_meas edge comes at E0 + 5
+      if (restart_edge + 1 == core_edge && phase_active) begin
         phase_expected = core_edge + 4;
       end
 

@@ -13,6 +13,7 @@ module sqm_clock_divider (
   output logic smp_strobe
 );
 
+  logic       sync_port;
   logic       sync_sample;
   logic       sync_previous;
   logic       restart;
@@ -25,14 +26,23 @@ module sqm_clock_divider (
   logic       smp_toggle_delayed;
   logic       smp_toggle_seen;
 
-  // Sample div_sync on the root clock with the divider. A sample flop on the
-  // balanced tree would launch about one tree insertion delay later than the
-  // divider captures, which is skew far beyond the budget.
+  // Sample div_sync first on a register of the clk_core tree, whose clock counts from the
+  // tree's mean arrival like every port budget, then on the root clock with the divider.
+  // A root register at the port would be clocked one tree insertion delay (4.2 ns at the
+  // slow corner) ahead of the mean arrival that the port budget counts from.
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sync_port <= 1'b0;
+    end else begin
+      sync_port <= div_sync;
+    end
+  end
+
   always_ff @(posedge root_clk or negedge rst_root_n) begin
     if (!rst_root_n) begin
       sync_sample <= 1'b0;
     end else begin
-      sync_sample <= div_sync;
+      sync_sample <= sync_port;
     end
   end
 
