@@ -534,7 +534,89 @@ proc detach_partition_clocks {} {
 # each for the top's own sinks, the tree builder below the taps, then pad each tap until its
 # sinks meet the partitions' flops. The partitions' pins are off the nets until the trunks
 # reach them, and the trunks are not given to the tree builder, which would buffer them again.
+# Scan enable distribution. Repair at placement buffered scan_en as a chain of about 30
+# single-drive buffers along the strip (run sqm_top_route_1: 35 ns from the port to
+# u_corr0/scan_en, shift setup -13.92 ns). Take those buffers out and give each partition's
+# pin a buffer of its own beside it and each area of the top's scan registers one at its
+# middle; repair then buffers the short nets below them and the root net.
+set scan_enable_buffer sg13g2_buf_8
+set scan_enable_area 600.0
+
+proc scan_enable_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] && [$inst getName] ne "" && ![$inst isDoNotTouch]} {
+      lappend buffers $inst
+      lassign [scan_enable_loads [[$inst findITerm X] getNet]] more_loads more_buffers
+      set loads [concat $loads $more_loads]
+      set buffers [concat $buffers $more_buffers]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc rebuild_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  # The port's own input buffer stays
+  set first [lindex [$port_net getITerms] 0]
+  if {[llength [$port_net getITerms]] != 1} {
+    error "scan_en: expected one input buffer on the port, found [llength [$port_net getITerms]] loads"
+  }
+  set root_net [[[$first getInst] findITerm X] getNet]
+  lassign [scan_enable_loads $root_net] loads buffers
+  puts "scan_en: [llength $buffers] repair buffers over [llength $loads] loads"
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}[lmap inst $buffers {string map {[ \\[ ] \\]} [$inst getName]}]
+  }
+  # Match the net's pins in the timer, then group the loads: each partition pin alone, the
+  # rest by area
+  set sta_pin [dict create]
+  foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$root_net getName]]]] {
+    dict set sta_pin [sta::sta_to_db_pin $pin] $pin
+  }
+  set groups [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set key [$inst getName]
+      lassign [$iterm getAvgXY] ok x y
+    } else {
+      lassign [$inst getLocation] x y
+      set step [ord::microns_to_dbu $::scan_enable_area]
+      set key "area_[expr {$x / $step}]_[expr {$y / $step}]"
+    }
+    dict lappend groups $key [list $iterm $x $y]
+  }
+  set count 0
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach member $members {
+      lassign $member iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [dict get $sta_pin $iterm]
+    }
+    set n [llength $members]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]]
+    insert_buffer -buffer_cell $::scan_enable_buffer -load_pins $pins -location $location \
+      -buffer_name scan_enable_$count -net_name scan_enable_$count
+    incr count
+  }
+  puts "scan_en: $count area and partition buffers"
+}
+
 proc build_clock_trees {} {
+  rebuild_scan_enable_tree
   place_clock_unit
   buffer_root_clock
   detach_partition_clocks
@@ -577,6 +659,12 @@ proc build_clock_trees {} {
   set target [partition_target]
   puts [format "Partition flops are reached at %.3f ns on average" $target]
   pad_tree_root clk_smp clk_smp_registers/A $target
+
+  # Pad hclk to the family as well. In shift mode every root carries scan_clk, and an hclk
+  # tree 3.6 ns shorter than the family's failed hold to its neighbours by 2.85 ns and output
+  # hold at hrdata by 2.94 ns (run sqm_top_signoff_full_1). In func mode hclk is asynchronous
+  # to the family, and its port budgets follow its tree.
+  pad_tree_root hclk hclk_registers/A $target
   foreach clock {clk_core clk_meas} {
     foreach tap $::register_taps($clock) {
       pad_tree_root $clock $tap/A $target [tree_sinks [[instance_pin $tap X] getNet]]

@@ -81,3 +81,12 @@ set delay_modules {sqm_phase_adder*}
 
 # Scan registers of hclk go in the middle of those of clk_meas, with which its crossings are bounded
 set scan_nested_domains {hclk clk_meas}
+
+# The dividers, the div_sync root register and the root reset synchronizer are clocked on the
+# root of clk_core, one tree insertion delay ahead of its tree: their own scan domain
+set scan_root_clock_pin u_clock_reset.u_root_mux.u_mux/X
+
+# Turn each domain's order so that a lockup latch drives a short wire: with the domains
+# joined as ordered, one latch's func-mode scan path to clk_smp ran about 2,000 um and
+# missed setup by 0.87 ns at placement (run sqm_top_route_1)
+set scan_join_nearest 1

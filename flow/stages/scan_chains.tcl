@@ -48,9 +48,67 @@ foreach {inner outer} $scan_nested_domains {
   dict set ordered_domain $outer [concat [lrange $outer_list 0 $middle-1] [dict get $ordered_domain $inner] [lrange $outer_list $middle end]]
   set domains [lsearch -all -inline -not -exact $domains $inner]
 }
+# Registers clocked on a clock's root, ahead of its balance delay and tree, lead the tree by
+# the tree's insertion delay: they form a domain of their own, entered from the tree register
+# nearest to them and left through a lockup latch
+if {[info exists scan_root_clock_pin]} {
+  lassign [split $scan_root_clock_pin /] root_inst root_pin
+  set root_net [[[$block findInst $root_inst] findITerm $root_pin] getNet]
+  set root_clock ""
+  dict for {inst clock_name} $domain_of {
+    if {[[$inst findITerm CLK] getNet] eq $root_net} {
+      set root_clock $clock_name
+      break
+    }
+  }
+  if {$root_clock eq ""} {
+    error "no scan register is clocked from $scan_root_clock_pin"
+  }
+  set root_domain ${root_clock}_root
+  set root {}
+  set tree {}
+  foreach inst [dict get $ordered_domain $root_clock] {
+    if {[[$inst findITerm CLK] getNet] eq $root_net} {
+      lappend root $inst
+      dict set domain_of $inst $root_domain
+    } else {
+      lappend tree $inst
+    }
+  }
+  if {[llength $root] == 0} {
+    error "no scan register is clocked from $scan_root_clock_pin"
+  }
+  lassign [[lindex $root 0] getLocation] root_x root_y
+  set nearest 0
+  set best -1
+  set index 0
+  foreach inst $tree {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+    incr index
+  }
+  dict set ordered_domain $root_clock [concat [lrange $tree 0 $nearest] $root [lrange $tree $nearest+1 end]]
+  puts "Domain $root_domain: [llength $root] scan registers on $scan_root_clock_pin, after [[lindex $tree $nearest] getName]"
+}
+
+# Join the domains end to start; where the block asks for it, each one is turned so that it
+# starts nearest to where the one before it ends, and a lockup latch then drives a short wire
 set sequence {}
 foreach clock_name $domains {
-  set sequence [concat $sequence [dict get $ordered_domain $clock_name]]
+  set members [dict get $ordered_domain $clock_name]
+  if {[info exists scan_join_nearest] && $scan_join_nearest && [llength $sequence] > 0 && [llength $members] > 1} {
+    lassign [[lindex $sequence end] getLocation] end_x end_y
+    lassign [[lindex $members 0] getLocation] x0 y0
+    lassign [[lindex $members end] getLocation] x1 y1
+    if {abs($x1 - $end_x) + abs($y1 - $end_y) < abs($x0 - $end_x) + abs($y0 - $end_y)} {
+      set members [lreverse $members]
+    }
+  }
+  set sequence [concat $sequence $members]
 }
 
 # Return the net on an instance's pin, making one if the pin has none
@@ -98,7 +156,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend chains $members
 }
 
-# Stitch each chain; a lockup latch, open while the launching clock is low, joins two trees
+# Stitch each chain; a lockup latch, open while the launching clock is low, joins two trees,
+# and leads out of a root domain
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster [lindex $tie_high_cell 0]]
 set lockup_count 0
@@ -109,7 +168,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous_inst NULL
   set lockups 0
   foreach inst [lindex $chains $chain] {
-    if {$previous_inst ne "NULL" && [dict get $domain_of $inst] ne [dict get $domain_of $previous_inst]} {
+    # No latch into a root domain from its own tree: the root register captures a cycle
+    # after the later tree edge, and a latch would hold the data until that edge had passed
+    set from [expr {$previous_inst eq "NULL" ? "" : [dict get $domain_of $previous_inst]}]
+    set to [dict get $domain_of $inst]
+    if {$previous_inst ne "NULL" && $to ne $from && $to ne "${from}_root"} {
       set name "scan_lockup_$lockup_count"
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
