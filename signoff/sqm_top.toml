@@ -65,24 +65,28 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE and BUSY, and the slave treats SEQ like NONSEQ"
 
-# Resets: asserted at once, released through a two-flop synchronizer in each clock
+# Resets of the synchronous family: asserted at once, released through a two-flop
+# synchronizer in each clock. Shift mode holds the resets at 1, so no crossing is left there.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own synchronizer in every clock"
+reason = "rst_n is asserted asynchronously and released through its own synchronizer in every clock of the family"
 
-# In test mode each synchronizer is bypassed to its pin, which shift mode holds at 1
+# hresetn: AHB asks the system to release HRESETn synchronously to HCLK, and the bus state
+# machine takes it directly so that a transfer in the first hclk cycle after release is
+# served (design review R1); its release is bounded by the 10 ns maximum delay of the
+# constraints. The crossing half and the clk_meas side wait for the synchronized copy.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "the resets are held released in shift mode, and the synchronizer bypass keeps scan data off them"
+from = ["hresetn"]
+modes = ["func"]
+reason = "released synchronously to hclk by the system, as AHB requires; the bus state machine takes it directly, and a synchronizer gives the crossing half its reset"
 
-# AHB crossing: toggles and reset levels through two-flop synchronizers
+# AHB crossing: toggles and each side's reset level through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_toggle", "ack_toggle", "meas_ready", "rst_meas_n", "rst_bus_n"]
+from = ["request_toggle", "ack_toggle", "meas_ready", "u_clock_reset.u_bus_reset.second_stage_reg", "u_clock_reset.u_meas_reset.second_stage_reg"]
 reason = "request and acknowledge toggles of the AHB crossing, and each side's reset level seen by the other"
 
 # AHB crossing: request and read data held stable across the handshake
