@@ -362,7 +362,7 @@ proc balance_unit_outputs {} {
 
 # Delay the earlier of each partition's two clock pins ahead of its last trunk buffer, until
 # both pins are reached together
-proc balance_partition_pins {} {
+proc balance_partition_pins {{parasitics -placement}} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
@@ -379,7 +379,7 @@ proc balance_partition_pins {} {
       }
       delay_pin [$last findITerm A] ${clock}_${name}_balance_$round
       incr count
-      estimate_parasitics -placement
+      estimate_parasitics $parasitics
     }
     puts [format "%s: clk_core pin at %.3f ns, clk_meas pin at %.3f ns" $name $core $meas]
   }
@@ -615,6 +615,60 @@ proc rebuild_scan_enable_tree {} {
   puts "scan_en: $count area and partition buffers"
 }
 
+# Split every clock net whose driver has more loads than the kit's fanout limit of 8 into
+# groups of at most 8 by position, each behind a buffer of the driver's kind, so that all
+# loads of the net gain the same one stage. The tree builder left 16 loads on the hclk root
+# and on the result port's clock gate (run sqm_top_route_1).
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      set master sg13g2_buf_8
+    }
+    set sta_pin [dict create]
+    foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
+      dict set sta_pin [sta::sta_to_db_pin $pin] $pin
+    }
+    set keyed [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm $x $y
+    }]
+    set sorted [lsort -integer -index 1 $keyed]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set members [lrange $sorted $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set n [llength $members]
+      insert_buffer -buffer_cell $master -load_pins [lmap member $members {dict get $sta_pin [lindex $member 0]}] \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]] \
+        -buffer_name clock_split_$count -net_name clock_split_$count
+      [[lindex [lindex $members 0] 0] getNet] setSigType CLOCK
+      incr count
+    }
+    puts "Clock net [$net getName]: [llength $loads] loads split into $groups groups"
+  }
+  puts "Clock fanout splits: $count buffers"
+}
+
 proc build_clock_trees {} {
   rebuild_scan_enable_tree
   place_clock_unit
@@ -647,6 +701,7 @@ proc build_clock_trees {} {
   foreach name $held {
     [$block findInst $name] setPlacementStatus PLACED
   }
+  split_clock_fanout 8
   detailed_placement
 
   # Measure with propagated clocks

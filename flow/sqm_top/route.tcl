@@ -68,3 +68,11 @@ proc before_global_route {} {
   detailed_placement
   check_placement -verbose
 }
+
+# Balance each partition's two clock pins again on the routed trunk wires: balanced on
+# placement's estimate, they came out 0.40 to 0.55 ns apart at the slow corner once routed
+# (run sqm_top_route_1), against a budget of 0.10 ns
+proc after_global_route {} {
+  estimate_parasitics -global_routing
+  balance_partition_pins -global_routing
+}

@@ -18,11 +18,15 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 estimate_parasitics -global_routing
 report_corner_slack 5_1_routed_before_repair
 
-# Repair slew, capacitance and setup on the routed wires, which are longer than placement's
+# Run the block's own steps on the routed wires, where flow/BLOCK/route.tcl defines
+# after_global_route; then repair slew, capacitance and setup on the routed wires, which are longer than placement's
 # estimate (the partition lost 0.66 ns from the tree to global route in run sqm_corr_route_1,
 # and its SRAM outputs passed their 64 fF limit only once routed), then route the changed
 # nets again
 global_route -start_incremental
+if {[info procs after_global_route] ne ""} {
+  after_global_route
+}
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 detailed_placement
