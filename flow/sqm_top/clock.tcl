@@ -5,9 +5,10 @@
 set clock_routing_layers Metal3-Metal5
 set clock_wire_layers {Metal3 Metal4}
 
-# Repair hold to this margin at both corners; the crossings between clk_core and the divided
-# clocks are where it binds
-set hold_margin 0.05
+# Repair hold to this margin. The top repairs at the fast corner alone (its divided clocks
+# would take the slow latency there too), and with 0.05 ns a scan input's path missed hold
+# by 0.082 ns at the typical corner in the whole sign-off run of sqm_top_route_1
+set hold_margin 0.12
 
 # Trunk buffers, their spacing, and the rows under the clock pin that hold the clock unit
 set trunk_buffer sg13g2_buf_16
