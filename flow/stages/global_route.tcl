@@ -19,16 +19,21 @@ estimate_parasitics -global_routing
 report_corner_slack 5_1_routed_before_repair
 
 # Run the block's own steps on the routed wires, where flow/BLOCK/route.tcl defines
-# after_global_route; then repair slew, capacitance and setup on the routed wires, which are longer than placement's
-# estimate (the partition lost 0.66 ns from the tree to global route in run sqm_corr_route_1,
-# and its SRAM outputs passed their 64 fF limit only once routed), then route the changed
-# nets again
+# after_global_route; then repair slew, capacitance and setup on the routed wires, which
+# are longer than placement's estimate (the partition lost 0.66 ns from the tree to global
+# route in run sqm_corr_route_1, and its SRAM outputs passed their 64 fF limit only once
+# routed), then route the changed nets again. A chain of rebuffers that repair strings on one path is taken out again: one
+# of 38 single buffers on a scan path ended 1.93 ns short in the first such round.
 global_route -start_incremental
 if {[info procs after_global_route] ne ""} {
   after_global_route
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+}
 detailed_placement
 check_placement -verbose
 global_connect
