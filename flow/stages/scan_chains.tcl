@@ -157,8 +157,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # Stitch each chain; a lockup latch, open while the launching clock is low, joins two trees,
-# and leads out of a root domain. The latch is placed at the capturing register, so that the
-# long wire between the domains falls in the first half of the cycle, ahead of the latch.
+# and leads out of a root domain. Where the block joins domains nearest end to start, the
+# latch is placed at the capturing register, so that the wire between the domains falls in
+# the first half of the cycle, ahead of the latch.
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster [lindex $tie_high_cell 0]]
 set lockup_count 0
@@ -184,7 +185,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       connect_pin [$latch findITerm D] $previous_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm Q] connect $latch_net
-      lassign [$inst getLocation] x y
+      set at [expr {[info exists scan_join_nearest] && $scan_join_nearest ? $inst : $previous_inst}]
+      lassign [$at getLocation] x y
       foreach cell [list $latch $tie] {
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
