@@ -535,6 +535,21 @@ proc detach_partition_clocks {} {
 # each for the top's own sinks, the tree builder below the taps, then pad each tap until its
 # sinks meet the partitions' flops. The partitions' pins are off the nets until the trunks
 # reach them, and the trunks are not given to the tree builder, which would buffer them again.
+# Return the timer's pins on a database net, keyed by their database pins. Names of nets
+# from generate blocks carry escaped brackets, so the net is found by object, not by name.
+proc sta_pins_of {net} {
+  foreach candidate [get_nets *] {
+    if {[sta::sta_to_db_net $candidate] eq $net} {
+      set pins [dict create]
+      foreach pin [get_pins -of_objects $candidate] {
+        dict set pins [sta::sta_to_db_pin $pin] $pin
+      }
+      return $pins
+    }
+  }
+  error "no timer net for [$net getName]"
+}
+
 # Scan enable distribution. Repair at placement buffered scan_en as a chain of about 30
 # single-drive buffers along the strip (run sqm_top_route_1: 35 ns from the port to
 # u_corr0/scan_en, shift setup -13.92 ns). Take those buffers out and give each partition's
@@ -574,14 +589,11 @@ proc rebuild_scan_enable_tree {} {
   lassign [scan_enable_loads $root_net] loads buffers
   puts "scan_en: [llength $buffers] repair buffers over [llength $loads] loads"
   if {[llength $buffers] > 0} {
-    remove_buffers {*}[lmap inst $buffers {string map {[ \\[ ] \\]} [$inst getName]}]
+    remove_buffers {*}[lmap inst $buffers {$inst getName}]
   }
   # Match the net's pins in the timer, then group the loads: each partition pin alone, the
   # rest by area
-  set sta_pin [dict create]
-  foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$root_net getName]]]] {
-    dict set sta_pin [sta::sta_to_db_pin $pin] $pin
-  }
+  set sta_pin [sta_pins_of $root_net]
   set groups [dict create]
   foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -639,10 +651,7 @@ proc split_clock_fanout {limit} {
     if {![string match sg13g2_buf_* $master]} {
       set master sg13g2_buf_8
     }
-    set sta_pin [dict create]
-    foreach pin [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]]] {
-      dict set sta_pin [sta::sta_to_db_pin $pin] $pin
-    }
+    set sta_pin [sta_pins_of $net]
     set keyed [lmap iterm $loads {
       lassign [[$iterm getInst] getLocation] x y
       list $iterm $x $y
