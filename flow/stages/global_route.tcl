@@ -30,14 +30,24 @@ if {[info procs after_global_route] ne ""} {
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
-  estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
-}
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route.incremental.congestion.rpt
+
+# Take out rebuffer chains once the incremental round has ended (removing them inside it
+# took the partition's session past 48 GB), route again, and repair by sizing alone
+if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
+  detailed_placement
+  global_connect
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_global_route.congestion.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+}
 estimate_parasitics -global_routing
 report_corner_slack 5_1_routed_after_repair
 
