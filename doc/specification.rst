@@ -685,34 +685,37 @@ Partition outline
 
 The floorplan sizes the partition's core from the area of its standard cells after synthesis and
 scan, the area of its two SRAMs, the growth that timing repair, tie cells and timing-driven
-placement added in the first placements (1.18), and the target utilization of 0.56:
+placement add to the cells (1.11), and the target utilization of 0.56:
 
 .. math::
 
-   A_{\mathrm{core}} = \frac{1.18\, A_{\mathrm{cells}} + A_{\mathrm{SRAM}}}{0.56}
+   A_{\mathrm{core}} = \frac{1.11\, A_{\mathrm{cells}} + A_{\mathrm{SRAM}}}{0.56}
+
+The growth comes from placement itself. With a growth of 1.18 the partition placed at 52.5%
+(run ``sqm_corr_route_1``), so the cells grew by 1.18 x 52.5 / 56, or 1.11.
 
 The core height is ``sqrt(A_core / 2)``. The die adds two rows (7.56 um) north and south and
 16 sites (7.68 um) east and west for the pins, and its height is rounded to a whole row of 3.78 um.
 The die width is twice the die height, rounded to a whole site of 0.48 um, so the outline stays at
-2:1. The floorplan stage on commit 2702026 gives the figures below.
+2:1. The floorplan stage of run ``sqm_corr_route_2`` (commit e9cabe8) gives the figures below.
 
 =========================  ==========================  ===================================================
 Quantity                   Value                       Derivation
 =========================  ==========================  ===================================================
-standard cells             839,835 um2                 floorplan stage, commit 2702026
+standard cells             840,256 um2                 floorplan stage, run ``sqm_corr_route_2``
 SRAMs                      100,978 um2                 2 x 784.48 x 64.36
-core area                  1,949,971 um2               (839,835 x 1.18 + 100,978) / 0.56
-core height                987.41 um                   sqrt(1,949,971 / 2), before rounding
-die height                 1,001.70 um                 987.41 + 2 x 7.56 = 1,002.53, rounded to 265 rows
-die width                  2,003.52 um                 2 x 1,001.70 = 2,003.40, rounded to 4,174 sites
+core area                  1,845,826 um2               (840,256 x 1.11 + 100,978) / 0.56
+core height                960.68 um                   sqrt(1,845,826 / 2), before rounding
+die height                 975.24 um                   960.68 + 2 x 7.56 = 975.80, rounded to 258 rows
+die width                  1,950.24 um                 2 x 975.24 = 1,950.48, rounded to 4,063 sites
 core box                   (7.68, 7.56) to             die less 7.68 um east and west and 7.56 um north
-                           (1,995.84, 994.14)          and south
+                           (1,942.56, 967.68)          and south
 =========================  ==========================  ===================================================
 
-The partition outline is therefore 2,003.52 by 1,001.70 um. Its core box is 1,988.16 by 986.58 um
-(1,961,479 um2), 0.6% more than the core area because of the rounding, so the grown cells and the
-SRAMs fill 55.7% of it. The core is wider than the 1,628.96 um that the two band SRAMs need side by
-side, so both sit on the south edge.
+The partition outline is therefore 1,950.24 by 975.24 um. Its core box is 1,934.88 by 960.12 um
+(1,857,717 um2), 0.6% more than the core area because of the rounding. Detailed placement of that
+run reports 55% utilization. The core is wider than the 1,628.96 um that the two band SRAMs need
+side by side, so both sit on the south edge.
 
 Top die
 ~~~~~~~
@@ -727,13 +730,14 @@ and lengths in um and areas in um2:
 
 .. math::
 
-   W &= 4 \times 2003.52 + 3 \times 20 = 8074.08 \\
+   W &= 4 \times 1950.24 + 3 \times 20 = 7860.96 \\
    A_{\mathrm{SRAM}} &= 784.48 \times 118.78 + 4 \times 416.64 \times 191.34 = 412{,}060 \\
    s &= \max\left(480, \frac{1.06\, A_{\mathrm{top}} / 0.45 + A_{\mathrm{SRAM}}}{W}\right) \\
-   H &= \left\lceil \frac{1001.70 + s}{3.78} \right\rceil \times 3.78
+   H &= \left\lceil \frac{975.24 + s}{3.78} \right\rceil \times 3.78
 
-The core is ``W`` by ``H``, with ``W`` already a whole number of sites (16,821), and the die adds
-7.68 um east and west and 7.56 um north and south. The floorplan stage on commit 93de0ac reads
-``A_top`` as 330,165 um2, well under the 1,470,353 um2 at which the cells would set the strip,
-so the strip is 480 um and ``H`` is 1,481.70 um rounded up to 392 rows, 1,481.76 um. The die is
-8,089.44 by 1,496.88 um (12.11 mm2), with its core box at (7.68, 7.56) to (8,081.76, 1,489.32).
+The core is ``W`` by ``H``, with ``W`` already a whole number of sites (16,377), and the die adds
+7.68 um east and west and 7.56 um north and south. The floorplan stage of run ``sqm_top_route_2``
+reads ``A_top`` as 330,725 um2, well under the 1,426,925 um2 at which the cells would set the
+strip, so the strip is 480 um and ``H`` is 1,455.24 um rounded up to 385 rows, 1,455.30 um. The
+die is 7,876.32 by 1,470.42 um (11.58 mm2), with its core box at (7.68, 7.56) to
+(7,868.64, 1,462.86).

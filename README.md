@@ -123,7 +123,7 @@ Open:
 
 The RTL is frozen at commit 95d936e. After the freeze an RTL change needs a reason from a run
 report, a review finding or a failing test, and its commit message names it. The specification
-derives the partition outline (2003.52 by 1001.70 um) and the top die (8089.44 by 1496.88 um)
+derives the partition outline (1950.24 by 975.24 um) and the top die (7876.32 by 1470.42 um)
 from the frozen RTL's synthesized area, in its section on the RTL freeze.
 
 ## Repository
