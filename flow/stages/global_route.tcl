@@ -22,32 +22,20 @@ report_corner_slack 5_1_routed_before_repair
 # after_global_route; then repair slew, capacitance and setup on the routed wires, which
 # are longer than placement's estimate (the partition lost 0.66 ns from the tree to global
 # route in run sqm_corr_route_1, and its SRAM outputs passed their 64 fF limit only once
-# routed), then route the changed nets again. A chain of rebuffers that repair strings on one path is taken out again: one
-# of 38 single buffers on a scan path ended 1.93 ns short in the first such round.
+# routed), then route the changed nets again. Setup is repaired by sizing, pin swaps and
+# cloning alone: with buffering, one round strung 38 single buffers on a scan path, which
+# ended 1.93 ns short once legalized, and removing buffers once the router holds the nets
+# crashed it (in GlobalRouter::removeNet).
 global_route -start_incremental
 if {[info procs after_global_route] ne ""} {
   after_global_route
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route.incremental.congestion.rpt
-
-# Take out rebuffer chains once the incremental round has ended (removing them inside it
-# took the partition's session past 48 GB), route again, and repair by sizing alone
-if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
-  detailed_placement
-  global_connect
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_global_route.congestion.rpt
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
-  detailed_placement
-  global_connect
-  global_route -end_incremental
-}
 estimate_parasitics -global_routing
 report_corner_slack 5_1_routed_after_repair
 
