@@ -40,7 +40,8 @@ define run_stage
 	fi
 endef
 
-# Stages of one level; the top also takes the partition's abstract
+# Stages of one level; the top also takes the partition's abstract, whose views every stage
+# from the floorplan on reads
 define level_stages
 $(1)_SETUP := flow/$(1)/setup.tcl flow/lib/kit.tcl
 $(1)_DIR := $(BUILD_ROOT)/$(1)
@@ -54,33 +55,33 @@ $(1)-scan: $(1)-synth $(2)
 	$$(call run_stage,$(1),scan,2_1_scan.odb,$$($(1)_DIR)/1_synth.v flow/stages/scan.tcl $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
 
 $(1)-floorplan: $(1)-scan
-	$$(call run_stage,$(1),floorplan,2_floorplan.odb,$$($(1)_DIR)/2_1_scan.odb $$($(1)_DIR)/1_synth.kept flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),floorplan,2_floorplan.odb,$$($(1)_DIR)/2_1_scan.odb $$($(1)_DIR)/1_synth.kept flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
 
 $(1)-global_place: $(1)-floorplan
-	$$(call run_stage,$(1),global_place,3_1_global_place.odb,$$($(1)_DIR)/2_floorplan.odb flow/stages/global_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),global_place,3_1_global_place.odb,$$($(1)_DIR)/2_floorplan.odb flow/stages/global_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
 
 $(1)-scan_chains: $(1)-global_place
-	$$(call run_stage,$(1),scan_chains,3_2_scan_chains.odb,$$($(1)_DIR)/3_1_global_place.odb flow/stages/scan_chains.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),scan_chains,3_2_scan_chains.odb,$$($(1)_DIR)/3_1_global_place.odb flow/stages/scan_chains.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
 
 $(1)-place: $(1)-scan_chains
-	$$(call run_stage,$(1),detail_place,3_place.odb,$$($(1)_DIR)/3_2_scan_chains.odb flow/stages/detail_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),detail_place,3_place.odb,$$($(1)_DIR)/3_2_scan_chains.odb flow/stages/detail_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
 
 .PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts: $(1)-place
-	$$(call run_stage,$(1),cts,4_1_cts.odb,$$($(1)_DIR)/3_place.odb flow/stages/cts.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
-	$$(call run_stage,$(1),hold,4_cts.odb,$$($(1)_DIR)/4_1_cts.odb flow/stages/hold.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),cts,4_1_cts.odb,$$($(1)_DIR)/3_place.odb flow/stages/cts.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
+	$$(call run_stage,$(1),hold,4_cts.odb,$$($(1)_DIR)/4_1_cts.odb flow/stages/hold.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-global_route: $(1)-cts
-	$$(call run_stage,$(1),global_route,5_1_global_route.odb,$$($(1)_DIR)/4_cts.odb flow/stages/global_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),global_route,5_1_global_route.odb,$$($(1)_DIR)/4_cts.odb flow/stages/global_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/route.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-route: $(1)-global_route
-	$$(call run_stage,$(1),detail_route,5_2_route.odb,$$($(1)_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),detail_route,5_2_route.odb,$$($(1)_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-eco: $(1)-route
-	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb flow/stages/eco.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb flow/stages/eco.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-final: $(1)-eco
-	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB),$(OPENROAD))
+	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-gds: $(1)-final $(4)
 	$$(call run_stage,$(1),gds,6_final.gds,$$($(1)_DIR)/6_final.def flow/stages/gds.tcl flow/stages/gds.py $$($(1)_SETUP) $(5),$(OPENROAD))
