@@ -25,13 +25,13 @@ report_corner_slack 5_1_routed_before_repair
 # routed), then route the changed nets again. Setup is repaired by sizing, pin swaps and
 # cloning alone: with buffering, one round strung 38 single buffers on a scan path, which
 # ended 1.93 ns short once legalized, and removing buffers once the router holds the nets
-# crashed it (in GlobalRouter::removeNet).
+# crashed it (in GlobalRouter::removeNet) or broke its edge usage (GRT-0228).
 global_route -start_incremental
 if {[info procs after_global_route] ne ""} {
   after_global_route
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect
