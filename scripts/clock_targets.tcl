@@ -118,12 +118,20 @@ proc drives_clock {pin} {
   return $found
 }
 
-# Sort every sink's latency by clock and place: a partition instance, or top
+# Sort every sink's latency by clock and place: a partition instance, the root, or top.
+# The divider's own registers and the root reset synchronizer are clocked on the root of
+# clk_core, ahead of the balance delay, and lead its tree by design: they are reported apart.
+set root_registers {u_clock_reset.u_divider.* u_clock_reset.u_root_reset.*}
 set latency [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   if {[drives_clock $pin]} continue
   set name [get_full_name $pin]
   set place top
+  foreach pattern $root_registers {
+    if {[string match $pattern $name]} {
+      set place root
+    }
+  }
   foreach partition $partitions {
     if {[string match $partition/* $name]} {
       set place $partition
@@ -153,7 +161,7 @@ proc latencies {clock {place ""}} {
   set values {}
   dict for {key list} $::latency {
     lassign $key name where
-    if {$name eq $clock && ($place eq "" ? $where ne "sram" : $where eq $place)} {
+    if {$name eq $clock && ($place eq "" ? $where ni {sram root} : $where eq $place)} {
       lappend values {*}$list
     }
   }
@@ -169,6 +177,11 @@ foreach clock $clocks {
   }
   lassign [spread $values] least largest
   row "skew within $clock, [llength $values] sinks" [expr {$largest - $least}] limit $skew_limit
+  set values [latencies $clock root]
+  if {[llength $values] > 0} {
+    lassign [spread $values] least largest mean
+    row "root registers of $clock ahead of the balance delay, [llength $values], mean latency" $mean
+  }
 }
 
 # Hold the insertion delay from the top's clock pin to the partitions' registers and every
