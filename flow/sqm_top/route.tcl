@@ -75,4 +75,9 @@ proc before_global_route {} {
 proc after_global_route {} {
   estimate_parasitics -global_routing
   balance_partition_pins -global_routing
+
+  # Route the new buffers' nets, which repair needs with parasitics of their own
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -global_routing
 }
