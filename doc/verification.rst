@@ -73,9 +73,12 @@ than 40 s in Verilator.
        later records against the model, which holds the INVALID history entries and the untouched
        filter state
    * - merge
-     - a CODE_PHASE write that moves a code epoch to just after a dump
+     - a CODE_PHASE write that moves a code epoch to just after a dump, L1 and L5 slots started
+       on their last chip in partitions 0 and 3, and an L1 slot of partition 3 moved to a code
+       epoch on the sample before an epoch mark
      - merge and dump counts and long integrations read over the bus, and the records, against the
-       model
+       model. The slots started on their last chip must dump at their first sample, and the dump
+       that drains across the mark must be counted in the old buffer.
    * - align
      - ALIGN_RATE changed at each epoch mark: a positive rate through several wraps up to the hold
        at ``k = 2``, a negative rate through several wraps down to the hold at ``k = -1``, then a
@@ -193,11 +196,11 @@ passes, its target stays on the pending list with its figure.
 Mutants that no test can reach
 ------------------------------
 
-The mutants below survive every run, and no stimulus at the pins can show them. Each entry gives
-what the mutant changes and why nothing downstream reaches an output. Mutants that act only while
-``test_mode`` is 1 (the SRAM access block in the memory wrappers and the reset bypass in
-``sqm_reset_sync``) are left to the scan shift simulation, because the functional testbench never
-leaves ``func`` mode.
+The mutants below survive every run, and no stimulus at the pins can show them within the time
+budget of the runs. Each entry gives what the mutant changes and why nothing downstream reaches an
+output. Mutants that act only while ``test_mode`` is 1 (the SRAM access block in the memory
+wrappers and the reset bypass in ``sqm_reset_sync``) are left to the scan shift simulation, because
+the functional testbench never leaves ``func`` mode.
 
 .. list-table::
    :header-rows: 1
@@ -205,17 +208,6 @@ leaves ``func`` mode.
 
    * - Mutant
      - Why no port shows it
-   * - ``sqm_reset_sync``: ``first_stage`` stuck at 1 in the top's clk_core synchronizer
-       (``u_clock_reset.u_core_reset``)
-     - The clk_core reset is released one edge early. The dividers take their reset from the
-       separate root synchronizer, so clk_smp, clk_meas and their resets keep their timing, and
-       the first sample strobe still comes five clk_core edges after the release. The registers
-       in the sample banks that release the partitions' clk_core resets again, and the partitions'
-       own synchronizers, release one edge early as well, well before the first sample reaches a
-       partition. Until the first sample strobe the inputs of every other clk_core flop of the
-       alignment, the sample banks and the partitions are at their reset values, so the early
-       edge changes none of them. Both designs are in the same state once the partitions' resets
-       have released, and identical from then on.
    * - ``sqm_engine_divider``: ``overflow`` never loaded (``start`` stuck at 1 in its logic)
      - ``overflow`` is set when the upper part of the scaled dividend is not below the divisor. The
        first quotient bit is then always 1, so the saturation checks on ``quotient[31]`` give the
@@ -246,3 +238,26 @@ leaves ``func`` mode.
        transfer and changes again only after the acknowledge has crossed to hclk and a new request
        has crossed back. The clk_core side writes the shadow word within a few clk_core cycles of the
        toggle, so it always takes the word of the current transfer.
+   * - ``sqm_corr_correlator``: ``high_run`` stuck at 1 in the enable of a bank's upper clock gate
+     - The upper bits of an idle sub-slot's bank then go on adding while the slot does not run. An
+       idle slot never dumps, and it leaves idle only through a start, whose step selects no bank
+       and so begins both halves of every tap from zero. The changed bits are never read.
+   * - ``sqm_command``: ``window_req`` left high after the grant of a window read
+     - The command unit then keeps sending reads of LTI_SEL after the response, and drops them
+       only on a reset. The lti mux lets the engine come first on a shared partition, so the
+       engine's reads keep their timing. The command unit takes a window response only in
+       ``LTI_WAIT``. An LTI_SEL write completes its acknowledge across both synchronizers before
+       the next LTI_DATA_LO read reaches ``EXECUTE``, so every response taken in ``LTI_WAIT`` is of
+       the current LTI_SEL and carries the same word, at most three clk_meas cycles sooner.
+   * - ``sqm_sram_history``: load enable of the request register inverted
+     - Each history access then uses the address and data of the cycle before its request. The
+       history is read only through ``g`` and ``hist_ok``, which need ``n_h = 64`` and a valid
+       entry 64 epochs back, so at least 65 processed epochs. Each must outlast the engine's work
+       on it and hold a code epoch of the slot, so such a run is several times the longest case
+       and breaks the 40 s budget of all runs.
+
+The early release of the top's clk_core synchronizer (``first_stage`` stuck at 1 in
+``u_clock_reset.u_core_reset``) is not in this list. ``div_sync`` is taken by a port register on
+the clk_core tree, which that reset clears, so a ``div_sync`` held high across the release of
+``rst_n`` is taken one clk_core edge early and the divided clocks restart one edge early. No run
+holds ``div_sync`` high across a release yet, so this mutant still survives.

@@ -226,10 +226,14 @@ class Case:
         self.write(nco_address(satellite, band, field_index), value)
 
     def end_next_period(self, satellite, band, samples):
-        """Write a CODE_PHASE that ends the period after the slot's next code epoch this many samples later.
+        """Place a code epoch this many samples after the slot's next one, inside the merge zone.
 
-        The slot then has a code epoch that many samples after a dump, on purpose inside the
-        merge zone, and the case checks that it comes exactly there."""
+        The case checks that the slot has a code epoch exactly that many samples after a dump."""
+        self.shorten_next_period(satellite, band, samples)
+        self.boundaries[(satellite >> 2, (band << 2) | (satellite & 3))] = samples
+
+    def shorten_next_period(self, satellite, band, samples):
+        """Write a CODE_PHASE that ends the period after the slot's next code epoch this many samples later."""
         program = self.programs[(satellite, band)]
         target = (samples - 0.5) * program.code_freq
         ticks = int(math.ceil(target / float(1 << 32)))
@@ -237,7 +241,6 @@ class Case:
         if not 0 <= fraction < 1 << 18 or ticks >= program.length:
             raise CaseError("no code phase ends a period %d samples after an epoch" % samples)
         self.nco(satellite, band, 2, ((program.length - ticks) << 18) | fraction)
-        self.boundaries[(satellite >> 2, (band << 2) | (satellite & 3))] = samples
 
     def first_mark(self, accesses):
         """Return a mark sample that leaves room for this many more accesses."""
@@ -658,7 +661,7 @@ def case_backpressure(num_taps):
 def case_merge(num_taps):
     case = Case("merge", "code-phase writes that end a code period just after a dump", 5, num_taps)
     satellites = (0, 1, 2, 3)
-    first = case.first_mark(2 * 4 * 4 + 1)
+    first = case.first_mark(2 * 4 * 4 + 2 * 4 + 1)
     case.set_marks(first, 3)
     setup_engine(case)
 
@@ -673,6 +676,16 @@ def case_merge(num_taps):
     for satellite in satellites:
         for band in (0, 1):
             case.track(satellite, band, first, **options.get((satellite, band), {}))
+
+    # Start an L1 slot of the last partition on its last chip too, and run another beside it
+    case.track(14, 0, first, chip=codes.L1_LENGTH - 1, fraction=0.8)
+    case.track(12, 0, first)
+
+    # Put a code epoch on the sample before the second mark, so that its dump drains across the
+    # mark and must still go into the old buffer
+    epochs = [e for e in case.programs[(12, 0)].code_epochs(case.marks[1]) if e >= case.marks[0]]
+    case.at((epochs[-2] + epochs[-1]) // 2)
+    case.shorten_next_period(12, 0, case.marks[1] - 1 - epochs[-1])
 
     # End a code period 127 samples after a dump, the last that merges, on an L5 and an L1 slot,
     # and 128 samples after one, the first that dumps, on another L1 slot
@@ -699,6 +712,7 @@ def case_merge(num_taps):
     case.buffer_read_out((1,), (0,), buffer=1)
     case.buffer_read_out((2,), (1,), buffer=1)
     case.buffer_read_out((0, 3), (0, 1), buffer=1, taps=())
+    case.buffer_read_out((12, 14), (0,), buffer=1, taps=())
 
     # Change both rates of a running L1 slot between two of its code epochs, and stop a
     # running L5 slot at its next one
