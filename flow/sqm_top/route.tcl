@@ -76,8 +76,10 @@ proc after_global_route {} {
   estimate_parasitics -global_routing
   balance_partition_pins -global_routing
 
-  # Route the new buffers' nets, which repair needs with parasitics of their own
+  # Route the new buffers' nets, which repair needs with parasitics of their own, and
+  # estimate before the next incremental round opens (estimated inside it, repair stopped
+  # with EST-0104)
   global_route -end_incremental
-  global_route -start_incremental
   estimate_parasitics -global_routing
+  global_route -start_incremental
 }
