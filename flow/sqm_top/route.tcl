@@ -69,17 +69,3 @@ proc before_global_route {} {
   check_placement -verbose
 }
 
-# Balance each partition's two clock pins again on the routed trunk wires: balanced on
-# placement's estimate, they came out 0.40 to 0.55 ns apart at the slow corner once routed
-# (run sqm_top_route_1), against a budget of 0.10 ns
-proc after_global_route {} {
-  estimate_parasitics -global_routing
-  balance_partition_pins -global_routing
-
-  # Route the new buffers' nets, which repair needs with parasitics of their own, and
-  # estimate before the next incremental round opens (estimated inside it, repair stopped
-  # with EST-0104)
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-}
