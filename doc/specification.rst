@@ -489,7 +489,10 @@ Each divided clock leaves its divider one clock-to-output after clk_core. The ro
 therefore passes a matching balance delay and the three roots leave the clock unit together. The
 generated clocks are defined on the scan mux outputs, after the divider registers. Partitions take
 clk_core and clk_meas as pins, and inside the partition the clk_meas tree is padded to the insertion
-delay of the clk_core tree.
+delay of the clk_core tree. At the top, clk_smp and hclk are padded to the mean arrival at the
+partitions' flops as well. hclk is asynchronous to the family in ``func``, but in ``shift`` every
+root carries scan_clk, and an unpadded hclk tree would be about 3.6 ns early against its
+neighbours.
 
 Divider restart
 ~~~~~~~~~~~~~~~
@@ -572,7 +575,15 @@ The flip-flops form 20 scan chains. Chains 0 to 15 run through the partitions (c
 stitches them. In test mode the output of each reset synchronizer, and of the register that
 releases each partition's clk_core reset again, is bypassed to its pin reset, so scan data in
 these flops never reaches a reset. A chain crosses between clock trees only through a lockup
-latch, and no chain ends on the first stage of a synchronizer.
+latch, and no chain ends on the first stage of a synchronizer. At the top, the registers clocked
+on the root of clk_core (the dividers, the root reset synchronizer and the divider's ``div_sync``
+register) lead the clk_core tree by its insertion delay. They form a scan domain of their own,
+entered from the nearest tree register and left through a lockup latch. Each latch is placed at
+the register it feeds.
+
+``scan_en`` reaches every scan flop and the partitions' ``scan_en`` pins through a buffer tree.
+The flow gives each partition pin a buffer of its own and each 600 um area of the top's scan flops
+one buffer, and buffers the nets below them for slew and fanout.
 
 Floorplan
 ---------
