@@ -4,7 +4,7 @@ Partition to GDS, second pass
 Run ``sqm_corr_route_2`` builds the partition of the frozen RTL to GDS with
 ``make sqm_corr-gds THREADS=12`` from synthesis to the tree and ``THREADS=10`` from global routing
 on. The RTL is that of commit 95d936e, and the flow that of commit e9cabe8 to the tree and of
-commit d4549bd (the repair at global route by sizing) from global routing on. It answers the misses
+commit d454ada (the repair at global route by sizing) from global routing on. It answers the misses
 of ``sqm_corr_route_1`` and its whole sign-off run.
 
 ===================================  ===============================  ===============================
