@@ -14,3 +14,6 @@ sqm_top_clock_trials,2026-12-21,sqm_top,clock trees on the partition's placed ab
 sqm_corr_route_1,2026-12-21,sqm_corr,GDS,3301995,5,-0.822,-52.64,,,-0.194,-0.24,,,+0.032 fast,0,0 router; 1 antenna net,1116324,57,sqm_corr_route_1.rst
 sqm_top_route_1,2026-12-21,sqm_top,GDS,3301995,5,-3.142,-5.77,-1.366,-1.37,1.638,0.00,7.148,0.00,-1.073 fast clk_meas,0,0 router,8856828,74 (partitions as macros),sqm_top_route_1.rst
 signoff_1,2026-12-21,both,whole sign-off runs (top without its verdict),3301995,5,-0.998 corr / -3.316 top,-90.78 corr / -7.92 top,,,,,,,-0.063 corr shift / -2.85 top shift,0,partition DRC pass; top not finished,,,signoff_1.rst
+sqm_corr_route_2,2026-12-21,sqm_corr,GDS,95d936e,5,-0.103,-0.21,,,-0.934,-3.94,,,+0.035 fast,0,0 router; 0 antenna nets,1121397,60,sqm_corr_route_2.rst
+sqm_top_route_2,2026-12-21,sqm_top,GDS,e1552fc,5,-0.274,-0.27,1.693,0.00,1.385,0.00,6.532,0.00,-0.057 slow hclk,0,0 router; 0 antenna nets,8447138,74 (partitions as macros),sqm_top_route_2.rst
+signoff_2,2026-12-21,both,whole sign-off runs,95d936e corr / e1552fc top,5,-1.290 corr / -0.487 top,-15.47 corr / -0.49 top,,,,,,,-0.227 top func slow / -1.131 top shift slow,0,partition DRC pass; top LVS fails (169 edge faults),,,signoff_2.rst

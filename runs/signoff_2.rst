@@ -11,7 +11,7 @@ with its repeated scan-input notes left out), and the figures are in ``runs/sign
 Partition
 ---------
 
-The run took 92 minutes with 4 cores, most of it in the DRC decks (5,378 s) and the mutants
+The run took 94 minutes with 4 cores, most of it in the DRC decks (5,378 s) and the mutants
 (5,477 s). Its verdict::
 
     SIGNOFF FAIL sqm_corr (not signed off): 24 passed; failed: antenna, slack, clocks;
