@@ -36,8 +36,8 @@ Results are in the run records.
      - Each reset synchronizer output, and the register that releases each partition's clk_core
        reset again, is bypassed to its pin reset in test mode, and ``rst_n`` and ``hresetn`` are
        held at 1 in shift.
-     - passed on the final netlists of both levels (run records sqm_corr_route_1 and
-       sqm_top_route_1): scan shift simulation through all 20 chains with 0 in each synchronizer
+     - passed on the final netlists of both levels (run records sqm_corr_route_2 and
+       sqm_top_route_2): scan shift simulation through all 20 chains with 0 in each synchronizer
        flop and in the partitions' reset release registers
    * - R3
      - ``res_ready`` held low stalls the engine past the next epoch mark. The partitions flip back
@@ -54,7 +54,7 @@ Results are in the run records.
      - The restart only stretches, and the first rising edge comes at a fixed offset after
        ``div_sync``, which C4 settles.
      - passed: bench run data_bits, and the divider-phase simulation on the RTL and on the final
-       netlists of both levels with their clock trees (sqm_top_route_1)
+       netlists of both levels with their clock trees (sqm_top_route_2), first edges at E0 + 5
    * - R5
      - A code-phase write of 1022.8 chips puts the next C/A epoch 34 clk_core cycles after a dump
        that needs up to 224 cycles to drain. The second dump overwrites the first or is lost.
@@ -62,9 +62,8 @@ Results are in the run records.
      - A dump register is busy for 255 clk_core cycles after it is taken, so a code epoch fewer than
        128 samples after the slot's previous dump is merged into the next integration and
        counted.
-     - passed: bench run merge on the RTL of the freeze. On the RTL of the layouts on record
-       (commit 3301995) the merge run fails, not on this rule but on a slot started on its last
-       chip, whose NCO words were applied a second time
+     - passed: bench run merge, and the gate-level runs of both levels' final netlists in their
+       whole sign-off runs (run record of the second sign-off runs)
    * - R6
      - A rate of -21 LSB per cycle from a phase of 0x8000_0000 carries on each cycle, so L5 slips
        a sample in each sample period, and the one real wrap gives no carry.
@@ -86,9 +85,9 @@ Results are in the run records.
      - serious
      - A delay cell on each crossing bit at its narrowest point, about 230 a partition, and the
        selected dump captured in clk_meas before the adder. Skew is reported without the derate.
-     - partly passed: sign-off's func-mode hold is met at every corner in the partition, and at
-       the top fails only on one scan input path (-0.082 ns). open: the top's shift-mode hold
-       (-2.85 ns, hclk registers) and the crossing report's figures, in the README
+     - partly passed: the partition meets hold at every corner in both modes in its whole
+       sign-off run. open: at the top, hold at the AHB inputs (-0.227 ns func, -1.131 ns shift,
+       slow corner), and the crossing report's figures, in the README
    * - R9
      - The register list comes to 7,936 flops at seven taps and about 8,900 in all, against 7,400
        stated. The 1,670 um core was too narrow and the top row too short.
@@ -103,9 +102,10 @@ Results are in the run records.
      - minor
      - The read time of each SRAM is stated, and each SRAM output is registered before
        arithmetic.
-     - open: slow-corner setup fails in sign-off at both levels (-0.998 ns in the partition,
-       -3.316 ns at the top), on paths that are not SRAM reads: no SRAM output is on the ten worst
-       paths of either level
+     - open: slow-corner setup fails in sign-off at both levels (-1.290 ns in the partition,
+       -0.487 ns at the top, second sign-off runs), on paths that are not SRAM reads: the
+       partition's misses run from the dump registers through the tap select, and the top's one
+       miss is the epoch mark from the capture register
    * - C1
      - A reset of hclk alone leaves the two halves of the AHB crossing out of step. The clk_meas
        half still holds a request that the cleared hclk half no longer knows.
