@@ -12,46 +12,43 @@ notes, test plan and design review are in `doc/`.
 
 ## State
 
-Both levels have been taken to GDS. The partition has a whole sign-off run in both modes on record
-(SIGNOFF FAIL, with DRC and LVS passing); the top's whole run had printed every check but DRC
-when these records were written, and its verdict is not on record. The RTL is frozen at commit
-95d936e (see below). The layouts on record were built from the RTL of commit 3301995, which
-differs from the frozen RTL in one line of the partition channel; they must be built again from
-the frozen RTL. Nothing is signed off, and every item that failed stands in `signoff/pending`
-with its figure. The run records are `runs/sqm_corr_route_1.rst`, `runs/sqm_top_route_1.rst`
-and `runs/signoff_1.rst`.
+Both levels were built again to GDS from the frozen RTL (the top with one post-freeze RTL change,
+below) and each has a whole sign-off run in both modes on record (`runs/signoff_2.rst`). Nothing is
+signed off. The partition fails only setup on one select path and one SRAM output's load; the
+top fails LVS, because it was routed against the partition's abstract from its tree stage, and a
+set of timing and electrical items. Every failed item stands in `signoff/pending` with its
+figure. Figures below come from runs `sqm_corr_route_2` and `sqm_top_route_2` and their sign-off
+runs, made on commits 95d936e (partition RTL), e1552fc (top RTL) and the flow commits named in the
+run records; the records were written on commit 6651006 and after.
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/` holds the records and `runs/runs.csv` the table.
-Layout figures are from the routed runs `sqm_corr_route_1` (flow of commit 1e5960c) and
-`sqm_top_route_1` (flow of commit 7017138), on the RTL of commit 3301995.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass, RTL, both levels | all | 13 of 14 at the top and 12 of 13 in the partition on the layouts' RTL (merge fails); 14 of 14 with the frozen RTL | sign-off bench check in `sqm_top.full` and `sqm_corr.full`; bench run on the freeze commit |
-| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,409 | bench run workload |
+| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | second sign-off runs (bench, gatesim) |
+| All bench runs together | under 40 s | 76 to 83 s of run time, measured while the flow used most of the cores | bench check, sign-off `--only bench` on the tree of commit 6ab9736 |
+| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,409 | bench run workload (`runs/signoff.csv`) |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
-| Mutants caught, all modules / control logic, top | 26 of 30 / 14 of 20 | 26 of 30 / 15 of 20 on the frozen RTL (one more proved equivalent, one set aside) | sign-off mutants check (`--only coverage,mutants` on commit 95d936e) |
-| Mutants caught, all modules / control logic, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 on the frozen RTL | sign-off mutants check (`--only coverage,mutants` on commit 95d936e) |
-| Line and branch coverage of the RTL by the bench | 90% each | 99.0% and 97.9% in the partition, 99.0% and 97.7% at the top, on the frozen RTL | sign-off coverage check (`--only coverage,mutants` on commit 95d936e) |
-| Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,042 at `NUM_TAPS` 5, the nearest of 5 to 8 | synthesis of commit 3301995; `runs/num_taps.rst` for the choice |
-| Top cells of its own logic | about 14,000 (size bar 42,000) | 14,946 | synthesis of commit 3301995 |
-| Partition utilization, 2:1 outline | 56% | 52.5% placed, 56.9% final | `make check-clock-targets` on `sqm_corr_route_1` |
-| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_1` |
+| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | second partition sign-off run |
+| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (one proved equivalent, one set aside) | second top sign-off run |
+| Line and branch coverage of the RTL by the bench | 90% each | partition 99.0% and 97.9%; top passes both | second sign-off runs |
+| Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,130 at `NUM_TAPS` 5, the nearest of 5 to 8 | `runs/signoff.csv`; `runs/num_taps.rst` for the choice |
+| Partition utilization, 2:1 outline | 56% | 55.4% placed, 60.4% final | `make check-clock-targets` on `sqm_corr_route_2` |
+| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_2` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.270 ns | `sqm_corr_place_4` |
-| Placed slack, top clk_core and clk_meas | -0.29 ns and -1.14 ns | +0.116 ns and +1.855 ns | `sqm_top_route_1`, placement |
-| Placed slack, top clk_smp and hclk | -0.57 ns, bound | -0.870 ns (a func-mode scan path), +7.374 ns | `sqm_top_route_1`, placement |
-| Routed setup, slow corner | met | partition -0.998 ns (358 endpoints), top -3.316 ns (11) | sign-off slack check |
-| Routed hold, every corner | met | partition met in func, -0.063 ns in shift; top -0.082 ns in func (one scan path), -2.85 ns in shift | sign-off slack check |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.030 ns, clk_meas 5.596 ns | `make check-clock-targets` |
-| Skew within a clock and across crossings | 0.6 ns | within the partition's trees 0.48 and 0.41 ns; top clk_core 4.28 ns (the root group), clk_meas 1.47 ns | `make check-clock-targets` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss; flat clk_meas to clk_core setup -1.822 ns | `make check-crossings` |
-| Flat timing of the hierarchy, final netlists and SPEF, both modes | met | func slow: clk_core -3.485 ns (4,413 endpoints), clk_meas -0.305 ns; func fast: 3 endpoints; shift slow: 19,515 endpoints | `make check-flat-timing` |
-| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | sign-off ir check |
-| DRC, LVS, antennas | clean | partition: LVS, DRC and routing rules pass, one antenna net; top: antennas and routing rules pass, LVS stops on the partition not yet signed off, DRC not finished | sign-off |
+| Placed slack, top clk_core, clk_smp, clk_meas, ideal clocks | -0.29, -0.57, -1.14 ns | +0.484, +1.380, +2.326 ns | `sqm_top_route_2`, placement |
+| Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top -0.487 ns (1) | second sign-off runs |
+| Routed hold, every corner and mode | met | partition met; top -0.227 ns func and -1.131 ns shift at the AHB inputs | second sign-off runs |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 4.898 ns, clk_meas 5.386 ns | `make check-clock-targets` |
+| Skew within a clock | 0.6 ns | clk_core 4.489 ns, clk_meas 1.367 ns, clk_smp 0.458 ns at the slow corner | `make check-clock-targets` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow -1.369 ns, top clk_smp to clk_core skew 1.07 ns, flat slow -1.385 ns | `make check-crossings` |
+| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.277 ns (2,284 endpoints); shift setup met, shift hold -1.346 ns (98) | `make check-flat-timing` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | second sign-off runs |
+| DRC, LVS, antennas | clean | partition clean; top antennas and routing rules pass, LVS fails (169 edge faults, one short), DRC see the run record | second sign-off runs |
 
 ## What is closed and what is open
 
@@ -59,65 +56,46 @@ Closed:
 
 - The specification, interface, integration notes, test plan and review table, the bit-accurate
   model with its generated cases, the full RTL of both levels at `NUM_TAPS` 5, and the
-  self-checking bench, which passes 14 of 14 items on the frozen RTL.
-- Placed timing within 5% of the period on clk_core and clk_meas at both levels
-  (`sqm_corr_place_4`, `sqm_top_route_1`).
-- The back-end flow of both levels to GDS, driven by make with a database after each stage:
-  clock trees (the partition's two trees padded together, the top's trunks with a tap beside
-  each partition and a gate copy for each tap region), hold repair, global and detailed routing
-  with antenna diodes, an ECO stage, fill without decap cells, GDS, and the partition's abstract
-  with one corner a session.
-- Both levels routed with no router violations: the partition in `sqm_corr_route_1`, the top in
-  `sqm_top_route_1`, and a whole sign-off run of the partition in both modes (`sqm_corr.full`).
-- The project's own checks in `make signoff`, each seen to fail once on a bad input: the scan shift
-  simulation passes through all 20 chains of the final netlists with 0 in every synchronizer flop,
-  the divider-phase simulation passes on the RTL and on the final netlists with their trees, and
-  the four-state reset simulation passes on the RTL and the synthesized netlists. The crossing
-  report, flat timing and the clock and utilization check run and report the misses below.
+  self-checking bench, which passes every run on the RTL and on both levels' final netlists.
+- Placed timing within 5% of the period on every clock at both levels.
+- The back-end flow of both levels to GDS, driven by make with a database after each stage.
+- The partition's whole sign-off run in both modes: DRC, LVS, antennas, routing, the grid, IR
+  drop, crossings, equivalence, gate-level runs, coverage and mutants pass.
+- The project's own simulations, each seen to fail once on a bad input: the scan shift simulation
+  through all 20 chains of the final netlists, the divider-phase simulation on the RTL and on the
+  final netlists with their trees, and the four-state reset simulation on the RTL and the
+  synthesized netlists all pass. The floorplan and scan check passes on both placed levels.
+- `make ci` passes all 11 steps in 1,240 s on commit 16e6fe9, run from a checkout with an empty
+  build folder and an empty home.
 
 Open:
 
-- The layouts on record predate the freeze by one line of the partition channel (a slot started on
-  its last chip had its NCO words applied twice, found by a new bench test). Both levels must be
-  built again from the frozen RTL, and the bench's merge run fails on the layouts' RTL until then.
-- `make ci` fails one of its 11 steps on commit 5dfa8f3: the floorplan check, on the partition's
-  placed utilization of 52.5% against 56% within 2 points.
-- Surviving mutants without a better test: at the top a code-phase start on the last chip of
-  partition 3 (`shadow_last` stuck at 0), a dump tag load (`u_dump.load[0]` stuck at 1), the
-  command unit's `window_req`, a history request gate enable and a prefix adder's propagate bit;
-  in the partition the integration unit's `read_valid`, the SRAM wrapper's test mode, the NCO
-  load's `accept` and a correlator bank's clock gate enable (`high_run`). The test plan gives
-  `read_valid` and `accept` as changes that no pin can observe, with the reasoning.
-- Routed setup misses at both levels. In the partition (-0.998 ns) a weak gate drives a long net
-  and the tree's skew (0.48 ns) costs the rest; a sizing ECO on the routed database could not be
-  routed (DRT-1010). At the top every clk_core miss touches the divider's root group, which the
-  clock unit clocks 4 ns ahead of the trees: `div_sync` is sampled there and its budget counts
-  from the trees, and hold delay cells for root-to-tree paths slow the divider. The RTL must
-  register what crosses between the root group and the trees.
-- Routed hold misses in shift mode at the top (-2.85 ns): the hclk tree is 3.6 ns shorter than the
-  family's and nothing balances them when every root carries scan_clk. The top's scan_en reaches
-  the partitions 13.9 ns late in shift mode.
-- Flat timing of the hierarchy misses widely: 4,413 clk_core endpoints at the slow corner in func
-  mode and 19,515 in shift mode. At the top the partitions' clk_meas pins are reached 0.40 to
-  0.55 ns after their clk_core pins (budget 0.10 ns), which every clk_meas to clk_core crossing
-  inside a partition loses, and the crossing report misses in 5 of its 6 sessions.
-- The gate-level simulations fail at both levels with random initial states: the aligner's
-  assertion sees two sample steps in consecutive cycles, so a register on the sample strobe's path
-  is not reset.
-- Clock targets: clk_meas insertion 5.596 ns against 5.1, skew within trees above 0.2 ns at both
-  levels, the partitions' pins reached at 2.6 to 3.2 ns against 2.4, and the partition's placed
-  utilization 52.5% against 56%.
-- The top's electrical limits (slew up to 5.19 ns on the nets of the diodes beside partition
-  pins, capacitance over on 38 pins, fanout 16 on two clock buffers), the partition's (slew on 9
-  pins, capacitance on 8), one antenna net in the partition, and reset crossings between hclk
-  and clk_core without entries at the top.
-- The top's clk_smp at placement (-0.870 ns, bound -0.57 ns), on a func-mode scan path from a
-  lockup latch that the chain stitching placed about 2,000 um from the register after it.
-- The top's whole sign-off run: its LVS stopped because the partition is not yet signed off, and
-  its DRC decks on the flattened top were still running when these records were written, so the
-  top has no verdict on record.
-- Every open item stands in `signoff/pending` with its figure. The routed records are in
-  `runs/sqm_corr_route_1.rst` and `runs/sqm_top_route_1.rst`.
+- The top's LVS and macro views: it was routed against the partition's abstract from its tree
+  stage, whose obstructions left the partition's later wires uncovered. 169 top wires touch the
+  partition's Metal2 and Metal3 and two short a pair of `lti_rdata` bits. The abstract now blocks
+  every layer it uses over the outline; the top must be placed and routed again against it.
+- Partition setup, -1.290 ns on 76 endpoints: the dump integration's 64-way tap select, one
+  clk_core period from a dump register to `captured_tap`, where a single-drive gate drives
+  106 fF of routed wire. The ECO stage is still report-only, because routed ECOs stopped with
+  DRT-1010, so routed misses stand as routed.
+- Top timing: the epoch mark's net from `u_capture.pin_epoch_reg`, kept for the RTL's hold delay
+  cell and so never buffered (setup -0.487 ns, 560 fF); hold at the AHB inputs (-0.227 ns func,
+  -1.131 ns shift); port skew in shift (3.2 ns), since the registers on clk_core's root lead the
+  family's tree when scan_clk drives every root.
+- Electrical: slew up to 5.30 ns on the diodes beside the partitions' output pins at the top
+  (39 pins); one partition SRAM output at 69 fF against 64 fF.
+- Clocks: a lockup latch's clock pin at 713 ps of slew at the top; two of the top's clk_core
+  register taps stopped padding after one buffer, so their registers lead by up to 1.5 ns; the
+  partitions' clock pins are 0.15 to 0.39 ns apart (budget 0.10 ns) and reached at 2.5 to 2.9 ns
+  (budget 2.4); skew within the partitions' trees is about 0.4 ns (budget 0.2 ns).
+- Crossings at the top: the root reset synchronizer's first stage ends the root scan domain and
+  so feeds the lockup latch after it.
+- The crossing report and flat timing miss as listed in the table; most of the flat misses are
+  clk_meas to clk_core crossings inside the partitions, which lose the pins' skew.
+- All bench runs together take about twice the 40 s budget.
+- Surviving mutants without a better test: at the top the core reset's early release (which the
+  new `div_sync` register makes observable), a CMC compare fold and a prefix adder's propagate
+  bit. The test plan gives the reasoning for the survivors that no port shows.
 
 ## RTL freeze
 
@@ -125,6 +103,11 @@ The RTL is frozen at commit 95d936e. After the freeze an RTL change needs a reas
 report, a review finding or a failing test, and its commit message names it. The specification
 derives the partition outline (1950.24 by 975.24 um) and the top die (7876.32 by 1470.42 um)
 from the frozen RTL's synthesized area, in its section on the RTL freeze.
+
+One RTL change followed the freeze, in commit e1552fc: `div_sync` is taken first by a register on
+the clk_core tree and then by the divider's root register, because the top's first whole sign-off
+run failed setup (-3.316 ns) and port skew (3.99 ns) on it. The divided clocks' first rising edge
+after a restart therefore comes at E0 + 5.
 
 ## Repository
 
@@ -156,11 +139,8 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 5dfa8f3 it passed 10 of its 11 steps in 936 s and failed the
-floorplan check on the partition's placed utilization (52.5% against 56% within 2 points). That
-run was made in a clone whose build folder held the partition's synthesis and placement from a
-first attempt on commit df82529, stopped because its floorplan check pulled the partition's
-routing into CI (fixed in 5dfa8f3).
+ends with a line `ci: N passed, M failed`. On commit 16e6fe9 it passed all 11 steps in 1,240 s,
+run by `.ci/run` in a fresh checkout with an empty build folder and home.
 
 | Command | What it does |
 |---|---|
@@ -172,5 +152,6 @@ routing into CI (fixed in 5dfa8f3).
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-A full `make signoff` takes several hours: on 15 cores the partition reached GDS in about 75
-minutes (51 of them in detailed routing) and the top in about 75 minutes.
+A full `make signoff` takes several hours: on 15 cores the partition reaches GDS in about 75
+minutes and the top in about 80, the partition's sign-off run takes about 95 minutes with 4
+cores, and the top's is longer, most of it in the DRC decks on the flattened top.
