@@ -119,19 +119,16 @@ proc drives_clock {pin} {
 }
 
 # Sort every sink's latency by clock and place: a partition instance, the root, or top.
-# The divider's own registers and the root reset synchronizer are clocked on the root of
-# clk_core, ahead of the balance delay, and lead its tree by design: they are reported apart.
-set root_registers {u_clock_reset.u_divider.* u_clock_reset.u_root_reset.*}
+# Sinks clocked on the root of clk_core, ahead of its balance delay (the divider's registers,
+# the root reset synchronizer and the lockup latch after them), lead its tree by design: they
+# are those reached before the balance delay's output, and are reported apart.
+set balance_pin [lindex [get_pins -quiet u_clock_reset.u_balance.u_delay/X] 0]
+set root_limit [expr {$balance_pin eq "" ? "" : [clock_latency $balance_pin clk_core rise]}]
 set latency [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   if {[drives_clock $pin]} continue
   set name [get_full_name $pin]
   set place top
-  foreach pattern $root_registers {
-    if {[string match $pattern $name]} {
-      set place root
-    }
-  }
   foreach partition $partitions {
     if {[string match $partition/* $name]} {
       set place $partition
@@ -142,7 +139,11 @@ foreach pin [sta::all_registers -clock_pins] {
   foreach clock $clocks {
     set value [clock_latency $pin $clock $edge]
     if {$value ne ""} {
-      dict lappend latency [list $clock $place] $value
+      set where $place
+      if {$clock eq "clk_core" && $root_limit ne "" && $where eq "top" && $value < $root_limit} {
+        set where root
+      }
+      dict lappend latency [list $clock $where] $value
       if {$sram} {
         dict lappend latency [list $clock sram] $value
       }
