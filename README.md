@@ -44,7 +44,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top -0.487 ns (1) | second sign-off runs |
 | Routed hold, every corner and mode | met | partition met; top -0.227 ns func and -1.131 ns shift at the AHB inputs | second sign-off runs |
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 4.898 ns, clk_meas 5.386 ns | `make check-clock-targets` |
-| Skew within a clock | 0.6 ns | clk_core 4.489 ns, clk_meas 1.367 ns, clk_smp 0.458 ns at the slow corner | `make check-clock-targets` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 0.529 ns (its 11 root registers, ahead of the balance delay by design, apart), clk_smp 0.458 ns, clk_meas 1.367 ns, hclk 0.648 ns | `make check-clock-targets` |
 | Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow -1.369 ns, top clk_smp to clk_core skew 1.07 ns, flat slow -1.385 ns | `make check-crossings` |
 | Flat timing of the hierarchy, both modes | met | func slow clk_core -1.277 ns (2,284 endpoints); shift setup met, shift hold -1.346 ns (98) | `make check-flat-timing` |
 | Static IR drop per rail | 3% (1.5% a level) | passes at both levels | second sign-off runs |
