@@ -38,8 +38,10 @@ the stream. A run is chosen with ``+test=NAME``, checks each word on ``res_data`
 long-integration read against the case, fails on a missing or extra word, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. The three transfers of a long-integration read run back to
 back, each address phase in the data phase before it, so the slave must take an address in the
-cycle that ends the previous transfer. A watchdog ends a run that hangs. All runs together take less
-than 40 s in Verilator.
+cycle that ends the previous transfer. A watchdog ends a run that hangs. The runs must take less
+than 40 s together in Verilator. On commit 8d5da3e's bench they took 75 s one after another, built
+at ``-O1`` as the sign-off command builds them, so the nine cases must be shortened (the longest are
+backpressure, reset_core, workload and data_bits, at 10 to 12 s each).
 
 .. list-table::
    :header-rows: 1

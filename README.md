@@ -28,7 +28,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | second sign-off runs (bench, gatesim) |
-| All bench runs together | under 40 s | 76 to 83 s of run time, measured while the flow used most of the cores | bench check, sign-off `--only bench` on the tree of commit 6ab9736 |
+| All bench runs together | under 40 s | 75 s, nine runs one after another, built at -O1 | the bench of commit 8d5da3e, timed on its own |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,409 | bench run workload (`runs/signoff.csv`) |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
