@@ -91,6 +91,12 @@ if {[info exists scan_root_clock_pin]} {
     }
     incr index
   }
+  # Leave the root domain on no synchronizer's first stage, which would then feed the latch
+  set end [expr {[llength $root] - 1}]
+  while {$end > 0 && [string match *first_stage* [[lindex $root $end] getName]]} {
+    set root [lreplace $root $end-1 $end [lindex $root $end] [lindex $root $end-1]]
+    incr end -1
+  }
   dict set ordered_domain $root_clock [concat [lrange $tree 0 $nearest] $root [lrange $tree $nearest+1 end]]
   puts "Domain $root_domain: [llength $root] scan registers on $scan_root_clock_pin, after [[lindex $tree $nearest] getName]"
 }
