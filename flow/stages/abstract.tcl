@@ -36,12 +36,13 @@ if {$source eq "3_place.odb"} {
   }
 }
 
-# Outline, pins and obstructions for the level above. Each layer the partition uses is blocked
-# over its whole outline: with obstructions only where its wires run, the top routed through the
-# gaps of a tree-stage abstract, and 169 of its wires touched the routed partition's (top LVS in
-# run sqm_top_route_2)
+# Outline, pins and obstructions for the level above. The obstructions follow the wires of the
+# stage the abstract is written from, so the top is routed only against the final one: routed
+# against the tree stage's, 169 top wires touched the partition's later wires (top LVS in run
+# sqm_top_route_2). Blocking each used layer over the whole outline hides the partition's
+# TopMetal1 supply straps from the top's grid (PSM-0069).
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+  write_abstract_lef $build_dir/$design_name.lef
 }
 
 # Timing view at one corner, from the functional constraints; one session for each corner,
