@@ -82,8 +82,10 @@ What the top's remaining misses come from:
 * LVS and the macro views: the top was routed against the partition's abstract from its tree
   stage, whose obstructions cover only what the unrouted partition had on Metal2 to Metal5. 169
   top wires touch the routed partition's wires near its north edge, and two of them short
-  ``lti_rdata[119]`` with ``lti_rdata[120]`` over ``u_corr1``. The abstract now blocks every layer
-  it uses over its whole outline, and the top must be placed and routed again against it.
+  ``lti_rdata[119]`` with ``lti_rdata[120]`` over ``u_corr1``. The top must be placed and routed
+  again against the partition's final abstract. An abstract that blocks every used layer over
+  the whole outline was tried, and the top's floorplan then stopped with PSM-0069: the
+  partition's TopMetal1 supply straps were hidden from the top's grid.
 * Setup (-0.487 ns) and the largest capacitance (560 fF) are one net: ``u_capture.pin_epoch_reg``
   feeds the RTL's hold delay cell, whose input net the flow keeps, so repair never buffers it.
 * Slew on the diodes beside the partitions' output pins, up to 5.30 ns: the partitions' drivers

@@ -72,8 +72,10 @@ Open:
 
 - The top's LVS and macro views: it was routed against the partition's abstract from its tree
   stage, whose obstructions left the partition's later wires uncovered. 169 top wires touch the
-  partition's Metal2 and Metal3 and two short a pair of `lti_rdata` bits. The abstract now blocks
-  every layer it uses over the outline; the top must be placed and routed again against it.
+  partition's Metal2 and Metal3 and two short a pair of `lti_rdata` bits. The top must be placed
+  and routed again against the partition's final abstract, as `make` does when it is not told
+  otherwise. An abstract that blocks every used layer over the whole outline was tried and hides
+  the partition's TopMetal1 supply straps from the top's grid (PSM-0069).
 - Partition setup, -1.290 ns on 76 endpoints: the dump integration's 64-way tap select, one
   clk_core period from a dump register to `captured_tap`, where a single-drive gate drives
   106 fF of routed wire. The ECO stage is still report-only, because routed ECOs stopped with
