@@ -91,7 +91,8 @@ Open:
   partitions' clock pins are 0.15 to 0.39 ns apart (budget 0.10 ns) and reached at 2.5 to 2.9 ns
   (budget 2.4); skew within the partitions' trees is about 0.4 ns (budget 0.2 ns).
 - Crossings at the top: the root reset synchronizer's first stage ends the root scan domain and
-  so feeds the lockup latch after it.
+  so feeds the lockup latch after it. The stitching now ends that domain on another register
+  (commit 313c4e7), which no routed layout has yet.
 - The crossing report and flat timing miss as listed in the table; most of the flat misses are
   clk_meas to clk_core crossings inside the partitions, which lose the pins' skew.
 - All bench runs together take about twice the 40 s budget.
