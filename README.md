@@ -39,7 +39,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,130 at `NUM_TAPS` 5, the nearest of 5 to 8 | `runs/signoff.csv`; `runs/num_taps.rst` for the choice |
 | Partition utilization, 2:1 outline | 56% | 55.4% placed, 60.4% final | `make check-clock-targets` on `sqm_corr_route_2` |
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_route_2` |
-| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.270 ns | `sqm_corr_place_4` |
+| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.07 ns | `sqm_corr_route_2`, placement |
 | Placed slack, top clk_core, clk_smp, clk_meas, ideal clocks | -0.29, -0.57, -1.14 ns | +0.484, +1.380, +2.326 ns | `sqm_top_route_2`, placement |
 | Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top -0.487 ns (1) | second sign-off runs |
 | Routed hold, every corner and mode | met | partition met; top -0.227 ns func and -1.131 ns shift at the AHB inputs | second sign-off runs |
