@@ -13,8 +13,9 @@ notes, test plan and design review are in `doc/`.
 ## State
 
 Both levels were built again to GDS from the frozen RTL (the top with one post-freeze RTL change,
-below) and each has a whole sign-off run in both modes on record (`runs/signoff_2.rst`). Nothing is
-signed off. The partition fails only setup on one select path and one SRAM output's load; the
+below) and each was given a whole sign-off run in both modes (`runs/signoff_2.rst`). The
+partition's run is complete; the top's had printed every check but DRC when these records were
+written, and its verdict is not yet on record. Nothing is signed off. The partition fails only setup on one select path and one SRAM output's load; the
 top fails LVS, because it was routed against the partition's abstract from its tree stage, and a
 set of timing and electrical items. Every failed item stands in `signoff/pending` with its
 figure. Figures below come from runs `sqm_corr_route_2` and `sqm_top_route_2` and their sign-off
