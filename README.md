@@ -15,7 +15,12 @@ notes, test plan and design review are in `doc/`.
 Both levels were built again to GDS from the frozen RTL (the top with one post-freeze RTL change,
 below) and each was given a whole sign-off run in both modes (`runs/signoff_2.rst`). The
 partition's run is complete; the top's had printed every check but DRC when these records were
-written, and its verdict is not yet on record. Nothing is signed off. The partition fails only setup on one select path and one SRAM output's load; the
+written, and its verdict is not yet on record. That top was routed against the partition's
+tree-stage abstract and fails LVS. The top was then built again against the partition's final
+abstract (`runs/sqm_top_route_3.rst`), and a partial sign-off run of that layout (LVS, macro views,
+crossings, slack, clocks, electrical) passes LVS but for the partition's inside, the macro views
+and crossings. `signoff/pending` lists the items of that layout for the checks it ran, and of the
+whole runs for the rest. Nothing is signed off. The partition fails only setup on one select path and one SRAM output's load; the
 top fails LVS, because it was routed against the partition's abstract from its tree stage, and a
 set of timing and electrical items. Every failed item stands in `signoff/pending` with its
 figure. Figures below come from runs `sqm_corr_route_2` and `sqm_top_route_2` and their sign-off
@@ -71,29 +76,33 @@ Closed:
 
 Open:
 
-- The top's LVS and macro views: it was routed against the partition's abstract from its tree
-  stage, whose obstructions left the partition's later wires uncovered. 169 top wires touch the
-  partition's Metal2 and Metal3 and two short a pair of `lti_rdata` bits. The top must be placed
-  and routed again against the partition's final abstract, as `make` does when it is not told
-  otherwise. An abstract that blocks every used layer over the whole outline was tried and hides
-  the partition's TopMetal1 supply straps from the top's grid (PSM-0069).
+- The top of `sqm_top_route_2` was routed against the partition's abstract from its tree stage,
+  whose obstructions left the partition's later wires uncovered: 169 top wires touch the
+  partition's Metal2 and Metal3 and two short a pair of `lti_rdata` bits. Built again against the
+  final abstract (`sqm_top_route_3`), the top passes LVS but for the partition's inside, which
+  waits for the partition's own pass; that layout has no whole sign-off run and no DRC yet. An
+  abstract that blocks every used layer over the whole outline was tried and hides the
+  partition's TopMetal1 supply straps from the top's grid (PSM-0069).
 - Partition setup, -1.290 ns on 76 endpoints: the dump integration's 64-way tap select, one
   clk_core period from a dump register to `captured_tap`, where a single-drive gate drives
   106 fF of routed wire. The ECO stage is still report-only, because routed ECOs stopped with
   DRT-1010, so routed misses stand as routed.
-- Top timing: the epoch mark's net from `u_capture.pin_epoch_reg`, kept for the RTL's hold delay
-  cell and so never buffered (setup -0.487 ns, 560 fF); hold at the AHB inputs (-0.227 ns func,
-  -1.131 ns shift); port skew in shift (3.2 ns), since the registers on clk_core's root lead the
-  family's tree when scan_clk drives every root.
-- Electrical: slew up to 5.30 ns on the diodes beside the partitions' output pins at the top
-  (39 pins); one partition SRAM output at 69 fF against 64 fF.
+- Top timing (`sqm_top_route_3`): setup -0.081 ns on `div_sync`'s transfer from its tree
+  register to the divider's root register; hold at the AHB inputs (-0.146 ns func at the typical
+  corner, -0.547 ns shift); port skew in shift (3.2 ns), since the registers on clk_core's root
+  lead the family's tree when scan_clk drives every root. In `sqm_top_route_2` the epoch mark's
+  net from `u_capture.pin_epoch_reg`, kept for the RTL's hold delay cell and so never buffered,
+  also missed setup (-0.487 ns, 560 fF).
+- Electrical: slew up to 6.73 ns on the diodes beside the partitions' output pins at the top
+  (113 pins in `sqm_top_route_3`, 39 in `sqm_top_route_2`); one partition SRAM output at 69 fF
+  against 64 fF.
 - Clocks: a lockup latch's clock pin at 713 ps of slew at the top; two of the top's clk_core
   register taps stopped padding after one buffer, so their registers lead by up to 1.5 ns; the
   partitions' clock pins are 0.15 to 0.39 ns apart (budget 0.10 ns) and reached at 2.5 to 2.9 ns
   (budget 2.4); skew within the partitions' trees is about 0.4 ns (budget 0.2 ns).
-- Crossings at the top: the root reset synchronizer's first stage ends the root scan domain and
-  so feeds the lockup latch after it. The stitching now ends that domain on another register
-  (commit 313c4e7), which no routed layout has yet.
+- Crossings at the top of `sqm_top_route_2`: the root reset synchronizer's first stage ended the
+  root scan domain and so fed the lockup latch after it. The stitching now ends that domain on
+  another register (commit 313c4e7), and `sqm_top_route_3` passes crossings.
 - The crossing report and flat timing miss as listed in the table; most of the flat misses are
   clk_meas to clk_core crossings inside the partitions, which lose the pins' skew.
 - All bench runs together take about twice the 40 s budget.
