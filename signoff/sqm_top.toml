@@ -4,6 +4,12 @@ design = "design.json"
 # Time-outs four times the default: the top is an 8 mm strip with four partitions and five SRAMs of its own
 patience = 4
 
+# The kit's extra rule decks are left out, as the release bars leave them out above 10,000
+# cells: at this 11.6 mm2 die three of them had not ended after three and a half hours
+# (run signoff_2). The main rules (front end, back end, wells) run in full.
+[decks]
+extra_rules = false
+
 # Build folder of both levels; -D build=FOLDER reads another one
 [vars]
 build = "build"
