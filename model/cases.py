@@ -45,6 +45,9 @@ events.hex
        the first hclk cycle after release. ERROR is accepted, and so is OKAY
        with data[31:8], the register's reset value (the cases use CTRL,
        whose reset value is 0). The sample stream goes on
+    32 as 31, with div_sync raised during the reset and held high until
+       after the first clk_core edge at which the released port register
+       takes it. The divided clocks must then restart from that edge
     7F marker, no bus action; data 1 marks the workload's fully loaded epoch
        mark, data 2 the start of its read-out
     FF end of stimulus, on the last sample
@@ -61,28 +64,31 @@ Timing rules of the stimulus
     The reference model applies a bus write at its event's sample and does an
     epoch's engine work at its mark, because it cannot know the bus or engine
     latency to the sample. So every case keeps each bus operation, from its
-    event's sample to its latest completion (assuming 40 samples, 457 ns, per
-    AHB access, queued in file order), at least 200 samples away from every
-    epoch mark and, for NCO writes, from every code epoch of the slot written.
-    Writes to CTRL and the engine's settings, and reads of STATUS and
-    ALIGN_RATE, fall outside the engine's activity, taken as 13,000 samples
-    after each mark (6,500 clk_meas cycles). An LTI read of a long
-    integration starts at least 328 samples after the last code epoch that
-    dumped into the word and ends at least 200 before the next, and reads only
-    words with a dump count above zero. res_ready goes low only while the
-    engine is idle, and no code epoch comes 100 to 160 samples after its
-    slot's previous dump, where the merge rule would be tight, unless the case
-    places one exactly 127 or 128 samples after it to test that rule.
+    event's sample to its latest completion (assuming 30 samples, 343 ns, per
+    AHB access and 110 samples, 1.26 us, per long-integration read, queued in
+    file order), at least 200 samples away from every epoch mark and, for NCO
+    writes, from every code epoch of the slot written. Writes to CTRL and the
+    engine's settings, and reads of STATUS and ALIGN_RATE, fall outside the
+    engine's activity, which the model takes as 2,900 samples after each mark
+    and 150 more for each satellite-band with a dump in the epoch. An LTI read
+    of a long integration starts at least 328 samples after the last code epoch
+    that dumped into the word and ends at least 200 before the next, and reads
+    only words with a dump count above zero. res_ready goes low only while the
+    engine is idle, and no code epoch comes 100 to 160 samples after its slot's
+    previous dump, where the merge rule would be tight, unless the case places
+    one exactly 127 or 128 samples after it to test that rule.
 
     A stream may end while the engine still works on the last epoch. The bench
     then goes on launching zero samples with no epoch mark, and the model runs
     on the same zeros until the engine's work is done.
 
-Most signals use code rates of about half a chip per sample and an epoch of
-20,460 samples, which is ten L1 code periods and one L5 code period, so the
-code and carrier measurements stay coherent from epoch to epoch. Some slots
-use narrower tap spacings, with their code rate lowered to match, or run at
-half the tap rate so that the spacing shows in the tap ticks.
+Most signals use code rates of about half a chip per sample, and each epoch
+is only as long as the engine's work and the bus operations in it need, a few
+thousand samples. An L1 slot then dumps once or more in every epoch, while an
+L5 code period (about 20,460 samples) spans several epochs, so a case places
+each L5 code epoch in the epoch that needs it by the slot's start chip. Some
+slots use narrower tap spacings, with their code rate lowered to match, or run
+at half the tap rate so that the spacing shows in the tap ticks.
 """
 
 import math
@@ -93,21 +99,24 @@ import numpy as np
 import codes
 import registers as reg
 from align import Aligner
-from chip import (Chip, Event, ModelError, ENGINE_SAMPLES, OP_WRITE, OP_READ, OP_WRITE_BYTE, OP_WRITE_HALF,
+from chip import (Chip, Event, ModelError, engine_samples, OP_WRITE, OP_READ, OP_WRITE_BYTE, OP_WRITE_HALF,
                   OP_WRITE_ERROR, OP_LTI_READ, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
-                  OP_CORE_RESET, OP_MARKER, OP_END)
+                  OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
 from frontend import BandSignal, FrontEnd
 
-EPOCH = 20460
-ACCESS = 40                   # samples per AHB access, assumed worst case
+ACCESS = 30                   # samples per AHB access, assumed worst case
+LTI_ACCESS = 110              # samples per long-integration read of three accesses
 GUARD = 200                   # samples between a bus operation and what it must not meet
 DUMP_WRITE = 128              # samples from a code epoch until its dump is in the SRAM
 READ_AFTER_MARK = 500         # first LTI read of an epoch's buffer after its mark
 MERGE_ZONE = (100, 160)
+DENSE_CLEAR = 150             # samples from a code epoch to a mark of a short engine-off epoch
 HCLK_PER_SAMPLE = 11.428 / 20.0
 
-BUS_OPS = {OP_WRITE: 1, OP_READ: 1, OP_WRITE_BYTE: 1, OP_WRITE_HALF: 1, OP_WRITE_ERROR: 1, OP_LTI_READ: 3,
-           OP_BUS_RESET: 1, OP_CORE_RESET: 1}
+BUS_SAMPLES = {OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
+               OP_WRITE_ERROR: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_CORE_RESET: ACCESS,
+               OP_CORE_RESET_SYNC: ACCESS}
+RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC)
 ENGINE_WRITES = {reg.CTRL, reg.ALIGN_RATE} | reg.ENGINE_SETTINGS
 ENGINE_READS = {reg.STATUS, reg.ALIGN_RATE}
 
@@ -180,7 +189,7 @@ class Case:
 
     def _add(self, op, address=0, data=0):
         self.events.append(Event(self.cursor, op, address, data & 0xFFFFFFFF))
-        self.cursor += ACCESS * BUS_OPS.get(op, 0)
+        self.cursor += BUS_SAMPLES.get(op, 0)
 
     def write(self, address, data):
         self._add(OP_WRITE, address, data)
@@ -215,8 +224,8 @@ class Case:
         self.events.append(Event(sample, OP_READ, address, 0))
         self.cursor += int(cycles / HCLK_PER_SAMPLE) + 1
 
-    def core_reset(self, cycles, address):
-        self._add(OP_CORE_RESET, address, cycles)
+    def core_reset(self, cycles, address, hold_div_sync=False):
+        self._add(OP_CORE_RESET_SYNC if hold_div_sync else OP_CORE_RESET, address, cycles)
         self.cursor += cycles // 2 + 20
 
     def marker(self, identity, sample):
@@ -246,25 +255,41 @@ class Case:
         """Return a mark sample that leaves room for this many more accesses."""
         return int(math.ceil((self.cursor + accesses * ACCESS + 2 * GUARD) / 100.0)) * 100
 
-    def set_marks(self, first, count, spacing=EPOCH):
+    def set_marks(self, first, count, spacing):
         self.marks = [first + i * spacing for i in range(count)]
+
+    def bus_free(self):
+        """Return the sample at which the queued bus operations end."""
+        windows = bus_windows(sorted(self.events, key=lambda e: e.sample))
+        return max([end for _, end in windows] + [self.cursor])
+
+    def add_mark(self, earliest=0):
+        """Put a mark after the queued bus operations and after a sample, and return it."""
+        mark = int(math.ceil((max(self.bus_free() + GUARD + 1, earliest)) / 100.0)) * 100
+        self.marks.append(mark)
+        return mark
+
+    def engine_time(self, bands=None):
+        """Return the engine's time after a mark, for every programmed slot unless told fewer."""
+        return engine_samples(len(self.programs) if bands is None else bands)
 
     def finish(self):
         """End the stream after the last bus operation and the last mark."""
         windows = bus_windows(sorted(self.events, key=lambda e: e.sample))
         self.length = max([end for _, end in windows] + self.marks) + 2 * GUARD
 
-    def quiet(self, mark_index, offset=0):
+    def quiet(self, mark_index, offset=0, bands=None):
         """Return a sample after the engine's work of the epoch at a mark."""
-        return self.marks[mark_index] + ENGINE_SAMPLES + 2 * GUARD + offset
+        return self.marks[mark_index] + self.engine_time(bands) + 2 * GUARD + offset
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
               bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0,
-              slow=False, fraction=None):
+              slow=False, fraction=None, epoch_after=None):
         """Program a slot to start at the mark at start and make its satellite's signal.
 
         A slow slot runs its code at half the tap rate, so that its tap line steps on every
-        other sample and the tap spacing shows in the ticks."""
+        other sample and the tap spacing shows in the ticks. With epoch_after, the start chip
+        puts the slot's first code epoch about that many samples after its start."""
         random = self.random
         doppler = self.doppler.setdefault(satellite, -int(random.integers(300_000, 3_000_000)))
         length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
@@ -284,6 +309,10 @@ class Case:
                 raise CaseError("L5 start chip %d would cross the XA short cycle" % chip)
         if code_freq > 1 << (32 - spacing):
             raise CaseError("code rate above the tap rate limit")
+        if epoch_after is not None:
+            chip = length - int(epoch_after * code_freq / float(1 << 32))
+            if band == 1 and chip < 2040:
+                raise CaseError("L5 first code epoch %d samples after the start is too far" % epoch_after)
         offset = float(random.uniform(-0.15, 0.15)) if offset is None else offset
         nh = int(random.integers(0, 20)) if nh is None else nh
         carrier_error = float(random.uniform(-0.05, 0.05)) + carrier_offset
@@ -355,12 +384,12 @@ def bus_windows(events):
     windows = []
     for event in events:
         start = max(event.sample, free)
-        end = start + ACCESS * BUS_OPS.get(event.op, 0)
+        end = start + BUS_SAMPLES.get(event.op, 0)
         if event.op == OP_BUS_RESET:
             end += int((event.data & 0xFF) / HCLK_PER_SAMPLE) + 1
-        if event.op == OP_CORE_RESET:
+        if event.op in RESET_OPS:
             end += (event.data & 0xFF) // 2 + 20
-        if event.op in BUS_OPS:
+        if event.op in BUS_SAMPLES:
             free = end
         windows.append((event.sample, end))
     return windows
@@ -401,7 +430,7 @@ def validate(case, events, trace):
         # Keep engine settings and results still while the engine runs
         sensitive = (event.op in (OP_WRITE, OP_WRITE_BYTE, OP_WRITE_HALF) and address in ENGINE_WRITES) \
             or (event.op == OP_READ and address in ENGINE_READS) \
-            or event.op in (OP_CORE_RESET, OP_READY_LOW)
+            or event.op in RESET_OPS + (OP_READY_LOW,)
         for start, end in engine_windows:
             if first <= end + GUARD and last >= start:
                 if sensitive:
@@ -464,7 +493,7 @@ def run_case(case):
 
     # Go on past the stream with the zero samples that the bench launches after it, so that
     # the engine's work on the last epoch may end after the stream
-    padding = max(0, case.marks[-1] + EPOCH - case.length) if case.marks else 0
+    padding = max(0, case.marks[-1] + engine_samples(32) + 2 * GUARD - case.length) if case.marks else 0
     flags, l1_i, l1_q, l5_i, l5_q = (np.pad(a, (0, padding)) for a in (flags, l1_i, l1_q, l5_i, l5_q))
     chip = Chip(case.num_taps)
     try:
@@ -501,8 +530,10 @@ def case_workload(num_taps):
     satellites = range(16)
     first = case.first_mark(2 * 16 * 4 + 4)
 
-    # Put the later marks on odd samples, two clk_core cycles later against clk_meas than the first
-    case.marks = [first, first + EPOCH + 1, first + 2 * EPOCH + 1]
+    # Keep the first epoch to the count reads and both epochs to one L5 code period and a little
+    # more, so that every slot dumps in each. Put the later marks on odd samples, two clk_core
+    # cycles later against clk_meas than the first.
+    case.marks = [first, first + 4501, first + 22001]
     setup_engine(case, (("RATIO_NOM_L1", 0), ("RATIO_NOM_L5", 0), ("RATIO_THRESH", 1500)))
 
     # Start every slot; a few carry no signal, one has multipath, one diverges
@@ -511,10 +542,17 @@ def case_workload(num_taps):
             options = {}
 
             # Give every L1 slot each tap spacing in some partition, and run the odd ones with
-            # the two widest spacings at half the tap rate
+            # the two widest spacings at half the tap rate. A slot whose code period is longer
+            # than the first epoch ends one in it.
             if band == 0:
                 options["spacing"] = 1 + (satellite + (satellite >> 2)) % 4
                 options["slow"] = satellite % 2 == 1 and options["spacing"] <= 2
+                if options["spacing"] + options["slow"] >= 3:
+                    options["epoch_after"] = int(case.random.integers(300, 4000))
+
+            # End each L5 code period early in the first epoch, so that the next ends in the second
+            if band == 1:
+                options["epoch_after"] = int(case.random.integers(300, 1300))
 
             # Let the last partition's L5 slots, read after the second epoch, cross from overlay
             # index 15 to 16, where every bit of the index changes
@@ -526,6 +564,11 @@ def case_workload(num_taps):
                 options["echo"] = (0.5, 1.5)
             if (satellite, band) == (9, 0):
                 options["extra_code_freq"] = -50_000
+
+            # Let one L1 slot of the first channel in three more partitions drift slowly, so that
+            # the carries of its code NCO into bits 14 and 15 take every pattern
+            if (satellite, band) in ((1, 0), (4, 0), (13, 0)):
+                options["extra_code_freq"] = -20_000 - 10_000 * (satellite % 3)
 
             # Turn one L5 carrier in each partition by half a cycle, so every L5 integration
             # unit removes a sign. A further turn, the other way in the last partition, gives
@@ -543,7 +586,7 @@ def case_workload(num_taps):
 
     # Read out each buffer after its epoch, most satellites in the first, then status and alignment.
     # The second read-out ends while the engine still works, so it leaves out STATUS and ALIGN_RATE.
-    for index, buffer, group in ((1, 1, range(11)), (2, 0, range(11, 16))):
+    for index, buffer, group in ((1, 1, range(10)), (2, 0, range(10, 16))):
         case.at(case.marks[index] + READ_AFTER_MARK)
         if index == 1:
             case.marker(2, case.cursor)
@@ -559,21 +602,24 @@ def case_reset_core(num_taps):
     case = Case("reset_core", "rst_n alone while the slots dump, then programmed again", 2, num_taps)
     satellites = range(8)
     first = case.first_mark(2 * 8 * 4 + 1)
-
-    # Keep the first epoch to seven L1 code periods and start the third soon after the
-    # reprogramming; only the last epoch needs a whole L5 code period
-    starts = (first, first + 7 * EPOCH // 10, first + 7 * EPOCH // 10 + 22500)
-    case.marks = list(starts) + [starts[2] + EPOCH]
+    case.marks = [first]
     setup_engine(case)
+
+    # End an L5 code period in the first epoch on every other satellite
     for satellite in satellites:
         for band in (0, 1):
-            case.track(satellite, band, first)
+            options = {}
+            if band == 1 and satellite % 2 == 0:
+                options["epoch_after"] = int(case.random.integers(600, 2400))
+            case.track(satellite, band, first, **options)
+    case.add_mark(first + case.engine_time(0) + GUARD)
 
-    # Reset while the slots run and the engine is idle
+    # Reset while the slots run and the engine is idle, with div_sync held high across the
+    # release, then restart the dividers in step with the front end
     case.at(case.quiet(1))
     case.read(reg.STATUS)
     case.read(reg.ALIGN_RATE)
-    case.core_reset(40, reg.CTRL)
+    case.core_reset(40, reg.CTRL, hold_div_sync=True)
     case.at(case.cursor + 100)
     case.div_sync(0)
 
@@ -588,9 +634,12 @@ def case_reset_core(num_taps):
                 case.lti(lti_measurement(satellite, band, 0))
     case.write(reg.ADDRESS["SMOOTH_SHIFT"], 5)
     case.write(reg.CTRL, 1)
+    case.marks.append(case.first_mark(2 * 4 * 4))
     for satellite in range(4):
         for band in (0, 1):
-            case.track(satellite, band, case.marks[2])
+            options = {"epoch_after": int(case.random.integers(600, 2400))} if band == 1 else {}
+            case.track(satellite, band, case.marks[2], **options)
+    case.add_mark(case.marks[2] + case.engine_time(0) + GUARD)
 
     # Read the restarted slots after their first epoch
     case.at(case.marks[3] + READ_AFTER_MARK)
@@ -604,20 +653,24 @@ def case_reset_bus(num_taps):
     case = Case("reset_bus", "hresetn alone during bus traffic; results go on", 3, num_taps)
     satellites = (0, 5, 10, 15)
     first = case.first_mark(2 * 4 * 4 + 2)
-    case.set_marks(first, 2)
+    case.marks = [first]
     setup_engine(case, (("SMOOTH_SHIFT", 6),))
     for satellite in satellites:
         for band in (0, 1):
-            case.track(satellite, band, first)
+            options = {}
+            if band == 1 and satellite in (0, 10):
+                options["epoch_after"] = int(case.random.integers(600, 2400))
+            case.track(satellite, band, first, **options)
 
     # Reset the bus after a write between epochs
-    case.at(case.quiet(0))
+    case.at(case.quiet(0, bands=0))
     case.write(reg.ADDRESS["SMOOTH_SHIFT"], 6)
     case.bus_reset(25, reg.ADDRESS["SMOOTH_SHIFT"])
     case.read(reg.STATUS)
+    case.add_mark()
 
     # Reset it again while the engine works, then read the epoch it works on
-    case.at(case.marks[1] + 3000)
+    case.at(case.marks[1] + 1000)
     case.read(reg.ID)
     case.bus_reset(10, reg.ID)
     case.read(reg.ADDRESS["SMOOTH_SHIFT"])
@@ -627,21 +680,45 @@ def case_reset_bus(num_taps):
     return case
 
 
+def place_mark(case, earliest, code_epochs, clear=DENSE_CLEAR):
+    """Add a mark at or after a sample, with no code epoch in the samples before it that a dump
+    could still be draining from, and return it."""
+    mark = earliest
+    while True:
+        close = [e for e in code_epochs if mark - clear <= e <= mark + 1]
+        if not close:
+            break
+        mark = max(close) + clear + 1
+    case.marks.append(mark)
+    return mark
+
+
 def case_backpressure(num_taps):
-    case = Case("backpressure", "res_ready low across an epoch mark: two results, then overrun", 4, num_taps)
+    case = Case("backpressure", "res_ready low across an epoch mark: two results, then overrun, and the history "
+                "of both read 64 epochs later", 4, num_taps)
     satellites = (1, 6, 11, 12)
     first = case.first_mark(2 * 4 * 4 + 1)
-    case.set_marks(first, 3)
+    case.marks = [first]
     setup_engine(case)
+
+    # Hold the result port from before the second epoch until after the third mark. Keep the
+    # second epoch short, since the engine only posts what the FIFO takes of it.
+    low = case.quiet(0, bands=0)
+    second = int(math.ceil((low + ACCESS + GUARD) / 100.0)) * 100
+    third = second + 2500
+
+    # End an L5 code period in the first epoch on satellite 1, whose record is posted before
+    # the overrun, and in the second on satellite 11, whose long integration is read
+    epoch_after = {1: 1500, 11: second - first + 1000}
     for satellite in satellites:
         for band in (0, 1):
-            case.track(satellite, band, first)
-
-    # Hold the result port from before the second epoch until after the third mark
-    case.at(case.quiet(0))
+            options = {"epoch_after": epoch_after[satellite]} if band == 1 and satellite in epoch_after else {}
+            case.track(satellite, band, first, **options)
+    case.at(low)
     case.read(reg.STATUS)
     case.ready_low()
-    case.at(case.marks[2] + 400)
+    case.marks += [second, third]
+    case.at(third + 400)
     case.ready_high()
 
     # Read the overrun count and a long integration of the epoch after it
@@ -653,7 +730,23 @@ def case_backpressure(num_taps):
     # Read the measurements latched for idle slots beside running ones, which must hold
     for satellite in (0, 7, 10, 13):
         for band in (0, 1):
-            case.lti(lti_measurement(satellite, band, 0))
+            case.lti(lti_measurement(satellite, band, 1 if satellite == 13 else 0))
+
+    # Turn the engine off and run 62 short epochs, each writing INVALID history entries, so
+    # that the history has 64 entries when the engine runs again. Keep each mark clear of the
+    # dumps before it, so that the partitions report the epoch at once.
+    case.write(reg.CTRL, 0)
+    limit = case.bus_free() + 62 * 4 * DENSE_CLEAR + 10000
+    code_epochs = sorted(e for program in case.programs.values() for e in program.code_epochs(limit))
+    mark = place_mark(case, int(math.ceil((case.bus_free() + GUARD) / 100.0)) * 100, code_epochs)
+    for _ in range(61):
+        mark = place_mark(case, mark + DENSE_CLEAR, code_epochs)
+
+    # Turn the engine on after the last of them has been skipped. The next epoch reads the
+    # history of the overrun epoch: satellite 1's entry is valid, the others are INVALID.
+    case.at(mark + 2 * GUARD)
+    case.write(reg.CTRL, 1)
+    place_mark(case, max(case.bus_free() + GUARD, mark + 2200), code_epochs)
     case.finish()
     return case
 
@@ -662,17 +755,17 @@ def case_merge(num_taps):
     case = Case("merge", "code-phase writes that end a code period just after a dump", 5, num_taps)
     satellites = (0, 1, 2, 3)
     first = case.first_mark(2 * 4 * 4 + 2 * 4 + 1)
-    case.set_marks(first, 3)
+    case.marks = [first, first + 7000]
     setup_engine(case)
 
     # Start one sub-slot of an L1 and an L5 channel on the last chip, so that its first sample
     # ends a code period, and let the other sub-slot tick a chip on its first sample too. Run
     # one L5 slot at half the tap rate, since every other L5 slot ticks its tap line on every
-    # sample.
-    options = {(2, 1): {"chip": 5000},
-               (1, 1): {"chip": codes.L5_LENGTH - 1, "fraction": 0.8}, (0, 1): {"fraction": 0.8},
+    # sample, and let it end its code period in the second epoch.
+    options = {(2, 1): {"epoch_after": 2400},
+               (1, 1): {"chip": codes.L5_LENGTH - 1, "fraction": 0.8}, (0, 1): {"fraction": 0.8, "epoch_after": 1400},
                (3, 0): {"chip": codes.L1_LENGTH - 1, "fraction": 0.8}, (2, 0): {"fraction": 0.8},
-               (3, 1): {"slow": True}}
+               (3, 1): {"slow": True, "epoch_after": 7000 + 4600}}
     for satellite in satellites:
         for band in (0, 1):
             case.track(satellite, band, first, **options.get((satellite, band), {}))
@@ -698,7 +791,7 @@ def case_merge(num_taps):
     # Move an L1 code epoch to 0.2 chip after the next dump
     program = case.programs[(1, 0)]
     epochs = [e for e in program.code_epochs(case.marks[1]) if e > case.marks[0]]
-    case.at((epochs[3] + epochs[4]) // 2)
+    case.at((epochs[1] + epochs[2]) // 2)
     case.nco(1, 0, 2, (1022 << 18) | 209715)
 
     # Do the same on L5, at its first code epoch, so that both merges fall in the first epoch
@@ -707,51 +800,66 @@ def case_merge(num_taps):
     case.at((case.marks[0] + epochs[0]) // 2)
     case.nco(2, 1, 2, (10229 << 18) | 209715)
 
-    # Read counts and long integrations of the epoch with the merges, then of the next one
+    # Read counts and long integrations of the epoch with the merges
     case.at(case.marks[1] + READ_AFTER_MARK)
     case.buffer_read_out((1,), (0,), buffer=1)
     case.buffer_read_out((2,), (1,), buffer=1)
     case.buffer_read_out((0, 3), (0, 1), buffer=1, taps=())
     case.buffer_read_out((12, 14), (0,), buffer=1, taps=())
 
-    # Change both rates of a running L1 slot between two of its code epochs, and stop a
-    # running L5 slot at its next one
-    epochs = [e for e in case.programs[(2, 0)].code_epochs(case.marks[2]) if e > case.cursor + GUARD]
+    # Change both rates of a running L1 slot between two of its code epochs, and stop the slow
+    # L5 slot at its code epoch in this epoch
+    case.at(case.cursor + GUARD)
+    case.nco(3, 1, 3, 0)
+    epochs = [e for e in case.programs[(2, 0)].code_epochs(case.marks[1] + 20000) if e > case.cursor + GUARD]
     case.at((epochs[0] + epochs[1]) // 2)
     case.nco(2, 0, 0, case.programs[(2, 0)].carr_freq + 20_000)
     case.nco(2, 0, 1, case.programs[(2, 0)].code_freq + 13)
-    case.nco(3, 1, 3, 0)
+    case.add_mark(case.marks[1] + 5200)
 
     # Read the epoch after the merges, with the slots changed in it
     case.at(case.marks[2] + READ_AFTER_MARK)
     case.buffer_read_out((1,), (0,), buffer=0)
-    case.buffer_read_out((2,), (1,), buffer=0)
+    case.buffer_read_out((3,), (1,), buffer=0)
     case.buffer_read_out((2, 3), (0, 1), buffer=0, taps=())
     case.finish()
     return case
 
 
-def align_case(name, title, seed, num_taps, rates, read_status_at):
-    case = Case(name, title, seed, num_taps)
+def wraps_per_epoch(wraps, length):
+    return int(round(wraps * (1 << 32) / length)) & 0xFFFFFFFF
+
+
+def case_align(num_taps):
+    case = Case("align", "L5 alignment wrapping up into the hold at k = 2, down into the hold at k = -1, "
+                "then a rate of -21", 6, num_taps)
     satellites = (0, 5, 10, 15)
     first = case.first_mark(2 * 4 * 4 + 2)
-    case.set_marks(first, 4)
+    case.set_marks(first, 1, 0)
+    case.marks += [first + 3800, first + 8900, first + 14200]
+    lengths = [b - a for a, b in zip(case.marks[:-1], case.marks[1:])]
+    rates = [wraps_per_epoch(4.2, lengths[0]), wraps_per_epoch(-6.6, lengths[1]), (-21) & 0xFFFFFFFF, 0]
     setup_engine(case)
     case.write(reg.ALIGN_RATE, rates[0])
+
+    # End the L5 code period of the satellite read after each epoch in that epoch
+    epoch_after = {5: 1500, 10: lengths[0] + 1500, 0: lengths[0] + lengths[1] + 1000,
+                   15: lengths[0] + lengths[1] + 2500}
     for satellite in satellites:
         for band in (0, 1):
-            case.track(satellite, band, first)
+            options = {"epoch_after": epoch_after[satellite]} if band == 1 else {}
+            case.track(satellite, band, first, **options)
 
     # Change the rate between epochs and read the latched alignment
     for index in (1, 2, 3):
-        case.at(case.quiet(index - 1) + read_status_at[index - 1])
+        case.at(case.quiet(index - 1, bands=0 if index == 1 else None))
         case.read(reg.STATUS)
         case.read(reg.ALIGN_PHASE)
         case.read(reg.ALIGN_OFFSET)
         case.write(reg.ALIGN_RATE, rates[index])
         case.read(reg.ALIGN_RATE)
         if index > 1:
-            case.lti(lti_integration(5, 1, (index - 1) & 1, num_taps // 2))
+            case.lti(lti_integration(5 if index == 2 else 10, 1, (index - 1) & 1, num_taps // 2))
         case.lti(lti_measurement(10, 1, 1))
 
     # Clear the saturation flags one at a time, both set by now
@@ -772,49 +880,62 @@ def align_case(name, title, seed, num_taps, rates, read_status_at):
     return case
 
 
-def wraps_per_epoch(wraps):
-    return int(round(wraps * (1 << 32) / EPOCH)) & 0xFFFFFFFF
-
-
-def case_align(num_taps):
-    rates = [wraps_per_epoch(4.2), wraps_per_epoch(-6.6), (-21) & 0xFFFFFFFF, 0]
-    return align_case("align", "L5 alignment wrapping up into the hold at k = 2, down into the hold at k = -1, "
-                      "then a rate of -21", 6, num_taps, rates, (0, 0, 0))
-
-
 def case_data_bits(num_taps):
     case = Case("data_bits", "L1 data-bit transitions inside epochs, removed dump by dump, "
                 "with div_sync restarts at each clk_core phase", 8, num_taps)
     satellites = (0, 1, 2, 3, 4, 8)
+    late = (7, 10, 13, 15)
     first = case.first_mark(2 * 6 * 4 + 1)
-    case.set_marks(first, 3)
+    case.marks = [first]
     setup_engine(case)
     alternating = tuple([0, 1] * 32)
     patterns = {0: (alternating, 2), 1: (None, 1), 2: (None, 3), 3: ((0, 1, 1, 0, 1, 0, 0, 1), 1)}
-    for satellite in satellites:
+
+    # Spread the L5 code epochs over both full epochs, three of them on slots at quarter-chip spacing
+    for index, satellite in enumerate(satellites):
         for band in (0, 1):
             bits, periods = patterns.get(satellite, (None, 20))
             spacing = 2 if band == 1 and satellite in (0, 4, 8) else 1
-            case.track(satellite, band, first, bits=bits, bit_periods=periods, spacing=spacing)
+            options = {"epoch_after": 800 + 1400 * index} if band == 1 else {}
+            case.track(satellite, band, first, bits=bits, bit_periods=periods, spacing=spacing, **options)
 
     # Program slots of every channel while they are idle, to start at the second mark
     case.at(case.marks[0] + 3 * GUARD)
-    for satellite in (7, 10, 13, 15):
+    second = int(math.ceil((case.quiet(0, bands=0) + ACCESS + LTI_ACCESS + 2 * GUARD) / 100.0)) * 100
+    case.marks.append(second)
+    for index, satellite in enumerate(late):
         for band in (0, 1):
-            case.track(satellite, band, case.marks[1])
-
-    # Read the L1 long integrations of two epochs
-    for index, buffer in ((1, 1), (2, 0)):
-        case.at(case.marks[index] + READ_AFTER_MARK)
-        case.buffer_read_out(satellites, (0,), buffer=buffer)
+            options = {"epoch_after": 1000 + 900 * index} if band == 1 else {}
+            case.track(satellite, band, second, **options)
 
     # Restart the dividers inside and between the engine's work; results stay unchanged
-    for phase, sample in enumerate((case.marks[0] + 2500, case.quiet(0), case.marks[1] + 700, case.quiet(1))):
+    for phase, sample in ((0, case.marks[0] + 2500), (1, case.quiet(0, bands=0))):
         case.at(sample)
         case.div_sync(phase)
         case.at(sample + 100)
         case.read(reg.ID)
         case.lti(lti_measurement(8, 1, 0))
+    if case.bus_free() + GUARD > second:
+        raise CaseError("data_bits: the first epoch is too short for its bus operations")
+
+    # Read the L1 long integrations of the first full epoch, restarting the dividers in between
+    case.at(second + READ_AFTER_MARK)
+    case.buffer_read_out(satellites, (0,), buffer=1)
+    case.at(second + 700)
+    case.div_sync(2)
+    case.at(second + 800)
+    case.read(reg.ID)
+    case.lti(lti_measurement(8, 1, 0))
+    case.at(max(case.bus_free(), case.quiet(1, bands=2 * len(satellites))))
+    case.div_sync(3)
+    case.at(case.cursor + 100)
+    case.read(reg.ID)
+    case.lti(lti_measurement(8, 1, 0))
+    third = case.add_mark()
+
+    # Read the L1 long integrations of the second
+    case.at(third + READ_AFTER_MARK)
+    case.buffer_read_out(satellites, (0,), buffer=0)
 
     # Restart right after an epoch sample, where a stretched clk_meas could see one mark twice
     for index, phase in ((1, 1), (2, 3)):
@@ -828,30 +949,34 @@ def case_loop(num_taps):
     case = Case("loop", "cross-band delay loop closing over several epochs", 10, num_taps)
     satellites = range(8)
     first = case.first_mark(2 * 8 * 4 + 2)
-    case.set_marks(first, 4)
+    case.marks = [first, first + 3600, first + 9900, first + 16200]
     setup_engine(case, (("LOOP_GAIN", 2_500_000),))
+
+    # Spread the L5 code epochs so that every epoch has some; satellites 3, 4 and 5 are read
+    epoch_after = {0: 1000, 3: 2200, 1: 4500, 4: 6500, 6: 8000, 2: 11000, 5: 12500, 7: 14000}
     for satellite in satellites:
         for band in (0, 1):
-            case.track(satellite, band, first, offset=0.05)
+            options = {"epoch_after": epoch_after[satellite]} if band == 1 else {}
+            case.track(satellite, band, first, offset=0.05, **options)
     case.l5_lead = 0.7
 
     # Close the loop after the first epoch's work, then read the rate it leaves after each epoch
-    case.at(case.quiet(0))
+    case.at(case.quiet(0, bands=0))
     case.write(reg.CTRL, 3)
-    for index in (1, 2):
+    for index, satellite in ((1, 3), (2, 4)):
         case.at(case.quiet(index))
         case.read(reg.ALIGN_RATE)
         case.read(reg.ALIGN_PHASE)
         case.read(reg.ALIGN_OFFSET)
-        case.lti(lti_integration(3, 1, index & 1, num_taps // 2 - 1))
-        case.lti(lti_integration(3, 1, index & 1, num_taps // 2 + 1))
+        case.lti(lti_integration(satellite, 1, index & 1, num_taps // 2 - 1))
+        case.lti(lti_integration(satellite, 1, index & 1, num_taps // 2 + 1))
 
     # Read the alignment that the last epoch ran with
     case.at(case.marks[3] + READ_AFTER_MARK)
     case.read(reg.ALIGN_PHASE)
     case.read(reg.ALIGN_OFFSET)
-    case.lti(lti_integration(3, 1, 1, num_taps // 2 - 1))
-    case.lti(lti_integration(3, 1, 1, num_taps // 2 + 1))
+    case.lti(lti_integration(5, 1, 1, num_taps // 2 - 1))
+    case.lti(lti_integration(5, 1, 1, num_taps // 2 + 1))
     case.finish()
     return case
 
@@ -893,7 +1018,7 @@ def case_registers(num_taps):
     # Saturate the aligner high, then low, then stop it
     case.write(reg.ALIGN_RATE, 0x7FFFFFFF)
     first = case.first_mark(0)
-    case.set_marks(first, 4, spacing=2000)
+    case.set_marks(first, 4, 1000)
     case.at(first + 400)
     case.read(reg.STATUS)
     case.read(reg.ALIGN_OFFSET)

@@ -22,7 +22,8 @@ from engine import Engine, BandInput, s32
 from partition import Partition, ModelError
 import registers as reg
 
-ENGINE_SAMPLES = 13000        # engine time per epoch, samples (about 6,500 clk_meas cycles)
+ENGINE_BASE = 2900            # engine time per epoch with no valid satellite-band, samples
+ENGINE_PER_BAND = 150         # engine time for each satellite-band with a dump, samples
 READY_SETTLE = 200            # res_ready changes at least this far before a mark
 READY_RESUME = 1000           # res_ready restored at most this long after a mark
 FIFO_WORDS = 8
@@ -39,8 +40,18 @@ OP_READY_HIGH = 0x11
 OP_DIV_SYNC = 0x20
 OP_BUS_RESET = 0x30
 OP_CORE_RESET = 0x31
+OP_CORE_RESET_SYNC = 0x32
 OP_MARKER = 0x7F
 OP_END = 0xFF
+
+
+def engine_samples(bands):
+    """Return the longest engine time of an epoch, in samples, with this many valid satellite-bands.
+
+    The workload's engine takes 1,255 clk_meas cycles with no valid satellite and about 68 more
+    for each satellite-band with a dump (3,409 for all 32), which is 2,510 and 136 samples. The
+    figures here hold 13% or more above that."""
+    return ENGINE_BASE + ENGINE_PER_BAND * bands
 
 
 def package_taps(root):
@@ -88,7 +99,7 @@ class Chip:
         """Run the whole stream; fills in the data of read events and returns the trace."""
         length = len(epoch_flags)
         marks = [int(j) for j in np.nonzero(epoch_flags)[0]]
-        resets = [e.sample for e in events if e.op == OP_CORE_RESET]
+        resets = [e.sample for e in events if e.op in (OP_CORE_RESET, OP_CORE_RESET_SYNC)]
         if set(marks) & set(resets):
             raise ModelError("a core reset coincides with an epoch mark")
         self.trace.marks = marks
@@ -229,7 +240,10 @@ class Chip:
 
     def _engine_plan(self, mark, next_mark, length):
         """Return the satellites committed before the next mark and the end of the engine's activity."""
-        end = mark + ENGINE_SAMPLES
+        bands = sum(1 for partition in self.partitions for slot in range(8)
+                    if partition.counts[partition.buffer ^ 1][slot])
+        engine = engine_samples(bands)
+        end = mark + engine
         overlapping = [iv for iv in self.ready_low if iv[0] < end and iv[1] > mark]
         if not overlapping:
             if end > next_mark:
@@ -242,10 +256,10 @@ class Chip:
 
         # Resumed soon after the mark: the engine only waits
         if high <= mark + READY_RESUME:
-            if high + ENGINE_SAMPLES > next_mark:
+            if high + engine > next_mark:
                 raise ModelError("epoch at %d is too short after res_ready returns" % mark)
             self.fifo_words = 0
-            return 16, high + ENGINE_SAMPLES
+            return 16, high + engine
 
         # Held past the next mark: what fits in the FIFO is posted
         if high >= next_mark + READY_SETTLE and next_mark < length:
@@ -280,7 +294,7 @@ class Chip:
                 slot = (((event.address >> 6) & 1) << 2) | ((event.address >> 3) & 3)
                 buffer = (event.address >> 5) & 1
                 self.trace.lti_counts.append((event.sample, partition.counts[buffer][slot]))
-        elif op == OP_CORE_RESET:
+        elif op in (OP_CORE_RESET, OP_CORE_RESET_SYNC):
             event.data = (event.data & 0xFF) | (self._read(event.address) << 8)
             if event.data >> 32:
                 raise ModelError("reset value of 0x%03x does not fit in the event" % event.address)

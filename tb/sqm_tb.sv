@@ -12,7 +12,7 @@ module sqm_tb;
   localparam int MAX_EPOCHS = 1 << 16;
   localparam int AHB_WAIT_LIMIT = 1000;
   localparam int DRAIN_LIMIT = 20000;
-  localparam int TAIL_CYCLES = 500;
+  localparam int TAIL_CYCLES = 200;
   localparam int PHASE_START_LIMIT = 100;
   localparam int REPORT_LIMIT = 20;
   localparam int POLL_LIMIT = 20;
@@ -138,6 +138,7 @@ module sqm_tb;
   longint restart_edge = -100;
   int restart_count = 0;
   bit div_sync_last = 1'b0;
+  longint release_restart_edge = -1;
   int launched = 0;
   longint last_launch_edge = -1;
   int last_launch_restarts = 0;
@@ -306,7 +307,9 @@ module sqm_tb;
     end
   end
 
-  // Model the front end's divider and launch each sample 2.0 ns after its clk_smp edge
+  // Model the front end's divider and launch each sample at the clk_core falling edge after its
+  // clk_smp edge, 2.857 ns later and inside the input delay. Launching on an edge that the
+  // design sees anyway saves the simulator a time step for every sample.
   // The front end restarts by the rule of the divider sync: with E0 the first clk_core
   // edge that samples div_sync high, its edges up to E0 + 1 keep their schedule, the next
   // clk_smp and clk_meas rising edges come at E0 + 5, and a rise during E0 + 1 .. E0 + 4
@@ -344,7 +347,7 @@ module sqm_tb;
 
       // Launch the next sample, or zeros once the stream has ended
       if (sample_edge) begin
-        #2.0;
+        @(negedge clk_core);
         entry = launched < sample_count ? sample_table[launched] : '0;
         {fe_epoch, fe_l1_i, fe_l1_q, fe_l5_i, fe_l5_q} = entry[16:0];
 
@@ -438,6 +441,19 @@ module sqm_tb;
       end
       if (res_valid === 1'b1 && $isunknown(res_data)) begin
         fail($sformatf("unknown res_data %h with res_valid", res_data));
+      end
+
+      // After a release with div_sync held high, the divided clocks restart from the first
+      // edge at which the port register takes div_sync, so every clk_meas edge lies on that grid
+      if (toggled && !phase_active && release_restart_edge >= 0) begin
+        if (core_edge < release_restart_edge + 5 || (core_edge - release_restart_edge - 5) % 4 != 0) begin
+          fail($sformatf("first res_phase toggle after rst_n at clk_core edge %0d, off the restart at edge %0d that div_sync held across the release gives",
+                         core_edge, release_restart_edge));
+        end else begin
+          say($sformatf("[%0t] res_phase toggles from clk_core edge %0d on, %0d edges after the restart at %0d",
+                        $time, core_edge, core_edge - release_restart_edge, release_restart_edge));
+        end
+        release_restart_edge = -1;
       end
 
       // Check that res_phase toggles on every clk_meas rising edge
@@ -692,7 +708,11 @@ module sqm_tb;
   // Pulse rst_n during an access, then read in the first hclk cycle after release
   // The access in flight writes the complement of the reset value to a setting, so a
   // request that survives the reset and is carried out after release shows in the reads.
-  task automatic pulse_core_reset(input int cycles, input logic [11:0] addr, input logic [31:0] expected);
+  // With hold_sync, div_sync rises during the reset and stays high across the release. The
+  // clk_core reset then releases two edges after the first edge that sees rst_n high, and
+  // the port register takes div_sync at the edge after that.
+  task automatic pulse_core_reset(input int cycles, input logic [11:0] addr, input logic [31:0] expected,
+                                  input bit hold_sync);
     logic error;
     logic flight_error;
     logic [31:0] rdata;
@@ -722,6 +742,10 @@ module sqm_tb;
       begin
         repeat (cycles) begin
           @(posedge clk_core);
+          if (hold_sync && !div_sync) begin
+            #2.0;
+            div_sync = 1'b1;
+          end
         end
       end
       begin
@@ -734,9 +758,24 @@ module sqm_tb;
       end
     join
 
-    // Release with an address phase already on the bus
+    // Release with an address phase already on the bus, and let div_sync fall after the
+    // edge that takes it
     hclk_step();
     rst_n = 1'b1;
+    if (hold_sync) begin
+      release_restart_edge = core_edge + 3;
+      say($sformatf("[%0t] rst_n released with div_sync high, restart expected at clk_core edge %0d", $time,
+                    release_restart_edge));
+      fork
+        begin
+          while (core_edge < release_restart_edge + 2) begin
+            @(posedge clk_core);
+          end
+          #2.0;
+          div_sync = 1'b0;
+        end
+      join_none
+    end
     bus_address_now(1'b0, addr, HSIZE_WORD);
     bus_data(addr, error, rdata);
     say($sformatf("[%0t] read %03h in the first hclk cycle after rst_n: %s %08h", $time, addr,
@@ -886,8 +925,8 @@ module sqm_tb;
           end
           pulse_bus_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], compare, next_entry[31:0]);
         end
-        8'h31: begin
-          pulse_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]});
+        8'h31, 8'h32: begin
+          pulse_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]}, op == 8'h32);
         end
         8'h7F: begin
           say($sformatf("[%0t] marker %0d at sample %0d, %0d records checked", $time, data, sample, records_checked));
