@@ -743,10 +743,12 @@ def case_backpressure(num_taps):
         mark = place_mark(case, mark + DENSE_CLEAR, code_epochs)
 
     # Turn the engine on after the last of them has been skipped. The next epoch reads the
-    # history of the overrun epoch: satellite 1's entry is valid, the others are INVALID.
+    # history of the overrun epoch, where satellite 1's entry is valid and the others are
+    # INVALID, and the one after it the valid entries of the epoch that followed.
     case.at(mark + 2 * GUARD)
     case.write(reg.CTRL, 1)
-    place_mark(case, max(case.bus_free() + GUARD, mark + 2200), code_epochs)
+    mark = place_mark(case, max(case.bus_free() + GUARD, mark + 2200), code_epochs)
+    place_mark(case, mark + case.engine_time() + GUARD, code_epochs)
     case.finish()
     return case
 
