@@ -23,25 +23,83 @@ expected result words in order and the expected long-integration words. The mode
 gives the file formats.
 
 The cases use synthetic satellites with chosen PRNs, code delays, Doppler, data bits and a
-cross-band delay. Short epochs (about 24,000 samples) and fast code rates (``CODE_FREQ`` up to
-2^31 with ``m = 1``) keep the runs short. Because the engine's work per epoch does not depend on
-the epoch length, the short epochs still measure its time.
+cross-band delay. Each epoch is only as long as the engine's work and the bus operations in it
+need, from about 2,500 to 17,500 samples, and the code rates are the fastest that each tap spacing
+allows (``CODE_FREQ`` up to 2^31 with ``m = 1``). An L1 slot then ends a code period every 2,046
+samples, so it dumps in every epoch. An L5 code period takes 20,460 samples and spans several
+epochs, so a case places each L5 code epoch in the epoch that needs it by the slot's start chip.
+Because the engine's work per epoch does not depend on the epoch length, the short epochs still
+measure its time.
+
+The model takes the engine's time after a mark as 2,900 samples and 150 more for each
+satellite-band with a dump in the epoch, 13% or more above the workload's measured 2,510 and 136.
+It takes an AHB access as 30 samples and a long-integration read as 110, above the 21 and 93
+measured. The generator keeps every bus operation that the engine or a mark could disturb clear of
+them by these figures.
 
 Testbench
 ---------
 
 The testbench in ``tb/`` models the front end independently of the RTL, including a divider that
-restarts on ``div_sync`` by the rule of the specification. It launches sample ``n`` 2.0 ns after the
-front end's ``n``-th clk_smp rising edge from the start of the stream and holds ``fe_*`` at 0 before
-it. Each run asserts ``rst_n`` and ``hresetn``, releases them, pulses ``div_sync`` and then starts
+restarts on ``div_sync`` by the rule of the specification. It launches sample ``n`` at the clk_core
+falling edge after the front end's ``n``-th clk_smp rising edge from the start of the stream
+(2.857 ns later, inside the input delay of 0.3 to 4.6 ns) and holds ``fe_*`` at 0 before it.
+Launching on an edge that the design sees anyway saves the simulator a time step per sample. Each run asserts ``rst_n`` and ``hresetn``, releases them, pulses ``div_sync`` and then starts
 the stream. A run is chosen with ``+test=NAME``, checks each word on ``res_data`` and each
 long-integration read against the case, fails on a missing or extra word, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. The three transfers of a long-integration read run back to
 back, each address phase in the data phase before it, so the slave must take an address in the
-cycle that ends the previous transfer. A watchdog ends a run that hangs. The runs must take less
-than 40 s together in Verilator. On commit 8d5da3e's bench they took 75 s one after another, built
-at ``-O1`` as the sign-off command builds them, so the nine cases must be shortened (the longest are
-backpressure, reset_core, workload and data_bits, at 10 to 12 s each).
+cycle that ends the previous transfer. A watchdog ends a run that hangs.
+
+The runs must take less than 40 s together in Verilator. The sign-off command's bench check on
+commit 2185752 timed the nine runs at 34.2 s in all (33.0 s in the partition's check of the same
+bench), built at ``-O1`` as it builds them and run four at a time on a machine shared with other
+jobs, against 72.7 s for the cases before them. The runs simulate 2.27 ms in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16
+
+   * - Run
+     - Samples
+     - Simulated
+     - Run time
+   * - workload
+     - 36,661
+     - 424 us
+     - 6.2 s
+   * - backpressure
+     - 31,668
+     - 398 us
+     - 6.0 s
+   * - reset_core
+     - 28,860
+     - 335 us
+     - 5.1 s
+   * - loop
+     - 19,780
+     - 264 us
+     - 4.3 s
+   * - merge
+     - 17,920
+     - 212 us
+     - 3.9 s
+   * - align
+     - 16,660
+     - 223 us
+     - 3.3 s
+   * - data_bits
+     - 17,120
+     - 201 us
+     - 3.0 s
+   * - reset_bus
+     - 6,958
+     - 104 us
+     - 1.3 s
+   * - registers
+     - 6,900
+     - 108 us
+     - 1.3 s
 
 .. list-table::
    :header-rows: 1
@@ -51,18 +109,22 @@ backpressure, reset_core, workload and data_bits, at 10 to 12 s each).
      - Stimulus
      - Checks
    * - workload
-     - 16 satellites on both bands over three epochs, ENGINE_EN set and ``res_ready`` high. Each
-       L1 slot has each tap spacing in some partition, some run at half the tap rate, and L5
-       dumps of every integration unit are negated with Q words of both signs
+     - 16 satellites on both bands over three epochs, ENGINE_EN set and ``res_ready`` high. The
+       two full epochs (4,501 and 17,500 samples) span one L5 code period and a little more, and
+       every slot ends a code period in each. Each L1 slot has each tap spacing in some partition,
+       some run at half the tap rate, four drift from their carrier, and L5 dumps of every
+       integration unit are negated with Q words of both signs
      - all records against the model, every long integration of two epochs read over the bus,
        the three figures below, and the activity for power
    * - reset_core
-     - ``rst_n`` alone asserted in mid-traffic, then an AHB read in the first hclk cycle after
-       release
+     - ``rst_n`` alone asserted in mid-traffic, with ``div_sync`` raised during the reset and held
+       high across its release, then an AHB read in the first hclk cycle after release
      - the read ends with ERROR, or after wait states with OKAY and the reset value, and never
        hangs or returns stale data. ``res_valid`` is low in reset, the partitions' latched
        measurement and count words read back at their reset values before the next epoch mark,
-       and the records after it match the model, which applies the reset at that sample.
+       and the records after it match the model, which applies the reset at that sample. The
+       first ``res_phase`` toggle after the release comes 5 + 4n clk_core edges after the restart
+       edge, which is the second edge after the first one that sees ``rst_n`` high.
    * - reset_bus
      - ``hresetn`` alone asserted in mid-traffic with a write in flight, then an AHB read in the
        first hclk cycle after release
@@ -70,14 +132,19 @@ backpressure, reset_core, workload and data_bits, at 10 to 12 s each).
        old or its new value, and the records show that the measurement side ran on with its
        settings
    * - backpressure
-     - ``res_ready`` low from before an epoch's first record until after the next epoch mark
+     - ``res_ready`` low from before an epoch's first record until after the next epoch mark, then
+       ENGINE_EN cleared for 62 short epochs and set again for one more. Each short mark keeps 150
+       samples clear of the code epochs before it, so the partitions report it at once.
      - exactly two records for that epoch, OVERRUN_COUNT in STATUS and in later records, and the
        later records against the model, which holds the INVALID history entries and the untouched
-       filter state
+       filter state. The last epoch reads the history of the overrun epoch 64 epochs before: valid
+       for the satellite posted before the overrun (``hist_ok_l1`` and its gradient), INVALID for
+       the others
    * - merge
      - a CODE_PHASE write that moves a code epoch to just after a dump, L1 and L5 slots started
-       on their last chip in partitions 0 and 3, and an L1 slot of partition 3 moved to a code
-       epoch on the sample before an epoch mark
+       on their last chip in partitions 0 and 3, an L1 slot of partition 3 moved to a code
+       epoch on the sample before an epoch mark, and an L5 slot at half the tap rate stopped at
+       its code epoch in the next epoch
      - merge and dump counts and long integrations read over the bus, and the records, against the
        model. The slots started on their last chip must dump at their first sample, and the dump
        that drains across the mark must be counted in the old buffer.
@@ -86,7 +153,8 @@ backpressure, reset_core, workload and data_bits, at 10 to 12 s each).
        at ``k = 2``, a negative rate through several wraps down to the hold at ``k = -1``, then a
        rate of -21
      - ALIGN_PHASE and ALIGN_OFFSET at each epoch mark, ALIGN_SAT_HI and ALIGN_SAT_LO and their
-       clearing by W1C, no false wrap at the rate of -21, the L5 long integrations and the records
+       clearing by W1C, no false wrap at the rate of -21, the L5 long integrations of the
+       satellite that ends a code period in each epoch, and the records
    * - data_bits
      - L1 data-bit transitions inside an epoch, the NH20 overlay on L5, three L5 slots at
        quarter-chip spacing, slots of every channel programmed while idle and started one epoch
@@ -251,15 +319,41 @@ the functional testbench never leaves ``func`` mode.
        ``LTI_WAIT``. An LTI_SEL write completes its acknowledge across both synchronizers before
        the next LTI_DATA_LO read reaches ``EXECUTE``, so every response taken in ``LTI_WAIT`` is of
        the current LTI_SEL and carries the same word, at most three clk_meas cycles sooner.
-   * - ``sqm_sram_history``: load enable of the request register inverted
-     - Each history access then uses the address and data of the cycle before its request. The
-       history is read only through ``g`` and ``hist_ok``, which need ``n_h = 64`` and a valid
-       entry 64 epochs back, so at least 65 processed epochs. Each must outlast the engine's work
-       on it and hold a code epoch of the slot, so such a run is several times the longest case
-       and breaks the 40 s budget of all runs.
+   * - ``sqm_engine_datapath``: ``wrap_above`` and ``wrap_below`` loaded on every step but
+       ``CMC_COMPARE`` (the compare of that step inverted)
+     - The fold of the code-minus-carrier then takes the decision of the code error before it,
+       which is already folded and never wraps, so ``cmc`` keeps up to one code period more than
+       its folded value. ``cmc`` reaches the record only through the divergence step and the
+       gradient, which fold their differences again and so come out the same. They would differ
+       only for a carrier range of more than a code period (about 300 km), many seconds of
+       simulated time.
 
-The early release of the top's clk_core synchronizer (``first_stage`` stuck at 1 in
-``u_clock_reset.u_core_reset``) is not in this list. ``div_sync`` is taken by a port register on
-the clk_core tree, which that reset clears, so a ``div_sync`` held high across the release of
-``rst_n`` is taken one clk_core edge early and the divided clocks restart one edge early. No run
-holds ``div_sync`` high across a release yet, so this mutant still survives.
+Three survivors of earlier runs are now caught. Their stimulus is listed below, and the top's
+mutants run on commit 2185752 caught each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Mutant
+     - Run
+     - Stimulus
+   * - ``sqm_reset_sync``: ``first_stage`` stuck at 1 in ``u_clock_reset.u_core_reset``
+     - reset_core
+     - ``div_sync`` held high across the release of ``rst_n``. The port register then takes it
+       one edge early, and the first ``res_phase`` toggle leaves the restart grid.
+   * - ``sqm_corr_prefix_level``: ``propagate_out[15]`` stuck at 1 in the first level of a code
+       NCO adder
+     - workload
+     - L1 slots in the first channel of three partitions whose code rates drift from their
+       carrier by 20,000 to 50,000, so that bits 14 and 15 of ``CODE_FREQ`` are not both 1 and a
+       carry into bit 14 must stop there.
+   * - ``sqm_engine``: enable of a history memory's request inverted (clock gate of the request
+       register and the access)
+     - backpressure
+     - The memory then takes the writes of the other partitions at the same address and none of
+       its own. The last epoch reads entries written 64 epochs before, where partition 3's
+       running satellite has a valid entry and partition 2's idle one an INVALID entry. The
+       epoch before it reads the INVALID entries of the abandoned epoch, which are written in a
+       burst, so an inverted load enable of the request register alone, which puts a burst at
+       one address, shows there.
