@@ -120,8 +120,8 @@ Results are in the run records.
      - A satellite commits as a whole, beginning only when its inputs are held in the engine and
        the FIFO has room for the whole record. History entries of unprocessed satellites are
        written INVALID.
-     - passed: bench run backpressure. The INVALID history entries show only after 64 epochs,
-       which no bench run reaches
+     - passed: bench run backpressure, whose last two epochs read back the history written 64
+       epochs earlier, INVALID entries included
    * - C3
      - A second net skip in the L5 alignment needs a sample that has not arrived.
      - serious

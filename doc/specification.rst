@@ -347,7 +347,7 @@ Each arithmetic step of the engine takes two clk_meas cycles. The first register
 operands, once the values that the step waits for are there, and the second takes its result. A
 fold of a distance into half a code period either side of zero is a one-cycle compare followed by
 an add step, so that the compare and the add each have a cycle. The testbench's workload run prints
-``FIGURE epoch_cycles 3409`` in a bench run on commit df3057f, which is the time in clk_meas cycles
+``FIGURE epoch_cycles 3427`` in a bench run on commit 2185752, which is the time in clk_meas cycles
 from the capture of the epoch mark to the transfer of the epoch's last result word, against the
 20,000 allowed. The workload run of commit b21de80 gave 2,851, before the steps took two cycles and
 the history SRAMs had their registers.
