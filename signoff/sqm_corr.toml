@@ -7,10 +7,14 @@ patience = 2
 # The two clock pins carry clk_core and its divide-by-4 from one clock unit, rising together
 related_clocks = [["clk_core", "clk_meas"]]
 
+# Build folder; -D build=FOLDER reads another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/sqm_corr/1_synth.v"
-odb = "build/sqm_corr/6_final.odb"
-gds = "build/sqm_corr/6_final.gds"
+synth = "$build/sqm_corr/1_synth.v"
+odb = "$build/sqm_corr/6_final.odb"
+gds = "$build/sqm_corr/6_final.gds"
 
 [[mode]]
 name = "func"
