@@ -66,7 +66,7 @@ $(1)-scan_chains: $(1)-global_place
 $(1)-place: $(1)-scan_chains
 	$$(call run_stage,$(1),detail_place,3_place.odb,$$($(1)_DIR)/3_2_scan_chains.odb flow/stages/detail_place.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(FLOW_LIB) $(3),$(OPENROAD))
 
-.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-extract $(1)-eco $(1)-final $(1)-gds
 $(1)-cts: $(1)-place
 	$$(call run_stage,$(1),cts,4_1_cts.odb,$$($(1)_DIR)/3_place.odb flow/stages/cts.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 	$$(call run_stage,$(1),hold,4_cts.odb,$$($(1)_DIR)/4_1_cts.odb flow/stages/hold.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
@@ -77,8 +77,11 @@ $(1)-global_route: $(1)-cts
 $(1)-route: $(1)-global_route
 	$$(call run_stage,$(1),detail_route,5_2_route.odb,$$($(1)_DIR)/5_1_global_route.odb flow/stages/detail_route.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
-$(1)-eco: $(1)-route
-	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb flow/stages/eco.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
+$(1)-extract: $(1)-route
+	$$(call run_stage,$(1),extract,5_2_route.spef,$$($(1)_DIR)/5_2_route.odb flow/stages/extract.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
+
+$(1)-eco: $(1)-extract
+	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-final: $(1)-eco
 	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))

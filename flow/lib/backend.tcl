@@ -325,19 +325,103 @@ proc begin_eco {} {
   global_route -start_incremental
 }
 
-# Close an ECO: legalize, fill, and route again the nets whose cells changed
-proc end_eco {stage} {
-  detailed_placement
-  filler_placement $::filler_cells
-  check_placement -verbose
-  global_connect
-  set nets [changed_nets $::eco_record]
+# Lock every cell that an ECO record holds unchanged, so that legalization moves only new and
+# resized cells; returns the locked cells
+proc lock_unchanged_cells {record} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $record $name]} continue
+    if {[lrange [dict get $record $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Drop the wires of the nets whose cells changed since a record, so that they are routed again
+proc unroute_changed_nets {record} {
+  set nets [changed_nets $record]
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: routing [llength $nets] changed nets again"
+  return [llength $nets]
+}
+
+# Route an ECO's details, and route again where the router stops on a pin without an access
+# point (DRT-1231): an unchanged cell beside a new or resized one can lose its access points,
+# and unrouting that pin's net lets the router find new ones
+proc route_eco_details {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_details $report} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt > 6 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: [expr {[llength $pins] / 2}] pins without an access point, their nets unrouted (attempt $attempt)"
+  }
+}
+
+# Close an ECO: legalize the new and resized cells with every other cell locked, a site
+# apart from their neighbours, route the nets whose cells changed again, and give the new wires
+# their diodes on the global routes before detailed routing. Abutting an unchanged cell, a new
+# cell can take its pins' last access points (DRT-1231 on six pins of the partition's ECO). Repaired only after detailed routing, the partition's first ECO left
+# 49 nets to repair, and each round is a detailed route of the whole block.
+proc end_eco {stage} {
+  set locked [lock_unchanged_cells $::eco_record]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  puts "ECO: routing [unroute_changed_nets $::eco_record] changed nets again"
   global_route -end_incremental -congestion_report_file $::build_dir/reports/$stage.congestion.rpt
-  route_details $::build_dir/reports/$stage.drc.rpt
+
+  set record [record_instances]
+  repair_antennas_on_kept_nets $::diode_cell -iterations 5 -ratio_margin 30
+  puts "ECO: routing [unroute_changed_nets $record] nets with new diodes again"
+  set_placement_padding -global -left 0 -right 0
+  unlock_cells $locked
+  filler_placement $::filler_cells
+  check_placement -verbose
+  global_connect
+  route_eco_details $::build_dir/reports/$stage.drc.rpt
+
+  set round 0
+  while {[check_antennas] > 0 && $round < 4} {
+    remove_fillers
+    set record [record_instances]
+    set locked [lock_unchanged_cells $record]
+    set_placement_padding -global -left 1 -right 1
+    repair_antennas_on_kept_nets $::diode_cell -ratio_margin 10
+    set_placement_padding -global -left 0 -right 0
+    unlock_cells $locked
+    filler_placement $::filler_cells
+    global_connect
+    route_eco_details $::build_dir/reports/$stage.drc.rpt
+    incr round
+  }
+  check_antennas -report_file $::build_dir/reports/$stage.antennas.txt
+  puts "Router violations: [count_violations $::build_dir/reports/$stage.drc.rpt]"
 }

@@ -2,8 +2,14 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
+source flow/lib/antennas.tcl
 open_built_stage 5_2_route.odb
-extract_corner_parasitics 5_2_route
+
+# Read the routed wires' parasitics from the extraction stage; extracting in this session
+# would drop the router's patches, and an ECO routed on top of that stopped with DRT-1010
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_2_route.spef
+}
 report_clock_trees 5_2_route
 report_corner_slack 5_2_route
 report_timing_summary 5_2_route
@@ -16,9 +22,7 @@ if {[file exists flow/$block_name/eco.tcl]} {
   eco_repair
 }
 
-# Keep the routed database as it is when nothing was repaired: the extraction above drops the
-# router's patches, and a database written after it failed the minimum area rule 8,805 times
-# on Metal2 alone
+# Keep the routed database as it is when nothing was repaired
 if {[info exists ::eco_record]} {
   write_db $build_dir/5_3_eco.odb
 } else {
