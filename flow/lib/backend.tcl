@@ -30,7 +30,7 @@ proc read_corner_views {corners} {
 
 # Room that slew and capacitance repair leave for the routed wires, in percent: repaired at
 # placement alone, 9 partition pins ended 21% over the slew limit and the SRAM outputs 21%
-# over their capacitance limit (run sqm_corr_route_1)
+# over their capacitance limit (run sqm_corr_route_1). A block's clock settings may set their own.
 set electrical_margin 25
 
 # Slowest clock edge at a register that the tree may leave, at the slow corner as placed.
@@ -57,6 +57,36 @@ proc buffer_slow_clock_sinks {limit} {
   }
   puts "Clock sinks buffered: [expr {$count - $first}]"
   return [expr {$count - $first}]
+}
+
+# Return {port value} of each port that the functional constraints hold by case analysis,
+# the scan enable aside, which the flow leaves free
+proc case_ports {} {
+  set channel [open $::sdc_files(func)]
+  set text [read $channel]
+  close $channel
+  set found {}
+  foreach {match value port} [regexp -all -inline -line {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]} $text] {
+    if {$port ne "scan_en"} {
+      lappend found $port $value
+    }
+  }
+  return $found
+}
+
+# Repair slew, capacitance and fanout with room for the routed wires. The resizer leaves a net
+# alone while case analysis holds it constant, and the top's test_mode net then ran across the
+# die from its pin unbuffered (6.73 ns of slew at its diodes, run sqm_top_route_3), so the
+# case analysis is lifted while it repairs.
+proc repair_electrical {} {
+  set held [case_ports]
+  foreach {port value} $held {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+  foreach {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
 }
 
 # Put a delay cell in front of every load of an input port's net, placed at the port's

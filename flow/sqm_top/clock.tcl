@@ -10,6 +10,11 @@ set clock_wire_layers {Metal3 Metal4}
 # by 0.082 ns at the typical corner in the whole sign-off run of sqm_top_route_1
 set hold_margin 0.12
 
+# Room that electrical repair leaves for the routed wires, in percent. With 25, buffers that
+# drive two partitions' inputs 2,000 um apart ended at 750 fF once routed (600 allowed, run
+# sqm_top_route_3), since the estimate misses the coupling in the crowded strip.
+set electrical_margin 50
+
 # Trunk buffers, their spacing, and the rows under the clock pin that hold the clock unit
 set trunk_buffer sg13g2_buf_16
 set trunk_last_buffer sg13g2_buf_16

@@ -30,7 +30,7 @@ report_corner_slack 4_1_tree
 
 # Repair slew, capacitance and fanout with room for the routed wires, then setup with the
 # margin of placement
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
   estimate_parasitics -placement

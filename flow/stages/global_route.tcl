@@ -30,7 +30,7 @@ global_route -start_incremental
 if {[info procs after_global_route] ne ""} {
   after_global_route
 }
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_electrical
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
 detailed_placement
 check_placement -verbose
