@@ -39,12 +39,12 @@ set electrical_margin 25
 set clock_sink_slew_limit 0.150
 set clock_sink_buffer sg13g2_buf_8
 
-# Give each register clock pin whose edge is slower than the limit a buffer of its own,
-# placed at the pin, so that the long net ends on a buffer input
+# Give each register and latch clock pin whose edge is slower than the limit a buffer of its
+# own, placed at the pin, so that the long net ends on a buffer input
 proc buffer_slow_clock_sinks {limit} {
   set count [llength [get_cells -quiet clock_sink_buffer_*]]
   set first $count
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
