@@ -633,6 +633,116 @@ proc rebuild_scan_enable_tree {} {
   puts "scan_en: $count area and partition buffers"
 }
 
+# Scan clock distribution. scan_clk is no clock in the flow's functional mode, so repair took
+# it for data: a single-drive pin buffer drove 256 fF, and in shift mode the bus root got a
+# 1.6 ns edge straight from it while the other roots came through a buffer 1,000 um away, so
+# the hclk registers captured 1.1 ns after the family's mean and AHB inputs missed hold by
+# 0.55 ns (run sqm_top_route_3). One buffer under the pin drives the five muxes' scan inputs.
+set scan_clock_buffer sg13g2_buf_8
+
+proc rebuild_scan_clock {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_clk] getNet]
+  lassign [scan_enable_loads $port_net] loads buffers
+  foreach iterm $loads {
+    set name [[$iterm getInst] getName]
+    if {![string match u_clock_reset.u_*_mux.u_mux $name] || [[$iterm getMTerm] getName] ne "A1"} {
+      error "scan_clk: unexpected load $name/[[$iterm getMTerm] getName]"
+    }
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign [port_location scan_clk] x y
+  set row_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 3.78}]
+  set output [add_clock_buffer scan_clock_root $::scan_clock_buffer $x $row_y $port_net]
+  foreach iterm $loads {
+    $iterm connect $output
+  }
+  puts "scan_clk: [llength $buffers] repair buffers replaced by one buffer for [llength $loads] muxes"
+}
+
+# Delay the family muxes' scan inputs by the time that clk_core takes through the root mux and
+# the divider's balance before it reaches them, so that in shift mode the trees keep the
+# functional mode's balance with hclk's. Driven alike, the family's trees came 0.6 ns ahead of
+# hclk's at the slow corner, which left the hclk registers 1.1 ns after the mean of shift mode.
+proc delay_family_scan_clock {} {
+  set bus [pin_latency hclk u_clock_reset.u_bus_mux.u_mux/X]
+  set needed {}
+  set pins {}
+  foreach clock {clk_core clk_smp clk_meas} mux {u_core_mux u_smp_mux u_meas_mux} {
+    lappend needed [expr {[pin_latency $clock u_clock_reset.$mux.u_mux/X] - $bus}]
+    lappend pins [instance_pin u_clock_reset.$mux.u_mux A1]
+  }
+  set needed [expr {[tcl::mathop::+ {*}$needed] / [llength $needed]}]
+  set location [[[lindex $pins 0] getInst] getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  set reference u_clock_reset.u_bus_mux.u_mux/A1
+  set delay [expr {[scan_clock_arrival u_clock_reset.u_core_mux.u_mux/A1] - [scan_clock_arrival $reference]}]
+  set count 0
+  set step 0.0
+  while {$needed - $delay > $step / 2 && $count < 20} {
+    set output [add_clock_buffer family_scan_delay_$count $::unit_buffer [expr {$x + 2.0 * $count}] \
+      [expr {$y - 7.56}] [[lindex $pins 0] getNet]]
+    move_loads $pins $output
+    incr count
+    estimate_parasitics -placement
+    set before $delay
+    set delay [expr {[scan_clock_arrival u_clock_reset.u_core_mux.u_mux/A1] - [scan_clock_arrival $reference]}]
+    set step [expr {$delay - $before}]
+  }
+  puts [format "Delayed the family's scan clock by %.3f ns with %d buffers, for %.3f ns" $delay $count $needed]
+}
+
+# Delay the root mux's scan input, so that in shift mode the registers on clk_core's root are
+# clocked with the family's trees. Fed straight from scan_clk, they led the trees by their
+# insertion delay: 3.22 ns at the slow corner against the 1.2 ns that port registers may stand
+# from the mean (run sqm_top_route_3). In functional mode the mux selects clk_core, and the
+# root stays early.
+set scan_root_delay_cell sg13g2_dlygate4sd3_1
+
+proc scan_clock_arrival {pin} {
+  set ends [find_timing_paths -unconstrained -path_delay max -from [get_ports scan_clk] -to [get_pins $pin]]
+  return [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]
+}
+
+proc delay_root_scan_clock {target} {
+  set block [ord::get_db_block]
+  set root_sinks {}
+  foreach name {clock_root_0 clock_root_1} {
+    lappend root_sinks {*}[tree_sinks [[instance_pin $name X] getNet]]
+  }
+  set root_mux u_clock_reset.u_root_mux.u_mux
+  set root_mux_delay [expr {[pin_latency clk_core $root_mux/X] - [pin_latency clk_core $root_mux/A0]}]
+  set needed [expr {$target - [sinks_mean clk_core $root_sinks] - $root_mux_delay}]
+  set iterm [instance_pin $root_mux A1]
+  set location [[$iterm getInst] getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  set start [scan_clock_arrival $root_mux/A1]
+  set delay 0.0
+  set count 0
+  set step 0.0
+  while {$needed - $delay > $step / 2 && $count < 12} {
+    set net [$iterm getNet]
+    set output [add_clock_buffer scan_root_delay_$count $::scan_root_delay_cell [expr {$x - 3.0 * $count}] \
+      [expr {$y - 3.78}] $net]
+    move_loads [list $iterm] $output
+    incr count
+    estimate_parasitics -placement
+    set before $delay
+    set delay [expr {[scan_clock_arrival $root_mux/A1] - $start}]
+    set step [expr {$delay - $before}]
+  }
+  puts [format "Delayed the root's scan clock by %.3f ns with %d cells, for %.3f ns" $delay $count $needed]
+}
+
 # Split every clock net whose driver has more loads than the kit's fanout limit of 8 into
 # groups of at most 8 by position, each behind a buffer of the driver's kind, so that all
 # loads of the net gain the same one stage. The tree builder left 16 loads on the hclk root
@@ -686,6 +796,7 @@ proc split_clock_fanout {limit} {
 
 proc build_clock_trees {} {
   rebuild_scan_enable_tree
+  rebuild_scan_clock
   place_clock_unit
   buffer_root_clock
   detach_partition_clocks
@@ -724,6 +835,7 @@ proc build_clock_trees {} {
   estimate_parasitics -placement
   balance_unit_outputs
   balance_partition_pins
+  delay_family_scan_clock
 
   # Meet the partitions' flops with the top's own sinks of each clock of the family
   set target [partition_target]
@@ -740,6 +852,9 @@ proc build_clock_trees {} {
       pad_tree_root $clock $tap/A $target [tree_sinks [[instance_pin $tap X] getNet]]
     }
   }
+  detailed_placement
+  estimate_parasitics -placement
+  delay_root_scan_clock $target
   detailed_placement
   estimate_parasitics -placement
   foreach name [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
