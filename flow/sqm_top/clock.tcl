@@ -667,6 +667,57 @@ proc rebuild_scan_clock {} {
   puts "scan_clk: [llength $buffers] repair buffers replaced by one buffer for [llength $loads] muxes"
 }
 
+# Place each register that feeds a register on the root clock within reach of the clock unit.
+# The div_sync register on the clk_core tree feeds the divider's root register, which captures
+# one tree insertion delay early, so that path has about 1 ns for its wire while the port path
+# has 2.5: placed by wire length 2,000 um from the unit, it missed setup by 0.08 ns once routed
+# (run sqm_top_route_3).
+set root_feed_reach 1000.0
+
+proc driving_instance {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set inst [$other getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [driving_instance [$inst findITerm A]]
+    }
+    return $inst
+  }
+  return NULL
+}
+
+proc place_root_feeds {} {
+  set block [ord::get_db_block]
+  lassign [port_location clk_core] pin_x pin_y
+  set root_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - 3.78}]
+  set root_net [[instance_pin u_clock_reset.u_root_mux.u_mux X] getNet]
+  set moved 0
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set data [[$iterm getInst] findITerm D]
+    if {$data eq "NULL"} continue
+    set feed [driving_instance $data]
+    if {$feed eq "NULL" || ![[$feed getMaster] isSequential]} continue
+    set clock_pin [$feed findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $root_net} continue
+    lassign [$feed getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set rise [expr {abs($root_y - $y)}]
+    if {abs($x - $pin_x) + $rise <= $::root_feed_reach} continue
+    set side [expr {$x < $pin_x ? -1.0 : 1.0}]
+    set new_x [expr {$pin_x + $side * max(0.0, $::root_feed_reach - $rise)}]
+    $feed setLocation [ord::microns_to_dbu $new_x] [ord::microns_to_dbu $y]
+    puts [format "Root feed %s moved from %.0f to %.0f um" [$feed getName] $x $new_x]
+    incr moved
+  }
+  puts "Moved $moved registers that feed the root clock's registers"
+}
+
 # Delay the family muxes' scan inputs by the time that clk_core takes through the root mux and
 # the divider's balance before it reaches them, so that in shift mode the trees keep the
 # functional mode's balance with hclk's. Driven alike, the family's trees came 0.6 ns ahead of
@@ -798,6 +849,7 @@ proc build_clock_trees {} {
   rebuild_scan_enable_tree
   rebuild_scan_clock
   place_clock_unit
+  place_root_feeds
   buffer_root_clock
   detach_partition_clocks
   set roots {}
