@@ -10,6 +10,17 @@ set clock_wire_layers {Metal3 Metal4}
 # by 0.082 ns at the typical corner in the whole sign-off run of sqm_top_route_1
 set hold_margin 0.12
 
+# Hold passes, each in a session of its own. Repaired at the fast corner alone, AHB inputs
+# into hclk registers missed hold by 0.15 ns at the typical corner and 0.06 at the slow one,
+# and by 0.55 ns in shift mode, which no pass had timed (run sqm_top_route_3). Shift mode has
+# no divided clock, so its corners are repaired together.
+set hold_passes {
+  {func fast}
+  {func slow}
+  {func typical}
+  {shift {slow typical fast}}
+}
+
 # Room that electrical repair leaves for the routed wires, in percent. With 25, buffers that
 # drive two partitions' inputs 2,000 um apart ended at 750 fF once routed (600 allowed, run
 # sqm_top_route_3), since the estimate misses the coupling in the crowded strip.

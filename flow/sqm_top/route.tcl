@@ -1,5 +1,11 @@
 # Top level steps before global routing
 
+# Time hold repair on a global route. On placement's estimate the hold passes closed every
+# corner, and the global route then left misses of 0.19 ns at the fast corner between clk_meas
+# registers and 0.15 ns in shift mode on front end inputs, where routed clock wires moved the
+# registers.
+set hold_parasitics global_routing
+
 # Add an antenna diode beside a pin on its net
 proc add_diode {name net x y} {
   set block [ord::get_db_block]
@@ -54,15 +60,20 @@ proc clear_clock_rules {} {
   puts "Took the non-default rule off $count nets"
 }
 
-# Put the diodes in, join them to the supplies and legalize. Leave more of each layer to the
-# router than the partition does: the partitions block Metal2 to TopMetal1 over four fifths of
-# the die, so every top net runs in the 260 um strip and the 20 um channels, and with the
-# partition's adjustments (0.45, 0.35 and 0.1) global routing still overflowed after 24 rounds.
-proc before_global_route {} {
-  clear_clock_rules
+# Leave more of each layer to the router than the partition does: the partitions block Metal2
+# to TopMetal1 over four fifths of the die, so every top net runs in the 260 um strip and the
+# 20 um channels, and with the partition's adjustments (0.45, 0.35 and 0.1) global routing
+# still overflowed after 24 rounds.
+proc set_route_adjustments {} {
   set_global_routing_layer_adjustment Metal2 0.2
   set_global_routing_layer_adjustment Metal3 0.15
   set_global_routing_layer_adjustment Metal4-$::max_routing_layer 0.05
+}
+
+# Put the diodes in, join them to the supplies and legalize
+proc before_global_route {} {
+  clear_clock_rules
+  set_route_adjustments
   protect_partition_nets
   global_connect
   detailed_placement

@@ -17,8 +17,10 @@ set_dont_use $dont_use_cells
 # Build the trees
 build_clock_trees
 
-# Read the constraints again, so that port budgets count from the trees' mean arrival
+# Read the constraints again, so that port budgets count from the trees' mean arrival on the
+# estimated wires
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_flow_constraints
 estimate_parasitics -placement
 
