@@ -17,8 +17,10 @@ set_dont_use $dont_use_cells
 # Build the trees
 build_clock_trees
 
-# Read the constraints again, so that port budgets count from the trees' mean arrival
+# Read the constraints again, so that port budgets count from the trees' mean arrival on the
+# estimated wires
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_flow_constraints
 estimate_parasitics -placement
 
@@ -30,7 +32,7 @@ report_corner_slack 4_1_tree
 
 # Repair slew, capacitance and fanout with room for the routed wires, then setup with the
 # margin of placement
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {[remove_rebuffer_chains $rebuffer_chain_limit] > 0} {
   estimate_parasitics -placement
