@@ -21,3 +21,4 @@ sqm_top_route_3,2026-12-21,sqm_top,GDS; partial sign-off,e1552fc,5,0.058,0.00,1.
 signoff_3,2026-12-21,sqm_top,whole sign-off run on sqm_top_route_3,e1552fc,5,-0.081,-0.08,,,,,,,-0.058 func slow / -0.547 shift slow,0,DRC pass (main rules); LVS pass; 2 antenna nets,,,signoff_3.rst
 sqm_corr_eco_1,2026-12-21,sqm_corr,ECO on the routed database (stopped in detailed route),95d936e,5,,,,,-0.816 flow (sizing round),,,,,,DRT-1231,,,sqm_corr_eco_1.rst
 sqm_top_route_4,2026-12-21,sqm_top,GDS,e1552fc,5,0.037,0.00,1.700,0.00,1.810,0.00,6.097,0.00,+0.047 fast clk_core (flow),0,0 router; 0 antenna nets,8464553,74 (partitions as macros),sqm_top_route_4.rst
+signoff_4,2026-12-21,sqm_top,whole sign-off run on sqm_top_route_4,e1552fc,5,0.082,0.00,,,,,,,-0.072 func fast (1 endpoint),0,DRC pass (main rules); LVS pass; antennas pass,,,signoff_4.rst

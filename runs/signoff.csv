@@ -16,21 +16,21 @@ sqm_corr,setup_slack_ns,-1.28949
 sqm_corr,synth_cells,44130
 sqm_corr,timed_endpoints,45130
 sqm_corr,wire_length_um,4.23606e+06
-sqm_top,bench_epoch_cycles,3409
-sqm_top,bench_loaded_ns,299887
-sqm_top,bench_readout_ns,305601
+sqm_top,bench_epoch_cycles,3427
+sqm_top,bench_loaded_ns,102641
+sqm_top,bench_readout_ns,108355
 sqm_top,bench_sample_period_cycles,2
 sqm_top,bench_satellites_correlated,16
-sqm_top,cell_area_um2,429904
+sqm_top,cell_area_um2,444684
 sqm_top,core_area_um2,1.14401e+07
 sqm_top,die_area_um2,1.15815e+07
 sqm_top,excepted_endpoints,268
 sqm_top,exceptions,11
-sqm_top,hold_slack_ns,-0.547153
+sqm_top,hold_slack_ns,-0.071959
 sqm_top,max_delays_ns,10
 sqm_top,period_ns,5.714
-sqm_top,power_mw,334.709
-sqm_top,setup_slack_ns,-0.08135
+sqm_top,power_mw,335.185
+sqm_top,setup_slack_ns,0.081926
 sqm_top,synth_cells,15075
 sqm_top,timed_endpoints,22426
-sqm_top,wire_length_um,4.11046e+06
+sqm_top,wire_length_um,4.1187e+06

@@ -12,20 +12,20 @@ notes, test plan and design review are in `doc/`.
 
 ## State
 
-Both levels were built again to GDS from the frozen RTL (the top with one post-freeze RTL change,
-below) and each was given a whole sign-off run in both modes (`runs/signoff_2.rst`). The
-partition's run is complete; the top's had printed every check but DRC when these records were
-written, and its verdict is not yet on record. That top was routed against the partition's
-tree-stage abstract and fails LVS. The top was then built again against the partition's final
-abstract (`runs/sqm_top_route_3.rst`), and a partial sign-off run of that layout (LVS, macro views,
-crossings, slack, clocks, electrical) passes LVS but for the partition's inside, the macro views
-and crossings. `signoff/pending` lists the items of that layout for the checks it ran, and of the
-whole runs for the rest. Nothing is signed off. The partition fails only setup on one select path and one SRAM output's load; the
-top fails LVS, because it was routed against the partition's abstract from its tree stage, and a
-set of timing and electrical items. Every failed item stands in `signoff/pending` with its
-figure. Figures below come from runs `sqm_corr_route_2` and `sqm_top_route_2` and their sign-off
-runs, made on commits 95d936e (partition RTL), e1552fc (top RTL) and the flow commits named in the
-run records; the records were written on commit 6651006 and after.
+Both levels are built to GDS from the frozen RTL (the top with one post-freeze RTL change,
+below). The partition's layout is that of run `sqm_corr_route_2`, with a whole sign-off run in
+both modes (`runs/signoff_2.rst`). The top's latest layout is `sqm_top_route_4`, built against
+the partition's final abstract with the tree, hold and repair fixes of `runs/sqm_top_route_4.rst`,
+and its whole sign-off run is `runs/signoff_4.rst`. The earlier top layout `sqm_top_route_3` has
+a whole run too (`runs/signoff_3.rst`).
+
+Nothing is signed off. The partition fails setup on one select path (-1.290 ns) and one SRAM
+output's load (69 fF against 64). The top fails one hold endpoint by 0.072 ns at the fast
+corner, and its `levels` check stays open until the partition passes. Every failed item stands
+in `signoff/pending` with its figure. Figures below name the run that made them. The partition
+layout was built with the RTL of commit 95d936e and the flow of commits e9cabe8 and d454ada, the
+top layout with the RTL of commit e1552fc and the flow of commit ce67d65; the bench figures come from commit
+2185752 and the records were written on commit bdfff0c and after.
 
 ## Targets and results
 
@@ -33,28 +33,29 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | second sign-off runs (bench, gatesim) |
-| All bench runs together | under 40 s | 75 s, nine runs one after another, built at -O1 | the bench of commit 8d5da3e, timed on its own |
-| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,409 | bench run workload (`runs/signoff.csv`) |
+| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | bench and gatesim of commit 2185752 (partition) and of `signoff_4` (top) |
+| All bench runs together | under 40 s | 34.2 s for the nine runs (33.0 s in the partition's check) | signoff bench on commit 2185752 |
+| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, commit 2185752 |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
-| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | second partition sign-off run |
-| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (one proved equivalent, one set aside) | second top sign-off run |
-| Line and branch coverage of the RTL by the bench | 90% each | partition 99.0% and 97.9%; top passes both | second sign-off runs |
+| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants on commit 2185752 |
+| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | signoff mutants on commit 2185752 |
+| Line and branch coverage of the RTL by the bench | 90% each | partition 98.97% and 97.87%; top 99.04% and 97.89% | signoff coverage on commit 2185752 |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,130 at `NUM_TAPS` 5, the nearest of 5 to 8 | `runs/signoff.csv`; `runs/num_taps.rst` for the choice |
 | Partition utilization, 2:1 outline | 56% | 55.4% placed, 60.4% final | `make check-clock-targets` on `sqm_corr_route_2` |
-| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_2` |
+| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_4` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.07 ns | `sqm_corr_route_2`, placement |
-| Placed slack, top clk_core, clk_smp, clk_meas, ideal clocks | -0.29, -0.57, -1.14 ns | +0.484, +1.380, +2.326 ns | `sqm_top_route_2`, placement |
-| Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top -0.487 ns (1) | second sign-off runs |
-| Routed hold, every corner and mode | met | partition met; top -0.227 ns func and -1.131 ns shift at the AHB inputs | second sign-off runs |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 4.898 ns, clk_meas 5.386 ns | `make check-clock-targets` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 0.529 ns (its 11 root registers, ahead of the balance delay by design, apart), clk_smp 0.458 ns, clk_meas 1.367 ns, hclk 0.648 ns | `make check-clock-targets` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow -1.369 ns, top clk_smp to clk_core skew 1.07 ns, flat slow -1.385 ns | `make check-crossings` |
-| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.277 ns (2,284 endpoints); shift setup met, shift hold -1.346 ns (98) | `make check-flat-timing` |
-| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | second sign-off runs |
-| DRC, LVS, antennas | clean | partition clean; top antennas and routing rules pass, LVS fails (169 edge faults, one short), DRC see the run record | second sign-off runs |
+| Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.355 ns | `sqm_top_route_4`, placement |
+| Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top met | `signoff_2` (partition), `signoff_4` (top) |
+| Routed hold, every corner and mode | met | partition met; top -0.072 ns at one scan input, func fast | `signoff_2`, `signoff_4` |
+| Slew, capacitance, clock slew, port skew | within the limits | partition one SRAM output at 69 fF; top met | `signoff_2`, `signoff_4` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 4.898 ns, clk_meas 5.386 ns | `make check-clock-targets` on `sqm_top_route_2` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 0.529 ns (its 11 root registers, ahead of the balance delay by design, apart), clk_smp 0.458 ns, clk_meas 1.367 ns, hclk 0.648 ns | `make check-clock-targets` on `sqm_top_route_2` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow -1.369 ns, top clk_smp to clk_core skew 1.07 ns, flat slow -1.385 ns | `make check-crossings` on `sqm_top_route_2` |
+| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.277 ns (2,284 endpoints); shift setup met, shift hold -1.346 ns (98) | `make check-flat-timing` on `sqm_top_route_2` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_2`, `signoff_4` |
+| DRC, LVS, antennas | clean | partition clean; top clean (DRC on the main rules) | `signoff_2`, `signoff_4` |
 
 ## What is closed and what is open
 
@@ -62,53 +63,44 @@ Closed:
 
 - The specification, interface, integration notes, test plan and review table, the bit-accurate
   model with its generated cases, the full RTL of both levels at `NUM_TAPS` 5, and the
-  self-checking bench, which passes every run on the RTL and on both levels' final netlists.
+  self-checking bench, which passes every run on the RTL and on both levels' final netlists in
+  34.2 s for its nine runs.
 - Placed timing within 5% of the period on every clock at both levels.
 - The back-end flow of both levels to GDS, driven by make with a database after each stage.
 - The partition's whole sign-off run in both modes: DRC, LVS, antennas, routing, the grid, IR
   drop, crossings, equivalence, gate-level runs, coverage and mutants pass.
+- At the top (`sqm_top_route_4`): setup, shift-mode hold, slew and capacitance, clock slew and
+  port skew in shift, crossings, macro views, antennas, DRC (main rules) and LVS pass, with
+  bench, gate-level runs, coverage, mutants, equivalence, IR drop and the constraints.
 - The project's own simulations, each seen to fail once on a bad input: the scan shift simulation
   through all 20 chains of the final netlists, the divider-phase simulation on the RTL and on the
   final netlists with their trees, and the four-state reset simulation on the RTL and the
   synthesized netlists all pass. The floorplan and scan check passes on both placed levels.
-- `make ci` passes all 11 steps in 1,240 s on commit 16e6fe9, run from a checkout with an empty
-  build folder and an empty home.
+- `make ci` passes all 11 steps in 852 s on commit 71e4cc9, run by `.ci/run` from a checkout
+  with an empty build folder and an empty home.
 
 Open:
 
-- The top of `sqm_top_route_2` was routed against the partition's abstract from its tree stage,
-  whose obstructions left the partition's later wires uncovered: 169 top wires touch the
-  partition's Metal2 and Metal3 and two short a pair of `lti_rdata` bits. Built again against the
-  final abstract (`sqm_top_route_3`), the top passes LVS but for the partition's inside, which
-  waits for the partition's own pass; that layout has no whole sign-off run and no DRC yet. An
-  abstract that blocks every used layer over the whole outline was tried and hides the
-  partition's TopMetal1 supply straps from the top's grid (PSM-0069).
 - Partition setup, -1.290 ns on 76 endpoints: the dump integration's 64-way tap select, one
-  clk_core period from a dump register to `captured_tap`, where a single-drive gate drives
-  106 fF of routed wire. The ECO stage is still report-only, because routed ECOs stopped with
-  DRT-1010, so routed misses stand as routed.
-- Top timing (`sqm_top_route_3`): setup -0.081 ns on `div_sync`'s transfer from its tree
-  register to the divider's root register; hold at the AHB inputs (-0.146 ns func at the typical
-  corner, -0.547 ns shift); port skew in shift (3.2 ns), since the registers on clk_core's root
-  lead the family's tree when scan_clk drives every root. In `sqm_top_route_2` the epoch mark's
-  net from `u_capture.pin_epoch_reg`, kept for the RTL's hold delay cell and so never buffered,
-  also missed setup (-0.487 ns, 560 fF).
-- Electrical: slew up to 6.73 ns on the diodes beside the partitions' output pins at the top
-  (113 pins in `sqm_top_route_3`, 39 in `sqm_top_route_2`); one partition SRAM output at 69 fF
-  against 64 fF.
-- Clocks: a lockup latch's clock pin at 713 ps of slew at the top; two of the top's clk_core
-  register taps stopped padding after one buffer, so their registers lead by up to 1.5 ns; the
-  partitions' clock pins are 0.15 to 0.39 ns apart (budget 0.10 ns) and reached at 2.5 to 2.9 ns
-  (budget 2.4); skew within the partitions' trees is about 0.4 ns (budget 0.2 ns).
-- Crossings at the top of `sqm_top_route_2`: the root reset synchronizer's first stage ended the
-  root scan domain and so fed the lockup latch after it. The stitching now ends that domain on
-  another register (commit 313c4e7), and `sqm_top_route_3` passes crossings.
-- The crossing report and flat timing miss as listed in the table; most of the flat misses are
-  clk_meas to clk_core crossings inside the partitions, which lose the pins' skew.
-- All bench runs together take about twice the 40 s budget.
-- Surviving mutants without a better test: at the top the core reset's early release (which the
-  new `div_sync` register makes observable), a CMC compare fold and a prefix adder's propagate
-  bit. The test plan gives the reasoning for the survivors that no port shows.
+  clk_core period from a dump register to `captured_tap`, where single-drive gates drive long
+  routed wires. A routed ECO that buffered the slow drivers could not be routed (DRT-1231 on pins
+  without an access point, `runs/sqm_corr_eco_1.rst`), so the ECO stage repairs hold only.
+  One partition SRAM output is at 69 fF against 64 fF.
+- Top hold, -0.072 ns at the fast corner on one scan input (`scan_in[17]`) that functional mode
+  times on clk_core. The top's `levels` check stays open while the partition fails.
+- The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
+  above 10,000 cells, as at a release); on the 11.6 mm2 die three of those decks had not ended
+  after three and a half hours.
+- The crossing report, flat timing and the clock targets were last run on `sqm_top_route_2` and
+  miss as listed in the table; most of the flat misses are clk_meas to clk_core crossings inside
+  the partitions, which lose the pins' skew. clk_meas reaches the partitions' flops in up to
+  5.386 ns against 5.1 ns, and the partitions' trees have about 0.4 ns of skew against 0.2 ns.
+- Surviving mutants without a better test: at the top a CMC compare fold (#13), the read port's
+  request valid (#20), the divider's start (#21) and the window request's response (#91); the test
+  plan gives the reasoning for each.
+- The partition was not rebuilt with the flow changes made for the top after its run (repair that
+  lifts case analysis, buffered latch clock pins, the four hold passes), which `make` applies to
+  it too.
 
 ## RTL freeze
 
@@ -152,7 +144,7 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 16e6fe9 it passed all 11 steps in 1,240 s,
+ends with a line `ci: N passed, M failed`. On commit 71e4cc9 it passed all 11 steps in 852 s,
 run by `.ci/run` in a fresh checkout with an empty build folder and home.
 
 | Command | What it does |
@@ -165,6 +157,8 @@ run by `.ci/run` in a fresh checkout with an empty build folder and home.
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-A full `make signoff` takes several hours: on 15 cores the partition reaches GDS in about 75
-minutes and the top in about 80, the partition's sign-off run takes about 95 minutes with 4
-cores, and the top's is longer, most of it in the DRC decks on the flattened top.
+A full `make signoff` takes several hours. The partition reaches GDS in about 150 minutes with
+10 to 12 threads and the top in about 100 with 6 (run `sqm_top_route_4`), most of each in
+global and detailed routing. The partition's sign-off run takes about 95 minutes with 4 cores and
+the top's about 32 with 12, since the top's DRC and LVS take the partition as a black box once
+the partition's own run has passed both.
