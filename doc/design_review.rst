@@ -86,8 +86,9 @@ Results are in the run records.
      - A delay cell on each crossing bit at its narrowest point, about 230 a partition, and the
        selected dump captured in clk_meas before the adder. Skew is reported without the derate.
      - partly passed: the partition meets hold at every corner in both modes in its whole
-       sign-off run. open: at the top, hold at the AHB inputs (-0.227 ns func, -1.131 ns shift,
-       slow corner), and the crossing report's figures, in the README
+       sign-off run, and the top meets it but at one scan input in functional mode (-0.072 ns
+       fast, run sqm_top_route_4; the AHB inputs now pass). open: that input, and the crossing
+       report's figures, in the README
    * - R9
      - The register list comes to 7,936 flops at seven taps and about 8,900 in all, against 7,400
        stated. The 1,670 um core was too narrow and the top row too short.
@@ -102,10 +103,9 @@ Results are in the run records.
      - minor
      - The read time of each SRAM is stated, and each SRAM output is registered before
        arithmetic.
-     - open: slow-corner setup fails in sign-off at both levels (-1.290 ns in the partition,
-       -0.487 ns at the top, second sign-off runs), on paths that are not SRAM reads: the
-       partition's misses run from the dump registers through the tap select, and the top's one
-       miss is the epoch mark from the capture register
+     - partly passed: the top meets setup at the slow corner (+0.082 ns, run sqm_top_route_4).
+       open: the partition misses it by 1.290 ns (sqm_corr_route_2) on paths that are not SRAM
+       reads, from the dump registers through the tap select
    * - C1
      - A reset of hclk alone leaves the two halves of the AHB crossing out of step. The clk_meas
        half still holds a request that the cleared hclk half no longer knows.
