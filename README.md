@@ -50,10 +50,10 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top met | `signoff_2` (partition), `signoff_4` (top) |
 | Routed hold, every corner and mode | met | partition met; top -0.072 ns at one scan input, func fast | `signoff_2`, `signoff_4` |
 | Slew, capacitance, clock slew, port skew | within the limits | partition one SRAM output at 69 fF; top met | `signoff_2`, `signoff_4` |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 4.898 ns, clk_meas 5.386 ns | `make check-clock-targets` on `sqm_top_route_2` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 0.529 ns (its 11 root registers, ahead of the balance delay by design, apart), clk_smp 0.458 ns, clk_meas 1.367 ns, hclk 0.648 ns | `make check-clock-targets` on `sqm_top_route_2` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow -1.369 ns, top clk_smp to clk_core skew 1.07 ns, flat slow -1.385 ns | `make check-crossings` on `sqm_top_route_2` |
-| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.277 ns (2,284 endpoints); shift setup met, shift hold -1.346 ns (98) | `make check-flat-timing` on `sqm_top_route_2` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.468 ns, clk_meas 5.306 ns, slow corner | `make check-clock-targets` on `sqm_top_route_4` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 1.307 ns, clk_smp 0.217 ns, clk_meas 1.343 ns, hclk 0.395 ns | `make check-clock-targets` on `sqm_top_route_4` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow setup -1.369 ns, top slow clk_smp to clk_core skew 1.195 ns, flat slow setup -1.891 ns | `make check-crossings` on `sqm_top_route_4` |
+| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.071 ns and clk_meas -1.891 ns (2,042 endpoints); one hold endpoint at 0.000 ns in each mode at the fast corner | `make check-flat-timing` on `sqm_top_route_4` |
 | Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_2`, `signoff_4` |
 | DRC, LVS, antennas | clean | partition clean; top clean (DRC on the main rules) | `signoff_2`, `signoff_4` |
 
@@ -91,10 +91,11 @@ Open:
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells, as at a release); on the 11.6 mm2 die three of those decks had not ended
   after three and a half hours.
-- The crossing report, flat timing and the clock targets were last run on `sqm_top_route_2` and
-  miss as listed in the table; most of the flat misses are clk_meas to clk_core crossings inside
-  the partitions, which lose the pins' skew. clk_meas reaches the partitions' flops in up to
-  5.386 ns against 5.1 ns, and the partitions' trees have about 0.4 ns of skew against 0.2 ns.
+- The crossing report, flat timing and the clock targets, run on `sqm_top_route_4`, miss as
+  listed in the table. Most of the flat misses are crossings between clk_core and clk_meas
+  inside the partitions, which lose the pins' skew. The clocks reach the partitions' flops in up
+  to 5.468 ns against 5.1 ns, and the partitions' trees have about 0.4 ns of skew against
+  0.2 ns.
 - Surviving mutants without a better test: at the top a CMC compare fold (#13), the read port's
   request valid (#20), the divider's start (#21) and the window request's response (#91); the test
   plan gives the reasoning for each.
