@@ -1,5 +1,5 @@
 Top to GDS with the tree, hold and repair fixes
-==============================================
+===============================================
 
 Run ``sqm_top_route_4`` builds the top again from its synthesized netlist to GDS against the
 partition's final abstract (``sqm_corr_route_2``), with the flow of commit ce67d65 at six
