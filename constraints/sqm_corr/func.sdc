@@ -52,3 +52,17 @@ set_input_delay {*}$core_arrival -max 3.4 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
+
+# Dump registers to the long integration's tap capture, clk_core to clk_meas. A slot's dump
+# register loads on the clk_core edge on which its dump toggle flips, and holds until the
+# integration has written the dump (the dump unit's busy count, whose assertion checks the
+# write before the release). The integration sees the toggle at the next clk_meas edge, issues
+# the tap read there and captures the tap two clk_meas edges later, so a capture comes at least
+# one clk_meas period (four clk_core periods) after the load. Setup is therefore timed over four
+# clk_core periods from the launch, and hold at the default edge. The integration's assertion
+# checks in every test that the captured slot's register did not load in the clk_meas period
+# before the capture.
+set dump_registers [get_cells {dump_data[*]_reg}]
+set tap_captures [get_cells {g_integration[*].u_integration.captured_tap[*]_reg g_integration[*].u_integration.negate_reg}]
+set_multicycle_path -setup -start 4 -from $dump_registers -to $tap_captures
+set_multicycle_path -hold -start 3 -from $dump_registers -to $tap_captures

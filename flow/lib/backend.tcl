@@ -122,7 +122,9 @@ proc open_built_stage {database {corners {slow fast}}} {
 # Estimate clock wires on the layers that global routing gives them, when the block names some
 proc set_clock_wire_parasitics {} {
   if {[info exists ::clock_wire_layers]} {
-    set_wire_rc -clock -layers $::clock_wire_layers
+    foreach target [wire_corners] {
+      set_wire_rc -clock -layers $::clock_wire_layers {*}[lrange $target 1 end]
+    }
   }
 }
 
@@ -280,7 +282,24 @@ proc extract_corner_parasitics {stage} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $::build_dir/$stage.spef
   foreach corner $::corners {
-    read_spef -corner $corner $::build_dir/$stage.spef
+    read_corner_spef $corner $::build_dir/$stage.spef
+  }
+}
+
+# Read a nominal extraction at one corner with the corner's wire capacitance (wire_cap_scale),
+# as sign-off does: a copy of the file whose capacitance unit carries the factor. The corner
+# flag is left out in a session of one corner.
+proc read_corner_spef {corner file} {
+  set scaled [file rootname $file].$corner.spef
+  set scale $::wire_cap_scale($corner)
+  exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $file > $scaled
+  if {[exec grep -m1 -c "^\\*C_UNIT $scale PF\$" $scaled] != 1} {
+    error "read_corner_spef: $file has no capacitance unit of 1 PF to scale"
+  }
+  if {[info exists ::corners]} {
+    read_spef -corner $corner $scaled
+  } else {
+    read_spef $scaled
   }
 }
 

@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 
 # Read the technology, cells, macros and hardened blocks, with timing at one corner
 proc read_views {{corner slow}} {
+  set ::view_corner $corner
   read_lef $::tech_lef
   read_lef $::cell_lef
   foreach name $::macro_names {

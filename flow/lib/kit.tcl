@@ -52,18 +52,48 @@ set tie_high_cell {sg13g2_tiehi L_HI}
 set tie_low_cell {sg13g2_tielo L_LO}
 set site_name CoreSite
 
-# Wire resistance and capacitance per um for estimates before extraction
-proc set_wire_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
-  foreach via {Via1 Via2 Via3 Via4} {
-    set_layer_rc -via $via -resistance 2.0E-3
+# Wire capacitance of each corner against the extraction rules' nominal. Sign-off times the
+# slow corner with maximum and the fast corner with minimum RC: its parasitics of the
+# partition's routed layout carry 1.12 times the nominal capacitance at the slow corner and
+# 0.88 times at the fast one, with the same resistance at every corner (run signoff_2). The
+# flow's estimates and extractions take the same factors, so that its repair sees what
+# sign-off times: at the nominal capacitance, the partition's routed setup read -0.934 ns in
+# the flow and -1.290 ns at sign-off (run sqm_corr_route_2).
+array set wire_cap_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# Corners of the session and the flags that address each: a session of several corners
+# (read_corner_views) names them, a session of one (read_views) has only its default corner
+proc wire_corners {} {
+  if {[info exists ::corners]} {
+    return [lmap corner $::corners {list $corner -corner $corner}]
   }
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_layer_rc -via TopVia2 -resistance 0.22E-3
+  if {[info exists ::view_corner]} {
+    return [list [list $::view_corner]]
+  }
+  error "wire_corners: no corner has been read"
+}
+
+# Wire resistance and capacitance per um for estimates before extraction, at each corner
+# of the session
+proc set_wire_parasitics {} {
+  foreach target [wire_corners] {
+    set scale $::wire_cap_scale([lindex $target 0])
+    set flags [lrange $target 1 end]
+    foreach {layer resistance capacitance} {
+      Metal1 8.54576E-03 1e-10
+      Metal2 2.53519E-03 1.69121E-04
+      Metal3 1.54329E-03 1.82832E-04
+      Metal4 6.31424E-04 1.66454E-04
+      Metal5 6.84051E-04 8.57431E-05
+    } {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$flags
+    }
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}] {*}$flags
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}] {*}$flags
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -via $via -resistance 2.0E-3 {*}$flags
+    }
+    set_layer_rc -via TopVia1 -resistance 0.4E-3 {*}$flags
+    set_layer_rc -via TopVia2 -resistance 0.22E-3 {*}$flags
+  }
 }

@@ -30,7 +30,7 @@ if {$source eq "3_place.odb"} {
 } else {
   open_built_stage $source $corner
   if {[file exists $parasitics]} {
-    read_spef $parasitics
+    read_corner_spef $corner $parasitics
   } else {
     estimate_parasitics -placement
   }

@@ -5,10 +5,11 @@ source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
 open_built_stage 5_2_route.odb
 
-# Read the routed wires' parasitics from the extraction stage; extracting in this session
-# would drop the router's patches, and an ECO routed on top of that stopped with DRT-1010
+# Read the routed wires' parasitics from the extraction stage, each corner with its wire
+# capacitance; extracting in this session would drop the router's patches, and an ECO
+# routed on top of that stopped with DRT-1010
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+  read_corner_spef $corner $build_dir/5_2_route.spef
 }
 report_clock_trees 5_2_route
 report_corner_slack 5_2_route

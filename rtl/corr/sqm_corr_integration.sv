@@ -25,6 +25,7 @@ module sqm_corr_integration #(
   localparam logic [2:0] LAST_TAP = 3'(NUM_TAPS - 1);
 
   logic [3:0]       toggle;
+  logic [3:0]       toggle_before;
   logic [3:0]       tag;
   logic [3:0]       taken;
   logic [3:0]       written;
@@ -165,6 +166,16 @@ module sqm_corr_integration #(
       captured_tap <= arriving_tap;
       negate       <= arriving_sign;
       stored       <= sram_rdata;
+    end
+  end
+
+  // The constraints time the dump registers to captured_tap and negate over four clk_core
+  // periods: check that the captured slot's dump register did not load in the clk_meas period
+  // before the capture (its toggle flips on the load's clk_core edge)
+  always @(posedge clk_meas) begin
+    toggle_before <= toggle;
+    if (capture_valid) begin
+      assert (toggle[capture_slot] == toggle_before[capture_slot]);
     end
   end
 
