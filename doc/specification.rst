@@ -482,8 +482,17 @@ every clk_meas rising edge coincides with a clk_smp rising edge.
 
 The three synchronous clocks form one family. Each path among them is timed at its true ratio, so
 a crossing gets one clk_core period at worst, with the capture clock's uncertainty. There are no
-false paths, clock groups or multicycle paths among them. Crossings between hclk and clk_meas pass
-two-flop synchronizers and are bounded by a maximum delay of 10 ns.
+false paths or clock groups among them. Crossings between hclk and clk_meas pass two-flop
+synchronizers and are bounded by a maximum delay of 10 ns.
+
+One multicycle path is set, inside the partition, from the dump registers to the dump
+integration's tap capture (``captured_tap`` and ``negate``), clk_core to clk_meas. A slot's dump
+register loads on the clk_core edge on which its dump toggle flips, and it holds until the
+integration has written the dump. The integration sees the toggle at the next clk_meas edge, issues
+the tap read there and captures the tap two clk_meas edges later. Setup is therefore timed over four
+clk_core periods (one clk_meas period) from the load, and hold at the default edge. An assertion in
+the integration checks in every testbench run that the captured slot's register did not load in the
+clk_meas period before the capture.
 
 Each divided clock leaves its divider one clock-to-output after clk_core. The root of clk_core
 therefore passes a matching balance delay and the three roots leave the clock unit together. The

@@ -88,6 +88,43 @@ proc partition_instances {} {
   return $found
 }
 
+# Apply the partition's timing exceptions of a mode to each of its instances in the flat
+# hierarchy. Each "set NAME [get_cells {PATTERNS}]" of the partition's constraints is taken
+# with the instance's path in front of every pattern, and each set_multicycle_path between two
+# such groups is repeated for the instance. Any other exception, a group that matches no cell
+# or a line of another form stops the check.
+proc apply_partition_exceptions {instances mode} {
+  set file constraints/$::partition_name/$mode.sdc
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set groups [dict create]
+  foreach {match name patterns} [regexp -all -inline -line {^set (\w+) \[get_cells \{([^\}]*)\}\]\s*$} $text] {
+    dict set groups $name $patterns
+  }
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(set_multicycle_path|set_false_path|set_max_delay|set_min_delay|set_clock_groups|set_disable_timing)\M} $line]} {
+      continue
+    }
+    if {![regexp {^set_multicycle_path (.*) -from \$(\w+) -to \$(\w+)\s*$} $line -> flags from to]
+        || ![dict exists $groups $from] || ![dict exists $groups $to]} {
+      error "$file: cannot apply to the flat hierarchy: $line"
+    }
+    foreach instance $instances {
+      set path [get_full_name $instance]
+      set from_cells [get_cells -quiet [lmap pattern [dict get $groups $from] {string cat $path / $pattern}]]
+      set to_cells [get_cells -quiet [lmap pattern [dict get $groups $to] {string cat $path / $pattern}]]
+      if {[llength $from_cells] == 0 || [llength $to_cells] == 0} {
+        error "$file: \$$from or \$$to matches no cell in $path"
+      }
+      set_multicycle_path {*}$flags -from $from_cells -to $to_cells
+      incr count
+    }
+  }
+  puts "Partition exceptions applied in the flat hierarchy: $count"
+}
+
 # Load a level at one corner and mode, with clocks propagated and the checks that sign-off
 # enables
 proc load_level {level corner mode} {
@@ -130,9 +167,13 @@ proc load_level {level corner mode} {
   }
   report_parasitic_annotation
 
-  # Read the constraints of the mode with the tree built
+  # Read the constraints of the mode with the tree built, and in the flat hierarchy the
+  # partition's own exceptions in each of its instances
   set ::clock_tree_built 1
   read_sdc [lindex $files end]
+  if {$level eq "flat"} {
+    apply_partition_exceptions $instances $mode
+  }
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
       set_propagated_clock $clock

@@ -918,6 +918,22 @@ proc build_clock_trees {} {
   detailed_placement
   estimate_parasitics -placement
   delay_root_scan_clock $target
+
+  # Delay the top's own scan inputs. In func mode they may change at clk_core's mean arrival,
+  # and their first flops can sit on late gated clk_meas branches: scan_in[17] missed hold
+  # by 0.072 ns at the fast corner once routed, after +0.057 ns on the global route's wires
+  # (run sqm_top_route_4). Setup has over 4 ns to spare on these paths in either mode.
+  for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
+    set index [expr {$::scan_chain_first + $chain}]
+    set net [[[ord::get_db_block] findBTerm "$::scan_in_port\[$index\]"] getNet]
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    if {[llength $loads] == 0} {
+      error "$::scan_in_port\[$index\] reaches no load"
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads -buffer_name delay_scan_in_$index \
+      -net_name delay_scan_in_$index
+    puts "Scan input $index: delay cell in front of [llength $loads] loads"
+  }
   detailed_placement
   estimate_parasitics -placement
   foreach name [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
