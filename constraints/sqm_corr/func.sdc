@@ -64,5 +64,7 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
 # before the capture.
 set dump_registers [get_cells {dump_data[*]_reg}]
 set tap_captures [get_cells {g_integration[*].u_integration.captured_tap[*]_reg g_integration[*].u_integration.negate_reg}]
+# Setup over four clk_core periods, the least time from a dump register's load to a capture
 set_multicycle_path -setup -start 4 -from $dump_registers -to $tap_captures
+# Hold back at the load's own edge, where it stands without the setup multicycle
 set_multicycle_path -hold -start 3 -from $dump_registers -to $tap_captures
