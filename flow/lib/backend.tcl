@@ -367,9 +367,18 @@ proc changed_nets {record} {
   return $nets
 }
 
-# Open an ECO on the routed database: fillers out, global routing incremental
+# Open an ECO on the routed database: fillers out, global routing incremental. The nets of
+# the block's signal ports are kept as routed, so that repair pads behind the ports' own
+# buffers: a hold round on the routed top that buffered two scan input nets left them
+# unconnected in detailed routing (DRT-0206, run sqm_top_route_4).
 proc begin_eco {} {
   set ::eco_record [record_instances]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
   remove_fillers
   global_route -start_incremental
 }
