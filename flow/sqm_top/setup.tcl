@@ -90,3 +90,8 @@ set scan_root_clock_pin u_clock_reset.u_root_mux.u_mux/X
 # joined as ordered, one latch's func-mode scan path to clk_smp ran about 2,000 um and
 # missed setup by 0.87 ns at placement (run sqm_top_route_1)
 set scan_join_nearest 1
+
+# The ECO on the routed top repairs hold at the fast corner alone: with the slow corner in the
+# same session, the divided clk_meas takes the slow corner's latency up to its divider at the
+# fast one too
+set eco_corners {fast}

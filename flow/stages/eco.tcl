@@ -3,7 +3,12 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
-open_built_stage 5_2_route.odb
+# Corners of the session: a block's setup may name fewer (eco_corners), where several corners
+# in one session would mix a divided clock's latencies
+if {![info exists eco_corners]} {
+  set eco_corners {slow fast}
+}
+open_built_stage 5_2_route.odb $eco_corners
 
 # Read the routed wires' parasitics from the extraction stage, each corner with its wire
 # capacitance; extracting in this session would drop the router's patches, and an ECO
