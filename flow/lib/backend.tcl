@@ -447,14 +447,17 @@ proc route_eco_details {report} {
 # Close an ECO: legalize the new and resized cells with every other cell locked, a site
 # apart from their neighbours, route the nets whose cells changed again, and give the new wires
 # their diodes on the global routes before detailed routing. Abutting an unchanged cell, a new
-# cell can take its pins' last access points (DRT-1231 on six pins of the partition's ECO). Repaired only after detailed routing, the partition's first ECO left
-# 49 nets to repair, and each round is a detailed route of the whole block.
+# cell can take its pins' last access points (DRT-1231 on six pins of the partition's ECO).
+# Repaired only after detailed routing, the partition's first ECO left 49 nets to repair, and
+# each round is a detailed route of the whole block. The incremental global route is allowed
+# congestion: on the routed partition at 61% it reported congestion for 25 changed nets
+# (GRT-0116), and the detailed route that followed ended with no violation.
 proc end_eco {stage} {
   set locked [lock_unchanged_cells $::eco_record]
   set_placement_padding -global -left 1 -right 1
   detailed_placement
   puts "ECO: routing [unroute_changed_nets $::eco_record] changed nets again"
-  global_route -end_incremental -congestion_report_file $::build_dir/reports/$stage.congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/reports/$stage.congestion.rpt
 
   set record [record_instances]
   repair_antennas_on_kept_nets $::diode_cell -iterations 5 -ratio_margin 30
