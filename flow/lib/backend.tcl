@@ -469,13 +469,18 @@ proc end_eco {stage} {
   global_connect
   route_eco_details $::build_dir/reports/$stage.drc.rpt
 
+  # Each later round repairs inside an incremental global route as well: repaired outside it,
+  # the detailed route stopped on congested guides (DRT-0352, run sqm_corr_route_3's ECO)
   set round 0
   while {[check_antennas] > 0 && $round < 4} {
     remove_fillers
     set record [record_instances]
     set locked [lock_unchanged_cells $record]
     set_placement_padding -global -left 1 -right 1
+    global_route -start_incremental
     repair_antennas_on_kept_nets $::diode_cell -ratio_margin 10
+    puts "ECO: routing [unroute_changed_nets $record] nets with new diodes again"
+    global_route -end_incremental -allow_congestion
     set_placement_padding -global -left 0 -right 0
     unlock_cells $locked
     filler_placement $::filler_cells
