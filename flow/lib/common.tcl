@@ -55,10 +55,11 @@ proc open_stage {database {corner slow}} {
 # Keep the delay cells that the RTL placed for hold and clock balance. The resizer stops
 # when it must buffer a net in front of a kept pin, so their input nets are kept too. A kept
 # net must not reach other logic, whose repair would have to move its pins (ODB-0372), so
-# a buffer feeds the delay cell where its input net has other loads.
+# a buffer feeds the delay cell where its input net has other loads; a block may name a
+# stronger one (kept_feed_cell), since repair cannot buffer the kept net behind it.
 proc keep_rtl_cells {} {
   set block [ord::get_db_block]
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+  set buffer_master [[ord::get_db] findMaster [expr {[info exists ::kept_feed_cell] ? $::kept_feed_cell : "sg13g2_buf_1"}]]
   set channel [open $::build_dir/1_synth.kept]
   set cells 0
   set feeds 0

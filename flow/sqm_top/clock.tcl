@@ -13,12 +13,14 @@ set hold_margin 0.12
 # Hold passes, each in a session of its own. Repaired at the fast corner alone, AHB inputs
 # into hclk registers missed hold by 0.15 ns at the typical corner and 0.06 at the slow one,
 # and by 0.55 ns in shift mode, which no pass had timed (run sqm_top_route_3). Shift mode has
-# no divided clock, so its corners are repaired together.
+# no divided clock, so its corners are repaired together. Shift mode keeps 0.25 ns: with 0.12,
+# the AHB read data into hrdata missed by 0.070 ns at the slow corner once routed (run
+# sqm_top_route_5), and shift paths have most of the 40 ns period to spare.
 set hold_passes {
   {func fast}
   {func slow}
   {func typical}
-  {shift {slow typical fast}}
+  {shift {slow typical fast} 0.25}
 }
 
 # Room that electrical repair leaves for the routed wires, in percent. With 25, buffers that

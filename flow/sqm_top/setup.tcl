@@ -95,3 +95,7 @@ set scan_join_nearest 1
 # same session, the divided clk_meas takes the slow corner's latency up to its divider at the
 # fast one too
 set eco_corners {fast}
+
+# Buffers that feed the RTL's delay cells. A sg13g2_buf_1 drove 338 fF of kept net to an
+# alignment delay cell at the slow corner, against its 300 fF (run sqm_top_route_5)
+set kept_feed_cell sg13g2_buf_4

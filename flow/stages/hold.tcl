@@ -47,9 +47,12 @@ proc open_hold_pass {database mode corners} {
 }
 
 # One pass, run by the stage in a session of its own: repair, legalize, write
-proc run_hold_pass {mode corners input output} {
+proc run_hold_pass {mode corners input output {margin ""}} {
   open_hold_pass $input $mode $corners
-  puts "Hold pass: $mode at $corners"
+  if {$margin ne ""} {
+    set ::hold_margin $margin
+  }
+  puts "Hold pass: $mode at $corners, margin $::hold_margin ns"
   set routed [expr {[info exists ::hold_parasitics] && $::hold_parasitics eq "global_routing"}]
   if {$routed} {
     global_route -start_incremental
@@ -65,7 +68,7 @@ proc run_hold_pass {mode corners input output} {
 }
 
 # Run each pass of the block in a session of its own, each a mode and the corners repaired
-# together. By default the functional mode at the fast corner alone where a clock is divided,
+# together, with the block's hold margin unless the pass names its own. By default the functional mode at the fast corner alone where a clock is divided,
 # since with the slow corner loaded too a divided clock takes the slow latency up to its
 # divider at the fast corner.
 proc run_hold_passes {} {
@@ -76,9 +79,9 @@ proc run_hold_passes {} {
   set input 4_1_cts.odb
   set index 0
   foreach pass $::hold_passes {
-    lassign $pass mode corners
+    lassign $pass mode corners margin
     set output 4_2_hold_$index.odb
-    set ::env(HOLD_PASS) [list $mode $corners $input $output]
+    set ::env(HOLD_PASS) [list $mode $corners $input $output $margin]
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/hold.tcl >@ stdout 2>@ stderr
     unset ::env(HOLD_PASS)
     set input $output
