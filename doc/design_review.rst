@@ -86,8 +86,9 @@ Results are in the run records.
      - A delay cell on each crossing bit at its narrowest point, about 230 a partition, and the
        selected dump captured in clk_meas before the adder. Skew is reported without the derate.
      - partly passed: the partition meets hold at every corner in both modes in its whole
-       sign-off run, and the top meets it but at one scan input in functional mode (-0.072 ns
-       fast, run sqm_top_route_4; the AHB inputs now pass). open: that input, and the crossing
+       sign-off runs, and the top meets functional hold (the delay cells at its own scan inputs and
+       its hold ECO answered -0.072 ns at ``scan_in[17]``, run ``sqm_top_route_5``). open: the
+       top's shift-mode hold on three AHB read-data endpoints (-0.070 ns, slow), and the crossing
        report's figures, in the README
    * - R9
      - The register list comes to 7,936 flops at seven taps and about 8,900 in all, against 7,400
@@ -103,9 +104,10 @@ Results are in the run records.
      - minor
      - The read time of each SRAM is stated, and each SRAM output is registered before
        arithmetic.
-     - partly passed: the top meets setup at the slow corner (+0.082 ns, run sqm_top_route_4).
-       open: the partition misses it by 1.290 ns (sqm_corr_route_2) on paths that are not SRAM
-       reads, from the dump registers through the tap select
+     - partly passed: the top meets setup at the slow corner (run ``sqm_top_route_5``), and the
+       partition's SRAM outputs meet their load. open: the partition misses setup by 0.146 ns on
+       the NCO words into the shadow registers (``sqm_corr_route_3``), paths that are not SRAM
+       reads; its ECO repairs them by sizing and left three nets open
    * - C1
      - A reset of hclk alone leaves the two halves of the AHB crossing out of step. The clk_meas
        half still holds a request that the cleared hclk half no longer knows.

@@ -22,3 +22,6 @@ signoff_3,2026-12-21,sqm_top,whole sign-off run on sqm_top_route_3,e1552fc,5,-0.
 sqm_corr_eco_1,2026-12-21,sqm_corr,ECO on the routed database (stopped in detailed route),95d936e,5,,,,,-0.816 flow (sizing round),,,,,,DRT-1231,,,sqm_corr_eco_1.rst
 sqm_top_route_4,2026-12-21,sqm_top,GDS,e1552fc,5,0.037,0.00,1.700,0.00,1.810,0.00,6.097,0.00,+0.047 fast clk_core (flow),0,0 router; 0 antenna nets,8464553,74 (partitions as macros),sqm_top_route_4.rst
 signoff_4,2026-12-21,sqm_top,whole sign-off run on sqm_top_route_4,e1552fc,5,0.082,0.00,,,,,,,-0.072 func fast (1 endpoint),0,DRC pass (main rules); LVS pass; antennas pass,,,signoff_4.rst
+sqm_corr_route_3,2026-12-21,sqm_corr,GDS; whole sign-off run,50c666a,5,-0.208 (1.12 C),-1.65,,,-0.119 (1.12 C),-0.12,,,+0.005 fast (0.88 C),0,0 router; 0 antenna nets,1128854,61,sqm_corr_route_3.rst
+sqm_corr_route_3_eco,2026-12-21,sqm_corr,ECO by sizing on the routed database; GDS; whole sign-off run,50c666a,5,-0.062 (1.12 C),-0.06,,,+0.087 (1.12 C),0.00,,,-0.000 fast (0.88 C),0,0 router; 0 antenna nets; 3 opens at LVS,,61,sqm_corr_route_3.rst
+sqm_top_route_5,2026-12-21,sqm_top,GDS; whole sign-off run,50c666a,5,-0.041 (1.12 C),-0.21,1.443,0.00,0.842,0.00,5.682,0.00,+0.032 fast after the hold ECO,0,0 router,8475567,74 (partitions as macros),sqm_top_route_5.rst

@@ -13,14 +13,15 @@ set hold_margin 0.12
 # Hold passes, each in a session of its own. Repaired at the fast corner alone, AHB inputs
 # into hclk registers missed hold by 0.15 ns at the typical corner and 0.06 at the slow one,
 # and by 0.55 ns in shift mode, which no pass had timed (run sqm_top_route_3). Shift mode has
-# no divided clock, so its corners are repaired together. Shift mode keeps 0.25 ns: with 0.12,
-# the AHB read data into hrdata missed by 0.070 ns at the slow corner once routed (run
-# sqm_top_route_5), and shift paths have most of the 40 ns period to spare.
+# no divided clock, so its corners are repaired together. A shift pass at 0.25 ns, for the AHB
+# read data into hrdata that missed by 0.070 ns at the slow corner once routed (run
+# sqm_top_route_5), found 2,789 endpoints under that margin and stopped at the buffer limit
+# after 2,416 hold buffers (RSZ-0060, run sqm_top_route_6).
 set hold_passes {
   {func fast}
   {func slow}
   {func typical}
-  {shift {slow typical fast} 0.25}
+  {shift {slow typical fast}}
 }
 
 # Room that electrical repair leaves for the routed wires, in percent. With 25, buffers that

@@ -47,12 +47,9 @@ proc open_hold_pass {database mode corners} {
 }
 
 # One pass, run by the stage in a session of its own: repair, legalize, write
-proc run_hold_pass {mode corners input output {margin ""}} {
+proc run_hold_pass {mode corners input output} {
   open_hold_pass $input $mode $corners
-  if {$margin ne ""} {
-    set ::hold_margin $margin
-  }
-  puts "Hold pass: $mode at $corners, margin $::hold_margin ns"
+  puts "Hold pass: $mode at $corners"
   set routed [expr {[info exists ::hold_parasitics] && $::hold_parasitics eq "global_routing"}]
   if {$routed} {
     global_route -start_incremental
@@ -68,7 +65,7 @@ proc run_hold_pass {mode corners input output {margin ""}} {
 }
 
 # Run each pass of the block in a session of its own, each a mode and the corners repaired
-# together, with the block's hold margin unless the pass names its own. By default the functional mode at the fast corner alone where a clock is divided,
+# together. By default the functional mode at the fast corner alone where a clock is divided,
 # since with the slow corner loaded too a divided clock takes the slow latency up to its
 # divider at the fast corner.
 proc run_hold_passes {} {
@@ -79,9 +76,9 @@ proc run_hold_passes {} {
   set input 4_1_cts.odb
   set index 0
   foreach pass $::hold_passes {
-    lassign $pass mode corners margin
+    lassign $pass mode corners
     set output 4_2_hold_$index.odb
-    set ::env(HOLD_PASS) [list $mode $corners $input $output $margin]
+    set ::env(HOLD_PASS) [list $mode $corners $input $output]
     exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/hold.tcl >@ stdout 2>@ stderr
     unset ::env(HOLD_PASS)
     set input $output

@@ -12,20 +12,25 @@ notes, test plan and design review are in `doc/`.
 
 ## State
 
-Both levels are built to GDS from the frozen RTL (the top with one post-freeze RTL change,
-below). The partition's layout is that of run `sqm_corr_route_2`, with a whole sign-off run in
-both modes (`runs/signoff_2.rst`). The top's latest layout is `sqm_top_route_4`, built against
-the partition's final abstract with the tree, hold and repair fixes of `runs/sqm_top_route_4.rst`,
-and its whole sign-off run is `runs/signoff_4.rst`. The earlier top layout `sqm_top_route_3` has
-a whole run too (`runs/signoff_3.rst`).
+Both levels are built to GDS from the frozen RTL (with two post-freeze RTL changes, below), and
+the flow now times and extracts the slow corner with 1.12 and the fast corner with 0.88 times the
+nominal wire capacitance, as sign-off does. The partition's latest layout is `sqm_corr_route_3`
+(`runs/sqm_corr_route_3.rst`), and the top's is `sqm_top_route_5`, built against that partition's
+abstract (`runs/sqm_top_route_5.rst`). Their whole sign-off runs in both modes are in
+`runs/signoff_5.rst`, with a second whole run of the partition after its setup ECO.
 
-Nothing is signed off. The partition fails setup on one select path (-1.290 ns) and one SRAM
-output's load (69 fF against 64). The top fails one hold endpoint by 0.072 ns at the fast
-corner, and its `levels` check stays open until the partition passes. Every failed item stands
-in `signoff/pending` with its figure. Figures below name the run that made them. The partition
-layout was built with the RTL of commit 95d936e and the flow of commits e9cabe8 and d454ada, the
-top layout with the RTL of commit e1552fc and the flow of commit ce67d65; the bench figures come from commit
-2185752 and the records were written on commit bdfff0c and after.
+Nothing is signed off. As routed, the partition passes everything but setup, which misses by
+0.146 ns on 10 endpoints (the NCO words into the shadow registers). Its ECO, which `make` now
+runs, repairs setup and hold by sizing, and then setup, hold, slew and capacitance pass, but the
+ECO's routing left three nets open, each with its driver apart (LVS and parasitics fail). The top
+passes setup, functional hold, LVS, antennas and the rest, and fails shift-mode hold by 0.070 ns
+on three AHB read-data endpoints and the capacitance of one kept feed buffer (337.8 fF against
+300). Commit f79fc20 gives the kept feed buffers more drive, which no build has carried yet; a
+larger hold margin for the whole shift pass stopped at the buffer limit (`sqm_top_route_6`). The top's `levels` check stays open until the partition passes. Every failed item
+stands in `signoff/pending` with its figure, and figures below name the run that made them. The
+partition layout was built with the RTL of commit 50c666a and the flow of commits 50c666a to
+78e5b52, the top layout with the flow of commits 2b1e689 to 78e5b52; the records were written on
+commit f79fc20 and after.
 
 ## Targets and results
 
@@ -114,6 +119,12 @@ One RTL change followed the freeze, in commit e1552fc: `div_sync` is taken first
 the clk_core tree and then by the divider's root register, because the top's first whole sign-off
 run failed setup (-3.316 ns) and port skew (3.99 ns) on it. The divided clocks' first rising edge
 after a restart therefore comes at E0 + 5.
+
+The second, in commit 50c666a, adds a simulation assertion to the dump integration and changes no
+logic: the partition's constraints time the dump registers to the tap capture over four clk_core
+periods, because the partition's sign-off run of `sqm_corr_route_2` failed setup (-1.290 ns) on
+that crossing timed over one, and the assertion checks in every bench run that the captured
+slot's register did not load in the clk_meas period before the capture.
 
 ## Repository
 
