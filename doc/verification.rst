@@ -255,7 +255,9 @@ passes, its target stays on the pending list with its figure.
        stays fixed afterwards, and no high or low phase is shorter than nominal.
    * - flat timing
      - The final netlists and parasitics of both levels, linked flat, meet setup and hold in both
-       modes at both corners.
+       modes at both corners. Each multicycle path of the partition's constraints is applied to
+       every partition instance, and any other exception there stops the script (a false path
+       added to a copy of the constraints stopped it).
    * - floorplan and scan targets
      - In CI, the placed design and the flow's settings keep the utilization, keep-outs, pin sides,
        macro orientation, scan chains and routing layers of the specification.

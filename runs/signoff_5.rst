@@ -26,7 +26,8 @@ electrical        pass; the pending row is     pass                         fail
 parasitics        pass                         fail: 3 nets with partial    pass
                                                 parasitics
 routing           pass                         fail: the same 3 nets open   pass
-lvs               pass                         fail: the same 3 nets open   see below
+lvs               pass                         fail: the same 3 nets open   error: the partition not
+                                                                            taken as clean, see below
 drc               pass (5,432 s)               see below                    see below
 antenna, grid,    pass                         pass                         pass
 ir, placement,
@@ -70,3 +71,13 @@ Top: setup passes in both modes at every corner; functional hold passes at the f
             hrdata[3]_reg/D; 3 of 11089 endpoints miss, by 0.09167 ns in all
     FAIL  electrical   15 of 19 items passed, 489 s
             fail capacitance/func/slow_1p08V_125C: 1 pins over; worst kept_feed_5/X 337.8 fF (at most 300)
+
+The top's LVS passed every item but the partition's inside. It takes a partition as clean only
+from a partition run that signs off, and the partition's run ended FAIL, on its open setup and on
+a pending row (electrical) that nothing failed under any more; with the row gone the run would
+have ended OPEN, and whether the top's LVS takes an OPEN run as clean was not tried.
+``sqm_top_route_4`` had passed this item in ``signoff_4``::
+
+    ERROR lvs          12 of 13 items passed, 2184 s
+            error inside/sqm_corr: nothing shows that this macro is clean: give its SPICE as
+            netlist, or give its gds and sign that off first

@@ -38,29 +38,29 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | bench and gatesim of commit 2185752 (partition) and of `signoff_4` (top) |
+| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | `signoff_5` |
 | All bench runs together | under 40 s | 34.2 s for the nine runs (33.0 s in the partition's check) | signoff bench on commit 2185752 |
-| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, commit 2185752 |
-| Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload |
-| Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload |
+| Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
+| Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
+| Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload, `signoff_5` |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
-| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | signoff mutants on commit 2185752 |
-| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | signoff mutants on commit 2185752 |
-| Line and branch coverage of the RTL by the bench | 90% each | partition 98.97% and 97.87%; top 99.04% and 97.89% | signoff coverage on commit 2185752 |
-| Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,130 at `NUM_TAPS` 5, the nearest of 5 to 8 | `runs/signoff.csv`; `runs/num_taps.rst` for the choice |
-| Partition utilization, 2:1 outline | 56% | 55.4% placed, 60.4% final | `make check-clock-targets` on `sqm_corr_route_2` |
-| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_4` |
-| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.07 ns | `sqm_corr_route_2`, placement |
-| Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.355 ns | `sqm_top_route_4`, placement |
-| Routed setup, slow corner | met | partition -1.290 ns (76 endpoints); top met | `signoff_2` (partition), `signoff_4` (top) |
-| Routed hold, every corner and mode | met | partition met; top -0.072 ns at one scan input, func fast | `signoff_2`, `signoff_4` |
-| Slew, capacitance, clock slew, port skew | within the limits | partition one SRAM output at 69 fF; top met | `signoff_2`, `signoff_4` |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.468 ns, clk_meas 5.306 ns, slow corner | `make check-clock-targets` on `sqm_top_route_4` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 1.307 ns, clk_smp 0.217 ns, clk_meas 1.343 ns, hclk 0.395 ns | `make check-clock-targets` on `sqm_top_route_4` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: partition slow setup -1.369 ns, top slow clk_smp to clk_core skew 1.195 ns, flat slow setup -1.891 ns | `make check-crossings` on `sqm_top_route_4` |
-| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.071 ns and clk_meas -1.891 ns (2,042 endpoints); one hold endpoint at 0.000 ns in each mode at the fast corner | `make check-flat-timing` on `sqm_top_route_4` |
-| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_2`, `signoff_4` |
-| DRC, LVS, antennas | clean | partition clean; top clean (DRC on the main rules) | `signoff_2`, `signoff_4` |
+| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff_5` |
+| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff_5` |
+| Line and branch coverage of the RTL by the bench | 90% each | partition 98.98% and 97.88% | `signoff_5` |
+| Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,102 at `NUM_TAPS` 5, the nearest of 5 to 8 | `signoff_5`; `runs/num_taps.rst` for the choice |
+| Partition utilization, 2:1 outline | 56% | 55.7% placed, 60.8% final | `make check-clock-targets` on `sqm_corr_route_3` |
+| Channels between partitions | at most 40 um | 20 um | `sqm_top_route_5` |
+| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.033 ns at 1.12 times the wire capacitance | `sqm_corr_route_3`, placement |
+| Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.295 ns | `sqm_top_route_5`, placement |
+| Routed setup, slow corner | met | partition -0.146 ns (10 endpoints), met after its ECO; top met | `signoff_5` |
+| Routed hold, every corner and mode | met | partition met before and after its ECO; top -0.070 ns in shift mode at the slow corner (3 endpoints) | `signoff_5` |
+| Slew, capacitance, clock slew, port skew | within the limits | partition met; top one kept feed buffer at 337.8 fF against 300 | `signoff_5` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.364 ns, clk_meas 5.591 ns, slow corner | `make check-clock-targets` on `sqm_top_route_5` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 4.592 ns (root registers counted, see below), clk_smp 0.461 ns, clk_meas 1.722 ns, hclk 0.364 ns | `make check-clock-targets` on `sqm_top_route_5` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss: partition slow setup -0.208 ns, top slow clk_smp to clk_core setup -0.012 ns and skew 0.956 ns, flat slow setup -1.114 ns | `make check-crossings` on `sqm_top_route_5` |
+| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.114 ns (1,016 endpoints) and clk_meas -0.107 ns; shift hold -0.132 ns slow and -0.006 ns fast | `make check-flat-timing` on `sqm_top_route_5` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_5` |
+| DRC, LVS, antennas | clean | partition clean before its ECO, three open nets after it; top antennas pass, LVS passes but for the partition's inside, which it did not take as clean from a partition run that ended FAIL; top DRC see `runs/signoff_5.rst` | `signoff_5` |
 
 ## What is closed and what is open
 
@@ -71,42 +71,47 @@ Closed:
   self-checking bench, which passes every run on the RTL and on both levels' final netlists in
   34.2 s for its nine runs.
 - Placed timing within 5% of the period on every clock at both levels.
-- The back-end flow of both levels to GDS, driven by make with a database after each stage.
-- The partition's whole sign-off run in both modes: DRC, LVS, antennas, routing, the grid, IR
-  drop, crossings, equivalence, gate-level runs, coverage and mutants pass.
-- At the top (`sqm_top_route_4`): setup, shift-mode hold, slew and capacitance, clock slew and
-  port skew in shift, crossings, macro views, antennas, DRC (main rules) and LVS pass, with
-  bench, gate-level runs, coverage, mutants, equivalence, IR drop and the constraints.
+- The back-end flow of both levels to GDS, driven by make with a database after each stage. It
+  estimates and extracts with sign-off's wire capacitance at each corner, and its ECO stages
+  repair the routed partition's setup by sizing and the routed top's hold at the fast corner.
+- The partition as routed (`sqm_corr_route_3`, `signoff_5`): everything passes but setup (DRC,
+  LVS, antennas, routing, the grid, IR drop, crossings, slew and capacitance, hold, equivalence,
+  gate-level runs, coverage and mutants). After its ECO, setup and hold pass as well.
+- At the top (`sqm_top_route_5`, `signoff_5`): setup in both modes, functional hold at every
+  corner, macro views, antennas, crossings, clock slew and port skew, with bench, gate-level runs,
+  coverage, mutants, equivalence, IR drop and the constraints.
 - The project's own simulations, each seen to fail once on a bad input: the scan shift simulation
   through all 20 chains of the final netlists, the divider-phase simulation on the RTL and on the
   final netlists with their trees, and the four-state reset simulation on the RTL and the
   synthesized netlists all pass. The floorplan and scan check passes on both placed levels.
-- `make ci` passes all 11 steps in 852 s on commit 71e4cc9, run by `.ci/run` from a checkout
-  with an empty build folder and an empty home.
+- CI_LINE
 
 Open:
 
-- Partition setup, -1.290 ns on 76 endpoints: the dump integration's 64-way tap select, one
-  clk_core period from a dump register to `captured_tap`, where single-drive gates drive long
-  routed wires. A routed ECO that buffered the slow drivers could not be routed (DRT-1231 on pins
-  without an access point, `runs/sqm_corr_eco_1.rst`), so the ECO stage repairs hold only.
-  One partition SRAM output is at 69 fF against 64 fF.
-- Top hold, -0.072 ns at the fast corner on one scan input (`scan_in[17]`) that functional mode
-  times on clk_core. The top's `levels` check stays open while the partition fails.
+- The partition's ECO left three nets open (`_02781_`, `_22310_`, `net21555`): each driver's
+  Metal1 pin does not reach its loads, though the ECO's detailed route ended with no violation,
+  so routing, parasitics and LVS fail after the ECO. Its detailed route took every net again from
+  its guide, so the whole layout's wires moved. Before the ECO the same layout misses setup by
+  0.146 ns on 10 endpoints (the NCO words into the shadow registers), and `make` now runs the ECO.
+- The top misses shift-mode hold by 0.070 ns on three AHB read-data endpoints at the slow corner,
+  and one feed buffer of a kept delay cell carries 337.8 fF against 300. The feed buffer is
+  stronger in the flow since commit f79fc20, which no build has carried yet, and a 0.25 ns margin
+  for the whole shift hold pass stopped at the buffer limit. The top's `levels` check stays open
+  while the partition fails, and the top must be built again against the partition's final
+  abstract once the partition passes.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells, as at a release); on the 11.6 mm2 die three of those decks had not ended
   after three and a half hours.
-- The crossing report, flat timing and the clock targets, run on `sqm_top_route_4`, miss as
-  listed in the table. Most of the flat misses are crossings between clk_core and clk_meas
-  inside the partitions, which lose the pins' skew. The clocks reach the partitions' flops in up
-  to 5.468 ns against 5.1 ns, and the partitions' trees have about 0.4 ns of skew against
-  0.2 ns.
+- The crossing report, flat timing and the clock targets, run on `sqm_top_route_5` with the
+  partition before its ECO, miss as listed in the table. The flat misses are mostly crossings
+  between clk_meas and clk_core inside the partitions, which lose the pins' skew. The clocks reach
+  the partitions' flops in up to 5.591 ns against 5.1 ns, and the partitions' trees have 0.68 ns
+  (clk_core) and 0.39 ns (clk_meas) of skew against 0.2 ns. clk_core's skew of 4.592 ns counts the
+  registers on the clock root (earliest 0.763 ns), which the check set apart on
+  `sqm_top_route_4` and not on this layout; the cause is not looked into yet.
 - Surviving mutants without a better test: at the top a CMC compare fold (#13), the read port's
   request valid (#20), the divider's start (#21) and the window request's response (#91); the test
   plan gives the reasoning for each.
-- The partition was not rebuilt with the flow changes made for the top after its run (repair that
-  lifts case analysis, buffered latch clock pins, the four hold passes), which `make` applies to
-  it too.
 
 ## RTL freeze
 
@@ -169,8 +174,9 @@ run by `.ci/run` in a fresh checkout with an empty build folder and home.
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-A full `make signoff` takes several hours. The partition reaches GDS in about 150 minutes with
-10 to 12 threads and the top in about 100 with 6 (run `sqm_top_route_4`), most of each in
-global and detailed routing. The partition's sign-off run takes about 95 minutes with 4 cores and
-the top's about 32 with 12, since the top's DRC and LVS take the partition as a black box once
-the partition's own run has passed both.
+A full `make signoff` takes several hours. The partition reached GDS in 83 minutes with 12
+threads (`sqm_corr_route_3`, 67 of them in detailed routing and its antenna rounds) and its
+routed ECO took another 39 with 8; the top took about 140 minutes with 6 threads while other
+runs shared the machine (`sqm_top_route_5`). The partition's sign-off run takes about 100
+minutes, 90 of them in DRC, and the top's about an hour with 6 cores, since the top's DRC and LVS
+take the partition as a black box once the partition's own run has passed both.
