@@ -21,16 +21,17 @@ abstract (`runs/sqm_top_route_5.rst`). Their whole sign-off runs in both modes a
 
 Nothing is signed off. As routed, the partition passes everything but setup, which misses by
 0.146 ns on 10 endpoints (the NCO words into the shadow registers). Its ECO, which `make` now
-runs, repairs setup and hold by sizing, and then setup, hold, slew and capacitance pass, but the
-ECO's routing left three nets open, each with its driver apart (LVS and parasitics fail). The top
-passes setup, functional hold, LVS, antennas and the rest, and fails shift-mode hold by 0.070 ns
-on three AHB read-data endpoints and the capacitance of one kept feed buffer (337.8 fF against
-300). Commit f79fc20 gives the kept feed buffers more drive, which no build has carried yet; a
-larger hold margin for the whole shift pass stopped at the buffer limit (`sqm_top_route_6`). The top's `levels` check stays open until the partition passes. Every failed item
-stands in `signoff/pending` with its figure, and figures below name the run that made them. The
-partition layout was built with the RTL of commit 50c666a and the flow of commits 50c666a to
-78e5b52, the top layout with the flow of commits 2b1e689 to 78e5b52; the records were written on
-commit f79fc20 and after.
+runs, repairs setup by sizing, and then setup, hold, slew and capacitance pass, but the ECO's
+routing left three nets open, each with its driver apart (routing, parasitics and LVS fail). The
+top passes setup, functional hold, antennas and the rest, fails shift-mode hold by 0.070 ns on
+three AHB read-data endpoints and the capacitance of one kept feed buffer (337.8 fF against 300),
+and its LVS did not take the partition as clean. Commit f79fc20 gives the kept feed buffers more
+drive, which no build has carried yet; a larger hold margin for the whole shift pass stopped at
+the buffer limit (`sqm_top_route_6`). The top's `levels` check stays open until the partition
+passes. Every failed item stands in `signoff/pending` with its figure, and figures below name the
+run that made them. The partition layout was built with the RTL of commit 50c666a and the flow
+of commits 50c666a to 78e5b52, the top layout with the flow of commits 2b1e689 to 78e5b52; the
+records were written on commit f79fc20 and after.
 
 ## Targets and results
 
