@@ -85,7 +85,8 @@ Closed:
   through all 20 chains of the final netlists, the divider-phase simulation on the RTL and on the
   final netlists with their trees, and the four-state reset simulation on the RTL and the
   synthesized netlists all pass. The floorplan and scan check passes on both placed levels.
-- CI_LINE
+- `make ci` passes all 11 steps in 1,114 s on commit defd14c, run by `.ci/run` from a checkout
+  with an empty build folder and an empty home.
 
 Open:
 
@@ -162,8 +163,9 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 71e4cc9 it passed all 11 steps in 852 s,
-run by `.ci/run` in a fresh checkout with an empty build folder and home.
+ends with a line `ci: N passed, M failed`. On commit defd14c it passed all 11 steps in 1,114 s,
+run by `.ci/run` in a fresh checkout with an empty build folder and home, while sign-off runs
+shared the machine.
 
 | Command | What it does |
 |---|---|
