@@ -105,3 +105,15 @@ register and hold at -0.000 ns at the fast corner (the flow reads these about 0.
 pessimistic than sign-off). The same extraction warns on three nets whose wire does not start at
 a pin (``RCX-0114``): ``_02781_`` and ``_22310_``, whose drivers the ECO resized from
 ``sg13g2_inv_2`` to ``sg13g2_inv_4``, and ``net21555``, whose driver it left as it was.
+
+A scratch round on the ECO's database unrouted the three nets and routed them again through the
+same ECO procedures (3 threads, about 75 minutes with one antenna round). The detailed route ended
+with no violation and no antenna net, and the extraction warned on the same three nets again::
+
+    [WARNING RCX-0114] Net 2782 _02781_ does not start from an iterm or a bterm.
+    [WARNING RCX-0114] Net 22311 _22310_ does not start from an iterm or a bterm.
+    [WARNING RCX-0114] Net 59465 net21555 does not start from an iterm or a bterm.
+
+So the router reaches these three driver pins the same way each time, and its own connectivity
+check passes where sign-off's LVS finds the pin apart. The pins' geometry was not looked at yet.
+The flow's final stage does not stop on this warning.
