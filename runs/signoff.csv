@@ -1,21 +1,22 @@
 name,figure,value
-sqm_corr,bench_epoch_cycles,3409
-sqm_corr,bench_loaded_ns,299887
-sqm_corr,bench_readout_ns,305601
+sqm_corr,bench_epoch_cycles,3427
+sqm_corr,bench_loaded_ns,102641
+sqm_corr,bench_readout_ns,108355
 sqm_corr,bench_sample_period_cycles,2
 sqm_corr,bench_satellites_correlated,16
-sqm_corr,cell_area_um2,1.02042e+06
+sqm_corr,cell_area_um2,1.02788e+06
 sqm_corr,core_area_um2,1.85772e+06
 sqm_corr,die_area_um2,1.90195e+06
-sqm_corr,excepted_endpoints,0
-sqm_corr,exceptions,5
-sqm_corr,hold_slack_ns,0.019024
+sqm_corr,excepted_endpoints,196
+sqm_corr,exceptions,7
+sqm_corr,hold_slack_ns,0.011022
+sqm_corr,multicycles,7
 sqm_corr,period_ns,5.714
-sqm_corr,power_mw,80.7758
-sqm_corr,setup_slack_ns,-1.28949
-sqm_corr,synth_cells,44130
+sqm_corr,power_mw,81.2232
+sqm_corr,setup_slack_ns,-0.145648
+sqm_corr,synth_cells,44102
 sqm_corr,timed_endpoints,45130
-sqm_corr,wire_length_um,4.23606e+06
+sqm_corr,wire_length_um,4.27801e+06
 sqm_top,bench_epoch_cycles,3427
 sqm_top,bench_loaded_ns,102641
 sqm_top,bench_readout_ns,108355

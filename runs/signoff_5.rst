@@ -28,7 +28,8 @@ parasitics        pass                         fail: 3 nets with partial    pass
 routing           pass                         fail: the same 3 nets open   pass
 lvs               pass                         fail: the same 3 nets open   error: the partition not
                                                                             taken as clean, see below
-drc               pass (5,432 s)               see below                    see below
+drc               pass (5,432 s)               pass (5,252 s)               not finished at this
+                                                                            record
 antenna, grid,    pass                         pass                         pass
 ir, placement,
 crossings,
@@ -81,3 +82,12 @@ have ended OPEN, and whether the top's LVS takes an OPEN run as clean was not tr
     ERROR lvs          12 of 13 items passed, 2184 s
             error inside/sqm_corr: nothing shows that this macro is clean: give its SPICE as
             netlist, or give its gds and sign that off first
+
+Verdicts::
+
+    SIGNOFF FAIL sqm_corr (not signed off): 26 passed; failed: electrical; open: slack     (before the ECO)
+    SIGNOFF FAIL sqm_corr (not signed off): 25 passed; failed: routing, lvs, parasitics   (after the ECO)
+
+The top's DRC (main rules) was still running after 80 minutes when this record was written, so
+the top's run has no verdict here. ``runs/signoff.csv`` holds the partition's figures of the run
+before its ECO, and still the top's of ``signoff_4``.
