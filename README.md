@@ -100,7 +100,8 @@ Open:
   stronger in the flow since commit f79fc20, which no build has carried yet, and a 0.25 ns margin
   for the whole shift hold pass stopped at the buffer limit. The top's `levels` check stays open
   while the partition fails, and the top must be built again against the partition's final
-  abstract once the partition passes.
+  abstract once the partition passes. The top's DRC in `signoff_5` had not finished when these
+  records were written, so that run has no verdict yet.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells, as at a release); on the 11.6 mm2 die three of those decks had not ended
   after three and a half hours.
