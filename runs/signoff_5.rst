@@ -9,7 +9,8 @@ Three whole runs in both modes, each with ``--record`` from a checkout of its la
 * the top ``sqm_top_route_5``, built against the partition's abstract before the ECO, on commit
   66afa4b, ``-j 6``. Its ``levels`` check reads the first partition run.
 
-The pending list of each commit still held rows of the earlier layouts, so some items fail only
+The console output of the partition's runs is in ``runs/signoff/sqm_corr.route_3.log`` and
+``runs/signoff/sqm_corr.route_3_eco.log``. The pending list of each commit still held rows of the earlier layouts, so some items fail only
 because nothing fails under a row any more; they are marked below.
 
 ================  ===========================  ===========================  ===========================
