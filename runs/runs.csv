@@ -25,3 +25,4 @@ signoff_4,2026-12-21,sqm_top,whole sign-off run on sqm_top_route_4,e1552fc,5,0.0
 sqm_corr_route_3,2026-12-21,sqm_corr,GDS; whole sign-off run,50c666a,5,-0.208 (1.12 C),-1.65,,,-0.119 (1.12 C),-0.12,,,+0.005 fast (0.88 C),0,0 router; 0 antenna nets,1128854,61,sqm_corr_route_3.rst
 sqm_corr_route_3_eco,2026-12-21,sqm_corr,ECO by sizing on the routed database; GDS; whole sign-off run,50c666a,5,-0.062 (1.12 C),-0.06,,,+0.087 (1.12 C),0.00,,,-0.000 fast (0.88 C),0,0 router; 0 antenna nets; 3 opens at LVS,,61,sqm_corr_route_3.rst
 sqm_top_route_5,2026-12-21,sqm_top,GDS; whole sign-off run,50c666a,5,-0.041 (1.12 C),-0.21,1.443,0.00,0.842,0.00,5.682,0.00,+0.032 fast after the hold ECO,0,0 router,8475567,74 (partitions as macros),sqm_top_route_5.rst
+signoff_5,2026-12-21,both,whole sign-off runs of sqm_corr_route_3 (before and after its ECO) and sqm_top_route_5,50c666a,5,-0.146 corr / met after its ECO / +0.179 top,,,,,,,,-0.070 top shift slow,0,partition DRC pass; top DRC 8192+ metal1_pin_Offgrid; partition LVS 3 opens after the ECO,,,signoff_5.rst

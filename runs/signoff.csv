@@ -22,16 +22,16 @@ sqm_top,bench_loaded_ns,102641
 sqm_top,bench_readout_ns,108355
 sqm_top,bench_sample_period_cycles,2
 sqm_top,bench_satellites_correlated,16
-sqm_top,cell_area_um2,444684
+sqm_top,cell_area_um2,455699
 sqm_top,core_area_um2,1.14401e+07
 sqm_top,die_area_um2,1.15815e+07
-sqm_top,excepted_endpoints,268
+sqm_top,excepted_endpoints,270
 sqm_top,exceptions,11
-sqm_top,hold_slack_ns,-0.071959
+sqm_top,hold_slack_ns,-0.069692
 sqm_top,max_delays_ns,10
 sqm_top,period_ns,5.714
-sqm_top,power_mw,335.185
-sqm_top,setup_slack_ns,0.081926
+sqm_top,power_mw,12.3847
+sqm_top,setup_slack_ns,0.179198
 sqm_top,synth_cells,15075
-sqm_top,timed_endpoints,22426
-sqm_top,wire_length_um,4.1187e+06
+sqm_top,timed_endpoints,22451
+sqm_top,wire_length_um,4.42732e+06

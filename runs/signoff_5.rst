@@ -29,8 +29,8 @@ parasitics        pass                         fail: 3 nets with partial    pass
 routing           pass                         fail: the same 3 nets open   pass
 lvs               pass                         fail: the same 3 nets open   error: the partition not
                                                                             taken as clean, see below
-drc               pass (5,432 s)               pass (5,252 s)               not finished at this
-                                                                            record
+drc               pass (5,432 s)               pass (5,252 s)               fail: metal1_pin_Offgrid,
+                                                                            8,192 markers and more
 antenna, grid,    pass                         pass                         pass
 ir, placement,
 crossings,
@@ -89,6 +89,16 @@ Verdicts::
     SIGNOFF FAIL sqm_corr (not signed off): 26 passed; failed: electrical; open: slack     (before the ECO)
     SIGNOFF FAIL sqm_corr (not signed off): 25 passed; failed: routing, lvs, parasitics   (after the ECO)
 
-The top's DRC (main rules) was still running after 80 minutes when this record was written, so
-the top's run has no verdict here. ``runs/signoff.csv`` holds the partition's figures of the run
-before its ECO, and still the top's of ``signoff_4``.
+The top's run ended after its DRC (7,000 s)::
+
+    FAIL  drc          3 of 4 items passed, 7000 s
+            fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+            (All features are on a drawing grid of 5 nm)' at (7745.63, 45.88) in sqm_top, ...
+    SIGNOFF FAIL sqm_top (not signed off): 25 passed; failed: drc, lvs, slack, electrical; open: levels
+
+The off-grid markers lie on one band, y 45.28 to 45.88 um, from x 17 to 7,859 um, so across all
+four partitions (37.7 to 38.3 um above each partition's origin). The partitions are placed on the
+5 nm grid, the partition's own DRC passed on its GDS, and the top's DRC of ``signoff_4`` passed
+with the partition of ``sqm_corr_route_2``; the cause was not looked into. The top's setup slack
+is +0.179 ns. ``runs/signoff.csv`` holds the figures of the partition's run before its ECO and
+of this top run; the console output of the top's run is in ``runs/signoff/sqm_top.route_5.log``.

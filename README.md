@@ -24,8 +24,9 @@ Nothing is signed off. As routed, the partition passes everything but setup, whi
 runs, repairs setup by sizing, and then setup, hold, slew and capacitance pass, but the ECO's
 routing left three nets open, each with its driver apart (routing, parasitics and LVS fail). The
 top passes setup, functional hold, antennas and the rest, fails shift-mode hold by 0.070 ns on
-three AHB read-data endpoints and the capacitance of one kept feed buffer (337.8 fF against 300),
-and its LVS did not take the partition as clean. Commit f79fc20 gives the kept feed buffers more
+three AHB read-data endpoints, the capacitance of one kept feed buffer (337.8 fF against 300) and
+DRC (Metal1 pin shapes off grid along one band over the partitions), and its LVS did not take the
+partition as clean. Commit f79fc20 gives the kept feed buffers more
 drive, which no build has carried yet; a larger hold margin for the whole shift pass stopped at
 the buffer limit (`sqm_top_route_6`). The top's `levels` check stays open until the partition
 passes. Every failed item stands in `signoff/pending` with its figure, and figures below name the
@@ -61,7 +62,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss: partition slow setup -0.208 ns, top slow clk_smp to clk_core setup -0.012 ns and skew 0.956 ns, flat slow setup -1.114 ns | `make check-crossings` on `sqm_top_route_5` |
 | Flat timing of the hierarchy, both modes | met | func slow clk_core -1.114 ns (1,016 endpoints) and clk_meas -0.107 ns; shift hold -0.132 ns slow and -0.006 ns fast | `make check-flat-timing` on `sqm_top_route_5` |
 | Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_5` |
-| DRC, LVS, antennas | clean | partition clean before its ECO, three open nets after it; top antennas pass, LVS passes but for the partition's inside, which it did not take as clean from a partition run that ended FAIL; top DRC see `runs/signoff_5.rst` | `signoff_5` |
+| DRC, LVS, antennas | clean | partition clean before its ECO, three open nets after it; top antennas pass, LVS passes but for the partition's inside, which it did not take as clean from a partition run that ended FAIL; top DRC fails on Metal1 pin shapes off the 5 nm grid (8,192 markers and more) | `signoff_5` |
 
 ## What is closed and what is open
 
@@ -100,8 +101,9 @@ Open:
   stronger in the flow since commit f79fc20, which no build has carried yet, and a 0.25 ns margin
   for the whole shift hold pass stopped at the buffer limit. The top's `levels` check stays open
   while the partition fails, and the top must be built again against the partition's final
-  abstract once the partition passes. The top's DRC in `signoff_5` had not finished when these
-  records were written, so that run has no verdict yet.
+  abstract once the partition passes. The top's DRC fails on Metal1 pin shapes off the 5 nm grid
+  along one band across all four partitions (8,192 markers and more), which the top's DRC of
+  `signoff_4` did not show; the cause is not known yet.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells, as at a release); on the 11.6 mm2 die three of those decks had not ended
   after three and a half hours.
