@@ -29,3 +29,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 1,950.24 x 975.24 um, the 2:1 rectangle that 56% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 1902000

@@ -95,3 +95,9 @@ max = 2
 [[goal]]
 figure = "bench_satellites_correlated" # FIGURE satellites_correlated: satellites with dumps on both bands in an epoch
 min = 16
+
+# Outline at RTL freeze: 7,876.32 x 1,470.42 um, four partition outlines in a row with their
+# channels and the strip above them
+[[goal]]
+figure = "die_area_um2"
+max = 11581500

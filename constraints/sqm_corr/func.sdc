@@ -9,6 +9,13 @@ set_clock_uncertainty -setup 0.1714 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6856 [get_clocks clk_meas]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_meas}]
 
+# Crossings between the two pins also carry the offset at which the top may deliver them,
+# 0.10 ns apart at most, on top of the capture clock's own uncertainty
+set_clock_uncertainty -setup 0.2714 -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 0.7856 -from [get_clocks clk_core] -to [get_clocks clk_meas]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk_meas]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -251,6 +251,116 @@ proc pad_clock_root {clock reference buffer} {
   puts [format "Padded %s with %d buffers, to %.3f ns before %s" $clock $count $gap $reference]
 }
 
+# Return the clock gate above a clock net, through buffers, or "" where the net is ungated
+proc gate_above {net} {
+  set name [get_full_name $net]
+  if {![info exists ::gate_above_net($name)]} {
+    set gate ""
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver ne ""} {
+      set cell [get_cells -of_objects $driver]
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+      if {[string match $::clock_gate_pattern [get_property $cell ref_name]]} {
+        set gate [get_full_name $cell]
+      } elseif {[llength $inputs] == 1} {
+        set gate [gate_above [get_nets -of_objects $inputs]]
+      }
+    }
+    set ::gate_above_net($name) $gate
+  }
+  return $::gate_above_net($name)
+}
+
+# Return the tree builder's latency buffer nearest above a clock net, through buffers and
+# gates, or ""
+proc delay_buffer_above {net} {
+  set name [get_full_name $net]
+  if {![info exists ::delay_above_net($name)]} {
+    set found ""
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver ne ""} {
+      set cell [get_cells -of_objects $driver]
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+      if {[string match delaybuf_* [get_full_name $cell]]} {
+        set found [get_full_name $cell]
+      } elseif {[string match $::clock_gate_pattern [get_property $cell ref_name]]} {
+        set found [delay_buffer_above [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]]
+      } elseif {[llength $inputs] == 1} {
+        set found [delay_buffer_above [get_nets -of_objects $inputs]]
+      }
+    }
+    set ::delay_above_net($name) $found
+  }
+  return $::delay_above_net($name)
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Balance a clock's gated branches at the slow corner on the placement's wires. The tree
+# builder balances a gate's branch against the free ones by whole chains of delay buffers,
+# which left the partition's gated branches 0.53 ns apart in their mean arrival (run
+# sqm_corr_route_3). Each round removes a delay buffer whose sinks all arrive late, or, once
+# none is left to remove, puts buffers in front of each gate whose sinks arrive early, so
+# that every branch comes within a buffer of the clock's mean arrival.
+proc balance_clock_branches {clock buffer step rounds} {
+  set_propagated_clock [all_clocks]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    array unset ::gate_above_net
+    array unset ::delay_above_net
+    set arrivals {}
+    set gates [dict create]
+    set delays [dict create]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} continue
+      lappend arrivals $arrival
+      set net [get_nets -of_objects $pin]
+      set gate [gate_above $net]
+      if {$gate ne ""} {
+        dict lappend gates $gate $arrival
+      }
+      set delay [delay_buffer_above $net]
+      if {$delay ne ""} {
+        dict lappend delays $delay $arrival
+      }
+    }
+    set target [mean_of $arrivals]
+    puts [format "Balance %s, round %d: mean %.3f min %.3f max %.3f ns" $clock $round $target \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+    # Remove the delay buffers above late sinks
+    set removed 0
+    dict for {delay times} $delays {
+      if {[mean_of $times] - $target > 0.75 * $step && [tcl::mathfunc::min {*}$times] - $target > -0.25 * $step} {
+        remove_buffers $delay
+        incr removed
+      }
+    }
+    if {$removed > 0} continue
+
+    # Delay the gates of early sinks
+    set added 0
+    dict for {gate times} $gates {
+      set count [expr {int(round(($target - [mean_of $times]) / $step))}]
+      set inst [sta::sta_to_db_inst [get_cells $gate]]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name ${clock}_balance_[incr ::balance_buffers]
+        insert_buffer -buffer_cell $buffer -load_pins [list $gate/CLK] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        incr added
+      }
+    }
+    if {$added == 0} break
+  }
+  estimate_parasitics -placement
+}
+set balance_buffers 0
+set clock_gate_pattern sg13g2_*lgcp*
+
 # Report each tree's insertion delay and skew at each corner, and the gap between trees
 proc report_clock_trees {stage} {
   set channel [open $::build_dir/reports/$stage.clock_trees.txt w]
@@ -276,10 +386,18 @@ proc report_clock_trees {stage} {
   close $channel
 }
 
-# Extract the routed database's parasitics and give them to every corner of the session
+# Extract the routed database's parasitics and give them to every corner of the session.
+# Stop on a wire that does not start at a pin (RCX-0114): the net is open, though the router's
+# own check may pass it, as three nets after the partition's ECO did (run sqm_corr_route_3).
 proc extract_corner_parasitics {stage} {
   define_process_corner -ext_model_index 0 X
+  utl::teeStringBegin
   extract_parasitics -ext_model_file $::rcx_rules
+  set messages [utl::teeStringEnd]
+  set opens [regexp -all -inline -line {^\[WARNING RCX-0114\].*$} $messages]
+  if {[llength $opens] > 0} {
+    error "extraction: [llength $opens] wires do not start at a pin, such as [lindex $opens 0]"
+  }
   write_spef $::build_dir/$stage.spef
   foreach corner $::corners {
     read_corner_spef $corner $::build_dir/$stage.spef
@@ -489,5 +607,9 @@ proc end_eco {stage} {
     incr round
   }
   check_antennas -report_file $::build_dir/reports/$stage.antennas.txt
-  puts "Router violations: [count_violations $::build_dir/reports/$stage.drc.rpt]"
+  set violations [count_violations $::build_dir/reports/$stage.drc.rpt]
+  puts "Router violations: $violations"
+  if {$violations > 0} {
+    error "ECO: the detailed route left $violations violations"
+  }
 }

@@ -47,6 +47,11 @@ set placement_density 0.66
 set setup_margin 0.1
 set rebuffer_chain_limit 8
 
+# Setup margin of the sizing repair on the global routes. Repaired to 0.0 there, the NCO
+# words into the shadow registers came out of detailed routing 0.146 ns short at sign-off
+# (run sqm_corr_route_3), where the global route had read them as met.
+set route_setup_margin 0.1
+
 # Targets that the floorplan check holds the placed partition to
 set pin_sides {* north}
 set clock_ports {clk_core clk_meas}

@@ -27,6 +27,11 @@ while {[check_antennas] > 0 && $round < $antenna_rounds} {
   incr round
 }
 check_antennas -report_file $build_dir/reports/5_2_route.antennas.txt
-puts "Router violations: [count_violations $build_dir/reports/5_2_route.drc.rpt]"
+set violations [count_violations $build_dir/reports/5_2_route.drc.rpt]
+puts "Router violations: $violations"
 
+# Keep the database for inspection, but stop the flow on any violation
 write_db $build_dir/5_2_route.odb
+if {$violations > 0} {
+  error "detailed routing left $violations violations"
+}

@@ -31,7 +31,7 @@ if {[info procs after_global_route] ne ""} {
   after_global_route
 }
 repair_electrical
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0.0}] -repair_tns 100 -skip_buffering -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect
