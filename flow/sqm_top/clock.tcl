@@ -937,8 +937,31 @@ proc build_clock_trees {} {
       -net_name delay_scan_in_$index
     puts "Scan input $index: delay cell in front of [llength $loads] loads"
   }
+
+  # Delay the AHB read data into hrdata. In shift mode the clk_meas registers of read_data and
+  # the hclk registers of hrdata both take scan_clk, and the padded hclk tree ends up to 1 ns
+  # after the read_data leaves: three bits missed hold by 0.070 ns at the slow corner once
+  # routed, after the shift pass had left them at its 0.12 ns margin on the global route's
+  # wires (run sqm_top_route_5). In func mode the path is a crossing bounded at 10 ns and
+  # keeps over 5 ns of it with the delay.
+  set delayed 0
+  foreach pin [get_pins {hrdata[*]_reg/D}] {
+    set name delay_hrdata_$delayed
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] -buffer_name $name -net_name $name
+    incr delayed
+  }
+  if {$delayed != 32} {
+    error "expected 32 hrdata registers, found $delayed"
+  }
+  puts "Delay cells in front of $delayed hrdata registers"
   detailed_placement
   estimate_parasitics -placement
+
+  # Keep the partition trunks as built: timing repair after the tree put three buffers into
+  # the clk_core trunk, one of them a sg13g2_buf_1 (run sqm_top_route_5)
+  set_dont_touch [get_nets *_trunk_*_out]
+  puts "Kept [llength [get_nets *_trunk_*_out]] trunk nets"
+
   foreach name [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
       expr {[[$inst getMaster] getName] in $::hardened_blocks ? [$inst getName] : [continue]}}]] {
     puts [format "%s: clk_core pin at %.3f ns, clk_meas pin at %.3f ns" $name \

@@ -27,7 +27,8 @@ proc protect_partition_nets {} {
     if {[[$partition getMaster] getName] ni $::hardened_blocks} continue
     foreach iterm [$partition getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      # Clock pins are fed from a trunk buffer beside them, and the trunk nets are kept
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[$iterm isInputSignal]} {
         set box [$iterm getBBox]
         add_diode diode_pin_$pin_diodes $net [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]
