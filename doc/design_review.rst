@@ -139,3 +139,100 @@ Results are in the run records.
        the testbench models the front end's divider independently.
      - passed: bench run data_bits and the divider-phase simulation on the RTL and on the final
        netlists
+
+Clock distribution
+------------------
+
+The clock distribution of the specification's section on clocks was rewritten once sign-off run
+``signoff_5`` had missed the insertion and skew targets, and that plan was reviewed in the same
+way, by a reviewer with only the requirements and the specification. Rows K1 to K10 are its
+findings. Their fixes are open unless the last column says otherwise, and the figures are the
+reviewer's, worked from the plan and from ``signoff_5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - K1
+     - The partition pins are balanced on placement's wires only, and nothing holds the four pins
+       of one clock together. A trunk run that the router puts on Metal5 instead of Metal3 is
+       about 0.2 ns faster, which takes the spread within one clock to 0.60 ns and a crossing to
+       0.67 ns. ``signoff_5`` showed 0.29 ns between pins of one clock and 0.14 to 0.43 ns between
+       a partition's two pins.
+     - serious
+     - Route the trunks on fixed layers (Metal4 stem, Metal5 runs), which also takes the trunk
+       from about 1.68 to 1.00 ns, and balance all pins of a clock on the extracted wires after
+       routing.
+     - open; clock targets check of the next whole run
+   * - K2
+     - The plan's own trial figures miss 0.6 ns (clk_meas spread 0.71 ns, worst crossing
+       0.64 ns). Branches balanced to within one ``sg13g2_buf_8`` (0.15 ns) of the mean may sit
+       0.29 ns apart, and only clk_meas can be padded although it may come out the later tree.
+       The SRAM clock pins at the far corners are the latest clk_meas sinks.
+     - serious
+     - Balance on the earliest and latest sinks with finer steps, pad either pin, and give the
+       SRAM clock pins a branch of their own.
+     - open; clock targets check
+   * - K3
+     - The partition's constraints, the top and the flat timing disagree on every crossing
+       between clk_core and a divided clock. The partition carries the 0.10 ns pin offset but not
+       the top's share of the OCV (0.24 ns slow, 0.13 ns fast), so flat timing asks about 0.24 ns
+       more on setup and hold than the partition's own sign-off.
+     - serious
+     - Carry the top's share in the partition's constraints as source latency ranges or inter-clock
+       uncertainty, and size the crossing delay cells against the flat figure.
+     - open; flat timing and crossing report
+   * - K4
+     - clk_meas insertion has 0.03 ns of margin on the plan's numbers, and one overshooting pin
+       pad or an asymmetric tree spread takes it past 5.1 ns.
+     - major
+     - Metal5 trunks (K1) and a budget taken from measured latest sinks, not mean plus half the
+       skew.
+     - open; clock targets check
+   * - K5
+     - A pin pad step (about 0.19 ns) is as wide as its window of 0.10 ns, so a pair 0.11 ns apart
+       ends 0.08 ns the other way, and pairs on either side of the window end 0.19 ns apart.
+     - major
+     - Correct the common offset between the clocks once at the clock unit, use finer pad cells
+       and a window of at least one step, and state each pad cell's step.
+     - open
+   * - K6
+     - The 0.43 ns OCV figure uses the mean tree latency. At the budgeted latest sinks it is
+       0.47 ns, and 0.52 ns with the latencies of ``signoff_5``.
+     - major
+     - Budget OCV from the latest sinks and carry that figure into K3 and K4.
+     - open
+   * - K7
+     - The registers on the clk_core root (dividers, root reset synchronizer, ``div_sync``
+       register) are clocked about 4 ns before the tree. The ``div_sync`` port register feeds one
+       of them, so a real clk_core path carries about 4 ns of skew against a 0.6 ns target that
+       names no exception. The route of ``div_sync`` from the west edge to the clock unit is not
+       derived either.
+     - major
+     - State the root registers' skew with its written reason, time that path explicitly, and
+       derive the ``div_sync`` route.
+     - open; setup and hold of the path pass at sign-off (``signoff_5``)
+   * - K8
+     - The top's own registers are centred on a partition latency capped at 2.4 ns, while the
+       partition trees are now built to about 1.9 ns, and two taps each within half a buffer of
+       the target can end 0.14 ns apart.
+     - minor
+     - Cap at the budgeted mean and correct the top's within-clock figure to 0.54 ns.
+     - open
+   * - K9
+     - The stretched periods after a restart may be shorter than stated: worked from edge
+       ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.
+     - minor
+     - Check the periods against the divider-phase simulation and correct the specification.
+     - open; divider-phase simulation
+   * - K10
+     - The floorplan table still gives the plan's first estimates (1,755 x 870 um core, 7,150 um
+       top, 260 um strip), which no longer fit the trunk geometry.
+     - minor
+     - Replace the table with the derived outlines.
+     - open

@@ -27,14 +27,19 @@ layout = db.Layout()
 layout.read(arguments.def_file, options)
 print(f"Read {arguments.def_file}")
 
-# Empty every cell but the top and the vias, then read the cells' own layouts
+# Empty every cell but the top and the vias, then fill each from the first layout that
+# holds it. A cell that a later layout holds again is skipped: merged by name, the kit's cells
+# inside a hardened block's layout came twice into the top (88 shapes in sg13g2_inv_1 for 44).
 top_index = layout.cell(arguments.design).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+merge_options = db.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in arguments.layouts:
     print(f"Merging {path}")
-    layout.read(path)
+    layout.read(path, merge_options)
 
 # Copy the top's tree alone into the output
 output = db.Layout()
