@@ -1,26 +1,128 @@
 Mneme-SQM integration notes
 ===========================
 
-Mneme-SQM takes one functional clock from the chip, clk_core at 175 MHz from the chip PLL, and makes
-clk_smp and clk_meas from it at the top. The front end and the integrity processor work on the same
-divided clocks, and the chip must keep their phases matched to those of the block. The front end
+Mneme-SQM is delivered as one hard macro, ``sqm_top``, which holds four instances of the
+correlator partition ``sqm_corr`` along its south edge, a strip of its own logic and five SRAMs
+above them. You place and connect ``sqm_top`` alone. The partition's views come with the hand-off
+so that you can time, check and extract through the hierarchy.
+
+The block takes one functional clock from the chip, clk_core at 175 MHz from the chip PLL, and
+makes clk_smp and clk_meas from it. The front end and the integrity processor work on the same
+divided clocks, so the chip must keep their phases matched to those of the block. The front end
 does so by restarting its own divider on ``div_sync``, and the integrity processor finds the phase
-of clk_meas from ``res_phase``. The ports, budgets and registers are in the interface document.
+of clk_meas from ``res_phase``. The ports and registers are specified in the interface document.
+
+Figures below come from the latest layouts, ``sqm_corr_route_3`` for the partition and
+``sqm_top_route_5`` for the top, and from their whole sign-off runs ``signoff_5``, at the slow
+corner (1.08 V, 125 C) unless stated otherwise. Each figure names its run, and the release run will
+change the figures that depend on the layout. The block is not signed off yet, and the items that
+concern you are listed under Sign-off state at the end.
+
+Outline and pins
+----------------
+
+The outline is 7,876.32 by 1,470.42 um (11.58 mm2), with the core box at (7.68, 7.56) to
+(7,868.64, 1,462.86). The specification derives it under RTL freeze, Top die. The block is built
+and signed off in R0. You can also place it mirrored (MX, MY or R180), which keeps each pin layer
+in its preferred direction, but never rotate it by 90 degrees. Its west and east pins are on
+Metal3 and its north pins on Metal4, each in its preferred direction, and its supply straps run
+east to west on TopMetal2. A mirror also swaps the edges named below.
+
+=====  ======  =====  ====================================================  ==========================
+Edge   Layer   Pins   Ports                                                 Position in R0 (um)
+=====  ======  =====  ====================================================  ==========================
+west   Metal3  18     ``fe_l1_i``, ``fe_l1_q``, ``fe_l5_i``, ``fe_l5_q``,   y 984.48 to 1,020.18
+                      ``fe_epoch``, ``div_sync``
+east   Metal3  67     ``res_data``, ``res_valid``, ``res_ready``,           y 984.48 to 1,123.08
+                      ``res_phase``
+north  Metal4  133    clocks, resets, ``test_mode``, scan and the AHB-Lite  x 3,738.72 to 4,137.12
+                      slave
+south          0      none
+=====  ======  =====  ====================================================  ==========================
+
+The west and east pins sit just above the partitions, at the foot of the strip. The north pins
+lie in the 400 um gap between the SRAMs at the centre of the edge, with the three clock pins in
+the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. Positions
+are from the DEF of ``sqm_top_route_5``. None of the pin counts depends on ``NUM_TAPS``.
 
 Clocks
 ------
 
-You supply three clocks at the north edge:
+You supply three clocks at the north edge. The chip does not supply clk_smp or clk_meas.
 
-* clk_core, 175 MHz from the chip PLL, at the pin in the centre of the north edge,
-* hclk, 50 MHz, with no phase relation to clk_core,
-* scan_clk, 25 MHz, used only in scan shift.
+=========  ======  ====================================================================
+Pin        Period  Source and use
+           (ns)
+=========  ======  ====================================================================
+clk_core   5.714   chip PLL, 175 MHz, correlators and alignment, and the dividers that
+                   make clk_smp (divided by 2) and clk_meas (divided by 4)
+hclk       20      AHB fabric, 50 MHz, with no phase relation to clk_core
+scan_clk   40      25 MHz, scan shift only
+=========  ======  ====================================================================
 
-The chip does not supply clk_smp or clk_meas. Port budgets count from the mean arrival of the
-block's clock at its port registers, after an insertion delay of up to 5.1 ns from the clock pin.
-The chip's clock tree must therefore place the front end's launch and the receiver's capture so
-that the block's budgets hold, with that insertion delay taken into account. The specification
-gives the split of the insertion delay and the skew between the levels.
+Every port budget counts from the mean arrival of its clock at the top's own registers, not from
+the clock pin. The table gives that mean arrival, measured as the constraints measure it, with the
+latest register and the skew within each clock as delivered. The arrivals of clk_smp and clk_meas
+count from the clk_core pin, dividers included.
+
+=========  ============================  ===============  ===============
+Clock      Mean arrival at the top's     Latest register  Skew within the
+           registers, slow / typical /   or SRAM, slow /  clock, slow /
+           fast (ns)                     fast (ns)        fast (ns)
+=========  ============================  ===============  ===============
+clk_core   4.502 / 2.842 / 1.911         5.364 / 2.204    4.592 / 1.910
+clk_smp    5.363 / 3.305 / 2.175         5.781 / 2.528    0.461 / 0.381
+clk_meas   5.108 / 3.208 / 2.135         6.054 / 2.598    1.722 / 0.764
+hclk       4.875 / 3.001 / 2.002         5.188 / 2.171    0.364 / 0.188
+scan_clk   4.662 (slow, shift mode)
+=========  ============================  ===============  ===============
+
+The mean arrivals were taken on the final netlist and parasitics of ``sqm_top_route_5`` from
+``signoff_5``, with the block's constraints, and the latest registers and skews come from
+``make check-clock-targets`` on the same layout. The skew of clk_core counts the registers on the
+clock root (the root reset synchronizer and the divider's ``div_sync`` register), which lead the
+tree by design and are reached at 0.763 ns.
+The specification allows 5.1 ns from the clock pin to any partition register or SRAM and 0.6 ns
+of skew within a clock. The partitions' registers are reached in up to 5.364 ns (clk_core) and
+5.591 ns (clk_meas), so both targets are missed on this layout.
+
+Balance your clock tree so that each of the block's clock pins is reached earlier, by the mean
+arrival in the table, than the registers that exchange data with the block on that clock. For the
+front end, whose clk_smp comes from its own divider, count the clk_smp arrival from the chip's
+clk_core at the block's pin. Your tree then sees each clock pin of the block as a sink with that
+insertion delay. A difference that you leave is lost from hold at the block's inputs and from
+setup at its outputs, or the other way round if your side comes late.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean arrival above at the slow corner.
+For an input it gives the minimum and the maximum arrival at the pin after the launching edge, and
+for an output the time needed outside before the capturing edge. The interface document gives
+every port. The budgets come from the specification's interfaces and hold with 5% OCV in the
+block.
+
+==================================  ========  ============  ===========  =========================
+Ports                               Clock     Input (ns)    Output (ns)  Remark
+==================================  ========  ============  ===========  =========================
+``fe_*``                            clk_smp   0.3 to 4.6                 front end, west
+``div_sync``                        clk_core  0 to 2.9                   front end, west
+``res_data``, ``res_valid``,        clk_meas                11.4         integrity processor
+``res_phase``                                                            across the die, east
+``res_ready``                       clk_meas  0 to 11.4                  east
+``hsel``, ``haddr``, ``htrans``,    hclk      0 to 9                     AHB-Lite, north
+``hwrite``, ``hsize``, ``hwdata``,
+``hready``
+``hrdata``, ``hreadyout``,          hclk                    9            AHB-Lite, north
+``hresp``
+``scan_en``, ``scan_in``            scan_clk  0 to 12                    shift mode
+``scan_out``                        scan_clk                12           shift mode
+==================================  ========  ============  ===========  =========================
+
+In shift mode every other port that switches is timed against scan_clk with the same 12 ns. In
+func mode ``scan_in`` and ``scan_out`` carry no function but are timed on clk_core with 0.5 ns,
+and ``scan_en`` and ``test_mode`` are held at 0. The reset pins have no budget. The block bounds
+the path from each of them to its registers at 10 ns.
 
 Divider restart and the front end
 ---------------------------------
@@ -35,16 +137,21 @@ it first sees ``div_sync`` as 1 after 0. The front end's divider must restart by
 * a rising edge of ``div_sync`` at edges ``E0 + 1`` to ``E0 + 4`` is ignored,
 * no high or low phase is shorter than nominal.
 
-For this to work the block and the front end must sample ``div_sync`` on the same clk_core edge,
-so the chip must route it to both with matched delays and meet the block's input budget.
-``div_sync`` must be low for at least one clk_core cycle before each pulse, because the restart is
-taken on a rising edge. The front end launches no sample during the stretch, and after the restart
-its ``n``-th clk_smp edge launches the sample that the block captures on its ``n``-th clk_smp
-edge.
+The block and the front end must sample ``div_sync`` on the same clk_core edge, so route it to
+both with matched delays and within the block's input budget. ``div_sync`` must be low for at
+least one clk_core cycle before each pulse, because the restart is taken on a rising edge. The
+front end launches no sample during the stretch, and after the restart its ``n``-th clk_smp edge
+launches the sample that the block captures on its ``n``-th clk_smp edge. The longest stretched
+period is 6 clk_core cycles for clk_smp and 8 for clk_meas.
 
 After each release of ``rst_n`` the dividers run at a phase unrelated to the front end, because
-they do not wait for ``div_sync``. The chip must pulse ``div_sync`` after each release of
-``rst_n`` and before it relies on any result.
+they do not wait for ``div_sync``. Pulse ``div_sync`` after each release of ``rst_n`` and before
+you rely on any result.
+
+The divider-phase simulation checks this rule on the final netlists with their clock trees. On
+the netlists of ``sqm_top_route_5`` and ``sqm_corr_route_3`` it passed with 71 restarts taken from
+all four divider states, each with the first rising edge of clk_smp and clk_meas at ``E0 + 5``,
+and with 10 rising edges of ``div_sync`` during a restart ignored.
 
 Result bus
 ----------
@@ -52,76 +159,237 @@ Result bus
 The integrity processor sits across the die, which is why the result bus has the large output
 budget. It captures ``res_data``, ``res_valid`` and ``res_phase`` on the rising edges of its
 clk_meas and drives ``res_ready`` in the same clock. ``res_phase`` toggles on each clk_meas
-rising edge, and the receiver uses it to find the phase of clk_meas. A div_sync restart stretches
-clk_meas periods, so a receiver that counts clk_core cycles must follow ``res_phase`` again after
-each restart.
+rising edge, and the receiver uses it to find the phase of clk_meas. A ``div_sync`` restart
+stretches clk_meas periods, so a receiver that counts clk_core cycles must follow ``res_phase``
+again after each restart.
 
 The engine posts 64 words per epoch, four for each satellite. ``res_ready`` held low stalls the
-engine, and an epoch that is not finished by the next epoch mark is abandoned. The receiver should
-therefore keep ``res_ready`` high except for short stalls. OVERRUN_COUNT in STATUS and in each
-record tells you when an epoch has been abandoned.
+engine, and an epoch that is not finished by the next epoch mark is abandoned. Keep ``res_ready``
+high except for short stalls. OVERRUN_COUNT in STATUS and in each record tells you when an epoch
+has been abandoned.
 
-Resets and modes
-----------------
+Resets
+------
 
-``rst_n`` resets the synchronous family and ``hresetn`` resets the bus side. Both are active low
-and can be asserted at any time without a clock. Release ``rst_n`` while clk_core runs and
-``hresetn`` while hclk runs, because each release passes a synchronizer in its clock. The two
-resets need no order between them, and the specification says what each does alone. While the
-measurement side is in reset all AHB accesses get ERROR. Software should therefore retry after
-``rst_n`` has been released for a few clk_meas cycles.
+Both resets are active low and can be asserted at any time without a clock. They need no order
+between them. The specification gives in full what each does alone.
 
-Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. For scan shift set ``test_mode``
-to 1, hold ``rst_n`` and ``hresetn`` at 1 and shift on scan_clk with ``scan_en`` at 1. There are
-20 chains between ``scan_in`` and ``scan_out``, and the run records give their lengths. The SRAMs
-are not reached by scan or BIST from the block's ports, because their BIST inputs are tied inactive
-and the wrappers block all accesses in test mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
 
-Port budgets
-------------
+   * - Reset
+     - Release
+     - What it does alone
+   * - ``rst_n``
+     - while clk_core runs, at any time. It passes a two-flop synchronizer in each clock of the
+       family.
+     - Clears the synchronous family with every setting, holds the dividers, drops samples and
+       holds ``res_valid`` low. AHB accesses end with ERROR until the measurement side is out of
+       reset. After the release the divided clocks run at an unrelated phase until the next
+       ``div_sync``.
+   * - ``hresetn``
+     - synchronously to hclk, as AHB-Lite requires, because the bus state machine takes it
+       directly
+     - Clears the bus state machine and the hclk half of the crossing to clk_meas. The
+       measurement side keeps its settings and goes on posting results. While it is asserted the
+       slave drives ``hreadyout`` high and ``hresp`` OKAY. After the release each access waits
+       with ``hreadyout`` low until the crossing is clear, and a write in flight at the assertion
+       may or may not have taken effect.
 
-The top's budgets come from the specification's interfaces, and the partition's are set from the
-top's placement. Both are listed in the interface document.
+Launch the release of ``hresetn`` from a register on hclk and bring it to the pin within the 9 ns
+input budget of the bus. With the block's 10 ns bound inside, that fits the 20 ns hclk period. The
+slave can take a transfer in the first hclk cycle after the release. After ``rst_n`` has been
+released, software should wait a few clk_meas cycles before it retries an access that got ERROR.
+
+Test
+----
+
+The block has two modes, func and scan shift. Hold ``test_mode`` and ``scan_en`` at 0 in func.
+For scan, set ``test_mode`` to 1 and hold ``rst_n`` and ``hresetn`` at 1. In test mode the clock
+muxes give every clock root scan_clk, so clk_core and hclk clock nothing, and each reset
+synchronizer is bypassed to its pin reset, so scan data never reaches a reset. Shift with
+``scan_en`` at 1. A capture cycle with ``scan_en`` at 0 is clocked by scan_clk as well, and the
+shift constraints time it at 25 MHz. No at-speed capture is constrained.
+
+There are 20 chains from ``scan_in`` to ``scan_out``. Each chain crosses between clock trees only
+through a lockup latch. The lengths are those that the flow stitched in ``sqm_corr_route_3`` and
+``sqm_top_route_5``.
+
+======================  ===================  ====================  ==============
+Chains                  Through              Registers per chain   Lockup latches
+======================  ===================  ====================  ==============
+``4p`` to ``4p + 3``    partition ``p``      2,105                 1, in ``4p + 3``
+16 to 19                the top              876, 877, 877, 877    3, 0, 2, 0
+======================  ===================  ====================  ==============
+
+A load of the longest chains takes 2,105 scan_clk cycles, 84.2 us at 25 MHz. The scan shift
+simulation on the final netlists of ``sqm_corr_route_3`` and ``sqm_top_route_5`` shifted 21,098
+cycles of patterns through all 20 chains, among them a phase with 0 in every synchronizer flop,
+and every bit came out at ``scan_out`` as expected.
+
+SRAMs
+-----
+
+The block holds 13 single-port SRAMs of the kit: eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (two in
+each partition), one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and four
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip. Their test pins are tied inside the wrappers
+and are not brought out:
+
+===========================================  ==========  ========================================
+SRAM pins                                    Tied to     Reason
+===========================================  ==========  ========================================
+``A_BIST_EN``, ``A_BIST_CLK``,               0           BIST port inactive
+``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN``, ``A_BIST_BM``
+``A_BM``                                     all ones    every bit is written
+``A_DLY``                                    1           as the kit recommends
+``A_MEN``                                    the access  blocked while ``test_mode`` is 1, so
+                                             enable      that scan shift never writes an array
+===========================================  ==========  ========================================
+
+The chip therefore cannot test the SRAMs through BIST or scan. The only access from outside is a
+functional read of the long integrations in the partitions' SRAMs through LTI_SEL and
+LTI_DATA_LO. The filter-state and history SRAMs cannot be read from the bus.
+
+Supplies and keep-outs
+----------------------
+
+The block has one supply, VDD and VSS at 1.2 V nominal, with no level shifters, isolation or
+power switches. Its pins are the TopMetal2 straps of the top's grid, 2.2 um wide, running east to
+west from x 7.68 to 7,868.64 um:
+
+=====  =====  =====================================================
+Net    Pins   Centre lines in R0 (um)
+=====  =====  =====================================================
+VDD    19     y 58.96 to 1,419.76, every 75.6
+VSS    20     y 21.16 to 1,457.56, every 75.6
+=====  =====  =====================================================
+
+In the strip the top has TopMetal1 straps at a 75.6 um pitch over Metal1 rails, and it joins the
+partitions' TopMetal1 supply pins and the SRAMs' Metal4 pins (through Metal5 straps) to this grid.
+The partitions carry their own grid on Metal5 and TopMetal1. TopMetal2 is the kit's top metal,
+so your grid reaches the straps on TopMetal2 from the west and east ends, across the 7.68 um
+margin.
+
+The specification allows a static IR drop of 3% per rail for the block, 1.5% in each partition
+and 1.5% in the top, counted from the TopMetal2 pins. None of it is left for the chip. The drop of
+your grid up to those pins is your own and comes on top. ``signoff_5`` measured the following at
+the power of the workload (the specification gives it under Budgets, Power):
+
+===========  ====================  ===============  ==========================================
+Level        Worst drop            Limit            Note
+===========  ====================  ===============  ==========================================
+partition    0.114% (1.37 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins
+             VSS
+top          0.133% (1.60 mV) on   1.5%             without the partitions' current, which the
+             VDD                                    top's run counts as zero
+===========  ====================  ===============  ==========================================
+
+Sign-off takes every pin shape as an ideal supply along its whole length. Fed only at their two
+ends, the TopMetal2 straps alone would drop about 96 mV (8%) at the centre of the block. That
+estimate takes the kit's 0.0145 ohm per square, 19 straps per rail and the 281 mA per rail of the
+block's estimated power, and leaves out the narrower layers below. The top's figure is therefore
+not a bound on what the block sees, and the grid is an open item.
+
+The block uses every layer up to TopMetal2, so keep your wires, cells and pads off it. The only
+connections are the signal pins at its edges and the supply straps at its ends. The GDS holds no
+metal fill, and density was checked at neither level, so your fill run must cover the block's
+area and be checked with it. Inside the block the SRAMs keep cells 5 um away, 12 um on their pin
+side, and the 20 um channels between the partitions hold no cells.
+
+The partitions inside
+---------------------
+
+The four partitions ``u_corr0`` to ``u_corr3`` sit in R0 on the south edge of the core, at
+x = 7.68 + 1,970.24 p um and y 7.56 um, with 20 um channels between them. Each outline is
+1,950.24 by 975.24 um. All 147 of its pins are on its north edge on Metal4, facing the strip. Its
+signals use Metal1 to Metal5, and its supply pins are 25 VDD and 26 VSS TopMetal1 straps running
+north to south.
+
+The partition's budgets, in the interface document, were set from the top's placement:
 
 * The distribution bank for ``smp_`` sits directly above each partition. Clock to output and
   about 150 um of wire take 0.7 ns, and 0.5 ns more covers the skew between the trees of the two
-  levels. The partition keeps about 4.3 ns of the clk_core period for its path to the input
-  register.
-* ``rst_core_n`` and ``rst_meas_n`` have the budgets of the samples and of the ``nco_`` ports. The
-  top drives ``rst_meas_n`` from the clk_meas synchronizer of its clock unit, and ``rst_core_n``
-  from a register in the distribution bank beside each partition, which releases one clk_core edge
-  after the clock unit's synchronizer and so reaches the pin from beside it. Each partition
-  releases both again through its own two-flop synchronizer, so each pin drives only that
-  synchronizer. Inside the partition the release then has a whole cycle to reach every register.
-* The command dispatch and the engine sit at the centre of the strip. The ``nco_`` and ``lti_``
-  pins take the east half of each partition's north edge, so in the top die that the specification
-  derives for the frozen RTL those of the east partition lie up to about 4,000 um from the centre.
-  The top takes 40% of the clk_meas period for clock to output and that wire, and the partition
-  keeps about 13 ns for its paths to and from registers near its north edge.
-* In func mode the scan ports carry no function but are timed on clk_core. The chains of the
-  partitions run straight to the top's scan pins, across up to 4,000 um of the strip from the
-  farthest partition, about 2.5 ns of buffered wire. The partition takes 3.4 ns for ``scan_in``
-  and 3.0 ns for ``scan_out``, and the top 0.5 ns for each, which leaves that wire inside the
-  period. A first top placement with 2.0 ns and 1.5 ns at the top missed by up to 1.06 ns on
-  ``scan_out``.
-* The minimum of 0.1 ns on partition inputs is covered by the clock-to-output delay of the top's
-  launching register. Flat timing across both levels checks the join.
-* In shift mode the partition's ports get the top's 12 ns plus up to 4 ns of wire across the strip.
+  levels, which gives 1.2 ns. The partition keeps about 4.3 ns of the clk_core period for its
+  path to the input register.
+* ``rst_core_n`` and ``rst_meas_n`` have the budgets of the samples and of the ``nco_`` ports.
+  The top drives ``rst_meas_n`` from the clk_meas synchronizer of its clock unit, and
+  ``rst_core_n`` from a register in the distribution bank beside each partition, which releases
+  one clk_core edge after the clock unit's synchronizer and so reaches the pin from beside it.
+  Each partition releases both again through its own two-flop synchronizer.
+* The ``nco_`` and ``lti_`` pins lie just east of the centre of each partition's north edge, so
+  those of the east partition are about 3,000 to 3,300 um from the command dispatch and the engine
+  at the centre of the strip. The top takes 9.1 ns, 40% of the clk_meas period, for clock to
+  output and that wire, and the partition keeps about 13 ns for its own paths.
+* The partitions' chains run straight to the top's scan pins, across up to about 4,000 um of the
+  strip, about 2.5 ns of buffered wire. In func mode the partition takes 3.4 ns for ``scan_in``
+  and 3.0 ns for ``scan_out`` and the top 0.5 ns for each, so each of the partition's budgets
+  covers that wire and the top's budget.
+* The partition's constraints let its data inputs change at the mean clock arrival itself
+  (minimum 0 ns), so that hold repaired in func mode also holds in shift mode, and the two resets
+  keep 0.1 ns. In shift mode every partition port gets the top's 12 ns plus up to
+  4 ns of wire across the strip.
 
-The pin counts are 18 on the west edge, 67 on the east edge and 133 on the north edge of the top,
-and 147 on the north edge of each partition. None of them depends on ``NUM_TAPS``.
-
-Power
------
-
-Because the top carries power on TopMetal2 and routes signals up to TopMetal1, chip wiring must not
-cross the block. The block's static IR drop limit of 3% per rail is shared between the levels and
-counted from the block's TopMetal2 supply pins. The chip's grid must deliver the supply at those
-pins.
+The top is timed with the partition's Liberty view, which gives each clock pin's insertion delay
+as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's registers see clk_core
+2.257 ns and clk_meas 2.323 ns after its pins on average at the slow corner (0.921 and 0.961 ns
+fast, ``sqm_corr_route_3``). Because the abstract hides the crossings inside the partition, the
+project also times both levels flat and lists every crossing between clk_core, clk_smp and
+clk_meas in the crossing report, and you should do the same when you time the chip through the
+hierarchy.
 
 Hand-off
 --------
 
-The Makefile builds the views for chip integration: GDS, LEF, Liberty, netlist, SPEF and the SDC
-of both modes. The hand-off also holds the partition abstract, the crossing report and the table
-of runs.
+``make handoff HANDOFF_RUN=NAME`` builds the views into ``build/handoff`` from the final
+databases and check results already in the build folder, and names the hand-off after the run.
+It runs none of the flow or the checks and fails on any input that is missing. ``make
+check-handoff`` then reads each view back with the tool that takes it.
+
+=================================  =========================================================
+Item                               Contents
+=================================  =========================================================
+GDS                                the top, with the partitions, SRAMs and cells merged in,
+                                   and the partition alone
+LEF                                outline, pins and obstructions of the top and of the
+                                   partition
+Liberty                            both levels at the slow, typical and fast corners, each in
+                                   func and in shift mode
+Verilog netlists                   both levels with supply pins, for LVS, and without, for
+                                   simulation and timing
+SPEF                               both levels at each corner, with the wire capacitance that
+                                   sign-off uses there (1.12 times nominal at slow, 1.0 at
+                                   typical and 0.88 at fast)
+SDC                                both levels, func and shift
+crossing report                    every endpoint between clk_core, clk_smp and clk_meas with
+                                   its slack at both corners and the skew between its launch
+                                   and capture registers
+divider-phase result               the simulation of the final netlists with their clock trees
+runs table                         every run with its stage, slack, hold, overflow, DRC count
+                                   and area
+manifest                           the run and commit that made each file, and its sha256
+=================================  =========================================================
+
+Take the views of one hand-off together. The manifest tells you which layouts they come from, and
+the top's views hold only with the partition's views of the same hand-off.
+
+Sign-off state
+--------------
+
+The whole runs of ``signoff_5`` ended FAIL at both levels. These items matter when you integrate
+the block now:
+
+* The partition as routed misses setup by 0.146 ns on 10 endpoints. Its ECO repairs setup, but its
+  routing left three nets open, so neither layout is clean yet.
+* The top misses shift-mode hold by 0.070 ns on three AHB read-data endpoints at the slow corner,
+  and one buffer carries 337.8 fF against 300.
+* The top's DRC found 8,192 or more Metal1 pin shapes off the 5 nm grid, along one band
+  (y 45.28 to 45.88 um) across all four partitions, and its LVS did not take the partition as
+  clean. The kit's extra rule decks were not run at the top.
+* The insertion delay and skew in the table above are over their targets. The crossing report on
+  ``sqm_top_route_5`` misses in five of its six sessions, and flat timing in func mode misses by
+  1.114 ns at the slow corner on crossings between clk_meas and clk_core inside the partitions.
+* The top's IR drop leaves out the partitions' current, and the supply straps are fed along
+  their whole length only in the analysis.

@@ -262,8 +262,9 @@ A code epoch that ends while the dump register is busy is not dumped. The accumu
 running, so its samples carry into the next integration, and the slot's merge counter goes up.
 Samples come two clk_core cycles apart, so a code epoch 128 or more samples after the slot's
 previous dump is dumped, and one that comes fewer than 128 samples after it is merged. This makes
-merges a function of the sample stream alone. The exception is a ``div_sync`` restart in between,
-whose stretched clk_smp period can turn a code epoch 127 samples after the dump into a dump. The
+merges a function of the sample stream alone. The exception is a ``div_sync`` restart in between.
+It stretches one clk_smp period to at most 5 clk_core cycles, so it can turn a code epoch 127
+samples after the dump (257 cycles) into a dump, but not one 126 samples after it (255 cycles). The
 24-bit accumulators hold the longest merged integration. The merge counter counts merged code
 epochs since the last epoch mark, saturates at 255, and is latched and cleared at the epoch mark.
 
@@ -494,14 +495,182 @@ clk_core periods (one clk_meas period) from the load, and hold at the default ed
 the integration checks in every testbench run that the captured slot's register did not load in the
 clk_meas period before the capture.
 
-Each divided clock leaves its divider one clock-to-output after clk_core. The root of clk_core
-therefore passes a matching balance delay and the three roots leave the clock unit together. The
-generated clocks are defined on the scan mux outputs, after the divider registers. Partitions take
-clk_core and clk_meas as pins, and inside the partition the clk_meas tree is padded to the insertion
-delay of the clk_core tree. At the top, clk_smp and hclk are padded to the mean arrival at the
-partitions' flops as well. hclk is asynchronous to the family in ``func``, but in ``shift`` every
-root carries scan_clk, and an unpadded hclk tree would be about 3.6 ns early against its
-neighbours.
+The clocks reach their registers in two levels. At the top, a clock unit under the clock pins
+makes the three roots of the family, and a trunk of large buffers carries each of clk_core and
+clk_meas to its pin on every partition. Inside each partition a tree of its own runs from each pin
+to the flip-flops and SRAMs. The top's own registers hang on taps beside the ends of the trunks and
+are padded to the partitions' mean arrival, so that every register of one clock is reached at
+about the same time. The targets are an insertion delay of at most 5.1 ns from the clk_core pin to
+every partition flip-flop and SRAM at the slow and the fast corner, dividers included, and a skew
+of at most 0.6 ns within each clock over both levels and between clk_core and each divided clock
+on every crossing. The budget that meets them is derived under Budgets. All clocks are timed as
+propagated clocks, and figures are for the slow corner unless stated otherwise.
+
+Clock unit
+~~~~~~~~~~
+
+The clock unit is placed in the top rows of the core, within 30 um east and west of the clk_core
+pin at the centre of the north edge. clk_core first passes the root mux (``u_root_mux``, a
+``sg13g2_mux2_1``), which selects scan_clk in test mode so that the dividers shift too. The root
+clock at its output goes three ways:
+
+* through two ``sg13g2_buf_4`` to the registers on the root clock, which are the divider
+  registers, the root reset synchronizer and the register that takes ``div_sync`` from its port
+  register (two buffers because the kit's fanout limit of 8 holds on clocks too),
+* through the divider registers (``sg13g2_dfrbpq_1``) to the clk_smp and clk_meas scan muxes,
+* through the balance delay (``sg13g2_dlygate4sd1_1``), which stands in for a divider register's
+  clock-to-output, to the clk_core scan mux.
+
+hclk passes a fourth scan mux. Each divider register drives only its scan mux and one
+``sg13g2_buf_1`` that takes its other loads, so that its edge stays sharp. The flow then adds
+``sg13g2_buf_1`` cells in front of each family mux whose output is early until the three outputs
+are within 0.06 ns of one another. The generated clocks are defined on the scan mux outputs. A
+register that feeds a register on the root clock is placed within 1,000 um of the unit, because
+the root register captures one tree insertion delay ahead of the trees and leaves that path about
+1 ns for its wire.
+
+The divided clocks set the time at which the roots leave the unit. From the slow corner's Liberty,
+the root mux takes 0.20 ns at about 15 fF, a root buffer 0.18 ns at about 20 fF, the divider
+register's clock-to-output 0.32 ns at about 8 fF and the scan mux 0.24 ns into a trunk root, 0.94
+ns in all and 0.96 ns from the pin. The whole sign-off run ``signoff_5`` measured the clk_core path
+of ``sqm_top_route_5`` as follows, with the clk_core mux output at 0.925 ns, within the unit's
+0.06 ns of that.
+
+===========================  ============
+Point on the clk_core path   Arrival (ns)
+===========================  ============
+root mux input               0.017
+root mux output              0.272
+balance delay output         0.692
+clk_core scan mux output     0.925
+trunk root output            1.084
+===========================  ============
+
+In shift mode every mux selects scan_clk, which enters through one ``sg13g2_buf_8`` under its pin.
+The scan inputs of the three family muxes are delayed by the time that clk_core takes through the
+root mux and the balance delay, and the root mux's scan input passes ``sg13g2_dlygate4sd3_1`` cells
+until the registers on the root clock are clocked with the trees. The trees therefore keep in
+shift mode the balance that they have in ``func``.
+
+Trunks
+~~~~~~
+
+Each of clk_core and clk_meas runs from its scan mux to its pin on the four partitions through a
+trunk of ``sg13g2_buf_16``, built as a balanced tree with a buffer at least every 1,000 um:
+
+#. a root buffer 7.56 um under the mux, 12 um west of it for clk_core and 24 um east for
+   clk_meas,
+#. a stem of about 450 um south on Metal4 to the trunk's row, 15 um (clk_core) and 24 um
+   (clk_meas) above the partitions' pins, with one buffer at its foot,
+#. a run of about 1,970 um east and west to a tap midway between the two partitions of each half
+   of the row, with a buffer at its middle and one at the tap,
+#. a run of 985 um from each tap to a last buffer above each partition's pin, which drives the
+   pin.
+
+Every partition pin is thus five ``sg13g2_buf_16`` after its mux, and the two clocks take the same
+path 9 um apart. The taps lie about symmetric about the clock pin, so the east and west runs
+differ by twice the trunk root's offset from the taps' midpoint, a few tens of um. At about 0.5 ps
+per um of Metal3 run, with the slew that it adds, that is worth a few hundredths of a nanosecond
+between partitions. The flow then pads the earlier pin of each partition with
+``sg13g2_buf_1`` cells in front of its last trunk buffer until the two pins are within 0.10 ns,
+with placement parasitics. One pad moves a pin by about 0.19 ns (0.27 ns in the ``sg13g2_buf_1``
+at 17 fF and a 0.34 ns input slew, less 0.08 ns that its sharper edge saves in the last buffer),
+about the width of that window. The trunk nets are then kept from timing repair, which in
+``sqm_top_route_5`` had put three buffers into the clk_core trunk, one of them a ``sg13g2_buf_1``.
+
+The trunk's delay is derived from the kit's resistance and capacitance per um, which the flow uses
+for its own estimates: 1.543 ohm and 0.183 fF on Metal3, 0.631 ohm and 0.166 fF on Metal4, and
+0.684 ohm and 0.086 fF on Metal5. Sign-off reads the slow corner at 1.12 times the nominal
+capacitance, so a 985 um run on Metal3 has 1,520 ohm and 202 fF. The technology LEF gives
+0.515 ohm per um on all three layers (0.103 ohm per square at the 0.20 um width) and about 0.09 fF
+per um, which is the capacitance to the substrate alone. The trunk stages of ``sqm_top_route_5``
+carried 250 to 500 fF and measured 0.15 to 0.37 ns, which matches the kit's Metal3 figures and not
+the LEF's. A wire's delay is taken as 0.38 RC + 0.69 R C\ :sub:`load`, and a buffer's delay is
+the Liberty rise delay of the slow corner (1.08 V, 125 C) at the input slew and load in the table
+below, so you can recompute each stage.
+
+=================  ===========================  =====  =====  ======  =====  =====
+Buffer             Wire driven                  Load   Input  Buffer  Wire   Stage
+                                                (fF)   slew   (ns)    (ns)   (ns)
+                                                       (ns)
+=================  ===========================  =====  =====  ======  =====  =====
+root               450 um of Metal4             100    0.14   0.176   0.012  0.188
+foot of the stem   2 x 984 um of Metal3         435    0.07   0.242   0.133  0.375
+middle of a run    984 um of Metal3             217    0.31   0.274   0.133  0.407
+tap                2 x 985 um of Metal3, two    467    0.27   0.337   0.150  0.487
+                   ``sg13g2_buf_16`` at each
+                   end
+last buffer        20 um and the partition's    34     0.34   0.225   0.000  0.225
+                   pin, about 30 fF
+total                                                                        1.682
+=================  ===========================  =====  =====  ======  =====  =====
+
+The trunk takes 1.68 ns from the mux, and the pins are reached at 0.93 + 1.68 = 2.61 ns. With
+every run on Metal5 the trunk would take 1.00 ns, and one run moved from Metal3 to Metal5 is about
+0.2 ns faster (0.20 against 0.41 ns in the middle of a run, 0.24 against 0.49 ns at a tap). Clock
+nets are routed on Metal3 to Metal5 without a fixed layer for each run, so the router's choice can
+move one pin against another by that much. At the fast corner (1.32 V, -40 C), with the flow's
+0.88 times the nominal capacitance, the unit takes about 0.45 ns and the trunk 0.91 ns, and the
+pins are reached at about 1.36 ns.
+
+Top's own registers
+~~~~~~~~~~~~~~~~~~~
+
+The top's own registers of clk_core and clk_meas hang on taps, one ``sg13g2_buf_16`` for each
+partition and clock, placed three rows above the last trunk buffer and fed from the same 985 um
+run. Each register goes to the tap nearest to it east to west, so that a tap's tree spans half a
+partition's width on either side. A clock gate whose registers lie in several tap regions gets a
+copy in each region, with the same enables. clk_smp and hclk each start from one ``sg13g2_buf_4``
+under their mux. The tree builder builds below these roots, which are held in place, with leaves of
+at most 8 sinks within 60 um and a buffer every 250 um.
+
+The flow then pads each root with ``sg13g2_buf_4`` cells beside it until the mean latency of its
+sinks at the slow corner is within half a buffer of the partitions' mean flop arrival. That target
+is the mean, over the eight partition pins, of the pin's arrival and the partition's internal
+latency, which is read from the partition's timing view as the midpoint of its shortest and longest
+clock path and taken as 2.4 ns at most, since the view of a partition without a tree gives several
+periods. hclk is padded to the same target although it is asynchronous to the family in ``func``,
+because in ``shift`` every root carries scan_clk, and an unpadded hclk tree would be about 3.6 ns
+early against its neighbours.
+
+Partition trees
+~~~~~~~~~~~~~~~
+
+Inside the partition the tree builder starts from the two pins, which sit within 40 um of the
+centre of the north edge. It forms leaves of at most 8 sinks within 60 um, places a buffer every
+250 um, uses ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with a ``sg13g2_buf_8`` at the
+root, and balances the levels. The flow then balances the gated branches of each tree. An early
+branch gets one ``sg13g2_buf_8`` in front of its clock gate for each 0.10 ns by which its sinks'
+mean leads the tree's mean, and delay buffers above late sinks are removed, for up to six rounds,
+so that every gated branch comes within about one buffer's delay of the mean. Last, the pin of
+clk_meas, the smaller tree, is padded with ``sg13g2_buf_4`` cells until the mean insertion delay of
+clk_meas is within half a buffer of that of clk_core. A ``sg13g2_buf_4`` pad takes about 0.14 ns,
+so the two means end within 0.07 ns.
+
+The core is 1,935 by 960 um, so the farthest sink lies about 1,930 um of wire from the pins. About
+8,000 clk_core sinks make about 1,000 leaves of 8 and ten levels of branching. With the leaf
+buffers, the root and a second buffer on each of the two long upper branches (about 480 um from
+the pins to the middle of the core and 484 um east or west from there), a sink lies about 14
+stages below its pin. A stage of ``sg13g2_buf_8`` that drives 250 um of wire and one
+``sg13g2_buf_8`` (272 ohm and 49 fF on the mean of Metal3 and Metal4, on which the flow estimates
+clock wires, and 8 fF) takes 0.147 ns in the buffer at a 0.07 ns input slew and 0.007 ns in the
+wire. A stage of 125 um takes 0.14 ns, and stages of the partition's tree on the placement of
+``sqm_corr_route_3`` measured 0.10 to 0.14 ns. Fourteen such stages give 1.4 to 2.0 ns, and a clock
+gate (``sg13g2_slgcp_1``, 0.23 to 0.28 ns at 20 to 30 fF) takes about one stage more on a gated
+branch, to which the other branches are balanced. At the fast corner a stage takes about 0.07 ns
+and the tree about 1.0 ns.
+
+A trial of this tree on the placement of ``sqm_corr_route_3``, before timing repair, measured the
+figures below at the slow corner. Balancing the gated branches took the skew of the earlier tree,
+with a buffer every 100 um, from 0.69 to 0.35 ns in the same trial.
+
+=========  ==========================  ============  =================================
+Tree       Mean insertion delay (ns)   Skew (ns)     Earlier tree, a buffer every
+                                                     100 um
+=========  ==========================  ============  =================================
+clk_core   1.92                        0.38          2.25 ns mean, 0.65 ns skew
+clk_meas   1.95                        0.56
+=========  ==========================  ============  =================================
 
 Divider restart
 ~~~~~~~~~~~~~~~
@@ -516,8 +685,8 @@ clk_core edge ``E0 + 5``.
 
 The restart only stretches. Edges up to ``E0 + 1`` follow the old phase, a high phase in progress
 finishes at its normal time, and both divided clocks are then held low until ``E0 + 5``. No high or
-low phase is ever shorter than nominal. The longest stretched period is 6 clk_core cycles for
-clk_smp and 8 for clk_meas. A rising edge of ``div_sync`` during a restart (edges ``E0 + 1`` to
+low phase is ever shorter than nominal. The longest stretched period is 5 clk_core cycles for
+clk_smp, from a rise at ``E0``, and 7 for clk_meas, from a rise at ``E0 - 2``. A rising edge of ``div_sync`` during a restart (edges ``E0 + 1`` to
 ``E0 + 4``) is ignored. The front end must restart its own divider by the same rule, which the
 integration notes state as a requirement.
 
@@ -664,15 +833,15 @@ Budgets
 =================================================================  ==========================
 Item                                                               Budget
 =================================================================  ==========================
-insertion delay, top pin to partition pin, dividers and balance    2.4 ns
-delay included
-insertion delay, partition pin to flip-flop or SRAM                2.4 ns
-reserve against the 5.1 ns limit                                   0.3 ns
-skew between clk_core and each divided clock at the outputs of     0.15 ns
-the clock unit
+insertion delay, top pin to the later pin of a partition           2.7 ns
+insertion delay, partition pin to its latest flip-flop or SRAM     2.3 ns
+reserve against the 5.1 ns limit                                   0.1 ns
+skew between the outputs of the clock unit                         0.06 ns
 skew between the two clock pins of a partition                     0.10 ns
-skew between the two trees of a partition                          0.15 ns
-skew within one tree                                               0.20 ns, for 0.6 ns in all
+skew between the four partitions' pins of one clock                0.15 ns
+skew between the mean insertion delays of a partition's trees      0.07 ns
+skew within one tree, in a partition or at the top                 0.40 ns
+OCV on a crossing between clk_core and a divided clock             0.43 ns slow, 0.23 ns fast
 hold delay cells on crossings                                      about 230 per partition
 static IR drop of each rail                                        1.5% in the partition and
                                                                    1.5% at the top
@@ -682,16 +851,108 @@ cells                                                              18,000 per pa
                                                                    14,000 at the top
 =================================================================  ==========================
 
-Skew is the difference of the propagated clock arrivals at the launch and capture clock pins, at
-each corner and without the OCV derate, which is carried in the slack.
+The insertion delay adds up at the slow corner as follows. The clock unit takes 0.93 ns and the
+trunk 1.68 ns (Clocks, Trunks), so the pins are reached at 2.61 ns, and the budget of 2.7 ns
+leaves 0.06 ns for the offset between the unit's outputs. A partition tree of about 14 stages
+reaches its mean sink at about 1.9 ns and its latest sink half a tree's skew budget later, 2.1 ns.
+With 0.2 ns for timing repair and routing, that gives the 2.3 ns budget. The sum is 5.0 ns, 0.1 ns
+under the limit. At the fast corner the pins are reached at about 1.36 ns and the flip-flops at
+about 2.4 ns, far under it.
 
-The divided clocks split from clk_core at the clock unit, so about 4.6 ns of each tree is unshared
-and 5% OCV costs about 0.47 ns of hold at the slow corner and 0.22 ns at the fast one. Each
-crossing bit between clk_core and clk_meas therefore passes a delay cell
-(``sg13g2_dlygate4sd3_1``) at its narrowest point: after the dump select mux, on the NCO staging
-register before its fanout, after the latched-measurement read mux, and on each enable. The
-selected dump is captured in a clk_meas register before the SRAM adder, so the delay fits the setup
-window of one clk_core period.
+The whole sign-off run ``signoff_5``, on ``sqm_top_route_5`` with the partition
+``sqm_corr_route_3``, measured the figures below at the slow corner. That partition's trees had a
+buffer every 100 um, and that top had three repair buffers in its clk_core trunk. At the fast
+corner its insertion delay was about 2.2 to 2.4 ns.
+
+=========================================  ==============  ==============
+Slow corner, ``signoff_5``                 clk_core (ns)   clk_meas (ns)
+=========================================  ==============  ==============
+top pin to the latest partition flip-flop  5.364           5.591
+top pin to partition pin                   2.57 to 2.86    2.76 to 3.05
+skew within the partition tree             0.678           0.391
+=========================================  ==============  ==============
+
+From a partition pin to its latest sink took about 2.49 to 2.55 ns, and the two pins of a
+partition were 0.14 to 0.43 ns apart.
+
+Skew is the difference of the propagated clock arrivals at the launch and capture clock pins, at
+each corner and without the OCV derate, which is carried in the slack. Within one clock it is the
+spread of the arrivals over all its sinks at both levels, except the registers on the root clock,
+which lead the trees by design.
+
+Within one clock, the spread is that of the clock's pins on the four partitions plus that of the
+partition tree, which is the same in every instance: 0.15 + 0.40 = 0.55 ns, 0.05 ns under the
+0.6 ns target. The top's own trees have the same 0.40 ns budget and are centred on the
+partitions' mean flop arrival, so their sinks fall inside that spread. On a crossing inside a
+partition, with each tree spread evenly about its mean, the skew is at most the offset between the
+two pins, the gap between the two trees' means and half of each tree's spread,
+0.10 + 0.07 + 0.20 + 0.20 = 0.57 ns. A crossing at the top has no pin offset,
+because the taps of both clocks are padded to the same target, and comes to 0.07 + 0.40 = 0.47 ns.
+
+With placement parasitics the unit's outputs are within 0.06 ns, and the equal trunks then bring
+the two pins of each partition within 0.10 ns and the pins of one clock within a few hundredths of
+a nanosecond. Routing can move a pin by about 0.2 ns for each run that the router puts on Metal5
+instead of Metal3 (Clocks, Trunks), and ``signoff_5`` measured 0.29 ns between the pins of one
+clock. The trial tree with a buffer every 250 um meets the tree budget with clk_core (0.38 ns) but
+misses it with clk_meas (0.56 ns), by 0.16 ns. On those figures the spread of clk_meas comes to
+0.71 ns, 0.11 ns over the target, and the worst crossing to 0.10 + 0.07 + 0.19 + 0.28 = 0.64 ns,
+0.04 ns over.
+
+The divided clocks split from clk_core at the root mux output, 0.27 ns after the pin at the slow
+corner and about 0.10 ns at the fast one. From there to a partition flip-flop, each clock's path
+is its own, and sign-off derates it by 5%, late on the launch and early on the capture. Every
+crossing between clk_core and a divided clock therefore loses 5% of the sum of the two unshared
+latencies, on setup and on hold. At the slow corner each clock has 2.7 - 0.27 = 2.43 ns unshared
+at the top and about 1.9 ns in the partition, so a crossing loses 0.05 x 2 x 4.33 = 0.43 ns. At the
+fast corner it loses 0.05 x 2 x (1.26 + 1.0) = 0.23 ns.
+
+The partition's trees take 0.19 ns of that at the slow corner and 0.10 ns at the fast one, and the
+partition's constraints carry it, since they derate the trees from the pins. They also time each
+crossing between the two pins with the 0.10 ns pin offset as inter-clock uncertainty, on top of
+the capture clock's own: setup 0.2714 ns into clk_core and 0.7856 ns into clk_meas, and hold
+0.15 ns. The share of the top's unit and trunks is not in the partition's constraints, and only
+the flat timing check sees it. This is a known gap of the plan. It is 0.24 ns at the slow corner
+and 0.13 ns at the fast one on every crossing (0.24 to 0.27 ns with the pin arrivals of
+``signoff_5``), so a crossing that the partition closes with less slack than that can still fail
+in the flat check.
+
+Against the hold cost of the OCV, each crossing bit between clk_core and clk_meas passes a delay
+cell (``sg13g2_dlygate4sd3_1``) at its narrowest point: after the dump select mux, on the NCO
+staging register before its fanout, after the latched-measurement read mux, and on each enable.
+The selected dump is captured in a clk_meas register before the SRAM adder, so the delay fits the
+setup window of one clk_core period.
+
+Power
+~~~~~
+
+Sign-off computes the power of each level from its final netlist and extracted parasitics, with
+the activity of the testbench's workload run on that netlist. The run lasts 424.4 us in func mode
+at the signed-off periods, and the power is taken over all of it at the typical corner (1.20 V,
+25 C). Glitches are not counted, because the run has no cell delays. The partition's activity is
+that of partition 0. The figures below are from the whole sign-off runs ``signoff_5``, of
+``sqm_corr_route_3`` before its ECO and of ``sqm_top_route_5``. Dynamic power is the cells'
+internal power and the switching of their loads, 51.34 and 29.87 mW in a partition and 7.58 and
+4.79 mW at the top.
+
+==========================  =================  =================
+Power (mW)                  One partition      Top, own cells
+                                               and SRAMs
+==========================  =================  =================
+sequential cells            36.72              4.01
+combinational cells         22.32              1.94
+clock network               22.12              6.28
+SRAMs                       0.07               0.15
+total                       81.22              12.38
+of which dynamic            81.21              12.38
+of which leakage            0.014              0.008
+==========================  =================  =================
+
+The top's run counts the partitions as zero, because their abstract carries no power. The
+block's power is therefore estimated as the top's and four times the partition's, 337.3 mW, or
+281 mA per rail at 1.20 V. The estimate assumes that the other partitions switch like
+partition 0. The workload's epochs last 51 us and 200 us against 100 ms in operation, so the
+engine and the bus are busy for a larger share of the run than they will be in use. The
+correlators, which take most of the power, run all the time in both.
 
 RTL freeze
 ----------
