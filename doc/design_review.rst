@@ -228,11 +228,16 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - The stretched periods after a restart may be shorter than stated: worked from edge
        ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.
      - minor
-     - Check the periods against the divider-phase simulation and correct the specification.
-     - open; divider-phase simulation
+     - The RTL gives 5 and 7, from a last rise at ``E0`` for clk_smp and at ``E0 - 2`` for
+       clk_meas. The specification states 5 and 7, and the divider-phase simulation fails when the
+       longest period of either clock differs from it.
+     - passed: divider-phase simulation on the RTL, 72 restarts from all four divider states,
+       longest periods 5 and 7 (netlist not run)
    * - K10
      - The floorplan table still gives the plan's first estimates (1,755 x 870 um core, 7,150 um
        top, 260 um strip), which no longer fit the trunk geometry.
      - minor
-     - Replace the table with the derived outlines.
-     - open
+     - Replace the table with the outlines derived under RTL freeze: partition 1,950.24 x
+       975.24 um, top 7,876.32 x 1,470.42 um with a 480 um strip and 20 um channels.
+     - passed: specification built with docutils, figures checked against the RTL freeze
+       derivation and the top's setup

@@ -142,7 +142,7 @@ both with matched delays and within the block's input budget. ``div_sync`` must 
 least one clk_core cycle before each pulse, because the restart is taken on a rising edge. The
 front end launches no sample during the stretch, and after the restart its ``n``-th clk_smp edge
 launches the sample that the block captures on its ``n``-th clk_smp edge. The longest stretched
-period is 6 clk_core cycles for clk_smp and 8 for clk_meas.
+period is 5 clk_core cycles for clk_smp and 7 for clk_meas.
 
 After each release of ``rst_n`` the dividers run at a phase unrelated to the front end, because
 they do not wait for ``div_sync``. Pulse ``div_sync`` after each release of ``rst_n`` and before

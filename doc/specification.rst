@@ -766,10 +766,10 @@ one buffer, and buffers the nets below them for slew and fanout.
 Floorplan
 ---------
 
-The placement below is set by the data flow. The sizes in the table are the plan's estimates from a
-count of the main registers. The flow sizes both outlines from the cell area of each synthesis, and
-the outlines of the frozen RTL are derived under RTL freeze. The figures from synthesis and
-placement are in the run records.
+The placement below is set by the data flow. The flow sizes both outlines from the cell area of each
+synthesis, and the sizes in the table are those of the frozen RTL, derived under RTL freeze. They
+supersede the plan's first estimates from a count of the main registers. The figures from synthesis
+and placement are in the run records.
 
 Partition
 ~~~~~~~~~
@@ -778,10 +778,10 @@ The partition outline, which is what the top places, is a 2:1 rectangle with its
 west, at 56% utilization of its core as placed. The main registers come to about 7,900 flip-flops
 at 7 taps (2,688 in accumulators, 2,688 in dump registers, 2,048 in active and shadow NCO words,
 512 in epoch latches) and about 8,900 with code generators, delay lines and pipelines. With about
-10,600 other cells, 12% for the clock tree and repair, and the two SRAMs, the core needs about
-1.5 mm2, about 1,740 by 870 um as a 2:1 rectangle. The outline adds a margin of two rows north and
-south and 16 sites east and west for the pins, and it is the outline that is kept at 2:1, so the
-core comes to about 1,755 by 870 um.
+10,600 other cells, 12% for the clock tree and repair, and the two SRAMs, this count gave a core of
+about 1.5 mm2. Synthesis gives more cell area, and the core sized from it is 1,934.88 by 960.12 um.
+The outline adds a margin of two rows north and south and 16 sites east and west for the pins, and
+it is the outline that is kept at 2:1, at 1,950.24 by 975.24 um.
 
 Both SRAMs sit on the south edge, one at each end, mirrored so that their pins face north. The
 integration units sit above them, the channels in the middle and the ports on the north edge. The
@@ -802,22 +802,22 @@ dispatch at the centre, the result port at the east end, and a distribution bank
 partition. The clock unit sits next to the clock pin, and trunks run east and west along the strip
 to the clock pins of each partition.
 
-=======================  ===========  =========================================================
-Size                     Estimate     Derivation
-                         (um)
-=======================  ===========  =========================================================
-partition core           1,755 x 870  1.5 mm2, 15 um wider than 2:1 to keep the outline at 2:1
-partition outline        1,770 x 885  core plus margins of 7.7 um east and west and 7.6 um
-                                      north and south
-SRAM row in a partition  1,630        2 x 784.48 plus 60 between the SRAMs
-top width                7,150        4 x 1,770 plus 3 channels of 20 plus a 7.7 um margin on
-                                      each side
-top strip                260          191.34 for the 512x32 SRAMs, a 12 um keep-out on their
-                                      pin side and about 57 for the logic rows below, more if
-                                      the top's cells need it at 45% utilization
-top height               1,160        885 for the partitions, 260 for the strip and a 7.6 um
-                                      margin on each side
-=======================  ===========  =========================================================
+=======================  ==================  ==================================================
+Size                     Value (um)          Derivation
+=======================  ==================  ==================================================
+partition core           1,934.88 x 960.12   outline less 7.68 um east and west and 7.56 um
+                                             north and south
+partition outline        1,950.24 x 975.24   height from the synthesized cell area and the
+                                             SRAMs at 56% utilization, rounded to 258 rows,
+                                             and width twice the height, rounded to 4,063 sites
+SRAM row in a partition  1,630               2 x 784.48 plus 60 between the SRAMs
+top width                7,876.32            4 x 1,950.24 plus 3 channels of 20 plus 7.68 east
+                                             and west
+top strip                480                 floor set by the top's horizontal wiring, above
+                                             what its cells and SRAMs need at 45% utilization
+top height               1,470.42            975.24 plus the strip, rounded up to 385 rows
+                                             (1,455.30), plus 7.56 north and south
+=======================  ==================  ==================================================
 
 The top's SRAMs take 2,451 um of the north edge (784.48 for the 256x64 SRAM and 4 x 416.64 for the
 512x32 SRAMs), which leaves the pin gap free.

@@ -10,6 +10,10 @@ module divider_phase_tb;
   localparam real SYNC_LAUNCH = 1.0;
   localparam real LAG_TOLERANCE = 0.001;
 
+  // Longest rise-to-rise periods in clk_core cycles, as the specification states them
+  localparam int SMP_LONGEST_PERIOD = 5;
+  localparam int MEAS_LONGEST_PERIOD = 7;
+
   // Run lengths in clk_core cycles
   localparam int RESET_CYCLES = 12;
   localparam int SETTLE_CYCLES = 40;
@@ -119,6 +123,18 @@ module divider_phase_tb;
   int meas_first = -1;
   int phase_first = -1;
   int restart_state = 0;
+
+  // Last rises and the periods that end at them
+  int smp_rise_edge = -1;
+  int meas_rise_edge = -1;
+  int smp_period = 0;
+  int meas_period = 0;
+
+  // Longest periods, overall and across restarts by divider state
+  int smp_longest = 0;
+  int meas_longest = 0;
+  int smp_longest_state[4] = '{0, 0, 0, 0};
+  int meas_longest_state[4] = '{0, 0, 0, 0};
 
   // Tallies
   int errors = 0;
@@ -241,6 +257,18 @@ module divider_phase_tb;
       meas_rises += int'(meas_rise);
       phase_toggles += int'(phase_toggle);
 
+      // Measure each period from the previous rise
+      if (smp_rise) begin
+        smp_period = smp_rise_edge < 0 ? 0 : core_edge - smp_rise_edge;
+        smp_rise_edge = core_edge;
+        smp_longest = smp_period > smp_longest ? smp_period : smp_longest;
+      end
+      if (meas_rise) begin
+        meas_period = meas_rise_edge < 0 ? 0 : core_edge - meas_rise_edge;
+        meas_rise_edge = core_edge;
+        meas_longest = meas_period > meas_longest ? meas_period : meas_longest;
+      end
+
       // Anchor the schedule on the first clk_meas rise after reset
       if (!anchored && meas_rise) begin
         anchored = 1'b1;
@@ -303,12 +331,16 @@ module divider_phase_tb;
           phase_first = core_edge - restart_edge;
         end
         if (core_edge == restart_edge + 5) begin
-          $display("[edge %0d] restart at E0 = %0d from divider state %0d: first rise of clk_smp at %s, clk_meas at %s, res_phase toggle at %s",
+          $display("[edge %0d] restart at E0 = %0d from divider state %0d: first rise of clk_smp at %s, clk_meas at %s, res_phase toggle at %s, period across it clk_smp %0d, clk_meas %0d",
                    core_edge, restart_edge, restart_state, offset_text(smp_first), offset_text(meas_first),
-                   offset_text(phase_first));
+                   offset_text(phase_first), smp_period, meas_period);
           if (smp_first != 5 || meas_first != 5 || phase_first != 5) begin
             fail("first rise after the restart is not at E0+5");
           end
+          smp_longest_state[restart_state] = smp_period > smp_longest_state[restart_state] ?
+                                             smp_period : smp_longest_state[restart_state];
+          meas_longest_state[restart_state] = meas_period > meas_longest_state[restart_state] ?
+                                              meas_period : meas_longest_state[restart_state];
         end
       end
     end
@@ -423,6 +455,14 @@ module divider_phase_tb;
     $display("divider_phase: %0d clk_smp rises, %0d clk_meas rises, %0d res_phase toggles", smp_rises, meas_rises, phase_toggles);
     $display("divider_phase: rise after the clk_core edge, clk_smp %.3f to %.3f ns, clk_meas %.3f to %.3f ns",
              smp_lag_min, smp_lag_max, meas_lag_min, meas_lag_max);
+    $display("divider_phase: longest period across a restart from divider states 0..3, clk_smp %0d %0d %0d %0d, clk_meas %0d %0d %0d %0d",
+             smp_longest_state[0], smp_longest_state[1], smp_longest_state[2], smp_longest_state[3],
+             meas_longest_state[0], meas_longest_state[1], meas_longest_state[2], meas_longest_state[3]);
+    $display("divider_phase: longest period of the run, clk_smp %0d cycles (stated %0d), clk_meas %0d cycles (stated %0d)",
+             smp_longest, SMP_LONGEST_PERIOD, meas_longest, MEAS_LONGEST_PERIOD);
+    if (smp_longest != SMP_LONGEST_PERIOD || meas_longest != MEAS_LONGEST_PERIOD) begin
+      fail("longest divided clock period differs from the stated one");
+    end
     for (int state = 0; state < 4; state++) begin
       if (state_count[state] < 2) begin
         fail($sformatf("only %0d restarts from divider state %0d", state_count[state], state));
