@@ -97,7 +97,8 @@
       "+case=merge",
       "+case=registers",
       "+case=reset_bus",
-      "+case=reset_core"
+      "+case=reset_core",
+      "+case=cmc_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -169,6 +169,16 @@ jobs, against 72.7 s for the cases before them. The runs simulate 2.27 ms in all
      - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers
      - reset values, byte lanes, W1C, writes to RO registers and unused addresses ignored, unused
        addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0
+   * - cmc_wrap
+     - CODE_SCALE_L1 of 1 and CODE_PERIOD of 1,023, so that the L1 code period is 1,023 mm, and
+       four L1 satellites whose carrier range moves by 2.1 to 2.85 code periods in an epoch,
+       each starting in the upper half of the period
+     - the records against the model, in particular DIV_l1 of the second epoch, where the
+       code-minus-carrier fold wraps
+
+Every run also times each bus transfer: a read of LTI_DATA_LO must take at least three clk_meas
+cycles longer than the run's shortest register access, less one hclk cycle, since the read port
+answers three cycles after it takes the request.
 
 Figures
 ~~~~~~~
@@ -282,9 +292,15 @@ the functional testbench never leaves ``func`` mode.
      - Why no port shows it
    * - ``sqm_engine_divider``: ``overflow`` never loaded (``start`` stuck at 1 in its logic)
      - ``overflow`` is set when the upper part of the scaled dividend is not below the divisor. The
-       first quotient bit is then always 1, so the saturation checks on ``quotient[31]`` give the
-       same result as ``overflow`` in both signs, including a negative quotient of exactly
-       ``32'h8000_0000``. The register is redundant, and the output never depends on it.
+       first iteration subtracts the same divisor from twice that part, so the first quotient bit,
+       which ends in ``quotient[31]``, is then always 1. The saturation checks on ``quotient[31]``
+       give the same result as ``overflow`` in both signs, including a negative quotient of
+       exactly ``32'h8000_0000``. The divisor is the prompt register, which loads only in the
+       load steps before the band's division starts. The one exception is a division still
+       running when its epoch is abandoned, whose prompt the next epoch's loads can change, but
+       the next band's ``BAND_START`` restarts the divider, and all three results are written
+       again before anything reads them. The mutant is therefore equivalent at every port in
+       every state that the top can reach.
    * - ``sqm_sram_512x32``: ``A_REN`` held high (``~we`` stuck at 1, or ``we`` stuck at 0 inside
        it) for a history memory
      - A write then also drives the written word onto ``A_DOUT``. The read register beside each
@@ -295,10 +311,12 @@ the functional testbench never leaves ``func`` mode.
      - The partition then reads its SRAM at the last requested address on every idle cycle and
        holds ``lti_rvalid`` high with the data of that address. Tap reads and writes of the
        integration units keep their priority, and their captures never wait for the SRAM output,
-       so the extra reads change nothing there. The lti mux takes a partition's response only in
-       the cycle that its own pipeline marks three cycles after an accepted request, when the data
-       is the same as without the mutant. ``lti_rvalid`` and ``lti_rdata`` of a partition are not
-       pins of ``sqm_top``.
+       so the extra reads change nothing there. ``lti_gnt`` does not depend on ``request_valid``,
+       so every request is taken in the same cycle as without the mutant. The lti mux takes a
+       partition's response only in the cycle that its own pipeline marks three cycles after an
+       accepted request, when the data is the same as without the mutant. ``lti_rvalid`` and
+       ``lti_rdata`` of a partition are not pins of ``sqm_top``, so the mutant is equivalent at
+       every port of the top in every state that it can reach.
    * - ``sqm_corr_integration``: ``read_valid`` stuck at 1 as the load condition of the capture
        registers
      - The capture registers then copy the read registers on every edge. The read registers change
@@ -314,24 +332,15 @@ the functional testbench never leaves ``func`` mode.
      - The upper bits of an idle sub-slot's bank then go on adding while the slot does not run. An
        idle slot never dumps, and it leaves idle only through a start, whose step selects no bank
        and so begins both halves of every tap from zero. The changed bits are never read.
-   * - ``sqm_command``: ``window_req`` left high after the grant of a window read
-     - The command unit then keeps sending reads of LTI_SEL after the response, and drops them
-       only on a reset. The lti mux lets the engine come first on a shared partition, so the
-       engine's reads keep their timing. The command unit takes a window response only in
-       ``LTI_WAIT``. An LTI_SEL write completes its acknowledge across both synchronizers before
-       the next LTI_DATA_LO read reaches ``EXECUTE``, so every response taken in ``LTI_WAIT`` is of
-       the current LTI_SEL and carries the same word, at most three clk_meas cycles sooner.
-   * - ``sqm_engine_datapath``: ``wrap_above`` and ``wrap_below`` loaded on every step but
-       ``CMC_COMPARE`` (the compare of that step inverted)
-     - The fold of the code-minus-carrier then takes the decision of the code error before it,
-       which is already folded and never wraps, so ``cmc`` keeps up to one code period more than
-       its folded value. ``cmc`` reaches the record only through the divergence step and the
-       gradient, which fold their differences again and so come out the same. They would differ
-       only for a carrier range of more than a code period (about 300 km), many seconds of
-       simulated time.
 
-Three survivors of earlier runs are now caught. Their stimulus is listed below, and the top's
-mutants run on commit 2185752 caught each of them.
+Five survivors of earlier runs are now caught, by the stimulus and checks listed below. The top's
+mutants run on commit 2185752 caught the first three. The mutation run of 22 December 2026 at the
+top level caught the last two. It caught 28 of the 30 mutants drawn over all modules (93%, against
+at least 85%, with one more set aside as a change of a RAM's idle pins) and all 20 in control
+logic (100%, against at least 70%). Its two survivors are the divider and read port mutants above.
+The cmc_wrap case runs as an extra bench of the top's sign-off configuration, which the release
+bars leave out, so the design's own bench alone catches 27 of the 30 (90%). The partition's
+mutation run of the same day, with the same testbench, caught 28 of 30 (93%) and 18 of 20 (90%).
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +368,27 @@ mutants run on commit 2185752 caught each of them.
        epoch before it reads the INVALID entries of the abandoned epoch, which are written in a
        burst, so an inverted load enable of the request register alone, which puts a burst at
        one address, shows there.
+   * - ``sqm_engine_datapath``: ``wrap_above`` and ``wrap_below`` loaded on every step but
+       ``CMC_COMPARE`` (the compare of that step inverted)
+     - cmc_wrap
+     - CODE_SCALE_L1 of 1 and CODE_PERIOD of 1,023 make the L1 code period 1,023 mm, and four L1
+       satellites in four partitions have carriers that move their carrier range by 2.1 to 2.85
+       code periods in each 3,600-sample epoch. The code range latched at the first epoch's mark
+       lies in the upper half of the code period (chips 600 to 1,010), so the first
+       code-minus-carrier is folded. After one fold, the second epoch's code-minus-carrier and its
+       divergence step still lie outside half a code period. The mutant's fold takes the
+       decision of the code error before it, which is 0 in the first epoch, so the first
+       code-minus-carrier stays unfolded, and each satellite's DIV_l1 in the second epoch's
+       record comes out 63 or 64 lower (a code period over 2^DIV_SHIFT).
+   * - ``sqm_command``: ``window_req`` left high after the grant of a window read
+     - registers
+     - The testbench times each transfer from the hclk edge that takes its address to the edge
+       that ends its data phase. A read of LTI_DATA_LO can send its request to the read port
+       only after the access has crossed, and the response comes three clk_meas cycles after the
+       request is taken. Such a read must therefore last at least three clk_meas cycles longer
+       than the shortest register access of the run, less one hclk cycle for the sampling of the
+       acknowledge on hclk. In that day's bench runs the shortest register access took 160 ns
+       and the shortest read of LTI_DATA_LO 240 ns. With ``window_req`` left high, every later
+       read takes the response to a request sent before it and ends after 180 or 200 ns, under
+       the 208.6 ns allowed. Repeated on the other runs, the mutant fails every one but
+       reset_bus, whose two reads of LTI_DATA_LO have an ``hresetn`` pulse between them.

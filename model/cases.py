@@ -1047,5 +1047,38 @@ def case_registers(num_taps):
     return case
 
 
+def case_cmc_wrap(num_taps):
+    case = Case("cmc_wrap", "a 1,023 mm L1 code period that the carrier range passes more than twice in each "
+                "epoch, from first code ranges in its upper half", 12, num_taps)
+    satellites = (0, 5, 10, 15)
+    first = case.first_mark(4 * 4 + 3)
+    spacing = 3600
+    case.marks = [first, first + spacing, first + 2 * spacing]
+
+    # Shrink the L1 code period to 1,023 mm, one per chip, so that a carrier of a few
+    # thousandths of a cycle per sample moves the carrier range by 2.1 to 2.85 code periods in
+    # an epoch. Each fold of the engine then leaves a value outside half a code period, and the
+    # second epoch's divergence depends on every fold of the first.
+    setup_engine(case, (("CODE_SCALE_L1", 1), ("CODE_PERIOD", codes.L1_LENGTH)))
+    wavelength = next(value for name, _, value, _ in reg.SETTINGS if name == "LAMBDA_L1") / 256.0
+    for index, satellite in enumerate(satellites):
+        cycles = (2.1 + 0.25 * index) * codes.L1_LENGTH / wavelength
+        case.doppler[satellite] = -int(round(cycles * (1 << 32) / spacing))
+
+        # Start the code so that the range latched at the first epoch's mark lies in the upper
+        # half of the code period, where the first code-minus-carrier folds, up to its end
+        code_freq = (1 << 31) + int(round(case.doppler[satellite] / 1540.0))
+        chip_at_mark = (600, 800, 950, 1010)[index]
+        chip = int(round(chip_at_mark - spacing * code_freq / float(1 << 32))) % codes.L1_LENGTH
+        case.track(satellite, 0, first, chip=chip)
+
+    # Read the code and carrier measurements latched at that mark
+    case.at(case.marks[1] + READ_AFTER_MARK)
+    for satellite in satellites:
+        case.lti(lti_measurement(satellite, 0, 0))
+    case.finish()
+    return case
+
+
 CASES = (case_workload, case_reset_core, case_reset_bus, case_backpressure, case_merge, case_align, case_data_bits,
-         case_loop, case_registers)
+         case_loop, case_registers, case_cmc_wrap)

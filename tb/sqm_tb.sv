@@ -16,6 +16,7 @@ module sqm_tb;
   localparam int PHASE_START_LIMIT = 100;
   localparam int REPORT_LIMIT = 20;
   localparam int POLL_LIMIT = 20;
+  localparam real HCLK_PERIOD_NS = 20.0;
 
   // AHB-Lite codes
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -190,6 +191,13 @@ module sqm_tb;
   logic [11:0] access_longest_addr = '0;
   int event_index = 0;
 
+  // Timing of the transfer in its data phase, from the hclk edge that took its address
+  realtime data_phase_start = 0;
+  bit data_phase_write = 1'b0;
+  realtime register_access_shortest = 0;
+  realtime lti_data_read_shortest = 0;
+  int lti_data_reads_timed = 0;
+
   // Print a progress line until the verdict is out
   task automatic say(input string message);
     if (!finished) begin
@@ -302,7 +310,7 @@ module sqm_tb;
   initial begin
     #3.217;
     forever begin
-      #10.0;
+      #(HCLK_PERIOD_NS / 2.0);
       hclk = ~hclk;
     end
   end
@@ -584,6 +592,8 @@ module sqm_tb;
         finish_run();
       end
     end while (bus_ready !== 1'b1);
+    data_phase_start = $realtime;
+    data_phase_write = write;
 
     // Follow with an IDLE, on every other access with the slave still selected
     hsel = bus_accesses[0];
@@ -596,6 +606,38 @@ module sqm_tb;
   task automatic bus_address(input bit write, input logic [11:0] addr, input logic [2:0] size);
     hclk_step();
     bus_address_now(write, addr, size);
+  endtask
+
+  // Time a transfer that has just ended against the register accesses before it
+  // A read of LTI_DATA_LO can send its request to the read port only once the access has
+  // crossed, and the response comes three clk_meas cycles after the request is taken. The
+  // read therefore lasts at least three clk_meas cycles longer than the shortest register
+  // access, less one hclk cycle because the acknowledge is sampled on hclk. A shorter read
+  // returned the response to a request sent before it.
+  task automatic time_access(input logic [11:0] addr, input logic error);
+    realtime duration;
+    realtime earliest;
+    duration = $realtime - data_phase_start;
+    if (error) begin
+      return;
+    end
+    if (data_phase_write || addr != ADDR_LTI_DATA_LO) begin
+      if (register_access_shortest == 0 || duration < register_access_shortest) begin
+        register_access_shortest = duration;
+      end
+      return;
+    end
+    earliest = register_access_shortest + 3.0 * 4.0 * period_ns - HCLK_PERIOD_NS;
+    if (register_access_shortest == 0) begin
+      fail("read of LTI_DATA_LO before any register access was timed");
+    end else if (duration < earliest) begin
+      fail($sformatf("read of LTI_DATA_LO took %0.1f ns from its address phase, less than the %0.1f ns that a read port request of its own needs (shortest register access %0.1f ns)",
+                     duration, earliest, register_access_shortest));
+    end
+    if (lti_data_reads_timed == 0 || duration < lti_data_read_shortest) begin
+      lti_data_read_shortest = duration;
+    end
+    lti_data_reads_timed++;
   endtask
 
   // Wait through the data phase from the edge that accepted the address or the last wait state
@@ -612,6 +654,13 @@ module sqm_tb;
     end while (bus_ready !== 1'b1);
     error = bus_resp;
     rdata = bus_rdata;
+    time_access(addr, error);
+
+    // Start timing the next transfer where its address phase overlapped this data phase
+    if (htrans == HTRANS_NONSEQ) begin
+      data_phase_start = $realtime;
+      data_phase_write = hwrite;
+    end
     if ($realtime - access_start > access_longest) begin
       access_longest = $realtime - access_start;
       access_longest_addr = addr;
@@ -1128,6 +1177,8 @@ module sqm_tb;
                   case_name, records_checked, record_count, mismatches, lti_checked, bus_accesses, event_lateness_max));
     say($sformatf("longest bus access %0.1f ns (%0.1f samples), at %03h", access_longest,
                   access_longest / (2.0 * period_ns), access_longest_addr));
+    say($sformatf("shortest register access %0.1f ns, shortest of %0d reads of LTI_DATA_LO %0.1f ns",
+                  register_access_shortest, lti_data_reads_timed, lti_data_read_shortest));
     if (report_figures) begin
       report_figures_now();
     end
