@@ -7,7 +7,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 export THREADS BUILD_ROOT
 
 .PHONY: all synth floorplan place final gds pictures-routed ci-flow ci-early check-floorplan pictures ci clean-flow \
-  check-divider-phase check-scan-shift check-reset-x
+  check-divider-phase check-scan-shift check-reset-x handoff check-handoff
 all: place
 
 # Sources of each level
@@ -227,3 +227,4 @@ clean-flow:
 
 # Sign-off of both levels and the project's own checks
 include make/checks.mk
+include make/handoff.mk
