@@ -39,10 +39,11 @@ check-flat-timing:
 	echo "check-flat-timing: $$failed of $$sessions sessions failed"; \
 	test $$failed -eq 0
 
-# Utilization, insertion delay and skew of the final databases, one session for each
-# corner. A tighter limit shows a failure: CLOCK_INSERTION_LIMIT=1.0 or CLOCK_SKEW_LIMIT=0.05,
-# and so does the top's placement held to the partition's utilization:
-# PARTITION_PLACED=build/sqm_top/3_place.odb
+# Utilization, insertion delay and skew of the final databases, with the skew on every crossing
+# between clk_core and the divided clocks at each level and flat. Each corner has one session,
+# which times the partition and the top alone in a session each. A tighter limit shows a
+# failure: CLOCK_INSERTION_LIMIT=1.0 or CLOCK_SKEW_LIMIT=0.05, and so does the top's placement
+# held to the partition's utilization: PARTITION_PLACED=build/sqm_top/3_place.odb
 check-clock-targets:
 	@rm -rf $(CHECKS_DIR)/clock_targets && mkdir -p $(CHECKS_DIR)/clock_targets
 	@sessions=0; failed=0; \
@@ -71,11 +72,11 @@ echo "signoff: $(1): running"; \
 	echo "$$outcome $(1)" >> $(SIGNOFF_LOG_DIR)/outcomes
 endef
 
-# Sign off one level into its folder; arguments: level, folder
+# Sign off one level into its folder; arguments: level, folder, jobs
 define signoff_level
 echo "signoff: $(1): running"; \
 	start=$$(date +%s); \
-	signoff run signoff/$(1).toml -j $(THREADS) --record --out $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(3) --record --out $(2) > $(SIGNOFF_LOG_DIR)/$(1).log 2>&1; \
 	verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_LOG_DIR)/$(1).log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS"*) outcome=passed ;; "SIGNOFF OPEN"*) outcome=open ;; *) outcome=failed ;; esac; \
 	echo "$${verdict:-no verdict, see $(SIGNOFF_LOG_DIR)/$(1).log}"; \
@@ -83,17 +84,24 @@ echo "signoff: $(1): running"; \
 	echo "$$outcome $(1)" >> $(SIGNOFF_LOG_DIR)/outcomes
 endef
 
+# Threads of each part, pinned so that a run repeats exactly: the partition's build alone,
+# then its sign-off run beside the top's build, then the top's sign-off run beside the
+# simulations of the final netlists
+PARTITION_THREADS ?= 12
+PARTITION_SIGNOFF_JOBS ?= 4
+TOP_THREADS ?= 10
+TOP_SIGNOFF_JOBS ?= 8
+
 signoff:
 	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR) && date +%s > $(SIGNOFF_LOG_DIR)/start
-	@$(call signoff_step,sqm_corr-gds,$(MAKE) --no-print-directory sqm_corr-gds)
-	@$(call signoff_step,sqm_corr-abstract,$(MAKE) --no-print-directory sqm_corr-abstract)
-	@$(call signoff_step,sqm_top-gds,$(MAKE) --no-print-directory sqm_top-gds)
-	@$(call signoff_level,sqm_corr,$(PARTITION_RUN))
-	@$(call signoff_level,sqm_top,$(TOP_RUN))
-	@$(call signoff_step,check-divider-phase,$(MAKE) --no-print-directory check-divider-phase)
-	@$(call signoff_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
-	@$(call signoff_step,check-reset-x,$(MAKE) --no-print-directory check-reset-x)
-	@$(call signoff_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
+	@$(call signoff_step,sqm_corr-gds,$(MAKE) --no-print-directory sqm_corr-gds THREADS=$(PARTITION_THREADS))
+	@$(call signoff_step,sqm_corr-abstract,$(MAKE) --no-print-directory sqm_corr-abstract THREADS=$(PARTITION_THREADS))
+	@( $(MAKE) --no-print-directory signoff-partition THREADS=$(PARTITION_SIGNOFF_JOBS); touch $(SIGNOFF_LOG_DIR)/partition.done ) &
+	@$(call signoff_step,sqm_top-gds,$(MAKE) --no-print-directory sqm_top-gds THREADS=$(TOP_THREADS))
+	@while [ ! -f $(SIGNOFF_LOG_DIR)/partition.done ]; do sleep 30; done
+	@( $(MAKE) --no-print-directory signoff-simulations; touch $(SIGNOFF_LOG_DIR)/simulations.done ) &
+	@$(call signoff_level,sqm_top,$(TOP_RUN),$(TOP_SIGNOFF_JOBS))
+	@while [ ! -f $(SIGNOFF_LOG_DIR)/simulations.done ]; do sleep 30; done
 	@$(call signoff_step,check-crossings,$(MAKE) --no-print-directory check-crossings)
 	@$(call signoff_step,check-flat-timing,$(MAKE) --no-print-directory check-flat-timing)
 	@$(call signoff_step,check-clock-targets,$(MAKE) --no-print-directory check-clock-targets)
@@ -103,3 +111,14 @@ signoff:
 	echo "signoff: $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOG_DIR)/start) )) s in all"; \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
+
+# Parts of the release run that go side by side with another
+.PHONY: signoff-partition signoff-simulations
+signoff-partition:
+	@$(call signoff_level,sqm_corr,$(PARTITION_RUN),$(THREADS))
+
+signoff-simulations:
+	@$(call signoff_step,check-divider-phase,$(MAKE) --no-print-directory check-divider-phase)
+	@$(call signoff_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
+	@$(call signoff_step,check-reset-x,$(MAKE) --no-print-directory check-reset-x)
+	@$(call signoff_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
