@@ -957,10 +957,12 @@ proc build_clock_trees {} {
   detailed_placement
   estimate_parasitics -placement
 
-  # Keep the partition trunks as built: timing repair after the tree put three buffers into
-  # the clk_core trunk, one of them a sg13g2_buf_1 (run sqm_top_route_5)
-  set_dont_touch [get_nets *_trunk_*_out]
-  puts "Kept [llength [get_nets *_trunk_*_out]] trunk nets"
+  # Keep the root clock and the partition trunks as built. Timing repair after the tree put a
+  # sg13g2_buf_1 between the root mux and the registers on the root clock, and three buffers,
+  # one of them a sg13g2_buf_1, into the clk_core trunk (run sqm_top_route_5).
+  set kept [get_nets -of_objects [get_pins u_clock_reset.u_root_mux.u_mux/X]]
+  set_dont_touch [concat $kept [get_nets *_trunk_*_out]]
+  puts "Kept the root clock net and [llength [get_nets *_trunk_*_out]] trunk nets"
 
   foreach name [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
       expr {[[$inst getMaster] getName] in $::hardened_blocks ? [$inst getName] : [continue]}}]] {
