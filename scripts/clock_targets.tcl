@@ -13,11 +13,11 @@ set utilization_target 0.56
 set utilization_tolerance 0.02
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 5.1]
 set skew_limit [setting CLOCK_SKEW_LIMIT 0.6]
-set budget(top_to_pin) 2.4
-set budget(pin_to_sink) 2.4
+set budget(top_to_pin) 2.7
+set budget(pin_to_sink) 2.3
 set budget(clock_pins) 0.10
-set budget(trees) 0.15
-set budget(tree) 0.20
+set budget(trees) 0.07
+set budget(tree) 0.40
 
 # Print and keep one row: a limit fails the check when exceeded, a budget is met or over,
 # and a figure without either is for information
