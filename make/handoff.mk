@@ -12,7 +12,8 @@ HANDOFF_CHECK_DIR ?= $(CHECKS_DIR)/handoff
 handoff:
 	@test -n "$(strip $(HANDOFF_RUN))" || { echo "handoff: HANDOFF_RUN is empty; name the run, as in HANDOFF_RUN=handoff_1"; exit 1; }
 	@python3 scripts/handoff.py --build-root $(BUILD_ROOT) --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
-	  --crossings $(HANDOFF_CROSSINGS) --divider-phase $(HANDOFF_DIVIDER_PHASE) --jobs $(HANDOFF_JOBS)
+	  --crossings $(HANDOFF_CROSSINGS) --divider-phase $(HANDOFF_DIVIDER_PHASE) --jobs $(HANDOFF_JOBS) \
+	  --signoff-run sqm_corr=$(PARTITION_RUN) --signoff-run sqm_top=$(TOP_RUN)
 
 # Read every view back with the tool that takes it. A damaged copy shows a failure:
 # HANDOFF_DIR=build/handoff_damaged after truncating one of its files

@@ -107,7 +107,10 @@ def main():
     parser.add_argument("--crossings", required=True)
     parser.add_argument("--divider-phase", required=True)
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's sign-off output, whose constraints as resolved are handed off")
     args = parser.parse_args()
+    signoff_runs = dict(item.split("=", 1) for item in args.signoff_run)
 
     if not args.run.strip() or any(character.isspace() for character in args.run):
         fail(f"the run name '{args.run}' must be one word")
@@ -133,6 +136,22 @@ def main():
     divider_files = ["simulation.log", "files.f"]
     inputs += [os.path.join(args.divider_phase, name) for name in divider_files]
     inputs += ["runs/runs.csv"]
+
+    # Constraints as sign-off resolved them at each mode and corner, with the port budgets'
+    # reference pins written out, so that they read without the sign-off command's procedures
+    resolved = {}
+    for level, settings in levels.items():
+        if level not in signoff_runs:
+            fail(f"no sign-off run named for {level} (--signoff-run {level}=FOLDER)")
+        for mode, sdc in settings["modes"]:
+            folder = os.path.join(signoff_runs[level], "timing", mode)
+            corners = sorted(os.listdir(folder)) if os.path.isdir(folder) else []
+            if len(corners) != len(CORNERS):
+                inputs.append(os.path.join(folder, "CORNER", "effective.sdc"))
+            for corner in corners:
+                path = os.path.join(folder, corner, "effective.sdc")
+                inputs.append(path)
+                resolved[f"{level}/{level}_{mode}_{corner}.resolved.sdc"] = path
 
     # Stop on any missing input, after naming every one
     missing = [path for path in dict.fromkeys(inputs) if not os.path.isfile(path)]
@@ -236,6 +255,12 @@ def main():
                 say(f"{kept} agrees with the {corner} session's parasitics")
             shutil.copyfile(scaled, os.path.join(partial, level, f"{level}_{corner}.spef"))
             sources[f"{level}/{level}_{corner}.spef"] = f"{settings['spef']} scaled for {corner}"
+
+    # Copy the resolved constraints
+    for target, source in resolved.items():
+        shutil.copyfile(source, os.path.join(partial, target))
+        sources[target] = source
+    say(f"copied {len(resolved)} resolved constraint files")
 
     # Copy the check results and the run table
     for name in crossing_files:
