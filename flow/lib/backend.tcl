@@ -452,7 +452,10 @@ proc record_instances {} {
   return $record
 }
 
-# Return the signal nets on which an ECO added, removed, resized or moved a cell
+# Return the signal nets on which an ECO added, removed, resized or moved a cell, or swapped
+# the nets on its pins. A pin swap keeps the cell's master and location, and the swapped nets
+# left with their old wires ended on each other's pins: three nets of the partition's ECO were
+# open so (run sqm_corr_route_3).
 proc changed_nets {record} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -461,7 +464,13 @@ proc changed_nets {record} {
     set name [$inst getName]
     dict set present $name 1
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $record $name] && [lrange [dict get $record $name] 0 1] eq $now} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    if {[dict exists $record $name] && [dict get $record $name] eq [list {*}$now $nets]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         dict set names [[$iterm getNet] getName] 1
