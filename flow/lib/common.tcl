@@ -42,6 +42,9 @@ proc read_constraints {file} {
 proc read_flow_constraints {} {
   read_constraints $::sdc_files(func)
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::flow_max_transition]} {
+    set_max_transition $::flow_max_transition [current_design]
+  }
 }
 
 # Open a stage's database with the flow's constraints and wire parasitics

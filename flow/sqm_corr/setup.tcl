@@ -52,6 +52,16 @@ set rebuffer_chain_limit 8
 # (run sqm_corr_route_3), where the global route had read them as met.
 set route_setup_margin 0.1
 
+# Edges the flow's electrical repair allows on data nets, below the Liberty's 2.5 ns. Weak gates
+# on long wires, with edges of 1.6 to 1.8 ns, set the routed setup miss of the read port in run
+# sqm_corr_route_4; from its placement, a limit of 1.0 ns took setup on the global routes from
+# -0.272 to -0.133 ns (clk_core) and from -0.394 to +0.182 ns (clk_meas).
+set flow_max_transition 1.0
+
+# Repair hold on the global routes too: the sizing there took the trial above to -0.185 ns of
+# hold at the fast corner, and routed hold misses otherwise fall to the ECO
+set route_hold_repair 1
+
 # Targets that the floorplan check holds the placed partition to
 set pin_sides {* north}
 set clock_ports {clk_core clk_meas}

@@ -32,6 +32,9 @@ if {[info procs after_global_route] ne ""} {
 }
 repair_electrical
 repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0.0}] -repair_tns 100 -skip_buffering -skip_buffer_removal
+if {[info exists route_hold_repair] && $route_hold_repair} {
+  repair_hold
+}
 detailed_placement
 check_placement -verbose
 global_connect
