@@ -26,3 +26,4 @@ sqm_corr_route_3,2026-12-21,sqm_corr,GDS; whole sign-off run,50c666a,5,-0.208 (1
 sqm_corr_route_3_eco,2026-12-21,sqm_corr,ECO by sizing on the routed database; GDS; whole sign-off run,50c666a,5,-0.062 (1.12 C),-0.06,,,+0.087 (1.12 C),0.00,,,-0.000 fast (0.88 C),0,0 router; 0 antenna nets; 3 opens at LVS,,61,sqm_corr_route_3.rst
 sqm_top_route_5,2026-12-21,sqm_top,GDS; whole sign-off run,50c666a,5,-0.041 (1.12 C),-0.21,1.443,0.00,0.842,0.00,5.682,0.00,+0.032 fast after the hold ECO,0,0 router,8475567,74 (partitions as macros),sqm_top_route_5.rst
 signoff_5,2026-12-21,both,whole sign-off runs of sqm_corr_route_3 (before and after its ECO) and sqm_top_route_5,50c666a,5,-0.146 corr / met after its ECO / +0.179 top,,,,,,,,-0.070 top shift slow,0,partition DRC pass; top DRC 8192+ metal1_pin_Offgrid; partition LVS 3 opens after the ECO,,,signoff_5.rst
+sqm_corr_route_4,2026-12-22,sqm_corr,GDS (ECO stopped: its detailed route did not converge),50c666a,5,+0.043 (1.12 C),0.00,,,-0.293 (1.12 C),-0.97,,,-0.016 fast (0.88 C),0,0 router; 0 antenna nets,1119058,60,sqm_corr_route_4.rst
