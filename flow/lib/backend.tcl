@@ -50,8 +50,14 @@ proc buffer_slow_clock_sinks {limit} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] x y
     set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+
+    # A kept clock net takes the buffer too, and stays kept
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     insert_buffer -buffer_cell $::clock_sink_buffer -load_pins [list $pin] -location $location \
       -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+    $net setDoNotTouch $kept
     puts [format "Clock sink %s: %.3f ns, buffered" [get_full_name $pin] $slew]
     incr count
   }
