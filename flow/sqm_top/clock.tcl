@@ -885,11 +885,13 @@ proc build_clock_trees {} {
     [$block findInst $name] setPlacementStatus FIRM
   }
 
-  # Give each leaf eight sinks at most, since the kit's fanout limit of 8 holds on clocks too
+  # Give each leaf eight sinks at most, since the kit's fanout limit of 8 holds on clocks too.
+  # No non-default rule: routing takes it off anyway, and with it timing repair after the tree
+  # stopped on ODB-0445 (undo of a dbTechNonDefaultRule) once the root net was kept.
   clock_tree_synthesis -clk_nets [join [tree_nets $roots] " "] -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -macro_clustering_size 8 \
     -macro_clustering_max_diameter 60 -distance_between_buffers 250 \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -balance_levels
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -balance_levels -apply_ndr none
   foreach name $held {
     [$block findInst $name] setPlacementStatus PLACED
   }
