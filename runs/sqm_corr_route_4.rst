@@ -77,5 +77,7 @@ utilization                              60%              not read         62%
 =======================================  ===============  ===============  ===============
 
 Both settings are in the flow from commit d85b96a on. The second trial's detailed route was
-started to see whether the partition routes without an ECO. The ECO needs an incremental detailed
+started to see whether the partition routes without an ECO, and stopped after its first pass
+(18,605 violations at 4 threads in 44 minutes) to free the machine for the top's build, so that
+question is open. The ECO needs an incremental detailed
 route before it can be trusted with more than a few cells.
