@@ -94,6 +94,44 @@ proc keep_rtl_cells {} {
   puts "Kept $cells delay cells that the RTL instantiates, with $feeds buffers feeding them"
 }
 
+# Feed a kept delay cell again where its kept input net has gained loads since the floorplan,
+# as scan stitching does on a register that drives one. The kept net then carried the scan
+# input's long wire, which repair may not buffer: 852 fF and a 4.4 ns edge on a capture register
+# of the top (run sqm_top_route_7).
+proc feed_kept_cells_again {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster [expr {[info exists ::kept_feed_cell] ? $::kept_feed_cell : "sg13g2_buf_1"}]]
+  set feeds [llength [lmap inst [$block getInsts] {expr {[string match kept_feed_* [$inst getName]] ? 1 : [continue]}}]]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] || [string match kept_feed_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {![$net isDoNotTouch]} continue
+      set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? 1 : [continue]}}]]
+      if {$loads <= 1 && [llength [$net getBTerms]] == 0} continue
+      $net setDoNotTouch 0
+      set feed [odb::dbInst_create $block $buffer_master "kept_feed_$feeds"]
+      lassign [$inst getLocation] x y
+      $feed setLocation $x $y
+      $feed setPlacementStatus PLACED
+      set feed_net [odb::dbNet_create $block "kept_feed_${feeds}_out"]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      [$feed findITerm A] connect $net
+      [$feed findITerm X] connect $feed_net
+      $iterm connect $feed_net
+      $feed_net setDoNotTouch 1
+      $inst setDoNotTouch 1
+      incr feeds
+      incr added
+    }
+  }
+  global_connect
+  puts "Fed $added kept delay cells again, whose input nets had gained loads"
+}
+
 # Route on the block's own layers, with room left on the crowded lower ones
 proc set_routing_layers_for_block {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer

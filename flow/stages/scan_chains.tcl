@@ -226,4 +226,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 close $report
 puts "Stitched $total scan registers into $scan_chain_count chains with $lockup_count lockup latches"
 
+# Keep the delay cells' inputs apart from the scan wires
+feed_kept_cells_again
+
 write_db $build_dir/3_2_scan_chains.odb
