@@ -367,6 +367,72 @@ proc balance_clock_branches {clock buffer step rounds} {
 set balance_buffers 0
 set clock_gate_pattern sg13g2_*lgcp*
 
+# Return the timer's pins on a database net, keyed by their database pins. Names of nets
+# from generate blocks carry escaped brackets, so the net is found by object, not by name.
+proc sta_pins_of {net} {
+  foreach candidate [get_nets *] {
+    if {[sta::sta_to_db_net $candidate] eq $net} {
+      set pins [dict create]
+      foreach pin [get_pins -of_objects $candidate] {
+        dict set pins [sta::sta_to_db_pin $pin] $pin
+      }
+      return $pins
+    }
+  }
+  error "no timer net for [$net getName]"
+}
+
+# Split every clock net whose driver has more loads than the kit's fanout limit of 8 into
+# groups of at most 8 by position, each behind a buffer of the driver's kind, so that all
+# loads of the net gain the same one stage. The tree builder left 16 loads on the hclk root
+# and on the result port's clock gate (run sqm_top_route_1).
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      set master sg13g2_buf_8
+    }
+    set sta_pin [sta_pins_of $net]
+    set keyed [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm $x $y
+    }]
+    set sorted [lsort -integer -index 1 $keyed]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set members [lrange $sorted $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+      }
+      set n [llength $members]
+      insert_buffer -buffer_cell $master -load_pins [lmap member $members {dict get $sta_pin [lindex $member 0]}] \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]] \
+        -buffer_name clock_split_$count -net_name clock_split_$count
+      [[lindex [lindex $members 0] 0] getNet] setSigType CLOCK
+      incr count
+    }
+    puts "Clock net [$net getName]: [llength $loads] loads split into $groups groups"
+  }
+  puts "Clock fanout splits: $count buffers"
+}
+
 # Report each tree's insertion delay and skew at each corner, and the gap between trees
 proc report_clock_trees {stage} {
   set channel [open $::build_dir/reports/$stage.clock_trees.txt w]

@@ -19,6 +19,10 @@ proc build_clock_trees {} {
     -distance_between_buffers 250 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -balance_levels -repair_clock_nets
 
+  # Split clock nets over the kit's fanout limit: with a buffer every 250 um the tree builder
+  # left 16 loads on the first buffer of ten gated branches (sign-off of sqm_corr_route_4)
+  split_clock_fanout 8
+
   # Balance the gated branches of each tree to about one buffer's delay
   balance_clock_branches clk_core sg13g2_buf_8 0.10 6
   balance_clock_branches clk_meas sg13g2_buf_8 0.10 6

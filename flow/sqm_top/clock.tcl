@@ -550,25 +550,6 @@ proc detach_partition_clocks {} {
   return $pins
 }
 
-# Build the trees: the clock unit under the pin, trunks to the partitions with a tap beside
-# each for the top's own sinks, the tree builder below the taps, then pad each tap until its
-# sinks meet the partitions' flops. The partitions' pins are off the nets until the trunks
-# reach them, and the trunks are not given to the tree builder, which would buffer them again.
-# Return the timer's pins on a database net, keyed by their database pins. Names of nets
-# from generate blocks carry escaped brackets, so the net is found by object, not by name.
-proc sta_pins_of {net} {
-  foreach candidate [get_nets *] {
-    if {[sta::sta_to_db_net $candidate] eq $net} {
-      set pins [dict create]
-      foreach pin [get_pins -of_objects $candidate] {
-        dict set pins [sta::sta_to_db_pin $pin] $pin
-      }
-      return $pins
-    }
-  }
-  error "no timer net for [$net getName]"
-}
-
 # Scan enable distribution. Repair at placement buffered scan_en as a chain of about 30
 # single-drive buffers along the strip (run sqm_top_route_1: 35 ns from the port to
 # u_corr0/scan_en, shift setup -13.92 ns). Take those buffers out and give each partition's
@@ -808,57 +789,11 @@ proc delay_root_scan_clock {target} {
   puts [format "Delayed the root's scan clock by %.3f ns with %d cells, for %.3f ns" $delay $count $needed]
 }
 
-# Split every clock net whose driver has more loads than the kit's fanout limit of 8 into
-# groups of at most 8 by position, each behind a buffer of the driver's kind, so that all
-# loads of the net gain the same one stage. The tree builder left 16 loads on the hclk root
-# and on the result port's clock gate (run sqm_top_route_1).
-proc split_clock_fanout {limit} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads {}
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] <= $limit || $driver eq ""} continue
-    set master [[$driver getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} {
-      set master sg13g2_buf_8
-    }
-    set sta_pin [sta_pins_of $net]
-    set keyed [lmap iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      list $iterm $x $y
-    }]
-    set sorted [lsort -integer -index 1 $keyed]
-    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
-    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-      set members [lrange $sorted $first [expr {$first + $size - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach member $members {
-        set sum_x [expr {$sum_x + [lindex $member 1]}]
-        set sum_y [expr {$sum_y + [lindex $member 2]}]
-      }
-      set n [llength $members]
-      insert_buffer -buffer_cell $master -load_pins [lmap member $members {dict get $sta_pin [lindex $member 0]}] \
-        -location [list [ord::dbu_to_microns [expr {$sum_x / $n}]] [ord::dbu_to_microns [expr {$sum_y / $n}]]] \
-        -buffer_name clock_split_$count -net_name clock_split_$count
-      [[lindex [lindex $members 0] 0] getNet] setSigType CLOCK
-      incr count
-    }
-    puts "Clock net [$net getName]: [llength $loads] loads split into $groups groups"
-  }
-  puts "Clock fanout splits: $count buffers"
-}
 
+# Build the trees: the clock unit under the pin, trunks to the partitions with a tap beside
+# each for the top's own sinks, the tree builder below the taps, then pad each tap until its
+# sinks meet the partitions' flops. The partitions' pins are off the nets until the trunks
+# reach them, and the trunks are not given to the tree builder, which would buffer them again.
 proc build_clock_trees {} {
   rebuild_scan_enable_tree
   rebuild_scan_clock
