@@ -8,6 +8,14 @@ set clock_wire_layers {Metal3 Metal4}
 # Repair hold to this margin at both corners; the crossings between the trees are where it binds
 set hold_margin 0.05
 
+# Hold passes, each in a session of its own: shift mode too, since its input budgets differ from
+# the functional ones, and four NCO data inputs missed hold by 0.015 ns at the fast corner in
+# shift mode at sign-off of sqm_corr_route_4, which repaired the functional mode alone
+set hold_passes {
+  {func {slow fast}}
+  {shift {slow fast}}
+}
+
 # Build the clk_core and clk_meas trees from the pins at the centre of the north edge, balance
 # their gated branches, then pad the clk_meas root until both trees reach their sinks together
 proc build_clock_trees {} {
