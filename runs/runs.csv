@@ -27,3 +27,4 @@ sqm_corr_route_3_eco,2026-12-21,sqm_corr,ECO by sizing on the routed database; G
 sqm_top_route_5,2026-12-21,sqm_top,GDS; whole sign-off run,50c666a,5,-0.041 (1.12 C),-0.21,1.443,0.00,0.842,0.00,5.682,0.00,+0.032 fast after the hold ECO,0,0 router,8475567,74 (partitions as macros),sqm_top_route_5.rst
 signoff_5,2026-12-21,both,whole sign-off runs of sqm_corr_route_3 (before and after its ECO) and sqm_top_route_5,50c666a,5,-0.146 corr / met after its ECO / +0.179 top,,,,,,,,-0.070 top shift slow,0,partition DRC pass; top DRC 8192+ metal1_pin_Offgrid; partition LVS 3 opens after the ECO,,,signoff_5.rst
 sqm_corr_route_4,2026-12-22,sqm_corr,GDS (ECO stopped: its detailed route did not converge),50c666a,5,+0.043 (1.12 C),0.00,,,-0.293 (1.12 C),-0.97,,,-0.016 fast (0.88 C),0,0 router; 0 antenna nets,1119058,60,sqm_corr_route_4.rst
+signoff_6,2026-12-22,sqm_corr,whole sign-off run on sqm_corr_route_4,50c666a,5,-0.227,,,,,,,,-0.015 shift fast (4 endpoints),0,DRC pass; LVS pass but for stale pending rows; clock fanout 16 on 10 nets,1018080,,signoff_6.rst

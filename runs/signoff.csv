@@ -4,19 +4,19 @@ sqm_corr,bench_loaded_ns,102641
 sqm_corr,bench_readout_ns,108355
 sqm_corr,bench_sample_period_cycles,2
 sqm_corr,bench_satellites_correlated,16
-sqm_corr,cell_area_um2,1.02788e+06
+sqm_corr,cell_area_um2,1.01808e+06
 sqm_corr,core_area_um2,1.85772e+06
 sqm_corr,die_area_um2,1.90195e+06
 sqm_corr,excepted_endpoints,196
 sqm_corr,exceptions,7
-sqm_corr,hold_slack_ns,0.011022
+sqm_corr,hold_slack_ns,-0.014881
 sqm_corr,multicycles,7
 sqm_corr,period_ns,5.714
-sqm_corr,power_mw,81.2232
-sqm_corr,setup_slack_ns,-0.145648
+sqm_corr,power_mw,79.5633
+sqm_corr,setup_slack_ns,-0.226864
 sqm_corr,synth_cells,44102
 sqm_corr,timed_endpoints,45130
-sqm_corr,wire_length_um,4.27801e+06
+sqm_corr,wire_length_um,4.29878e+06
 sqm_top,bench_epoch_cycles,3427
 sqm_top,bench_loaded_ns,102641
 sqm_top,bench_readout_ns,108355
