@@ -12,27 +12,32 @@ notes, test plan and design review are in `doc/`.
 
 ## State
 
-Both levels are built to GDS from the frozen RTL (with two post-freeze RTL changes, below), and
-the flow now times and extracts the slow corner with 1.12 and the fast corner with 0.88 times the
-nominal wire capacitance, as sign-off does. The partition's latest layout is `sqm_corr_route_3`
-(`runs/sqm_corr_route_3.rst`), and the top's is `sqm_top_route_5`, built against that partition's
-abstract (`runs/sqm_top_route_5.rst`). Their whole sign-off runs in both modes are in
-`runs/signoff_5.rst`, with a second whole run of the partition after its setup ECO.
+Both levels are built to GDS from the frozen RTL (with two post-freeze RTL changes, below).
+Nothing is signed off. The clock distribution was written anew in the specification (section
+Clocks and the budget under Budgets) and reviewed (`doc/design_review.rst`, rows K1 to K10, most
+of them open).
 
-Nothing is signed off. As routed, the partition passes everything but setup, which misses by
-0.146 ns on 10 endpoints (the NCO words into the shadow registers). Its ECO, which `make` now
-runs, repairs setup by sizing, and then setup, hold, slew and capacitance pass, but the ECO's
-routing left three nets open, each with its driver apart (routing, parasitics and LVS fail). The
-top passes setup, functional hold, antennas and the rest, fails shift-mode hold by 0.070 ns on
-three AHB read-data endpoints, the capacitance of one kept feed buffer (337.8 fF against 300) and
-DRC (Metal1 pin shapes off grid along one band over the partitions), and its LVS did not take the
-partition as clean. Commit f79fc20 gives the kept feed buffers more
-drive, which no build has carried yet; a larger hold margin for the whole shift pass stopped at
-the buffer limit (`sqm_top_route_6`). The top's `levels` check stays open until the partition
-passes. Every failed item stands in `signoff/pending` with its figure, and figures below name the
-run that made them. The partition layout was built with the RTL of commit 50c666a and the flow
-of commits 50c666a to 78e5b52, the top layout with the flow of commits 2b1e689 to 78e5b52; the
-records were written on commit f79fc20 and after.
+The partition's latest layout is `sqm_corr_route_4` (`runs/sqm_corr_route_4.rst`), the first with
+the new partition trees: its clk_core tree reaches its latest sink at 2.054 ns with 0.400 ns of
+skew, against 2.636 and 0.678 ns before, and clk_core meets setup as routed without an ECO. Its
+whole sign-off run `signoff_6` (`runs/signoff_6.rst`) passes DRC, LVS, equivalence, crossings,
+gate-level runs and the die area goal, and fails setup by 0.227 ns on four read-port endpoints,
+shift-mode hold by 0.015 ns on four NCO inputs at the fast corner, and clock fanout (16 against 8)
+on ten gated branches. Its ECO was stopped because its detailed route did not converge, so the
+layout is the routed one. The flow has since changed for each of the three misses (commits
+d85b96a, f0c9279 and 2627ba2), judged on the global routes of a trial but not routed yet.
+
+The top's latest signed-off layout is still `sqm_top_route_5` with `signoff_5`
+(`runs/signoff_5.rst`), built against the earlier partition. The off-grid Metal1 pin band in its
+DRC is explained: it is drawn so in the kit's 64x64 SRAM cell, and the top checks inside the
+partition only while the partition has no passing run of its own. A new top, `sqm_top_route_7`
+against `sqm_corr_route_4`, is being built with the root clock and trunks kept from repair, delay
+cells before `hrdata`, stronger kept feeds and kept delay cells fed again after scan stitching
+(`runs/sqm_top_route_7.rst`).
+
+Every miss stands in `signoff/pending` with its figure, and figures below name the run that made
+them. `sqm_corr_route_4` was built with the RTL of commit 50c666a and the flow of commit 806c11e
+(3c91f12 from its ECO on); the records were written on commit c3df5be and after.
 
 ## Targets and results
 
@@ -40,83 +45,92 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level; top 14 of 14 and 18 of 18 gate-level | `signoff_5` |
-| All bench runs together | under 40 s | 34.2 s for the nine runs (33.0 s in the partition's check) | signoff bench on commit 2185752 |
+| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level (`signoff_6`); top 15 of 15 on the RTL (sign-off bench check on commit 2314980), 14 of 14 and 18 of 18 gate-level before `cmc_wrap` was added (`signoff_5`) | as named |
+| All bench runs together | under 40 s | within the bench check's limit: 31.6 s for nine runs and about 2 s for `cmc_wrap` | sign-off bench check on commit 2314980 |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload, `signoff_5` |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
-| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff_5` |
-| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | `signoff_5` |
-| Line and branch coverage of the RTL by the bench | 90% each | partition 98.98% and 97.88% | `signoff_5` |
+| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff_6` |
+| Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; #20 and #21 survive with written equivalence proofs | mutation run of 22 December 2026 on commit 2314980 |
+| Line and branch coverage of the RTL by the bench | 90% each | passes (3 of 3 items) | `signoff_6` |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,102 at `NUM_TAPS` 5, the nearest of 5 to 8 | `signoff_5`; `runs/num_taps.rst` for the choice |
-| Partition utilization, 2:1 outline | 56% | 55.7% placed, 60.8% final | `make check-clock-targets` on `sqm_corr_route_3` |
+| Partition utilization, 2:1 outline | 56% | 56.1% placed (CI's floorplan check on commit e5400a7), 60% final in `sqm_corr_route_4`; die area 1,902,000 um2, the goal (`signoff_6`) | as named |
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_route_5` |
-| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | -0.033 ns at 1.12 times the wire capacitance | `sqm_corr_route_3`, placement |
+| Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | +0.057 ns after the tree, -0.272 ns on the global routes | `sqm_corr_route_4` |
 | Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.295 ns | `sqm_top_route_5`, placement |
-| Routed setup, slow corner | met | partition -0.146 ns (10 endpoints), met after its ECO; top met | `signoff_5` |
-| Routed hold, every corner and mode | met | partition met before and after its ECO; top -0.070 ns in shift mode at the slow corner (3 endpoints) | `signoff_5` |
-| Slew, capacitance, clock slew, port skew | within the limits | partition met; top one kept feed buffer at 337.8 fF against 300 | `signoff_5` |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.364 ns, clk_meas 5.591 ns, slow corner | `make check-clock-targets` on `sqm_top_route_5` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 4.592 ns (root registers counted, see below), clk_smp 0.461 ns, clk_meas 1.722 ns, hclk 0.364 ns | `make check-clock-targets` on `sqm_top_route_5` |
+| Routed setup, slow corner | met | partition -0.227 ns (4 read-port endpoints), clk_core met; top met (`signoff_5`) | `signoff_6`, `signoff_5` |
+| Routed hold, every corner and mode | met | partition -0.015 ns in shift mode at the fast corner (4 NCO inputs); top -0.070 ns in shift mode at the slow corner (3 endpoints, `signoff_5`) | `signoff_6`, `signoff_5` |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | partition: clock fanout 16 against 8 on ten gated branches; top: one kept feed buffer at 337.8 fF against 300 (`signoff_5`) | `signoff_6`, `signoff_5` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.364 ns, clk_meas 5.591 ns at the slow corner with the earlier partition; the partition trees of `sqm_corr_route_4` reach their latest sinks 0.58 ns (clk_core) and 0.34 ns (clk_meas) sooner | `make check-clock-targets` on `sqm_top_route_5`; `sqm_corr_route_4` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 0.985 ns (registers on the clock root set apart), clk_smp 0.461 ns, clk_meas 1.722 ns, hclk 0.364 ns; partition trees 0.400 ns and 0.393 ns in `sqm_corr_route_4` | `make check-clock-targets` (commit 3578126) on `sqm_top_route_5` |
 | Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss: partition slow setup -0.208 ns, top slow clk_smp to clk_core setup -0.012 ns and skew 0.956 ns, flat slow setup -1.114 ns | `make check-crossings` on `sqm_top_route_5` |
 | Flat timing of the hierarchy, both modes | met | func slow clk_core -1.114 ns (1,016 endpoints) and clk_meas -0.107 ns; shift hold -0.132 ns slow and -0.006 ns fast | `make check-flat-timing` on `sqm_top_route_5` |
 | Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_5` |
-| DRC, LVS, antennas | clean | partition clean before its ECO, three open nets after it; top antennas pass, LVS passes but for the partition's inside, which it did not take as clean from a partition run that ended FAIL; top DRC fails on Metal1 pin shapes off the 5 nm grid (8,192 markers and more) | `signoff_5` |
+| Power with the workload's activity, typical corner | stated | partition 79.6 mW (`signoff_6`); top's own cells and SRAMs 12.4 mW (`signoff_5`); about 331 mW for the block, an estimate from the two | as named |
+| DRC, LVS, antennas | clean | partition clean (`signoff_6`); top antennas pass, LVS passes but for the partition's inside, and DRC fails on a Metal1 pin box of the kit's 64x64 SRAM cell drawn off the 5 nm grid, which the top checks only while the partition has no passing run (`signoff_5`) | `signoff_6`, `signoff_5` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface, integration notes, test plan and review table, the bit-accurate
+- The specification, interface, integration notes, test plan and review tables, the bit-accurate
   model with its generated cases, the full RTL of both levels at `NUM_TAPS` 5, and the
-  self-checking bench, which passes every run on the RTL and on both levels' final netlists in
-  34.2 s for its nine runs.
-- Placed timing within 5% of the period on every clock at both levels.
+  self-checking bench, which passes every run on the RTL and on the final netlists.
+- The clock distribution as a written design, with its stages derived from the kit's wire RC and
+  the slow corner's buffer delays, reviewed (rows K1 to K10; K9 and K10 closed).
 - The back-end flow of both levels to GDS, driven by make with a database after each stage. It
-  estimates and extracts with sign-off's wire capacitance at each corner, and its ECO stages
-  repair the routed partition's setup by sizing and the routed top's hold at the fast corner.
-- The partition as routed (`sqm_corr_route_3`, `signoff_5`): everything passes but setup (DRC,
-  LVS, antennas, routing, the grid, IR drop, crossings, slew and capacitance, hold, equivalence,
-  gate-level runs, coverage and mutants). After its ECO, setup and hold pass as well.
-- At the top (`sqm_top_route_5`, `signoff_5`): setup in both modes, functional hold at every
-  corner, macro views, antennas, crossings, clock slew and port skew, with bench, gate-level runs,
-  coverage, mutants, equivalence, IR drop and the constraints.
-- The project's own simulations, each seen to fail once on a bad input: the scan shift simulation
-  through all 20 chains of the final netlists, the divider-phase simulation on the RTL and on the
-  final netlists with their trees, and the four-state reset simulation on the RTL and the
-  synthesized netlists all pass. The floorplan and scan check passes on both placed levels.
-- `make ci` passes all 11 steps in 1,114 s on commit defd14c, run by `.ci/run` from a checkout
+  estimates and extracts with sign-off's wire capacitance at each corner, stops on router
+  violations and on wires that do not start at a pin (RCX-0114, seen to stop on the three open
+  nets of the earlier ECO), and writes each partition timing view in a session of its own.
+- The partition as routed in `sqm_corr_route_4` passes DRC, LVS, routing, antennas, the grid, IR
+  drop, crossings, clocks, constraints, equivalence, gate-level runs, coverage, mutants and the
+  die area goal (`signoff_6`).
+- The top's DRC band of `signoff_5` is explained (a kit SRAM pin box off the 5 nm grid, inside the
+  partition), and the GDS merge takes each cell's layout once.
+- Mutants #13 and #91 are caught by a directed case (`cmc_wrap`) and a bench check of the read
+  port's latency; #20 and #21 keep written equivalence proofs in the test plan.
+- The divider restart's longest periods (5 and 7 clk_core cycles) are checked by the
+  divider-phase simulation, which fails on the earlier 6 and 8.
+- `make handoff` builds the hand-off views (GDS, LEF, Liberty per level, mode and corner, netlists
+  with and without supplies, SPEF, SDC as written and as sign-off resolved it, crossing report,
+  divider-phase result, runs table, manifest), and `make check-handoff` reads each back; both pass
+  on the build of `sqm_corr_route_3` and `sqm_top_route_5`, and the read-back fails on a halved
+  LEF, a missing SPEF and an open supply pin.
+- The project's own simulations and checks, each seen to fail once on a bad input: scan shift,
+  divider phase on the RTL and the final netlists, four-state reset, floorplan and scan, crossing
+  report, flat timing and clock targets. The clock targets check finds the registers on the clock
+  root by their clock path and lists the earliest and latest sinks of each tree.
+- `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
+- `make ci` passes all 11 steps in 1,170 s on commit e5400a7, run by `.ci/run` from a checkout
   with an empty build folder and an empty home.
 
 Open:
 
-- The partition's ECO left three nets open (`_02781_`, `_22310_`, `net21555`): each driver's
-  Metal1 pin does not reach its loads, though the ECO's detailed route ended with no violation,
-  so routing, parasitics and LVS fail after the ECO. Its detailed route took every net again from
-  its guide, so the whole layout's wires moved. Before the ECO the same layout misses setup by
-  0.146 ns on 10 endpoints (the NCO words into the shadow registers), and `make` now runs the ECO.
-- The top misses shift-mode hold by 0.070 ns on three AHB read-data endpoints at the slow corner,
-  and one feed buffer of a kept delay cell carries 337.8 fF against 300. The feed buffer is
-  stronger in the flow since commit f79fc20, which no build has carried yet, and a 0.25 ns margin
-  for the whole shift hold pass stopped at the buffer limit. The top's `levels` check stays open
-  while the partition fails, and the top must be built again against the partition's final
-  abstract once the partition passes. The top's DRC fails on Metal1 pin shapes off the 5 nm grid
-  along one band across all four partitions (8,192 markers and more), which the top's DRC of
-  `signoff_4` did not show; the cause is not known yet.
+- The partition misses setup by 0.227 ns on four read-port paths into `lti_rdata`, shift-mode
+  hold by 0.015 ns on four NCO inputs, and clock fanout on ten gated branches (`signoff_6`). The
+  flow has a change for each (a 1.0 ns limit on data edges with hold repair on the global routes,
+  a shift hold pass, a fanout split after the tree), judged on the global routes of a trial only.
+- The routed ECO is not incremental: its detailed route takes every net from its guide again, and
+  on `sqm_corr_route_4` it did not converge (46,600 violations after three iterations). The ECO
+  now also routes the nets of swapped pins, which the earlier change list missed. The top's ECO
+  on a trial build against the earlier partition ended with 250 violations, which the flow now
+  stops on. A scripted incremental route that holds every unchanged wire is not done.
+- The top has not been routed against `sqm_corr_route_4` yet (`sqm_top_route_7` is being built),
+  so the top's figures in the table are those of `sqm_top_route_5` and `signoff_5`: shift-mode
+  hold -0.070 ns, one kept feed at 337.8 fF, DRC inside the partition, `levels`.
+- Clock targets, crossings and flat timing miss as listed in `signoff/pending`; the review rows
+  K1 to K8 are the design work left on the distribution (trunk layers and post-route pin balance,
+  finer balancing steps, the top's share of OCV in the partition's constraints, the registers on
+  the clock root).
+- The partition's mutation run has two survivors (#5 and #14) above its limits that have no test
+  or written proof yet.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
-  above 10,000 cells, as at a release); on the 11.6 mm2 die three of those decks had not ended
-  after three and a half hours.
-- The crossing report, flat timing and the clock targets, run on `sqm_top_route_5` with the
-  partition before its ECO, miss as listed in the table. The flat misses are mostly crossings
-  between clk_meas and clk_core inside the partitions, which lose the pins' skew. The clocks reach
-  the partitions' flops in up to 5.591 ns against 5.1 ns, and the partitions' trees have 0.68 ns
-  (clk_core) and 0.39 ns (clk_meas) of skew against 0.2 ns. clk_core's skew of 4.592 ns counts the
-  registers on the clock root (earliest 0.763 ns), which the check set apart on
-  `sqm_top_route_4` and not on this layout; the cause is not looked into yet.
-- Surviving mutants without a better test: at the top a CMC compare fold (#13), the read port's
-  request valid (#20), the divider's start (#21) and the window request's response (#91); the test
-  plan gives the reasoning for each.
+  above 10,000 cells); density is checked at neither level, and the block carries no metal fill.
+- The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
+  along their own layer; the integration notes give an estimate of the drop when they are fed at
+  their ends, which sign-off does not model.
+- No release: no `make signoff` from a clean checkout has run on the current flow.
 
 ## RTL freeze
 
@@ -166,23 +180,26 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit defd14c it passed all 11 steps in 1,114 s,
-run by `.ci/run` in a fresh checkout with an empty build folder and home, while sign-off runs
-shared the machine.
+ends with a line `ci: N passed, M failed`. On commit e5400a7 it passed all 11 steps in 1,170 s,
+run by `.ci/run` in a fresh checkout with an empty build folder and home, while a build and a
+sign-off run shared the machine.
 
 | Command | What it does |
 |---|---|
 | `make place` | both levels through detailed placement, into `build/` |
 | `make gds` | both levels to GDS: clock trees, hold, global and detailed routing, ECO, final, GDS, with the partition's abstract between them |
-| `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each, then every own check; the last line counts them |
+| `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each (the partition's beside the top's build), then every own check; the last line counts them and each part's wall time is logged |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, into `build/handoff`, from the sign-off databases and check results |
+| `make check-handoff` | reads every hand-off view back with the tool that takes it |
 | `make check-crossings check-flat-timing check-clock-targets` | the crossing report, flat timing of the hierarchy, and utilization, skew and insertion delay, on the sign-off runs' outputs |
 | `make check-divider-phase check-scan-shift check-reset-x` | the project's own simulations on the RTL and the final netlists |
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-A full `make signoff` takes several hours. The partition reached GDS in 83 minutes with 12
-threads (`sqm_corr_route_3`, 67 of them in detailed routing and its antenna rounds) and its
-routed ECO took another 39 with 8; the top took about 140 minutes with 6 threads while other
-runs shared the machine (`sqm_top_route_5`). The partition's sign-off run takes about 100
-minutes, 90 of them in DRC, and the top's about an hour with 6 cores, since the top's DRC and LVS
-take the partition as a black box once the partition's own run has passed both.
+A full `make signoff` takes several hours. The partition reached its routed database in 7,014 s
+with 8 threads while other runs shared the machine (`sqm_corr_route_4`, 5,611 s of it in
+detailed routing and its antenna rounds), and the top took about 140 minutes with 6 threads
+(`sqm_top_route_5`). The partition's sign-off run took about 87 minutes with 4 jobs beside the
+top's build (`signoff_6`), DRC finishing last, and the top's takes about an hour with 6 jobs once
+its DRC and LVS can take the partition as a black box, which needs a passing partition run. No
+`make signoff` has yet run whole on the current flow, so the five-hour target is not shown.
