@@ -28,3 +28,7 @@ sqm_top_route_5,2026-12-21,sqm_top,GDS; whole sign-off run,50c666a,5,-0.041 (1.1
 signoff_5,2026-12-21,both,whole sign-off runs of sqm_corr_route_3 (before and after its ECO) and sqm_top_route_5,50c666a,5,-0.146 corr / met after its ECO / +0.179 top,,,,,,,,-0.070 top shift slow,0,partition DRC pass; top DRC 8192+ metal1_pin_Offgrid; partition LVS 3 opens after the ECO,,,signoff_5.rst
 sqm_corr_route_4,2026-12-22,sqm_corr,GDS (ECO stopped: its detailed route did not converge),50c666a,5,+0.043 (1.12 C),0.00,,,-0.293 (1.12 C),-0.97,,,-0.016 fast (0.88 C),0,0 router; 0 antenna nets,1119058,60,sqm_corr_route_4.rst
 signoff_6,2026-12-22,sqm_corr,whole sign-off run on sqm_corr_route_4,50c666a,5,-0.227,,,,,,,,-0.015 shift fast (4 endpoints),0,DRC pass; LVS pass but for stale pending rows; clock fanout 16 on 10 nets,1018080,,signoff_6.rst
+sqm_corr_clock_trials,2026-12-22,sqm_corr,clock tree stage on the placement of sqm_corr_route_3,50c666a,5,,,,,,,,,,,,,,sqm_corr_clock_trials.rst
+sqm_corr_grt_trials,2026-12-22,sqm_corr,global route on the placement of sqm_corr_route_4 (data edges 1.0 ns; then hold repair too),50c666a,5,-0.132 (1.12 C),-0.47,,,+0.182 (1.12 C),0.00,,,+0.051 fast (0.88 C),0,,1144516,62,sqm_corr_route_4.rst
+sqm_top_trial_1,2026-12-22,sqm_top,hold ECO stopped with 250 router violations (against sqm_corr_route_3's abstract),50c666a,5,-0.036 at global route,-0.06,1.493,0.00,1.273,0.00,4.153,0.00,-0.125 fast before the ECO,0,250 after the ECO,,,sqm_top_route_7.rst
+sqm_top_route_7,2026-12-22,sqm_top,global route; detailed routing running,50c666a,5,+0.007 at global route,0.00,1.244,0.00,0.945,0.00,5.485,0.00,+0.093 slow at global route,0,,,,sqm_top_route_7.rst
