@@ -344,7 +344,8 @@ Hand-off
 --------
 
 ``make handoff HANDOFF_RUN=NAME`` builds the views into ``build/handoff`` from the final
-databases and check results already in the build folder, and names the hand-off after the run.
+databases, sign-off runs and check results already in the build folder, and names the hand-off
+after the run.
 It runs none of the flow or the checks and fails on any input that is missing. ``make
 check-handoff`` then reads each view back with the tool that takes it.
 
@@ -362,7 +363,10 @@ Verilog netlists                   both levels with supply pins, for LVS, and wi
 SPEF                               both levels at each corner, with the wire capacitance that
                                    sign-off uses there (1.12 times nominal at slow, 1.0 at
                                    typical and 0.88 at fast)
-SDC                                both levels, func and shift
+SDC                                both levels, func and shift, as written, and as sign-off
+                                   resolved them at each corner, with the port budgets'
+                                   reference registers written out, which read without the
+                                   sign-off command's procedures
 crossing report                    every endpoint between clk_core, clk_smp and clk_meas with
                                    its slack at both corners and the skew between its launch
                                    and capture registers
