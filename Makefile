@@ -16,7 +16,7 @@ RTL_sqm_corr := $(RTL_COMMON) $(sort $(wildcard rtl/corr/*.sv))
 RTL_sqm_top := $(RTL_sqm_corr) $(sort $(wildcard rtl/top/*.sv rtl/engine/*.sv))
 # Procedures of the stages through placement; later stages name their own
 FLOW_LIB := flow/lib/common.tcl flow/lib/kit.tcl flow/lib/tracks.tcl
-BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl
+BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/eco_route.tcl
 
 # Run a stage only when the content of its inputs differs from what made its output.
 # Arguments: block, stage script, output, inputs, tool and its environment

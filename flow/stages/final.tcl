@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
+source flow/lib/eco_route.tcl
 open_built_stage 5_3_eco.odb
 
 # Fill the rows that remain open, then join every cell to the supplies
@@ -13,6 +14,11 @@ global_connect
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $filler_cells $build_dir/6_final.v
+
+# Stop on a net whose wire leaves a pin apart: the router's own check counts only spacing,
+# shorts, area and grid, and passed three open nets after the partition's ECO (run
+# sqm_corr_route_3)
+check_open_nets
 
 extract_corner_parasitics 6_final
 report_clock_trees 6_final

@@ -1,0 +1,598 @@
+# Incremental ECO routing
+
+# Return the signal nets on which an ECO added, removed, resized or moved a cell, or swapped
+# the nets on its pins. A pin swap keeps the cell's master and location, so changed_nets
+# misses it, and both nets then keep wires that end on each other's pins.
+proc eco_changed_nets {record} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach net [changed_nets $record] {
+    dict set names [$net getName] 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $record $name]} continue
+    lassign [dict get $record $name] master location before
+    if {[[$inst getMaster] getName] ne $master} continue
+    set now {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend now [[$iterm getNet] getName]
+      }
+    }
+    if {$now ne $before} {
+      foreach net [concat $before $now] {
+        dict set names $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Return the length and checksum of a wire's encoding
+proc wire_signature {wire} {
+  set words {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    lappend words [$wire getOpcode $i] [$wire getData $i]
+  }
+  return [list $length [zlib crc32 $words]]
+}
+
+# Record each signal net's wire, ahead of an ECO
+proc record_wires {} {
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set record [$net getName] [wire_signature $wire]
+    }
+  }
+  return $record
+}
+
+# Return the signal nets whose wire differs from a record. The incremental global route
+# gives the nets that it routes again for congestion wires of its own, made from its global
+# routes (two unchanged nets of the partition's ECO), which detailed routing must replace.
+proc rewired_nets {record} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    set now [expr {$wire eq "NULL" ? "" : [wire_signature $wire]}]
+    set before [expr {[dict exists $record [$net getName]] ? [dict get $record [$net getName]] : ""}]
+    if {$now ne $before} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Drop the wires of an ECO's changed nets, pin swaps included, and of the nets whose wire
+# changed since a wire record; returns the nets
+proc unroute_eco_nets {record {wires {}}} {
+  set names [dict create]
+  set nets {}
+  set rewired {}
+  if {[dict size $wires] > 0} {
+    set rewired [rewired_nets $wires]
+  }
+  foreach net [concat [eco_changed_nets $record] $rewired] {
+    if {[dict exists $names [$net getName]]} continue
+    dict set names [$net getName] 1
+    lappend nets $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $nets
+}
+
+# Return a net's guides as {net layer via_layer box congested jumper to_term}
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc create_guides {guides} {
+  foreach entry $guides {
+    lassign $entry net layer via_layer box congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+}
+
+# Route the given nets in detail and leave every other net's wire exactly as it is. The
+# router takes every regular net again from its guide, and a whole-block route after the
+# partition's ECO moved all wires (5,802 violations in its first round), so every other
+# signal net is held as a special net for the route. The router ignores a special net's
+# regular wire, so each held wire is given to it as special wires of the same shapes, and it
+# drops that regular wire when it writes back, so the wire is kept in the net's global wire
+# and copied back after. A special net must have no guide (DRT-0218), so the guides are
+# stored and put back. The stored access points are dropped before the route, because the
+# router stops (DRT-0300) when it writes back those of pins it did not access this time; it
+# writes those of the routed pins again. Returns the router's violation count.
+proc route_nets_held {nets report args} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  foreach net $nets {
+    dict set routed [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # Hold every other signal net
+  set held {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+    lappend guides {*}[net_guides $net]
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      if {[$net getGlobalWire] ne "NULL" || [llength [$net getSWires]] > 0} {
+        error "route_nets_held: [$net getName] has a global or special wire already"
+      }
+      [odb::dbWire_create $net 1] append $wire
+      set special [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+          lassign $shape kind via x y
+          odb::dbSBox_create $special $via $x $y NONE
+        } else {
+          lassign $shape kind layer x1 y1 x2 y2
+          odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+        }
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  puts "ECO route: [llength $nets] nets to route, [llength $held] nets held"
+
+  set start [clock milliseconds]
+  file delete $report
+  set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 10 -verbose 1 {*}$args} message]
+
+  # Release the held nets and their guides
+  foreach net $held {
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    set copy [$net getGlobalWire]
+    if {$copy eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+  create_guides $guides
+  if {$failed} {
+    error "route_nets_held: $message"
+  }
+  set violations [count_violations $report]
+  puts [format "ECO route: %d nets in %.1f s, %d router violations" [llength $nets] \
+    [expr {([clock milliseconds] - $start) / 1000.0}] $violations]
+  return $violations
+}
+
+# Return the held nets that a router's report names beside the routed ones
+proc blocking_nets {report routed} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach net $routed {
+    dict set names [$net getName] 1
+  }
+  set found {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "blocking_nets: $report names net $name, which is not in the block"
+    }
+    if {[dict exists $names [$net getName]] || [$net isSpecial]} continue
+    dict set names [$net getName] 1
+    lappend found $net
+  }
+  return $found
+}
+
+# Replace a net's guides with a box around its pins, a global cell wider on each side, on
+# every layer from Metal1 to the top routing layer of its kind, cut into strips of one global
+# cell along each layer's direction as the global router writes them
+proc box_guides {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set step [lindex [[$block getGCellGrid] getGridX] 1]
+  set die [$block getDieArea]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    foreach rectangle [iterm_rectangles $iterm] {
+      lappend xs [lindex $rectangle 1] [lindex $rectangle 3]
+      lappend ys [lindex $rectangle 2] [lindex $rectangle 4]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x1 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $step - 1) * $step)}]
+  set y1 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $step - 1) * $step)}]
+  set x2 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $step + 2) * $step)}]
+  set y2 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $step + 2) * $step)}]
+  set top $::max_routing_layer
+  if {[$net getSigType] eq "CLOCK" && [info exists ::clock_routing_layers]} {
+    set top [lindex [split $::clock_routing_layers -] 1]
+  }
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer $top] getRoutingLevel]} {
+      lappend layers $layer
+    }
+  }
+  $net clearGuides
+  foreach layer $layers above [lrange $layers 1 end] {
+    if {$above eq ""} {
+      set above $layer
+    }
+    set via [expr {[$layer getRoutingLevel] == 1 ? $above : $layer}]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      for {set x $x1} {$x < $x2} {incr x $step} {
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x $y1 [expr {min($x + $step, $x2)}] $y2] 0
+      }
+    } else {
+      for {set y $y1} {$y < $y2} {incr y $step} {
+        odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y $x2 [expr {min($y + $step, $y2)}]] 0
+      }
+    }
+  }
+}
+
+# Route nets together with held nets released for them. A released net's own guides can be
+# older than its wire, which the router refuses (DRT-0218), so it is routed on boxes around
+# its pins, and its guides are put back after.
+proc route_with_released {nets released report args} {
+  set guides {}
+  foreach net $released {
+    lappend guides {*}[net_guides $net]
+    box_guides $net
+  }
+  set failed [catch {route_nets_held [concat $nets $released] $report {*}$args} result]
+  foreach net $released {
+    $net clearGuides
+  }
+  create_guides $guides
+  if {$failed} {
+    error $result
+  }
+  return $result
+}
+
+proc write_names {file nets} {
+  set channel [open $file w]
+  foreach net $nets {
+    puts $channel [$net getName]
+  }
+  close $channel
+}
+
+proc read_nets {file} {
+  set channel [open $file]
+  set names [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set nets {}
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "read_nets: $file names net $name, which is not in the block"
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Router iterations of a trial route
+set eco_trial_iterations 5
+
+# Route the nets on a copy of the database in a session of its own, and return the router's
+# violation count and the held nets that its report names
+proc trial_eco_route {nets released folder} {
+  file mkdir $folder
+  write_db $folder/trial.odb
+  write_names $folder/nets.txt $nets
+  write_names $folder/released.txt $released
+  set script {
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+source flow/lib/eco_route.tcl
+read_db FOLDER/trial.odb
+set_backend_routing_layers
+set nets [read_nets FOLDER/nets.txt]
+set released [read_nets FOLDER/released.txt]
+set violations [route_with_released $nets $released FOLDER/trial.drc.rpt -droute_end_iter ITERATIONS]
+set blocking {}
+if {$violations > 0} {
+  set blocking [blocking_nets FOLDER/trial.drc.rpt [concat $nets $released]]
+}
+write_names FOLDER/blocking.txt $blocking
+set channel [open FOLDER/violations.txt w]
+puts $channel $violations
+close $channel
+}
+  set channel [open $folder/trial.tcl w]
+  puts $channel [string map [list FOLDER $folder ITERATIONS $::eco_trial_iterations] $script]
+  close $channel
+  file delete $folder/violations.txt
+  if {[catch {exec [info nameofexecutable] -no_init -exit $folder/trial.tcl > $folder/trial.log 2>@1} message]} {
+    error "trial_eco_route: trial route failed, see $folder/trial.log: $message"
+  }
+  if {![file exists $folder/violations.txt]} {
+    error "trial_eco_route: trial route wrote no result, see $folder/trial.log"
+  }
+  set channel [open $folder/violations.txt]
+  set violations [string trim [read $channel]]
+  close $channel
+  return [list $violations [read_nets $folder/blocking.txt]]
+}
+
+# Route an ECO's changed nets with every other wire held, and return the held nets that had
+# to be released. Where a held wire stands in the way of a changed net, the router cannot move
+# it (one such conflict ran all 64 iterations). The router also keeps the nets of its first
+# route in one session, so a route that releases nets cannot follow in the same session.
+# Trial routes in sessions of their own therefore find the held nets that the router's
+# report names, and the route here releases them from the start.
+proc route_eco_nets {nets report} {
+  set folder [file rootname $report].trial
+  set released {}
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [trial_eco_route $nets $released $folder] violations blocking
+    puts "ECO route trial $round: $violations violations, [llength $blocking] held nets named in them"
+    if {$violations == 0 || [llength $blocking] == 0} break
+    lappend released {*}$blocking
+  }
+  if {[llength $released] > 0} {
+    puts "ECO route: releasing [llength $released] held nets: [lmap net $released {$net getName}]"
+  }
+  set violations [route_with_released $nets $released $report]
+  if {$violations > 0} {
+    error "route_eco_nets: $violations router violations remain, see $report"
+  }
+  return $released
+}
+
+# Return a net's wire as shapes: {segment layer xMin yMin xMax yMax}, {via via x y} and
+# {patch layer xMin yMin xMax yMax}. The decoder gives a patch's layer and point but not its
+# offsets, which are read from the wire's own data.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list segment [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      set point [$path_shape cget -point]
+      lappend shapes [list via $via [$point getX] [$point getY]]
+    }
+  }
+  $paths -delete
+  $path -delete
+  $path_shape -delete
+
+  # Patches
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  if {[llength $offsets] == 0} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  set count 0
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      4 - 5 {set point [$decoder getPoint]}
+      8 {
+        if {$point eq ""} {
+          error "wire_shapes: patch without a point on [[$wire getNet] getName]"
+        }
+        lassign [lindex $offsets $count] x1 y1 x2 y2
+        lassign $point x y
+        lappend shapes [list patch [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
+          [expr {$x + $x2}] [expr {$y + $y2}]]
+        incr count
+      }
+    }
+  }
+  $decoder -delete
+  if {$count != [llength $offsets]} {
+    error "wire_shapes: [llength $offsets] patches in the data of [[$wire getNet] getName], $count decoded"
+  }
+  return $shapes
+}
+
+# Return a net's wire as rectangles {layer xMin yMin xMax yMax part}; the layers of one via
+# share a part
+proc wire_rectangles {wire} {
+  set rectangles {}
+  set part 0
+  foreach shape [wire_shapes $wire] {
+    incr part
+    if {[lindex $shape 0] ne "via"} {
+      lassign $shape kind layer x1 y1 x2 y2
+      lappend rectangles [list [$layer getName] $x1 $y1 $x2 $y2 $part]
+      continue
+    }
+    lassign $shape kind via x y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING"} continue
+      lappend rectangles [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $part]
+    }
+  }
+  return $rectangles
+}
+
+# Return the pin shapes of an instance terminal as {layer xMin yMin xMax yMax}
+proc iterm_rectangles {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set rectangles {}
+  foreach pin [[$iterm getMTerm] getMPins] {
+    foreach box [$pin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      switch $orient {
+        R0 {}
+        MX {lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2}
+        MY {lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2}
+        R180 {
+          lassign [list [expr {$width - $x2}] [expr {$width - $x1}] [expr {$height - $y2}] \
+            [expr {$height - $y1}]] x1 x2 y1 y2
+        }
+        default {error "iterm_rectangles: [$inst getName] has orientation $orient"}
+      }
+      lappend rectangles [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] \
+        [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $rectangles
+}
+
+# Tell whether a net's wire joins all its terminals: the wire's rectangles and the pins' shapes
+# are merged where they touch on a layer, and every terminal must end in one group
+proc net_is_connected {net} {
+  set terminals {}
+  set rectangles {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend terminals $name
+    foreach rectangle [iterm_rectangles $iterm] {
+      lappend rectangles [list {*}$rectangle $name]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set name [$bterm getName]
+    lappend terminals $name
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend rectangles [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] $name]
+      }
+    }
+  }
+  if {[llength $terminals] < 2} {
+    return 1
+  }
+  if {[$net getWire] ne "NULL"} {
+    lappend rectangles {*}[wire_rectangles [$net getWire]]
+  }
+
+  # Merge the parts that touch, layer by layer, sweeping along x
+  array set parent {}
+  foreach rectangle $rectangles {
+    set parent([lindex $rectangle 5]) [lindex $rectangle 5]
+  }
+  foreach rectangle $rectangles {
+    lappend by_layer([lindex $rectangle 0]) $rectangle
+  }
+  foreach layer [array names by_layer] {
+    set list [lsort -integer -index 1 $by_layer($layer)]
+    set count [llength $list]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $list $i] _ ax1 ay1 ax2 ay2 a
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $list $j] _ bx1 by1 bx2 by2 b
+        if {$bx1 > $ax2} break
+        if {$by1 > $ay2 || $by2 < $ay1} continue
+        while {$parent($a) ne $a} {set a $parent($a)}
+        while {$parent($b) ne $b} {set b $parent($b)}
+        if {$a ne $b} {
+          set parent($b) $a
+        }
+      }
+    }
+  }
+  set roots {}
+  foreach terminal $terminals {
+    if {![info exists parent($terminal)]} {
+      return 0
+    }
+    set root $terminal
+    while {$parent($root) ne $root} {set root $parent($root)}
+    lappend roots $root
+  }
+  return [expr {[llength [lsort -unique $roots]] == 1}]
+}
+
+# Stop on any signal net, of the given ones or else of the whole block, whose wire leaves a
+# driver or load apart from the rest of the net
+proc check_open_nets {{nets {}}} {
+  if {[llength $nets] == 0} {
+    set nets [[ord::get_db_block] getNets]
+  }
+  set open {}
+  set checked 0
+  foreach net $nets {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    incr checked
+    if {![net_is_connected $net]} {
+      lappend open [$net getName]
+    }
+  }
+  puts "Open nets: [llength $open] of $checked signal nets"
+  if {[llength $open] > 0} {
+    error "check_open_nets: [llength $open] open nets, such as [lrange $open 0 9]"
+  }
+}
