@@ -525,9 +525,9 @@ proc record_instances {} {
 }
 
 # Return the signal nets on which an ECO added, removed, resized or moved a cell, or swapped
-# the nets on its pins. A pin swap keeps the cell's master and location, and the swapped nets
-# left with their old wires ended on each other's pins: three nets of the partition's ECO were
-# open so (run sqm_corr_route_3).
+# the nets on its pins. A pin swap keeps the cell's master and location, and a swapped net left
+# with its old wire lost its driver: net21555, one of three open nets after the partition's ECO
+# (run sqm_corr_route_3).
 proc changed_nets {record} {
   set block [ord::get_db_block]
   set names [dict create]
