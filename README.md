@@ -81,8 +81,9 @@ Closed:
   the slow corner's buffer delays, reviewed (rows K1 to K10; K9 and K10 closed).
 - The back-end flow of both levels to GDS, driven by make with a database after each stage. It
   estimates and extracts with sign-off's wire capacitance at each corner, stops on router
-  violations and on wires that do not start at a pin (RCX-0114, seen to stop on the three open
-  nets of the earlier ECO), and writes each partition timing view in a session of its own.
+  violations, on wires that do not start at a pin (RCX-0114) and on any net whose wire does not
+  join all its pins (both seen to stop on the three open nets of the earlier ECO), and writes each
+  partition timing view in a session of its own.
 - The partition as routed in `sqm_corr_route_4` passes DRC, LVS, routing, antennas, the grid, IR
   drop, crossings, clocks, constraints, equivalence, gate-level runs, coverage, mutants and the
   die area goal (`signoff_6`).
@@ -113,9 +114,13 @@ Open:
   a shift hold pass, a fanout split after the tree), judged on the global routes of a trial only.
 - The routed ECO is not incremental: its detailed route takes every net from its guide again, and
   on `sqm_corr_route_4` it did not converge (46,600 violations after three iterations). The ECO
-  now also routes the nets of swapped pins, which the earlier change list missed. The top's ECO
-  on a trial build against the earlier partition ended with 250 violations, which the flow now
-  stops on. A scripted incremental route that holds every unchanged wire is not done.
+  now also routes the nets of swapped pins, which the earlier change list missed (one of the three
+  earlier open nets; the other two came out of the whole-block route, cause not found). The top's
+  ECO on a trial build against the earlier partition ended with 250 violations, which the flow now
+  stops on. Procedures that route only the ECO's nets and hold every other wire exactly are in
+  `flow/lib/eco_route.tcl`, tested on a repeat of the partition's ECO (0 violations, 0 opens, every
+  other wire identical, 49 minutes), but the ECO stage does not use them yet, and antenna repair
+  after them is not done.
 - The top has not been routed against `sqm_corr_route_4` yet (`sqm_top_route_7` is being built),
   so the top's figures in the table are those of `sqm_top_route_5` and `signoff_5`: shift-mode
   hold -0.070 ns, one kept feed at 337.8 fF, DRC inside the partition, `levels`.
