@@ -91,6 +91,7 @@
       "+case=data_bits",
       "+case=loop",
       "+case=merge",
+      "+case=merge +scan_capture",
       "+case=registers",
       "+case=reset_bus",
       "+case=reset_core"

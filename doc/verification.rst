@@ -280,9 +280,9 @@ Mutants that no test can reach
 
 The mutants below survive every run, and no stimulus at the pins can show them within the time
 budget of the runs. Each entry gives what the mutant changes and why nothing downstream reaches an
-output. Mutants that act only while ``test_mode`` is 1 (the SRAM access block in the memory
-wrappers and the reset bypass in ``sqm_reset_sync``) are left to the scan shift simulation, because
-the functional testbench never leaves ``func`` mode.
+output. Mutants that act only while ``test_mode`` is 1 in the reset bypass of ``sqm_reset_sync``
+are left to the scan shift simulation. The SRAM access block of the memory wrappers is tested in
+test mode by the partition's run ``case=merge,scan_capture``, as listed further below.
 
 .. list-table::
    :header-rows: 1
@@ -317,11 +317,22 @@ the functional testbench never leaves ``func`` mode.
        accepted request, when the data is the same as without the mutant. ``lti_rvalid`` and
        ``lti_rdata`` of a partition are not pins of ``sqm_top``, so the mutant is equivalent at
        every port of the top in every state that it can reach.
-   * - ``sqm_corr_integration``: ``read_valid`` stuck at 1 as the load condition of the capture
-       registers
-     - The capture registers then copy the read registers on every edge. The read registers change
-       only on an issue edge, which is always followed by an edge with ``read_valid`` high, so the
-       captured slot, tap and tag seen at every ``capture_valid`` edge are the same.
+   * - ``sqm_corr_integration``: ``read_valid`` stuck at 1 as the load condition of
+       ``capture_slot`` (or of ``capture_tap`` or ``capture_tag``)
+     - The register then copies its read register (``read_slot``, ``read_tap`` or ``read_tag``)
+       on every clk_meas edge, not only on edges with ``read_valid`` high. The capture registers
+       drive nothing but the tap select into ``u_hold_tap`` and the registers ``write_slot``,
+       ``write_tap``, ``write_tag``, ``captured_tap`` and ``negate``, which load only on edges
+       with ``capture_valid`` high. ``capture_valid`` resets to 0 and otherwise takes
+       ``read_valid``, so it is high only after an edge at which ``read_valid`` was high and the
+       reset was released, and at that edge both versions load the read register. The capture
+       register therefore holds the same value in every cycle in which anything takes it, all
+       other registers follow the same sequence, and the mutant is equivalent at every port from
+       every start state. The two versions differ only in a cycle with ``capture_valid`` low
+       after an issue edge during a ``rst_meas_n`` pulse, where the read registers load while the
+       reset holds ``read_valid`` at 0. The sign-off's proof cuts instances out and watches
+       their input pins as outputs, among them the delay cells of ``u_hold_tap`` that the capture
+       registers select for, so it tells the two versions apart within four cycles of its start.
    * - ``sqm_corr_nco_load``: ``accept`` inverted as the load condition of ``stage_data``
      - The staging register then loads ``nco_data`` on every cycle but the accepting one.
        ``nco_data`` is the command unit's captured access data, which is set two cycles before the
@@ -333,14 +344,17 @@ the functional testbench never leaves ``func`` mode.
        idle slot never dumps, and it leaves idle only through a start, whose step selects no bank
        and so begins both halves of every tap from zero. The changed bits are never read.
 
-Five survivors of earlier runs are now caught, by the stimulus and checks listed below. The top's
+Six survivors of earlier runs are now caught, by the stimulus and checks listed below. The top's
 mutants run on commit 2185752 caught the first three. The mutation run of 22 December 2026 at the
-top level caught the last two. It caught 28 of the 30 mutants drawn over all modules (93%, against
+top level caught the next two. It caught 28 of the 30 mutants drawn over all modules (93%, against
 at least 85%, with one more set aside as a change of a RAM's idle pins) and all 20 in control
 logic (100%, against at least 70%). Its two survivors are the divider and read port mutants above.
 The cmc_wrap case runs as an extra bench of the top's sign-off configuration, which the release
 bars leave out, so the design's own bench alone catches 27 of the 30 (90%). The partition's
 mutation run of the same day, with the same testbench, caught 28 of 30 (93%) and 18 of 20 (90%).
+A later partition run on the sources of commit fbd477e, with the test-mode check added as the
+run ``case=merge,scan_capture``, caught the last mutant of the table and 29 of 30 (97%) and 18 of
+20 (90%) in all. Its survivors are the integration, nco_load and correlator mutants above.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +406,19 @@ mutation run of the same day, with the same testbench, caught 28 of 30 (93%) and
        read takes the response to a request sent before it and ends after 180 or 200 ns, under
        the 208.6 ns allowed. Repeated on the other runs, the mutant fails every one but
        reset_bus, whose two reads of LTI_DATA_LO have an ``hresetn`` pulse between them.
+   * - ``sqm_sram_64x64``: ``test_mode`` stuck at 0 in ``~test_mode``, the access enable of
+       partition 0's L5 SRAM
+     - merge, scan_capture (partition)
+     - The mutant lets the SRAM be accessed in test mode. The sign-off's mutant check does not
+       hold ``test_mode`` at 0: its proof leaves the pin free, as only ``scan_en`` is held for
+       inserted scan logic, and its runs take the level that the testbench drives. After the
+       merge case, the run pulses ``rst_n`` so that no slot dumps, and reads two different words
+       of each SRAM that the case read (both bands of partition 0). It then raises
+       ``test_mode`` with ``scan_en`` at 0, as in a capture cycle, runs scan_clk at 25 MHz and
+       lets hclk follow it, so that the bus tasks run on the clock that every root then takes.
+       A read of the first word in test mode must return the second, because the blocked SRAM
+       keeps its last read on ``A_DOUT``. With the mutant the SRAM is read and the first word
+       comes back. The design's assertions are off in test mode, because they hold the clock
+       ratios of func mode. The run stands in the partition's list of runs alone, because the
+       top's design file gives scan_clk no period, and the bench check fails a clock without one
+       that a run toggles.

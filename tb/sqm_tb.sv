@@ -17,6 +17,7 @@ module sqm_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int POLL_LIMIT = 20;
   localparam real HCLK_PERIOD_NS = 20.0;
+  localparam real SCAN_CLK_PERIOD_NS = 40.0;
 
   // AHB-Lite codes
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -198,6 +199,16 @@ module sqm_tb;
   realtime lti_data_read_shortest = 0;
   int lti_data_reads_timed = 0;
 
+  // Test-mode check, with the first and the last different word that the case read of each
+  // partition SRAM, indexed by {partition, band}
+  bit scan_capture = 1'b0;
+  bit scan_clock_on = 1'b0;
+  real hclk_half_ns = HCLK_PERIOD_NS / 2.0;
+  logic [9:0] sram_first_select [8];
+  logic [9:0] sram_other_select [8];
+  bit sram_first_known [8] = '{default: 1'b0};
+  bit sram_other_known [8] = '{default: 1'b0};
+
   // Print a progress line until the verdict is out
   task automatic say(input string message);
     if (!finished) begin
@@ -307,11 +318,16 @@ module sqm_tb;
   end
 
   // Generate hclk at 20 ns with an odd phase offset to clk_core
+  // For the test-mode check hclk slows to 25 MHz and scan_clk follows it edge for edge, so
+  // the bus tasks keep working on the clock that every root then takes.
   initial begin
     #3.217;
     forever begin
-      #(HCLK_PERIOD_NS / 2.0);
+      #(hclk_half_ns);
       hclk = ~hclk;
+      if (scan_clock_on) begin
+        scan_clk = hclk;
+      end
     end
   end
 
@@ -864,14 +880,13 @@ module sqm_tb;
     hwrite = 1'b0;
   endtask
 
-  // Read a long integration through the register window and check it
+  // Read a long integration through the register window
   // The three transfers run back to back, each address phase in the data phase before it,
   // so that the slave must take an address in the cycle that ends the previous transfer.
-  task automatic read_lti(input logic [9:0] select);
+  task automatic fetch_lti(input logic [9:0] select, output logic [63:0] word);
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] ignored;
-    logic [63:0] word;
     logic error;
 
     // Write LTI_SEL with the read of LTI_DATA_LO in its data phase
@@ -899,6 +914,100 @@ module sqm_tb;
       fail($sformatf("AHB read %03h in a pipelined pair: response ERROR, expected OKAY", ADDR_LTI_DATA_HI));
     end
     word = {high, low};
+  endtask
+
+  // Note the SRAM words that the case reads, for the test-mode check
+  task automatic note_lti_select(input logic [9:0] select);
+    int index;
+    if (select[7]) begin
+      return;
+    end
+    index = {select[9:8], select[6]};
+    if (!sram_first_known[index]) begin
+      sram_first_select[index] = select;
+      sram_first_known[index] = 1'b1;
+    end else if (select != sram_first_select[index]) begin
+      sram_other_select[index] = select;
+      sram_other_known[index] = 1'b1;
+    end
+  endtask
+
+  // Check that the partitions' SRAMs take no access in test mode
+  // A core reset first stops every slot and leaves the arrays as they are. Two different words
+  // of each SRAM that the case read are fetched in func mode, then the first one again in test
+  // mode, with scan_en low as in a capture cycle. The SRAM's output register keeps its last
+  // read while the wrapper blocks the access, so the second word must come back.
+  task automatic check_scan_capture();
+    logic [63:0] first_word [8];
+    logic [63:0] other_word [8];
+    logic [63:0] word;
+    int checked;
+
+    // Stop every slot with a core reset
+    traffic = 1'b0;
+    @(posedge clk_core);
+    #1.0;
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk_core);
+    #1.0;
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk_core);
+    say($sformatf("[%0t] rst_n pulsed before the test-mode check", $time));
+
+    // Read two different words of each SRAM in func mode
+    checked = 0;
+    for (int index = 0; index < 8; index++) begin
+      if (!sram_other_known[index]) begin
+        continue;
+      end
+      fetch_lti(sram_first_select[index], first_word[index]);
+      fetch_lti(sram_other_select[index], other_word[index]);
+      say($sformatf("[%0t] func mode: partition %0d band %s words %02h %016h and %02h %016h", $time,
+                    index / 2, choose(index[0], "L5", "L1"), sram_first_select[index][7:0], first_word[index],
+                    sram_other_select[index][7:0], other_word[index]));
+      if (first_word[index] === other_word[index]) begin
+        fail($sformatf("test-mode check: words %03h and %03h are both %016h, so a blocked read cannot be told from an access",
+                       sram_first_select[index], sram_other_select[index], first_word[index]));
+      end
+      checked++;
+    end
+    if (checked == 0) begin
+      fail($sformatf("test-mode check: case %s reads no two words of one SRAM", case_name));
+      return;
+    end
+
+    // Give every clock root scan_clk, switching while scan_clk and hclk are low
+    // The design's assertions go off first, because they hold the clock ratios of func mode,
+    // which test mode gives up (the divider strobes on every scan_clk edge).
+    @(negedge hclk);
+    $assertoff(0);
+    hclk_half_ns = SCAN_CLK_PERIOD_NS / 2.0;
+    scan_clock_on = 1'b1;
+    #1.0;
+    test_mode = 1'b1;
+    repeat (4) @(posedge hclk);
+    say($sformatf("[%0t] test_mode high, scan_clk at %0.1f ns", $time, SCAN_CLK_PERIOD_NS));
+
+    // Read the first word again
+    for (int index = 0; index < 8; index++) begin
+      if (!sram_other_known[index]) begin
+        continue;
+      end
+      fetch_lti(sram_first_select[index], word);
+      if (word !== other_word[index]) begin
+        fail($sformatf("test mode: read of %03h gave %016h, expected the last func read %016h to stay at the blocked SRAM's output (the word at %03h is %016h)",
+                       sram_first_select[index], word, other_word[index], sram_first_select[index],
+                       first_word[index]));
+      end
+    end
+    say($sformatf("[%0t] test mode: %0d SRAMs took no read", $time, checked));
+  endtask
+
+  // Read a long integration and check it against the case
+  task automatic read_lti(input logic [9:0] select);
+    logic [63:0] word;
+    fetch_lti(select, word);
+    note_lti_select(select);
     if (lti_checked >= lti_count) begin
       fail($sformatf("case %s: LTI read %0d of partition %0d address %02h has no expected word (got %016h)",
                      case_name, lti_checked, select[9:8], select[7:0], word));
@@ -1086,6 +1195,7 @@ module sqm_tb;
       case_name = "workload";
     end
     report_figures = $test$plusargs("figures") || case_name == "workload";
+    scan_capture = $test$plusargs("scan_capture");
     void'($value$plusargs("error_limit=%d", error_limit));
     case_path = {"tests/cases/", case_name};
     for (int epoch = 0; epoch < MAX_EPOCHS; epoch++) begin
@@ -1170,6 +1280,11 @@ module sqm_tb;
     // Check that every expected LTI word was read
     if (lti_checked != lti_count) begin
       fail($sformatf("case %s: %0d LTI reads for %0d expected words", case_name, lti_checked, lti_count));
+    end
+
+    // Check the SRAM block of test mode
+    if (scan_capture) begin
+      check_scan_capture();
     end
 
     // Report
