@@ -45,13 +45,13 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | partition 13 of 13 and 18 of 18 gate-level (`signoff_6`); top 15 of 15 on the RTL (sign-off bench check on commit 2314980), 14 of 14 and 18 of 18 gate-level before `cmc_wrap` was added (`signoff_5`) | as named |
+| Bench runs pass on the RTL and the final netlists | all | partition 14 of 14 on the RTL (commit 54d494f), 13 of 13 and 18 of 18 gate-level before the scan-capture run was added (`signoff_6`); top 15 of 15 on the RTL (commit 54d494f), 14 of 14 and 18 of 18 gate-level before `cmc_wrap` (`signoff_5`) | as named |
 | All bench runs together | under 40 s | within the bench check's limit: 31.6 s for nine runs and about 2 s for `cmc_wrap` | sign-off bench check on commit 2314980 |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload, `signoff_5` |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed, read from the RTL | specification, sample path |
-| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | `signoff_6` |
+| Mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 29 of 30 / 18 of 20; #5 survives with a written equivalence proof | mutation run of 22 December 2026 on commit 54d494f |
 | Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; #20 and #21 survive with written equivalence proofs | mutation run of 22 December 2026 on commit 2314980 |
 | Line and branch coverage of the RTL by the bench | 90% each | passes (3 of 3 items) | `signoff_6` |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,102 at `NUM_TAPS` 5, the nearest of 5 to 8 | `signoff_5`; `runs/num_taps.rst` for the choice |
@@ -89,8 +89,9 @@ Closed:
   die area goal (`signoff_6`).
 - The top's DRC band of `signoff_5` is explained (a kit SRAM pin box off the 5 nm grid, inside the
   partition), and the GDS merge takes each cell's layout once.
-- Mutants #13 and #91 are caught by a directed case (`cmc_wrap`) and a bench check of the read
-  port's latency; #20 and #21 keep written equivalence proofs in the test plan.
+- Mutants #13 and #91 at the top are caught by a directed case (`cmc_wrap`) and a bench check of
+  the read port's latency, and #14 in the partition by a scan-capture check; #20 and #21 at the
+  top and #5 in the partition keep written equivalence proofs in the test plan.
 - The divider restart's longest periods (5 and 7 clk_core cycles) are checked by the
   divider-phase simulation, which fails on the earlier 6 and 8.
 - `make handoff` builds the hand-off views (GDS, LEF, Liberty per level, mode and corner, netlists
@@ -128,8 +129,9 @@ Open:
   K1 to K8 are the design work left on the distribution (trunk layers and post-route pin balance,
   finer balancing steps, the top's share of OCV in the partition's constraints, the registers on
   the clock root).
-- The partition's mutation run has two survivors (#5 and #14) above its limits that have no test
-  or written proof yet.
+- The new bench runs (`cmc_wrap` at the top, the scan-capture check in the partition's list) have
+  not run on the final netlists yet; the scan-capture check is not in the top's list, whose
+  sign-off configuration gives scan_clk no period.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells); density is checked at neither level, and the block carries no metal fill.
 - The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
