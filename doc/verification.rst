@@ -52,9 +52,12 @@ back, each address phase in the data phase before it, so the slave must take an 
 cycle that ends the previous transfer. A watchdog ends a run that hangs.
 
 The runs must take less than 40 s together in Verilator. The sign-off command's bench check on
-commit 2185752 timed the nine runs at 34.2 s in all (33.0 s in the partition's check of the same
-bench), built at ``-O1`` as it builds them and run four at a time on a machine shared with other
-jobs, against 72.7 s for the cases before them. The runs simulate 2.27 ms in all.
+commit 2185752 timed the nine runs of that time at 34.2 s in all (33.0 s in the partition's check
+of the same bench), built at ``-O1`` as it builds them and run four at a time on a machine shared
+with other jobs, against 72.7 s for the cases before them. The runs simulate 2.27 ms in all. With
+``cmc_wrap`` in the top's list and the scan-capture run (``+case=merge +scan_capture``) in the
+partition's, the bench checks on commit 54d494f timed 30.0 s for the top's ten runs and 33.8 s
+for the partition's ten.
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bench runs pass on the RTL and the final netlists | all | partition 14 of 14 on the RTL (commit 54d494f), 13 of 13 and 18 of 18 gate-level before the scan-capture run was added (`signoff_6`); top 15 of 15 on the RTL (commit 54d494f), 14 of 14 and 18 of 18 gate-level before `cmc_wrap` (`signoff_5`) | as named |
-| All bench runs together | under 40 s | within the bench check's limit: 31.6 s for nine runs and about 2 s for `cmc_wrap` | sign-off bench check on commit 2314980 |
+| All bench runs together | under 40 s | top 30.0 s for ten runs, partition 33.8 s for ten | sign-off bench checks on commit 54d494f |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
 | Satellites with dumps on both bands in an epoch | 16 | 16 | bench run workload, `signoff_5` |
