@@ -48,11 +48,46 @@ setup on the global routes, clk_core           -0.125                +0.007
 hold on the global routes, slow, clk_core      -0.326                +0.093
 =============================================  ====================  ====================
 
-The pin arrivals of ``sqm_top_route_7`` are the flow's, on placement's wires after the pins were
-balanced; those of ``sqm_top_route_5`` are routed and extracted, from the clock targets check on
-``signoff_5``, so the two columns are not measured alike. Detailed routing was
-still running when this record was written; its figures, the ECO, and a sign-off run are not in
-it.
+The pin arrivals of ``sqm_top_route_7`` in the table are the flow's, on placement's wires after
+the pins were balanced; those of ``sqm_top_route_5`` are routed and extracted, from the clock
+targets check on ``signoff_5``, so the two columns are not measured alike.
+
+Routed
+------
+
+Detailed routing took 2,316 s with 11 threads and ended with no violation and no antenna net. The
+hold ECO at the fast corner found -0.041 ns on 4 clk_meas endpoints and repaired them to
++0.043 ns on the extracted wires, but its detailed route of the whole block from the guides was
+stopped, so that the final database could be written in the session, from the routed database as
+it was. The final stage's figures, with the flow's own extraction at 1.12 and 0.88 times the
+nominal capacitance::
+
+    6_final slow  clk_core   setup WNS   0.062   hold WNS   0.447
+    6_final slow  clk_meas   setup WNS   1.726   hold WNS   0.007
+    6_final fast  clk_meas   hold WNS  -0.041 (4 endpoints, from the fast-corner session of the ECO)
+
+The flow reports no slew, capacitance or fanout violator, and the final utilization is 74% with
+the partitions as macros. The final stage of this run predates the connectivity check of commit
+7482ed1, so no open-net check ran on it.
+
+The partition pins' arrivals on the extracted wires, slow corner:
+
+=========  ==============  ==============
+Partition  clk_core (ns)   clk_meas (ns)
+=========  ==============  ==============
+u_corr0    2.332           2.976
+u_corr1    2.382           2.980
+u_corr2    2.481           2.965
+u_corr3    2.474           3.010
+=========  ==============  ==============
+
+The two pins of each partition, balanced to 0.10 ns on placement's wires, came out of routing 0.48
+to 0.64 ns apart, the clk_meas trunk 0.4 ns later than on placement's wires and the clk_core trunk
+0.2 ns earlier. That is review row K1: the router chooses the trunks' layers, and nothing balances
+the pins after routing. With the partition's own latest sinks of ``sqm_corr_route_4`` (2.054 ns
+for clk_core, 2.198 ns for clk_meas), the insertion from the top's pin comes to about 4.54 ns for
+clk_core and 5.21 ns for clk_meas, against 5.1 ns. These are the flow's figures; neither the
+sign-off run of this top nor the clock targets check has run on it.
 
 The trial ``sqm_top_trial_1`` routed cleanly, but its hold ECO at the fast corner (three hold
 buffers) left 250 router violations after 64 iterations, shorts and spacing on a few nets next to
