@@ -8,7 +8,7 @@ integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz cor
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs. The specification, interface, integration
 notes, test plan and design review are in `doc/`.
 
-![The routed top: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
+![The routed top of sqm_top_route_7: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
 
 ## State
 
@@ -31,9 +31,12 @@ The top's latest signed-off layout is still `sqm_top_route_5` with `signoff_5`
 (`runs/signoff_5.rst`), built against the earlier partition. The off-grid Metal1 pin band in its
 DRC is explained: it is drawn so in the kit's 64x64 SRAM cell, and the top checks inside the
 partition only while the partition has no passing run of its own. A new top, `sqm_top_route_7`
-against `sqm_corr_route_4`, is being built with the root clock and trunks kept from repair, delay
-cells before `hrdata`, stronger kept feeds and kept delay cells fed again after scan stitching
-(`runs/sqm_top_route_7.rst`).
+against `sqm_corr_route_4`, is routed with the root clock and trunks kept from repair, delay cells
+before `hrdata`, stronger kept feeds and kept delay cells fed again after scan stitching
+(`runs/sqm_top_route_7.rst`, and the picture above). The flow reads setup met at the slow corner
+and hold 0.041 ns short at the fast corner on 4 endpoints, whose ECO was stopped; the two clock
+pins of each partition came out of routing 0.48 to 0.64 ns apart, so that clk_meas reaches the
+partition flops at about 5.21 ns. No sign-off run has judged this top yet.
 
 Every miss stands in `signoff/pending` with its figure, and figures below name the run that made
 them. `sqm_corr_route_4` was built with the RTL of commit 50c666a and the flow of commit 806c11e
@@ -122,9 +125,10 @@ Open:
   `flow/lib/eco_route.tcl`, tested on a repeat of the partition's ECO (0 violations, 0 opens, every
   other wire identical, 49 minutes), but the ECO stage does not use them yet, and antenna repair
   after them is not done.
-- The top has not been routed against `sqm_corr_route_4` yet (`sqm_top_route_7` is being built),
-  so the top's figures in the table are those of `sqm_top_route_5` and `signoff_5`: shift-mode
-  hold -0.070 ns, one kept feed at 337.8 fF, DRC inside the partition, `levels`.
+- The top routed against `sqm_corr_route_4` (`sqm_top_route_7`) has no sign-off run yet, so the
+  top's sign-off figures in the table are those of `sqm_top_route_5` and `signoff_5`: shift-mode
+  hold -0.070 ns, one kept feed at 337.8 fF, DRC inside the partition, `levels`. Its flow figures
+  show the partition pins 0.48 to 0.64 ns apart after routing (review row K1).
 - Clock targets, crossings and flat timing miss as listed in `signoff/pending`; the review rows
   K1 to K8 are the design work left on the distribution (trunk layers and post-route pin balance,
   finer balancing steps, the top's share of OCV in the partition's constraints, the registers on
