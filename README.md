@@ -107,7 +107,7 @@ Closed:
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
   root by their clock path and lists the earliest and latest sinks of each tree.
 - `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
-- `make ci` passes all 11 steps in 1,170 s on commit e5400a7, run by `.ci/run` from a checkout
+- `make ci` passes all 11 steps in 912 s on commit 5525c89, run by `.ci/run` from a checkout
   with an empty build folder and an empty home.
 
 Open:
@@ -191,7 +191,7 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit e5400a7 it passed all 11 steps in 1,170 s,
+ends with a line `ci: N passed, M failed`. On commit 5525c89 it passed all 11 steps in 912 s,
 run by `.ci/run` in a fresh checkout with an empty build folder and home, while a build and a
 sign-off run shared the machine.
 
