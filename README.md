@@ -192,8 +192,8 @@ flow through placement held to its constraints, macros and supplies, the early s
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
 ends with a line `ci: N passed, M failed`. On commit 5525c89 it passed all 11 steps in 912 s,
-run by `.ci/run` in a fresh checkout with an empty build folder and home, while a build and a
-sign-off run shared the machine.
+run by `.ci/run` in a fresh checkout with an empty build folder and home, while the top's build
+shared the machine.
 
 | Command | What it does |
 |---|---|
