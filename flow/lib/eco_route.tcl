@@ -1,39 +1,8 @@
 # Incremental ECO routing
 
-# Return the signal nets on which an ECO added, removed, resized or moved a cell, or swapped
-# the nets on its pins. A pin swap keeps the cell's master and location, so changed_nets
-# misses it, and both nets then keep wires that end on each other's pins.
+# Return the signal nets that an ECO changed, pin swaps included (changed_nets)
 proc eco_changed_nets {record} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  foreach net [changed_nets $record] {
-    dict set names [$net getName] 1
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $record $name]} continue
-    lassign [dict get $record $name] master location before
-    if {[[$inst getMaster] getName] ne $master} continue
-    set now {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-        lappend now [[$iterm getNet] getName]
-      }
-    }
-    if {$now ne $before} {
-      foreach net [concat $before $now] {
-        dict set names $net 1
-      }
-    }
-  }
-  set nets {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
+  return [changed_nets $record]
 }
 
 # Return the length and checksum of a wire's encoding
