@@ -93,3 +93,23 @@ The trial ``sqm_top_trial_1`` routed cleanly, but its hold ECO at the fast corne
 buffers) left 250 router violations after 64 iterations, shorts and spacing on a few nets next to
 the changed ones (``u_engine.u_datapath.cmc[30]``, ``u_align.phase_latched[10]``), and the flow
 now stops on that. The ECO of ``sqm_top_route_5`` had ended with none.
+
+Sign-off, first checks
+----------------------
+
+A whole sign-off run of this top (``signoff_7``, ``-D build=FOLDER -j 8`` from commit a6995d1)
+was started at the end of the session. Its first checks, which were all that had ended when this
+record was written (DRC, LVS and the rest had not):
+
+* setup passes at every corner and mode;
+* hold misses by 0.022 ns at the fast corner on two scan-data endpoints
+  (``epoch_count[14]_reg`` to ``u_engine.u_datapath.divergence_l1[8]_reg/SCD``), by 0.003 ns at the
+  typical corner on the same path, and by 0.020 ns in shift mode at the slow corner on a front-end
+  input (``fe_l1_q[2]`` to ``u_capture.pin_l1_q[2]_reg``); the ``hrdata`` paths of
+  ``sqm_top_route_5`` pass;
+* slew, capacitance and fanout pass, the kept feed of ``sqm_top_route_5`` included, so the pending
+  row for them is stale;
+* parasitics, corners, clocks, constraints, exceptions, power, macros and the gate-level runs
+  pass.
+
+The fast-corner hold misses are those that the stopped ECO had repaired on the flow's wires.
