@@ -36,7 +36,9 @@ before `hrdata`, stronger kept feeds and kept delay cells fed again after scan s
 (`runs/sqm_top_route_7.rst`, and the picture above). The flow reads setup met at the slow corner
 and hold 0.041 ns short at the fast corner on 4 endpoints, whose ECO was stopped; the two clock
 pins of each partition came out of routing 0.48 to 0.64 ns apart, so that clk_meas reaches the
-partition flops at about 5.21 ns. No sign-off run has judged this top yet.
+partition flops at about 5.21 ns. The first checks of its sign-off run `signoff_7` pass setup and
+every electrical limit and miss hold by 0.022 ns on one path; the rest of that run had not ended
+when this was written.
 
 Every miss stands in `signoff/pending` with its figure, and figures below name the run that made
 them. `sqm_corr_route_4` was built with the RTL of commit 50c666a and the flow of commit 806c11e
@@ -62,9 +64,9 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_route_5` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | +0.057 ns after the tree, -0.272 ns on the global routes | `sqm_corr_route_4` |
 | Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.295 ns | `sqm_top_route_5`, placement |
-| Routed setup, slow corner | met | partition -0.227 ns (4 read-port endpoints), clk_core met; top met (`signoff_5`) | `signoff_6`, `signoff_5` |
-| Routed hold, every corner and mode | met | partition -0.015 ns in shift mode at the fast corner (4 NCO inputs); top -0.070 ns in shift mode at the slow corner (3 endpoints, `signoff_5`) | `signoff_6`, `signoff_5` |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | partition: clock fanout 16 against 8 on ten gated branches; top: one kept feed buffer at 337.8 fF against 300 (`signoff_5`) | `signoff_6`, `signoff_5` |
+| Routed setup, every corner | met | partition -0.227 ns at the slow corner (4 read-port endpoints), clk_core met (`signoff_6`); top met (first checks of `signoff_7` on `sqm_top_route_7`) | as named |
+| Routed hold, every corner and mode | met | partition -0.015 ns in shift mode at the fast corner (4 NCO inputs, `signoff_6`); top -0.022 ns at the fast corner (one scan-data path) and -0.020 ns in shift mode at the slow corner (one front-end input), the hrdata miss of `signoff_5` gone (first checks of `signoff_7`) | as named |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | partition: clock fanout 16 against 8 on ten gated branches (`signoff_6`); top passes, the kept feed included (first checks of `signoff_7`) | as named |
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.364 ns, clk_meas 5.591 ns at the slow corner with the earlier partition; the partition trees of `sqm_corr_route_4` reach their latest sinks 0.58 ns (clk_core) and 0.34 ns (clk_meas) sooner | `make check-clock-targets` on `sqm_top_route_5`; `sqm_corr_route_4` |
 | Skew within a clock | 0.6 ns | slow corner: clk_core 0.985 ns (registers on the clock root set apart), clk_smp 0.461 ns, clk_meas 1.722 ns, hclk 0.364 ns; partition trees 0.400 ns and 0.393 ns in `sqm_corr_route_4` | `make check-clock-targets` (commit 3578126) on `sqm_top_route_5` |
 | Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss: partition slow setup -0.208 ns, top slow clk_smp to clk_core setup -0.012 ns and skew 0.956 ns, flat slow setup -1.114 ns | `make check-crossings` on `sqm_top_route_5` |
@@ -125,9 +127,9 @@ Open:
   `flow/lib/eco_route.tcl`, tested on a repeat of the partition's ECO (0 violations, 0 opens, every
   other wire identical, 49 minutes), but the ECO stage does not use them yet, and antenna repair
   after them is not done.
-- The top routed against `sqm_corr_route_4` (`sqm_top_route_7`) has no sign-off run yet, so the
-  top's sign-off figures in the table are those of `sqm_top_route_5` and `signoff_5`: shift-mode
-  hold -0.070 ns, one kept feed at 337.8 fF, DRC inside the partition, `levels`. Its flow figures
+- The top routed against `sqm_corr_route_4` (`sqm_top_route_7`) has only the first checks of its
+  sign-off run (`signoff_7`): two small hold misses. Its DRC, LVS and `levels` are not judged, and
+  they will look inside the partition while the partition has no passing run. Its flow figures
   show the partition pins 0.48 to 0.64 ns apart after routing (review row K1).
 - Clock targets, crossings and flat timing miss as listed in `signoff/pending`; the review rows
   K1 to K8 are the design work left on the distribution (trunk layers and post-route pin balance,
