@@ -16,7 +16,9 @@ RTL_sqm_corr := $(RTL_COMMON) $(sort $(wildcard rtl/corr/*.sv))
 RTL_sqm_top := $(RTL_sqm_corr) $(sort $(wildcard rtl/top/*.sv rtl/engine/*.sv))
 # Procedures of the stages through placement; later stages name their own
 FLOW_LIB := flow/lib/common.tcl flow/lib/kit.tcl flow/lib/tracks.tcl
-BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/eco_route.tcl
+BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl
+# ECO procedures, read by the ECO and final stages alone
+ECO_LIB := flow/lib/eco_route.tcl
 
 # Run a stage only when the content of its inputs differs from what made its output.
 # Arguments: block, stage script, output, inputs, tool and its environment
@@ -81,10 +83,10 @@ $(1)-extract: $(1)-route
 	$$(call run_stage,$(1),extract,5_2_route.spef,$$($(1)_DIR)/5_2_route.odb flow/stages/extract.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-eco: $(1)-extract
-	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
+	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
 
 $(1)-final: $(1)-eco
-	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
+	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
 
 $(1)-gds: $(1)-final $(4)
 	$$(call run_stage,$(1),gds,6_final.gds,$$($(1)_DIR)/6_final.def flow/stages/gds.tcl flow/stages/gds.py $$($(1)_SETUP) $(5),$(OPENROAD))

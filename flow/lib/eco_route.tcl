@@ -1,4 +1,193 @@
-# Incremental ECO routing
+# ECO procedures: the record of a repair, the incremental routing of its changed nets and
+# the connectivity check of the final database. Only the ECO and final stages read this file,
+# so that a change here rebuilds no earlier stage.
+
+# Record each instance's master, location and nets, ahead of an ECO
+proc record_instances {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $record
+}
+
+# Return the signal nets on which an ECO added, removed, resized or moved a cell, or swapped
+# the nets on its pins. A pin swap keeps the cell's master and location, and a swapped net left
+# with its old wire lost its driver: net21555, one of three open nets after the partition's ECO
+# (run sqm_corr_route_3).
+proc changed_nets {record} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    if {[dict exists $record $name] && [dict get $record $name] eq [list {*}$now $nets]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set names [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name entry} $record {
+    if {![dict exists $present $name]} {
+      foreach net [lindex $entry 2] {
+        dict set names $net 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Open an ECO on the routed database: fillers out, global routing incremental. The nets of
+# the block's signal ports are kept as routed, so that repair pads behind the ports' own
+# buffers: a hold round on the routed top that buffered two scan input nets left them
+# unconnected in detailed routing (DRT-0206, run sqm_top_route_4).
+proc begin_eco {} {
+  set ::eco_record [record_instances]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Lock every cell that an ECO record holds unchanged, so that legalization moves only new and
+# resized cells; returns the locked cells
+proc lock_unchanged_cells {record} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $record $name]} continue
+    if {[lrange [dict get $record $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Drop the wires of the nets whose cells changed since a record, so that they are routed again
+proc unroute_changed_nets {record} {
+  set nets [changed_nets $record]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength $nets]
+}
+
+# Route an ECO's details, and route again where the router stops on a pin without an access
+# point (DRT-1231): an unchanged cell beside a new or resized one can lose its access points,
+# and unrouting that pin's net lets the router find new ones
+proc route_eco_details {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_details $report} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt > 6 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: [expr {[llength $pins] / 2}] pins without an access point, their nets unrouted (attempt $attempt)"
+  }
+}
+
+# Close an ECO: legalize the new and resized cells with every other cell locked, a site
+# apart from their neighbours, route the nets whose cells changed again, and give the new wires
+# their diodes on the global routes before detailed routing. Abutting an unchanged cell, a new
+# cell can take its pins' last access points (DRT-1231 on six pins of the partition's ECO).
+# Repaired only after detailed routing, the partition's first ECO left 49 nets to repair, and
+# each round is a detailed route of the whole block. The incremental global route is allowed
+# congestion: on the routed partition at 61% it reported congestion for 25 changed nets
+# (GRT-0116), and the detailed route that followed ended with no violation.
+proc end_eco {stage} {
+  set locked [lock_unchanged_cells $::eco_record]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  puts "ECO: routing [unroute_changed_nets $::eco_record] changed nets again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/reports/$stage.congestion.rpt
+
+  set record [record_instances]
+  repair_antennas_on_kept_nets $::diode_cell -iterations 5 -ratio_margin 30
+  puts "ECO: routing [unroute_changed_nets $record] nets with new diodes again"
+  set_placement_padding -global -left 0 -right 0
+  unlock_cells $locked
+  filler_placement $::filler_cells
+  check_placement -verbose
+  global_connect
+  route_eco_details $::build_dir/reports/$stage.drc.rpt
+
+  # Each later round repairs inside an incremental global route as well: repaired outside it,
+  # the detailed route stopped on congested guides (DRT-0352, run sqm_corr_route_3's ECO)
+  set round 0
+  while {[check_antennas] > 0 && $round < 4} {
+    remove_fillers
+    set record [record_instances]
+    set locked [lock_unchanged_cells $record]
+    set_placement_padding -global -left 1 -right 1
+    global_route -start_incremental
+    repair_antennas_on_kept_nets $::diode_cell -ratio_margin 10
+    puts "ECO: routing [unroute_changed_nets $record] nets with new diodes again"
+    global_route -end_incremental -allow_congestion
+    set_placement_padding -global -left 0 -right 0
+    unlock_cells $locked
+    filler_placement $::filler_cells
+    global_connect
+    route_eco_details $::build_dir/reports/$stage.drc.rpt
+    incr round
+  }
+  check_antennas -report_file $::build_dir/reports/$stage.antennas.txt
+  set violations [count_violations $::build_dir/reports/$stage.drc.rpt]
+  puts "Router violations: $violations"
+  if {$violations > 0} {
+    error "ECO: the detailed route left $violations violations"
+  }
+}
+
 
 # Return the signal nets that an ECO changed, pin swaps included (changed_nets)
 proc eco_changed_nets {record} {

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
+source flow/lib/eco_route.tcl
 # Corners of the session: a block's setup may name fewer (eco_corners), where several corners
 # in one session would mix a divided clock's latencies
 if {![info exists eco_corners]} {
