@@ -65,6 +65,7 @@ proc changed_nets {record} {
 # unconnected in detailed routing (DRT-0206, run sqm_top_route_4).
 proc begin_eco {} {
   set ::eco_record [record_instances]
+  set ::eco_wires [record_wires]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -106,86 +107,58 @@ proc unroute_changed_nets {record} {
   return [llength $nets]
 }
 
-# Route an ECO's details, and route again where the router stops on a pin without an access
-# point (DRT-1231): an unchanged cell beside a new or resized one can lose its access points,
-# and unrouting that pin's net lets the router find new ones
-proc route_eco_details {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_details $report} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt > 6 || [llength $pins] == 0} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: [expr {[llength $pins] / 2}] pins without an access point, their nets unrouted (attempt $attempt)"
-  }
-}
-
 # Close an ECO: legalize the new and resized cells with every other cell locked, a site
-# apart from their neighbours, route the nets whose cells changed again, and give the new wires
-# their diodes on the global routes before detailed routing. Abutting an unchanged cell, a new
-# cell can take its pins' last access points (DRT-1231 on six pins of the partition's ECO).
-# Repaired only after detailed routing, the partition's first ECO left 49 nets to repair, and
-# each round is a detailed route of the whole block. The incremental global route is allowed
-# congestion: on the routed partition at 61% it reported congestion for 25 changed nets
-# (GRT-0116), and the detailed route that followed ended with no violation.
+# apart from their neighbours, give the changed nets new global routes and their diodes, and
+# route in detail only those nets, with every other wire held as it is (route_eco_nets).
+# Abutting an unchanged cell, a new cell can take its pins' last access points (DRT-1231 on
+# six pins of the partition's first ECO). The incremental global route is allowed congestion:
+# on the routed partition at 61% it reported congestion for 25 changed nets (GRT-0116). A
+# detailed route of the whole block after the ECO moved every wire and did not converge
+# (46,600 violations after three iterations, run sqm_corr_route_4), and one that converged
+# left three nets open (run sqm_corr_route_3), hence the held route.
 proc end_eco {stage} {
+  set report $::build_dir/reports/$stage.drc.rpt
   set locked [lock_unchanged_cells $::eco_record]
   set_placement_padding -global -left 1 -right 1
   detailed_placement
-  puts "ECO: routing [unroute_changed_nets $::eco_record] changed nets again"
+  puts "ECO: [unroute_changed_nets $::eco_record] changed nets get new global routes"
   global_route -end_incremental -allow_congestion -congestion_report_file $::build_dir/reports/$stage.congestion.rpt
-
-  set record [record_instances]
   repair_antennas_on_kept_nets $::diode_cell -iterations 5 -ratio_margin 30
-  puts "ECO: routing [unroute_changed_nets $record] nets with new diodes again"
   set_placement_padding -global -left 0 -right 0
   unlock_cells $locked
   filler_placement $::filler_cells
   check_placement -verbose
   global_connect
-  route_eco_details $::build_dir/reports/$stage.drc.rpt
+  set nets [unroute_eco_nets $::eco_record $::eco_wires]
+  puts "ECO: routing [llength $nets] nets in detail, every other wire held"
+  set released [route_eco_nets $nets $report]
+  check_open_nets [concat $nets $released]
 
-  # Each later round repairs inside an incremental global route as well: repaired outside it,
-  # the detailed route stopped on congested guides (DRT-0352, run sqm_corr_route_3's ECO)
+  # Each later antenna round repairs inside an incremental global route as well: repaired
+  # outside it, the detailed route stopped on congested guides (DRT-0352, run
+  # sqm_corr_route_3's ECO)
   set round 0
   while {[check_antennas] > 0 && $round < 4} {
     remove_fillers
     set record [record_instances]
+    set wires [record_wires]
     set locked [lock_unchanged_cells $record]
     set_placement_padding -global -left 1 -right 1
     global_route -start_incremental
     repair_antennas_on_kept_nets $::diode_cell -ratio_margin 10
-    puts "ECO: routing [unroute_changed_nets $record] nets with new diodes again"
+    puts "ECO: [unroute_changed_nets $record] nets with new diodes get new global routes"
     global_route -end_incremental -allow_congestion
     set_placement_padding -global -left 0 -right 0
     unlock_cells $locked
     filler_placement $::filler_cells
     global_connect
-    route_eco_details $::build_dir/reports/$stage.drc.rpt
+    set nets [unroute_eco_nets $record $wires]
+    set released [route_eco_nets $nets $report]
+    check_open_nets [concat $nets $released]
     incr round
   }
-  check_antennas -report_file $::build_dir/reports/$stage.antennas.txt
-  set violations [count_violations $::build_dir/reports/$stage.drc.rpt]
-  puts "Router violations: $violations"
-  if {$violations > 0} {
-    error "ECO: the detailed route left $violations violations"
-  }
+  set antennas [check_antennas -report_file $::build_dir/reports/$stage.antennas.txt]
+  puts "ECO: $antennas antenna violations after $round later rounds"
 }
 
 
@@ -477,6 +450,31 @@ proc read_nets {file} {
   return $nets
 }
 
+# Return the nets of pins named as INSTANCE/PIN, escaped or not
+proc pin_nets {pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "pin_nets: no instance $name"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pin_nets: no net on $pin"
+    }
+    if {[[$iterm getNet] getName] ni [lmap net $nets {$net getName}]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
 # Router iterations of a trial route
 set eco_trial_iterations 5
 
@@ -509,8 +507,18 @@ close $channel
   puts $channel [string map [list FOLDER $folder ITERATIONS $::eco_trial_iterations] $script]
   close $channel
   file delete $folder/violations.txt
-  if {[catch {exec [info nameofexecutable] -no_init -exit $folder/trial.tcl > $folder/trial.log 2>@1} message]} {
-    error "trial_eco_route: trial route failed, see $folder/trial.log: $message"
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+  if {[catch {exec [info nameofexecutable] -no_init -threads $threads -exit $folder/trial.tcl > $folder/trial.log 2>@1} message]} {
+    # A pin of a held net that lost its access points beside a new cell stops the router
+    # (DRT-1231); that net is then released as well
+    set channel [open $folder/trial.log]
+    set log [read $channel]
+    close $channel
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {[llength $pins] == 0} {
+      error "trial_eco_route: trial route failed, see $folder/trial.log: $message"
+    }
+    return [list -1 [pin_nets [lmap {line pin} $pins {set pin}]]]
   }
   if {![file exists $folder/violations.txt]} {
     error "trial_eco_route: trial route wrote no result, see $folder/trial.log"
@@ -530,8 +538,18 @@ close $channel
 proc route_eco_nets {nets report} {
   set folder [file rootname $report].trial
   set released {}
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     lassign [trial_eco_route $nets $released $folder] violations blocking
+    if {$violations < 0} {
+      set known [lmap net [concat $nets $released] {$net getName}]
+      set new [lmap net $blocking {expr {[$net getName] in $known ? [continue] : $net}}]
+      if {[llength $new] == 0} {
+        error "route_eco_nets: pins of routed or released nets have no access point, see $folder/trial.log"
+      }
+      puts "ECO route trial $round: stopped on [llength $new] held nets whose pins lost their access points"
+      lappend released {*}$new
+      continue
+    }
     puts "ECO route trial $round: $violations violations, [llength $blocking] held nets named in them"
     if {$violations == 0 || [llength $blocking] == 0} break
     lappend released {*}$blocking

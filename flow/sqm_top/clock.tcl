@@ -1,5 +1,14 @@
 # Top level clock trees
 
+# Build and balance the trees with the slow corner alone. With the slow and fast corners in
+# one session, a divided clock takes a mixed latency up to its divider: the tree stage read
+# clk_meas at the clock unit's output 0.4 ns earlier than a session of the slow corner alone
+# does, as sign-off times it, balanced the unit and the partitions' pins on that figure, and
+# the partitions' clk_meas pins ended 0.48 to 0.64 ns after their clk_core pins once routed
+# (run sqm_top_route_7). Setup and electrical repair in the tree and global route stages bind
+# at the slow corner; hold is repaired in sessions of one corner each.
+set clock_corners {slow}
+
 # Route clock wires on Metal3 to Metal5, and estimate them on the horizontal and vertical
 # layers that carry most
 set clock_routing_layers Metal3-Metal5
@@ -78,9 +87,11 @@ proc move_loads {pins net} {
 
 # Lay buffers along a straight run, one every trunk step and the last at its end, and
 # return the net that leaves the last one
-proc lay_run {prefix input x0 y0 x1 y1 {last_master ""}} {
+proc lay_run {prefix input x0 y0 x1 y1 {last_master ""} {count 0}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  if {$count == 0} {
+    set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  }
   set net $input
   for {set i 1} {$i <= $count} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
@@ -188,6 +199,15 @@ proc tree_nets {roots} {
   return $nets
 }
 
+# Return the number of buffers on a run between two points east to west. The sides are
+# counted from the clock pin, so that the two trunks, whose clock unit outputs lie a few
+# microns apart, get the same buffers: counted from their own ends, the clk_core trunk's east
+# side took three buffers and the clk_meas trunk's two (run sqm_top_route_7).
+proc run_buffers {x0 x1} {
+  set length [expr {abs($x1 - $x0)}]
+  return [expr {max(1, int(ceil($length / $::trunk_step)))}]
+}
+
 # Run a trunk from a clock unit output to one clock pin of each partition, as a balanced tree:
 # down to the strip's south edge, east and west to a tap between each pair of partitions,
 # then to each pin. Every partition is reached through the same number of buffers.
@@ -217,10 +237,12 @@ proc build_partition_trunk {clock source pin offset} {
   foreach side {west east} members [list [lrange $partitions 0 $half-1] [lrange $partitions $half end]] {
     set xs [lmap name $members {lindex [dict get $pins $name] 1}]
     set tap_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set tap [lay_run ${clock}_trunk_$side $stem $unit_x $trunk_y $tap_x $trunk_y]
+    set tap [lay_run ${clock}_trunk_$side $stem $unit_x $trunk_y $tap_x $trunk_y "" \
+      [run_buffers [lindex [port_location clk_core] 0] $tap_x]]
     foreach name $members {
       lassign [dict get $pins $name] iterm pin_x pin_y
-      set end [lay_run ${clock}_trunk_$name $tap $tap_x $trunk_y $pin_x $trunk_y $::trunk_last_buffer]
+      set end [lay_run ${clock}_trunk_$name $tap $tap_x $trunk_y $pin_x $trunk_y $::trunk_last_buffer \
+        [run_buffers $tap_x $pin_x]]
       move_loads [list $iterm] $end
     }
   }
@@ -381,8 +403,8 @@ proc balance_unit_outputs {} {
 }
 
 # Delay the earlier of each partition's two clock pins ahead of its last trunk buffer, until
-# both pins are reached together
-proc balance_partition_pins {{parasitics -placement}} {
+# both pins are reached together; tag keeps a later round's buffer names apart
+proc balance_partition_pins {{parasitics -placement} {tag ""}} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $::hardened_blocks} continue
@@ -397,7 +419,7 @@ proc balance_partition_pins {{parasitics -placement}} {
           set last [$iterm getInst]
         }
       }
-      delay_pin [$last findITerm A] ${clock}_${name}_balance_$round
+      delay_pin [$last findITerm A] ${clock}_${name}_balance${tag}_$round
       incr count
       estimate_parasitics $parasitics
     }

@@ -81,3 +81,18 @@ proc before_global_route {} {
   check_placement -verbose
 }
 
+
+# Balance each partition's two clock pins again on the global route's wires, which the
+# detailed route follows. Balanced on placement's estimate, the pins' arrivals moved apart by
+# up to 0.2 ns once routed, since the trunks' wires came out faster than estimated by
+# different amounts (run sqm_top_route_7). The trunk nets are kept from repair, so they are
+# released for the delay buffers and kept again with them.
+proc after_global_route {} {
+  estimate_parasitics -global_routing
+  set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
+  unset_dont_touch $kept
+  balance_partition_pins -global_routing _routed
+  set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
+  set_dont_touch $kept
+  puts "Kept [llength $kept] trunk and balance nets again"
+}

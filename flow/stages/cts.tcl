@@ -4,9 +4,10 @@ source flow/lib/common.tcl
 source flow/lib/backend.tcl
 
 # Read the block's clock settings: flow/BLOCK/clock.tcl defines build_clock_trees, which
-# builds and balances every tree of the block on the placed database
+# builds and balances every tree of the block on the placed database, and may name the
+# corners of this session (clock_corners)
 read_clock_settings
-read_corner_views {slow fast}
+read_corner_views [expr {[info exists clock_corners] ? $clock_corners : {slow fast}}]
 read_db $build_dir/3_place.odb
 read_flow_constraints
 set_wire_parasitics

@@ -3,7 +3,10 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
-open_built_stage 4_cts.odb
+# The corners of the tree stage, where the block names them (clock_corners), so that a step
+# of the block's own that balances clocks measures them as in that stage
+read_clock_settings
+open_built_stage 4_cts.odb [expr {[info exists clock_corners] ? $clock_corners : {slow fast}}]
 
 # Run the block's own steps ahead of routing: flow/BLOCK/route.tcl, where it exists, defines
 # before_global_route, which edits the open database (the top puts antenna cells beside its
