@@ -113,3 +113,27 @@ record was written (DRC, LVS and the rest had not):
   pass.
 
 The fast-corner hold misses are those that the stopped ECO had repaired on the flow's wires.
+
+The run did not end: the session that started it stopped while DRC, LVS, ``levels``, ``antenna``
+and the mutant runs were still going, and every run stopped with it. The checks listed in its log
+(``lock`` to ``rtl``, 24 of them) had ended, all passing except ``slack`` (the hold misses above)
+and ``electrical``, which failed only because the pending row for the kept feed had nothing under
+it. DRC, LVS and ``levels`` of this top are therefore not judged.
+
+Cause of the partition pin offset
+---------------------------------
+
+Read again on the final database with the slow corner alone and the extracted wires
+(``6_final.odb``, ``6_final.spef``), the clock unit's outputs are 0.40 ns apart: clk_core leaves
+its mux at 0.984 ns and clk_meas at 1.388 ns. On the tree stage's database, read the same way
+with placement's wires, they are 0.956 and 1.345 ns: the gap was there before routing. The tree
+stage ran with the slow and fast corners loaded, and there a divided clock takes a mixed latency
+up to its divider; it read all three outputs at 0.90 to 0.93 ns, put its balance buffers on
+clk_meas and clk_smp, and balanced the partition pins to 2.53 to 2.61 ns on the same figure.
+Along the trunks, routing took another 0.05 to 0.16 ns apart: from the unit to the pins,
+clk_core takes 1.21 to 1.35 ns and clk_meas 1.42 to 1.45 ns once routed, and the clk_core
+trunk's east side has three buffers where clk_meas has two, since each side's buffer count was
+taken from its own end, a few microns apart. Routed, the pins are reached at 2.20 to 2.33 ns
+(clk_core) and 2.80 to 2.84 ns (clk_meas). The tree and global route stages of the top now run
+with the slow corner alone, both trunks take their buffer counts from the clock pin, and the
+global route stage balances the pins again on its wires (commit 86f0bee).
