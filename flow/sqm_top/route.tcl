@@ -82,16 +82,66 @@ proc before_global_route {} {
 }
 
 
-# Balance each partition's two clock pins again on the global route's wires, which the
-# detailed route follows. Balanced on placement's estimate, the pins' arrivals moved apart by
-# up to 0.2 ns once routed, since the trunks' wires came out faster than estimated by
-# different amounts (run sqm_top_route_7). The trunk nets are kept from repair, so they are
-# released for the delay buffers and kept again with them.
+# Bring every partition clock pin, of both clocks, within a window of the latest one on the
+# global route's wires, which the detailed route follows, with a delay buffer in front of a
+# pin's last trunk buffer. Balanced on placement's estimate alone, the routed pins of each
+# partition came 0.48 to 0.64 ns apart (run sqm_top_route_7), and on the global route's wires
+# of the next tree the pins of one clock spread over 0.27 ns once each partition's pair was
+# balanced alone. Delaying the early pins leaves the latest, and so the insertion delay, as
+# it is. The target is held for the whole pass, so a pin that a buffer takes past it ends at
+# most one buffer's delay less the window after it.
+set pin_window 0.10
+
+proc balance_all_partition_pins {} {
+  set block [ord::get_db_block]
+  set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $::hardened_blocks ? [$inst getName] : [continue]}}]]
+  set arrivals [dict create]
+  foreach name $partitions {
+    foreach clock {clk_core clk_meas} {
+      dict set arrivals $name/$clock [pin_latency $clock $name/$clock]
+    }
+  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set count 0
+  for {set round 0} {$round < 8} {incr round} {
+    set early [dict keys [dict filter $arrivals script {pin time} {expr {$target - $time > $::pin_window}}]]
+    if {[llength $early] == 0} break
+    foreach pin $early {
+      lassign [split $pin /] name clock
+      foreach iterm [[[[$block findInst $name] findITerm $clock] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set last [$iterm getInst]
+        }
+      }
+      delay_pin [$last findITerm A] ${clock}_${name}_balance_routed_$round
+      incr count
+    }
+    estimate_parasitics -global_routing
+    foreach pin $early {
+      lassign [split $pin /] name clock
+      dict set arrivals $pin [pin_latency $clock $pin]
+    }
+  }
+  dict for {pin time} $arrivals {
+    puts [format "%s at %.3f ns" $pin $time]
+  }
+  puts [format "Balanced the partitions' clock pins to %.3f ns with %d buffers; they spread over %.3f ns" \
+    $target $count [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
+}
+
+# Balance the pins inside the stage's incremental global route, then route the new buffers'
+# nets, so that the repair that follows reads every net from a global route (with the new
+# nets unrouted, repair stopped on EST-0104). The trunk nets are kept from repair, so they
+# are released for the delay buffers and kept again with them.
 proc after_global_route {} {
   estimate_parasitics -global_routing
-  set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
-  unset_dont_touch $kept
-  balance_partition_pins -global_routing _routed
+  unset_dont_touch [get_nets {*_trunk_*_out}]
+  balance_all_partition_pins
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
   set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
   set_dont_touch $kept
   puts "Kept [llength $kept] trunk and balance nets again"
