@@ -6,7 +6,7 @@
 # attempts, run sqm_corr_eco_1), and repair_timing cannot buffer on extracted wires (RSZ-0075).
 # Hold is not padded to its margin while it is met: 106 hold buffers for 0.05 ns more congested
 # the incremental global route (GRT-0116).
-proc eco_repair {} {
+proc eco_repair {stage} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
@@ -24,5 +24,5 @@ proc eco_repair {} {
   }
   puts [format "ECO: worst setup slack %.3f ns, worst hold slack %.3f ns after repair, on the wires as extracted" \
     [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-  end_eco 5_3_eco
+  end_eco $stage
 }

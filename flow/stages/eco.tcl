@@ -4,34 +4,66 @@ source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
 source flow/lib/eco_route.tcl
-# Corners of the session: a block's setup may name fewer (eco_corners), where several corners
-# in one session would mix a divided clock's latencies
-if {![info exists eco_corners]} {
-  set eco_corners {slow fast}
-}
-open_built_stage 5_2_route.odb $eco_corners
 
-# Read the routed wires' parasitics from the extraction stage, each corner with its wire
-# capacitance; extracting in this session would drop the router's patches, and an ECO
-# routed on top of that stopped with DRT-1010
-foreach corner $corners {
-  read_corner_spef $corner $build_dir/5_2_route.spef
-}
-report_clock_trees 5_2_route
-report_corner_slack 5_2_route
-report_timing_summary 5_2_route
-
-# Repair what routing left: flow/BLOCK/eco.tcl, where it exists, defines eco_repair, which
-# works on the routed database with its extracted parasitics and routes its changes
-# incrementally (begin_eco and end_eco)
-if {[file exists flow/$block_name/eco.tcl]} {
-  source flow/$block_name/eco.tcl
-  eco_repair
+# Passes of the ECO, each a mode and the corners loaded together, run one after the other in
+# sessions of their own on the database that the last one wrote. A block's setup may name
+# them (eco_passes); by default one functional pass at the block's eco_corners, or at the slow
+# and fast corners. A block with a divided clock repairs its functional mode at the fast
+# corner alone, since with the slow corner in the same session the divided clock takes the
+# slow corner's latency up to its divider at the fast one too; a mode without a divided clock
+# can load every corner.
+if {![info exists eco_passes]} {
+  set eco_passes [list [list func [expr {[info exists eco_corners] ? $eco_corners : {slow fast}}]]]
 }
 
-# Keep the routed database as it is when nothing was repaired
-if {[info exists ::eco_record]} {
-  write_db $build_dir/5_3_eco.odb
+# Open a pass: its input database at its corners, with the routed wires' parasitics from the
+# extraction stage, each corner with its wire capacitance. Extracting in this session would
+# drop the router's patches, and an ECO routed on top of that stopped with DRT-1010. Nets that
+# an earlier pass changed keep their parasitics from before it, or have none where they are
+# new.
+proc open_eco_pass {database mode corners} {
+  open_built_stage $database $corners
+  if {$mode ne "func"} {
+    read_constraints $::sdc_files($mode)
+  }
+  foreach corner $::corners {
+    read_corner_spef $corner $::build_dir/5_2_route.spef
+  }
+}
+
+# One pass: report, repair with the block's eco_repair (flow/BLOCK/eco.tcl, which works on
+# the open database and routes its changes incrementally with begin_eco and end_eco), and
+# write the pass's database, which is its input as it was where nothing was repaired
+proc run_eco_pass {mode corners input output} {
+  open_eco_pass $input $mode $corners
+  puts "ECO pass: $mode at $corners on $input"
+  set stage [file rootname $output]
+  report_clock_trees $stage.before
+  report_corner_slack $stage.before
+  report_timing_summary $stage.before
+  if {[file exists flow/$::block_name/eco.tcl]} {
+    source flow/$::block_name/eco.tcl
+    eco_repair $stage
+  }
+  if {[info exists ::eco_record]} {
+    write_db $::build_dir/$output
+  } else {
+    file copy -force $::build_dir/$input $::build_dir/$output
+  }
+}
+
+if {[info exists ::env(ECO_PASS)]} {
+  run_eco_pass {*}$::env(ECO_PASS)
 } else {
-  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  set input 5_2_route.odb
+  set index 0
+  foreach pass $eco_passes {
+    lassign $pass mode corners
+    set output [expr {$index == [llength $eco_passes] - 1 ? "5_3_eco.odb" : "5_3_eco_$index.odb"}]
+    set ::env(ECO_PASS) [list $mode $corners $input $output]
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/eco.tcl >@ stdout 2>@ stderr
+    unset ::env(ECO_PASS)
+    set input $output
+    incr index
+  }
 }
