@@ -1,5 +1,15 @@
 # Top level timing repair after routing
 
+# Passes: hold in the functional mode at the fast corner alone, since with the slow corner in
+# the same session the divided clk_meas takes the slow corner's latency up to its divider at
+# the fast one too, then hold in shift mode, which divides no clock, at every corner. Shift
+# hold at the slow corner was left 0.020 ns short on a front-end input by the functional pass
+# alone (signoff_7 on sqm_top_route_7). These replace the setup's eco_corners.
+set eco_passes {
+  {func fast}
+  {shift {slow typical fast}}
+}
+
 # Hold margin on the extracted wires, which carry the fast corner's capacitance as at sign-off
 set eco_hold_margin 0.03
 

@@ -91,15 +91,10 @@ set scan_root_clock_pin u_clock_reset.u_root_mux.u_mux/X
 # missed setup by 0.87 ns at placement (run sqm_top_route_1)
 set scan_join_nearest 1
 
-# The ECO on the routed top repairs hold in two passes: the functional mode at the fast corner
-# alone, since with the slow corner in the same session the divided clk_meas takes the slow
-# corner's latency up to its divider at the fast one too, then shift mode, which divides no
-# clock, at every corner. Shift hold at the slow corner was left 0.020 ns short on a front-end
-# input by the functional pass alone (signoff_7 on sqm_top_route_7).
-set eco_passes {
-  {func fast}
-  {shift {slow typical fast}}
-}
+# The ECO on the routed top repairs hold at the fast corner alone: with the slow corner in the
+# same session, the divided clk_meas takes the slow corner's latency up to its divider at the
+# fast one too
+set eco_corners {fast}
 
 # Buffers that feed the RTL's delay cells. A sg13g2_buf_1 drove 338 fF of kept net to an
 # alignment delay cell at the slow corner, against its 300 fF (run sqm_top_route_5)

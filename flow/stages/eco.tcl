@@ -5,9 +5,16 @@ source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
 source flow/lib/eco_route.tcl
 
+# The block's repair: flow/BLOCK/eco.tcl, where it exists, defines eco_repair, which works on
+# the open database and routes its changes incrementally (begin_eco and end_eco), and may name
+# the passes (eco_passes)
+if {[file exists flow/$block_name/eco.tcl]} {
+  source flow/$block_name/eco.tcl
+}
+
 # Passes of the ECO, each a mode and the corners loaded together, run one after the other in
-# sessions of their own on the database that the last one wrote. A block's setup may name
-# them (eco_passes); by default one functional pass at the block's eco_corners, or at the slow
+# sessions of their own on the database that the last one wrote. A block may name them
+# (eco_passes); by default one functional pass at the block's eco_corners, or at the slow
 # and fast corners. A block with a divided clock repairs its functional mode at the fast
 # corner alone, since with the slow corner in the same session the divided clock takes the
 # slow corner's latency up to its divider at the fast one too; a mode without a divided clock
@@ -31,9 +38,8 @@ proc open_eco_pass {database mode corners} {
   }
 }
 
-# One pass: report, repair with the block's eco_repair (flow/BLOCK/eco.tcl, which works on
-# the open database and routes its changes incrementally with begin_eco and end_eco), and
-# write the pass's database, which is its input as it was where nothing was repaired
+# One pass: report, repair with the block's eco_repair, and write the pass's database, which
+# is its input as it was where nothing was repaired
 proc run_eco_pass {mode corners input output} {
   open_eco_pass $input $mode $corners
   puts "ECO pass: $mode at $corners on $input"
@@ -41,8 +47,7 @@ proc run_eco_pass {mode corners input output} {
   report_clock_trees $stage.before
   report_corner_slack $stage.before
   report_timing_summary $stage.before
-  if {[file exists flow/$::block_name/eco.tcl]} {
-    source flow/$::block_name/eco.tcl
+  if {[info procs eco_repair] ne ""} {
     eco_repair $stage
   }
   if {[info exists ::eco_record]} {
