@@ -131,8 +131,8 @@ proc balance_all_partition_pins {} {
 }
 
 # Balance the pins inside the stage's incremental global route, then route the new buffers'
-# nets, so that the repair that follows reads every net from a global route (with the new
-# nets unrouted, repair stopped on EST-0104). The trunk nets are kept from repair, so they
+# nets and estimate the wires again before the next incremental route opens, as the stage
+# does: estimated inside it, repair stopped on EST-0104. The trunk nets are kept from repair, so they
 # are released for the delay buffers and kept again with them.
 proc after_global_route {} {
   estimate_parasitics -global_routing
@@ -140,8 +140,8 @@ proc after_global_route {} {
   balance_all_partition_pins
   detailed_placement
   global_route -end_incremental -allow_congestion
-  global_route -start_incremental
   estimate_parasitics -global_routing
+  global_route -start_incremental
   set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
   set_dont_touch $kept
   puts "Kept [llength $kept] trunk and balance nets again"
