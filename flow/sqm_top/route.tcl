@@ -130,19 +130,21 @@ proc balance_all_partition_pins {} {
     $target $count [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
 }
 
-# Balance the pins inside the stage's incremental global route, then route the new buffers'
-# nets and estimate the wires again before the next incremental route opens, as the stage
-# does: estimated inside it, repair stopped on EST-0104. The trunk nets are kept from repair, so they
-# are released for the delay buffers and kept again with them.
+# Balance the pins on the global route's wires, legalize the delay buffers and route the
+# whole top again, so that every net has a global route for the repair that follows: routed
+# inside an incremental route, the new cells stopped it (EST-0104). A global route of the
+# top takes about a minute. The trunk nets are kept from repair, so they are released for the
+# delay buffers and kept again with them.
 proc after_global_route {} {
-  estimate_parasitics -global_routing
   unset_dont_touch [get_nets {*_trunk_*_out}]
   balance_all_partition_pins
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental
   set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
   set_dont_touch $kept
   puts "Kept [llength $kept] trunk and balance nets again"
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 50 -congestion_report_file $::build_dir/reports/5_1_global_route.balanced.congestion.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack 5_1_routed_balanced
 }
