@@ -91,6 +91,7 @@ proc before_global_route {} {
 # it is. The target is held for the whole pass, so a pin that a buffer takes past it ends at
 # most one buffer's delay less the window after it.
 set pin_window 0.10
+set pin_delay_cell sg13g2_buf_1
 
 proc balance_all_partition_pins {} {
   set block [ord::get_db_block]
@@ -114,10 +115,11 @@ proc balance_all_partition_pins {} {
           set last [$iterm getInst]
         }
       }
-      delay_pin [$last findITerm A] ${clock}_${name}_balance_routed_$round
+      set buffer ${clock}_${name}_balance_routed_$round
+      insert_buffer -buffer_cell $::pin_delay_cell -load_pins [get_pins [$last getName]/A] \
+        -buffer_name $buffer -net_name ${buffer}_out
       incr count
     }
-    estimate_parasitics -global_routing
     foreach pin $early {
       lassign [split $pin /] name clock
       dict set arrivals $pin [pin_latency $clock $pin]
@@ -130,21 +132,15 @@ proc balance_all_partition_pins {} {
     $target $count [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
 }
 
-# Balance the pins on the global route's wires, legalize the delay buffers and route the
-# whole top again, so that every net has a global route for the repair that follows: routed
-# inside an incremental route, the new cells stopped it (EST-0104). A global route of the
-# top takes about a minute. The trunk nets are kept from repair, so they are released for the
-# delay buffers and kept again with them.
+# Balance the pins inside the stage's incremental global route, through the resizer, which
+# keeps the wires' estimate and the incremental route up to date: a buffer made directly in
+# the database there stopped the repair that follows (EST-0104). A sg13g2_buf_1 in front of a
+# last trunk buffer delays its pin by about 0.18 ns at the slow corner. The trunk nets are
+# kept from repair, so they are released for the delay buffers and kept again with them.
 proc after_global_route {} {
   unset_dont_touch [get_nets {*_trunk_*_out}]
   balance_all_partition_pins
-  set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out}]
+  set kept [get_nets -quiet {*_trunk_*_out *_balance_*_out*}]
   set_dont_touch $kept
   puts "Kept [llength $kept] trunk and balance nets again"
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  global_route -congestion_iterations 50 -congestion_report_file $::build_dir/reports/5_1_global_route.balanced.congestion.rpt
-  estimate_parasitics -global_routing
-  report_corner_slack 5_1_routed_balanced
 }

@@ -22,13 +22,9 @@ estimate_parasitics -global_routing
 report_corner_slack 5_1_routed_before_repair
 
 # Run the block's own steps on the routed wires, where flow/BLOCK/route.tcl defines
-# after_global_route, which leaves every net globally routed and the wires estimated from
-# the routes. Cells added inside an incremental route stopped the repair below (EST-0104).
-if {[info procs after_global_route] ne ""} {
-  after_global_route
-}
-
-# Repair slew, capacitance and setup on the routed wires, which
+# after_global_route, inside the incremental route, so that the cells that it adds through
+# the resizer are routed with the repair's (cells made directly in the database there
+# stopped the repair with EST-0104); then repair slew, capacitance and setup on the routed wires, which
 # are longer than placement's estimate (the partition lost 0.66 ns from the tree to global
 # route in run sqm_corr_route_1, and its SRAM outputs passed their 64 fF limit only once
 # routed), then route the changed nets again. Setup is repaired by sizing, pin swaps and
@@ -36,6 +32,9 @@ if {[info procs after_global_route] ne ""} {
 # ended 1.93 ns short once legalized, and removing buffers once the router holds the nets
 # crashed it (in GlobalRouter::removeNet) or broke its edge usage (GRT-0228).
 global_route -start_incremental
+if {[info procs after_global_route] ne ""} {
+  after_global_route
+}
 repair_electrical
 repair_timing -setup -setup_margin [expr {[info exists route_setup_margin] ? $route_setup_margin : 0.0}] -repair_tns 100 -skip_buffering -skip_buffer_removal
 if {[info exists route_hold_repair] && $route_hold_repair} {
