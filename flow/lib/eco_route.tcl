@@ -134,33 +134,45 @@ proc end_eco {stage} {
   set released [route_eco_nets $nets $report]
   check_open_nets [concat $nets $released]
 
-  # Each later antenna round repairs inside an incremental global route as well: repaired
-  # outside it, the detailed route stopped on congested guides (DRT-0352, run
-  # sqm_corr_route_3's ECO)
-  set round 0
-  while {[check_antennas] > 0 && $round < 4} {
-    remove_fillers
-    set record [record_instances]
-    set wires [record_wires]
-    set locked [lock_unchanged_cells $record]
-    set_placement_padding -global -left 1 -right 1
-    global_route -start_incremental
-    repair_antennas_on_kept_nets $::diode_cell -ratio_margin 10
-    puts "ECO: [unroute_changed_nets $record] nets with new diodes get new global routes"
-    global_route -end_incremental -allow_congestion
-    set_placement_padding -global -left 0 -right 0
-    unlock_cells $locked
-    filler_placement $::filler_cells
-    global_connect
-    set nets [unroute_eco_nets $record $wires]
-    set released [route_eco_nets $nets $report]
-    check_open_nets [concat $nets $released]
-    incr round
-  }
+  # Antennas left after the route are repaired by a later pass in a session of its own
+  # (repair_routed_antennas): a second held route in one session stopped the router
+  # (DRT-0053, a test of this ECO on sqm_corr_route_4)
   set antennas [check_antennas -report_file $::build_dir/reports/$stage.antennas.txt]
-  puts "ECO: $antennas antenna violations after $round later rounds"
+  puts "ECO: $antennas antenna violations after the route"
+  set channel [open $::build_dir/reports/$stage.antenna_count w]
+  puts $channel $antennas
+  close $channel
 }
 
+
+# Repair the antennas that a routed database still breaks, inside an incremental global route
+# as well: repaired outside it, the detailed route stopped on congested guides (DRT-0352, run
+# sqm_corr_route_3's ECO). The diodes' nets are routed with every other wire held.
+proc repair_routed_antennas {stage} {
+  set report $::build_dir/reports/$stage.drc.rpt
+  remove_fillers
+  set record [record_instances]
+  set wires [record_wires]
+  set locked [lock_unchanged_cells $record]
+  set_placement_padding -global -left 1 -right 1
+  global_route -start_incremental
+  repair_antennas_on_kept_nets $::diode_cell -ratio_margin 10
+  puts "ECO: [unroute_changed_nets $record] nets with new diodes get new global routes"
+  global_route -end_incremental -allow_congestion
+  set_placement_padding -global -left 0 -right 0
+  unlock_cells $locked
+  filler_placement $::filler_cells
+  global_connect
+  set nets [unroute_eco_nets $record $wires]
+  set released [route_eco_nets $nets $report]
+  check_open_nets [concat $nets $released]
+  set antennas [check_antennas -report_file $::build_dir/reports/$stage.antennas.txt]
+  puts "ECO: $antennas antenna violations after the antenna pass"
+  set channel [open $::build_dir/reports/$stage.antenna_count w]
+  puts $channel $antennas
+  close $channel
+  set ::eco_record $record
+}
 
 # Return the signal nets that an ECO changed, pin swaps included (changed_nets)
 proc eco_changed_nets {record} {

@@ -9,6 +9,12 @@
 # at the slow corner; hold is repaired in sessions of one corner each.
 set clock_corners {slow}
 
+# Keep every clock net from timing repair once the trees are built. Setup repair after the
+# tree put sg13g2_buf_1 rebuffers on tree nets: two on a clk_core leaf at u_corr1's tap (runs
+# sqm_top_route_7 and the next trial), and a chain of five on a clk_smp leaf, which took six
+# clk_smp registers 0.6 ns past the rest (clk_smp skew 1.28 ns on the trial's global route).
+set keep_clock_nets 1
+
 # Route clock wires on Metal3 to Metal5, and estimate them on the horizontal and vertical
 # layers that carry most
 set clock_routing_layers Metal3-Metal5

@@ -27,6 +27,13 @@ estimate_parasitics -placement
 
 # Give a buffer of its own to each register that a long tree net reaches too slowly
 buffer_slow_clock_sinks $clock_sink_slew_limit
+
+# Keep the trees from the repair that follows, where the block asks for it (keep_clock_nets)
+if {[info exists keep_clock_nets] && $keep_clock_nets} {
+  set clock_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
+  set_dont_touch [get_nets $clock_nets]
+  puts "Kept [llength $clock_nets] clock nets from repair"
+}
 estimate_parasitics -placement
 report_clock_trees 4_1_tree
 report_corner_slack 4_1_tree

@@ -40,10 +40,16 @@ proc open_eco_pass {database mode corners} {
 
 # One pass: report, repair with the block's eco_repair, and write the pass's database, which
 # is its input as it was where nothing was repaired
-proc run_eco_pass {mode corners input output} {
+proc run_eco_pass {mode corners input output {kind timing}} {
   open_eco_pass $input $mode $corners
-  puts "ECO pass: $mode at $corners on $input"
+  puts "ECO pass: $mode at $corners on $input ($kind)"
   set stage [file rootname $output]
+  file delete $::build_dir/reports/$stage.antenna_count
+  if {$kind eq "antennas"} {
+    repair_routed_antennas $stage
+    write_db $::build_dir/$output
+    return
+  }
   report_clock_trees $stage.before
   report_corner_slack $stage.before
   report_timing_summary $stage.before
@@ -60,15 +66,29 @@ proc run_eco_pass {mode corners input output} {
 if {[info exists ::env(ECO_PASS)]} {
   run_eco_pass {*}$::env(ECO_PASS)
 } else {
+  # Each repair that leaves antennas is followed by up to three antenna passes
   set input 5_2_route.odb
   set index 0
   foreach pass $eco_passes {
     lassign $pass mode corners
-    set output [expr {$index == [llength $eco_passes] - 1 ? "5_3_eco.odb" : "5_3_eco_$index.odb"}]
-    set ::env(ECO_PASS) [list $mode $corners $input $output]
-    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/eco.tcl >@ stdout 2>@ stderr
-    unset ::env(ECO_PASS)
-    set input $output
-    incr index
+    set kind timing
+    set rounds 0
+    while {1} {
+      set output 5_3_eco_$index.odb
+      set ::env(ECO_PASS) [list $mode $corners $input $output $kind]
+      exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/eco.tcl >@ stdout 2>@ stderr
+      unset ::env(ECO_PASS)
+      set input $output
+      incr index
+      set count_file $build_dir/reports/5_3_eco_[expr {$index - 1}].antenna_count
+      if {![file exists $count_file]} break
+      set channel [open $count_file]
+      set antennas [string trim [read $channel]]
+      close $channel
+      if {$antennas == 0 || $rounds == 3} break
+      set kind antennas
+      incr rounds
+    }
   }
+  file copy -force $build_dir/$input $build_dir/5_3_eco.odb
 }
