@@ -24,7 +24,7 @@ ECO_LIB := flow/lib/eco_route.tcl
 # Arguments: block, stage script, output, inputs, tool and its environment
 define run_stage
 	@mkdir -p $(BUILD_ROOT)/$(1)/reports $(BUILD_ROOT)/$(1)/logs
-	@hash=$$(sha256sum $(4) | sha256sum | cut -d' ' -f1); \
+	@hash=$$(sha256sum $(4) | cut -d" " -f1 | sha256sum | cut -d" " -f1); \
 	stamp=$(BUILD_ROOT)/$(1)/$(3).hash; \
 	if [ -f $(BUILD_ROOT)/$(1)/$(3) ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 	  echo "$(1) $(2): up to date"; \
