@@ -29,9 +29,21 @@ if {![info exists eco_passes]} {
 # an earlier pass changed keep their parasitics from before it, or have none where they are
 # new.
 proc open_eco_pass {database mode corners} {
-  open_built_stage $database $corners
-  if {$mode ne "func"} {
+  if {$mode eq "func"} {
+    open_built_stage $database $corners
+  } else {
+    # The mode's constraints alone: open_built_stage reads the functional ones first, and an
+    # input delay with a reference pin cannot be replaced by the mode's (the top's shift pass
+    # stopped on scan_in[19] in the first build of commit 38360d6)
+    read_clock_settings
+    read_corner_views $corners
+    read_db $::build_dir/$database
+    set ::clock_tree_built 1
     read_constraints $::sdc_files($mode)
+    set_wire_parasitics
+    set_clock_wire_parasitics
+    set_backend_routing_layers
+    set_dont_use $::dont_use_cells
   }
   foreach corner $::corners {
     read_corner_spef $corner $::build_dir/5_2_route.spef
