@@ -33,3 +33,5 @@ sqm_corr_grt_trials,2026-12-22,sqm_corr,global route on the placement of sqm_cor
 sqm_top_trial_1,2026-12-22,sqm_top,hold ECO stopped with 250 router violations (against sqm_corr_route_3's abstract),50c666a,5,-0.036 at global route,-0.06,1.493,0.00,1.273,0.00,4.153,0.00,-0.125 fast before the ECO,0,250 after the ECO,,,sqm_top_route_7.rst
 sqm_top_route_7,2026-12-22,sqm_top,GDS (hold ECO stopped; final from the routed database),50c666a,5,+0.062 (1.12 C),0.00,1.566,0.00,1.726,0.00,5.600,0.00,-0.041 fast (0.88 C; 4 endpoints),0,0 router; 0 antenna nets,8473310,74 (partitions as macros),sqm_top_route_7.rst
 signoff_7,2026-12-22,sqm_top,whole sign-off run on sqm_top_route_7; stopped with the session before DRC/LVS/levels ended (not judged),50c666a,5,met,,,,,,,,-0.022 func fast (2 endpoints),0,not ended,,,sqm_top_route_7.rst
+sqm_corr_route_5,2026-12-22,sqm_corr,"GDS (ECO routed 38 nets: 0 violations, 0 opens)",38360d6,5,-0.023 (1.12 C),-0.02,,,+0.239 (1.12 C),0.00,,,+0.036 fast (0.88 C),0,0 router; 0 antenna nets,1145588,62,sqm_corr_route_5.rst
+signoff_8,2026-12-22,both,first make signoff of commit 38360d6: partition whole run fails only on a stale pending row; top build stopped in its shift ECO pass,38360d6,5,+0.140 corr,,,,,,,,+0.059 corr shift fast,0,partition DRC pass,1044610,62,signoff_8.rst
