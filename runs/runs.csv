@@ -35,3 +35,5 @@ sqm_top_route_7,2026-12-22,sqm_top,GDS (hold ECO stopped; final from the routed 
 signoff_7,2026-12-22,sqm_top,whole sign-off run on sqm_top_route_7; stopped with the session before DRC/LVS/levels ended (not judged),50c666a,5,met,,,,,,,,-0.022 func fast (2 endpoints),0,not ended,,,sqm_top_route_7.rst
 sqm_corr_route_5,2026-12-22,sqm_corr,"GDS (ECO routed 38 nets: 0 violations, 0 opens)",38360d6,5,-0.023 (1.12 C),-0.02,,,+0.239 (1.12 C),0.00,,,+0.036 fast (0.88 C),0,0 router; 0 antenna nets,1145588,62,sqm_corr_route_5.rst
 signoff_8,2026-12-22,both,first make signoff of commit 38360d6: partition whole run fails only on a stale pending row; top build stopped in its shift ECO pass,38360d6,5,+0.140 corr,,,,,,,,+0.059 corr shift fast,0,partition DRC pass,1044610,62,signoff_8.rst
+sqm_top_route_8,2026-12-22,sqm_top,"GDS against sqm_corr_route_5 (ECO shift pass: 45 nets, 0 violations)",8d78b6a,5,+0.117 (signoff_9),0.00,,,,,,,+0.037 fast (signoff_9),0,0 router; 0 antenna nets,8470416,74 (partitions as macros),signoff_9.rst
+signoff_9,2026-12-22,both,"make signoff of commit 8d78b6a on the build of signoff_8: SIGNOFF PASS sqm_corr; sqm_top fails only on a stale pending row; crossings, flat timing and clock targets miss at the slow corner",8d78b6a,5,+0.140 corr / +0.117 top,,,,,,,,+0.037 top fast,0,DRC and LVS pass at both levels,,,signoff_9.rst
