@@ -8,41 +8,33 @@ integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz cor
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs. The specification, interface, integration
 notes, test plan and design review are in `doc/`.
 
-![The routed top of sqm_top_route_7: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
+![The routed top of sqm_top_route_8: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
 
 ## State
 
-Both levels are built to GDS from the frozen RTL (with two post-freeze RTL changes, below).
-Nothing is signed off. The clock distribution was written anew in the specification (section
-Clocks and the budget under Budgets) and reviewed (`doc/design_review.rst`, rows K1 to K10, most
-of them open).
+**Not yet released.** In run `signoff_9` (`runs/signoff_9.rst`: `make signoff` of commit 8d78b6a
+on the build of `signoff_8`) the partition gives **SIGNOFF PASS** in both modes, and the top
+passes every check of its whole run (DRC, LVS, `levels`, setup +0.117 ns, hold +0.037 ns, every
+electrical limit, the die area goal) but failed on one stale pending row, which commit 95592f3
+removes. Three of the project's own checks still miss at the slow corner, and these are the open
+targets:
 
-The partition's latest layout is `sqm_corr_route_4` (`runs/sqm_corr_route_4.rst`), the first with
-the new partition trees: its clk_core tree reaches its latest sink at 2.054 ns with 0.400 ns of
-skew, against 2.636 and 0.678 ns before, and clk_core meets setup as routed without an ECO. Its
-whole sign-off run `signoff_6` (`runs/signoff_6.rst`) passes DRC, LVS, equivalence, crossings,
-gate-level runs and the die area goal, and fails setup by 0.227 ns on four read-port endpoints,
-shift-mode hold by 0.015 ns on four NCO inputs at the fast corner, and clock fanout (16 against 8)
-on ten gated branches. Its ECO was stopped because its detailed route did not converge, so the
-layout is the routed one. The flow has since changed for each of the three misses (commits
-d85b96a, f0c9279 and 2627ba2), judged on the global routes of a trial but not routed yet.
+- clock skew within clk_core 0.704 ns and within clk_meas 1.357 ns, and crossing skew 0.847 ns
+  flat, against 0.6 ns (insertion delay is met: 5.040 and 5.083 ns against 5.1);
+- flat timing in functional mode, setup -0.241 ns on 19 endpoints (a dump toggle of one partition
+  into its integration registers) and -0.078 ns on 8 (the NCO load into its clock gates);
+- the crossing report, on the same crossings.
 
-The top's latest signed-off layout is still `sqm_top_route_5` with `signoff_5`
-(`runs/signoff_5.rst`), built against the earlier partition. The off-grid Metal1 pin band in its
-DRC is explained: it is drawn so in the kit's 64x64 SRAM cell, and the top checks inside the
-partition only while the partition has no passing run of its own. A new top, `sqm_top_route_7`
-against `sqm_corr_route_4`, is routed with the root clock and trunks kept from repair, delay cells
-before `hrdata`, stronger kept feeds and kept delay cells fed again after scan stitching
-(`runs/sqm_top_route_7.rst`, and the picture above). The flow reads setup met at the slow corner
-and hold 0.041 ns short at the fast corner on 4 endpoints, whose ECO was stopped; the two clock
-pins of each partition came out of routing 0.48 to 0.64 ns apart, so that clk_meas reaches the
-partition flops at about 5.21 ns. The first checks of its sign-off run `signoff_7` pass setup and
-every electrical limit and miss hold by 0.022 ns on one path; the rest of that run had not ended
-when this was written.
+Their cause is the partition's clk_meas tree reaching some flops about 0.77 ns before clk_core's
+latest, with the two pins 0.14 ns apart at the top against a budget of 0.07, and the partition's
+constraints carrying the pin offset but not the top's share of the on-chip variation (review rows
+K1 to K4 in `doc/design_review.rst`). The fast corner and shift mode meet every target.
 
-Every miss stands in `signoff/pending` with its figure, and figures below name the run that made
-them. `sqm_corr_route_4` was built with the RTL of commit 50c666a and the flow of commit 806c11e
-(3c91f12 from its ECO on); the records were written on commit c3df5be and after.
+A `make signoff` of commit 95592f3 from an empty build folder (run `signoff_10`) was started to
+be the release run; its result is recorded in `runs/` only if it ended.
+
+The partition's layout is `sqm_corr_route_5` (`runs/sqm_corr_route_5.rst`) and the top's
+`sqm_top_route_8` (in `runs/signoff_9.rst`). Every figure below names the run that made it.
 
 ## Targets and results
 
@@ -50,7 +42,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | partition 14 of 14 on the RTL (commit 54d494f), 13 of 13 and 18 of 18 gate-level before the scan-capture run was added (`signoff_6`); top 15 of 15 on the RTL (commit 54d494f), 14 of 14 and 18 of 18 gate-level before `cmc_wrap` (`signoff_5`) | as named |
+| Bench runs pass on the RTL and the final netlists | all | partition 14 of 14 bench runs and 20 of 20 gate-level; top 15 of 15 and 20 of 20 | `signoff_9` |
 | All bench runs together | under 40 s | top 30.0 s for ten runs, partition 33.8 s for ten | sign-off bench checks on commit 54d494f |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
@@ -60,20 +52,20 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; #20 and #21 survive with written equivalence proofs | mutation run of 22 December 2026 on commit 2314980 |
 | Line and branch coverage of the RTL by the bench | 90% each | passes (3 of 3 items) | `signoff_6` |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,102 at `NUM_TAPS` 5, the nearest of 5 to 8 | `signoff_5`; `runs/num_taps.rst` for the choice |
-| Partition utilization, 2:1 outline | 56% | 56.1% placed (CI's floorplan check on commit e5400a7), 60% final in `sqm_corr_route_4`; die area 1,902,000 um2, the goal (`signoff_6`) | as named |
+| Partition utilization, 2:1 outline | 56% | 56.1% placed, 61.7% final; die area 1,901,952 um2 against the goal of 1,902,000; top 11,581,498 um2 against 11,581,500 | `make check-clock-targets` and sign-off goals in `signoff_9` |
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_route_5` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | +0.057 ns after the tree, -0.272 ns on the global routes | `sqm_corr_route_4` |
 | Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.295 ns | `sqm_top_route_5`, placement |
-| Routed setup, every corner | met | partition -0.227 ns at the slow corner (4 read-port endpoints), clk_core met (`signoff_6`); top met (first checks of `signoff_7` on `sqm_top_route_7`) | as named |
-| Routed hold, every corner and mode | met | partition -0.015 ns in shift mode at the fast corner (4 NCO inputs, `signoff_6`); top -0.022 ns at the fast corner (one scan-data path) and -0.020 ns in shift mode at the slow corner (one front-end input), the hrdata miss of `signoff_5` gone (first checks of `signoff_7`) | as named |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | partition: clock fanout 16 against 8 on ten gated branches (`signoff_6`); top passes, the kept feed included (first checks of `signoff_7`) | as named |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | clk_core 5.364 ns, clk_meas 5.591 ns at the slow corner with the earlier partition; the partition trees of `sqm_corr_route_4` reach their latest sinks 0.58 ns (clk_core) and 0.34 ns (clk_meas) sooner | `make check-clock-targets` on `sqm_top_route_5`; `sqm_corr_route_4` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 0.985 ns (registers on the clock root set apart), clk_smp 0.461 ns, clk_meas 1.722 ns, hclk 0.364 ns; partition trees 0.400 ns and 0.393 ns in `sqm_corr_route_4` | `make check-clock-targets` (commit 3578126) on `sqm_top_route_5` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 5 of 6 sessions miss: partition slow setup -0.208 ns, top slow clk_smp to clk_core setup -0.012 ns and skew 0.956 ns, flat slow setup -1.114 ns | `make check-crossings` on `sqm_top_route_5` |
-| Flat timing of the hierarchy, both modes | met | func slow clk_core -1.114 ns (1,016 endpoints) and clk_meas -0.107 ns; shift hold -0.132 ns slow and -0.006 ns fast | `make check-flat-timing` on `sqm_top_route_5` |
-| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_5` |
-| Power with the workload's activity, typical corner | stated | partition 79.6 mW (`signoff_6`); top's own cells and SRAMs 12.4 mW (`signoff_5`); about 331 mW for the block, an estimate from the two | as named |
-| DRC, LVS, antennas | clean | partition clean (`signoff_6`); top antennas pass, LVS passes but for the partition's inside, and DRC fails on a Metal1 pin box of the kit's 64x64 SRAM cell drawn off the 5 nm grid, which the top checks only while the partition has no passing run (`signoff_5`) | `signoff_6`, `signoff_5` |
+| Routed setup, every corner | met | partition +0.140 ns, top +0.117 ns at the slow corner, each level alone | `signoff_9` |
+| Routed hold, every corner and mode | met | partition +0.059 ns (shift, fast), top +0.037 ns (func, fast), each level alone | `signoff_9` |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | pass at both levels (19 of 19 items each) | `signoff_9` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow corner: clk_core 5.040 ns, clk_meas 5.083 ns (met); fast 2.170 ns | `make check-clock-targets` in `signoff_9` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 0.704 ns and clk_meas 1.357 ns (missed), clk_smp 0.396 ns, hclk 0.502 ns; the 11 registers on the dividers' clock root listed apart; fast corner all met (clk_meas 0.571 ns) | `make check-clock-targets` in `signoff_9` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss, all at the slow corner: flat setup -0.241 ns and skew 0.847 ns, partition alone skew 0.736 ns, top alone 0.681 ns; the fast corner meets | `make check-crossings` in `signoff_9` |
+| Flat timing of the hierarchy, both modes | met | func slow setup -0.241 ns (19 clk_meas endpoints) and -0.078 ns (8 clk_core endpoints); func fast and shift at both corners met | `make check-flat-timing` in `signoff_9` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_9` |
+| Power with the workload's activity | stated | partition 80.6 mW; top 334.3 mW with its partitions and SRAMs (322.5 mW in the macros), at sign-off's power corner | `signoff_9` |
+| DRC, LVS, antennas, levels | clean | pass at both levels; the top's Metal1 off-grid band of `signoff_5` is gone now that the partition has a passing run | `signoff_9` |
 
 ## What is closed and what is open
 
@@ -89,9 +81,16 @@ Closed:
   violations, on wires that do not start at a pin (RCX-0114) and on any net whose wire does not
   join all its pins (both seen to stop on the three open nets of the earlier ECO), and writes each
   partition timing view in a session of its own.
-- The partition as routed in `sqm_corr_route_4` passes DRC, LVS, routing, antennas, the grid, IR
-  drop, crossings, clocks, constraints, equivalence, gate-level runs, coverage, mutants and the
-  die area goal (`signoff_6`).
+- The partition signs off: **SIGNOFF PASS** in both modes on `sqm_corr_route_5` (`signoff_9`),
+  with routed setup met without a setup ECO beyond one pass on 38 nets.
+- The top passes every check of its whole run on `sqm_top_route_8` but a stale pending row
+  (`signoff_9`): DRC, LVS and `levels` included, with the partition's passing run.
+- The routed ECO is incremental: it routes only the nets that it changed, holds every other wire,
+  releases held nets named in a trial's violations, and stops on router violations, open nets and
+  RCX-0114; antennas get passes of their own (`runs/signoff_9.rst`: 38 and 45 nets, 0 violations).
+- Insertion delay from the top's clock pin to the partitions' flops and SRAMs is within 5.1 ns at
+  the slow corner (`signoff_9`): the clock trees are built and measured at the slow corner alone,
+  both trunks carry equal buffer counts, and the partition pins are balanced after global routing.
 - The top's DRC band of `signoff_5` is explained (a kit SRAM pin box off the 5 nm grid, inside the
   partition), and the GDS merge takes each cell's layout once.
 - Mutants #13 and #91 at the top are caught by a directed case (`cmc_wrap`) and a bench check of
@@ -102,7 +101,8 @@ Closed:
 - `make handoff` builds the hand-off views (GDS, LEF, Liberty per level, mode and corner, netlists
   with and without supplies, SPEF, SDC as written and as sign-off resolved it, crossing report,
   divider-phase result, runs table, manifest), and `make check-handoff` reads each back; both pass
-  on the build of `sqm_corr_route_3` and `sqm_top_route_5`, and the read-back fails on a halved
+  on the build of `signoff_9` (`make handoff HANDOFF_RUN=signoff_9`, 172 read-back checks
+  passed, 0 failed), and the read-back fails on a halved
   LEF, a missing SPEF and an open supply pin.
 - The project's own simulations and checks, each seen to fail once on a bad input: scan shift,
   divider phase on the RTL and the final netlists, four-state reset, floorplan and scan, crossing
@@ -114,36 +114,24 @@ Closed:
 
 Open:
 
-- The partition misses setup by 0.227 ns on four read-port paths into `lti_rdata`, shift-mode
-  hold by 0.015 ns on four NCO inputs, and clock fanout on ten gated branches (`signoff_6`). The
-  flow has a change for each (a 1.0 ns limit on data edges with hold repair on the global routes,
-  a shift hold pass, a fanout split after the tree), judged on the global routes of a trial only.
-- The routed ECO is not incremental: its detailed route takes every net from its guide again, and
-  on `sqm_corr_route_4` it did not converge (46,600 violations after three iterations). The ECO
-  now also routes the nets of swapped pins, which the earlier change list missed (one of the three
-  earlier open nets; the other two came out of the whole-block route, cause not found). The top's
-  ECO on a trial build against the earlier partition ended with 250 violations, which the flow now
-  stops on. Procedures that route only the ECO's nets and hold every other wire exactly are in
-  `flow/lib/eco_route.tcl`, tested on a repeat of the partition's ECO (0 violations, 0 opens, every
-  other wire identical, 49 minutes), but the ECO stage does not use them yet, and antenna repair
-  after them is not done.
-- The top routed against `sqm_corr_route_4` (`sqm_top_route_7`) has only the first checks of its
-  sign-off run (`signoff_7`): two small hold misses. Its DRC, LVS and `levels` are not judged, and
-  they will look inside the partition while the partition has no passing run. Its flow figures
-  show the partition pins 0.48 to 0.64 ns apart after routing (review row K1).
-- Clock targets, crossings and flat timing miss as listed in `signoff/pending`; the review rows
-  K1 to K8 are the design work left on the distribution (trunk layers and post-route pin balance,
-  finer balancing steps, the top's share of OCV in the partition's constraints, the registers on
-  the clock root).
-- The new bench runs (`cmc_wrap` at the top, the scan-capture check in the partition's list) have
-  not run on the final netlists yet; the scan-capture check is not in the top's list, whose
-  sign-off configuration gives scan_clk no period.
+- No release: the top's run in `signoff_9` failed on a stale pending row, and no `make signoff`
+  from an empty build folder has ended on the current commit (`signoff_8`, from an empty folder,
+  stopped in the top's ECO). The release run's wall time is not measured; `signoff_8` built the
+  partition in 2,260 s and signed it off in 1,814 s.
+- Clock skew at the slow corner: within clk_core 0.704 ns and within clk_meas 1.357 ns against
+  0.6, crossing skew 0.847 ns flat, 0.736 ns in the partition alone and 0.681 ns in the top alone.
+- Flat timing and the crossing report at the slow corner: setup -0.241 ns on 19 endpoints and
+  -0.078 ns on 8, on crossings between a partition's two trees. The partition's constraints do not
+  yet carry the top's share of the on-chip variation (review row K3), so each level passes alone.
+- The partition pins are balanced on the global routes only, not again on the extracted wires
+  (review rows K1 and K5); each partition's two trees end 0.136 to 0.146 ns apart against 0.070.
+- The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
+  (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells); density is checked at neither level, and the block carries no metal fill.
 - The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
   along their own layer; the integration notes give an estimate of the drop when they are fed at
   their ends, which sign-off does not model.
-- No release: no `make signoff` from a clean checkout has run on the current flow.
 
 ## RTL freeze
 
