@@ -929,30 +929,28 @@ Sign-off computes the power of each level from its final netlist and extracted p
 the activity of the testbench's workload run on that netlist. The run lasts 424.4 us in func mode
 at the signed-off periods, and the power is taken over all of it at the typical corner (1.20 V,
 25 C). Glitches are not counted, because the run has no cell delays. The partition's activity is
-that of partition 0. The figures below are from the whole sign-off runs ``signoff_5``, of
-``sqm_corr_route_3`` before its ECO and of ``sqm_top_route_5``. Dynamic power is the cells'
-internal power and the switching of their loads, 51.34 and 29.87 mW in a partition and 7.58 and
-4.79 mW at the top.
+that of partition 0. The figures below are from the whole sign-off runs of ``signoff_9``, of
+``sqm_corr_route_5`` and ``sqm_top_route_8``. Dynamic power is the cells' internal power and the
+switching of their loads, 50.56 and 30.03 mW in a partition and 7.38 and 4.54 mW in the top's own
+cells.
 
 ==========================  =================  =================
-Power (mW)                  One partition      Top, own cells
-                                               and SRAMs
+Power (mW)                  One partition      Top level
 ==========================  =================  =================
-sequential cells            36.72              4.01
-combinational cells         22.32              1.94
-clock network               22.12              6.28
-SRAMs                       0.07               0.15
-total                       81.22              12.38
-of which dynamic            81.21              12.38
+sequential cells            35.75              4.00
+combinational cells         24.30              1.86
+clock network               20.48              5.92
+macros                      0.07               322.55
+total                       80.60              334.32
 of which leakage            0.014              0.008
 ==========================  =================  =================
 
-The top's run counts the partitions as zero, because their abstract carries no power. The
-block's power is therefore estimated as the top's and four times the partition's, 337.3 mW, or
-281 mA per rail at 1.20 V. The estimate assumes that the other partitions switch like
-partition 0. The workload's epochs last 51 us and 200 us against 100 ms in operation, so the
-engine and the bus are busy for a larger share of the run than they will be in use. The
-correlators, which take most of the power, run all the time in both.
+The top's macros are its SRAMs and the four partitions, whose power the top's run takes from the
+partition's own run (four times 80.60 mW, with the SRAMs' 0.15 mW), so 334.3 mW is the block's
+power, or 279 mA per rail at 1.20 V. It assumes that the other partitions switch like partition 0.
+The workload's epochs last 51 us and 200 us against 100 ms in operation, so the engine and the bus
+are busy for a larger share of the run than they will be in use. The correlators, which take most
+of the power, run all the time in both.
 
 RTL freeze
 ----------
