@@ -168,7 +168,11 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - Route the trunks on fixed layers (Metal4 stem, Metal5 runs), which also takes the trunk
        from about 1.68 to 1.00 ns, and balance all pins of a clock on the extracted wires after
        routing.
-     - open; clock targets check of the next whole run
+     - partly fixed: the trees are built and measured at the slow corner alone (a tree stage
+       with two corners read the divided clocks 0.4 ns early), both trunks carry equal buffer
+       counts, and the pins are balanced after global routing to a spread of 0.055 ns. Not
+       balanced again after detailed routing; each partition's two trees end 0.136 to 0.146 ns
+       apart (clock targets check in ``signoff_9``), so open
    * - K2
      - The plan's own trial figures miss 0.6 ns (clk_meas spread 0.71 ns, worst crossing
        0.64 ns). Branches balanced to within one ``sg13g2_buf_8`` (0.15 ns) of the mean may sit
@@ -193,14 +197,17 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - major
      - Metal5 trunks (K1) and a budget taken from measured latest sinks, not mean plus half the
        skew.
-     - open; clock targets check
+     - passed: insertion 5.040 ns (clk_core) and 5.083 ns (clk_meas) at the slow corner, clock
+       targets check in ``signoff_9``
    * - K5
      - A pin pad step (about 0.19 ns) is as wide as its window of 0.10 ns, so a pair 0.11 ns apart
        ends 0.08 ns the other way, and pairs on either side of the window end 0.19 ns apart.
      - major
      - Correct the common offset between the clocks once at the clock unit, use finer pad cells
        and a window of at least one step, and state each pad cell's step.
-     - open
+     - partly fixed: the pin balance after global routing uses ``sg13g2_buf_1`` (0.18 ns a step)
+       in a window of 0.10 ns around a held target, and ended within 0.055 ns in ``signoff_9``;
+       finer pad cells not used, so open
    * - K6
      - The 0.43 ns OCV figure uses the mean tree latency. At the budgeted latest sinks it is
        0.47 ns, and 0.52 ns with the latencies of ``signoff_5``.
