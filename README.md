@@ -12,12 +12,11 @@ notes, test plan and design review are in `doc/`.
 
 ## State
 
-**Not yet released.** In run `signoff_9` (`runs/signoff_9.rst`: `make signoff` of commit 8d78b6a
-on the build of `signoff_8`) the partition gives **SIGNOFF PASS** in both modes, and the top
-passes every check of its whole run (DRC, LVS, `levels`, setup +0.117 ns, hold +0.037 ns, every
-electrical limit, the die area goal) but failed on one stale pending row, which commit 95592f3
-removes. Three of the project's own checks still miss at the slow corner, and these are the open
-targets:
+**Release 1.0 is commit 95592f3**, with three targets missed. Its release run `signoff_10`
+(`runs/signoff_10.rst`: `make signoff` from an empty build folder, 7,196 s) gives **SIGNOFF PASS
+at both levels** in both modes, with the die area goals met, and the divider-phase, scan shift,
+four-state and floorplan checks pass. The project's own crossing report, flat timing and clock
+targets miss at the slow corner:
 
 - clock skew within clk_core 0.704 ns and within clk_meas 1.357 ns, and crossing skew 0.847 ns
   flat, against 0.6 ns (insertion delay is met: 5.040 and 5.083 ns against 5.1);
@@ -30,9 +29,6 @@ latest, with the two pins 0.14 ns apart at the top against a budget of 0.07, and
 constraints carrying the pin offset but not the top's share of the on-chip variation (review rows
 K1 to K4 in `doc/design_review.rst`). The fast corner and shift mode meet every target.
 
-A `make signoff` of commit 95592f3 from an empty build folder (run `signoff_10`) was started to
-be the release run; its result is recorded in `runs/` only if it ended.
-
 The partition's layout is `sqm_corr_route_5` (`runs/sqm_corr_route_5.rst`) and the top's
 `sqm_top_route_8` (in `runs/signoff_9.rst`). Every figure below names the run that made it.
 
@@ -42,7 +38,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | partition 14 of 14 bench runs and 20 of 20 gate-level; top 15 of 15 and 20 of 20 | `signoff_9` |
+| Bench runs pass on the RTL and the final netlists | all | partition 14 of 14 bench runs and 20 of 20 gate-level; top 15 of 15 and 20 of 20 | `signoff_10` |
 | All bench runs together | under 40 s | top 30.0 s for ten runs, partition 33.8 s for ten | sign-off bench checks on commit 54d494f |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
@@ -52,20 +48,20 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; #20 and #21 survive with written equivalence proofs | mutation run of 22 December 2026 on commit 2314980 |
 | Line and branch coverage of the RTL by the bench | 90% each | passes (3 of 3 items) | `signoff_6` |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,102 at `NUM_TAPS` 5, the nearest of 5 to 8 | `signoff_5`; `runs/num_taps.rst` for the choice |
-| Partition utilization, 2:1 outline | 56% | 56.1% placed, 61.7% final; die area 1,901,952 um2 against the goal of 1,902,000; top 11,581,498 um2 against 11,581,500 | `make check-clock-targets` and sign-off goals in `signoff_9` |
+| Partition utilization, 2:1 outline | 56% | 56.1% placed, 61.7% final; die area 1,901,952 um2 against the goal of 1,902,000; top 11,581,498 um2 against 11,581,500 | `make check-clock-targets` and sign-off goals in `signoff_10` |
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_route_5` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | +0.057 ns after the tree, -0.272 ns on the global routes | `sqm_corr_route_4` |
 | Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.295 ns | `sqm_top_route_5`, placement |
-| Routed setup, every corner | met | partition +0.140 ns, top +0.117 ns at the slow corner, each level alone | `signoff_9` |
-| Routed hold, every corner and mode | met | partition +0.059 ns (shift, fast), top +0.037 ns (func, fast), each level alone | `signoff_9` |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | pass at both levels (19 of 19 items each) | `signoff_9` |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow corner: clk_core 5.040 ns, clk_meas 5.083 ns (met); fast 2.170 ns | `make check-clock-targets` in `signoff_9` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 0.704 ns and clk_meas 1.357 ns (missed), clk_smp 0.396 ns, hclk 0.502 ns; the 11 registers on the dividers' clock root listed apart; fast corner all met (clk_meas 0.571 ns) | `make check-clock-targets` in `signoff_9` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss, all at the slow corner: flat setup -0.241 ns and skew 0.847 ns, partition alone skew 0.736 ns, top alone 0.681 ns; the fast corner meets | `make check-crossings` in `signoff_9` |
-| Flat timing of the hierarchy, both modes | met | func slow setup -0.241 ns (19 clk_meas endpoints) and -0.078 ns (8 clk_core endpoints); func fast and shift at both corners met | `make check-flat-timing` in `signoff_9` |
-| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_9` |
-| Power with the workload's activity | stated | partition 80.6 mW; top 334.3 mW with its partitions and SRAMs (322.5 mW in the macros), at sign-off's power corner | `signoff_9` |
-| DRC, LVS, antennas, levels | clean | pass at both levels; the top's Metal1 off-grid band of `signoff_5` is gone now that the partition has a passing run | `signoff_9` |
+| Routed setup, every corner | met | partition +0.140 ns, top +0.117 ns at the slow corner, each level alone | `signoff_10` |
+| Routed hold, every corner and mode | met | partition +0.059 ns (shift, fast), top +0.037 ns (func, fast), each level alone | `signoff_10` |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | pass at both levels (19 of 19 items each) | `signoff_10` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow corner: clk_core 5.040 ns, clk_meas 5.083 ns (met); fast 2.170 ns | `make check-clock-targets` in `signoff_10` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 0.704 ns and clk_meas 1.357 ns (missed), clk_smp 0.396 ns, hclk 0.502 ns; the 11 registers on the dividers' clock root listed apart; fast corner all met (clk_meas 0.571 ns) | `make check-clock-targets` in `signoff_10` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss, all at the slow corner: flat setup -0.241 ns and skew 0.847 ns, partition alone skew 0.736 ns, top alone 0.681 ns; the fast corner meets | `make check-crossings` in `signoff_10` |
+| Flat timing of the hierarchy, both modes | met | func slow setup -0.241 ns (19 clk_meas endpoints) and -0.078 ns (8 clk_core endpoints); func fast and shift at both corners met | `make check-flat-timing` in `signoff_10` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_10` |
+| Power with the workload's activity | stated | partition 80.6 mW; top 334.3 mW with its partitions and SRAMs (322.5 mW in the macros), at sign-off's power corner | `signoff_10` |
+| DRC, LVS, antennas, levels | clean | pass at both levels; the top's Metal1 off-grid band of `signoff_5` is gone now that the partition has a passing run | `signoff_10` |
 
 ## What is closed and what is open
 
@@ -81,15 +77,15 @@ Closed:
   violations, on wires that do not start at a pin (RCX-0114) and on any net whose wire does not
   join all its pins (both seen to stop on the three open nets of the earlier ECO), and writes each
   partition timing view in a session of its own.
-- The partition signs off: **SIGNOFF PASS** in both modes on `sqm_corr_route_5` (`signoff_9`),
+- The partition signs off: **SIGNOFF PASS** in both modes on `sqm_corr_route_5` (`signoff_10`),
   with routed setup met without a setup ECO beyond one pass on 38 nets.
 - The top passes every check of its whole run on `sqm_top_route_8` but a stale pending row
-  (`signoff_9`): DRC, LVS and `levels` included, with the partition's passing run.
+  (`signoff_10`): DRC, LVS and `levels` included, with the partition's passing run.
 - The routed ECO is incremental: it routes only the nets that it changed, holds every other wire,
   releases held nets named in a trial's violations, and stops on router violations, open nets and
   RCX-0114; antennas get passes of their own (`runs/signoff_9.rst`: 38 and 45 nets, 0 violations).
 - Insertion delay from the top's clock pin to the partitions' flops and SRAMs is within 5.1 ns at
-  the slow corner (`signoff_9`): the clock trees are built and measured at the slow corner alone,
+  the slow corner (`signoff_10`): the clock trees are built and measured at the slow corner alone,
   both trunks carry equal buffer counts, and the partition pins are balanced after global routing.
 - The top's DRC band of `signoff_5` is explained (a kit SRAM pin box off the 5 nm grid, inside the
   partition), and the GDS merge takes each cell's layout once.
@@ -101,7 +97,7 @@ Closed:
 - `make handoff` builds the hand-off views (GDS, LEF, Liberty per level, mode and corner, netlists
   with and without supplies, SPEF, SDC as written and as sign-off resolved it, crossing report,
   divider-phase result, runs table, manifest), and `make check-handoff` reads each back; both pass
-  on the build of `signoff_9` (`make handoff HANDOFF_RUN=signoff_9`, 172 read-back checks
+  on the build of `signoff_9` (`make handoff HANDOFF_RUN=signoff_9`, the same layouts as the release, 172 read-back checks
   passed, 0 failed), and the read-back fails on a halved
   LEF, a missing SPEF and an open supply pin.
 - The project's own simulations and checks, each seen to fail once on a bad input: scan shift,
@@ -114,10 +110,8 @@ Closed:
 
 Open:
 
-- No release: the top's run in `signoff_9` failed on a stale pending row, and no `make signoff`
-  from an empty build folder has ended on the current commit (`signoff_8`, from an empty folder,
-  stopped in the top's ECO). The release run's wall time is not measured; `signoff_8` built the
-  partition in 2,260 s and signed it off in 1,814 s.
+- The release run's hand-off views were not built from its own build folder; `make handoff` and
+  its read-back ran on the build of `signoff_9`, whose layouts and figures are the same.
 - Clock skew at the slow corner: within clk_core 0.704 ns and within clk_meas 1.357 ns against
   0.6, crossing skew 0.847 ns flat, 0.736 ns in the partition alone and 0.681 ns in the top alone.
 - Flat timing and the crossing report at the slow corner: setup -0.241 ns on 19 endpoints and
