@@ -12,11 +12,16 @@ divided clocks, so the chip must keep their phases matched to those of the block
 does so by restarting its own divider on ``div_sync``, and the integrity processor finds the phase
 of clk_meas from ``res_phase``. The ports and registers are specified in the interface document.
 
-Figures below come from the latest layouts, ``sqm_corr_route_3`` for the partition and
+Figures below come from earlier layouts, ``sqm_corr_route_3`` for the partition and
 ``sqm_top_route_5`` for the top, and from their whole sign-off runs ``signoff_5``, at the slow
-corner (1.08 V, 125 C) unless stated otherwise. Each figure names its run, and the release run will
-change the figures that depend on the layout. The block is not signed off yet, and the items that
-concern you are listed under Sign-off state at the end.
+corner (1.08 V, 125 C) unless stated otherwise, and each names its run. They have not yet been
+taken again from the release layouts, ``sqm_corr_route_5`` and ``sqm_top_route_8`` of the release
+run ``signoff_10``, which signs off both levels. From that run: the top's clock pin reaches the
+partitions' flops and SRAMs at 5.040 ns (clk_core) and 5.083 ns (clk_meas) at the slow corner;
+skew within clk_core is 0.704 ns and within clk_meas 1.357 ns, against 0.6; flat timing misses
+setup by 0.241 ns in functional mode at the slow corner; the block's power is 334.3 mW with the
+workload's activity. The section Sign-off state at the end describes ``signoff_5`` and is
+superseded by that run's record.
 
 Outline and pins
 ----------------
