@@ -105,7 +105,8 @@ Closed:
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
   root by their clock path and lists the earliest and latest sinks of each tree.
 - `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
-- `make ci` passes all 11 steps in 912 s on commit 5525c89, run by `.ci/run` from a checkout
+- `make ci` passes all 11 steps in 486 s on commit 5d2d2d1 (run in the working checkout with an
+  empty build folder, not through `.ci/run`), and in 912 s on commit 5525c89, run by `.ci/run` from a checkout
   with an empty build folder and an empty home.
 
 Open:
