@@ -38,3 +38,4 @@ signoff_8,2026-12-22,both,first make signoff of commit 38360d6: partition whole 
 sqm_top_route_8,2026-12-22,sqm_top,"GDS against sqm_corr_route_5 (ECO shift pass: 45 nets, 0 violations)",8d78b6a,5,+0.117 (signoff_9),0.00,,,,,,,+0.037 fast (signoff_9),0,0 router; 0 antenna nets,8470416,74 (partitions as macros),signoff_9.rst
 signoff_9,2026-12-22,both,"make signoff of commit 8d78b6a on the build of signoff_8: SIGNOFF PASS sqm_corr; sqm_top fails only on a stale pending row; crossings, flat timing and clock targets miss at the slow corner",8d78b6a,5,+0.140 corr / +0.117 top,,,,,,,,+0.037 top fast,0,DRC and LVS pass at both levels,,,signoff_9.rst
 signoff_10,2026-12-22,both,"release run: make signoff of commit 95592f3 from an empty build folder, 7,196 s; SIGNOFF PASS at both levels; crossings, flat timing and clock targets miss at the slow corner",95592f3,5,+0.140 corr / +0.117 top,,,,,,,,+0.037 top fast,0,DRC and LVS pass at both levels,,,signoff_10.rst
+signoff_11,2026-12-22,both,"release commit built again (commit d5b40f5, flow of 95592f3) on a new machine, 5,606 s after the partition through global route; SIGNOFF PASS at both levels, figures equal to signoff_10; hand-off built and read back (172 passed)",d5b40f5,5,+0.140 corr / +0.117 top,,,,,,,,+0.037 top fast,0,DRC and LVS pass at both levels,,,signoff_11.rst
