@@ -5,7 +5,7 @@ The build folder of the release run ``signoff_10`` did not survive a change of m
 release layouts were built again for the hand-off. Commit d5b40f5 carries the flow, constraints
 and RTL of the release commit 95592f3 unchanged (the commits between them touch documents, run
 records and ``signoff/pending`` only). The partition's stages through global routing ran first,
-as ``make sqm_corr-global_route THREADS=12`` (704 s), and ``make signoff`` then took the rest from
+as ``make sqm_corr-global_route THREADS=12`` (754 s), and ``make signoff`` then took the rest from
 the same build folder with its pinned thread counts, on 15 cores and 48 GiB.
 
 =========================  ==========  ============================================================
