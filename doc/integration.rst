@@ -12,16 +12,11 @@ divided clocks, so the chip must keep their phases matched to those of the block
 does so by restarting its own divider on ``div_sync``, and the integrity processor finds the phase
 of clk_meas from ``res_phase``. The ports and registers are specified in the interface document.
 
-Figures below come from earlier layouts, ``sqm_corr_route_3`` for the partition and
-``sqm_top_route_5`` for the top, and from their whole sign-off runs ``signoff_5``, at the slow
-corner (1.08 V, 125 C) unless stated otherwise, and each names its run. They have not yet been
-taken again from the release layouts, ``sqm_corr_route_5`` and ``sqm_top_route_8`` of the release
-run ``signoff_10``, which signs off both levels. From that run: the top's clock pin reaches the
-partitions' flops and SRAMs at 5.040 ns (clk_core) and 5.083 ns (clk_meas) at the slow corner;
-skew within clk_core is 0.704 ns and within clk_meas 1.357 ns, against 0.6; flat timing misses
-setup by 0.241 ns in functional mode at the slow corner; the block's power is 334.3 mW with the
-workload's activity. The section Sign-off state at the end describes ``signoff_5`` and is
-superseded by that run's record.
+Figures below come from run ``signoff_11`` at the slow corner (1.08 V, 125 C) unless stated
+otherwise, and each names its run. In ``signoff_11`` the release commit's layouts,
+``sqm_corr_route_5`` for the partition and ``sqm_top_route_8`` for the top, were built again in an
+empty build folder and signed off by ``make signoff``. Its sign-off figures equal those of the
+release run ``signoff_10``.
 
 Outline and pins
 ----------------
@@ -47,8 +42,9 @@ south          0      none
 
 The west and east pins sit just above the partitions, at the foot of the strip. The north pins
 lie in the 400 um gap between the SRAMs at the centre of the edge, with the three clock pins in
-the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. Positions
-are from the DEF of ``sqm_top_route_5``. None of the pin counts depends on ``NUM_TAPS``.
+the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. The outline,
+pin counts and positions are from the final DEF of the top in ``signoff_11``. None of the pin
+counts depends on ``NUM_TAPS``.
 
 Clocks
 ------
@@ -75,21 +71,24 @@ Clock      Mean arrival at the top's     Latest register  Skew within the
            registers, slow / typical /   or SRAM, slow /  clock, slow /
            fast (ns)                     fast (ns)        fast (ns)
 =========  ============================  ===============  ===============
-clk_core   4.502 / 2.842 / 1.911         5.364 / 2.204    4.592 / 1.910
-clk_smp    5.363 / 3.305 / 2.175         5.781 / 2.528    0.461 / 0.381
-clk_meas   5.108 / 3.208 / 2.135         6.054 / 2.598    1.722 / 0.764
-hclk       4.875 / 3.001 / 2.002         5.188 / 2.171    0.364 / 0.188
-scan_clk   4.662 (slow, shift mode)
+clk_core   4.273 / 2.716 / 1.851         5.040 / 2.170    0.704 / 0.315
+clk_smp    4.771 / 2.956 / 1.957         5.062 / 2.206    0.396 / 0.300
+clk_meas   4.450 / 2.814 / 1.885         5.127 / 2.198    1.357 / 0.571
+hclk       4.838 / 2.971 / 1.973         5.181 / 2.081    0.502 / 0.113
+scan_clk   4.711 (slow, shift mode)
 =========  ============================  ===============  ===============
 
-The mean arrivals were taken on the final netlist and parasitics of ``sqm_top_route_5`` from
-``signoff_5``, with the block's constraints, and the latest registers and skews come from
-``make check-clock-targets`` on the same layout. The skew of clk_core counts the registers on the
-clock root (the root reset synchronizer and the divider's ``div_sync`` register), which lead the
-tree by design and are reached at 0.763 ns.
+The mean arrivals are those that the block's constraints took in the top's sign-off run of
+``signoff_11``, on its final netlist and parasitics. The latest registers and the skews come from
+``make check-clock-targets`` in the same run. The skew of clk_core leaves out the 11 registers on
+the dividers' clock root (the two divider registers, the ``div_sync`` and restart registers, the
+root reset synchronizer and one lockup latch). They lead the tree by design and are reached at
+0.491 to 0.518 ns (0.199 to 0.209 ns fast).
+
 The specification allows 5.1 ns from the clock pin to any partition register or SRAM and 0.6 ns
-of skew within a clock. The partitions' registers are reached in up to 5.364 ns (clk_core) and
-5.591 ns (clk_meas), so both targets are missed on this layout.
+of skew within a clock. The partitions' registers and SRAMs are reached in up to 5.040 ns
+(clk_core) and 5.083 ns (clk_meas), so the insertion delay is met. The skew within clk_core and
+within clk_meas is over 0.6 ns at the slow corner and within it at the fast corner.
 
 Balance your clock tree so that each of the block's clock pins is reached earlier, by the mean
 arrival in the table, than the registers that exchange data with the block on that clock. For the
@@ -154,9 +153,9 @@ they do not wait for ``div_sync``. Pulse ``div_sync`` after each release of ``rs
 you rely on any result.
 
 The divider-phase simulation checks this rule on the final netlists with their clock trees. On
-the netlists of ``sqm_top_route_5`` and ``sqm_corr_route_3`` it passed with 71 restarts taken from
-all four divider states, each with the first rising edge of clk_smp and clk_meas at ``E0 + 5``,
-and with 10 rising edges of ``div_sync`` during a restart ignored.
+the netlists of ``signoff_11`` it passed with 71 restarts taken from all four divider states, each
+with the first rising edge of clk_smp and clk_meas at ``E0 + 5``, and with 10 rising edges of
+``div_sync`` during a restart ignored.
 
 Result bus
 ----------
@@ -218,8 +217,7 @@ synchronizer is bypassed to its pin reset, so scan data never reaches a reset. S
 shift constraints time it at 25 MHz. No at-speed capture is constrained.
 
 There are 20 chains from ``scan_in`` to ``scan_out``. Each chain crosses between clock trees only
-through a lockup latch. The lengths are those that the flow stitched in ``sqm_corr_route_3`` and
-``sqm_top_route_5``.
+through a lockup latch. The lengths are those that the flow stitched in ``signoff_11``.
 
 ======================  ===================  ====================  ==============
 Chains                  Through              Registers per chain   Lockup latches
@@ -229,17 +227,17 @@ Chains                  Through              Registers per chain   Lockup latche
 ======================  ===================  ====================  ==============
 
 A load of the longest chains takes 2,105 scan_clk cycles, 84.2 us at 25 MHz. The scan shift
-simulation on the final netlists of ``sqm_corr_route_3`` and ``sqm_top_route_5`` shifted 21,098
-cycles of patterns through all 20 chains, among them a phase with 0 in every synchronizer flop,
-and every bit came out at ``scan_out`` as expected.
+simulation on the final netlists of ``signoff_11`` shifted 21,098 cycles of patterns through all 20
+chains, among them a phase with 0 in every synchronizer flop, and every bit came out at
+``scan_out`` as expected.
 
 SRAMs
 -----
 
 The block holds 13 single-port SRAMs of the kit: eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (two in
 each partition), one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and four
-``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip. Their test pins are tied inside the wrappers
-and are not brought out:
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final netlists of ``signoff_11``). Their test
+pins are tied inside the wrappers and are not brought out:
 
 ===========================================  ==========  ========================================
 SRAM pins                                    Tied to     Reason
@@ -263,7 +261,7 @@ Supplies and keep-outs
 
 The block has one supply, VDD and VSS at 1.2 V nominal, with no level shifters, isolation or
 power switches. Its pins are the TopMetal2 straps of the top's grid, 2.2 um wide, running east to
-west from x 7.68 to 7,868.64 um:
+west from x 7.68 to 7,868.64 um (final DEF of ``signoff_11``):
 
 =====  =====  =====================================================
 Net    Pins   Centre lines in R0 (um)
@@ -280,38 +278,39 @@ margin.
 
 The specification allows a static IR drop of 3% per rail for the block, 1.5% in each partition
 and 1.5% in the top, counted from the TopMetal2 pins. None of it is left for the chip. The drop of
-your grid up to those pins is your own and comes on top. ``signoff_5`` measured the following at
+your grid up to those pins is your own and comes on top. ``signoff_11`` measured the following at
 the power of the workload (the specification gives it under Budgets, Power):
 
 ===========  ====================  ===============  ==========================================
 Level        Worst drop            Limit            Note
 ===========  ====================  ===============  ==========================================
-partition    0.114% (1.37 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins
-             VSS
-top          0.133% (1.60 mV) on   1.5%             without the partitions' current, which the
-             VDD                                    top's run counts as zero
+partition    0.097% (1.16 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins
+             VDD
+top          0.153% (1.84 mV) on   1.5%             with each partition taken as a load of
+             VDD                                    80.6 mW, its own sign-off power
 ===========  ====================  ===============  ==========================================
 
 Sign-off takes every pin shape as an ideal supply along its whole length. Fed only at their two
-ends, the TopMetal2 straps alone would drop about 96 mV (8%) at the centre of the block. That
-estimate takes the kit's 0.0145 ohm per square, 19 straps per rail and the 281 mA per rail of the
-block's estimated power, and leaves out the narrower layers below. The top's figure is therefore
-not a bound on what the block sees, and the grid is an open item.
+ends, the TopMetal2 straps alone would drop about 95 mV (7.9%) at the centre of the block. That
+estimate takes the kit's 0.0145 ohm per square, 19 straps per rail and the 279 mA per rail of the
+block's power in ``signoff_11``, and leaves out the narrower layers below. The top's figure is
+therefore not a bound on what the block sees, and the grid is an open item.
 
 The block uses every layer up to TopMetal2, so keep your wires, cells and pads off it. The only
 connections are the signal pins at its edges and the supply straps at its ends. The GDS holds no
 metal fill, and density was checked at neither level, so your fill run must cover the block's
 area and be checked with it. Inside the block the SRAMs keep cells 5 um away, 12 um on their pin
-side, and the 20 um channels between the partitions hold no cells.
+side, and the channels between the partitions hold no cells (final layouts of ``signoff_11``).
 
 The partitions inside
 ---------------------
 
-The four partitions ``u_corr0`` to ``u_corr3`` sit in R0 on the south edge of the core, at
-x = 7.68 + 1,970.24 p um and y 7.56 um, with 20 um channels between them. Each outline is
+The four partitions ``u_corr0`` to ``u_corr3`` sit in R0 on the south edge of the core at
+y 7.56 um and at x 7.68, 1,978.08, 3,948.48 and 5,918.40 um. The channels between them are 20.16,
+20.16 and 19.68 um wide, because each origin is snapped to the 0.48 um site grid. Each outline is
 1,950.24 by 975.24 um. All 147 of its pins are on its north edge on Metal4, facing the strip. Its
 signals use Metal1 to Metal5, and its supply pins are 25 VDD and 26 VSS TopMetal1 straps running
-north to south.
+north to south. Positions and counts are from the final DEFs of ``signoff_11``.
 
 The partition's budgets, in the interface document, were set from the top's placement:
 
@@ -339,11 +338,11 @@ The partition's budgets, in the interface document, were set from the top's plac
 
 The top is timed with the partition's Liberty view, which gives each clock pin's insertion delay
 as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's registers see clk_core
-2.257 ns and clk_meas 2.323 ns after its pins on average at the slow corner (0.921 and 0.961 ns
-fast, ``sqm_corr_route_3``). Because the abstract hides the crossings inside the partition, the
-project also times both levels flat and lists every crossing between clk_core, clk_smp and
-clk_meas in the crossing report, and you should do the same when you time the chip through the
-hierarchy.
+1.924 ns and clk_meas 1.932 ns after its pins on average at the slow corner (0.768 and 0.792 ns
+fast), as the partition's constraints took them in ``signoff_11``. Because the abstract hides the
+crossings inside the partition, the project also times both levels flat and lists every crossing
+between clk_core, clk_smp and clk_meas in the crossing report, and you should do the same when
+you time the chip through the hierarchy.
 
 Hand-off
 --------
@@ -387,18 +386,49 @@ the top's views hold only with the partition's views of the same hand-off.
 Sign-off state
 --------------
 
-The whole runs of ``signoff_5`` ended FAIL at both levels. These items matter when you integrate
-the block now:
+In ``signoff_11`` both levels give SIGNOFF PASS in func and shift mode at the slow, typical and
+fast corners. The partition is timed alone and the top with the partition's Liberty view. The
+worst setup slack is +0.140 ns in the partition and +0.117 ns in the top (slow corner), and the
+worst hold slack +0.059 ns and +0.037 ns (fast corner). The divider-phase, scan shift, reset and
+floorplan checks pass. Three of the project's own checks fail, because they time the two levels
+together or hold skew to the specification's 0.6 ns, which the sign-off of each level does not:
 
-* The partition as routed misses setup by 0.146 ns on 10 endpoints. Its ECO repairs setup, but its
-  routing left three nets open, so neither layout is clean yet.
-* The top misses shift-mode hold by 0.070 ns on three AHB read-data endpoints at the slow corner,
-  and one buffer carries 337.8 fF against 300.
-* The top's DRC found 8,192 or more Metal1 pin shapes off the 5 nm grid, along one band
-  (y 45.28 to 45.88 um) across all four partitions, and its LVS did not take the partition as
-  clean. The kit's extra rule decks were not run at the top.
-* The insertion delay and skew in the table above are over their targets. The crossing report on
-  ``sqm_top_route_5`` misses in five of its six sessions, and flat timing in func mode misses by
-  1.114 ns at the slow corner on crossings between clk_meas and clk_core inside the partitions.
-* The top's IR drop leaves out the partitions' current, and the supply straps are fed along
-  their whole length only in the analysis.
+=======================  ==============================================  ==========================
+Check                    Slow corner                                     Fast corner
+=======================  ==============================================  ==========================
+flat timing, func mode   setup -0.241 ns on 19 clk_meas endpoints and    met
+                         -0.078 ns on 8 clk_core endpoints, hold met
+flat timing, shift mode  met                                             met
+crossing report          221 of 7,091 rows missed, 26 in the partition   4 of 7,091 rows missed, in
+                         alone, 46 in the top alone and 149 flat, of     the top alone, skew 0.622
+                         which 23 miss setup                             to 0.751 ns
+clock targets            skew within clk_core 0.704 ns and within        met
+                         clk_meas 1.357 ns, crossing skew between
+                         clk_core and clk_meas 0.847 ns flat, 0.736 ns
+                         in the partition alone and 0.681 ns in the
+                         top alone, insertion delay met
+=======================  ==============================================  ==========================
+
+These items matter when you integrate the block now:
+
+* A flat timing run of your chip at the slow corner will report the 27 setup misses, all inside
+  the partitions. The 19 clk_meas endpoints are in ``u_corr2``, whose two clock pins the top
+  reaches 0.426 ns apart. Their paths start at the dump toggle of slot 6, at the latched
+  measurements that feed ``lti_rdata`` and at one lockup latch. Of the 8 clk_core endpoints, four
+  are clock gates of the NCO load in ``u_corr0`` and ``u_corr1``, launched on clk_meas, and four
+  are one clk_core path to ``look_tap_reg``, short by 0.009 ns in each partition. Both ends of
+  every such path are clocked from the block's clk_core pin, so your clock tree cannot repair
+  them. The block is therefore not shown to run at 175 MHz at the slow corner when its hierarchy
+  is timed flat.
+* The other misses of the crossing report and the clock targets are skews over 0.6 ns. Every
+  crossing among them meets setup and hold at both corners. They change no port budget, because
+  each budget counts from the mean arrival in the clock table and sign-off holds the port
+  registers around that mean at every corner.
+* The four rows missed at the fast corner are ``scan_out`` ports 3, 7, 11 and 15 in func mode,
+  launched from the last register of each partition's fourth chain, which is on clk_meas. These
+  ports carry no function in func mode.
+* The top's DRC did not run the kit's extra rule decks, which sign-off leaves out for a design of
+  over 10,000 cells, and density was checked at neither level. The top's antenna check does not
+  cover the partitions' inputs, since the partition's LEF gives no gate area.
+* The IR drop of both levels takes the supply pins as ideal along their whole length, as
+  described under Supplies and keep-outs.
