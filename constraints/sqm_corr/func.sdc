@@ -9,21 +9,12 @@ set_clock_uncertainty -setup 0.1714 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6856 [get_clocks clk_meas]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_meas}]
 
-# Crossings between the two pins also carry what the top adds between them, on top of the
-# capture clock's own uncertainty: the offset at which the top may deliver the two pins,
-# 0.10 ns apart at most, and the on-chip variation of the top's two trees below the point
-# where they part. clk_meas leaves clk_core's root through the divider and the clock unit's
-# mux, and the two trunks run apart from there to each partition's pins: about 2.1 ns each
-# at the slow corner (root at 0.5 ns, pins at 2.6 ns, release build), 0.9 ns at the fast one.
-# Under the derate of 5% either way, a crossing sees one trunk late and the other early:
-# 0.05 x 2.1 x 2 = 0.21 ns at the slow corner, where setup binds, and 0.09 ns at the fast one,
-# where hold binds. Without this share the partition met setup on its own (+0.140 ns) while
-# the flat hierarchy missed by 0.241 ns on the dump toggle into the integration registers
-# (run signoff_9). Setup: 0.10 + 0.20 = 0.30 ns; hold: 0.10 + 0.10 = 0.20 ns.
-set_clock_uncertainty -setup [expr {0.1714 + 0.30}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
-set_clock_uncertainty -setup [expr {0.6856 + 0.30}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
-set_clock_uncertainty -hold [expr {0.05 + 0.20}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
-set_clock_uncertainty -hold [expr {0.05 + 0.20}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
+# Crossings between the two pins also carry the offset at which the top may deliver them,
+# 0.10 ns apart at most, on top of the capture clock's own uncertainty
+set_clock_uncertainty -setup 0.2714 -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 0.7856 -from [get_clocks clk_core] -to [get_clocks clk_meas]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk_meas]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -39,30 +39,17 @@ set electrical_margin 25
 set clock_sink_slew_limit 0.150
 set clock_sink_buffer sg13g2_buf_8
 
-# Return the location of a cell's pin in microns, at the middle of its shapes. An SRAM's clock
-# pin lies up to 780 um from the macro's origin.
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 # Give each register and latch clock pin whose edge is slower than the limit a buffer of its
-# own, placed at the pin, so that the long net ends on a buffer input. Placed at the macro's
-# origin, the buffer of the partition's west SRAM drove 0.08 pF of wire to the clock pin, which
-# it reached 0.25 ns after the east SRAM's (2.441 against 2.196 ns, slow corner, placement
-# wires of the release build), and the crossings from that SRAM's read data to clk_core
-# registers showed 0.736 ns of skew once routed (run signoff_8).
+# own, placed at the pin, so that the long net ends on a buffer input
 proc buffer_slow_clock_sinks {limit} {
   set count [llength [get_cells -quiet clock_sink_buffer_*]]
   set first $count
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit} continue
-    set location [pin_location $pin]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
     # A kept clock net takes the buffer too, and stays kept
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -76,144 +63,6 @@ proc buffer_slow_clock_sinks {limit} {
   }
   puts "Clock sinks buffered: [expr {$count - $first}]"
   return [expr {$count - $first}]
-}
-
-# Delay the early sinks of the given clocks at the slow corner on the placement's wires, so
-# that every register and macro clock pin of them comes within the window of the reference:
-# the given time in ns, or else the given quantile of all their sinks' arrivals. The early
-# pins on each net get one buffer in front of them together, placed at their centre; each
-# round adds one such stage, and the rounds end when no pin is early. Clock gates, the
-# registers that drive a generated clock, the cells named in skip and hardened blocks are
-# left as they are. The tree
-# builder hangs a few registers on upper-level buffers, which then reach them up to 0.30 ns
-# before the rest (the partition's read_tap[1] of integration 0 at 1.865 ns against a clk_meas
-# mean of 2.07 ns, release build), and that spread adds to the skew of every crossing between
-# the trees.
-proc trim_early_clock_sinks {clocks quantile window buffer rounds {time ""} {skip {}}} {
-  set_propagated_clock [all_clocks]
-  set dividers [concat [generated_clock_drivers] $skip]
-  set added 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
-    set sinks {}
-    foreach clock $clocks {
-      foreach pin [all_registers -clock_pins -clock $clock] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match $::clock_gate_pattern $master] || $master in $::hardened_blocks} continue
-        if {[get_full_name [get_cells -of_objects $pin]] in $dividers} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne ""} {
-          lappend sinks [list $arrival $pin]
-        }
-      }
-    }
-    set sorted [lsort -real -index 0 $sinks]
-    set reference [expr {$time ne "" ? $time : [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}] 0]}]
-    set limit [expr {$reference - $window}]
-    puts [format "Trim %s, round %d: %d sinks from %.3f to %.3f ns, reference %.3f, limit %.3f" \
-      $clocks $round [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0] $reference $limit]
-    set early [dict create]
-    foreach sink $sorted {
-      lassign $sink arrival pin
-      if {$arrival >= $limit} break
-      dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    if {[dict size $early] == 0} break
-    dict for {net pins} $early {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $pins {
-        lassign [pin_location $pin] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set count [llength $pins]
-      set name clock_trim_[incr ::clock_trim_buffers]
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-        -buffer_name $name -net_name ${name}_net
-      incr added
-    }
-  }
-  estimate_parasitics -placement
-  puts "Trimmed the early sinks of $clocks with $added buffers"
-  return $added
-}
-set clock_trim_buffers 0
-
-# Move each clock gate whose registers arrive late up the tree, one buffer a round: its clock
-# pin leaves its net for the net that feeds that net's driver, where the driver is a clock
-# buffer whose name matches none of the stop patterns. A gate is late where its latest
-# register arrives more than the window after the given time and their mean after it, at the
-# slow corner on the placement's wires. The tree builder gives a large gated branch a deeper
-# tree than its neighbours: the top's engine divider registers reached their clk_meas pins up
-# to 0.8 ns after the rest of their tap (5.79 ns against 4.9, release build).
-proc advance_late_clock_gates {clocks time window rounds stop} {
-  set_propagated_clock [all_clocks]
-  set moved 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
-    array unset ::gate_above_net
-    set gates [dict create]
-    foreach clock $clocks {
-      foreach pin [all_registers -clock_pins -clock $clock] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match $::clock_gate_pattern $master] || $master in $::hardened_blocks} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq ""} continue
-        set gate [gate_above [get_nets -of_objects $pin]]
-        if {$gate ne ""} {
-          dict lappend gates $gate $arrival
-        }
-      }
-    }
-    set count 0
-    dict for {gate times} $gates {
-      if {[tcl::mathfunc::max {*}$times] <= $time + $window || [mean_of $times] <= $time} continue
-      set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-      set stopped 0
-      foreach pattern $stop {
-        if {[string match $pattern [$driver getName]]} {
-          set stopped 1
-        }
-      }
-      if {$stopped} continue
-      set parent [[$driver findITerm A] getNet]
-      $iterm disconnect
-      $iterm connect $parent
-      puts [format "Clock gate %s: registers up to %.3f ns, moved above %s" $gate [tcl::mathfunc::max {*}$times] \
-        [$driver getName]]
-      incr count
-    }
-    incr moved $count
-    if {$count == 0} break
-  }
-  estimate_parasitics -placement
-  puts "Moved clock gates of $clocks up the tree $moved times"
-  return $moved
-}
-
-# Return the names of the cells in the fan-in of every generated clock's source: the
-# registers of the dividers
-proc generated_clock_drivers {} {
-  set names {}
-  foreach clock [all_clocks] {
-    if {![get_property $clock is_generated]} continue
-    foreach source [get_property $clock sources] {
-      foreach driver [get_fanin -to $source -startpoints_only -flat] {
-        if {![$driver is_top_level_port]} {
-          lappend names [get_full_name [get_cells -of_objects $driver]]
-        }
-      }
-    }
-  }
-  return [lsort -unique $names]
 }
 
 # Return {port value} of each port that the functional constraints hold by case analysis,

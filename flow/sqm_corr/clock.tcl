@@ -16,14 +16,6 @@ set hold_passes {
   {shift {slow fast}}
 }
 
-# Delay the sinks of both trees that arrive more than 0.15 ns before the 90th percentile of
-# their arrivals, a sg13g2_buf_4 a round: clk_core's dump registers and clk_meas registers on
-# upper-level buffers came 0.2 to 0.3 ns before the rest. After the tree stage, slow corner,
-# placement wires: clk_core 1.765 to 2.061 ns and clk_meas 1.757 to 2.344 ns in the release
-# build; with the trim and the SRAM clock buffers at their pins, 1.871 to 2.088 ns and 1.896
-# to 2.097 ns, 50 buffers.
-set clock_trim {{clk_core clk_meas} 0.9 0.15 sg13g2_buf_4 4}
-
 # Build the clk_core and clk_meas trees from the pins at the centre of the north edge, balance
 # their gated branches, then pad the clk_meas root until both trees reach their sinks together
 proc build_clock_trees {} {

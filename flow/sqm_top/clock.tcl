@@ -58,13 +58,6 @@ set unit_width 60.0
 # smaller of the two.
 set partition_tree_budget 2.4
 
-# Window of the top's own registers about the partitions' flops, at the slow corner on the
-# placement's wires: a clock gate whose registers reach past the target by more than the late
-# window moves up its tap's tree, and a register earlier than the target by more than the
-# early window is delayed
-set late_window 0.45
-set early_window 0.10
-
 # Return an instance's pin of the given name, as a database object
 proc instance_pin {inst name} {
   return [[[ord::get_db_block] findInst $inst] findITerm $name]
@@ -890,31 +883,6 @@ proc build_clock_trees {} {
       pad_tree_root $clock $tap/A $target [tree_sinks [[instance_pin $tap X] getNet]]
     }
   }
-
-  # Bring the top's own clk_core and clk_meas registers into the window about the partitions'
-  # flops: padded to their mean alone, the clk_meas registers under the taps spread from 4.28
-  # to 5.79 ns after the tree stage (release build, slow corner, placement wires), and the skew
-  # within clk_meas over both levels came to 1.357 ns once routed (run signoff_9); with the
-  # moves below they spread from 4.50 to 5.29 ns on the same placement. Late gated branches
-  # move up their tap's tree, never above the tap, then early registers are delayed. Only the
-  # registers below the taps are moved: those on the root clock stand apart by design.
-  set tap_cells [dict create]
-  foreach clock {clk_core clk_meas} {
-    foreach tap $::register_taps($clock) {
-      foreach sink [tree_sinks [[instance_pin $tap X] getNet]] {
-        dict set tap_cells [file dirname $sink] 1
-      }
-    }
-  }
-  set other_cells {}
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {![dict exists $tap_cells [[sta::sta_to_db_inst $cell] getName]]} {
-      lappend other_cells [get_full_name $cell]
-    }
-  }
-  advance_late_clock_gates {clk_core clk_meas} $target $::late_window 4 {clk_*_tap_* *_pad_* *trunk* clock_root_*}
-  trim_early_clock_sinks {clk_core clk_meas} 0.5 $::early_window sg13g2_buf_4 4 $target $other_cells
   detailed_placement
   estimate_parasitics -placement
   delay_root_scan_clock $target

@@ -28,12 +28,6 @@ estimate_parasitics -placement
 # Give a buffer of its own to each register that a long tree net reaches too slowly
 buffer_slow_clock_sinks $clock_sink_slew_limit
 
-# Delay the early sinks of the trees that the block names (clock_trim: clocks, quantile of
-# the reference, window, buffer and rounds)
-if {[info exists clock_trim]} {
-  trim_early_clock_sinks {*}$clock_trim
-}
-
 # Keep the trees from the repair that follows, where the block asks for it (keep_clock_nets)
 if {[info exists keep_clock_nets] && $keep_clock_nets} {
   set clock_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]}}]
