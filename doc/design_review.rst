@@ -170,9 +170,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
        routing.
      - partly fixed: the trees are built and measured at the slow corner alone (a tree stage
        with two corners read the divided clocks 0.4 ns early), both trunks carry equal buffer
-       counts, and the pins are balanced after global routing to a spread of 0.055 ns. Not
-       balanced again after detailed routing; each partition's two trees end 0.136 to 0.146 ns
-       apart (clock targets check in ``signoff_9``), so open
+       counts, and the pins are balanced after global routing to a spread of 0.055 ns. Once
+       extracted they spread from 2.66 to 3.09 ns, a partition's two pins up to 0.426 ns apart
+       (``signoff_11``), and 2.74 to 3.17 ns in ``signoff_12``. A balance on the extracted wires
+       in the top's ECO is on branch ``clock-rework`` and not yet built end to end, so open
    * - K2
      - The plan's own trial figures miss 0.6 ns (clk_meas spread 0.71 ns, worst crossing
        0.64 ns). Branches balanced to within one ``sg13g2_buf_8`` (0.15 ns) of the mean may sit
@@ -181,7 +182,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - serious
      - Balance on the earliest and latest sinks with finer steps, pad either pin, and give the
        SRAM clock pins a branch of their own.
-     - open; clock targets check
+     - open; clock targets check. Tried in ``signoff_12``: the SRAMs' clock buffers at their
+       pins and early sinks trimmed took the partition's clk_meas tree from 0.441 to 0.280 ns,
+       but not its clk_core tree or its crossing skew (0.790 ns), and the rework was reverted
+       with the top's part
    * - K3
      - The partition's constraints, the top and the flat timing disagree on every crossing
        between clk_core and a divided clock. The partition carries the 0.10 ns pin offset but not
@@ -190,7 +194,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - serious
      - Carry the top's share in the partition's constraints as source latency ranges or inter-clock
        uncertainty, and size the crossing delay cells against the flat figure.
-     - open; flat timing and crossing report
+     - open; flat timing and crossing report. Tried in ``signoff_12`` as inter-clock
+       uncertainty (setup 0.30 ns and hold 0.20 ns over each clock's own): the partition signed
+       off with it (setup +0.137 ns) and the flat dump toggle path met setup (+0.055 ns); reverted
+       with the rest of that run's rework, whose top failed sign-off
    * - K4
      - clk_meas insertion has 0.03 ns of margin on the plan's numbers, and one overshooting pin
        pad or an asymmetric tree spread takes it past 5.1 ns.

@@ -15,22 +15,34 @@ notes, test plan and design review are in `doc/`.
 **Release 1.0 is commit 95592f3**, with three targets missed. Its release run `signoff_10`
 (`runs/signoff_10.rst`: `make signoff` from an empty build folder, 7,196 s) gives **SIGNOFF PASS
 at both levels** in both modes, with the die area goals met, and the divider-phase, scan shift,
-four-state and floorplan checks pass. The project's own crossing report, flat timing and clock
-targets miss at the slow corner:
+four-state and floorplan checks pass. Run `signoff_11` (`runs/signoff_11.rst`) built the same
+flow again on a new machine, from commit d5b40f5, with every sign-off figure equal, and the
+hand-off views come from that build. The project's own crossing report, flat timing and clock
+targets miss:
 
-- clock skew within clk_core 0.704 ns and within clk_meas 1.357 ns, and crossing skew 0.847 ns
-  flat, against 0.6 ns (insertion delay is met: 5.040 and 5.083 ns against 5.1);
-- flat timing in functional mode, setup -0.241 ns on 19 endpoints (a dump toggle of one partition
-  into its integration registers) and -0.078 ns on 8 (the NCO load into its clock gates);
-- the crossing report, on the same crossings.
+- clock skew at the slow corner within clk_core 0.704 ns and within clk_meas 1.357 ns, and
+  crossing skew 0.847 ns flat, against 0.6 ns (insertion delay is met: 5.040 and 5.083 ns
+  against 5.1);
+- flat timing in functional mode at the slow corner, setup -0.241 ns on 19 endpoints (a dump
+  toggle of one partition into its integration registers) and -0.078 ns on 8 (the NCO load into
+  its clock gates);
+- the crossing report, on the same crossings at the slow corner, and at the fast corner on four
+  `scan_out` rows of the top in functional mode (skew up to 0.751 ns), where those ports carry no
+  function.
 
-Their cause is the partition's clk_meas tree reaching some flops about 0.77 ns before clk_core's
-latest, with the two pins 0.14 ns apart at the top against a budget of 0.07, and the partition's
-constraints carrying the pin offset but not the top's share of the on-chip variation (review rows
-K1 to K4 in `doc/design_review.rst`). The fast corner and shift mode meet every target.
+Their causes, read on `signoff_11`: the partition pins, balanced within 0.055 ns on the global
+route's wires, end up to 0.426 ns apart once extracted; inside the partition some flops and one
+SRAM clock pin sit 0.2 to 0.25 ns off their tree; the top's own clk_meas registers spread over
+1.5 ns around the partitions' flops; and the partition's constraints carry the pin offset but not
+the top's share of the on-chip variation (review rows K1 to K5 in `doc/design_review.rst`). A
+rework of the trees at both levels (`runs/signoff_12.rst`) tightened the partition's clk_meas
+tree and met the dump toggle's flat setup, but failed the top's sign-off and moved insertion past
+5.1 ns, so the main line keeps the release flow and the rework continues on branch
+`clock-rework`. Shift mode meets every target.
 
 The partition's layout is `sqm_corr_route_5` (`runs/sqm_corr_route_5.rst`) and the top's
-`sqm_top_route_8` (in `runs/signoff_9.rst`). Every figure below names the run that made it.
+`sqm_top_route_8` (in `runs/signoff_9.rst`). Every figure below names the run that made it, and
+the README's figures describe commit 95592f3 as built in `signoff_10` and `signoff_11`.
 
 ## Targets and results
 
@@ -57,7 +69,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Slew, capacitance, fanout, clock slew, port skew | within the limits | pass at both levels (19 of 19 items each) | `signoff_10` |
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow corner: clk_core 5.040 ns, clk_meas 5.083 ns (met); fast 2.170 ns | `make check-clock-targets` in `signoff_10` |
 | Skew within a clock | 0.6 ns | slow corner: clk_core 0.704 ns and clk_meas 1.357 ns (missed), clk_smp 0.396 ns, hclk 0.502 ns; the 11 registers on the dividers' clock root listed apart; fast corner all met (clk_meas 0.571 ns) | `make check-clock-targets` in `signoff_10` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss, all at the slow corner: flat setup -0.241 ns and skew 0.847 ns, partition alone skew 0.736 ns, top alone 0.681 ns; the fast corner meets | `make check-crossings` in `signoff_10` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 4 of 6 sessions miss: at the slow corner flat setup -0.241 ns and skew 0.847 ns, partition alone skew 0.736 ns, top alone 0.681 ns; at the fast corner the top alone on four `scan_out` rows in functional mode (skew up to 0.751 ns); flat and partition fast sessions meet | `make check-crossings` in `signoff_10` and `signoff_11` |
 | Flat timing of the hierarchy, both modes | met | func slow setup -0.241 ns (19 clk_meas endpoints) and -0.078 ns (8 clk_core endpoints); func fast and shift at both corners met | `make check-flat-timing` in `signoff_10` |
 | Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_10` |
 | Power with the workload's activity | stated | partition 80.6 mW; top 334.3 mW with its partitions and SRAMs (322.5 mW in the macros), at sign-off's power corner | `signoff_10` |
@@ -97,9 +109,10 @@ Closed:
 - `make handoff` builds the hand-off views (GDS, LEF, Liberty per level, mode and corner, netlists
   with and without supplies, SPEF, SDC as written and as sign-off resolved it, crossing report,
   divider-phase result, runs table, manifest), and `make check-handoff` reads each back; both pass
-  on the build of `signoff_9` (`make handoff HANDOFF_RUN=signoff_9`, the same layouts as the release, 172 read-back checks
-  passed, 0 failed), and the read-back fails on a halved
-  LEF, a missing SPEF and an open supply pin.
+  on the build of `signoff_11`, the release flow built again (`make handoff HANDOFF_RUN=signoff_11`,
+  87 files, 172 read-back checks passed, 0 failed), and the read-back fails on a Liberty view cut
+  to half its length, a halved LEF, a missing SPEF and an open supply pin.
+- The integration notes take every figure from `signoff_11`.
 - The project's own simulations and checks, each seen to fail once on a bad input: scan shift,
   divider phase on the RTL and the final netlists, four-state reset, floorplan and scan, crossing
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
@@ -111,15 +124,19 @@ Closed:
 
 Open:
 
-- The release run's hand-off views were not built from its own build folder; `make handoff` and
-  its read-back ran on the build of `signoff_9`, whose layouts and figures are the same.
+- The hand-off views come from the build of `signoff_11`, which repeats the release flow; the
+  build folder of `signoff_10` itself did not survive a change of machine.
 - Clock skew at the slow corner: within clk_core 0.704 ns and within clk_meas 1.357 ns against
   0.6, crossing skew 0.847 ns flat, 0.736 ns in the partition alone and 0.681 ns in the top alone.
 - Flat timing and the crossing report at the slow corner: setup -0.241 ns on 19 endpoints and
-  -0.078 ns on 8, on crossings between a partition's two trees. The partition's constraints do not
-  yet carry the top's share of the on-chip variation (review row K3), so each level passes alone.
-- The partition pins are balanced on the global routes only, not again on the extracted wires
-  (review rows K1 and K5); each partition's two trees end 0.136 to 0.146 ns apart against 0.070.
+  -0.078 ns on 8, on crossings between a partition's two trees; four `scan_out` crossing rows of
+  the top at the fast corner. The release partition's constraints do not carry the top's share of
+  the on-chip variation (review row K3), so each level passes alone.
+- The partition pins are balanced on the global routes only, and end up to 0.426 ns apart once
+  extracted (review rows K1 and K5). Three ways have been tried: balance on placement's wires
+  (`sqm_top_route_7`), on the global route's (`sqm_top_route_8`, the release), and the tree rework
+  of `signoff_12`; a balance on the extracted wires in the top's ECO is on branch `clock-rework`,
+  tried on one layout (`runs/sqm_top_pin_balance_trials.rst`) and not yet built end to end.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
