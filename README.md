@@ -118,9 +118,8 @@ Closed:
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
   root by their clock path and lists the earliest and latest sinks of each tree.
 - `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
-- `make ci` passes all 11 steps in 486 s on commit 5d2d2d1 (run in the working checkout with an
-  empty build folder, not through `.ci/run`), and in 912 s on commit 5525c89, run by `.ci/run` from a checkout
-  with an empty build folder and an empty home.
+- `.ci/run` passes all 11 steps of `make ci` in 455 s on commit 51b2bb6, from a fresh clone with
+  an empty build folder and an empty home.
 
 Open:
 
@@ -193,9 +192,9 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 5525c89 it passed all 11 steps in 912 s,
-run by `.ci/run` in a fresh checkout with an empty build folder and home, while the top's build
-shared the machine.
+ends with a line `ci: N passed, M failed`. On commit 51b2bb6 it passed all 11 steps in 455 s,
+run by `.ci/run` in a fresh clone with an empty build folder and home, while a trial of the top's
+ECO shared the machine.
 
 | Command | What it does |
 |---|---|
@@ -209,10 +208,8 @@ shared the machine.
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-A full `make signoff` takes several hours. The partition reached its routed database in 7,014 s
-with 8 threads while other runs shared the machine (`sqm_corr_route_4`, 5,611 s of it in
-detailed routing and its antenna rounds), and the top took about 140 minutes with 6 threads
-(`sqm_top_route_5`). The partition's sign-off run took about 87 minutes with 4 jobs beside the
-top's build (`signoff_6`), DRC finishing last, and the top's takes about an hour with 6 jobs once
-its DRC and LVS can take the partition as a black box, which needs a passing partition run. No
-`make signoff` has yet run whole on the current flow, so the five-hour target is not shown.
+A full `make signoff` from an empty build folder took 7,196 s on 15 cores for the release
+(`signoff_10`) and 5,881 s for `signoff_12`, within the five-hour target. In `signoff_12` the
+partition reached its GDS in 2,420 s (detailed routing 1,421 s at 12 threads), its sign-off run
+took 1,894 s beside the top's build of 1,974 s, and the top's sign-off run 588 s; each part's
+wall time is in the run records.
