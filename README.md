@@ -5,8 +5,11 @@ takes 4-bit I and Q samples of the L1 and L5 bands, aligns L5 to the L1 time bas
 satellites on both bands in four identical correlator partitions (`sqm_corr`), and runs a
 measurement engine at the top (`sqm_top`) that posts flags and metrics for every satellite to the
 integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz core clock, judged at
-the slow corner (1.08 V, 125 C), and holds 13 SRAMs. The specification, interface, integration
-notes, test plan and design review are in `doc/`.
+the slow corner (1.08 V, 125 C), and holds 13 SRAMs. Release 1.0, commit 95592f3, signs off at
+both levels (run `signoff_10`) but misses three targets at the slow corner: skew within
+clk_core (0.704 ns) and clk_meas (1.357 ns) against 0.6 ns, the flat timing of the hierarchy
+(setup -0.241 ns) and the crossing report; the section State gives their causes. The
+specification, interface, integration notes, test plan and design review are in `doc/`.
 
 ![The routed top of sqm_top_route_8: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
 
