@@ -41,3 +41,4 @@ signoff_10,2026-12-22,both,"release run: make signoff of commit 95592f3 from an 
 signoff_11,2026-12-22,both,"release commit built again (commit d5b40f5, flow of 95592f3) on a new machine, 5,606 s after the partition through global route; SIGNOFF PASS at both levels, figures equal to signoff_10; hand-off built and read back (172 passed)",d5b40f5,5,+0.140 corr / +0.117 top,,,,,,,,+0.037 top fast,0,DRC and LVS pass at both levels,,,signoff_11.rst
 signoff_12,2026-12-22,both,"make signoff of commit f89593f (clock tree rework) from an empty build folder, 5,881 s; SIGNOFF PASS sqm_corr, FAIL sqm_top (fanout 2 tree buffers, hold -0.034 ns slow); insertion 5.108 / 5.341 ns; reverted",f89593f,5,+0.137 corr / +0.190 top,,,,,,,,-0.034 top slow,0,DRC and LVS pass at both levels,,,signoff_12.rst
 sqm_top_pin_balance,2026-12-22,sqm_top,"ECO trials on the layout of signoff_11: partition pins balanced on extracted wires; best (A) 0.21 ns between pins, widest pair 0.167 ns, against 0.43 / 0.426; B and C worse or stopped",c21b15a,5,,,,,,,,,,0,,,,sqm_top_pin_balance_trials.rst
+signoff_13,2026-12-23,both,"make signoff of branch clock-rework 4bc6595 from an empty build folder; SIGNOFF PASS sqm_corr, FAIL sqm_top (hold -0.017 ns fast); insertion 4.992 / 4.962 ns, skew within clk_meas 0.866 ns, flat setup -0.189 ns",4bc6595,5,+0.238 top,,,,,,,,-0.017 top fast,0,DRC and LVS pass at both levels,,,signoff_13.rst
