@@ -138,7 +138,11 @@ Open:
   extracted (review rows K1 and K5). Three ways have been tried: balance on placement's wires
   (`sqm_top_route_7`), on the global route's (`sqm_top_route_8`, the release), and the tree rework
   of `signoff_12`; a balance on the extracted wires in the top's ECO is on branch `clock-rework`,
-  tried on one layout (`runs/sqm_top_pin_balance_trials.rst`) and not yet built end to end.
+  tried on one layout (`runs/sqm_top_pin_balance_trials.rst`) and built end to end in
+  `signoff_13` (`runs/signoff_13.rst`): insertion 4.992 and 4.962 ns, a partition's pins within
+  0.199 ns and skew within clk_meas 0.866 ns, but the top failed one fast hold path (-0.017 ns)
+  and the skew within clk_core (0.892 ns) and the clk_smp crossings grew, so it stays off the
+  main line.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
