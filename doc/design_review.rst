@@ -172,8 +172,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
        with two corners read the divided clocks 0.4 ns early), both trunks carry equal buffer
        counts, and the pins are balanced after global routing to a spread of 0.055 ns. Once
        extracted they spread from 2.66 to 3.09 ns, a partition's two pins up to 0.426 ns apart
-       (``signoff_11``), and 2.74 to 3.17 ns in ``signoff_12``. A balance on the extracted wires
-       in the top's ECO is on branch ``clock-rework`` and not yet built end to end, so open
+       (``signoff_11``), and 2.74 to 3.17 ns in ``signoff_12``. On branch ``clock-rework`` the
+       top's ECO balances all eight pins on the extracted wires with measured ``sg13g2_buf_8``
+       cells on the pins' own nets: 2.663 to 2.738 ns, each pair within 0.075 ns
+       (``signoff_14``, clock targets check); not on the main line, so open
    * - K2
      - The plan's own trial figures miss 0.6 ns (clk_meas spread 0.71 ns, worst crossing
        0.64 ns). Branches balanced to within one ``sg13g2_buf_8`` (0.15 ns) of the mean may sit
@@ -185,7 +187,9 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - open; clock targets check. Tried in ``signoff_12``: the SRAMs' clock buffers at their
        pins and early sinks trimmed took the partition's clk_meas tree from 0.441 to 0.280 ns,
        but not its clk_core tree or its crossing skew (0.790 ns), and the rework was reverted
-       with the top's part
+       with the top's part. On branch ``clock-rework`` the NCO load's clock gates moved to the
+       leaves took the partition's trees to 0.286 ns (clk_core) and 0.276 ns (clk_meas) and its
+       crossing skew to 0.497 ns (``signoff_14``); not on the main line
    * - K3
      - The partition's constraints, the top and the flat timing disagree on every crossing
        between clk_core and a divided clock. The partition carries the 0.10 ns pin offset but not
@@ -197,7 +201,11 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - open; flat timing and crossing report. Tried in ``signoff_12`` as inter-clock
        uncertainty (setup 0.30 ns and hold 0.20 ns over each clock's own): the partition signed
        off with it (setup +0.137 ns) and the flat dump toggle path met setup (+0.055 ns); reverted
-       with the rest of that run's rework, whose top failed sign-off
+       with the rest of that run's rework, whose top failed sign-off. On branch ``clock-rework``
+       at 0.35 ns for setup the flat hierarchy missed three crossings into ``lti_rdata`` by
+       0.024 ns (``signoff_14``); the clock pins' driving cell, which put 0.10 ns into the
+       partition's clk_core tree that the hierarchy does not have, is now the trunk's
+       ``sg13g2_buf_16``, not yet built end to end
    * - K4
      - clk_meas insertion has 0.03 ns of margin on the plan's numbers, and one overshooting pin
        pad or an asymmetric tree spread takes it past 5.1 ns.
@@ -214,7 +222,8 @@ reviewer's, worked from the plan and from ``signoff_5``.
        and a window of at least one step, and state each pad cell's step.
      - partly fixed: the pin balance after global routing uses ``sg13g2_buf_1`` (0.18 ns a step)
        in a window of 0.10 ns around a held target, and ended within 0.055 ns in ``signoff_9``;
-       finer pad cells not used, so open
+       on branch ``clock-rework`` the routed balance measures each ``sg13g2_buf_8`` (0.10 to
+       0.12 ns) at the pin in a window of 0.06 ns (``signoff_14``); open on the main line
    * - K6
      - The 0.43 ns OCV figure uses the mean tree latency. At the budgeted latest sinks it is
        0.47 ns, and 0.52 ns with the latencies of ``signoff_5``.
@@ -237,7 +246,11 @@ reviewer's, worked from the plan and from ``signoff_5``.
        the target can end 0.14 ns apart.
      - minor
      - Cap at the budgeted mean and correct the top's within-clock figure to 0.54 ns.
-     - open
+     - open on the main line. On branch ``clock-rework`` the top's ECO delays its early
+       registers on the extracted wires to 0.25 ns before the partitions' latest flop: skew within
+       clk_core 0.330 ns, but clk_meas 0.642 ns, whose latest sinks are the top's own result
+       port registers (``signoff_14``); the reference is now each clock's latest sink over both
+       levels, not yet built end to end
    * - K9
      - The stretched periods after a restart may be shorter than stated: worked from edge
        ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.

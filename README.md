@@ -135,14 +135,22 @@ Open:
   the top at the fast corner. The release partition's constraints do not carry the top's share of
   the on-chip variation (review row K3), so each level passes alone.
 - The partition pins are balanced on the global routes only, and end up to 0.426 ns apart once
-  extracted (review rows K1 and K5). Three ways have been tried: balance on placement's wires
-  (`sqm_top_route_7`), on the global route's (`sqm_top_route_8`, the release), and the tree rework
-  of `signoff_12`; a balance on the extracted wires in the top's ECO is on branch `clock-rework`,
-  tried on one layout (`runs/sqm_top_pin_balance_trials.rst`) and built end to end in
-  `signoff_13` (`runs/signoff_13.rst`): insertion 4.992 and 4.962 ns, a partition's pins within
-  0.199 ns and skew within clk_meas 0.866 ns, but the top failed one fast hold path (-0.017 ns)
-  and the skew within clk_core (0.892 ns) and the clk_smp crossings grew, so it stays off the
-  main line.
+  extracted (review rows K1 and K5). Three ways have been tried on the main line: balance on
+  placement's wires (`sqm_top_route_7`), on the global route's (`sqm_top_route_8`, the release),
+  and the tree rework of `signoff_12`. A rework continues on branch `clock-rework`. Its second
+  version balanced the pins on the extracted wires (`signoff_13`). Its third
+  (`runs/sqm_clock_rework_3_trials.rst`) also extracts each ECO pass before the next, brings the
+  top's own registers to the partitions' flops on the extracted wires and moves the NCO load's
+  clock gates to the leaves of their branches. Built end to end as `signoff_14` (commit bb0609f,
+  `runs/signoff_14.rst`) it meets at the slow corner the insertion delay (4.747 and 4.788 ns),
+  the skew within clk_core (0.330 ns), clk_smp and hclk, both flat crossing skews (0.483 and
+  0.161 ns) and every crossing inside the partition, but misses the skew within clk_meas
+  (0.642 ns, set by the top's own result port registers), flat timing (setup -0.056 ns on a root
+  clock path and -0.024 ns on three crossings into `lti_rdata`, hold -0.019 ns at the fast corner)
+  and sign-off at both levels: the partition's clock pins had no driving cell, and the top had a
+  lockup latch behind a synchronizer's first stage, setup -0.010 ns and hold -0.006 ns. The
+  fixes for these are on the branch and not yet built end to end, so the main line keeps the
+  release flow.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
