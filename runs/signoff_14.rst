@@ -82,8 +82,13 @@ What it showed:
 - The partition draws 94.6 mW with the workload's activity (80.6 mW in ``signoff_10``): the
   NCO load's branch buffers now run ungated above the 749 gate copies.
 
-Fixes made for the next run (commits ed13044, 88a9ada, 2e9829e): the partition's clock pins take
-the trunk's ``sg13g2_buf_16`` as driving cell; the scan stitch ends no domain on a synchronizer's
-first stage where a latch follows; the top's registers pass sizes for setup where the routed top
-misses it and takes as reference the clock's latest sink over both levels; and the top repairs
-functional fast hold last, in two passes, each on the extraction of the pass before.
+Fixes made for the next run (commits ed13044, 88a9ada, 2e9829e and 8a66b9a): the partition's
+clock pins take the trunk's ``sg13g2_buf_16`` as driving cell; the scan stitch ends no domain on
+a synchronizer's first stage where a latch follows (tried on this run's placement: the hclk
+domain then ends on ``u_ahb_slave.ready_seen_reg``); the top's registers pass sizes for setup
+where the routed top misses it and takes as reference the clock's latest sink over both levels;
+the top repairs functional fast hold last, in two passes, each on the extraction of the pass
+before; and the top's functional constraints time the four ``scan_out`` ports at the end of the
+partitions' clk_meas chains on clk_meas. With the constraints of commit 8a66b9a, the crossing
+report on this run's sign-off views misses no ``scan_out`` row, and the partition alone then
+misses setup into ``lti_rdata[0]`` by 0.028 ns, the driving cell on clk_core being faster.
