@@ -121,7 +121,7 @@ Closed:
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
   root by their clock path and lists the earliest and latest sinks of each tree.
 - `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
-- `.ci/run` passes all 11 steps of `make ci` in 455 s on commit 51b2bb6, from a fresh clone with
+- `.ci/run` passes all 11 steps of `make ci` in 590 s on commit 81cb1bf, from a fresh clone with
   an empty build folder and an empty home.
 
 Open:
@@ -208,9 +208,9 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 51b2bb6 it passed all 11 steps in 455 s,
-run by `.ci/run` in a fresh clone with an empty build folder and home, while a trial of the top's
-ECO shared the machine.
+ends with a line `ci: N passed, M failed`. On commit 81cb1bf it passed all 11 steps in 590 s,
+run by `.ci/run` in a fresh clone with an empty build folder and home, while the top's build of
+`signoff_15` shared the machine.
 
 | Command | What it does |
 |---|---|
