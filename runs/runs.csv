@@ -44,4 +44,4 @@ sqm_top_pin_balance,2026-12-22,sqm_top,"ECO trials on the layout of signoff_11: 
 signoff_13,2026-12-23,both,"make signoff of branch clock-rework 4bc6595 from an empty build folder; SIGNOFF PASS sqm_corr, FAIL sqm_top (hold -0.017 ns fast); insertion 4.992 / 4.962 ns, skew within clk_meas 0.866 ns, flat setup -0.189 ns",4bc6595,5,+0.238 top,,,,,,,,-0.017 top fast,0,DRC and LVS pass at both levels,,,signoff_13.rst
 sqm_clock_rework_3,2026-12-23,both,"trials on the layouts of signoff_13: ECO pins on measured sg13g2_buf_8 (pins 2.661 to 2.746 ns), top registers delayed above their early subtrees (179 buffers, routed clean after six trials), NCO load gates at the leaves (739 copies, tree 1.720 to 1.931 ns)",89dd6ab,5,,,,,,,,,+0.030 top fast (trial),0,,,,sqm_clock_rework_3_trials.rst
 signoff_14,2026-12-23,both,"make signoff of branch clock-rework bb0609f from an empty build folder; SIGNOFF FAIL sqm_corr (sdc: no driving cell on the clock pins) and sqm_top (scan lockup after a synchronizer stage; setup -0.010 ns slow, hold -0.006 ns fast); slow skew clk_core 0.330, clk_meas 0.642 ns, insertion 4.747 / 4.788 ns; 11 crossing rows missed",bb0609f,5,-0.010 top,,,,,,,,-0.006 top fast,0,DRC and LVS pass at both levels,,,signoff_14.rst
-signoff_15,2026-12-23,both,"make signoff of branch clock-rework e744369 from an empty build folder; SIGNOFF FAIL sqm_corr (setup -0.056 ns slow on a correlator register driving 0.223 pF); top and own checks in runs/signoff_15.rst",e744369,5,-0.056 corr,,,,,,,,,0,,,,signoff_15.rst
+signoff_15,2026-12-23,both,"make signoff of branch clock-rework e744369 from an empty build folder; SIGNOFF FAIL sqm_corr (setup -0.056 ns slow on a correlator register driving 0.223 pF); the top stopped in its ECO (one router violation left in the fast hold pass), no top layout",e744369,5,-0.056 corr,,,,,,,,,0,,,,signoff_15.rst

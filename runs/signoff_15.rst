@@ -20,8 +20,14 @@ sqm_corr-gds               3,243 s     passed; final stage setup -0.263 ns on 6 
 sqm_corr-abstract          87 s        passed
 sqm_corr (sign-off)        2,466 s     **SIGNOFF FAIL** on ``slack`` alone (28 checks pass):
                                        setup -0.056 ns at the slow corner, 2 endpoints
-sqm_top-gds                            running when this record was written
+sqm_top-gds                6,978 s     **failed** in the ECO: the route of the first functional
+                                       fast hold pass (132 nets) left one Metal2 spacing
+                                       violation (``net426`` against ``net11225``) after its
+                                       trials, and the stage stops on a router violation
+sqm_top (sign-off)         356 s       **SIGNOFF FAIL**: no final database to sign off
 =========================  ==========  ============================================================
+
+The run was stopped there; the simulations and the own checks had no top layout to read.
 
 The partition's failing path runs inside clk_core, from a correlator's ``high_select[3]`` to
 ``bank_i[46]``::
@@ -45,6 +51,9 @@ stage, slow corner), about the 0.10 ns that the ``sg13g2_buf_4`` puts into the c
 In the top's ECO the eight pins were read 2.629 to 2.943 ns on the routed extraction, the clk_core
 pins 0.26 ns after the clk_meas ones, and the pins pass put 12 buffers on the clk_meas pins. The
 registers pass read the top's own clk_meas registers from 4.091 to 5.380 ns, so with the latest
-sink as reference it delayed everything below 4.98 ns: one late register of the top sets the
-reference for the whole clock. A reference that a single register can move needs a quantile or a
-move of that register's gate up the tree instead.
+sink as reference it delayed everything below 4.98 ns (111 buffers): one late register of the top
+sets the reference for the whole clock. A reference that a single register can move needs a
+quantile or a move of that register's gate up the tree instead. The shift pass and the first fast
+pass repaired hold to +0.031 and +0.032 ns on their sessions' wires before the fast pass's route
+failed. The held route of the ECO still fails now and then on the last violation: in
+``signoff_14`` it converged in every pass, here not in the fourth.

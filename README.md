@@ -151,7 +151,8 @@ Open:
   lockup latch behind a synchronizer's first stage, setup -0.010 ns and hold -0.006 ns. A fourth
   whole run with fixes for these, `signoff_15` (commit e744369, `runs/signoff_15.rst`), failed the
   partition's sign-off on setup (-0.056 ns on a correlator register that drives 0.223 pF, left
-  unbuffered by this placement's repair), so the main line keeps the release flow.
+  unbuffered by this placement's repair), and the top's build stopped in its ECO on one router
+  violation, so the main line keeps the release flow.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
