@@ -203,9 +203,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
        off with it (setup +0.137 ns) and the flat dump toggle path met setup (+0.055 ns); reverted
        with the rest of that run's rework, whose top failed sign-off. On branch ``clock-rework``
        at 0.35 ns for setup the flat hierarchy missed three crossings into ``lti_rdata`` by
-       0.024 ns (``signoff_14``); the clock pins' driving cell, which put 0.10 ns into the
-       partition's clk_core tree that the hierarchy does not have, is now the trunk's
-       ``sg13g2_buf_16``, not yet built end to end
+       0.024 ns (``signoff_14``). The clock pins' ``sg13g2_buf_4``, which the specification
+       sets and which puts 0.10 ns into the partition's clk_core tree that the hierarchy does not
+       have, stays in the constraints, and the trees are balanced with ``sg13g2_buf_16`` drivers
+       instead; built in ``signoff_15``, whose partition failed setup on another path
    * - K4
      - clk_meas insertion has 0.03 ns of margin on the plan's numbers, and one overshooting pin
        pad or an asymmetric tree spread takes it past 5.1 ns.
@@ -249,8 +250,8 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - open on the main line. On branch ``clock-rework`` the top's ECO delays its early
        registers on the extracted wires to 0.25 ns before the partitions' latest flop: skew within
        clk_core 0.330 ns, but clk_meas 0.642 ns, whose latest sinks are the top's own result
-       port registers (``signoff_14``); the reference is now each clock's latest sink over both
-       levels, not yet built end to end
+       port registers (``signoff_14``). With each clock's latest sink over both levels as the
+       reference, one late register of the top set it for the whole clock (``signoff_15``)
    * - K9
      - The stretched periods after a restart may be shorter than stated: worked from edge
        ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.
