@@ -175,7 +175,8 @@ reviewer's, worked from the plan and from ``signoff_5``.
        (``signoff_11``), and 2.74 to 3.17 ns in ``signoff_12``. On branch ``clock-rework`` the
        top's ECO balances all eight pins on the extracted wires with measured ``sg13g2_buf_8``
        cells on the pins' own nets: 2.663 to 2.738 ns, each pair within 0.075 ns
-       (``signoff_14``, clock targets check); not on the main line, so open
+       (``signoff_14``, clock targets check), and in ``signoff_16`` the partitions' two trees
+       came within 0.046 ns of each other at every partition; not on the main line, so open
    * - K2
      - The plan's own trial figures miss 0.6 ns (clk_meas spread 0.71 ns, worst crossing
        0.64 ns). Branches balanced to within one ``sg13g2_buf_8`` (0.15 ns) of the mean may sit
@@ -189,7 +190,9 @@ reviewer's, worked from the plan and from ``signoff_5``.
        but not its clk_core tree or its crossing skew (0.790 ns), and the rework was reverted
        with the top's part. On branch ``clock-rework`` the NCO load's clock gates moved to the
        leaves took the partition's trees to 0.286 ns (clk_core) and 0.276 ns (clk_meas) and its
-       crossing skew to 0.497 ns (``signoff_14``); not on the main line
+       crossing skew to 0.497 ns (``signoff_14``), and 0.360 ns in ``signoff_16``; the skew
+       within clk_meas over both levels (0.710 ns there) now runs from a history SRAM's clock pin
+       of the top to a datapath register of the top; not on the main line
    * - K3
      - The partition's constraints, the top and the flat timing disagree on every crossing
        between clk_core and a divided clock. The partition carries the 0.10 ns pin offset but not
@@ -206,7 +209,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
        0.024 ns (``signoff_14``). The clock pins' ``sg13g2_buf_4``, which the specification
        sets and which puts 0.10 ns into the partition's clk_core tree that the hierarchy does not
        have, stays in the constraints, and the trees are balanced with ``sg13g2_buf_16`` drivers
-       instead; built in ``signoff_15``, whose partition failed setup on another path
+       instead; built in ``signoff_15``, whose partition failed setup on another path, and in
+       ``signoff_16``, whose partition signed off and whose crossing report met all 21,436 rows
+       in its six sessions, flat included; not on the main line, whose release flow keeps the
+       top's sign-off
    * - K4
      - clk_meas insertion has 0.03 ns of margin on the plan's numbers, and one overshooting pin
        pad or an asymmetric tree spread takes it past 5.1 ns.
@@ -251,7 +257,10 @@ reviewer's, worked from the plan and from ``signoff_5``.
        registers on the extracted wires to 0.25 ns before the partitions' latest flop: skew within
        clk_core 0.330 ns, but clk_meas 0.642 ns, whose latest sinks are the top's own result
        port registers (``signoff_14``). With each clock's latest sink over both levels as the
-       reference, one late register of the top set it for the whole clock (``signoff_15``)
+       reference, one late register of the top set it for the whole clock (``signoff_15``). In
+       ``signoff_16`` one delay buffer shared by three registers 390 um apart failed the top's
+       clock slew at sign-off (211 ps against 150); groups on one net are now split within
+       60 um (commit 18c8674, not yet built)
    * - K9
      - The stretched periods after a restart may be shorter than stated: worked from edge
        ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.

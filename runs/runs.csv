@@ -45,3 +45,5 @@ signoff_13,2026-12-23,both,"make signoff of branch clock-rework 4bc6595 from an 
 sqm_clock_rework_3,2026-12-23,both,"trials on the layouts of signoff_13: ECO pins on measured sg13g2_buf_8 (pins 2.661 to 2.746 ns), top registers delayed above their early subtrees (179 buffers, routed clean after six trials), NCO load gates at the leaves (739 copies, tree 1.720 to 1.931 ns)",89dd6ab,5,,,,,,,,,+0.030 top fast (trial),0,,,,sqm_clock_rework_3_trials.rst
 signoff_14,2026-12-23,both,"make signoff of branch clock-rework bb0609f from an empty build folder; SIGNOFF FAIL sqm_corr (sdc: no driving cell on the clock pins) and sqm_top (scan lockup after a synchronizer stage; setup -0.010 ns slow, hold -0.006 ns fast); slow skew clk_core 0.330, clk_meas 0.642 ns, insertion 4.747 / 4.788 ns; 11 crossing rows missed",bb0609f,5,-0.010 top,,,,,,,,-0.006 top fast,0,DRC and LVS pass at both levels,,,signoff_14.rst
 signoff_15,2026-12-23,both,"make signoff of branch clock-rework e744369 from an empty build folder; SIGNOFF FAIL sqm_corr (setup -0.056 ns slow on a correlator register driving 0.223 pF); the top stopped in its ECO (one router violation left in the fast hold pass), no top layout",e744369,5,-0.056 corr,,,,,,,,,0,,,,signoff_15.rst
+sqm_eco_route_4,2026-12-23,both,"trials on the layouts of signoff_15: scan registers sized in the partition ECO (setup -0.238 -> +0.052 ns, final +0.188 ns flow), held nets beside a marker released (top fast hold pass routed clean after five trials), left violation routed again in a session of its own (1 -> 0)",5c51427,5,+0.188 corr (flow),,,,,,,,+0.032 top fast (trial),0,,,,sqm_eco_route_4_trials.rst
+signoff_16,2026-12-23,both,"make signoff of branch clock-rework 1397ff5 from an empty build folder, 10,431 s; SIGNOFF PASS sqm_corr, FAIL sqm_top on clocks alone (slew 211 ps on 3 clock pins at the typical corner); crossing report passed (21,436 rows); slow skew clk_core 0.503, clk_meas 0.710 ns; insertion 4.787 / 4.895 ns; flat func slow setup -0.132 ns, shift hold -0.252 ns",1397ff5,5,+0.084 top,,,,,,,,+0.030 top,0,DRC and LVS pass at both levels,,,signoff_16.rst

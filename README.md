@@ -152,7 +152,17 @@ Open:
   whole run with fixes for these, `signoff_15` (commit e744369, `runs/signoff_15.rst`), failed the
   partition's sign-off on setup (-0.056 ns on a correlator register that drives 0.223 pF, left
   unbuffered by this placement's repair), and the top's build stopped in its ECO on one router
-  violation, so the main line keeps the release flow.
+  violation. The fifth, `signoff_16` (commit 1397ff5, `runs/signoff_16.rst`), lets repair size
+  scan registers up and routes the ECO's last violations again in sessions of their own
+  (`runs/sqm_eco_route_4_trials.rst`): the partition signs off (**SIGNOFF PASS**, setup
+  +0.138 ns), the crossing report passes in all six sessions (21,436 rows), and at the slow
+  corner insertion (4.787 and 4.895 ns), skew within clk_core (0.503 ns), clk_smp and hclk and
+  both flat crossing skews are met. The top fails sign-off on clock slew alone, 211 ps against
+  150 ps on three clock pins behind one ECO delay buffer shared by registers 390 um apart
+  (split within 60 um in commit 18c8674, not yet built); the skew within clk_meas misses at
+  0.710 ns (a history SRAM's clock pin against a datapath register, both in the top), and flat
+  timing misses on one input port path (-0.132 ns) and on the front-end inputs' shift hold
+  (-0.252 ns). The main line therefore keeps the release flow.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
