@@ -121,7 +121,7 @@ Closed:
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
   root by their clock path and lists the earliest and latest sinks of each tree.
 - `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
-- `.ci/run` passes all 11 steps of `make ci` in 590 s on commit 81cb1bf, from a fresh clone with
+- `.ci/run` passes all 11 steps of `make ci` in 364 s on commit 3dd8e22, from a fresh clone with
   an empty build folder and an empty home.
 
 Open:
@@ -219,9 +219,8 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 81cb1bf it passed all 11 steps in 590 s,
-run by `.ci/run` in a fresh clone with an empty build folder and home, while the top's build of
-`signoff_15` shared the machine.
+ends with a line `ci: N passed, M failed`. On commit 3dd8e22 it passed all 11 steps in 364 s,
+run by `.ci/run` in a fresh clone with an empty build folder and home.
 
 | Command | What it does |
 |---|---|
@@ -239,4 +238,7 @@ A full `make signoff` from an empty build folder took 7,196 s on 15 cores for th
 (`signoff_10`) and 5,881 s for `signoff_12`, within the five-hour target. In `signoff_12` the
 partition reached its GDS in 2,420 s (detailed routing 1,421 s at 12 threads), its sign-off run
 took 1,894 s beside the top's build of 1,974 s, and the top's sign-off run 588 s; each part's
-wall time is in the run records.
+wall time is in the run records. The rework's `signoff_16` on branch `clock-rework` took
+10,431 s: partition GDS 3,058 s, its sign-off 2,071 s beside the top's build of 5,953 s, the
+top's sign-off 577 s with the simulations beside it, and the crossing, flat timing and clock
+targets checks 775 s after it.
