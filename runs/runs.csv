@@ -47,3 +47,4 @@ signoff_14,2026-12-23,both,"make signoff of branch clock-rework bb0609f from an 
 signoff_15,2026-12-23,both,"make signoff of branch clock-rework e744369 from an empty build folder; SIGNOFF FAIL sqm_corr (setup -0.056 ns slow on a correlator register driving 0.223 pF); the top stopped in its ECO (one router violation left in the fast hold pass), no top layout",e744369,5,-0.056 corr,,,,,,,,,0,,,,signoff_15.rst
 sqm_eco_route_4,2026-12-23,both,"trials on the layouts of signoff_15: scan registers sized in the partition ECO (setup -0.238 -> +0.052 ns, final +0.188 ns flow), held nets beside a marker released (top fast hold pass routed clean after five trials), left violation routed again in a session of its own (1 -> 0)",5c51427,5,+0.188 corr (flow),,,,,,,,+0.032 top fast (trial),0,,,,sqm_eco_route_4_trials.rst
 signoff_16,2026-12-23,both,"make signoff of branch clock-rework 1397ff5 from an empty build folder, 10,431 s; SIGNOFF PASS sqm_corr, FAIL sqm_top on clocks alone (slew 211 ps on 3 clock pins at the typical corner); crossing report passed (21,436 rows); slow skew clk_core 0.503, clk_meas 0.710 ns; insertion 4.787 / 4.895 ns; flat func slow setup -0.132 ns, shift hold -0.252 ns",1397ff5,5,+0.084 top,,,,,,,,+0.030 top,0,DRC and LVS pass at both levels,,,signoff_16.rst
+signoff_17,2026-12-23,both,"make signoff of branch clock-rework 18c8674 from an empty build folder, 12,473 s (a second run shared the machine from 14:43); SIGNOFF PASS sqm_corr and sqm_top; crossing report passed; slow skew clk_core 0.499, clk_meas 0.706 ns (missed); insertion 4.787 / 4.895 ns; flat func slow setup -0.132 ns, shift hold -0.252 ns slow, -0.093 ns fast",18c8674,5,+0.087 top,,,,,,,,+0.037 top,0,DRC and LVS pass at both levels,,,signoff_17.rst
