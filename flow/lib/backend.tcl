@@ -142,11 +142,14 @@ set clock_trim_buffers 0
 
 # Move each clock gate whose registers arrive late up the tree, one buffer a round: its clock
 # pin leaves its net for the net that feeds that net's driver, where the driver is a clock
-# buffer whose name matches none of the stop patterns. A gate is late where its latest
+# buffer whose name matches none of the stop patterns and whose input net has room under the
+# kit's fanout limit (moved onto full nets, two gates left tree buffers with 10 and 12 loads,
+# run signoff_12). A gate is late where its latest
 # register arrives more than the window after the given time and their mean after it, at the
 # slow corner on the placement's wires. The tree builder gives a large gated branch a deeper
 # tree than its neighbours: the top's engine divider registers reached their clk_meas pins up
 # to 0.8 ns after the rest of their tap (5.79 ns against 4.9, release build).
+set clock_fanout_limit 8
 proc advance_late_clock_gates {clocks time window rounds stop} {
   set_propagated_clock [all_clocks]
   set moved 0
@@ -185,6 +188,13 @@ proc advance_late_clock_gates {clocks time window rounds stop} {
       }
       if {$stopped} continue
       set parent [[$driver findITerm A] getNet]
+      set loads 0
+      foreach other [$parent getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= $::clock_fanout_limit} continue
       $iterm disconnect
       $iterm connect $parent
       puts [format "Clock gate %s: registers up to %.3f ns, moved above %s" $gate [tcl::mathfunc::max {*}$times] \
