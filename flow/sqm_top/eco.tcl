@@ -45,15 +45,11 @@ proc eco_repair {stage} {
   end_eco $stage
 }
 
-# Bring the partitions' clock pins within the window of the latest one on the extracted wires,
-# with delay buffers between each early pin and its last trunk buffer. Balanced on the global
-# route's wires, the pins came out 0.43 ns apart once extracted (u_corr2: clk_core 3.089 ns,
-# clk_meas 2.666 ns, run signoff_11), since the global route's estimate missed the trunks by
-# 0.05 to 0.48 ns. The buffers go on the pin's own short net: put in front of the last trunk
-# buffer, they changed the trunk net that it shares with another partition, whose new route
-# moved that partition's pin by 0.09 ns. Their nets have no extracted parasitics in this
-# session, so the count comes from the gap at once, at the delay of one sg13g2_buf_1 at the
-# slow corner (0.10 to 0.16 ns in run signoff_11), and sign-off measures the result.
+# Bring the partitions' clock pins within the window of the latest one on the extracted wires.
+# Balanced on the global route's wires, the pins came out 0.43 ns apart once extracted
+# (u_corr2: clk_core 3.089 ns, clk_meas 2.666 ns, run signoff_11), since the global route's
+# estimate missed the trunks by 0.05 to 0.48 ns. On the layout of signoff_11 this balance left
+# them 0.21 ns apart (runs/sqm_top_pin_balance_trials.rst).
 set routed_pin_window 0.06
 set routed_pin_step 0.13
 set routed_pin_cell sg13g2_buf_1
@@ -81,29 +77,32 @@ proc early_partition_pins {} {
   return $early
 }
 
-# Put the delay buffers on each early pin's own net
+# Put delay buffers in front of each early pin's last trunk buffer, as many as the gap holds
+# steps of one sg13g2_buf_1 there at the slow corner (0.10 to 0.16 ns in run signoff_11). Their
+# nets have no extracted parasitics in this session, and the insertion there changes the trunk
+# net that a pin may share with another partition, so sign-off measures the result.
 proc delay_partition_pins {early} {
   set block [ord::get_db_block]
   unset_dont_touch [get_nets -quiet {*_trunk_*_out *_balance_*_out*}]
-  set count 0
+  set total 0
   dict for {pin gap} $early {
     lassign [split $pin /] name clock
-    set buffers [expr {max(1, int(round($gap / $::routed_pin_step)))}]
-    foreach iterm [[[[$block findInst $name] findITerm $clock] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set last [$iterm getInst]
+    set count [expr {max(1, int(round($gap / $::routed_pin_step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      foreach iterm [[[[$block findInst $name] findITerm $clock] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set last [$iterm getInst]
+        }
       }
-    }
-    lassign [$last getLocation] x y
-    for {set index 0} {$index < $buffers} {incr index} {
+      lassign [$last getLocation] x y
       set buffer ${clock}_${name}_balance_extracted_$index
-      insert_buffer -buffer_cell $::routed_pin_cell -load_pins [get_pins $pin] \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.78 * ($index + 1)}]] \
+      insert_buffer -buffer_cell $::routed_pin_cell -load_pins [get_pins [$last getName]/A] \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 3.78}]] \
         -buffer_name $buffer -net_name ${buffer}_out
-      incr count
+      incr total
     }
-    puts [format "ECO: %s gets %d delay buffers for %.3f ns" $pin $buffers $gap]
+    puts [format "ECO: %s gets %d delay buffers for %.3f ns" $pin $count $gap]
   }
   set_dont_touch [get_nets -quiet {*_trunk_*_out *_balance_*_out*}]
-  puts "ECO: $count delay buffers in front of the partitions' clock pins"
+  puts "ECO: $total delay buffers in front of the partitions' clock pins"
 }
