@@ -83,7 +83,7 @@ $(1)-extract: $(1)-route
 	$$(call run_stage,$(1),extract,5_2_route.spef,$$($(1)_DIR)/5_2_route.odb flow/stages/extract.tcl flow/$(1)/clock.tcl $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $(3),$(OPENROAD))
 
 $(1)-eco: $(1)-extract
-	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
+	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
 
 $(1)-final: $(1)-eco
 	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))

@@ -13,15 +13,17 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_meas}]
 # capture clock's own uncertainty: the offset at which the top may deliver the two pins,
 # 0.10 ns apart at most, and the on-chip variation of the top's two trees below the point
 # where they part. clk_meas leaves clk_core's root through the divider and the clock unit's
-# mux, and the two trunks run apart from there to each partition's pins: about 2.1 ns each
-# at the slow corner (root at 0.5 ns, pins at 2.6 ns, release build), 0.9 ns at the fast one.
-# Under the derate of 5% either way, a crossing sees one trunk late and the other early:
-# 0.05 x 2.1 x 2 = 0.21 ns at the slow corner, where setup binds, and 0.09 ns at the fast one,
-# where hold binds. Without this share the partition met setup on its own (+0.140 ns) while
-# the flat hierarchy missed by 0.241 ns on the dump toggle into the integration registers
-# (run signoff_9). Setup: 0.10 + 0.20 = 0.30 ns; hold: 0.10 + 0.10 = 0.20 ns.
-set_clock_uncertainty -setup [expr {0.1714 + 0.30}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
-set_clock_uncertainty -setup [expr {0.6856 + 0.30}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
+# mux, and the two trunks run apart from there to each partition's pins: 2.2 ns each at the
+# slow corner (root at 0.5 ns, pins at 2.64 to 2.87 ns, run signoff_13), 0.9 ns at the fast
+# one. Under the derate of 5% either way, a crossing sees one trunk late and the other early:
+# 0.05 x 2.2 x 2 = 0.22 ns at the slow corner, where setup binds, and 0.09 ns at the fast
+# one, where hold binds. With a share of 0.30 ns for setup, the partition met the NCO load's
+# gate enables by +0.137 ns on its own while the flat hierarchy missed them by 0.189 ns (run
+# signoff_13): its pins were 0.124 ns apart and the clk_core pin's driving cell put 0.10 ns
+# into the partition's tree that the hierarchy does not have (see the drivers below).
+# Setup: 0.10 + 0.25 = 0.35 ns; hold: 0.10 + 0.10 = 0.20 ns.
+set_clock_uncertainty -setup [expr {0.1714 + 0.35}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.6856 + 0.35}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
 set_clock_uncertainty -hold [expr {0.05 + 0.20}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
 set_clock_uncertainty -hold [expr {0.05 + 0.20}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
 
@@ -35,8 +37,13 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Drivers and loads. The clock pins take the edge that the top's trunk delivers, 0.03 to
+# 0.06 ns at the slow corner (run signoff_13), and no driving cell: with a sg13g2_buf_4 in
+# front of the clk_core pin's 85 fF, the partition alone saw clk_core 0.10 ns later at its
+# pin than clk_meas (7 fF), a delay that the top counts in its own trunk, so the partition's
+# trees, balanced with it, came out that much apart in the hierarchy.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_input_transition 0.08 [get_ports {clk_core clk_meas}]
 set_load 0.020 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. Data inputs may change

@@ -36,6 +36,22 @@ proc changed_nets {record} {
       }
     }
     if {[dict exists $record $name] && [dict get $record $name] eq [list {*}$now $nets]} continue
+    # An instance that kept its cell and place changed the nets on the pins whose net differs,
+    # pin by pin, so that a pin swap changes both of its nets: a delay buffer on one clock pin
+    # of a partition would otherwise route every net of the partition's 140 pins again
+    if {[dict exists $record $name] && [lrange [dict get $record $name] 0 1] eq $now} {
+      set before [lindex [dict get $record $name] 2]
+      for {set index 0} {$index < max([llength $before], [llength $nets])} {incr index} {
+        if {[lindex $before $index] ne [lindex $nets $index]} {
+          foreach net [list [lindex $before $index] [lindex $nets $index]] {
+            if {$net ne ""} {
+              dict set names $net 1
+            }
+          }
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         dict set names [[$iterm getNet] getName] 1

@@ -12,7 +12,8 @@ if {[file exists flow/$block_name/eco.tcl]} {
   source flow/$block_name/eco.tcl
 }
 
-# Passes of the ECO, each a mode and the corners loaded together, run one after the other in
+# Passes of the ECO, each a mode, the corners loaded together and optionally a step that the
+# block's eco_repair reads (eco_step), run one after the other in
 # sessions of their own on the database that the last one wrote. A block may name them
 # (eco_passes); by default one functional pass at the block's eco_corners, or at the slow
 # and fast corners. A block with a divided clock repairs its functional mode at the fast
@@ -23,11 +24,14 @@ if {![info exists eco_passes]} {
   set eco_passes [list [list func [expr {[info exists eco_corners] ? $eco_corners : {slow fast}}]]]
 }
 
-# Open a pass: its input database at its corners, with the routed wires' parasitics from the
-# extraction stage, each corner with its wire capacitance. Extracting in this session would
-# drop the router's patches, and an ECO routed on top of that stopped with DRT-1010. Nets that
-# an earlier pass changed keep their parasitics from before it, or have none where they are
-# new.
+# Open a pass: its input database at its corners, with its wires' parasitics, each corner
+# with its wire capacitance: the extraction stage's for the first pass, and for each later one
+# the extraction of the database that the pass before it wrote, made in a session of its own.
+# Extracting in the pass's own session would drop the router's patches, and an ECO routed on
+# top of that stopped with DRT-1010. Read with the routed stage's parasitics instead, a pass
+# timed the nets that an earlier pass had changed as they were before it, and new nets without
+# wires: after the top's pin balance had split four clock trunks, the fast pass read +0.023 ns
+# of hold where sign-off measured -0.017 ns into a history SRAM's address (run signoff_13).
 proc open_eco_pass {database mode corners} {
   if {$mode eq "func"} {
     open_built_stage $database $corners
@@ -45,14 +49,19 @@ proc open_eco_pass {database mode corners} {
     set_backend_routing_layers
     set_dont_use $::dont_use_cells
   }
+  set parasitics [expr {$database eq "5_2_route.odb" ? "5_2_route.spef" : "[file rootname $database].spef"}]
+  if {![file exists $::build_dir/$parasitics]} {
+    error "ECO pass: no parasitics $parasitics for $database"
+  }
   foreach corner $::corners {
-    read_corner_spef $corner $::build_dir/5_2_route.spef
+    read_corner_spef $corner $::build_dir/$parasitics
   }
 }
 
 # One pass: report, repair with the block's eco_repair, and write the pass's database, which
 # is its input as it was where nothing was repaired
-proc run_eco_pass {mode corners input output {kind timing}} {
+proc run_eco_pass {mode corners input output {kind timing} {step ""}} {
+  set ::eco_step $step
   open_eco_pass $input $mode $corners
   puts "ECO pass: $mode at $corners on $input ($kind)"
   set stage [file rootname $output]
@@ -82,14 +91,18 @@ if {[info exists ::env(ECO_PASS)]} {
   set input 5_2_route.odb
   set index 0
   foreach pass $eco_passes {
-    lassign $pass mode corners
+    lassign $pass mode corners step
     set kind timing
     set rounds 0
     while {1} {
       set output 5_3_eco_$index.odb
-      set ::env(ECO_PASS) [list $mode $corners $input $output $kind]
+      set ::env(ECO_PASS) [list $mode $corners $input $output $kind $step]
       exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/eco.tcl >@ stdout 2>@ stderr
       unset ::env(ECO_PASS)
+      # Extract the pass's output for the pass that follows
+      set ::env(EXTRACT_STAGE) [file rootname $output]
+      exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
+      unset ::env(EXTRACT_STAGE)
       set input $output
       incr index
       set count_file $build_dir/reports/5_3_eco_[expr {$index - 1}].antenna_count
