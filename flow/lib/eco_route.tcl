@@ -562,11 +562,13 @@ close $channel
 # it (one such conflict ran all 64 iterations). The router also keeps the nets of its first
 # route in one session, so a route that releases nets cannot follow in the same session.
 # Trial routes in sessions of their own therefore find the held nets that the router's
-# report names, and the route here releases them from the start.
+# report names, and the route here releases them from the start. Up to eight trials: the top's
+# register delays of 225 nets took four trials from 266 violations to 3, and the route after
+# them left one (a trial on the layout of signoff_13).
 proc route_eco_nets {nets report} {
   set folder [file rootname $report].trial
   set released {}
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     lassign [trial_eco_route $nets $released $folder] violations blocking
     if {$violations < 0} {
       set known [lmap net [concat $nets $released] {$net getName}]
