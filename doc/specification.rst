@@ -578,6 +578,15 @@ at 17 fF and a 0.34 ns input slew, less 0.08 ns that its sharper edge saves in t
 about the width of that window. The trunk nets are then kept from timing repair, which in
 ``sqm_top_route_5`` had put three buffers into the clk_core trunk, one of them a ``sg13g2_buf_1``.
 
+Routing moves the pins again, and a balance on the global route's wires left them up to 0.43 ns
+apart once extracted (``signoff_11``). The first pass of the top's ECO therefore balances all
+eight pins on the extraction of the routed database: each pin more than 0.06 ns before the latest
+gets ``sg13g2_buf_8`` cells between its last trunk buffer and the pin, one at a time, each
+measured at the pin, and one that takes the pin more than 0.06 ns past the latest becomes a
+``sg13g2_buf_16`` where that lands nearer. Both nets are a few um long and the pin's load sets
+the step, 0.10 to 0.12 ns. Each later pass of the ECO reads the extraction of the database that
+the pass before it wrote, so the new nets are timed as routed.
+
 The trunk's delay is derived from the kit's resistance and capacitance per um, which the flow uses
 for its own estimates: 1.543 ohm and 0.183 fF on Metal3, 0.631 ohm and 0.166 fF on Metal4, and
 0.684 ohm and 0.086 fF on Metal5. Sign-off reads the slow corner at 1.12 times the nominal
@@ -633,6 +642,19 @@ periods. hclk is padded to the same target although it is asynchronous to the fa
 because in ``shift`` every root carries scan_clk, and an unpadded hclk tree would be about 3.6 ns
 early against its neighbours.
 
+These pads are set on the placement's wires, and once routed the top's registers spread again:
+in ``signoff_13`` 302 clk_core and 835 clk_meas registers of the top came before 4.47 ns, against
+partition flops up to 4.99 ns. The second pass of the top's ECO works on the extracted wires. It
+takes the partitions' latest flop as the latest pin arrival plus the longest clock path of the
+partition's timing view, and delays each register of clk_core, clk_meas and clk_smp below the
+taps that arrives more than 0.40 ns before it, to 0.25 ns before it. hclk, which reaches no
+partition, takes its own latest register as the reference. A delay goes in front of the highest
+buffer or clock gate whose registers are all early, or else in front of the early registers of one
+net, as a chain of ``sg13g2_buf_1``: the first is measured, and the rest of the gap is counted in
+steps of at least 0.08 ns. A group keeps 0.10 ns of setup slack on each path that its registers
+launch and stays 0.02 ns under the reference, and hold is repaired in the same pass. The registers
+on the dividers' root clock are not moved.
+
 Partition trees
 ~~~~~~~~~~~~~~~
 
@@ -646,6 +668,16 @@ so that every gated branch comes within about one buffer's delay of the mean. La
 clk_meas, the smaller tree, is padded with ``sg13g2_buf_4`` cells until the mean insertion delay of
 clk_meas is within half a buffer of that of clk_core. A ``sg13g2_buf_4`` pad takes about 0.14 ns,
 so the two means end within 0.07 ns.
+
+The NCO load's 32 clock gates take their enables from clk_meas registers at the late end of
+clk_meas's tree. Placed above their branches' root and leaf buffers, their clock pins came 0.61 to
+0.79 ns before those registers (``signoff_13``), past the 0.6 ns target for a crossing. After the
+tree builder each of these gates is replaced by copies at the leaves of its branch, one for each
+register or pair of registers within 15 um, all on the gate's enable and scan enable, and the
+branch's buffers carry the free clock. The copies' clock pins come two buffer levels later, while
+their registers keep their place in the tree. A ``sg13g2_slgcp_1``, the kit's only size, keeps its
+edge under the sinks' limit of 0.15 ns with one or two registers: with four or eight each register
+took a buffer of its own, up to 0.4 ns late (``runs/sqm_clock_rework_3_trials.rst``).
 
 The core is 1,935 by 960 um, so the farthest sink lies about 1,930 um of wire from the pins. About
 8,000 clk_core sinks make about 1,000 leaves of 8 and ten levels of branching. With the leaf
@@ -908,13 +940,17 @@ fast corner it loses 0.05 x 2 x (1.26 + 1.0) = 0.23 ns.
 
 The partition's trees take 0.19 ns of that at the slow corner and 0.10 ns at the fast one, and the
 partition's constraints carry it, since they derate the trees from the pins. They also time each
-crossing between the two pins with the 0.10 ns pin offset as inter-clock uncertainty, on top of
-the capture clock's own: setup 0.2714 ns into clk_core and 0.7856 ns into clk_meas, and hold
-0.15 ns. The share of the top's unit and trunks is not in the partition's constraints, and only
-the flat timing check sees it. This is a known gap of the plan. It is 0.24 ns at the slow corner
-and 0.13 ns at the fast one on every crossing (0.24 to 0.27 ns with the pin arrivals of
-``signoff_5``), so a crossing that the partition closes with less slack than that can still fail
-in the flat check.
+crossing between the two pins with the top's share as inter-clock uncertainty, on top of the
+capture clock's own: the 0.10 ns pin offset and the OCV of the two trunks below the point where
+they part. That point is the root buffers' output, about 0.5 ns after the pin, and the pins are
+reached at 2.64 to 2.87 ns (``signoff_13``), so each trunk has about 2.2 ns unshared and a
+crossing loses 0.05 x 2.2 x 2 = 0.22 ns at the slow corner and 0.09 ns at the fast one. The
+constraints carry 0.35 ns for setup (0.10 + 0.25) and 0.20 ns for hold (0.10 + 0.10). With 0.30 ns
+for setup, the partition met the NCO load's gate enables by +0.137 ns on its own while the flat
+hierarchy missed them by 0.189 ns (``signoff_13``). Part of that gap was the partition's own: its
+clk_core pin had a ``sg13g2_buf_4`` as driving cell in front of 85 fF, which put 0.10 ns into the
+partition's clk_core tree that the hierarchy does not have. The clock pins are now driven by a
+``sg13g2_buf_16``, the trunk's last buffer, as in the hierarchy.
 
 Against the hold cost of the OCV, each crossing bit between clk_core and clk_meas passes a delay
 cell (``sg13g2_dlygate4sd3_1``) at its narrowest point: after the dump select mux, on the NCO

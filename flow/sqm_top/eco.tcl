@@ -43,15 +43,28 @@ proc eco_repair {stage} {
   }
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
   puts [format "ECO: worst hold slack %.3f ns at %s" $hold $::corners]
+  set setup 0.0
+  if {$::eco_step eq "registers"} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+    puts [format "ECO: worst setup slack %.3f ns at %s" $setup $::corners]
+  }
   if {$::eco_step eq "pins"} {
     # Pins alone: the next pass repairs hold on this pass's extracted wires
     set hold 0.0
   }
-  if {$hold >= 0.0 && [dict size $early] == 0 && [dict size $late] == 0} {
+  if {$hold >= 0.0 && $setup >= 0.0 && [dict size $early] == 0 && [dict size $late] == 0} {
     puts "ECO: nothing to repair"
     return
   }
   begin_eco
+  if {$setup < 0.0} {
+    # Setup by sizing alone, as in the partition's ECO: the top's global route left
+    # u_align.phase 0.040 ns short in signoff_14, and no later stage repairs setup
+    repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning
+    puts [format "ECO: worst setup slack after sizing %.3f ns, on the wires as extracted" \
+      [expr {[sta::worst_slack_cmd max] * 1e9}]]
+  }
   if {[dict size $early] > 0} {
     delay_partition_pins $early
   }
