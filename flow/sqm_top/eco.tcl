@@ -4,21 +4,26 @@
 # it wrote:
 # - pins: the partitions' clock pins balanced on the extracted wires, at the slow corner;
 # - registers: the top's own registers of the clock family brought into the window of the
-#   partitions' flops on the extracted wires, and hold repaired in the functional mode, at the
-#   slow corner (one scan path from the root's lockup latch missed hold there by 0.034 ns in
-#   run signoff_12);
-# - hold in the functional mode at the fast corner alone, since with the slow corner in the
-#   same session the divided clk_meas takes the slow corner's latency up to its divider at the
-#   fast one too;
+#   partitions' flops on the extracted wires, setup sized where it misses, and hold repaired in
+#   the functional mode, at the slow corner (one scan path from the root's lockup latch missed
+#   hold there by 0.034 ns in run signoff_12);
 # - hold in shift mode, which divides no clock, at every corner. Shift hold at the slow corner
 #   was left 0.020 ns short on a front-end input by the functional pass alone (signoff_7 on
-#   sqm_top_route_7).
+#   sqm_top_route_7);
+# - hold in the functional mode at the fast corner alone, since with the slow corner in the
+#   same session the divided clk_meas takes the slow corner's latency up to its divider at the
+#   fast one too, twice: the new hold buffers and the nets routed again are timed without
+#   extracted wires in the pass that puts them in, and after one pass a history SRAM's data
+#   input missed by 0.006 ns once extracted (run signoff_14), so the second pass repairs what
+#   the first left on its extraction. The functional passes come last, since delay that the
+#   shift pass adds helps their hold and their setup has room.
 # These replace the setup's eco_corners.
 set eco_passes {
   {func slow pins}
   {func slow registers}
-  {func fast}
   {shift {slow typical fast}}
+  {func fast}
+  {func fast}
 }
 
 # Hold margin on the extracted wires, which carry the fast corner's capacitance as at sign-off

@@ -117,6 +117,30 @@ foreach clock_name $domains {
   set sequence [concat $sequence $members]
 }
 
+# Leave no domain on a synchronizer's first stage where a lockup latch leads into the next: the
+# latch would take the stage's output as well (the top's acknowledge synchronizer, sign-off of
+# run signoff_14). The nearest earlier register of the domain that is no first stage takes the
+# last place instead.
+for {set i 0} {$i < [llength $sequence] - 1} {incr i} {
+  set from [dict get $domain_of [lindex $sequence $i]]
+  set to [dict get $domain_of [lindex $sequence $i+1]]
+  if {$to eq $from || $to eq "${from}_root"} continue
+  if {![string match *first_stage* [[lindex $sequence $i] getName]]} continue
+  for {set k [expr {$i - 1}]} {$k >= 0} {incr k -1} {
+    set other [lindex $sequence $k]
+    if {[dict get $domain_of $other] ne $from} {
+      set k -1
+      break
+    }
+    if {![string match *first_stage* [$other getName]]} break
+  }
+  if {$k < 0} {
+    error "scan chains: domain $from ends on [[lindex $sequence $i] getName], a synchronizer's first stage, with no other register to end on"
+  }
+  set sequence [linsert [lreplace $sequence $k $k] $i $other]
+  puts "Domain $from ends on [$other getName], not on the synchronizer stage [[lindex $sequence $i-1] getName]"
+}
+
 # Return the net on an instance's pin, making one if the pin has none
 proc pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
