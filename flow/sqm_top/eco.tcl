@@ -177,16 +177,19 @@ proc delay_partition_pins {early} {
   puts "ECO: $total delay buffers in front of the partitions' clock pins"
 }
 
-# Bring the top's own registers of the clock family into the window of the partitions' flops
-# on the extracted wires. Placed against that window after the tree stage, on the placement's
-# wires, they came out up to 0.89 ns before the partitions' latest flop once routed: clk_core's
-# from 4.100 ns (the divider's port sampler) and clk_meas's from 4.096 ns (a scan lockup
-# latch), against 4.992 ns at the partitions, and hclk spread 0.611 ns on its own (run
-# signoff_13, slow corner). A register of clk_core, clk_meas or clk_smp earlier than the
-# partitions' latest flop of clk_core or clk_meas, whichever is later, by more than the window
-# is delayed to the aim before it; hclk, which reaches no partition, keeps its own latest
-# register as the reference. The partitions' flops are their pins' arrivals plus the longest
-# tree of the partition's timing model.
+# Bring the top's own registers of the clock family into the window of the latest sinks on the
+# extracted wires. Placed against the partitions' flops after the tree stage, on the
+# placement's wires, they came out up to 0.89 ns before the partitions' latest flop once
+# routed: clk_core's from 4.100 ns (the divider's port sampler) and clk_meas's from 4.096 ns (a
+# scan lockup latch), against 4.992 ns at the partitions, and hclk spread 0.611 ns on its own
+# (run signoff_13, slow corner). A register of clk_core, clk_meas or clk_smp earlier than the
+# reference by more than the window is delayed to the aim before it. The reference is the
+# latest sink of the clock over both levels: the partitions' latest flop of clk_core or
+# clk_meas, whichever is later, or the top's own latest register of the clock where that is
+# later (the result port's clk_meas registers came 0.23 ns after the partitions' flops, and
+# clk_meas spread 0.642 ns with the partitions as the reference, run signoff_14). hclk, which
+# reaches no partition, keeps its own latest register. The partitions' flops are their pins'
+# arrivals plus the longest tree of the partition's timing model.
 set routed_register_window 0.40
 set routed_register_aim 0.25
 # Setup slack kept on every path that a delayed register launches, at the slow corner
@@ -346,16 +349,19 @@ proc early_top_registers {} {
   set early [dict create]
   foreach clock {clk_core clk_meas clk_smp hclk} {
     if {![dict exists $latencies $clock]} continue
-    set latest [expr {$clock eq "hclk" ? $hclk_latest : $family_latest}]
     set times {}
     dict for {pin corners} [dict get $latencies $clock] {
       if {[dict exists $movable [get_full_name $pin]]} {
         lappend times [expr {[dict get $corners slow] * 1e9}]
       }
     }
+    # The reference: the latest sink of the clock over both levels, the partitions' latest
+    # flop or the top's own latest register, whichever is later (hclk: its own latest)
+    set latest [expr {$clock eq "hclk" ? $hclk_latest : $family_latest}]
     if {[llength $times] > 0} {
-      puts [format "ECO: %d registers of %s in the top's trees, from %.3f to %.3f ns" [llength $times] $clock \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+      set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+      puts [format "ECO: %d registers of %s in the top's trees, from %.3f to %.3f ns, reference %.3f ns" \
+        [llength $times] $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $latest]
     }
     dict for {pin corners} [dict get $latencies $clock] {
       set name [get_full_name $pin]
