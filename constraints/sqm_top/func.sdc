@@ -59,13 +59,22 @@ set_output_delay {*}$bus_arrival -max 9.0 $bus_outputs
 set_output_delay {*}$bus_arrival -min 0.0 $bus_outputs
 
 # Scan ports carry no function in this mode, but they reach register pins and must stay
-# constrained: they are timed on clk_core. The partitions' chains run straight to these
-# ports across up to 4,000 um of the strip, about 2.5 ns of buffered wire, so with the
-# partitions' own budgets (3.4 ns in, 3.0 ns out) 0.5 ns is left to the ports
+# constrained. The partitions' chains run straight to these ports across up to 4,000 um of
+# the strip, about 2.5 ns of buffered wire, so with the partitions' own budgets (3.4 ns in,
+# 3.0 ns out) 0.5 ns is left to the ports. An output is timed on the clock of the register
+# that ends its chain: clk_core, but clk_meas for the last chain of each partition, which ends
+# in its clk_meas domain (chains 3, 7, 11 and 15). Timed on clk_core, those four crossed from
+# clk_meas with 0.8 to 1.8 ns of skew in functional mode (run signoff_14).
+set meas_scan_outputs [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17]
+  scan_out[18] scan_out[19]}]
 set_input_delay {*}$core_arrival -max 0.5 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_arrival -max 0.5 [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 0.5 $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+set_output_delay {*}$meas_arrival -max 0.5 $meas_scan_outputs
+set_output_delay {*}$meas_arrival -min 0.0 $meas_scan_outputs
 
 # The resets are asserted asynchronously and released through a synchronizer in each clock,
 # so their pins get a bound in place of a budget, and no hold check
