@@ -949,8 +949,10 @@ constraints carry 0.35 ns for setup (0.10 + 0.25) and 0.20 ns for hold (0.10 + 0
 for setup, the partition met the NCO load's gate enables by +0.137 ns on its own while the flat
 hierarchy missed them by 0.189 ns (``signoff_13``). Part of that gap was the partition's own: its
 clk_core pin had a ``sg13g2_buf_4`` as driving cell in front of 85 fF, which put 0.10 ns into the
-partition's clk_core tree that the hierarchy does not have. The clock pins are now driven by a
-``sg13g2_buf_16``, the trunk's last buffer, as in the hierarchy.
+partition's clk_core tree that the hierarchy does not have. The partition's trees are therefore
+balanced with the clock pins driven by a ``sg13g2_buf_16``, the trunk's last buffer, as in the
+hierarchy, while its constraints keep the ``sg13g2_buf_4`` that the specification sets for every
+input.
 
 Against the hold cost of the OCV, each crossing bit between clk_core and clk_meas passes a delay
 cell (``sg13g2_dlygate4sd3_1``) at its narrowest point: after the dump select mux, on the NCO

@@ -37,13 +37,8 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads. The clock pins are driven as the top drives them, by the trunk's
-# sg13g2_buf_16: with a sg13g2_buf_4 in front of the clk_core pin's 85 fF, the partition alone
-# saw clk_core 0.10 ns later at its pin than clk_meas (7 fF), a delay that the top counts in
-# its own trunk, so the partition's trees, balanced with it, came out that much apart in the
-# hierarchy (run signoff_13). Sign-off asks for a driving cell on every input.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_meas}]
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. Data inputs may change

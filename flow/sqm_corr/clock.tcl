@@ -164,7 +164,19 @@ proc push_gates_to_leaves {pattern} {
 
 # Build the clk_core and clk_meas trees from the pins at the centre of the north edge, balance
 # their gated branches, then pad the clk_meas root until both trees reach their sinks together
+# Drive the clock pins as the top drives them while the trees are built, balanced and trimmed:
+# by the trunk's sg13g2_buf_16. The constraints' sg13g2_buf_4, which the specification sets
+# for every input, puts 0.10 ns into the clk_core pin's 85 fF and 0.01 ns into clk_meas's 7 fF,
+# a delay that the top counts in its own trunk, and trees balanced with it came out that much
+# apart in the hierarchy (run signoff_13). The tree stage reads the constraints again before
+# its timing repair.
+proc clock_tree_drivers {} {
+  set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports {clk_core clk_meas}]
+}
+
 proc build_clock_trees {} {
+  clock_tree_drivers
+
   # Give each leaf eight sinks at most, since the kit's fanout limit of 8 holds on clocks too.
   # A buffer every 250 um of trunk, not every 100: on the placement of sqm_corr_route_3 the
   # clk_core tree then came to a mean insertion of 1.92 ns, not 2.25, and a skew of 0.38 ns,

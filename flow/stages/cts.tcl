@@ -23,6 +23,9 @@ build_clock_trees
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_flow_constraints
+if {[info procs clock_tree_drivers] ne ""} {
+  clock_tree_drivers
+}
 estimate_parasitics -placement
 
 # Give a buffer of its own to each register that a long tree net reaches too slowly
@@ -32,6 +35,11 @@ buffer_slow_clock_sinks $clock_sink_slew_limit
 # the reference, window, buffer and rounds)
 if {[info exists clock_trim]} {
   trim_early_clock_sinks {*}$clock_trim
+}
+
+# Time the repair with the constraints' own drivers, where the block set others for its trees
+if {[info procs clock_tree_drivers] ne ""} {
+  read_flow_constraints
 }
 
 # Keep the trees from the repair that follows, where the block asks for it (keep_clock_nets)
