@@ -283,7 +283,7 @@ proc open_built_stage {database {corners {slow fast}}} {
   set_wire_parasitics
   set_clock_wire_parasitics
   set_backend_routing_layers
-  set_dont_use $::dont_use_cells
+  set_dont_use $::repair_dont_use_cells
 }
 
 # Estimate clock wires on the layers that global routing gives them, when the block names some

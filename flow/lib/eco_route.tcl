@@ -147,14 +147,17 @@ proc end_eco {stage} {
   global_connect
   set nets [unroute_eco_nets $::eco_record $::eco_wires]
   puts "ECO: routing [llength $nets] nets in detail, every other wire held"
-  set released [route_eco_nets $nets $report]
-  check_open_nets [concat $nets $released]
+  route_eco_nets $nets $report $stage "after the route"
+}
 
-  # Antennas left after the route are repaired by a later pass in a session of its own
-  # (repair_routed_antennas): a second held route in one session stopped the router
-  # (DRT-0053, a test of this ECO on sqm_corr_route_4)
+# Check a routed ECO: no open net among the nets routed, and the antennas that the route
+# left, counted for the pass that follows. Antennas left after the route are repaired by a
+# later pass in a session of its own (repair_routed_antennas): a second held route in one
+# session stopped the router (DRT-0053, a test of this ECO on sqm_corr_route_4).
+proc finish_eco_route {nets stage label} {
+  check_open_nets $nets
   set antennas [check_antennas -report_file $::build_dir/reports/$stage.antennas.txt]
-  puts "ECO: $antennas antenna violations after the route"
+  puts "ECO: $antennas antenna violations $label"
   set channel [open $::build_dir/reports/$stage.antenna_count w]
   puts $channel $antennas
   close $channel
@@ -180,13 +183,7 @@ proc repair_routed_antennas {stage} {
   filler_placement $::filler_cells
   global_connect
   set nets [unroute_eco_nets $record $wires]
-  set released [route_eco_nets $nets $report]
-  check_open_nets [concat $nets $released]
-  set antennas [check_antennas -report_file $::build_dir/reports/$stage.antennas.txt]
-  puts "ECO: $antennas antenna violations after the antenna pass"
-  set channel [open $::build_dir/reports/$stage.antenna_count w]
-  puts $channel $antennas
-  close $channel
+  route_eco_nets $nets $report $stage "after the antenna pass"
   set ::eco_record $record
 }
 
@@ -355,30 +352,103 @@ proc route_nets_held {nets report args} {
   return $violations
 }
 
-# Return the held nets that a router's report names beside the routed ones
+# Return the router's markers in a report as {names x1 y1 x2 y2}, names as {kind name}, in
+# database units
+proc violation_markers {report} {
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  set names {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names [lmap {match kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {list $kind $name}]
+    } elseif {[regexp {bbox = \(([0-9.-]+), ([0-9.-]+)\) - \(([0-9.-]+), ([0-9.-]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list $names {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
+      set names {}
+    }
+  }
+  return $markers
+}
+
+# Find a net that a router's report names, escaped or not
+proc report_net {name report} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "report_net: $report names net $name, which is not in the block"
+  }
+  return $net
+}
+
+# Held nets on an instance's pins within this reach of a marker that names the instance, in um
+set eco_pin_reach 2.0
+
+# Return the held nets that a router's report names beside the routed ones, and the held nets
+# on the pins of an instance that a marker names, near that marker. A released net into a row
+# of SRAM pins shorted the macro's edge in each of eight trials while the net of the pin beside
+# it stayed held, and the route after them left a spacing violation between the two (net11225
+# and net426 at the state SRAM's pins, run signoff_15): a marker that names an instance and no
+# held net frees the pins around it.
 proc blocking_nets {report routed} {
   set block [ord::get_db_block]
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
+  set reach [expr {round($::eco_pin_reach * [$block getDbUnitsPerMicron])}]
   set names [dict create]
   foreach net $routed {
     dict set names [$net getName] 1
   }
   set found {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+  foreach marker [violation_markers $report] {
+    lassign $marker sources x1 y1 x2 y2
+    foreach source $sources {
+      lassign $source kind name
+      if {$kind eq "net"} {
+        set net [report_net $name $report]
+        if {[dict exists $names [$net getName]] || [$net isSpecial]} continue
+        dict set names [$net getName] 1
+        lappend found $net
+        continue
+      }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $names [$net getName]]} continue
+        foreach rectangle [iterm_rectangles $iterm] {
+          lassign $rectangle layer px1 py1 px2 py2
+          if {$px1 > $x2 + $reach || $px2 < $x1 - $reach || $py1 > $y2 + $reach || $py2 < $y1 - $reach} continue
+          dict set names [$net getName] 1
+          lappend found $net
+          break
+        }
+      }
     }
-    if {$net eq "NULL"} {
-      error "blocking_nets: $report names net $name, which is not in the block"
-    }
-    if {[dict exists $names [$net getName]] || [$net isSpecial]} continue
-    dict set names [$net getName] 1
-    lappend found $net
   }
   return $found
+}
+
+# Return the nets, routed or held, that a router's report names
+proc reported_nets {report} {
+  set found [dict create]
+  foreach marker [violation_markers $report] {
+    foreach source [lindex $marker 0] {
+      lassign $source kind name
+      if {$kind ne "net"} continue
+      set net [report_net $name $report]
+      if {![$net isSpecial]} {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return [dict values $found]
 }
 
 # Replace a net's guides with a box around its pins, a global cell wider on each side, on
@@ -557,15 +627,17 @@ close $channel
   return [list $violations [read_nets $folder/blocking.txt]]
 }
 
-# Route an ECO's changed nets with every other wire held, and return the held nets that had
-# to be released. Where a held wire stands in the way of a changed net, the router cannot move
-# it (one such conflict ran all 64 iterations). The router also keeps the nets of its first
-# route in one session, so a route that releases nets cannot follow in the same session.
-# Trial routes in sessions of their own therefore find the held nets that the router's
-# report names, and the route here releases them from the start. Up to eight trials: the top's
+# Route an ECO's changed nets with every other wire held, and check the result
+# (finish_eco_route). Where a held wire stands in the way of a changed net, the router cannot
+# move it (one such conflict ran all 64 iterations). The router also keeps the nets of its
+# first route in one session, so a route that releases nets cannot follow in the same session.
+# Trial routes in sessions of their own therefore find the held nets that the router's report
+# names, and the route here releases them from the start. Up to eight trials: the top's
 # register delays of 225 nets took four trials from 266 violations to 3, and the route after
-# them left one (a trial on the layout of signoff_13).
-proc route_eco_nets {nets report} {
+# them left one (a trial on the layout of signoff_13). Violations that the route still leaves
+# are routed again in sessions of their own (repair_left_violations), and the pass then writes
+# the database of that session (eco_result).
+proc route_eco_nets {nets report stage label} {
   set folder [file rootname $report].trial
   set released {}
   for {set round 1} {$round <= 8} {incr round} {
@@ -580,7 +652,7 @@ proc route_eco_nets {nets report} {
       lappend released {*}$new
       continue
     }
-    puts "ECO route trial $round: $violations violations, [llength $blocking] held nets named in them"
+    puts "ECO route trial $round: $violations violations, [llength $blocking] held nets named in them or beside their pins"
     if {$violations == 0 || [llength $blocking] == 0} break
     lappend released {*}$blocking
   }
@@ -588,10 +660,87 @@ proc route_eco_nets {nets report} {
     puts "ECO route: releasing [llength $released] held nets: [lmap net $released {$net getName}]"
   }
   set violations [route_with_released $nets $released $report]
-  if {$violations > 0} {
-    error "route_eco_nets: $violations router violations remain, see $report"
+  if {$violations == 0} {
+    finish_eco_route [concat $nets $released] $stage $label
+    return
   }
-  return $released
+  repair_left_violations $nets $released $report $stage $label
+}
+
+# Rounds of the route of left violations
+set eco_repair_rounds 3
+
+# Route the nets that the router's violations name again, in sessions of their own on the
+# database as routed, with every other wire held: the nets of the ECO's route on their guides,
+# and the held or released nets named, with the held nets on the pins beside a marker that names
+# an instance (blocking_nets), on boxes around their pins. Each round reads the database of the
+# round before; the last one that leaves no violation is checked there (finish_eco_route) and is
+# the pass's result (eco_result). The held route of the top's first fast hold pass left one
+# Metal2 spacing violation at an SRAM's pins after its eight trials (run signoff_15).
+proc repair_left_violations {nets released report stage label} {
+  set folder [file rootname $report].left
+  file mkdir $folder
+  write_db $folder/left_0.odb
+  write_names $folder/nets.txt $nets
+  write_names $folder/released.txt $released
+  set script {
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+source flow/lib/antennas.tcl
+source flow/lib/eco_route.tcl
+set ::build_dir BUILD_DIR
+read_db FOLDER/left_INPUT.odb
+set_backend_routing_layers
+set nets [read_nets FOLDER/nets.txt]
+set released [read_nets FOLDER/released.txt]
+set names [lmap net $nets {$net getName}]
+set again {}
+set freed {}
+foreach net [concat [reported_nets REPORT] [blocking_nets REPORT [reported_nets REPORT]]] {
+  if {[$net getName] in $names} {
+    lappend again $net
+  } else {
+    lappend freed $net
+  }
+}
+puts "ECO left violations: routing [llength $again] nets of the ECO and [llength $freed] other nets again: [lmap net [concat $again $freed] {$net getName}]"
+set violations [route_with_released $again $freed FOLDER/left_OUTPUT.drc.rpt]
+set channel [open FOLDER/violations_OUTPUT.txt w]
+puts $channel $violations
+close $channel
+if {$violations == 0} {
+  finish_eco_route [concat $nets $released $freed] STAGE {LABEL}
+}
+write_db FOLDER/left_OUTPUT.odb
+}
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+  set input 0
+  set current $report
+  for {set round 1} {$round <= $::eco_repair_rounds} {incr round} {
+    set channel [open $folder/round_$round.tcl w]
+    puts $channel [string map [list FOLDER $folder INPUT $input OUTPUT $round REPORT $current \
+      BUILD_DIR $::build_dir STAGE $stage LABEL $label] $script]
+    close $channel
+    puts "ECO route: [count_violations $current] violations left, routing their nets again in a session of their own (round $round)"
+    file delete $folder/violations_$round.txt
+    if {[catch {exec [info nameofexecutable] -no_init -threads $threads -exit $folder/round_$round.tcl > $folder/round_$round.log 2>@1} message]} {
+      error "repair_left_violations: round $round failed, see $folder/round_$round.log: $message"
+    }
+    if {![file exists $folder/violations_$round.txt]} {
+      error "repair_left_violations: round $round wrote no result, see $folder/round_$round.log"
+    }
+    set channel [open $folder/violations_$round.txt]
+    set violations [string trim [read $channel]]
+    close $channel
+    puts "ECO route: round $round left $violations violations"
+    if {$violations == 0} {
+      set ::eco_result $folder/left_$round.odb
+      return
+    }
+    set input $round
+    set current $folder/left_$round.drc.rpt
+  }
+  error "route_eco_nets: violations remain after $::eco_repair_rounds rounds of their nets, see $current"
 }
 
 # Return a net's wire as shapes: {segment layer xMin yMin xMax yMax}, {via via x y} and

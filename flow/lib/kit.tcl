@@ -41,6 +41,13 @@ set dont_use_cells {
   sg13g2_antennanp
 }
 
+# Cells that the repairs from placement on must not pick: the list above less the scan
+# registers' stronger twin, so that a scan register that drives a long net can be sized up once
+# the scan stage has put it in. With both twins kept from repair, a partition register
+# (sg13g2_sdfrbpq_1) drove 0.223 pF with a 1.39 ns edge and missed setup by 0.056 ns at
+# sign-off, and no stage could size it (run signoff_15).
+set repair_dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells sg13g2_sdfrbpq_2]
+
 # Delay cells that the RTL instantiates for hold and clock balance; repair would take
 # them for buffers
 set kept_cells {

@@ -13,7 +13,7 @@ read_flow_constraints
 set_wire_parasitics
 set_clock_wire_parasitics
 set_backend_routing_layers
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 
 # Build the trees
 build_clock_trees

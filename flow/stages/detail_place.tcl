@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 open_stage 3_2_scan_chains.odb
 set_routing_layers_for_block
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 
 # Buffer the ports, then repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -47,7 +47,7 @@ proc open_eco_pass {database mode corners} {
     set_wire_parasitics
     set_clock_wire_parasitics
     set_backend_routing_layers
-    set_dont_use $::dont_use_cells
+    set_dont_use $::repair_dont_use_cells
   }
   set parasitics [expr {$database eq "5_2_route.odb" ? "5_2_route.spef" : "[file rootname $database].spef"}]
   if {![file exists $::build_dir/$parasitics]} {
@@ -68,7 +68,7 @@ proc run_eco_pass {mode corners input output {kind timing} {step ""}} {
   file delete $::build_dir/reports/$stage.antenna_count
   if {$kind eq "antennas"} {
     repair_routed_antennas $stage
-    write_db $::build_dir/$output
+    write_eco_pass $output
     return
   }
   report_clock_trees $stage.before
@@ -78,9 +78,20 @@ proc run_eco_pass {mode corners input output {kind timing} {step ""}} {
     eco_repair $stage
   }
   if {[info exists ::eco_record]} {
-    write_db $::build_dir/$output
+    write_eco_pass $output
   } else {
     file copy -force $::build_dir/$input $::build_dir/$output
+  }
+}
+
+# Write a pass's database: the open one, or the one that the route of its left violations
+# wrote in a session of its own (eco_result)
+proc write_eco_pass {output} {
+  if {[info exists ::eco_result]} {
+    puts "ECO pass: the database of $::eco_result"
+    file copy -force $::eco_result $::build_dir/$output
+  } else {
+    write_db $::build_dir/$output
   }
 }
 

@@ -35,7 +35,7 @@ proc open_hold_pass {database mode corners} {
   set_wire_parasitics
   set_clock_wire_parasitics
   set_backend_routing_layers
-  set_dont_use $::dont_use_cells
+  set_dont_use $::repair_dont_use_cells
   estimate_parasitics -placement
   set ::clock_tree_built 1
   if {$mode eq "func"} {
