@@ -138,6 +138,22 @@ proc place_clock_unit {} {
       }
     }
   }
+  # The tree register whose shift path enters the root registers goes with them: left where
+  # placement put it, beside the root registers before they moved, its output reached the
+  # first root register's scan input through 0.27 pF of buffered wire, and that shift path,
+  # which the tree's insertion delay leaves about 1.3 ns, missed setup by 0.006 ns at the slow
+  # corner in the functional mode (run signoff_15)
+  foreach iterm [[[instance_pin u_clock_reset.u_root_mux.u_mux X] getNet] getITerms] {
+    set input [[$iterm getInst] findITerm SCD]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    foreach driver [[$input getNet] getITerms] {
+      set register [$driver getInst]
+      if {[$driver isOutputSignal] && [[$register getMaster] isSequential] && [$register getName] ni $names} {
+        lappend names [$register getName]
+        puts "Clock unit: [$register getName], whose shift path enters the root registers, goes with them"
+      }
+    }
+  }
   foreach name {u_root_mux u_core_mux u_smp_mux u_meas_mux u_bus_mux u_balance} {
     foreach inst [$block getInsts] {
       if {[string match "u_clock_reset.$name.*" [$inst getName]]} {

@@ -51,7 +51,6 @@ foreach {inner outer} $scan_nested_domains {
 # Registers clocked on a clock's root, ahead of its balance delay and tree, lead the tree by
 # the tree's insertion delay: they form a domain of their own, entered from the tree register
 # nearest to them and left through a lockup latch
-set scan_root_entry_loads 4
 if {[info exists scan_root_clock_pin]} {
   lassign [split $scan_root_clock_pin /] root_inst root_pin
   set root_net [[[$block findInst $root_inst] findITerm $root_pin] getNet]
@@ -79,21 +78,11 @@ if {[info exists scan_root_clock_pin]} {
   if {[llength $root] == 0} {
     error "no scan register is clocked from $scan_root_clock_pin"
   }
-  # The tree register that leads into the root domain is the nearest one whose output drives
-  # few loads: the shift path leaves on the register's output net, and the core reset
-  # synchronizer's output, the root of the reset distribution, reached the first root register
-  # through 0.27 pF of buffered wire and missed setup by 0.010 and 0.006 ns at the slow corner
-  # (runs signoff_14 and signoff_15)
   lassign [[lindex $root 0] getLocation] root_x root_y
-  set nearest -1
+  set nearest 0
   set best -1
   set index 0
   foreach inst $tree {
-    set output [$inst findITerm Q]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > $scan_root_entry_loads + 1} {
-      incr index
-      continue
-    }
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
     if {$best < 0 || $distance < $best} {
@@ -101,9 +90,6 @@ if {[info exists scan_root_clock_pin]} {
       set nearest $index
     }
     incr index
-  }
-  if {$nearest < 0} {
-    error "no register of the $root_clock tree drives at most $scan_root_entry_loads loads to lead into $root_domain"
   }
   # Leave the root domain on no synchronizer's first stage, which would then feed the latch
   set end [expr {[llength $root] - 1}]
