@@ -392,8 +392,8 @@ set eco_pin_reach 2.0
 # on the pins of an instance that a marker names, near that marker. A released net into a row
 # of SRAM pins shorted the macro's edge in each of eight trials while the net of the pin beside
 # it stayed held, and the route after them left a spacing violation between the two (net11225
-# and net426 at the state SRAM's pins, run signoff_15): a marker that names an instance and no
-# held net frees the pins around it.
+# and net426 at the state SRAM's pins, run signoff_15): a marker that names an instance frees
+# the pins around it.
 proc blocking_nets {report routed} {
   set block [ord::get_db_block]
   set reach [expr {round($::eco_pin_reach * [$block getDbUnitsPerMicron])}]
@@ -402,8 +402,10 @@ proc blocking_nets {report routed} {
     dict set names [$net getName] 1
   }
   set found {}
+  set alone {}
   foreach marker [violation_markers $report] {
     lassign $marker sources x1 y1 x2 y2
+    set held 0
     foreach source $sources {
       lassign $source kind name
       if {$kind eq "net"} {
@@ -411,8 +413,10 @@ proc blocking_nets {report routed} {
         if {[dict exists $names [$net getName]] || [$net isSpecial]} continue
         dict set names [$net getName] 1
         lappend found $net
+        set held 1
         continue
       }
+      set held 1
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $name]]
@@ -429,6 +433,35 @@ proc blocking_nets {report routed} {
           lappend found $net
           break
         }
+      }
+    }
+    if {!$held} {
+      lappend alone [list $x1 $y1 $x2 $y2]
+    }
+  }
+
+  # A marker that names routed nets alone frees the held nets on the pins of the cells beside
+  # it: a routed net's own spacing violation stood through four trials and every iteration of
+  # the route after them with no held net named (the partition's ECO on the layout of
+  # signoff_15)
+  if {[llength $alone] > 0} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach area $alone {
+        lassign $area x1 y1 x2 y2
+        if {[$box xMin] <= $x2 + $reach && [$box xMax] >= $x1 - $reach && [$box yMin] <= $y2 + $reach && [$box yMax] >= $y1 - $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $names [$net getName]]} continue
+        dict set names [$net getName] 1
+        lappend found $net
       }
     }
   }

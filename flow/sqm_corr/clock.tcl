@@ -49,7 +49,12 @@ proc leaf_nets {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend leaves {*}[leaf_nets [[$inst findITerm X] getNet]]
+      # A dummy load of the tree builder (clkload) drives nothing and is no sink: one under
+      # a gated branch stopped the tree stage on the first build of commit b1177c6
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
     } else {
       lappend sinks $iterm
     }
