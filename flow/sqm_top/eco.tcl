@@ -385,6 +385,7 @@ proc early_top_registers {} {
       dict lappend groups [list net [get_full_name [get_nets -of_objects [lindex $entry 0]]]] $name
     }
   }
+  set groups [split_net_groups $groups $early]
   set late [dict create]
   set cut 0
   set nodes 0
@@ -409,6 +410,46 @@ proc early_top_registers {} {
   }
   puts [format "ECO: %d groups of the top's early registers, %d of them behind a buffer or gate of their own, %d held back by setup or the latest flop" [dict size $late] $nodes $cut]
   return $late
+}
+
+# Registers of one net that share a delay buffer lie within this span of each other, in um, the
+# tree builder's own cluster diameter: one sg13g2_buf_2 in front of three registers of a leaf
+# net 390 um apart gave them a 211 ps edge at the typical corner, over the 150 ps limit of
+# clock sinks, and failed the top's sign-off (run signoff_16)
+set routed_register_span 60.0
+
+# Split the groups of registers on one net into clusters within the span, each with a key of
+# its own {net NAME INDEX}
+proc split_net_groups {groups early} {
+  set split [dict create]
+  dict for {key names} $groups {
+    if {[lindex $key 0] ne "net"} {
+      dict set split $key $names
+      continue
+    }
+    set left {}
+    foreach name $names {
+      lappend left [list $name {*}[pin_location [lindex [dict get $early $name] 0]]]
+    }
+    set index 0
+    while {[llength $left] > 0} {
+      lassign [lindex $left 0] - x0 y0
+      set members {}
+      set rest {}
+      foreach entry $left {
+        lassign $entry name x y
+        if {abs($x - $x0) + abs($y - $y0) <= $::routed_register_span} {
+          lappend members $name
+        } else {
+          lappend rest $entry
+        }
+      }
+      dict set split [list net [lindex $key 1] $index] $members
+      set left $rest
+      incr index
+    }
+  }
+  return $split
 }
 
 # Delay each group: one buffer in front of its registers measures the step, and as many more
