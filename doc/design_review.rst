@@ -246,7 +246,13 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - major
      - State the root registers' skew with its written reason, time that path explicitly, and
        derive the ``div_sync`` route.
-     - open; setup and hold of the path pass at sign-off (``signoff_5``)
+     - open; setup and hold of the path pass at sign-off (``signoff_5``, ``signoff_17``). Flat
+       timing misses setup on ``div_sync`` by 0.132 ns in ``signoff_17``: the top's sign-off counts
+       its port budget from the mean of the top's registers, which the root registers pull early,
+       and a fast-corner hold cell costs 0.946 ns at the slow corner on the 3.3 mm route from the
+       west edge. Branch ``clock-rework`` times the ports in the ECO against the mean over both
+       levels too and trims port-path hold cells (commits a2e7ffd, d34565a): +0.044 ns flat in a
+       trial on the flow's parasitics (``runs/sqm_eco_ports_5_trials.rst``)
    * - K8
      - The top's own registers are centred on a partition latency capped at 2.4 ns, while the
        partition trees are now built to about 1.9 ns, and two taps each within half a buffer of
@@ -260,7 +266,12 @@ reviewer's, worked from the plan and from ``signoff_5``.
        reference, one late register of the top set it for the whole clock (``signoff_15``). In
        ``signoff_16`` one delay buffer shared by three registers 390 um apart failed the top's
        clock slew at sign-off (211 ps against 150); groups on one net are now split within
-       60 um (commit 18c8674, not yet built)
+       60 um, and the top's clock slew passes in ``signoff_17`` (commit 18c8674, on the main line
+       since its merge), whose skew within clk_meas is 0.706 ns (a chain of delay buffers sized
+       by a step measured without wires put one register at 5.113 ns). Branch ``clock-rework``
+       caps each chain at its room and runs the registers pass twice (commit a2e7ffd): 0.448 ns
+       in a trial on the layout of ``signoff_16`` (``runs/sqm_eco_ports_5_trials.rst``); whole run
+       ``signoff_18`` under way
    * - K9
      - The stretched periods after a restart may be shorter than stated: worked from edge
        ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.

@@ -9,12 +9,23 @@ set_clock_uncertainty -setup 0.1714 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6856 [get_clocks clk_meas]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_meas}]
 
-# Crossings between the two pins also carry the offset at which the top may deliver them,
-# 0.10 ns apart at most, on top of the capture clock's own uncertainty
-set_clock_uncertainty -setup 0.2714 -from [get_clocks clk_meas] -to [get_clocks clk_core]
-set_clock_uncertainty -setup 0.7856 -from [get_clocks clk_core] -to [get_clocks clk_meas]
-set_clock_uncertainty -hold 0.15 -from [get_clocks clk_meas] -to [get_clocks clk_core]
-set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk_meas]
+# Crossings between the two pins also carry what the top adds between them, on top of the
+# capture clock's own uncertainty: the offset at which the top may deliver the two pins,
+# 0.10 ns apart at most, and the on-chip variation of the top's two trees below the point
+# where they part. clk_meas leaves clk_core's root through the divider and the clock unit's
+# mux, and the two trunks run apart from there to each partition's pins: 2.2 ns each at the
+# slow corner (root at 0.5 ns, pins at 2.64 to 2.87 ns, run signoff_13), 0.9 ns at the fast
+# one. Under the derate of 5% either way, a crossing sees one trunk late and the other early:
+# 0.05 x 2.2 x 2 = 0.22 ns at the slow corner, where setup binds, and 0.09 ns at the fast
+# one, where hold binds. With a share of 0.30 ns for setup, the partition met the NCO load's
+# gate enables by +0.137 ns on its own while the flat hierarchy missed them by 0.189 ns (run
+# signoff_13): its pins were 0.124 ns apart and the clk_core pin's driving cell put 0.10 ns
+# into the partition's tree that the hierarchy does not have (see the drivers below).
+# Setup: 0.10 + 0.25 = 0.35 ns; hold: 0.10 + 0.10 = 0.20 ns.
+set_clock_uncertainty -setup [expr {0.1714 + 0.35}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.6856 + 0.35}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
+set_clock_uncertainty -hold [expr {0.05 + 0.20}] -from [get_clocks clk_meas] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [expr {0.05 + 0.20}] -from [get_clocks clk_core] -to [get_clocks clk_meas]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

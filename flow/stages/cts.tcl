@@ -13,7 +13,7 @@ read_flow_constraints
 set_wire_parasitics
 set_clock_wire_parasitics
 set_backend_routing_layers
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 
 # Build the trees
 build_clock_trees
@@ -23,10 +23,24 @@ build_clock_trees
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_flow_constraints
+if {[info procs clock_tree_drivers] ne ""} {
+  clock_tree_drivers
+}
 estimate_parasitics -placement
 
 # Give a buffer of its own to each register that a long tree net reaches too slowly
 buffer_slow_clock_sinks $clock_sink_slew_limit
+
+# Delay the early sinks of the trees that the block names (clock_trim: clocks, quantile of
+# the reference, window, buffer and rounds)
+if {[info exists clock_trim]} {
+  trim_early_clock_sinks {*}$clock_trim
+}
+
+# Time the repair with the constraints' own drivers, where the block set others for its trees
+if {[info procs clock_tree_drivers] ne ""} {
+  read_flow_constraints
+}
 
 # Keep the trees from the repair that follows, where the block asks for it (keep_clock_nets)
 if {[info exists keep_clock_nets] && $keep_clock_nets} {
