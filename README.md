@@ -131,9 +131,10 @@ Closed:
 
 Open:
 
-- The hand-off views come from the build of `signoff_11`, the release flow; views of the merged
-  flow's build (`signoff_17`) are not yet part of a release, and the integration notes keep the
-  figures of `signoff_11`.
+- The release's hand-off views come from the build of `signoff_11`, the release flow. On the
+  merged flow's build, `make handoff HANDOFF_RUN=signoff_17` wrote 87 files and `make
+  check-handoff` passed 172 of 172 read-back checks; those views are not yet a release, and the
+  integration notes keep the figures of `signoff_11`.
 - Flat timing at the slow and fast corners (`signoff_17`): setup -0.132 ns on `div_sync` and shift
   hold -0.252 ns (slow) and -0.093 ns (fast) on the top's input ports, where the top alone meets
   both; cause and branch fix in the section State.
