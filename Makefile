@@ -86,14 +86,14 @@ $(1)-eco: $(1)-extract
 	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
 
 $(1)-final: $(1)-eco
-	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
+	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl flow/stages/clock_slew.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
 
 $(1)-gds: $(1)-final $(4)
 	$$(call run_stage,$(1),gds,6_final.gds,$$($(1)_DIR)/6_final.def flow/stages/gds.tcl flow/stages/gds.py $$($(1)_SETUP) $(5),$(OPENROAD))
 endef
 
 # The top takes the partition's abstract and merges its GDS
-PARTITION_ABSTRACT := $(BUILD_ROOT)/sqm_corr/sqm_corr.lef $(foreach corner,slow typical fast,$(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).lib)
+PARTITION_ABSTRACT := $(BUILD_ROOT)/sqm_corr/sqm_corr.lef $(foreach corner,slow typical fast,$(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).lib $(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).sinks)
 $(eval $(call level_stages,sqm_corr,,,,))
 $(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT),sqm_corr-gds,$(BUILD_ROOT)/sqm_corr/6_final.gds))
 

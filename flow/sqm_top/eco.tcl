@@ -6,10 +6,16 @@
 # - registers: the top's own registers of the clock family brought into the window of the
 #   partitions' flops on the extracted wires, setup sized where it misses, and hold repaired in
 #   the functional mode, at the slow corner (one scan path from the root's lockup latch missed
-#   hold there by 0.034 ns in run signoff_12);
-# - hold in shift mode, which divides no clock, at every corner. Shift hold at the slow corner
-#   was left 0.020 ns short on a front-end input by the functional pass alone (signoff_7 on
-#   sqm_top_route_7);
+#   hold there by 0.034 ns in run signoff_12); twice, since a group is delayed by its mean and
+#   its earliest members can stay early: a history SRAM's clock pin sat in a group of 23
+#   registers whose mean was 0.2 ns later, and ended at 4.407 ns against a latest sink of
+#   5.117 ns (skew within clk_meas 0.710 ns, run signoff_16). The second pass groups what is
+#   still early on the first one's extracted wires;
+# - hold in shift mode, which divides no clock, at every corner, a corner to a pass: the ports
+#   are timed against the mean over both levels too (apply_port_offsets), whose offset from
+#   the top's own mean is the corner's, about 0.29 ns at the slow corner and 0.13 ns at the
+#   fast one in shift mode (signoff_16). Shift hold at the slow corner was left 0.020 ns short
+#   on a front-end input by the functional pass alone (signoff_7 on sqm_top_route_7);
 # - hold in the functional mode at the fast corner alone, since with the slow corner in the
 #   same session the divided clk_meas takes the slow corner's latency up to its divider at the
 #   fast one too, twice: the new hold buffers and the nets routed again are timed without
@@ -21,7 +27,10 @@
 set eco_passes {
   {func slow pins}
   {func slow registers}
-  {shift {slow typical fast}}
+  {func slow registers}
+  {shift slow}
+  {shift typical}
+  {shift fast}
   {func fast}
   {func fast}
 }
@@ -36,6 +45,12 @@ set eco_hold_margin 0.03
 # hold buffers, read +0.054 ns and routed clean in about 12 minutes. Setup is loaded at the slow
 # corner only, where it guards the register step; the final stage reports it again.
 proc eco_repair {stage} {
+  # The pass's delay buffers carry its stage in their names
+  set ::eco_stage [string map {5_3_eco_ routed_} $stage]
+  # Ports against the reference over both levels too, where the pass times more than the pins
+  if {$::eco_step ne "pins"} {
+    apply_port_offsets
+  }
   set early {}
   set late {}
   switch $::eco_step {
@@ -79,9 +94,11 @@ proc eco_repair {stage} {
     puts [format "ECO: worst hold slack %.3f ns after the register delays" $hold]
   }
   if {$hold < 0.0} {
+    set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
     repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 1
     puts [format "ECO: worst hold slack after repair %.3f ns, on the wires as extracted" \
       [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    trim_port_hold_delays $before
   }
   end_eco $stage
 }
@@ -199,6 +216,13 @@ set routed_register_least 0.05
 # Least step of a delay buffer, at the slow corner: a sg13g2_buf_1 with one register or buffer
 # to drive came to 0.08 to 0.13 ns in a trial on the layout of signoff_13
 set routed_register_least_step 0.08
+# Most step of a delay buffer once extracted, at the slow corner. The step measured in the pass
+# has no wires on the new nets: five sg13g2_buf_1 measured at 0.092 ns each took the divider's
+# registers 0.59 ns later once extracted, against a room of 0.446 ns to the latest sink, and
+# put u_engine.u_datapath.quotients_done_reg at 5.117 ns, 0.17 ns after every other sink of
+# clk_meas (run signoff_16). The chain of a group never holds more buffers than its room
+# takes at this step.
+set routed_register_most_step 0.13
 # Delay buffers of one group at most
 set routed_register_chain 8
 # A group stops this far before the latest flop of its reference
@@ -406,7 +430,7 @@ proc early_top_registers {} {
     if {[lindex $key 0] eq "node"} {
       incr nodes
     }
-    dict set late $key [list [lindex [dict get $early [lindex $names 0]] 3] $gap $pins]
+    dict set late $key [list [lindex [dict get $early [lindex $names 0]] 3] $gap $pins $room]
   }
   puts [format "ECO: %d groups of the top's early registers, %d of them behind a buffer or gate of their own, %d held back by setup or the latest flop" [dict size $late] $nodes $cut]
   return $late
@@ -461,7 +485,7 @@ proc delay_top_registers {late} {
   set index 0
   dict for {key entry} $late {
     lassign $key kind where
-    lassign $entry clock gap pins
+    lassign $entry clock gap pins room
     set count [llength $pins]
     if {$kind eq "node"} {
       # In front of the buffer or gate above the group, beside it
@@ -485,7 +509,7 @@ proc delay_top_registers {late} {
       set cell [expr {$count <= 2 ? "sg13g2_buf_1" : ($count <= 4 ? "sg13g2_buf_2" : "sg13g2_buf_4")}]
     }
     set before [mean_arrival $pins $clock]
-    set name clock_delay_routed_[incr index]
+    set name clock_delay_${::eco_stage}_[incr index]
     set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
@@ -494,6 +518,13 @@ proc delay_top_registers {late} {
     # changed have no extracted parasitics in this session
     set step [expr {max([mean_arrival $pins $clock] - $before, $::routed_register_least_step)}]
     set more [expr {min($::routed_register_chain - 1, max(0, int(round(($gap - $step) / $step))))}]
+    # No more buffers than the room takes at the most step, the first one aside
+    set most [expr {max(0, int(floor($room / max($step, $::routed_register_most_step))) - 1)}]
+    if {$more > $most} {
+      puts [format "ECO: %s %s: %d buffers in place of %d, room %.3f ns" $kind $where [expr {$most + 1}] \
+        [expr {$more + 1}] $room]
+      set more $most
+    }
     for {set link 1} {$link <= $more} {incr link} {
       insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name ${name}_$link \
         -net_name ${name}_${link}_out
@@ -532,4 +563,184 @@ proc mean_arrival {pins clock} {
     set sum [expr {$sum + $value * 1e9}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# Port budgets against the mean over both levels. Sign-off times this level with the
+# partitions as macros, so its port budgets count from the mean of the top's own registers,
+# among them the registers on the dividers' clock root at 0.5 ns; flat timing counts from the
+# mean over the partitions' flops and the top's registers together. On the layout of signoff_16
+# the two differed by +0.135 ns for clk_core (4.450 against 4.585 ns) and by -0.289 ns for
+# scan_clk in shift mode (4.755 against 4.466 ns), and flat timing missed setup on div_sync by
+# 0.132 ns and shift hold on the front-end inputs by up to 0.252 ns, while the top alone met
+# both. The repair passes after routing therefore time each port against both references:
+# every set_input_delay and set_output_delay of the mode's constraints is recorded as it is
+# read, and once the parasitics are in, each is set again with the side that the other
+# reference makes tighter moved by the difference, at the worst of the pass's corners. The
+# partitions' flops are their clock pins' arrivals plus the mean latency behind each pin from
+# the partition's own session (flow/stages/abstract.tcl, sqm_corr_CORNER.sinks). Sign-off and
+# the flow's other stages read the constraints as they stand.
+namespace eval port_budget {
+  variable records {}
+}
+foreach command {set_input_delay set_output_delay} {
+  if {[info commands ::port_budget::$command] eq ""} {
+    rename ::$command ::port_budget::$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      lappend ::port_budget::records [list COMMAND $args]
+      uplevel 1 [list ::port_budget::COMMAND {*}$args]
+    }]
+  }
+}
+
+# Return {count mean} of the register clock pins behind a partition's clock pin at a corner
+proc partition_sinks {pin corner} {
+  set file $::env(BUILD_ROOT)/[lindex $::hardened_blocks 0]/[lindex $::hardened_blocks 0]_$corner.sinks
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  foreach line $lines {
+    if {[string match "#*" $line]} continue
+    if {[llength $line] != 3} {
+      error "partition_sinks: unparsed line in $file: $line"
+    }
+    lassign $line name count mean
+    if {$name eq $pin} {
+      return [list $count $mean]
+    }
+  }
+  error "partition_sinks: no pin $pin in $file"
+}
+
+# Return {clock {corner delta}}: the mean over both levels less the top's own, in ns, for each
+# propagated clock at each loaded corner. A partition's clock pin counts under the clock that
+# reaches it upright, with the sinks behind it; in shift mode scan_clk reaches both.
+proc flat_port_offsets {} {
+  set block [ord::get_db_block]
+  set partitions [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $::hardened_blocks ? [$inst getName] : [continue]}}]
+  set offsets [dict create]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] == 0} continue
+    set own [dict size $pins]
+    dict for {corner mean} $means {
+      set sum [expr {$mean * 1e9 * $own}]
+      set count $own
+      foreach partition $partitions {
+        foreach pin {clk_core clk_meas} {
+          set vertex [lindex [[lindex [get_pins $partition/$pin] 0] vertices] 0]
+          set found [::clock_arrival::at_vertex $vertex rise 1]
+          if {![dict exists $found $name $corner]} continue
+          lassign [partition_sinks $pin $corner] sinks tree
+          set sum [expr {$sum + $sinks * ([dict get $found $name $corner] * 1e9 + $tree)}]
+          incr count $sinks
+        }
+      }
+      set delta [expr {$sum / $count - $mean * 1e9}]
+      dict set offsets $name $corner $delta
+      puts [format "ECO: %s at %s, mean of the top's %d registers %.3f ns, over both levels (%d) %.3f ns, offset %+.3f ns" \
+        $name $corner $own [expr {$mean * 1e9}] $count [expr {$sum / $count}] $delta]
+    }
+  }
+  return $offsets
+}
+
+# Set each recorded port delay again with its side moved where the reference over both levels
+# makes it tighter: an input's latest arrival later and its earliest earlier, an output's
+# required times likewise
+proc apply_port_offsets {} {
+  set offsets [flat_port_offsets]
+  set moved 0
+  foreach record $::port_budget::records {
+    lassign $record command arguments
+    set flags [lrange $arguments 0 end-2]
+    set value [lindex $arguments end-1]
+    set objects [lindex $arguments end]
+    set clock ""
+    set sides {}
+    set kept {}
+    for {set index 0} {$index < [llength $flags]} {incr index} {
+      set flag [lindex $flags $index]
+      switch -- $flag {
+        -clock {
+          set clock [lindex $flags [incr index]]
+          lappend kept -clock $clock
+        }
+        -reference_pin {
+          lappend kept -reference_pin [lindex $flags [incr index]]
+        }
+        -max - -min {
+          lappend sides [string range $flag 1 end]
+        }
+        default {
+          lappend kept $flag
+        }
+      }
+    }
+    if {[llength $sides] == 0} {
+      set sides {max min}
+    }
+    if {$clock eq "" || ![dict exists $offsets $clock]} continue
+    set deltas [dict values [dict get $offsets $clock]]
+    set high [tcl::mathfunc::max {*}$deltas]
+    set low [tcl::mathfunc::min {*}$deltas]
+    foreach side $sides {
+      switch $command/$side {
+        set_input_delay/max { set shift [expr {max(0.0, $high)}] }
+        set_input_delay/min { set shift [expr {min(0.0, $low)}] }
+        set_output_delay/max { set shift [expr {max(0.0, -$low)}] }
+        set_output_delay/min { set shift [expr {-max(0.0, $high)}] }
+      }
+      if {abs($shift) < 0.001} continue
+      ::port_budget::$command {*}$kept -$side [expr {$value + $shift}] $objects
+      incr moved
+    }
+  }
+  puts "ECO: $moved port delays set again against the mean over both levels"
+}
+
+# Hold delays on input ports' paths at the least delay that meets the margin. Repair takes the
+# longest delay cell, and a pass at the fast corner alone does not see the slow corner's setup:
+# one sg13g2_dlygate4sd3_1 for a hold miss of 0.036 ns on div_sync at the fast corner gave it
+# 0.358 ns of hold there and cost 0.946 ns of setup at the slow corner, where flat timing then
+# missed by 0.132 ns (run signoff_16). Each new delay cell on a path from an input port becomes
+# the smallest delay cell with which every hold path through it keeps the margin.
+set port_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+proc trim_port_hold_delays {before} {
+  set block [ord::get_db_block]
+  set known [dict create]
+  foreach name $before {
+    dict set known $name 1
+  }
+  set trimmed 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $known $name]} continue
+    set master [[$inst getMaster] getName]
+    set rank [lsearch -exact $::port_hold_cells $master]
+    if {$rank <= 0} continue
+    # Repair names its cells holdNUMBER
+    if {[string first {[} $name] >= 0} continue
+    set pin [get_pins -quiet $name/A]
+    if {[llength $pin] == 0} continue
+    if {[llength [find_timing_paths -from [all_inputs] -through $pin -path_delay min -group_path_count 1]] == 0} continue
+    incr checked
+    set cell [get_cells -of_objects $pin]
+    foreach smaller [lrange $::port_hold_cells 0 [expr {$rank - 1}]] {
+      replace_cell $cell $smaller
+      set slack 1e3
+      foreach path [find_timing_paths -through $pin -path_delay min -group_path_count 10 -endpoint_path_count 1] {
+        set slack [expr {min($slack, [$path slack] * 1e9)}]
+      }
+      if {$slack >= $::eco_hold_margin} {
+        puts [format "ECO: %s from %s to %s on an input port's path, hold %.3f ns" $name $master $smaller $slack]
+        incr trimmed
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+  puts "ECO: $trimmed of $checked new delay cells on input ports' paths made smaller"
 }

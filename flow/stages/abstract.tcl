@@ -48,3 +48,19 @@ if {$corner eq "slow"} {
 # Timing view at one corner, from the functional constraints; one session for each corner,
 # since a session with several gives every view the slow clock to output
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $build_dir/${design_name}_$corner.lib
+
+# Clock sinks behind each clock pin at this corner: their number and mean latency from the pin,
+# midway between early and late, which the top's repair after routing reads to time its ports
+# against the mean over both levels, as flat timing does (flow/sqm_top/eco.tcl)
+set channel [open $build_dir/${design_name}_$corner.sinks w]
+puts $channel "# clock pin, register clock pins behind it, their mean latency from the pin in ns; written by flow/stages/abstract.tcl"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] > 1} {
+    error "abstract: more than one mean latency of $clock at $corner"
+  }
+  # Ideal clocks of a placement have no tree, and no latency
+  set mean [expr {[dict size $means] == 1 ? [lindex [dict values $means] 0] * 1e9 : 0.0}]
+  puts $channel [format "%s %d %.4f" $clock [dict size $pins] $mean]
+}
+close $channel

@@ -25,3 +25,6 @@ report_clock_trees 6_final
 report_corner_slack 6_final
 report_timing_summary 6_final
 check_antennas -report_file $build_dir/reports/6_final.antennas.txt
+
+# Clock pin slew at the typical corner, in a session of its own; the stage stops on a miss
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/clock_slew.tcl >@ stdout 2>@ stderr
