@@ -707,6 +707,44 @@ proc apply_port_offsets {} {
 # the smallest delay cell with which every hold path through it keeps the margin.
 set port_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# Whether an input port drives a cell's input through buffers, inverters and delay cells alone.
+# A timed search from every input through the cell took over three minutes a cell at the slow
+# corner on the layout of signoff_16; the walk is structural, and a delay cell behind logic is
+# left as repair put it.
+proc behind_input_port {inst} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 proc trim_port_hold_delays {before} {
   set block [ord::get_db_block]
   set known [dict create]
@@ -723,9 +761,9 @@ proc trim_port_hold_delays {before} {
     if {$rank <= 0} continue
     # Repair names its cells holdNUMBER
     if {[string first {[} $name] >= 0} continue
+    if {![behind_input_port $inst]} continue
     set pin [get_pins -quiet $name/A]
     if {[llength $pin] == 0} continue
-    if {[llength [find_timing_paths -from [all_inputs] -through $pin -path_delay min -group_path_count 1]] == 0} continue
     incr checked
     set cell [get_cells -of_objects $pin]
     foreach smaller [lrange $::port_hold_cells 0 [expr {$rank - 1}]] {
