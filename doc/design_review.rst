@@ -176,7 +176,8 @@ reviewer's, worked from the plan and from ``signoff_5``.
        top's ECO balances all eight pins on the extracted wires with measured ``sg13g2_buf_8``
        cells on the pins' own nets: 2.663 to 2.738 ns, each pair within 0.075 ns
        (``signoff_14``, clock targets check), and in ``signoff_16`` the partitions' two trees
-       came within 0.046 ns of each other at every partition; not on the main line, so open
+       came within 0.046 ns of each other at every partition. passed in ``signoff_18`` (release
+       2.0), on the main line: clock targets check
    * - K2
      - The plan's own trial figures miss 0.6 ns (clk_meas spread 0.71 ns, worst crossing
        0.64 ns). Branches balanced to within one ``sg13g2_buf_8`` (0.15 ns) of the mean may sit
@@ -192,7 +193,9 @@ reviewer's, worked from the plan and from ``signoff_5``.
        leaves took the partition's trees to 0.286 ns (clk_core) and 0.276 ns (clk_meas) and its
        crossing skew to 0.497 ns (``signoff_14``), and 0.360 ns in ``signoff_16``; the skew
        within clk_meas over both levels (0.710 ns there) now runs from a history SRAM's clock pin
-       of the top to a datapath register of the top; not on the main line
+       of the top to a datapath register of the top. passed in ``signoff_18`` (release 2.0):
+       skew within clk_meas 0.448 ns over both levels, the partition's crossing skew 0.360 ns,
+       clock targets check
    * - K3
      - The partition's constraints, the top and the flat timing disagree on every crossing
        between clk_core and a divided clock. The partition carries the 0.10 ns pin offset but not
@@ -211,8 +214,8 @@ reviewer's, worked from the plan and from ``signoff_5``.
        have, stays in the constraints, and the trees are balanced with ``sg13g2_buf_16`` drivers
        instead; built in ``signoff_15``, whose partition failed setup on another path, and in
        ``signoff_16``, whose partition signed off and whose crossing report met all 21,436 rows
-       in its six sessions, flat included; not on the main line, whose release flow keeps the
-       top's sign-off
+       in its six sessions, flat included. passed in ``signoff_18`` (release 2.0): crossing
+       report 21,436 rows in six sessions and flat timing in both modes at both corners
    * - K4
      - clk_meas insertion has 0.03 ns of margin on the plan's numbers, and one overshooting pin
        pad or an asymmetric tree spread takes it past 5.1 ns.
@@ -230,7 +233,8 @@ reviewer's, worked from the plan and from ``signoff_5``.
      - partly fixed: the pin balance after global routing uses ``sg13g2_buf_1`` (0.18 ns a step)
        in a window of 0.10 ns around a held target, and ended within 0.055 ns in ``signoff_9``;
        on branch ``clock-rework`` the routed balance measures each ``sg13g2_buf_8`` (0.10 to
-       0.12 ns) at the pin in a window of 0.06 ns (``signoff_14``); open on the main line
+       0.12 ns) at the pin in a window of 0.06 ns (``signoff_14``); passed in ``signoff_18`` (release 2.0),
+       on the main line
    * - K6
      - The 0.43 ns OCV figure uses the mean tree latency. At the budgeted latest sinks it is
        0.47 ns, and 0.52 ns with the latencies of ``signoff_5``.
@@ -252,14 +256,15 @@ reviewer's, worked from the plan and from ``signoff_5``.
        and a fast-corner hold cell costs 0.946 ns at the slow corner on the 3.3 mm route from the
        west edge. Branch ``clock-rework`` times the ports in the ECO against the mean over both
        levels too and trims port-path hold cells (commits a2e7ffd, d34565a): +0.044 ns flat in a
-       trial on the flow's parasitics (``runs/sqm_eco_ports_5_trials.rst``)
+       trial on the flow's parasitics (``runs/sqm_eco_ports_5_trials.rst``). passed: flat setup
+       +0.044 ns on the clk_core paths, flat timing check in ``signoff_18`` (release 2.0)
    * - K8
      - The top's own registers are centred on a partition latency capped at 2.4 ns, while the
        partition trees are now built to about 1.9 ns, and two taps each within half a buffer of
        the target can end 0.14 ns apart.
      - minor
      - Cap at the budgeted mean and correct the top's within-clock figure to 0.54 ns.
-     - open on the main line. On branch ``clock-rework`` the top's ECO delays its early
+     - passed in ``signoff_18`` (release 2.0). On branch ``clock-rework`` the top's ECO delays its early
        registers on the extracted wires to 0.25 ns before the partitions' latest flop: skew within
        clk_core 0.330 ns, but clk_meas 0.642 ns, whose latest sinks are the top's own result
        port registers (``signoff_14``). With each clock's latest sink over both levels as the
@@ -270,8 +275,9 @@ reviewer's, worked from the plan and from ``signoff_5``.
        since its merge), whose skew within clk_meas is 0.706 ns (a chain of delay buffers sized
        by a step measured without wires put one register at 5.113 ns). Branch ``clock-rework``
        caps each chain at its room and runs the registers pass twice (commit a2e7ffd): 0.448 ns
-       in a trial on the layout of ``signoff_16`` (``runs/sqm_eco_ports_5_trials.rst``); whole run
-       ``signoff_18`` under way
+       in a trial on the layout of ``signoff_16`` (``runs/sqm_eco_ports_5_trials.rst``). passed:
+       skew within clk_meas 0.448 ns and within clk_core 0.499 ns at the slow corner, clock
+       targets check in ``signoff_18`` (release 2.0)
    * - K9
      - The stretched periods after a restart may be shorter than stated: worked from edge
        ``E0 + 2``, 5 clk_core cycles for clk_smp and 7 for clk_meas, not 6 and 8.

@@ -5,49 +5,41 @@ takes 4-bit I and Q samples of the L1 and L5 bands, aligns L5 to the L1 time bas
 satellites on both bands in four identical correlator partitions (`sqm_corr`), and runs a
 measurement engine at the top (`sqm_top`) that posts flags and metrics for every satellite to the
 integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz core clock, judged at
-the slow corner (1.08 V, 125 C), and holds 13 SRAMs. The main line carries the clock distribution
-of the specification's section on clocks as reworked on branch `clock-rework`, at the state of
-commit 18c8674: its whole run `signoff_17` gives **SIGNOFF PASS at both levels** and passes the
-crossing report, and misses two of the project's own targets at the slow corner, flat timing on
-the top's input ports (setup -0.132 ns, shift hold -0.252 ns) and the skew within clk_meas
-(0.706 ns against 0.6). Release 1.0, commit 95592f3 (`signoff_10`), remains the last release. The
+the slow corner (1.08 V, 125 C), and holds 13 SRAMs. **Release 2.0 is commit d34565a**, merged
+into the main line: its release run `signoff_18`, one `make signoff` from an empty build folder,
+gives **SIGNOFF PASS at both levels** in both modes, and every own check passes, the crossing
+report, flat timing and clock targets included. The
 specification, interface, integration notes, test plan and design review are in `doc/`.
 
 ![The routed top of sqm_top_route_8: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
 
 ## State
 
-The figures of this README come from run `signoff_17` (`runs/signoff_17.rst`: `make signoff` of
-commit 18c8674 from an empty build folder, 12,473 s with a second run sharing the machine), whose
-flow, constraints and RTL the main line carries since the merge of that commit. It gives
-**SIGNOFF PASS at `sqm_corr` and `sqm_top`** in both modes, with the die area goals met; the
-crossing report passes in all six sessions, and the divider-phase, scan shift, four-state and
-floorplan checks pass. Two own targets miss at the slow corner:
+**Release 2.0 is commit d34565a** (branch `clock-rework`, merged into the main line). Its release
+run `signoff_18` (`runs/signoff_18.rst`: `make signoff` from an empty build folder, 17,222 s,
+with two other runs sharing the machine for part of it) gives **SIGNOFF PASS at `sqm_corr`
+(29 checks) and `sqm_top` (30 checks)** in both modes, with the die area goals met, and all
+12 steps pass: the crossing report (21,436 rows in six sessions), flat timing of the hierarchy in
+both modes at both corners, the clock targets (insertion, skew, utilization) at both corners, the
+divider-phase simulation on the RTL and the final netlists, scan shift, four-state simulation and
+the floorplan check. `signoff/pending` is empty. The README's figures come from `signoff_18`
+unless a row names another run.
 
-- flat timing of the hierarchy: setup -0.132 ns on `div_sync` into the divider's port register,
-  and shift hold -0.252 ns (slow) and -0.093 ns (fast) on the front-end and bus inputs into their
-  first registers; each level alone meets setup and hold at sign-off;
-- skew within clk_meas, 0.706 ns against 0.6, from a history SRAM's clock pin of the top
-  (4.407 ns) to a datapath register of the top (5.113 ns); insertion (4.787 and 4.895 ns), the
-  skew within clk_core (0.499 ns), clk_smp and hclk, and both flat crossing skews are met.
+The run started from commit a2e7ffd, and its worktree moved to d34565a at 15:53, before any stage
+had read the one file that d34565a changes (the top's ECO script); the record says so.
 
-Their causes, read on the layout of `signoff_16`, which `signoff_17` repeats up to the top's ECO:
-sign-off times the top with the partitions as macros, so the port budgets count from the mean of
-the top's own registers, which the 11 root registers at 0.5 ns pull early, while flat timing
-counts from the mean over the partitions' flops too (+0.143 ns for clk_core, -0.327 ns for
-scan_clk); a hold delay cell that the fast corner's pass put on `div_sync` costs 0.946 ns at the
-slow corner; and the ECO's register delays were sized by a step measured without wires and by the
-mean of each group. Branch `clock-rework` answers both in the top's ECO (commits a2e7ffd and
-d34565a: ports timed against both references, port-path hold cells trimmed, chains capped at their
-room, a second registers pass, a clock slew check in the final stage). On the layout of
-`signoff_16` that ECO met every flat timing session and the slow corner's clock targets, on the
-flow's parasitics (`runs/sqm_eco_ports_5_trials.rst`); its whole run `signoff_18` is under way and
-has no record yet.
+The closure came in steps recorded in `runs/`: the clock rework's whole runs `signoff_12` to
+`signoff_17` (the last, commit 18c8674, signed off at both levels and passed the crossing report,
+but missed flat timing and the skew within clk_meas), and the trial of the top's final ECO on the
+layout of `signoff_16` (`runs/sqm_eco_ports_5_trials.rst`). The top's ECO now times its ports
+against the mean clock arrival over both levels as well as its own (the top's sign-off, with the
+partitions as macros, counts its port budgets from the top's registers, whose mean the root
+registers pull early, while flat timing counts over the partitions' flops too), trims hold delay
+cells on input ports' paths to the least that keeps the margin, caps each register delay chain at
+its room and runs its registers pass twice.
 
-Release 1.0 (commit 95592f3, `signoff_10`, hand-off views from its repeat `signoff_11`) signs off
-at both levels and misses three own targets: skew within clk_core (0.704 ns) and clk_meas
-(1.357 ns), flat timing (setup -0.241 ns) and the crossing report. The partition's layout of the
-figures below is `signoff_17`'s; records of every run are in `runs/`.
+Release 1.0 (commit 95592f3, `signoff_10`) is superseded; it missed the skew, flat timing and
+crossing targets.
 
 ## Targets and results
 
@@ -55,7 +47,7 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs pass on the RTL and the final netlists | all | sign-off bench checks: partition 14 of 14, top 15 of 15 items; gate-level runs 20 of 20 at each level in `signoff_10` | `signoff_17`, `signoff_10` |
+| Bench runs pass on the RTL and the final netlists | all | sign-off bench checks: partition 14 of 14, top 15 of 15 items; gate-level runs 20 of 20 at each level in `signoff_10` | `signoff_18`, `signoff_10` |
 | All bench runs together | under 40 s | top 30.0 s for ten runs, partition 33.8 s for ten | sign-off bench checks on commit 54d494f |
 | Throughput: clk_meas cycles from an epoch mark to its last result word | at most 20,000 | 3,427 | bench run workload, `signoff_5` |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 | bench run workload, `signoff_5` |
@@ -65,20 +57,20 @@ Each figure names the run that made it; `runs/` holds the records and `runs/runs
 | Mutants caught, all / control, top | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; #20 and #21 survive with written equivalence proofs | mutation run of 22 December 2026 on commit 2314980 |
 | Line and branch coverage of the RTL by the bench | 90% each | passes (3 of 3 items) | `signoff_6` |
 | Partition cells at first synthesis | about 18,000 (size bar 54,000) | 44,102 at `NUM_TAPS` 5, the nearest of 5 to 8 | `signoff_5`; `runs/num_taps.rst` for the choice |
-| Partition utilization, 2:1 outline | 56% | 56.0% placed, 62.3% final; die area 1,902,000 um2 against the goal of 1,902,000; top 11,581,500 um2 against 11,581,500 | `make check-clock-targets` and sign-off goals in `signoff_17` |
+| Partition utilization, 2:1 outline | 56% | 56.0% placed, 62.3% final; die area 1,902,000 um2 against the goal of 1,902,000; top 11,581,500 um2 against 11,581,500 | `make check-clock-targets` and sign-off goals in `signoff_18` |
 | Channels between partitions | at most 40 um | 20 um | `sqm_top_route_5` |
 | Placed slack, partition clk_core | within 5% of 5.714 ns (-0.29 ns) | +0.057 ns after the tree, -0.272 ns on the global routes | `sqm_corr_route_4` |
 | Placed slack, top clk_core, ideal clocks | -0.29 ns | +0.295 ns | `sqm_top_route_5`, placement |
-| Routed setup, every corner | met | partition +0.138 ns, top +0.087 ns at the slow corner, each level alone | `signoff_17` |
-| Routed hold, every corner and mode | met | partition +0.062 ns, top +0.037 ns, each level alone | `signoff_17` |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | pass at both levels (19 of 19 items each) | `signoff_17` |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow corner: clk_core 4.787 ns, clk_meas 4.895 ns (met); fast 2.038 and 2.097 ns | `make check-clock-targets` in `signoff_17` |
-| Skew within a clock | 0.6 ns | slow corner: clk_core 0.499 ns, clk_smp 0.539 ns, hclk 0.412 ns (met), clk_meas 0.706 ns (missed); the 11 registers on the dividers' clock root listed apart; fast corner all met (at most 0.478 ns) | `make check-clock-targets` in `signoff_17` |
-| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | all 6 sessions met (each level alone and flat, slow and fast); flat crossing skews 0.504 ns (clk_meas) and 0.569 ns (clk_smp), partition alone 0.171 ns | `make check-crossings` and `make check-clock-targets` in `signoff_17` |
-| Flat timing of the hierarchy, both modes | met | func slow setup -0.132 ns (1 endpoint, `div_sync`); shift hold -0.252 ns slow (19 endpoints) and -0.093 ns fast (16); func fast met | `make check-flat-timing` in `signoff_17` |
-| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_17` |
-| Power with the workload's activity | stated | partition 92.5 mW; top 382.5 mW with its partitions and SRAMs, at sign-off's power corner | `signoff_17` |
-| DRC, LVS, antennas, levels | clean | pass at both levels | `signoff_17` |
+| Routed setup, every corner | met | partition +0.138 ns, top +0.082 ns at the slow corner, each level alone | `signoff_18` |
+| Routed hold, every corner and mode | met | partition +0.062 ns, top +0.047 ns, each level alone | `signoff_18` |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | pass at both levels (19 of 19 items each); clock pin slew at most 121 ps at the typical corner (flow final stage) | `signoff_18` |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow corner: clk_core 4.788 ns, clk_meas 4.892 ns; fast 2.038 and 2.096 ns (met) | `make check-clock-targets` in `signoff_18` |
+| Skew within a clock | 0.6 ns | slow corner: clk_core 0.499 ns, clk_meas 0.448 ns, clk_smp 0.435 ns, hclk 0.399 ns; fast at most 0.430 ns (all met); the 11 registers on the dividers' clock root listed apart | `make check-clock-targets` in `signoff_18` |
+| Crossings between clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | all 6 sessions met, 21,436 rows; flat crossing skews 0.500 ns (clk_meas) and 0.478 ns (clk_smp) at the slow corner | `make check-crossings` and `make check-clock-targets` in `signoff_18` |
+| Flat timing of the hierarchy, both modes | met | all 4 sessions met: func slow setup +0.044 ns, func fast hold +0.030 ns, shift hold +0.041 ns slow and +0.032 ns fast | `make check-flat-timing` in `signoff_18` |
+| Static IR drop per rail | 3% (1.5% a level) | passes at both levels | `signoff_18` |
+| Power with the workload's activity | stated | partition 92.5 mW; top 382.5 mW with its partitions and SRAMs, at sign-off's power corner | `signoff_18` |
+| DRC, LVS, antennas, levels | clean | pass at both levels | `signoff_18` |
 
 ## What is closed and what is open
 
@@ -88,7 +80,7 @@ Closed:
   model with its generated cases, the full RTL of both levels at `NUM_TAPS` 5, and the
   self-checking bench, which passes every run on the RTL and on the final netlists.
 - The clock distribution as a written design, with its stages derived from the kit's wire RC and
-  the slow corner's buffer delays, reviewed (rows K1 to K10; K9 and K10 closed).
+  the slow corner's buffer delays, reviewed (rows K1 to K10; all but K6, the OCV budget taken from the latest sinks, passed in `signoff_18`).
 - The back-end flow of both levels to GDS, driven by make with a database after each stage. It
   estimates and extracts with sign-off's wire capacitance at each corner, stops on router
   violations, on wires that do not start at a pin (RCX-0114) and on any net whose wire does not
@@ -96,13 +88,15 @@ Closed:
   partition timing view in a session of its own.
 - Both levels sign off with the reworked clock distribution: **SIGNOFF PASS** at `sqm_corr`
   (29 checks) and `sqm_top` (30 checks, DRC, LVS, `levels` and clock slew among them) in both
-  modes (`signoff_17`, commit 18c8674), and the crossing report passes in all six sessions.
+  modes (`signoff_18`, commit d34565a; first in `signoff_17`, commit 18c8674).
+- The crossing report, flat timing of the hierarchy and the clock targets pass at both corners
+  and in both modes (`signoff_18`).
 - The routed ECO is incremental: it routes only the nets that it changed, holds every other wire,
   releases held nets named in a trial's violations, and stops on router violations, open nets and
   RCX-0114; antennas get passes of their own (`runs/signoff_9.rst`: 38 and 45 nets, 0 violations).
 - Insertion delay from the top's clock pin to the partitions' flops and SRAMs is within 5.1 ns at
-  the slow corner (4.787 and 4.895 ns, `signoff_17`), and the skew within clk_core, clk_smp and
-  hclk and both flat crossing skews are within 0.6 ns: the trees are built and measured at the
+  the slow corner (4.788 and 4.892 ns, `signoff_18`), and the skew within every clock and both
+  flat crossing skews are within 0.6 ns: the trees are built and measured at the
   slow corner alone, the partitions' two trees are matched, the partition pins are balanced on
   the extracted wires in the top's ECO, and the top's own registers are delayed into the window
   of the partitions' flops there.
@@ -130,22 +124,15 @@ Closed:
 
 Open:
 
-- The release's hand-off views come from the build of `signoff_11`, the release flow. On the
-  merged flow's build, `make handoff HANDOFF_RUN=signoff_17` wrote 87 files and `make
-  check-handoff` passed 172 of 172 read-back checks; those views are not yet a release, and the
-  integration notes keep the figures of `signoff_11`.
-- Flat timing at the slow and fast corners (`signoff_17`): setup -0.132 ns on `div_sync` and shift
-  hold -0.252 ns (slow) and -0.093 ns (fast) on the top's input ports, where the top alone meets
-  both; cause and branch fix in the section State.
-- Skew within clk_meas at the slow corner, 0.706 ns against 0.6 (`signoff_17`). Four whole runs of
-  the rework that reached a routed top missed it (`signoff_13`, `signoff_14`, `signoff_16`,
-  `signoff_17`: 0.866, 0.642, 0.710 and 0.706 ns), each with its cause in its record; the branch's
-  ECO met 0.448 ns in a trial (`runs/sqm_eco_ports_5_trials.rst`), and its whole run `signoff_18`
-  has no record yet.
-- The rework's history: `signoff_12` to `signoff_16` (records in `runs/`) moved from a tree rework
-  that failed the top's sign-off to a partition that signs off (`signoff_16`) and a top whose
-  only sign-off failure was clock slew behind one shared ECO delay buffer, split within 60 um in
-  commit 18c8674 and passing in `signoff_17`.
+- The integration notes keep the figures of `signoff_11` (release 1.0); they are not yet
+  measured again on `signoff_18`.
+- The release run shared the machine with two other runs for its first two and a half hours;
+  the wall time of `make signoff` alone on the machine is not measured for commit d34565a
+  (`signoff_17`, alone until 14:43, reached the partition's GDS in 2,854 s against 3,613 s).
+- Flat setup at the slow corner is met with +0.044 ns on clk_core (`signoff_18`), the thinnest
+  margin of the hierarchy.
+- Review row K6 is open: the specification's OCV budget uses the mean tree latency, not the
+  latest sinks; the measured targets above are met without that change.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
@@ -221,7 +208,11 @@ A full `make signoff` from an empty build folder took 7,196 s on 15 cores for th
 (`signoff_10`) and 5,881 s for `signoff_12`, within the five-hour target. In `signoff_12` the
 partition reached its GDS in 2,420 s (detailed routing 1,421 s at 12 threads), its sign-off run
 took 1,894 s beside the top's build of 1,974 s, and the top's sign-off run 588 s; each part's
-wall time is in the run records. The rework's `signoff_17` (commit 18c8674) took 12,473 s with a
+wall time is in the run records. The release run `signoff_18` took 17,222 s, within the five-hour
+target, with `signoff_17` and a trial sharing the machine for its first two and a half hours:
+partition GDS 3,613 s, its sign-off 2,635 s beside the top's build of 11,850 s, the top's
+sign-off 641 s with the simulations beside it, and the own checks 1,011 s after it. The rework's
+`signoff_17` (commit 18c8674) took 12,473 s with a
 second whole run sharing the machine for its last two hours: partition GDS 2,854 s, its sign-off
 2,089 s beside the top's build of 7,729 s, the top's sign-off 802 s with the simulations beside
 it, and the own checks 1,024 s after it. `signoff_16` on branch `clock-rework` took
