@@ -61,5 +61,7 @@ The wall time, 17,222 s, is within the five hours that the release run may take,
 runs sharing the machine for part of it; ``signoff_17`` alone on the machine until 14:43 took
 2,854 s for the partition's GDS against 3,613 s here.
 
-``runs/signoff/*.signoff_18.log`` are the sign-off command's logs of the two levels, copied from
-the build folder.
+The layout pictures ``runs/signoff_18_sqm_top_routed.png`` and
+``runs/signoff_18_sqm_corr_routed.png`` are written by ``make pictures-routed`` on this run's
+build folder (``flow/stages/picture.tcl``), and ``runs/signoff/*.signoff_18.log`` are the
+sign-off command's logs of the two levels, copied from the build folder.

@@ -11,7 +11,7 @@ gives **SIGNOFF PASS at both levels** in both modes, and every own check passes,
 report, flat timing and clock targets included. The
 specification, interface, integration notes, test plan and design review are in `doc/`.
 
-![The routed top of sqm_top_route_8: four partitions along the south edge, the strip with its SRAMs above](runs/sqm_top_routed.png)
+![The routed top of the release run signoff_18: four partitions along the south edge, the strip with its SRAMs above (make pictures-routed)](runs/signoff_18_sqm_top_routed.png)
 
 ## State
 
@@ -109,11 +109,10 @@ Closed:
   divider-phase simulation, which fails on the earlier 6 and 8.
 - `make handoff` builds the hand-off views (GDS, LEF, Liberty per level, mode and corner, netlists
   with and without supplies, SPEF, SDC as written and as sign-off resolved it, crossing report,
-  divider-phase result, runs table, manifest), and `make check-handoff` reads each back; both pass
-  on the build of `signoff_11`, the release flow built again (`make handoff HANDOFF_RUN=signoff_11`,
-  87 files, 172 read-back checks passed, 0 failed), and the read-back fails on a Liberty view cut
-  to half its length, a halved LEF, a missing SPEF and an open supply pin.
-- The integration notes take every figure from `signoff_11`.
+  divider-phase result, runs table, manifest), and `make check-handoff` reads each back. On the
+  release run's build, `make handoff HANDOFF_RUN=signoff_18` wrote 87 files and `make
+  check-handoff` passed 172 of 172 read-back checks; the read-back fails on a Liberty view cut to
+  half its length, a halved LEF, a missing SPEF and an open supply pin.
 - The project's own simulations and checks, each seen to fail once on a bad input: scan shift,
   divider phase on the RTL and the final netlists, four-state reset, floorplan and scan, crossing
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
