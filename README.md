@@ -118,8 +118,8 @@ Closed:
   report, flat timing and clock targets. The clock targets check finds the registers on the clock
   root by their clock path and lists the earliest and latest sinks of each tree.
 - `make signoff` runs the partition's sign-off beside the top's build with pinned thread counts.
-- `.ci/run` passes all 11 steps of `make ci` in 538 s on commit 6415d0e, the merge of the clock
-  rework, from a fresh clone with an empty build folder and an empty home.
+- `.ci/run` passes all 11 steps of `make ci` in 680 s on commit 93639a7, the merge of release
+  2.0, from a fresh clone with an empty build folder and an empty home.
 
 Open:
 
@@ -188,7 +188,7 @@ runs the sign-off command's lock, design, bench and mutants checks at both level
 flow through placement held to its constraints, macros and supplies, the early sign-off of both
 levels, the floorplan and scan check of both placed levels, the model's unit tests, the
 regeneration of the cases, the documents, and the RTL divider-phase and four-state simulations, and
-ends with a line `ci: N passed, M failed`. On commit 6415d0e it passed all 11 steps in 538 s,
+ends with a line `ci: N passed, M failed`. On commit 93639a7 it passed all 11 steps in 680 s,
 run by `.ci/run` in a fresh clone with an empty build folder and home.
 
 | Command | What it does |
