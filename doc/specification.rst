@@ -1058,3 +1058,88 @@ reads ``A_top`` as 330,725 um2, well under the 1,426,925 um2 at which the cells 
 strip, so the strip is 480 um and ``H`` is 1,455.24 um rounded up to 385 rows, 1,455.30 um. The
 die is 7,876.32 by 1,470.42 um (11.58 mm2), with its core box at (7.68, 7.56) to
 (7,868.64, 1,462.86).
+
+Late change to revision 2
+-------------------------
+
+Revision 2 adds the record's ``alarm`` flag (W0 bit 15), the sticky ``ALARM_SEEN`` bit of STATUS
+(bit 11) and the ID revision 0x02. It comes after release 2.0 was signed off, so it is built as an
+ECO on release 2.0's routed and signed-off top database, and the result is release 2.1. Release
+2.0's RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds release
+2.0. The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy in
+the build folder. The partitions are not touched: release 2.1 uses release 2.0's partition GDS,
+LEF, Liberty and netlist.
+
+Cones
+~~~~~
+
+``alarm`` is the OR of flags 4 to 10 at the engine's record mux and has no register of its own.
+The only new register is ``alarm_seen_flag`` in the register file. Three groups of release 2.0's
+registers get a new fan-in cone, and every other register keeps its cone exactly.
+
+=========================================  ===========  =============================================
+Register                                   Clock        Fan-in after the change
+=========================================  ===========  =============================================
+result FIFO, bit 15 of each of the eight   clk_meas,    ``rec_data[15]``, whose word 0 input changes
+entries                                    entry gate   from 0 to the OR of ``flags[10:4]``
+command block ``read_data[8]``,            clk_meas     register read mux: the ID word gives 0 on bit
+``read_data[9]``, ``read_data[11]``                     8 and 1 on bit 9, and STATUS gives
+                                                        ``alarm_seen_flag`` on bit 11
+``alarm_seen_flag`` (new)                  clk_meas     set when the engine writes W0 into the result
+                                                        FIFO with ``alarm`` 1, otherwise kept unless
+                                                        a STATUS write has lane 1 and data bit 11 set
+=========================================  ===========  =============================================
+
+The ECO script synthesizes the patched RTL with the top's own synthesis settings, and that netlist
+is the reference for equivalence. It compares the registers of the two synthesized netlists by
+name to find the changed and new ones. For each of them it copies the new netlist's gates from the
+register's D input back to the nearest nets of the database that carry the same function, and it
+removes the gates that are then left without a load. Matching nets are found by simulating both
+netlists from the same random values on the registers, ports and macro outputs. A wrong match
+cannot pass sign-off, because the final netlist is proved equal to the patched synthesis.
+
+From the RTL the change needs about 15 new cells: three for the OR of seven flags, one or two at
+the record mux, one for the W0 strobe, three for the next state of ``alarm_seen_flag`` with its
+scan flip-flop, and up to four in the read mux. The sign-off configuration of the ECO sets its own
+limits on cells added, cells resized and nets rerouted from the cone sizes that the two
+synthesized netlists give.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+New cells go into free sites of the top strip next to the cells that they connect to. Every
+existing cell is locked while they are legalized, and fillers are taken out only where a new cell
+lands, so no cell of release 2.0 moves. The engine and the register file sit at the centre of the
+strip and the result port at its east end, so the changed ``rec_data[15]`` keeps its existing route
+east, and only its driver and the cells at its start change.
+
+``alarm_seen_flag`` takes its clock from a leaf buffer of the clk_meas tree near the register
+file. The buffer must have room under the Liberty fanout limit of 8, and its arrival should be
+close to that of the register file's other status flags, which launch and capture the same
+paths. The tree is not rebuilt.
+
+The new flip-flop joins the top chain that passes nearest, between two neighbours on the clk_meas
+tree, so that no lockup latch is needed. That chain grows by one register (the top's chains hold
+876, 877, 877 and 877 registers in release 2.0), and the scan shift simulation, the interface and
+the integration notes state its new length.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths run from the engine's flag registers through the OR and the record mux to the FIFO
+entries, from the flag registers and the engine's word counter to ``alarm_seen_flag``, from the bus
+request registers to ``alarm_seen_flag``, and from ``alarm_seen_flag`` through the read mux to
+``read_data[11]``. All of them are clk_meas paths of a few gates. At the slow corner the longest is
+the route from the engine to the result port, which already carries ``rec_data[15]`` in release
+2.0. At the fast corner the short paths into ``alarm_seen_flag`` and from its chain neighbour in
+shift are the hold risk, because the leaf buffer that clocks it may arrive later than the
+launching registers' leaves. The ECO repairs hold on these endpoints alone, with delay cells on the
+new nets, at the fast corner in both modes, and repairs setup on them at the slow corner.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration. It includes the top's limits unchanged, names the
+ECO's synthesized netlist and final database, and freezes release 2.0's ports, pins, pin order,
+outline, placement and clock tree, each exception listed with its reason. The release run signs
+off the partition, release 2.0's top and the ECO, and runs the own checks on both tops.
