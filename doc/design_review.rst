@@ -295,3 +295,87 @@ reviewer's, worked from the plan and from ``signoff_5``.
        975.24 um, top 7,876.32 x 1,470.42 um with a 480 um strip and 20 um channels.
      - passed: specification built with docutils, figures checked against the RTL freeze
        derivation and the top's setup
+
+Late change to revision 2
+-------------------------
+
+The plan of the late change (specification, Late change to revision 2) was reviewed before the
+ECO was built, by a reviewer who had no part in it and who had only the requirements, the change
+and that section. Rows E1 to E9 are its findings, and the section states each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - E1
+     - The FIFO's eight bit-15 D pins sit at the end of a buffered route from the record mux. No
+       database net carries the new function, so a cone copied back from the D pins ends on the
+       D pins themselves, the old mux and the repeaters lose their loads and are swept, and one
+       unbuffered net is left across the strip.
+     - serious
+     - Patch where the old and new functions part: one new driver on the first net of the
+       route, buffers taken as wires when matching, and no repeater of a kept route removed.
+     - open: ECO run record (cells added and removed), sign-off of the ECO (electrical, slack)
+   * - E2
+     - A database net is reused only if the fresh synthesis happens to have a net of the same
+       function. Synthesis can fold the new terms into the bit-15 select and the read decode, so
+       whole cones could be copied, several times the 15 cells, and limits set "from the cone
+       sizes" bound nothing. Hold cells and the nets that gain a load were not counted.
+     - moderate
+     - Write the new function over existing database nets, and set the limits as numbers: about
+       15 logic cells, up to 10 delay cells, about 20 rerouted nets.
+     - open: goals of the ECO's sign-off configuration
+   * - E3
+     - Only the D cone is copied, so the new flip-flop's reset and scan enable pins are left
+       open: STATUS bit 11 is unknown after ``rst_n`` and chain 16 cannot shift. What a reset of
+       hclk alone does to ``ALARM_SEEN`` was not stated.
+     - serious
+     - Reset pin on the net of the other status flags, scan enable on the chain neighbours' net;
+       ``rst_n`` clears the bit and a reset of hclk alone keeps it.
+     - open: four-state simulation and scan shift simulation on the ECO's netlist, bench cases
+       on the resets of each domain alone
+   * - E4
+     - The leaf nearest the status flags may sit below a clock gate. A W0 with an alarm posted
+       while that gate is off gives the new flip-flop no edge, and the alarm is lost. No fallback
+       was given for leaves already at the fanout limit.
+     - serious
+     - A leaf with no clock gate on its path from the clk_meas root and with room under the
+       fanout limit; a farther leaf with hold repair if none nearby has room.
+     - open: ECO run record (leaf chosen and its path), bench on the final netlist (gatesim)
+   * - E5
+     - Hold was repaired only on paths into the new flip-flop. It also launches into its chain
+       neighbour and into ``read_data[11]``, and a leaf 0.2 ns earlier than the capturing one
+       gives about -0.14 ns at the fast corner on endpoints that nothing repairs.
+     - moderate
+     - Check hold at the fast corner in both modes and setup at the slow corner on every endpoint
+       in the fan-out of a changed net, of the new flip-flop and of the chosen leaf.
+     - open: sign-off of the ECO (slack), flat timing on the ECO's top
+   * - E6
+     - A set term without the FIFO push sets the bit on every edge while the word counter rests
+       at 0 with the last record's flags, so it can never be cleared.
+     - moderate
+     - Set on the push of word 0 with ``alarm`` 1, the push that opens the entry's clock gate.
+     - open: bench cases on ALARM_SEEN set, read and cleared
+   * - E7
+     - What a read returns when it meets a set or a clear on one edge was not stated.
+     - minor
+     - State both outcomes in the interface document and test a read on the set edge and on the
+       next one.
+     - open: interface document, bench cases
+   * - E8
+     - Joining an 877-register chain gives chains of 878 and 876 and lengthens every load.
+     - minor
+     - Join chain 16 (876 registers), so that all four top chains hold 877; state the new length
+       wherever it is stated.
+     - open: scan shift simulation on the ECO's netlist, floorplan and scan check
+   * - E9
+     - Removed gates leave gaps in the rows, and rerouted long nets get no antenna repair.
+     - moderate
+     - Fill every empty site again, check antennas on the changed nets and repair them before
+       the final route.
+     - open: sign-off of the ECO (DRC, antenna)

@@ -1090,51 +1090,70 @@ command block ``read_data[8]``,            clk_meas     register read mux: the I
                                                         a STATUS write has lane 1 and data bit 11 set
 =========================================  ===========  =============================================
 
+The set term is the FIFO push of word 0 with ``alarm`` 1, the same push that opens the entry's
+clock gate, so a record that waits for room or a word counter that rests at 0 sets nothing. The
+engine posts a record only into free FIFO entries, and a record posted before its epoch is
+abandoned stands, so every record that sets ``ALARM_SEEN`` reaches the result port unless
+``rst_n`` clears the FIFO and the bit together. A reset of hclk alone keeps the bit, because it
+lives in clk_meas under ``rst_n``.
+
 The ECO script synthesizes the patched RTL with the top's own synthesis settings, and that netlist
 is the reference for equivalence. It compares the registers of the two synthesized netlists by
-name to find the changed and new ones. For each of them it copies the new netlist's gates from the
-register's D input back to the nearest nets of the database that carry the same function, and it
-removes the gates that are then left without a load. Matching nets are found by simulating both
-netlists from the same random values on the registers, ports and macro outputs. A wrong match
-cannot pass sign-off, because the final netlist is proved equal to the patched synthesis.
+name to find the changed and new ones. Each new function is then written over nets that already
+exist in the database: matching nets are found by simulating both netlists from the same random
+values on the registers, ports and macro outputs, with buffers and delay cells taken as wires. A
+wrong match cannot pass sign-off, because the final netlist is proved equal to the patched
+synthesis. The patch goes in where the old and new functions part. For bit 15 of the FIFO that is
+the start of the buffered ``rec_data[15]`` route, whose first net gets one new driver, so that the
+eight entries share it and the repeaters of the route stay. Gates left without a load are removed,
+but never a repeater of a route that is kept.
 
-From the RTL the change needs about 15 new cells: three for the OR of seven flags, one or two at
-the record mux, one for the W0 strobe, three for the next state of ``alarm_seen_flag`` with its
-scan flip-flop, and up to four in the read mux. The sign-off configuration of the ECO sets its own
-limits on cells added, cells resized and nets rerouted from the cone sizes that the two
-synthesized netlists give.
+From the RTL the change needs about 15 new logic cells: three for the OR of seven flags, one or
+two at the record mux, one for the W0 strobe, three for the next state of ``alarm_seen_flag`` with
+its scan flip-flop, and up to four in the read mux. Hold repair may add up to ten delay cells, and
+about 20 existing nets gain a load and are routed again (the flags, the push and word select, the
+STATUS write, data bit 11, the leaf clock, reset and scan enable nets, and two scan nets). The
+ECO's sign-off configuration holds cells added, cells resized and nets rerouted to limits set from
+the cone sizes of the two synthesized netlists before the ECO runs.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 New cells go into free sites of the top strip next to the cells that they connect to. Every
 existing cell is locked while they are legalized, and fillers are taken out only where a new cell
-lands, so no cell of release 2.0 moves. The engine and the register file sit at the centre of the
-strip and the result port at its east end, so the changed ``rec_data[15]`` keeps its existing route
-east, and only its driver and the cells at its start change.
+lands, so no cell of release 2.0 moves. Once the removed gates have left their sites, every empty
+site is filled again, so that the rows stay continuous.
 
 ``alarm_seen_flag`` takes its clock from a leaf buffer of the clk_meas tree near the register
-file. The buffer must have room under the Liberty fanout limit of 8, and its arrival should be
-close to that of the register file's other status flags, which launch and capture the same
-paths. The tree is not rebuilt.
+file. The leaf must have no clock gate on its path from the clk_meas root, because a gated leaf
+would miss the edge of a set or a clear, and it must have room under the Liberty fanout limit of
+8. Among such leaves the one whose arrival is closest to that of the register file's other status
+flags is taken. If no leaf nearby has room, a farther one is taken and its path repaired for hold.
+The tree is not rebuilt. The flip-flop's reset pin goes on the net that resets the other status
+flags, and its scan enable on the net of its chain neighbours.
 
-The new flip-flop joins the top chain that passes nearest, between two neighbours on the clk_meas
-tree, so that no lockup latch is needed. That chain grows by one register (the top's chains hold
-876, 877, 877 and 877 registers in release 2.0), and the scan shift simulation, the interface and
-the integration notes state its new length.
+The new flip-flop joins chain 16, which holds 876 registers against 877 in chains 17 to 19, so
+that all four top chains hold 877 and the longest load stays as long as in release 2.0. It goes
+between two neighbours on the ungated clk_meas tree where the chain passes nearest the register
+file, so that no lockup latch is needed. If chain 16 does not pass within reach, the nearest
+chain takes it and the run record gives the new lengths. The scan shift simulation, the interface
+and the integration notes state the new length.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The new paths run from the engine's flag registers through the OR and the record mux to the FIFO
-entries, from the flag registers and the engine's word counter to ``alarm_seen_flag``, from the bus
+entries, from the flag registers, the push and the word select to ``alarm_seen_flag``, from the bus
 request registers to ``alarm_seen_flag``, and from ``alarm_seen_flag`` through the read mux to
-``read_data[11]``. All of them are clk_meas paths of a few gates. At the slow corner the longest is
-the route from the engine to the result port, which already carries ``rec_data[15]`` in release
-2.0. At the fast corner the short paths into ``alarm_seen_flag`` and from its chain neighbour in
-shift are the hold risk, because the leaf buffer that clocks it may arrive later than the
-launching registers' leaves. The ECO repairs hold on these endpoints alone, with delay cells on the
-new nets, at the fast corner in both modes, and repairs setup on them at the slow corner.
+``read_data[11]`` and through its chain neighbour in shift. All of them are clk_meas paths of a
+few gates. At the slow corner the longest is the route from the engine to the result port, which
+already carries ``rec_data[15]`` in release 2.0. At the fast corner the short paths are the hold
+risk both ways: the new leaf can arrive after the launching registers or before the capturing
+ones, and the added load slows the leaf's other sinks a little. The ECO therefore checks hold at
+the fast corner in both modes, and setup at the slow corner, on every endpoint in the fan-out of a
+changed net, of the new flip-flop and of the chosen leaf, and repairs them with delay cells on the
+new nets. The changed nets are checked for antennas after routing and repaired before the final
+route.
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
