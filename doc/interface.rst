@@ -239,7 +239,7 @@ Bit  Flag        Set when
 12   init_l5     ``init`` already 1 on L5
 13   hist_ok_l1  ``hist_ok`` on L1
 14   hist_ok_l5  ``hist_ok`` on L5
-15               0
+15   alarm       any of bits 4 to 10 is 1 (revision 2, 0 in revision 1)
 ===  ==========  ==================================================================================
 
 Registers
@@ -251,7 +251,7 @@ hclk alone. Registers are 32 bits wide at byte addresses on ``haddr[11:0]``.
 =================  ==============  ======  ==============  ======================================
 Address            Name            Access  Reset           Contents
 =================  ==============  ======  ==============  ======================================
-0x000              ID              RO      0x5351_010N     see below, ``N`` = NUM_TAPS
+0x000              ID              RO      0x5351_020N     see below, ``N`` = NUM_TAPS
 0x004              CTRL            RW      0               see below
 0x008              STATUS          RO,     0               see below
                                    W1C
@@ -291,7 +291,7 @@ writes.
 Register           Bits         Access  Field
 =================  ===========  ======  =====================================================
 ID                 31:16        RO      0x5351
-ID                 15:8         RO      0x01
+ID                 15:8         RO      0x02, the revision
 ID                 7:4          RO      0
 ID                 3:0          RO      NUM_TAPS
 CTRL               0            RW      ENGINE_EN, the engine processes epochs
@@ -301,8 +301,29 @@ STATUS             7:0          RO      OVERRUN_COUNT, abandoned epochs, sticky,
 STATUS             8            W1C     ALIGN_SAT_LO, the aligner held at ``k = -1``
 STATUS             9            W1C     ALIGN_SAT_HI, the aligner held at ``k = 2``
 STATUS             10           RO      ENGINE_BUSY, the engine is working on an epoch
+STATUS             11           W1C     ALARM_SEEN, the engine has posted a record with
+                                        ``alarm`` 1 (revision 2)
 STATUS             31:16        RO      EPOCH_COUNT, epoch marks counted, wrapping
 =================  ===========  ======  =====================================================
+
+ALARM_SEEN is set at the clk_meas edge at which the engine writes the W0 of a record with
+``alarm`` 1 into the result FIFO, which can be well before that word leaves on the result bus. It
+stays set until ``rst_n`` or a write of 1 to bit 11, so you can poll STATUS instead of reading
+every W0 for the alarm.
+
+Revisions
+~~~~~~~~~
+
+ID bits 15:8 tell the revisions apart. Revision 2 is built as an ECO on the signed-off top of
+revision 1 and changes nothing else at the ports or registers.
+
+========  =======  ====  ==========================================================================
+Revision  Release  ID    Difference
+                   15:8
+========  =======  ====  ==========================================================================
+1         2.0      0x01  W0 bit 15 and STATUS bit 11 read 0
+2         2.1      0x02  W0 bit 15 is ``alarm``, and STATUS bit 11 is ALARM_SEEN
+========  =======  ====  ==========================================================================
 
 Bus access
 ~~~~~~~~~~
@@ -411,7 +432,7 @@ that the order is free.
    * - A code epoch at the epoch mark sample
      - The dump goes into the new buffer.
    * - A bus write of 1 to ALIGN_SAT_LO or ALIGN_SAT_HI in the clk_meas cycle in which the aligner
-       sets it
+       sets it, or to ALARM_SEEN in the cycle in which the engine writes a W0 with ``alarm`` 1
      - The hardware set wins and the bit stays 1.
    * - A bus write to ALIGN_RATE in the clk_meas cycle of a loop update
      - The bus write wins and the loop update is lost. Byte lanes that the write does not cover

@@ -442,7 +442,11 @@ Cross-band results, where ``init`` is the value after this epoch:
    \left\lfloor \frac{\mathrm{IF\_K1} \cdot S_1 - \mathrm{IF\_K5} \cdot S_5}{2^{16}}
    \right\rfloor : 0
 
-The flags and the four record words are given in the interface document.
+The flags and the four record words are given in the interface document. Revision 2 adds the
+``alarm`` flag, which is 1 when any test of the record fails (divergence, gradient, ratio or
+deformation on either band), and the sticky ALARM_SEEN bit of STATUS, set as the engine posts a
+record with ``alarm`` 1. ``alarm`` is formed from the flags of the same record and adds no cycle
+to the engine. Release 2.0 is revision 1 and has neither.
 
 Delay loop
 ~~~~~~~~~~
