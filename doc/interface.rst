@@ -311,6 +311,12 @@ ALARM_SEEN is set at the clk_meas edge at which the engine writes the W0 of a re
 stays set until ``rst_n`` or a write of 1 to bit 11, so you can poll STATUS instead of reading
 every W0 for the alarm.
 
+The register file takes a read's value on a clk_meas edge. A STATUS read whose value is taken on
+the edge that sets ALARM_SEEN returns bit 11 as 0, and a read taken on any later edge returns 1.
+Accesses are carried out one at a time, so a read never meets a clearing write on one edge. A
+clearing write whose byte lanes leave out bits 15:8 leaves the bit as it is, and a reset of hclk
+alone (``hresetn``) keeps it, because it lives in clk_meas under ``rst_n``.
+
 Revisions
 ~~~~~~~~~
 
