@@ -381,7 +381,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
          if (phase_active && core_edge != phase_expected) begin
            fail($sformatf("res_phase toggled at clk_core edge %0d, expected at %0d", core_edge, phase_expected));
          end
-@@ -1003,6 +1061,165 @@
+@@ -1003,6 +1061,171 @@
      say($sformatf("[%0t] test mode: %0d SRAMs took no read", $time, checked));
    endtask
  
@@ -464,6 +464,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
 +  task automatic alarm_trial_result(input logic [31:0] status);
 +    logic seen;
 +    logic expected;
++    string place;
 +    if (!trial_pending) begin
 +      fail($sformatf("case %s: event %0d reads a trial's result with no trial in flight", case_name, event_index));
 +      return;
@@ -472,15 +473,20 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
 +
 +    // A write must leave ALARM_SEEN as its edge against the post gives
 +    if (trial_write) begin
++      if (trial_writes == 0) begin
++        place = "on the edge of the post, where the set wins";
++      end else if (trial_writes == 1) begin
++        place = "one edge after the post";
++      end else begin
++        place = "one edge before the post";
++      end
 +      if (status[ALARM_SEEN_BIT] !== trial_expected) begin
-+        fail($sformatf("trial write at lead %0d, %s: ALARM_SEEN reads %b, expected %b", trial_lead,
-+                       trial_writes == 0 ? "on the edge of the post, where the set wins"
-+                       : trial_writes == 1 ? "one edge after the post" : "one edge before the post",
++        fail($sformatf("trial write at lead %0d, %s: ALARM_SEEN reads %b, expected %b", trial_lead, place,
 +                       status[ALARM_SEEN_BIT], trial_expected));
 +        trial_writes_failed++;
 +      end else begin
-+        say($sformatf("[%0t] trial write at lead %0d leaves ALARM_SEEN %b, as expected", $time, trial_lead,
-+                      status[ALARM_SEEN_BIT]));
++        say($sformatf("[%0t] trial write at lead %0d, %s, leaves ALARM_SEEN %b as expected", $time, trial_lead,
++                      place, status[ALARM_SEEN_BIT]));
 +      end
 +      trial_writes++;
 +      return;
@@ -547,7 +553,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
    // Read a long integration and check it against the case
    task automatic read_lti(input logic [9:0] select);
      logic [63:0] word;
-@@ -1086,8 +1303,16 @@
+@@ -1086,8 +1309,16 @@
          8'h31, 8'h32: begin
            pulse_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]}, op == 8'h32);
          end
@@ -564,7 +570,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
            if (report_figures && data == 1) begin
              say($sformatf("FIGURE loaded_ns %0d", longint'($realtime)));
            end else if (report_figures && data == 2) begin
-@@ -1197,7 +1422,8 @@
+@@ -1197,7 +1428,8 @@
      report_figures = $test$plusargs("figures") || case_name == "workload";
      scan_capture = $test$plusargs("scan_capture");
      void'($value$plusargs("error_limit=%d", error_limit));
@@ -574,7 +580,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      for (int epoch = 0; epoch < MAX_EPOCHS; epoch++) begin
        mark_meas_edge[epoch] = 0;
        mark_known[epoch] = 1'b0;
-@@ -1206,8 +1432,8 @@
+@@ -1206,8 +1438,8 @@
        epoch_last_word_edge[epoch] = 0;
      end
      load_case();
@@ -585,7 +591,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      if (sample_count == 0 || sample_count == MAX_SAMPLES || event_count == MAX_EVENTS || record_count == MAX_RECORDS
          || lti_count == MAX_LTI) begin
        fail($sformatf("case %s is empty or longer than the bench's tables", case_name));
-@@ -1248,8 +1474,8 @@
+@@ -1248,8 +1480,8 @@
  
      // Check the ID register, then restart the dividers and start the stream
      bus_read(ADDR_ID, id);
@@ -596,7 +602,7 @@ diff -u a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      end
      traffic = 1'b1;
      @(posedge clk_core);
-@@ -1282,6 +1508,10 @@
+@@ -1282,6 +1514,10 @@
        fail($sformatf("case %s: %0d LTI reads for %0d expected words", case_name, lti_checked, lti_count));
      end
  
