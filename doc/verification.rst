@@ -221,6 +221,97 @@ NCO word that reaches the shadow in the cycle of a code epoch, are therefore not
 directed run. The cases must keep bus writes clear of those cycles, so that the model's result
 does not depend on them.
 
+Revision 2 cases
+----------------
+
+Revision 2 (release 2.1) adds the ``alarm`` flag in W0 bit 15, ALARM_SEEN in STATUS bit 11 and
+the ID value ``0x5351_020N``. It is built as an ECO on release 2.0, so the testbench, generator and
+cases above stay as they are, and the bench's changes stand in ``eco/tb.patch``. ``make eco-source``
+copies the sources into the build folder, applies the RTL, model and bench patches in that order
+and makes the cases again with the patched model. The bench reads its cases from ``tests/cases``
+unless ``+case_dir=FOLDER`` names another folder, so every run of the copy must name the copy's
+cases (``make eco-source ECO_BENCH_PLUSARGS=+case_dir=build/eco/src/tests/cases``).
+
+In every run the ID read after reset must be ``0x5351_020N``, and bit 15 of every W0 that the bench
+takes must equal the OR of its bits 4 to 10, whatever the model expects. Two runs are added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - alarm
+     - Satellite 0 on L1 alone with its code rate 50,000 off its carrier, satellite 5 on L5 alone
+       at half the tap rate with CODE_PHASE writes that end its code periods in epochs 2, 3 and
+       66, satellite 6 on L5 alone with one code epoch in epoch 4, and satellite 10 on both bands
+       with its first L5 code epoch in epoch 5. Before each epoch DIV_THRESH, GRAD_THRESH,
+       RATIO_THRESH and DEF_THRESH are written with ``0xFFFF_FFFF``, except the one under test,
+       which is 0: none for epoch 2, DIV_THRESH for 3, RATIO_THRESH for 4, DEF_THRESH for 5 and
+       GRAD_THRESH for 66. Epochs 6 to 65 are short and run with ENGINE_EN at 0, so that epoch 66
+       reads the history of epoch 2. STATUS is read after each epoch's work. After epoch 3 it is
+       written with 0, with a byte write of lane 0 and with a byte write of bit 11 in lane 1. After
+       epoch 4 ``hresetn`` alone is pulsed with a read in flight, after epoch 5 bit 11 is written
+       by a word write, and after epoch 66 ``rst_n`` alone is pulsed while the slots run. Each
+       reset is followed by a STATUS read in the first hclk cycle after its release.
+     - The records against the model. The generator requires flags 4 to 10 of these records to be
+       exactly: none in epoch 2 (satellites 0, 5 and 10) and for satellite 0 in epoch 5,
+       ``div_l1`` alone (0) and ``div_l5`` alone (5) in epoch 3, ``ratio_l1`` (0) and
+       ``ratio_l5`` (6) in epoch 4, ``deform`` (10) in epoch 5, and ``grad_l1`` (0) and
+       ``grad_l5`` (5) in epoch 66. The bench itself requires a W0 with each of the seven alone and
+       one with a valid band and none of them. ALARM_SEEN reads 0 after epoch 2 and 1 after epoch
+       3, stays 1 after the write of 0 and the lane 0 write and reads 0 after the lane 1 write. It
+       reads 1 after epoch 4 and in the first cycle after ``hresetn``, 0 after the word write and
+       through the epochs with the engine off, and 1 after epoch 66. The read in the first cycle
+       after ``rst_n`` ends with ERROR or returns 0, and the next one returns 0.
+   * - alarm_seen
+     - Satellite 2 on L1 alone, RATIO_THRESH at 0 and the other thresholds at ``0xFFFF_FFFF``, so
+       that the third record of each epoch has ``ratio_l1`` and ``alarm`` and the other fifteen
+       have no alarm. In each of eight epochs ``res_ready`` is low from 300 samples before the
+       mark. The first two records fill the FIFO, and the engine waits with the third for room.
+       880 samples after the mark the bench starts a STATUS access at a fixed place against
+       clk_meas and raises ``res_ready`` on a chosen clk_meas edge (the trial below). After the
+       engine's work STATUS is read, then written with bit 11 and read again.
+     - The records against the model, and the trials below. After every trial read STATUS must
+       show ALARM_SEEN set, and after the write with bit 11 it must show it clear.
+
+Each trial of ``alarm_seen`` starts its access 480 ns after an hclk rising edge that comes 8.0 to
+10.857 ns after a clk_meas rising edge, which is the same place after the 21st clk_meas edge from
+there. The lead counts clk_meas edges from that edge to the first edge that sees ``res_ready``
+high, from -12 to 12. The W0 is then written into the FIFO a fixed number of edges after the
+release, and the access reaches the register file on a fixed edge, so the lead sets the distance
+between the two. A read returns ALARM_SEEN as it was before the edge of the access. The first
+trials read STATUS and halve the leads not yet known until two neighbouring leads read 1 and 0.
+At the second of them the access meets the post on one edge. The next three trials write 1 to bit
+11 at that lead, where the set must win and ALARM_SEEN must read 1 afterwards, at one lead less,
+where the write comes an edge after the post and it must read 0, and at one lead more, where the
+write comes an edge before and it must read 1. A trial left over reads again and must agree. The
+run fails when the reads do not place the post inside the leads or fewer than three writes are
+made.
+
+The search holds the writes to the edge of the post only if a read and a write that start at the
+same place against clk_meas reach the register on the same edge, the read returning the value from
+before it. The interface does not state this. The revision 2 RTL meets it, and a register file
+that read one edge later would fail the run although its set still won. The run also needs the
+engine to wait for room before the release. On the revision 2 RTL the engine waited from about 314
+clk_meas cycles after each mark, and the release came at least 148 cycles later (read with a probe
+in a copy of the bench, which is not part of it).
+
+The figures below come from the sign-off command on the copy that ``make eco-source`` made from
+this branch's patches on 24 December 2026, with a configuration of revision 2's function checks
+that includes the top's limits and keeps the top's settings. All 12 runs passed (bench, 17 of 17
+items), 30.7 s of simulation in all on a machine shared with a release build. The runs ``alarm``
+and ``alarm_seen`` simulate 486 and 488 us (42,018 and 42,221 samples) and took 4.3 and 4.1 s.
+Mutants: 28 of 30 caught over all modules and 20 of 20 in control logic, with the survivors
+``sqm_corr_read_port`` and ``sqm_engine_divider`` of the table above and no mutant on the lines that
+revision 2 adds. Coverage: 99.04% of lines and 97.89% of branches, with no point missed in the
+three files that the RTL patch changes. The same bench on release 2.0's RTL failed all 12 runs on
+the ID, and ``alarm`` and ``alarm_seen`` also on every alarmed W0, on ALARM_SEEN reading 0 and on
+the trials. Twelve faults put into a copy of the revision 2 RTL by hand (each source left out of
+``alarm``, ALARM_SEEN set by every word of an alarmed record, kept in reset, cleared by bit 10,
+never cleared, and cleared when a set meets the write) each failed ``alarm`` or ``alarm_seen``.
+
 Sign-off
 --------
 
