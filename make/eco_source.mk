@@ -1,13 +1,14 @@
 # Source of revision 2
 
 # Release 2.0's sources stay as they are; the ECO takes a copy with the patches of eco/ applied,
-# in this order, and bench cases made again by the patched model. Each patch that exists is
-# applied, and a required one that is missing stops the target: ECO_REQUIRED_PATCHES="rtl model tb"
+# in this order, and bench cases made again by the patched model. A missing patch stops the
+# target unless ECO_REQUIRED_PATCHES leaves it out
 ECO_SOURCE_DIR := $(BUILD_ROOT)/eco/src
 ECO_LOG_DIR := $(BUILD_ROOT)/eco/logs
 ECO_PATCH_ORDER := rtl model tb
-ECO_REQUIRED_PATCHES ?= rtl model
-ECO_BENCH_PLUSARGS ?=
+ECO_REQUIRED_PATCHES ?= rtl model tb
+# Point every bench run at the copy's cases, since the bench reads release 2.0's by default
+ECO_BENCH_PLUSARGS ?= +case_dir=$(ECO_SOURCE_DIR)/tests/cases
 ECO_SOURCE_INPUTS = $(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' | sort) design.json \
   make/eco_source.mk scripts/eco_design.py $(wildcard eco/*.patch)
 
