@@ -65,3 +65,11 @@ The layout pictures ``runs/signoff_18_sqm_top_routed.png`` and
 ``runs/signoff_18_sqm_corr_routed.png`` are written by ``make pictures-routed`` on this run's
 build folder (``flow/stages/picture.tcl``), and ``runs/signoff/*.signoff_18.log`` are the
 sign-off command's logs of the two levels, copied from the build folder.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=signoff_18`` on this run's build folder wrote the 87 hand-off views and
+their manifest, and ``make check-handoff`` read each back: 172 checks passed, 0 failed. The
+read-back was seen to fail on a Liberty view cut to half its length (``runs/signoff_11.rst``), and
+on a halved LEF, a missing SPEF and an open supply pin when it was written (commit ee93e20).
