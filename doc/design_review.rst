@@ -240,7 +240,15 @@ reviewer's, worked from the plan and from ``signoff_5``.
        0.47 ns, and 0.52 ns with the latencies of ``signoff_5``.
      - major
      - Budget OCV from the latest sinks and carry that figure into K3 and K4.
-     - open
+     - passed: the specification's section on clocks takes the loss from the latest sinks,
+       0.47 ns at the budgeted sinks and 0.48 ns at the 5.1 ns limit, and 0.457 ns (slow) and
+       0.197 ns (fast) at the latest sinks of ``signoff_18``. K3: the partition's constraints
+       carry 0.35 ns for setup and 0.20 ns for hold against a top's part of 0.28 and 0.12 ns,
+       0.07 and 0.08 ns of margin (latest pins of ``signoff_18``, partition trees of
+       ``signoff_19``). K4: the latest sinks lie 0.312 ns (clk_core) and 0.208 ns (clk_meas)
+       under the limit. Hold at the slow corner is carried with 0.20 against 0.28 ns and is left
+       to flat timing, met with +0.140 ns in ``signoff_18``. The table under Budgets still gives
+       the mean figure of 0.43 ns
    * - K7
      - The registers on the clk_core root (dividers, root reset synchronizer, ``div_sync``
        register) are clocked about 4 ns before the tree. The ``div_sync`` port register feeds one

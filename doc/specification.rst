@@ -704,6 +704,64 @@ clk_core   1.92                        0.38          2.25 ns mean, 0.65 ns skew
 clk_meas   1.95                        0.56
 =========  ==========================  ============  =================================
 
+On-chip variation on crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off derates every delay by 5%, late on the launch path and early on the capture path, and
+gives back the pessimism on the part of the two clock paths that they share. clk_core and the
+divided clocks share the path from the clk_core pin to the root mux output (0.27 ns at the slow
+corner, about 0.10 ns at the fast one), so a crossing between them loses 5% of both clock paths
+below that point, on setup and on hold. The loss is largest between the latest sinks of the two
+clocks, and a crossing can launch and capture at any sinks, so the budget is taken from the
+latest sinks. The mean tree latency, which the table under Budgets uses for its 0.43 ns, gives
+too little.
+
+==================  ==============  ==============  ==============  ======
+Case                Latest          Latest          Both paths      Loss
+                    clk_core sink   clk_meas sink   below the       (ns)
+                    (ns)            (ns)            split (ns)
+==================  ==============  ==============  ==============  ======
+budget, slow        5.0             5.0             9.46            0.47
+limit, slow         5.1             5.1             9.66            0.48
+``signoff_18``,     4.788           4.892           9.140           0.457
+slow
+budget, fast        2.4             2.4             4.60            0.23
+``signoff_18``,     2.038           2.096           3.934           0.197
+fast
+==================  ==============  ==============  ==============  ======
+
+The budgeted latest sink is the sum of the two insertion budgets (2.7 + 2.3 ns), and clk_meas
+carries the latest divided-clock sinks. Counted without giving back the shared path, the loss in
+``signoff_18`` would be 0.484 ns. The 5.1 ns insertion limit bounds the loss at 0.48 ns, and
+the latest sinks of ``signoff_18`` are 0.312 ns (clk_core) and 0.208 ns (clk_meas) under that
+limit.
+
+The partition's constraints cover its part of the loss by derating its trees from the pins. The
+top's part is the loss on the two trunks from the root mux output to the partition's pins, and
+the offset between the two pins, which the constraints add as inter-clock uncertainty. The latest
+pins lie at the latest sinks less the partition's latest tree. The partition's trees of
+``signoff_19``, timed alone with the clock targets check, reach their latest sinks at 1.93 ns
+(clk_core) and 2.06 ns (clk_meas) at the slow corner, and at 0.80 and 0.85 ns at the fast one,
+once the delay of the driving cell at their pins is taken off. The latest pins of ``signoff_18`` are thus reached at about 2.86 and 2.84 ns at the slow
+corner and 1.24 and 1.25 ns at the fast one.
+
+================================================  ===========  ===========
+Top's part of a partition crossing (ns)           Slow setup   Fast hold
+================================================  ===========  ===========
+trunks, 5% of both pins' arrivals past the split  0.26         0.11
+offset between the partition's two pins           0.02         0.01
+sum                                               0.28         0.12
+carried in the partition's constraints            0.35         0.20
+margin                                            0.07         0.08
+================================================  ===========  ===========
+
+The constraints split their 0.35 ns into 0.10 ns of pin offset and 0.25 ns of trunk variation,
+counted from the root buffers at 0.5 ns, and their 0.20 ns for hold into 0.10 ns of each.
+Counted from the root mux output, the trunks take 0.01 ns more than their share at the slow
+corner and 0.02 ns more at the fast one, and the smaller measured offset covers both. Hold
+at the slow corner is carried with the same 0.20 ns against a top's part of 0.28 ns. Flat timing,
+which counts the whole loss, met hold at the slow corner with +0.140 ns in ``signoff_18``.
+
 Divider restart
 ~~~~~~~~~~~~~~~
 

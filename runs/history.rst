@@ -77,3 +77,10 @@ total                                   17,130 s
 The top's ECO stage takes most of the wall time, so sharing the machine did not lengthen
 ``signoff_18`` much (17,222 s against 17,130 s). Plan on about 4.8 hours for a whole run of
 release 2.0's flow.
+
+Bench runs outside ``make signoff``
+-----------------------------------
+
+The mutation runs of 22 December 2026 that the test plan reports ran on commit 54d494f for the
+partition and on commit 2314980 for the top. The partition's ten bench runs took 33.8 s together
+and the top's 30.0 s, in the sign-off command's bench check on commit 54d494f.

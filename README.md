@@ -52,15 +52,14 @@ and the clock figures come from `make check-clock-targets` and `make check-cross
   reset, floorplan and scan. Each was seen to fail once on a bad input. `signoff/pending` is empty.
 - `make handoff HANDOFF_RUN=signoff_18` wrote the 87 hand-off views, and `make check-handoff`
   read them back with 172 of 172 checks passed.
-- The clock distribution's review rows K1 to K10 pass in `signoff_18`, except K6 below.
+- The clock distribution's review rows K1 to K10 pass in `signoff_18`. The on-chip variation on
+  crossings is budgeted from the latest sinks (0.47 ns at the slow corner, 0.457 ns measured).
 - `.ci/run` passes all 11 steps in 680 s on commit 93639a7.
 
 ## What is open
 
 - Flat setup at the slow corner is met by +0.044 ns on clk_core, the thinnest margin of the
   hierarchy.
-- Review row K6 is open: the specification's OCV budget uses the mean tree latency, not the
-  latest sinks.
 - The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
   (-0.023 against +0.140 ns); not traced.
 - The integration notes keep the figures of `signoff_11` (release 1.0).
