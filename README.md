@@ -60,8 +60,11 @@ and the clock figures come from `make check-clock-targets` and `make check-cross
 
 - Flat setup at the slow corner is met by +0.044 ns on clk_core, the thinnest margin of the
   hierarchy.
-- The flow's own final timing and sign-off differ by up to 0.16 ns on one partition path
-  (-0.023 against +0.140 ns); not traced.
+- The flow and the project's own checks time with the kit's cell Liberty (revision 0.1.4) and
+  sign-off with the flow scripts' platform copy (revision 0.1.3), so the flow reads the
+  partition's slack up to 0.14 ns tighter than sign-off (+0.082 against +0.220 ns on one path).
+  Re-timed with sign-off's views, every worst slack equals sign-off's. The flow's fix goes in
+  with the next rebuild of the block (`runs/sqm_corr_final_timing.rst`).
 - The integration notes keep the figures of `signoff_11` (release 1.0).
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells). Density is checked at neither level, and the block carries no metal fill.
