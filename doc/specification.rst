@@ -737,13 +737,13 @@ the latest sinks of ``signoff_18`` are 0.312 ns (clk_core) and 0.208 ns (clk_mea
 limit.
 
 The partition's constraints cover its part of the loss by derating its trees from the pins. The
-top's part is the loss on the two trunks from the root mux output to the partition's pins, and
-the offset between the two pins, which the constraints add as inter-clock uncertainty. The latest
-pins lie at the latest sinks less the partition's latest tree. The partition's trees of
-``signoff_19``, timed alone with the clock targets check, reach their latest sinks at 1.93 ns
-(clk_core) and 2.06 ns (clk_meas) at the slow corner, and at 0.80 and 0.85 ns at the fast one,
-once the delay of the driving cell at their pins is taken off. The latest pins of ``signoff_18`` are thus reached at about 2.86 and 2.84 ns at the slow
-corner and 1.24 and 1.25 ns at the fast one.
+top's part is the loss on the two trunks from the root mux output to the partition's pins, and the
+offset between the two pins, which the constraints add as inter-clock uncertainty. The latest pins
+lie at the latest sinks less the partition's latest tree. The partition's trees of ``signoff_19``,
+timed alone with the clock targets check, reach their latest sinks at 1.93 ns (clk_core) and 2.06
+ns (clk_meas) at the slow corner, and at 0.80 and 0.85 ns at the fast one, once the delay of the
+driving cell at their pins is taken off. The latest pins of ``signoff_18`` are thus reached at
+about 2.86 and 2.84 ns at the slow corner and 1.24 and 1.25 ns at the fast one.
 
 ================================================  ===========  ===========
 Top's part of a partition crossing (ns)           Slow setup   Fast hold
@@ -756,11 +756,11 @@ margin                                            0.07         0.08
 ================================================  ===========  ===========
 
 The constraints split their 0.35 ns into 0.10 ns of pin offset and 0.25 ns of trunk variation,
-counted from the root buffers at 0.5 ns, and their 0.20 ns for hold into 0.10 ns of each.
-Counted from the root mux output, the trunks take 0.01 ns more than their share at the slow
-corner and 0.02 ns more at the fast one, and the smaller measured offset covers both. Hold
-at the slow corner is carried with the same 0.20 ns against a top's part of 0.28 ns. Flat timing,
-which counts the whole loss, met hold at the slow corner with +0.140 ns in ``signoff_18``.
+counted from the root buffers at 0.5 ns, and their 0.20 ns for hold into 0.10 ns of each. Counted
+from the root mux output, the trunks take 0.01 ns more than their share at the slow corner and 0.02
+ns more at the fast one, and the smaller measured offset covers both. Hold at the slow corner is
+carried with the same 0.20 ns against a top's part of 0.28 ns. Flat timing, which counts the whole
+loss, met hold at the slow corner with +0.140 ns in ``signoff_18``.
 
 Divider restart
 ~~~~~~~~~~~~~~~

@@ -40,8 +40,9 @@ design review are in `doc/`, and the run records in `runs/`.
 | Power with the workload's activity, typical corner | stated | partition 92.5 mW; top 382.5 mW with its partitions and SRAMs |
 | DRC, LVS, antennas, routing layers | clean | pass at both levels |
 
-The bench figures are the sign-off command's (`runs/signoff/*.signoff_18.log`, `runs/signoff.csv`),
-and the clock figures come from `make check-clock-targets` and `make check-crossings`.
+The bench figures are the sign-off command's (`runs/signoff/*.signoff_18.log`, `runs/signoff.csv`).
+Flat timing, crossings and clock figures come from `make check-flat-timing check-crossings
+check-clock-targets`.
 
 ## What is closed
 
