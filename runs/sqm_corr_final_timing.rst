@@ -80,7 +80,9 @@ hold fast, clk_meas (``nco_data[17]`` to          +0.0205   +0.0397   +0.0425   
 ================================================  ========  ========  ===========  ========  ========
 
 With sign-off's cell views and the extraction read before the constraints, every worst slack of
-the partition equals sign-off's to a tenth of a picosecond. Two other settings that sign-off makes
+the partition equals sign-off's to a tenth of a picosecond. The partition's sign-off run of
+``signoff_19`` ended with **SIGNOFF PASS** (29 checks), setup +0.138371 ns and hold
++0.061648 ns, the figures of ``signoff_18``. Two other settings that sign-off makes
 were tried on the slow corner and moved nothing: the analysis type set to on-chip variation
 (``sta::set_analysis_type_cmd on_chip_variation``, +0.0824 ns) and ``scan_en`` held at 0, which the
 flow leaves free (+0.0824 ns). Clock reconvergence pessimism removal is enabled in the flow's
