@@ -717,8 +717,8 @@ divided clocks share the path from the clk_core pin to the root mux output (0.27
 corner, about 0.10 ns at the fast one), so a crossing between them loses 5% of both clock paths
 below that point, on setup and on hold. The loss is largest between the latest sinks of the two
 clocks, and a crossing can launch and capture at any sinks, so the budget is taken from the
-latest sinks. The mean tree latency, which the table under Budgets uses for its 0.43 ns, gives
-too little.
+latest sinks. The mean tree latency gives 0.43 ns, which is too little, and the table under
+Budgets takes 0.47 ns.
 
 ==================  ==============  ==============  ==============  ======
 Case                Latest          Latest          Both paths      Loss
@@ -935,7 +935,7 @@ skew between the two clock pins of a partition                     0.10 ns
 skew between the four partitions' pins of one clock                0.15 ns
 skew between the mean insertion delays of a partition's trees      0.07 ns
 skew within one tree, in a partition or at the top                 0.40 ns
-OCV on a crossing between clk_core and a divided clock             0.43 ns slow, 0.23 ns fast
+OCV on a crossing between clk_core and a divided clock             0.47 ns slow, 0.23 ns fast
 hold delay cells on crossings                                      about 230 per partition
 static IR drop of each rail                                        1.5% in the partition and
                                                                    1.5% at the top
@@ -997,8 +997,9 @@ corner and about 0.10 ns at the fast one. From there to a partition flip-flop, e
 is its own, and sign-off derates it by 5%, late on the launch and early on the capture. Every
 crossing between clk_core and a divided clock therefore loses 5% of the sum of the two unshared
 latencies, on setup and on hold. At the slow corner each clock has 2.7 - 0.27 = 2.43 ns unshared
-at the top and about 1.9 ns in the partition, so a crossing loses 0.05 x 2 x 4.33 = 0.43 ns. At the
-fast corner it loses 0.05 x 2 x (1.26 + 1.0) = 0.23 ns.
+at the top and about 1.9 ns in the partition, so a crossing between the mean sinks loses
+0.05 x 2 x 4.33 = 0.43 ns. Between the latest sinks, which set the budget (On-chip variation on
+crossings), it loses 0.47 ns. At the fast corner it loses 0.05 x 2 x (1.26 + 1.0) = 0.23 ns.
 
 The partition's trees take 0.19 ns of that at the slow corner and 0.10 ns at the fast one, and the
 partition's constraints carry it, since they derate the trees from the pins. They also time each
