@@ -1,0 +1,135 @@
+# Mneme-SQM top level ECO sign-off
+include = "signoff/sqm_top.limits.toml"
+# A variant of sqm_top, so that the top's locked limits apply unchanged
+name = "sqm_top-eco"
+design = "$build/eco/src/design.json"
+patience = 4
+
+# Every setting below up to the goals is a copy of the top's own configuration, which is
+# frozen with release 2.0 and so cannot be split into a shared part. A change to either
+# file must be made in both.
+
+[decks]
+extra_rules = false
+
+# Build folder; -D build=FOLDER reads another one
+[vars]
+build = "build"
+
+# The resynthesised RTL of the patched copy, and the ECO's final database
+[files]
+synth = "$build/sqm_top_eco/1_synth.v"
+odb = "$build/sqm_top_eco/6_final.odb"
+gds = "$build/sqm_top_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sqm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sqm_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The partition of release 2.0, which the ECO does not touch
+[[macro]]
+name = "sqm_corr"
+lef = "$build/sqm_corr/sqm_corr.lef"
+gds = "$build/sqm_corr/6_final.gds"
+lib = { slow = "$build/sqm_corr/sqm_corr_slow.lib", typical = "$build/sqm_corr/sqm_corr_typical.lib", fast = "$build/sqm_corr/sqm_corr_fast.lib" }
+
+# Scan ports in functional mode carry no function; they are timed on clk_core so that no
+# register pin is left unconstrained
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# Scan registers, chains and lockup latches come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan registers are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins two clock trees where a scan chain passes between them"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE and BUSY, and the slave treats SEQ like NONSEQ"
+
+# Resets of the synchronous family: asserted at once, released through a two-flop
+# synchronizer in each clock. Shift mode holds the resets at 1, so no crossing is left there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through its own synchronizer in every clock of the family"
+
+# hresetn: AHB asks the system to release HRESETn synchronously to HCLK, and the bus state
+# machine takes it directly so that a transfer in the first hclk cycle after release is
+# served (design review R1); its release is bounded by the 10 ns maximum delay of the
+# constraints. The crossing half and the clk_meas side wait for the synchronized copy.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "released synchronously to hclk by the system, as AHB requires; the bus state machine takes it directly, and a synchronizer gives the crossing half its reset"
+
+# AHB crossing: toggles and each side's reset level through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle", "ack_toggle", "meas_ready", "u_clock_reset.u_bus_reset.second_stage_reg", "u_clock_reset.u_meas_reset.second_stage_reg"]
+reason = "request and acknowledge toggles of the AHB crossing, and each side's reset level seen by the other"
+
+# AHB crossing: request and read data held stable across the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_size", "request_data", "read_data"]
+reason = "held stable from a toggle until the other side has seen it through its synchronizer"
+
+# Held to the routed top of release 2.0: its ports, pin shapes and order, outline, cells in
+# place and clock tree
+[frozen]
+start = "$build/sqm_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # new register on the clk_meas tree
+  "u_regfile.alarm_seen_flag*",
+  # fillers taken out where the new cells went, and placed again around them
+  "FILLER_*",
+]
+reason = "the ECO adds one register, u_regfile.alarm_seen_flag, as a new sink of the clk_meas tree; the rows are filled again after the new cells are placed, so the fillers of release 2.0 are removed"
+
+# The ECO's own bounds. Provisional values, sized from the cones that the change adds:
+# the OR of flags 4 to 10 and the header word's bit 15 in the engine, and the alarm register
+# with its clear and read-back in the register file. They are set from the cones of the two
+# synthesized netlists before the ECO runs.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
