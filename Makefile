@@ -209,20 +209,34 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Top level that the own checks judge. TOP_LEVEL=sqm_top_eco takes the ECO's database, the
+# RTL and benches of its patched copy, and writes the results to a checks folder of its own.
+TOP_LEVEL ?= sqm_top
+TOP_DIR := $(BUILD_ROOT)/$(TOP_LEVEL)
+ifeq ($(TOP_LEVEL),sqm_top)
+CHECK_SOURCE := .
+CHECKS_DIR := $(BUILD_ROOT)/checks
+else
+CHECK_SOURCE := $(BUILD_ROOT)/eco/src
+CHECKS_DIR := $(BUILD_ROOT)/checks_eco
+endif
+
 # The project's own simulations: divider phase on the RTL and on the final netlists
 # with their clock trees, scan shift through every chain of the final netlists,
 # four-state reset on the RTL and the synthesized netlists
-check-divider-phase: sqm_top-final
-	scripts/divider_phase.sh
-	scripts/divider_phase.sh --netlist $(sqm_top_DIR)/6_final.v --partition $(sqm_corr_DIR)/6_final.v \
-	  --verilator --out $(BUILD_ROOT)/checks/divider_phase_netlist
+check-divider-phase: $(TOP_LEVEL)-final
+	scripts/divider_phase.sh --source $(CHECK_SOURCE) --out $(CHECKS_DIR)/divider_phase
+	scripts/divider_phase.sh --source $(CHECK_SOURCE) --netlist $(TOP_DIR)/6_final.v --partition $(sqm_corr_DIR)/6_final.v \
+	  --verilator --out $(CHECKS_DIR)/divider_phase_netlist
 
-check-scan-shift: sqm_corr-final sqm_top-final
-	scripts/scan_shift.py --top-netlist $(sqm_top_DIR)/6_final.v --partition-netlist $(sqm_corr_DIR)/6_final.v
+check-scan-shift: sqm_corr-final $(TOP_LEVEL)-final
+	scripts/scan_shift.py --source $(CHECK_SOURCE) --top-netlist $(TOP_DIR)/6_final.v \
+	  --partition-netlist $(sqm_corr_DIR)/6_final.v --out $(CHECKS_DIR)/scan_shift
 
-check-reset-x: sqm_corr-synth sqm_top-synth
-	scripts/reset_x.sh
-	scripts/reset_x.sh --netlist --out $(BUILD_ROOT)/checks/reset_x_netlist
+check-reset-x: sqm_corr-synth $(TOP_LEVEL)-synth
+	scripts/reset_x.sh --source $(CHECK_SOURCE) --out $(CHECKS_DIR)/reset_x
+	scripts/reset_x.sh --source $(CHECK_SOURCE) --netlist --top $(TOP_DIR)/1_synth.v \
+	  --partition $(sqm_corr_DIR)/1_synth.v --out $(CHECKS_DIR)/reset_x_netlist
 
 clean-flow:
 	rm -rf $(sqm_corr_DIR) $(sqm_top_DIR)

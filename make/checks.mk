@@ -1,14 +1,15 @@
 # Sign-off and own checks
 
 # Sign-off output folders that the own checks read, the partition's abstract that times
-# the top alone, and the placed databases that utilization is held to
+# the top alone, the top's constraints, and the placed databases that utilization is held
+# to. The ECO places no design of its own, so the release's placement stands for its top.
 PARTITION_RUN ?= $(BUILD_ROOT)/signoff/sqm_corr.full
-TOP_RUN ?= $(BUILD_ROOT)/signoff/sqm_top.full
+TOP_RUN ?= $(BUILD_ROOT)/signoff/$(TOP_LEVEL).full
 PARTITION_ABSTRACT_DIR ?= $(sqm_corr_DIR)
+TOP_CONSTRAINTS ?= constraints/sqm_top
 PARTITION_PLACED ?= $(sqm_corr_DIR)/3_place.odb
 TOP_PLACED ?= $(sqm_top_DIR)/3_place.odb
-export PARTITION_RUN TOP_RUN PARTITION_ABSTRACT_DIR PARTITION_PLACED TOP_PLACED
-CHECKS_DIR := $(BUILD_ROOT)/checks
+export PARTITION_RUN TOP_RUN PARTITION_ABSTRACT_DIR TOP_CONSTRAINTS PARTITION_PLACED TOP_PLACED
 STA := sta -no_init -exit
 CORNERS := slow fast
 FLAT_MODES := func shift
@@ -61,7 +62,7 @@ check-clock-targets:
 # Rebuild every level to GDS, sign off each and run every own check. Each step runs even
 # after a failure, and the last line counts them. Sign-off's OPEN verdict counts as run,
 # since its open items stand in signoff/pending.
-SIGNOFF_LOG_DIR := $(CHECKS_DIR)/signoff
+SIGNOFF_LOG_DIR := $(BUILD_ROOT)/checks/signoff
 
 # Run one step with its log; arguments: name, command
 define signoff_step

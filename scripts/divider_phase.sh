@@ -5,6 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/checks/divider_phase
+source=.
 list=""
 netlist=""
 odb=""
@@ -12,6 +13,7 @@ partition=""
 simulator=icarus
 while [ $# -gt 0 ]; do
   case "$1" in
+    --source) source=$2; shift 2 ;;
     --files) list=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --odb) odb=$2; shift 2 ;;
@@ -19,8 +21,9 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --verilator) simulator=verilator; shift ;;
     *)
-      echo "usage: $0 [--files LIST | --netlist TOP.v | --odb TOP.odb] [--partition CORR.v] [--verilator] [--out DIR]"
+      echo "usage: $0 [--source DIR] [--files LIST | --netlist TOP.v | --odb TOP.odb] [--partition CORR.v] [--verilator] [--out DIR]"
       echo "The RTL is simulated unless a file list (one path a line) or a netlist is given."
+      echo "The RTL and the bench are read from the source folder, the checkout by default."
       echo "A top netlist takes the partition's RTL unless --partition gives the partition's netlist."
       echo "--verilator simulates with cell models from the Liberty file, for a netlist with a clock tree."
       echo "DIVIDER PHASE FAIL"
@@ -30,6 +33,19 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$out"
 start=$(date +%s)
+
+# Take the RTL and the bench from the source folder, by paths as the checkout names them
+prefix=""
+if [ "$source" != . ]; then
+  prefix=${source%/}/
+fi
+if [ ! -d "${prefix}rtl" ] || [ ! -d "${prefix}tb" ]; then
+  echo "divider_phase: no rtl and tb folders in $source"
+  echo "DIVIDER PHASE FAIL"
+  exit 1
+fi
+bench=${prefix}tb/divider_phase_tb.sv
+echo "divider_phase: bench $bench"
 
 # Stop with a FAIL line on any error
 trap 'echo "DIVIDER PHASE FAIL"' ERR
@@ -54,7 +70,7 @@ if [ -n "$odb" ]; then
 fi
 
 # Collect the design's files
-partition_rtl=(rtl/common/sqm_pkg.sv $(ls rtl/common/*.sv | grep -v sqm_pkg.sv) rtl/corr/*.sv)
+partition_rtl=(${prefix}rtl/common/sqm_pkg.sv $(ls ${prefix}rtl/common/*.sv | grep -v sqm_pkg.sv) ${prefix}rtl/corr/*.sv)
 defines=()
 if [ -n "$netlist" ]; then
   echo "divider_phase: netlist $netlist"
@@ -70,8 +86,8 @@ elif [ -n "$list" ]; then
   echo "divider_phase: files of $list"
   mapfile -t design < <(grep -v '^[[:space:]]*$' "$list")
 else
-  echo "divider_phase: RTL"
-  design=("${partition_rtl[@]}" rtl/engine/*.sv rtl/top/*.sv)
+  echo "divider_phase: RTL of $source"
+  design=("${partition_rtl[@]}" ${prefix}rtl/engine/*.sv ${prefix}rtl/top/*.sv)
 fi
 printf '%s\n' "${design[@]}" > "$out/files.f"
 
@@ -79,7 +95,7 @@ printf '%s\n' "${design[@]}" > "$out/files.f"
 echo "divider_phase: compiling ${#design[@]} files in $simulator"
 if [ "$simulator" = icarus ]; then
   iverilog -g2012 "${defines[@]}" -s divider_phase_tb -o "$out/divider_phase.vvp" \
-    tb/divider_phase_tb.sv "${design[@]}" "${models[@]}" > "$out/compile.log" 2>&1 || {
+    "$bench" "${design[@]}" "${models[@]}" > "$out/compile.log" 2>&1 || {
     grep -v -e "sorry: constant selects" -e "sorry: ifnone" "$out/compile.log" | tail -20
     false
   }
@@ -94,7 +110,7 @@ else
   yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1
   verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     -Wno-MULTIDRIVEN -Wno-LATCH -Wno-COMBDLY -Wno-UNOPTFLAT -CFLAGS -O1 --top-module divider_phase_tb \
-    -Mdir "$out/obj" "${defines[@]}" tb/divider_phase_tb.sv tb/cells/sg13g2_slgcp_1.sv "$out/cells.v" "${models[@]:2}" \
+    -Mdir "$out/obj" "${defines[@]}" "$bench" "${prefix}tb/cells/sg13g2_slgcp_1.sv" "$out/cells.v" "${models[@]:2}" \
     "${design[@]}" > "$out/compile.log" 2>&1 || {
     grep -E "%Error" "$out/compile.log" | head -20
     false

@@ -5,20 +5,23 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/checks/reset_x
+source=.
 list=""
 netlist=0
 top=build/sqm_top/1_synth.v
 partition=build/sqm_corr/1_synth.v
 while [ $# -gt 0 ]; do
   case "$1" in
+    --source) source=$2; shift 2 ;;
     --netlist) netlist=1; shift ;;
     --top) top=$2; shift 2 ;;
     --partition) partition=$2; shift 2 ;;
     --files) list=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *)
-      echo "usage: $0 [--netlist [--top TOP.v] [--partition CORR.v] | --files LIST] [--out DIR]"
+      echo "usage: $0 [--source DIR] [--netlist [--top TOP.v] [--partition CORR.v] | --files LIST] [--out DIR]"
       echo "The RTL is simulated unless --netlist (the synthesized top and partition) or a file list is given."
+      echo "The RTL and the bench are read from the source folder, the checkout by default."
       echo "RESET X FAIL"
       exit 1
       ;;
@@ -26,6 +29,19 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$out"
 start=$(date +%s)
+
+# Take the RTL and the bench from the source folder, by paths as the checkout names them
+prefix=""
+if [ "$source" != . ]; then
+  prefix=${source%/}/
+fi
+if [ ! -d "${prefix}rtl" ] || [ ! -d "${prefix}tb" ]; then
+  echo "reset_x: no rtl and tb folders in $source"
+  echo "RESET X FAIL"
+  exit 1
+fi
+bench=${prefix}tb/reset_x_tb.sv
+echo "reset_x: bench $bench"
 
 # Stop with a FAIL line on any error
 trap 'echo "RESET X FAIL"' ERR
@@ -49,15 +65,16 @@ elif [ -n "$list" ]; then
   echo "reset_x: files of $list"
   mapfile -t design < <(grep -v '^[[:space:]]*$' "$list")
 else
-  echo "reset_x: RTL"
-  design=(rtl/common/sqm_pkg.sv $(ls rtl/common/*.sv | grep -v sqm_pkg.sv) rtl/corr/*.sv rtl/engine/*.sv rtl/top/*.sv)
+  echo "reset_x: RTL of $source"
+  design=(${prefix}rtl/common/sqm_pkg.sv $(ls ${prefix}rtl/common/*.sv | grep -v sqm_pkg.sv) ${prefix}rtl/corr/*.sv \
+    ${prefix}rtl/engine/*.sv ${prefix}rtl/top/*.sv)
 fi
 printf '%s\n' "${design[@]}" > "$out/files.f"
 
 # Compile in Icarus; its notes on always_* sensitivity are kept in the log
 echo "reset_x: compiling ${#design[@]} files"
 iverilog -g2012 -s reset_x_tb -o "$out/reset_x.vvp" \
-  tb/reset_x_tb.sv "${design[@]}" "${models[@]}" > "$out/compile.log" 2>&1 || {
+  "$bench" "${design[@]}" "${models[@]}" > "$out/compile.log" 2>&1 || {
   grep -v -e "sorry: constant selects" -e "sorry: ifnone" "$out/compile.log" | tail -20
   false
 }

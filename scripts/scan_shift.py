@@ -268,12 +268,21 @@ def main():
     parser.add_argument("--partition-odb", default="build/sqm_corr/3_place.odb")
     parser.add_argument("--partition-netlist")
     parser.add_argument("--out", default="build/checks/scan_shift")
+    parser.add_argument("--source", default=".", help="folder that holds the bench, the checkout by default")
     arguments = parser.parse_args()
 
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
     out = arguments.out
     os.makedirs(out, exist_ok=True)
     start = time.time()
+    bench, clock_gate_model = (os.path.normpath(os.path.join(arguments.source, path))
+                               for path in (BENCH, CLOCK_GATE_MODEL))
+    for path in (bench, clock_gate_model):
+        if not os.path.isfile(path):
+            say(f"FAIL {path} missing")
+            print("SCAN SHIFT FAIL")
+            return 1
+    say(f"bench {bench}")
 
     # Write the netlists
     partition_netlist = arguments.partition_netlist
@@ -287,6 +296,11 @@ def main():
             top_netlist = os.path.join(out, "sqm_top.v")
             write_netlist(arguments.top_odb, top_netlist, out)
         files.append(top_netlist)
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        say(f"FAIL {', '.join(missing)} missing")
+        print("SCAN SHIFT FAIL")
+        return 1
 
     # Trace the chains, the partition's first
     say(f"tracing chains in {', '.join(files)}")
@@ -345,7 +359,7 @@ def main():
     command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-Wno-LATCH",
                "-Wno-COMBDLY", "-Wno-UNOPTFLAT", "-CFLAGS", "-O1", "--top-module", "scan_shift_tb",
-               "-Mdir", objects] + defines + [BENCH, CLOCK_GATE_MODEL, cells] + SRAM_MODELS + files
+               "-Mdir", objects] + defines + [bench, clock_gate_model, cells] + SRAM_MODELS + files
     if run(command, os.path.join(out, f"verilator_{arguments.level}.log")) != 0:
         say(f"Verilator failed, see {out}/verilator_{arguments.level}.log")
         print("SCAN SHIFT FAIL")

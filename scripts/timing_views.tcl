@@ -10,11 +10,12 @@ proc setting {name default} {
   return $default
 }
 
-# Sign-off runs that hold each level's final netlist and parasitics, and the partition's
-# abstract that the top alone is timed with
+# Sign-off runs that hold each level's final netlist and parasitics, the partition's
+# abstract that the top alone is timed with, and the top's constraints by mode
 set partition_run [setting PARTITION_RUN build/signoff/sqm_corr.full]
 set top_run [setting TOP_RUN build/signoff/sqm_top.full]
 set abstract_dir [setting PARTITION_ABSTRACT_DIR build/sqm_corr]
+set top_constraints [setting TOP_CONSTRAINTS constraints/sqm_top]
 set partition_name sqm_corr
 set top_name sqm_top
 
@@ -41,11 +42,11 @@ proc level_inputs {level corner mode} {
     }
     sqm_top {
       lappend files $::abstract_dir/${::partition_name}_$corner.lib $::top_run/layout/final.v $::top_run/$spef \
-        constraints/sqm_top/$mode.sdc
+        $::top_constraints/$mode.sdc
     }
     flat {
       lappend files $::partition_run/layout/final.v $::top_run/layout/final.v $::partition_run/$spef \
-        $::top_run/$spef constraints/sqm_top/$mode.sdc
+        $::top_run/$spef $::top_constraints/$mode.sdc
     }
     default {
       error "unknown level $level"
