@@ -44,8 +44,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def level_modes(level):
-    with open(f"signoff/{level}.toml", "rb") as handle:
+def level_modes(level, config):
+    with open(config, "rb") as handle:
         settings = tomllib.load(handle)
     blocks = [macro["name"] for macro in settings.get("macro", []) if "lef" in macro]
     return [mode["name"] for mode in settings["mode"]], blocks
@@ -113,6 +113,39 @@ def check_manifest(handoff, levels):
                for folder, names, files in os.walk(handoff) for name in files}
     unlisted = sorted(present - set(listed) - {"manifest.tsv"})
     record(not unlisted, f"files outside the manifest: {unlisted[:5] if unlisted else 'none'}")
+
+
+def check_reference(handoff, reference, levels):
+    """Hold the files of levels handed off unchanged to the checksums of an earlier hand-off."""
+    rows = {}
+    for name, path in (("this hand-off", os.path.join(handoff, "manifest.tsv")), ("the reference", reference)):
+        if not record(os.path.isfile(path), f"{name}: manifest {path} present"):
+            return
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        if not record(lines and lines[0].split("\t") == MANIFEST_HEADER, f"{path}: manifest header"):
+            return
+        rows[name] = {fields[0]: fields for fields in (line.split("\t") for line in lines[1:])
+                      if len(fields) == len(MANIFEST_HEADER)}
+    ours, theirs = rows["this hand-off"], rows["the reference"]
+    reference_run = " ".join(sorted({fields[3] for fields in theirs.values()}))
+    for level in levels:
+        names = sorted(name for name in set(ours) | set(theirs) if name.startswith(f"{level}/"))
+        if not record(bool(names), f"{level}: files in the manifests"):
+            continue
+        equal = 0
+        for name in names:
+            if name not in theirs:
+                record(False, f"{name}: not in the reference {reference}")
+            elif name not in ours:
+                record(False, f"{name}: in the reference, not handed off")
+            elif ours[name][1] != theirs[name][1]:
+                record(False, f"{name}: checksum {ours[name][1][:12]} differs from the reference's "
+                       f"{theirs[name][1][:12]}")
+            else:
+                equal += 1
+        record(equal == len(names), f"{level}: {equal} of {len(names)} files equal to run {reference_run} "
+               f"by checksum")
 
 
 def lef_macros(paths):
@@ -274,7 +307,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["sqm_corr", "sqm_top"])
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a level's sign-off configuration, signoff/LEVEL.toml by default")
+    parser.add_argument("--reference", help="manifest of an earlier hand-off")
+    parser.add_argument("--same", nargs="+", default=[], metavar="LEVEL",
+                        help="levels whose files must equal the reference's")
     args = parser.parse_args()
+    configs = dict(item.split("=", 1) for item in args.config)
     handoff = args.handoff.rstrip("/")
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
@@ -282,11 +321,15 @@ def main():
         record(False, f"{handoff}: no hand-off folder")
         say("CHECK-HANDOFF FAIL")
         sys.exit(1)
-    levels = {level: level_modes(level) for level in args.levels}
+    levels = {level: level_modes(level, configs.get(level, f"signoff/{level}.toml")) for level in args.levels}
 
-    # Manifest and checksums
+    # Manifest and checksums, and the levels handed off unchanged against the reference's
     say(f"manifest of {handoff}")
     check_manifest(handoff, levels)
+    if args.same:
+        say(f"{' '.join(args.same)} against {args.reference}")
+        if record(bool(args.reference), "a reference manifest for the levels handed off unchanged"):
+            check_reference(handoff, args.reference, args.same)
 
     # Layouts in KLayout
     for level, (modes, blocks) in levels.items():

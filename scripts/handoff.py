@@ -39,9 +39,12 @@ def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def level_settings(level, build_root):
+def level_settings(level, build_root, config):
     """Return a level's sign-off configuration with the build folder filled in."""
-    with open(f"signoff/{level}.toml", "rb") as handle:
+    if not os.path.isfile(config):
+        fail(f"{level}: no sign-off configuration {config}")
+    say(f"{level}: files as {config} names them")
+    with open(config, "rb") as handle:
         settings = tomllib.load(handle)
 
     def resolve(path):
@@ -51,7 +54,7 @@ def level_settings(level, build_root):
     modes = []
     for mode in settings["mode"]:
         if len(mode["sdc"]) != 1 or mode.get("vars"):
-            fail(f"signoff/{level}.toml: mode {mode['name']} must name one SDC file and no variables")
+            fail(f"{config}: mode {mode['name']} must name one SDC file and no variables")
         modes.append((mode["name"], mode["sdc"][0]))
     blocks = {}
     for macro in settings.get("macro", []):
@@ -109,8 +112,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="a level's sign-off output, whose constraints as resolved are handed off")
+    parser.add_argument("--config", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a level's sign-off configuration, signoff/LEVEL.toml by default")
     args = parser.parse_args()
     signoff_runs = dict(item.split("=", 1) for item in args.signoff_run)
+    configs = dict(item.split("=", 1) for item in args.config)
 
     if not args.run.strip() or any(character.isspace() for character in args.run):
         fail(f"the run name '{args.run}' must be one word")
@@ -120,7 +126,8 @@ def main():
     work = out + ".work"
 
     # Collect the inputs of each level as sign-off names them
-    levels = {level: level_settings(level, build_root) for level in args.levels}
+    levels = {level: level_settings(level, build_root, configs.get(level, f"signoff/{level}.toml"))
+              for level in args.levels}
     inputs = []
     for level, settings in levels.items():
         build_dir = os.path.dirname(settings["odb"])
