@@ -187,12 +187,18 @@ ci_cases = rm -rf $(CI_CASES) && mkdir -p $(CI_CASES)/rtl/common $(CI_CASES)/tes
 ci_documents = mkdir -p $(CI_DIR)/doc && for file in doc/*.rst; do \
   echo "$$file"; python3 -m docutils --halt=warning --report=warning $$file $(CI_DIR)/doc/$$(basename $$file .rst).html || exit 1; done
 
-# The sign-off runs simulate while the flow places, each with its own threads
+# The sign-off runs simulate while the flow places, each with its own threads. The ECO's
+# patched copy, its sign-off steps and its RTL simulations go beside them.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
 	@( $(call ci_step,signoff_sqm_corr,signoff run signoff/sqm_corr.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_corr.ci); \
 	  $(call ci_step,signoff_sqm_top,signoff run signoff/sqm_top.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_top.ci); \
 	  touch $(CI_DIR)/signoff.done ) &
+	@( $(call ci_step,eco-source,$(MAKE) --no-print-directory eco-source); \
+	  $(call ci_step,signoff_sqm_top_eco,signoff run signoff/sqm_top_eco.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_top_eco.ci); \
+	  $(call ci_step,eco_divider_phase,scripts/divider_phase.sh --source $(BUILD_ROOT)/eco/src --out $(BUILD_ROOT)/checks_eco/divider_phase); \
+	  $(call ci_step,eco_reset_x,scripts/reset_x.sh --source $(BUILD_ROOT)/eco/src --out $(BUILD_ROOT)/checks_eco/reset_x); \
+	  touch $(CI_DIR)/eco.done ) &
 	@$(call ci_step,ci-flow,$(MAKE) --no-print-directory ci-flow)
 	@$(call ci_step,ci-early,$(MAKE) --no-print-directory ci-early)
 	@$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan ABSTRACT_SOURCE=3_place.odb)
@@ -202,7 +208,7 @@ ci:
 	@$(call ci_step,documents,$(ci_documents))
 	@$(call ci_step,divider_phase,scripts/divider_phase.sh)
 	@$(call ci_step,reset_x,scripts/reset_x.sh)
-	@while [ ! -f $(CI_DIR)/signoff.done ]; do sleep 10; done
+	@while [ ! -f $(CI_DIR)/signoff.done ] || [ ! -f $(CI_DIR)/eco.done ]; do sleep 10; done
 	@passed=$$(grep -c '^passed' $(CI_DIR)/outcomes); \
 	failed=$$(grep -c '^failed' $(CI_DIR)/outcomes); \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s in all"; \
@@ -244,3 +250,9 @@ clean-flow:
 # Sign-off of both levels and the project's own checks
 include make/checks.mk
 include make/handoff.mk
+
+# The ECO's patched copy of the sources and its stages on the top's final database. Optional,
+# so that release 2.0 builds where they are missing; the ECO's steps then fail for want of
+# their targets.
+-include make/eco_source.mk
+-include make/eco_flow.mk
