@@ -118,18 +118,19 @@ except = [
 ]
 reason = "the ECO adds one register, u_regfile.alarm_seen_flag, as a new sink of the clk_meas tree; the rows are filled again after the new cells are placed, so the fillers of release 2.0 are removed"
 
-# The ECO's own bounds. Provisional values, sized from the cones that the change adds:
-# the OR of flags 4 to 10 and the header word's bit 15 in the engine, and the alarm register
-# with its clear and read-back in the register file. They are set from the cones of the two
-# synthesized netlists before the ECO runs.
+# The ECO's own bounds. Provisional values from the cone sizes that the specification's late
+# change gives: about 15 logic cells and the new register, with room for hold delay cells and
+# antenna diodes on the new paths, a few cells resized by the local repair, and about 20 nets
+# of release 2.0 that gain a load besides the new nets. They are set from the cones of the
+# two synthesized netlists before the ECO runs.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 40
 
 [[goal]]
 figure = "cells_resized"
-max = 20
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 60
