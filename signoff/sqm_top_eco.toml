@@ -113,10 +113,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # new register on the clk_meas tree
   "u_regfile.alarm_seen_flag*",
+  # register that held W0 bit 15 at 0, removed from the tree and the rows
+  "u_engine.flags*15*_reg",
   # fillers taken out where the new cells went, and placed again around them
   "FILLER_*",
 ]
-reason = "the ECO adds one register, u_regfile.alarm_seen_flag, as a new sink of the clk_meas tree; the rows are filled again after the new cells are placed, so the fillers of release 2.0 are removed"
+reason = "the ECO adds u_regfile.alarm_seen_flag as a new sink of the clk_meas tree; u_engine.flags[15]_reg, which held W0 bit 15 at 0 in release 2.0, has no load once the bit carries the alarm and is swept with its logic; fillers are removed where new cells are placed and the emptied sites are filled again"
 
 # The ECO's own bounds. Provisional values from the cone sizes that the specification's late
 # change gives: about 15 logic cells and the new register, with room for hold delay cells and
