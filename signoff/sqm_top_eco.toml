@@ -120,14 +120,14 @@ except = [
 ]
 reason = "the ECO adds u_regfile.alarm_seen_flag as a new sink of the clk_meas tree; u_engine.flags[15]_reg, which held W0 bit 15 at 0 in release 2.0, has no load once the bit carries the alarm and is swept with its logic; fillers are removed where new cells are placed and the emptied sites are filled again"
 
-# The ECO's own bounds. Provisional values from the cone sizes that the specification's late
-# change gives: about 15 logic cells and the new register, with room for hold delay cells and
-# antenna diodes on the new paths, a few cells resized by the local repair, and about 20 nets
-# of release 2.0 that gain a load besides the new nets. They are set from the cones of the
-# two synthesized netlists before the ECO runs.
+# The ECO's own bounds, provisional until the cones are taken on the database. The cones of
+# the two synthesized netlists give 37 logic cells and the new register on 27 nets of release
+# 2.0. The bounds leave room for hold delay cells and antenna diodes on the new paths, for a
+# few cells resized by the local repair, and for the clock leaf, reset, scan enable and scan
+# nets that the new register joins.
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 55
 
 [[goal]]
 figure = "cells_resized"
@@ -135,4 +135,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 80
