@@ -247,10 +247,6 @@ check-reset-x: sqm_corr-synth $(TOP_LEVEL)-synth
 clean-flow:
 	rm -rf $(sqm_corr_DIR) $(sqm_top_DIR)
 
-# The ECO's stages on the top's final database. Optional, so that release 2.0 builds where
-# they are missing; the ECO's steps then fail for want of their targets.
--include make/eco_flow.mk
-
 # Sign-off of both levels and the project's own checks
 include make/checks.mk
 include make/handoff.mk
