@@ -345,8 +345,9 @@ and that section. Rows E1 to E9 are its findings, and the section states each fi
      - serious
      - Reset pin on the net of the other status flags, scan enable on the chain neighbours' net;
        ``rst_n`` clears the bit and a reset of hclk alone keeps it.
-     - open: four-state simulation and scan shift simulation on the ECO's netlist, bench cases
-       on the resets of each domain alone
+     - open: bench case alarm (``rst_n`` clears the bit, ``hresetn`` alone keeps it) on the RTL
+       and the final netlist, scan shift simulation on the ECO's netlist. The four-state
+       simulation checks control outputs only, so it does not cover this register's reset
    * - E4
      - The leaf nearest the status flags may sit below a clock gate. A W0 with an alarm posted
        while that gate is off gives the new flip-flop no edge, and the alarm is lost. No fallback
