@@ -120,19 +120,21 @@ except = [
 ]
 reason = "the ECO adds u_regfile.alarm_seen_flag as a new sink of the clk_meas tree; u_engine.flags[15]_reg, which held W0 bit 15 at 0 in release 2.0, has no load once the bit carries the alarm and is swept with its logic; fillers are removed where new cells are placed and the emptied sites are filled again"
 
-# The ECO's own bounds, provisional until the cones are taken on the database. The cones of
-# the two synthesized netlists give 37 logic cells and the new register on 27 nets of release
-# 2.0. The bounds leave room for hold delay cells and antenna diodes on the new paths, for a
-# few cells resized by the local repair, and for the clock leaf, reset, scan enable and scan
-# nets that the new register joins.
+# The ECO's own bounds, set from the cones before the ECO runs on the signed-off database. On
+# the two synthesized netlists and the rebuild's routed top (5_2_route.odb) the patch takes 15
+# logic cells and the new register over 17 existing nets, 9 buffers on the bit-15 net from the
+# engine to the result port and 7 antenna diodes: 32 cells. The bound leaves 8 more for hold
+# delay cells. No start cell is resized by the plan, so a few are allowed for the local repair.
+# The 61 nets that change get new routes, and the router's trials released 80 held neighbours
+# on the trial database.
 [[goal]]
 figure = "cells_added"
-max = 55
+max = 40
 
 [[goal]]
 figure = "cells_resized"
-max = 10
+max = 5
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 160
