@@ -1,0 +1,30 @@
+# Top level ECO settings
+
+# The top's settings, with the sources of the changed copy that the ECO's patches made
+set eco_source_dir [file normalize $::env(BUILD_ROOT)/eco/src]
+if {![file isdirectory $eco_source_dir/rtl]} {
+  error "ECO setup: no patched sources in $eco_source_dir"
+}
+set eco_flow_dir [pwd]
+cd $eco_source_dir
+source $eco_flow_dir/flow/sqm_top/setup.tcl
+cd $eco_flow_dir
+set rtl_files [lmap file $rtl_files {file join $eco_source_dir $file}]
+
+# Release database and netlist that the ECO changes; ECO_START names another routed stage of
+# the release, such as 5_2_route
+set eco_release_dir $::env(BUILD_ROOT)/sqm_top
+set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
+
+# Random patterns for the signatures that match new nets to the database's: 64 words of 64
+# bits. A false match would be caught by the equivalence proof at sign-off.
+set eco_pattern_words 64
+set eco_pattern_seed 2026
+
+# Logic that the ECO places goes within this reach of its cone's registers, in um
+set eco_place_reach 60.0
+
+# Clock leaves for a new register: at most this many sinks after the new one (the Liberty
+# fanout limit), and within this reach, in um
+set eco_clock_leaf_fanout 8
+set eco_clock_leaf_reach 150.0
