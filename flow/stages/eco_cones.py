@@ -491,7 +491,9 @@ class Patch:
         self.max_fanout = max_fanout
         self.prefix = prefix
         self.new_values = changed.values
-        self.new_supports = changed.supports
+        self.second_database = database.second_values
+        self.second_new = changed.second_values
+        self.wide_mask = (1 << (2 * leaves.bits)) - 1
         self.index = defaultdict(list)
         for bit, value in database.values.items():
             if self.usable(bit):
@@ -575,34 +577,40 @@ class Patch:
                     stack.append(input_net)
         return seen
 
+    def wide(self, bit, new=False):
+        """A net's values on both pattern sets, the second above the first."""
+        first, second = (self.new_values, self.second_new) if new else (self.database.values, self.second_database)
+        return first[bit] | (second[bit] << self.leaves.bits)
+
     def literals(self, cover, cone, near):
         """Nets of the old cone and their complements that are 1 wherever cover is, with room
-        for a load: (value, reference, inverted)."""
+        for a load: (value, reference, inverted), on both pattern sets."""
         found = []
-        values = {}
+        groups = {}
         for bit in sorted(cone):
             if self.usable(bit):
-                values.setdefault(self.database.values[bit], []).append(bit)
-        for value, bits in values.items():
+                groups.setdefault(self.database.values[bit], []).append(bit)
+        for value, bits in groups.items():
             bits = self.index.get(value, bits)
-            for inverted, literal in ((False, value), (True, value ^ self.leaves.mask)):
+            wide = self.wide(bits[0])
+            for inverted, literal in ((False, wide), (True, wide ^ self.wide_mask)):
                 if literal & cover == cover:
                     bit = self.pick(bits, near)
                     if bit is not None:
                         found.append((literal, ("db", bit), inverted))
         for name, net in self.register_outputs.items():
-            value = self.new_values[net]
-            for inverted, literal in ((False, value), (True, value ^ self.leaves.mask)):
+            wide = self.wide(net, new=True)
+            for inverted, literal in ((False, wide), (True, wide ^ self.wide_mask)):
                 if literal & cover == cover:
                     found.append((literal, ("new", net), inverted))
         return found
 
-    def conjunction(self, cover, forbidden, cone, near, limit=4):
+    def conjunction(self, cover, forbidden, cone, near, limit=6):
         """At most limit literals whose AND is 1 wherever cover is and 0 wherever forbidden is,
         chosen greedily, or None."""
         candidates = self.literals(cover, cone, near)
         chosen = []
-        value = self.leaves.mask
+        value = self.wide_mask
         while value & forbidden:
             if len(chosen) == limit or not candidates:
                 return None
@@ -639,9 +647,9 @@ class Patch:
         change only sets or only clears bits: O | AND(literals) or O & !AND(literals). The
         literals come from the old cone and the new registers, which hold the terms that a
         change of a constant or of a mux input touches."""
-        old = self.database.values[old_bit]
-        new = self.new_values[new_bit]
-        mask = self.leaves.mask
+        old = self.wide(old_bit)
+        new = self.wide(new_bit, new=True)
+        mask = self.wide_mask
         sets = new & ~old & mask
         clears = old & ~new & mask
         if sets and clears:
@@ -653,12 +661,13 @@ class Patch:
         chosen = self.conjunction(cover, forbidden, self.old_cones, near)
         if chosen is None:
             return None
+        # AND the literals, four to a gate
         nets = [self.literal_net(entry) for entry in chosen]
-        if len(nets) == 1:
-            term = nets[0]
-        else:
-            master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(nets)]
-            term = self.gate(master, dict(zip("ABCD", nets)), "X")
+        while len(nets) > 1:
+            group, nets = nets[:4], nets[4:]
+            master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(group)]
+            nets.append(self.gate(master, dict(zip("ABCD", group)), "X"))
+        term = nets[0]
         self.added_loads[old_bit] += 1
         if sets:
             result = self.gate("sg13g2_or2_1", {"A": ("db", old_bit), "B": term}, "X")
@@ -985,13 +994,18 @@ def main():
     if not differing and not new_registers and not removed:
         raise SystemExit("eco_cones: the two netlists have the same registers and functions")
 
+    # A second pattern set for changes made on old nets, whose literals must hold on both
+    second = Leaves(arguments.words, arguments.seed + 1, held)
+    database.second_values = database.simulate(second)
+    changed.second_values = changed.simulate(second)
+    changed.simulate(leaves)
     database.simulate(leaves)
     places = read_places(arguments.places)
     nets = read_nets(arguments.nets)
 
-    # Build the patch and check it in memory on patterns of another seed. A sink that was set or
+    # Build the patch and check it in memory on patterns of a third seed. A sink that was set or
     # cleared on its old net and then differs is built again from its cone.
-    check_leaves = Leaves(arguments.words, arguments.seed + 1, held)
+    check_leaves = Leaves(arguments.words, arguments.seed + 2, held)
     changed_check = dict(changed.simulate(check_leaves))
     changed.simulate(leaves)
     no_rectify = set()
@@ -1007,7 +1021,7 @@ def main():
         wrong_same = [sink for sink, bit in register_sinks(changed).items()
                       if sink in patched_sinks and changed.values[bit] != same_seed[patched_sinks[sink]]]
         patched.simulate(check_leaves)
-        say(f"patch checked in memory on seed {arguments.seed + 1}: {len(wrong)} inputs differ ({len(wrong_same)} on seed {arguments.seed})")
+        say(f"patch checked in memory on seed {arguments.seed + 2}: {len(wrong)} inputs differ ({len(wrong_same)} on seed {arguments.seed})")
         if not wrong:
             break
         retry = {sink for sink in wrong if sink in patch.rectified_sinks}
