@@ -737,9 +737,10 @@ def write_patch(path, patch, connects, registers, removed):
         handle.write("# ECO patch from the changed netlist; each line a Tcl list\n")
         for name in removed:
             handle.write(f"remove {{{name}}}\n")
-        for name, master, connections, place in registers:
+        for name, master, connections, place, clocks in registers:
             pins = " ".join(f"{pin} {{{reference[0]} {{{reference[1]}}}}}" for pin, reference in sorted(connections.items()))
-            handle.write(f"register {{{name}}} {master} {{{pins}}} {place[0]} {place[1]}\n")
+            nets = " ".join(f"{{{net}}}" for net in clocks)
+            handle.write(f"register {{{name}}} {master} {{{pins}}} {place[0]} {place[1]} {{{nets}}}\n")
         for name, master, connections, place in patch.placed_cells:
             pins = " ".join(f"{pin} {{{reference[0]} {{{reference[1]}}}}}" for pin, reference in sorted(connections.items()))
             handle.write(f"cell {name} {master} {{{pins}}} {place[0]} {place[1]}\n")
@@ -882,7 +883,13 @@ def make_patch(changed, database, leaves, places, nets, arguments, differing, ne
         place = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
         connections = dict(connections)
         connections["Q"] = ("new", output)
-        placed.append((name, master, connections, place))
+        # Clock nets of the database that carry the new register's clock to other registers
+        clock = changed.values[changed.netlist.instances[name][1]["CLK"]]
+        clocks = sorted(bit for bit, value in database.values.items() if value == clock and any(
+            pin in ("CLK",) and load in database.sequential for load, pin in database.loads.get(bit, [])))
+        if not clocks:
+            raise SystemExit(f"eco_cones: no clock net of the database carries the clock of {name}")
+        placed.append((name, master, connections, place, clocks))
     return patch, connects, placed
 
 
@@ -899,7 +906,7 @@ def patched_netlist(netlist, patch, connects, registers, removed):
     existing = set()
     for master, pins in copy.instances.values():
         existing.update(pins.values())
-    for name, master, connections, place in list(patch.placed_cells) + list(registers):
+    for name, master, connections, place in list(patch.placed_cells) + [entry[:4] for entry in registers]:
         for pin, reference in connections.items():
             if reference[0] == "new" and reference[1] in existing:
                 raise SystemExit(f"eco_cones: new net {reference[1]} has the name of a database net")
