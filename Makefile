@@ -231,3 +231,4 @@ clean-flow:
 include make/checks.mk
 include make/handoff.mk
 include make/eco_source.mk
+include make/eco_flow.mk

@@ -16,10 +16,15 @@ set rtl_files [lmap file $rtl_files {file join $eco_source_dir $file}]
 set eco_release_dir $::env(BUILD_ROOT)/sqm_top
 set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
 
-# Random patterns for the signatures that match new nets to the database's: 64 words of 64
-# bits. A false match would be caught by the equivalence proof at sign-off.
-set eco_pattern_words 64
+# Random patterns for the signatures that match new nets to the database's, in words of 64 bits.
+# With 4,096 patterns the STATUS read of ALARM_SEEN, a 10-bit address decode with the command
+# state and the new flag, was never hit, and read_data[11] was not seen to change; with 65,536 it
+# is hit 24 times. A false match would be caught by the equivalence proof at sign-off.
+set eco_pattern_words 1024
 set eco_pattern_seed 2026
+
+# Inputs that the scan chains drive in the database alone, left out of the comparisons
+set eco_ignored_sinks {{^port:scan_out\[}}
 
 # Logic that the ECO places goes within this reach of its cone's registers, in um
 set eco_place_reach 60.0

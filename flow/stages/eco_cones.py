@@ -117,7 +117,8 @@ def tokens(text):
     for match in TOKEN.finditer(text):
         escaped, plain, sized, number, other = match.groups()
         if escaped is not None:
-            yield ("id", escaped)
+            # The database names an escaped identifier with its brackets escaped
+            yield ("id", escaped.replace("[", "\\[").replace("]", "\\]"))
         elif plain is not None:
             yield ("id", plain)
         elif sized is not None:
@@ -1023,10 +1024,12 @@ def main():
         patched_values = patched.simulate(check_leaves)
         patched_sinks = register_sinks(patched)
         wrong = [sink for sink, bit in register_sinks(changed).items()
-                 if sink in patched_sinks and changed_check[bit] != patched_values[patched_sinks[sink]]]
+                 if sink in patched_sinks and not any(pattern.match(sink) for pattern in ignored)
+                 and changed_check[bit] != patched_values[patched_sinks[sink]]]
         same_seed = patched.simulate(leaves)
         wrong_same = [sink for sink, bit in register_sinks(changed).items()
-                      if sink in patched_sinks and changed.values[bit] != same_seed[patched_sinks[sink]]]
+                      if sink in patched_sinks and not any(pattern.match(sink) for pattern in ignored)
+                      and changed.values[bit] != same_seed[patched_sinks[sink]]]
         patched.simulate(check_leaves)
         say(f"patch checked in memory on seed {arguments.seed + 2}: {len(wrong)} inputs differ ({len(wrong_same)} on seed {arguments.seed})")
         if not wrong:
