@@ -33,3 +33,15 @@ set eco_place_reach 60.0
 # fanout limit), and within this reach, in um
 set eco_clock_leaf_fanout 8
 set eco_clock_leaf_reach 150.0
+
+# Passes after the change, each in a session of its own on the extraction of the one before:
+# setup and hold in the functional mode at the slow corner, hold at the fast corner alone (the
+# divided clocks would take the slow corner's latency there too), and shift hold at both corners
+set eco_passes {
+  {func slow}
+  {func fast}
+  {shift {slow fast}}
+}
+
+# Hold margin of the passes on the extracted wires, as in the release's ECO
+set eco_hold_margin 0.03

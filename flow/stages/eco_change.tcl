@@ -455,6 +455,7 @@ proc eco_cells {} {
     }
   }
   close $channel
+  set ::start_cells $start
   set channel [open $::eco_dir/patch.txt]
   set touched [dict create]
   foreach line [split [read $channel] "\n"] {
@@ -474,29 +475,32 @@ proc eco_cells {} {
   return $cells
 }
 
-# Run a repair command with every cell and net kept from it but the ECO's cells, the nets that
-# they drive and the drivers of the nets that they read; the marks are put back as they were
-# after. A net that the ECO only reads has loads of the release, which the repair may not move.
+# Run a repair command with every cell and net kept from it but the cells that the ECO added,
+# the nets that they drive and the registers on those nets; the marks are put back as they were
+# after. The release's cells keep their size, so that legalization moves none of them: the
+# registers are open only for buffers in front of them (a kept load takes none, RSZ-3006), and
+# their stronger twin is barred meanwhile. The nets that the ECO only reads keep their loads.
 proc repair_changed_nets {command} {
   set block [ord::get_db_block]
   set free [dict create]
   set free_nets [dict create]
   foreach inst [eco_cells] {
+    if {[dict exists $::start_cells [$inst getName]]} continue
     dict set free [$inst getName] 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] eq "CLOCK"} continue
       if {[$iterm isOutputSignal]} {
         dict set free_nets [$net getName] 1
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          dict set free [[$other getInst] getName] 1
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] findITerm SCD] ne "NULL"} {
+            dict set free [[$load getInst] getName] 1
+          }
         }
       }
     }
   }
+  set_dont_use sg13g2_sdfrbpq_2
   set kept_insts {}
   set kept_nets {}
   foreach inst [$block getInsts] {
@@ -517,6 +521,7 @@ proc repair_changed_nets {command} {
   foreach net $kept_nets {
     $net setDoNotTouch 0
   }
+  unset_dont_use sg13g2_sdfrbpq_2
   if {$failed} {
     error $message
   }
@@ -615,7 +620,10 @@ proc final_session {input} {
   report_corner_slack 6_final
   report_timing_summary 6_final
   check_antennas -report_file $::build_dir/reports/6_final.antennas.txt
-  write_sdc $::build_dir/6_final.sdc
+  # The ECO adds no port or clock: the views take the top's constraints as they stand
+  foreach mode {func shift} {
+    file copy -force $::sdc_files($mode) $::build_dir/6_final.$mode.sdc
+  }
   report_changes
   report_scan_chains
   step_done "final views" $block_start
@@ -752,15 +760,6 @@ proc extract_step {stage} {
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
   unset ::env(EXTRACT_STAGE)
   step_done "extraction of $stage" $start
-}
-
-# Passes after the change, each in a session of its own on the extraction of the one before:
-# setup and hold in the functional mode at the slow corner, hold at the fast corner alone (the
-# divided clocks would take the slow corner's latency there too), and shift hold at both corners
-set eco_passes {
-  {func slow}
-  {func fast}
-  {shift {slow fast}}
 }
 
 if {[info exists ::env(ECO_STEP)]} {
