@@ -699,52 +699,98 @@ proc report_changes {} {
   close $channel
 }
 
-# Trace every chain of the top from its scan input to its scan output and write the chain
-# description, as the scan stage writes it
+# Return the scan pins and lockup latch inputs that a net feeds, through buffers and delay cells
+proc scan_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
+      lappend found {*}[scan_sinks [[$inst findITerm X] getNet]]
+    } elseif {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Tell whether a net reaches another through buffers and delay cells
+proc reaches {net target} {
+  if {$net eq $target} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate4sd[123])_} [[$inst getMaster] getName]] && [reaches [[$inst findITerm X] getNet] $target]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Trace every chain of the top from its scan input to its scan output, check that it changes
+# clock only through a lockup latch and that every scan register is on one, and write the chain
+# description as the scan stage writes it
 proc report_scan_chains {} {
   set block [ord::get_db_block]
+  set domain_of [dict create]
+  foreach clock [all_clocks] {
+    foreach cell [all_registers -clock [get_name $clock] -edge_triggered -cells] {
+      dict set domain_of [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
+    }
+  }
+  set scan_registers [llength [lmap inst [$block getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? 1 : [continue]}}]]
   set channel [open $::build_dir/reports/scan_chains.txt w]
+  set chained 0
+  set problems {}
   for {set chain 0} {$chain < $::scan_chain_count} {incr chain} {
     set index [expr {$::scan_chain_first + $chain}]
     set net [[$block findBTerm "$::scan_in_port\[$index\]"] getNet]
+    set out_net [[$block findBTerm "$::scan_out_port\[$index\]"] getNet]
     set registers {}
     set lockups 0
-    set steps 0
+    set through_lockup 0
+    set previous ""
     while {1} {
-      if {[incr steps] > 100000} {
-        error "scan chains: chain $index does not end"
-      }
-      set next {}
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
-          lappend next $iterm
-        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm getNet] eq $net} {
-          lappend next $iterm
-        }
-      }
-      set out [lmap bterm [$net getBTerms] {expr {[$bterm getName] eq "$::scan_out_port\[$index\]" ? $bterm : [continue]}}]
-      if {[llength $out] == 1 && [llength $next] == 0} break
-      if {[llength $next] != 1} {
-        error "scan chains: chain $index branches into [llength $next] scan pins at [$net getName]"
+      set next [scan_sinks $net]
+      if {[llength $next] == 0} break
+      if {[llength $next] > 1} {
+        lappend problems "chain $index branches into [llength $next] scan pins after [$net getName]"
+        break
       }
       set inst [[lindex $next 0] getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq "sg13g2_dllrq_1"} {
+      if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
         incr lockups
-      } elseif {[$inst findITerm SCD] ne "NULL"} {
+        set through_lockup 1
+      } else {
+        set domain [expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : ""}]
+        if {$previous ne "" && $domain ne $previous && !$through_lockup} {
+          lappend problems "chain $index changes from $previous to $domain at [$inst getName] without a lockup latch"
+        }
+        set previous $domain
+        set through_lockup 0
         lappend registers [$inst getName]
       }
-      set output [expr {[$inst findITerm Q] ne "NULL" ? "Q" : "X"}]
-      set net [[$inst findITerm $output] getNet]
+      set net [[$inst findITerm Q] getNet]
     }
+    if {![reaches $net $out_net]} {
+      lappend problems "chain $index does not end on $::scan_out_port\[$index\]"
+    }
+    incr chained [llength $registers]
     set line [format "chain %d: %d registers, %d lockup latches, from %s to %s" $index [llength $registers] \
       $lockups [lindex $registers 0] [lindex $registers end]]
     puts "ECO: $line"
     puts $channel $line
   }
   close $channel
+  if {$chained != $scan_registers} {
+    lappend problems "$chained of $scan_registers scan registers are on chains"
+  }
+  if {[llength $problems] > 0} {
+    error "scan chains: [join $problems {; }]"
+  }
 }
 
 # Run one step in a session of its own
