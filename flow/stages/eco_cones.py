@@ -13,6 +13,9 @@ INVERTER = "sg13g2_inv_1"
 # Registers of the layout that synthesis has not, by name
 LAYOUT_ONLY = re.compile(r"^scan_lockup_\d+$")
 
+# Copies of a clock gate that the clock trees split, by name
+CLOCK_GATE_COPY = re.compile(r"_region_\d+$")
+
 # A signature with fewer ones or zeros than this is too rare to tell nets apart
 RARE_BITS = 16
 
@@ -966,12 +969,19 @@ def main():
         new_sinks = register_sinks(changed)
         old_sinks = register_sinks(database)
         missing = [sink for sink in new_sinks if sink not in old_sinks and not any(p.match(sink) for p in ignored)]
-        extra = sorted({sink.split("/")[0] for sink in old_sinks if sink not in new_sinks}
-                       - {sink.split("/")[0] for sink in new_sinks})
-        extra = [name for name in extra if not LAYOUT_ONLY.match(name) and not any(p.match(name) for p in ignored)]
         differing = [sink for sink, bit in sorted(new_sinks.items())
                      if sink in old_sinks and not any(p.match(sink) for p in ignored)
                      and new[bit] != old[old_sinks[sink]]]
+        extra = sorted({sink.split("/")[0] for sink in old_sinks if sink not in new_sinks}
+                       - {sink.split("/")[0] for sink in new_sinks})
+        extra = [name for name in extra if not LAYOUT_ONLY.match(name) and not any(p.match(name) for p in ignored)]
+        # Clock gates that the clock trees split, each against the gate it was split from
+        for name in list(extra):
+            base = CLOCK_GATE_COPY.sub("", name)
+            if base != name and f"{base}/GATE" in new_sinks and f"{name}/GATE" in old_sinks:
+                extra.remove(name)
+                if new[new_sinks[f"{base}/GATE"]] != old[old_sinks[f"{name}/GATE"]]:
+                    differing.append(f"{name}/GATE")
         compared = len([sink for sink in new_sinks if sink in old_sinks])
         say(f"compared {compared} register, macro and port inputs over {leaves.bits} patterns")
         for label, items in (("differ", differing), ("missing from the database", missing),
