@@ -103,7 +103,11 @@ proc change_session {} {
   open_built_stage ../sqm_top/$::eco_start.odb slow
   set block [ord::get_db_block]
   set db [ord::get_db]
-  estimate_parasitics -placement
+
+  # Time the start on its own extraction, read from a copy so that the release's folder stays as
+  # it is; the new nets are estimated once they are placed
+  file copy -force $::start_spef $::eco_dir/start.spef
+  read_corner_spef slow $::eco_dir/start.spef
 
   # Write the database's netlist, places, nets and pin directions for the cone finder
   set start [clock milliseconds]
@@ -827,6 +831,7 @@ if {[info exists ::env(ECO_STEP)]} {
 } else {
   set start [clock milliseconds]
   puts "ECO: from $start_odb"
+  file delete $build_dir/6_1_change.odb $build_dir/6_final.odb
   run_step change
   extract_step 6_1_change
   set input 6_1_change
@@ -834,6 +839,7 @@ if {[info exists ::env(ECO_STEP)]} {
   foreach pass $eco_passes {
     lassign $pass mode corners
     set output 6_${index}_[string map {" " _} "$mode $corners"]
+    file delete $build_dir/$output.odb $build_dir/$output.spef
     run_step repair $mode $corners $input $output
     if {![file exists $build_dir/$output.spef]} {
       extract_step $output
