@@ -185,7 +185,17 @@ proc change_session {} {
     foreach load [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
       set pin [[$load getMTerm] getName]
       set master [[[$load getInst] getMaster] getName]
-      if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
+      set chained [expr {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")}]
+      # A buffer or hold delay in the chain goes with it, where it feeds the chain alone
+      if {!$chained && [regexp {^sg13g2_(buf|dlygate4sd[123])_} $master]} {
+        set next [[[$load getInst] findITerm X] getNet]
+        set scan [llength [scan_sinks $next]]
+        if {$scan > 0 && $scan != [llength [net_loads $next]]} {
+          error "ECO: [[$load getInst] getName] carries the chain after [$inst getName] and other logic too"
+        }
+        set chained [expr {$scan > 0}]
+      }
+      if {$chained} {
         connect_kept $load $scan_net
         puts "ECO: [[$load getInst] getName]/$pin takes the scan chain from [$scan_net getName]"
       }
@@ -316,6 +326,7 @@ proc add_register_clock {inst candidates} {
     set sink [lindex $sinks 0]
     set arrival [pin_latency $clock_name [[$sink getInst] getName]/[[$sink getMTerm] getName]]
     set gap [expr {abs($arrival - $target)}]
+    puts [format "ECO clock: leaf %s, %d sinks, arrival %.3f ns" [$net getName] [llength $sinks] $arrival]
     if {$best eq "" || $gap < [lindex $best 1]} {
       set best [list $net $gap $arrival [llength $sinks]]
     }
