@@ -158,7 +158,7 @@ proc change_session {} {
   set start [clock milliseconds]
   begin_eco
   set channel [open $::eco_dir/start.wires w]
-  puts $channel $::eco_wires
+  puts $channel [wire_geometries]
   close $channel
   set channel [open $::eco_dir/patch.txt]
   set lines [lmap line [split [read $channel] "\n"] {expr {[string match "#*" $line] || $line eq "" ? [continue] : $line}}]
@@ -616,6 +616,16 @@ proc repair_session {mode corners input output} {
   return 1
 }
 
+# Antennas that a route left: repaired with diodes whose nets are routed with every other wire
+# held, in a session of their own as the release's ECO does (repair_routed_antennas)
+proc antenna_session {input output} {
+  set block_start [clock milliseconds]
+  open_built_stage $input.odb slow
+  repair_routed_antennas $output
+  write_eco_result $output.odb
+  step_done "antennas of $input" $block_start
+}
+
 # Final: fill, views, parasitics, reports and the checks of the ECO
 proc final_session {input} {
   set block_start [clock milliseconds]
@@ -642,6 +652,20 @@ proc final_session {input} {
   report_changes
   report_scan_chains
   step_done "final views" $block_start
+}
+
+# Return each routed net's wire as a checksum of its shapes. The held route of the ECO writes
+# every held wire back anew, in another encoding of the same shapes, so the encoding tells no
+# rerouted net (wire_signature).
+proc wire_geometries {} {
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set record [$net getName] [zlib crc32 [lsort [lmap shape [wire_rectangles $wire] {lrange $shape 0 4}]]]
+    }
+  }
+  return $record
 }
 
 # Report the cells that the ECO added, removed, resized and moved against the start, and the
@@ -700,7 +724,7 @@ proc report_changes {} {
   set before [read $input]
   close $input
   set nets [dict create]
-  dict for {name signature} [record_wires] {
+  dict for {name signature} [wire_geometries] {
     if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
       dict set nets $name 1
     }
@@ -815,6 +839,29 @@ proc run_step {step args} {
   unset ::env(ECO_STEP)
 }
 
+# Repair the antennas that the route of a stage left, up to three rounds, and return the stage
+# that the next step reads
+proc antenna_rounds {stage} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set count_file $::build_dir/reports/$stage.antenna_count
+    if {![file exists $count_file]} {
+      return $stage
+    }
+    set channel [open $count_file]
+    set antennas [string trim [read $channel]]
+    close $channel
+    if {$antennas == 0} {
+      return $stage
+    }
+    set output ${stage}_antennas
+    file delete $::build_dir/$output.odb $::build_dir/$output.spef $::build_dir/reports/$output.antenna_count
+    run_step antennas $stage $output
+    extract_step $output
+    set stage $output
+  }
+  error "ECO: antennas remain after three rounds, see $::build_dir/reports/$stage.antennas.txt"
+}
+
 proc extract_step {stage} {
   set start [clock milliseconds]
   set ::env(EXTRACT_STAGE) $stage
@@ -832,6 +879,9 @@ if {[info exists ::env(ECO_STEP)]} {
     repair {
       set ::eco_repaired [repair_session {*}[lrange $::env(ECO_STEP) 1 end]]
     }
+    antennas {
+      antenna_session {*}[lrange $::env(ECO_STEP) 1 end]
+    }
     final {
       final_session [lindex $::env(ECO_STEP) 1]
     }
@@ -843,19 +893,20 @@ if {[info exists ::env(ECO_STEP)]} {
   set start [clock milliseconds]
   puts "ECO: from $start_odb"
   file delete $build_dir/6_1_change.odb $build_dir/6_final.odb
+  file delete $build_dir/reports/6_1_change.antenna_count
   run_step change
   extract_step 6_1_change
-  set input 6_1_change
+  set input [antenna_rounds 6_1_change]
   set index 2
   foreach pass $eco_passes {
     lassign $pass mode corners
     set output 6_${index}_[string map {" " _} "$mode $corners"]
-    file delete $build_dir/$output.odb $build_dir/$output.spef
+    file delete $build_dir/$output.odb $build_dir/$output.spef $build_dir/reports/$output.antenna_count
     run_step repair $mode $corners $input $output
     if {![file exists $build_dir/$output.spef]} {
       extract_step $output
     }
-    set input $output
+    set input [antenna_rounds $output]
     incr index
   }
   run_step final $input

@@ -316,7 +316,10 @@ class Design:
         self.sequential = set()
         undecided = []
         for name, (master, pins) in netlist.instances.items():
-            if not cells.is_logic(master):
+            # Registers and macros hold a value; a cell without outputs, such as a diode, holds none
+            outputs = [pin for pin in pins if cells.direction(master, pin) == "output"]
+            unknown = [pin for pin in pins if cells.direction(master, pin) is None]
+            if not cells.is_logic(master) and (outputs or unknown):
                 self.sequential.add(name)
             for pin, bit in pins.items():
                 direction = cells.direction(master, pin)
