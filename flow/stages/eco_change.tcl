@@ -639,6 +639,8 @@ proc final_session {input} {
   write_def $::build_dir/6_final.def
   write_verilog -remove_cells $::filler_cells $::build_dir/6_final.v
   check_open_nets
+  report_changes
+  report_scan_chains
 
   extract_corner_parasitics 6_final
   report_clock_trees 6_final
@@ -649,8 +651,6 @@ proc final_session {input} {
   foreach mode {func shift} {
     file copy -force $::sdc_files($mode) $::build_dir/6_final.$mode.sdc
   }
-  report_changes
-  report_scan_chains
   step_done "final views" $block_start
 }
 
@@ -669,7 +669,7 @@ proc wire_geometries {} {
 }
 
 # Report the cells that the ECO added, removed, resized and moved against the start, and the
-# nets that it routed again
+# nets that it routed again, before extraction drops the router's patches from the wires
 proc report_changes {} {
   set channel [open $::eco_dir/start.cells]
   set start [dict create]
