@@ -300,12 +300,10 @@ proc add_register_clock {inst candidates} {
     error "ECO clock: $name reads and feeds no clocked register"
   }
   set clock_name [get_name [lindex [get_property [get_pins [lindex $neighbours 0]] clocks] 0]]
-  set sum 0.0
-  foreach pin $neighbours {
-    set sum [expr {$sum + [pin_latency $clock_name $pin]}]
-  }
-  set target [expr {$sum / [llength $neighbours]}]
-  puts [format "ECO clock: %s reads and feeds %d registers of %s, mean arrival %.3f ns" $name [llength $neighbours] $clock_name $target]
+  set arrivals [lmap pin $neighbours {pin_latency $clock_name $pin}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "ECO clock: %s reads and feeds %d registers of %s, arrivals %.3f to %.3f ns, mean %.3f ns" \
+    $name [llength $neighbours] $clock_name [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 
   set best ""
   foreach name_net $candidates {
