@@ -360,7 +360,6 @@ class Design:
     def simulate(self, leaves):
         """Signatures of every net, from the leaves' values (a function of the leaf key)."""
         values = {}
-        supports = {}
         mask = leaves.mask
         order = []
         for bit in list(self.driver) + [bit for bit in self.loads if bit not in self.driver]:
@@ -374,7 +373,6 @@ class Design:
                 key = self.leaf_key(net)
                 if key is not None:
                     values[net] = leaves.value(key)
-                    supports[net] = leaves.support(key)
                     continue
                 name, pin = self.driver[net][1], self.driver[net][2]
                 master, pins = self.netlist.instances[name]
@@ -388,13 +386,7 @@ class Design:
                     continue
                 values[net] = function(mask, *[values[input_net] if input_net is not None else 0
                                                for input_net in inputs])
-                support = 0
-                for input_net in inputs:
-                    if input_net is not None:
-                        support |= supports[input_net]
-                supports[net] = support
         self.values = values
-        self.supports = supports
         return values
 
 
@@ -414,7 +406,6 @@ class Leaves:
         self.blocks = len(self.WEIGHTS) if words % len(self.WEIGHTS) == 0 else 1
         self.block_bits = self.bits // self.blocks
         self.cache = {}
-        self.supports = {}
 
     def value(self, key):
         if key in self.cache:
@@ -433,12 +424,6 @@ class Leaves:
                 value |= self.weighted(generator, weight) << (block * self.block_bits)
         self.cache[key] = value
         return value
-
-    def support(self, key):
-        """A 256-bit filter of the leaf, for telling which leaves a net depends on."""
-        if key not in self.supports:
-            self.supports[key] = 0 if key.endswith("'") else random.Random(f"support:{key}").getrandbits(256)
-        return self.supports[key]
 
     def weighted(self, generator, eighths):
         """Bits that are 1 with a probability of eighths/8."""
@@ -513,7 +498,6 @@ class Patch:
         self.inverted = 0
         self.rectified = 0
         self.overloaded = []
-        self.rejected = []
         self.leaf_nets = {}
         for bit in database.driver:
             key = database.leaf_key(bit)
@@ -1039,12 +1023,7 @@ def main():
         wrong = [sink for sink, bit in register_sinks(changed).items()
                  if sink in patched_sinks and not any(pattern.match(sink) for pattern in ignored)
                  and changed_check[bit] != patched_values[patched_sinks[sink]]]
-        same_seed = patched.simulate(leaves)
-        wrong_same = [sink for sink, bit in register_sinks(changed).items()
-                      if sink in patched_sinks and not any(pattern.match(sink) for pattern in ignored)
-                      and changed.values[bit] != same_seed[patched_sinks[sink]]]
-        patched.simulate(check_leaves)
-        say(f"patch checked in memory on seed {arguments.seed + 2}: {len(wrong)} inputs differ ({len(wrong_same)} on seed {arguments.seed})")
+        say(f"patch checked in memory on seed {arguments.seed + 2}: {len(wrong)} inputs differ")
         if not wrong:
             break
         retry = {sink for sink in wrong if sink in patch.rectified_sinks}
@@ -1052,8 +1031,6 @@ def main():
             raise SystemExit(f"eco_cones: the patched database differs from the changed netlist at {', '.join(wrong[:10])}")
         no_rectify |= retry
         say(f"building {', '.join(sorted(retry))} from their cones instead")
-        for sink in sorted(retry):
-            patch.rejected.append(sink)
     else:
         raise SystemExit("eco_cones: no patch passed the check in memory")
     changed.simulate(leaves)
