@@ -230,3 +230,4 @@ clean-flow:
 # Sign-off of both levels and the project's own checks
 include make/checks.mk
 include make/handoff.mk
+include make/measure.mk
