@@ -149,7 +149,7 @@ set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b g
 foreach inst $partitions {
   set box [$inst getBBox]
   figure block.[$inst getName] [[$inst getMaster] getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]] \
-    [microns [$box dx]] [microns [$box dy]]
+    [microns [$box getDX]] [microns [$box getDY]]
 }
 set channels {}
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
@@ -244,23 +244,25 @@ foreach inst $srams {
     pins $side gaps {*}$text
 }
 if {[llength $srams] > 0} {
-  figure sram_gap_pin_side_um [tcl::mathfunc::min {*}$pin_side_gaps]
-  figure sram_gap_other_sides_um [tcl::mathfunc::min {*}$other_gaps]
+  figure sram_gap_pin_side_um [expr {[llength $pin_side_gaps] ? [tcl::mathfunc::min {*}$pin_side_gaps] : "none"}]
+  figure sram_gap_other_sides_um [expr {[llength $other_gaps] ? [tcl::mathfunc::min {*}$other_gaps] : "none"}]
 }
 
-# Gap between the SRAMs on either side of the north pins, where there are SRAMs on both sides
+# Gap between the SRAMs on either side of the north pins' middle, where there are SRAMs on
+# both sides
 if {[llength $srams] > 0 && [dict exists $signal_pins north]} {
   set positions [lsort -real [lmap pin [dict get $signal_pins north] {lindex $pin 2}]]
+  set middle [expr {([lindex $positions 0] + [lindex $positions end]) / 2.0}]
   set west_end ""
   set east_start ""
   foreach inst $srams {
     set box [$inst getBBox]
-    if {[microns [$box xMax]] <= [lindex $positions 0]} {
+    if {[lindex [centre $box] 0] < $middle} {
       set x [microns [$box xMax]]
       if {$west_end eq "" || $x > $west_end} {
         set west_end $x
       }
-    } elseif {[microns [$box xMin]] >= [lindex $positions end]} {
+    } else {
       set x [microns [$box xMin]]
       if {$east_start eq "" || $x < $east_start} {
         set east_start $x
