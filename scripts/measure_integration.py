@@ -12,9 +12,9 @@ import time
 
 PARTS = ("partition", "top", "checks", "handoff")
 CORNERS = ("slow", "typical", "fast")
-CELL_CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1"]
-STA = ["sta", "-no_init", "-exit"]
+# The kit's nominal supply, which the IR drop limit is a share of
+NOMINAL_SUPPLY = 1.2
 
 
 class Failure(Exception):
@@ -39,6 +39,12 @@ class Figures:
         self.keys.add(key)
         self.rows.append((key, str(value), source))
         say(f"{key} = {value}")
+
+    def value(self, key):
+        for row in self.rows:
+            if row[0] == key:
+                return row[1]
+        raise Failure(f"figure {key} was not taken")
 
     def write(self, path, header):
         with open(path, "w") as handle:
@@ -152,7 +158,7 @@ def sinks_file(path, figures, prefix, corner):
 
 
 def signoff_report(folder, figures, prefix):
-    """Take the verdict, the figures and the checks' notes of a sign-off run."""
+    """Take the verdict, figures, timed modes and corners, IR drop and notes of a sign-off run."""
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path):
         raise Failure(f"missing input: {path}")
@@ -161,28 +167,58 @@ def signoff_report(folder, figures, prefix):
             report = json.load(handle)
     except json.JSONDecodeError as error:
         raise Failure(f"{path}: cannot parse: {error}")
-    for key in ("verdict", "figures", "checks"):
+    for key in ("verdict", "figures", "checks", "not_run"):
         if key not in report:
             raise Failure(f"{path}: no section '{key}'")
+    checks = report["checks"]
+    for name in ("slack", "ir", "drc", "antenna", "corners", "power"):
+        if not isinstance(checks.get(name), dict) or not {"status", "items", "notes"} <= checks[name].keys():
+            raise Failure(f"{path}: no check '{name}' with its status, items and notes")
     figures.add(f"{prefix}.verdict", report["verdict"], path)
-    for key in ("setup_slack_ns", "hold_slack_ns", "power_mw", "die_area_um2"):
+    figures.add(f"{prefix}.not_run", " ".join(report["not_run"]) or "none", path)
+    figures.add(f"{prefix}.checks", " ".join(f"{name}:{check['status']}" for name, check in sorted(checks.items())), path)
+
+    # Figures of the whole level, and the mean clock arrivals that the constraints took
+    for key in ("setup_slack_ns", "hold_slack_ns", "power_mw", "die_area_um2", "ir_drop_pct", "ir_drop_mv",
+                "drc_violations", "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "clock_slew_ps"):
         if key not in report["figures"]:
             raise Failure(f"{path}: no figure {key}")
-        figures.add(f"{prefix}.{key}", report["figures"][key], path)
-    checks = report_checks(path, report)
-    summary = " ".join(f"{name}:{status}" for name, status in sorted(checks.items()))
-    figures.add(f"{prefix}.checks", summary, path)
+        figures.add(f"{prefix}.{key}", f"{report['figures'][key]:.6g}", path)
+    arrivals = 0
+    for key, value in sorted(report["figures"].items()):
+        match = re.fullmatch(r"clock_arrival_(\w+)_(func|shift)_(slow|typ|fast)_\w+_ns", key)
+        if key.startswith("clock_arrival_") and not match:
+            raise Failure(f"{path}: cannot parse the figure {key}")
+        if match:
+            corner = {"typ": "typical"}.get(match[3], match[3])
+            figures.add(f"{prefix}.mean_arrival.{match[2]}.{corner}.{match[1]}", f"{value:.3f}", path)
+            arrivals += 1
+    if arrivals == 0:
+        raise Failure(f"{path}: no clock_arrival figure")
+
+    # Worst setup and hold slack of each mode and corner
+    for item in checks["slack"]["items"]:
+        match = re.fullmatch(r"(setup|hold)/(func|shift)/(slow|typ|fast)_\w+", item.get("name", ""))
+        if not match:
+            continue
+        value = re.match(r"(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns ", item.get("text", ""))
+        if not value:
+            raise Failure(f"{path}: cannot parse the slack item {item}")
+        corner = {"typ": "typical"}.get(match[3], match[3])
+        figures.add(f"{prefix}.slack.{match[1]}.{match[2]}.{corner}", f"{float(value[1]):.3f} {item['status']}", path)
+
+    # Worst static IR drop of each supply
+    for item in checks["ir"]["items"]:
+        match = re.fullmatch(r"(-?\d+(?:\.\d+)?) % \(at most (\S+)\), (\d+(?:\.\d+)?) mV at (.+)", item.get("text", ""))
+        if not match or not item.get("name", "").startswith("drop/"):
+            raise Failure(f"{path}: cannot parse the IR drop item {item}")
+        figures.add(f"{prefix}.ir.{item['name'][5:]}", f"{float(match[1]):.3f} {match[3]} {match[2]} {item['status']}", path)
+
+    # Notes of what the checks left out
+    for name in ("ir", "drc", "antenna", "corners", "lvs"):
+        notes = checks.get(name, {}).get("notes", [])
+        figures.add(f"{prefix}.notes.{name}", " | ".join(notes) or "none", path)
     return report
-
-
-def report_checks(path, report):
-    """Return each check's name and status."""
-    checks = {}
-    for check in report["checks"]:
-        if not isinstance(check, dict) or "name" not in check or "status" not in check:
-            raise Failure(f"{path}: cannot parse the check {str(check)[:80]}")
-        checks[check["name"]] = check["status"]
-    return checks
 
 
 # A row of the clock targets' report, after its name: the value, and a limit or a budget
@@ -307,6 +343,23 @@ def manifest(folder, figures):
     figures.add("handoff.commit", " ".join(sorted({row[4] for row in rows})), path)
 
 
+def strap_estimate(figures):
+    """Estimate the drop along the top's supply pin straps fed from their two ends alone: each
+    strap carries its share of the block's power as a load spread evenly along it, whose drop
+    at the middle is I R / 8."""
+    power = float(figures.value("sqm_top.signoff.power_mw")) / 1000
+    for net in ("VDD", "VSS"):
+        shapes = int(figures.value(f"sqm_top.supply.{net}.shapes"))
+        start, end = (float(x) for x in figures.value(f"sqm_top.supply.{net}.extent_um").split())
+        width = float(figures.value(f"sqm_top.supply.{net}.width_um"))
+        per_square = float(figures.value(f"sqm_top.supply.{net}.ohms_per_square"))
+        current = power / NOMINAL_SUPPLY
+        resistance = per_square * (end - start) / width
+        drop = current / shapes * resistance / 8
+        figures.add(f"estimate.strap_drop.{net}", f"{1000 * drop:.0f} mV {100 * drop / NOMINAL_SUPPLY:.1f}% "
+                    f"{1000 * current:.0f} mA {resistance:.1f} ohm", "sqm_top.power_mw and sqm_top.supply figures")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build-root", required=True, help="the build folder measured, read only")
@@ -331,13 +384,10 @@ def main():
 
     # Stop on any missing input, after naming every one
     inputs = []
-    if "partition" in args.parts or "top" in args.parts:
-        inputs += [f"{build}/sqm_corr/sqm_corr_{corner}.lib" for corner in CORNERS]
     for part, level, run in (("partition", "sqm_corr", partition_run), ("top", "sqm_top", top_run)):
         if part in args.parts:
             inputs += [f"{build}/{level}/6_final.odb", f"{build}/{level}/6_final.def",
-                       f"{build}/{level}/reports/scan_chains.txt", f"{run}/report.json", f"{run}/layout/final.v"]
-            inputs += [f"{run}/parasitics/{CELL_CORNERS[corner]}.spef" for corner in CORNERS]
+                       f"{build}/{level}/reports/scan_chains.txt", f"{run}/report.json"]
     if "partition" in args.parts:
         inputs += [f"{build}/sqm_corr/sqm_corr_{corner}.sinks" for corner in CORNERS]
     if "checks" in args.parts:
@@ -358,21 +408,15 @@ def main():
 
     # List the tool sessions of each part
     sessions = []
-    timing = {"PARTITION_RUN": partition_run, "TOP_RUN": top_run, "PARTITION_ABSTRACT_DIR": f"{build}/sqm_corr"}
     levels = []
     if "partition" in args.parts:
-        levels.append(("sqm_corr", "clk_core clk_meas", [("func", corner) for corner in CORNERS]))
+        levels.append(("sqm_corr", "clk_core clk_meas"))
     if "top" in args.parts:
-        levels.append(("sqm_top", "clk_core hclk scan_clk", [("func", corner) for corner in CORNERS] + [("shift", "slow")]))
-    for level, ports, timings in levels:
+        levels.append(("sqm_top", "clk_core hclk scan_clk"))
+    for level, ports in levels:
         sessions.append((f"{level} layout", OPENROAD + ["scripts/measure_layout.tcl"],
                          {"MEASURE_DATABASE": f"{build}/{level}/6_final.odb", "MEASURE_PORTS": ports,
                           "MEASURE_OUT": f"{out}/{level}.layout.tsv"}, f"{out}/{level}.layout.log"))
-        for mode, corner in timings:
-            sessions.append((f"{level} clocks {mode} {corner}", STA + ["scripts/measure_clocks.tcl"],
-                             {**timing, "MEASURE_LEVEL": level, "MEASURE_MODE": mode, "MEASURE_CORNER": corner,
-                              "MEASURE_OUT": f"{out}/{level}.{mode}.{corner}.tsv"},
-                             f"{out}/{level}.{mode}.{corner}.log"))
 
     # Run them side by side, and report every failure before stopping
     for name, command, environment, log in sessions:
@@ -391,10 +435,8 @@ def main():
         raise Failure(f"{len(failures)} of {len(sessions)} sessions failed")
 
     # Layout and clock arrivals of each level, as the sessions wrote them
-    for level, ports, timings in levels:
+    for level, ports in levels:
         read_tsv(f"{out}/{level}.layout.tsv", figures, level)
-        for mode, corner in timings:
-            read_tsv(f"{out}/{level}.{mode}.{corner}.tsv", figures, level)
         signal_layers(f"{build}/{level}/6_final.def", figures, level)
         scan_report(f"{build}/{level}/reports/scan_chains.txt", figures, level)
     if "top" in args.parts:
@@ -409,6 +451,7 @@ def main():
     # Top: its sign-off
     if "top" in args.parts:
         signoff_report(top_run, figures, "sqm_top.signoff")
+        strap_estimate(figures)
 
     # The project's own checks and the hand-off
     if "checks" in args.parts:

@@ -109,6 +109,7 @@ foreach bterm [$block getBTerms] {
   figure supply.$net.extent_um [lindex $starts 0] [lindex $ends end]
   figure supply.$net.lines_um [lindex $lines 0] [lindex $lines end]
   figure supply.$net.pitch_um {*}$pitches
+  figure supply.$net.ohms_per_square {*}[lsort -unique [lmap box $shapes {[$box getTechLayer] getResistance}]]
 }
 
 # Sort instances into SRAMs, hardened blocks and cells; fill cells apart
