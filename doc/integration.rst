@@ -12,11 +12,13 @@ divided clocks, so the chip must keep their phases matched to those of the block
 does so by restarting its own divider on ``div_sync``, and the integrity processor finds the phase
 of clk_meas from ``res_phase``. The ports and registers are specified in the interface document.
 
-Figures below come from run ``signoff_11`` at the slow corner (1.08 V, 125 C) unless stated
-otherwise, and each names its run. In ``signoff_11`` the release commit's layouts,
-``sqm_corr_route_5`` for the partition and ``sqm_top_route_8`` for the top, were built again in an
-empty build folder and signed off by ``make signoff``. Its sign-off figures equal those of the
-release run ``signoff_10``.
+Figures below are at the slow corner (1.08 V, 125 C) unless stated otherwise, and each names its
+run. Release 2.0 is signed off by run ``signoff_18``. Run ``signoff_19`` built it again from an
+empty build folder with ``make signoff``, from the main line at commit f1dd0e0, whose flow,
+constraints and RTL are those of the release commit d34565a. ``make measure-integration
+MEASURE_RUN=signoff_19`` measured the partition's figures in that build folder. The figures of the
+top and of the whole block are still those of ``signoff_11``, a rebuild of release 1.0, and were
+not measured again on release 2.0. Each of them says so.
 
 Outline and pins
 ----------------
@@ -217,7 +219,8 @@ synchronizer is bypassed to its pin reset, so scan data never reaches a reset. S
 shift constraints time it at 25 MHz. No at-speed capture is constrained.
 
 There are 20 chains from ``scan_in`` to ``scan_out``. Each chain crosses between clock trees only
-through a lockup latch. The lengths are those that the flow stitched in ``signoff_11``.
+through a lockup latch. The lengths are those that the flow stitched, in ``signoff_19`` for the
+partition and in ``signoff_11`` for the top.
 
 ======================  ===================  ====================  ==============
 Chains                  Through              Registers per chain   Lockup latches
@@ -278,16 +281,18 @@ margin.
 
 The specification allows a static IR drop of 3% per rail for the block, 1.5% in each partition
 and 1.5% in the top, counted from the TopMetal2 pins. None of it is left for the chip. The drop of
-your grid up to those pins is your own and comes on top. ``signoff_11`` measured the following at
+your grid up to those pins is your own and comes on top. Sign-off measured the following at
 the power of the workload (the specification gives it under Budgets, Power):
 
 ===========  ====================  ===============  ==========================================
 Level        Worst drop            Limit            Note
 ===========  ====================  ===============  ==========================================
-partition    0.097% (1.16 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins
-             VDD
+partition    0.125% (1.51 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
+             VSS, 0.122%                            ``signoff_19``
+             (1.47 mV) on VDD
 top          0.153% (1.84 mV) on   1.5%             with each partition taken as a load of
-             VDD                                    80.6 mW, its own sign-off power
+             VDD                                    80.6 mW, its own sign-off power,
+                                                    ``signoff_11``
 ===========  ====================  ===============  ==========================================
 
 Sign-off takes every pin shape as an ideal supply along its whole length. Fed only at their two
@@ -310,7 +315,8 @@ y 7.56 um and at x 7.68, 1,978.08, 3,948.48 and 5,918.40 um. The channels betwee
 20.16 and 19.68 um wide, because each origin is snapped to the 0.48 um site grid. Each outline is
 1,950.24 by 975.24 um. All 147 of its pins are on its north edge on Metal4, facing the strip. Its
 signals use Metal1 to Metal5, and its supply pins are 25 VDD and 26 VSS TopMetal1 straps running
-north to south. Positions and counts are from the final DEFs of ``signoff_11``.
+north to south. The partition's outline, pins, layers and supply pins are from its final database
+in ``signoff_19``, and the positions from the final DEF of the top in ``signoff_11``.
 
 The partition's budgets, in the interface document, were set from the top's placement:
 
@@ -337,9 +343,12 @@ The partition's budgets, in the interface document, were set from the top's plac
   4 ns of wire across the strip.
 
 The top is timed with the partition's Liberty view, which gives each clock pin's insertion delay
-as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's registers see clk_core
-1.924 ns and clk_meas 1.932 ns after its pins on average at the slow corner (0.768 and 0.792 ns
-fast), as the partition's constraints took them in ``signoff_11``. Because the abstract hides the
+as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's constraints took the mean
+arrival at its registers as 1.914 ns for clk_core and 1.838 ns for clk_meas at the slow corner
+(0.763 and 0.751 ns fast), in the partition's sign-off of ``signoff_19``. These count the
+``sg13g2_buf_4`` that the constraints put in front of each clock pin. From the pin itself the
+abstract gives 1.742 and 1.806 ns (0.711 and 0.741 ns fast), over 7,863 clk_core and 558
+clk_meas registers. Because the abstract hides the
 crossings inside the partition, the project also times both levels flat and lists every crossing
 between clk_core, clk_smp and clk_meas in the crossing report, and you should do the same when
 you time the chip through the hierarchy.
@@ -389,7 +398,8 @@ Sign-off state
 In ``signoff_11`` both levels give SIGNOFF PASS in func and shift mode at the slow, typical and
 fast corners. The partition is timed alone and the top with the partition's Liberty view. The
 worst setup slack is +0.140 ns in the partition and +0.117 ns in the top (slow corner), and the
-worst hold slack +0.059 ns and +0.037 ns (fast corner). The divider-phase, scan shift, reset and
+worst hold slack +0.059 ns and +0.037 ns (fast corner). The partition of release 2.0 gives SIGNOFF
+PASS in ``signoff_19`` with setup +0.138 ns and hold +0.062 ns. The divider-phase, scan shift, reset and
 floorplan checks pass. Three of the project's own checks fail, because they time the two levels
 together or hold skew to the specification's 0.6 ns, which the sign-off of each level does not:
 
