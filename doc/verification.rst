@@ -277,6 +277,13 @@ passes, its target stays on the pending list with its figure.
    * - clock targets
      - Insertion delay from the top's clock pin to each partition flop and SRAM, and each part of
        the skew budget, are within the specification's budgets.
+   * - integration figures
+     - Not a check. It measures the figures of the integration notes in a build folder that it
+       only reads: outline, pins, supply pins, macros, keep-outs and routed layers from each
+       level's final database and DEF, and the rest from the sign-off reports, the own checks'
+       results and the hand-off manifest. It stops on a missing input or section and on a line
+       it cannot parse (a copy of the partition's sign-off report cut to half its length stopped
+       it, and so did a scan chain report cut inside its third line).
 
 Mutants that no test can reach
 ------------------------------
