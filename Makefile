@@ -252,3 +252,4 @@ include make/checks.mk
 include make/handoff.mk
 include make/eco_source.mk
 include make/eco_flow.mk
+include make/measure.mk
