@@ -115,10 +115,16 @@ except = [
   "u_regfile.alarm_seen_flag*",
   # register that held W0 bit 15 at 0, removed from the tree and the rows
   "u_engine.flags*15*_reg",
-  # fillers taken out where the new cells went, and placed again around them
-  "FILLER_*",
+  # gates and a buffer left without a load once the new bit-15 driver and the flags[15]
+  # register's removal took their fan-out, as the ECO's change report lists them
+  "_12152_",
+  "_12153_",
+  "_12155_",
+  "_12156_",
+  "_17026_",
+  "place12308",
 ]
-reason = "the ECO adds u_regfile.alarm_seen_flag as a new sink of the clk_meas tree; u_engine.flags[15]_reg, which held W0 bit 15 at 0 in release 2.0, has no load once the bit carries the alarm and is swept with its logic; fillers are removed where new cells are placed and the emptied sites are filled again"
+reason = "the ECO adds u_regfile.alarm_seen_flag as a new sink of the clk_meas tree; u_engine.flags[15]_reg, which held W0 bit 15 at 0 in release 2.0, has no load once the bit carries the alarm and is swept with its logic, and so are the gates _12152_, _12153_, _12155_, _12156_ and _17026_ and the buffer place12308, which lost their fan-out to the new bit-15 driver, as the ECO's change report lists them"
 
 # The ECO's own bounds, set from the cones before the ECO runs on the signed-off database. On
 # the two synthesized netlists and the rebuild's routed top (5_2_route.odb) the patch takes 15
