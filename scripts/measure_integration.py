@@ -300,11 +300,13 @@ def checks(build, figures):
     restarts = take(path, lines, r"\[edge \d+\] restart at E0",
                     r"\[edge \d+\] restart at E0 = \d+ from divider state \d: first rise of clk_smp at (.+), clk_meas at (.+),"
                     r" res_phase toggle at (.+), period across it clk_smp \d+, clk_meas \d+", None)
-    if len(restarts) != int(summary[1]):
+    # A restart is shown five edges on, unless a new restart was taken on that very edge
+    if not 0 < len(restarts) <= int(summary[1]):
         raise Failure(f"{path}: {len(restarts)} restart lines against {summary[1]} restarts in the summary")
     longest = take(path, lines, r"divider_phase: longest period of the run",
                    r"divider_phase: longest period of the run, clk_smp (\d+) cycles \(stated (\d+)\), clk_meas (\d+) cycles \(stated (\d+)\)")[0]
     figures.add("divider_phase.restarts", f"{summary[1]} states {summary[2]} {summary[3]} {summary[4]} {summary[5]}", path)
+    figures.add("divider_phase.restarts_shown", len(restarts), path)
     figures.add("divider_phase.ignored", summary[6], path)
     figures.add("divider_phase.first_rise", " ".join(sorted({text for match in restarts for text in match.groups()})), path)
     figures.add("divider_phase.longest_period", f"clk_smp {longest[1]} clk_meas {longest[3]}", path)
