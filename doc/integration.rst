@@ -16,9 +16,10 @@ Figures below are at the slow corner (1.08 V, 125 C) unless stated otherwise, an
 run. Release 2.0 is signed off by run ``signoff_18``. Run ``signoff_19`` built it again from an
 empty build folder with ``make signoff``, from the main line at commit f1dd0e0, whose flow,
 constraints and RTL are those of the release commit d34565a. ``make measure-integration
-MEASURE_RUN=signoff_19`` measured the partition's figures in that build folder. The figures of the
-top and of the whole block are still those of ``signoff_11``, a rebuild of release 1.0, and were
-not measured again on release 2.0. Each of them says so.
+MEASURE_RUN=signoff_19`` measured the figures below in that build folder, from the final databases,
+the sign-off reports and the results of the project's own checks. ``signoff_19`` passed all 12
+steps of ``make signoff``, and each of its sign-off and own-check figures that the run record of
+``signoff_18`` gives came out the same.
 
 Outline and pins
 ----------------
@@ -44,9 +45,9 @@ south          0      none
 
 The west and east pins sit just above the partitions, at the foot of the strip. The north pins
 lie in the 400 um gap between the SRAMs at the centre of the edge, with the three clock pins in
-the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. The outline,
-pin counts and positions are from the final DEF of the top in ``signoff_11``. None of the pin
-counts depends on ``NUM_TAPS``.
+the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. The gap between
+the SRAMs measures 400.16 um. The outline, pin counts and positions (pin centres) are from the final
+database of the top in ``signoff_19``. None of the pin counts depends on ``NUM_TAPS``.
 
 Clocks
 ------
@@ -73,24 +74,27 @@ Clock      Mean arrival at the top's     Latest register  Skew within the
            registers, slow / typical /   or SRAM, slow /  clock, slow /
            fast (ns)                     fast (ns)        fast (ns)
 =========  ============================  ===============  ===============
-clk_core   4.273 / 2.716 / 1.851         5.040 / 2.170    0.704 / 0.315
-clk_smp    4.771 / 2.956 / 1.957         5.062 / 2.206    0.396 / 0.300
-clk_meas   4.450 / 2.814 / 1.885         5.127 / 2.198    1.357 / 0.571
-hclk       4.838 / 2.971 / 1.973         5.181 / 2.081    0.502 / 0.113
-scan_clk   4.711 (slow, shift mode)
+clk_core   4.452 / 2.811 / 1.897         4.834 / 2.131    0.499 / 0.290
+clk_smp    4.954 / 3.071 / 2.037         5.308 / 2.421    0.435 / 0.430
+clk_meas   4.700 / 2.978 / 1.996         4.991 / 2.140    0.448 / 0.206
+hclk       4.740 / 2.929 / 1.953         4.924 / 2.055    0.399 / 0.212
+scan_clk   4.764 (slow, shift mode)
 =========  ============================  ===============  ===============
 
 The mean arrivals are those that the block's constraints took in the top's sign-off run of
-``signoff_11``, on its final netlist and parasitics. The latest registers and the skews come from
-``make check-clock-targets`` in the same run. The skew of clk_core leaves out the 11 registers on
-the dividers' clock root (the two divider registers, the ``div_sync`` and restart registers, the
-root reset synchronizer and one lockup latch). They lead the tree by design and are reached at
-0.491 to 0.518 ns (0.199 to 0.209 ns fast).
+``signoff_19``, on its final netlist and parasitics. The latest registers and the skews come from
+``make check-clock-targets`` in the same run. The latest clk_smp sink is a scan lockup latch. The
+skew of clk_core leaves out the 11 registers on the dividers' clock root (the two divider
+registers, the ``div_sync`` and restart registers, the root reset synchronizer and one lockup
+latch). They lead the tree by design and are reached at 0.465 to 0.497 ns (0.190 to 0.203 ns
+fast).
 
 The specification allows 5.1 ns from the clock pin to any partition register or SRAM and 0.6 ns
-of skew within a clock. The partitions' registers and SRAMs are reached in up to 5.040 ns
-(clk_core) and 5.083 ns (clk_meas), so the insertion delay is met. The skew within clk_core and
-within clk_meas is over 0.6 ns at the slow corner and within it at the fast corner.
+of skew within a clock. The partitions' registers and SRAMs are reached in up to 4.788 ns
+(clk_core) and 4.892 ns (clk_meas), 2.038 and 2.096 ns fast, so the insertion delay is met. The
+skew within each clock is within 0.6 ns at both corners, and so is the skew on every crossing
+between clk_core and a divided clock, flat through the hierarchy: 0.500 ns at most at the slow
+corner (clk_meas) and 0.245 ns at the fast corner (``signoff_19``).
 
 Balance your clock tree so that each of the block's clock pins is reached earlier, by the mean
 arrival in the table, than the registers that exchange data with the block on that clock. For the
@@ -155,9 +159,12 @@ they do not wait for ``div_sync``. Pulse ``div_sync`` after each release of ``rs
 you rely on any result.
 
 The divider-phase simulation checks this rule on the final netlists with their clock trees. On
-the netlists of ``signoff_11`` it passed with 71 restarts taken from all four divider states, each
-with the first rising edge of clk_smp and clk_meas at ``E0 + 5``, and with 10 rising edges of
-``div_sync`` during a restart ignored.
+the netlists of ``signoff_19`` it passed with 71 restarts taken from all four divider states (20,
+27, 9 and 15 from states 0 to 3) and with 10 rising edges of ``div_sync`` during a restart
+ignored. Of the 71 restarts, 64 ran to ``E0 + 5``, each with the first rising edge of clk_smp and
+clk_meas there. Each of the other 7 was followed by a new restart on edge ``E0 + 5`` itself, as in
+the run of pulses five edges apart. The longest periods seen were 5 clk_core cycles of clk_smp and
+7 of clk_meas.
 
 Result bus
 ----------
@@ -219,8 +226,8 @@ synchronizer is bypassed to its pin reset, so scan data never reaches a reset. S
 shift constraints time it at 25 MHz. No at-speed capture is constrained.
 
 There are 20 chains from ``scan_in`` to ``scan_out``. Each chain crosses between clock trees only
-through a lockup latch. The lengths are those that the flow stitched, in ``signoff_19`` for the
-partition and in ``signoff_11`` for the top.
+through a lockup latch. The lengths are those that the flow stitched at each level in
+``signoff_19``, and the scan shift simulation traced the same chains through the final netlists.
 
 ======================  ===================  ====================  ==============
 Chains                  Through              Registers per chain   Lockup latches
@@ -230,7 +237,7 @@ Chains                  Through              Registers per chain   Lockup latche
 ======================  ===================  ====================  ==============
 
 A load of the longest chains takes 2,105 scan_clk cycles, 84.2 us at 25 MHz. The scan shift
-simulation on the final netlists of ``signoff_11`` shifted 21,098 cycles of patterns through all 20
+simulation on the final netlists of ``signoff_19`` shifted 21,098 cycles of patterns through all 20
 chains, among them a phase with 0 in every synchronizer flop, and every bit came out at
 ``scan_out`` as expected.
 
@@ -239,8 +246,10 @@ SRAMs
 
 The block holds 13 single-port SRAMs of the kit: eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (two in
 each partition), one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and four
-``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final netlists of ``signoff_11``). Their test
-pins are tied inside the wrappers and are not brought out:
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final databases of ``signoff_19``). Their test
+pins are tied inside the wrappers and are not brought out. In the final databases of
+``signoff_19`` every pin below that is tied is driven by a tie cell of its value at both levels, and
+``A_MEN`` by logic:
 
 ===========================================  ==========  ========================================
 SRAM pins                                    Tied to     Reason
@@ -264,7 +273,7 @@ Supplies and keep-outs
 
 The block has one supply, VDD and VSS at 1.2 V nominal, with no level shifters, isolation or
 power switches. Its pins are the TopMetal2 straps of the top's grid, 2.2 um wide, running east to
-west from x 7.68 to 7,868.64 um (final DEF of ``signoff_11``):
+west from x 7.68 to 7,868.64 um (final database of ``signoff_19``):
 
 =====  =====  =====================================================
 Net    Pins   Centre lines in R0 (um)
@@ -290,22 +299,25 @@ Level        Worst drop            Limit            Note
 partition    0.125% (1.51 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
              VSS, 0.122%                            ``signoff_19``
              (1.47 mV) on VDD
-top          0.153% (1.84 mV) on   1.5%             with each partition taken as a load of
-             VDD                                    80.6 mW, its own sign-off power,
-                                                    ``signoff_11``
+top          0.165% (1.98 mV) on   1.5%             with each partition taken as a load of
+             VDD, 0.160%                            92.5 mW, its own sign-off power,
+             (1.92 mV) on VSS                       ``signoff_19``
 ===========  ====================  ===============  ==========================================
 
 Sign-off takes every pin shape as an ideal supply along its whole length. Fed only at their two
-ends, the TopMetal2 straps alone would drop about 95 mV (7.9%) at the centre of the block. That
-estimate takes the kit's 0.0145 ohm per square, 19 straps per rail and the 279 mA per rail of the
-block's power in ``signoff_11``, and leaves out the narrower layers below. The top's figure is
-therefore not a bound on what the block sees, and the grid is an open item.
+ends, the TopMetal2 straps alone would drop about 109 mV (9.1%) on VDD at the centre of the block,
+and 103 mV on VSS. That estimate, which ``make measure-integration`` makes, takes the kit's
+0.0145 ohm per square, 2.2 um straps 7,861 um long, 19 of them for VDD and 20 for VSS, and the
+319 mA per rail of the block's sign-off power in ``signoff_19`` (382.5 mW), spread evenly along
+each strap. It leaves out the narrower layers below. The top's
+figure is therefore not a bound on what the block sees, and the grid is an open item.
 
 The block uses every layer up to TopMetal2, so keep your wires, cells and pads off it. The only
 connections are the signal pins at its edges and the supply straps at its ends. The GDS holds no
 metal fill, and density was checked at neither level, so your fill run must cover the block's
 area and be checked with it. Inside the block the SRAMs keep cells 5 um away, 12 um on their pin
-side, and the channels between the partitions hold no cells (final layouts of ``signoff_11``).
+side, and the channels between the partitions hold no cells. In the final layouts of
+``signoff_19`` the nearest cell lies 5.18 um from an SRAM, and 12.78 um on a pin side.
 
 The partitions inside
 ---------------------
@@ -315,10 +327,10 @@ y 7.56 um and at x 7.68, 1,978.08, 3,948.48 and 5,918.40 um. The channels betwee
 20.16 and 19.68 um wide, because each origin is snapped to the 0.48 um site grid. Each outline is
 1,950.24 by 975.24 um. All 147 of its pins are on its north edge on Metal4, facing the strip. Its
 signals use Metal1 to Metal5, and its supply pins are 25 VDD and 26 VSS TopMetal1 straps running
-north to south. The partition's outline, pins, layers and supply pins are from its final database
-in ``signoff_19``, and the positions from the final DEF of the top in ``signoff_11``.
+north to south. Positions, counts and layers are from the final databases of ``signoff_19``.
 
-The partition's budgets, in the interface document, were set from the top's placement:
+The partition's budgets, in the interface document, were set from the top's placement. The
+distances and delays below are those of that derivation and were not measured again:
 
 * The distribution bank for ``smp_`` sits directly above each partition. Clock to output and
   about 150 um of wire take 0.7 ns, and 0.5 ns more covers the skew between the trees of the two
@@ -395,50 +407,35 @@ the top's views hold only with the partition's views of the same hand-off.
 Sign-off state
 --------------
 
-In ``signoff_11`` both levels give SIGNOFF PASS in func and shift mode at the slow, typical and
-fast corners. The partition is timed alone and the top with the partition's Liberty view. The
-worst setup slack is +0.140 ns in the partition and +0.117 ns in the top (slow corner), and the
-worst hold slack +0.059 ns and +0.037 ns (fast corner). The partition of release 2.0 gives SIGNOFF
-PASS in ``signoff_19`` with setup +0.138 ns and hold +0.062 ns. The divider-phase, scan shift, reset and
-floorplan checks pass. Three of the project's own checks fail, because they time the two levels
-together or hold skew to the specification's 0.6 ns, which the sign-off of each level does not:
+In ``signoff_19`` both levels give SIGNOFF PASS in func and shift mode at the slow, typical and
+fast corners, with no check left out. The partition is timed alone and the top with the
+partition's Liberty view. The worst setup slack is +0.138 ns in the partition and +0.082 ns in the
+top (slow corner), and the worst hold slack +0.062 ns and +0.047 ns (fast corner), as in the
+release run ``signoff_18``. The project's own checks, which time the two levels together and hold
+skew to the specification's 0.6 ns, pass as well:
 
-=======================  ==============================================  ==========================
-Check                    Slow corner                                     Fast corner
-=======================  ==============================================  ==========================
-flat timing, func mode   setup -0.241 ns on 19 clk_meas endpoints and    met
-                         -0.078 ns on 8 clk_core endpoints, hold met
-flat timing, shift mode  met                                             met
-crossing report          221 of 7,091 rows missed, 26 in the partition   4 of 7,091 rows missed, in
-                         alone, 46 in the top alone and 149 flat, of     the top alone, skew 0.622
-                         which 23 miss setup                             to 0.751 ns
-clock targets            skew within clk_core 0.704 ns and within        met
-                         clk_meas 1.357 ns, crossing skew between
-                         clk_core and clk_meas 0.847 ns flat, 0.736 ns
-                         in the partition alone and 0.681 ns in the
-                         top alone, insertion delay met
-=======================  ==============================================  ==========================
+=======================  ============================================  ============================
+Check                    Slow corner                                   Fast corner
+=======================  ============================================  ============================
+flat timing, func mode   setup +0.044 ns, hold +0.140 ns               setup +1.362 ns, hold
+                                                                       +0.030 ns
+flat timing, shift mode  hold +0.041 ns                                hold +0.032 ns
+crossing report          21,436 rows met in 6 sessions, both corners
+clock targets            skew within a clock 0.499 ns at most, flat    skew 0.430 ns, crossing
+                         crossing skew 0.500 ns, insertion 4.892 ns    skew 0.245 ns, insertion
+                                                                       2.096 ns
+simulations, floorplan   divider phase, scan shift, four-state reset
+                         and floorplan checks passed
+=======================  ============================================  ============================
 
 These items matter when you integrate the block now:
 
-* A flat timing run of your chip at the slow corner will report the 27 setup misses, all inside
-  the partitions. The 19 clk_meas endpoints are in ``u_corr2``, whose two clock pins the top
-  reaches 0.426 ns apart. Their paths start at the dump toggle of slot 6, at the latched
-  measurements that feed ``lti_rdata`` and at one lockup latch. Of the 8 clk_core endpoints, four
-  are clock gates of the NCO load in ``u_corr0`` and ``u_corr1``, launched on clk_meas, and four
-  are one clk_core path to ``look_tap_reg``, short by 0.009 ns in each partition. Both ends of
-  every such path are clocked from the block's clk_core pin, so your clock tree cannot repair
-  them. The block is therefore not shown to run at 175 MHz at the slow corner when its hierarchy
-  is timed flat.
-* The other misses of the crossing report and the clock targets are skews over 0.6 ns. Every
-  crossing among them meets setup and hold at both corners. They change no port budget, because
-  each budget counts from the mean arrival in the clock table and sign-off holds the port
-  registers around that mean at every corner.
-* The four rows missed at the fast corner are ``scan_out`` ports 3, 7, 11 and 15 in func mode,
-  launched from the last register of each partition's fourth chain, which is on clk_meas. These
-  ports carry no function in func mode.
+* Flat timing of the block keeps +0.044 ns of setup at the slow corner and +0.030 ns of hold at
+  the fast corner in func mode. Both ends of each path inside the block are clocked from one of
+  its clock pins, so your clock tree does not change these margins.
 * The top's DRC did not run the kit's extra rule decks, which sign-off leaves out for a design of
   over 10,000 cells, and density was checked at neither level. The top's antenna check does not
-  cover the partitions' inputs, since the partition's LEF gives no gate area.
+  cover the partitions' inputs, since the partition's LEF gives no gate area. The sign-off reports
+  of ``signoff_19`` note each of these.
 * The IR drop of both levels takes the supply pins as ideal along their whole length, as
   described under Supplies and keep-outs.
