@@ -283,7 +283,8 @@ passes, its target stays on the pending list with its figure.
        level's final database and DEF, and the rest from the sign-off reports, the own checks'
        results and the hand-off manifest. It stops on a missing input or section and on a line
        it cannot parse (a copy of the partition's sign-off report cut to half its length stopped
-       it, and so did a scan chain report cut inside its third line).
+       it, and so did a scan chain report cut inside its third line and a clock targets report
+       cut inside its row of the skew within clk_meas).
 
 Mutants that no test can reach
 ------------------------------

@@ -4,7 +4,8 @@
 # sessions' logs to MEASURE_OUT. MEASURE_PARTS takes a subset of: partition top checks handoff.
 # A damaged copy shows a failure: MEASURE_BUILD=build/damaged MEASURE_PARTS=partition, with the
 # partition's report.json cut to half its length (JSON that ends inside a string) or its scan
-# chain report cut inside the third chain's line
+# chain report cut inside the third chain's line, and with all but the hand-off, the slow clock
+# targets report cut inside its row of the skew within clk_meas
 MEASURE_RUN ?=
 MEASURE_BUILD ?= $(BUILD_ROOT)
 MEASURE_OUT ?= $(CHECKS_DIR)/integration
