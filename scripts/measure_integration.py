@@ -104,8 +104,8 @@ def read_tsv(path, figures, prefix):
 
 
 def require(figures, keys):
-    """Fail on any figure that a session should have written and did not."""
-    missing = [key for key in keys if key not in figures.keys]
+    """Fail on any figure that a session should have written and did not, or wrote as none."""
+    missing = [key for key in keys if key not in figures.keys or figures.value(key) == "none"]
     if missing:
         raise Failure(f"figures not measured: {', '.join(missing)}")
 
@@ -441,8 +441,12 @@ def main():
         read_tsv(f"{out}/{level}.layout.tsv", figures, level)
         signal_layers(f"{build}/{level}/6_final.def", figures, level)
         scan_report(f"{build}/{level}/reports/scan_chains.txt", figures, level)
+    for level, ports in levels:
+        require(figures, [f"{level}.{key}" for key in ("outline_um", "core_um", "pins.north.count", "supply.VDD.shapes",
+                                                        "supply.VSS.shapes", "sram_gap_pin_side_um", "sram_gap_other_sides_um")]
+                + [f"{level}.port.{port}" for port in ports.split()])
     if "top" in args.parts:
-        require(figures, ["sqm_top.north_pin_gap_um", "sqm_top.channels_um", "sqm_top.sram_gap_pin_side_um"])
+        require(figures, ["sqm_top.north_pin_gap_um", "sqm_top.channels_um"])
 
     # Partition: the abstract's sinks and its sign-off
     if "partition" in args.parts:
