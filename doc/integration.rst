@@ -17,7 +17,7 @@ run. Release 2.0 is signed off by run ``signoff_18``. Run ``signoff_19`` built i
 empty build folder with ``make signoff``, from the main line at commit f1dd0e0, whose flow,
 constraints and RTL are those of the release commit d34565a. ``make measure-integration
 MEASURE_RUN=signoff_19`` measured the figures below in that build folder, from the final databases,
-the sign-off reports and the results of the project's own checks. ``signoff_19`` passed all 12
+the sign-off reports, the results of the project's own checks and the hand-off manifest. ``signoff_19`` passed all 12
 steps of ``make signoff``, and each of its sign-off and own-check figures that the run record of
 ``signoff_18`` gives came out the same.
 
@@ -403,6 +403,11 @@ manifest                           the run and commit that made each file, and i
 
 Take the views of one hand-off together. The manifest tells you which layouts they come from, and
 the top's views hold only with the partition's views of the same hand-off.
+
+``make handoff HANDOFF_RUN=signoff_19`` wrote 87 files from the build folder of ``signoff_19``.
+Its manifest names commit 523c23b, a working commit later than f1dd0e0, in a tree with
+uncommitted changes (``dirty``), since it records the checkout that ran the hand-off scripts. The
+layouts and sign-off results that it holds were built by ``signoff_19`` from commit f1dd0e0.
 
 Sign-off state
 --------------

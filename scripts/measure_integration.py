@@ -327,7 +327,7 @@ def checks(build, figures):
 
 
 def manifest(folder, figures):
-    """Take the hand-off's run, commits and file count from its manifest."""
+    """Take the hand-off's run, commits, tree state and file count from its manifest."""
     path = f"{folder}/manifest.tsv"
     lines = read_lines(path)
     if not lines or lines[0].split("\t") != ["file", "sha256", "bytes", "run", "commit", "tree", "source"]:
@@ -343,6 +343,7 @@ def manifest(folder, figures):
     figures.add("handoff.files", len(rows), path)
     figures.add("handoff.run", " ".join(sorted({row[3] for row in rows})), path)
     figures.add("handoff.commit", " ".join(sorted({row[4] for row in rows})), path)
+    figures.add("handoff.tree", " ".join(sorted({row[5] for row in rows})), path)
 
 
 def strap_estimate(figures):
