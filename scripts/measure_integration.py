@@ -104,8 +104,8 @@ def read_tsv(path, figures, prefix):
 
 
 def require(figures, keys):
-    """Fail on any figure that a session should have written and did not."""
-    missing = [key for key in keys if key not in figures.keys]
+    """Fail on any figure that a session should have written and did not, or wrote as none."""
+    missing = [key for key in keys if key not in figures.keys or figures.value(key) == "none"]
     if missing:
         raise Failure(f"figures not measured: {', '.join(missing)}")
 
@@ -300,11 +300,13 @@ def checks(build, figures):
     restarts = take(path, lines, r"\[edge \d+\] restart at E0",
                     r"\[edge \d+\] restart at E0 = \d+ from divider state \d: first rise of clk_smp at (.+), clk_meas at (.+),"
                     r" res_phase toggle at (.+), period across it clk_smp \d+, clk_meas \d+", None)
-    if len(restarts) != int(summary[1]):
+    # A restart is shown five edges on, unless a new restart was taken on that very edge
+    if not 0 < len(restarts) <= int(summary[1]):
         raise Failure(f"{path}: {len(restarts)} restart lines against {summary[1]} restarts in the summary")
     longest = take(path, lines, r"divider_phase: longest period of the run",
                    r"divider_phase: longest period of the run, clk_smp (\d+) cycles \(stated (\d+)\), clk_meas (\d+) cycles \(stated (\d+)\)")[0]
     figures.add("divider_phase.restarts", f"{summary[1]} states {summary[2]} {summary[3]} {summary[4]} {summary[5]}", path)
+    figures.add("divider_phase.restarts_shown", len(restarts), path)
     figures.add("divider_phase.ignored", summary[6], path)
     figures.add("divider_phase.first_rise", " ".join(sorted({text for match in restarts for text in match.groups()})), path)
     figures.add("divider_phase.longest_period", f"clk_smp {longest[1]} clk_meas {longest[3]}", path)
@@ -325,7 +327,7 @@ def checks(build, figures):
 
 
 def manifest(folder, figures):
-    """Take the hand-off's run, commits and file count from its manifest."""
+    """Take the hand-off's run, commits, tree state and file count from its manifest."""
     path = f"{folder}/manifest.tsv"
     lines = read_lines(path)
     if not lines or lines[0].split("\t") != ["file", "sha256", "bytes", "run", "commit", "tree", "source"]:
@@ -341,6 +343,7 @@ def manifest(folder, figures):
     figures.add("handoff.files", len(rows), path)
     figures.add("handoff.run", " ".join(sorted({row[3] for row in rows})), path)
     figures.add("handoff.commit", " ".join(sorted({row[4] for row in rows})), path)
+    figures.add("handoff.tree", " ".join(sorted({row[5] for row in rows})), path)
 
 
 def strap_estimate(figures):
@@ -439,8 +442,12 @@ def main():
         read_tsv(f"{out}/{level}.layout.tsv", figures, level)
         signal_layers(f"{build}/{level}/6_final.def", figures, level)
         scan_report(f"{build}/{level}/reports/scan_chains.txt", figures, level)
+    for level, ports in levels:
+        require(figures, [f"{level}.{key}" for key in ("outline_um", "core_um", "pins.north.count", "supply.VDD.shapes",
+                                                        "supply.VSS.shapes", "sram_gap_pin_side_um", "sram_gap_other_sides_um")]
+                + [f"{level}.port.{port}" for port in ports.split()])
     if "top" in args.parts:
-        require(figures, ["sqm_top.north_pin_gap_um", "sqm_top.channels_um", "sqm_top.sram_gap_pin_side_um"])
+        require(figures, ["sqm_top.north_pin_gap_um", "sqm_top.channels_um"])
 
     # Partition: the abstract's sinks and its sign-off
     if "partition" in args.parts:
