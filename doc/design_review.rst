@@ -328,7 +328,9 @@ and that section. Rows E1 to E9 are its findings, and the section states each fi
      - serious
      - Patch where the old and new functions part: one new driver on the first net of the
        route, buffers taken as wires when matching, and no repeater of a kept route removed.
-     - open: ECO run record (cells added and removed), sign-off of the ECO (electrical, slack)
+     - not followed: the ECO drives a new bit-15 net with nine repeaters of its own and removed
+       the old mux and its buffer (``runs/sqm_top_eco_1.rst``); electrical and slack pass in the
+       ECO's sign-off (``sqm_top_eco_1``). open on the plan's point
    * - E2
      - A database net is reused only if the fresh synthesis happens to have a net of the same
        function. Synthesis can fold the new terms into the bit-15 select and the read decode, so
@@ -337,7 +339,8 @@ and that section. Rows E1 to E9 are its findings, and the section states each fi
      - moderate
      - Write the new function over existing database nets, and set the limits as numbers: about
        15 logic cells, up to 10 delay cells, about 20 rerouted nets.
-     - open: goals of the ECO's sign-off configuration
+     - passed: 25 cells added, 0 resized, 134 nets rerouted against goals of 40, 5 and 160, set
+       before the ECO ran on the signed-off database (sign-off of ``sqm_top_eco_1``)
    * - E3
      - Only the D cone is copied, so the new flip-flop's reset and scan enable pins are left
        open: STATUS bit 11 is unknown after ``rst_n`` and chain 16 cannot shift. What a reset of
@@ -345,9 +348,10 @@ and that section. Rows E1 to E9 are its findings, and the section states each fi
      - serious
      - Reset pin on the net of the other status flags, scan enable on the chain neighbours' net;
        ``rst_n`` clears the bit and a reset of hclk alone keeps it.
-     - open: bench case alarm (``rst_n`` clears the bit, ``hresetn`` alone keeps it) on the RTL
-       and the final netlist, scan shift simulation on the ECO's netlist. The four-state
-       simulation checks control outputs only, so it does not cover this register's reset
+     - passed: bench case alarm (``rst_n`` clears the bit, ``hresetn`` alone keeps it) on the RTL
+       and, in gatesim, the final netlist, and the scan shift simulation on the ECO's netlist
+       (``sqm_top_eco_1``). The four-state simulation checks control outputs only, so it does
+       not cover this register's reset
    * - E4
      - The leaf nearest the status flags may sit below a clock gate. A W0 with an alarm posted
        while that gate is off gives the new flip-flop no edge, and the alarm is lost. No fallback
@@ -355,7 +359,9 @@ and that section. Rows E1 to E9 are its findings, and the section states each fi
      - serious
      - A leaf with no clock gate on its path from the clk_meas root and with room under the
        fanout limit; a farther leaf with hold repair if none nearby has room.
-     - open: ECO run record (leaf chosen and its path), bench on the final netlist (gatesim)
+     - passed: the leaf is a net of the top's register delay chains with one register and no
+       clock gate, 0.017 ns from the mean of the registers the flip-flop reads and feeds;
+       gatesim passes on the final netlist (``sqm_top_eco_1``)
    * - E5
      - Hold was repaired only on paths into the new flip-flop. It also launches into its chain
        neighbour and into ``read_data[11]``, and a leaf 0.2 ns earlier than the capturing one
@@ -363,28 +369,33 @@ and that section. Rows E1 to E9 are its findings, and the section states each fi
      - moderate
      - Check hold at the fast corner in both modes and setup at the slow corner on every endpoint
        in the fan-out of a changed net, of the new flip-flop and of the chosen leaf.
-     - open: sign-off of the ECO (slack), flat timing on the ECO's top
+     - passed: ECO endpoints hold +0.099 ns fast in both modes; sign-off slack of the ECO and
+       flat timing in all four sessions (``sqm_top_eco_1``)
    * - E6
      - A set term without the FIFO push sets the bit on every edge while the word counter rests
        at 0 with the last record's flags, so it can never be cleared.
      - moderate
      - Set on the push of word 0 with ``alarm`` 1, the push that opens the entry's clock gate.
-     - open: bench cases on ALARM_SEEN set, read and cleared
+     - passed: bench cases alarm and alarm_seen on the RTL and the final netlist
+       (``sqm_top_eco_1``)
    * - E7
      - What a read returns when it meets a set or a clear on one edge was not stated.
      - minor
      - State both outcomes in the interface document and test a read on the set edge and on the
        next one.
-     - open: interface document, bench cases
+     - passed: interface document (Registers), bench case alarm_seen (``sqm_top_eco_1``)
    * - E8
      - Joining an 877-register chain gives chains of 878 and 876 and lengthens every load.
      - minor
      - Join chain 16 (876 registers), so that all four top chains hold 877; state the new length
        wherever it is stated.
-     - open: scan shift simulation on the ECO's netlist, floorplan and scan check
+     - not followed: the new flip-flop took the nearest link, in chain 17 (878), and chain 19
+       lost the removed register (876); the longest load stays at 2,105. Scan shift simulation
+       passes (``sqm_top_eco_1``). open on the plan's point
    * - E9
      - Removed gates leave gaps in the rows, and rerouted long nets get no antenna repair.
      - moderate
      - Fill every empty site again, check antennas on the changed nets and repair them before
        the final route.
-     - open: sign-off of the ECO (DRC, antenna)
+     - passed: 287 fillers taken out or put back, one antenna repaired with two diodes; DRC and
+       antenna pass in the ECO's sign-off (``sqm_top_eco_1``)

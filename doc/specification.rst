@@ -1166,10 +1166,11 @@ name to find the changed and new ones. Each new function is then written over ne
 exist in the database: matching nets are found by simulating both netlists from the same random
 values on the registers, ports and macro outputs, with buffers and delay cells taken as wires. A
 wrong match cannot pass sign-off, because the final netlist is proved equal to the patched
-synthesis. The patch goes in where the old and new functions part. For bit 15 of the FIFO that is
-the start of the buffered ``rec_data[15]`` route, whose first net gets one new driver, so that the
-eight entries share it and the repeaters of the route stay. Gates left without a load are removed,
-but never a repeater of a route that is kept.
+synthesis. The plan put the patch where the old and new functions part, at the start of the buffered
+``rec_data[15]`` route, so that its repeaters would stay. In release 2.1 the ECO drives one new
+net from the engine to the eight FIFO entries instead, which the local repair buffers with nine
+repeaters of its own, and removes the old mux and its buffer. Gates left without a load are
+removed.
 
 From the RTL the change needs about 15 new logic cells: three for the OR of seven flags, one or
 two at the record mux, one for the W0 strobe, three for the next state of ``alarm_seen_flag`` with
@@ -1195,12 +1196,15 @@ flags is taken. If no leaf nearby has room, a farther one is taken and its path 
 The tree is not rebuilt. The flip-flop's reset pin goes on the net that resets the other status
 flags, and its scan enable on the net of its chain neighbours.
 
-The new flip-flop joins chain 16, which holds 876 registers against 877 in chains 17 to 19, so
-that all four top chains hold 877 and the longest load stays as long as in release 2.0. It goes
-between two neighbours on the ungated clk_meas tree where the chain passes nearest the register
-file, so that no lockup latch is needed. If chain 16 does not pass within reach, the nearest
-chain takes it and the run record gives the new lengths. The scan shift simulation, the interface
-and the integration notes state the new length.
+The register that held W0 bit 15 at 0 in release 2.0 (``u_engine.flags[15]``) has no load once
+the bit carries the alarm, so the ECO removes it and closes chain 19 around it. The new
+flip-flop joins the chain link that passes nearest the register file, between two neighbours on
+clk_meas, so that no lockup latch is needed. In release 2.1 that link is in chain 17, and the
+top's chains hold 876, 878, 877 and 876 registers against 876, 877, 877 and 877 in release 2.0.
+The longest load stays at the partitions' 2,105 registers. Chain 16, which would have kept all
+four top chains at 877, does not pass within reach of the register file. The scan shift
+simulation reads the lengths from the netlist, and the interface and the integration notes state
+them.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~

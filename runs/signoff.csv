@@ -35,3 +35,21 @@ sqm_top,setup_slack_ns,0.082156
 sqm_top,synth_cells,15075
 sqm_top,timed_endpoints,22441
 sqm_top,wire_length_um,4.44261e+06
+sqm_top-eco,bench_epoch_cycles,3427
+sqm_top-eco,bench_loaded_ns,102641
+sqm_top-eco,bench_readout_ns,108355
+sqm_top-eco,bench_sample_period_cycles,2
+sqm_top-eco,bench_satellites_correlated,16
+sqm_top-eco,cell_area_um2,458312
+sqm_top-eco,core_area_um2,1.14401e+07
+sqm_top-eco,die_area_um2,1.15815e+07
+sqm_top-eco,excepted_endpoints,268
+sqm_top-eco,exceptions,11
+sqm_top-eco,hold_slack_ns,0.0449
+sqm_top-eco,max_delays_ns,10
+sqm_top-eco,period_ns,5.714
+sqm_top-eco,power_mw,382.502
+sqm_top-eco,setup_slack_ns,0.081862
+sqm_top-eco,synth_cells,14982
+sqm_top-eco,timed_endpoints,22441
+sqm_top-eco,wire_length_um,4.45264e+06

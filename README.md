@@ -13,6 +13,16 @@ and all 12 steps pass. Every figure below comes from `signoff_18`, built from co
 unless its row says otherwise. The specification, interface, integration notes, test plan and
 design review are in `doc/`, and the run records in `runs/`.
 
+**Release 2.1 is revision 2** (W0 flag 15 `alarm`, STATUS bit 11 `ALARM_SEEN`, ID 0x02), built as
+an ECO on release 2.0's signed-off top database (`eco/`, `make sqm_top_eco-gds`; specification,
+Late change to revision 2). Its ECO run `sqm_top_eco_1` on the build of `signoff_19` (the rebuild
+of release 2.0, 12 of 12 steps passed with `signoff_18`'s figures) gives **SIGNOFF PASS for
+`sqm_top-eco`** (31 checks, frozen items and goals among them: 25 cells added, 7 removed, 0 resized
+or moved, 134 nets rerouted), setup +0.082 ns, hold +0.045 ns, 382.5 mW, and every own check
+passes on the ECO's top. Release 2.0 stays buildable from the same checkout: `make signoff`
+rebuilds it unchanged before the ECO. The figures below are release 2.0's; release 2.1's
+differences are in `runs/sqm_top_eco_1.rst` and the integration notes.
+
 ![The routed top of signoff_18: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_18_sqm_top_routed.png)
 
 ## Targets and results
@@ -55,10 +65,17 @@ check-clock-targets`.
   read them back with 172 of 172 checks passed.
 - The clock distribution's review rows K1 to K10 pass in `signoff_18`. The on-chip variation on
   crossings is budgeted from the latest sinks (0.47 ns at the slow corner, 0.457 ns measured).
-- `.ci/run` passes all 11 steps in 680 s on commit 93639a7.
+- `.ci/run` passes all 11 steps in 680 s on commit 93639a7. With the ECO's configuration (lock,
+  design, bench and mutants of the patched copy, and its RTL simulations) `make ci` passed 15 of 15
+  in 765 s on the integration branch before its last merges.
 
 ## What is open
 
+- Release 2.1 has not had one `make signoff` from a clean checkout: its steps ran one by one from
+  their make targets on the build of `signoff_19`, so the release run and its wall time (aim five
+  and a half hours) are still to come. The ECO commit is named in `runs/sqm_top_eco_1.rst`.
+- The ECO took the nearest chain link (chain 17 to 878 registers, chain 19 to 876) and drove a new
+  buffered bit-15 net instead of keeping the old route, against the plan's review rows E1 and E8.
 - Flat setup at the slow corner is met by +0.044 ns on clk_core, the thinnest margin of the
   hierarchy.
 - The flow and the project's own checks time with the kit's cell Liberty (revision 0.1.4) and
@@ -117,7 +134,9 @@ simulations. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make place` | both levels through detailed placement, into `build/` |
 | `make gds` | both levels to GDS, with the partition's abstract between them |
-| `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each, then every own check; the last line counts them |
+| `make signoff` | release 2.0 to GDS from a clean checkout, then the ECO of release 2.1 beside the top's sign-off, the sign-off command on the partition and both tops, then every own check on both tops; the last line counts them |
+| `make sqm_top_eco-gds` | release 2.1: the patched copy (`make eco-source`), its synthesis and the ECO on release 2.0's final top, into `build/sqm_top_eco` |
+| `TOP_LEVEL=sqm_top_eco` | points the own checks, `handoff` and `check-handoff` at the ECO's top |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, into `build/handoff` |
 | `make check-handoff` | reads every hand-off view back with the tool that takes it |
 | `make check-crossings check-flat-timing check-clock-targets` | the crossing report, flat timing of the hierarchy, and utilization, skew and insertion delay |
