@@ -4,7 +4,7 @@ ECO to revision 2 on release 2.0's top
 The late change to revision 2 (specification, Late change to revision 2) adds W0 flag 15
 ``alarm``, STATUS bit 11 ``ALARM_SEEN`` and ID revision 0x02. ``make sqm_top_eco-gds`` ran it on
 the signed-off top database of the release 2.0 rebuild ``signoff_19`` (``build/sqm_top/6_final.odb``)
-at four threads, from commit 4316ec6 of the ECO's branch, on 24 December 2026 from 06:01. The
+at four threads, from commit ae8e731, on 24 December 2026 from 06:01. The
 patched copy, its synthesis and the change session took 1,658 s, the GDS 9 s.
 
 Change and cones
