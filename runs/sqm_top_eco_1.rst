@@ -126,3 +126,8 @@ is not measured. The ECO took the nearest chain link and kept no existing route 
 ``rec_data[15]``, against the plan (review rows E1 and E8). The change in the skew within clk_smp
 (0.435 to 0.452 ns) comes from held clock nets that the router released, and was not traced
 further.
+
+The routed layout of the ECO's top is ``runs/sqm_top_eco_1_routed.png``, written by
+``flow/stages/picture.tcl`` from ``build/sqm_top_eco/6_final.def`` (the ``pictures-routed``
+target names the two levels of release 2.0 alone, so it was run by hand with
+``BLOCK=sqm_top_eco``).
