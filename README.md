@@ -65,9 +65,9 @@ check-clock-targets`.
   read them back with 172 of 172 checks passed.
 - The clock distribution's review rows K1 to K10 pass in `signoff_18`. The on-chip variation on
   crossings is budgeted from the latest sinks (0.47 ns at the slow corner, 0.457 ns measured).
-- `.ci/run` passes all 11 steps in 680 s on commit 93639a7. With the ECO's configuration (lock,
-  design, bench and mutants of the patched copy, and its RTL simulations) `make ci` passed 15 of 15
-  in 765 s on the integration branch before its last merges.
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 15 steps in 544 s on commit
+  9e2a4f7, the ECO's configuration among them (lock, design, bench and mutants of the patched
+  copy, and its RTL simulations).
 
 ## What is open
 
