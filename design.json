@@ -98,7 +98,9 @@
       "+case=registers",
       "+case=reset_bus",
       "+case=reset_core",
-      "+case=cmc_wrap"
+      "+case=cmc_wrap",
+      "+case=alarm",
+      "+case=alarm_seen"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,8 +48,18 @@ events.hex
     32 as 31, with div_sync raised during the reset and held high until
        after the first clk_core edge at which the released port register
        takes it. The divided clocks must then restart from that edge
+    40 ALARM_SEEN trial number data[7:0]: with res_ready low since before the
+       mark and the engine waiting for room in the result FIFO, the bench
+       accesses STATUS (a read, or a write of 1 to ALARM_SEEN) and raises
+       res_ready a chosen number of clk_meas edges before or after the
+       access reaches the register file. The model takes it as no bus action,
+       and an op 11 at the same sample stands for the rise of res_ready
+    41 STATUS read after an op 40 trial, whose ALARM_SEEN bit the bench judges
+       against the trial, not against the model
     7F marker, no bus action; data 1 marks the workload's fully loaded epoch
-       mark, data 2 the start of its read-out
+       mark, data 2 the start of its read-out, and data 3 asks the bench to
+       see, by the end of the run, records with each of flags 4 to 10 alone
+       and a record with a valid band and none of them
     FF end of stimulus, on the last sample
     == ================================================================
 
@@ -76,7 +86,8 @@ Timing rules of the stimulus
     only words with a dump count above zero. res_ready goes low only while the
     engine is idle, and no code epoch comes 100 to 160 samples after its slot's
     previous dump, where the merge rule would be tight, unless the case places
-    one exactly 127 or 128 samples after it to test that rule.
+    one exactly 127 or 128 samples after it to test that rule. A write of 1 to
+    ALARM_SEEN falls outside the engine's activity as well.
 
     A stream may end while the engine still works on the last epoch. The bench
     then goes on launching zero samples with no epoch mark, and the model runs
@@ -113,7 +124,13 @@ MERGE_ZONE = (100, 160)
 DENSE_CLEAR = 150             # samples from a code epoch to a mark of a short engine-off epoch
 HCLK_PER_SAMPLE = 11.428 / 20.0
 
-BUS_SAMPLES = {OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
+OP_ALARM_TRIAL = 0x40
+OP_ALARM_RESULT = 0x41
+TRIAL_SAMPLES = 100           # samples of an op 40, from its sample to the access's end
+THRESHOLDS = ("DIV_THRESH", "GRAD_THRESH", "RATIO_THRESH", "DEF_THRESH")
+THRESHOLD_OFF = 0xFFFFFFFF
+
+BUS_SAMPLES = {OP_ALARM_TRIAL: TRIAL_SAMPLES, OP_ALARM_RESULT: ACCESS, OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
                OP_WRITE_ERROR: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_CORE_RESET: ACCESS,
                OP_CORE_RESET_SYNC: ACCESS}
 RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC)
@@ -178,6 +195,7 @@ class Case:
     length: int = 0
     l5_lead: object = None
     boundaries: dict = field(default_factory=dict)
+    alarm_flags: dict = field(default_factory=dict)
 
     def __post_init__(self):
         self.random = np.random.default_rng(self.seed)
@@ -227,6 +245,18 @@ class Case:
     def core_reset(self, cycles, address, hold_div_sync=False):
         self._add(OP_CORE_RESET_SYNC if hold_div_sync else OP_CORE_RESET, address, cycles)
         self.cursor += cycles // 2 + 20
+
+    def alarm_trial(self, number):
+        sample = self.cursor
+        self._add(OP_ALARM_TRIAL, reg.STATUS, number)
+        self.events.append(Event(sample, OP_READY_HIGH))
+
+    def alarm_result(self):
+        self._add(OP_ALARM_RESULT, reg.STATUS)
+
+    def expect_alarm_flags(self, epoch, satellite, flags):
+        """Require a record's flags 4 to 10, given as a list of bit numbers."""
+        self.alarm_flags[(epoch, satellite)] = sum(1 << bit for bit in flags)
 
     def marker(self, identity, sample):
         self.events.append(Event(sample, OP_MARKER, 0, identity))
@@ -428,8 +458,12 @@ def validate(case, events, trace):
                 problems.append(label + " is near the slot's code epoch at %d" % epochs[0])
 
         # Keep engine settings and results still while the engine runs
-        sensitive = (event.op in (OP_WRITE, OP_WRITE_BYTE, OP_WRITE_HALF) and address in ENGINE_WRITES) \
-            or (event.op == OP_READ and address in ENGINE_READS) \
+        write = event.op in (OP_WRITE, OP_WRITE_BYTE, OP_WRITE_HALF)
+        size = {OP_WRITE: 4, OP_WRITE_BYTE: 1, OP_WRITE_HALF: 2}.get(event.op, 4)
+        clears_alarm = write and (address & 0xFFC) == reg.STATUS \
+            and event.data & reg.lane_mask(address, size) & reg.ALARM_SEEN
+        sensitive = (write and address in ENGINE_WRITES) or clears_alarm \
+            or (event.op in (OP_READ, OP_ALARM_RESULT) and address in ENGINE_READS) \
             or event.op in RESET_OPS + (OP_READY_LOW,)
         for start, end in engine_windows:
             if first <= end + GUARD and last >= start:
@@ -474,6 +508,23 @@ def validate(case, events, trace):
     return problems
 
 
+def check_alarm_flags(case, records):
+    """Compare flags 4 to 10 of the records that the case names with what it asked for."""
+    problems = []
+    found = {}
+    for index in range(0, len(records), 4):
+        word = records[index]
+        found[(word >> 48 & 0xFFFF, word >> 40 & 0xF)] = word & 0x07F0
+    for (epoch, satellite), flags in sorted(case.alarm_flags.items()):
+        seen = found.get((epoch, satellite))
+        if seen is None:
+            problems.append("%s: no record of satellite %d in epoch %d" % (case.name, satellite, epoch))
+        elif seen != flags:
+            problems.append("%s: satellite %d in epoch %d has flags 4 to 10 of %03X, expected %03X"
+                            % (case.name, satellite, epoch, seen >> 4, flags >> 4))
+    return problems
+
+
 @dataclass
 class Outcome:
     case: Case
@@ -501,6 +552,7 @@ def run_case(case):
     except ModelError as error:
         raise CaseError("%s: %s" % (case.name, error))
     problems = validate(case, events, trace)
+    problems += check_alarm_flags(case, chip.records)
     if problems:
         raise CaseError("\n".join(problems))
     return Outcome(case, events, chip.records, chip.lti_words, trace, words)
@@ -1080,5 +1132,137 @@ def case_cmc_wrap(num_taps):
     return case
 
 
+def set_thresholds(case, active=()):
+    """Write the four flag thresholds, 0 for the named ones so that any metric but 0 sets their flags."""
+    for name in THRESHOLDS:
+        case.write(reg.ADDRESS[name], 0 if name in active else THRESHOLD_OFF)
+
+
+def case_alarm(num_taps):
+    case = Case("alarm", "the alarm flag from each of its seven sources alone and from none, ALARM_SEEN set, "
+                "read and cleared, and a reset of each domain alone while it is set", 13, num_taps)
+    spacing = 5000
+    first = case.first_mark(5 * 4 + 5 + 1)
+    case.marks = [first + index * spacing for index in range(5)]
+    setup_engine(case, [(name, THRESHOLD_OFF) for name in THRESHOLDS])
+
+    # Run satellite 0 on L1 alone, its code rate off its carrier so that the code-minus-carrier
+    # moves, satellite 5 on L5 alone at half the tap rate, satellite 6 on L5 alone with its first
+    # code epoch in epoch 4, and satellite 10 on both bands with its first L5 code epoch in epoch 5
+    case.track(0, 0, first, extra_code_freq=-50_000)
+    case.track(5, 1, first, slow=True, epoch_after=1500)
+    case.track(6, 1, first, epoch_after=case.marks[2] - first + 1500)
+    case.track(10, 0, first)
+    case.track(10, 1, first, epoch_after=case.marks[3] - first + 600)
+    case.marker(3, first)
+
+    # End satellite 5's first L5 code period in epoch 2 and its second in epoch 3. Its third ends
+    # in epoch 66, by a write placed once the marks in between are known.
+    code_epoch = case.programs[(5, 1)].code_epochs(case.marks[1])[0]
+    case.at(first + 600)
+    case.shorten_next_period(5, 1, case.marks[1] + 1500 - code_epoch)
+    second_code_epoch = case.marks[1] + 1500
+
+    # Epoch 2 sets no flag, epoch 3 the divergence flags alone
+    for satellite in (0, 5, 10):
+        case.expect_alarm_flags(2, satellite, [])
+    case.at(case.quiet(1))
+    case.read(reg.STATUS)
+    set_thresholds(case, ("DIV_THRESH",))
+    case.expect_alarm_flags(3, 0, [4])
+    case.expect_alarm_flags(3, 5, [5])
+
+    # Read ALARM_SEEN, write 0 and a byte lane without it, then clear it; epoch 4 sets the ratio flags
+    case.at(case.quiet(2))
+    case.read(reg.STATUS)
+    case.write(reg.STATUS, 0)
+    case.read(reg.STATUS)
+    case.write_byte(reg.STATUS, 0xFFFFFFFF)
+    case.read(reg.STATUS)
+    case.write_byte(reg.STATUS + 1, reg.ALARM_SEEN)
+    case.read(reg.STATUS)
+    set_thresholds(case, ("RATIO_THRESH",))
+    case.expect_alarm_flags(4, 0, [8])
+    case.expect_alarm_flags(4, 6, [9])
+
+    # Reset the bus alone with ALARM_SEEN set, then set the deformation flag alone in epoch 5
+    case.at(case.quiet(3))
+    case.read(reg.STATUS)
+    case.bus_reset(25, reg.STATUS)
+    set_thresholds(case, ("DEF_THRESH",))
+    case.expect_alarm_flags(5, 10, [10])
+    case.expect_alarm_flags(5, 0, [])
+
+    # Clear ALARM_SEEN and turn the engine off for 60 short epochs, so that epoch 66 reads the
+    # history entries of epoch 2. Keep each mark clear of the code epochs before it.
+    case.at(case.quiet(4))
+    case.read(reg.STATUS)
+    case.write(reg.STATUS, reg.ALARM_SEEN)
+    case.read(reg.STATUS)
+    set_thresholds(case, ("GRAD_THRESH",))
+    case.write(reg.CTRL, 0)
+    limit = case.bus_free() + 60 * 4 * DENSE_CLEAR + 20000
+    code_epochs = sorted(e for key, program in case.programs.items() if key != (5, 1)
+                         for e in program.code_epochs(limit))
+    code_epochs = sorted(code_epochs + [code_epoch, second_code_epoch])
+    mark = place_mark(case, int(math.ceil((case.bus_free() + GUARD) / 100.0)) * 100, code_epochs)
+    for _ in range(59):
+        mark = place_mark(case, mark + DENSE_CLEAR, code_epochs)
+
+    # Turn the engine on again, end satellite 5's third L5 code period in epoch 66 and let every
+    # L1 slot dump in it; epoch 66 sets the gradient flags alone
+    case.at(mark + GUARD + 1)
+    case.read(reg.STATUS)
+    case.write(reg.CTRL, 1)
+    third_code_epoch = mark + 1200
+    case.at(code_epoch + 300)
+    case.shorten_next_period(5, 1, third_code_epoch - second_code_epoch)
+    last = place_mark(case, max(case.bus_free() + GUARD, third_code_epoch + 400, mark + 2300),
+                      code_epochs + [third_code_epoch])
+    epoch = len(case.marks)
+    case.expect_alarm_flags(epoch, 0, [6])
+    case.expect_alarm_flags(epoch, 5, [7])
+
+    # Reset the synchronous family alone with ALARM_SEEN set, and read it cleared
+    case.at(case.quiet(len(case.marks) - 1))
+    case.read(reg.STATUS)
+    case.core_reset(40, reg.STATUS)
+    case.read(reg.STATUS)
+    case.read(reg.ID)
+    case.finish()
+    return case
+
+
+def case_alarm_seen(num_taps):
+    case = Case("alarm_seen", "a STATUS access swept across the clk_meas edge on which the engine posts an "
+                "alarm record, to set and clear ALARM_SEEN on one edge", 14, num_taps)
+    trials = 8
+    spacing = 4600
+    first = case.first_mark(4 + 5 + 1)
+    case.marks = [first]
+    setup_engine(case, [(name, 0 if name == "RATIO_THRESH" else THRESHOLD_OFF) for name in THRESHOLDS])
+
+    # Run satellite 2 on L1 alone, so that its record, the third of each epoch, carries the alarm,
+    # and its commit waits for room while the two records before it fill the result FIFO
+    case.track(2, 0, first)
+    code_epochs = case.programs[(2, 0)].code_epochs(first + (trials + 2) * spacing)
+
+    # Hold res_ready low across each mark and let the bench raise it within 1,000 samples of the
+    # mark, then clear ALARM_SEEN again once the engine is done
+    for number in range(trials):
+        mark = place_mark(case, case.marks[-1] + spacing, code_epochs)
+        case.at(mark - 300)
+        case.ready_low()
+        case.at(mark + 880)
+        case.alarm_trial(number)
+        case.expect_alarm_flags(len(case.marks), 2, [8])
+        case.at(mark + 880 + engine_samples(1) + GUARD + 1)
+        case.alarm_result()
+        case.write(reg.STATUS, reg.ALARM_SEEN)
+        case.read(reg.STATUS)
+    case.finish()
+    return case
+
+
 CASES = (case_workload, case_reset_core, case_reset_bus, case_backpressure, case_merge, case_align, case_data_bits,
-         case_loop, case_registers, case_cmc_wrap)
+         case_loop, case_registers, case_cmc_wrap, case_alarm, case_alarm_seen)

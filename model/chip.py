@@ -229,6 +229,10 @@ class Chip:
                                         partition.counts[old_buffer][slot]))
             words, error = self.engine.satellite(epoch, satellite, inputs, settings, registers.overrun)
             self.records.extend(words)
+            if words[0] & (1 << 15):
+                if not registers.sat & reg.ALARM_SEEN:
+                    self.trace.sat_sets.append(sample)
+                registers.sat |= reg.ALARM_SEEN
             loop_error = s32(loop_error + error)
 
         # Close the loop

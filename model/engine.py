@@ -172,6 +172,8 @@ class Engine:
                 l1.divergence_flag, l5.divergence_flag, l1.gradient_flag, l5.gradient_flag,
                 l1.ratio_flag, l5.ratio_flag, deform, l1.init_before, l5.init_before,
                 l1.history_ok, l5.history_ok]
+        alarm = any(bits[4:11])
+        bits.append(alarm)
         flags = sum(int(bool(bit)) << i for i, bit in enumerate(bits))
 
         # Combine the bands

@@ -44,6 +44,8 @@ ENGINE_SETTINGS = {address for name, address, _, _ in SETTINGS if 0x020 <= addre
 
 SAT_LO = 1 << 8
 SAT_HI = 1 << 9
+ALARM_SEEN = 1 << 11
+REVISION = 0x02
 
 
 def lane_mask(address, size):
@@ -90,13 +92,13 @@ class RegisterFile:
             old = self.values[address]
             self.values[address] = ((old & ~mask) | (data & mask)) & bits
         elif address == STATUS:
-            self.sat &= ~(data & mask & (SAT_LO | SAT_HI))
+            self.sat &= ~(data & mask & (SAT_LO | SAT_HI | ALARM_SEEN))
 
     def read(self, address, lti_word=None):
         """Return a register's value; an LTI_DATA_LO read takes the fetched word."""
         address &= 0xFFC
         if address == ID:
-            return 0x53510100 | (self.num_taps & 0xF)
+            return 0x53510000 | (REVISION << 8) | (self.num_taps & 0xF)
         if address == STATUS:
             return (self.epoch_count << 16) | self.sat | self.overrun
         if address == ALIGN_PHASE:

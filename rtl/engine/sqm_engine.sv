@@ -39,6 +39,7 @@ module sqm_engine (
   output logic [15:0] epoch_count,
   output logic        rec_valid,
   output logic [63:0] rec_data,
+  output logic        alarm_posted,
   input  logic [3:0]  fifo_free
 );
 
@@ -61,6 +62,7 @@ module sqm_engine (
   logic [1:0]  history_full;
   logic [1:0]  copy;
   logic [15:0] flags;
+  logic        alarm;
   logic [63:0] record_smoothed;
   logic [63:0] record_combined;
   logic [63:0] record_tests;
@@ -176,15 +178,21 @@ module sqm_engine (
 
   assign lti_part = satellite[3:2];
 
+  // Raise the alarm on any failed test
+  assign alarm = |flags[10:4];
+
   // Send the record, header first
   always_comb begin
     case (record_word)
-      2'd0: rec_data = {epoch_number, 4'b0, satellite, overrun_count, 16'b0, flags};
+      2'd0: rec_data = {epoch_number, 4'b0, satellite, overrun_count, 16'b0, alarm, flags[14:0]};
       2'd1: rec_data = record_smoothed;
       2'd2: rec_data = record_combined;
       default: rec_data = record_tests;
     endcase
   end
+
+  // Mark the edge that posts the header of an alarmed record
+  assign alarm_posted = rec_valid && (record_word == 2'd0) && alarm;
 
   // Keep two copies of three filter-state words for each satellite and band
   sqm_sram_256x64 u_state_ram (

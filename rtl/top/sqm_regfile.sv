@@ -18,6 +18,7 @@ module sqm_regfile (
   input  logic [15:0] epoch_count,
   input  logic        saturated_low,
   input  logic        saturated_high,
+  input  logic        alarm_posted,
   input  logic [31:0] epoch_phase,
   input  logic [1:0]  epoch_window,
   output logic        engine_en,
@@ -79,6 +80,7 @@ module sqm_regfile (
   logic [1:0]       window_copy;
   logic             saturated_low_flag;
   logic             saturated_high_flag;
+  logic             alarm_seen_flag;
   logic [31:0]      lti_high;
   logic [2:0]       align_offset;
 
@@ -343,17 +345,19 @@ module sqm_regfile (
     .value       (lti_high)
   );
 
-  // Set the saturation flags from the aligner and clear them by writing
-  // ones, with a set in the same cycle winning
+  // Set the saturation flags from the aligner and the alarm flag from the
+  // engine, and clear them by writing ones, with a set in the same cycle winning
   assign status_clear = lanes[STATUS][1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       saturated_low_flag  <= 1'b0;
       saturated_high_flag <= 1'b0;
+      alarm_seen_flag     <= 1'b0;
     end else begin
       saturated_low_flag  <= saturated_low | (saturated_low_flag & ~(status_clear & access_data[8]));
       saturated_high_flag <= saturated_high | (saturated_high_flag & ~(status_clear & access_data[9]));
+      alarm_seen_flag     <= alarm_posted | (alarm_seen_flag & ~(status_clear & access_data[11]));
     end
   end
 
@@ -376,9 +380,9 @@ module sqm_regfile (
   // Read by word address
   always_comb begin
     case (word)
-      ID:            access_read_value = {16'h5351, 8'h01, 4'h0, 4'(sqm_pkg::NUM_TAPS)};
+      ID:            access_read_value = {16'h5351, 8'h02, 4'h0, 4'(sqm_pkg::NUM_TAPS)};
       CTRL:          access_read_value = {30'd0, control};
-      STATUS:        access_read_value = {epoch_count, 5'd0, engine_busy,
+      STATUS:        access_read_value = {epoch_count, 4'd0, alarm_seen_flag, engine_busy,
                                           saturated_high_flag, saturated_low_flag, overrun_count};
       ALIGN_RATE:    access_read_value = align_rate;
       ALIGN_PHASE:   access_read_value = phase_copy;

@@ -139,6 +139,7 @@ module sqm_top (
   logic [15:0]      epoch_count;
   logic             rec_valid;
   logic [63:0]      rec_data;
+  logic             alarm_posted;
   logic [3:0]       fifo_free;
 
   // Make the clocks and resets
@@ -471,6 +472,7 @@ module sqm_top (
     .epoch_count     (epoch_count),
     .rec_valid       (rec_valid),
     .rec_data        (rec_data),
+    .alarm_posted    (alarm_posted),
     .fifo_free       (fifo_free)
   );
 
@@ -567,6 +569,7 @@ module sqm_top (
     .epoch_count       (epoch_count),
     .saturated_low     (saturated_low),
     .saturated_high    (saturated_high),
+    .alarm_posted      (alarm_posted),
     .epoch_phase       (epoch_phase),
     .epoch_window      (epoch_window),
     .engine_en         (engine_en),
