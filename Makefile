@@ -187,18 +187,12 @@ ci_cases = rm -rf $(CI_CASES) && mkdir -p $(CI_CASES)/rtl/common $(CI_CASES)/tes
 ci_documents = mkdir -p $(CI_DIR)/doc && for file in doc/*.rst; do \
   echo "$$file"; python3 -m docutils --halt=warning --report=warning $$file $(CI_DIR)/doc/$$(basename $$file .rst).html || exit 1; done
 
-# The sign-off runs simulate while the flow places, each with its own threads. The ECO's
-# patched copy, its sign-off steps and its RTL simulations go beside them.
+# The sign-off runs simulate while the flow places, each with its own threads
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
 	@( $(call ci_step,signoff_sqm_corr,signoff run signoff/sqm_corr.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_corr.ci); \
 	  $(call ci_step,signoff_sqm_top,signoff run signoff/sqm_top.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_top.ci); \
 	  touch $(CI_DIR)/signoff.done ) &
-	@( $(call ci_step,eco-source,$(MAKE) --no-print-directory eco-source); \
-	  $(call ci_step,signoff_sqm_top_eco,signoff run signoff/sqm_top_eco.toml --only $(SIGNOFF_STEPS) --out $(BUILD_ROOT)/signoff/sqm_top_eco.ci); \
-	  $(call ci_step,eco_divider_phase,scripts/divider_phase.sh --source $(BUILD_ROOT)/eco/src --out $(BUILD_ROOT)/checks_eco/divider_phase); \
-	  $(call ci_step,eco_reset_x,scripts/reset_x.sh --source $(BUILD_ROOT)/eco/src --out $(BUILD_ROOT)/checks_eco/reset_x); \
-	  touch $(CI_DIR)/eco.done ) &
 	@$(call ci_step,ci-flow,$(MAKE) --no-print-directory ci-flow)
 	@$(call ci_step,ci-early,$(MAKE) --no-print-directory ci-early)
 	@$(call ci_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan ABSTRACT_SOURCE=3_place.odb)
@@ -208,40 +202,30 @@ ci:
 	@$(call ci_step,documents,$(ci_documents))
 	@$(call ci_step,divider_phase,scripts/divider_phase.sh)
 	@$(call ci_step,reset_x,scripts/reset_x.sh)
-	@while [ ! -f $(CI_DIR)/signoff.done ] || [ ! -f $(CI_DIR)/eco.done ]; do sleep 10; done
+	@while [ ! -f $(CI_DIR)/signoff.done ]; do sleep 10; done
 	@passed=$$(grep -c '^passed' $(CI_DIR)/outcomes); \
 	failed=$$(grep -c '^failed' $(CI_DIR)/outcomes); \
 	echo "ci: $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Top level that the own checks judge. TOP_LEVEL=sqm_top_eco takes the ECO's database, the
-# RTL and benches of its patched copy, and writes the results to a checks folder of its own.
-TOP_LEVEL ?= sqm_top
-TOP_DIR := $(BUILD_ROOT)/$(TOP_LEVEL)
-ifeq ($(TOP_LEVEL),sqm_top)
-CHECK_SOURCE := .
-CHECKS_DIR := $(BUILD_ROOT)/checks
-else
-CHECK_SOURCE := $(BUILD_ROOT)/eco/src
-CHECKS_DIR := $(BUILD_ROOT)/checks_eco
-endif
-
 # The project's own simulations: divider phase on the RTL and on the final netlists
 # with their clock trees, scan shift through every chain of the final netlists,
 # four-state reset on the RTL and the synthesized netlists
-check-divider-phase: $(TOP_LEVEL)-final
-	scripts/divider_phase.sh --source $(CHECK_SOURCE) --out $(CHECKS_DIR)/divider_phase
-	scripts/divider_phase.sh --source $(CHECK_SOURCE) --netlist $(TOP_DIR)/6_final.v --partition $(sqm_corr_DIR)/6_final.v \
+CHECKS_DIR := $(BUILD_ROOT)/checks
+
+check-divider-phase: sqm_top-final
+	scripts/divider_phase.sh --out $(CHECKS_DIR)/divider_phase
+	scripts/divider_phase.sh --netlist $(sqm_top_DIR)/6_final.v --partition $(sqm_corr_DIR)/6_final.v \
 	  --verilator --out $(CHECKS_DIR)/divider_phase_netlist
 
-check-scan-shift: sqm_corr-final $(TOP_LEVEL)-final
-	scripts/scan_shift.py --source $(CHECK_SOURCE) --top-netlist $(TOP_DIR)/6_final.v \
+check-scan-shift: sqm_corr-final sqm_top-final
+	scripts/scan_shift.py --top-netlist $(sqm_top_DIR)/6_final.v \
 	  --partition-netlist $(sqm_corr_DIR)/6_final.v --out $(CHECKS_DIR)/scan_shift
 
-check-reset-x: sqm_corr-synth $(TOP_LEVEL)-synth
-	scripts/reset_x.sh --source $(CHECK_SOURCE) --out $(CHECKS_DIR)/reset_x
-	scripts/reset_x.sh --source $(CHECK_SOURCE) --netlist --top $(TOP_DIR)/1_synth.v \
+check-reset-x: sqm_corr-synth sqm_top-synth
+	scripts/reset_x.sh --out $(CHECKS_DIR)/reset_x
+	scripts/reset_x.sh --netlist --top $(sqm_top_DIR)/1_synth.v \
 	  --partition $(sqm_corr_DIR)/1_synth.v --out $(CHECKS_DIR)/reset_x_netlist
 
 clean-flow:
@@ -250,6 +234,4 @@ clean-flow:
 # Sign-off of both levels and the project's own checks
 include make/checks.mk
 include make/handoff.mk
-include make/eco_source.mk
-include make/eco_flow.mk
 include make/measure.mk

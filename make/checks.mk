@@ -1,10 +1,9 @@
 # Sign-off and own checks
 
 # Sign-off output folders that the own checks read, the partition's abstract that times
-# the top alone, the top's constraints, and the placed databases that utilization is held
-# to. The ECO places no design of its own, so the release's placement stands for its top.
+# the top alone, the top's constraints, and the placed databases that utilization is held to
 PARTITION_RUN ?= $(BUILD_ROOT)/signoff/sqm_corr.full
-TOP_RUN ?= $(BUILD_ROOT)/signoff/$(TOP_LEVEL).full
+TOP_RUN ?= $(BUILD_ROOT)/signoff/sqm_top.full
 PARTITION_ABSTRACT_DIR ?= $(sqm_corr_DIR)
 TOP_CONSTRAINTS ?= constraints/sqm_top
 PARTITION_PLACED ?= $(sqm_corr_DIR)/3_place.odb
@@ -62,7 +61,7 @@ check-clock-targets:
 # Rebuild every level to GDS, sign off each and run every own check. Each step runs even
 # after a failure, and the last line counts them. Sign-off's OPEN verdict counts as run,
 # since its open items stand in signoff/pending.
-SIGNOFF_LOG_DIR := $(BUILD_ROOT)/checks/signoff
+SIGNOFF_LOG_DIR := $(CHECKS_DIR)/signoff
 
 # Run one step with its log; arguments: name, command
 define signoff_step
@@ -87,45 +86,25 @@ endef
 
 # Threads of each part, pinned so that a run repeats exactly: the partition's build alone,
 # then its sign-off run beside the top's build, then the top's sign-off run beside the
-# simulations of the final netlists and the ECO's build, then the ECO's sign-off run beside
-# its simulations
+# simulations of the final netlists
 PARTITION_THREADS ?= 12
 PARTITION_SIGNOFF_JOBS ?= 4
 TOP_THREADS ?= 10
 TOP_SIGNOFF_JOBS ?= 8
-ECO_THREADS ?= 4
-ECO_SIGNOFF_JOBS ?= 8
-
-# The ECO's sign-off folder, and the settings that point a sub-make's own checks at the ECO's
-# top. TOP_RUN is given too, since this make exports the release's.
-ECO_RUN ?= $(BUILD_ROOT)/signoff/sqm_top_eco.full
-ECO_CHECKS := TOP_LEVEL=sqm_top_eco TOP_RUN=$(ECO_RUN)
-
-# Steps of the own checks are named after the top they judge
-STEP_PREFIX := $(if $(filter sqm_top,$(TOP_LEVEL)),,$(TOP_LEVEL)-)
 
 signoff:
-	@test "$(TOP_LEVEL)" = sqm_top || { echo "signoff: the run judges both tops; leave TOP_LEVEL unset"; exit 1; }
 	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR) && date +%s > $(SIGNOFF_LOG_DIR)/start
 	@$(call signoff_step,sqm_corr-gds,$(MAKE) --no-print-directory sqm_corr-gds THREADS=$(PARTITION_THREADS))
 	@$(call signoff_step,sqm_corr-abstract,$(MAKE) --no-print-directory sqm_corr-abstract THREADS=$(PARTITION_THREADS))
 	@( $(MAKE) --no-print-directory signoff-partition THREADS=$(PARTITION_SIGNOFF_JOBS); touch $(SIGNOFF_LOG_DIR)/partition.done ) &
 	@$(call signoff_step,sqm_top-gds,$(MAKE) --no-print-directory sqm_top-gds THREADS=$(TOP_THREADS))
 	@while [ ! -f $(SIGNOFF_LOG_DIR)/partition.done ]; do sleep 30; done
-	@( $(MAKE) --no-print-directory signoff-eco-build THREADS=$(ECO_THREADS); touch $(SIGNOFF_LOG_DIR)/eco_build.done ) &
 	@( $(MAKE) --no-print-directory signoff-simulations; touch $(SIGNOFF_LOG_DIR)/simulations.done ) &
 	@$(call signoff_level,sqm_top,$(TOP_RUN),$(TOP_SIGNOFF_JOBS))
 	@while [ ! -f $(SIGNOFF_LOG_DIR)/simulations.done ]; do sleep 30; done
 	@$(call signoff_step,check-crossings,$(MAKE) --no-print-directory check-crossings)
 	@$(call signoff_step,check-flat-timing,$(MAKE) --no-print-directory check-flat-timing)
 	@$(call signoff_step,check-clock-targets,$(MAKE) --no-print-directory check-clock-targets)
-	@while [ ! -f $(SIGNOFF_LOG_DIR)/eco_build.done ]; do sleep 30; done
-	@( $(MAKE) --no-print-directory signoff-simulations $(ECO_CHECKS); touch $(SIGNOFF_LOG_DIR)/eco_simulations.done ) &
-	@$(call signoff_level,sqm_top_eco,$(ECO_RUN),$(ECO_SIGNOFF_JOBS))
-	@while [ ! -f $(SIGNOFF_LOG_DIR)/eco_simulations.done ]; do sleep 30; done
-	@$(call signoff_step,sqm_top_eco-check-crossings,$(MAKE) --no-print-directory check-crossings $(ECO_CHECKS))
-	@$(call signoff_step,sqm_top_eco-check-flat-timing,$(MAKE) --no-print-directory check-flat-timing $(ECO_CHECKS))
-	@$(call signoff_step,sqm_top_eco-check-clock-targets,$(MAKE) --no-print-directory check-clock-targets $(ECO_CHECKS))
 	@passed=$$(grep -c '^passed' $(SIGNOFF_LOG_DIR)/outcomes); \
 	open=$$(grep -c '^open' $(SIGNOFF_LOG_DIR)/outcomes); \
 	failed=$$(grep -c '^failed' $(SIGNOFF_LOG_DIR)/outcomes); \
@@ -134,20 +113,12 @@ signoff:
 	test $$failed -eq 0
 
 # Parts of the release run that go side by side with another
-.PHONY: signoff-partition signoff-simulations signoff-eco-build
+.PHONY: signoff-partition signoff-simulations
 signoff-partition:
 	@$(call signoff_level,sqm_corr,$(PARTITION_RUN),$(THREADS))
 
-# The ECO's patched sources and its build from the release's final top to GDS
-signoff-eco-build:
-	@$(call signoff_step,eco-source,$(MAKE) --no-print-directory eco-source)
-	@$(call signoff_step,sqm_top_eco-gds,$(MAKE) --no-print-directory sqm_top_eco-gds)
-
-# The release's placement is checked alone, since the ECO places no design of its own
 signoff-simulations:
-	@$(call signoff_step,$(STEP_PREFIX)check-divider-phase,$(MAKE) --no-print-directory check-divider-phase)
-	@$(call signoff_step,$(STEP_PREFIX)check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
-	@$(call signoff_step,$(STEP_PREFIX)check-reset-x,$(MAKE) --no-print-directory check-reset-x)
-ifeq ($(TOP_LEVEL),sqm_top)
+	@$(call signoff_step,check-divider-phase,$(MAKE) --no-print-directory check-divider-phase)
+	@$(call signoff_step,check-scan-shift,$(MAKE) --no-print-directory check-scan-shift)
+	@$(call signoff_step,check-reset-x,$(MAKE) --no-print-directory check-reset-x)
 	@$(call signoff_step,check-floorplan,$(MAKE) --no-print-directory check-floorplan)
-endif

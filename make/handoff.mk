@@ -1,17 +1,11 @@
 # Hand-off of both levels
 
 # The hand-off is built from the final databases and check results already in BUILD_ROOT;
-# it runs none of the flow or the checks, and fails on any input that is missing.
-# TOP_LEVEL=sqm_top_eco hands off release 2.1, the ECO's top with release 2.0's partition,
-# into a folder of its own, and the read-back holds the partition's files to the checksums
-# in release 2.0's manifest.
-ifeq ($(TOP_LEVEL),sqm_top)
+# it runs none of the flow or the checks, and fails on any input that is missing. The
+# read-back can hold the partition's files to the checksums of an earlier hand-off's
+# manifest: HANDOFF_REFERENCE=OLD/manifest.tsv
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_REFERENCE ?=
-else
-HANDOFF_DIR ?= $(BUILD_ROOT)/handoff_eco
-HANDOFF_REFERENCE ?= $(BUILD_ROOT)/handoff/manifest.tsv
-endif
 HANDOFF_RUN ?=
 HANDOFF_JOBS ?= 2
 HANDOFF_CROSSINGS ?= $(CHECKS_DIR)/crossings
@@ -22,11 +16,11 @@ handoff:
 	@test -n "$(strip $(HANDOFF_RUN))" || { echo "handoff: HANDOFF_RUN is empty; name the run, as in HANDOFF_RUN=handoff_1"; exit 1; }
 	@python3 scripts/handoff.py --build-root $(BUILD_ROOT) --out $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" \
 	  --crossings $(HANDOFF_CROSSINGS) --divider-phase $(HANDOFF_DIVIDER_PHASE) --jobs $(HANDOFF_JOBS) \
-	  --signoff-run sqm_corr=$(PARTITION_RUN) --signoff-run sqm_top=$(TOP_RUN) --config sqm_top=signoff/$(TOP_LEVEL).toml
+	  --signoff-run sqm_corr=$(PARTITION_RUN) --signoff-run sqm_top=$(TOP_RUN) --config sqm_top=signoff/sqm_top.toml
 
 # Read every view back with the tool that takes it. A damaged copy shows a failure:
 # HANDOFF_DIR=build/handoff_damaged after truncating one of its files
 check-handoff:
 	@test -n "$(PYTHON_EXE)" || { echo "check-handoff: PYTHON_EXE is not set, KLayout cannot read the layouts"; exit 1; }
 	@$(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) --jobs $(HANDOFF_JOBS) \
-	  --config sqm_top=signoff/$(TOP_LEVEL).toml $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE) --same sqm_corr)
+	  --config sqm_top=signoff/sqm_top.toml $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE) --same sqm_corr)
