@@ -3,9 +3,14 @@
 set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_liberty(slow) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_liberty(fast) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set cell_liberty(typical) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Time the cells with the Liberty that sign-off reads, the flow scripts' platform copy
+# (revision 0.1.3). The kit's own files (0.1.4) give each input pin a capacitance range and
+# read setup and hold both tighter, by up to 0.138 ns on a partition path.
+set cell_liberty_root $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_liberty(slow) $cell_liberty_root/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_liberty(fast) $cell_liberty_root/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_liberty(typical) $cell_liberty_root/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # SRAM corners are named apart from the cells' corners
 set sram_corner(slow) slow_1p08V_125C

@@ -3,7 +3,11 @@
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco_route.tcl
-open_built_stage 5_3_eco.odb
+
+# Open the database without constraints: they are read on the extraction below
+read_clock_settings
+read_corner_views {slow fast}
+read_db $build_dir/5_3_eco.odb
 
 # Fill the rows that remain open, then join every cell to the supplies
 filler_placement $filler_cells
@@ -21,6 +25,12 @@ write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 check_open_nets
 
 extract_corner_parasitics 6_final
+
+# Read the constraints once the extraction is in, as sign-off does. The port budgets pick
+# their reference register from the clock arrivals as they are read, and on the placement
+# estimates the flow read input hold 0.022 ns tighter than sign-off.
+set ::clock_tree_built 1
+read_flow_constraints
 report_clock_trees 6_final
 report_corner_slack 6_final
 report_timing_summary 6_final
