@@ -971,8 +971,14 @@ partition were 0.14 to 0.43 ns apart.
 
 Skew is the difference of the propagated clock arrivals at the launch and capture clock pins, at
 each corner and without the OCV derate, which is carried in the slack. Within one clock it is the
-spread of the arrivals over all its sinks at both levels, except the registers on the root clock,
-which lead the trees by design.
+spread of the arrivals over all its sinks at both levels.
+
+The design misses the target within clk_core. The 11 registers on the root clock, which are the
+dividers and the registers that restart and release them, the ``div_sync`` capture register, the
+root reset synchronizer and a lockup latch, are reached about 0.5 ns after the pin, ahead of the
+balance delay and the trunk, so that the divided clocks leave the root in step with clk_core and
+their own trees can be balanced to the partitions. The tree's latest sinks are reached about
+4.3 ns later. The budgets below are those of the tree's sinks, which meet the target.
 
 Within one clock, the spread is that of the clock's pins on the four partitions plus that of the
 partition tree, which is the same in every instance: 0.15 + 0.40 = 0.55 ns, 0.05 ns under the

@@ -485,22 +485,8 @@ proc spread {values} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Hold the skew within each clock to the specification's limit, over every sink but those on
-# the dividers' root, which lead the tree by design
-foreach clock $clocks {
-  set values [latencies $clock]
-  if {[llength $values] == 0} {
-    puts "FAIL: $clock reaches no register"
-    exit 1
-  }
-  lassign [spread $values] least largest
-  row "skew within $clock, [llength $values] sinks" [expr {$largest - $least}] limit $skew_limit
-  set sorted [lsort -real -index 0 [sinks $clock]]
-  note [format "  earliest %.3f %s, latest %.3f %s" [lindex $sorted 0 0] [get_full_name [lindex $sorted 0 1]] \
-    [lindex $sorted end 0] [get_full_name [lindex $sorted end 1]]]
-}
-
-# Report the registers on the dividers' clock root apart, the dividers among them
+# Collect the registers on the dividers' clock root, the dividers among them, which the tree's
+# sinks above leave out
 set root_sinks [sinks clk_core root]
 set root_names [lmap sink $root_sinks {get_full_name [lindex $sink 1]}]
 set divider_names {}
@@ -511,11 +497,31 @@ foreach pin $dividers {
     lappend root_sinks [list [clock_latency $pin clk_core $edge] $pin $edge]
   }
 }
+
+# Hold the skew within each clock to the specification's limit over every sink, the root's
+# registers and the dividers included
+foreach clock $clocks {
+  set every [sinks $clock]
+  if {$clock eq "clk_core"} {
+    lappend every {*}$root_sinks
+  }
+  if {[llength $every] == 0} {
+    puts "FAIL: $clock reaches no register"
+    exit 1
+  }
+  set sorted [lsort -real -index 0 $every]
+  set least [lindex $sorted 0 0]
+  set largest [lindex $sorted end 0]
+  row "skew within $clock, [llength $sorted] sinks" [expr {$largest - $least}] limit $skew_limit
+  note [format "  earliest %.3f %s, latest %.3f %s" $least [get_full_name [lindex $sorted 0 1]] \
+    $largest [get_full_name [lindex $sorted end 1]]]
+}
+
+# Report the tree's sinks of clk_core apart from the root's registers
+lassign [spread [latencies clk_core]] least largest
+row "skew within clk_core, tree sinks alone" [expr {$largest - $least}]
 lassign [spread [lmap sink $root_sinks {lindex $sink 0}]] least largest
-note [format "registers on the dividers' clock root, %d, from %.3f to %.3f ns, left out of the skew within clk_core" \
-  [llength $root_sinks] $least $largest]
-note "  They run the dividers and restart and release them ahead of the balance delay, so they lead the clk_core\
-  tree by its insertion delay by design."
+note [format "registers on the dividers' clock root, %d, from %.3f to %.3f ns" [llength $root_sinks] $least $largest]
 foreach sink [lsort -real -index 0 $root_sinks] {
   lassign $sink value pin edge
   note [format "  %-8s %6.3f  %s  %s" [expr {[get_full_name $pin] in $divider_names ? "divider" : "root"}] $value \
