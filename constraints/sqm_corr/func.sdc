@@ -63,9 +63,10 @@ set_output_delay {*}$meas_arrival -max 9.1 [get_ports {nco_ready lti_gnt lti_rva
 set_output_delay {*}$meas_arrival -min 0.0 [get_ports {nco_ready lti_gnt lti_rvalid lti_rdata* lti_epoch}]
 
 # Scan ports carry no function in this mode, but they reach register pins and must stay
-# constrained: they are timed on clk_core. The chains run straight to the top's scan ports,
-# so the budgets are the top's (2.0 ns in, 1.5 ns out) plus up to 1.3 ns of wire across the
-# top strip, the most that the top's placement gives to its farthest partition
+# constrained: they are timed on clk_core. The chains run straight to the top's scan ports
+# across up to 4,000 um of the top strip, about 2.5 ns of buffered wire, and the top keeps
+# 0.5 ns at each port, so 3.0 ns lies outside the partition on either side. The input's
+# 3.4 ns leaves 0.4 ns over that.
 set_input_delay {*}$core_arrival -max 3.4 [get_ports scan_in*]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max 3.0 [get_ports scan_out*]
