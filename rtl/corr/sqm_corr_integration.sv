@@ -63,6 +63,10 @@ module sqm_corr_integration #(
   logic [63:0]      stored;
 
   logic [7:0]       count [4][2];
+  logic [3:0]       old_waiting;
+  logic [3:0]       was_old;
+  logic             write_dropped;
+  logic             write_kept;
   logic [7:0]       write_count;
   logic             first_dump;
   logic [31:0]      dump_i;
@@ -195,6 +199,27 @@ module sqm_corr_integration #(
   assign sum_i = (first_dump ? 32'd0 : stored[63:32]) + dump_i;
   assign sum_q = (first_dump ? 32'd0 : stored[31:0]) + dump_q;
 
+  // Mark each unwritten dump once its buffer is the old one. The flip cycle itself is left
+  // out because a dump taken just after the mark can already be seen there with the new tag.
+  assign old_waiting = (toggle ^ written) & (tag ^ {4{buffer_current}});
+
+  always_ff @(posedge clk_meas or negedge rst_meas_n) begin
+    if (!rst_meas_n) begin
+      was_old <= '0;
+    end else begin
+      if (!buffer_flip) begin
+        was_old <= was_old | old_waiting;
+      end
+      if (write_valid && write_tap == LAST_TAP) begin
+        was_old[write_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // Drop a dump whose buffer has become current again, since its counts were cleared
+  assign write_dropped = was_old[write_slot] & (write_tag == buffer_current);
+  assign write_kept    = write_valid & ~write_dropped;
+
   // Count dumps per slot and buffer, cleared when the buffer becomes current
   always_ff @(posedge clk_meas or negedge rst_meas_n) begin
     if (!rst_meas_n) begin
@@ -206,7 +231,7 @@ module sqm_corr_integration #(
     end else begin
       if (write_valid && write_tap == LAST_TAP) begin
         written[write_slot] <= ~written[write_slot];
-        if (write_count != 8'hFF) begin
+        if (write_count != 8'hFF && !write_dropped) begin
           count[write_slot][write_tag] <= write_count + 8'd1;
         end
       end
@@ -223,8 +248,8 @@ module sqm_corr_integration #(
   end
 
   // Share the SRAM between tap writes, tap reads and the read port, in that order
-  assign memory_enable  = write_valid | read_valid | lti_read;
-  assign memory_write   = write_valid;
+  assign memory_enable  = write_kept | read_valid | lti_read;
+  assign memory_write   = write_kept;
 
   always_comb begin
     if (write_valid) begin
@@ -248,7 +273,7 @@ module sqm_corr_integration #(
 
   // Report activity for the grant and the epoch pulse
   assign busy         = work | read_valid | capture_valid | write_valid;
-  assign old_pending  = |((toggle ^ written) & (tag ^ {4{buffer_current}}));
+  assign old_pending  = |old_waiting;
   assign dump_written = written;
 
   // Check that tap reads, tap writes and port reads never meet at the SRAM
