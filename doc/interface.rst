@@ -450,7 +450,9 @@ that the order is free.
        epoch have arrived.
    * - An epoch mark while dumps of the old buffer still drain
      - The dumps keep their tags and go into the old buffer. ``lti_epoch`` follows the last of
-       them, and the engine waits for all four partitions.
+       them, and the engine waits for all four partitions. A dump still unwritten at the following
+       mark, when its buffer becomes current again, is dropped and not counted, and its epoch is
+       abandoned.
    * - An epoch mark while the engine waits for ``lti_epoch`` or processes satellites
      - The epoch is abandoned as the specification describes. Posted records stand, later
        satellites post nothing and keep their filter state, and their history entries become

@@ -289,6 +289,13 @@ clear when it becomes current. The flip reaches clk_meas at the first clk_meas e
 as soon as no dump tagged with the old buffer is left unwritten. The pulse therefore comes one
 clk_meas cycle after that edge at the earliest.
 
+Marks may come 144 clk_core cycles apart, fewer than the 255 that a dump may take to be written. A
+dump can therefore still be unwritten at the second flip after its take, when its buffer becomes
+current again. Such a dump is dropped. From that flip on its taps are read but not written, and it
+is not counted. Its dump register is released as usual. The buffer therefore holds exactly the dumps
+taken while it was current. The dropped dump's epoch is abandoned anyway, because ``lti_epoch`` of
+that epoch waits for the dump and the next mark comes first.
+
 Memories
 --------
 
