@@ -40,7 +40,8 @@ module sqm_command (
     LTI_WAIT
   } command_state_t;
 
-  localparam logic [11:0] LTI_DATA_LO = 12'h064;
+  // Word address of LTI_DATA_LO
+  localparam logic [9:0] LTI_DATA_LO = 10'd25;
 
   command_state_t state;
   logic           bus_up;
@@ -68,7 +69,7 @@ module sqm_command (
   // Decode the captured access
   assign nco_region    = (access_address[11:10] == 2'b00) & (access_address[9] ^ access_address[8]);
   assign nco_access    = access_is_write & nco_region;
-  assign window_access = ~access_is_write & (access_address == LTI_DATA_LO);
+  assign window_access = ~access_is_write & (access_address[11:2] == LTI_DATA_LO);
   assign nco_partition = access_address[7:6];
 
   // Merge byte lanes from the size and the low address bits
