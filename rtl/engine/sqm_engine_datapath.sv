@@ -47,7 +47,6 @@ module sqm_engine_datapath (
   input  logic [31:0] if_k1,
   input  logic [31:0] if_k5,
   input  logic [31:0] loop_gain,
-  input  logic [31:0] align_rate,
   output logic        align_rate_we,
   output logic [31:0] align_rate_next,
   output logic [15:0] flags,
@@ -571,7 +570,7 @@ module sqm_engine_datapath (
         borrow = (product_low < product[15:0]);
       end
       LOOP_SUM: begin
-        operand_a = align_rate;
+        operand_a = '0;
         operand_b = product[51:20];
       end
       default: begin

@@ -464,7 +464,6 @@ module sqm_top (
     .if_k1           (if_k1),
     .if_k5           (if_k5),
     .loop_gain       (loop_gain),
-    .align_rate      (align_rate),
     .align_rate_we   (align_rate_we),
     .align_rate_next (align_rate_next),
     .overrun_count   (overrun_count),
