@@ -472,10 +472,11 @@ that the order is free.
    * - ``rst_n`` asserted during an AHB access
      - The access ends with ERROR, and all accesses get ERROR until the measurement side is out
        of reset.
-   * - ``hresetn`` asserted during an AHB access
-     - A write may or may not take effect, and nothing else on the measurement side is disturbed.
-       After release each access waits with ``hreadyout`` low until the crossing is clear, and
-       then completes normally.
+   * - ``hresetn`` asserted during an AHB access or between accesses
+     - An access in flight may or may not be carried out, and if it is, with its own address,
+       size and data. No earlier access is repeated, and nothing else on the measurement side is
+       disturbed. After release each access waits with ``hreadyout`` low until the crossing is
+       clear, and then completes normally.
 
 While ``hresetn`` is asserted the slave drives ``hreadyout`` high and ``hresp`` OKAY and takes no
 transfer. It can take a transfer in the first hclk cycle after release.

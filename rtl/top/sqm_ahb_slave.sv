@@ -19,6 +19,7 @@ module sqm_ahb_slave (
   output logic        request_write,
   output logic [2:0]  request_size,
   output logic [31:0] request_data,
+  output logic        request_tag,
   input  logic        ack_toggle,
   input  logic [31:0] read_data,
   input  logic        meas_ready,
@@ -33,17 +34,20 @@ module sqm_ahb_slave (
     ERROR
   } bus_state_t;
 
-  bus_state_t state;
-  logic       meas_alive;
-  logic       ready_seen;
-  logic       ack_seen;
-  logic       clear_seen;
-  logic       accepting;
-  logic       transfer;
-  logic       nco_region;
-  logic       narrow_nco_write;
-  logic       take;
-  logic       send;
+  bus_state_t  state;
+  logic        meas_alive;
+  logic        ready_seen;
+  logic        ack_seen;
+  logic        clear_seen;
+  logic        accepting;
+  logic        transfer;
+  logic        nco_region;
+  logic        narrow_nco_write;
+  logic        take;
+  logic        send;
+  logic [11:0] pending_address;
+  logic        pending_write;
+  logic [2:0]  pending_size;
 
   // Bring in the measurement side's reset and ready levels. Both read high
   // out of this reset, so only a real low from that side counts.
@@ -139,25 +143,39 @@ module sqm_ahb_slave (
     end
   end
 
-  // Capture the request without a reset, so that a reset of this domain
-  // never changes it while the measurement side may be taking it
+  // Hold the address phase until the request is sent
   assign take = (state == IDLE) & transfer & meas_alive & ~narrow_nco_write;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      request_address <= haddr;
-      request_write   <= hwrite;
-      request_size    <= hsize;
+      pending_address <= haddr;
+      pending_write   <= hwrite;
+      pending_size    <= hsize;
     end
-    if (state == DATA && request_write) begin
+  end
+
+  // Load the request fields only as the request is sent, with the handshake
+  // at rest and any clear seen. A request sent just before hresetn can still
+  // be taken after the release, so neither a reset nor a new address phase
+  // may change the fields earlier. The tag keeps the toggle's new value when
+  // this reset clears the toggle, so that the clear is never taken for a
+  // request.
+  assign send = (state == DATA || state == STALL) & meas_alive & accepting;
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      request_address <= pending_address;
+      request_write   <= pending_write;
+      request_size    <= pending_size;
+      request_tag     <= ~request_toggle;
+    end
+    if (send && pending_write) begin
       request_data <= hwdata;
     end
   end
 
-  // Toggle the request once the measurement side accepts, and hold this half
-  // of the crossing cleared while that side is in reset
-  assign send = (state == DATA || state == STALL) & meas_alive & accepting;
-
+  // Toggle the request as it is sent, and hold this half of the crossing
+  // cleared while the measurement side is in reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_toggle <= 1'b0;

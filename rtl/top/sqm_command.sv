@@ -9,6 +9,7 @@ module sqm_command (
   input  logic        request_write,
   input  logic [2:0]  request_size,
   input  logic [31:0] request_data,
+  input  logic        request_tag,
   output logic        ack_toggle,
   output logic [31:0] read_data,
   output logic        meas_ready,
@@ -114,12 +115,17 @@ module sqm_command (
     end else begin
       case (state)
         IDLE: begin
-          if (request_seen != ack_toggle) begin
+          if (request_seen != ack_toggle && request_seen == request_tag) begin
             access_address  <= request_address;
             access_is_write <= request_write;
             access_size     <= request_size;
             access_data     <= request_data;
             state           <= EXECUTE;
+          end else if (request_seen != ack_toggle) begin
+            // Drop a change that the tag does not carry. The bus side's reset
+            // made it by clearing the toggle, and it can pass the synchronizer
+            // ahead of that reset's level.
+            ack_toggle <= request_seen;
           end
         end
         EXECUTE: begin

@@ -100,6 +100,7 @@ module sqm_top (
   logic             request_write;
   logic [2:0]       request_size;
   logic [31:0]      request_data;
+  logic             request_tag;
   logic             ack_toggle;
   logic [31:0]      read_data;
   logic             meas_ready;
@@ -509,6 +510,7 @@ module sqm_top (
     .request_write   (request_write),
     .request_size    (request_size),
     .request_data    (request_data),
+    .request_tag     (request_tag),
     .ack_toggle      (ack_toggle),
     .read_data       (read_data),
     .meas_ready      (meas_ready),
@@ -525,6 +527,7 @@ module sqm_top (
     .request_write     (request_write),
     .request_size      (request_size),
     .request_data      (request_data),
+    .request_tag       (request_tag),
     .ack_toggle        (ack_toggle),
     .read_data         (read_data),
     .meas_ready        (meas_ready),
