@@ -9,6 +9,7 @@ module sqm_command (
   input  logic        request_write,
   input  logic [2:0]  request_size,
   input  logic [31:0] request_data,
+  input  logic        request_tag,
   output logic        ack_toggle,
   output logic [31:0] read_data,
   output logic        meas_ready,
@@ -40,7 +41,8 @@ module sqm_command (
     LTI_WAIT
   } command_state_t;
 
-  localparam logic [11:0] LTI_DATA_LO = 12'h064;
+  // Word address of LTI_DATA_LO
+  localparam logic [9:0] LTI_DATA_LO = 10'd25;
 
   command_state_t state;
   logic           bus_up;
@@ -68,7 +70,7 @@ module sqm_command (
   // Decode the captured access
   assign nco_region    = (access_address[11:10] == 2'b00) & (access_address[9] ^ access_address[8]);
   assign nco_access    = access_is_write & nco_region;
-  assign window_access = ~access_is_write & (access_address == LTI_DATA_LO);
+  assign window_access = ~access_is_write & (access_address[11:2] == LTI_DATA_LO);
   assign nco_partition = access_address[7:6];
 
   // Merge byte lanes from the size and the low address bits
@@ -113,12 +115,17 @@ module sqm_command (
     end else begin
       case (state)
         IDLE: begin
-          if (request_seen != ack_toggle) begin
+          if (request_seen != ack_toggle && request_seen == request_tag) begin
             access_address  <= request_address;
             access_is_write <= request_write;
             access_size     <= request_size;
             access_data     <= request_data;
             state           <= EXECUTE;
+          end else if (request_seen != ack_toggle) begin
+            // Drop a change that the tag does not carry. The bus side's reset
+            // made it by clearing the toggle, and it can pass the synchronizer
+            // ahead of that reset's level.
+            ack_toggle <= request_seen;
           end
         end
         EXECUTE: begin

@@ -100,6 +100,7 @@ module sqm_top (
   logic             request_write;
   logic [2:0]       request_size;
   logic [31:0]      request_data;
+  logic             request_tag;
   logic             ack_toggle;
   logic [31:0]      read_data;
   logic             meas_ready;
@@ -464,7 +465,6 @@ module sqm_top (
     .if_k1           (if_k1),
     .if_k5           (if_k5),
     .loop_gain       (loop_gain),
-    .align_rate      (align_rate),
     .align_rate_we   (align_rate_we),
     .align_rate_next (align_rate_next),
     .overrun_count   (overrun_count),
@@ -510,6 +510,7 @@ module sqm_top (
     .request_write   (request_write),
     .request_size    (request_size),
     .request_data    (request_data),
+    .request_tag     (request_tag),
     .ack_toggle      (ack_toggle),
     .read_data       (read_data),
     .meas_ready      (meas_ready),
@@ -526,6 +527,7 @@ module sqm_top (
     .request_write     (request_write),
     .request_size      (request_size),
     .request_data      (request_data),
+    .request_tag       (request_tag),
     .ack_toggle        (ack_toggle),
     .read_data         (read_data),
     .meas_ready        (meas_ready),
