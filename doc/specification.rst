@@ -214,8 +214,8 @@ Register  Stages  Feedback                                  Initial state
 G1 (L1)   10      s3 ^ s10                                  all ones
 G2 (L1)   10      s2 ^ s3 ^ s6 ^ s8 ^ s9 ^ s10              PRN initial state bits 9:0, bit 0
                                                             in stage 1
-XA (L5)   13      s9 ^ s10 ^ s12 ^ s13                      all ones, and again after 8190
-                                                            chips
+XA (L5)   13      s9 ^ s10 ^ s12 ^ s13                      all ones, and again after 8190 of
+                                                            its own steps
 XB (L5)   13      s1 ^ s3 ^ s4 ^ s6 ^ s7 ^ s8 ^ s12 ^ s13   PRN initial state bits 12:0, bit 0
                                                             in stage 1
 ========  ======  ========================================  ===================================
@@ -234,7 +234,8 @@ mark acts at edge ``E + 7``, the end of sub-slot 0's step cycle. At that edge:
    measurement ``{cycle count[15:0], carr_phase[31:16]}`` and its merge count, and the merge
    counter clears. The values are those before the epoch sample's step, and idle slots latch their
    held values.
-2. The partition flips its current buffer.
+2. The partition flips its current buffer. Buffer 0 is current after ``rst_n``, so buffer
+   ``e mod 2`` is current after mark ``e``.
 3. Idle slots of sub-slot 0 apply their pending NCO words and may start running. Idle slots of
    sub-slot 1 do the same one edge later, at ``E + 8``, the end of their own step cycle.
 
@@ -329,13 +330,15 @@ The engine takes the epoch mark from the top's sample path. The mark reaches it 
 cycles before the partitions' input registers take ``smp_epoch``, so the engine has counted it
 before the partitions flip. It crosses into clk_meas as a toggle that flips at the clk_smp edge
 that captures the marked sample, so a ``div_sync`` restart can neither drop nor repeat it.
-``EPOCH_COUNT`` counts these marks, and the epoch processed after mark
-``e`` carries number ``e``. It reads the buffer that was current before mark ``e``. After the mark
-the engine waits for ``lti_epoch`` from all four partitions, and it reads ENGINE_EN once, when the
-last of the four pulses has arrived. If ENGINE_EN is 1, the engine processes satellites 0 to 15 in
-order, both bands of each. If it is 0 the engine posts no record and changes no filter state for
-that epoch, but writes an INVALID history entry for every satellite-band. The history then stays
-one entry per epoch, and a later gradient test never reads an entry left from an older epoch.
+``EPOCH_COUNT`` counts these marks, and the epoch processed after mark ``e`` carries number ``e``.
+The first mark after ``rst_n`` is mark 1. It reads the buffer that was current before mark ``e``.
+After the mark the engine waits for ``lti_epoch`` from all four partitions, and it reads ENGINE_EN
+once, when the last of the four pulses has arrived. If ENGINE_EN is 1, the engine processes
+satellites 0 to 15 in order, both bands of each. If it is 0 the engine posts no record and changes
+no filter state for that epoch, but writes an INVALID history entry for every satellite-band. The
+history then stays one entry per epoch, and a later gradient test never reads an entry left from an
+older epoch. A setting written while ENGINE_BUSY is 1 can act from any later step of that epoch,
+and which satellites see it is free.
 
 Each satellite has a read phase and a commit phase. The read phase fetches the long integrations,
 measurements, filter state and history entry, and computes. The commit phase writes the filter
@@ -403,6 +406,8 @@ Code range in millimetres, with ``C = CODE_PERIOD`` and ``h = floor(C / 2)``:
    \mathrm{wrap}(x) &= \begin{cases} x - C & x > h \\ x + C & x < -h \\ x & \text{otherwise}
    \end{cases}
 
+``wrap`` reads its argument as signed, ``R`` included.
+
 Filter state per satellite and band is ``S``, ``A``, ``CMC_prev``, ``DIV`` (signed 32-bit) and
 ``CA_prev`` (unsigned 32-bit) in the filter-state SRAM, and the flip-flops ``init`` and ``n_h``
 (0 to 64), which ``rst_n`` clears. On the first valid epoch (``v`` and not ``init``):
@@ -463,7 +468,8 @@ satellites that are ``o`` on both:
 The update is written once, after all 16 satellites of an epoch are committed, and only when
 LOOP_EN is 1. The engine reads LOOP_EN when the last satellite's commit ends. The update then
 completes even if an epoch mark arrives meanwhile, and the next epoch starts after it. An abandoned
-epoch makes no update. The aligner takes the new rate at the next epoch mark.
+epoch makes no update. The aligner takes a loop update at the first epoch mark after the update
+is written, and one written close to a mark at that mark or the next, as for a bus write.
 
 Clocks
 ------
