@@ -211,8 +211,10 @@ W1    63:32    ``S`` of L1 after this epoch, 0 until L1 is first initialised
 W1    31:0     ``S`` of L5 after this epoch, 0 until L5 is first initialised
 W2    63:32    ``IF``
 W2    31:0     ``xdef``
-W3    63:48    ``DIV`` of L1 clamped to -32768 to 32767, 0 until L1 is first initialised
-W3    47:32    ``DIV`` of L5, clamped likewise, 0 until L5 is first initialised
+W3    63:48    ``DIV`` of L1 after this epoch's update, clamped to -32768 to 32767, 0 until L1 is
+               first initialised
+W3    47:32    ``DIV`` of L5 after this epoch's update, clamped likewise, 0 until L5 is first
+               initialised
 W3    31:16    ``g`` of L1, clamped likewise, 0 unless ``hist_ok`` on L1
 W3    15:0     ``g`` of L5, clamped likewise, 0 unless ``hist_ok`` on L5
 ====  =======  ===============================================================================
@@ -228,8 +230,9 @@ Bit  Flag        Set when
 1    valid_l5    ``v`` on L5
 2    weak_l1     ``w`` on L1, valid with a prompt I of 0 or less
 3    weak_l5     ``w`` on L5
-4    div_l1      valid on L1, ``init`` already 1, and ``|DIV| > DIV_THRESH``
-5    div_l5      the same on L5
+4    div_l1      valid on L1, ``init`` already 1, and ``|DIV|`` after this epoch's update
+                 ``> DIV_THRESH``
+5    div_l5      the same on L5, with ``|DIV|`` after this epoch's update
 6    grad_l1     ``hist_ok`` on L1 and ``|g| > GRAD_THRESH``
 7    grad_l5     the same on L5
 8    ratio_l1    ``o`` on L1 and ``|ratio - RATIO_NOM_L1| > RATIO_THRESH``
@@ -269,10 +272,10 @@ Address            Name            Access  Reset           Contents
 0x034              RATIO_NOM_L1    RW      4096            signed
 0x038              RATIO_NOM_L5    RW      4096            signed
 0x03C              RATIO_THRESH    RW      1024            unsigned
-0x040              CODE_SCALE_L1   RW      293052          mm per chip
-0x044              CODE_SCALE_L5   RW      29305           mm per chip
-0x048              LAMBDA_L1       RW      48715           wavelength in mm, times 2^8
-0x04C              LAMBDA_L5       RW      65236           wavelength in mm, times 2^8
+0x040              CODE_SCALE_L1   RW      293052          unsigned, mm per chip
+0x044              CODE_SCALE_L5   RW      29305           unsigned, mm per chip
+0x048              LAMBDA_L1       RW      48715           signed, wavelength in mm, times 2^8
+0x04C              LAMBDA_L5       RW      65236           signed, wavelength in mm, times 2^8
 0x050              CODE_PERIOD     RW      299792458       mm
 0x054              IF_K1           RW      148150          signed, times 2^16
 0x058              IF_K5           RW      82614           signed, times 2^16
@@ -300,7 +303,9 @@ STATUS             7:0          RO      OVERRUN_COUNT, abandoned epochs, sticky,
                                         at 255
 STATUS             8            W1C     ALIGN_SAT_LO, the aligner held at ``k = -1``
 STATUS             9            W1C     ALIGN_SAT_HI, the aligner held at ``k = 2``
-STATUS             10           RO      ENGINE_BUSY, the engine is working on an epoch
+STATUS             10           RO      ENGINE_BUSY, 1 from the epoch mark until the epoch is
+                                        committed, abandoned or skipped and its loop update
+                                        written, with ENGINE_EN at 0 as well
 STATUS             11           W1C     ALARM_SEEN, the engine has posted a record with
                                         ``alarm`` 1 (revision 2)
 STATUS             31:16        RO      EPOCH_COUNT, epoch marks counted, wrapping
@@ -349,7 +354,8 @@ the engine always comes first.
 The NCO region accepts writes with ``hsize`` 2 alone. A write of any other size gets ERROR and is
 dropped, and reads return 0. A write to ``0x100 + 0x100*band + 0x10*sat + 4*field`` (satellite 0
 to 15, band 0 for L1 and 1 for L5, field 0 to 3) goes to partition ``sat[3:2]`` as slot
-``{band, sat[1:0]}``.
+``{band, sat[1:0]}``. An NCO write completes on the bus only after its word has moved on the NCO
+port, so the word is in the slot's shadow when ``hreadyout`` rises.
 
 NCO words
 ~~~~~~~~~
@@ -457,7 +463,8 @@ that the order is free.
        INVALID. OVERRUN_COUNT goes up, except when the engine was still waiting with ENGINE_EN
        at 0.
    * - An epoch mark during a satellite's commit, or in the cycle in which the commit would begin
-     - The commit completes and its record counts as posted.
+     - The commit completes and its record counts as posted. If it is the last satellite's commit,
+       nothing is abandoned: no overrun is counted, and the loop update follows.
    * - An epoch mark during the loop update
      - The update completes, and the next epoch starts after it.
    * - Two epoch marks that reach the engine fewer than 36 clk_meas cycles apart
@@ -474,8 +481,9 @@ that the order is free.
        of reset.
    * - ``hresetn`` asserted during an AHB access
      - A write may or may not take effect, and nothing else on the measurement side is disturbed.
-       After release each access waits with ``hreadyout`` low until the crossing is clear, and
-       then completes normally.
+       LTI_DATA_HI then holds the upper half of the cut fetch or of the fetch before it, which is
+       free. After release each access waits with ``hreadyout`` low until the crossing is clear,
+       and then completes normally.
 
 While ``hresetn`` is asserted the slave drives ``hreadyout`` high and ``hresp`` OKAY and takes no
 transfer. It can take a transfer in the first hclk cycle after release.
