@@ -212,8 +212,12 @@ between them. The specification gives in full what each does alone.
 
 Launch the release of ``hresetn`` from a register on hclk and bring it to the pin within the 9 ns
 input budget of the bus. With the block's 10 ns bound inside, that fits the 20 ns hclk period. The
-slave can take a transfer in the first hclk cycle after the release. After ``rst_n`` has been
-released, software should wait a few clk_meas cycles before it retries an access that got ERROR.
+slave can take a transfer in the first hclk cycle after the release.
+
+The release of ``rst_n`` reaches the bus slave after seven clk_core edges, three more if a
+``div_sync`` restart falls in between, and two hclk edges. An access whose address phase ends
+120 ns or more after the release therefore gets no ERROR, and software should wait that long
+before it retries an access that got ERROR.
 
 Test
 ----

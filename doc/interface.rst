@@ -478,7 +478,8 @@ that the order is free.
        waits for room for four. The rest of the epoch is abandoned.
    * - ``rst_n`` asserted during an AHB access
      - The access ends with ERROR, and all accesses get ERROR until the measurement side is out
-       of reset.
+       of reset. An access whose address phase ends 120 ns or more after the release of ``rst_n``
+       gets no ERROR.
    * - ``hresetn`` asserted during an AHB access
      - A write may or may not take effect, and nothing else on the measurement side is disturbed.
        LTI_DATA_HI then holds the upper half of the cut fetch or of the fetch before it, which is
