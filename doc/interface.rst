@@ -349,7 +349,10 @@ are ignored with OKAY, and unused addresses read 0.
 A read of LTI_DATA_LO sends LTI_SEL to the read port of the selected partition, after all
 requests that the engine has pending, and waits for the response. It returns bits 31:0 and keeps
 bits 63:32 for LTI_DATA_HI. While the engine reads, such a read can wait for a long time, because
-the engine always comes first.
+the engine always comes first. With NUM_TAPS at 5 and at most one dump of each slot meanwhile, it
+waits at most 167 clk_meas cycles for the read port (13 for the dump of each of the partition's 8
+slots and 7 for each of up to nine loads of the engine), and it completes at most 171 clk_meas
+cycles later than a read of another register.
 
 The NCO region accepts writes with ``hsize`` 2 alone. A write of any other size gets ERROR and is
 dropped, and reads return 0. A write to ``0x100 + 0x100*band + 0x10*sat + 4*field`` (satellite 0
