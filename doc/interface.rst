@@ -340,11 +340,14 @@ Bus access
 ~~~~~~~~~~
 
 An access to the registers crosses into clk_meas and returns with ``hreadyout`` low until it is
-done. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes the two cycles that
-AHB-Lite prescribes. Reads of any size return the whole register on ``hrdata``. Byte and halfword
-writes to a RW register change only the byte lanes that ``haddr[1:0]`` selects, and a write with
-``hsize`` of 2 or more changes the whole register. Writes to RO registers and to unused addresses
-are ignored with OKAY, and unused addresses read 0.
+done. With at most one ``div_sync`` restart during it, an access other than a read of LTI_DATA_LO
+inserts at most 11 wait states, and the first access after the release of ``hresetn`` at most 17.
+These figures count two synchronizer stages each way, 10 ns on each path of the crossing, and one
+clk_meas period stretched to 7 clk_core cycles. IDLE and BUSY transfers get a zero-wait OKAY. An
+ERROR response takes the two cycles that AHB-Lite prescribes. Reads of any size return the whole
+register on ``hrdata``. Byte and halfword writes to a RW register change only the byte lanes that
+``haddr[1:0]`` selects, and a write with ``hsize`` of 2 or more changes the whole register. Writes
+to RO registers and to unused addresses are ignored with OKAY, and unused addresses read 0.
 
 A read of LTI_DATA_LO sends LTI_SEL to the read port of the selected partition, after all
 requests that the engine has pending, and waits for the response. It returns bits 31:0 and keeps
