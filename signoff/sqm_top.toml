@@ -98,5 +98,5 @@ reason = "request and acknowledge toggles of the AHB crossing, and each side's r
 # AHB crossing: request and read data held stable across the handshake
 [[crossing]]
 scheme = "qualified"
-from = ["request_address", "request_write", "request_size", "request_data", "read_data"]
+from = ["request_address", "request_write", "request_size", "request_data", "request_tag", "read_data"]
 reason = "held stable from a toggle until the other side has seen it through its synchronizer"
