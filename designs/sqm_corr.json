@@ -94,7 +94,8 @@
       "+case=merge +scan_capture",
       "+case=registers",
       "+case=reset_bus",
-      "+case=reset_core"
+      "+case=reset_core",
+      "+case=late_dump"
     ]
   },
   "spec": "doc/specification.rst",

@@ -312,6 +312,36 @@ the trials. Twelve faults put into a copy of the revision 2 RTL by hand (each so
 ``alarm``, ALARM_SEEN set by every word of an alarmed record, kept in reset, cleared by bit 10,
 never cleared, and cleared when a set meets the write) each failed ``alarm`` or ``alarm_seen``.
 
+Marks at the least spacing
+--------------------------
+
+A buffer holds exactly the dumps taken while it was current, and a dump still unwritten when its
+buffer becomes current again is dropped. The ``late_dump`` run tests this at the least mark spacing
+that the specification allows. It stands in the partition's list of runs (``designs/sqm_corr.json``),
+because the dump integration is the partition's, and the top's list already holds the twelve runs
+that the sign-off command allows. At the top the partition is simulated as RTL, so the partition's
+own bench check and its gate-level runs are the ones that see its netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - late_dump
+     - All 32 slots start at mark 1 with ``CODE_FREQ`` 2^31 and spacing code 0, on the chip and
+       fraction that end every code period on the sample before mark 2, 1,700 samples later. Mark
+       3 comes 72 samples (144 clk_core cycles) after mark 2 and mark 4 2,600 samples after mark
+       3. CODE_PHASE writes end each L5 slot's next period between marks 3 and 4, where every L1
+       slot ends one too. ENGINE_EN is 0 until after mark 3. The last dump that each integration
+       unit serves at mark 2 (sub-slot 1 of channel 1) is still unwritten when mark 3 makes its
+       buffer current again.
+     - The records of epoch 4 against the model, every long integration of partition 0 in the
+       buffer left by mark 4, and the dump counts of partition 0 and of channel 1, sub-slot 1 of
+       every partition, which must be 1. A dump written into the buffer after its clear shows as
+       a count of 2 and as long integrations and records that hold the dump of mark 2 as well.
+
 Sign-off
 --------
 

@@ -314,12 +314,13 @@ class Case:
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
               bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0,
-              slow=False, fraction=None, epoch_after=None):
+              slow=False, fraction=None, epoch_after=None, code_rate=None):
         """Program a slot to start at the mark at start and make its satellite's signal.
 
         A slow slot runs its code at half the tap rate, so that its tap line steps on every
         other sample and the tap spacing shows in the ticks. With epoch_after, the start chip
-        puts the slot's first code epoch about that many samples after its start."""
+        puts the slot's first code epoch about that many samples after its start. With
+        code_rate, the code runs at exactly that CODE_FREQ, whatever the Doppler."""
         random = self.random
         doppler = self.doppler.setdefault(satellite, -int(random.integers(300_000, 3_000_000)))
         length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
@@ -337,6 +338,8 @@ class Case:
             # Keep clear of the XA short cycle in a partial first period
             if 0 < chip < 2040:
                 raise CaseError("L5 start chip %d would cross the XA short cycle" % chip)
+        if code_rate is not None:
+            code_freq = code_rate
         if code_freq > 1 << (32 - spacing):
             raise CaseError("code rate above the tap rate limit")
         if epoch_after is not None:
@@ -1264,5 +1267,51 @@ def case_alarm_seen(num_taps):
     return case
 
 
+def case_late_dump(num_taps):
+    case = Case("late_dump", "every slot dumps on the sample before a mark that is followed 72 samples later by "
+                "another, so that the last dumps still drain when their buffer becomes current again", 15, num_taps)
+    satellites = range(16)
+    first = case.first_mark(2 * 16 * 4 + 1)
+    case.marks = [first, first + 1700, first + 1772, first + 4372]
+    last_chips = case.marks[1] - 1 - first
+
+    # Start all 32 slots at 2^31 with the first code epoch on the sample before the second mark.
+    # 850 chips from the start at two samples a chip end on step 1,699, with a fraction under
+    # half a chip.
+    for satellite in satellites:
+        for band in (0, 1):
+            length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
+            case.track(satellite, band, first, chip=length - (last_chips + 1) // 2, fraction=0.3,
+                       code_rate=1 << 31)
+            code_epoch = case.programs[(satellite, band)].code_epochs(case.marks[1])
+            if code_epoch != [case.marks[1] - 1]:
+                raise CaseError("late_dump: slot %d/%d ends its code period at %s" % (satellite, band, code_epoch))
+
+    # End the next L5 code period between the third and fourth marks too, so that both bands
+    # dump once there
+    case.at(first + GUARD + 1)
+    for satellite in satellites:
+        case.shorten_next_period(satellite, 1, case.marks[2] + 1500 - (case.marks[1] - 1))
+    if case.bus_free() + GUARD > case.marks[1] - 1:
+        raise CaseError("late_dump: the code phase writes do not fit before the code epochs")
+
+    # Keep the engine off through the marks 72 samples apart, and on for the epoch after them
+    case.at(case.marks[2] + 300)
+    case.write(reg.CTRL, 1)
+
+    # Read the counts and long integrations of the buffer that the fourth mark left, which holds
+    # only the dumps taken after the third. The last dumps that each integration unit serves
+    # (sub-slot 1 of channel 1) are read in every partition.
+    case.at(case.marks[3] + READ_AFTER_MARK)
+    case.buffer_read_out(range(4), (0, 1), buffer=1, measurements=False)
+    for satellite in satellites:
+        for band in (0, 1):
+            if satellite < 4 or satellite % 4 == 3:
+                case.lti(lti_measurement(satellite, band, 1))
+    case.finish()
+    return case
+
+
 CASES = (case_workload, case_reset_core, case_reset_bus, case_backpressure, case_merge, case_align, case_data_bits,
-         case_loop, case_registers, case_cmc_wrap, case_alarm, case_alarm_seen)
+         case_loop, case_registers, case_cmc_wrap, case_alarm, case_alarm_seen,
+         case_late_dump)
