@@ -169,9 +169,15 @@ for the partition's ten.
      - LOOP_EN with a LOOP_GAIN and a cross-band delay
      - ALIGN_RATE after each epoch and the records against the model
    * - registers
-     - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers
+     - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers.
+       With one L1 slot running, LTI_SEL is set to its dump counts and LTI_DATA_LO read, then set
+       to its latched measurements and LTI_DATA_LO read at 0x065 and 0x067 by byte and at 0x066
+       by halfword, each followed by LTI_DATA_HI
      - reset values, byte lanes, W1C, writes to RO registers and unused addresses ignored, unused
-       addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0
+       addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0. Each narrow
+       read of LTI_DATA_LO must fetch and return bits 31:0 of the measurement word, take as long
+       as a read port request needs, and leave bits 63:32 in LTI_DATA_HI, where a read that
+       fetches nothing leaves the upper half of the dump count word
    * - cmc_wrap
      - CODE_SCALE_L1 of 1 and CODE_PERIOD of 1,023, so that the L1 code period is 1,023 mm, and
        four L1 satellites whose carrier range moves by 2.1 to 2.85 code periods in an epoch,

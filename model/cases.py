@@ -33,6 +33,8 @@ events.hex
     06 LTI read: write LTI_SEL = addr[9:0], read LTI_DATA_LO, then
        LTI_DATA_HI; the 64-bit word {HI, LO} must equal the next word of
        lti.hex
+    07 AHB read of addr[11:0] of the size in addr[15:12] (0 word, 1 byte,
+       2 halfword); OKAY and data, the whole register, expected
     10 res_ready low from here
     11 res_ready high from here
     20 div_sync pulse of one clk_core cycle, data[1:0] clk_core cycles after
@@ -111,7 +113,7 @@ import codes
 import registers as reg
 from align import Aligner
 from chip import (Chip, Event, ModelError, engine_samples, OP_WRITE, OP_READ, OP_WRITE_BYTE, OP_WRITE_HALF,
-                  OP_WRITE_ERROR, OP_LTI_READ, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
+                  OP_WRITE_ERROR, OP_LTI_READ, OP_READ_SIZED, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
                   OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
 from frontend import BandSignal, FrontEnd
 
@@ -131,7 +133,7 @@ THRESHOLDS = ("DIV_THRESH", "GRAD_THRESH", "RATIO_THRESH", "DEF_THRESH")
 THRESHOLD_OFF = 0xFFFFFFFF
 
 BUS_SAMPLES = {OP_ALARM_TRIAL: TRIAL_SAMPLES, OP_ALARM_RESULT: ACCESS, OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
-               OP_WRITE_ERROR: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_CORE_RESET: ACCESS,
+               OP_WRITE_ERROR: ACCESS, OP_READ_SIZED: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_CORE_RESET: ACCESS,
                OP_CORE_RESET_SYNC: ACCESS}
 RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC)
 ENGINE_WRITES = {reg.CTRL, reg.ALIGN_RATE} | reg.ENGINE_SETTINGS
@@ -223,6 +225,9 @@ class Case:
 
     def write_error(self, address, size, data):
         self._add(OP_WRITE_ERROR, ({1: 1, 2: 2, 4: 0}[size] << 12) | address, data)
+
+    def read_sized(self, address, size):
+        self._add(OP_READ_SIZED, ({1: 1, 2: 2, 4: 0}[size] << 12) | address)
 
     def lti(self, select):
         self._add(OP_LTI_READ, select)
@@ -466,7 +471,7 @@ def validate(case, events, trace):
         clears_alarm = write and (address & 0xFFC) == reg.STATUS \
             and event.data & reg.lane_mask(address, size) & reg.ALARM_SEEN
         sensitive = (write and address in ENGINE_WRITES) or clears_alarm \
-            or (event.op in (OP_READ, OP_ALARM_RESULT) and address in ENGINE_READS) \
+            or (event.op in (OP_READ, OP_READ_SIZED, OP_ALARM_RESULT) and (address & 0xFFC) in ENGINE_READS) \
             or event.op in RESET_OPS + (OP_READY_LOW,)
         for start, end in engine_windows:
             if first <= end + GUARD and last >= start:
@@ -474,7 +479,7 @@ def validate(case, events, trace):
                     problems.append(label + " meets the engine's work after %d" % start)
 
         # Keep STATUS reads away from flag changes
-        if event.op == OP_READ and address == reg.STATUS:
+        if event.op in (OP_READ, OP_READ_SIZED) and (address & 0xFFC) == reg.STATUS:
             changes = near(trace.sat_sets, first - GUARD, last + GUARD)
             if changes:
                 problems.append(label + " is near a STATUS change at %d" % changes[0])
@@ -1039,7 +1044,8 @@ def case_loop(num_taps):
 
 
 def case_registers(num_taps):
-    case = Case("registers", "defaults, lane writes, W1C, narrow NCO writes and the saturation flags", 11, num_taps)
+    case = Case("registers", "defaults, lane writes, W1C, narrow NCO writes, the saturation flags and narrow "
+                "reads of LTI_DATA_LO", 11, num_taps)
 
     # Read every register after reset
     for _, address, _, _ in reg.SETTINGS:
@@ -1074,8 +1080,11 @@ def case_registers(num_taps):
 
     # Saturate the aligner high, then low, then stop it
     case.write(reg.ALIGN_RATE, 0x7FFFFFFF)
-    first = case.first_mark(0)
-    case.set_marks(first, 4, 1000)
+    first = case.first_mark(4)
+    case.set_marks(first, 3, 1000)
+
+    # Run one L1 slot, so that its latched measurements differ in both halves
+    case.track(1, 0, first)
     case.at(first + 400)
     case.read(reg.STATUS)
     case.read(reg.ALIGN_OFFSET)
@@ -1088,16 +1097,28 @@ def case_registers(num_taps):
     case.read(reg.ALIGN_OFFSET)
     case.write(reg.ALIGN_RATE, 0)
 
-    # Clear the flags one at a time, then run one epoch of the engine with no satellites
     case.at(case.marks[2] + 400)
     case.read(reg.ALIGN_PHASE)
     case.read(reg.ALIGN_OFFSET)
+    case.read(reg.STATUS)
+
+    # Read LTI_DATA_LO by byte and halfword away from byte 0, each after a fetch of another
+    # word, so that a read that fetches nothing shows in both halves
+    for address, size in ((reg.LTI_DATA_LO + 1, 1), (reg.LTI_DATA_LO + 3, 1), (reg.LTI_DATA_LO + 2, 2)):
+        case.write(reg.LTI_SEL, lti_measurement(1, 0, 1))
+        case.read(reg.LTI_DATA_LO)
+        case.write(reg.LTI_SEL, lti_measurement(1, 0, 0))
+        case.read_sized(address, size)
+        case.read(reg.LTI_DATA_HI)
+
+    # Clear the flags one at a time, then run one epoch of the engine
     case.read(reg.STATUS)
     case.write_byte(reg.STATUS + 1, reg.SAT_HI >> 8 << 8)
     case.read(reg.STATUS)
     case.write_half(reg.STATUS, reg.SAT_LO)
     case.read(reg.STATUS)
     case.write(reg.CTRL, 1)
+    case.add_mark()
     case.finish()
     return case
 

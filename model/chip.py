@@ -35,6 +35,7 @@ OP_WRITE_BYTE = 0x03
 OP_WRITE_HALF = 0x04
 OP_WRITE_ERROR = 0x05
 OP_LTI_READ = 0x06
+OP_READ_SIZED = 0x07
 OP_READY_LOW = 0x10
 OP_READY_HIGH = 0x11
 OP_DIV_SYNC = 0x20
@@ -286,8 +287,8 @@ class Chip:
             size = event.address >> 12
             if size not in (1, 2) or not reg.NCO_BASE <= (event.address & 0xFFF) < reg.NCO_END:
                 raise ModelError("op 05 is only modelled for narrow NCO writes")
-        elif op == OP_READ:
-            event.data = self._read(event.address)
+        elif op in (OP_READ, OP_READ_SIZED):
+            event.data = self._read(event.address & 0xFFF)
         elif op == OP_LTI_READ:
             registers.write(reg.LTI_SEL, event.address & 0x3FF, 4)
             word = self._fetch()

@@ -695,7 +695,7 @@ module sqm_tb;
     if (error) begin
       return;
     end
-    if (data_phase_write || addr != ADDR_LTI_DATA_LO) begin
+    if (data_phase_write || addr[11:2] != ADDR_LTI_DATA_LO[11:2]) begin
       if (register_access_shortest == 0 || duration < register_access_shortest) begin
         register_access_shortest = duration;
       end
@@ -763,13 +763,18 @@ module sqm_tb;
     end
   endtask
 
-  // Read, expecting OKAY
-  task automatic bus_read(input logic [11:0] addr, output logic [31:0] rdata);
+  // Read at a size, expecting OKAY
+  task automatic bus_read_sized(input logic [11:0] addr, input logic [2:0] size, output logic [31:0] rdata);
     logic error;
-    bus_transfer(1'b0, addr, HSIZE_WORD, '0, error, rdata);
+    bus_transfer(1'b0, addr, size, '0, error, rdata);
     if (error !== 1'b0) begin
-      fail($sformatf("AHB read %03h: response ERROR, expected OKAY", addr));
+      fail($sformatf("AHB read %03h size %0d: response ERROR, expected OKAY", addr, size));
     end
+  endtask
+
+  // Read a word, expecting OKAY
+  task automatic bus_read(input logic [11:0] addr, output logic [31:0] rdata);
+    bus_read_sized(addr, HSIZE_WORD, rdata);
   endtask
 
   // Pulse div_sync for one clk_core cycle, so that the target edge is the first to sample it
@@ -1284,6 +1289,14 @@ module sqm_tb;
           bus_write(addr[11:0], size, data, 1'b1);
         end
         8'h06: read_lti(addr[9:0]);
+        8'h07: begin
+          size = addr[15:12] == 4'd1 ? HSIZE_BYTE : addr[15:12] == 4'd2 ? HSIZE_HALF : HSIZE_WORD;
+          bus_read_sized(addr[11:0], size, rdata);
+          if (rdata !== data) begin
+            fail($sformatf("case %s: event %0d at sample %0d: read %03h of size %0d got %08h, expected %08h",
+                           case_name, index, sample, addr[11:0], size, rdata, data));
+          end
+        end
         8'h10: begin
           say($sformatf("[%0t] res_ready low at sample %0d", $time, sample));
           drive_ready(1'b0);
