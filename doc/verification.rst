@@ -172,12 +172,20 @@ for the partition's ten.
      - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers.
        With one L1 slot running, LTI_SEL is set to its dump counts and LTI_DATA_LO read, then set
        to its latched measurements and LTI_DATA_LO read at 0x065 and 0x067 by byte and at 0x066
-       by halfword, each followed by LTI_DATA_HI
+       by halfword, each followed by LTI_DATA_HI. Then, with both saturation flags set and
+       ALIGN_RATE at 0, 16 tries each write LTI_SEL with ``0xFFFF_FFFF`` and start a read of CTRL
+       that a pulse of ``hresetn`` cuts (op 33 of the case format). ``hresetn`` falls 2 to 15 ns
+       after the hclk edge that follows the read's address phase, drawn at random, is low at the
+       next edge and rises 1 ns after it, and a word write of 0 to STATUS is driven at once. Try
+       ``i`` places that first edge in eighth ``i mod 8`` of the clk_meas period
      - reset values, byte lanes, W1C, writes to RO registers and unused addresses ignored, unused
        addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0. Each narrow
        read of LTI_DATA_LO must fetch and return bits 31:0 of the measurement word, take as long
        as a read port request needs, and leave bits 63:32 in LTI_DATA_HI, where a read that
-       fetches nothing leaves the upper half of the dump count word
+       fetches nothing leaves the upper half of the dump count word. After each try the write of
+       0 must end with OKAY and STATUS must still show both flags, and CTRL and LTI_SEL must read
+       as last written. A register file that takes the address of the write with the data of the
+       write before the pulse clears both flags
    * - cmc_wrap
      - CODE_SCALE_L1 of 1 and CODE_PERIOD of 1,023, so that the L1 code period is 1,023 mm, and
        four L1 satellites whose carrier range moves by 2.1 to 2.85 code periods in an epoch,
@@ -226,6 +234,12 @@ crossing from hclk sets the timing. The same-cycle rules for the W1C bits and AL
 NCO word that reaches the shadow in the cycle of a code epoch, are therefore not forced by a
 directed run. The cases must keep bus writes clear of those cycles, so that the model's result
 does not depend on them.
+
+The runs have no wire or cell delays. When ``hresetn`` clears the hclk half of the crossing, the
+bus side's reset level and a request toggle that the reset clears therefore reach the clk_meas
+synchronizer in the order of the RTL's zero-delay events. A layout in which the cleared toggle
+arrives first, which the measurement side could take as a new request and so repeat the last
+write, is not simulated.
 
 Revision 2 cases
 ----------------

@@ -50,6 +50,13 @@ events.hex
     32 as 31, with div_sync raised during the reset and held high until
        after the first clk_core edge at which the released port register
        takes it. The divided clocks must then restart from that edge
+    33 word read of addr[11:0] cut by a pulse of hresetn of about one hclk
+       cycle, with a word write of 0 to STATUS at once after it. hresetn
+       falls 2 to 15 ns after the hclk edge that follows the edge taking the
+       read's address phase, is low at the next edge and rises 1 ns after
+       it, when the write's address phase is driven. The write must end with
+       OKAY. The bench draws the fall time, and data[2:0] picks the eighth of
+       the clk_meas period in which the first of these edges falls
     40 ALARM_SEEN trial number data[7:0]: with res_ready low since before the
        mark and the engine waiting for room in the result FIFO, the bench
        accesses STATUS (a read, or a write of 1 to ALARM_SEEN) and raises
@@ -114,7 +121,7 @@ import registers as reg
 from align import Aligner
 from chip import (Chip, Event, ModelError, engine_samples, OP_WRITE, OP_READ, OP_WRITE_BYTE, OP_WRITE_HALF,
                   OP_WRITE_ERROR, OP_LTI_READ, OP_READ_SIZED, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
-                  OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
+                  OP_BUS_RESET_CUT, OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
 from frontend import BandSignal, FrontEnd
 
 ACCESS = 30                   # samples per AHB access, assumed worst case
@@ -133,7 +140,7 @@ THRESHOLDS = ("DIV_THRESH", "GRAD_THRESH", "RATIO_THRESH", "DEF_THRESH")
 THRESHOLD_OFF = 0xFFFFFFFF
 
 BUS_SAMPLES = {OP_ALARM_TRIAL: TRIAL_SAMPLES, OP_ALARM_RESULT: ACCESS, OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
-               OP_WRITE_ERROR: ACCESS, OP_READ_SIZED: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_CORE_RESET: ACCESS,
+               OP_WRITE_ERROR: ACCESS, OP_READ_SIZED: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_BUS_RESET_CUT: 2 * ACCESS, OP_CORE_RESET: ACCESS,
                OP_CORE_RESET_SYNC: ACCESS}
 RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC)
 ENGINE_WRITES = {reg.CTRL, reg.ALIGN_RATE} | reg.ENGINE_SETTINGS
@@ -246,6 +253,9 @@ class Case:
         self._add(OP_BUS_RESET, address, cycles)
         self.events.append(Event(sample, OP_READ, address, 0))
         self.cursor += int(cycles / HCLK_PER_SAMPLE) + 1
+
+    def bus_reset_cut(self, address, number):
+        self._add(OP_BUS_RESET_CUT, address, number)
 
     def core_reset(self, cycles, address, hold_div_sync=False):
         self._add(OP_CORE_RESET_SYNC if hold_div_sync else OP_CORE_RESET, address, cycles)
@@ -1110,6 +1120,16 @@ def case_registers(num_taps):
         case.write(reg.LTI_SEL, lti_measurement(1, 0, 0))
         case.read_sized(address, size)
         case.read(reg.LTI_DATA_HI)
+
+    # Cut a CTRL read with a short pulse of hresetn and write 0 to STATUS at once after it, while
+    # both saturation flags are set and nothing sets them again. The word written before each
+    # pulse is all ones, which clears both flags if it reaches STATUS.
+    for number in range(16):
+        case.write(reg.LTI_SEL, 0xFFFFFFFF)
+        case.bus_reset_cut(reg.CTRL, number)
+        case.read(reg.STATUS)
+    case.read(reg.CTRL)
+    case.read(reg.LTI_SEL)
 
     # Clear the flags one at a time, then run one epoch of the engine
     case.read(reg.STATUS)

@@ -42,6 +42,7 @@ OP_DIV_SYNC = 0x20
 OP_BUS_RESET = 0x30
 OP_CORE_RESET = 0x31
 OP_CORE_RESET_SYNC = 0x32
+OP_BUS_RESET_CUT = 0x33
 OP_MARKER = 0x7F
 OP_END = 0xFF
 
@@ -287,6 +288,8 @@ class Chip:
             size = event.address >> 12
             if size not in (1, 2) or not reg.NCO_BASE <= (event.address & 0xFFF) < reg.NCO_END:
                 raise ModelError("op 05 is only modelled for narrow NCO writes")
+        elif op == OP_BUS_RESET_CUT:
+            registers.write(reg.STATUS, 0, 4)
         elif op in (OP_READ, OP_READ_SIZED):
             event.data = self._read(event.address & 0xFFF)
         elif op == OP_LTI_READ:

@@ -17,6 +17,9 @@ module sqm_tb;
   localparam int REPORT_LIMIT = 20;
   localparam int POLL_LIMIT = 20;
   localparam int ANCHOR_LIMIT = 16;
+  localparam int CUT_PHASES = 8;
+  localparam real CUT_FALL_FIRST_NS = 2.0;
+  localparam real CUT_FALL_LAST_NS = 15.0;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real SCAN_CLK_PERIOD_NS = 40.0;
 
@@ -833,6 +836,70 @@ module sqm_tb;
     end
   endtask
 
+  // Cut a read by a pulse of hresetn of about one hclk cycle, and write 0 to STATUS at once
+  // The read's address phase is taken at edge n. hresetn falls 2 to 15 ns after edge n + 1,
+  // is low at edge n + 2 and rises 1 ns after it, launched as from an hclk register, together
+  // with the address phase of the write, which edge n + 3 takes. Edge n + 1 is placed in the
+  // eighth of the clk_meas period that the case names, counted from a clk_meas rising edge.
+  // hclk steps 2.857 ns a cycle against clk_meas, so eight cycles reach every eighth.
+  task automatic cut_read_by_bus_reset(input logic [11:0] addr, input int phase);
+    realtime meas_period;
+    realtime offset;
+    realtime fall;
+    int cycles;
+    logic error;
+    logic [31:0] rdata;
+
+    // Find the edge before the read's address phase
+    meas_period = 4.0 * period_ns;
+    cycles = 0;
+    do begin
+      @(posedge hclk);
+      offset = $realtime + 2.0 * HCLK_PERIOD_NS - meas_edge_time;
+      offset = offset - meas_period * $floor(offset / meas_period);
+      cycles++;
+      if (cycles > ANCHOR_LIMIT) begin
+        fail($sformatf("cut read %0d: no hclk edge in eighth %0d of the clk_meas period in %0d cycles", phase,
+                       phase % CUT_PHASES, ANCHOR_LIMIT));
+        return;
+      end
+    end while (bus_ready !== 1'b1 || int'($floor(offset * CUT_PHASES / meas_period)) != phase % CUT_PHASES);
+    fall = CUT_FALL_FIRST_NS + (CUT_FALL_LAST_NS - CUT_FALL_FIRST_NS) * real'($urandom_range(1000)) / 1000.0;
+
+    // Drive the read for edge n, then leave the bus idle
+    #1.0;
+    access_start = $realtime;
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = HTRANS_NONSEQ;
+    hwrite = 1'b0;
+    hsize = HSIZE_WORD;
+    hclk_step();
+    data_phase_start = $realtime;
+    data_phase_write = 1'b0;
+    hsel = 1'b0;
+    htrans = HTRANS_IDLE;
+    bus_accesses++;
+
+    // Pulse hresetn across edge n + 2
+    @(posedge hclk);
+    #(fall);
+    hresetn = 1'b0;
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    say($sformatf("[%0t] read %03h cut: edge n + 1 %0.3f ns after a clk_meas edge, hresetn low from %0.3f ns after it",
+                  $time, addr, offset, fall));
+
+    // Write 0 to STATUS from the first edge after release
+    bus_address_now(1'b1, ADDR_STATUS, HSIZE_WORD);
+    hwdata = '0;
+    bus_data(ADDR_STATUS, error, rdata);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0 to STATUS right after the hresetn pulse that cut a read of %03h: ERROR, expected OKAY", addr));
+    end
+  endtask
+
   // Pulse rst_n during an access, then read in the first hclk cycle after release
   // The access in flight writes the complement of the reset value to a setting, so a
   // request that survives the reset and is carried out after release shows in the reads.
@@ -1319,6 +1386,7 @@ module sqm_tb;
           end
           pulse_bus_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], compare, next_entry[31:0]);
         end
+        8'h33: cut_read_by_bus_reset(addr[11:0], int'(data[2:0]));
         8'h31, 8'h32: begin
           pulse_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]}, op == 8'h32);
         end
