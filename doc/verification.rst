@@ -59,6 +59,11 @@ with other jobs, against 72.7 s for the cases before them. The runs simulate 2.2
 partition's, the bench checks on commit 54d494f timed 30.0 s for the top's ten runs and 33.8 s
 for the partition's ten.
 
+The loop run is longer than the others, because a delay loop that settles in a few epochs still
+needs about eight epochs of 8,200 samples with all 32 satellite-bands running to show it. It takes
+11 to 13 s alone, and with it the top's twelve runs take about 46 s in all, over the 40 s aimed
+at.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16
@@ -80,9 +85,9 @@ for the partition's ten.
      - 335 us
      - 5.1 s
    * - loop
-     - 19,780
-     - 264 us
-     - 4.3 s
+     - 79,784
+     - 988 us
+     - 10.9 to 13.3 s
    * - merge
      - 17,920
      - 212 us
@@ -166,8 +171,17 @@ for the partition's ten.
        repeated across a restart, ``res_phase`` toggling on each clk_meas edge with no period
        under four clk_core cycles, and each result word moved once
    * - loop
-     - LOOP_EN with a LOOP_GAIN and a cross-band delay
-     - ALIGN_RATE after each epoch and the records against the model
+     - All 16 satellites on both bands at ``CODE_FREQ`` 2^31 with spacing code 0, the L5 signal
+       leading L1 by 1.0 sample, ALIGN_RATE 0, LOOP_GAIN 1,000,000, CTRL 3 and ``res_ready``
+       high. Every slot starts on a whole code period, and each L5 slot repeats the first 1,023
+       chips of its code, held by a CODE_PHASE write between each two of its code epochs, so that
+       every slot dumps four times in each epoch. The second mark comes 1,023 samples after the
+       first and the next ten every 8,200 samples, half a code period away from the code epochs
+     - ALIGN_OFFSET and ALIGN_PHASE latched at each mark, ALIGN_RATE before each mark, and the
+       records against the model. The generator requires the model's delay (ALIGN_OFFSET +
+       ALIGN_PHASE / 2^32) at the last three marks to lie within 0.2 sample of 1.0. It reads
+       0.00 at the first three marks after the start and then 0.24, 0.48, 0.70, 0.82, 0.89, 0.93
+       and 0.96
    * - registers
      - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers.
        With one L1 slot running, LTI_SEL is set to its dump counts and LTI_DATA_LO read, then set

@@ -131,6 +131,11 @@ DUMP_WRITE = 128              # samples from a code epoch until its dump is in t
 READ_AFTER_MARK = 500         # first LTI read of an epoch's buffer after its mark
 MERGE_ZONE = (100, 160)
 DENSE_CLEAR = 150             # samples from a code epoch to a mark of a short engine-off epoch
+LOOP_GAIN = 1_000_000
+LOOP_EPOCHS = 10              # marks of the loop case after its first
+LOOP_SPACING = 8200
+LOOP_TOLERANCE = 0.2          # samples, for the delays of the loop case's last marks
+LOOP_SETTLED = 3
 HCLK_PER_SAMPLE = 11.428 / 20.0
 
 OP_ALARM_TRIAL = 0x40
@@ -205,6 +210,7 @@ class Case:
     l5_lead: object = None
     boundaries: dict = field(default_factory=dict)
     alarm_flags: dict = field(default_factory=dict)
+    delay_check: tuple = None
 
     def __post_init__(self):
         self.random = np.random.default_rng(self.seed)
@@ -329,13 +335,15 @@ class Case:
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
               bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0,
-              slow=False, fraction=None, epoch_after=None, code_rate=None):
+              slow=False, fraction=None, epoch_after=None, code_rate=None, period=None):
         """Program a slot to start at the mark at start and make its satellite's signal.
 
         A slow slot runs its code at half the tap rate, so that its tap line steps on every
         other sample and the tap spacing shows in the ticks. With epoch_after, the start chip
         puts the slot's first code epoch about that many samples after its start. With
-        code_rate, the code runs at exactly that CODE_FREQ, whatever the Doppler."""
+        code_rate, the code runs at exactly that CODE_FREQ, whatever the Doppler. With period,
+        the slot starts that many chips before the end of its code and the signal repeats the
+        first chips of the code with that period, which keep_period() writes hold."""
         random = self.random
         doppler = self.doppler.setdefault(satellite, -int(random.integers(300_000, 3_000_000)))
         length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
@@ -357,6 +365,8 @@ class Case:
             code_freq = code_rate
         if code_freq > 1 << (32 - spacing):
             raise CaseError("code rate above the tap rate limit")
+        if period is not None:
+            chip = length - period
         if epoch_after is not None:
             chip = length - int(epoch_after * code_freq / float(1 << 32))
             if band == 1 and chip < 2040:
@@ -374,8 +384,9 @@ class Case:
 
         # Derive the signal from the slot's start state
         prompt_lag = (self.num_taps // 2) / float(1 << spacing)
-        phase_at_start = chip + fraction / float(1 << 18) - prompt_lag + offset
-        period_at_start = math.floor(phase_at_start / length)
+        signal_length = period or length
+        phase_at_start = chip - (length - signal_length) + fraction / float(1 << 18) - prompt_lag + offset
+        period_at_start = math.floor(phase_at_start / signal_length)
         if bits is None:
             bits = tuple(int(b) for b in random.integers(0, 2, 64))
         if signal:
@@ -384,7 +395,7 @@ class Case:
                 code_phase=phase_at_start - start * code_freq / float(1 << 32),
                 carr_freq=carr_freq, carr_phase=carrier_error - start * carr_freq / float(1 << 32),
                 bits=bits if band == 0 else (), bit_periods=bit_periods, nh_offset=nh - period_at_start,
-                echo_amplitude=echo[0], echo_delay=echo[1]))
+                echo_amplitude=echo[0], echo_delay=echo[1], period=period or 0))
 
         # Write the four words
         code_sel = (1 << 31) | ((spacing - 1) << 29) | ((nh if band == 1 else 0) << 24) | init
@@ -543,6 +554,25 @@ def check_alarm_flags(case, records):
     return problems
 
 
+def latched_delays(events):
+    """Return the aligner delays, in samples, that the reads of ALIGN_OFFSET and ALIGN_PHASE give."""
+    offsets = [e.data for e in events if e.op == OP_READ and e.address == reg.ALIGN_OFFSET]
+    phases = [e.data for e in events if e.op == OP_READ and e.address == reg.ALIGN_PHASE]
+    return [((offset & 7) ^ 4) - 4 + phase / float(1 << 32) for offset, phase in zip(offsets, phases)]
+
+
+def check_delay(case, events):
+    """Require the last delays that the case reads to lie near a target."""
+    if case.delay_check is None:
+        return []
+    target, tolerance, count = case.delay_check
+    delays = latched_delays(events)
+    if len(delays) < count or any(abs(d - target) > tolerance for d in delays[-count:]):
+        return ["%s: the last %d delays are not within %.2f of %.2f sample: %s"
+                % (case.name, count, tolerance, target, " ".join("%.2f" % d for d in delays))]
+    return []
+
+
 @dataclass
 class Outcome:
     case: Case
@@ -571,6 +601,7 @@ def run_case(case):
         raise CaseError("%s: %s" % (case.name, error))
     problems = validate(case, events, trace)
     problems += check_alarm_flags(case, chip.records)
+    problems += check_delay(case, events)
     if problems:
         raise CaseError("\n".join(problems))
     return Outcome(case, events, chip.records, chip.lti_words, trace, words)
@@ -1017,38 +1048,70 @@ def case_data_bits(num_taps):
     return case
 
 
-def case_loop(num_taps):
-    case = Case("loop", "cross-band delay loop closing over several epochs", 10, num_taps)
-    satellites = range(8)
-    first = case.first_mark(2 * 8 * 4 + 2)
-    case.marks = [first, first + 3600, first + 9900, first + 16200]
-    setup_engine(case, (("LOOP_GAIN", 2_500_000),))
+def case_loop(num_taps, gain=LOOP_GAIN, epochs=LOOP_EPOCHS):
+    case = Case("loop", "cross-band delay loop pulling the aligner onto an L5 lead of 1.0 sample, with every "
+                "slot dumping in every epoch", 10, num_taps)
+    satellites = range(16)
+    period = codes.L1_LENGTH
+    first = case.first_mark(2 * 16 * 4 + 1)
 
-    # Spread the L5 code epochs so that every epoch has some; satellites 3, 4 and 5 are read
-    epoch_after = {0: 1000, 3: 2200, 1: 4500, 4: 6500, 6: 8000, 2: 11000, 5: 12500, 7: 14000}
+    # Start every slot on a whole code period at exactly two samples a chip, so that all code
+    # epochs fall on one sample every 2,046 samples. The second mark comes half a period after
+    # the first, and the later ones every 8,200 samples, so that they stay clear of the code
+    # epochs. The L5 slots repeat the first 1,023 chips of their code, which keeps them dumping
+    # in every epoch.
+    case.marks = [first, first + period] + [first + period + LOOP_SPACING * i for i in range(1, epochs)]
+    case.write(reg.ADDRESS["LOOP_GAIN"], gain)
     for satellite in satellites:
         for band in (0, 1):
-            options = {"epoch_after": epoch_after[satellite]} if band == 1 else {}
-            case.track(satellite, band, first, offset=0.05, **options)
-    case.l5_lead = 0.7
+            options = {"chip": 0} if band == 0 else {"period": period}
+            case.track(satellite, band, first, offset=0.0, fraction=0.3, code_rate=1 << 31, **options)
+    case.l5_lead = 1.0
+    code_epochs = case.programs[(0, 0)].code_epochs(case.marks[-1])
+    if code_epochs[:2] != [first + 2 * period - 1, first + 4 * period - 1]:
+        raise CaseError("loop: code epochs at %s" % code_epochs[:2])
+    engine = case.engine_time(32)
 
-    # Close the loop after the first epoch's work, then read the rate it leaves after each epoch
-    case.at(case.quiet(0, bands=0))
-    case.write(reg.CTRL, 3)
-    for index, satellite in ((1, 3), (2, 4)):
-        case.at(case.quiet(index))
-        case.read(reg.ALIGN_RATE)
-        case.read(reg.ALIGN_PHASE)
-        case.read(reg.ALIGN_OFFSET)
-        case.lti(lti_integration(satellite, 1, index & 1, num_taps // 2 - 1))
-        case.lti(lti_integration(satellite, 1, index & 1, num_taps // 2 + 1))
+    # Keep each bus operation clear of the marks, of the code epochs for the L5 writes, and of
+    # the engine's work for the reads of ALIGN_RATE
+    busy = []
+    mark_zones = [(m - GUARD - ACCESS, m + GUARD + 1) for m in case.marks]
+    epoch_zones = [(e - GUARD - ACCESS, e + GUARD + 1) for e in code_epochs]
+    engine_zones = [(m - ACCESS, m + engine + GUARD + 1) for m in case.marks[1:]]
 
-    # Read the alignment that the last epoch ran with
-    case.at(case.marks[3] + READ_AFTER_MARK)
-    case.read(reg.ALIGN_PHASE)
-    case.read(reg.ALIGN_OFFSET)
-    case.lti(lti_integration(5, 1, 1, num_taps // 2 - 1))
-    case.lti(lti_integration(5, 1, 1, num_taps // 2 + 1))
+    def place(earliest, latest, zones, operation, *arguments):
+        sample = earliest
+        while True:
+            clashes = [b for a, b in busy + zones if a <= sample < b]
+            if not clashes:
+                break
+            sample = max(clashes)
+        if sample > latest:
+            raise CaseError("loop: no room for a bus operation from %d to %d" % (earliest, latest))
+        busy.append((sample - ACCESS + 1, sample + ACCESS))
+        case.at(sample)
+        operation(*arguments)
+
+    # Read the rate that the loop leaves for each mark, in the gap between the engine's work and
+    # the mark
+    for mark, following in zip(case.marks[1:], case.marks[2:]):
+        place(mark + engine + GUARD + 1, following - GUARD - ACCESS, mark_zones + engine_zones, case.read,
+              reg.ALIGN_RATE)
+
+    # Turn the loop on after the first mark, and read the delay that each later mark latches
+    place(first + GUARD + 1, case.marks[1], mark_zones, case.write, reg.CTRL, 3)
+    for mark in case.marks[1:]:
+        place(mark + GUARD + 1, mark + 2000, mark_zones, case.read, reg.ALIGN_OFFSET)
+        place(mark + GUARD + 1, mark + 2000, mark_zones, case.read, reg.ALIGN_PHASE)
+
+    # Keep every L5 code period at 1,023 chips with a CODE_PHASE write between its code epochs
+    # that holds the chip and the fraction that the epoch leaves
+    code_phase = ((codes.L5_LENGTH - period) << 18) | int(0.3 * (1 << 18))
+    for before, code_epoch in zip([first] + code_epochs, code_epochs):
+        for satellite in satellites:
+            place(before + GUARD + 1, code_epoch - GUARD - ACCESS, mark_zones + epoch_zones, case.nco,
+                  satellite, 1, 2, code_phase)
+    case.delay_check = (1.0, LOOP_TOLERANCE, LOOP_SETTLED)
     case.finish()
     return case
 

@@ -237,10 +237,10 @@ class Chip:
                 registers.sat |= reg.ALARM_SEEN
             loop_error = s32(loop_error + error)
 
-        # Close the loop
+        # Close the loop: the rate is the scaled error itself, not a sum of them
         if committed == 16 and settings["CTRL"] & 2:
-            step = (s32(settings["LOOP_GAIN"]) * loop_error) >> 20
-            registers.values[reg.ALIGN_RATE] = (settings["ALIGN_RATE"] + step) & 0xFFFFFFFF
+            rate = (s32(settings["LOOP_GAIN"]) * loop_error) >> 20
+            registers.values[reg.ALIGN_RATE] = rate & 0xFFFFFFFF
         if committed < 16:
             self.abandoned = True
 

@@ -30,9 +30,12 @@ class BandSignal:
     nh_offset: int = 0             # overlay index of code period 0 (L5)
     echo_amplitude: float = 0.0    # a delayed copy of the signal, relative amplitude
     echo_delay: float = 0.0        # delay of that copy, chips
+    period: int = 0                # chips of a code period cut short by CODE_PHASE writes, 0 for none
 
     @property
     def length(self):
+        if self.period:
+            return self.period
         return L1_LENGTH if self.band == 0 else L5_LENGTH
 
 
