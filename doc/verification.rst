@@ -60,9 +60,10 @@ partition's, the bench checks on commit 54d494f timed 30.0 s for the top's ten r
 for the partition's ten.
 
 The loop run is longer than the others, because a delay loop that settles in a few epochs still
-needs about eight epochs of 8,200 samples with all 32 satellite-bands running to show it. It takes
-11 to 13 s alone, and with it the top's twelve runs take about 46 s in all, over the 40 s aimed
-at.
+needs about eight epochs of 8,200 samples with all 32 satellite-bands running to show it. On the
+RTL of the repaired top and partition, the sign-off command's bench checks timed it at 9.1 s, the
+top's twelve runs at 41.6 s in all, 1.6 s over the 40 s aimed at, and the partition's eleven runs
+at 31.5 s, of which ``late_dump`` took 1.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,7 @@ at.
    * - loop
      - 79,784
      - 988 us
-     - 10.9 to 13.3 s
+     - 9.1 s
    * - merge
      - 17,920
      - 212 us
