@@ -59,6 +59,12 @@ with other jobs, against 72.7 s for the cases before them. The runs simulate 2.2
 partition's, the bench checks on commit 54d494f timed 30.0 s for the top's ten runs and 33.8 s
 for the partition's ten.
 
+The loop run is longer than the others, because a delay loop that settles in a few epochs still
+needs about eight epochs of 8,200 samples with all 32 satellite-bands running to show it. On the
+RTL of the repaired top and partition, the sign-off command's bench checks timed it at 9.1 s, the
+top's twelve runs at 41.6 s in all, 1.6 s over the 40 s aimed at, and the partition's eleven runs
+at 31.5 s, of which ``late_dump`` took 1.6 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16
@@ -80,9 +86,9 @@ for the partition's ten.
      - 335 us
      - 5.1 s
    * - loop
-     - 19,780
-     - 264 us
-     - 4.3 s
+     - 79,784
+     - 988 us
+     - 9.1 s
    * - merge
      - 17,920
      - 212 us
@@ -166,12 +172,35 @@ for the partition's ten.
        repeated across a restart, ``res_phase`` toggling on each clk_meas edge with no period
        under four clk_core cycles, and each result word moved once
    * - loop
-     - LOOP_EN with a LOOP_GAIN and a cross-band delay
-     - ALIGN_RATE after each epoch and the records against the model
+     - All 16 satellites on both bands at ``CODE_FREQ`` 2^31 with spacing code 0, the L5 signal
+       leading L1 by 1.0 sample, ALIGN_RATE 0, LOOP_GAIN 1,000,000, CTRL 3 and ``res_ready``
+       high. Every slot starts on a whole code period, and each L5 slot repeats the first 1,023
+       chips of its code, held by a CODE_PHASE write between each two of its code epochs, so that
+       every slot dumps four times in each epoch. The second mark comes 1,023 samples after the
+       first and the next ten every 8,200 samples, half a code period away from the code epochs
+     - ALIGN_OFFSET and ALIGN_PHASE latched at each mark, ALIGN_RATE before each mark, and the
+       records against the model. The generator requires the model's delay (ALIGN_OFFSET +
+       ALIGN_PHASE / 2^32) at the last three marks to lie within 0.2 sample of 1.0. It reads
+       0.00 at the first three marks after the start and then 0.24, 0.48, 0.70, 0.82, 0.89, 0.93
+       and 0.96
    * - registers
-     - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers
+     - all registers and the NCO region, by word, halfword and byte, and IDLE and BUSY transfers.
+       With one L1 slot running, LTI_SEL is set to its dump counts and LTI_DATA_LO read, then set
+       to its latched measurements and LTI_DATA_LO read at 0x065 and 0x067 by byte and at 0x066
+       by halfword, each followed by LTI_DATA_HI. Then, with both saturation flags set and
+       ALIGN_RATE at 0, 16 tries each write LTI_SEL with ``0xFFFF_FFFF`` and start a read of CTRL
+       that a pulse of ``hresetn`` cuts (op 33 of the case format). ``hresetn`` falls 2 to 15 ns
+       after the hclk edge that follows the read's address phase, drawn at random, is low at the
+       next edge and rises 1 ns after it, and a word write of 0 to STATUS is driven at once. Try
+       ``i`` places that first edge in eighth ``i mod 8`` of the clk_meas period
      - reset values, byte lanes, W1C, writes to RO registers and unused addresses ignored, unused
-       addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0
+       addresses reading 0, narrow NCO writes getting ERROR and NCO reads returning 0. Each narrow
+       read of LTI_DATA_LO must fetch and return bits 31:0 of the measurement word, take as long
+       as a read port request needs, and leave bits 63:32 in LTI_DATA_HI, where a read that
+       fetches nothing leaves the upper half of the dump count word. After each try the write of
+       0 must end with OKAY and STATUS must still show both flags, and CTRL and LTI_SEL must read
+       as last written. A register file that takes the address of the write with the data of the
+       write before the pulse clears both flags
    * - cmc_wrap
      - CODE_SCALE_L1 of 1 and CODE_PERIOD of 1,023, so that the L1 code period is 1,023 mm, and
        four L1 satellites whose carrier range moves by 2.1 to 2.85 code periods in an epoch,
@@ -220,6 +249,12 @@ crossing from hclk sets the timing. The same-cycle rules for the W1C bits and AL
 NCO word that reaches the shadow in the cycle of a code epoch, are therefore not forced by a
 directed run. The cases must keep bus writes clear of those cycles, so that the model's result
 does not depend on them.
+
+The runs have no wire or cell delays. When ``hresetn`` clears the hclk half of the crossing, the
+bus side's reset level and a request toggle that the reset clears therefore reach the clk_meas
+synchronizer in the order of the RTL's zero-delay events. A layout in which the cleared toggle
+arrives first, which the measurement side could take as a new request and so repeat the last
+write, is not simulated.
 
 Revision 2 cases
 ----------------
@@ -311,6 +346,36 @@ the ID, and ``alarm`` and ``alarm_seen`` also on every alarmed W0, on ALARM_SEEN
 the trials. Twelve faults put into a copy of the revision 2 RTL by hand (each source left out of
 ``alarm``, ALARM_SEEN set by every word of an alarmed record, kept in reset, cleared by bit 10,
 never cleared, and cleared when a set meets the write) each failed ``alarm`` or ``alarm_seen``.
+
+Marks at the least spacing
+--------------------------
+
+A buffer holds exactly the dumps taken while it was current, and a dump still unwritten when its
+buffer becomes current again is dropped. The ``late_dump`` run tests this at the least mark spacing
+that the specification allows. It stands in the partition's list of runs (``designs/sqm_corr.json``),
+because the dump integration is the partition's, and the top's list already holds the twelve runs
+that the sign-off command allows. At the top the partition is simulated as RTL, so the partition's
+own bench check and its gate-level runs are the ones that see its netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - late_dump
+     - All 32 slots start at mark 1 with ``CODE_FREQ`` 2^31 and spacing code 0, on the chip and
+       fraction that end every code period on the sample before mark 2, 1,700 samples later. Mark
+       3 comes 72 samples (144 clk_core cycles) after mark 2 and mark 4 2,600 samples after mark
+       3. CODE_PHASE writes end each L5 slot's next period between marks 3 and 4, where every L1
+       slot ends one too. ENGINE_EN is 0 until after mark 3. The last dump that each integration
+       unit serves at mark 2 (sub-slot 1 of channel 1) is still unwritten when mark 3 makes its
+       buffer current again.
+     - The records of epoch 4 against the model, every long integration of partition 0 in the
+       buffer left by mark 4, and the dump counts of partition 0 and of channel 1, sub-slot 1 of
+       every partition, which must be 1. A dump written into the buffer after its clear shows as
+       a count of 2 and as long integrations and records that hold the dump of mark 2 as well.
 
 Sign-off
 --------

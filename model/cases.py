@@ -33,6 +33,8 @@ events.hex
     06 LTI read: write LTI_SEL = addr[9:0], read LTI_DATA_LO, then
        LTI_DATA_HI; the 64-bit word {HI, LO} must equal the next word of
        lti.hex
+    07 AHB read of addr[11:0] of the size in addr[15:12] (0 word, 1 byte,
+       2 halfword); OKAY and data, the whole register, expected
     10 res_ready low from here
     11 res_ready high from here
     20 div_sync pulse of one clk_core cycle, data[1:0] clk_core cycles after
@@ -48,6 +50,13 @@ events.hex
     32 as 31, with div_sync raised during the reset and held high until
        after the first clk_core edge at which the released port register
        takes it. The divided clocks must then restart from that edge
+    33 word read of addr[11:0] cut by a pulse of hresetn of about one hclk
+       cycle, with a word write of 0 to STATUS at once after it. hresetn
+       falls 2 to 15 ns after the hclk edge that follows the edge taking the
+       read's address phase, is low at the next edge and rises 1 ns after
+       it, when the write's address phase is driven. The write must end with
+       OKAY. The bench draws the fall time, and data[2:0] picks the eighth of
+       the clk_meas period in which the first of these edges falls
     40 ALARM_SEEN trial number data[7:0]: with res_ready low since before the
        mark and the engine waiting for room in the result FIFO, the bench
        accesses STATUS (a read, or a write of 1 to ALARM_SEEN) and raises
@@ -111,8 +120,8 @@ import codes
 import registers as reg
 from align import Aligner
 from chip import (Chip, Event, ModelError, engine_samples, OP_WRITE, OP_READ, OP_WRITE_BYTE, OP_WRITE_HALF,
-                  OP_WRITE_ERROR, OP_LTI_READ, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
-                  OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
+                  OP_WRITE_ERROR, OP_LTI_READ, OP_READ_SIZED, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
+                  OP_BUS_RESET_CUT, OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
 from frontend import BandSignal, FrontEnd
 
 ACCESS = 30                   # samples per AHB access, assumed worst case
@@ -122,6 +131,11 @@ DUMP_WRITE = 128              # samples from a code epoch until its dump is in t
 READ_AFTER_MARK = 500         # first LTI read of an epoch's buffer after its mark
 MERGE_ZONE = (100, 160)
 DENSE_CLEAR = 150             # samples from a code epoch to a mark of a short engine-off epoch
+LOOP_GAIN = 1_000_000
+LOOP_EPOCHS = 10              # marks of the loop case after its first
+LOOP_SPACING = 8200
+LOOP_TOLERANCE = 0.2          # samples, for the delays of the loop case's last marks
+LOOP_SETTLED = 3
 HCLK_PER_SAMPLE = 11.428 / 20.0
 
 OP_ALARM_TRIAL = 0x40
@@ -131,7 +145,7 @@ THRESHOLDS = ("DIV_THRESH", "GRAD_THRESH", "RATIO_THRESH", "DEF_THRESH")
 THRESHOLD_OFF = 0xFFFFFFFF
 
 BUS_SAMPLES = {OP_ALARM_TRIAL: TRIAL_SAMPLES, OP_ALARM_RESULT: ACCESS, OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
-               OP_WRITE_ERROR: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_CORE_RESET: ACCESS,
+               OP_WRITE_ERROR: ACCESS, OP_READ_SIZED: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_BUS_RESET_CUT: 2 * ACCESS, OP_CORE_RESET: ACCESS,
                OP_CORE_RESET_SYNC: ACCESS}
 RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC)
 ENGINE_WRITES = {reg.CTRL, reg.ALIGN_RATE} | reg.ENGINE_SETTINGS
@@ -196,6 +210,7 @@ class Case:
     l5_lead: object = None
     boundaries: dict = field(default_factory=dict)
     alarm_flags: dict = field(default_factory=dict)
+    delay_check: tuple = None
 
     def __post_init__(self):
         self.random = np.random.default_rng(self.seed)
@@ -224,6 +239,9 @@ class Case:
     def write_error(self, address, size, data):
         self._add(OP_WRITE_ERROR, ({1: 1, 2: 2, 4: 0}[size] << 12) | address, data)
 
+    def read_sized(self, address, size):
+        self._add(OP_READ_SIZED, ({1: 1, 2: 2, 4: 0}[size] << 12) | address)
+
     def lti(self, select):
         self._add(OP_LTI_READ, select)
 
@@ -241,6 +259,9 @@ class Case:
         self._add(OP_BUS_RESET, address, cycles)
         self.events.append(Event(sample, OP_READ, address, 0))
         self.cursor += int(cycles / HCLK_PER_SAMPLE) + 1
+
+    def bus_reset_cut(self, address, number):
+        self._add(OP_BUS_RESET_CUT, address, number)
 
     def core_reset(self, cycles, address, hold_div_sync=False):
         self._add(OP_CORE_RESET_SYNC if hold_div_sync else OP_CORE_RESET, address, cycles)
@@ -314,12 +335,15 @@ class Case:
 
     def track(self, satellite, band, start, spacing=1, amplitude=1.0, signal=True, chip=None, offset=None,
               bits=None, bit_periods=20, echo=(0.0, 0.0), extra_code_freq=0, nh=None, carrier_offset=0.0,
-              slow=False, fraction=None, epoch_after=None):
+              slow=False, fraction=None, epoch_after=None, code_rate=None, period=None):
         """Program a slot to start at the mark at start and make its satellite's signal.
 
         A slow slot runs its code at half the tap rate, so that its tap line steps on every
         other sample and the tap spacing shows in the ticks. With epoch_after, the start chip
-        puts the slot's first code epoch about that many samples after its start."""
+        puts the slot's first code epoch about that many samples after its start. With
+        code_rate, the code runs at exactly that CODE_FREQ, whatever the Doppler. With period,
+        the slot starts that many chips before the end of its code and the signal repeats the
+        first chips of the code with that period, which keep_period() writes hold."""
         random = self.random
         doppler = self.doppler.setdefault(satellite, -int(random.integers(300_000, 3_000_000)))
         length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
@@ -337,8 +361,12 @@ class Case:
             # Keep clear of the XA short cycle in a partial first period
             if 0 < chip < 2040:
                 raise CaseError("L5 start chip %d would cross the XA short cycle" % chip)
+        if code_rate is not None:
+            code_freq = code_rate
         if code_freq > 1 << (32 - spacing):
             raise CaseError("code rate above the tap rate limit")
+        if period is not None:
+            chip = length - period
         if epoch_after is not None:
             chip = length - int(epoch_after * code_freq / float(1 << 32))
             if band == 1 and chip < 2040:
@@ -356,8 +384,9 @@ class Case:
 
         # Derive the signal from the slot's start state
         prompt_lag = (self.num_taps // 2) / float(1 << spacing)
-        phase_at_start = chip + fraction / float(1 << 18) - prompt_lag + offset
-        period_at_start = math.floor(phase_at_start / length)
+        signal_length = period or length
+        phase_at_start = chip - (length - signal_length) + fraction / float(1 << 18) - prompt_lag + offset
+        period_at_start = math.floor(phase_at_start / signal_length)
         if bits is None:
             bits = tuple(int(b) for b in random.integers(0, 2, 64))
         if signal:
@@ -366,7 +395,7 @@ class Case:
                 code_phase=phase_at_start - start * code_freq / float(1 << 32),
                 carr_freq=carr_freq, carr_phase=carrier_error - start * carr_freq / float(1 << 32),
                 bits=bits if band == 0 else (), bit_periods=bit_periods, nh_offset=nh - period_at_start,
-                echo_amplitude=echo[0], echo_delay=echo[1]))
+                echo_amplitude=echo[0], echo_delay=echo[1], period=period or 0))
 
         # Write the four words
         code_sel = (1 << 31) | ((spacing - 1) << 29) | ((nh if band == 1 else 0) << 24) | init
@@ -463,7 +492,7 @@ def validate(case, events, trace):
         clears_alarm = write and (address & 0xFFC) == reg.STATUS \
             and event.data & reg.lane_mask(address, size) & reg.ALARM_SEEN
         sensitive = (write and address in ENGINE_WRITES) or clears_alarm \
-            or (event.op in (OP_READ, OP_ALARM_RESULT) and address in ENGINE_READS) \
+            or (event.op in (OP_READ, OP_READ_SIZED, OP_ALARM_RESULT) and (address & 0xFFC) in ENGINE_READS) \
             or event.op in RESET_OPS + (OP_READY_LOW,)
         for start, end in engine_windows:
             if first <= end + GUARD and last >= start:
@@ -471,7 +500,7 @@ def validate(case, events, trace):
                     problems.append(label + " meets the engine's work after %d" % start)
 
         # Keep STATUS reads away from flag changes
-        if event.op == OP_READ and address == reg.STATUS:
+        if event.op in (OP_READ, OP_READ_SIZED) and (address & 0xFFC) == reg.STATUS:
             changes = near(trace.sat_sets, first - GUARD, last + GUARD)
             if changes:
                 problems.append(label + " is near a STATUS change at %d" % changes[0])
@@ -525,6 +554,25 @@ def check_alarm_flags(case, records):
     return problems
 
 
+def latched_delays(events):
+    """Return the aligner delays, in samples, that the reads of ALIGN_OFFSET and ALIGN_PHASE give."""
+    offsets = [e.data for e in events if e.op == OP_READ and e.address == reg.ALIGN_OFFSET]
+    phases = [e.data for e in events if e.op == OP_READ and e.address == reg.ALIGN_PHASE]
+    return [((offset & 7) ^ 4) - 4 + phase / float(1 << 32) for offset, phase in zip(offsets, phases)]
+
+
+def check_delay(case, events):
+    """Require the last delays that the case reads to lie near a target."""
+    if case.delay_check is None:
+        return []
+    target, tolerance, count = case.delay_check
+    delays = latched_delays(events)
+    if len(delays) < count or any(abs(d - target) > tolerance for d in delays[-count:]):
+        return ["%s: the last %d delays are not within %.2f of %.2f sample: %s"
+                % (case.name, count, tolerance, target, " ".join("%.2f" % d for d in delays))]
+    return []
+
+
 @dataclass
 class Outcome:
     case: Case
@@ -553,6 +601,7 @@ def run_case(case):
         raise CaseError("%s: %s" % (case.name, error))
     problems = validate(case, events, trace)
     problems += check_alarm_flags(case, chip.records)
+    problems += check_delay(case, events)
     if problems:
         raise CaseError("\n".join(problems))
     return Outcome(case, events, chip.records, chip.lti_words, trace, words)
@@ -999,44 +1048,77 @@ def case_data_bits(num_taps):
     return case
 
 
-def case_loop(num_taps):
-    case = Case("loop", "cross-band delay loop closing over several epochs", 10, num_taps)
-    satellites = range(8)
-    first = case.first_mark(2 * 8 * 4 + 2)
-    case.marks = [first, first + 3600, first + 9900, first + 16200]
-    setup_engine(case, (("LOOP_GAIN", 2_500_000),))
+def case_loop(num_taps, gain=LOOP_GAIN, epochs=LOOP_EPOCHS):
+    case = Case("loop", "cross-band delay loop pulling the aligner onto an L5 lead of 1.0 sample, with every "
+                "slot dumping in every epoch", 10, num_taps)
+    satellites = range(16)
+    period = codes.L1_LENGTH
+    first = case.first_mark(2 * 16 * 4 + 1)
 
-    # Spread the L5 code epochs so that every epoch has some; satellites 3, 4 and 5 are read
-    epoch_after = {0: 1000, 3: 2200, 1: 4500, 4: 6500, 6: 8000, 2: 11000, 5: 12500, 7: 14000}
+    # Start every slot on a whole code period at exactly two samples a chip, so that all code
+    # epochs fall on one sample every 2,046 samples. The second mark comes half a period after
+    # the first, and the later ones every 8,200 samples, so that they stay clear of the code
+    # epochs. The L5 slots repeat the first 1,023 chips of their code, which keeps them dumping
+    # in every epoch.
+    case.marks = [first, first + period] + [first + period + LOOP_SPACING * i for i in range(1, epochs)]
+    case.write(reg.ADDRESS["LOOP_GAIN"], gain)
     for satellite in satellites:
         for band in (0, 1):
-            options = {"epoch_after": epoch_after[satellite]} if band == 1 else {}
-            case.track(satellite, band, first, offset=0.05, **options)
-    case.l5_lead = 0.7
+            options = {"chip": 0} if band == 0 else {"period": period}
+            case.track(satellite, band, first, offset=0.0, fraction=0.3, code_rate=1 << 31, **options)
+    case.l5_lead = 1.0
+    code_epochs = case.programs[(0, 0)].code_epochs(case.marks[-1])
+    if code_epochs[:2] != [first + 2 * period - 1, first + 4 * period - 1]:
+        raise CaseError("loop: code epochs at %s" % code_epochs[:2])
+    engine = case.engine_time(32)
 
-    # Close the loop after the first epoch's work, then read the rate it leaves after each epoch
-    case.at(case.quiet(0, bands=0))
-    case.write(reg.CTRL, 3)
-    for index, satellite in ((1, 3), (2, 4)):
-        case.at(case.quiet(index))
-        case.read(reg.ALIGN_RATE)
-        case.read(reg.ALIGN_PHASE)
-        case.read(reg.ALIGN_OFFSET)
-        case.lti(lti_integration(satellite, 1, index & 1, num_taps // 2 - 1))
-        case.lti(lti_integration(satellite, 1, index & 1, num_taps // 2 + 1))
+    # Keep each bus operation clear of the marks, of the code epochs for the L5 writes, and of
+    # the engine's work for the reads of ALIGN_RATE
+    busy = []
+    mark_zones = [(m - GUARD - ACCESS, m + GUARD + 1) for m in case.marks]
+    epoch_zones = [(e - GUARD - ACCESS, e + GUARD + 1) for e in code_epochs]
+    engine_zones = [(m - ACCESS, m + engine + GUARD + 1) for m in case.marks[1:]]
 
-    # Read the alignment that the last epoch ran with
-    case.at(case.marks[3] + READ_AFTER_MARK)
-    case.read(reg.ALIGN_PHASE)
-    case.read(reg.ALIGN_OFFSET)
-    case.lti(lti_integration(5, 1, 1, num_taps // 2 - 1))
-    case.lti(lti_integration(5, 1, 1, num_taps // 2 + 1))
+    def place(earliest, latest, zones, operation, *arguments):
+        sample = earliest
+        while True:
+            clashes = [b for a, b in busy + zones if a <= sample < b]
+            if not clashes:
+                break
+            sample = max(clashes)
+        if sample > latest:
+            raise CaseError("loop: no room for a bus operation from %d to %d" % (earliest, latest))
+        busy.append((sample - ACCESS + 1, sample + ACCESS))
+        case.at(sample)
+        operation(*arguments)
+
+    # Read the rate that the loop leaves for each mark, in the gap between the engine's work and
+    # the mark
+    for mark, following in zip(case.marks[1:], case.marks[2:]):
+        place(mark + engine + GUARD + 1, following - GUARD - ACCESS, mark_zones + engine_zones, case.read,
+              reg.ALIGN_RATE)
+
+    # Turn the loop on after the first mark, and read the delay that each later mark latches
+    place(first + GUARD + 1, case.marks[1], mark_zones, case.write, reg.CTRL, 3)
+    for mark in case.marks[1:]:
+        place(mark + GUARD + 1, mark + 2000, mark_zones, case.read, reg.ALIGN_OFFSET)
+        place(mark + GUARD + 1, mark + 2000, mark_zones, case.read, reg.ALIGN_PHASE)
+
+    # Keep every L5 code period at 1,023 chips with a CODE_PHASE write between its code epochs
+    # that holds the chip and the fraction that the epoch leaves
+    code_phase = ((codes.L5_LENGTH - period) << 18) | int(0.3 * (1 << 18))
+    for before, code_epoch in zip([first] + code_epochs, code_epochs):
+        for satellite in satellites:
+            place(before + GUARD + 1, code_epoch - GUARD - ACCESS, mark_zones + epoch_zones, case.nco,
+                  satellite, 1, 2, code_phase)
+    case.delay_check = (1.0, LOOP_TOLERANCE, LOOP_SETTLED)
     case.finish()
     return case
 
 
 def case_registers(num_taps):
-    case = Case("registers", "defaults, lane writes, W1C, narrow NCO writes and the saturation flags", 11, num_taps)
+    case = Case("registers", "defaults, lane writes, W1C, narrow NCO writes, the saturation flags and narrow "
+                "reads of LTI_DATA_LO", 11, num_taps)
 
     # Read every register after reset
     for _, address, _, _ in reg.SETTINGS:
@@ -1071,8 +1153,11 @@ def case_registers(num_taps):
 
     # Saturate the aligner high, then low, then stop it
     case.write(reg.ALIGN_RATE, 0x7FFFFFFF)
-    first = case.first_mark(0)
-    case.set_marks(first, 4, 1000)
+    first = case.first_mark(4)
+    case.set_marks(first, 3, 1000)
+
+    # Run one L1 slot, so that its latched measurements differ in both halves
+    case.track(1, 0, first)
     case.at(first + 400)
     case.read(reg.STATUS)
     case.read(reg.ALIGN_OFFSET)
@@ -1085,16 +1170,38 @@ def case_registers(num_taps):
     case.read(reg.ALIGN_OFFSET)
     case.write(reg.ALIGN_RATE, 0)
 
-    # Clear the flags one at a time, then run one epoch of the engine with no satellites
     case.at(case.marks[2] + 400)
     case.read(reg.ALIGN_PHASE)
     case.read(reg.ALIGN_OFFSET)
+    case.read(reg.STATUS)
+
+    # Read LTI_DATA_LO by byte and halfword away from byte 0, each after a fetch of another
+    # word, so that a read that fetches nothing shows in both halves
+    for address, size in ((reg.LTI_DATA_LO + 1, 1), (reg.LTI_DATA_LO + 3, 1), (reg.LTI_DATA_LO + 2, 2)):
+        case.write(reg.LTI_SEL, lti_measurement(1, 0, 1))
+        case.read(reg.LTI_DATA_LO)
+        case.write(reg.LTI_SEL, lti_measurement(1, 0, 0))
+        case.read_sized(address, size)
+        case.read(reg.LTI_DATA_HI)
+
+    # Cut a CTRL read with a short pulse of hresetn and write 0 to STATUS at once after it, while
+    # both saturation flags are set and nothing sets them again. The word written before each
+    # pulse is all ones, which clears both flags if it reaches STATUS.
+    for number in range(16):
+        case.write(reg.LTI_SEL, 0xFFFFFFFF)
+        case.bus_reset_cut(reg.CTRL, number)
+        case.read(reg.STATUS)
+    case.read(reg.CTRL)
+    case.read(reg.LTI_SEL)
+
+    # Clear the flags one at a time, then run one epoch of the engine
     case.read(reg.STATUS)
     case.write_byte(reg.STATUS + 1, reg.SAT_HI >> 8 << 8)
     case.read(reg.STATUS)
     case.write_half(reg.STATUS, reg.SAT_LO)
     case.read(reg.STATUS)
     case.write(reg.CTRL, 1)
+    case.add_mark()
     case.finish()
     return case
 
@@ -1264,5 +1371,51 @@ def case_alarm_seen(num_taps):
     return case
 
 
+def case_late_dump(num_taps):
+    case = Case("late_dump", "every slot dumps on the sample before a mark that is followed 72 samples later by "
+                "another, so that the last dumps still drain when their buffer becomes current again", 15, num_taps)
+    satellites = range(16)
+    first = case.first_mark(2 * 16 * 4 + 1)
+    case.marks = [first, first + 1700, first + 1772, first + 4372]
+    last_chips = case.marks[1] - 1 - first
+
+    # Start all 32 slots at 2^31 with the first code epoch on the sample before the second mark.
+    # 850 chips from the start at two samples a chip end on step 1,699, with a fraction under
+    # half a chip.
+    for satellite in satellites:
+        for band in (0, 1):
+            length = codes.L1_LENGTH if band == 0 else codes.L5_LENGTH
+            case.track(satellite, band, first, chip=length - (last_chips + 1) // 2, fraction=0.3,
+                       code_rate=1 << 31)
+            code_epoch = case.programs[(satellite, band)].code_epochs(case.marks[1])
+            if code_epoch != [case.marks[1] - 1]:
+                raise CaseError("late_dump: slot %d/%d ends its code period at %s" % (satellite, band, code_epoch))
+
+    # End the next L5 code period between the third and fourth marks too, so that both bands
+    # dump once there
+    case.at(first + GUARD + 1)
+    for satellite in satellites:
+        case.shorten_next_period(satellite, 1, case.marks[2] + 1500 - (case.marks[1] - 1))
+    if case.bus_free() + GUARD > case.marks[1] - 1:
+        raise CaseError("late_dump: the code phase writes do not fit before the code epochs")
+
+    # Keep the engine off through the marks 72 samples apart, and on for the epoch after them
+    case.at(case.marks[2] + 300)
+    case.write(reg.CTRL, 1)
+
+    # Read the counts and long integrations of the buffer that the fourth mark left, which holds
+    # only the dumps taken after the third. The last dumps that each integration unit serves
+    # (sub-slot 1 of channel 1) are read in every partition.
+    case.at(case.marks[3] + READ_AFTER_MARK)
+    case.buffer_read_out(range(4), (0, 1), buffer=1, measurements=False)
+    for satellite in satellites:
+        for band in (0, 1):
+            if satellite < 4 or satellite % 4 == 3:
+                case.lti(lti_measurement(satellite, band, 1))
+    case.finish()
+    return case
+
+
 CASES = (case_workload, case_reset_core, case_reset_bus, case_backpressure, case_merge, case_align, case_data_bits,
-         case_loop, case_registers, case_cmc_wrap, case_alarm, case_alarm_seen)
+         case_loop, case_registers, case_cmc_wrap, case_alarm, case_alarm_seen,
+         case_late_dump)

@@ -35,12 +35,14 @@ OP_WRITE_BYTE = 0x03
 OP_WRITE_HALF = 0x04
 OP_WRITE_ERROR = 0x05
 OP_LTI_READ = 0x06
+OP_READ_SIZED = 0x07
 OP_READY_LOW = 0x10
 OP_READY_HIGH = 0x11
 OP_DIV_SYNC = 0x20
 OP_BUS_RESET = 0x30
 OP_CORE_RESET = 0x31
 OP_CORE_RESET_SYNC = 0x32
+OP_BUS_RESET_CUT = 0x33
 OP_MARKER = 0x7F
 OP_END = 0xFF
 
@@ -235,10 +237,10 @@ class Chip:
                 registers.sat |= reg.ALARM_SEEN
             loop_error = s32(loop_error + error)
 
-        # Close the loop
+        # Close the loop: the rate is the scaled error itself, not a sum of them
         if committed == 16 and settings["CTRL"] & 2:
-            step = (s32(settings["LOOP_GAIN"]) * loop_error) >> 20
-            registers.values[reg.ALIGN_RATE] = (settings["ALIGN_RATE"] + step) & 0xFFFFFFFF
+            rate = (s32(settings["LOOP_GAIN"]) * loop_error) >> 20
+            registers.values[reg.ALIGN_RATE] = rate & 0xFFFFFFFF
         if committed < 16:
             self.abandoned = True
 
@@ -286,8 +288,10 @@ class Chip:
             size = event.address >> 12
             if size not in (1, 2) or not reg.NCO_BASE <= (event.address & 0xFFF) < reg.NCO_END:
                 raise ModelError("op 05 is only modelled for narrow NCO writes")
-        elif op == OP_READ:
-            event.data = self._read(event.address)
+        elif op == OP_BUS_RESET_CUT:
+            registers.write(reg.STATUS, 0, 4)
+        elif op in (OP_READ, OP_READ_SIZED):
+            event.data = self._read(event.address & 0xFFF)
         elif op == OP_LTI_READ:
             registers.write(reg.LTI_SEL, event.address & 0x3FF, 4)
             word = self._fetch()
