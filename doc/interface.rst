@@ -298,7 +298,7 @@ ID                 15:8         RO      0x02, the revision
 ID                 7:4          RO      0
 ID                 3:0          RO      NUM_TAPS
 CTRL               0            RW      ENGINE_EN, the engine processes epochs
-CTRL               1            RW      LOOP_EN, the delay loop updates ALIGN_RATE
+CTRL               1            RW      LOOP_EN, the delay loop sets ALIGN_RATE
 STATUS             7:0          RO      OVERRUN_COUNT, abandoned epochs, sticky, saturating
                                         at 255
 STATUS             8            W1C     ALIGN_SAT_LO, the aligner held at ``k = -1``

@@ -469,8 +469,19 @@ satellites that are ``o`` on both:
 .. math::
 
    \mathit{err} &= \sum_{s \,:\, o_1 \wedge o_5} (\mathit{el}_5 - \mathit{el}_1) \\
-   \mathrm{ALIGN\_RATE} &\leftarrow \mathrm{ALIGN\_RATE} + \left\lfloor
+   \mathrm{ALIGN\_RATE} &\leftarrow \left\lfloor
    \frac{\mathrm{LOOP\_GAIN} \cdot \mathit{err}}{2^{20}} \right\rfloor
+
+The rate follows the error, so the aligner's delay is the sum of the errors over the epochs and
+the loop holds the delay where ``err`` is 0. With ``N`` samples between marks and ``err`` changing
+by ``sigma`` for each sample of delay, an epoch moves the delay by ``K = LOOP_GAIN * N * sigma /
+2^52`` times the error. The rate used in an epoch comes from the long integrations of two epochs
+before, so the delay settles for ``0 < K < 0.83`` and fastest near ``K = 0.19``. With 16
+satellites at spacing code 0, ``sigma`` is about 95,000, and at 8,200 samples between marks the
+delay comes within 0.2 sample of a 1.0-sample lead within 60 marks for LOOP_GAIN from 300,000 to
+3,000,000, without overshoot up to 1,000,000. A negative gain or a ``K`` above 0.83 drives the
+delay to a limit of the aligner. A delay that drifts by ``d`` samples an epoch is followed with an
+offset of about ``d / K``.
 
 The update is written once, after all 16 satellites of an epoch are committed, and only when
 LOOP_EN is 1. The engine reads LOOP_EN when the last satellite's commit ends. The update then
