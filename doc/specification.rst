@@ -856,8 +856,13 @@ by the synchronized ``hresetn``. The interface document gives what the bus sees.
 side keeps its settings and goes on correlating, processing and posting results. ``hresetn`` is
 brought into clk_meas as a level that holds the clk_meas half of the crossing cleared until it has
 been seen released, and no register access is performed meanwhile. After release the slave stalls
-any access with ``hreadyout`` low until the crossing is clear. A write in flight when ``hresetn`` is
-asserted may or may not take effect.
+any access with ``hreadyout`` low until the crossing is clear. An access in flight when ``hresetn``
+is asserted may or may not be carried out. The request fields are loaded only as a request is sent,
+so a later address phase never changes a request that the clk_meas half may still take. With each
+send the slave also sets ``request_tag`` to the toggle's new value, and the clk_meas half carries
+out a toggle change only when it matches the tag, so the toggle cleared by the synchronized
+``hresetn`` is acknowledged without an access, whichever of the two reaches its synchronizer
+first.
 
 Modes and scan
 --------------
