@@ -92,10 +92,16 @@ check-clock-targets`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 95d936e. Two changes followed, each for a run's failure: commit
-e1552fc takes `div_sync` first on the clk_core tree (`runs/sqm_top_route_2.rst`), and commit
-50c666a adds an assertion to the dump integration without changing logic
-(`runs/sqm_corr_route_3.rst`).
+The RTL is frozen at commit 95d936e. Changes since then, each with its reason: commit e1552fc
+takes `div_sync` first on the clk_core tree (`runs/sqm_top_route_2.rst`); commit 50c666a adds an
+assertion to the dump integration without changing logic (`runs/sqm_corr_route_3.rst`); commit
+bf0df26 adds revision 2 (the record's `alarm` flag, STATUS bit 11 `ALARM_SEEN`, ID 0x02); and the
+merges 5f3f5d6 and e34caaa mend four faults at the ports, each with a bench test that fails
+without it: a dump still draining when its buffer becomes current again is dropped
+(`sqm_corr_integration`), LTI_DATA_LO is decoded by its word address (`sqm_command`), the delay
+loop sets ALIGN_RATE from the error alone so that it settles (`sqm_engine_datapath`), and the AHB
+crossing loads its request fields only at the send and carries a `request_tag`, so that a short
+`hresetn` pulse never changes or repeats a request (`sqm_ahb_slave`, `sqm_command`).
 
 ## Repository
 
@@ -112,12 +118,14 @@ e1552fc takes `div_sync` first on the clk_core tree (`runs/sqm_top_route_2.rst`)
 | `signoff/` | sign-off configuration of each level, the specification's limits, and the pending list |
 | `doc/` | specification, interface, integration notes, test plan, design review |
 | `runs/` | runs table, run records, release history (`runs/history.rst`) and layout pictures |
+| `eco/` | patches of the revision 2 ECO on release 2.0 (release 2.1); with `make/eco_source.mk`, `make/eco_flow.mk`, `flow/sqm_top_eco/`, `flow/stages/eco_*` and `signoff/sqm_top_eco.toml` they are outside the build and CI, and run at commit 3b1de3e |
 
 ## Tools
 
 Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout, Verilator 5, Icarus Verilog 13, Python 3
 with NumPy and docutils, the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, and the IHP SG13G2
-platform of the OpenROAD flow scripts at `$FLOW_HOME` (extraction rules and the GDS layer map).
+platform of the OpenROAD flow scripts at `$FLOW_HOME` (the cells' Liberty that sign-off also
+reads, extraction rules and the GDS layer map).
 The installed `signoff` command is the project's sign-off and a tool the project needs. Only its
 `SIGNOFF PASS` counts as signed off.
 
@@ -134,9 +142,7 @@ simulations. It ends with a line `ci: N passed, M failed`.
 |---|---|
 | `make place` | both levels through detailed placement, into `build/` |
 | `make gds` | both levels to GDS, with the partition's abstract between them |
-| `make signoff` | release 2.0 to GDS from a clean checkout, then the ECO of release 2.1 beside the top's sign-off, the sign-off command on the partition and both tops, then every own check on both tops; the last line counts them |
-| `make sqm_top_eco-gds` | release 2.1: the patched copy (`make eco-source`), its synthesis and the ECO on release 2.0's final top, into `build/sqm_top_eco` |
-| `TOP_LEVEL=sqm_top_eco` | points the own checks, `handoff` and `check-handoff` at the ECO's top |
+| `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each, then every own check; the last line counts them |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels with a manifest, into `build/handoff` |
 | `make check-handoff` | reads every hand-off view back with the tool that takes it |
 | `make check-crossings check-flat-timing check-clock-targets` | the crossing report, flat timing of the hierarchy, and utilization, skew and insertion delay |
