@@ -454,11 +454,11 @@ Cross-band results, where ``init`` is the value after this epoch:
    \left\lfloor \frac{\mathrm{IF\_K1} \cdot S_1 - \mathrm{IF\_K5} \cdot S_5}{2^{16}}
    \right\rfloor : 0
 
-The flags and the four record words are given in the interface document. Revision 2 adds the
-``alarm`` flag, which is 1 when any test of the record fails (divergence, gradient, ratio or
-deformation on either band), and the sticky ALARM_SEEN bit of STATUS, set as the engine posts a
-record with ``alarm`` 1. ``alarm`` is formed from the flags of the same record and adds no cycle
-to the engine. Release 2.0 is revision 1 and has neither.
+The flags and the four record words are given in the interface document. The ``alarm`` flag is 1
+when any test of the record fails (divergence, gradient, ratio or deformation on either band), and
+the sticky ALARM_SEEN bit of STATUS is set as the engine posts a record with ``alarm`` 1.
+``alarm`` is formed from the flags of the same record and adds no cycle to the engine. The two
+make up revision 2 of the block, which the ID register gives as 0x02, and revision 1 has neither.
 
 Delay loop
 ~~~~~~~~~~
@@ -1156,111 +1156,3 @@ reads ``A_top`` as 330,725 um2, well under the 1,426,925 um2 at which the cells 
 strip, so the strip is 480 um and ``H`` is 1,455.24 um rounded up to 385 rows, 1,455.30 um. The
 die is 7,876.32 by 1,470.42 um (11.58 mm2), with its core box at (7.68, 7.56) to
 (7,868.64, 1,462.86).
-
-Late change to revision 2
--------------------------
-
-Revision 2 adds the record's ``alarm`` flag (W0 bit 15), the sticky ``ALARM_SEEN`` bit of STATUS
-(bit 11) and the ID revision 0x02. It comes after release 2.0 was signed off, so it is built as an
-ECO on release 2.0's routed and signed-off top database, and the result is release 2.1. Release
-2.0's RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds release
-2.0. The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy in
-the build folder. The partitions are not touched: release 2.1 uses release 2.0's partition GDS,
-LEF, Liberty and netlist.
-
-Cones
-~~~~~
-
-``alarm`` is the OR of flags 4 to 10 at the engine's record mux and has no register of its own.
-The only new register is ``alarm_seen_flag`` in the register file. Three groups of release 2.0's
-registers get a new fan-in cone, and every other register keeps its cone exactly.
-
-=========================================  ===========  =============================================
-Register                                   Clock        Fan-in after the change
-=========================================  ===========  =============================================
-result FIFO, bit 15 of each of the eight   clk_meas,    ``rec_data[15]``, whose word 0 input changes
-entries                                    entry gate   from 0 to the OR of ``flags[10:4]``
-command block ``read_data[8]``,            clk_meas     register read mux: the ID word gives 0 on bit
-``read_data[9]``, ``read_data[11]``                     8 and 1 on bit 9, and STATUS gives
-                                                        ``alarm_seen_flag`` on bit 11
-``alarm_seen_flag`` (new)                  clk_meas     set when the engine writes W0 into the result
-                                                        FIFO with ``alarm`` 1, otherwise kept unless
-                                                        a STATUS write has lane 1 and data bit 11 set
-=========================================  ===========  =============================================
-
-The set term is the FIFO push of word 0 with ``alarm`` 1, the same push that opens the entry's
-clock gate, so a record that waits for room or a word counter that rests at 0 sets nothing. The
-engine posts a record only into free FIFO entries, and a record posted before its epoch is
-abandoned stands, so every record that sets ``ALARM_SEEN`` reaches the result port unless
-``rst_n`` clears the FIFO and the bit together. A reset of hclk alone keeps the bit, because it
-lives in clk_meas under ``rst_n``.
-
-The ECO script synthesizes the patched RTL with the top's own synthesis settings, and that netlist
-is the reference for equivalence. It compares the registers of the two synthesized netlists by
-name to find the changed and new ones. Each new function is then written over nets that already
-exist in the database: matching nets are found by simulating both netlists from the same random
-values on the registers, ports and macro outputs, with buffers and delay cells taken as wires. A
-wrong match cannot pass sign-off, because the final netlist is proved equal to the patched
-synthesis. The plan put the patch where the old and new functions part, at the start of the buffered
-``rec_data[15]`` route, so that its repeaters would stay. In release 2.1 the ECO drives one new
-net from the engine to the eight FIFO entries instead, which the local repair buffers with nine
-repeaters of its own, and removes the old mux and its buffer. Gates left without a load are
-removed.
-
-From the RTL the change needs about 15 new logic cells: three for the OR of seven flags, one or
-two at the record mux, one for the W0 strobe, three for the next state of ``alarm_seen_flag`` with
-its scan flip-flop, and up to four in the read mux. Hold repair may add up to ten delay cells, and
-about 20 existing nets gain a load and are routed again (the flags, the push and word select, the
-STATUS write, data bit 11, the leaf clock, reset and scan enable nets, and two scan nets). The
-ECO's sign-off configuration holds cells added, cells resized and nets rerouted to limits set from
-the cone sizes of the two synthesized netlists before the ECO runs.
-
-Placement, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-New cells go into free sites of the top strip next to the cells that they connect to. Every
-existing cell is locked while they are legalized, and fillers are taken out only where a new cell
-lands, so no cell of release 2.0 moves. Once the removed gates have left their sites, every empty
-site is filled again, so that the rows stay continuous.
-
-``alarm_seen_flag`` takes its clock from a leaf buffer of the clk_meas tree near the register
-file. The leaf must have no clock gate on its path from the clk_meas root, because a gated leaf
-would miss the edge of a set or a clear, and it must have room under the Liberty fanout limit of
-8. Among such leaves the one whose arrival is closest to that of the register file's other status
-flags is taken. If no leaf nearby has room, a farther one is taken and its path repaired for hold.
-The tree is not rebuilt. The flip-flop's reset pin goes on the net that resets the other status
-flags, and its scan enable on the net of its chain neighbours.
-
-The register that held W0 bit 15 at 0 in release 2.0 (``u_engine.flags[15]``) has no load once
-the bit carries the alarm, so the ECO removes it and closes chain 19 around it. The new
-flip-flop joins the chain link that passes nearest the register file, between two neighbours on
-clk_meas, so that no lockup latch is needed. In release 2.1 that link is in chain 17, and the
-top's chains hold 876, 878, 877 and 876 registers against 876, 877, 877 and 877 in release 2.0.
-The longest load stays at the partitions' 2,105 registers. Chain 16, which would have kept all
-four top chains at 877, does not pass within reach of the register file. The scan shift
-simulation reads the lengths from the netlist, and the interface and the integration notes state
-them.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The new paths run from the engine's flag registers through the OR and the record mux to the FIFO
-entries, from the flag registers, the push and the word select to ``alarm_seen_flag``, from the bus
-request registers to ``alarm_seen_flag``, and from ``alarm_seen_flag`` through the read mux to
-``read_data[11]`` and through its chain neighbour in shift. All of them are clk_meas paths of a
-few gates. At the slow corner the longest is the route from the engine to the result port, which
-already carries ``rec_data[15]`` in release 2.0. At the fast corner the short paths are the hold
-risk both ways: the new leaf can arrive after the launching registers or before the capturing
-ones, and the added load slows the leaf's other sinks a little. The ECO therefore checks hold at
-the fast corner in both modes, and setup at the slow corner, on every endpoint in the fan-out of a
-changed net, of the new flip-flop and of the chosen leaf, and repairs them with delay cells on the
-new nets. The changed nets are checked for antennas after routing and repaired before the final
-route.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-The ECO has its own sign-off configuration. It includes the top's limits unchanged, names the
-ECO's synthesized netlist and final database, and freezes release 2.0's ports, pins, pin order,
-outline, placement and clock tree, each exception listed with its reason. The release run signs
-off the partition, release 2.0's top and the ECO, and runs the own checks on both tops.
