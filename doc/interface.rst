@@ -325,16 +325,16 @@ alone (``hresetn``) keeps it, because it lives in clk_meas under ``rst_n``.
 Revisions
 ~~~~~~~~~
 
-ID bits 15:8 tell the revisions apart. Revision 2 is built as an ECO on the signed-off top of
-revision 1 and changes nothing else at the ports or registers.
+ID bits 15:8 tell the revisions apart. They differ at the ports and registers only as the table
+gives.
 
-========  =======  ====  ==========================================================================
-Revision  Release  ID    Difference
-                   15:8
-========  =======  ====  ==========================================================================
-1         2.0      0x01  W0 bit 15 and STATUS bit 11 read 0
-2         2.1      0x02  W0 bit 15 is ``alarm``, and STATUS bit 11 is ALARM_SEEN
-========  =======  ====  ==========================================================================
+========  ========  ====  =========================================================================
+Revision  Releases  ID    Difference
+                    15:8
+========  ========  ====  =========================================================================
+1         2.0       0x01  W0 bit 15 and STATUS bit 11 read 0
+2         2.1, 2.2  0x02  W0 bit 15 is ``alarm``, and STATUS bit 11 is ALARM_SEEN
+========  ========  ====  =========================================================================
 
 Bus access
 ~~~~~~~~~~
