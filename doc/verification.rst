@@ -259,16 +259,11 @@ write, is not simulated.
 Revision 2 cases
 ----------------
 
-Revision 2 (release 2.1) adds the ``alarm`` flag in W0 bit 15, ALARM_SEEN in STATUS bit 11 and
-the ID value ``0x5351_020N``. It is built as an ECO on release 2.0, so the testbench, generator and
-cases above stay as they are, and the bench's changes stand in ``eco/tb.patch``. ``make eco-source``
-copies the sources into the build folder, applies the RTL, model and bench patches in that order
-and makes the cases again with the patched model. The bench reads its cases from ``tests/cases``
-unless ``+case_dir=FOLDER`` names another folder, so every run of the copy must name the copy's
-cases (``make eco-source ECO_BENCH_PLUSARGS=+case_dir=build/eco/src/tests/cases``).
-
-In every run the ID read after reset must be ``0x5351_020N``, and bit 15 of every W0 that the bench
-takes must equal the OR of its bits 4 to 10, whatever the model expects. Two runs are added.
+The ``alarm`` flag in W0 bit 15 and ALARM_SEEN in STATUS bit 11 make up revision 2, whose ID reads
+``0x5351_020N``. In every run the ID read after reset must be ``0x5351_020N``, and bit 15 of every
+W0 that the bench takes must equal the OR of its bits 4 to 10, whatever the model expects. The two
+runs below test the flag and the bit. They are cases of the bench like the others, made by the
+generator and listed with the top's runs.
 
 .. list-table::
    :header-rows: 1
@@ -333,19 +328,20 @@ engine to wait for room before the release. On the revision 2 RTL the engine wai
 clk_meas cycles after each mark, and the release came at least 148 cycles later (read with a probe
 in a copy of the bench, which is not part of it).
 
-The figures below come from the sign-off command on the copy that ``make eco-source`` made from
-this branch's patches on 24 December 2026, with a configuration of revision 2's function checks
-that includes the top's limits and keeps the top's settings. All 12 runs passed (bench, 17 of 17
-items), 30.7 s of simulation in all on a machine shared with a release build. The runs ``alarm``
-and ``alarm_seen`` simulate 486 and 488 us (42,018 and 42,221 samples) and took 4.3 and 4.1 s.
-Mutants: 28 of 30 caught over all modules and 20 of 20 in control logic, with the survivors
-``sqm_corr_read_port`` and ``sqm_engine_divider`` of the table above and no mutant on the lines that
-revision 2 adds. Coverage: 99.04% of lines and 97.89% of branches, with no point missed in the
-three files that the RTL patch changes. The same bench on release 2.0's RTL failed all 12 runs on
-the ID, and ``alarm`` and ``alarm_seen`` also on every alarmed W0, on ALARM_SEEN reading 0 and on
-the trials. Twelve faults put into a copy of the revision 2 RTL by hand (each source left out of
-``alarm``, ALARM_SEEN set by every word of an alarmed record, kept in reset, cleared by bit 10,
-never cleared, and cleared when a set meets the write) each failed ``alarm`` or ``alarm_seen``.
+The figures below come from the sign-off command on the sources of commit bf0df26, with a
+configuration of revision 2's function checks that includes the top's limits and keeps the top's
+settings. All 12 runs passed (bench, 17 of 17 items), 30.7 s of simulation in all on a machine
+shared with a release build. The runs ``alarm`` and ``alarm_seen`` simulate 486 and 488 us (42,018
+and 42,221 samples) and took 4.3 and 4.1 s. Mutants: 28 of 30 caught over all modules and 20 of 20
+in control logic, with the survivors ``sqm_corr_read_port`` and ``sqm_engine_divider`` of the table
+above and no mutant on the lines that revision 2 adds. Coverage: 99.04% of lines and 97.89% of
+branches, with no point missed in the three files that carry revision 2 (``sqm_engine``,
+``sqm_regfile`` and ``sqm_top``). The same bench on
+release 2.0's RTL failed all 12 runs on the ID, and ``alarm`` and ``alarm_seen`` also on every
+alarmed W0, on ALARM_SEEN reading 0 and on the trials. Twelve faults put into a copy of the
+revision 2 RTL by hand (each source left out of ``alarm``, ALARM_SEEN set by every word of an
+alarmed record, kept in reset, cleared by bit 10, never cleared, and cleared when a set meets the
+write) each failed ``alarm`` or ``alarm_seen``.
 
 Marks at the least spacing
 --------------------------
