@@ -449,29 +449,10 @@ These items matter when you integrate the block now:
 * The IR drop of both levels takes the supply pins as ideal along their whole length, as
   described under Supplies and keep-outs.
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 is revision 2 of the block, built as an ECO on the signed-off top of release 2.0
-(run ``sqm_top_eco_1``, on the build of ``signoff_19``). The partition's GDS, LEF, Liberty and
-netlists are release 2.0's, and the hand-off manifest of release 2.1 lists them with release
-2.0's checksums. For you the differences are these:
-
-=========================  ====================  ====================
-Item                       Release 2.0           Release 2.1
-=========================  ====================  ====================
-ID bits 15:8               0x01                  0x02
-W0 bit 15                  0                     ``alarm``, the OR of flags 4 to 10
-STATUS bit 11              0                     ALARM_SEEN, write 1 to clear
-top chains 16 to 19        876, 877, 877, 877    876, 878, 877, 876
-longest scan load          2,105 registers       2,105 registers
-top sign-off setup / hold  +0.082 / +0.047 ns    +0.082 / +0.045 ns
-flat timing, func          +0.044 ns setup,      +0.044 ns setup,
-                           +0.030 ns hold        +0.028 ns hold
-power, top with its        382.50 mW             382.50 mW
-partitions and SRAMs
-=========================  ====================  ====================
-
-The pins, the outline, the placement of every release 2.0 cell and the clock tree are unchanged,
-as the ECO's sign-off proves for the top. The clock, pin and supply figures above hold for both
-releases, except the skew within clk_smp at the slow corner, which is 0.452 ns in release 2.1.
+Release 2.2 is revision 2 of the block, with the ``alarm`` flag in W0 bit 15, ALARM_SEEN in
+STATUS bit 11 and 0x02 in ID bits 15:8. Run ``signoff_20`` builds both levels from the RTL with
+``make signoff``, so the partition is new as well as the top, and the hand-off of that run holds
+the views of both.
