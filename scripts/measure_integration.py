@@ -229,11 +229,11 @@ def clock_targets(folder, figures, corner):
     """Take the clock targets' skews, latest sinks, dividers' root and insertion at one corner."""
     path = f"{folder}/{corner}.txt"
     lines = read_lines(path)
-    verdict = take(f"{folder}/{corner}.log", read_lines(f"{folder}/{corner}.log"), r"(pass|FAIL): clock and",
-                   r"(pass|FAIL): clock and utilization targets (?:met|missed).*")
+    verdict = take(f"{folder}/{corner}.log", read_lines(f"{folder}/{corner}.log"), r"(pass|FAIL): (\d+ )?clock and",
+                   r"(pass|FAIL): (?:\d+ )?clock and utilization targets (?:met|missed).*")
     figures.add(f"clock_targets.{corner}.verdict", verdict[0][1], f"{folder}/{corner}.log")
     for clock in ("clk_core", "clk_smp", "clk_meas", "hclk"):
-        marker = f"skew within {clock}, "
+        marker = rf"skew within {clock}, \d+ sinks"
         row = take(path, lines, marker, rf"skew within {clock}, (\d+) sinks\s+(\d+\.\d{{3}})  limit\s+(\d+\.\d{{3}})  (pass|FAIL)")[0]
         below = lines[lines.index(row[0]) + 1]
         extremes = re.fullmatch(r"  earliest (-?\d+\.\d{3}) (\S+), latest (-?\d+\.\d{3}) (\S+)", below)
@@ -242,8 +242,10 @@ def clock_targets(folder, figures, corner):
         figures.add(f"clock_targets.{corner}.skew.{clock}", f"{row[2]} {row[4]} {row[1]}", path)
         figures.add(f"clock_targets.{corner}.earliest.{clock}", f"{extremes[1]} {extremes[2]}", path)
         figures.add(f"clock_targets.{corner}.latest.{clock}", f"{extremes[3]} {extremes[4]}", path)
+    tree = take(path, lines, r"skew within clk_core, tree sinks alone", r"skew within clk_core, tree sinks alone\s+(\d+\.\d{3})")[0]
+    figures.add(f"clock_targets.{corner}.skew_tree.clk_core", tree[1], path)
     root = take(path, lines, r"registers on the dividers' clock root",
-                r"registers on the dividers' clock root, (\d+), from (\d+\.\d{3}) to (\d+\.\d{3}) ns, .*")[0]
+                r"registers on the dividers' clock root, (\d+), from (\d+\.\d{3}) to (\d+\.\d{3}) ns")[0]
     figures.add(f"clock_targets.{corner}.root", f"{root[1]} {root[2]} {root[3]}", path)
     for match in take(path, lines, r"insertion of \w+, ", r"insertion of (\w+), (partition registers and SRAMs|registers of sqm_top)" + ROW, None):
         where = "partitions" if match[2].startswith("partition") else "top"
