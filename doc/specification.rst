@@ -458,7 +458,7 @@ The flags and the four record words are given in the interface document. The ``a
 when any test of the record fails (divergence, gradient, ratio or deformation on either band), and
 the sticky ALARM_SEEN bit of STATUS is set as the engine posts a record with ``alarm`` 1.
 ``alarm`` is formed from the flags of the same record and adds no cycle to the engine. The two
-make up revision 2 of the block, which the ID register gives as 0x02, and revision 1 has neither.
+make up revision 2 of the block (0x02 in ID bits 15:8), and revision 1 has neither.
 
 Delay loop
 ~~~~~~~~~~
