@@ -300,9 +300,9 @@ the power of the workload (the specification gives it under Budgets, Power):
 ===========  ====================  ===============  ==========================================
 Level        Worst drop            Limit            Note
 ===========  ====================  ===============  ==========================================
-partition    0.125% (1.51 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
-             VSS, 0.122%                            ``signoff_19``
-             (1.47 mV) on VDD
+partition    0.116% (1.39 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
+             VSS, 0.114%                            ``signoff_20``
+             (1.37 mV) on VDD
 top          0.165% (1.98 mV) on   1.5%             with each partition taken as a load of
              VDD, 0.160%                            92.5 mW, its own sign-off power,
              (1.92 mV) on VSS                       ``signoff_19``
@@ -360,10 +360,10 @@ distances and delays below are those of that derivation and were not measured ag
 
 The top is timed with the partition's Liberty view, which gives each clock pin's insertion delay
 as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's constraints took the mean
-arrival at its registers as 1.914 ns for clk_core and 1.838 ns for clk_meas at the slow corner
-(0.763 and 0.751 ns fast), in the partition's sign-off of ``signoff_19``. These count the
+arrival at its registers as 1.921 ns for clk_core and 1.813 ns for clk_meas at the slow corner
+(0.763 and 0.738 ns fast), in the partition's sign-off of ``signoff_20``. These count the
 ``sg13g2_buf_4`` that the constraints put in front of each clock pin. From the pin itself the
-abstract gives 1.742 and 1.806 ns (0.711 and 0.741 ns fast), over 7,863 clk_core and 558
+abstract gives 1.720 and 1.783 ns (0.701 and 0.728 ns fast), over 7,863 clk_core and 566
 clk_meas registers. Because the abstract hides the
 crossings inside the partition, the project also times both levels flat and lists every crossing
 between clk_core, clk_smp and clk_meas in the crossing report, and you should do the same when
