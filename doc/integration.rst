@@ -300,9 +300,9 @@ the power of the workload (the specification gives it under Budgets, Power):
 ===========  ====================  ===============  ==========================================
 Level        Worst drop            Limit            Note
 ===========  ====================  ===============  ==========================================
-partition    0.125% (1.51 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
-             VSS, 0.122%                            ``signoff_19``
-             (1.47 mV) on VDD
+partition    0.116% (1.39 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
+             VSS, 0.114%                            ``signoff_20``
+             (1.37 mV) on VDD
 top          0.165% (1.98 mV) on   1.5%             with each partition taken as a load of
              VDD, 0.160%                            92.5 mW, its own sign-off power,
              (1.92 mV) on VSS                       ``signoff_19``
@@ -360,10 +360,10 @@ distances and delays below are those of that derivation and were not measured ag
 
 The top is timed with the partition's Liberty view, which gives each clock pin's insertion delay
 as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's constraints took the mean
-arrival at its registers as 1.914 ns for clk_core and 1.838 ns for clk_meas at the slow corner
-(0.763 and 0.751 ns fast), in the partition's sign-off of ``signoff_19``. These count the
+arrival at its registers as 1.921 ns for clk_core and 1.813 ns for clk_meas at the slow corner
+(0.763 and 0.738 ns fast), in the partition's sign-off of ``signoff_20``. These count the
 ``sg13g2_buf_4`` that the constraints put in front of each clock pin. From the pin itself the
-abstract gives 1.742 and 1.806 ns (0.711 and 0.741 ns fast), over 7,863 clk_core and 558
+abstract gives 1.720 and 1.783 ns (0.701 and 0.728 ns fast), over 7,863 clk_core and 566
 clk_meas registers. Because the abstract hides the
 crossings inside the partition, the project also times both levels flat and lists every crossing
 between clk_core, clk_smp and clk_meas in the crossing report, and you should do the same when
@@ -449,29 +449,10 @@ These items matter when you integrate the block now:
 * The IR drop of both levels takes the supply pins as ideal along their whole length, as
   described under Supplies and keep-outs.
 
-Release 2.1
+Release 2.2
 -----------
 
-Release 2.1 is revision 2 of the block, built as an ECO on the signed-off top of release 2.0
-(run ``sqm_top_eco_1``, on the build of ``signoff_19``). The partition's GDS, LEF, Liberty and
-netlists are release 2.0's, and the hand-off manifest of release 2.1 lists them with release
-2.0's checksums. For you the differences are these:
-
-=========================  ====================  ====================
-Item                       Release 2.0           Release 2.1
-=========================  ====================  ====================
-ID bits 15:8               0x01                  0x02
-W0 bit 15                  0                     ``alarm``, the OR of flags 4 to 10
-STATUS bit 11              0                     ALARM_SEEN, write 1 to clear
-top chains 16 to 19        876, 877, 877, 877    876, 878, 877, 876
-longest scan load          2,105 registers       2,105 registers
-top sign-off setup / hold  +0.082 / +0.047 ns    +0.082 / +0.045 ns
-flat timing, func          +0.044 ns setup,      +0.044 ns setup,
-                           +0.030 ns hold        +0.028 ns hold
-power, top with its        382.50 mW             382.50 mW
-partitions and SRAMs
-=========================  ====================  ====================
-
-The pins, the outline, the placement of every release 2.0 cell and the clock tree are unchanged,
-as the ECO's sign-off proves for the top. The clock, pin and supply figures above hold for both
-releases, except the skew within clk_smp at the slow corner, which is 0.452 ns in release 2.1.
+Release 2.2 is revision 2 of the block, with the ``alarm`` flag in W0 bit 15, ALARM_SEEN in
+STATUS bit 11 and 0x02 in ID bits 15:8. Run ``signoff_20`` builds both levels from the RTL with
+``make signoff``, so the partition is new as well as the top, and the hand-off of that run holds
+the views of both.
