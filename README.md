@@ -7,21 +7,19 @@ measurement engine at the top (`sqm_top`) that posts flags and metrics for every
 integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz core clock, judged at
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs.
 
+**Release 2.2 is revision 2 with four mends at the ports**, built from RTL at both levels (RTL
+freeze below). Its layout run `signoff_20`, a `make signoff` of commit 4d5ebb2, is under way: the
+partition gives **SIGNOFF PASS** (29 checks, setup +0.072 ns, hold +0.047 ns, 88.6 mW), and the
+top's build, sign-off and the own checks are still to come. Until they land, the table below
+holds release 2.0's figures.
+
 **Release 2.0 is commit d34565a**, merged into main as 93639a7. Its release run `signoff_18`, a
 `make signoff` from an empty build folder, gives **SIGNOFF PASS at both levels** in both modes,
-and all 12 steps pass. Every figure below comes from `signoff_18`, built from commit d34565a,
-unless its row says otherwise. The specification, interface, integration notes, test plan and
-design review are in `doc/`, and the run records in `runs/`.
-
-**Release 2.1 is revision 2** (W0 flag 15 `alarm`, STATUS bit 11 `ALARM_SEEN`, ID 0x02), built as
-an ECO on release 2.0's signed-off top database (`eco/`, `make sqm_top_eco-gds`; specification,
-Late change to revision 2). Its ECO run `sqm_top_eco_1` on the build of `signoff_19` (the rebuild
-of release 2.0, 12 of 12 steps passed with `signoff_18`'s figures) gives **SIGNOFF PASS for
-`sqm_top-eco`** (31 checks, frozen items and goals among them: 25 cells added, 7 removed, 0 resized
-or moved, 134 nets rerouted), setup +0.082 ns, hold +0.045 ns, 382.5 mW, and every own check
-passes on the ECO's top. Release 2.0 stays buildable from the same checkout: `make signoff`
-rebuilds it unchanged before the ECO. The figures below are release 2.0's; release 2.1's
-differences are in `runs/sqm_top_eco_1.rst` and the integration notes.
+and all 12 steps pass, with the skew within clk_core judged over the tree's sinks alone. Every
+figure below comes from `signoff_18` unless its row says otherwise. Release 2.1 was revision 2
+as an ECO on release 2.0's top (run `sqm_top_eco_1`); its files run at commit 3b1de3e. The
+specification, interface, integration notes, test plan and design review are in `doc/`, and the
+run records in `runs/`.
 
 ![The routed top of signoff_18: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_18_sqm_top_routed.png)
 
