@@ -85,8 +85,8 @@ $(1)-extract: $(1)-route
 $(1)-eco: $(1)-extract
 	$$(call run_stage,$(1),eco,5_3_eco.odb,$$($(1)_DIR)/5_2_route.odb $$($(1)_DIR)/5_2_route.spef flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/eco.tcl) $$($(1)_SDC) $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
 
-$(1)-final: $(1)-eco
-	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/5_3_eco.odb flow/stages/final.tcl flow/stages/clock_slew.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(OPENROAD))
+$(1)-final: $(1)-$(if $(6),fix,eco)
+	$$(call run_stage,$(1),final,6_final.odb,$$($(1)_DIR)/$(if $(6),5_4_fix.odb,5_3_eco.odb) flow/stages/final.tcl flow/stages/clock_slew.tcl $$($(1)_SETUP) $$(BACKEND_LIB) $$(ECO_LIB) $(3),$(if $(6),FINAL_SOURCE=5_4_fix.odb )$(OPENROAD))
 
 $(1)-gds: $(1)-final $(4)
 	$$(call run_stage,$(1),gds,6_final.gds,$$($(1)_DIR)/6_final.def flow/stages/gds.tcl flow/stages/gds.py $$($(1)_SETUP) $(5),$(OPENROAD))
@@ -95,7 +95,12 @@ endef
 # The top takes the partition's abstract and merges its GDS
 PARTITION_ABSTRACT := $(BUILD_ROOT)/sqm_corr/sqm_corr.lef $(foreach corner,slow typical fast,$(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).lib $(BUILD_ROOT)/sqm_corr/sqm_corr_$(corner).sinks)
 $(eval $(call level_stages,sqm_corr,,,,))
-$(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT),sqm_corr-gds,$(BUILD_ROOT)/sqm_corr/6_final.gds))
+$(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT),sqm_corr-gds,$(BUILD_ROOT)/sqm_corr/6_final.gds,fix))
+
+# The top's last hold repair, on the ECO's routed and extracted database
+.PHONY: sqm_top-fix
+sqm_top-fix: sqm_top-eco
+	$(call run_stage,sqm_top,eco_fix,5_4_fix.odb,$(sqm_top_DIR)/5_3_eco.odb flow/stages/eco_fix.tcl flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/sqm_top/clock.tcl flow/sqm_top/eco.tcl $(sqm_top_SDC) constraints/sqm_top/shift.sdc $(sqm_top_SETUP) $(BACKEND_LIB) $(ECO_LIB) $(PARTITION_ABSTRACT),$(OPENROAD))
 
 # Partition abstract for the top, from the final database; ABSTRACT_SOURCE=3_place.odb gives
 # one from the placement, so that the top can start before the partition is routed

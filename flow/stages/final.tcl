@@ -4,10 +4,11 @@ source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco_route.tcl
 
-# Open the database without constraints: they are read on the extraction below
+# Open the database without constraints: they are read on the extraction below. A level
+# whose ECO is followed by a fix stage names that stage's database (FINAL_SOURCE).
 read_clock_settings
 read_corner_views {slow fast}
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_3_eco.odb"}]
 
 # Fill the rows that remain open, then join every cell to the supplies
 filler_placement $filler_cells
