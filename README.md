@@ -8,80 +8,81 @@ integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz cor
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs.
 
 **Release 2.2 is revision 2 with four mends at the ports**, built from RTL at both levels (RTL
-freeze below). Its layout run `signoff_20`, a `make signoff` of commit 4d5ebb2, is under way: the
-partition gives **SIGNOFF PASS** (29 checks, setup +0.072 ns, hold +0.047 ns, 88.6 mW), and the
-top's build, sign-off and the own checks are still to come. Until they land, the table below
-holds release 2.0's figures.
+freeze below), and its layout is **signed off by the command at both levels**: SIGNOFF PASS at
+`sqm_corr` (29 checks) in run `signoff_20`, a `make signoff` of commit 4d5ebb2, and at `sqm_top`
+(30 checks) in run `signoff_21`, which rebuilt the top from `signoff_20`'s ECO database with the
+fix stage of commit 1317ee9 and ran the top's sign-off and every own check again. It is **not
+signed off against every target**: the clock-targets check misses the 0.6 ns skew within clk_core
+and within clk_meas (What is open, `signoff/pending`). Every figure below comes from those two
+runs (`runs/signoff_20.rst`, `runs/signoff_21.rst`). The specification, interface, integration
+notes, test plan and design review are in `doc/`, and the run records in `runs/`.
 
-**Release 2.0 is commit d34565a**, merged into main as 93639a7. Its release run `signoff_18`, a
-`make signoff` from an empty build folder, gives **SIGNOFF PASS at both levels** in both modes,
-and all 12 steps pass, with the skew within clk_core judged over the tree's sinks alone. Every
-figure below comes from `signoff_18` unless its row says otherwise. Release 2.1 was revision 2
-as an ECO on release 2.0's top (run `sqm_top_eco_1`); its files run at commit 3b1de3e. The
-specification, interface, integration notes, test plan and design review are in `doc/`, and the
-run records in `runs/`.
+Release 2.0 (commit d34565a, run `signoff_18`) is revision 1. Release 2.1 was revision 2 as an
+ECO on release 2.0's top (run `sqm_top_eco_1`); its patches and scripts run at commit 3b1de3e.
 
-![The routed top of signoff_18: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_18_sqm_top_routed.png)
+![The routed top of signoff_21: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_21_sqm_top_routed.png)
 
 ## Targets and results
 
-| Target | Specification | `signoff_18` |
+| Target | Specification | `signoff_20` (partition), `signoff_21` (top) |
 |---|---|---|
-| Testbench on the RTL and the final netlists | every run passes | bench 14 of 14 items (partition), 15 of 15 (top); gate-level runs 20 of 20 at each level |
+| Testbench on the RTL and the final netlists | every run passes | bench 15 of 15 items (partition), 17 of 17 (top); gate-level runs 22 of 22 and 24 of 24 |
 | Epoch processing, epoch mark to its last result word | at most 20,000 clk_meas cycles | 3,427 |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 |
 | Satellites with dumps on both bands in an epoch | 16 | 16 |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed (read from the RTL; specification, sample path) |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #104), top 28 of 30 / 20 of 20 (#20, #21); each survivor reasoned in the test plan |
-| Line and branch coverage | 90% each | met at both levels (3 of 3 items) |
-| Cells at synthesis | about 18,000 a partition, 14,000 at the top | 44,102 at `NUM_TAPS` 5 and 15,075; size check passes |
-| Partition outline, utilization | 2:1 at 56% | 56.0% placed, 62.3% final; die area 1,902,000 um2 (goal 1,902,000) |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #105), top 28 of 30 / 19 of 20 (#20, #21, #111); #111 is not yet reasoned or caught |
+| Line and branch coverage | 90% each | partition 99.0% / 98.6%, top 98.9% / 97.8% |
+| Cells at synthesis | about 18,000 a partition, 14,000 at the top | 44,142 at `NUM_TAPS` 5 and 15,040; size check passes |
+| Partition outline, utilization | 2:1 at 56% | 56.0% placed, 61.8% final; die area 1,902,000 um2 (goal 1,902,000) |
 | Top die, channels between partitions | at most 40 um | 20 um; die area 11,581,500 um2 (goal 11,581,500) |
-| Setup at the slow and fast corners, each level alone | met | partition +0.138 ns, top +0.082 ns |
-| Hold at every corner and mode, each level alone | met | partition +0.062 ns, top +0.047 ns |
-| Flat timing of the hierarchy | met | func slow setup +0.044 ns, func fast hold +0.030 ns, shift hold +0.041 ns slow and +0.032 ns fast |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.788 ns, clk_meas 4.892 ns; fast 2.038 and 2.096 ns |
-| Skew within a clock | 0.6 ns | slow clk_core 0.499, clk_meas 0.448, clk_smp 0.435, hclk 0.399 ns; fast at most 0.430 ns |
-| Crossings among clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 21,436 rows met in 6 sessions; flat crossing skew 0.500 ns (clk_meas) and 0.478 ns (clk_smp) |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 121 ps at the typical corner |
-| Static IR drop per rail | 3% (1.5% a level) | met at both levels |
-| Power with the workload's activity, typical corner | stated | partition 92.5 mW; top 382.5 mW with its partitions and SRAMs |
+| Setup at the slow and fast corners, each level alone | met | partition +0.072 ns, top +0.334 ns |
+| Hold at every corner and mode, each level alone | met | partition +0.047 ns, top +0.030 ns |
+| Flat timing of the hierarchy | met | func slow setup +0.153 ns, func fast hold +0.030 ns, shift hold +0.107 ns slow and +0.033 ns fast |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.732 ns, clk_meas 4.862 ns; fast 2.046 and 2.075 ns |
+| Skew within a clock | 0.6 ns | **missed**: slow clk_core 4.256 ns over all 31,803 sinks (the tree's sinks alone 0.429 ns), clk_meas 0.630 ns; clk_smp 0.390, hclk 0.380 ns; fast clk_core 1.919 ns, the others at most 0.320 ns |
+| Crossings among clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 21,506 rows met in 6 sessions; flat crossing skew 0.489 ns (clk_meas) and 0.466 ns (clk_smp) |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 109 ps |
+| Static IR drop per rail | 3% (1.5% a level) | partition 0.116%, top 0.158% |
+| Power with the workload's activity, typical corner | stated | partition 88.6 mW; top 367.4 mW with its partitions and SRAMs |
 | DRC, LVS, antennas, routing layers | clean | pass at both levels |
 
-The bench figures are the sign-off command's (`runs/signoff/*.signoff_18.log`, `runs/signoff.csv`).
-Flat timing, crossings and clock figures come from `make check-flat-timing check-crossings
-check-clock-targets`.
+The bench figures are the sign-off command's (`runs/signoff.csv`). Flat timing, crossings and
+clock figures come from `make check-flat-timing check-crossings check-clock-targets` in
+`signoff_21`.
 
 ## What is closed
 
-- Both levels sign off with the reworked clock distribution: **SIGNOFF PASS** at `sqm_corr`
-  (29 checks) and `sqm_top` (30 checks, DRC, LVS, `levels` and `clocks` among them).
-- The project's own checks pass: crossing report, flat timing and clock targets at both corners
-  and in both modes, divider phase on the RTL and the final netlists, scan shift, four-state
-  reset, floorplan and scan. Each was seen to fail once on a bad input. `signoff/pending` is empty.
-- `make handoff HANDOFF_RUN=signoff_18` wrote the 87 hand-off views, and `make check-handoff`
-  read them back with 172 of 172 checks passed.
-- The clock distribution's review rows K1 to K10 pass in `signoff_18`. The on-chip variation on
-  crossings is budgeted from the latest sinks (0.47 ns at the slow corner, 0.457 ns measured).
-- `.ci/run`, from a fresh clone with an empty home folder, passes all 15 steps in 544 s on commit
-  9e2a4f7, the ECO's configuration among them (lock, design, bench and mutants of the patched
-  copy, and its RTL simulations).
+- Both levels of release 2.2 sign off: **SIGNOFF PASS** at `sqm_corr` (29 checks, `signoff_20`)
+  and `sqm_top` (30 checks, DRC, LVS, `levels` and `clocks` among them, `signoff_21`).
+- The four faults at the ports are mended, and each has a bench test that fails on the RTL before
+  its mend and passes after it, on the RTL and the final netlists: `late_dump` (partition's list),
+  the narrow LTI_DATA_LO reads and the read cut by a short `hresetn` pulse (`registers`), and the
+  delay loop settling within 0.2 sample of a 1.0-sample lead (`loop`).
+- The own checks pass in `signoff_21`, except clock targets: crossing report, flat timing at both
+  corners and in both modes, divider phase on the RTL and the final netlists, scan shift,
+  four-state reset, floorplan and scan. Each was seen to fail once on a bad input.
+- The hand-off of `signoff_21` is being written (`make handoff HANDOFF_RUN=signoff_21`, `make check-handoff`).
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 854 s on commit
+  4d5ebb2, on a machine shared with the layout run.
 
 ## What is open
 
-- Release 2.1 has not had one `make signoff` from a clean checkout: its steps ran one by one from
-  their make targets on the build of `signoff_19`, so the release run and its wall time (aim five
-  and a half hours) are still to come. The ECO commit is named in `runs/sqm_top_eco_1.rst`.
-- The ECO took the nearest chain link (chain 17 to 878 registers, chain 19 to 876) and drove a new
-  buffered bit-15 net instead of keeping the old route, against the plan's review rows E1 and E8.
-- Flat setup at the slow corner is met by +0.044 ns on clk_core, the thinnest margin of the
-  hierarchy.
-- The flow and the project's own checks time with the kit's cell Liberty (revision 0.1.4) and
-  sign-off with the flow scripts' platform copy (revision 0.1.3), so the flow reads the
-  partition's slack up to 0.14 ns tighter than sign-off (+0.082 against +0.220 ns on one path).
-  Re-timed with sign-off's views, every worst slack equals sign-off's. The flow's fix goes in
-  with the next rebuild of the block (`runs/sqm_corr_final_timing.rst`).
-- The integration notes keep the figures of `signoff_11` (release 1.0).
+- The skew within clk_core misses the 0.6 ns target by design: the 11 registers on the dividers'
+  clock root lead the tree's latest sinks by 4.256 ns at the slow corner (1.919 ns fast), while
+  the tree's sinks alone spread 0.429 ns. The skew within clk_meas misses it too, 0.630 ns at the
+  slow corner (0.448 ns in `signoff_18`), with the top's own engine registers latest; its cause
+  is not traced. Both stand in `signoff/pending`, and `make signoff` counts the clock-targets step
+  as failed.
+- The top's mutant #111 (`sqm_corr_prefix_level`, `propagate_in[16]` stuck at 1 in a channel's
+  fraction adder, control logic) survives and has neither a reasoned entry nor a better test.
+- The top was signed off from `signoff_21`, a rebuild of the top's fix, final and GDS stages with
+  its sign-off and own checks, not from one `make signoff`: the partition's sign-off of
+  `signoff_20` stands, since its final database, GDS, netlist and views were rebuilt byte for
+  byte the same.
+- A short `rst_n` pulse can let the measurement side take a stale request toggle of 1 before the
+  bus side clears it, so the last bus access is carried out once more after the release. This was
+  found by reasoning on the AHB crossing and is not mended or tested.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells). Density is checked at neither level, and the block carries no metal fill.
 - The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
@@ -148,8 +149,7 @@ simulations. It ends with a line `ci: N passed, M failed`.
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-Plan on about 4.8 hours for `make signoff` on 15 cores. `signoff_18` took 17,222 s while it
-shared the machine for part of the time. A `make signoff` of main at commit f1dd0e0 (the flow of
-d34565a), from a fresh clone with an empty build folder on an otherwise idle machine of the same
-kind, took 17,130 s with the same figures; it is not a run recorded under `runs/`. The top's
-build, mostly its ECO stage, takes about 12,000 s of either. The wall times are in `runs/history.rst`.
+Plan on about 4.6 hours for `make signoff` on 15 cores. `signoff_20` took 2,963 s for the
+partition's build and 13,678 s for the rest, on a machine shared with other runs; the top's
+build took 11,643 s of it, 9,431 s in its ECO stage. The wall times of earlier runs are in
+`runs/history.rst`.
