@@ -519,6 +519,13 @@ A later partition run on the sources of commit fbd477e, with the test-mode check
 run ``case=merge,scan_capture``, caught the last mutant of the table and 29 of 30 (97%) and 18 of
 20 (90%) in all. Its survivors are the integration, nco_load and correlator mutants above.
 
+On the release 2.2 layout (runs ``signoff_20`` and ``signoff_21``) the partition caught 29 of 30
+and 18 of 20, with the integration, nco_load and correlator survivors above, and the top caught
+28 of 30 and 19 of 20. The top's survivors are the divider and read port mutants above and a new
+one in control logic, ``propagate_in[16]`` stuck at 1 in a prefix level of the fraction adder of
+``u_corr1``'s channel 2 (``sqm_corr_prefix_level``). No case catches it yet, and it is not
+reasoned.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50

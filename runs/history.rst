@@ -10,8 +10,14 @@ Release  Commit                    Release run     State
 1.0      95592f3                   ``signoff_10``  superseded: both levels sign off, but the
                                                    skew, flat timing and crossing targets are
                                                    missed
-2.0      d34565a, merged into      ``signoff_18``  current: both levels sign off and all 12
-         main as 93639a7                           steps pass
+2.0      d34565a, merged into      ``signoff_18``  superseded by 2.2: both levels sign off and
+         main as 93639a7                           all 12 steps pass
+2.1      ECO at 3b1de3e            ECO run         superseded by 2.2: revision 2 as an ECO on
+                                   sqm_top_eco_1   release 2.0's top
+2.2      4d5ebb2 and 1317ee9       ``signoff_20``  current: revision 2 and four mends at the
+                                   ``signoff_21``  ports, both levels sign off, the clock
+                                                   targets miss the skew within clk_core and
+                                                   clk_meas
 =======  ========================  ==============  ==========================================
 
 Closure of release 2.0
@@ -47,6 +53,7 @@ Run             Commit   Partition  Partition sign-off  Top build  Top        Ow
 ``signoff_16``  1397ff5  3,058 s    2,071 s             5,953 s    577 s      775 s    10,431 s
 ``signoff_17``  18c8674  2,854 s    2,089 s             7,729 s    802 s      1,024 s  12,473 s
 ``signoff_18``  d34565a  3,613 s    2,635 s             11,850 s   641 s      1,011 s  17,222 s
+``signoff_20``  4d5ebb2  2,963 s    2,808 s             11,643 s   1,013 s    1,020 s  16,641 s
 ==============  =======  =========  ==================  =========  =========  =======  ==========
 
 The own checks are the crossing report, flat timing and the clock targets. In

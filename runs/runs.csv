@@ -51,3 +51,5 @@ signoff_17,2026-12-23,both,"make signoff of branch clock-rework 18c8674 from an 
 signoff_18,2026-12-23,both,"make signoff of branch clock-rework from an empty build folder (a2e7ffd, worktree at d34565a from 15:53, before any stage read the changed file), 17,222 s; SIGNOFF PASS sqm_corr and sqm_top; 12 of 12 steps passed: crossing report, flat timing (func slow setup +0.044 ns, shift hold +0.041 / +0.032 ns), clock targets (slow skew clk_core 0.499, clk_meas 0.448 ns; insertion 4.788 / 4.892 ns), simulations, floorplan",d34565a,5,+0.082 top,,,,,,,,+0.047 top,0,DRC and LVS pass at both levels,,,signoff_18.rst
 sqm_corr_final_timing,2026-12-24,sqm_corr,"re-timing of signoff_19's partition database (6_final.odb and its extraction) in the final stage's session with one setting changed; the flow reads the kit's cell Liberty (revision 0.1.4) and sign-off the flow scripts' platform copy (revision 0.1.3): with sign-off's views every slack equals sign-off's, and port hold paths also need the extraction read before the constraints",f1dd0e0 (flow of d34565a),5,+0.082 flow / +0.220 sign-off views,0.00,,,+0.104 flow / +0.138 sign-off views,0.00,,,+0.020 fast flow / +0.062 fast sign-off views,,,,,sqm_corr_final_timing.rst
 signoff_19,2026-12-24,both,"make signoff of main f1dd0e0 (release 2.0 flow and RTL) from an empty build folder on a new machine, 17,539 s on a shared machine; SIGNOFF PASS sqm_corr and sqm_top; 12 of 12 steps passed, every figure equal to signoff_18 (flat func slow setup +0.044 ns, clock skew clk_core 0.499, clk_meas 0.448 ns)",d34565a,5,+0.082 top,,,,,,,,+0.047 top,0,DRC and LVS pass at both levels,,,signoff_19.rst
+signoff_20,2026-12-24,both,"make signoff of 4d5ebb2 (partition built by make sqm_corr-gds sqm_corr-abstract from e34caaa, same partition inputs), 16,641 s on a shared machine; SIGNOFF PASS sqm_corr; sqm_top FAIL on one fast hold endpoint (history SRAM 3 A_DIN[15], -0.016 ns); flat timing failed on the same endpoint; clock targets missed (skew within clk_core 4.256 ns with the root registers, clk_meas 0.630 ns)",4d5ebb2,5,+0.072 corr / +0.334 top,0.00,,,,,,,-0.016 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_20.rst
+signoff_21,2026-12-24,sqm_top,"top rebuilt from signoff_20's ECO database with the fix stage (one delay cell), then the top's sign-off and every own check, 2,592 s; partition outputs rebuilt byte for byte equal; SIGNOFF PASS sqm_top (30 checks); crossings and flat timing pass; clock targets missed as in signoff_20",1317ee9,5,+0.334 top,0.00,,,,,,,+0.030 top,0,DRC and LVS pass,,74.1,signoff_21.rst
