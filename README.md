@@ -40,7 +40,7 @@ ECO on release 2.0's top (run `sqm_top_eco_1`); its patches and scripts run at c
 | Hold at every corner and mode, each level alone | met | partition +0.047 ns, top +0.030 ns |
 | Flat timing of the hierarchy | met | func slow setup +0.153 ns, func fast hold +0.030 ns, shift hold +0.107 ns slow and +0.033 ns fast |
 | Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.732 ns, clk_meas 4.862 ns; fast 2.046 and 2.075 ns |
-| Skew within a clock | 0.6 ns | **missed**: slow clk_core 4.256 ns over all 31,803 sinks (the tree's sinks alone 0.429 ns), clk_meas 0.630 ns; clk_smp 0.390, hclk 0.380 ns; fast clk_core 1.919 ns, the others at most 0.320 ns |
+| Skew within a clock | 0.6 ns | **missed**: slow clk_core 4.256 ns over all 31,803 sinks, since the 11 registers on the dividers' clock root lead the tree by its insertion delay (the tree's sinks alone 0.429 ns); clk_meas 0.630 ns, the top's engine registers latest (cause not traced); clk_smp 0.390, hclk 0.380 ns; fast clk_core 1.919 ns, the others at most 0.320 ns |
 | Crossings among clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 21,506 rows met in 6 sessions; flat crossing skew 0.489 ns (clk_meas) and 0.466 ns (clk_smp) |
 | Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 109 ps |
 | Static IR drop per rail | 3% (1.5% a level) | partition 0.116%, top 0.158% |
