@@ -13,13 +13,15 @@ does so by restarting its own divider on ``div_sync``, and the integrity process
 of clk_meas from ``res_phase``. The ports and registers are specified in the interface document.
 
 Figures below are at the slow corner (1.08 V, 125 C) unless stated otherwise, and each names its
-run. Release 2.0 is signed off by run ``signoff_18``. Run ``signoff_19`` built it again from an
-empty build folder with ``make signoff``, from the main line at commit f1dd0e0, whose flow,
-constraints and RTL are those of the release commit d34565a. ``make measure-integration
-MEASURE_RUN=signoff_19`` measured the figures below in that build folder, from the final databases,
-the sign-off reports, the results of the project's own checks and the hand-off manifest. ``signoff_19`` passed all 12
-steps of ``make signoff``, and each of its sign-off and own-check figures that the run record of
-``signoff_18`` gives came out the same.
+run. They describe release 2.2, which two runs sign off. Run ``signoff_20`` built both
+levels with ``make signoff`` from commit 4d5ebb2, and the partition gives SIGNOFF PASS there. Run
+``signoff_21`` rebuilt the top from the ECO database of ``signoff_20`` with the fix stage of commit
+1317ee9, ran the top's sign-off and every one of the project's own checks again, and gives SIGNOFF
+PASS for the top. The partition's files that it rebuilt are identical to those of ``signoff_20``.
+``make measure-integration MEASURE_RUN=signoff_21`` measured the figures below in that build
+folder, from the final databases, the sign-off reports and the results of the project's own
+checks. Every own check passes except the clock targets, because the skew within clk_core and
+within clk_meas exceeds 0.6 ns (see Clocks).
 
 Outline and pins
 ----------------
@@ -47,7 +49,7 @@ The west and east pins sit just above the partitions, at the foot of the strip. 
 lie in the 400 um gap between the SRAMs at the centre of the edge, with the three clock pins in
 the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. The gap between
 the SRAMs measures 400.16 um. The outline, pin counts and positions (pin centres) are from the final
-database of the top in ``signoff_19``. None of the pin counts depends on ``NUM_TAPS``.
+database of the top in ``signoff_21``. None of the pin counts depends on ``NUM_TAPS``.
 
 Clocks
 ------
@@ -74,27 +76,32 @@ Clock      Mean arrival at the top's     Latest register  Skew within the
            registers, slow / typical /   or SRAM, slow /  clock, slow /
            fast (ns)                     fast (ns)        fast (ns)
 =========  ============================  ===============  ===============
-clk_core   4.452 / 2.811 / 1.897         4.834 / 2.131    0.499 / 0.290
-clk_smp    4.954 / 3.071 / 2.037         5.308 / 2.421    0.435 / 0.430
-clk_meas   4.700 / 2.978 / 1.996         4.991 / 2.140    0.448 / 0.206
-hclk       4.740 / 2.929 / 1.953         4.924 / 2.055    0.399 / 0.212
-scan_clk   4.764 (slow, shift mode)
+clk_core   4.333 / 2.791 / 1.924         4.732 / 2.111    4.256 / 1.919
+clk_smp    4.778 / 2.957 / 1.957         5.075 / 2.220    0.390 / 0.320
+clk_meas   4.777 / 3.024 / 2.026         5.032 / 2.152    0.630 / 0.285
+hclk       4.956 / 3.050 / 2.023         5.196 / 2.116    0.380 / 0.111
+scan_clk   4.911 (slow, shift mode)
 =========  ============================  ===============  ===============
 
 The mean arrivals are those that the block's constraints took in the top's sign-off run of
-``signoff_19``, on its final netlist and parasitics. The latest registers and the skews come from
-``make check-clock-targets`` in the same run. The latest clk_smp sink is a scan lockup latch. The
-skew of clk_core leaves out the 11 registers on the dividers' clock root (the two divider
-registers, the ``div_sync`` and restart registers, the root reset synchronizer and one lockup
-latch). They lead the tree by design and are reached at 0.465 to 0.497 ns (0.190 to 0.203 ns
-fast).
+``signoff_21``, on its final netlist and parasitics. The latest registers and the skews come from
+``make check-clock-targets`` in the same run. The latest clk_smp sink is a scan lockup latch.
+
+The skew of clk_core counts every sink, among them the 11 registers on the dividers' clock root
+(the two divider registers, the ``div_sync`` and restart registers, the root reset synchronizer
+and one lockup latch). These are reached at 0.476 to 0.503 ns (0.192 to 0.203 ns fast). They
+lead the tree by its insertion delay, because the clock unit is built that way, while the tree's
+own sinks spread 0.429 ns (0.217 ns fast).
 
 The specification allows 5.1 ns from the clock pin to any partition register or SRAM and 0.6 ns
-of skew within a clock. The partitions' registers and SRAMs are reached in up to 4.788 ns
-(clk_core) and 4.892 ns (clk_meas), 2.038 and 2.096 ns fast, so the insertion delay is met. The
-skew within each clock is within 0.6 ns at both corners, and so is the skew on every crossing
-between clk_core and a divided clock, flat through the hierarchy: 0.500 ns at most at the slow
-corner (clk_meas) and 0.245 ns at the fast corner (``signoff_19``).
+of skew within a clock. The partitions' registers and SRAMs are reached in up to 4.732 ns
+(clk_core) and 4.862 ns (clk_meas), 2.046 and 2.075 ns fast, so the insertion delay is met. The
+skew within clk_core misses 0.6 ns at both corners, because of the root registers above. The skew
+within clk_meas misses it by 0.030 ns at the slow corner, where the top's own clk_meas registers
+are reached last. The cause of that miss has not been traced. The skew within clk_smp and hclk is
+within 0.6 ns at both corners, and so is the skew on every crossing between clk_core and a
+divided clock, flat through the hierarchy: 0.489 ns at most at the slow corner (clk_meas) and
+0.211 ns at the fast corner (``signoff_21``).
 
 Balance your clock tree so that each of the block's clock pins is reached earlier, by the mean
 arrival in the table, than the registers that exchange data with the block on that clock. For the
@@ -159,7 +166,7 @@ they do not wait for ``div_sync``. Pulse ``div_sync`` after each release of ``rs
 you rely on any result.
 
 The divider-phase simulation checks this rule on the final netlists with their clock trees. On
-the netlists of ``signoff_19`` it passed with 71 restarts taken from all four divider states (20,
+the netlists of ``signoff_21`` it passed with 71 restarts taken from all four divider states (20,
 27, 9 and 15 from states 0 to 3) and with 10 rising edges of ``div_sync`` during a restart
 ignored. Of the 71 restarts, 64 ran to ``E0 + 5``, each with the first rising edge of clk_smp and
 clk_meas there. Each of the other 7 was followed by a new restart on edge ``E0 + 5`` itself, as in
@@ -231,17 +238,18 @@ shift constraints time it at 25 MHz. No at-speed capture is constrained.
 
 There are 20 chains from ``scan_in`` to ``scan_out``. Each chain crosses between clock trees only
 through a lockup latch. The lengths are those that the flow stitched at each level in
-``signoff_19``, and the scan shift simulation traced the same chains through the final netlists.
+``signoff_20``, and the scan shift simulation of ``signoff_21`` traced the same chains through the
+final netlists.
 
 ======================  ===================  ====================  ==============
 Chains                  Through              Registers per chain   Lockup latches
 ======================  ===================  ====================  ==============
-``4p`` to ``4p + 3``    partition ``p``      2,105                 1, in ``4p + 3``
-16 to 19                the top              876, 877, 877, 877    3, 0, 2, 0
+``4p`` to ``4p + 3``    partition ``p``      2,107                 1, in ``4p + 3``
+16 to 19                the top              881, 881, 881, 881    3, 0, 2, 0
 ======================  ===================  ====================  ==============
 
-A load of the longest chains takes 2,105 scan_clk cycles, 84.2 us at 25 MHz. The scan shift
-simulation on the final netlists of ``signoff_19`` shifted 21,098 cycles of patterns through all 20
+A load of the longest chains takes 2,107 scan_clk cycles, 84.3 us at 25 MHz. The scan shift
+simulation on the final netlists of ``signoff_21`` shifted 21,118 cycles of patterns through all 20
 chains, among them a phase with 0 in every synchronizer flop, and every bit came out at
 ``scan_out`` as expected.
 
@@ -250,9 +258,9 @@ SRAMs
 
 The block holds 13 single-port SRAMs of the kit: eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (two in
 each partition), one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and four
-``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final databases of ``signoff_19``). Their test
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final databases of ``signoff_21``). Their test
 pins are tied inside the wrappers and are not brought out. In the final databases of
-``signoff_19`` every pin below that is tied is driven by a tie cell of its value at both levels, and
+``signoff_21`` every pin below that is tied is driven by a tie cell of its value at both levels, and
 ``A_MEN`` by logic:
 
 ===========================================  ==========  ========================================
@@ -277,7 +285,7 @@ Supplies and keep-outs
 
 The block has one supply, VDD and VSS at 1.2 V nominal, with no level shifters, isolation or
 power switches. Its pins are the TopMetal2 straps of the top's grid, 2.2 um wide, running east to
-west from x 7.68 to 7,868.64 um (final database of ``signoff_19``):
+west from x 7.68 to 7,868.64 um (final database of ``signoff_21``):
 
 =====  =====  =====================================================
 Net    Pins   Centre lines in R0 (um)
@@ -303,16 +311,16 @@ Level        Worst drop            Limit            Note
 partition    0.116% (1.39 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
              VSS, 0.114%                            ``signoff_20``
              (1.37 mV) on VDD
-top          0.165% (1.98 mV) on   1.5%             with each partition taken as a load of
-             VDD, 0.160%                            92.5 mW, its own sign-off power,
-             (1.92 mV) on VSS                       ``signoff_19``
+top          0.158% (1.90 mV) on   1.5%             with each partition taken as a load of
+             VDD, 0.153%                            88.6 mW, its own sign-off power,
+             (1.84 mV) on VSS                       ``signoff_21``
 ===========  ====================  ===============  ==========================================
 
 Sign-off takes every pin shape as an ideal supply along its whole length. Fed only at their two
-ends, the TopMetal2 straps alone would drop about 109 mV (9.1%) on VDD at the centre of the block,
-and 103 mV on VSS. That estimate, which ``make measure-integration`` makes, takes the kit's
+ends, the TopMetal2 straps alone would drop about 104 mV (8.7%) on VDD at the centre of the block,
+and 99 mV on VSS. That estimate, which ``make measure-integration`` makes, takes the kit's
 0.0145 ohm per square, 2.2 um straps 7,861 um long, 19 of them for VDD and 20 for VSS, and the
-319 mA per rail of the block's sign-off power in ``signoff_19`` (382.5 mW), spread evenly along
+306 mA per rail of the block's sign-off power in ``signoff_21`` (367.4 mW), spread evenly along
 each strap. It leaves out the narrower layers below. The top's
 figure is therefore not a bound on what the block sees, and the grid is an open item.
 
@@ -321,7 +329,7 @@ connections are the signal pins at its edges and the supply straps at its ends. 
 metal fill, and density was checked at neither level, so your fill run must cover the block's
 area and be checked with it. Inside the block the SRAMs keep cells 5 um away, 12 um on their pin
 side, and the channels between the partitions hold no cells. In the final layouts of
-``signoff_19`` the nearest cell lies 5.18 um from an SRAM, and 12.78 um on a pin side.
+``signoff_21`` the nearest cell lies 5.18 um from an SRAM, and 12.78 um on a pin side.
 
 The partitions inside
 ---------------------
@@ -331,7 +339,7 @@ y 7.56 um and at x 7.68, 1,978.08, 3,948.48 and 5,918.40 um. The channels betwee
 20.16 and 19.68 um wide, because each origin is snapped to the 0.48 um site grid. Each outline is
 1,950.24 by 975.24 um. All 147 of its pins are on its north edge on Metal4, facing the strip. Its
 signals use Metal1 to Metal5, and its supply pins are 25 VDD and 26 VSS TopMetal1 straps running
-north to south. Positions, counts and layers are from the final databases of ``signoff_19``.
+north to south. Positions, counts and layers are from the final databases of ``signoff_21``.
 
 The partition's budgets, in the interface document, were set from the top's placement. The
 distances and delays below are those of that derivation and were not measured again:
@@ -416,36 +424,39 @@ layouts and sign-off results that it holds were built by ``signoff_19`` from com
 Sign-off state
 --------------
 
-In ``signoff_19`` both levels give SIGNOFF PASS in func and shift mode at the slow, typical and
-fast corners, with no check left out. The partition is timed alone and the top with the
-partition's Liberty view. The worst setup slack is +0.138 ns in the partition and +0.082 ns in the
-top (slow corner), and the worst hold slack +0.062 ns and +0.047 ns (fast corner), as in the
-release run ``signoff_18``. The project's own checks, which time the two levels together and hold
-skew to the specification's 0.6 ns, pass as well:
+The partition gives SIGNOFF PASS in ``signoff_20`` (29 checks) and the top in ``signoff_21`` (30
+checks), each in func and shift mode at the slow, typical and fast corners, with no check left
+out. The partition's sign-off stands for ``signoff_21``, whose partition files are identical. The
+partition is timed alone and the top with the partition's Liberty view. The worst setup slack is
++0.072 ns in the partition and +0.334 ns in the top (slow corner), and the worst hold slack
++0.047 ns and +0.030 ns (fast corner). The project's own checks time the two levels together and
+hold skew to the specification's 0.6 ns. In ``signoff_21`` they pass except the clock targets:
 
 =======================  ============================================  ============================
 Check                    Slow corner                                   Fast corner
 =======================  ============================================  ============================
-flat timing, func mode   setup +0.044 ns, hold +0.140 ns               setup +1.362 ns, hold
+flat timing, func mode   setup +0.153 ns, hold +0.107 ns               setup +1.358 ns, hold
                                                                        +0.030 ns
-flat timing, shift mode  hold +0.041 ns                                hold +0.032 ns
-crossing report          21,436 rows met in 6 sessions, both corners
-clock targets            skew within a clock 0.499 ns at most, flat    skew 0.430 ns, crossing
-                         crossing skew 0.500 ns, insertion 4.892 ns    skew 0.245 ns, insertion
-                                                                       2.096 ns
+flat timing, shift mode  hold +0.107 ns                                hold +0.033 ns
+crossing report          21,506 rows met in 6 sessions, both corners
+clock targets (failed)   skew within clk_core 4.256 ns, clk_meas       skew within clk_core
+                         0.630 ns, flat crossing skew 0.489 ns,        1.919 ns, crossing skew
+                         insertion 4.862 ns                            0.211 ns, insertion 2.075 ns
 simulations, floorplan   divider phase, scan shift, four-state reset
                          and floorplan checks passed
 =======================  ============================================  ============================
 
 These items matter when you integrate the block now:
 
-* Flat timing of the block keeps +0.044 ns of setup at the slow corner and +0.030 ns of hold at
+* Flat timing of the block keeps +0.153 ns of setup at the slow corner and +0.030 ns of hold at
   the fast corner in func mode. Both ends of each path inside the block are clocked from one of
   its clock pins, so your clock tree does not change these margins.
+* The skews within clk_core and within clk_meas miss the specification's 0.6 ns, as described
+  under Clocks.
 * The top's DRC did not run the kit's extra rule decks, which sign-off leaves out for a design of
   over 10,000 cells, and density was checked at neither level. The top's antenna check does not
   cover the partitions' inputs, since the partition's LEF gives no gate area. The sign-off reports
-  of ``signoff_19`` note each of these.
+  of ``signoff_20`` and ``signoff_21`` note each of these.
 * The IR drop of both levels takes the supply pins as ideal along their whole length, as
   described under Supplies and keep-outs.
 
@@ -453,6 +464,4 @@ Release 2.2
 -----------
 
 Release 2.2 is revision 2 of the block, with the ``alarm`` flag in W0 bit 15, ALARM_SEEN in
-STATUS bit 11 and 0x02 in ID bits 15:8. Run ``signoff_20`` builds both levels from the RTL with
-``make signoff``, so the partition is new as well as the top, and the hand-off of that run holds
-the views of both.
+STATUS bit 11 and 0x02 in ID bits 15:8. Both levels are laid out from this RTL.
