@@ -98,7 +98,7 @@ of skew within a clock. The partitions' registers and SRAMs are reached in up to
 (clk_core) and 4.862 ns (clk_meas), 2.046 and 2.075 ns fast, so the insertion delay is met. The
 skew within clk_core misses 0.6 ns at both corners, because of the root registers above. The skew
 within clk_meas misses it by 0.030 ns at the slow corner, where the top's own clk_meas registers
-are reached last. The cause of that miss has not been traced. The skew within clk_smp and hclk is
+are reached last. The cause of that miss has not been traced. The skews within clk_smp and hclk are
 within 0.6 ns at both corners, and so is the skew on every crossing between clk_core and a
 divided clock, flat through the hierarchy: 0.489 ns at most at the slow corner (clk_meas) and
 0.211 ns at the fast corner (``signoff_21``).
