@@ -19,9 +19,9 @@ levels with ``make signoff`` from commit 4d5ebb2, and the partition gives SIGNOF
 1317ee9, ran the top's sign-off and every one of the project's own checks again, and gives SIGNOFF
 PASS for the top. The partition's files that it rebuilt are identical to those of ``signoff_20``.
 ``make measure-integration MEASURE_RUN=signoff_21`` measured the figures below in that build
-folder, from the final databases, the sign-off reports and the results of the project's own
-checks. Every own check passes except the clock targets, because the skew within clk_core and
-within clk_meas exceeds 0.6 ns (see Clocks).
+folder, from the final databases, the sign-off reports, the results of the project's own checks
+and the hand-off manifest. Every own check passes except the clock targets, because the skew
+within clk_core and within clk_meas exceeds 0.6 ns (see Clocks).
 
 Outline and pins
 ----------------
@@ -416,10 +416,13 @@ manifest                           the run and commit that made each file, and i
 Take the views of one hand-off together. The manifest tells you which layouts they come from, and
 the top's views hold only with the partition's views of the same hand-off.
 
-``make handoff HANDOFF_RUN=signoff_19`` wrote 87 files from the build folder of ``signoff_19``.
-Its manifest names commit 523c23b, a working commit later than f1dd0e0, in a tree with
-uncommitted changes (``dirty``), since it records the checkout that ran the hand-off scripts. The
-layouts and sign-off results that it holds were built by ``signoff_19`` from commit f1dd0e0.
+``make handoff HANDOFF_RUN=signoff_21`` wrote 87 files from the build folder of ``signoff_21``,
+and ``make check-handoff`` read them back with 172 checks passed. The manifest names commit
+7e2a253 in a tree without uncommitted changes (``clean``), since it records the checkout that
+ran the hand-off scripts.
+That commit differs from 1317ee9 only in documents, run records and the list of pending misses.
+The layouts and sign-off results that the hand-off holds were built by ``signoff_20`` from commit
+4d5ebb2 and by ``signoff_21`` from commit 1317ee9.
 
 Sign-off state
 --------------
