@@ -418,11 +418,10 @@ the top's views hold only with the partition's views of the same hand-off.
 
 ``make handoff HANDOFF_RUN=signoff_21`` wrote 87 files from the build folder of ``signoff_21``,
 and ``make check-handoff`` read them back with 172 checks passed. The manifest names commit
-7e2a253 in a tree without uncommitted changes (``clean``), since it records the checkout that
-ran the hand-off scripts.
-That commit differs from 1317ee9 only in documents, run records and the list of pending misses.
-The layouts and sign-off results that the hand-off holds were built by ``signoff_20`` from commit
-4d5ebb2 and by ``signoff_21`` from commit 1317ee9.
+7e2a253 in a tree without uncommitted changes (``clean``), since it records the checkout that ran
+the hand-off scripts. That commit differs from 1317ee9 only in documents, run records and the list
+of pending misses. The layouts and sign-off results that the hand-off holds were built by
+``signoff_20`` from commit 4d5ebb2 and by ``signoff_21`` from commit 1317ee9.
 
 Sign-off state
 --------------
