@@ -62,7 +62,8 @@ clock figures come from `make check-flat-timing check-crossings check-clock-targ
 - The own checks pass in `signoff_21`, except clock targets: crossing report, flat timing at both
   corners and in both modes, divider phase on the RTL and the final netlists, scan shift,
   four-state reset, floorplan and scan. Each was seen to fail once on a bad input.
-- The hand-off of `signoff_21` is being written (`make handoff HANDOFF_RUN=signoff_21`, `make check-handoff`).
+- `make handoff HANDOFF_RUN=signoff_21` wrote the 87 hand-off views, and `make check-handoff`
+  read them back with 172 of 172 checks passed.
 - `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 854 s on commit
   4d5ebb2, on a machine shared with the layout run.
 
