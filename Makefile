@@ -97,10 +97,13 @@ PARTITION_ABSTRACT := $(BUILD_ROOT)/sqm_corr/sqm_corr.lef $(foreach corner,slow 
 $(eval $(call level_stages,sqm_corr,,,,))
 $(eval $(call level_stages,sqm_top,sqm_corr-abstract,$(PARTITION_ABSTRACT),sqm_corr-gds,$(BUILD_ROOT)/sqm_corr/6_final.gds,fix))
 
-# The top's last hold repair, on the ECO's routed and extracted database
-.PHONY: sqm_top-fix
-sqm_top-fix: sqm_top-eco
-	$(call run_stage,sqm_top,eco_fix,5_4_fix.odb,$(sqm_top_DIR)/5_3_eco.odb flow/stages/eco_fix.tcl flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/sqm_top/clock.tcl flow/sqm_top/eco.tcl $(sqm_top_SDC) constraints/sqm_top/shift.sdc $(sqm_top_SETUP) $(BACKEND_LIB) $(ECO_LIB) $(PARTITION_ABSTRACT),$(OPENROAD))
+# The top's last clock skew repair and hold repair, on the ECO's routed and extracted database
+.PHONY: sqm_top-clock sqm_top-fix
+sqm_top-clock: sqm_top-eco
+	$(call run_stage,sqm_top,eco_clock,5_4_clock.odb,$(sqm_top_DIR)/5_3_eco.odb flow/stages/eco_clock.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/sqm_top/clock.tcl flow/sqm_top/eco.tcl $(sqm_top_SDC) $(sqm_top_SETUP) $(BACKEND_LIB) $(ECO_LIB) $(PARTITION_ABSTRACT),$(OPENROAD))
+
+sqm_top-fix: sqm_top-clock
+	$(call run_stage,sqm_top,eco_fix,5_4_fix.odb,$(sqm_top_DIR)/5_4_clock.odb flow/stages/eco_fix.tcl flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/antennas.tcl flow/sqm_top/clock.tcl flow/sqm_top/eco.tcl $(sqm_top_SDC) constraints/sqm_top/shift.sdc $(sqm_top_SETUP) $(BACKEND_LIB) $(ECO_LIB) $(PARTITION_ABSTRACT),$(OPENROAD))
 
 # Partition abstract for the top, from the final database; ABSTRACT_SOURCE=3_place.odb gives
 # one from the placement, so that the top can start before the partition is routed

@@ -1,19 +1,19 @@
-# Hold repair on the ECO's routed database
+# Hold repair on the clock ECO's routed database
 
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/antennas.tcl
 source flow/lib/eco_route.tcl
 
-# Extract the ECO's database in a session of its own, since extracting here would drop the
+# Extract the clock ECO's database in a session of its own, since extracting here would drop the
 # router's patches
-set ::env(EXTRACT_STAGE) 5_3_eco
+set ::env(EXTRACT_STAGE) 5_4_clock
 exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/stages/extract.tcl >@ stdout 2>@ stderr
 unset ::env(EXTRACT_STAGE)
 
 # Time it at the fast corner alone, on its routed wires
-open_built_stage 5_3_eco.odb fast
-read_corner_spef fast $build_dir/5_3_eco.spef
+open_built_stage 5_4_clock.odb fast
+read_corner_spef fast $build_dir/5_4_clock.spef
 set margin 0.03
 puts [format "ECO fix: worst hold slack %.3f ns at fast" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
@@ -28,7 +28,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 }
 puts "ECO fix: [llength $endpoints] endpoints under $margin ns of hold"
 if {[llength $endpoints] == 0} {
-  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_fix.odb
+  file copy -force $build_dir/5_4_clock.odb $build_dir/5_4_fix.odb
   exit
 }
 
