@@ -671,6 +671,11 @@ def case_workload(num_taps):
             if (satellite, band) in ((1, 0), (4, 0), (13, 0)):
                 options["extra_code_freq"] = -20_000 - 10_000 * (satellite % 3)
 
+            # Let the first L5 channel of partition 1 drift too, by enough to clear bit 16 of
+            # CODE_FREQ. Its code NCO then meets a carry into bit 16 with both bits at 0 there.
+            if (satellite, band) == (4, 1):
+                options["extra_code_freq"] = -90_000
+
             # Turn one L5 carrier in each partition by half a cycle, so every L5 integration
             # unit removes a sign. A further turn, the other way in the last partition, gives
             # the negated Q words of every unit both signs.
