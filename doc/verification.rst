@@ -121,8 +121,9 @@ at 31.5 s, of which ``late_dump`` took 1.6 s.
      - 16 satellites on both bands over three epochs, ENGINE_EN set and ``res_ready`` high. The
        two full epochs (4,501 and 17,500 samples) span one L5 code period and a little more, and
        every slot ends a code period in each. Each L1 slot has each tap spacing in some partition,
-       some run at half the tap rate, four drift from their carrier, and L5 dumps of every
-       integration unit are negated with Q words of both signs
+       and some run at half the tap rate. Four L1 slots and the L5 slot of satellite 4 drift from
+       their carrier, and L5 dumps of every integration unit are negated with Q words of both
+       signs
      - all records against the model, every long integration of two epochs read over the bus,
        the three figures below, and the activity for power
    * - reset_core
@@ -507,7 +508,7 @@ test mode by the partition's run ``case=merge,scan_capture``, as listed further 
        idle slot never dumps, and it leaves idle only through a start, whose step selects no bank
        and so begins both halves of every tap from zero. The changed bits are never read.
 
-Six survivors of earlier runs are now caught, by the stimulus and checks listed below. The top's
+Seven survivors of earlier runs are now caught, by the stimulus and checks listed below. The top's
 mutants run on commit 2185752 caught the first three. The mutation run of 22 December 2026 at the
 top level caught the next two. It caught 28 of the 30 mutants drawn over all modules (93%, against
 at least 85%, with one more set aside as a change of a RAM's idle pins) and all 20 in control
@@ -516,15 +517,19 @@ The cmc_wrap case runs as an extra bench of the top's sign-off configuration, wh
 bars leave out, so the design's own bench alone catches 27 of the 30 (90%). The partition's
 mutation run of the same day, with the same testbench, caught 28 of 30 (93%) and 18 of 20 (90%).
 A later partition run on the sources of commit fbd477e, with the test-mode check added as the
-run ``case=merge,scan_capture``, caught the last mutant of the table and 29 of 30 (97%) and 18 of
+run ``case=merge,scan_capture``, caught the SRAM mutant of the table and 29 of 30 (97%) and 18 of
 20 (90%) in all. Its survivors are the integration, nco_load and correlator mutants above.
 
 On the release 2.2 layout (runs ``signoff_20`` and ``signoff_21``) the partition caught 29 of 30
 and 18 of 20, with the integration, nco_load and correlator survivors above, and the top caught
 28 of 30 and 19 of 20. The top's survivors are the divider and read port mutants above and a new
 one in control logic, ``propagate_in[16]`` stuck at 1 in a prefix level of the fraction adder of
-``u_corr1``'s channel 2 (``sqm_corr_prefix_level``). No case catches it yet, and it is not
-reasoned.
+``u_corr1``'s channel 2 (``sqm_corr_prefix_level``). The workload run catches it with the
+drifting L5 slot of the last row below. The catch was shown in simulation with the mutant applied
+by hand to a copy of the RTL, where the run failed on six words of satellite 4 and passed without
+the mutant. The sign-off command's mutants check, run alone on the sources of commit 43fd662, then
+caught it in the same run and caught 28 of 30 and 20 of 20 in all, with the divider and read port
+survivors above. No full sign-off run has repeated this yet.
 
 .. list-table::
    :header-rows: 1
@@ -592,3 +597,13 @@ reasoned.
        ratios of func mode. The run stands in the partition's list of runs alone, because the
        top's design file gives scan_clk no period, and the bench check fails a clock without one
        that a run toggles.
+   * - ``sqm_corr_prefix_level``: ``propagate_in[16]`` stuck at 1 in the propagate term of bits
+       17 and 16, in the first level of the fraction adder of ``u_corr1``'s channel 2
+     - workload
+     - Satellite 4 on L5, which the first L5 channel of partition 1 serves, has its code rate
+       90,000 below its carrier's. ``CODE_FREQ`` is then ``0x7FFE_9731``, with bit 16 at 0 and
+       bit 17 at 1, and within a few samples the code NCO steps with bits 17 and 16 of
+       ``code_frac`` at 0 and a carry into bit 16. The mutant passes that carry on into bit 18,
+       so ``code_frac`` gains 2^18. The code measurement latched at the second mark and read
+       over the bus then differs from the model, and so do ``S_l5`` and W2 of the satellite's
+       records in both full epochs and the flags of its record in the second.

@@ -31,7 +31,7 @@ ECO on release 2.0's top (run `sqm_top_eco_1`); its patches and scripts run at c
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 |
 | Satellites with dumps on both bands in an epoch | 16 | 16 |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed (read from the RTL; specification, sample path) |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #105), top 28 of 30 / 19 of 20 (#20, #21, #111); #111 is not yet reasoned or caught |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #105), top 28 of 30 / 19 of 20 (#20, #21, #111); the workload run catches #111 since commit 43fd662 (top 28 of 30 / 20 of 20 in the mutants check alone) |
 | Line and branch coverage | 90% each | partition 99.0% / 98.6%, top 98.9% / 97.8% |
 | Cells at synthesis | about 18,000 a partition, 14,000 at the top | 44,142 at `NUM_TAPS` 5 and 15,040; size check passes |
 | Partition outline, utilization | 2:1 at 56% | 56.0% placed, 61.8% final; die area 1,902,000 um2 (goal 1,902,000) |
@@ -76,7 +76,10 @@ clock figures come from `make check-flat-timing check-crossings check-clock-targ
   is not traced. Both stand in `signoff/pending`, and `make signoff` counts the clock-targets step
   as failed.
 - The top's mutant #111 (`sqm_corr_prefix_level`, `propagate_in[16]` stuck at 1 in a channel's
-  fraction adder, control logic) survives and has neither a reasoned entry nor a better test.
+  fraction adder, control logic) survived `signoff_21`. The workload run now catches it with an
+  L5 slot whose code drifts from its carrier, in simulation with the mutant applied by hand and
+  in the sign-off command's mutants check run alone on commit 43fd662 (28 of 30, 20 of 20). No
+  full sign-off run has repeated this yet.
 - The top was signed off from `signoff_21`, a rebuild of the top's fix, final and GDS stages with
   its sign-off and own checks, not from one `make signoff`: the partition's sign-off of
   `signoff_20` stands, since its final database, GDS, netlist and views were rebuilt byte for
