@@ -95,6 +95,15 @@ proc stopped {name} {
   return 0
 }
 
+# Count the loads that the moves chosen so far add to a net. Moves onto one net add up: in run
+# signoff_22 three sink buffers of the divider's gated tree went onto a net that already drove
+# eight loads, and sign-off failed its fanout at 11.
+set added_loads [dict create]
+proc added_loads {net} {
+  set name [$net getName]
+  expr {[dict exists $::added_loads $name] ? [dict get $::added_loads $name] : 0}
+}
+
 # Return the least setup slack at the data inputs of a list of register clock pins
 proc capture_slack {sinks} {
   set least 1e3
@@ -110,9 +119,9 @@ proc capture_slack {sinks} {
   return $least
 }
 
-# Return the options that move a node of a tree earlier, as {kind saving parent}: move its
-# clock input one or more buffers up the tree, onto a net with room under the fanout limit,
-# or take out a delay buffer of the flow's own
+# Return the options that move a node of a tree earlier, as {kind saving parent loads}: move its
+# clock input one buffer up the tree, onto a net with room under the fanout limit, or take out
+# a delay buffer of the flow's own
 proc node_options {inst clock} {
   lassign [clock_terminals $inst] input output
   set name [$inst getName]
@@ -120,27 +129,27 @@ proc node_options {inst clock} {
   set start [pin_latency $clock $name/$input]
   if {[string match clock_delay_* $name] || [string match clock_trim_* $name]} {
     set feed [[$inst findITerm $input] getNet]
-    if {[net_loads $feed] - 1 + [net_loads [[$inst findITerm $output] getNet]] <= $::clock_fanout_limit} {
-      lappend options [list remove [expr {[pin_latency $clock $name/$output] - $start}] $feed]
+    set added [expr {[net_loads [[$inst findITerm $output] getNet]] - 1}]
+    if {[net_loads $feed] + [added_loads $feed] + $added <= $::clock_fanout_limit} {
+      lappend options [list remove [expr {[pin_latency $clock $name/$output] - $start}] $feed $added]
     }
   }
-  set net [[$inst findITerm $input] getNet]
-  while {1} {
-    set above [net_driver $net]
-    if {$above eq "NULL" || ![string match sg13g2_buf_* [[$above getMaster] getName]] || [stopped [$above getName]]} break
+  set above [net_driver [[$inst findITerm $input] getNet]]
+  if {$above ne "NULL" && [string match sg13g2_buf_* [[$above getMaster] getName]] && ![stopped [$above getName]]} {
     set net [[$above findITerm A] getNet]
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $::advance_drivers} continue
-    if {[net_loads $net] < $::clock_fanout_limit} {
-      lappend options [list advance [expr {$start - [pin_latency $clock [$above getName]/A]}] $net]
+    if {$driver ne "NULL" && [[$driver getMaster] getName] in $::advance_drivers &&
+        [net_loads $net] + [added_loads $net] < $::clock_fanout_limit} {
+      lappend options [list advance [expr {$start - [pin_latency $clock [$above getName]/A]}] $net 1]
     }
   }
   return $options
 }
 
-# Advance a node only onto a net that a strong buffer drives. On the net of a clock gate, two
-# more sg13g2_buf_8 made the register file's gated lanes 0.1 ns later, not 0.14 ns earlier, in a
-# trial on the ECO database of run signoff_21.
+# Advance a node one level, and only onto a net that a strong buffer drives. On the net of a
+# clock gate, two more sg13g2_buf_8 made the register file's gated lanes 0.1 ns later, not
+# 0.14 ns earlier, and three sink buffers of the divider's gated tree moved three levels up came
+# 0.05 ns later on the long wire there (trials on the ECO database of run signoff_21).
 set advance_drivers {sg13g2_buf_8 sg13g2_buf_16}
 
 # Choose a move for each late register that keeps every register below the node at or after
@@ -172,12 +181,12 @@ foreach entry [lsort -real -decreasing -index 2 $late] {
       set floor [expr {[tcl::mathfunc::min {*}$times] - [dict get $earliest $clock]}]
       set room [expr {[capture_slack $sinks] - $setup_margin}]
       foreach option [node_options $inst $clock] {
-        lassign $option kind saving parent
+        lassign $option kind saving parent added
         if {$saving <= 0.0 || $saving > $floor || $saving > $room} continue
         set score [list [expr {$saving >= $needed ? 0 : $needed - $saving}] [expr {$kind eq "remove" ? 0 : 1}]]
         if {$best eq "" || [lindex $score 0] < [lindex $best 0 0] ||
             ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
-          set best [list $score $inst $kind $saving $parent $sinks]
+          set best [list $score $inst $kind $saving $parent $sinks $added]
         }
       }
     }
@@ -187,7 +196,8 @@ foreach entry [lsort -real -decreasing -index 2 $late] {
     puts [format "Clock ECO: %s at %.3f ns, no move" $name $time]
     continue
   }
-  lassign $best score inst kind saving parent sinks
+  lassign $best score inst kind saving parent sinks added
+  dict set added_loads [$parent getName] [expr {[added_loads $parent] + $added}]
   foreach sink $sinks {
     dict set handled [string map {\\ {}} $sink] 1
   }
