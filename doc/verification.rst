@@ -63,7 +63,9 @@ The loop run is longer than the others, because a delay loop that settles in a f
 needs about eight epochs of 8,200 samples with all 32 satellite-bands running to show it. On the
 RTL of the repaired top and partition, the sign-off command's bench checks timed it at 9.1 s, the
 top's twelve runs at 41.6 s in all, 1.6 s over the 40 s aimed at, and the partition's eleven runs
-at 31.5 s, of which ``late_dump`` took 1.6 s.
+at 31.5 s, of which ``late_dump`` took 1.6 s. In the whole run ``signoff_23``, on a machine
+shared with the top's layout, the bench checks timed the top's twelve runs at 42.9 s and the
+partition's eleven at 42.1 s, both over the aim.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +531,9 @@ drifting L5 slot of the last row below. The catch was shown in simulation with t
 by hand to a copy of the RTL, where the run failed on six words of satellite 4 and passed without
 the mutant. The sign-off command's mutants check, run alone on the sources of commit 43fd662, then
 caught it in the same run and caught 28 of 30 and 20 of 20 in all, with the divider and read port
-survivors above. No full sign-off run has repeated this yet.
+survivors above. The whole sign-off run ``signoff_23`` (release 2.3) repeated this at the top,
+28 of 30 and 20 of 20 with ``case=workload`` catching the mutant, and the partition caught 29 of
+30 and 18 of 20 with the integration, nco_load and correlator survivors above.
 
 .. list-table::
    :header-rows: 1

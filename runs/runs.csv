@@ -53,3 +53,5 @@ sqm_corr_final_timing,2026-12-24,sqm_corr,"re-timing of signoff_19's partition d
 signoff_19,2026-12-24,both,"make signoff of main f1dd0e0 (release 2.0 flow and RTL) from an empty build folder on a new machine, 17,539 s on a shared machine; SIGNOFF PASS sqm_corr and sqm_top; 12 of 12 steps passed, every figure equal to signoff_18 (flat func slow setup +0.044 ns, clock skew clk_core 0.499, clk_meas 0.448 ns)",d34565a,5,+0.082 top,,,,,,,,+0.047 top,0,DRC and LVS pass at both levels,,,signoff_19.rst
 signoff_20,2026-12-24,both,"make signoff of 4d5ebb2 (partition built by make sqm_corr-gds sqm_corr-abstract from e34caaa, same partition inputs), 16,641 s on a shared machine; SIGNOFF PASS sqm_corr; sqm_top FAIL on one fast hold endpoint (history SRAM 3 A_DIN[15], -0.016 ns); flat timing failed on the same endpoint; clock targets missed (skew within clk_core 4.256 ns with the root registers, clk_meas 0.630 ns)",4d5ebb2,5,+0.072 corr / +0.334 top,0.00,,,,,,,-0.016 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_20.rst
 signoff_21,2026-12-24,sqm_top,"top rebuilt from signoff_20's ECO database with the fix stage (one delay cell), then the top's sign-off and every own check, 2,592 s; partition outputs rebuilt byte for byte equal; SIGNOFF PASS sqm_top (30 checks); crossings and flat timing pass; clock targets missed as in signoff_20",1317ee9,5,+0.334 top,0.00,,,,,,,+0.030 top,0,DRC and LVS pass,,74.1,signoff_21.rst
+signoff_22,2026-12-25,both,"make signoff of 2e7b2ee with the top's clock stage, stages up to the top's ECO up to date from signoff_20, 4,678 s; SIGNOFF PASS sqm_corr; sqm_top FAIL on fanout (clkbuf_3_7_0 of the divider's gated tree, 11 against 8, from the clock stage); crossings and flat timing pass; clock targets missed within clk_core (4.256 ns), clk_meas met (0.583 ns)",2e7b2ee,5,+0.072 corr / +0.334 top,0.00,,,,,,,+0.030 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_22.rst
+signoff_23,2026-12-25,both,"make signoff of d8201ca (release 2.3), stages up to the top's ECO up to date from signoff_20, 4,527 s; SIGNOFF PASS sqm_corr (29 checks) and sqm_top (30 checks); 11 of 12 steps passed; clock targets missed within clk_core (4.256 ns), clk_meas met (0.583 ns)",d8201ca,5,+0.072 corr / +0.334 top,0.00,,,,,,,+0.030 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_23.rst
