@@ -7,83 +7,87 @@ measurement engine at the top (`sqm_top`) that posts flags and metrics for every
 integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz core clock, judged at
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs.
 
-**Release 2.2 is revision 2 with four mends at the ports**, built from RTL at both levels (RTL
-freeze below), and its layout is **signed off by the command at both levels**: SIGNOFF PASS at
-`sqm_corr` (29 checks) in run `signoff_20`, a `make signoff` of commit 4d5ebb2, and at `sqm_top`
-(30 checks) in run `signoff_21`, which rebuilt the top from `signoff_20`'s ECO database with the
-fix stage of commit 1317ee9 and ran the top's sign-off and every own check again. It is **not
-signed off against every target**: the clock-targets check misses the 0.6 ns skew within clk_core
-and within clk_meas (What is open, `signoff/pending`). Every figure below comes from those two
-runs (`runs/signoff_20.rst`, `runs/signoff_21.rst`). The specification, interface, integration
-notes, test plan and design review are in `doc/`, and the run records in `runs/`.
+**Release 2.3 is revision 2 with four mends at the ports**, built from RTL at both levels (RTL
+freeze below), and **`make signoff` of commit d8201ca (run `signoff_23`) gives SIGNOFF PASS at
+both levels**: `sqm_corr` with 29 checks and `sqm_top` with 30. That run took the stages whose
+inputs were unchanged in content from its build folder, the partition's whole build and the top's
+stages up to its ECO, made in `signoff_20`. It ran the top's clock, fix, final and GDS stages, the
+sign-off command and every own check. The release is **not signed off against every target**: the
+clock-targets check misses the 0.6 ns skew within clk_core, by design (What is open,
+`signoff/pending`). Every figure below comes from `signoff_23` (`runs/signoff_23.rst`) unless it
+names another run. The specification, interface, integration notes, test plan and design review
+are in `doc/`, and the run records in `runs/`.
 
-Release 2.0 (commit d34565a, run `signoff_18`) is revision 1. Release 2.1 was revision 2 as an
-ECO on release 2.0's top (run `sqm_top_eco_1`); its patches and scripts run at commit 3b1de3e.
+Release 2.2 (commits 4d5ebb2 and 1317ee9, runs `signoff_20` and `signoff_21`) had the same RTL,
+and its top missed the skew within clk_meas. Release 2.0 (commit d34565a, run `signoff_18`) is
+revision 1. Release 2.1 was revision 2 as an ECO on release 2.0's top (run `sqm_top_eco_1`); its
+patches and scripts run at commit 3b1de3e.
 
-![The routed top of signoff_21: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_21_sqm_top_routed.png)
+![The routed top of signoff_23: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_23_sqm_top_routed.png)
 
 ## Targets and results
 
-| Target | Specification | `signoff_20` (partition), `signoff_21` (top) |
+| Target | Specification | `signoff_23` |
 |---|---|---|
 | Testbench on the RTL and the final netlists | every run passes | bench 15 of 15 items (partition), 17 of 17 (top); gate-level runs 22 of 22 and 24 of 24 |
 | Epoch processing, epoch mark to its last result word | at most 20,000 clk_meas cycles | 3,427 |
 | Longest clk_core gap between samples taken, per band | at most 2 | 2 |
 | Satellites with dumps on both bands in an epoch | 16 | 16 |
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed (read from the RTL; specification, sample path) |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #105), top 28 of 30 / 19 of 20 (#20, #21, #111); the workload run catches #111 since commit 43fd662 (top 28 of 30 / 20 of 20 in the mutants check alone) |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #105), top 28 of 30 / 20 of 20 (#20, #21), all survivors reasoned in the test plan |
 | Line and branch coverage | 90% each | partition 99.0% / 98.6%, top 98.9% / 97.8% |
 | Cells at synthesis | about 18,000 a partition, 14,000 at the top | 44,142 at `NUM_TAPS` 5 and 15,040; size check passes |
 | Partition outline, utilization | 2:1 at 56% | 56.0% placed, 61.8% final; die area 1,902,000 um2 (goal 1,902,000) |
 | Top die, channels between partitions | at most 40 um | 20 um; die area 11,581,500 um2 (goal 11,581,500) |
 | Setup at the slow and fast corners, each level alone | met | partition +0.072 ns, top +0.334 ns |
 | Hold at every corner and mode, each level alone | met | partition +0.047 ns, top +0.030 ns |
-| Flat timing of the hierarchy | met | func slow setup +0.153 ns, func fast hold +0.030 ns, shift hold +0.107 ns slow and +0.033 ns fast |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.732 ns, clk_meas 4.862 ns; fast 2.046 and 2.075 ns |
-| Skew within a clock | 0.6 ns | **missed**: slow clk_core 4.256 ns over all 31,803 sinks, since the 11 registers on the dividers' clock root lead the tree by its insertion delay (the tree's sinks alone 0.429 ns); clk_meas 0.630 ns, the top's engine registers latest (cause not traced); clk_smp 0.390, hclk 0.380 ns; fast clk_core 1.919 ns, the others at most 0.320 ns |
+| Flat timing of the hierarchy | met | func slow setup +0.153 ns, func fast hold +0.030 ns, shift hold +0.154 ns slow and +0.033 ns fast |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.732 ns, clk_meas 4.803 ns; fast 2.046 and 2.075 ns |
+| Skew within a clock | 0.6 ns | **missed** within clk_core: 4.256 ns slow over all 31,803 sinks, since the 11 registers on the dividers' clock root lead the tree by its insertion delay (the tree's sinks alone 0.429 ns), and 1.919 ns fast. Met within the others: slow clk_meas 0.583 ns, clk_smp 0.390, hclk 0.380 ns; fast at most 0.320 ns |
 | Crossings among clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 21,506 rows met in 6 sessions; flat crossing skew 0.489 ns (clk_meas) and 0.466 ns (clk_smp) |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 109 ps |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 107 ps |
 | Static IR drop per rail | 3% (1.5% a level) | partition 0.116%, top 0.158% |
-| Power with the workload's activity, typical corner | stated | partition 88.6 mW; top 367.4 mW with its partitions and SRAMs |
+| Power with the workload's activity, typical corner | stated | partition 88.6 mW; top 367.5 mW with its partitions and SRAMs |
 | DRC, LVS, antennas, routing layers | clean | pass at both levels |
 
 The bench figures are the sign-off command's (`runs/signoff.csv`). Flat timing, crossings and
-clock figures come from `make check-flat-timing check-crossings check-clock-targets` in
-`signoff_21`.
+clock figures come from the steps `check-flat-timing`, `check-crossings` and
+`check-clock-targets` of `signoff_23`.
 
 ## What is closed
 
-- Both levels of release 2.2 sign off: **SIGNOFF PASS** at `sqm_corr` (29 checks, `signoff_20`)
-  and `sqm_top` (30 checks, DRC, LVS, `levels` and `clocks` among them, `signoff_21`).
+- Both levels of release 2.3 sign off in one `make signoff` (`signoff_23`): **SIGNOFF PASS** at
+  `sqm_corr` (29 checks) and `sqm_top` (30 checks, DRC, LVS, `levels` and `clocks` among them).
 - The four faults at the ports are mended, and each has a bench test that fails on the RTL before
   its mend and passes after it, on the RTL and the final netlists: `late_dump` (partition's list),
   the narrow LTI_DATA_LO reads and the read cut by a short `hresetn` pulse (`registers`), and the
   delay loop settling within 0.2 sample of a 1.0-sample lead (`loop`).
-- The own checks pass in `signoff_21`, except clock targets: crossing report, flat timing at both
-  corners and in both modes, divider phase on the RTL and the final netlists, scan shift,
+- The skew within clk_meas meets 0.6 ns (0.583 ns slow). The top's clock stage after its ECO
+  (`make sqm_top-clock`) brings the top's late clk_meas registers within the limit of the
+  partitions' earliest flop, where the ECO's register passes had left them up to 0.630 ns apart
+  in `signoff_21`.
+- Every own check passes in `signoff_23` except the clock targets: crossing report, flat timing at
+  both corners and in both modes, divider phase on the RTL and the final netlists, scan shift,
   four-state reset, floorplan and scan. Each was seen to fail once on a bad input.
-- `make handoff HANDOFF_RUN=signoff_21` wrote the 87 hand-off views, and `make check-handoff`
-  read them back with 172 of 172 checks passed.
-- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 854 s on commit
-  4d5ebb2, on a machine shared with the layout run.
+- Every mutant that survives at either level is reasoned in the test plan. The workload run
+  catches the top's mutant #111 (`propagate_in[16]` stuck at 1 in a channel's fraction adder) with
+  an L5 slot whose code drifts from its carrier.
+- `make handoff HANDOFF_RUN=signoff_23` wrote the 87 hand-off views (manifest at commit d8201ca,
+  clean tree), and `make check-handoff` read them back with 172 of 172 checks passed.
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 701 s on commit
+  d8201ca, on a machine shared with the layout run.
 
 ## What is open
 
 - The skew within clk_core misses the 0.6 ns target by design: the 11 registers on the dividers'
   clock root lead the tree's latest sinks by 4.256 ns at the slow corner (1.919 ns fast), while
-  the tree's sinks alone spread 0.429 ns. The skew within clk_meas misses it too, 0.630 ns at the
-  slow corner (0.448 ns in `signoff_18`), with the top's own engine registers latest; its cause
-  is not traced. Both stand in `signoff/pending`, and `make signoff` counts the clock-targets step
-  as failed.
-- The top's mutant #111 (`sqm_corr_prefix_level`, `propagate_in[16]` stuck at 1 in a channel's
-  fraction adder, control logic) survived `signoff_21`. The workload run now catches it with an
-  L5 slot whose code drifts from its carrier, in simulation with the mutant applied by hand and
-  in the sign-off command's mutants check run alone on commit 43fd662 (28 of 30, 20 of 20). No
-  full sign-off run has repeated this yet.
-- The top was signed off from `signoff_21`, a rebuild of the top's fix, final and GDS stages with
-  its sign-off and own checks, not from one `make signoff`: the partition's sign-off of
-  `signoff_20` stands, since its final database, GDS, netlist and views were rebuilt byte for
-  byte the same.
+  the tree's sinks alone spread 0.429 ns. It stands in `signoff/pending`, and `make signoff`
+  counts the clock-targets step as failed.
+- `signoff_23` took the partition's whole build and the top's stages up to its ECO from its build
+  folder, where their inputs were unchanged in content. No `make signoff` of commit d8201ca from an
+  empty build folder has been run.
+- The top's skew within clk_meas meets the target by 0.017 ns. The clock stage's savings are
+  estimates on the nets as routed, and a node moved onto a longer wire gains less than it reads.
 - A short `rst_n` pulse can let the measurement side take a stale request toggle of 1 before the
   bus side clears it, so the last bus access is carried out once more after the release. This was
   found by reasoning on the AHB crossing and is not mended or tested.
@@ -121,7 +125,7 @@ crossing loads its request fields only at the send and carries a `request_tag`, 
 | `signoff/` | sign-off configuration of each level, the specification's limits, and the pending list |
 | `doc/` | specification, interface, integration notes, test plan, design review |
 | `runs/` | runs table, run records, release history (`runs/history.rst`) and layout pictures |
-| `eco/` | patches of the revision 2 ECO on release 2.0 (release 2.1); with `make/eco_source.mk`, `make/eco_flow.mk`, `flow/sqm_top_eco/`, `flow/stages/eco_*` and `signoff/sqm_top_eco.toml` they are outside the build and CI, and run at commit 3b1de3e |
+| `eco/` | patches of the revision 2 ECO on release 2.0 (release 2.1); with `make/eco_source.mk`, `make/eco_flow.mk`, `flow/sqm_top_eco/`, `flow/stages/eco_change.tcl`, `flow/stages/eco_cones.py` and `signoff/sqm_top_eco.toml` they are outside the build and CI, and run at commit 3b1de3e |
 
 ## Tools
 
@@ -153,7 +157,8 @@ simulations. It ends with a line `ci: N passed, M failed`.
 | `make pictures pictures-routed` | the placed and routed layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
-Plan on about 4.6 hours for `make signoff` on 15 cores. `signoff_20` took 2,963 s for the
-partition's build and 13,678 s for the rest, on a machine shared with other runs; the top's
-build took 11,643 s of it, 9,431 s in its ECO stage. The wall times of earlier runs are in
+Plan on about 4.6 hours for `make signoff` on 15 cores from an empty build folder. `signoff_20`
+took 2,963 s for the partition's build and 13,678 s for the rest, on a machine shared with other
+runs; the top's build took 11,643 s of it, 9,431 s in its ECO stage. `signoff_23`, which reran
+only the top's stages after its ECO, took 4,527 s. The wall times of earlier runs are in
 `runs/history.rst`.
