@@ -57,6 +57,15 @@ events.hex
        it, when the write's address phase is driven. The write must end with
        OKAY. The bench draws the fall time, and data[2:0] picks the eighth of
        the clk_meas period in which the first of these edges falls
+    34 rst_n low for data[7:0] clk_core cycles with the crossing idle and a
+       div_sync pulse after it, then eight tries, each a word write of
+       EE0C5C84 to the setting at addr[11:0], which must end with OKAY, a
+       pulse of rst_n 0.335 ns wide about 300 ns later, with hresetn high, a
+       div_sync pulse, and a word read of addr 1.2 us after the pulse, which
+       must end with OKAY and data[31:8], the register's reset value. The
+       pulse falls after an hclk rising edge that comes 0.8 to 2.8 ns before
+       a clk_core rising edge, and 0.40 to 0.75 ns before that clk_core edge.
+       The model takes the op as one reset at its sample
     40 ALARM_SEEN trial number data[7:0]: with res_ready low since before the
        mark and the engine waiting for room in the result FIFO, the bench
        accesses STATUS (a read, or a write of 1 to ALARM_SEEN) and raises
@@ -121,7 +130,7 @@ import registers as reg
 from align import Aligner
 from chip import (Chip, Event, ModelError, engine_samples, OP_WRITE, OP_READ, OP_WRITE_BYTE, OP_WRITE_HALF,
                   OP_WRITE_ERROR, OP_LTI_READ, OP_READ_SIZED, OP_READY_LOW, OP_READY_HIGH, OP_DIV_SYNC, OP_BUS_RESET,
-                  OP_BUS_RESET_CUT, OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_MARKER, OP_END)
+                  OP_BUS_RESET_CUT, OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_CORE_RESET_SHORT, OP_MARKER, OP_END)
 from frontend import BandSignal, FrontEnd
 
 ACCESS = 30                   # samples per AHB access, assumed worst case
@@ -141,13 +150,14 @@ HCLK_PER_SAMPLE = 11.428 / 20.0
 OP_ALARM_TRIAL = 0x40
 OP_ALARM_RESULT = 0x41
 TRIAL_SAMPLES = 100           # samples of an op 40, from its sample to the access's end
+SHORT_RESET_SAMPLES = 1500    # samples of an op 34's eight tries, about 1.9 us each
 THRESHOLDS = ("DIV_THRESH", "GRAD_THRESH", "RATIO_THRESH", "DEF_THRESH")
 THRESHOLD_OFF = 0xFFFFFFFF
 
 BUS_SAMPLES = {OP_ALARM_TRIAL: TRIAL_SAMPLES, OP_ALARM_RESULT: ACCESS, OP_WRITE: ACCESS, OP_READ: ACCESS, OP_WRITE_BYTE: ACCESS, OP_WRITE_HALF: ACCESS,
                OP_WRITE_ERROR: ACCESS, OP_READ_SIZED: ACCESS, OP_LTI_READ: LTI_ACCESS, OP_BUS_RESET: ACCESS, OP_BUS_RESET_CUT: 2 * ACCESS, OP_CORE_RESET: ACCESS,
-               OP_CORE_RESET_SYNC: ACCESS}
-RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC)
+               OP_CORE_RESET_SYNC: ACCESS, OP_CORE_RESET_SHORT: SHORT_RESET_SAMPLES}
+RESET_OPS = (OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_CORE_RESET_SHORT)
 ENGINE_WRITES = {reg.CTRL, reg.ALIGN_RATE} | reg.ENGINE_SETTINGS
 ENGINE_READS = {reg.STATUS, reg.ALIGN_RATE}
 
@@ -265,6 +275,10 @@ class Case:
 
     def core_reset(self, cycles, address, hold_div_sync=False):
         self._add(OP_CORE_RESET_SYNC if hold_div_sync else OP_CORE_RESET, address, cycles)
+        self.cursor += cycles // 2 + 20
+
+    def core_reset_short(self, cycles, address):
+        self._add(OP_CORE_RESET_SHORT, address, cycles)
         self.cursor += cycles // 2 + 20
 
     def alarm_trial(self, number):
@@ -751,6 +765,10 @@ def case_reset_core(num_taps):
     case.at(case.marks[3] + READ_AFTER_MARK)
     case.buffer_read_out(range(4), (0, 1), buffer=1, taps=(0, num_taps // 2, num_taps - 1))
     case.buffer_read_out(range(4, 8), (0, 1), buffer=1, taps=())
+
+    # Pulse rst_n for a fraction of a nanosecond after a completed write, and read the reset value
+    case.at(case.bus_free() + GUARD)
+    case.core_reset_short(10, reg.ADDRESS["DIV_THRESH"])
     case.finish()
     return case
 

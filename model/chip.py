@@ -43,6 +43,7 @@ OP_BUS_RESET = 0x30
 OP_CORE_RESET = 0x31
 OP_CORE_RESET_SYNC = 0x32
 OP_BUS_RESET_CUT = 0x33
+OP_CORE_RESET_SHORT = 0x34
 OP_MARKER = 0x7F
 OP_END = 0xFF
 
@@ -101,7 +102,7 @@ class Chip:
         """Run the whole stream; fills in the data of read events and returns the trace."""
         length = len(epoch_flags)
         marks = [int(j) for j in np.nonzero(epoch_flags)[0]]
-        resets = [e.sample for e in events if e.op in (OP_CORE_RESET, OP_CORE_RESET_SYNC)]
+        resets = [e.sample for e in events if e.op in (OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_CORE_RESET_SHORT)]
         if set(marks) & set(resets):
             raise ModelError("a core reset coincides with an epoch mark")
         self.trace.marks = marks
@@ -302,7 +303,7 @@ class Chip:
                 slot = (((event.address >> 6) & 1) << 2) | ((event.address >> 3) & 3)
                 buffer = (event.address >> 5) & 1
                 self.trace.lti_counts.append((event.sample, partition.counts[buffer][slot]))
-        elif op in (OP_CORE_RESET, OP_CORE_RESET_SYNC):
+        elif op in (OP_CORE_RESET, OP_CORE_RESET_SYNC, OP_CORE_RESET_SHORT):
             event.data = (event.data & 0xFF) | (self._read(event.address) << 8)
             if event.data >> 32:
                 raise ModelError("reset value of 0x%03x does not fit in the event" % event.address)

@@ -21,6 +21,21 @@ module sqm_tb;
   localparam real CUT_FALL_FIRST_NS = 2.0;
   localparam real CUT_FALL_LAST_NS = 15.0;
   localparam real HCLK_PERIOD_NS = 20.0;
+
+  // Short rst_n pulses after a completed write (op 34). Each try writes the register, waits
+  // SHORT_RESET_WAIT_NS, and takes an hclk rising edge that comes SHORT_RESET_LEAD_MIN_NS to
+  // SHORT_RESET_LEAD_MAX_NS before a clk_core rising edge. rst_n falls the try's time before that
+  // clk_core edge and rises SHORT_RESET_WIDTH_NS later, so that the clk_core edge sees it high.
+  // The register is read SHORT_RESET_READ_NS after the pulse.
+  localparam int SHORT_RESET_TRIES = 8;
+  localparam real SHORT_RESET_BEFORE_NS[SHORT_RESET_TRIES] = '{0.40, 0.45, 0.50, 0.55, 0.60, 0.65, 0.70, 0.75};
+  localparam real SHORT_RESET_LEAD_MIN_NS = 0.8;
+  localparam real SHORT_RESET_LEAD_MAX_NS = 2.8;
+  localparam real SHORT_RESET_WIDTH_NS = 0.335;
+  localparam real SHORT_RESET_WAIT_NS = 300.0;
+  localparam real SHORT_RESET_READ_NS = 1200.0;
+  localparam real SHORT_RESET_SETTLE_NS = 600.0;
+  localparam logic [31:0] SHORT_RESET_DATA = 32'hEE0C_5C84;
   localparam real SCAN_CLK_PERIOD_NS = 40.0;
 
   // AHB-Lite codes
@@ -239,6 +254,8 @@ module sqm_tb;
 
   // ALARM_SEEN trials: leads known to read 1 and 0, and the trial in flight
   realtime meas_edge_time = 0;
+  realtime core_rise_time = 0;
+  bit short_reset = 1'b0;
   int trial_one = TRIAL_LEAD_FIRST - 1;
   int trial_zero = TRIAL_LEAD_LAST + 1;
   bit trial_one_probed = 1'b0;
@@ -350,6 +367,11 @@ module sqm_tb;
   function automatic bit is_setting(input logic [11:0] addr);
     return addr == 12'h004 || addr == 12'h00C || (addr >= 12'h020 && addr <= ADDR_LTI_SEL && addr[1:0] == 2'b00);
   endfunction
+
+  // Note the time of the last clk_core rising edge
+  always @(posedge clk_core) begin
+    core_rise_time = $realtime;
+  end
 
   // Generate clk_core from the period plusarg
   initial begin
@@ -499,8 +521,10 @@ module sqm_tb;
       @(negedge clk_core);
       toggled = res_phase !== phase_last;
 
-      // Hold everything cleared in reset, judged from the first reset in traffic on
-      if (!rst_n || !traffic) begin
+      // Hold everything cleared in reset, judged from the first reset in traffic on. A pulse of
+      // rst_n shorter than this check's spacing is taken as a reset as well.
+      if (!rst_n || !traffic || short_reset) begin
+        short_reset = 1'b0;
         if (!rst_n && traffic) begin
           if (res_valid !== 1'b0 || res_phase !== 1'b0) begin
             fail($sformatf("res_valid %b and res_phase %b while rst_n is low", res_valid, res_phase));
@@ -993,6 +1017,83 @@ module sqm_tb;
     end
   endtask
 
+  // Pulse rst_n for a fraction of a nanosecond after a completed write, and read the register
+  // After a reset of data[7:0] clk_core cycles with the crossing idle and a div_sync restart, so
+  // that the crossing starts empty, each try writes SHORT_RESET_DATA to the register, which must
+  // end with OKAY, pulses rst_n with hresetn high, restarts the dividers with div_sync and reads
+  // the register, which must give its reset value with OKAY: no access from before a reset is
+  // carried out after it. The register must be a setting.
+  task automatic short_core_reset(input int cycles, input logic [11:0] addr, input logic [31:0] expected);
+    logic error;
+    logic [31:0] rdata;
+    logic [31:0] table_value;
+    realtime lead;
+    realtime fall;
+    realtime pulse_time;
+    int anchors;
+
+    if (!is_setting(addr) || (reset_value(addr, table_value) && table_value !== expected)) begin
+      fail($sformatf("case %s: op 34 of %03h needs a setting whose reset value is %08h",
+                     case_name, addr, expected));
+      return;
+    end
+
+    // Reset with the crossing idle, then restart the dividers
+    hclk_step();
+    rst_n = 1'b0;
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+    #1.0;
+    rst_n = 1'b1;
+    pulse_div_sync(next_meas_edge);
+    #(SHORT_RESET_SETTLE_NS);
+
+    for (int try_index = 0; try_index < SHORT_RESET_TRIES; try_index++) begin
+      bus_write(addr, HSIZE_WORD, SHORT_RESET_DATA, 1'b0);
+      #(SHORT_RESET_WAIT_NS);
+
+      // Find an hclk edge shortly before a clk_core rising edge
+      anchors = 0;
+      do begin
+        @(posedge hclk);
+        #0;
+        lead = period_ns - ($realtime - core_rise_time);
+        lead = lead - period_ns * $floor(lead / period_ns);
+        anchors++;
+        if (anchors > ANCHOR_LIMIT) begin
+          fail($sformatf("op 34 try %0d: no hclk edge %0.1f to %0.1f ns before a clk_core edge in %0d cycles",
+                         try_index, SHORT_RESET_LEAD_MIN_NS, SHORT_RESET_LEAD_MAX_NS, ANCHOR_LIMIT));
+          return;
+        end
+      end while (lead < SHORT_RESET_LEAD_MIN_NS || lead > SHORT_RESET_LEAD_MAX_NS);
+      fall = lead - SHORT_RESET_BEFORE_NS[try_index];
+      #(fall);
+      rst_n = 1'b0;
+      #(SHORT_RESET_WIDTH_NS);
+      rst_n = 1'b1;
+      short_reset = 1'b1;
+      pulse_time = $realtime;
+      say($sformatf("[%0t] op 34 try %0d: rst_n low for %0.3f ns from %0.3f ns after an hclk edge, %0.3f ns before a clk_core edge",
+                    $time, try_index, SHORT_RESET_WIDTH_NS, fall, SHORT_RESET_BEFORE_NS[try_index]));
+
+      // Restart the dividers and read the register
+      #(SHORT_RESET_READ_NS / 4.0);
+      pulse_div_sync(next_meas_edge);
+      while ($realtime < pulse_time + SHORT_RESET_READ_NS) begin
+        hclk_step();
+      end
+      bus_transfer(1'b0, addr, HSIZE_WORD, '0, error, rdata);
+      if (error !== 1'b0) begin
+        fail($sformatf("op 34 try %0d: read %03h %0.1f ns after a short rst_n pulse: ERROR, expected OKAY",
+                       try_index, addr, SHORT_RESET_READ_NS));
+      end else if (rdata !== expected) begin
+        fail($sformatf("op 34 try %0d: read %03h after a short rst_n pulse got %08h, expected the reset value %08h; the write from before the pulse was carried out after it",
+                       try_index, addr, rdata, expected));
+      end
+    end
+  endtask
+
   // Put the next address phase on the bus during a data phase, as a pipelined master does
   task automatic bus_address_next(input bit write, input logic [11:0] addr);
     hsel = 1'b1;
@@ -1387,6 +1488,7 @@ module sqm_tb;
           pulse_bus_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], compare, next_entry[31:0]);
         end
         8'h33: cut_read_by_bus_reset(addr[11:0], int'(data[2:0]));
+        8'h34: short_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]});
         8'h31, 8'h32: begin
           pulse_core_reset(data[7:0] == 0 ? 1 : int'(data[7:0]), addr[11:0], {8'b0, data[31:8]}, op == 8'h32);
         end
