@@ -89,11 +89,11 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "released synchronously to hclk by the system, as AHB requires; the bus state machine takes it directly, and a synchronizer gives the crossing half its reset"
 
-# AHB crossing: toggles and each side's reset level through two-flop synchronizers
+# AHB crossing: toggles and each side's levels through two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_toggle", "ack_toggle", "meas_ready", "u_clock_reset.u_bus_reset.second_stage_reg", "u_clock_reset.u_meas_reset.second_stage_reg"]
-reason = "request and acknowledge toggles of the AHB crossing, and each side's reset level seen by the other"
+from = ["request_toggle", "ack_toggle", "meas_ready", "meas_up", "bus_ready"]
+reason = "request and acknowledge toggles of the AHB crossing, and each side's ready and up levels seen by the other"
 
 # AHB crossing: request and read data held stable across the handshake
 [[crossing]]

@@ -23,7 +23,8 @@ module sqm_ahb_slave (
   input  logic        ack_toggle,
   input  logic [31:0] read_data,
   input  logic        meas_ready,
-  input  logic        meas_reset_n
+  input  logic        meas_up,
+  output logic        bus_ready
 );
 
   typedef enum logic [2:0] {
@@ -49,15 +50,17 @@ module sqm_ahb_slave (
   logic        pending_write;
   logic [2:0]  pending_size;
 
-  // Bring in the measurement side's reset and ready levels. Both read high
-  // out of this reset, so only a real low from that side counts.
+  // Bring in the measurement side's up and ready levels. Both read high out
+  // of this reset, so only a real low from that side counts. meas_up falls
+  // with that side's reset and stays low until that side has seen bus_ready
+  // low, so no reset of that side, however short, goes unseen here.
   sqm_sync #(
     .WIDTH       (2),
     .RESET_VALUE (1'b1)
   ) u_level_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  ({meas_reset_n, meas_ready}),
+    .data_in  ({meas_up, meas_ready}),
     .data_out ({meas_alive, ready_seen})
   );
 
@@ -183,6 +186,20 @@ module sqm_ahb_slave (
       request_toggle <= 1'b0;
     end else if (send) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  // Tell the measurement side that this half is cleared and empty. bus_ready
+  // is low from this reset until the measurement side has been seen clearing
+  // its half, and falls with the toggle's clear whenever that side is seen in
+  // reset. It rises only once that side is seen up, so a measurement half that
+  // has seen it fall and then rise finds the toggle at rest, cleared after
+  // its own reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_ready <= 1'b0;
+    end else begin
+      bus_ready <= clear_seen & meas_alive;
     end
   end
 

@@ -3,7 +3,7 @@
 module sqm_command (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        bus_reset_n,
+  input  logic        bus_ready,
   input  logic        request_toggle,
   input  logic [11:0] request_address,
   input  logic        request_write,
@@ -13,6 +13,7 @@ module sqm_command (
   output logic        ack_toggle,
   output logic [31:0] read_data,
   output logic        meas_ready,
+  output logic        meas_up,
   output logic        access_write,
   output logic [3:0]  access_lanes,
   output logic [11:0] access_address,
@@ -54,18 +55,44 @@ module sqm_command (
   logic           nco_region;
   logic [1:0]     nco_partition;
 
-  // Synchronize the request toggle and the bus side's reset
+  // Synchronize the request toggle
   sqm_sync #(
-    .WIDTH (2)
+    .WIDTH (1)
   ) u_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  ({bus_reset_n, request_toggle}),
-    .data_out ({bus_up, request_seen})
+    .data_in  (request_toggle),
+    .data_out (request_seen)
+  );
+
+  // Bring in the bus side's ready level. It reads high out of this reset, so
+  // only a real low from that side counts.
+  sqm_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_level_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (bus_ready),
+    .data_out (bus_up)
   );
 
   // Report that this half is out of its clear
   assign meas_ready = bus_up;
+
+  // Hold meas_up low from this reset until the bus side is seen clearing its
+  // half (bus_ready low after this reset). The bus side cleared the request
+  // toggle then, and it raises bus_ready again only once it has seen meas_up
+  // high, so this half, held cleared until both are up, never takes a toggle
+  // from before this reset as a request, whichever half leaves its reset
+  // first and however short either reset is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_up <= 1'b0;
+    end else if (!bus_up) begin
+      meas_up <= 1'b1;
+    end
+  end
 
   // Decode the captured access
   assign nco_region    = (access_address[11:10] == 2'b00) & (access_address[9] ^ access_address[8]);
@@ -96,7 +123,8 @@ module sqm_command (
 
   // Capture the access, carry it out and acknowledge it. The bus side holds
   // its fields steady from the toggle until the acknowledge. This half stays
-  // cleared while the bus side's reset is seen.
+  // cleared until the bus side has been seen clearing its half since this
+  // reset, and while the bus side is not ready.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
@@ -107,7 +135,7 @@ module sqm_command (
       access_data     <= 32'd0;
       nco_valid       <= 4'd0;
       window_req      <= 1'b0;
-    end else if (!bus_up) begin
+    end else if (!bus_up || !meas_up) begin
       state      <= IDLE;
       ack_toggle <= 1'b0;
       nco_valid  <= 4'd0;

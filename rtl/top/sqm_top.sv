@@ -104,6 +104,8 @@ module sqm_top (
   logic             ack_toggle;
   logic [31:0]      read_data;
   logic             meas_ready;
+  logic             meas_up;
+  logic             bus_ready;
 
   logic             access_write;
   logic [3:0]       access_lanes;
@@ -514,14 +516,15 @@ module sqm_top (
     .ack_toggle      (ack_toggle),
     .read_data       (read_data),
     .meas_ready      (meas_ready),
-    .meas_reset_n    (rst_meas_n)
+    .meas_up         (meas_up),
+    .bus_ready       (bus_ready)
   );
 
   // Carry bus accesses out in clk_meas
   sqm_command u_command (
     .clk               (meas_clk),
     .rst_n             (rst_meas_n),
-    .bus_reset_n       (rst_bus_n),
+    .bus_ready         (bus_ready),
     .request_toggle    (request_toggle),
     .request_address   (request_address),
     .request_write     (request_write),
@@ -531,6 +534,7 @@ module sqm_top (
     .ack_toggle        (ack_toggle),
     .read_data         (read_data),
     .meas_ready        (meas_ready),
+    .meas_up           (meas_up),
     .access_write      (access_write),
     .access_lanes      (access_lanes),
     .access_address    (access_address),
