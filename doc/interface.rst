@@ -328,13 +328,13 @@ Revisions
 ID bits 15:8 tell the revisions apart. They differ at the ports and registers only as the table
 gives.
 
-========  ========  ====  =========================================================================
-Revision  Releases  ID    Difference
-                    15:8
-========  ========  ====  =========================================================================
-1         2.0       0x01  W0 bit 15 and STATUS bit 11 read 0
-2         2.1, 2.2  0x02  W0 bit 15 is ``alarm``, and STATUS bit 11 is ALARM_SEEN
-========  ========  ====  =========================================================================
+========  =============  ====  ====================================================================
+Revision  Releases       ID    Difference
+                         15:8
+========  =============  ====  ====================================================================
+1         2.0            0x01  W0 bit 15 and STATUS bit 11 read 0
+2         2.1 and later  0x02  W0 bit 15 is ``alarm``, and STATUS bit 11 is ALARM_SEEN
+========  =============  ====  ====================================================================
 
 Bus access
 ~~~~~~~~~~
