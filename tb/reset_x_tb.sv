@@ -16,6 +16,8 @@ module reset_x_tb;
   localparam int EPOCH_CYCLES = 240;
   localparam int REPORT_LIMIT = 20;
   localparam int BUS_WAIT_LIMIT = 400;
+  // Time from the release of rst_n after which an access gets no ERROR (interface, Where requests meet)
+  localparam real ACCESS_AFTER_RESET_NS = 230.0;
 
   // Control outputs under test
   localparam int CONTROLS = 20;
@@ -232,6 +234,7 @@ module reset_x_tb;
   initial begin
     logic [31:0] read_data;
     logic error;
+    realtime released;
 
     $display("reset_x: clocks running, %0d clk_core cycles before reset", UNRESET_CYCLES);
     repeat (UNRESET_CYCLES) begin
@@ -256,6 +259,7 @@ module reset_x_tb;
     #1.0;
     rst_n = 1'b1;
     hresetn = 1'b1;
+    released = $realtime;
     $display("[%0t] resets released", $time);
 
     // Restart the dividers and exercise the bus, the NCO ports and the read ports
@@ -268,6 +272,9 @@ module reset_x_tb;
     #1.0;
     div_sync = 1'b0;
     $display("[%0t] div_sync pulsed", $time);
+    while ($realtime < released + ACCESS_AFTER_RESET_NS) begin
+      #1.0;
+    end
     bus_access(1'b0, 12'h000, 32'h0, read_data, error);
     if (read_data[31:16] !== 16'h5351 || error !== 1'b0) begin
       fail($sformatf("ID reads %08h", read_data));
