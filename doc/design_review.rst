@@ -27,8 +27,12 @@ Results are in the run records.
      - serious
      - All settings live in clk_meas under ``rst_n`` and hclk keeps only the bus state machine.
        The clk_meas reset crosses into hclk as a level, and while it is asserted accesses end with
-       ERROR and the hclk half is held cleared. The dividers run from reset release.
-     - passed: bench runs reset_core and reset_bus
+       ERROR and the hclk half is held cleared. The level (``meas_up``) stays low after the
+       release until the clk_meas half has seen the hclk half answer it (``bus_ready`` low), and
+       that half stays cleared until ``bus_ready`` rises again, so a stale request is never
+       taken after a short ``rst_n`` pulse. The dividers run from reset release.
+     - passed: bench runs reset_core and reset_bus; reset_core's short ``rst_n`` pulses after a
+       completed write (op 34) fail on the RTL of commit eb2660a and pass from commit 2c44453
    * - R2
      - In shift, the second stage of the clk_core reset synchronizer loads scan data, and a 0011
        flush asserts ``rst_core_n`` every other cycle and clears chains 0 to 15.
@@ -112,8 +116,9 @@ Results are in the run records.
      - A reset of hclk alone leaves the two halves of the AHB crossing out of step. The clk_meas
        half still holds a request that the cleared hclk half no longer knows.
      - serious
-     - ``hresetn`` enters clk_meas as a held level that clears that half. Accesses after release
-       stall until the clear is acknowledged, and a write in flight may or may not take effect.
+     - The hclk half's reset enters clk_meas as a held level (``bus_ready``, low until the
+       clk_meas half is seen clear) that clears that half. Accesses after release stall until the
+       clear is acknowledged, and a write in flight may or may not take effect.
      - passed: bench run reset_bus
    * - C2
      - An epoch abandoned in the middle of a satellite leaves its filter state, history and record

@@ -341,9 +341,12 @@ Bus access
 
 An access to the registers crosses into clk_meas and returns with ``hreadyout`` low until it is
 done. With at most one ``div_sync`` restart during it, an access other than a read of LTI_DATA_LO
-inserts at most 11 wait states, and the first access after the release of ``hresetn`` at most 17.
+inserts at most 11 wait states, and the first access after the release of ``hresetn`` at most 23.
 These figures count two synchronizer stages each way, 10 ns on each path of the crossing, and one
-clk_meas period stretched to 7 clk_core cycles. IDLE and BUSY transfers get a zero-wait OKAY. An
+clk_meas period stretched to 7 clk_core cycles. The first access after ``hresetn`` also waits for
+the clear of the crossing: the bus side tells the measurement side that its half is empty at the
+fifth hclk edge after the release when ``hresetn`` was low for three hclk cycles or more (at most
+21 wait states), and up to 46 ns later after a shorter pulse. IDLE and BUSY transfers get a zero-wait OKAY. An
 ERROR response takes the two cycles that AHB-Lite prescribes. Reads of any size return the whole
 register on ``hrdata``. Byte and halfword writes to a RW register change only the byte lanes that
 ``haddr[1:0]`` selects, and a write with ``hsize`` of 2 or more changes the whole register. Writes
@@ -486,8 +489,9 @@ that the order is free.
        waits for room for four. The rest of the epoch is abandoned.
    * - ``rst_n`` asserted during an AHB access
      - The access ends with ERROR, and all accesses get ERROR until the measurement side is out
-       of reset. An access whose address phase ends 120 ns or more after the release of ``rst_n``
-       gets no ERROR.
+       of reset and has seen the bus side clear its half of the crossing. No access from before
+       the reset is carried out after it, however short the pulse. An access whose address phase
+       ends 230 ns or more after the release of ``rst_n`` gets no ERROR.
    * - ``hresetn`` asserted during an AHB access or between accesses
      - An access in flight may or may not be carried out, and if it is, with its own address,
        size and data. No earlier access is repeated, and nothing else on the measurement side is

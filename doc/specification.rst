@@ -840,8 +840,18 @@ While ``rst_n`` is asserted:
 * samples are dropped,
 * ``res_valid``, ``nco_ready`` and ``lti_gnt`` are low,
 * an AHB access in flight to the measurement side ends with ERROR, and new ones get ERROR until the
-  measurement side is out of reset. The clk_meas reset is brought into hclk as a level, which also
-  holds the hclk half of the crossing cleared, so both halves restart empty.
+  measurement side is out of reset and has seen the hclk half clear. The clk_meas reset is brought
+  into hclk as a level, which also holds the hclk half of the crossing cleared, so both halves
+  restart empty.
+
+The level is ``meas_up``, a register of the clk_meas half that the clk_meas reset clears and that
+stays low after the release until the clk_meas half has seen the hclk half's level ``bus_ready``
+low. The hclk half drops ``bus_ready`` with the clear of its request toggle whenever it sees
+``meas_up`` low, and raises it only once it sees ``meas_up`` high again. The clk_meas half stays
+cleared until it has seen ``bus_ready`` fall and rise after its own reset, so it finds the toggle
+at rest, cleared after that reset, and no access from before a reset is carried out after it. This
+holds whichever half leaves its reset first and however short the ``rst_n`` pulse is, because
+``meas_up`` stays low until the hclk half has answered it.
 
 After ``rst_n`` is released the registers hold their reset values, and the divided clocks run at a
 phase unrelated to the front end until the next ``div_sync``. The first sample strobe comes five
@@ -853,10 +863,12 @@ sample. No NCO word reaches a partition before its clk_core logic is out of rese
 A reset of hclk alone (``hresetn``) clears only the bus state machine and the hclk half of the
 crossing. The bus state machine is reset by ``hresetn`` itself, and the hclk half of the crossing
 by the synchronized ``hresetn``. The interface document gives what the bus sees. The measurement
-side keeps its settings and goes on correlating, processing and posting results. ``hresetn`` is
-brought into clk_meas as a level that holds the clk_meas half of the crossing cleared until it has
-been seen released, and no register access is performed meanwhile. After release the slave stalls
-any access with ``hreadyout`` low until the crossing is clear. An access in flight when ``hresetn``
+side keeps its settings and goes on correlating, processing and posting results. The hclk half's
+reset clears ``bus_ready``, which stays low until the hclk half has seen the clk_meas half clear
+(its ready level low), so the clk_meas half sees it low however short the ``hresetn`` pulse is and
+holds its half of the crossing cleared until it has been seen high again. No register access is
+performed meanwhile. After release the slave stalls any access with ``hreadyout`` low until the
+crossing is clear. An access in flight when ``hresetn``
 is asserted may or may not be carried out. The request fields are loaded only as a request is sent,
 so a later address phase never changes a request that the clk_meas half may still take. With each
 send the slave also sets ``request_tag`` to the toggle's new value, and the clk_meas half carries

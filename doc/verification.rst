@@ -130,13 +130,26 @@ partition's eleven at 42.1 s, both over the aim.
        the three figures below, and the activity for power
    * - reset_core
      - ``rst_n`` alone asserted in mid-traffic, with ``div_sync`` raised during the reset and held
-       high across its release, then an AHB read in the first hclk cycle after release
+       high across its release, then an AHB read in the first hclk cycle after release. At the
+       end of the case, short ``rst_n`` pulses after a completed write (op 34 of the case
+       format): ``rst_n`` low for ten clk_core cycles with the crossing idle and a ``div_sync``
+       restart, then eight tries, each a word write of ``0xEE0C_5C84`` to DIV_THRESH, a pulse of
+       ``rst_n`` 0.335 ns wide with ``hresetn`` high, a ``div_sync`` restart and a word read of
+       DIV_THRESH 1.2 us after the pulse. Each pulse falls after an hclk rising edge that comes
+       0.8 to 2.8 ns before a clk_core rising edge, and 0.40 to 0.75 ns (by try) before that
+       clk_core edge, so that the clk_meas half leaves its reset early, before the hclk half has
+       cleared its request toggle
      - the read ends with ERROR, or after wait states with OKAY and the reset value, and never
        hangs or returns stale data. ``res_valid`` is low in reset, the partitions' latched
        measurement and count words read back at their reset values before the next epoch mark,
        and the records after it match the model, which applies the reset at that sample. The
        first ``res_phase`` toggle after the release comes 5 + 4n clk_core edges after the restart
-       edge, which is the second edge after the first one that sees ``rst_n`` high.
+       edge, which is the second edge after the first one that sees ``rst_n`` high. Each write
+       of op 34 ends with OKAY, and each read with OKAY and 2000, the reset value: a write from
+       before a pulse that is carried out after it fails the run. Before the crossing held each
+       half's level until the other half had cleared (commit 2c44453), try 0 read back
+       ``0xEE0C_5C84`` (commit eb2660a); the other seven tries passed there too, since the
+       window in which the clk_meas half takes the stale toggle is narrow.
    * - reset_bus
      - ``hresetn`` alone asserted in mid-traffic with a write in flight, then an AHB read in the
        first hclk cycle after release
@@ -258,6 +271,12 @@ bus side's reset level and a request toggle that the reset clears therefore reac
 synchronizer in the order of the RTL's zero-delay events. A layout in which the cleared toggle
 arrives first, which the measurement side could take as a new request and so repeat the last
 write, is not simulated.
+
+No run pulses ``hresetn`` for less than about two hclk cycles: the bench releases it 1 ns after an
+hclk edge, as a register on hclk would, so the synchronized reset stays low for two hclk edges or
+more. That the clk_meas half still sees a shorter reset of the hclk half, because ``bus_ready``
+stays low until the hclk half has seen the clk_meas half clear, rests on the RTL's structure and
+is not shown by a bench run.
 
 Revision 2 cases
 ----------------
