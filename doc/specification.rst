@@ -868,13 +868,12 @@ reset clears ``bus_ready``, which stays low until the hclk half has seen the clk
 (its ready level low), so the clk_meas half sees it low however short the ``hresetn`` pulse is and
 holds its half of the crossing cleared until it has been seen high again. No register access is
 performed meanwhile. After release the slave stalls any access with ``hreadyout`` low until the
-crossing is clear. An access in flight when ``hresetn``
-is asserted may or may not be carried out. The request fields are loaded only as a request is sent,
-so a later address phase never changes a request that the clk_meas half may still take. With each
-send the slave also sets ``request_tag`` to the toggle's new value, and the clk_meas half carries
-out a toggle change only when it matches the tag, so the toggle cleared by the synchronized
-``hresetn`` is acknowledged without an access, whichever of the two reaches its synchronizer
-first.
+crossing is clear. An access in flight when ``hresetn`` is asserted may or may not be carried
+out. The request fields are loaded only as a request is sent, so a later address phase never
+changes a request that the clk_meas half may still take. With each send the slave also sets
+``request_tag`` to the toggle's new value, and the clk_meas half carries out a toggle change only
+when it matches the tag, so the toggle cleared by the synchronized ``hresetn`` is acknowledged
+without an access, whichever of it and ``bus_ready`` reaches its synchronizer first.
 
 Modes and scan
 --------------

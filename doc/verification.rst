@@ -267,10 +267,10 @@ directed run. The cases must keep bus writes clear of those cycles, so that the 
 does not depend on them.
 
 The runs have no wire or cell delays. When ``hresetn`` clears the hclk half of the crossing, the
-bus side's reset level and a request toggle that the reset clears therefore reach the clk_meas
-synchronizer in the order of the RTL's zero-delay events. A layout in which the cleared toggle
-arrives first, which the measurement side could take as a new request and so repeat the last
-write, is not simulated.
+bus side's level ``bus_ready`` and a request toggle that the reset clears therefore reach the
+clk_meas synchronizers in the order of the RTL's zero-delay events. A layout in which the cleared
+toggle arrives first, where ``request_tag`` must keep the measurement side from taking it as a new
+request, is not simulated.
 
 No run pulses ``hresetn`` for less than about two hclk cycles: the bench releases it 1 ns after an
 hclk edge, as a register on hclk would, so the synchronized reset stays low for two hclk edges or
