@@ -18,6 +18,13 @@ clock-targets check misses the 0.6 ns skew within clk_core, by design (What is o
 names another run. The specification, interface, integration notes, test plan and design review
 are in `doc/`, and the run records in `runs/`.
 
+**Since release 2.3 the top's RTL has changed, and the new top is not signed off yet.** Commit
+2c44453 mends the AHB crossing so that a short `rst_n` pulse no longer lets the measurement side
+carry out the last bus access again after the release (What is closed). The top of that RTL is
+being laid out and signed off in run `signoff_24` (`make signoff` of commit 37b711b), which had
+not ended when this README was written. Until it has, the figures below are release 2.3's, whose
+top has the RTL before the mend.
+
 Release 2.2 (commits 4d5ebb2 and 1317ee9, runs `signoff_20` and `signoff_21`) had the same RTL,
 and its top missed the skew within clk_meas. Release 2.0 (commit d34565a, run `signoff_18`) is
 revision 1. Release 2.1 was revision 2 as an ECO on release 2.0's top (run `sqm_top_eco_1`); its
@@ -74,8 +81,15 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   an L5 slot whose code drifts from its carrier.
 - `make handoff HANDOFF_RUN=signoff_23` wrote the 87 hand-off views (manifest at commit d8201ca,
   clean tree), and `make check-handoff` read them back with 172 of 172 checks passed.
-- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 701 s on commit
-  d8201ca, on a machine shared with the layout run.
+- A short `rst_n` pulse no longer makes the measurement side carry out the last bus access again.
+  The clk_meas half of the AHB crossing holds its up level (`meas_up`) low after its reset until
+  it has seen the hclk half's ready level (`bus_ready`) low, and stays cleared until `bus_ready`
+  rises again, so it never takes a request toggle from before its reset (commit 2c44453). The
+  bench's op 34 in `reset_core` (0.335 ns pulses of `rst_n` after a completed write to
+  DIV_THRESH) failed on the RTL before the mend (commit eb2660a, try 0 read `0xEE0C_5C84`) and
+  passes on the RTL after it. Its run on the final netlists waits for `signoff_24`.
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 535 s on commit
+  3beec92, on a machine shared with the layout run of `signoff_24`.
 
 ## What is open
 
@@ -88,9 +102,9 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   empty build folder has been run.
 - The top's skew within clk_meas meets the target by 0.017 ns. The clock stage's savings are
   estimates on the nets as routed, and a node moved onto a longer wire gains less than it reads.
-- A short `rst_n` pulse can let the measurement side take a stale request toggle of 1 before the
-  bus side clears it, so the last bus access is carried out once more after the release. This was
-  found by reasoning on the AHB crossing and is not mended or tested.
+- The top with the mended AHB crossing (commit 2c44453) is not signed off yet: run `signoff_24`
+  lays it out from synthesis, and the release's layout, figures and hand-off are still those of
+  release 2.3.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells). Density is checked at neither level, and the block carries no metal fill.
 - The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
@@ -108,7 +122,10 @@ without it: a dump still draining when its buffer becomes current again is dropp
 (`sqm_corr_integration`), LTI_DATA_LO is decoded by its word address (`sqm_command`), the delay
 loop sets ALIGN_RATE from the error alone so that it settles (`sqm_engine_datapath`), and the AHB
 crossing loads its request fields only at the send and carries a `request_tag`, so that a short
-`hresetn` pulse never changes or repeats a request (`sqm_ahb_slave`, `sqm_command`).
+`hresetn` pulse never changes or repeats a request (`sqm_ahb_slave`, `sqm_command`). Commit 2c44453
+holds each half of the AHB crossing's level low until the other half has cleared (`meas_up`,
+`bus_ready`), so that no access from before a reset of either half is carried out after it, with
+a bench test that fails without it (op 34 in `reset_core`, commit eb2660a).
 
 ## Repository
 
