@@ -89,10 +89,12 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "released synchronously to hclk by the system, as AHB requires; the bus state machine takes it directly, and a synchronizer gives the crossing half its reset"
 
-# AHB crossing: toggles and each side's levels through two-flop synchronizers
+# AHB crossing: toggles and each side's levels through two-flop synchronizers. meas_ready is
+# named by its register: synthesis keeps its complement in meas_ready_reg, whose output net has
+# no name of its own (run signoff_24)
 [[crossing]]
 scheme = "synchroniser"
-from = ["request_toggle", "ack_toggle", "meas_ready", "meas_up", "bus_ready"]
+from = ["request_toggle", "ack_toggle", "meas_ready_reg", "meas_up", "bus_ready"]
 reason = "request and acknowledge toggles of the AHB crossing, and each side's ready and up levels seen by the other"
 
 # AHB crossing: request and read data held stable across the handshake
