@@ -225,14 +225,18 @@ Launch the release of ``hresetn`` from a register on hclk and bring it to the pi
 input budget of the bus. With the block's 10 ns bound inside, that fits the 20 ns hclk period. The
 slave can take a transfer in the first hclk cycle after the release.
 
-The release of ``rst_n`` reaches the bus slave after 19 clk_core edges, three more if a
-``div_sync`` restart falls in between, the 10 ns bounds of the reset pin and of the crossing, and
-two hclk edges, at most 186 ns in all: seven clk_core edges release the clk_meas reset, and three
-clk_meas edges more pass while the clk_meas half sees the bus side's half cleared. After a pulse
-shorter than 40 ns the bus side's answer to the reset sets the time instead, at most 226 ns after
-the pulse fell. An access whose address phase ends 230 ns or more after the release therefore
-gets no ERROR, and software should wait that long before it retries an access that got ERROR. No
-access from before the reset is carried out after it.
+The release of ``rst_n`` reaches the bus slave after seven clk_core edges, three more if a
+``div_sync`` restart falls in between, and two hclk edges. An access whose address phase ends
+120 ns or more after the release therefore gets no ERROR, and software should wait that long
+before it retries an access that got ERROR.
+
+In release 2.3 the measurement side can leave a short reset before the bus side has cleared its
+half of the crossing, and then carry out the last bus access once more after the release: a pulse
+of ``rst_n`` 0.335 ns wide showed it in simulation of the RTL (commit eb2660a). By the bounds above the bus side
+clears its half within 80 ns of the fall, and the measurement side stays in reset for the pulse
+and at least 34 ns more, so hold ``rst_n`` low for at least 100 ns (derived, not simulated).
+Commit 2c44453 mends the crossing in the RTL, with accesses then free of ERROR 230 ns after the
+release of ``rst_n``, but its top is not signed off, so it is not part of this release.
 
 Test
 ----

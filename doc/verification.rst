@@ -65,7 +65,9 @@ RTL of the repaired top and partition, the sign-off command's bench checks timed
 top's twelve runs at 41.6 s in all, 1.6 s over the 40 s aimed at, and the partition's eleven runs
 at 31.5 s, of which ``late_dump`` took 1.6 s. In the whole run ``signoff_23``, on a machine
 shared with the top's layout, the bench checks timed the top's twelve runs at 42.9 s and the
-partition's eleven at 42.1 s, both over the aim.
+partition's eleven at 42.1 s, both over the aim. In ``signoff_24``, with op 34 in
+``reset_core``, they timed the top's runs at 33.0 s and the partition's at 34.7 s, each beside
+the other level's work.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,8 @@ partition's eleven at 42.1 s, both over the aim.
        before a pulse that is carried out after it fails the run. Before the crossing held each
        half's level until the other half had cleared (commit 2c44453), try 0 read back
        ``0xEE0C_5C84`` (commit eb2660a); the other seven tries passed there too, since the
-       window in which the clk_meas half takes the stale toggle is narrow.
+       window in which the clk_meas half takes the stale toggle is narrow. The sign-off run
+       ``signoff_24`` passed the case on the mended RTL and on its top's final netlists.
    * - reset_bus
      - ``hresetn`` alone asserted in mid-traffic with a write in flight, then an AHB read in the
        first hclk cycle after release

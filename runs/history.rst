@@ -26,6 +26,11 @@ Release  Commit                    Release run     State
                                                    targets miss the skew within clk_core
 =======  ========================  ==============  ==========================================
 
+``signoff_24`` (commit 37b711b) laid out the top with the mended AHB crossing of commit 2c44453
+and is not a release: its partition signs off, and its top misses setup at the slow corner by
+0.205 ns on paths into the dividers' root registers (``signoff_24.rst``). Release 2.3 stays
+current.
+
 Closure of release 2.0
 ----------------------
 
@@ -65,6 +70,11 @@ Run             Commit   Partition  Partition sign-off  Top build  Top        Ow
 ``signoff_23`` (commit d8201ca) is not in the table, because its build folder held every stage
 up to the top's ECO: it took 4,527 s, with 848 s for the top's stages after its ECO and 2,756 s
 for the partition's sign-off at 8 jobs beside them.
+
+``signoff_24`` (commit 37b711b) is not in the table either: its partition's build was up to date
+from ``signoff_20``, and it built the top from synthesis. It took 16,620 s, with 15,098 s for the
+top's build, 12,959 s of them in its ECO stage, and 2,340 s for the partition's sign-off beside
+it.
 
 The own checks are the crossing report, flat timing and the clock targets. In
 ``signoff_12`` the partition's detailed routing took 1,421 s at 12 threads. ``signoff_17`` shared

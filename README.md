@@ -18,12 +18,14 @@ clock-targets check misses the 0.6 ns skew within clk_core, by design (What is o
 names another run. The specification, interface, integration notes, test plan and design review
 are in `doc/`, and the run records in `runs/`.
 
-**Since release 2.3 the top's RTL has changed, and the new top is not signed off yet.** Commit
+**Since release 2.3 the top's RTL has changed, and the new top is not signed off.** Commit
 2c44453 mends the AHB crossing so that a short `rst_n` pulse no longer lets the measurement side
-carry out the last bus access again after the release (What is closed). The top of that RTL is
-being laid out and signed off in run `signoff_24` (`make signoff` of commit 37b711b), which had
-not ended when this README was written. Until it has, the figures below are release 2.3's, whose
-top has the RTL before the mend.
+carry out the last bus access again after the release (What is closed). Run `signoff_24` (`make
+signoff` of commit 37b711b, `runs/signoff_24.rst`) laid out the top of that RTL from synthesis:
+its partition signs off, but its top fails sign-off on setup at the slow corner (-0.205 ns on two
+paths into the dividers' root registers) and on one crossing entry, which commit 4bae2ca renames
+(What is open). The figures below are therefore release 2.3's, whose top has the RTL before the
+mend, unless they name `signoff_24`.
 
 Release 2.2 (commits 4d5ebb2 and 1317ee9, runs `signoff_20` and `signoff_21`) had the same RTL,
 and its top missed the skew within clk_meas. Release 2.0 (commit d34565a, run `signoff_18`) is
@@ -87,7 +89,8 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   rises again, so it never takes a request toggle from before its reset (commit 2c44453). The
   bench's op 34 in `reset_core` (0.335 ns pulses of `rst_n` after a completed write to
   DIV_THRESH) failed on the RTL before the mend (commit eb2660a, try 0 read `0xEE0C_5C84`) and
-  passes on the RTL after it. Its run on the final netlists waits for `signoff_24`.
+  passes after it, on the RTL and on the final netlists of the top of `signoff_24` (bench 17 of
+  17, gate-level runs 24 of 24, mutants 28 of 30 and 20 of 20).
 - `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 535 s on commit
   3beec92, on a machine shared with the layout run of `signoff_24`.
 
@@ -102,9 +105,19 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   empty build folder has been run.
 - The top's skew within clk_meas meets the target by 0.017 ns. The clock stage's savings are
   estimates on the nets as routed, and a node moved onto a longer wire gains less than it reads.
-- The top with the mended AHB crossing (commit 2c44453) is not signed off yet: run `signoff_24`
-  lays it out from synthesis, and the release's layout, figures and hand-off are still those of
-  release 2.3.
+- The top with the mended AHB crossing (commit 2c44453) is not signed off. In `signoff_24` it
+  misses setup at the slow corner by 0.205 ns from div_sync's port register to its sampler and by
+  0.049 ns on a scan link from a register of the aligner into the dividers' restart counter:
+  both launch from registers at the far end of a long branch of clk_core's tree (5.245 and
+  5.333 ns) into registers on the root (0.5 ns). Two clock-tree repairs on the routed database
+  were tried and fell short (`runs/signoff_24.rst`); the repair belongs in placement, scan
+  ordering or clock tree synthesis, and needs a new layout. Its crossings check failed on the
+  entry `meas_ready`, renamed to the register `meas_ready_reg` in commit 4bae2ca, with which the
+  crossings check alone passes 8 of 8 on that layout. Until the top
+  signs off, the release, its layout, figures and hand-off stay those of release 2.3.
+- Release 2.3's top has the RTL before the mend, so a short `rst_n` pulse can still make it carry
+  out the last bus access again after the release. The integration notes ask for `rst_n` pulses
+  of at least 100 ns there, a figure derived from the crossing's bounds and not simulated.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells). Density is checked at neither level, and the block carries no metal fill.
 - The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
