@@ -91,8 +91,8 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   DIV_THRESH) failed on the RTL before the mend (commit eb2660a, try 0 read `0xEE0C_5C84`) and
   passes after it, on the RTL and on the final netlists of the top of `signoff_24` (bench 17 of
   17, gate-level runs 24 of 24, mutants 28 of 30 and 20 of 20).
-- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 535 s on commit
-  3beec92, on a machine shared with the layout run of `signoff_24`.
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 479 s on commit
+  76ee94b.
 
 ## What is open
 
