@@ -113,8 +113,8 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   were tried and fell short (`runs/signoff_24.rst`); the repair belongs in placement, scan
   ordering or clock tree synthesis, and needs a new layout. Its crossings check failed on the
   entry `meas_ready`, renamed to the register `meas_ready_reg` in commit 4bae2ca, with which the
-  crossings check alone passes 8 of 8 on that layout. Until the top
-  signs off, the release, its layout, figures and hand-off stay those of release 2.3.
+  crossings check alone passes 8 of 8 on that layout. Until the top signs off, the release, its
+  layout, figures and hand-off stay those of release 2.3.
 - Release 2.3's top has the RTL before the mend, so a short `rst_n` pulse can still make it carry
   out the last bus access again after the release. The integration notes ask for `rst_n` pulses
   of at least 100 ns there, a figure derived from the crossing's bounds and not simulated.
