@@ -399,6 +399,23 @@ proc pad_tree_root {clock pin target {sinks {}}} {
     set step [expr {($before - $gap) / $batch}]
     if {$step <= 0.0} break
   }
+
+  # Take back the pads past the target, the last first. A tap fed straight from the clock
+  # unit's output gained 0.08 ns from its first pad, which drives only the tap, and then took
+  # a batch of 35 that left its sinks 1.525 ns past the target (trial of the root launchers'
+  # tap on the placement of run signoff_24).
+  set block [ord::get_db_block]
+  while {$gap < -$step / 2 && $count > 0} {
+    incr count -1
+    set pad [$block findInst ${name}_pad_$count]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    move_loads [list $iterm] $input
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    set gap [expr {$target - [{*}$mean_script]}]
+  }
   puts [format "Padded %s at %s with %d buffers; its sinks' mean latency is %.3f ns short of %.3f ns" \
     $clock $pin $count $gap $target]
 }
@@ -538,6 +555,33 @@ proc split_clock_gate {gate taps tap_xs} {
   return $copies
 }
 
+# Return the names of the registers on the clock trees whose outputs reach a data or scan input
+# of a register on the clk_core root. The root registers capture one tree insertion delay ahead
+# of the trees, so these paths have about 1 ns for clock to output and wire. Hung on the tap
+# nearest to them east to west, 1,000 um from the clock unit, which sits midway between two
+# taps, the div_sync register and the register whose shift path enters the root registers were
+# reached alone at the far end of a 0.43 pF branch of u_corr1's tap, behind slew buffers, at
+# 5.245 and 5.333 ns against the partitions' flops at about 4.7 ns, and missed setup by 0.205
+# and 0.049 ns at the slow corner once routed (run signoff_24).
+proc root_launchers {} {
+  set root_sinks [lmap sink [tree_sinks [[instance_pin u_clock_reset.u_root_mux.u_mux X] getNet]] {file dirname $sink}]
+  set launchers {}
+  foreach sink $root_sinks {
+    foreach pin_name {D SCD} {
+      set pin [get_pins -quiet $sink/$pin_name]
+      if {[llength $pin] == 0} continue
+      foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![[$inst getMaster] isSequential] || [$inst getName] in $root_sinks} continue
+        lappend launchers [$inst getName]
+      }
+    }
+  }
+  set launchers [lsort -unique $launchers]
+  puts "Registers that launch into the root registers: [join $launchers {, }]"
+  return $launchers
+}
+
 # Hang the top's own sinks of a clock on taps beside each partition's end of the trunk, each
 # sink on the tap nearest to it east to west, and return the taps' output nets. A tree from
 # the centre reached the distribution banks at the ends of the strip 1.7 ns after those in
@@ -571,9 +615,29 @@ proc build_register_taps {clock source} {
     lappend taps $name
     lappend tap_xs $x
   }
+  # The registers that launch into the registers on the clk_core root take a tap of their own
+  # beside the clock unit, fed from the unit's clk_core output and padded with the others
+  set launchers {}
+  if {$clock eq "clk_core"} {
+    set launchers [root_launchers]
+    if {[llength $launchers] > 0} {
+      lassign [[$block findInst $source] getLocation] x y
+      set x [expr {[ord::dbu_to_microns $x] + 12.0}]
+      set y [expr {[ord::dbu_to_microns $y] - 7.56}]
+      set name ${clock}_tap_root_launchers
+      add_clock_buffer $name $::trunk_buffer $x $y $net
+      lappend taps $name
+    }
+  }
   set gates 0
+  set launched 0
   foreach iterm $loads {
     set inst [$iterm getInst]
+    if {[$inst getName] in $launchers} {
+      move_loads [list $iterm] [[instance_pin ${clock}_tap_root_launchers X] getNet]
+      incr launched
+      continue
+    }
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       incr gates [split_clock_gate $inst $taps $tap_xs]
       continue
@@ -582,8 +646,11 @@ proc build_register_taps {clock source} {
     set tap [lindex $taps [nearest_tap [ord::dbu_to_microns $x] $tap_xs]]
     move_loads [list $iterm] [[instance_pin $tap X] getNet]
   }
+  if {$launched != [llength $launchers]} {
+    error "[llength $launchers] registers launch into the root registers, [expr {[llength $launchers] - $launched}] of them not on the $clock unit output"
+  }
   set ::register_taps($clock) $taps
-  puts "Hung [llength $loads] sinks of $clock on [llength $taps] taps, with $gates clock gates added"
+  puts "Hung [llength $loads] sinks of $clock on [llength $taps] taps, $launched of them on the root launchers' tap, with $gates clock gates added"
   return [lmap tap $taps {[[instance_pin $tap X] getNet] getName}]
 }
 
