@@ -19,17 +19,23 @@ Release  Commit                    Release run     State
                                    ``signoff_21``  mends at the ports, both levels sign off in
                                                    two runs, the clock targets miss the skew
                                                    within clk_core and clk_meas
-2.3      d8201ca                   ``signoff_23``  current: release 2.2's RTL with the top's
-                                                   clock stage, both levels sign off in one
-                                                   ``make signoff`` that took the stages up to
-                                                   the top's ECO from ``signoff_20``, the clock
+2.3      d8201ca                   ``signoff_23``  superseded by 2.4: release 2.2's RTL with the
+                                                   top's clock stage, both levels sign off in
+                                                   one ``make signoff`` that took the stages up
+                                                   to the top's ECO from ``signoff_20``, the
+                                                   clock targets miss the skew within clk_core
+2.4      945dfd2                   ``signoff_25``  current: the AHB crossing mended for short
+                                                   ``rst_n`` pulses (commit 2c44453), the top
+                                                   laid out again with the root launchers'
+                                                   clock tap, both levels sign off, the clock
                                                    targets miss the skew within clk_core
 =======  ========================  ==============  ==========================================
 
 ``signoff_24`` (commit 37b711b) laid out the top with the mended AHB crossing of commit 2c44453
 and is not a release: its partition signs off, and its top misses setup at the slow corner by
-0.205 ns on paths into the dividers' root registers (``signoff_24.rst``). Release 2.3 stays
-current.
+0.205 ns on paths into the dividers' root registers (``signoff_24.rst``). ``signoff_25`` (commit
+945dfd2) hangs the registers that launch into the root registers on a clock tap of their own and
+signs off at both levels (``signoff_25.rst``).
 
 Closure of release 2.0
 ----------------------
@@ -75,6 +81,12 @@ for the partition's sign-off at 8 jobs beside them.
 from ``signoff_20``, and it built the top from synthesis. It took 16,620 s, with 15,098 s for the
 top's build, 12,959 s of them in its ECO stage, and 2,340 s for the partition's sign-off beside
 it.
+
+``signoff_25`` (commit 945dfd2) is not in the table either: its partition's build was up to date
+from ``signoff_20``, the top's stages up to placement from ``signoff_24``, and its clock tree, hold
+and global route stages had been made from the same files just before the run. It took 11,609 s,
+with 9,992 s for the top's build from detailed routing, 8,047 s of them in its ECO stage, and
+2,550 s for the partition's sign-off beside it.
 
 The own checks are the crossing report, flat timing and the clock targets. In
 ``signoff_12`` the partition's detailed routing took 1,421 s at 12 threads. ``signoff_17`` shared

@@ -56,3 +56,4 @@ signoff_21,2026-12-24,sqm_top,"top rebuilt from signoff_20's ECO database with t
 signoff_22,2026-12-25,both,"make signoff of 2e7b2ee with the top's clock stage, stages up to the top's ECO up to date from signoff_20, 4,678 s; SIGNOFF PASS sqm_corr; sqm_top FAIL on fanout (clkbuf_3_7_0 of the divider's gated tree, 11 against 8, from the clock stage); crossings and flat timing pass; clock targets missed within clk_core (4.256 ns), clk_meas met (0.583 ns)",2e7b2ee,5,+0.072 corr / +0.334 top,0.00,,,,,,,+0.030 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_22.rst
 signoff_23,2026-12-25,both,"make signoff of d8201ca (release 2.3), stages up to the top's ECO up to date from signoff_20, 4,527 s; SIGNOFF PASS sqm_corr (29 checks) and sqm_top (30 checks); 11 of 12 steps passed; clock targets missed within clk_core (4.256 ns), clk_meas met (0.583 ns)",d8201ca,5,+0.072 corr / +0.334 top,0.00,,,,,,,+0.030 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_23.rst
 signoff_24,2026-12-25,both,"make signoff of 37b711b (mended AHB crossing, RTL 2c44453): partition up to date from signoff_20, top rebuilt from synthesis, 16,620 s; SIGNOFF PASS sqm_corr (29 checks); sqm_top FAIL on slack (setup -0.205 ns, sync_port_reg to sync_sample_reg, and -0.049 ns into restart_age's scan input) and crossings (entry meas_ready unmatched; renamed in 4bae2ca, crossings alone then 8 of 8); bench and gate-level runs pass with op 34; 9 of 12 steps passed; clock targets missed within clk_core (4.596 ns), clk_meas met (0.457 ns)",2c44453,5,+0.072 corr / -0.205 top,-0.25 top,,,,,,,+0.032 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_24.rst
+signoff_25,2026-12-25,both,"make signoff of 945dfd2 (release 2.4: mended AHB crossing, RTL 2c44453, and the root launchers' clock tap), partition up to date from signoff_20, top stages to placement from signoff_24 and to global route from a build of the same files, 11,609 s; SIGNOFF PASS sqm_corr (29 checks) and sqm_top (30 checks); bench and gate-level runs pass with op 34; 11 of 12 steps passed; clock targets missed within clk_core (4.285 ns), clk_meas met (0.529 ns)",2c44453,5,+0.072 corr / +0.192 top,0.00,,,,,,,+0.033 top fast,0,DRC and LVS pass at both levels,,61.8 corr / 74.1 top,signoff_25.rst

@@ -22,19 +22,19 @@ sqm_top,bench_loaded_ns,102641
 sqm_top,bench_readout_ns,108355
 sqm_top,bench_sample_period_cycles,2
 sqm_top,bench_satellites_correlated,16
-sqm_top,cell_area_um2,456937
+sqm_top,cell_area_um2,458864
 sqm_top,core_area_um2,1.14401e+07
 sqm_top,die_area_um2,1.15815e+07
-sqm_top,excepted_endpoints,276
+sqm_top,excepted_endpoints,274
 sqm_top,exceptions,11
-sqm_top,hold_slack_ns,0.030017
+sqm_top,hold_slack_ns,0.03291
 sqm_top,max_delays_ns,10
 sqm_top,period_ns,5.714
-sqm_top,power_mw,367.518
-sqm_top,setup_slack_ns,0.333682
-sqm_top,synth_cells,15040
-sqm_top,timed_endpoints,22545
-sqm_top,wire_length_um,4.24619e+06
+sqm_top,power_mw,367.793
+sqm_top,setup_slack_ns,0.191795
+sqm_top,synth_cells,15023
+sqm_top,timed_endpoints,22555
+sqm_top,wire_length_um,4.35352e+06
 sqm_top-eco,bench_epoch_cycles,3427
 sqm_top-eco,bench_loaded_ns,102641
 sqm_top-eco,bench_readout_ns,108355
