@@ -33,8 +33,7 @@ Results are in the run records.
        taken after a short ``rst_n`` pulse. The dividers run from reset release.
      - passed: bench runs reset_core and reset_bus; reset_core's short ``rst_n`` pulses after a
        completed write (op 34) fail on the RTL of commit eb2660a and pass from commit 2c44453,
-       on the RTL and on the final netlists of the top of run ``signoff_24``, which does not
-       sign off (setup)
+       on the RTL and on the final netlists of the top of run ``signoff_25`` (release 2.4)
    * - R2
      - In shift, the second stage of the clk_core reset synchronizer loads scan data, and a 0011
        flush asserts ``rst_core_n`` every other cycle and clears chains 0 to 15.

@@ -13,17 +13,19 @@ does so by restarting its own divider on ``div_sync``, and the integrity process
 of clk_meas from ``res_phase``. The ports and registers are specified in the interface document.
 
 Figures below are at the slow corner (1.08 V, 125 C) unless stated otherwise, and each names its
-run. They describe release 2.3, which one run signs off. Run ``signoff_23`` is ``make signoff`` of
-commit d8201ca, and both levels give SIGNOFF PASS in it. The run found up to date the stages whose
-inputs were unchanged in content, which ``signoff_20`` had made: the partition's whole build (from
-commit e34caaa) and the top's stages up to its ECO. It ran the top's new clock stage, between the
-ECO and the fix stage, and the fix, final and GDS stages after it, then the sign-off command at
-both levels and every one of the project's own checks. No ``make signoff`` of this commit from an
-empty build folder has been run. ``make measure-integration MEASURE_RUN=signoff_23`` measured the
-figures below in that build folder, from the final databases, the sign-off reports, the results of
-the project's own checks and the hand-off manifest. Figures of the partition's layout that the run
-took over unchanged name ``signoff_20``. Every own check passes except the clock targets, because
-the skew within clk_core exceeds 0.6 ns by design (see Clocks).
+run. They describe release 2.4, which one run signs off. Run ``signoff_25`` is ``make signoff`` of
+commit 945dfd2, and both levels give SIGNOFF PASS in it. The run found up to date the stages whose
+inputs were unchanged in content: the partition's whole build, which ``signoff_20`` had made from
+commit e34caaa, the top's stages from synthesis to placement, which ``signoff_24`` had made from
+the same RTL and flow, and the top's clock tree, hold and global route stages, made from the
+files of commit 945dfd2 just before the run. It ran the top's detailed route, ECO, clock, fix,
+final and GDS stages, then the sign-off command at both levels and every one of the project's own
+checks. No ``make signoff`` of this commit from an empty build folder has been run. ``make
+measure-integration MEASURE_RUN=signoff_25`` measured the figures below in that build folder,
+from the final databases, the sign-off reports, the results of the project's own checks and the
+hand-off manifest. Figures of the partition's layout that the run took over unchanged name
+``signoff_20``. Every own check passes except the clock targets, because the skew within clk_core
+exceeds 0.6 ns by design (see Clocks).
 
 Outline and pins
 ----------------
@@ -51,7 +53,7 @@ The west and east pins sit just above the partitions, at the foot of the strip. 
 lie in the 400 um gap between the SRAMs at the centre of the edge, with the three clock pins in
 the middle of it: clk_core at x 3,935.52, hclk at 3,937.92 and scan_clk at 3,940.32. The gap between
 the SRAMs measures 400.16 um. The outline, pin counts and positions (pin centres) are from the final
-database of the top in ``signoff_23``. None of the pin counts depends on ``NUM_TAPS``.
+database of the top in ``signoff_25``. None of the pin counts depends on ``NUM_TAPS``.
 
 Clocks
 ------
@@ -78,32 +80,32 @@ Clock      Mean arrival at the top's     Latest register  Skew within the
            registers, slow / typical /   or SRAM, slow /  clock, slow /
            fast (ns)                     fast (ns)        fast (ns)
 =========  ============================  ===============  ===============
-clk_core   4.333 / 2.791 / 1.924         4.732 / 2.111    4.256 / 1.919
-clk_smp    4.778 / 2.957 / 1.957         5.075 / 2.220    0.390 / 0.320
-clk_meas   4.723 / 2.991 / 2.004         4.985 / 2.177    0.583 / 0.310
-hclk       4.956 / 3.050 / 2.023         5.196 / 2.116    0.380 / 0.111
-scan_clk   4.864 (slow, shift mode)
+clk_core   4.361 / 2.787 / 1.904         4.758 / 2.057    4.285 / 1.867
+clk_smp    4.664 / 2.902 / 1.935         4.738 / 2.082    0.112 / 0.175
+clk_meas   4.766 / 3.013 / 2.013         5.005 / 2.145    0.529 / 0.261
+hclk       4.954 / 3.043 / 2.018         5.161 / 2.090    0.337 / 0.086
+scan_clk   4.780 (slow, shift mode)
 =========  ============================  ===============  ===============
 
 The mean arrivals are those that the block's constraints took in the top's sign-off run of
-``signoff_23``, on its final netlist and parasitics. The latest registers and the skews come from
+``signoff_25``, on its final netlist and parasitics. The latest registers and the skews come from
 ``make check-clock-targets`` in the same run. The latest clk_smp sink is a scan lockup latch.
 
 The skew of clk_core counts every sink, among them the 11 registers on the dividers' clock root
 (the two divider registers, the ``div_sync`` and restart registers, the root reset synchronizer
-and one lockup latch). These are reached at 0.476 to 0.503 ns (0.192 to 0.203 ns fast). They
+and one lockup latch). These are reached at 0.474 to 0.507 ns (0.190 to 0.205 ns fast). They
 lead the tree by its insertion delay, because the clock unit is built that way, while the tree's
-own sinks spread 0.429 ns (0.217 ns fast).
+own sinks spread 0.389 ns (0.161 ns fast).
 
 The specification allows 5.1 ns from the clock pin to any partition register or SRAM and 0.6 ns
-of skew within a clock. The partitions' registers and SRAMs are reached in up to 4.732 ns
-(clk_core) and 4.803 ns (clk_meas), 2.046 and 2.075 ns fast, so the insertion delay is met. The
+of skew within a clock. The partitions' registers and SRAMs are reached in up to 4.758 ns
+(clk_core) and 4.829 ns (clk_meas), 2.057 and 2.063 ns fast, so the insertion delay is met. The
 skew within clk_core misses 0.6 ns at both corners by design, because of the root registers above,
 and the clock-targets check fails on it alone. The skews within clk_smp, clk_meas and hclk are
 within 0.6 ns at both corners, and so is the skew on every crossing between clk_core and a
-divided clock, flat through the hierarchy: 0.489 ns at most at the slow corner (clk_meas) and
-0.211 ns at the fast corner (``signoff_23``). The skew within clk_meas meets the limit with only
-0.017 ns to spare at the slow corner, where the top's own clk_meas registers are reached last.
+divided clock, flat through the hierarchy: 0.462 ns at most at the slow corner (clk_meas) and
+0.159 ns at the fast corner (``signoff_25``). The skew within clk_meas meets the limit with
+0.071 ns to spare at the slow corner, where the top's own clk_meas registers are reached last.
 The top's clock stage after the ECO brings them within the limit. It takes delay buffers out of
 their clock paths or moves tree nodes one level up.
 
@@ -170,7 +172,7 @@ they do not wait for ``div_sync``. Pulse ``div_sync`` after each release of ``rs
 you rely on any result.
 
 The divider-phase simulation checks this rule on the final netlists with their clock trees. On
-the netlists of ``signoff_23`` it passed with 71 restarts taken from all four divider states (20,
+the netlists of ``signoff_25`` it passed with 71 restarts taken from all four divider states (20,
 27, 9 and 15 from states 0 to 3) and with 10 rising edges of ``div_sync`` during a restart
 ignored. Of the 71 restarts, 64 ran to ``E0 + 5``, each with the first rising edge of clk_smp and
 clk_meas there. Each of the other 7 was followed by a new restart on edge ``E0 + 5`` itself, as in
@@ -210,8 +212,8 @@ between them. The specification gives in full what each does alone.
        family.
      - Clears the synchronous family with every setting, holds the dividers, drops samples and
        holds ``res_valid`` low. AHB accesses end with ERROR until the measurement side is out of
-       reset. After the release the divided clocks run at an unrelated phase until the next
-       ``div_sync``.
+       reset and has seen the bus side clear its half of the crossing. After the release the
+       divided clocks run at an unrelated phase until the next ``div_sync``.
    * - ``hresetn``
      - synchronously to hclk, as AHB-Lite requires, because the bus state machine takes it
        directly
@@ -225,18 +227,13 @@ Launch the release of ``hresetn`` from a register on hclk and bring it to the pi
 input budget of the bus. With the block's 10 ns bound inside, that fits the 20 ns hclk period. The
 slave can take a transfer in the first hclk cycle after the release.
 
-The release of ``rst_n`` reaches the bus slave after seven clk_core edges, three more if a
-``div_sync`` restart falls in between, and two hclk edges. An access whose address phase ends
-120 ns or more after the release therefore gets no ERROR, and software should wait that long
-before it retries an access that got ERROR.
-
-In release 2.3 the measurement side can leave a short reset before the bus side has cleared its
-half of the crossing, and then carry out the last bus access once more after the release: a pulse
-of ``rst_n`` 0.335 ns wide showed it in simulation of the RTL (commit eb2660a). By the bounds above the bus side
-clears its half within 80 ns of the fall, and the measurement side stays in reset for the pulse
-and at least 34 ns more, so hold ``rst_n`` low for at least 100 ns (derived, not simulated).
-Commit 2c44453 mends the crossing in the RTL, with accesses then free of ERROR 230 ns after the
-release of ``rst_n``, but its top is not signed off, so it is not part of this release.
+The release of ``rst_n`` reaches the measurement side of the bus slave after seven clk_core
+edges, three more if a ``div_sync`` restart falls in between. That side raises its ready level
+only once it has seen the bus side's level low, and takes accesses only once the bus side's level
+is high again, two synchronizer stages each way (specification, Resets). An access whose address
+phase ends 230 ns or more after the release therefore gets no ERROR (interface document, Where
+requests meet), and software should wait that long before it retries an access that got ERROR.
+No access from before the reset is carried out after it, however short the ``rst_n`` pulse.
 
 Test
 ----
@@ -250,18 +247,18 @@ shift constraints time it at 25 MHz. No at-speed capture is constrained.
 
 There are 20 chains from ``scan_in`` to ``scan_out``. Each chain crosses between clock trees only
 through a lockup latch. The lengths are those that the flow stitched at each level in
-``signoff_20``, and the scan shift simulation of ``signoff_23`` traced the same chains through the
+``signoff_20``, and the scan shift simulation of ``signoff_25`` traced the same chains through the
 final netlists.
 
 ======================  ===================  ====================  ==============
 Chains                  Through              Registers per chain   Lockup latches
 ======================  ===================  ====================  ==============
 ``4p`` to ``4p + 3``    partition ``p``      2,107                 1, in ``4p + 3``
-16 to 19                the top              881, 881, 881, 881    3, 0, 2, 0
+16 to 19                the top              881, 882, 881, 882    3, 0, 2, 0
 ======================  ===================  ====================  ==============
 
 A load of the longest chains takes 2,107 scan_clk cycles, 84.3 us at 25 MHz. The scan shift
-simulation on the final netlists of ``signoff_23`` shifted 21,118 cycles of patterns through all 20
+simulation on the final netlists of ``signoff_25`` shifted 21,118 cycles of patterns through all 20
 chains, among them a phase with 0 in every synchronizer flop, and every bit came out at
 ``scan_out`` as expected.
 
@@ -270,9 +267,9 @@ SRAMs
 
 The block holds 13 single-port SRAMs of the kit: eight ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (two in
 each partition), one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and four
-``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final databases of ``signoff_23``, the
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` in the strip (final databases of ``signoff_25``, the
 partition's from ``signoff_20``). Their test pins are tied inside the wrappers and are not brought
-out. In the final databases that ``signoff_23`` signed off, every pin below that is tied is
+out. In the final databases that ``signoff_25`` signed off, every pin below that is tied is
 driven by a tie cell of its value at both levels, and ``A_MEN`` by logic:
 
 ===========================================  ==========  ========================================
@@ -297,7 +294,7 @@ Supplies and keep-outs
 
 The block has one supply, VDD and VSS at 1.2 V nominal, with no level shifters, isolation or
 power switches. Its pins are the TopMetal2 straps of the top's grid, 2.2 um wide, running east to
-west from x 7.68 to 7,868.64 um (final database of ``signoff_23``):
+west from x 7.68 to 7,868.64 um (final database of ``signoff_25``):
 
 =====  =====  =====================================================
 Net    Pins   Centre lines in R0 (um)
@@ -321,18 +318,18 @@ the power of the workload (the specification gives it under Budgets, Power):
 Level        Worst drop            Limit            Note
 ===========  ====================  ===============  ==========================================
 partition    0.116% (1.39 mV) on   1.5%             from its 25 VDD and 26 VSS TopMetal1 pins,
-             VSS, 0.114%                            ``signoff_23``
+             VSS, 0.114%                            ``signoff_25``
              (1.37 mV) on VDD
-top          0.158% (1.90 mV) on   1.5%             with each partition taken as a load of
+top          0.180% (2.16 mV) on   1.5%             with each partition taken as a load of
              VDD, 0.153%                            88.6 mW, its own sign-off power,
-             (1.84 mV) on VSS                       ``signoff_23``
+             (1.84 mV) on VSS                       ``signoff_25``
 ===========  ====================  ===============  ==========================================
 
 Sign-off takes every pin shape as an ideal supply along its whole length. Fed only at their two
 ends, the TopMetal2 straps alone would drop about 104 mV (8.7%) on VDD at the centre of the block,
 and 99 mV on VSS. That estimate, which ``make measure-integration`` makes, takes the kit's
 0.0145 ohm per square, 2.2 um straps 7,861 um long, 19 of them for VDD and 20 for VSS, and the
-306 mA per rail of the block's sign-off power in ``signoff_23`` (367.5 mW), spread evenly along
+306 mA per rail of the block's sign-off power in ``signoff_25`` (367.8 mW), spread evenly along
 each strap. It leaves out the narrower layers below. The top's
 figure is therefore not a bound on what the block sees, and the grid is an open item.
 
@@ -341,7 +338,7 @@ connections are the signal pins at its edges and the supply straps at its ends. 
 metal fill, and density was checked at neither level, so your fill run must cover the block's
 area and be checked with it. Inside the block the SRAMs keep cells 5 um away, 12 um on their pin
 side, and the channels between the partitions hold no cells. In the final layouts of
-``signoff_23`` (the partition's from ``signoff_20``) the nearest cell lies 5.18 um from an SRAM,
+``signoff_25`` (the partition's from ``signoff_20``) the nearest cell lies 5.18 um from an SRAM,
 and 12.78 um on a pin side.
 
 The partitions inside
@@ -352,9 +349,9 @@ y 7.56 um and at x 7.68, 1,978.08, 3,948.48 and 5,918.40 um. The channels betwee
 20.16 and 19.68 um wide, because each origin is snapped to the 0.48 um site grid. Each outline is
 1,950.24 by 975.24 um. All 147 of its pins are on its north edge on Metal4, facing the strip. Its
 signals use Metal1 to Metal5, and its supply pins are 25 VDD and 26 VSS TopMetal1 straps running
-north to south. The positions and channels are from the top's final database of ``signoff_23``, and
+north to south. The positions and channels are from the top's final database of ``signoff_25``, and
 the partition's outline, pins and layers from its final database of ``signoff_20``, which
-``signoff_23`` took over unchanged.
+``signoff_25`` took over unchanged.
 
 The partition's budgets, in the interface document, were set from the top's placement. The
 distances and delays below are those of that derivation and were not measured again:
@@ -384,7 +381,7 @@ distances and delays below are those of that derivation and were not measured ag
 The top is timed with the partition's Liberty view, which gives each clock pin's insertion delay
 as ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's constraints took the mean
 arrival at its registers as 1.921 ns for clk_core and 1.813 ns for clk_meas at the slow corner
-(0.763 and 0.738 ns fast), in the partition's sign-off of ``signoff_23``. These count the
+(0.763 and 0.738 ns fast), in the partition's sign-off of ``signoff_25``. These count the
 ``sg13g2_buf_4`` that the constraints put in front of each clock pin. From the pin itself the
 abstract of ``signoff_20`` gives 1.720 and 1.783 ns (0.701 and 0.728 ns fast), over 7,863 clk_core
 and 566 clk_meas registers. Because the abstract hides the
@@ -431,42 +428,42 @@ manifest                           the run and commit that made each file, and i
 Take the views of one hand-off together. The manifest tells you which layouts they come from, and
 the top's views hold only with the partition's views of the same hand-off.
 
-``make handoff HANDOFF_RUN=signoff_23`` wrote 87 files from the build folder of ``signoff_23``,
+``make handoff HANDOFF_RUN=signoff_25`` wrote 87 files from the build folder of ``signoff_25``,
 and ``make check-handoff`` read them back with 172 checks passed. The manifest names commit
-d8201ca in a tree without uncommitted changes (``clean``). It records the checkout that ran the
+945dfd2 in a tree without uncommitted changes (``clean``). It records the checkout that ran the
 hand-off scripts, which here is the commit of the run itself. The top's final layout and the
-sign-off results of both levels that the hand-off holds were made by ``signoff_23`` from commit
-d8201ca, the top's layout on the ECO database of ``signoff_20``. The partition's layout is the one
-that ``signoff_20`` built from commit e34caaa and ``signoff_23`` took over unchanged.
+sign-off results of both levels that the hand-off holds were made by ``signoff_25`` from commit
+945dfd2. The partition's layout is the one that ``signoff_20`` built from commit e34caaa and
+``signoff_25`` took over unchanged.
 
 Sign-off state
 --------------
 
-Both levels give SIGNOFF PASS in ``signoff_23``, the partition with 29 checks and the top with 30,
+Both levels give SIGNOFF PASS in ``signoff_25``, the partition with 29 checks and the top with 30,
 each in func and shift mode at the slow, typical and fast corners, with no check left out. The
 partition is timed alone and the top with the partition's Liberty view. The worst setup slack is
-+0.072 ns in the partition and +0.334 ns in the top (slow corner), and the worst hold slack
-+0.047 ns and +0.030 ns (fast corner). The project's own checks time the two levels together and
-hold skew to the specification's 0.6 ns. In ``signoff_23`` they pass except the clock targets:
++0.072 ns in the partition and +0.192 ns in the top (slow corner), and the worst hold slack
++0.047 ns and +0.033 ns (fast corner). The project's own checks time the two levels together and
+hold skew to the specification's 0.6 ns. In ``signoff_25`` they pass except the clock targets:
 
 =======================  ============================================  ============================
 Check                    Slow corner                                   Fast corner
 =======================  ============================================  ============================
-flat timing, func mode   setup +0.153 ns, hold +0.154 ns               setup +1.358 ns, hold
-                                                                       +0.030 ns
-flat timing, shift mode  hold +0.154 ns                                hold +0.033 ns
+flat timing, func mode   setup +0.153 ns, hold +0.145 ns               setup +1.366 ns, hold
+                                                                       +0.033 ns
+flat timing, shift mode  hold +0.183 ns                                hold +0.033 ns
 crossing report          21,506 rows met in 6 sessions, both corners
-clock targets (failed)   skew within clk_core 4.256 ns (missed),       skew within clk_core
-                         within clk_meas 0.583 ns, flat crossing       1.919 ns (missed), crossing
-                         skew 0.489 ns, insertion 4.803 ns             skew 0.211 ns, insertion
-                                                                       2.075 ns
+clock targets (failed)   skew within clk_core 4.285 ns (missed),       skew within clk_core
+                         within clk_meas 0.529 ns, flat crossing       1.867 ns (missed), crossing
+                         skew 0.462 ns, insertion 4.829 ns             skew 0.159 ns, insertion
+                                                                       2.063 ns
 simulations, floorplan   divider phase, scan shift, four-state reset
                          and floorplan checks passed
 =======================  ============================================  ============================
 
 These items matter when you integrate the block now:
 
-* Flat timing of the block keeps +0.153 ns of setup at the slow corner and +0.030 ns of hold at
+* Flat timing of the block keeps +0.153 ns of setup at the slow corner and +0.033 ns of hold at
   the fast corner in func mode. Both ends of each path inside the block are clocked from one of
   its clock pins, so your clock tree does not change these margins.
 * The skew within clk_core misses the specification's 0.6 ns by design, and the skew within
@@ -474,14 +471,16 @@ These items matter when you integrate the block now:
 * The top's DRC did not run the kit's extra rule decks, which sign-off leaves out for a design of
   over 10,000 cells, and density was checked at neither level. The top's antenna check does not
   cover the partitions' inputs, since the partition's LEF gives no gate area. The sign-off reports
-  of ``signoff_23`` note each of these.
+  of ``signoff_25`` note each of these.
 * The IR drop of both levels takes the supply pins as ideal along their whole length, as
   described under Supplies and keep-outs.
 
-Release 2.3
+Release 2.4
 -----------
 
-Release 2.3 is revision 2 of the block, with the ``alarm`` flag in W0 bit 15, ALARM_SEEN in
+Release 2.4 is revision 2 of the block, with the ``alarm`` flag in W0 bit 15, ALARM_SEEN in
 STATUS bit 11 and 0x02 in ID bits 15:8. Both levels are laid out from this RTL. It supersedes
-release 2.2 (runs ``signoff_20`` and ``signoff_21``), which had the same RTL but no clock stage in
-the top's flow, and whose skew within clk_meas missed 0.6 ns.
+release 2.3 (run ``signoff_23``), whose AHB crossing could carry out the last bus access again
+after a short ``rst_n`` pulse, and which needed ``rst_n`` pulses of at least 100 ns. The
+registers and ports are unchanged, and an access waits longer after a reset, as given under
+Resets.

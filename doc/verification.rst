@@ -65,9 +65,9 @@ RTL of the repaired top and partition, the sign-off command's bench checks timed
 top's twelve runs at 41.6 s in all, 1.6 s over the 40 s aimed at, and the partition's eleven runs
 at 31.5 s, of which ``late_dump`` took 1.6 s. In the whole run ``signoff_23``, on a machine
 shared with the top's layout, the bench checks timed the top's twelve runs at 42.9 s and the
-partition's eleven at 42.1 s, both over the aim. In ``signoff_24``, with op 34 in
-``reset_core``, they timed the top's runs at 33.0 s and the partition's at 34.7 s, each beside
-the other level's work.
+partition's eleven at 42.1 s, both over the aim. In ``signoff_25`` (release 2.4), with op 34
+in ``reset_core``, they timed the top's runs at 44.1 s and the partition's at 42.8 s, each beside
+the other level's work, both over the aim.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,8 @@ the other level's work.
        half's level until the other half had cleared (commit 2c44453), try 0 read back
        ``0xEE0C_5C84`` (commit eb2660a); the other seven tries passed there too, since the
        window in which the clk_meas half takes the stale toggle is narrow. The sign-off run
-       ``signoff_24`` passed the case on the mended RTL and on its top's final netlists.
+       ``signoff_25`` (release 2.4) passed the case on the mended RTL and on its top's final
+       netlists.
    * - reset_bus
      - ``hresetn`` alone asserted in mid-traffic with a write in flight, then an AHB read in the
        first hclk cycle after release
@@ -554,8 +555,11 @@ by hand to a copy of the RTL, where the run failed on six words of satellite 4 a
 the mutant. The sign-off command's mutants check, run alone on the sources of commit 43fd662, then
 caught it in the same run and caught 28 of 30 and 20 of 20 in all, with the divider and read port
 survivors above. The whole sign-off run ``signoff_23`` (release 2.3) repeated this at the top,
-28 of 30 and 20 of 20 with ``case=workload`` catching the mutant, and the partition caught 29 of
-30 and 18 of 20 with the integration, nco_load and correlator survivors above.
+28 of 30 and 20 of 20 with ``case=workload`` catching the mutant. On the mended AHB crossing the
+sign-off command draws other mutants of the top, and in ``signoff_25`` (release 2.4) the top
+caught 28 of 30 and 20 of 20 with the divider and read port survivors above (#21 and #20), and
+the partition 29 of 30 and 18 of 20 with the integration, nco_load and correlator survivors
+above.
 
 .. list-table::
    :header-rows: 1
