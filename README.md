@@ -7,36 +7,30 @@ measurement engine at the top (`sqm_top`) that posts flags and metrics for every
 integrity processor once per epoch. It is built in IHP SG13G2 with a 175 MHz core clock, judged at
 the slow corner (1.08 V, 125 C), and holds 13 SRAMs.
 
-**Release 2.3 is revision 2 with four mends at the ports**, built from RTL at both levels (RTL
-freeze below), and **`make signoff` of commit d8201ca (run `signoff_23`) gives SIGNOFF PASS at
+**Release 2.4 is revision 2 with five mends at the ports**, built from RTL at both levels (RTL
+freeze below), and **`make signoff` of commit 945dfd2 (run `signoff_25`) gives SIGNOFF PASS at
 both levels**: `sqm_corr` with 29 checks and `sqm_top` with 30. That run took the stages whose
-inputs were unchanged in content from its build folder, the partition's whole build and the top's
-stages up to its ECO, made in `signoff_20`. It ran the top's clock, fix, final and GDS stages, the
-sign-off command and every own check. The release is **not signed off against every target**: the
-clock-targets check misses the 0.6 ns skew within clk_core, by design (What is open,
-`signoff/pending`). Every figure below comes from `signoff_23` (`runs/signoff_23.rst`) unless it
-names another run. The specification, interface, integration notes, test plan and design review
-are in `doc/`, and the run records in `runs/`.
+inputs were unchanged in content from its build folder: the partition's whole build (made in
+`signoff_20`), the top's stages up to placement (made in `signoff_24` from the same RTL) and its
+clock tree to global route stages (made from the same files just before the run). It ran the
+top's detailed route and every stage after it, the sign-off command and every own check. The
+release is **not signed off against every target**: the clock-targets check misses the 0.6 ns
+skew within clk_core, by design (What is open, `signoff/pending`). Every figure below comes from
+`signoff_25` (`runs/signoff_25.rst`) unless it names another run. The specification, interface,
+integration notes, test plan and design review are in `doc/`, and the run records in `runs/`.
 
-**Since release 2.3 the top's RTL has changed, and the new top is not signed off.** Commit
-2c44453 mends the AHB crossing so that a short `rst_n` pulse no longer lets the measurement side
-carry out the last bus access again after the release (What is closed). Run `signoff_24` (`make
-signoff` of commit 37b711b, `runs/signoff_24.rst`) laid out the top of that RTL from synthesis:
-its partition signs off, but its top fails sign-off on setup at the slow corner (-0.205 ns on two
-paths into the dividers' root registers) and on one crossing entry, which commit 4bae2ca renames
-(What is open). The figures below are therefore release 2.3's, whose top has the RTL before the
-mend, unless they name `signoff_24`.
+Release 2.3 (commit d8201ca, run `signoff_23`) had the same registers and ports, but its AHB
+crossing could carry out the last bus access again after a short `rst_n` pulse. Release 2.2
+(commits 4d5ebb2 and 1317ee9, runs `signoff_20` and `signoff_21`) missed the skew within
+clk_meas. Release 2.0 (commit d34565a, run `signoff_18`) is revision 1. Release 2.1 was revision
+2 as an ECO on release 2.0's top (run `sqm_top_eco_1`); its patches and scripts run at commit
+3b1de3e.
 
-Release 2.2 (commits 4d5ebb2 and 1317ee9, runs `signoff_20` and `signoff_21`) had the same RTL,
-and its top missed the skew within clk_meas. Release 2.0 (commit d34565a, run `signoff_18`) is
-revision 1. Release 2.1 was revision 2 as an ECO on release 2.0's top (run `sqm_top_eco_1`); its
-patches and scripts run at commit 3b1de3e.
-
-![The routed top of signoff_23: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_23_sqm_top_routed.png)
+![The routed top of signoff_25: four partitions along the south edge, the strip with its SRAMs above](runs/signoff_25_sqm_top_routed.png)
 
 ## Targets and results
 
-| Target | Specification | `signoff_23` |
+| Target | Specification | `signoff_25` |
 |---|---|---|
 | Testbench on the RTL and the final netlists | every run passes | bench 15 of 15 items (partition), 17 of 17 (top); gate-level runs 22 of 22 and 24 of 24 |
 | Epoch processing, epoch mark to its last result word | at most 20,000 clk_meas cycles | 3,427 |
@@ -45,79 +39,71 @@ patches and scripts run at commit 3b1de3e.
 | Sample pins to accumulator update | at most 6 clk_smp (12 clk_core) | 10 clk_core, fixed (read from the RTL; specification, sample path) |
 | Mutants caught, all / control logic | 26 of 30 / 14 of 20 | partition 29 of 30 / 18 of 20 (survivors #5, #96, #105), top 28 of 30 / 20 of 20 (#20, #21), all survivors reasoned in the test plan |
 | Line and branch coverage | 90% each | partition 99.0% / 98.6%, top 98.9% / 97.8% |
-| Cells at synthesis | about 18,000 a partition, 14,000 at the top | 44,142 at `NUM_TAPS` 5 and 15,040; size check passes |
+| Cells at synthesis | about 18,000 a partition, 14,000 at the top | 44,142 at `NUM_TAPS` 5 and 15,023; size check passes |
 | Partition outline, utilization | 2:1 at 56% | 56.0% placed, 61.8% final; die area 1,902,000 um2 (goal 1,902,000) |
 | Top die, channels between partitions | at most 40 um | 20 um; die area 11,581,500 um2 (goal 11,581,500) |
-| Setup at the slow and fast corners, each level alone | met | partition +0.072 ns, top +0.334 ns |
-| Hold at every corner and mode, each level alone | met | partition +0.047 ns, top +0.030 ns |
-| Flat timing of the hierarchy | met | func slow setup +0.153 ns, func fast hold +0.030 ns, shift hold +0.154 ns slow and +0.033 ns fast |
-| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.732 ns, clk_meas 4.803 ns; fast 2.046 and 2.075 ns |
-| Skew within a clock | 0.6 ns | **missed** within clk_core: 4.256 ns slow over all 31,803 sinks, since the 11 registers on the dividers' clock root lead the tree by its insertion delay (the tree's sinks alone 0.429 ns), and 1.919 ns fast. Met within the others: slow clk_meas 0.583 ns, clk_smp 0.390, hclk 0.380 ns; fast at most 0.320 ns |
-| Crossings among clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 21,506 rows met in 6 sessions; flat crossing skew 0.489 ns (clk_meas) and 0.466 ns (clk_smp) |
-| Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 107 ps |
-| Static IR drop per rail | 3% (1.5% a level) | partition 0.116%, top 0.158% |
-| Power with the workload's activity, typical corner | stated | partition 88.6 mW; top 367.5 mW with its partitions and SRAMs |
+| Setup at the slow and fast corners, each level alone | met | partition +0.072 ns, top +0.192 ns |
+| Hold at every corner and mode, each level alone | met | partition +0.047 ns, top +0.033 ns |
+| Flat timing of the hierarchy | met | func slow setup +0.153 ns, func fast hold +0.033 ns, shift hold +0.183 ns slow and +0.033 ns fast |
+| Insertion delay, top pin to partition flop or SRAM | 5.1 ns | slow clk_core 4.758 ns, clk_meas 4.829 ns; fast 2.057 and 2.063 ns |
+| Skew within a clock | 0.6 ns | **missed** within clk_core: 4.285 ns slow over all 31,803 sinks, since the 11 registers on the dividers' clock root lead the tree by its insertion delay (the tree's sinks alone 0.389 ns), and 1.867 ns fast. Met within the others: slow clk_meas 0.529 ns, clk_smp 0.112, hclk 0.337 ns; fast at most 0.261 ns |
+| Crossings among clk_core, clk_smp and clk_meas | met, skew within 0.6 ns | 21,506 rows met in 6 sessions; flat crossing skew 0.462 ns (clk_meas) and 0.211 ns (clk_smp) |
+| Slew, capacitance, fanout, clock slew, port skew | within the limits | 19 of 19 items at each level; clock pin slew at most 110 ps |
+| Static IR drop per rail | 3% (1.5% a level) | partition 0.116%, top 0.180% |
+| Power with the workload's activity, typical corner | stated | partition 88.6 mW; top 367.8 mW with its partitions and SRAMs |
 | DRC, LVS, antennas, routing layers | clean | pass at both levels |
 
 The bench figures are the sign-off command's (`runs/signoff.csv`). Flat timing, crossings and
 clock figures come from the steps `check-flat-timing`, `check-crossings` and
-`check-clock-targets` of `signoff_23`.
+`check-clock-targets` of `signoff_25`.
 
 ## What is closed
 
-- Both levels of release 2.3 sign off in one `make signoff` (`signoff_23`): **SIGNOFF PASS** at
+- Both levels of release 2.4 sign off in one `make signoff` (`signoff_25`): **SIGNOFF PASS** at
   `sqm_corr` (29 checks) and `sqm_top` (30 checks, DRC, LVS, `levels` and `clocks` among them).
-- The four faults at the ports are mended, and each has a bench test that fails on the RTL before
-  its mend and passes after it, on the RTL and the final netlists: `late_dump` (partition's list),
-  the narrow LTI_DATA_LO reads and the read cut by a short `hresetn` pulse (`registers`), and the
-  delay loop settling within 0.2 sample of a 1.0-sample lead (`loop`).
-- The skew within clk_meas meets 0.6 ns (0.583 ns slow). The top's clock stage after its ECO
-  (`make sqm_top-clock`) brings the top's late clk_meas registers within the limit of the
-  partitions' earliest flop, where the ECO's register passes had left them up to 0.630 ns apart
-  in `signoff_21`.
-- Every own check passes in `signoff_23` except the clock targets: crossing report, flat timing at
-  both corners and in both modes, divider phase on the RTL and the final netlists, scan shift,
-  four-state reset, floorplan and scan. Each was seen to fail once on a bad input.
-- Every mutant that survives at either level is reasoned in the test plan. The workload run
-  catches the top's mutant #111 (`propagate_in[16]` stuck at 1 in a channel's fraction adder) with
-  an L5 slot whose code drifts from its carrier.
-- `make handoff HANDOFF_RUN=signoff_23` wrote the 87 hand-off views (manifest at commit d8201ca,
-  clean tree), and `make check-handoff` read them back with 172 of 172 checks passed.
 - A short `rst_n` pulse no longer makes the measurement side carry out the last bus access again.
   The clk_meas half of the AHB crossing holds its up level (`meas_up`) low after its reset until
   it has seen the hclk half's ready level (`bus_ready`) low, and stays cleared until `bus_ready`
   rises again, so it never takes a request toggle from before its reset (commit 2c44453). The
   bench's op 34 in `reset_core` (0.335 ns pulses of `rst_n` after a completed write to
   DIV_THRESH) failed on the RTL before the mend (commit eb2660a, try 0 read `0xEE0C_5C84`) and
-  passes after it, on the RTL and on the final netlists of the top of `signoff_24` (bench 17 of
-  17, gate-level runs 24 of 24, mutants 28 of 30 and 20 of 20).
-- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 479 s on commit
-  76ee94b.
+  passes after it, on the RTL and on the final netlists of release 2.4's top (`signoff_25`: bench
+  17 of 17, gate-level runs 24 of 24).
+- The top's clock stage hangs the registers that launch into the registers on clk_core's root (the
+  div_sync port register and the scan link into the restart counter) on a tap of their own beside
+  the clock unit (commit 945dfd2). In `signoff_24` they hung on a long branch of a partition's tap
+  and missed setup by 0.205 ns; in `signoff_25` the worst setup of the top is +0.192 ns, on the
+  same div_sync path.
+- The four earlier faults at the ports are mended, and each has a bench test that fails on the RTL
+  before its mend and passes after it, on the RTL and the final netlists: `late_dump` (partition's
+  list), the narrow LTI_DATA_LO reads and the read cut by a short `hresetn` pulse (`registers`),
+  and the delay loop settling within 0.2 sample of a 1.0-sample lead (`loop`).
+- The skew within clk_meas meets 0.6 ns (0.529 ns slow). The top's clock stage after its ECO
+  (`make sqm_top-clock`) brings the top's late clk_meas registers within the limit of the
+  partitions' earliest flop; in `signoff_25` it moved four nodes.
+- Every own check passes in `signoff_25` except the clock targets: crossing report, flat timing at
+  both corners and in both modes, divider phase on the RTL and the final netlists, scan shift,
+  four-state reset, floorplan and scan. Each was seen to fail once on a bad input.
+- Every mutant that survives at either level is reasoned in the test plan. In the draw of
+  `signoff_23` the workload run caught the top's mutant #111 (`propagate_in[16]` stuck at 1 in a
+  channel's fraction adder) with an L5 slot whose code drifts from its carrier.
+- `make handoff HANDOFF_RUN=signoff_25` wrote the 87 hand-off views (manifest at commit 945dfd2,
+  clean tree), and `make check-handoff` read them back with 172 of 172 checks passed.
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 518 s on commit
+  945dfd2.
 
 ## What is open
 
 - The skew within clk_core misses the 0.6 ns target by design: the 11 registers on the dividers'
-  clock root lead the tree's latest sinks by 4.256 ns at the slow corner (1.919 ns fast), while
-  the tree's sinks alone spread 0.429 ns. It stands in `signoff/pending`, and `make signoff`
+  clock root lead the tree's latest sinks by 4.285 ns at the slow corner (1.867 ns fast), while
+  the tree's sinks alone spread 0.389 ns. It stands in `signoff/pending`, and `make signoff`
   counts the clock-targets step as failed.
-- `signoff_23` took the partition's whole build and the top's stages up to its ECO from its build
-  folder, where their inputs were unchanged in content. No `make signoff` of commit d8201ca from an
-  empty build folder has been run.
-- The top's skew within clk_meas meets the target by 0.017 ns. The clock stage's savings are
-  estimates on the nets as routed, and a node moved onto a longer wire gains less than it reads.
-- The top with the mended AHB crossing (commit 2c44453) is not signed off. In `signoff_24` it
-  misses setup at the slow corner by 0.205 ns from div_sync's port register to its sampler and by
-  0.049 ns on a scan link from a register of the aligner into the dividers' restart counter:
-  both launch from registers at the far end of a long branch of clk_core's tree (5.245 and
-  5.333 ns) into registers on the root (0.5 ns). Two clock-tree repairs on the routed database
-  were tried and fell short (`runs/signoff_24.rst`); the repair belongs in placement, scan
-  ordering or clock tree synthesis, and needs a new layout. Its crossings check failed on the
-  entry `meas_ready`, renamed to the register `meas_ready_reg` in commit 4bae2ca, with which the
-  crossings check alone passes 8 of 8 on that layout. Until the top signs off, the release, its
-  layout, figures and hand-off stay those of release 2.3.
-- Release 2.3's top has the RTL before the mend, so a short `rst_n` pulse can still make it carry
-  out the last bus access again after the release. The integration notes ask for `rst_n` pulses
-  of at least 100 ns there, a figure derived from the crossing's bounds and not simulated.
+- `signoff_25` took the partition's whole build, the top's stages up to placement and its clock
+  tree to global route stages from its build folder, where their inputs were unchanged in content.
+  No `make signoff` of commit 945dfd2 from an empty build folder has been run.
+- The bench's runs took over the 40 s aimed at in `signoff_25` (44.1 s top, 42.8 s partition,
+  each beside the other level's work); the sign-off command notes that this makes gate-level runs
+  and mutants slow.
 - The top's DRC leaves out the kit's extra rule decks and density (`decks.extra_rules` is false
   above 10,000 cells). Density is checked at neither level, and the block carries no metal fill.
 - The block's supply straps are on TopMetal2, the kit's top layer, so the chip can feed them only
@@ -189,6 +175,7 @@ simulations. It ends with a line `ci: N passed, M failed`.
 
 Plan on about 4.6 hours for `make signoff` on 15 cores from an empty build folder. `signoff_20`
 took 2,963 s for the partition's build and 13,678 s for the rest, on a machine shared with other
-runs; the top's build took 11,643 s of it, 9,431 s in its ECO stage. `signoff_23`, which reran
-only the top's stages after its ECO, took 4,527 s. The wall times of earlier runs are in
+runs; the top's build took 11,643 s of it, 9,431 s in its ECO stage. `signoff_25`, which rebuilt
+the top from its detailed route, took 11,609 s, 9,992 s of it in the top's build and 8,047 s in
+its ECO stage. The wall times of earlier runs are in
 `runs/history.rst`.
