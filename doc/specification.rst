@@ -657,16 +657,21 @@ The top's own registers of clk_core and clk_meas hang on taps, one ``sg13g2_buf_
 partition and clock, placed three rows above the last trunk buffer and fed from the same 985 um
 run. Each register goes to the tap nearest to it east to west, so that a tap's tree spans half a
 partition's width on either side. A clock gate whose registers lie in several tap regions gets a
-copy in each region, with the same enables. clk_smp and hclk each start from one ``sg13g2_buf_4``
-under their mux. The tree builder builds below these roots, which are held in place, with leaves of
-at most 8 sinks within 60 um and a buffer every 250 um.
+copy in each region, with the same enables. The registers whose outputs reach a register on the
+root clock, the div_sync port register and the register whose scan output enters the restart
+counter, hang instead on a clk_core tap of their own, an ``sg13g2_buf_16`` beside the unit fed
+from the clk_core scan mux. The unit lies midway between two partitions' taps, so without it these
+registers would hang at the far end of a long branch, reached after the partitions' flops, while
+their paths into the root registers have about 1 ns. clk_smp and hclk each start from one
+``sg13g2_buf_4`` under their mux. The tree builder builds below these roots, which are held in
+place, with leaves of at most 8 sinks within 60 um and a buffer every 250 um.
 
 The flow then pads each root with ``sg13g2_buf_4`` cells beside it until the mean latency of its
-sinks at the slow corner is within half a buffer of the partitions' mean flop arrival. That target
-is the mean, over the eight partition pins, of the pin's arrival and the partition's internal
-latency, which is read from the partition's timing view as the midpoint of its shortest and longest
-clock path and taken as 2.4 ns at most, since the view of a partition without a tree gives several
-periods. hclk is padded to the same target although it is asynchronous to the family in ``func``,
+sinks at the slow corner is within half a buffer of the partitions' mean flop arrival, and takes
+back any pad that carries it further past the target than that. That target is the mean, over the
+eight partition pins, of the pin's arrival and the partition's internal latency, which is read
+from the partition's timing view as the midpoint of its shortest and longest clock path and taken
+as 2.4 ns at most, since the view of a partition without a tree gives several periods. hclk is padded to the same target although it is asynchronous to the family in ``func``,
 because in ``shift`` every root carries scan_clk, and an unpadded hclk tree would be about 3.6 ns
 early against its neighbours.
 
