@@ -756,18 +756,18 @@ Case                Latest          Latest          Both paths      Loss
 ==================  ==============  ==============  ==============  ======
 budget, slow        5.0             5.0             9.46            0.47
 limit, slow         5.1             5.1             9.66            0.48
-``signoff_18``,     4.788           4.892           9.140           0.457
+``signoff_25``,     4.758           5.005           9.223           0.461
 slow
 budget, fast        2.4             2.4             4.60            0.23
-``signoff_18``,     2.038           2.096           3.934           0.197
+``signoff_25``,     2.057           2.145           4.002           0.200
 fast
 ==================  ==============  ==============  ==============  ======
 
 The budgeted latest sink is the sum of the two insertion budgets (2.7 + 2.3 ns), and clk_meas
 carries the latest divided-clock sinks. Counted without giving back the shared path, the loss in
-``signoff_18`` would be 0.484 ns. The 5.1 ns insertion limit bounds the loss at 0.48 ns, and
-the latest sinks of ``signoff_18`` are 0.312 ns (clk_core) and 0.208 ns (clk_meas) under that
-limit.
+``signoff_25`` would be 0.488 ns. The 5.1 ns insertion limit bounds the loss at 0.48 ns, and
+the latest sinks of ``signoff_25`` (release 2.4) are 0.342 ns (clk_core) and 0.095 ns (clk_meas)
+under that limit.
 
 The partition's constraints cover its part of the loss by derating its trees from the pins. The
 top's part is the loss on the two trunks from the root mux output to the partition's pins, and the
@@ -1081,25 +1081,25 @@ Sign-off computes the power of each level from its final netlist and extracted p
 the activity of the testbench's workload run on that netlist. The run lasts 424.4 us in func mode
 at the signed-off periods, and the power is taken over all of it at the typical corner (1.20 V,
 25 C). Glitches are not counted, because the run has no cell delays. The partition's activity is
-that of partition 0. The figures below are from the whole sign-off runs of ``signoff_9``, of
-``sqm_corr_route_5`` and ``sqm_top_route_8``. Dynamic power is the cells' internal power and the
-switching of their loads, 50.56 and 30.03 mW in a partition and 7.38 and 4.54 mW in the top's own
-cells.
+that of partition 0. The figures below are from the sign-off run ``signoff_25`` of release 2.4
+(the partition's layout made in ``signoff_20``). Dynamic power is the cells' internal power and
+the switching of their loads, 56.23 and 32.41 mW in a partition and 8.23 and 4.95 mW in the
+top's own cells.
 
 ==========================  =================  =================
 Power (mW)                  One partition      Top level
 ==========================  =================  =================
-sequential cells            35.75              4.00
-combinational cells         24.30              1.86
-clock network               20.48              5.92
-macros                      0.07               322.55
-total                       80.60              334.32
+sequential cells            36.72              4.20
+combinational cells         22.28              1.74
+clock network               29.57              7.10
+macros                      0.07               354.74
+total                       88.65              367.79
 of which leakage            0.014              0.008
 ==========================  =================  =================
 
 The top's macros are its SRAMs and the four partitions, whose power the top's run takes from the
-partition's own run (four times 80.60 mW, with the SRAMs' 0.15 mW), so 334.3 mW is the block's
-power, or 279 mA per rail at 1.20 V. It assumes that the other partitions switch like partition 0.
+partition's own run (four times 88.65 mW, with the SRAMs' 0.15 mW), so 367.8 mW is the block's
+power, or 306 mA per rail at 1.20 V. It assumes that the other partitions switch like partition 0.
 The workload's epochs last 51 us and 200 us against 100 ms in operation, so the engine and the bus
 are busy for a larger share of the run than they will be in use. The correlators, which take most
 of the power, run all the time in both.
