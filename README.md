@@ -88,8 +88,8 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   channel's fraction adder) with an L5 slot whose code drifts from its carrier.
 - `make handoff HANDOFF_RUN=signoff_25` wrote the 87 hand-off views (manifest at commit 945dfd2,
   clean tree), and `make check-handoff` read them back with 172 of 172 checks passed.
-- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 518 s on commit
-  945dfd2.
+- `.ci/run`, from a fresh clone with an empty home folder, passes all 11 steps in 482 s on commit
+  0d425c1 (518 s on 945dfd2, the commit of `signoff_25`).
 
 ## What is open
 
