@@ -69,10 +69,11 @@ clock figures come from the steps `check-flat-timing`, `check-crossings` and
   DIV_THRESH) failed on the RTL before the mend (commit eb2660a, try 0 read `0xEE0C_5C84`) and
   passes after it, on the RTL and on the final netlists of release 2.4's top (`signoff_25`: bench
   17 of 17, gate-level runs 24 of 24).
-- The top's clock stage hangs the registers that launch into the registers on clk_core's root (the
-  div_sync port register, and the register whose scan output enters the restart counter) on a tap
-  of their own beside the clock unit (commit 945dfd2), so that no long branch of the tree lies
-  between them and the root; the top's worst setup, +0.192 ns, is on the div_sync path.
+- The top's clock tree stage hangs the registers that launch into the registers on clk_core's
+  root (the div_sync port register, and the register whose scan output enters the restart
+  counter) on a tap of their own beside the clock unit (commit 945dfd2), so that no long branch
+  of the tree lies between them and the root; the top's worst setup, +0.192 ns, is on the
+  div_sync path.
 - The four earlier faults at the ports are mended, and each has a bench test that fails on the RTL
   before its mend and passes after it, on the RTL and the final netlists: `late_dump` (partition's
   list), the narrow LTI_DATA_LO reads and the read cut by a short `hresetn` pulse (`registers`),
